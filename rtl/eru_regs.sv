@@ -1,0 +1,123 @@
+// APB registers and their crossings to the core
+
+module eru_regs (
+  input  logic        apb_clk,
+  input  logic        apb_reset_n,
+  input  logic        core_clk,
+  input  logic        core_reset_n,
+  input  logic        core_alive,
+
+  // APB port
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  output logic        apb_irq,
+
+  // Core units
+  input  logic        init_done,
+  input  logic [9:0]  count_increment,
+  input  logic [2:0]  irq_cause,
+  input  logic        errinj_used,
+  output logic        configured,
+  output logic [15:0] prescale,
+  output logic [10:0] timeout,
+  output logic [3:0]  max_retry,
+  output logic [1:0]  epoch,
+  output logic        errinj_arm,
+  output logic [2:0]  errinj_macro,
+  output logic [5:0]  errinj_bit_a,
+  output logic [5:0]  errinj_bit_b,
+  output logic        errinj_double
+);
+
+  // APB to core
+  logic        config_toggle;
+  logic        config_errinj_load;
+  logic [15:0] config_prescale;
+  logic [10:0] config_timeout;
+  logic [3:0]  config_max_retry;
+  logic [1:0]  config_epoch;
+  logic [16:0] config_errinj;
+  logic        count_request_toggle;
+  logic [3:0]  count_index;
+
+  // Core to APB
+  logic        count_ack_toggle;
+  logic [31:0] count_value;
+  logic        core_ready;
+  logic        config_request_toggle;
+  logic [2:0]  irq_toggle;
+  logic        errinj_used_toggle;
+
+  eru_regs_apb u_apb (
+    .clk                   (apb_clk),
+    .reset_n               (apb_reset_n),
+    .apb_psel              (apb_psel),
+    .apb_penable           (apb_penable),
+    .apb_pwrite            (apb_pwrite),
+    .apb_paddr             (apb_paddr),
+    .apb_pwdata            (apb_pwdata),
+    .apb_prdata            (apb_prdata),
+    .apb_pready            (apb_pready),
+    .apb_pslverr           (apb_pslverr),
+    .apb_irq               (apb_irq),
+    .config_toggle         (config_toggle),
+    .config_errinj_load    (config_errinj_load),
+    .config_prescale       (config_prescale),
+    .config_timeout        (config_timeout),
+    .config_max_retry      (config_max_retry),
+    .config_epoch          (config_epoch),
+    .config_errinj         (config_errinj),
+    .count_request_toggle  (count_request_toggle),
+    .count_index           (count_index),
+    .count_ack_toggle      (count_ack_toggle),
+    .count_value           (count_value),
+    .core_alive            (core_alive),
+    .core_ready            (core_ready),
+    .config_request_toggle (config_request_toggle),
+    .irq_toggle            (irq_toggle),
+    .errinj_used_toggle    (errinj_used_toggle)
+  );
+
+  // The APB alive level is the APB reset synchronizer's output itself
+  eru_regs_core u_core (
+    .clk                   (core_clk),
+    .reset_n               (core_reset_n),
+    .apb_alive             (apb_reset_n),
+    .config_toggle         (config_toggle),
+    .config_errinj_load    (config_errinj_load),
+    .config_prescale       (config_prescale),
+    .config_timeout        (config_timeout),
+    .config_max_retry      (config_max_retry),
+    .config_epoch          (config_epoch),
+    .config_errinj         (config_errinj),
+    .count_request_toggle  (count_request_toggle),
+    .count_index           (count_index),
+    .count_ack_toggle      (count_ack_toggle),
+    .count_value           (count_value),
+    .core_ready            (core_ready),
+    .config_request_toggle (config_request_toggle),
+    .irq_toggle            (irq_toggle),
+    .errinj_used_toggle    (errinj_used_toggle),
+    .init_done             (init_done),
+    .count_increment       (count_increment),
+    .irq_cause             (irq_cause),
+    .errinj_used           (errinj_used),
+    .configured            (configured),
+    .prescale              (prescale),
+    .timeout               (timeout),
+    .max_retry             (max_retry),
+    .epoch                 (epoch),
+    .errinj_arm            (errinj_arm),
+    .errinj_macro          (errinj_macro),
+    .errinj_bit_a          (errinj_bit_a),
+    .errinj_bit_b          (errinj_bit_b),
+    .errinj_double         (errinj_double)
+  );
+
+endmodule

@@ -1,0 +1,261 @@
+// Core side of the register block
+//
+// Holds the event counters and the applied configuration. A configuration
+// toggle from the APB side loads the held registers; the epoch is taken only
+// while the core waits for its first configuration after a reset, and the
+// error injection only after a write to ERRINJ. After initialization the core
+// asks for its configuration, again whenever the APB side comes back alive.
+
+module eru_regs_core (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  // From the APB side
+  input  logic        apb_alive,
+  input  logic        config_toggle,
+  input  logic        config_errinj_load,
+  input  logic [15:0] config_prescale,
+  input  logic [10:0] config_timeout,
+  input  logic [3:0]  config_max_retry,
+  input  logic [1:0]  config_epoch,
+  input  logic [16:0] config_errinj,
+  input  logic        count_request_toggle,
+  input  logic [3:0]  count_index,
+
+  // To the APB side
+  output logic        count_ack_toggle,
+  output logic [31:0] count_value,
+  output logic        core_ready,
+  output logic        config_request_toggle,
+  output logic [2:0]  irq_toggle,
+  output logic        errinj_used_toggle,
+
+  // Core units
+  input  logic        init_done,
+  input  logic [9:0]  count_increment,
+  input  logic [2:0]  irq_cause,
+  input  logic        errinj_used,
+  output logic        configured,
+  output logic [15:0] prescale,
+  output logic [10:0] timeout,
+  output logic [3:0]  max_retry,
+  output logic [1:0]  epoch,
+  output logic        errinj_arm,
+  output logic [2:0]  errinj_macro,
+  output logic [5:0]  errinj_bit_a,
+  output logic [5:0]  errinj_bit_b,
+  output logic        errinj_double
+);
+
+  localparam int COUNTERS = 10;
+
+  // Received levels and toggles
+  logic        apb_alive_sync;
+  logic        config_sync;
+  logic        config_seen;
+  logic        count_request_sync;
+  logic        count_request_seen;
+  logic        config_edge;
+  logic        count_request_edge;
+
+  // Configuration request
+  logic        init_done_q;
+  logic        request_needed;
+  logic        request_needed_q;
+
+  // Counters
+  logic [9:0]  increment_q;
+  logic [31:0] counter [COUNTERS];
+
+  // Interrupt causes
+  logic [2:0]  irq_pending;
+  logic [4:0]  irq_slot_timer;
+  logic        irq_slot;
+
+  // APB alive, two stages
+  eru_sync #(.STAGES(2)) u_apb_alive_sync (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .d       (apb_alive),
+    .q       (apb_alive_sync)
+  );
+
+  // APB toggles, two stages more than alive
+  //
+  // No reset here, so the edge detectors start from the APB side's real
+  // state after a core reset.
+  eru_sync #(.STAGES(4)) u_config_sync (
+    .clk     (clk),
+    .reset_n (1'b1),
+    .d       (config_toggle),
+    .q       (config_sync)
+  );
+
+  eru_sync #(.STAGES(4)) u_count_request_sync (
+    .clk     (clk),
+    .reset_n (1'b1),
+    .d       (count_request_toggle),
+    .q       (count_request_sync)
+  );
+
+  // Edge detectors, re-based while the APB side or the core is in reset
+  always_ff @(posedge clk) begin
+    config_seen <= config_sync;
+    count_request_seen <= count_request_sync;
+  end
+
+  assign config_edge = (config_sync ^ config_seen) & apb_alive_sync & reset_n;
+  assign count_request_edge = (count_request_sync ^ count_request_seen) & apb_alive_sync & reset_n;
+
+  // Applied configuration
+  //
+  // The held registers on the APB side are stable for several APB cycles
+  // after their toggle, so they are sampled directly on the toggle edge.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      prescale <= 16'd99;
+      timeout <= 11'd1000;
+      max_retry <= 4'd3;
+    end else if (config_edge) begin
+      prescale <= config_prescale;
+      timeout <= config_timeout;
+      max_retry <= config_max_retry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      epoch <= '0;
+    end else if (config_edge & ~configured) begin
+      epoch <= config_epoch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      configured <= 1'b0;
+    end else if (config_edge & init_done_q) begin
+      configured <= 1'b1;
+    end
+  end
+
+  assign core_ready = configured;
+
+  // Error injection
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      errinj_macro <= '0;
+      errinj_bit_a <= '0;
+      errinj_bit_b <= '0;
+      errinj_double <= 1'b0;
+    end else if (config_edge & config_errinj_load) begin
+      errinj_macro <= config_errinj[3:1];
+      errinj_bit_a <= config_errinj[9:4];
+      errinj_bit_b <= config_errinj[15:10];
+      errinj_double <= config_errinj[16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      errinj_arm <= 1'b0;
+    end else if (config_edge & config_errinj_load) begin
+      errinj_arm <= config_errinj[0];
+    end else if (errinj_used) begin
+      errinj_arm <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      errinj_used_toggle <= 1'b0;
+    end else if (errinj_used & errinj_arm) begin
+      errinj_used_toggle <= ~errinj_used_toggle;
+    end
+  end
+
+  // Configuration request
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      init_done_q <= 1'b0;
+      request_needed_q <= 1'b0;
+    end else begin
+      init_done_q <= init_done;
+      request_needed_q <= request_needed;
+    end
+  end
+
+  assign request_needed = init_done_q & ~configured & apb_alive_sync;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      config_request_toggle <= 1'b0;
+    end else if (request_needed & ~request_needed_q) begin
+      config_request_toggle <= ~config_request_toggle;
+    end
+  end
+
+  // Event counters
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      increment_q <= '0;
+    end else begin
+      increment_q <= count_increment;
+    end
+  end
+
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        counter[index] <= '0;
+      end else if (increment_q[index]) begin
+        counter[index] <= counter[index] + 32'd1;
+      end
+    end
+  end
+
+  // Counter read
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count_value <= '0;
+      count_ack_toggle <= 1'b0;
+    end else if (count_request_edge) begin
+      count_value <= (count_index < 4'(COUNTERS)) ? counter[count_index] : 32'b0;
+      count_ack_toggle <= ~count_ack_toggle;
+    end
+  end
+
+  // Interrupt causes
+  //
+  // Causes are gathered and sent as toggles at most once every 32 core
+  // cycles, so each toggle level lasts over three APB cycles and no edge is
+  // lost to a second toggle before the APB side samples it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      irq_slot_timer <= '0;
+    end else begin
+      irq_slot_timer <= irq_slot_timer + 5'd1;
+    end
+  end
+
+  assign irq_slot = &irq_slot_timer;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      irq_pending <= '0;
+    end else if (irq_slot) begin
+      irq_pending <= irq_cause;
+    end else begin
+      irq_pending <= irq_pending | irq_cause;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      irq_toggle <= '0;
+    end else if (irq_slot) begin
+      irq_toggle <= irq_toggle ^ irq_pending;
+    end
+  end
+
+endmodule
