@@ -1,0 +1,1174 @@
+===========================
+Fulgurite-ERU specification
+===========================
+
+The Fulgurite-ERU is the error-recovery unit of the dynamically connected transport in a 400 Gb/s RDMA NIC.
+Host requests wait here, in one chain per destination, while an initiator context connects to the remote
+target. When the target accepts, the chain goes to the TX scheduler. When the target reports an error or does
+not answer in time, we either reconnect with the same context or tear the connection down, return the queued
+requests to the host on the completion stream with an error status, and recycle the context under a new
+generation. The NIC carries two copies of the block, one for each 400 Gb/s port. The receive parser's bus to
+DMA also crosses the block through two register stages and has no other connection to it.
+
+The block is one hardened level, ``eru``, laid out flat in ASAP7. The core clock is 937.5 MHz (1.0667 ns) at
+the SS corner (0.63 V, 100 C), and the APB registers run on their own asynchronous 100 MHz clock. The block
+holds about 50,000 cells and 11 SRAM macros.
+
+The ports, the stream formats, the registers and the outcome of every race that can be seen at the ports are
+given in the Fulgurite-ERU interface document. This document gives the behaviour behind them, the internal word
+formats and the implementation plan. Figures that come from runs which do not exist yet are marked
+*planned*.
+
+Normal operation
+================
+
+An example
+----------
+
+We follow destination 0x023 through a connection, starting from a block that has just been initialized and
+configured.
+
+1. The host offers descriptor A for destination 0x023. The intake accepts it and the tracker gives it an
+   entry. When the entry issues, it claims the lowest free context (here 0x000) as its candidate and reads the
+   destination word of 0x023, which is IDLE.
+2. Descriptor A becomes the head and tail of the chain of 0x023, and the destination becomes CONNECTING.
+   Context 0x000 is written CONNECTING with destination 0x023, its generation count raised from 0 to 1,
+   retry count 0 and the current time. A connect request (kind connect, attempt 0, destination 0x023, context
+   0x000, generation {epoch, 1}) leaves on the connect stream, and the context's deadline is armed for now plus
+   TIMEOUT ticks.
+3. Descriptors B and C for 0x023 arrive while it connects. They are appended to the chain, and their candidate
+   contexts are released unused.
+4. The transport delivers CONNECT_ACK for context 0x000 with generation {epoch, 1}. The context becomes
+   CONNECTED and stores the remote id. The destination, read from the context, becomes CONNECTED, and its
+   chain (head A, count 3) is queued for a walk to TX. A, B and C leave on the TX stream unchanged and in this
+   order, and their slots go back on the free list.
+5. Descriptor D for 0x023 then finds the destination CONNECTED. It is appended to the empty chain and walked to
+   TX straight away.
+
+The deadline armed in step 2 is not disarmed by the acknowledgment. When it expires, the sweeper emits a
+timeout for context 0x000, which finds the context CONNECTED and is dropped.
+
+Operations
+----------
+
+Four kinds of event enter the tracker. Host enqueues and transport events come from the ports, and timeouts
+from the sweeper. The kind field of a transport event selects CONNECT_ACK (4'h1) or TARGET_ERROR (4'h2).
+Every other kind is dropped and counted as a dropped event. The table gives the effect of each event when its
+context and generation match. An event that does not match is described under special cases.
+
+.. list-table:: Effect of each event
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Event
+     - Condition
+     - Context
+     - Destination and outputs
+   * - Host enqueue (D, descriptor)
+     - D is IDLE
+     - Candidate C written CONNECTING with destination D, count + 1, retry 0, connect time, deadline armed
+     - Descriptor appended, D becomes CONNECTING, connect request (kind 0, attempt 0)
+   * - Host enqueue
+     - D is CONNECTING
+     - Candidate released, no write
+     - Descriptor appended
+   * - Host enqueue
+     - D is CONNECTED
+     - Candidate released, no write
+     - Descriptor appended, then the whole chain walked to TX and D's count set to 0
+   * - CONNECT_ACK (C, generation, remote id)
+     - C is CONNECTING
+     - C becomes CONNECTED, remote id stored
+     - D becomes CONNECTED, its chain (if any) walked to TX
+   * - TARGET_ERROR (C, generation, retryable, code)
+     - C is CONNECTING or CONNECTED, retryable and retry count below MAX_RETRY
+     - C stays, count + 1, retry + 1, last error = code, CONNECTING, deadline re-armed
+     - D becomes CONNECTING, chain kept, connect request (kind 1, attempt = new retry count)
+   * - TARGET_ERROR
+     - C is CONNECTING or CONNECTED, not retryable or retries used up
+     - C becomes FREE (count kept, last error = code) and returns to the free map
+     - D becomes IDLE, chain walked to completion with status = code, D's count set to 0
+   * - Timeout (C, count bits 1:0)
+     - C is CONNECTING and its count bits 1:0 match
+     - As a retryable TARGET_ERROR with code 8'hF0
+     - As a retryable TARGET_ERROR, status 8'hF0 on a teardown
+
+A TARGET_ERROR with code 0 is treated as code 8'h01, so a completion status is never 0. MAX_RETRY is a
+register (reset value 3). With MAX_RETRY at 0 the first error or timeout tears the connection down. An
+acknowledgment leaves the retry count as it is, so the retry count limits the reconnects over the whole life
+of a connection, not only those of one connect attempt.
+
+Teardown and flush
+------------------
+
+A teardown frees the context at its write-back and makes the destination IDLE. The chain that was queued to the
+destination is walked to the completion stream, each descriptor with bits 63:56 replaced by the status, and
+the slots return to the free list. Descriptors that the host enqueues for the destination after the teardown
+start a new connection with a new context and never join the flush. A reconnect, in contrast, keeps both the
+context and the chain, and the chain is walked to TX after the next acknowledgment.
+
+Every descriptor of a destination leaves through its chain, in the order in which the host enqueues were
+accepted. A destination has at most one walk in flight, so two walks of one destination never interleave.
+
+Special cases
+-------------
+
+Generation and epoch
+   Each context has a 6-bit generation count, raised by every connect and reconnect. The generation that goes
+   out in a connect request, and that every response must carry, is {epoch, count}. The 2-bit epoch is kept in
+   the APB domain and advanced each time the core comes out of reset. An acknowledgment or error whose
+   generation differs from the context's, or that names a FREE context, is a late response. It is dropped,
+   counted as a dropped event and writes nothing. A late response is told apart from a current one across 63
+   increments of the count and across one core reset.
+
+Timeouts
+   A timeout carries only the two low bits of the count that was current when the deadline was armed. It acts
+   only on a context that is still CONNECTING with those bits, and is dropped otherwise. Acknowledgments and
+   teardowns therefore never need to disarm a deadline.
+
+No free context
+   An enqueue issues with a candidate context only if the free map has one. While the free map is empty and
+   a candidate claimed by an earlier enqueue is still in flight, the enqueue waits. Once the free map is empty
+   and no candidate is in flight, all 512 contexts belong to live connections, so every destination is
+   CONNECTING or CONNECTED. The enqueue then issues with no candidate, and an assertion checks that its
+   destination is not IDLE. The message model found that without the wait the assertion fails (see
+   Verification).
+
+Descriptor store full
+   The intake accepts a host enqueue only with a free-descriptor credit, so the free list never runs dry.
+   ``host_ready`` stays low while all 512 descriptors are queued or in a walk.
+
+Uncorrectable errors
+   Every context word, descriptor and next pointer carries SEC-DED. A single-bit error is corrected, counted
+   and raises the corrected-error interrupt cause. The context write-back re-encodes the word, so a corrected
+   context is also repaired in the macro. A double-bit error is counted and raises the uncorrectable-error
+   cause. In a context word it makes the event a dropped event that writes nothing. In a next pointer or a
+   descriptor it stops the walker. The block's state is then no longer trusted, and software recovers with a
+   core reset.
+
+Units and hierarchy
+===================
+
+The top module ``eru`` holds the units below. The cell figures are planning estimates. The real count comes
+from the first synthesis, after which ``TRACKER_DEPTH`` (32 planned, 16 to 48 accepted) is set to come nearest
+50,000 cells. If 48 entries still fall short, the planned size here is corrected and nothing is padded.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 40 22 12 12
+
+   * - Instance
+     - Function
+     - Macros
+     - Group clock
+     - Cells (estimate)
+   * - ``u_passthru``
+     - Receive parser to DMA bus, two register stages, no reset
+     -
+     - 0 and 3
+     - 2,500
+   * - ``u_intake``
+     - Port registers and skid buffers of the host, transport and timeout streams, round-robin arbiter,
+       free-descriptor credit, host-entry count
+     -
+     - 0
+     - 2,000
+   * - ``u_tracker``
+     - In-flight tracker, ``TRACKER_DEPTH`` entries, one-cycle hit check, issue, candidate context allocation
+       from the 512-bit free map
+     -
+     - 1
+     - 14,000 at 32
+   * - ``u_ctx``
+     - Context pipeline with SEC-DED, connect request queue
+     - 4 x 256x64
+     - 2
+     - 6,000
+   * - ``u_chain``
+     - Destination state, descriptor store, free list
+     - 2 x 256x34, 4 x 256x64
+     - 2
+     - 6,000
+   * - ``u_flush``
+     - Walk queues, chain walk, completion and TX outputs
+     - uses the descriptor store
+     - 3
+     - 4,000
+   * - ``u_sweep``
+     - Time base, deadline sweep, arm queue, timeout queue
+     - 1 x 256x32
+     - 2
+     - 1,000
+   * - ``u_regs``
+     - APB3 registers on ``pclk``, crossings to and from the core, counters
+     -
+     - 3
+     - 5,000
+   * - ``u_test``
+     - Ring counter, four group clock gates, frame-registered ``scan_en``, ``pclk`` test mux
+     -
+     -
+     - 100
+   * - ``u_reset``
+     - One reset synchronizer per clock domain
+     -
+     -
+     - 20
+
+The group clock column is the static assignment in the RTL. In the layout every flop is moved to the gate of
+the slice that it is placed in (see Test and scan). Every SRAM, clock gate, clock mux and synchronizer sits
+behind a wrapper: ``eru_sram_256x64``, ``eru_sram_256x34``, ``eru_sram_256x32``, ``eru_clock_gate``,
+``eru_clock_mux`` and ``eru_sync``. Each SRAM wrapper holds one macro as ``u_macro`` and keeps its chip enable
+and write enable low while the frame-registered scan enable is high.
+
+The kit's simulation models of the macros merge each write into the old word, so the project has its own
+models. In them a write replaces the whole word, a read returns the word in the next cycle, a read in the
+cycle of a write to the same word returns the old word, and ``rd_out`` is unknown in every cycle that does
+not follow an access. The logic never uses ``rd_out`` except in the cycle after its own read.
+
+Data flow and pipeline
+======================
+
+Every accepted event holds one tracker entry from the cycle after it leaves its port register until its last
+write, or until the walk that it started has ended. The intake moves one event per cycle from its three streams
+into the tracker, in round-robin order (transport, timeout, host, starting at transport after a reset and
+rotating past each winner). A host enqueue also needs a free tracker entry, fewer than ``TRACKER_DEPTH - 4``
+host entries and a free-descriptor credit. The other two streams need only a free tracker entry.
+
+The tracker checks the new event against every valid entry in one cycle and records which older entries it
+must wait for. The oldest entry that waits on nothing issues, one per cycle. Issue sends the context work to
+the context pipeline and the destination work to the chain manager, in the same cycle for an enqueue, and in
+two steps for the other events, whose destination is known only after their context has been read.
+
+Latency
+-------
+
+Acceptance is the port handshake, the rising edge at which valid and ready are both high (cycle 0). The table
+counts clock edges from there, for an event that waits on nothing. Rows marked *fixed* are rules checked by
+assertions. The other rows are the earliest cycles that the plan allows. They are measured by the bench
+(*planned*) and are not rules.
+
+.. list-table:: Pipeline of each operation, in cycles after the handshake
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Step
+     - Host enqueue
+     - CONNECT_ACK
+     - TARGET_ERROR
+     - Timeout
+   * - Port register, arbitration into the tracker (fixed)
+     - 1
+     - 1
+     - 1
+     - 1
+   * - Hit check (fixed)
+     - 2
+     - 2
+     - 2
+     - 2
+   * - Issue, context read (fixed)
+     - 3
+     - 3
+     - 3
+     - 3
+   * - Destination read (fixed for the enqueue)
+     - 3
+     - 6 or later
+     - 6 or later
+     - 6 or later
+   * - Enqueue result from the chain manager (fixed)
+     - 5
+     -
+     -
+     -
+   * - Context write-back (fixed, 4 after issue)
+     - 7
+     - 7
+     - 7
+     - 7
+   * - Destination write-back (fixed, 4 after the destination read)
+     - 7
+     - 10 or later
+     - 10 or later
+     - 10 or later
+   * - First connect request on ``conn_valid``
+     - 8
+     -
+     - 8 (reconnect)
+     - 8 (reconnect)
+   * - First descriptor on ``tx_valid`` or ``cpl_valid``
+     - 10 (D connected)
+     - 13
+     - 13 (teardown)
+     - 13 (teardown)
+
+The statement of work asks for the context write-back within 8 cycles of acceptance without contention. We
+write it back 7 cycles after the handshake, one cycle inside the limit. The issue-to-write distance is exactly
+4 cycles for every context and destination access, and an assertion in each pipeline checks it. An event is
+later only when something else holds it: an older entry that it must wait for, a lost arbitration round, a
+bank whose read slot is reserved by an earlier write-back, a full arm or connect queue, or a stalled walk.
+For a timeout, acceptance is the handshake between the sweeper's timeout queue and the intake.
+
+The in-flight tracker
+=====================
+
+Each entry has a destination key (valid, known, value) and a context key (valid, value). A host enqueue
+enters with a known destination key and no context key. It takes its candidate context as context key at issue.
+A transport event or a timeout enters with a context key and a destination key that is valid but unknown.
+
+The rules are:
+
+- An entry's context work waits for every older entry that holds the same context key.
+- An entry's destination work waits for every older entry whose destination key is the same value or unknown.
+- The hit check records all older entries that match, as a bit vector, not only the youngest one.
+- A bit clears when the older entry has finished with that resource (its write-back for the context, its
+  destination write-back or the end of its walk for the destination), when the older entry drops the key, or
+  when the older entry's destination becomes known and differs.
+- When an entry's destination becomes known from its context read, it is compared at once against all older
+  entries, and the entry waits for those with the same or an unknown destination before its destination work
+  issues. Younger entries that waited on it as unknown drop that bit if their destination differs.
+- A teardown drops its context key at its context write-back and keeps its destination key until its flush
+  walk ends. An acknowledgment, and an enqueue that finds its destination CONNECTED, keep the destination key
+  until their walk ends.
+- A dropped event gives up both keys at the cycle in which it is found to be late.
+- The candidate context of an enqueue is claimed in the free map at issue and becomes the entry's context key
+  in the same cycle. A younger event that names that context either sees the key and waits for the enqueue's
+  write-back, or, if its hit check is in the issue cycle itself, reads the context as FREE and is dropped
+  without a write. Both are correct, because no current response can name a context before its connect
+  request has left.
+
+The hit check compares one registered key pair against every entry and registers the bit vector and the
+stall decision, which is about ten gate levels (see The two one-cycle paths). The free entry is found a
+cycle ahead.
+
+An example shows why one link to the youngest match is not enough. Entry 1 tears down destination 1 and is still
+flushing a long chain. Entry 3 is a timeout for context 9, destination unknown. Entry 4 is an enqueue to
+destination 1. It matches entries 1 and 3. If it recorded only entry 3, it would be free to go once the context
+read shows that context 9 belongs to destination 3, and could start a connect to destination 1 while entry 1 is
+still flushing. With the bit vector it still waits for entry 1.
+
+Per destination, work is strictly serial. The next entry on a destination reads the destination word at the
+earliest in the cycle after the older entry's write-back. Enqueues to one CONNECTING destination therefore go
+at one per five cycles at most. Enqueues to one CONNECTED destination each wait for the walk of the one before.
+Throughput comes from work on many destinations at once.
+
+Context pipeline
+================
+
+The context pipeline reads both macros of the context's bank (bank = context bit 0, address = context bits
+8:1) at issue, checks and corrects SEC-DED, applies the event, encodes, and writes both macros back exactly
+four cycles after issue. The issue logic reserves that write slot when it issues and never issues a read into
+a reserved slot, so the write-back never waits and the pipeline has no bypass. Dropped events and released
+candidates do not write. Two operations on one context never overlap, because the tracker orders them.
+
+Each bank serves at most four operations in eight cycles (four reads, then their four writes), so a stream of
+events to one bank runs at one every two cycles, and one to alternating banks at one per cycle.
+
+.. list-table:: Context word (120 data bits, 8 check bits)
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Use
+   * - 2:0
+     - state
+     - 0 FREE, 1 CONNECTING, 2 CONNECTED
+   * - 11:3
+     - destination
+     - Written at connect
+   * - 17:12
+     - generation count
+     - Raised at each connect and reconnect, kept at teardown, 0 after initialization
+   * - 21:18
+     - retry count
+     - 0 at connect, raised at each reconnect
+   * - 45:22
+     - remote id
+     - From the acknowledgment
+   * - 53:46
+     - last error code
+     - Status of the last error or timeout that acted on the context
+   * - 66:54
+     - connect time
+     - Time base at the last connect or reconnect request
+   * - 119:67
+     - reserved
+     - Written 0
+
+The 8 check bits are an extended Hamming code over the 120 data bits. The 128-bit codeword is split into the
+low macro (bits 63:0) and the high macro (bits 127:64), and its layout is fixed by the package functions
+``ctx_encode`` and ``ctx_decode``.
+
+The context pipeline sends connect requests through a connect queue in front of the ``conn`` output, because
+its write-back cannot wait for ``conn_ready``. The queue, like the arm queue, holds four entries. An entry is
+reserved at issue for every operation that may connect and is released at the write-back if unused. The tracker
+does not issue such an operation while fewer than two entries are free, because the free count it sees is one
+cycle old.
+
+Context allocation
+------------------
+
+Free contexts are kept in a 512-bit free map, all free after initialization. An enqueue claims the lowest free
+context at issue. If the destination turns out to be IDLE the context is used, and otherwise it is returned
+at the enqueue result, two cycles after issue. A teardown returns its context at its write-back.
+
+Chain manager and descriptor store
+==================================
+
+The chain manager keeps a destination word for each of the 512 destinations in two 256x34 macros (bank =
+destination bit 0, address = bits 8:1). It reads the word at the destination issue and writes it back exactly
+four cycles later, under the same reserved-slot rule as the context pipeline. The tracker keeps that
+reservation, and the chain manager writes without a conflict check.
+
+.. list-table:: Destination word (34 bits, no SEC-DED)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Use
+   * - 8:0
+     - head
+     - First descriptor of the chain
+   * - 17:9
+     - tail
+     - Last descriptor of the chain
+   * - 27:18
+     - count
+     - Descriptors in the chain, 0 to 512
+   * - 30:28
+     - state
+     - 0 IDLE, 1 CONNECTING, 2 CONNECTED
+   * - 33:31
+     - spare
+     - Written 0
+
+Descriptors live in two banks of two 256x64 macros, addressed by a 9-bit pointer (bank = bit 0, address =
+bits 8:1). The low macro holds the 64-bit descriptor. The high macro holds the next pointer, its own check
+bits and the descriptor's check bits, so linking a new tail rewrites only the high word of the old tail.
+
+.. list-table:: Descriptor high word
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 8:0
+     - Next pointer
+   * - 13:9
+     - SEC-DED of the next pointer (5 bits)
+   * - 21:14
+     - SEC-DED of the descriptor (8 bits)
+   * - 63:22
+     - Written 0, not covered by any code
+
+The free list is a stack threaded through the same next pointers. Its head and the head's next pointer are
+held in registers. A pop takes the head, moves the next pointer up and prefetches the new next pointer with one
+read of a high macro. A chain that has been walked is pushed back whole by one write of its last descriptor's
+high word, with the old free head as next pointer. The walk has already read that word, so the descriptor's
+check bits are known, and the push touches no live descriptor, even when the free list is empty.
+
+An enqueue appends its descriptor in the slot that it pops. It writes the new slot's low and high words and,
+if the chain was not empty, reads and rewrites the old tail's high word with the new next pointer. A chain is
+queued for a walk only after every link write of its descriptors is done, and the walker never reads a word
+that has a write pending. An assertion checks both.
+
+Free-descriptor credit and host-entry cap
+-----------------------------------------
+
+The intake keeps a credit counter of free descriptors. It is 512 after initialization, drops by one at every
+accepted host enqueue and rises by the count of each chain that returns to the free list. A host enqueue is
+accepted only while the credit is above zero, counting the enqueue in the port register, so every pop finds a
+slot. An assertion checks that the free list is never popped empty.
+
+Host enqueues may hold at most ``TRACKER_DEPTH - 4`` tracker entries (28 at the planned depth), again counting
+the one in the port register. The remaining four entries are always open to transport events and timeouts,
+which are the events that free contexts and descriptors. A flood of enqueues therefore cannot lock out the
+teardown that would let them drain.
+
+Flush engine and the chain walk
+===============================
+
+Chains wait in two walk queues of (head, count, status, entry) records, one for the completion stream and one
+for TX. The walker takes the next chain whose output stream is ready and reads one descriptor per cycle. The
+next chain starts in the cycle after the last descriptor of the one before, so back-to-back chains leave
+without a gap. The walk stops on the count, never on a null pointer. A stall in the middle of a chain stops the
+walker until that stream is ready again, and chains for the other stream wait with it. At the end of a chain
+the walker reports the entry to the tracker, which releases the destination key, and the chain goes back to
+the free list.
+
+The walk goes from the descriptor macro's ``rd_out`` through the bank select to the ``addr_in`` and ``ce_in``
+of the next read, in one cycle. It uses the raw next pointer. The pointer's SEC-DED is checked one stage later.
+On a corrected error the speculative read is dropped and the walk is replayed from the corrected pointer. An uncorrectable pointer or descriptor stops the walker and raises the uncorrectable-error
+cause. A corrected descriptor leaves with its data corrected.
+
+On the completion stream each descriptor leaves with bits 63:56 replaced by the status. On TX it leaves
+unchanged.
+
+Timeout sweeper
+===============
+
+The time base is a 13-bit counter that ticks every PRESCALE + 1 core cycles. A deadline is 16 bits: an armed
+bit (15), the two low bits of the generation count (14:13) and the time at which it expires (12:0). Two
+deadlines share a word of the 256x32 macro at address context bits 8:1, the even context in bits 15:0 and the
+odd one in bits 31:16. After initialization every deadline is disarmed.
+
+A connect or reconnect arms its context's deadline at now + TIMEOUT. Arming is a read-modify-write through a
+four-entry arm queue, which back-pressures the tracker in the same way as the connect queue. The sweep reads
+one word in every cycle that the arm queue leaves free, and at least one in every four cycles. A deadline is
+expired when it is armed and (now - time) mod 8192 < 4096. An expired deadline is disarmed by a write and
+becomes a timeout event through a four-entry timeout queue. When that queue is full, the deadline stays armed
+and fires on a later pass. A write is forwarded to every read of the same word that is issued before the write
+reaches the macro, so the two deadlines of a word never lose each other's update.
+
+Bounds
+------
+
+The sweep visits every word at least once in 256 x 4 = 1,024 cycles. PRESCALE is at least 3, so a tick is at
+least 4 cycles and a pass is at most 256 ticks. TIMEOUT is at most 2,047 ticks (11 bits). The comparison
+reads a deadline as expired for 4,096 ticks after its time, and as future for the 4,096 ticks before it.
+
+- A freshly armed deadline lies TIMEOUT ticks ahead, and 2,047 is below 4,096, so it never reads as expired
+  when armed.
+- A deadline is seen at most one pass (256 ticks) after its time while the timeout queue has room. A pass is
+  thus under a quarter of the 4,096-tick half range.
+- The remaining 3,840 ticks (at least 15,360 cycles) cover a full timeout queue. Only a tracker held full for
+  longer than that, for instance by a completion stream stalled for that long, makes a deadline read as
+  future again. It then fires one wrap (8,192 ticks) late and is never lost.
+
+With the reset values (PRESCALE 99, TIMEOUT 1000) a tick is 100 cycles (106.7 ns) and a connect times out
+after 106.7 us, plus at most one tick and one pass (about 1.2 us).
+
+Memories and their access budget
+================================
+
+Each macro is its own single port, so the two macros of a bank can serve different operations in one cycle.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 22 28 20 30
+
+   * - Macro
+     - Instances
+     - Word
+     - Accesses
+   * - 4 x fakeram_256x64
+     - ``u_ctx/u_mem_b0_lo``, ``u_ctx/u_mem_b0_hi``, ``u_ctx/u_mem_b1_lo``, ``u_ctx/u_mem_b1_hi``
+     - Context codeword, 64 bits of 128
+     - 1 read at issue, 1 write at issue + 4, for each context operation
+   * - 2 x fakeram7_256x34
+     - ``u_chain/u_state_b0``, ``u_chain/u_state_b1``
+     - Destination word
+     - 1 read, 1 write 4 cycles later, for each destination operation
+   * - 4 x fakeram_256x64
+     - ``u_chain/u_desc_b0_lo``, ``u_chain/u_desc_b0_hi``, ``u_chain/u_desc_b1_lo``,
+       ``u_chain/u_desc_b1_hi``
+     - Descriptor, or next pointer and check bits
+     - Walk: 1 read of both macros of a bank per descriptor. Enqueue: 1 low write, 1 high write of the new
+       slot, 1 read and 1 write of the old tail's high word, 1 prefetch read of a high word. Chain return: 1
+       high write.
+   * - 1 x fakeram7_256x32
+     - ``u_sweep/u_deadline``
+     - Two deadlines
+     - Sweep: 1 read. Arm: 1 read, 1 write. Fire: 1 write.
+
+The walk has first claim on the descriptor macros. Enqueues, links, prefetches and chain returns take the slots
+that it leaves free.
+
+Sustained enqueue rate
+----------------------
+
+The high descriptor macros set the sustained enqueue rate. An enqueue to a non-empty chain needs four accesses
+of a high macro (new slot, old tail read and write, prefetch), and its descriptor later needs one more for the
+walk and a share of the chain return. The two high macros give two accesses per cycle. We derive:
+
+- without a walk running and with the banks evenly used, about 0.5 enqueues per cycle;
+- while the walker reads one descriptor every cycle, it holds one high macro in each cycle, which leaves about
+  one access per cycle and about 0.25 enqueues per cycle;
+- when every access falls in one bank, half of these figures.
+
+The destination macros (one operation per bank every two cycles) and the tracker (one issue per cycle) allow
+more. The intake still accepts one event per cycle into the tracker, and the tracker absorbs the difference
+until it fills. These rates are derived from the access budget and are *to be confirmed by the bench*: the
+flush-storm run reports the sustained enqueue rate as ``FIGURE enqueue_sustained_per_cycle`` (*planned*).
+
+The two one-cycle paths
+=======================
+
+The statement of work fixes two paths at one cycle each: the chain walk and the tracker check.
+
+Chain walk
+----------
+
+The loop runs from ``rd_out`` of a high descriptor macro through the bank select and address mux to
+``addr_in`` and ``ce_in`` of the next read. Its budget at SS is:
+
+.. list-table:: Chain walk budget at SS
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 1,067
+   * - Setup uncertainty
+     - -30
+   * - Macro clock to output (218 ps typical, plus the 10% derate of a typical-only view)
+     - -240
+   * - Bank select and address mux
+     - -150
+   * - Wire inside the descriptor cluster
+     - -40
+   * - Macro setup
+     - -55
+   * - 5% OCV on the 430 ps of data path
+     - -22
+   * - Left
+     - 530
+   * - Hold buffers on the shared address nets, unshared clock path
+     - about -160
+   * - Margin
+     - about 370
+
+The loop starts and ends on macros of one cluster on one branch of the clock tree, so their clock arrivals
+nearly cancel. The macro figures rest on a typical-only SRAM model and are estimates. The placed figure is
+*planned*.
+
+Tracker check
+-------------
+
+The hit check compares one registered key pair (9-bit destination with its known bit, 9-bit context) against
+every entry and registers the dependency vector and the stall decision. A 9-bit equality is three levels
+(XOR, then a two-level AND tree), masking with valid, known and older is two more, and the OR over 32 entries
+for the stall decision is three. With the free entry found a cycle ahead, this is about ten levels against the
+budget of 12 to 14 levels at SS that we use for every stage. The placed figure is *planned*.
+
+Every port is registered next to its pin, so a port path is one wire and one register deep. The external
+delays are given in the interface document.
+
+Initialization
+==============
+
+When the core reset is released, an initialization pass writes every word of every macro in 256 cycles, one
+address per cycle in all 11 macros at once:
+
+- contexts FREE with count 0 and valid check bits;
+- destinations IDLE with head, tail and count 0;
+- descriptor low words 0 and high words with next pointer = own pointer + 1 and valid check bits, so that the
+  free list threads all 512 slots from head 0;
+- deadlines disarmed (word 0).
+
+The free map is all free, the credit counter is 512 and the tracker is empty. The core then requests its
+configuration from the APB side and becomes ready when it arrives. The stream ports stay not ready until then.
+With the two synchronizer crossings at a 100 MHz ``pclk`` the core is ready about 320 core cycles after
+``rst_n`` rises. The measured figure is *planned* (core reset run). The pass-through keeps running throughout.
+
+Resets
+======
+
+Each domain has its own asynchronous reset input, ``rst_n`` for the core and ``presetn`` for the APB side.
+``u_reset`` synchronizes each one with asynchronous assertion and synchronous release, and every other flop
+takes a synchronous reset from that synchronizer, because the kit's scan flops have no reset pin. The
+pass-through has no reset, since it is the NIC's receive path and must not stop with the ERU. Its output valid
+is known two cycles after the first clock edges following power-up. Each stream ready output is its port flop
+ANDed with the asynchronously asserted core reset, so a reset that starts in the middle of a cycle completes no
+handshake at the next edge.
+
+Core reset alone
+----------------
+
+.. list-table:: Core reset alone (``rst_n`` low, ``presetn`` high)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Port or register
+     - While ``rst_n`` is low
+     - After ``rst_n`` rises
+   * - ``host_ready``, ``tev_ready``
+     - Low from the moment ``rst_n`` falls
+     - Low through initialization until the core is configured
+   * - ``cpl_valid``, ``tx_valid``, ``conn_valid`` and their data
+     - Cleared at the first clock edge with ``rst_n`` low. A beat that was offered when ``rst_n`` fell may
+       still transfer at that edge.
+     - Low until new output exists
+   * - ``rxp_*`` to ``dma_*``
+     - Keeps passing, two cycles of latency
+     - Unchanged
+   * - Tracker, contexts, chains, descriptors, deadlines
+     - Discarded. Queued descriptors get no completion.
+     - Initialized as above
+   * - Counters
+     - Cleared
+     - Count from 0
+   * - STATUS
+     - Alive and ready read 0 once the fall has crossed (within four ``pclk`` cycles)
+     - Alive reads 1 once the rise has crossed, ready once configured. The epoch advances by one when alive
+       rises.
+   * - PRESCALE, TIMEOUT, MAX_RETRY, ERRINJ
+     - Keep their values. Writes end with ``apb_pslverr`` and have no effect.
+     - Sent to the core when it requests its configuration
+   * - COUNT reads
+     - End with ``apb_pslverr``. A read already waiting ends with ``apb_pslverr``.
+     - Served by the core, counting from 0
+   * - ID, IRQ_STATUS, IRQ_ENABLE, ``apb_irq``
+     - Unchanged, accesses as usual. No cause is raised by the reset itself.
+     - Unchanged
+
+The host learns of a core reset from STATUS (alive falls, the epoch changes) and must treat every descriptor
+that was queued as lost.
+
+APB reset alone
+---------------
+
+.. list-table:: APB reset alone (``presetn`` low, ``rst_n`` high)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Port or register
+     - While ``presetn`` is low
+     - After ``presetn`` rises
+   * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``, ``apb_irq``
+     - Cleared at the first ``pclk`` edge. No access completes.
+     - The first access may start in the first cycle
+   * - PRESCALE, TIMEOUT, MAX_RETRY, ERRINJ, IRQ_STATUS, IRQ_ENABLE
+     - Reset values
+     - Reset values until written. The core keeps its last applied configuration, so software must write
+       every configuration register again. The first write sends the whole configuration.
+   * - STATUS
+     - Reads 0
+     - Alive, ready and epoch follow the core within four ``pclk`` cycles. The epoch is taken from the core.
+   * - Stream ports, pass-through, tracker, counters
+     - Running on the last applied configuration
+     - Unchanged
+   * - Interrupt causes
+     - Causes raised in the core are lost
+     - Collected again
+
+What each side sees of the other's reset follows from three rules for the crossings. Each side sends an alive
+level, which falls at once when that side's reset is asserted. A receiver ignores toggles and re-bases its edge
+detector on the synchronized input while either side is not alive. Received toggles pass through two more flops
+than alive, so the fall of alive always arrives first, even when two synchronizers resolve one cycle apart.
+A reset of one side therefore never loads defaults, raises a false interrupt or leaves an access hanging on
+the other side.
+
+A core that is not configured repeats its configuration request each time it sees the APB side's alive level
+rise, so a request made during an APB reset is not lost.
+
+Epoch
+-----
+
+The epoch is two bits held in the APB domain. It advances by one each time the APB side sees the core's alive
+level rise, and it goes to the core with the configuration. Because the remote targets are not reset with the
+core, an acknowledgment for a connection made before a core reset can arrive after it. It then carries the old
+epoch and is dropped, even when the context and the count match.
+
+After an APB reset alone, the APB side takes the epoch back from the core, which reports the epoch that it
+applies once it is configured. Without that, a core reset after an APB reset could reuse the epoch of the
+connections that were open before it. With core resets alone, an epoch comes back only at every fourth
+reset. When both domains are reset together the epoch restarts, and the NIC must then let stale
+responses drain (one network round trip) before it sends new connections through the block.
+
+Clocks, modes and test
+======================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Clock
+     - Source
+     - Modes
+     - Period
+   * - ``clk``
+     - Port ``clk``
+     - func
+     - 1.0667 ns
+   * - ``pclk``
+     - Port ``pclk``, asynchronous to ``clk``
+     - func
+     - 10 ns
+   * - ``tclk``
+     - Port ``clk``, driven by the tester
+     - shift, capture
+     - 1.25 ns
+   * - ``scan_g0`` to ``scan_g3``
+     - The four group clock gates in ``u_test``
+     - shift, capture
+     - 5 ns
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Group gates
+   * - func
+     - 0
+     - 0
+     - All enabled
+   * - shift
+     - 1
+     - 1
+     - Group g enabled when ring bit g is set, so group g shifts 1.25 ns after group g - 1
+   * - capture
+     - 1
+     - 0
+     - All four enabled together when ring bit 0 is set, one pulse every 5 ns
+
+The ring counter is four one-hot flops on the ungated clock. It runs while ``test_mode`` is high and rests at
+bit 0 otherwise. The four group gates sit at the root of the core clock, and their outputs ``clk_group[3:0]``
+clock the whole core. In shift, group g is the generated clock with ``-edges {1+2g 2+2g 9+2g}`` on ``tclk``,
+and in capture all four use ``-edges {1 2 9}``. The shift and capture clocks are generated from a
+combinational generated clock at each gate output, so their latency is not traced through the enable flops.
+The ``pclk`` domain is clocked through ``eru_clock_mux`` by ``pclk`` in functional mode and by group 3's clock
+in the test modes, and all of its flops belong to group 3.
+
+The timer passes no edge through a clock gate whose enable is held at 1. The flow's constraints therefore leave
+``test_mode`` and ``scan_en`` free and time every register, and only the sign-off mode files set them by case
+analysis.
+
+``u_test`` registers ``scan_en`` on the ungated clock at each frame boundary, as the ring returns to bit 0.
+This frame-registered copy, not the port, selects the gate pattern and drives the SRAM wrappers, the test
+enable of unit clock gates and, once stitched, the scan enable of every scan flop. When it changes, all four
+group gates stay closed for one whole frame (four ring steps, 5 ns) before the new pattern starts. Every group
+therefore shifts and captures with a settled scan enable, no frame pulses all groups at once while they shift,
+and the copy has a whole frame to reach its loads. The tester changes ``scan_en`` at least one frame ahead of
+the frame in which it should apply.
+
+Scan chains
+-----------
+
+There are sixteen chains, four per group, with lengths within one flop of each other. The four groups hold
+equal numbers of scan flops. They are assigned in the layout by location, as four vertical slices from west to
+east after a first global placement, with the ``pclk`` domain counted into group 3. Every flop is then clocked
+by the gate of its group, and a chain is stitched by location inside its slice. A chain never leaves its group,
+so no chain hop crosses the 1.25 ns stagger and no lockup latch is needed. A chain never ends on the first
+stage of a synchronizer. The ring counter (``u_test/ring*``) and the reset synchronizers (``u_reset/*``) are not
+scanned. The kit's scan flop has only a QN output, so chains invert at every flop, and the shift test allows
+for that.
+
+The RTL declares ``scan_in[15:0]``, ``scan_out[15:0]`` (tied to 0), ``scan_en`` and ``test_mode``. The flops are
+swapped for scan flops after the floorplan, and the chains are stitched in the layout database. The scan ports
+of each group are timed on that group's clock. The chain length is the scan-flop count divided by 16, *planned*
+from the first scan insertion.
+
+Clock tree
+----------
+
+Skew within each shift group is at most 80 ps, with the ``pclk`` flops counted in group 3. The ``pclk`` tree is
+built first, and the mux's test input gets the insertion delay that balances it within group 3. The macros'
+clock pins are clocked about 50 ps after the registers that drive them, so that most of the 50 ps hold into the
+fakeram pins is met by skew rather than by some 3,000 hold buffers. Hold is closed in every mode at both the SS
+and FF corners.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core area is the placed area at 52% starting utilization, counting the standard cells of the scan netlist
+and the macros, and the outline is 1.6:1 with the long side east-west:
+
+.. math::
+
+   A = \frac{A_{cells} + A_{macros}}{0.52}, \qquad W = \sqrt{1.6\,A}, \qquad H = W / 1.6
+
+The macros cover 6,719 um2: eight fakeram_256x64 at 16.72 x 42 um (5,618 um2), two fakeram7_256x34 at
+8.93 x 42 um (750 um2) and one fakeram7_256x32 at 8.36 x 42 um (351 um2). The planning figure assumes
+6,516 um2 of standard cells (50,000 cells at about 0.13 um2 each), which gives A = 25,450 um2 and an outline
+of about 202 x 126 um of core. These are planning figures, *recomputed after the first synthesis* from the
+scan netlist's cell area. The placed utilization is then checked in CI against the 52% target.
+
+Macro rows and channels
+-----------------------
+
+The macros sit in two rows along the north and south edges, 42 um deep each, which leaves a middle band of
+about 42 um. They stand in facing pairs. A fakeram has all its pins on M4 on one vertical side, so one macro of
+each pair is mirrored (MY) and both pin sides face a shared channel. No macro is rotated. Each channel holds its
+pair's interface registers, hold buffers and, for the descriptor store, the walk's select and address path.
+
+A channel is sized from its cells and rows and is at least 14 um wide, because rows under 14 um beside a macro
+get no taps. A pair's interface is about 280 flops (address, write data and enables in, read data out, for
+two macros) plus about 300 hold buffers, roughly 110 um2. A 14 um channel with 2 um halos keeps 10 um of rows
+over 42 um, 420 um2, so it is about a quarter full. Larger logic stays out of the channels.
+
+.. list-table:: Macro rows, west to east
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Row
+     - Contents
+   * - North
+     - 15 um free for the pass-through, the APB registers and the rest of the flush engine under the north
+       pins, then the descriptor store as two facing pairs (bank 0 low and high, bank 1 low and high), then
+       15 um free for the pass-through
+   * - Middle band
+     - Intake and tracker at the centre, the chain manager between the tracker and the descriptor store, the
+       context pipeline's logic above the context store
+   * - South
+     - 15 um free, the context store as two facing pairs (bank 0, bank 1), the destination-state pair, the
+       deadline macro with a channel of its own, 15 um free
+
+The south row needs 4 x 16.72 + 2 x 8.93 + 8.36 = 93.1 um of macros and four channels of 14 um, about 150 um,
+plus the two free ends, about 180 um of the 202 um. The north row needs about 95 um for the descriptor store,
+which leaves about 75 um (3,100 um2) of the row for the flush engine and the APB registers, whose cells need
+about 1,200 um2. The completion output is a short hop north of the flush engine, and the TX output crosses the
+middle band to the south pins.
+
+Pins
+----
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 15 55 15 15
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layers
+   * - West
+     - Pass-through in
+     - 577
+     - M4, M6
+   * - East
+     - Pass-through out
+     - 577
+     - M4, M6
+   * - North
+     - Host, completion, APB, test, clocks and resets
+     - 261
+     - M5, M7
+   * - South
+     - Transport, TX, connect
+     - 166
+     - M5, M7
+
+The pass-through pins are spread over the whole west and east edges, and bit i enters and leaves at the same
+height, so each of the 577 wires runs straight across. Other pins sit over logic rather than over macros where
+the edge allows.
+
+Routing layers
+--------------
+
+Signals use M1 to M7, and M8 and M9 carry only power. M2, M4 and M6 are horizontal. The macros block M1 to M4,
+so over them the pass-through runs on M6. The block has about 2,600 M4 tracks and 1,970 M6 tracks across its
+height, and the 577 pass-through wires take about 13% of them. Over the two macro rows only M6 is open, and
+about 385 of the wires share its 1,310 tracks there, about 29%. North-south traffic between the macro rows and
+the middle band uses M5 and M7 and does not compete with the pass-through. M6 and M7 carry only sparse power
+straps to keep their tracks for signals.
+
+Power grid and IR drop
+======================
+
+The grid uses M1, M2 and M5 to M9. Rails are on M1 and M2. Straps on M5 also reach the macros' M4 supply pins.
+M6 and M7 carry sparse straps, and M8 and M9 are dense meshes, widest under and between the bumps. Each rail
+has its own bumps on a 50 um pitch over the block, about ten per rail, with the VDD and VSS arrays offset by half
+a pitch in both directions. A bump is modelled as feed points on the M9 straps under its 16 um pad, not as one
+point, because M9 is thin. The drop is also run with both arrays shifted by half a pitch, and the worse result
+is reported. The SRAM clusters sit under bumps of both rails.
+
+The static drop limit is 3% per rail at 1.25 times the power of each workload. Static drop is linear in
+current, so the limit at the workload's own power is 3% / 1.25 = 2.4%, which is the figure we check. The block
+is fed directly from its own bumps, so this level holds the whole budget.
+
+.. list-table:: IR workloads
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Workload
+     - Activity
+     - SRAMs
+   * - Flush storm (sign-off)
+     - Every destination torn down with the descriptor store full, while acknowledgments and new enqueues
+       arrive, from the bench's storm run
+     - All 11 accessed, 3.5 mW each
+   * - Shift with random fill
+     - One group per 800 MHz edge, half of its flops toggling, from a gate-level shift simulation
+     - All 11 idle, 0.3 mW each
+
+A first estimate gives about 55 mW for the storm on 0.0255 mm2, which is 2.2 W/mm2 at the workload's own power
+and 2.7 W/mm2 at 1.25 times it, with about 3.8 W/mm2 over the SRAM clusters. The measured drop of both
+workloads is *planned*.
+
+Threshold voltages
+==================
+
+LVT is the base flavour and gives the flops and clock buffers. SLVT is used only where timing needs it, at most
+35% of cells, counted by the project's own script in the final netlist.
+
+Verification
+============
+
+The specification and a SystemVerilog reference model come first. The model works at transaction level and
+serves as the scoreboard of the top-level testbench, which is self-checking, written from this specification
+apart from the RTL, and ends in ``BENCH PASS``. Where this specification leaves an order free, the model
+accepts each of the allowed outcomes and settles which one happened from what the ports show next.
+
+Bench runs
+----------
+
+The bench has at most twelve runs, under 40 seconds together. All of them are *planned*.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - Content
+     - Review rows
+   * - ``normal``
+     - Connect, acknowledge and drain on many destinations, enqueues during a drain and during a flush, order
+       of every destination's descriptors
+     - R3
+   * - ``storm``
+     - From an idle, configured block, first the intake burst, then the flush storm (64 destinations x 8
+       descriptors, every destination torn down while acknowledgments and new enqueues arrive), arms during
+       the storm, all 512 descriptors free at the end. Power workload.
+     - R6, R12
+   * - ``races``
+     - Timeout and enqueue to one destination in adjacent cycles, timeout against acknowledgment, all-older
+       matches with an unknown destination, late acknowledgment against a new allocation, two deadlines of one
+       word, events with unknown kinds
+     - R1, R15, second review 1 and 2
+   * - ``late_ack``
+     - Late acknowledgments to a torn-down context during a 300-descriptor flush, while other destinations
+       connect
+     - R11
+   * - ``stall``
+     - ``tx_ready`` low during a flush and ``cpl_ready`` low during a drain, stalls in the middle of a chain
+     - R14
+   * - ``sweeper``
+     - PRESCALE at 3, short timeouts that must fire on time while arms arrive, full timeout queue, pass-length
+       assertion
+     - R6
+   * - ``retry``
+     - Retryable errors up to MAX_RETRY, retries used up, MAX_RETRY 0, timeouts with retries left and used up
+     - 
+   * - ``core_reset``
+     - ``rst_n`` alone in the middle of a cycle during traffic, after odd and even numbers of configuration
+       writes, an access on every port in the first cycle after release, a COUNT read across the reset, an old
+       acknowledgment after the reset, pass-through beats throughout
+     - R4, R7, second review 4
+   * - ``apb_reset``
+     - ``presetn`` alone during traffic, after odd and even numbers of configuration writes, release swept
+       over the ``pclk`` phase, an access in the first cycle after release, configuration kept by the core
+     - R4, second review 5
+   * - ``secded``
+     - Single and double errors in each of the eight 256x64 macros through ERRINJ, walk replay on a corrected
+       pointer, interrupt causes and counters
+     -
+   * - ``registers``
+     - Reset values, read-only and unmapped addresses, the ``apb_pslverr`` cases, IRQ_STATUS set against clear,
+       every counter
+     -
+   * - ``intake_limits``
+     - Tracker full, host-entry cap, credit exhausted, transport events still accepted with the cap reached
+     -
+
+The bench prints three figures, all from the ``storm`` run:
+
+.. list-table:: Figures
+   :header-rows: 1
+   :widths: 35 50 15
+
+   * - Figure
+     - Definition
+     - Goal
+   * - ``FIGURE intake_events_per_cycle``
+     - From an idle, configured block, 24 events offered back to back on the host and transport streams.
+       Handshakes divided by the cycles from the first handshake to the last, both counted.
+     - at least 1.0
+   * - ``FIGURE flush_descriptors_per_cycle``
+     - In the flush storm with ``cpl_ready`` and ``tx_ready`` held high, descriptors leaving on both streams
+       divided by the cycles from the first of them to the last, both counted
+     - at least 1.0
+   * - ``FIGURE enqueue_sustained_per_cycle``
+     - Accepted host enqueues divided by cycles over the storm's enqueue phase, once the tracker has filled
+     - reported, no goal
+
+Because both ends are counted, a figure of 1.0 means a transfer in every cycle with no gap. The storm run also
+gives the switching activity for the power and IR analysis.
+
+Assertions
+----------
+
+The RTL carries assertions for the rules that the ports cannot show: the issue-to-write distance of 4 in the
+context pipeline and the chain manager, no read into a reserved write slot, the candidate assertion (no
+enqueue to an IDLE destination without a candidate), no pop of an empty free list, link writes before a walk
+and no walk read of a word with a write pending, the sweeper's pass length of at most 1,024 cycles, and no
+handshake while the core reset is asserted.
+
+Murphi models
+-------------
+
+The destination and context protocol is the block's main job, so it is model-checked ahead of the tracker and
+context pipeline RTL. ``make model`` runs two models outside CI, each at the smallest size at which requests
+collide (two destinations, two contexts, a few descriptors, a 2-bit generation):
+
+- the message model, with enqueue, connect request, acknowledgment, late acknowledgment, target error,
+  timeout, teardown, drain, flush and reconnect, in which a message that a state does not expect is an error;
+- the pipeline model of the tracker and context pipeline, cycle by cycle, with all their tables and only the
+  stalls and bypasses given here.
+
+Both check ownership of contexts and descriptors, data (every descriptor leaves once, on the right stream, with
+the right status), order per destination, and deadlock. Their results are *planned* and are entered in the
+table of results below.
+
+Other checks
+------------
+
+- Mutants of the RTL join CI once the bench passes, and a surviving mutant gets a better test.
+- Coverage is collected from RTL freeze on.
+- The bench runs on the RTL and on the netlists.
+- A scan shift simulation runs shift, capture and shift again through every chain, with the chains' inversion
+  allowed for.
+- A short four-state simulation checks that no control output is unknown after reset.
+- The project's own scripts check skew within each shift group (the ``pclk`` flops in group 3), utilization,
+  SLVT share, pin sides, macro orientation, channel widths, chains, routing layers and the shift workload's
+  IR drop.
+
+Results
+=======
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Figure
+     - Target
+     - Result
+   * - Cells at the chosen ``TRACKER_DEPTH``
+     - about 50,000
+     - *planned* (first synthesis)
+   * - Outline
+     - 1.6:1 at 52%
+     - *planned* (first synthesis)
+   * - Worst setup and hold slack, every mode, SS and FF, routed
+     - 0 ps or better
+     - *planned*
+   * - ``FIGURE intake_events_per_cycle``
+     - at least 1.0
+     - *planned* (``storm``)
+   * - ``FIGURE flush_descriptors_per_cycle``
+     - at least 1.0
+     - *planned* (``storm``)
+   * - ``FIGURE enqueue_sustained_per_cycle``
+     - about 0.25 in the storm (derived)
+     - *planned* (``storm``)
+   * - Message model
+     - no error, no deadlock
+     - *planned*
+   * - Pipeline model
+     - no error, no deadlock
+     - *planned*
+   * - Static IR drop, flush storm and shift
+     - at most 2.4%
+     - *planned*
+   * - SLVT share
+     - at most 35%
+     - *planned*
