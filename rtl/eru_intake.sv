@@ -3,8 +3,9 @@
 // Each stream lands in a two-entry buffer behind its port register, and the
 // arbiter moves one event per cycle into the tracker's input register, in
 // round-robin order tev, timeout, host. The intake counts the tracker entries
-// and free descriptors that it has handed out, so it never sends an event
-// that the tracker or the chain manager cannot take.
+// that it has handed out, and the host entries and free descriptors that it
+// has accepted, so it never takes an event that the tracker or the chain
+// manager cannot hold.
 
 module eru_intake
   import eru_pkg::*;
@@ -161,13 +162,9 @@ module eru_intake
   logic [COUNT_BITS-1:0] host_entries_used;
   logic [9:0]            desc_credits;
   logic                  tracker_space;
-  logic                  host_space;
-  logic                  credit_available;
 
   // A retire reported in this cycle has already freed its entry
   assign tracker_space = (entries_used < COUNT_BITS'(TRACKER_DEPTH)) | (retire_count != '0);
-  assign host_space = (host_entries_used < COUNT_BITS'(HOST_LIMIT)) | (retire_host_count != '0);
-  assign credit_available = desc_credits != 10'd0;
 
   // Round-robin arbiter
   logic       tev_known;
@@ -180,7 +177,7 @@ module eru_intake
   // An unknown transport event is dropped and needs no tracker entry
   assign request[TEV] = tev_pending & (tracker_space | ~tev_known);
   assign request[TIMEOUT] = timeout_pending & tracker_space;
-  assign request[HOST] = host_pending & tracker_space & host_space & credit_available;
+  assign request[HOST] = host_pending & tracker_space;
 
   always_comb begin
     grant = 3'b000;
@@ -326,12 +323,20 @@ module eru_intake
   //
   // The next cycle may bring one more arrival while ready is high, so ready
   // stays high only while the buffer will hold at most one item besides it.
+  // Host enqueues are counted against the credits and the host-entry cap at
+  // acceptance, and ready also keeps room for that unseen arrival.
 
-  logic host_ready_next;
-  logic tev_ready_next;
-  logic timeout_ready_next;
+  logic                  host_ready_next;
+  logic                  tev_ready_next;
+  logic                  timeout_ready_next;
+  logic [9:0]            desc_credits_next;
+  logic [COUNT_BITS-1:0] host_entries_next;
+  logic                  host_room;
 
-  assign host_ready_next = core_ready & ({1'b0, host_buffer_count_next} + {2'b0, host_ready_q} <= 3'd1);
+  assign desc_credits_next = desc_credits - 10'(host_arrived) + (desc_credit_return_valid ? desc_credit_return_count : 10'd0);
+  assign host_entries_next = host_entries_used + COUNT_BITS'(host_arrived) - retire_host_count;
+  assign host_room = (desc_credits_next > 10'(host_ready_q)) & (host_entries_next + COUNT_BITS'(host_ready_q) < COUNT_BITS'(HOST_LIMIT));
+  assign host_ready_next = core_ready & host_room & ({1'b0, host_buffer_count_next} + {2'b0, host_ready_q} <= 3'd1);
   assign tev_ready_next = core_ready & ({1'b0, tev_buffer_count_next} + {2'b0, tev_ready_q} <= 3'd1);
   assign timeout_ready_next = core_ready & (timeout_buffer_count_next <= 2'd1);
 
@@ -401,10 +406,8 @@ module eru_intake
   end
 
   // Entry and credit counts
-  logic host_admitted;
   logic event_admitted;
 
-  assign host_admitted = grant[HOST];
   assign event_admitted = next_event_valid;
 
   always_ff @(posedge clk) begin
@@ -415,8 +418,8 @@ module eru_intake
     end
     else begin
       entries_used <= entries_used + COUNT_BITS'(event_admitted) - retire_count;
-      host_entries_used <= host_entries_used + COUNT_BITS'(host_admitted) - retire_host_count;
-      desc_credits <= desc_credits - 10'(host_admitted) + (desc_credit_return_valid ? desc_credit_return_count : 10'd0);
+      host_entries_used <= host_entries_next;
+      desc_credits <= desc_credits_next;
     end
   end
 
