@@ -1,0 +1,18 @@
+# Scan capture mode for sign-off
+
+# All four groups pulse together on ring bit 0, once every 5 ns
+set scan_group_edges {{1 2 9} {1 2 9} {1 2 9} {1 2 9}}
+
+set constraints [file dirname [info script]]
+source [file join $constraints eru_clocks_test.sdc]
+
+# Capture: test clock controller on, scan enable low
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The tester holds pclk low in the test modes, where the APB side runs on scan_g3 through the pclk mux
+set_case_analysis 0 [get_ports pclk]
+
+source [file join $constraints eru_electrical.sdc]
+source [file join $constraints eru_ports_test.sdc]
+source [file join $constraints eru_resets.sdc]

@@ -1,0 +1,25 @@
+# Constraints for synthesis and layout: functional clocks with test_mode and scan_en left free
+#
+# A clock gate whose enable is held at 1 passes no edge in the timer, so holding test_mode would leave
+# the core untimed, and holding scan_en would leave shift paths without hold repair. Sign-off's mode
+# files set both.
+
+set constraints [file dirname [info script]]
+source [file join $constraints eru_clocks_func.sdc]
+
+# With test_mode free, clk would also reach the APB registers through the pclk mux and time their pclk
+# paths against the core clock. The flow times the APB side on pclk alone; the shift and capture files
+# time it on scan_g3, which is the only clock the mux passes there.
+set apb_clock_root [get_pins -of_objects [get_nets u_test.u_pclk_mux.clk_out] -filter "direction == output"]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk] $apb_clock_root
+
+source [file join $constraints eru_electrical.sdc]
+source [file join $constraints eru_ports_func.sdc]
+
+# test_mode is static during a test and scan_en changes a frame ahead of use; both get the tightest
+# functional budget so that the gate enables and scan enables are timed and repaired
+set_input_delay {*}$core_edge -max 400 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_edge -min 0 [get_ports {test_mode scan_en}]
+
+source [file join $constraints eru_crossings_func.sdc]
+source [file join $constraints eru_resets.sdc]
