@@ -1,0 +1,29 @@
+# Tool commands, included by the top Makefile
+#
+# gatesyn synthesizes, eqcheck proves the netlist against the RTL, poppy simulates, and laypnr runs
+# the layout stages (it takes OpenROAD's command line and Tcl).
+
+SYNTH_CMD = gatesyn
+EQ_CMD = eqcheck
+SIM_CMD = poppy
+PNR_CMD = laypnr
+
+# Pinned so that runs repeat on a shared machine; the netlist is the same at any thread count
+SYNTH_THREADS ?= 8
+EQ_THREADS ?= 8
+
+# Tool versions go into each stage's stamp, so a new tool reruns the stage
+SYNTH_VERSION := $(shell $(SYNTH_CMD) --version 2>/dev/null | head -n 1)
+EQ_VERSION := $(shell $(EQ_CMD) --version 2>/dev/null | head -n 1)
+PNR_VERSION := $(shell $(PNR_CMD) --version 2>/dev/null | head -n 1)
+
+# Synthesis: $(SYNTH_RUN) files=LIST out=DIR sdc=FILE [tracker_depth=N]
+SYNTH_RUN = $(SYNTH_CMD) tools/synth.tcl threads=$(SYNTH_THREADS)
+SYNTH_TOOL_FILES = tools/synth.tcl
+
+# Equivalence of a netlist with the RTL: $(EQ_RUN) NETLIST STAGES LIST DIR [TRACKER_DEPTH]
+EQ_RUN = EQ_THREADS=$(EQ_THREADS) tools/eqcheck.sh
+EQ_TOOL_FILES = tools/eqcheck.sh
+
+# Layout stages: OpenROAD's Tcl, run by the layout tool
+PNR_RUN = $(PNR_CMD) -no_splash -exit
