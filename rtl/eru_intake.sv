@@ -123,8 +123,10 @@ module eru_intake
   // Buffers behind the port registers
   //
   // A stream's item waits in its port register for one cycle and moves into
-  // the two-entry buffer if the arbiter does not take it. Ready is registered,
-  // so it drops while the buffer plus a possible arrival could exceed two.
+  // the two-entry buffer if the arbiter does not take it. The copy into the
+  // buffer's tail is made whether or not the arbiter takes the item, to keep
+  // the grant off the buffer's write enable, and only the count follows the
+  // grant.
 
   host_entry_t    host_buffer [2];
   logic [1:0]     host_buffer_count;
@@ -274,7 +276,7 @@ module eru_intake
   end
 
   always_ff @(posedge clk) begin
-    if (host_to_buffer) begin
+    if (host_arrived) begin
       host_buffer[host_buffer_head ^ host_buffer_count[0]] <= host_pin;
     end
   end
@@ -297,7 +299,7 @@ module eru_intake
   end
 
   always_ff @(posedge clk) begin
-    if (tev_to_buffer) begin
+    if (tev_arrived) begin
       tev_buffer[tev_buffer_head ^ tev_buffer_count[0]] <= tev_pin;
     end
   end
