@@ -1,0 +1,247 @@
+=============================
+Fulgurite-ERU design review
+=============================
+
+Each row is a fault found in the plan before the design work, with the case that shows it, its severity, the
+fix that the specification now holds, and the test or run that covers it. Rows R1 to R15 come from the first
+review of the plan and rows C1 to C5 from a second one. Rows D1 to D6 were found while the specification was
+written. A test or run marked *planned* does not exist yet. Bench runs are named as in the specification
+(Verification).
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A timeout for C enters at cycle 100 with only a context key, an enqueue to C's destination at 101 with
+       only a destination key. They do not hit. The enqueue raises the count from 5 to 6, the teardown flushes
+       5, and the sixth descriptor is never freed.
+     - serious
+     - An entry whose destination is not yet known matches every destination until its context read fills
+       it in.
+     - Pipeline model. Bench ``races``, timeout and enqueue to one destination in adjacent cycles
+       (*planned*).
+   * - R2
+     - Handshake 0, port register 1, hit check 2, issue 3 and a write at issue + 6 give 9 cycles, against
+       the limit of 8.
+     - serious
+     - Write-back exactly 4 cycles after issue, 7 after the handshake.
+     - Issue-to-write assertions in the context pipeline and the chain manager. Write-back latency measured
+       by the bench (*planned*).
+   * - R3
+     - An acknowledgment queues its 5 descriptors behind a 300-descriptor flush and retires. A later enqueue
+       finds the destination connected and reaches TX 280 cycles before the earlier 5.
+     - serious
+     - Every descriptor leaves through its chain, one walk per destination, and the acknowledgment keeps its
+       entry until its walk ends.
+     - Message model, order invariant. Bench ``normal``, enqueues during a drain (*planned*).
+   * - R4
+     - After three configuration writes the APB toggle is 1. ``presetn`` clears it, and the core sees an edge
+       and loads the defaults. A core reset likewise raises false interrupts, and a counter read across it
+       hangs.
+     - serious
+     - Alive levels in both directions, receivers re-based while the other side is not alive, the core asks
+       for its configuration after initialization, and a waiting read ends with ``apb_pslverr``.
+     - Bench ``core_reset`` and ``apb_reset``, each after odd and even write counts (*planned*).
+   * - R5
+     - The functional constraints hold ``test_mode`` at 0, so every root gate's enable is 1 and the timer
+       passes no edge through it. The whole core is untimed in the flow, and shift hops get no hold repair.
+     - serious
+     - The flow's constraints leave ``test_mode`` and ``scan_en`` free, the sign-off mode files set them, and
+       the test clocks hang from a combinational generated clock at each gate output.
+     - CI flow's check for unconstrained endpoints, ``signoff run --early`` in every mode (*planned*).
+   * - R6
+     - With one teardown per cycle in a storm, read-modify-writes for arming stop the sweep. A deadline not
+       visited for 4,096 ticks reads as future, and a sweep write and an arm of the partner deadline in one
+       word can re-arm or lose a deadline.
+     - serious
+     - No disarm on acknowledgment or teardown, an arm queue with back-pressure, one sweep read in every four
+       cycles, write forwarding, PRESCALE at least 3 and TIMEOUT at most 2,047 so that a pass is at most 256
+       ticks.
+     - Bench ``sweeper`` and ``storm``, timeouts that must fire on time, pass-length assertion (*planned*).
+   * - R7
+     - During a 100-cycle ``rst_n`` pulse the pass-through drops about 102 beats. A ready flop with a
+       synchronous reset stays high to the next edge and completes a handshake into a buffer being cleared.
+     - serious
+     - No reset in the pass-through. Each ready is the port flop ANDed with the asynchronously asserted
+       reset.
+     - Bench ``core_reset``, reset asserted in the middle of a cycle during traffic. Assertion of no
+       handshake in reset (*planned*).
+   * - R8
+     - At 2.2 W/mm2 with one bump per rail per 5,000 um2 fed at one point, scaling the kit's measured 2.7% at
+       1.6 W/mm2 gives about 7%, against 2.4%.
+     - serious
+     - Bumps of each rail on a 50 um pitch, offset by half a pitch, each fed over its 16 um pad, dense M8 and
+       M9, SRAM clusters under bumps, and a second run with the arrays shifted.
+     - Sign-off IR check on the flush storm at every full run. The project's shift-workload drop
+       (*planned*).
+   * - R9
+     - In shift, the ``pclk`` flops are clocked through the mux and a tree built in functional mode, which
+       nothing balances against group 3. Trees of 1,000 and 3,000 flops can differ by more than 80 ps.
+     - serious
+     - Build the ``pclk`` tree first and give the mux's test input the balancing delay.
+     - The project's group skew script in shift, with the ``pclk`` flops in group 3 (*planned*).
+   * - R10
+     - A 10 um channel with 2 um halos keeps 6 um rows, which get no taps. Its 252 um2 are half used by
+       interface registers and hold buffers, so the flush engine (about 520 um2) does not fit.
+     - moderate
+     - Channels sized from their cells, at least 14 um wide, and the flush engine in the free part of the north
+       row.
+     - Sign-off placement check and the project's floorplan check (*planned*).
+   * - R11
+     - With 28 host entries of 32, a teardown with a 300-descriptor chain and three late acknowledgments to
+       its context, the acknowledgments wait for the whole flush, and acknowledgments for healthy
+       destinations cannot enter.
+     - moderate
+     - A teardown drops its context key at the context write-back and keeps its destination key until the
+       flush ends.
+     - Bench ``late_ack`` (*planned*).
+   * - R12
+     - A pop reads the free head's next pointer, which the budget left out. A chain spliced behind the free
+       tail is overwritten by a pop's delayed write (40 descriptors leak), and with an empty list the splice
+       writes a live tail.
+     - moderate
+     - The free list is a stack with its head and next pointer in registers, and a chain is pushed whole by
+       one write of its last descriptor's high word.
+     - Message model, descriptor ownership. Bench ``storm``, all 512 descriptors free at the end (*planned*).
+   * - R13
+     - Group 3 shifts at 3.75 ns and capture comes at 5.0 ns, while ``scan_en`` also selects the gate
+       pattern. Case analysis times neither.
+     - moderate
+     - The gate pattern follows ``scan_en`` registered at the frame boundary, and the tester changes
+       ``scan_en`` a frame ahead. Extended by C3.
+     - Scan shift simulation, shift then capture then shift through every chain (*planned*).
+   * - R14
+     - A TX drain at the head of a single walk queue, with ``tx_ready`` low, stops completion flushes while
+       ``cpl_ready`` is high.
+     - moderate
+     - One walk queue per output stream, the walker taking the next chain whose stream is ready. A stall in
+       the middle of a chain still stops the walker, as the specification says.
+     - Bench ``stall`` (*planned*).
+   * - R15
+     - An acknowledgment is accepted at cycle 0 and the sweeper emits the context's timeout at 4 from a stale
+       read. The timeout waits behind the acknowledgment, then finds the context connected with the same
+       generation and tears it down.
+     - moderate
+     - A timeout acts only on a context that is still connecting with matching generation bits.
+     - Message model. Bench ``races``, timeout against acknowledgment (*planned*).
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Entry 1 is flushing destination 1. Entry 3 is a timeout with an unknown destination. Entry 4, an
+       enqueue to destination 1, matches both but records only the youngest, entry 3. Once entry 3 turns out
+       to belong to destination 3, entry 4 goes ahead and can connect while entry 1 still flushes.
+     - serious
+     - The hit check records all older matches as a bit vector. A bit clears when that entry finishes with the
+       resource or resolves to another destination, and a newly known destination is compared with every
+       older entry before destination work.
+     - Message model, and its variant with youngest-only matching, which must fail. Bench ``races``
+       (*planned*).
+   * - C2
+     - An enqueue issues at cycle 10 and allocates free context 7, writing it at 14. A late acknowledgment for
+       7 has its hit check at 10 and does not hit, since the enqueue has only a destination key. It reads the
+       old free word at 11, is dropped, but writes it back at 15 over the connecting state. The destination
+       then waits forever.
+     - serious
+     - The candidate context is claimed at issue and becomes the entry's context key. Dropped events and
+       released candidates never write.
+     - Pipeline model. Bench ``races``, late acknowledgment against a new allocation (*planned*).
+   * - C3
+     - The tester lowers ``scan_en`` a frame early, but only the gate pattern uses the registered copy. In
+       the last shift frame the groups pulse in turn while their scan muxes already select functional data,
+       which corrupts the pattern with untimed 1.25 ns captures. On the way back all groups are pulsed
+       together while shifting, beyond the peak current that the stagger protects.
+     - serious
+     - The frame-registered ``scan_en`` drives the scan enables, the SRAM wrappers and the unit clock gates,
+       and all four group gates stay closed for one frame after each change.
+     - Scan shift simulation running shift, capture and shift, with a check that no group pulses in the frame
+       after a change (*planned*).
+   * - C4
+     - Context 5, generation 1, is connecting to destination 1 when ``rst_n`` alone is pulsed. After
+       initialization a new connection to destination 2 takes context 5 and again sends generation 1. The
+       old acknowledgment from destination 1 then matches, and destination 2 is drained although it never
+       answered.
+     - serious
+     - A 2-bit epoch in the generation's upper bits, kept in the APB domain and advanced by each core reset.
+     - Bench ``core_reset``, with an old acknowledgment sent after the reset (*planned*).
+   * - C5
+     - The configuration toggle is 1 when ``presetn`` falls. Toggle and alive are cleared together, but their
+       synchronizers can resolve a cycle apart. If the toggle arrives first, the core sees an edge from a live
+       sender and loads the defaults. The same race can raise a false interrupt on a core reset.
+     - serious
+     - Alive falls with the asynchronously asserted reset, the core's alive stays low for at least 64 core
+       cycles, and received toggles pass through two more flops than alive.
+     - Bench ``apb_reset`` with ``presetn`` swept over the ``pclk`` phase and with the alive synchronizer's
+       output delayed by a cycle (*planned*).
+
+Found while writing the specification
+=====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The free map is empty while an enqueue still holds a candidate that it will release. A second enqueue,
+       to an IDLE destination, issues with no candidate, and the assertion that such a destination is never
+       IDLE fails.
+     - serious
+     - An enqueue does not issue while the free map is empty and a candidate is in flight.
+     - Message model, which found the same case (see the specification, Verification).
+   * - D2
+     - After an APB reset alone the epoch register restarts at 0 while the core keeps epoch 1. A later core
+       reset advances it to 1, and the old connections' responses match again, as in C4.
+     - serious
+     - After its own reset the APB side takes the epoch back from the core, which reports the epoch it
+       applies.
+     - Bench ``apb_reset`` followed by ``core_reset`` with old acknowledgments (*planned*).
+   * - D3
+     - The core finishes initialization while the APB side is in reset. Its configuration request is ignored,
+       and the core never becomes ready.
+     - serious
+     - A core that is not configured repeats its request each time the APB side's alive level rises.
+     - Bench ``apb_reset`` overlapping the core's initialization (*planned*).
+   * - D4
+     - An enqueue to a connected destination queues its walk before the old tail's link write has reached the
+       macro, and the walk follows the stale next pointer.
+     - serious
+     - A chain is queued only after its link writes are done, and the walker never reads a word with a write
+       pending.
+     - Assertion in the chain manager. Bench ``normal`` (*planned*).
+   * - D5
+     - A one-cycle ``rst_n`` pulse drops the core's alive level for a few core cycles, which the APB side can
+       miss. The epoch then does not advance and a waiting counter read hangs.
+     - serious
+     - The core's alive level rises only 64 core cycles after its reset is released.
+     - Bench ``core_reset`` with a one-cycle pulse (*planned*).
+   * - D6
+     - A tracker held full for more than 3,840 ticks keeps the timeout queue full, and an expired deadline
+       then reads as future.
+     - minor
+     - None. The deadline fires one wrap (8,192 ticks) late and is never lost. It needs the completion
+       stream stalled for over 15,000 cycles.
+     - None. Listed in the specification (Timeout sweeper).
