@@ -1,0 +1,69 @@
+# Fulgurite ERU build
+#
+# Each stage keeps a content stamp of its inputs and settings (scripts/stamp.py), so a stage is
+# redone when what it reads changes, not when a file's date does. Output goes under build/ only.
+
+SHELL := /bin/sh
+.DELETE_ON_ERROR:
+.PHONY: all synth eqcheck signoff-early clean FORCE
+
+all: synth
+
+include tools/tools.mk
+
+STAMP := python3 scripts/stamp.py
+DESIGN ?= design.json
+RTL_FILES := $(shell python3 scripts/design_files.py $(DESIGN))
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+# Leave empty to build the RTL's own TRACKER_DEPTH; set it only for trial builds
+TRACKER_DEPTH ?=
+
+# Synthesis
+SYNTH_DIR := build/synth
+SYNTH_SDC := constraints/eru_flow.sdc
+
+synth: $(SYNTH_DIR)/eru.v
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@$(STAMP) $@ --set "tool=$(SYNTH_VERSION)" --set "tracker_depth=$(TRACKER_DEPTH)" --set "sdc=$(SYNTH_SDC)" \
+	    $(DESIGN) $(RTL_FILES) $(CONSTRAINTS) /opt/signoff/sdc.tcl $(SYNTH_TOOL_FILES)
+
+$(SYNTH_DIR)/files.f: $(SYNTH_DIR)/inputs.stamp
+	python3 scripts/design_files.py $(DESIGN) > $@
+
+$(SYNTH_DIR)/eru.v: $(SYNTH_DIR)/inputs.stamp $(SYNTH_DIR)/files.f
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) files=$(SYNTH_DIR)/files.f out=$(SYNTH_DIR) sdc=$(SYNTH_SDC) \
+	    $(if $(TRACKER_DEPTH),tracker_depth=$(TRACKER_DEPTH)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/synth.log
+
+# Equivalence of the synthesized netlist with the RTL
+EQ_DIR := build/eqcheck
+
+eqcheck: $(EQ_DIR)/passed
+
+$(EQ_DIR)/inputs.stamp: $(SYNTH_DIR)/eru.v FORCE
+	@$(STAMP) $@ --set "tool=$(EQ_VERSION)" --set "tracker_depth=$(TRACKER_DEPTH)" \
+	    $(SYNTH_DIR)/eru.v $(DESIGN) $(RTL_FILES) $(EQ_TOOL_FILES)
+
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.stamp
+	rm -f $@
+	$(EQ_RUN) $(SYNTH_DIR)/eru.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/files.f $(EQ_DIR)/run $(TRACKER_DEPTH)
+	touch $@
+
+# Early sign-off of the constraints on the synthesized netlist
+signoff-early: $(SYNTH_DIR)/eru.v
+	signoff run signoff/eru.toml --early $(SYNTH_DIR)/eru.v --out build/signoff_early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) build/signoff_early
+
+FORCE:
+
+# Protocol models, outside CI
+-include model/model.mk
+
+# Floorplan and placement stages
+-include flow/layout.mk
