@@ -20,7 +20,7 @@ module eru_regs (
 
   // Core units
   input  logic        init_done,
-  input  logic [9:0]  count_increment,
+  input  logic [9:0][1:0] count_increment,
   input  logic [2:0]  irq_cause,
   input  logic        errinj_used,
   output logic        configured,

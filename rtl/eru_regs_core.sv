@@ -32,7 +32,7 @@ module eru_regs_core (
 
   // Core units
   input  logic        init_done,
-  input  logic [9:0]  count_increment,
+  input  logic [9:0][1:0] count_increment,
   input  logic [2:0]  irq_cause,
   input  logic        errinj_used,
   output logic        configured,
@@ -64,7 +64,7 @@ module eru_regs_core (
   logic        request_needed_q;
 
   // Counters
-  logic [9:0]  increment_q;
+  logic [9:0][1:0] increment_q;
   logic [31:0] counter [COUNTERS];
 
   // Interrupt causes
@@ -196,6 +196,9 @@ module eru_regs_core (
   end
 
   // Event counters
+  //
+  // Each counter takes up to three events a cycle, since several units can
+  // report a corrected or uncorrectable error in the same cycle.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       increment_q <= '0;
@@ -208,8 +211,8 @@ module eru_regs_core (
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         counter[index] <= '0;
-      end else if (increment_q[index]) begin
-        counter[index] <= counter[index] + 32'd1;
+      end else begin
+        counter[index] <= counter[index] + 32'(increment_q[index]);
       end
     end
   end
