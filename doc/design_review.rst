@@ -211,7 +211,7 @@ Found while writing the specification
        IDLE fails.
      - serious
      - An enqueue does not issue while the free map is empty and a candidate is in flight.
-     - Message model, which found the same case (see the specification, Verification).
+     - Message model (*planned*). Candidate assertion in the tracker (*planned*).
    * - D2
      - After an APB reset alone the epoch register restarts at 0 while the core keeps epoch 1. A later core
        reset advances it to 1, and the old connections' responses match again, as in C4.

@@ -58,7 +58,7 @@ Ports
      - in
      - 1, 64, 9
      - ``clk``
-     - Host enqueue: descriptor and destination
+     - Host enqueue, descriptor and destination
    * - ``host_ready``
      - out
      - 1
@@ -464,10 +464,10 @@ Same destination
      - Arbitration order. If the enqueue enters first, its descriptor is flushed with the error status. If the
        error enters first, the enqueue starts a new connection.
    * - Enqueue and a timeout of D's context (order free)
-     - Enqueue first: the descriptor joins the chain, and the timeout then reconnects (the chain leaves on TX
-       after the next acknowledgment) or tears down (the descriptor is flushed with status 8'hF0). Timeout
-       first: after a reconnect the descriptor joins the kept chain, after a teardown it starts a new
-       connection. In every case each descriptor leaves exactly once.
+     - If the enqueue enters first, the descriptor joins the chain, and the timeout then reconnects (the chain
+       leaves on TX after the next acknowledgment) or tears down (the descriptor is flushed with status
+       8'hF0). If the timeout enters first, the descriptor joins the kept chain after a reconnect, or starts a
+       new connection after a teardown. In every case each descriptor leaves exactly once.
    * - Acknowledgment of D's context and an enqueue to D
      - Entry order. Either the enqueue joins the chain that the acknowledgment drains, or it finds D CONNECTED
        and is walked after the drain.
@@ -482,9 +482,9 @@ Same context
    * - Requests
      - Outcome
    * - CONNECT_ACK and TARGET_ERROR with the current generation
-     - Entry order. Acknowledgment first: C connects and its chain is drained, then the error reconnects or
-       tears down. Error first: the error reconnects (raising the count) or frees C, and the acknowledgment is
-       then late and dropped.
+     - Entry order. If the acknowledgment enters first, C connects and its chain is drained, and the error
+       then reconnects or tears down. If the error enters first, it reconnects (raising the count) or frees C,
+       and the acknowledgment is then late and dropped.
    * - Two CONNECT_ACK with the current generation
      - The first connects C. The second finds C CONNECTED and is dropped.
    * - A late response and a new allocation of C
@@ -494,9 +494,9 @@ Same context
      - The response is dropped, since no current response can exist for a connection whose request has not
        left.
    * - Timeout and CONNECT_ACK of a connecting C (order free)
-     - Acknowledgment first: C connects and drains, and the timeout is dropped. Timeout first: C reconnects
-       (connect request kind 1) or, with the retries used up, is torn down with status 8'hF0, and the
-       acknowledgment is late and dropped. Exactly one of the two acts. A timeout never acts on a CONNECTED
+     - If the acknowledgment enters first, C connects and drains, and the timeout is dropped. If the timeout
+       enters first, C reconnects (connect request kind 1) or, with the retries used up, is torn down with
+       status 8'hF0, and the acknowledgment is late and dropped. Exactly one of the two acts. A timeout never acts on a CONNECTED
        context.
    * - Timeout and TARGET_ERROR of a connecting C (order free)
      - The first acts, as described in the specification. The second then finds a raised count or a FREE
@@ -551,6 +551,6 @@ Interrupt and error injection
 -----------------------------
 
 A cause and a clearing write at the same edge leave the bit set. An ERRINJ write while an earlier injection is
-armed replaces it. If the earlier injection is used while the write crosses, the order is free: either the new
+armed replaces it. If the earlier injection is used while the write crosses, the order is free. Either the new
 injection is applied at the next write to its macro, or its arm bit clears with the earlier use and it is
 never applied. The bench writes ERRINJ only while the arm bit reads 0.

@@ -119,7 +119,7 @@ Generation and epoch
    the APB domain and advanced each time the core comes out of reset. An acknowledgment or error whose
    generation differs from the context's, or that names a FREE context, is a late response. It is dropped,
    counted as a dropped event and writes nothing. A late response is told apart from a current one across 63
-   increments of the count and across one core reset.
+   increments of the count and across three core resets.
 
 Timeouts
    A timeout carries only the two low bits of the count that was current when the deadline was armed. It acts
@@ -131,8 +131,8 @@ No free context
    a candidate claimed by an earlier enqueue is still in flight, the enqueue waits. Once the free map is empty
    and no candidate is in flight, all 512 contexts belong to live connections, so every destination is
    CONNECTING or CONNECTED. The enqueue then issues with no candidate, and an assertion checks that its
-   destination is not IDLE. The message model found that without the wait the assertion fails (see
-   Verification).
+   destination is not IDLE. Without the wait the assertion can fail, because claimed candidates hide free
+   contexts for a few cycles (see the design review, D1).
 
 Descriptor store full
    The intake accepts a host enqueue only with a free-descriptor credit, so the free list never runs dry.
@@ -216,7 +216,7 @@ from the first synthesis, after which ``TRACKER_DEPTH`` (32 planned, 16 to 48 ac
      - 20
 
 The group clock column is the static assignment in the RTL. In the layout every flop is moved to the gate of
-the slice that it is placed in (see Test and scan). Every SRAM, clock gate, clock mux and synchronizer sits
+the slice that it is placed in (see Scan chains). Every SRAM, clock gate, clock mux and synchronizer sits
 behind a wrapper: ``eru_sram_256x64``, ``eru_sram_256x34``, ``eru_sram_256x32``, ``eru_clock_gate``,
 ``eru_clock_mux`` and ``eru_sync``. Each SRAM wrapper holds one macro as ``u_macro`` and keeps its chip enable
 and write enable low while the frame-registered scan enable is high.
@@ -229,7 +229,7 @@ not follow an access. The logic never uses ``rd_out`` except in the cycle after 
 Data flow and pipeline
 ======================
 
-Every accepted event holds one tracker entry from the cycle after it leaves its port register until its last
+Every accepted event holds one tracker entry from its entry into the tracker until its last
 write, or until the walk that it started has ended. The intake moves one event per cycle from its three streams
 into the tracker, in round-robin order (transport, timeout, host, starting at transport after a reset and
 rotating past each winner). A host enqueue also needs a free tracker entry, fewer than ``TRACKER_DEPTH - 4``
@@ -468,7 +468,8 @@ The free list is a stack threaded through the same next pointers. Its head and t
 held in registers. A pop takes the head, moves the next pointer up and prefetches the new next pointer with one
 read of a high macro. A chain that has been walked is pushed back whole by one write of its last descriptor's
 high word, with the old free head as next pointer. The walk has already read that word, so the descriptor's
-check bits are known, and the push touches no live descriptor, even when the free list is empty.
+check bits are known, and the push touches no live descriptor, even when the free list is empty. The chain's
+head becomes the free head, and the head's next pointer, which the walk read first, goes into the register.
 
 An enqueue appends its descriptor in the slot that it pops. It writes the new slot's low and high words and,
 if the chain was not empty, reads and rewrites the old tail's high word with the new next pointer. A chain is
@@ -501,8 +502,9 @@ the free list.
 
 The walk goes from the descriptor macro's ``rd_out`` through the bank select to the ``addr_in`` and ``ce_in``
 of the next read, in one cycle. It uses the raw next pointer. The pointer's SEC-DED is checked one stage later.
-On a corrected error the speculative read is dropped and the walk is replayed from the corrected pointer. An uncorrectable pointer or descriptor stops the walker and raises the uncorrectable-error
-cause. A corrected descriptor leaves with its data corrected.
+On a corrected error the speculative read is dropped and the walk is replayed from the corrected pointer. An
+uncorrectable pointer or descriptor stops the walker and raises the uncorrectable-error cause. A corrected
+descriptor leaves with its data corrected.
 
 On the completion stream each descriptor leaves with bits 63:56 replaced by the status. On TX it leaves
 unchanged.
@@ -516,12 +518,16 @@ deadlines share a word of the 256x32 macro at address context bits 8:1, the even
 odd one in bits 31:16. After initialization every deadline is disarmed.
 
 A connect or reconnect arms its context's deadline at now + TIMEOUT. Arming is a read-modify-write through a
-four-entry arm queue, which back-pressures the tracker in the same way as the connect queue. The sweep reads
-one word in every cycle that the arm queue leaves free, and at least one in every four cycles. A deadline is
-expired when it is armed and (now - time) mod 8192 < 4096. An expired deadline is disarmed by a write and
-becomes a timeout event through a four-entry timeout queue. When that queue is full, the deadline stays armed
-and fires on a later pass. A write is forwarded to every read of the same word that is issued before the write
-reaches the macro, so the two deadlines of a word never lose each other's update.
+four-entry arm queue, which back-pressures the tracker in the same way as the connect queue. The deadline macro
+runs a fixed frame of four cycles with two read slots, each followed three cycles later by the write-back of
+the word it read. The first read slot always reads the next word of the sweep. The second serves the arm queue,
+or sweeps too when the queue is empty. A pass over the 256 words therefore takes between 512 and 1,024 cycles,
+and at most one arm is taken every four cycles.
+
+A deadline is expired when it is armed and (now - time) mod 8192 < 4096. An expired deadline is disarmed in
+the write-back and becomes a timeout event through a four-entry timeout queue. When that queue is full, the
+deadline stays armed and fires on a later pass. The last write is forwarded to a read of the same word that
+missed it, so the two deadlines of a word never lose each other's update.
 
 Bounds
 ------
@@ -572,7 +578,8 @@ Each macro is its own single port, so the two macros of a bank can serve differe
    * - 1 x fakeram7_256x32
      - ``u_sweep/u_deadline``
      - Two deadlines
-     - Sweep: 1 read. Arm: 1 read, 1 write. Fire: 1 write.
+     - Four-cycle frame of two reads and their two write-backs, one read for the sweep and one for an arm or
+       the sweep
 
 The walk has first claim on the descriptor macros. Enqueues, links, prefetches and chain returns take the slots
 that it leaves free.
@@ -584,10 +591,10 @@ The high descriptor macros set the sustained enqueue rate. An enqueue to a non-e
 of a high macro (new slot, old tail read and write, prefetch), and its descriptor later needs one more for the
 walk and a share of the chain return. The two high macros give two accesses per cycle. We derive:
 
-- without a walk running and with the banks evenly used, about 0.5 enqueues per cycle;
-- while the walker reads one descriptor every cycle, it holds one high macro in each cycle, which leaves about
-  one access per cycle and about 0.25 enqueues per cycle;
-- when every access falls in one bank, half of these figures.
+- Without a walk running and with the banks evenly used, about 0.5 enqueues per cycle.
+- While the walker reads one descriptor every cycle, it holds one high macro in each cycle, which leaves about
+  one access per cycle and about 0.25 enqueues per cycle.
+- When every access falls in one bank, half of these figures.
 
 The destination macros (one operation per bank every two cycles) and the tracker (one issue per cycle) allow
 more. The intake still accepts one event per cycle into the tracker, and the tracker absorbs the difference
@@ -654,11 +661,11 @@ Initialization
 When the core reset is released, an initialization pass writes every word of every macro in 256 cycles, one
 address per cycle in all 11 macros at once:
 
-- contexts FREE with count 0 and valid check bits;
-- destinations IDLE with head, tail and count 0;
+- contexts FREE with count 0 and valid check bits,
+- destinations IDLE with head, tail and count 0,
 - descriptor low words 0 and high words with next pointer = own pointer + 1 and valid check bits, so that the
-  free list threads all 512 slots from head 0;
-- deadlines disarmed (word 0).
+  free list threads all 512 slots from head 0,
+- and deadlines disarmed (word 0).
 
 The free map is all free, the credit counter is 512 and the tracker is empty. The core then requests its
 configuration from the APB side and becomes ready when it arrives. The stream ports stay not ready until then.
@@ -706,9 +713,12 @@ Core reset alone
      - Alive and ready read 0 once the fall has crossed (within four ``pclk`` cycles)
      - Alive reads 1 once the rise has crossed, ready once configured. The epoch advances by one when alive
        rises.
-   * - PRESCALE, TIMEOUT, MAX_RETRY, ERRINJ
+   * - PRESCALE, TIMEOUT, MAX_RETRY
      - Keep their values. Writes end with ``apb_pslverr`` and have no effect.
      - Sent to the core when it requests its configuration
+   * - ERRINJ
+     - The arm bit clears, since the core's copy of the injection is gone. Writes end with ``apb_pslverr``.
+     - Not sent again. A new injection needs a new write.
    * - COUNT reads
      - End with ``apb_pslverr``. A read already waiting ends with ``apb_pslverr``.
      - Served by the core, counting from 0
@@ -747,7 +757,9 @@ APB reset alone
      - Collected again
 
 What each side sees of the other's reset follows from three rules for the crossings. Each side sends an alive
-level, which falls at once when that side's reset is asserted. A receiver ignores toggles and re-bases its edge
+level, which falls at once when that side's reset is asserted. The core's alive level rises 64 core cycles after
+its reset is released, so even a one-cycle ``rst_n`` pulse holds it low for at least six ``pclk`` cycles and the
+APB side never misses a core reset. A receiver ignores toggles and re-bases its edge
 detector on the synchronized input while either side is not alive. Received toggles pass through two more flops
 than alive, so the fall of alive always arrives first, even when two synchronizers resolve one cycle apart.
 A reset of one side therefore never loads defaults, raises a false interrupt or leaves an access hanging on
@@ -1111,8 +1123,8 @@ context pipeline RTL. ``make model`` runs two models outside CI, each at the sma
 collide (two destinations, two contexts, a few descriptors, a 2-bit generation):
 
 - the message model, with enqueue, connect request, acknowledgment, late acknowledgment, target error,
-  timeout, teardown, drain, flush and reconnect, in which a message that a state does not expect is an error;
-- the pipeline model of the tracker and context pipeline, cycle by cycle, with all their tables and only the
+  timeout, teardown, drain, flush and reconnect, in which a message that a state does not expect is an error,
+- and the pipeline model of the tracker and context pipeline, cycle by cycle, with all their tables and only the
   stalls and bypasses given here.
 
 Both check ownership of contexts and descriptors, data (every descriptor leaves once, on the right stream, with
