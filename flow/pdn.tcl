@@ -103,3 +103,7 @@ foreach {name shift} [list eru_power_sources.toml 0.0 eru_power_sources_shifted.
     set counts [write_sources $::env(POWER_SOURCES_DIR)/$name $shift]
     puts "pdn: $name: [join $counts { }] (rail, bumps, feed points)"
 }
+
+# Every shape of both rails, macros' pins included, reaches the grid
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -12,3 +12,6 @@ set worst [sta::worst_slack -max]
 set total [sta::total_negative_slack -max]
 puts [format "place: worst setup slack %.1f ps, total negative slack %.1f ps (SS, placement parasitics)" $worst $total]
 report_design_area
+
+# Congestion from a global route of the placed cells; the database is already written without it
+global_route -allow_congestion -verbose

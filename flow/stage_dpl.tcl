@@ -8,6 +8,9 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 write_db $::env(STAGE_DIR)/4_dpl.odb
 write_def $::env(STAGE_DIR)/4_dpl.def
