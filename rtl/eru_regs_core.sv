@@ -67,6 +67,9 @@ module eru_regs_core (
   logic [9:0][1:0] increment_q;
   logic [31:0] counter [COUNTERS];
 
+  // Error injection
+  logic        errinj_armed;
+
   // Interrupt causes
   logic [2:0]  irq_pending;
   logic [4:0]  irq_slot_timer;
@@ -156,20 +159,30 @@ module eru_regs_core (
     end
   end
 
+  // The units take the arm as a pulse with the fields beside it. The level
+  // here only decides whether a use is reported back to the APB side.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       errinj_arm <= 1'b0;
+    end else begin
+      errinj_arm <= config_edge & config_errinj_load & config_errinj[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      errinj_armed <= 1'b0;
     end else if (config_edge & config_errinj_load) begin
-      errinj_arm <= config_errinj[0];
+      errinj_armed <= config_errinj[0];
     end else if (errinj_used) begin
-      errinj_arm <= 1'b0;
+      errinj_armed <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       errinj_used_toggle <= 1'b0;
-    end else if (errinj_used & errinj_arm) begin
+    end else if (errinj_used & errinj_armed) begin
       errinj_used_toggle <= ~errinj_used_toggle;
     end
   end
