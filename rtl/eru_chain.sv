@@ -968,14 +968,18 @@ module eru_chain
   assign walk_read_slot = walk_read_raw ? raw_pointer : walk_read_pointer;
   assign raw_pointer_clean = pointer_syndrome(raw_pointer, walk_bank ? high_read_data[1][13:9] : high_read_data[0][13:9]) == '0;
 
+  logic [1:0] operation_position [OPERATION_DEPTH];
+  logic [1:0] return_position [RETURN_DEPTH];
+
   always_comb begin
     walk_read_pending = 1'b0;
     for (int slot = 0; slot < OPERATION_DEPTH; slot++) begin
-      if (3'((2'(slot) - operation_head)) < operation_count) begin
+      operation_position[slot] = 2'(slot) - operation_head;
+      if (3'(operation_position[slot]) < operation_count) begin
         if (operation_link[slot] && operation_tail[slot] == walk_read_slot) begin
           walk_read_pending = 1'b1;
         end
-        if (3'((2'(slot) - operation_head)) >= operation_written && operation_pointer[slot] == walk_read_slot) begin
+        if (3'(operation_position[slot]) >= operation_written && operation_pointer[slot] == walk_read_slot) begin
           walk_read_pending = 1'b1;
         end
       end
@@ -1022,7 +1026,8 @@ module eru_chain
   always_comb begin
     descriptors_returning = '0;
     for (int slot = 0; slot < RETURN_DEPTH; slot++) begin
-      if (3'((2'(slot) - return_read)) < return_fill) begin
+      return_position[slot] = 2'(slot) - return_read;
+      if (3'(return_position[slot]) < return_fill) begin
         descriptors_returning = descriptors_returning + return_count[slot];
       end
     end

@@ -61,7 +61,7 @@ module eru_flush
   output logic                   error_uncorrectable
 );
 
-  localparam int OUTPUT_DEPTH = 6;
+  localparam int OUTPUT_DEPTH = 7;
   localparam int CREDITS = OUTPUT_DEPTH + 1;
   localparam int RETURN_CREDITS = 4;
 
@@ -447,8 +447,9 @@ module eru_flush
   logic [1:0]           buffer_pop;
   logic [1:0]           handshake;
 
-  // The ready pins only move the port register and the read side of the buffer. A word that arrives while
-  // the port holds one always goes into the buffer, which costs one bubble after the buffer runs empty.
+  // Every arriving word is written at the buffer's write slot, and the slot is kept only when the word
+  // cannot go straight to the port. The ready pins so reach only the port register and the buffer's
+  // pointers, not the enables of the buffer words.
 
   assign port_ready[COMPLETION] = cpl_ready;
   assign port_ready[TX] = tx_ready;
@@ -458,14 +459,14 @@ module eru_flush
       port_take[stream] = !port_valid[stream] || port_ready[stream];
       buffer_nonempty[stream] = buffer_fill[stream] != '0;
       stream_write[stream] = fix_write && fix_stream == stream[0];
-      buffer_push[stream] = stream_write[stream] && (buffer_nonempty[stream] || port_valid[stream]);
+      buffer_push[stream] = stream_write[stream] && (buffer_nonempty[stream] || !port_take[stream]);
       buffer_pop[stream] = buffer_nonempty[stream] && port_take[stream];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < 2; stream++) begin
-      if (buffer_push[stream]) begin
+      if (stream_write[stream]) begin
         buffer_word[stream][buffer_write[stream]] <= fix_word;
       end
       if (port_take[stream]) begin
@@ -484,7 +485,7 @@ module eru_flush
       end
       else begin
         if (port_take[stream]) begin
-          port_valid[stream] <= buffer_nonempty[stream] || (stream_write[stream] && !port_valid[stream]);
+          port_valid[stream] <= buffer_nonempty[stream] || stream_write[stream];
         end
         if (buffer_pop[stream]) begin
           buffer_read[stream] <= buffer_read[stream] == 3'(OUTPUT_DEPTH - 1) ? 3'd0 : buffer_read[stream] + 3'd1;
@@ -513,8 +514,8 @@ module eru_flush
       end
       else begin
         handshake[stream] <= port_valid[stream] && port_ready[stream];
-        credit_back[stream] <= 2'(handshake[stream]) + 2'(kill && tag_1.valid && tag_1.stream == stream[0]) + 2'(kill && consume[stream]);
-        credit[stream] <= credit[stream] - 4'(consume[stream]) + 4'(credit_back[stream]);
+        credit_back[stream] <= 2'(kill && tag_1.valid && tag_1.stream == stream[0]) + 2'(kill && consume[stream]);
+        credit[stream] <= credit[stream] - 4'(consume[stream]) + 4'(handshake[stream]) + 4'(credit_back[stream]);
       end
     end
   end
