@@ -1,0 +1,85 @@
+# Fulgurite ERU: the specification's limits for the eru block
+kind = "block"
+kit = "asap7"
+
+# Twice the planned 50,000 cells, as a ceiling on synthesis
+cells = 100000
+
+[limits]
+# 3% per rail at 1.25 times the workload's power; static drop scales with current, so 3 / 1.25
+ir_drop_pct = 2.4
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Functional mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.066667
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# Shift and capture: the tester's clock on port clk and the four group clocks
+[[timing.clock]]
+name = ["tclk"]
+modes = ["shift", "capture"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["scan_g0", "scan_g1", "scan_g2", "scan_g3"]
+modes = ["shift", "capture"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.030]
+
+# Any other clock, such as one generated inside the block, in any mode
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.010, 0.030]
+
+# Drive and load of every port, in every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+# Functional port budgets: external delay, counted from the mean clock arrival at the registers
+[[timing.port]]
+name = ["rxp_*", "dma_*"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["host_*", "cpl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["tev_*", "tx_*", "conn_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# Stated throughput, from the bench's FIGURE lines
+[[goal]]
+figure = "bench_intake_events_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_flush_descriptors_per_cycle"
+min = 1.0
