@@ -1,0 +1,29 @@
+# Floorplan and scan targets held on the placed design, and the check's own negative case
+
+.PHONY: check-floorplan check-floorplan-negative
+
+CHECK_DIR := build/check
+
+check-floorplan: $(LAYOUT_DIR)/4_dpl.odb flow/check_floorplan.tcl
+	mkdir -p $(CHECK_DIR)
+	CHECK_STAGE=floorplan CHECK_DB=$(LAYOUT_DIR)/1_floorplan.odb CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.rpt \
+	    CHECK_SETUP=flow/setup.tcl $(PNR_RUN) flow/check_floorplan.tcl > $(CHECK_DIR)/floorplan_stage.log 2>&1 \
+	    || { grep check_floorplan: $(CHECK_DIR)/floorplan_stage.log; tail -n 5 $(CHECK_DIR)/floorplan_stage.log; exit 1; }
+	CHECK_DB=$(LAYOUT_DIR)/4_dpl.odb CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.rpt \
+	    CHECK_SETUP=flow/setup.tcl $(PNR_RUN) flow/check_floorplan.tcl > $(CHECK_DIR)/placed.log 2>&1 \
+	    || { grep check_floorplan: $(CHECK_DIR)/placed.log; tail -n 5 $(CHECK_DIR)/placed.log; exit 1; }
+	@grep -h 'check_floorplan: PASS utilization' $(CHECK_DIR)/floorplan_stage.log
+	@grep -h check_floorplan: $(CHECK_DIR)/placed.log
+
+# A turned macro, a pin on the wrong edge and signals allowed on M9 must each be caught
+check-floorplan-negative: $(LAYOUT_DIR)/4_dpl.odb flow/check_floorplan.tcl tests/cases/floorplan_damage.tcl
+	mkdir -p $(CHECK_DIR)
+	DAMAGE_IN=$(LAYOUT_DIR)/4_dpl.odb DAMAGE_OUT=$(CHECK_DIR)/damaged.odb \
+	    $(PNR_RUN) tests/cases/floorplan_damage.tcl > $(CHECK_DIR)/damage.log 2>&1
+	if CHECK_DB=$(CHECK_DIR)/damaged.odb CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.rpt \
+	    CHECK_SETUP=tests/cases/setup_bad_layers.tcl $(PNR_RUN) flow/check_floorplan.tcl > $(CHECK_DIR)/negative.log 2>&1; \
+	    then echo "check_floorplan passed a damaged layout"; exit 1; fi
+	grep -q 'FAIL macro_orientation' $(CHECK_DIR)/negative.log
+	grep -q 'FAIL pin_sides' $(CHECK_DIR)/negative.log
+	grep -q 'FAIL routing_layers' $(CHECK_DIR)/negative.log
+	@echo "check_floorplan caught the damaged layout"
