@@ -632,8 +632,20 @@ module eru_chain
   logic [3:0] enqueues_in_flight;
   logic       operation_space;
 
-  // A push waits for a quiet cycle and has the free list to itself in it.
-  assign push_request = return_pending && init_done && !pop_now && !prefetch_in_flight;
+  // A push has the free list to itself. It waits one cycle after a chain arrives, because chain_pop_ready
+  // was low in that cycle and no enqueue can then pop, and it waits for a prefetch in flight.
+  logic return_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      return_waiting <= 1'b0;
+    end
+    else begin
+      return_waiting <= return_pending;
+    end
+  end
+
+  assign push_request = return_waiting && return_pending && init_done && !prefetch_in_flight;
   assign prefetch_request = init_done && !free_broken && !prefetch_in_flight && !push_request && free_count >= 10'd2 && (pop_now || !free_next_known);
   assign prefetch_address = pop_now ? free_next : free_head;
 
@@ -737,6 +749,7 @@ module eru_chain
   logic [1:0] early_high_write;
   logic [7:0] early_high_address [2];
   logic [8:0] early_high_next [2];
+  logic [4:0] early_high_next_check [2];
   logic [7:0] early_high_check [2];
   logic [1:0] linker_select;
   logic [1:0] prefetch_select;
@@ -746,6 +759,16 @@ module eru_chain
   logic [8:0] push_last;
 
   assign push_last = return_last[return_read];
+
+  // Check bits of each next pointer, ahead of the slot mux
+  logic [4:0] init_next_check [2];
+  logic [4:0] linker_next_check;
+  logic [4:0] free_head_check;
+
+  assign init_next_check[0] = pointer_check({init_address, 1'b0} + 9'd1);
+  assign init_next_check[1] = pointer_check({init_address, 1'b1} + 9'd1);
+  assign linker_next_check = pointer_check(linker_pointer);
+  assign free_head_check = pointer_check(free_head);
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
@@ -757,6 +780,7 @@ module eru_chain
       early_high_write[bank] = 1'b0;
       early_high_address[bank] = writer_pointer[8:1];
       early_high_next[bank] = '0;
+      early_high_next_check[bank] = pointer_check(9'd0);
       early_high_check[bank] = operation_desc_check[operation_write];
       linker_select[bank] = 1'b0;
       prefetch_select[bank] = 1'b0;
@@ -785,6 +809,7 @@ module eru_chain
         early_high_write[bank] = 1'b1;
         early_high_address[bank] = init_address;
         early_high_next[bank] = {init_address, bank[0]} + 9'd1;
+        early_high_next_check[bank] = init_next_check[bank];
         early_high_check[bank] = '0;
       end
       else if (register_walk && walk_read_pointer[0] == bank[0]) begin
@@ -796,6 +821,7 @@ module eru_chain
         early_high_write[bank] = linker_write;
         early_high_address[bank] = linker_tail[8:1];
         early_high_next[bank] = linker_pointer;
+        early_high_next_check[bank] = linker_next_check;
         early_high_check[bank] = linker_check_field;
         linker_select[bank] = 1'b1;
       end
@@ -809,6 +835,7 @@ module eru_chain
         early_high_write[bank] = 1'b1;
         early_high_address[bank] = push_last[8:1];
         early_high_next[bank] = free_head;
+        early_high_next_check[bank] = free_head_check;
         early_high_check[bank] = '0;
         push_select[bank] = 1'b1;
       end
@@ -850,7 +877,7 @@ module eru_chain
       errinj_low_hit[bank] = errinj_armed && errinj_target == {bank[0], 1'b0};
       errinj_high_hit[bank] = errinj_armed && errinj_target == {bank[0], 1'b1};
       low_write_data[bank] = init_running ? 64'd0 : operation_desc[operation_write];
-      high_write_data[bank] = {42'd0, early_high_check[bank], pointer_check(early_high_next[bank]), early_high_next[bank]};
+      high_write_data[bank] = {42'd0, early_high_check[bank], early_high_next_check[bank], early_high_next[bank]};
       if (errinj_low_hit[bank]) begin
         low_write_data[bank] = low_write_data[bank] ^ errinj_mask;
       end
@@ -1057,5 +1084,6 @@ module eru_chain
 
   // A prefetch result never meets a pop or a push
   assert property (@(posedge clk) disable iff (!core_reset_n) prefetch_in_flight |-> !pop_now && !push_grant);
+  assert property (@(posedge clk) disable iff (!core_reset_n) push_request |-> !pop_now);
 
 endmodule

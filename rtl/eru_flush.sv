@@ -61,8 +61,10 @@ module eru_flush
   output logic                   error_uncorrectable
 );
 
-  localparam int OUTPUT_DEPTH = 7;
-  localparam int CREDITS = OUTPUT_DEPTH + 1;
+  // Eight credits cover the seven-cycle loop from a read to the credit of its transfer. The port register
+  // holds one of them, so the buffer never holds more than seven words.
+  localparam int OUTPUT_DEPTH = 8;
+  localparam int CREDITS = 8;
   localparam int RETURN_CREDITS = 4;
 
   localparam int COMPLETION = 0;
@@ -220,8 +222,9 @@ module eru_flush
   logic [8:0]       last_next;
   logic [8:0]       head_next;
 
-  // Next chain: a replayed chain first, then the other stream on a tie
-  assign start_allowed = !halted && !halt_pointer && !halt_desc && !replay && !chain_continues && !chain_stalled;
+  // Next chain: a replayed chain first, then the other stream on a tie. The check results come late in the
+  // cycle, so they only hold back the queue pop and the credit here; the walker registers give them priority.
+  assign start_allowed = !halted && !chain_continues && !chain_stalled;
   assign start_resume = start_allowed && resume_ready;
 
   always_comb begin
@@ -237,10 +240,29 @@ module eru_flush
     end
   end
 
+  // Records at both queue heads are read in parallel, and the stream choice comes last.
+  logic [8:0] head_of_queue [2];
+  logic [9:0] count_of_queue [2];
+  logic [7:0] status_of_queue [2];
+  logic [8:0] chosen_head;
+  logic [9:0] chosen_count;
+  logic [7:0] chosen_status;
+
+  always_comb begin
+    for (int stream = 0; stream < 2; stream++) begin
+      head_of_queue[stream] = record_head[queue_head[stream]];
+      count_of_queue[stream] = record_count[queue_head[stream]];
+      status_of_queue[stream] = record_status[queue_head[stream]];
+    end
+  end
+
   assign start_any = start_resume || start_stream != '0;
   assign chosen_stream = start_stream[1];
-  assign chosen_entry = queue_head[chosen_stream];
-  assign queue_pop = start_stream;
+  assign chosen_entry = chosen_stream ? queue_head[1] : queue_head[0];
+  assign chosen_head = chosen_stream ? head_of_queue[1] : head_of_queue[0];
+  assign chosen_count = chosen_stream ? count_of_queue[1] : count_of_queue[0];
+  assign chosen_status = chosen_stream ? status_of_queue[1] : status_of_queue[0];
+  assign queue_pop = kill ? 2'b00 : start_stream;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -306,13 +328,13 @@ module eru_flush
       end
       else if (start_any) begin
         last_stream <= chosen_stream;
-        walk_read_pointer <= record_head[chosen_entry];
+        walk_read_pointer <= chosen_head;
         walk_stream <= chosen_stream;
         walk_entry <= chosen_entry;
-        walk_status <= record_status[chosen_entry];
-        walk_head <= record_head[chosen_entry];
-        walk_count <= record_count[chosen_entry];
-        walk_left <= record_count[chosen_entry];
+        walk_status <= chosen_status;
+        walk_head <= chosen_head;
+        walk_count <= chosen_count;
+        walk_left <= chosen_count;
       end
     end
   end
@@ -436,7 +458,7 @@ module eru_flush
   logic [63:0]          buffer_word [2][OUTPUT_DEPTH];
   logic [2:0]           buffer_read [2];
   logic [2:0]           buffer_write [2];
-  logic [2:0]           buffer_fill [2];
+  logic [3:0]           buffer_fill [2];
   logic [1:0]           port_valid;
   logic [63:0]          port_data [2];
   logic [1:0]           port_ready;
@@ -488,12 +510,12 @@ module eru_flush
           port_valid[stream] <= buffer_nonempty[stream] || stream_write[stream];
         end
         if (buffer_pop[stream]) begin
-          buffer_read[stream] <= buffer_read[stream] == 3'(OUTPUT_DEPTH - 1) ? 3'd0 : buffer_read[stream] + 3'd1;
+          buffer_read[stream] <= buffer_read[stream] + 3'd1;
         end
         if (buffer_push[stream]) begin
-          buffer_write[stream] <= buffer_write[stream] == 3'(OUTPUT_DEPTH - 1) ? 3'd0 : buffer_write[stream] + 3'd1;
+          buffer_write[stream] <= buffer_write[stream] + 3'd1;
         end
-        buffer_fill[stream] <= buffer_fill[stream] + 3'(buffer_push[stream]) - 3'(buffer_pop[stream]);
+        buffer_fill[stream] <= buffer_fill[stream] + 4'(buffer_push[stream]) - 4'(buffer_pop[stream]);
       end
     end
   end
@@ -537,7 +559,7 @@ module eru_flush
       return_credit <= 3'(RETURN_CREDITS);
     end
     else begin
-      return_credit <= return_credit - 3'(start_stream != '0) + 3'(chain_return_credit);
+      return_credit <= return_credit - 3'(queue_pop != '0) + 3'(chain_return_credit);
     end
   end
 
@@ -545,7 +567,7 @@ module eru_flush
 
   always_comb begin
     for (int stream = 0; stream < 2; stream++) begin
-      assert (!core_reset_n || !buffer_push[stream] || buffer_fill[stream] < 3'(OUTPUT_DEPTH));
+      assert (!core_reset_n || !buffer_push[stream] || buffer_fill[stream] < 4'(CREDITS - 1));
     end
   end
 
