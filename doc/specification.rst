@@ -230,7 +230,8 @@ Data flow and pipeline
 ======================
 
 Every accepted event holds one tracker entry from its entry into the tracker until its last
-write, or until the walk that it started has ended. The intake moves one event per cycle from its three streams
+write, or until the walk that it started has ended. A transport event of an unknown kind is dropped at the
+intake and takes no entry. The intake moves one event per cycle from its three streams
 into the tracker, in round-robin order (transport, timeout, host, starting at transport after a reset and
 rotating past each winner). A host enqueue also needs a free tracker entry, fewer than ``TRACKER_DEPTH - 4``
 host entries and a free-descriptor credit. The other two streams need only a free tracker entry.
@@ -496,9 +497,11 @@ Chains wait in two walk queues of (head, count, status, entry) records, one for 
 for TX. The walker takes the next chain whose output stream is ready and reads one descriptor per cycle. The
 next chain starts in the cycle after the last descriptor of the one before, so back-to-back chains leave
 without a gap. The walk stops on the count, never on a null pointer. A stall in the middle of a chain stops the
-walker until that stream is ready again, and chains for the other stream wait with it. At the end of a chain
-the walker reports the entry to the tracker, which releases the destination key, and the chain goes back to
-the free list.
+walker until that stream is ready again, and chains for the other stream wait with it. When the last
+descriptor of a chain has passed its pointer check, the walker reports the entry to the tracker, which
+releases the destination key, and the chain goes back to the free list, while that descriptor may still be on
+its way to the port. Later walks of the destination follow it through the same walker, so the order per
+destination holds.
 
 The walk goes from the descriptor macro's ``rd_out`` through the bank select to the ``addr_in`` and ``ce_in``
 of the next read, in one cycle. It uses the raw next pointer. The pointer's SEC-DED is checked one stage later.
@@ -596,10 +599,14 @@ walk and a share of the chain return. The two high macros give two accesses per 
   one access per cycle and about 0.25 enqueues per cycle.
 - When every access falls in one bank, half of these figures.
 
-The destination macros (one operation per bank every two cycles) and the tracker (one issue per cycle) allow
-more. The intake still accepts one event per cycle into the tracker, and the tracker absorbs the difference
-until it fills. These rates are derived from the access budget and are *to be confirmed by the bench*: the
-flush-storm run reports the sustained enqueue rate as ``FIGURE enqueue_sustained_per_cycle`` (*planned*).
+The chain manager matches the first figure with a rule of its own. It takes at most one enqueue every two
+cycles, and signals whether it can take one in the next cycle. It also refuses enqueues while a walked chain
+waits to be pushed back and while its queue of descriptor operations is full. The destination macros (one
+operation per bank every two cycles) and the tracker (one issue per cycle) allow more. The intake still
+accepts one event per cycle into the tracker, and the tracker absorbs the difference until it fills.
+
+These rates are derived from the access budget and are *to be confirmed by the bench*. The flush-storm run
+reports the sustained enqueue rate as ``FIGURE enqueue_sustained_per_cycle`` (*planned*).
 
 The two one-cycle paths
 =======================
@@ -652,8 +659,11 @@ every entry and registers the dependency vector and the stall decision. A 9-bit 
 for the stall decision is three. With the free entry found a cycle ahead, this is about ten levels against the
 budget of 12 to 14 levels at SS that we use for every stage. The placed figure is *planned*.
 
-Every port is registered next to its pin, so a port path is one wire and one register deep. The external
-delays are given in the interface document.
+Every port is registered next to its pin, so a port path is one wire and one register deep. The one
+exception is ``cpl_ready`` and ``tx_ready``, which drive the enables of their output registers directly,
+because a registered ready cannot keep one transfer per cycle on a valid/ready stream. Their path is a wire
+and a buffer tree to 65 enables, within the same budget. The external delays are given in the interface
+document.
 
 Initialization
 ==============
