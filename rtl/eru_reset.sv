@@ -10,6 +10,7 @@ module eru_reset (
   output logic apb_reset_n
 );
 
+  logic       alive_reset_n;
   logic [5:0] alive_delay;
 
   // Assert at once, release on the second clock edge
@@ -21,6 +22,18 @@ module eru_reset (
     .reset_n (rst_n),
     .d       (1'b1),
     .q       (core_reset_n)
+  );
+
+  // Twin of the core synchronizer that clears the alive level, so that
+  // core_reset_n itself is only ever a synchronous reset
+  eru_sync #(
+    .STAGES      (2),
+    .ASYNC_RESET (1'b1)
+  ) u_alive_sync (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .d       (1'b1),
+    .q       (alive_reset_n)
   );
 
   eru_sync #(
@@ -39,16 +52,16 @@ module eru_reset (
   // which the APB domain could miss. The alive level falls with the reset
   // and rises 64 core cycles after release, so the APB side sees it low for
   // several of its own cycles and re-bases every toggle from the core.
-  always_ff @(posedge clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge clk or negedge alive_reset_n) begin
+    if (!alive_reset_n) begin
       alive_delay <= '0;
     end else if (!core_alive) begin
       alive_delay <= alive_delay + 6'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge clk or negedge alive_reset_n) begin
+    if (!alive_reset_n) begin
       core_alive <= 1'b0;
     end else if (&alive_delay) begin
       core_alive <= 1'b1;
