@@ -111,14 +111,20 @@ package eru_model_pkg;
     longint connect_cause [DESTINATIONS];
     bit reconnect_expected [CONTEXTS];
 
+    // context word holding a double error, found by the next event that reads it
+    bit context_poisoned [CONTEXTS];
+
     // acknowledgment racing a timeout of the same context
     bit        ack_race_pending [CONTEXTS];
     bit [7:0]  ack_race_generation [CONTEXTS];
     bit [23:0] ack_race_remote [CONTEXTS];
 
-    // enqueue racing a timeout teardown of the destination's context
-    bit        enqueue_race_pending [DESTINATIONS];
-    bit [63:0] enqueue_race_desc [DESTINATIONS];
+    // enqueues accepted while the destination's context may already have timed out
+    bit [63:0] enqueue_race [DESTINATIONS][$];
+    longint    enqueue_race_cycle [DESTINATIONS][$];
+
+    // descriptors that a walk may still hold in its output stages when a connect leaves
+    int walk_slack;
 
     // counters, exact part and the part that timing leaves open
     longint unsigned count [COUNTERS];
@@ -136,6 +142,7 @@ package eru_model_pkg;
     string first_failure;
     longint now;
     int    timeout_slack;
+    bit    trace;
 
     function new();
       prescale = 99;
@@ -146,6 +153,7 @@ package eru_model_pkg;
       first_failure = "";
       now = 0;
       timeout_slack = 256;
+      walk_slack = 4;
       irq_raised = '0;
       core_reset();
     endfunction
@@ -173,6 +181,7 @@ package eru_model_pkg;
         context_arm_late[c] = 0;
         reconnect_expected[c] = 1'b0;
         ack_race_pending[c] = 1'b0;
+        context_poisoned[c] = 1'b0;
       end
       for (int d = 0; d < DESTINATIONS; d++) begin
         destination_state[d] = DEST_IDLE;
@@ -180,7 +189,8 @@ package eru_model_pkg;
         destination_chain[d].delete();
         destination_output[d].delete();
         connect_expected[d] = 1'b0;
-        enqueue_race_pending[d] = 1'b0;
+        enqueue_race[d].delete();
+        enqueue_race_cycle[d].delete();
       end
       descriptor_dest.delete();
       for (int n = 0; n < COUNTERS; n++) begin
@@ -218,7 +228,7 @@ package eru_model_pkg;
     endfunction
 
     function int outstanding(int d);
-      return destination_chain[d].size() + destination_output[d].size() + int'(enqueue_race_pending[d]);
+      return destination_chain[d].size() + destination_output[d].size() + enqueue_race[d].size();
     endfunction
 
     // chain leaves on one stream, in order
@@ -269,21 +279,15 @@ package eru_model_pkg;
       timeouts_possible++;
     endfunction
 
-    // host enqueue accepted
-    function void host_enqueue(int d, bit [63:0] desc);
-      count[COUNT_HOST]++;
-      held++;
-      if (descriptor_dest.exists(desc[55:0])) begin
-        fail($sformatf("bench reused descriptor %h", desc));
-      end
-      descriptor_dest[desc[55:0]] = d;
+    // host enqueue in the model's order
+    function void append(int d, bit [63:0] desc, longint accepted);
       destination_chain[d].push_back(desc);
       case (destination_state[d])
         DEST_IDLE: begin
           destination_state[d] = DEST_CONNECTING;
           destination_context[d] = -1;
           connect_expected[d] = 1'b1;
-          connect_cause[d] = now;
+          connect_cause[d] = accepted;
         end
         DEST_CONNECTING: begin
         end
@@ -293,34 +297,35 @@ package eru_model_pkg;
       endcase
     endfunction
 
-    // host enqueue accepted next to a timeout of the destination's context; either order is legal
-    function void host_enqueue_racing(int d, bit [63:0] desc);
-      if (!destination_at_risk(d, 1_000_000) || enqueue_race_pending[d]) begin
-        host_enqueue(d, desc);
-        return;
-      end
+    // host enqueue accepted; next to a timeout of the destination's context either order is legal
+    function void host_enqueue(int d, bit [63:0] desc);
       count[COUNT_HOST]++;
       held++;
+      if (descriptor_dest.exists(desc[55:0])) begin
+        fail($sformatf("bench reused descriptor %h", desc));
+      end
       descriptor_dest[desc[55:0]] = d;
-      enqueue_race_pending[d] = 1'b1;
-      enqueue_race_desc[d] = desc;
+      if (enqueue_race[d].size() > 0 || destination_at_risk(d, 0)) begin
+        enqueue_race[d].push_back(desc);
+        enqueue_race_cycle[d].push_back(now);
+      end else begin
+        append(d, desc, now);
+      end
     endfunction
 
-    // a racing enqueue that turned out to come after the timeout
-    function void settle_enqueue_after(int d);
-      bit [63:0] desc;
-      desc = enqueue_race_desc[d];
-      enqueue_race_pending[d] = 1'b0;
-      count[COUNT_HOST]--;
-      held--;
-      descriptor_dest.delete(desc[55:0]);
-      host_enqueue(d, desc);
+    // racing enqueues that turned out to come after the timeout teardown
+    function void settle_enqueues_after(int d);
+      while (enqueue_race[d].size() > 0) begin
+        append(d, enqueue_race[d].pop_front(), enqueue_race_cycle[d].pop_front());
+      end
     endfunction
 
-    // a racing enqueue that turned out to come before the timeout
-    function void settle_enqueue_before(int d);
-      enqueue_race_pending[d] = 1'b0;
-      destination_chain[d].push_back(enqueue_race_desc[d]);
+    // racing enqueues that turned out to come before a timeout that reconnected
+    function void settle_enqueues_before(int d);
+      while (enqueue_race[d].size() > 0) begin
+        destination_chain[d].push_back(enqueue_race[d].pop_front());
+        void'(enqueue_race_cycle[d].pop_front());
+      end
     endfunction
 
     // reconnect of a context, after a retryable error or a timeout
@@ -342,6 +347,7 @@ package eru_model_pkg;
       context_state[c] = CTX_FREE;
       context_error[c] = status;
       count[COUNT_TEARDOWNS]++;
+      if (trace) $display("model cycle %0d: teardown of context %0d destination %0d", now, c, d);
       if (destination_chain[d].size() > 0) begin
         irq_raised[IRQ_FLUSH] = 1'b1;
       end
@@ -359,11 +365,10 @@ package eru_model_pkg;
                        timeout_latest(c)));
       end
       count[COUNT_TIMEOUTS]++;
+      if (trace) $display("model cycle %0d: timeout of context %0d applied", now, c);
       if (context_retry[c] < max_retry) begin
         reconnect(c, now - SWEEP_PASS_CYCLES - timeout_slack);
-        if (enqueue_race_pending[d]) begin
-          settle_enqueue_before(d);
-        end
+        settle_enqueues_before(d);
       end else begin
         teardown(c, STATUS_TIMEOUT);
       end
@@ -390,7 +395,17 @@ package eru_model_pkg;
       end
       count[COUNT_EVENTS]++;
       d = context_dest[c];
-      if (kind == 4'h1 && context_state[c] == CTX_CONNECTING && event_generation == generation(c)) begin
+      if (kind == 4'h1 && context_state[c] == CTX_CONNECTING && event_generation == generation(c) &&
+          !ack_race_pending[c] && timeout_can_fire(c)) begin
+        ack_race_pending[c] = 1'b1;
+        ack_race_generation[c] = event_generation;
+        ack_race_remote[c] = word[33:10];
+      end else if (context_poisoned[c] && kind inside {4'h1, 4'h2}) begin
+        context_poisoned[c] = 1'b0;
+        count[COUNT_DROPPED]++;
+        count[COUNT_UNCORRECTABLE]++;
+        irq_raised[IRQ_UNCORRECTABLE] = 1'b1;
+      end else if (kind == 4'h1 && context_state[c] == CTX_CONNECTING && event_generation == generation(c)) begin
         context_state[c] = CTX_CONNECTED;
         context_remote[c] = word[33:10];
         destination_state[d] = DEST_CONNECTED;
@@ -407,27 +422,15 @@ package eru_model_pkg;
       end
     endfunction
 
-    // acknowledgment accepted next to the context's deadline; either order is legal
-    function void ack_racing(bit [63:0] word);
-      int c;
-      c = int'(word[59:51]);
-      if (word[63:60] != 4'h1 || context_state[c] != CTX_CONNECTING || word[50:43] != generation(c)) begin
-        transport_event(word);
-        return;
-      end
-      count[COUNT_EVENTS]++;
-      ack_race_pending[c] = 1'b1;
-      ack_race_generation[c] = word[50:43];
-      ack_race_remote[c] = word[33:10];
-    endfunction
-
     // the racing acknowledgment came first
     function void settle_ack_first(int c);
-      bit [63:0] word;
-      word = make_event(4'h1, c, ack_race_generation[c], 1'b0, 8'h00, ack_race_remote[c]);
+      int d;
+      d = context_dest[c];
       ack_race_pending[c] = 1'b0;
-      count[COUNT_EVENTS]--;
-      transport_event(word);
+      context_state[c] = CTX_CONNECTED;
+      context_remote[c] = ack_race_remote[c];
+      destination_state[d] = DEST_CONNECTED;
+      queue_walk(d, STREAM_TX, 8'h00);
     endfunction
 
     // a context seen by its effects: settle what was open on it
@@ -457,11 +460,13 @@ package eru_model_pkg;
       request_generation = word[7:0];
       count[COUNT_CONNECTS]++;
       if (kind == 0) begin
-        if (!connect_expected[d] && enqueue_race_pending[d]) begin
-          if (!settle_timeout_on(destination_context[d])) begin
-            fail($sformatf("connect to destination %0d before its context timed out", d));
+        if (!connect_expected[d] && enqueue_race[d].size() > 0) begin
+          if (destination_context[d] >= 0) begin
+            if (!settle_timeout_on(destination_context[d])) begin
+              fail($sformatf("connect to destination %0d before its context timed out", d));
+            end
           end
-          settle_enqueue_after(d);
+          settle_enqueues_after(d);
         end
         if (!connect_expected[d]) begin
           fail($sformatf("unexpected connect request %h to destination %0d", word, d));
@@ -475,6 +480,10 @@ package eru_model_pkg;
           return;
         end
         connect_expected[d] = 1'b0;
+        if (destination_output[d].size() > walk_slack) begin
+          fail($sformatf("connect request %h to destination %0d while %0d descriptors of its last walk wait",
+                         word, d, destination_output[d].size()));
+        end
         if (attempt != 0) begin
           fail($sformatf("connect request %h has attempt %0d", word, attempt));
         end
@@ -540,9 +549,10 @@ package eru_model_pkg;
           void'(settle_timeout_on(c));
         end
       end
-      if (destination_output[d].size() == 0 && enqueue_race_pending[d] &&
-          enqueue_race_desc[d][55:0] == data[55:0]) begin
-        settle_enqueue_before(d);
+      if (destination_output[d].size() == 0 && enqueue_race[d].size() > 0 &&
+          enqueue_race[d][0][55:0] == data[55:0] && stream == STREAM_CPL) begin
+        destination_chain[d].push_back(enqueue_race[d].pop_front());
+        void'(enqueue_race_cycle[d].pop_front());
         queue_walk(d, STREAM_CPL, STATUS_TIMEOUT);
       end
       if (destination_output[d].size() == 0) begin

@@ -1,0 +1,1970 @@
+// Top-level testbench of the error-recovery unit
+`timescale 1ns / 1ps
+
+module eru_tb;
+  import eru_model_pkg::*;
+
+  // ports
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic [511:0] rxp_data;
+  logic [63:0]  rxp_side;
+  logic         rxp_valid;
+  logic [511:0] dma_data;
+  logic [63:0]  dma_side;
+  logic         dma_valid;
+  logic         host_valid;
+  logic [63:0]  host_desc;
+  logic [8:0]   host_dest;
+  logic         host_ready;
+  logic         cpl_valid;
+  logic [63:0]  cpl_data;
+  logic         cpl_ready;
+  logic         tev_valid;
+  logic [63:0]  tev_data;
+  logic         tev_ready;
+  logic         tx_valid;
+  logic [63:0]  tx_data;
+  logic         tx_ready;
+  logic         conn_valid;
+  logic [31:0]  conn_data;
+  logic         conn_ready;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  eru dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .rxp_data    (rxp_data),
+    .rxp_side    (rxp_side),
+    .rxp_valid   (rxp_valid),
+    .dma_data    (dma_data),
+    .dma_side    (dma_side),
+    .dma_valid   (dma_valid),
+    .host_valid  (host_valid),
+    .host_desc   (host_desc),
+    .host_dest   (host_dest),
+    .host_ready  (host_ready),
+    .cpl_valid   (cpl_valid),
+    .cpl_data    (cpl_data),
+    .cpl_ready   (cpl_ready),
+    .tev_valid   (tev_valid),
+    .tev_data    (tev_data),
+    .tev_ready   (tev_ready),
+    .tx_valid    (tx_valid),
+    .tx_data     (tx_data),
+    .tx_ready    (tx_ready),
+    .conn_valid  (conn_valid),
+    .conn_data   (conn_data),
+    .conn_ready  (conn_ready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .apb_irq     (apb_irq),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  eru_model          model;
+  eru_register_model registers;
+
+  // run settings
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  real    half_ns;
+  longint watchdog_cycles;
+
+  // time
+  longint cycle;
+  longint now;
+  longint apb_cycle;
+  bit     apb_busy;
+  event   apb_sample_event;
+
+  // ---------------------------------------------------------------------------------------------
+  // failures
+
+  function void fail(string message);
+    model.fail(message);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // stimulus state
+
+  typedef struct {
+    int        dest;
+    bit [63:0] desc;
+  } host_item_t;
+
+  typedef struct {
+    bit [63:0] word;
+    longint    not_before;
+    int        dest;
+    bit        guarded;
+  } event_item_t;
+
+  host_item_t  host_queue[$];
+  event_item_t tev_queue[$];
+  event_item_t response_queue[$];
+  bit          response_first;
+  int          host_dest_offered;
+  bit          host_taken;
+  bit          tev_taken;
+  int          tev_dest_offered;
+  bit [14:0]   sequence_number;
+
+  // random host traffic
+  int host_random_percent;
+  int host_dest_low;
+  int host_dest_high;
+  int host_outstanding_limit;
+  int guard_cycles;
+  int risk_guard;
+
+  // output stream readiness, percent of cycles
+  int cpl_ready_percent;
+  int tx_ready_percent;
+  int conn_ready_percent;
+
+  // remote target behaviour
+  localparam int REMOTE_DEFAULT = -1;
+  localparam int REMOTE_ACK = 0;
+  localparam int REMOTE_IGNORE = 1;
+  localparam int REMOTE_RETRY = 2;
+  localparam int REMOTE_FATAL = 3;
+  int remote_ack_percent;
+  int remote_retry_percent;
+  int remote_fatal_percent;
+  int remote_delay_min;
+  int remote_delay_max;
+  int remote_policy [DESTINATIONS];
+
+  // last handshakes per destination, for spacing events of different streams
+  longint last_host_accept [DESTINATIONS];
+  longint last_event_accept [DESTINATIONS];
+
+  // observed counts
+  longint host_accepts;
+  longint event_accepts;
+  longint cpl_outputs;
+  longint tx_outputs;
+  longint connect_outputs;
+  int     last_connect_context [DESTINATIONS];
+  bit [7:0] last_connect_generation [DESTINATIONS];
+
+  // measurement windows
+  bit     measure_intake;
+  longint intake_handshakes;
+  longint intake_first;
+  longint intake_last;
+  bit     measure_flush;
+  longint flush_outputs;
+  longint flush_first;
+  longint flush_last;
+
+  // reset tracking
+  longint core_release_edge;
+  bit     core_in_reset;
+  bit     apb_in_reset;
+  bit     irq_must_stay_low;
+  bit     check_handshakes_in_reset;
+
+  // pass-through history, two edges deep
+  logic [511:0] rxp_data_history [4];
+  logic [63:0]  rxp_side_history [4];
+  logic         rxp_valid_history [4];
+  longint       pass_checked;
+  bit           pass_enable;
+
+  // ---------------------------------------------------------------------------------------------
+  // helpers for stimulus
+
+  function bit [63:0] new_descriptor(int d);
+    bit [63:0] desc;
+    sequence_number = sequence_number + 15'd1;
+    desc[63:56] = 8'($urandom);
+    desc[55:47] = d[8:0];
+    desc[46:32] = sequence_number;
+    desc[31:0] = $urandom;
+    return desc;
+  endfunction
+
+  function void enqueue(int d);
+    host_item_t item;
+    item.dest = d;
+    item.desc = new_descriptor(d);
+    host_queue.push_back(item);
+  endfunction
+
+  function void send_event(bit [63:0] word, int d, longint delay);
+    event_item_t item;
+    item.word = word;
+    item.not_before = now + delay;
+    item.dest = d;
+    item.guarded = 1'b0;
+    tev_queue.push_back(item);
+  endfunction
+
+  function void send_ack(int c, int delay);
+    send_event(make_event(4'h1, c, model.generation(c), 1'b0, 8'h00, 24'($urandom)), model.context_dest[c],
+               delay);
+  endfunction
+
+  function void send_error(int c, bit retryable, bit [7:0] code, int delay);
+    send_event(make_event(4'h2, c, model.generation(c), retryable, code, 24'h0), model.context_dest[c], delay);
+  endfunction
+
+  // remote target: answer a connect request
+  function void remote_answer(bit [31:0] word);
+    int          d;
+    int          c;
+    int          policy;
+    int          draw;
+    event_item_t item;
+    d = int'(word[25:17]);
+    c = int'(word[16:8]);
+    policy = remote_policy[d];
+    if (policy == REMOTE_DEFAULT) begin
+      draw = $urandom_range(99);
+      if (draw < remote_ack_percent) begin
+        policy = REMOTE_ACK;
+      end else if (draw < remote_ack_percent + remote_retry_percent) begin
+        policy = REMOTE_RETRY;
+      end else if (draw < remote_ack_percent + remote_retry_percent + remote_fatal_percent) begin
+        policy = REMOTE_FATAL;
+      end else begin
+        policy = REMOTE_IGNORE;
+      end
+    end
+    item.not_before = now + $urandom_range(remote_delay_max, remote_delay_min);
+    item.dest = d;
+    item.guarded = 1'b1;
+    case (policy)
+      REMOTE_ACK: item.word = make_event(4'h1, c, word[7:0], 1'b0, 8'h00, 24'($urandom));
+      REMOTE_RETRY: item.word = make_event(4'h2, c, word[7:0], 1'b1, 8'($urandom), 24'h0);
+      REMOTE_FATAL: item.word = make_event(4'h2, c, word[7:0], 1'b0, 8'($urandom), 24'h0);
+      default: return;
+    endcase
+    response_queue.push_back(item);
+  endfunction
+
+  // a destination that no event of another stream touched lately
+  function bit host_may_offer(int d);
+    if (now - last_event_accept[d] < guard_cycles) begin
+      return 1'b0;
+    end
+    if (tev_valid === 1'b1 && tev_dest_offered == d) begin
+      return 1'b0;
+    end
+    return !model.destination_at_risk(d, risk_guard);
+  endfunction
+
+  function bit event_may_offer(event_item_t item);
+    if (!item.guarded) begin
+      return 1'b1;
+    end
+    if (now - last_host_accept[item.dest] < guard_cycles) begin
+      return 1'b0;
+    end
+    if (host_valid === 1'b1 && host_dest_offered == item.dest) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // an answer that would race the context's timeout is not sent
+  function bit event_obsolete(event_item_t item);
+    int c;
+    if (!item.guarded) begin
+      return 1'b0;
+    end
+    c = int'(item.word[59:51]);
+    if (model.context_state[c] == CTX_FREE || model.generation(c) != item.word[50:43]) begin
+      return 1'b1;
+    end
+    return model.destination_at_risk(item.dest, risk_guard);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // core clock: sample just before each rising edge, drive just after it
+
+  initial begin
+    period_ns = 1.066667;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_ns = period_ns / 2.0;
+    clk = 1'b0;
+    cycle = 0;
+    forever begin
+      #(half_ns - 0.05);
+      sample_core();
+      #(0.05);
+      clk = 1'b1;
+      cycle = cycle + 1;
+      #(0.1);
+      drive_core();
+      #(half_ns - 0.1);
+      clk = 1'b0;
+    end
+  end
+
+  function void sample_core();
+    bit [63:0] word;
+    int        d;
+    now = cycle + 1;
+    model.set_time(now);
+
+    // pass-through, two edges
+    for (int i = 3; i > 0; i--) begin
+      rxp_data_history[i] = rxp_data_history[i - 1];
+      rxp_side_history[i] = rxp_side_history[i - 1];
+      rxp_valid_history[i] = rxp_valid_history[i - 1];
+    end
+    rxp_data_history[0] = rxp_data;
+    rxp_side_history[0] = rxp_side;
+    rxp_valid_history[0] = rxp_valid;
+    if (pass_enable && now > 4) begin
+      if (dma_valid !== rxp_valid_history[2] || dma_data !== rxp_data_history[2] ||
+          dma_side !== rxp_side_history[2]) begin
+        fail($sformatf("pass-through: dma_valid %b dma_side %h differ from rxp_valid %b rxp_side %h two cycles before",
+                       dma_valid, dma_side, rxp_valid_history[2], rxp_side_history[2]));
+      end
+      pass_checked++;
+    end
+
+    // reset windows
+    core_in_reset = (rst_n !== 1'b1);
+    if (check_handshakes_in_reset && core_in_reset) begin
+      if (host_valid === 1'b1 && host_ready !== 1'b0) fail("host_ready not low during core reset");
+      if (tev_valid === 1'b1 && tev_ready !== 1'b0) fail("tev_ready not low during core reset");
+      if (cpl_ready === 1'b1 && cpl_valid !== 1'b0) fail("completion handshake during core reset");
+      if (tx_ready === 1'b1 && tx_valid !== 1'b0) fail("TX handshake during core reset");
+      if (conn_ready === 1'b1 && conn_valid !== 1'b0) fail("connect handshake during core reset");
+      return;
+    end
+    if (core_in_reset) begin
+      return;
+    end
+    if (now < core_release_edge + 256) begin
+      if (host_valid === 1'b1 && host_ready === 1'b1) fail("host handshake during the initialization pass");
+      if (tev_valid === 1'b1 && tev_ready === 1'b1) fail("transport handshake during the initialization pass");
+    end
+
+    // control outputs known after reset
+    if (now > core_release_edge + 2) begin
+      if ($isunknown({host_ready, tev_ready, cpl_valid, tx_valid, conn_valid})) begin
+        fail($sformatf("unknown stream control: host_ready %b tev_ready %b cpl_valid %b tx_valid %b conn_valid %b",
+                       host_ready, tev_ready, cpl_valid, tx_valid, conn_valid));
+      end
+    end
+
+    // host enqueue
+    if (host_valid === 1'b1 && host_ready === 1'b1) begin
+      d = int'(host_dest);
+      model.host_enqueue(d, host_desc);
+      last_host_accept[d] = now;
+      host_accepts++;
+      void'(host_queue.pop_front());
+      host_taken = 1'b1;
+      if (measure_intake) begin
+        intake_handshakes++;
+        if (intake_first < 0) intake_first = now;
+        intake_last = now;
+      end
+    end
+
+    // transport event
+    if (tev_valid === 1'b1 && tev_ready === 1'b1) begin
+      word = tev_data;
+      model.transport_event(word);
+      if (tev_dest_offered >= 0) begin
+        last_event_accept[tev_dest_offered] = now;
+      end
+      event_accepts++;
+      tev_taken = 1'b1;
+      if (measure_intake) begin
+        intake_handshakes++;
+        if (intake_first < 0) intake_first = now;
+        intake_last = now;
+      end
+    end
+
+    // connect request
+    if (conn_valid === 1'b1 && conn_ready === 1'b1) begin
+      if ($isunknown(conn_data)) begin
+        fail("unknown connect request data");
+      end else begin
+        model.connect_request(conn_data);
+        connect_outputs++;
+        d = int'(conn_data[25:17]);
+        last_connect_context[d] = int'(conn_data[16:8]);
+        last_connect_generation[d] = conn_data[7:0];
+        remote_answer(conn_data);
+      end
+    end
+
+    // completion and TX
+    if (cpl_valid === 1'b1 && cpl_ready === 1'b1) begin
+      if ($isunknown(cpl_data)) begin
+        fail("unknown completion data");
+      end else begin
+        model.descriptor_out(STREAM_CPL, cpl_data);
+        cpl_outputs++;
+        note_flush_output();
+      end
+    end
+    if (tx_valid === 1'b1 && tx_ready === 1'b1) begin
+      if ($isunknown(tx_data)) begin
+        fail("unknown TX data");
+      end else begin
+        model.descriptor_out(STREAM_TX, tx_data);
+        tx_outputs++;
+        note_flush_output();
+      end
+    end
+
+    if (now % 64 == 0) begin
+      model.check_overdue();
+    end
+    if (now > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going at cycle %0d", test_name, now));
+      finish_run();
+    end
+  endfunction
+
+  function void note_flush_output();
+    if (measure_flush) begin
+      flush_outputs++;
+      if (flush_first < 0) flush_first = now;
+      flush_last = now;
+    end
+  endfunction
+
+  function void drive_core();
+    event_item_t item;
+    int          d;
+    int          chosen;
+    bit          blocked [CONTEXTS];
+
+    // pass-through beats
+    for (int i = 0; i < 16; i++) begin
+      rxp_data[i * 32 +: 32] = $urandom;
+    end
+    rxp_side = {$urandom, $urandom};
+    rxp_valid = ($urandom_range(3) != 0);
+
+    // output streams
+    cpl_ready = ($urandom_range(99) < cpl_ready_percent);
+    tx_ready = ($urandom_range(99) < tx_ready_percent);
+    conn_ready = ($urandom_range(99) < conn_ready_percent);
+
+    // host stream: a source holds valid and data until the transfer
+    if (host_taken) begin
+      host_valid = 1'b0;
+      host_taken = 1'b0;
+    end
+    if (host_valid !== 1'b1) begin
+      host_valid = 1'b0;
+      if (host_queue.size() > 0) begin
+        host_dest = host_queue[0].dest[8:0];
+        host_desc = host_queue[0].desc;
+        host_dest_offered = host_queue[0].dest;
+        host_valid = 1'b1;
+      end else if (host_random_percent > 0 && $urandom_range(99) < host_random_percent) begin
+        d = int'($urandom_range(host_dest_high, host_dest_low));
+        if (host_may_offer(d) && model.outstanding(d) < host_outstanding_limit) begin
+          host_item_t host_item;
+          host_item.dest = d;
+          host_item.desc = new_descriptor(d);
+          host_queue.push_back(host_item);
+          host_dest = d[8:0];
+          host_desc = host_item.desc;
+          host_dest_offered = d;
+          host_valid = 1'b1;
+        end
+      end
+    end
+
+    // transport stream: directed events and answers take turns
+    if (tev_taken) begin
+      tev_valid = 1'b0;
+      tev_taken = 1'b0;
+    end
+    if (tev_valid !== 1'b1) begin
+      tev_valid = 1'b0;
+      tev_dest_offered = -1;
+      chosen = 0;
+      response_first = !response_first;
+      for (int pass = 0; pass < 2 && chosen == 0; pass++) begin
+        if ((pass == 0) == response_first) begin
+          for (int i = 0; i < response_queue.size(); i++) begin
+            item = response_queue[i];
+            if (item.not_before > now) continue;
+            if (event_obsolete(item)) begin
+              response_queue.delete(i);
+              i--;
+              continue;
+            end
+            if (!event_may_offer(item)) continue;
+            response_queue.delete(i);
+            chosen = 1;
+            break;
+          end
+        end else if (tev_queue.size() > 0) begin
+          item = tev_queue[0];
+          if (item.not_before <= now) begin
+            void'(tev_queue.pop_front());
+            chosen = 1;
+          end
+        end
+      end
+      if (chosen != 0) begin
+        tev_data = item.word;
+        tev_dest_offered = item.dest;
+        tev_valid = 1'b1;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // APB clock and master
+
+  initial begin
+    pclk = 1'b0;
+    apb_cycle = 0;
+    #(3.3);
+    forever begin
+      #(4.9);
+      sample_apb();
+      -> apb_sample_event;
+      #(0.1);
+      pclk = 1'b1;
+      apb_cycle = apb_cycle + 1;
+      #(5.0);
+      pclk = 1'b0;
+    end
+  end
+
+  function void sample_apb();
+    apb_in_reset = (presetn !== 1'b1);
+    if (apb_in_reset && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready !== 1'b0) begin
+      fail("APB transfer completes during the APB reset");
+    end
+    if (irq_must_stay_low && apb_irq !== 1'b0) begin
+      fail("apb_irq raised across a reset");
+    end
+  endfunction
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] write_data,
+                            output bit [31:0] read_data, output bit error, output bit done);
+    int waited;
+    read_data = '0;
+    error = 1'b0;
+    done = 1'b0;
+    waited = 0;
+    while (apb_busy) begin
+      @(posedge pclk);
+    end
+    apb_busy = 1'b1;
+    @(posedge pclk);
+    #(1.0);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(posedge pclk);
+    #(1.0);
+    apb_penable = 1'b1;
+    while (!done) begin
+      @(apb_sample_event);
+      if (presetn !== 1'b1) begin
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        done = 1'b1;
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        if ($isunknown({apb_prdata, apb_pslverr})) begin
+          fail($sformatf("APB access to %h ends with unknown data or pslverr", address));
+        end
+      end else begin
+        waited++;
+        if (waited > 500) begin
+          fail($sformatf("APB access to %h never completes", address));
+          break;
+        end
+      end
+    end
+    @(posedge pclk);
+    #(1.0);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(input bit [11:0] address, input bit [31:0] data, input bit expect_error = 1'b0);
+    bit [31:0] read_data;
+    bit        error;
+    bit        done;
+    apb_access(1'b1, address, data, read_data, error, done);
+    if (done && error != expect_error) begin
+      fail($sformatf("APB write %h to %h: pslverr %b, expected %b", data, address, error, expect_error));
+    end
+    if (done && !error) begin
+      registers.write(address, data);
+    end
+  endtask
+
+  task automatic apb_read(input bit [11:0] address, output bit [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    bit done;
+    bit [31:0] expected;
+    apb_access(1'b0, address, 32'h0, data, error, done);
+    if (done && error != expect_error) begin
+      fail($sformatf("APB read of %h: pslverr %b, expected %b", address, error, expect_error));
+    end
+    if (done && !error && registers.expected_read(address, expected) && data != expected) begin
+      fail($sformatf("APB read of %h gives %h, expected %h", address, data, expected));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // run control
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // configuration written and given time to cross
+  task automatic configure(int unsigned prescale, int unsigned timeout, int unsigned max_retry);
+    apb_write(ADDR_PRESCALE, prescale);
+    apb_write(ADDR_TIMEOUT, timeout);
+    apb_write(ADDR_MAX_RETRY, max_retry);
+    wait_cycles(100);
+    model.configure(registers.prescale, registers.timeout, registers.max_retry, model.epoch);
+  endtask
+
+  task automatic wait_core_ready(int limit);
+    bit [31:0] status;
+    int        polls;
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[1] != 1'b1 && polls < limit);
+    if (status[1] != 1'b1) begin
+      fail("STATUS never shows the core ready");
+    end
+    if (status[0] != 1'b1) begin
+      fail($sformatf("STATUS %h: core ready but not alive", status));
+    end
+  endtask
+
+  task automatic start_block();
+    bit [31:0] status;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    wait_cycles(20);
+    #(0.37);
+    presetn = 1'b1;
+    wait_cycles(7);
+    #(0.41);
+    rst_n = 1'b1;
+    core_release_edge = cycle + 1;
+    wait_core_ready(400);
+    apb_read(ADDR_STATUS, status);
+    model.core_reset();
+    model.configure(registers.prescale, registers.timeout, registers.max_retry, status[3:2]);
+  endtask
+
+  function bit stimulus_idle();
+    return host_queue.size() == 0 && host_valid !== 1'b1 && tev_queue.size() == 0 && tev_valid !== 1'b1 &&
+           response_queue.size() == 0;
+  endfunction
+
+  function bit model_idle();
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      if (model.destination_output[d].size() > 0 || model.connect_expected[d] ||
+          model.enqueue_race[d].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (model.reconnect_expected[c] || model.ack_race_pending[c]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // everything offered taken and everything due seen
+  task automatic wait_idle(int limit);
+    int waited;
+    waited = 0;
+    while (!(stimulus_idle() && model_idle()) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("block not idle after %0d cycles", limit));
+      model.check_drained();
+    end
+    wait_cycles(40);
+  endtask
+
+  // no connecting context left whose timeout falls within the run
+  task automatic wait_timeouts_resolved(int limit);
+    int  waited;
+    bit  pending;
+    waited = 0;
+    do begin
+      pending = 1'b0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (model.context_state[c] == CTX_CONNECTING && model.timeout_latest(c) < now + 20000) begin
+          pending = 1'b1;
+        end
+      end
+      if (pending) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (pending && waited < limit);
+    if (pending) begin
+      fail("connecting contexts still waiting for their timeouts");
+    end
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] value;
+    wait_timeouts_resolved(20000);
+    wait_idle(4000);
+    for (int n = 0; n < COUNTERS; n++) begin
+      apb_read(ADDR_COUNT + 12'(4 * n), value);
+      model.check_counter(n, value);
+    end
+  endtask
+
+  task automatic check_irq_status(bit [2:0] must_be_set, bit [2:0] must_be_clear);
+    bit [31:0] value;
+    apb_read(ADDR_IRQ_STATUS, value);
+    if ((value[2:0] & must_be_set) != must_be_set || (value[2:0] & must_be_clear) != 3'b000) begin
+      fail($sformatf("IRQ_STATUS %h: expected bits %b set and %b clear", value, must_be_set, must_be_clear));
+    end
+  endtask
+
+  task automatic clear_irq();
+    apb_write(ADDR_IRQ_STATUS, 32'h7);
+  endtask
+
+  // context of a destination once its connect request has been seen
+  task automatic wait_connected_context(int d, output int c);
+    int waited;
+    waited = 0;
+    while (model.destination_context[d] < 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    c = model.destination_context[d];
+    if (c < 0) begin
+      fail($sformatf("no connect request for destination %0d", d));
+      c = 0;
+    end
+  endtask
+
+  task automatic wait_host_drained(int limit);
+    int waited;
+    waited = 0;
+    while ((host_queue.size() > 0 || host_valid === 1'b1) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("host enqueues not accepted within %0d cycles", limit));
+    end
+  endtask
+
+  task automatic wait_events_drained(int limit);
+    int waited;
+    waited = 0;
+    while ((tev_queue.size() > 0 || tev_valid === 1'b1) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("transport events not accepted within %0d cycles", limit));
+    end
+  endtask
+
+  function void default_settings();
+    host_random_percent = 0;
+    host_dest_low = 0;
+    host_dest_high = 511;
+    host_outstanding_limit = 6;
+    guard_cycles = 48;
+    risk_guard = 64;
+    cpl_ready_percent = 100;
+    tx_ready_percent = 100;
+    conn_ready_percent = 100;
+    remote_ack_percent = 100;
+    remote_retry_percent = 0;
+    remote_fatal_percent = 0;
+    remote_delay_min = 4;
+    remote_delay_max = 40;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      remote_policy[d] = REMOTE_DEFAULT;
+      last_host_accept[d] = -100000;
+      last_event_accept[d] = -100000;
+      last_connect_context[d] = -1;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // runs
+
+  // destinations connected and acknowledged, chains of a few descriptors
+  task automatic connect_destinations(int first, int number, int descriptors, int policy);
+    for (int d = first; d < first + number; d++) begin
+      remote_policy[d] = policy;
+    end
+    for (int k = 0; k < descriptors; k++) begin
+      for (int d = first; d < first + number; d++) begin
+        enqueue(d);
+      end
+    end
+  endtask
+
+  task automatic wait_until(longint cycle_number);
+    while (now < cycle_number) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // unknown kinds and late answers, all dropped
+  task automatic send_dropped_events(int number);
+    bit [3:0] kinds [4];
+    kinds = '{4'h0, 4'h3, 4'h7, 4'hF};
+    for (int i = 0; i < number; i++) begin
+      send_event(make_event(kinds[i % 4], 400 + i, 8'h3F, 1'b0, 8'h00, 24'h0), -1, 0);
+    end
+  endtask
+
+  // normal operation, enqueues during a drain (R3)
+  task automatic run_normal();
+    int c;
+    int e;
+
+    // many destinations, random order, every connect acknowledged
+    host_random_percent = 70;
+    host_dest_low = 0;
+    host_dest_high = 47;
+    host_outstanding_limit = 8;
+    wait_cycles(2500);
+    host_random_percent = 0;
+    wait_idle(4000);
+
+    // a long flush ahead of an acknowledgment, then enqueues to the draining destination
+    remote_policy[100] = REMOTE_IGNORE;
+    remote_policy[101] = REMOTE_IGNORE;
+    for (int k = 0; k < 120; k++) enqueue(100);
+    for (int k = 0; k < 5; k++) enqueue(101);
+    wait_host_drained(3000);
+    wait_connected_context(100, e);
+    wait_connected_context(101, c);
+    wait_cycles(20);
+    send_error(e, 1'b0, 8'h5A, 0);
+    send_ack(c, 2);
+    wait_cycles(40);
+    for (int k = 0; k < 12; k++) enqueue(101);
+    wait_idle(4000);
+    send_dropped_events(8);
+    wait_idle(1000);
+    check_counters();
+  endtask
+
+  // the flush storm and the figures
+  task automatic run_workload();
+    int     c;
+    int     storm_first;
+    longint fill_start;
+    longint fill_end;
+    longint fill_count;
+    bit [31:0] value;
+
+    configure(3, 2047, 3);
+    clear_irq();
+    for (int d = 0; d < 64; d++) remote_policy[d] = REMOTE_IGNORE;
+
+    // intake burst: 12 enqueues and 12 late answers back to back
+    for (int i = 0; i < 12; i++) begin
+      enqueue(i);
+      send_event(make_event(4'h1, 300 + i, 8'h3F, 1'b0, 8'h00, 24'h0), -1, 0);
+    end
+    measure_intake = 1'b1;
+    wait_cycles(80);
+    measure_intake = 1'b0;
+    if (intake_handshakes != 24) begin
+      fail($sformatf("intake burst: %0d handshakes, expected 24", intake_handshakes));
+    end
+    $display("FIGURE intake_events_per_cycle %0.3f", real'(intake_handshakes) / real'(intake_last - intake_first + 1));
+
+    // fill the store: 64 destinations x 8 descriptors, none acknowledged
+    for (int k = 0; k < 8; k++) begin
+      for (int d = 0; d < 64; d++) begin
+        if (k > 0 || d >= 12) enqueue(d);
+      end
+    end
+    fill_start = now;
+    fill_count = host_accepts;
+    wait_host_drained(6000);
+    fill_end = now;
+    $display("FIGURE enqueue_sustained_per_cycle %0.3f", real'(host_accepts - fill_count) / real'(fill_end - fill_start));
+    if (model.held != DESCRIPTORS) begin
+      fail($sformatf("store holds %0d descriptors after the fill, expected 512", model.held));
+    end
+    for (int d = 0; d < 64; d++) begin
+      wait_connected_context(d, c);
+    end
+
+    // store full: one more enqueue must wait for a credit
+    remote_policy[200] = REMOTE_ACK;
+    enqueue(200);
+    wait_cycles(300);
+    if (host_queue.size() != 1) begin
+      fail("enqueue accepted with the descriptor store full");
+    end
+
+    // storm: every destination torn down, late answers, new enqueues and acknowledgments
+    measure_flush = 1'b1;
+    for (int d = 0; d < 64; d++) begin
+      c = model.destination_context[d];
+      send_error(c, 1'b0, 8'(8'h80 + d), 0);
+      if (d % 4 == 0) begin
+        send_event(make_event(4'h1, c, model.generation(c) - 8'd1, 1'b0, 8'h00, 24'h0), -1, 0);
+      end
+    end
+    for (int d = 64; d < 96; d++) begin
+      remote_policy[d] = REMOTE_ACK;
+    end
+    remote_delay_min = 2;
+    remote_delay_max = 10;
+    storm_first = 0;
+    while (model.count[COUNT_COMPLETIONS] < 300) begin
+      @(posedge clk);
+      if (host_queue.size() < 2 && storm_first < 48) begin
+        enqueue(64 + storm_first % 32);
+        storm_first++;
+      end
+    end
+    wait_idle(6000);
+    measure_flush = 1'b0;
+    $display("FIGURE flush_descriptors_per_cycle %0.3f", real'(flush_outputs) / real'(flush_last - flush_first + 1));
+    check_irq_status(3'b100, 3'b011);
+
+    // all 512 free again: refill the whole store, then flush it
+    for (int d = 300; d < 364; d++) remote_policy[d] = REMOTE_IGNORE;
+    for (int k = 0; k < 8; k++) begin
+      for (int d = 300; d < 364; d++) enqueue(d);
+    end
+    wait_host_drained(6000);
+    if (model.held != DESCRIPTORS) begin
+      fail($sformatf("store holds %0d descriptors after the refill, expected 512", model.held));
+    end
+    for (int d = 300; d < 364; d++) begin
+      wait_connected_context(d, c);
+      send_error(c, 1'b0, 8'h00, 0);
+    end
+    wait_idle(6000);
+    check_counters();
+    apb_read(ADDR_COUNT + 4 * COUNT_COMPLETIONS, value);
+    if (value != 32'd1024) begin
+      fail($sformatf("COUNT 6 reads %0d after two full flushes, expected 1024", value));
+    end
+  endtask
+
+  // races that the specification leaves free (R1, R15) and tracker cases (second review 1 and 2)
+  task automatic run_races();
+    int     c;
+    int     c3;
+    int     late;
+    longint start;
+    bit [7:0] old_generation;
+
+    configure(3, 50, 0);
+
+    // R1: enqueues to one destination in every cycle around its timeout
+    remote_policy[10] = REMOTE_IGNORE;
+    enqueue(10);
+    wait_connected_context(10, c);
+    wait_until(model.timeout_earliest(c) - 40);
+    start = now;
+    while (now < start + 700) begin
+      if (host_queue.size() < 2) enqueue(10);
+      @(posedge clk);
+    end
+    wait_idle(4000);
+
+    // R15: acknowledgments spread over the timeout window
+    configure(3, 50, 1);
+    for (int d = 20; d < 28; d++) begin
+      remote_policy[d] = REMOTE_IGNORE;
+      enqueue(d);
+      enqueue(d);
+    end
+    wait_host_drained(1000);
+    for (int d = 20; d < 28; d++) begin
+      wait_connected_context(d, c);
+    end
+    for (int i = 0; i < 8; i++) begin
+      c = model.destination_context[20 + i];
+      late = int'(model.timeout_earliest(c) - now) + i * 40 - 20;
+      if (late < 0) late = 0;
+      send_ack(c, late);
+      remote_policy[20 + i] = REMOTE_ACK;
+    end
+    wait_idle(6000);
+
+    // second review 1: an enqueue behind a stalled flush and an unknown destination
+    configure(99, 1000, 3);
+    remote_policy[40] = REMOTE_IGNORE;
+    remote_policy[42] = REMOTE_IGNORE;
+    for (int k = 0; k < 40; k++) enqueue(40);
+    enqueue(42);
+    wait_host_drained(1000);
+    wait_connected_context(40, c);
+    wait_connected_context(42, c3);
+    wait_cycles(20);
+    cpl_ready_percent = 0;
+    send_error(c, 1'b0, 8'h33, 0);
+    wait_cycles(60);
+    remote_policy[40] = REMOTE_ACK;
+    enqueue(41);
+    send_ack(c3, 0);
+    enqueue(40);
+    wait_cycles(300);
+    if (model.connect_expected[40] == 1'b0 || model.destination_output[40].size() != 40) begin
+      fail("enqueue behind a stalled flush went ahead of it");
+    end
+    cpl_ready_percent = 100;
+    wait_idle(3000);
+
+    // second review 2: late acknowledgment to the context that the next enqueue claims
+    remote_policy[50] = REMOTE_IGNORE;
+    enqueue(50);
+    wait_connected_context(50, c);
+    if (c != model.lowest_free() && model.context_dest[c] == 50) begin
+      // the context is in use now, so the lowest free one is above it
+    end
+    old_generation = model.generation(c);
+    send_error(c, 1'b0, 8'h44, 0);
+    wait_idle(1000);
+    if (model.lowest_free() != c) begin
+      fail($sformatf("context %0d freed by the teardown is not the lowest free one (%0d)", c, model.lowest_free()));
+    end
+    remote_policy[51] = REMOTE_IGNORE;
+    enqueue(51);
+    send_event(make_event(4'h1, c, old_generation, 1'b0, 8'h00, 24'h0), -1, 0);
+    wait_connected_context(51, c3);
+    if (c3 != c) begin
+      fail($sformatf("enqueue to an idle destination took context %0d, expected the lowest free %0d", c3, c));
+    end
+    wait_cycles(100);
+    send_ack(c3, 0);
+    wait_idle(2000);
+
+    // events of unknown kinds
+    send_dropped_events(8);
+    wait_idle(1000);
+    check_counters();
+  endtask
+
+  // late acknowledgments during a long flush while others connect (R11)
+  task automatic run_late_ack();
+    int     c;
+    bit [7:0] old_generation;
+    bit     checked;
+
+    remote_policy[60] = REMOTE_IGNORE;
+    for (int k = 0; k < 300; k++) enqueue(60);
+    wait_host_drained(3000);
+    wait_connected_context(60, c);
+    old_generation = model.generation(c);
+    wait_cycles(20);
+    send_error(c, 1'b0, 8'h61, 0);
+    wait_cycles(30);
+    for (int i = 0; i < 40; i++) begin
+      send_event(make_event(4'h1, c, old_generation, 1'b0, 8'h00, 24'h0), -1, 0);
+    end
+    for (int d = 61; d < 81; d++) begin
+      remote_policy[d] = REMOTE_ACK;
+      enqueue(d);
+    end
+    checked = 1'b0;
+    while (model.destination_output[60].size() > 0) begin
+      @(posedge clk);
+      if (model.destination_output[60].size() <= 20 && !checked) begin
+        checked = 1'b1;
+        for (int d = 61; d < 81; d++) begin
+          if (model.destination_state[d] != DEST_CONNECTED) begin
+            fail($sformatf("destination %0d not acknowledged while the long flush runs", d));
+          end
+        end
+        if (tev_queue.size() > 0) begin
+          fail("late acknowledgments still waiting at the end of the long flush");
+        end
+      end
+    end
+    wait_idle(3000);
+    check_counters();
+  endtask
+
+  // stalled streams (R14) and the intake limits
+  task automatic run_stall();
+    int     c;
+    int     c2;
+    longint start;
+    longint accepted;
+
+    // completions flow while TX is held low
+    remote_policy[70] = REMOTE_IGNORE;
+    remote_policy[71] = REMOTE_IGNORE;
+    for (int k = 0; k < 20; k++) begin
+      enqueue(70);
+      enqueue(71);
+    end
+    wait_host_drained(1000);
+    wait_connected_context(70, c);
+    wait_connected_context(71, c2);
+    tx_ready_percent = 0;
+    send_ack(c, 0);
+    wait_cycles(30);
+    send_error(c2, 1'b0, 8'h71, 0);
+    start = now;
+    while (model.destination_output[71].size() > 0 && now < start + 400) @(posedge clk);
+    if (model.destination_output[71].size() > 0) begin
+      fail("completions held behind a stalled TX chain");
+    end
+    tx_ready_percent = 100;
+    wait_idle(2000);
+
+    // TX drains while completions are held low, stalls inside chains
+    for (int k = 0; k < 30; k++) begin
+      enqueue(72);
+      enqueue(73);
+    end
+    remote_policy[72] = REMOTE_IGNORE;
+    remote_policy[73] = REMOTE_IGNORE;
+    wait_host_drained(1000);
+    wait_connected_context(72, c);
+    wait_connected_context(73, c2);
+    cpl_ready_percent = 0;
+    send_error(c, 1'b0, 8'h72, 0);
+    wait_cycles(30);
+    send_ack(c2, 0);
+    start = now;
+    while (model.destination_output[73].size() > 0 && now < start + 400) @(posedge clk);
+    if (model.destination_output[73].size() > 0) begin
+      fail("TX drain held behind a stalled completion chain");
+    end
+    cpl_ready_percent = 30;
+    tx_ready_percent = 30;
+    host_random_percent = 50;
+    host_dest_low = 74;
+    host_dest_high = 90;
+    wait_cycles(1500);
+    host_random_percent = 0;
+    cpl_ready_percent = 100;
+    tx_ready_percent = 100;
+    wait_idle(3000);
+
+    // host-entry cap: enqueues to a connected destination with TX held low
+    enqueue(95);
+    wait_host_drained(200);
+    wait_connected_context(95, c);
+    wait_idle(1000);
+    tx_ready_percent = 0;
+    for (int k = 0; k < 60; k++) enqueue(95);
+    wait_cycles(400);
+    accepted = 60 - host_queue.size();
+    if (accepted >= 60 || host_valid !== 1'b1) begin
+      fail("host enqueues not held back while TX is stalled");
+    end
+    send_dropped_events(8);
+    wait_events_drained(100);
+    tx_ready_percent = 100;
+    wait_idle(3000);
+    check_counters();
+  endtask
+
+  // timeouts on time while arms arrive (R6)
+  task automatic run_sweeper();
+    configure(3, 100, 2);
+    remote_delay_min = 4;
+    remote_delay_max = 30;
+    for (int d = 100; d < 220; d++) begin
+      remote_policy[d] = (d % 2 == 0) ? REMOTE_IGNORE : REMOTE_ACK;
+      enqueue(d);
+    end
+    host_random_percent = 30;
+    host_dest_low = 240;
+    host_dest_high = 300;
+    wait_cycles(2500);
+    host_random_percent = 0;
+    wait_idle(6000);
+    check_counters();
+  endtask
+
+  // retries up to MAX_RETRY, retries used up, MAX_RETRY 0, timeouts
+  task automatic run_retry();
+    int c;
+    configure(99, 1000, 3);
+
+    // retryable errors until the retries are used up
+    remote_policy[90] = REMOTE_RETRY;
+    for (int k = 0; k < 3; k++) enqueue(90);
+    wait_idle(3000);
+
+    // retry count kept across an acknowledgment
+    remote_policy[91] = REMOTE_ACK;
+    enqueue(91);
+    wait_idle(1000);
+    c = model.destination_context[91];
+    remote_policy[91] = REMOTE_IGNORE;
+    send_error(c, 1'b1, 8'h00, 0);
+    wait_cycles(100);
+    enqueue(91);
+    wait_cycles(60);
+    send_error(c, 1'b1, 8'h12, 0);
+    wait_cycles(100);
+    remote_policy[91] = REMOTE_ACK;
+    send_ack(c, 0);
+    wait_idle(1000);
+
+    // MAX_RETRY 0
+    configure(99, 1000, 0);
+    remote_policy[92] = REMOTE_RETRY;
+    enqueue(92);
+    enqueue(92);
+    wait_idle(1000);
+
+    // timeouts with retries left, then used up
+    configure(3, 40, 2);
+    remote_policy[93] = REMOTE_IGNORE;
+    enqueue(93);
+    wait_idle(5000);
+    remote_policy[94] = REMOTE_IGNORE;
+    enqueue(94);
+    wait_connected_context(94, c);
+    wait_cycles(200);
+    remote_policy[94] = REMOTE_ACK;
+    wait_idle(5000);
+    check_counters();
+  endtask
+
+  // a random mix with stalls on every output stream
+  task automatic run_random();
+    configure(3, 400, 2);
+    remote_ack_percent = 70;
+    remote_retry_percent = 10;
+    remote_fatal_percent = 10;
+    cpl_ready_percent = 60;
+    tx_ready_percent = 60;
+    conn_ready_percent = 70;
+    host_random_percent = 60;
+    host_dest_low = 0;
+    host_dest_high = 63;
+    host_outstanding_limit = 10;
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(1000);
+      send_dropped_events(2);
+    end
+    host_random_percent = 0;
+    cpl_ready_percent = 100;
+    tx_ready_percent = 100;
+    conn_ready_percent = 100;
+    wait_idle(8000);
+    check_counters();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "normal": run_normal();
+      "workload", "storm": run_workload();
+      "races": run_races();
+      "late_ack": run_late_ack();
+      "stall": run_stall();
+      "sweeper": run_sweeper();
+      "retry": run_retry();
+      "random": run_random();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "secded": run_secded();
+      "registers": run_registers();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // resets
+
+  // rst_n alone, asserted and released in the middle of a cycle
+  task automatic core_reset_pulse(int hold_cycles, real assert_fraction, real release_fraction);
+    bit [31:0] status;
+    bit [1:0]  epoch_before;
+    epoch_before = model.epoch;
+    @(posedge clk);
+    #(period_ns * assert_fraction);
+    rst_n = 1'b0;
+    model.core_reset();
+    model.epoch = epoch_before + 2'd1;
+    wait_cycles(hold_cycles);
+    #(period_ns * release_fraction);
+    rst_n = 1'b1;
+    core_release_edge = cycle + 1;
+    wait_core_ready(800);
+    apb_read(ADDR_STATUS, status);
+    if (status[3:2] != epoch_before + 2'd1) begin
+      fail($sformatf("epoch %0d after a core reset, expected %0d", status[3:2], epoch_before + 2'd1));
+    end
+    model.configure(registers.prescale, registers.timeout, registers.max_retry, status[3:2]);
+  endtask
+
+  // a COUNT read that the core reset cuts off ends with pslverr
+  task automatic count_read_across_reset(int hold_cycles);
+    bit [31:0] value;
+    bit        error;
+    bit        done;
+    longint    reset_time;
+    longint    done_time;
+    reset_time = 0;
+    fork
+      begin
+        apb_access(1'b0, ADDR_COUNT, 32'h0, value, error, done);
+        done_time = longint'($realtime * 1000.0);
+        if (!done) begin
+          fail("COUNT read across a core reset never completes");
+        end else if (!error && done_time > reset_time && reset_time != 0) begin
+          fail("COUNT read cut off by a core reset ends without pslverr");
+        end
+      end
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+        #(2.3);
+        reset_time = longint'($realtime * 1000.0);
+        core_reset_pulse(hold_cycles, 0.43, 0.61);
+      end
+    join
+  endtask
+
+  // the port rule after a core reset: not ready until initialized and configured, then ready
+  task automatic offer_in_first_cycle(int d);
+    enqueue(d);
+    send_event(make_event(4'h1, 500, 8'h3F, 1'b0, 8'h00, 24'h0), -1, 0);
+  endtask
+
+  task automatic check_config_write_refused();
+    bit [31:0] value;
+    apb_write(ADDR_PRESCALE, 32'd77, 1'b1);
+    apb_write(ADDR_MAX_RETRY, 32'd9, 1'b1);
+    apb_read(ADDR_PRESCALE, value);
+    apb_read(ADDR_COUNT + 4, value, 1'b1);
+  endtask
+
+  task automatic run_core_reset();
+    int        c;
+    int        first_dest;
+    int        c_first;
+    bit [7:0]  old_generation;
+    bit [31:0] value;
+
+    // three configuration writes, so the toggle count is odd
+    configure(3, 2047, 1);
+    apb_write(ADDR_IRQ_ENABLE, 32'h7);
+
+    // an unanswered connect on context 0, for the old acknowledgment later
+    remote_policy[33] = REMOTE_IGNORE;
+    enqueue(33);
+    wait_connected_context(33, c);
+    old_generation = model.generation(c);
+
+    // traffic, then a core reset in mid-traffic with a COUNT read pending
+    host_random_percent = 60;
+    host_dest_low = 0;
+    host_dest_high = 31;
+    wait_cycles(600);
+    clear_irq();
+    irq_must_stay_low = 1'b1;
+    fork
+      count_read_across_reset(300);
+      begin
+        wait (rst_n === 1'b0);
+        remote_ack_percent = 0;
+        host_random_percent = 0;
+        wait_cycles(60);
+        check_config_write_refused();
+        offer_in_first_cycle(35);
+      end
+    join
+
+    // second review 4: the old acknowledgment names the first new connection's context and count
+    wait_host_drained(1000);
+    wait_cycles(100);
+    first_dest = -1;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      if (model.destination_context[d] == c) first_dest = d;
+    end
+    if (first_dest < 0) begin
+      fail($sformatf("no connection on context %0d after the core reset", c));
+    end else begin
+      if (model.generation(c)[5:0] != old_generation[5:0]) begin
+        fail($sformatf("context %0d count %0d after the reset, expected %0d", c, model.generation(c)[5:0],
+                       old_generation[5:0]));
+      end
+      send_event(make_event(4'h1, c, old_generation, 1'b0, 8'h00, 24'h0), -1, 0);
+      wait_cycles(300);
+      if (model.destination_state[first_dest] != DEST_CONNECTING) begin
+        fail("old acknowledgment connected a new connection after a core reset");
+      end
+    end
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      if (model.destination_context[d] >= 0 && model.destination_state[d] == DEST_CONNECTING) begin
+        send_ack(model.destination_context[d], 0);
+      end
+    end
+    remote_ack_percent = 100;
+    wait_idle(3000);
+    check_irq_status(3'b000, 3'b111);
+    irq_must_stay_low = 1'b0;
+
+    // the core asked for its configuration again: one retry, then teardown
+    remote_policy[34] = REMOTE_RETRY;
+    enqueue(34);
+    wait_idle(2000);
+    check_counters();
+
+    // fourth write: even count; reset with enqueues and events offered throughout
+    apb_write(ADDR_MAX_RETRY, 32'd2);
+    wait_cycles(100);
+    model.configure(registers.prescale, registers.timeout, registers.max_retry, model.epoch);
+    host_random_percent = 60;
+    wait_cycles(500);
+    clear_irq();
+    irq_must_stay_low = 1'b1;
+    fork
+      core_reset_pulse(40, 0.71, 0.18);
+      begin
+        wait (rst_n === 1'b0);
+        wait_cycles(20);
+        host_random_percent = 0;
+        wait_cycles(10);
+        offer_in_first_cycle(36);
+      end
+    join
+    wait_idle(3000);
+    check_irq_status(3'b000, 3'b111);
+    irq_must_stay_low = 1'b0;
+    remote_policy[37] = REMOTE_RETRY;
+    enqueue(37);
+    wait_idle(2000);
+    check_counters();
+  endtask
+
+  // presetn alone, asserted in the middle of a pclk cycle
+  task automatic apb_reset_pulse(int hold_cycles, real assert_ns, real release_ns);
+    bit [31:0] value;
+    bit        error;
+    bit        done;
+    @(posedge pclk);
+    #(assert_ns);
+    presetn = 1'b0;
+    registers.apb_reset();
+    repeat (hold_cycles) @(posedge pclk);
+    #(release_ns);
+    presetn = 1'b1;
+
+    // an access in the first cycle after release
+    apb_access(1'b0, ADDR_ID, 32'h0, value, error, done);
+    if (!done || error || value != ID_VALUE) begin
+      fail($sformatf("first access after the APB reset: done %b pslverr %b data %h", done, error, value));
+    end
+  endtask
+
+  // the core keeps PRESCALE, TIMEOUT and MAX_RETRY: one destination left to time out
+  task automatic check_core_configuration(int d);
+    remote_policy[d] = REMOTE_IGNORE;
+    enqueue(d);
+    wait_idle(6000);
+  endtask
+
+  task automatic run_apb_reset();
+    bit [31:0] value;
+    bit [31:0] junk;
+    bit        error;
+    bit        done;
+
+    // three writes: odd toggle count
+    configure(3, 60, 1);
+    host_random_percent = 50;
+    host_dest_low = 0;
+    host_dest_high = 31;
+    wait_cycles(400);
+
+    // an access cut off by the reset, then the reset itself
+    fork
+      apb_access(1'b0, ADDR_COUNT, 32'h0, junk, error, done);
+      apb_reset_pulse(6, 3.7, 6.1);
+    join
+    apb_read(ADDR_PRESCALE, value);
+    apb_read(ADDR_COUNT, value);
+    check_irq_status(3'b000, 3'b111);
+    wait_cycles(300);
+    host_random_percent = 0;
+    wait_idle(3000);
+    check_core_configuration(40);
+
+    // four writes: even toggle count, new values reach the core
+    apb_write(ADDR_PRESCALE, 32'd4);
+    apb_write(ADDR_TIMEOUT, 32'd50);
+    apb_write(ADDR_MAX_RETRY, 32'd1);
+    apb_write(ADDR_MAX_RETRY, 32'd2);
+    wait_cycles(100);
+    model.configure(registers.prescale, registers.timeout, registers.max_retry, model.epoch);
+    check_core_configuration(41);
+    host_random_percent = 50;
+    wait_cycles(300);
+    apb_reset_pulse(3, 8.2, 0.7);
+    wait_cycles(200);
+    host_random_percent = 0;
+    wait_idle(3000);
+    check_core_configuration(42);
+
+    // release swept over the pclk phase
+    for (int i = 0; i < 4; i++) begin
+      apb_reset_pulse(2, 1.3 + 2.1 * i, 0.4 + 2.3 * i);
+      apb_read(ADDR_MAX_RETRY, value);
+    end
+    apb_write(ADDR_IRQ_ENABLE, 32'h7);
+    wait_cycles(40);
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high after APB resets with no cause");
+    end
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // SEC-DED through the error injection register
+
+  function bit [31:0] errinj_value(int macro, int bit_a, int bit_b, bit double);
+    bit [31:0] value;
+    value = '0;
+    value[0] = 1'b1;
+    value[3:1] = macro[2:0];
+    value[9:4] = bit_a[5:0];
+    value[15:10] = bit_b[5:0];
+    value[16] = double;
+    return value;
+  endfunction
+
+  task automatic arm_injection(int macro, int bit_a, int bit_b, bit double);
+    bit [31:0] value;
+    apb_write(ADDR_ERRINJ, errinj_value(macro, bit_a, bit_b, double));
+    wait_cycles(100);
+    apb_read(ADDR_ERRINJ, value);
+    if (value[0] != 1'b1) begin
+      fail($sformatf("ERRINJ %h: arm cleared before any write to macro %0d", value, macro));
+    end
+  endtask
+
+  task automatic injection_used(output bit used);
+    bit [31:0] value;
+    apb_read(ADDR_ERRINJ, value);
+    used = !value[0];
+  endtask
+
+  task automatic expect_injection_used(int macro);
+    bit used;
+    injection_used(used);
+    if (!used) begin
+      fail($sformatf("ERRINJ arm for macro %0d still set after a write to it", macro));
+    end
+  endtask
+
+  // lowest free context in the wanted bank, filling one context if needed
+  task automatic context_bank_ready(int bank, int filler);
+    int c;
+    if (model.lowest_free() % 2 != bank) begin
+      remote_policy[filler] = REMOTE_IGNORE;
+      enqueue(filler);
+      wait_connected_context(filler, c);
+      wait_cycles(20);
+    end
+  endtask
+
+  task automatic run_secded();
+    int  c;
+    int  d;
+    bit  used;
+    bit [31:0] value;
+
+    apb_write(ADDR_IRQ_ENABLE, 32'h7);
+
+    // next pointers on a fresh free list (slots 0, 1, 2 in order): replay from the corrected pointer
+    remote_policy[200] = REMOTE_IGNORE;
+    enqueue(200);
+    wait_connected_context(200, c);
+    wait_cycles(20);
+    arm_injection(5, 3, 0, 1'b0);
+    enqueue(200);
+    wait_host_drained(100);
+    wait_cycles(30);
+    expect_injection_used(5);
+    send_ack(c, 0);
+    wait_idle(500);
+    model.count[COUNT_CORRECTED]++;
+    check_counters();
+    check_irq_status(3'b010, 3'b101);
+    clear_irq();
+    remote_policy[201] = REMOTE_IGNORE;
+    enqueue(201);
+    enqueue(201);
+    wait_connected_context(201, c);
+    wait_cycles(30);
+    arm_injection(7, 6, 0, 1'b0);
+    enqueue(201);
+    wait_host_drained(100);
+    wait_cycles(30);
+    expect_injection_used(7);
+    send_ack(c, 0);
+    wait_idle(500);
+    model.count[COUNT_CORRECTED]++;
+    check_counters();
+    check_irq_status(3'b010, 3'b101);
+    clear_irq();
+    core_reset_pulse(30, 0.5, 0.5);
+
+    // descriptors and their check bits: one enqueue at a time to a connected destination
+    remote_policy[210] = REMOTE_ACK;
+    enqueue(210);
+    wait_idle(500);
+    for (int macro = 4; macro < 8; macro++) begin
+      arm_injection(macro, (macro % 2 == 0) ? 17 + macro : 14 + macro, 0, 1'b0);
+      used = 1'b0;
+      for (int tries = 0; tries < 6 && !used; tries++) begin
+        enqueue(210);
+        wait_idle(300);
+        injection_used(used);
+      end
+      if (!used) begin
+        fail($sformatf("no write reached descriptor macro %0d", macro));
+      end
+      model.count[COUNT_CORRECTED]++;
+      check_counters();
+    end
+    check_irq_status(3'b010, 3'b101);
+    clear_irq();
+
+    // contexts: the connect writes the flipped word, the acknowledgment reads it
+    for (int macro = 0; macro < 4; macro++) begin
+      d = 220 + macro;
+      context_bank_ready(macro / 2, 230 + macro);
+      arm_injection(macro, 5 + 13 * macro, 0, 1'b0);
+      remote_policy[d] = REMOTE_IGNORE;
+      enqueue(d);
+      wait_connected_context(d, c);
+      wait_cycles(30);
+      expect_injection_used(macro);
+      if (c % 2 != macro / 2) begin
+        fail($sformatf("context %0d not in bank %0d", c, macro / 2));
+      end
+      send_ack(c, 0);
+      wait_idle(500);
+      model.count[COUNT_CORRECTED]++;
+      check_counters();
+    end
+    check_irq_status(3'b010, 3'b101);
+    clear_irq();
+
+    // double errors in contexts: the next event on the context is dropped
+    for (int macro = 0; macro < 4; macro++) begin
+      d = 240 + macro;
+      context_bank_ready(macro / 2, 250 + macro);
+      arm_injection(macro, 9 + macro, 40 + macro, 1'b1);
+      remote_policy[d] = REMOTE_IGNORE;
+      enqueue(d);
+      wait_connected_context(d, c);
+      wait_cycles(30);
+      expect_injection_used(macro);
+      model.context_poisoned[c] = 1'b1;
+      send_ack(c, 0);
+      wait_events_drained(100);
+      wait_cycles(60);
+      check_counters();
+      if (model.destination_state[d] != DEST_CONNECTING) begin
+        fail("model: acknowledgment to a poisoned context not dropped");
+      end
+    end
+    check_irq_status(3'b001, 3'b000);
+    clear_irq();
+    core_reset_pulse(30, 0.3, 0.8);
+
+    // double errors in descriptors stop the walker; a core reset recovers
+    for (int macro = 4; macro < 8; macro++) begin
+      d = 260 + macro;
+      remote_policy[d] = REMOTE_ACK;
+      enqueue(d);
+      wait_idle(500);
+      arm_injection(macro, (macro % 2 == 0) ? 2 : 15, (macro % 2 == 0) ? 50 : 16, 1'b1);
+      used = 1'b0;
+      for (int tries = 0; tries < 6 && !used; tries++) begin
+        enqueue(d);
+        wait_cycles(150);
+        injection_used(used);
+      end
+      if (!used) begin
+        fail($sformatf("no write reached descriptor macro %0d", macro));
+      end
+      wait_cycles(100);
+      apb_read(ADDR_COUNT + 4 * COUNT_UNCORRECTABLE, value);
+      if (value != 32'd1) begin
+        fail($sformatf("COUNT 9 reads %0d after a double error in descriptor macro %0d, expected 1", value, macro));
+      end
+      check_irq_status(3'b001, 3'b000);
+      clear_irq();
+      core_reset_pulse(30, 0.6, 0.2);
+    end
+
+    // clean traffic after recovery
+    remote_policy[270] = REMOTE_ACK;
+    for (int k = 0; k < 4; k++) enqueue(270);
+    wait_idle(1000);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // registers
+
+  task automatic run_registers();
+    bit [31:0] value;
+    bit [31:0] status;
+    bit        error;
+    bit        done;
+    bit [11:0] unmapped [6];
+    int        c;
+
+    // reset values
+    apb_read(ADDR_ID, value);
+    apb_read(ADDR_PRESCALE, value);
+    apb_read(ADDR_TIMEOUT, value);
+    apb_read(ADDR_MAX_RETRY, value);
+    apb_read(ADDR_IRQ_ENABLE, value);
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (value != 32'h0) fail($sformatf("IRQ_STATUS %h after reset", value));
+    apb_read(ADDR_ERRINJ, value);
+    if (value != 32'h0) fail($sformatf("ERRINJ %h after reset", value));
+    apb_read(ADDR_STATUS, status);
+    if (status[1:0] != 2'b11 || status[31:4] != '0) fail($sformatf("STATUS %h", status));
+
+    // clamps and field widths
+    apb_write(ADDR_PRESCALE, 32'd0);
+    apb_read(ADDR_PRESCALE, value);
+    apb_write(ADDR_PRESCALE, 32'd2);
+    apb_read(ADDR_PRESCALE, value);
+    apb_write(ADDR_PRESCALE, 32'h0001_2345);
+    apb_read(ADDR_PRESCALE, value);
+    apb_write(ADDR_TIMEOUT, 32'd0);
+    apb_read(ADDR_TIMEOUT, value);
+    apb_write(ADDR_TIMEOUT, 32'hFFFF_FFFF);
+    apb_read(ADDR_TIMEOUT, value);
+    apb_write(ADDR_MAX_RETRY, 32'hFFFF_FFF5);
+    apb_read(ADDR_MAX_RETRY, value);
+    apb_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFA);
+    apb_read(ADDR_IRQ_ENABLE, value);
+    apb_write(ADDR_ERRINJ, 32'h0001_FFFE);
+    apb_read(ADDR_ERRINJ, value);
+    if (value != 32'h0001_FFFE) fail($sformatf("ERRINJ reads %h, expected 0001fffe", value));
+    apb_write(ADDR_ERRINJ, 32'h0);
+
+    // read-only and unmapped addresses
+    apb_access(1'b1, ADDR_ID, 32'h1234_5678, value, error, done);
+    apb_read(ADDR_ID, value);
+    apb_access(1'b1, ADDR_STATUS, 32'hFFFF_FFFF, value, error, done);
+    apb_read(ADDR_STATUS, value);
+    if (value != status) fail($sformatf("STATUS %h changed to %h by a write", status, value));
+    unmapped = '{12'h018, 12'h01C, 12'h028, 12'h03C, 12'h068, 12'hFFC};
+    for (int i = 0; i < 6; i++) begin
+      apb_write(unmapped[i], 32'hA5A5_A5A5);
+      apb_read(unmapped[i], value);
+      if (value != 32'h0) fail($sformatf("unmapped address %h reads %h", unmapped[i], value));
+    end
+
+    // every counter, with the settings back at work values
+    configure(3, 30, 1);
+    remote_policy[1] = REMOTE_RETRY;
+    remote_policy[2] = REMOTE_FATAL;
+    remote_policy[3] = REMOTE_IGNORE;
+    remote_policy[4] = REMOTE_ACK;
+    for (int k = 0; k < 3; k++) begin
+      for (int d = 1; d < 5; d++) enqueue(d);
+    end
+    send_dropped_events(4);
+    wait_idle(4000);
+    check_counters();
+    apb_access(1'b1, ADDR_COUNT + 8, 32'hFFFF_FFFF, value, error, done);
+    check_counters();
+
+    // interrupt status, enable and pin
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (value[2] != 1'b1) fail($sformatf("IRQ_STATUS %h after teardowns with flush", value));
+    wait_cycles(30);
+    if (apb_irq !== 1'b0) fail("apb_irq high with IRQ_ENABLE 0");
+    apb_write(ADDR_IRQ_ENABLE, 32'h4);
+    repeat (3) @(posedge pclk);
+    if (apb_irq !== 1'b1) fail("apb_irq low with a pending enabled cause");
+    apb_write(ADDR_IRQ_STATUS, 32'h3);
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (value[2] != 1'b1) fail("IRQ_STATUS cleared by a write of 0 to its bit");
+    apb_write(ADDR_IRQ_STATUS, 32'h4);
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (value[2] != 1'b0) fail("IRQ_STATUS bit 2 not cleared by a write of 1");
+    repeat (3) @(posedge pclk);
+    if (apb_irq !== 1'b0) fail("apb_irq high after the cause was cleared");
+
+    // the pslverr cases while the core is in reset
+    @(posedge clk);
+    #(period_ns * 0.5);
+    rst_n = 1'b0;
+    model.core_reset();
+    wait_cycles(60);
+    check_config_write_refused();
+    apb_write(ADDR_TIMEOUT, 32'd5, 1'b1);
+    apb_write(ADDR_ERRINJ, 32'h1, 1'b1);
+    apb_write(ADDR_IRQ_ENABLE, 32'h7);
+    apb_read(ADDR_ID, value);
+    apb_read(ADDR_STATUS, value);
+    if (value[1:0] != 2'b00) fail($sformatf("STATUS %h while the core is in reset", value));
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    core_release_edge = cycle + 1;
+    wait_core_ready(800);
+    apb_read(ADDR_STATUS, value);
+    model.configure(registers.prescale, registers.timeout, registers.max_retry, value[3:2]);
+    remote_policy[5] = REMOTE_ACK;
+    enqueue(5);
+    wait_idle(1000);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // main
+
+  function void finish_run();
+    $display("FIGURE cycles %0d", now);
+    $display("run %s: %0d host enqueues, %0d transport events, %0d connect requests, %0d completions, %0d TX words, %0d pass-through beats checked",
+             test_name, host_accepts, event_accepts, connect_outputs, cpl_outputs, tx_outputs, pass_checked);
+    if (model.failures == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d check(s) failed, first: %s", model.failures, model.first_failure);
+      $error("%0d check(s) failed", model.failures);
+      $finish;
+    end
+  endfunction
+
+  initial begin
+    model = new();
+    model.trace = $test$plusargs("trace");
+    registers = new();
+    test_name = "normal";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    watchdog_cycles = 200000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+
+    // inputs before reset acts
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    host_valid = 1'b0;
+    host_desc = '0;
+    host_dest = '0;
+    tev_valid = 1'b0;
+    tev_data = '0;
+    cpl_ready = 1'b0;
+    tx_ready = 1'b0;
+    conn_ready = 1'b0;
+    rxp_data = '0;
+    rxp_side = '0;
+    rxp_valid = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    for (int i = 0; i < 4; i++) begin
+      rxp_data_history[i] = '0;
+      rxp_side_history[i] = '0;
+      rxp_valid_history[i] = 1'b0;
+    end
+    sequence_number = '0;
+    host_dest_offered = -1;
+    apb_busy = 1'b0;
+    host_taken = 1'b0;
+    tev_taken = 1'b0;
+    tev_dest_offered = -1;
+    response_first = 1'b0;
+    host_accepts = 0;
+    event_accepts = 0;
+    cpl_outputs = 0;
+    tx_outputs = 0;
+    connect_outputs = 0;
+    measure_intake = 1'b0;
+    measure_flush = 1'b0;
+    intake_handshakes = 0;
+    intake_first = -1;
+    intake_last = -1;
+    flush_outputs = 0;
+    flush_first = -1;
+    flush_last = -1;
+    core_release_edge = 1000000000;
+    core_in_reset = 1'b1;
+    apb_in_reset = 1'b1;
+    irq_must_stay_low = 1'b0;
+    check_handshakes_in_reset = 1'b1;
+    pass_checked = 0;
+    pass_enable = 1'b1;
+    default_settings();
+
+    start_block();
+    run_test(test_name);
+    finish_run();
+  end
+
+endmodule
