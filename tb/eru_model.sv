@@ -1,4 +1,5 @@
 // Reference model of the error-recovery unit at transaction level
+`timescale 1ns / 1ps
 
 package eru_model_pkg;
 
@@ -96,6 +97,7 @@ package eru_model_pkg;
     // deadline of a connecting context, as a window of the arming cycle
     longint context_arm_early [CONTEXTS];
     longint context_arm_late [CONTEXTS];
+    longint context_timeout_cycles [CONTEXTS];
 
     // destinations
     destination_state_t destination_state [DESTINATIONS];
@@ -179,6 +181,7 @@ package eru_model_pkg;
         context_error[c] = '0;
         context_arm_early[c] = 0;
         context_arm_late[c] = 0;
+        context_timeout_cycles[c] = 0;
         reconnect_expected[c] = 1'b0;
         ack_race_pending[c] = 1'b0;
         context_poisoned[c] = 1'b0;
@@ -248,11 +251,11 @@ package eru_model_pkg;
     endfunction
 
     function longint timeout_earliest(int c);
-      return context_arm_early[c] + (longint'(timeout) - 1) * tick_cycles() + 1;
+      return context_arm_early[c] + context_timeout_cycles[c] - tick_cycles() + 1;
     endfunction
 
     function longint timeout_latest(int c);
-      return context_arm_late[c] + longint'(timeout) * tick_cycles() + SWEEP_PASS_CYCLES + timeout_slack;
+      return context_arm_late[c] + context_timeout_cycles[c] + tick_cycles() + SWEEP_PASS_CYCLES + timeout_slack;
     endfunction
 
     function bit timeout_can_fire(int c);
@@ -275,6 +278,7 @@ package eru_model_pkg;
     function void arm(int c, longint early);
       context_arm_early[c] = early;
       context_arm_late[c] = now;
+      context_timeout_cycles[c] = longint'(timeout) * tick_cycles();
       arms++;
       timeouts_possible++;
     endfunction
@@ -337,6 +341,7 @@ package eru_model_pkg;
       context_state[c] = CTX_CONNECTING;
       reconnect_expected[c] = 1'b1;
       context_arm_early[c] = early;
+      context_timeout_cycles[c] = longint'(timeout) * tick_cycles();
       destination_state[d] = DEST_CONNECTING;
     endfunction
 

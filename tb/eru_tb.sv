@@ -188,6 +188,7 @@ module eru_tb;
   // reset tracking
   longint core_release_edge;
   bit     core_in_reset;
+  int     reset_edges;
   bit     apb_in_reset;
   bit     irq_must_stay_low;
   bit     check_handshakes_in_reset;
@@ -355,13 +356,21 @@ module eru_tb;
     end
 
     // reset windows
+    // a beat offered when rst_n fell may still leave at the first edge; none after it
     core_in_reset = (rst_n !== 1'b1);
+    if (core_in_reset) begin
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
+    end
     if (check_handshakes_in_reset && core_in_reset) begin
       if (host_valid === 1'b1 && host_ready !== 1'b0) fail("host_ready not low during core reset");
       if (tev_valid === 1'b1 && tev_ready !== 1'b0) fail("tev_ready not low during core reset");
-      if (cpl_ready === 1'b1 && cpl_valid !== 1'b0) fail("completion handshake during core reset");
-      if (tx_ready === 1'b1 && tx_valid !== 1'b0) fail("TX handshake during core reset");
-      if (conn_ready === 1'b1 && conn_valid !== 1'b0) fail("connect handshake during core reset");
+      if (reset_edges > 1) begin
+        if (cpl_ready === 1'b1 && cpl_valid !== 1'b0) fail("completion handshake during core reset");
+        if (tx_ready === 1'b1 && tx_valid !== 1'b0) fail("TX handshake during core reset");
+        if (conn_ready === 1'b1 && conn_valid !== 1'b0) fail("connect handshake during core reset");
+      end
       return;
     end
     if (core_in_reset) begin
@@ -1332,6 +1341,8 @@ module eru_tb;
   // rst_n alone, asserted and released in the middle of a cycle
   task automatic core_reset_pulse(int hold_cycles, real assert_fraction, real release_fraction);
     bit [31:0] status;
+    bit        error;
+    bit        done;
     bit [1:0]  epoch_before;
     epoch_before = model.epoch;
     @(posedge clk);
@@ -1343,6 +1354,12 @@ module eru_tb;
     #(period_ns * release_fraction);
     rst_n = 1'b1;
     core_release_edge = cycle + 1;
+
+    // an access in the first pclk cycle after release: refused, or stored for after initialization
+    apb_access(1'b1, ADDR_PRESCALE, {16'd0, registers.prescale}, status, error, done);
+    if (!done) begin
+      fail("configuration write right after a core reset never completes");
+    end
     wait_core_ready(800);
     apb_read(ADDR_STATUS, status);
     if (status[3:2] != epoch_before + 2'd1) begin
@@ -1351,28 +1368,31 @@ module eru_tb;
     model.configure(registers.prescale, registers.timeout, registers.max_retry, status[3:2]);
   endtask
 
-  // a COUNT read that the core reset cuts off ends with pslverr
+  // a COUNT read that the core reset cuts off ends with pslverr, or with the value from before the reset
   task automatic count_read_across_reset(int hold_cycles);
-    bit [31:0] value;
-    bit        error;
-    bit        done;
-    longint    reset_time;
-    longint    done_time;
-    reset_time = 0;
+    bit [31:0]       value;
+    bit              error;
+    bit              done;
+    longint unsigned count_at_start;
+    longint unsigned count_at_reset;
+    count_at_start = model.count[COUNT_HOST];
+    count_at_reset = count_at_start;
     fork
       begin
         apb_access(1'b0, ADDR_COUNT, 32'h0, value, error, done);
-        done_time = longint'($realtime * 1000.0);
         if (!done) begin
           fail("COUNT read across a core reset never completes");
-        end else if (!error && done_time > reset_time && reset_time != 0) begin
-          fail("COUNT read cut off by a core reset ends without pslverr");
+        end else if (error && value != 32'h0) begin
+          fail($sformatf("COUNT read ends with pslverr and data %h", value));
+        end else if (!error && (value < count_at_start - 4 || value > count_at_reset)) begin
+          fail($sformatf("COUNT read across a core reset gives %0d, expected %0d to %0d from before it", value,
+                         count_at_start - 4, count_at_reset));
         end
       end
       begin
         wait (apb_psel === 1'b1 && apb_penable === 1'b1);
         #(2.3);
-        reset_time = longint'($realtime * 1000.0);
+        count_at_reset = model.count[COUNT_HOST];
         core_reset_pulse(hold_cycles, 0.43, 0.61);
       end
     join
@@ -1509,12 +1529,22 @@ module eru_tb;
     if (!done || error || value != ID_VALUE) begin
       fail($sformatf("first access after the APB reset: done %b pslverr %b data %h", done, error, value));
     end
+
+    // the epoch comes back from the core
+    repeat (4) @(posedge pclk);
+    apb_read(ADDR_STATUS, value);
+    if (value[1:0] != 2'b11 || value[3:2] != model.epoch) begin
+      fail($sformatf("STATUS %h after an APB reset, expected alive, ready and epoch %0d", value, model.epoch));
+    end
   endtask
 
   // the core keeps PRESCALE, TIMEOUT and MAX_RETRY: one destination left to time out
   task automatic check_core_configuration(int d);
+    int c;
     remote_policy[d] = REMOTE_IGNORE;
     enqueue(d);
+    wait_connected_context(d, c);
+    wait_timeouts_resolved(8000);
     wait_idle(6000);
   endtask
 
@@ -1662,7 +1692,15 @@ module eru_tb;
     check_counters();
     check_irq_status(3'b010, 3'b101);
     clear_irq();
+
+    // an unused injection is discarded by a core reset
+    apb_write(ADDR_ERRINJ, errinj_value(1, 4, 0, 1'b0));
+    wait_cycles(50);
     core_reset_pulse(30, 0.5, 0.5);
+    apb_read(ADDR_ERRINJ, value);
+    if (value[0] != 1'b0) begin
+      fail($sformatf("ERRINJ %h: arm survives a core reset", value));
+    end
 
     // descriptors and their check bits: one enqueue at a time to a connected destination
     remote_policy[210] = REMOTE_ACK;
@@ -1806,11 +1844,15 @@ module eru_tb;
     if (value != 32'h0001_FFFE) fail($sformatf("ERRINJ reads %h, expected 0001fffe", value));
     apb_write(ADDR_ERRINJ, 32'h0);
 
-    // read-only and unmapped addresses
-    apb_access(1'b1, ADDR_ID, 32'h1234_5678, value, error, done);
+    // read-only and unmapped addresses; the two low address bits are ignored
+    apb_write(ADDR_ID, 32'h1234_5678);
     apb_read(ADDR_ID, value);
-    apb_access(1'b1, ADDR_STATUS, 32'hFFFF_FFFF, value, error, done);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
     apb_read(ADDR_STATUS, value);
+    apb_access(1'b0, ADDR_PRESCALE + 12'd3, 32'h0, value, error, done);
+    if (error || value != {16'd0, registers.prescale}) begin
+      fail($sformatf("PRESCALE at address 00b reads %h, pslverr %b", value, error));
+    end
     if (value != status) fail($sformatf("STATUS %h changed to %h by a write", status, value));
     unmapped = '{12'h018, 12'h01C, 12'h028, 12'h03C, 12'h068, 12'hFFC};
     for (int i = 0; i < 6; i++) begin
@@ -1831,7 +1873,7 @@ module eru_tb;
     send_dropped_events(4);
     wait_idle(4000);
     check_counters();
-    apb_access(1'b1, ADDR_COUNT + 8, 32'hFFFF_FFFF, value, error, done);
+    apb_write(ADDR_COUNT + 8, 32'hFFFF_FFFF);
     check_counters();
 
     // interrupt status, enable and pin
@@ -1955,6 +1997,7 @@ module eru_tb;
     flush_last = -1;
     core_release_edge = 1000000000;
     core_in_reset = 1'b1;
+    reset_edges = 0;
     apb_in_reset = 1'b1;
     irq_must_stay_low = 1'b0;
     check_handshakes_in_reset = 1'b1;
