@@ -17,9 +17,12 @@ module eru_sweep
   input  logic [15:0] prescale,
   input  logic [10:0] timeout,
 
+  // Initialization pass
+  input  logic        init_start,
+  output logic        init_done,
+
   // Time base
   output logic [12:0] now,
-  output logic        init_done,
 
   // Arms from the context pipeline
   input  logic        arm_valid,
@@ -59,16 +62,22 @@ module eru_sweep
     end
   end
 
-  // Initialization pass
+  // Initialization pass, from the first cycle with init_start
   logic [7:0] init_address;
+  logic       init_active;
+  logic       init_write;
+
+  assign init_write = ~init_done & (init_active | init_start);
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       init_address <= '0;
+      init_active <= 1'b0;
       init_done <= 1'b0;
     end
-    else if (!init_done) begin
+    else if (init_write) begin
       init_address <= init_address + 8'd1;
+      init_active <= init_address != 8'hFF;
       init_done <= init_address == 8'hFF;
     end
   end
@@ -270,7 +279,7 @@ module eru_sweep
     macro_write = 1'b0;
     macro_address = read_address;
     macro_write_data = write_data;
-    if (!init_done) begin
+    if (init_write) begin
       macro_enable = 1'b1;
       macro_write = 1'b1;
       macro_address = init_address;
