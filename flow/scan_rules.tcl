@@ -3,10 +3,30 @@
 # The ring counter and the reset synchronizers steer the test itself, so they stay plain flops
 set scan_exclude_patterns {u_test/ring* u_reset/*}
 
-# Flops on the ungated clock port (ring, frame register of scan_en, core reset synchronizer) are left out
-# too, since none of them is behind a group gate and scan_en_frame must not shift its own enable.
-proc scan_clock_port_net {} {
-    return [[[ord::get_db_block] findBTerm clk] getNet]
+# Nets that a clock port reaches through buffers and inverters, or through any gate but a clock gate
+proc clock_nets_from {port through_logic} {
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set frontier $nets
+    for {set level 0} {$level < 6 && [llength $frontier] > 0} {incr level} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} { continue }
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock] || [$master findMTerm CLK] != "NULL"} { continue }
+                set cell [sta::find_liberty_cell [$master getName]]
+                if {!$through_logic && !($cell != "NULL" && ([$cell is_buffer] || [$cell is_inverter]))} { continue }
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] != "NULL" && [lsearch -exact $nets [$output getNet]] < 0} {
+                        lappend nets [$output getNet]
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $nets
 }
 
 proc scan_master_for {master_name} {
@@ -20,10 +40,12 @@ proc scan_master_for {master_name} {
     return {}
 }
 
-# Returns {instance scan_master needs_inverter} for every flop to swap; fails on a flop it cannot swap
+# Returns {instance scan_master needs_inverter} for every flop to swap; fails on a flop it cannot swap.
+# Flops on the ungated core clock (ring, frame registers of scan_en, core reset synchronizer) are left
+# out too, since none of them is behind a group gate and scan_en_frame must not shift its own enable.
 proc scan_candidates {} {
     global scan_exclude_patterns
-    set clock_net [scan_clock_port_net]
+    set ungated_nets [clock_nets_from clk 0]
     set result {}
     set left_out {}
     set refused {}
@@ -38,7 +60,7 @@ proc scan_candidates {} {
             if {[string match $pattern $name]} { set excluded 1 }
         }
         set clock_pin [$inst findITerm CLK]
-        if {$clock_pin != "NULL" && [$clock_pin getNet] == $clock_net} { set excluded 1 }
+        if {$clock_pin != "NULL" && [lsearch -exact $ungated_nets [$clock_pin getNet]] >= 0} { set excluded 1 }
         if {$excluded} {
             lappend left_out $name
             continue

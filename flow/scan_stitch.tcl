@@ -1,5 +1,7 @@
 # Scan groups as four slices west to east, four chains each, stitched by location
 
+source [file dirname [info script]]/scan_rules.tcl
+
 set block [ord::get_db_block]
 set groups {0 1 2 3}
 set chains_per_group 4
@@ -39,14 +41,8 @@ foreach group $groups {
     set gate_of_net([$group_net($group) getId]) $group
 }
 set pclk_nets {}
-foreach inst [$block getInsts] {
-    if {[string match u_test/u_pclk_mux/* [flat_name [$inst getName]]]} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
-                lappend pclk_nets [[$iterm getNet] getId]
-            }
-        }
-    }
+foreach net [clock_nets_from pclk 1] {
+    lappend pclk_nets [$net getId]
 }
 
 # Sort the scan flops by clock: a group gate directly, a unit clock gate behind a group gate, or the
