@@ -6,7 +6,7 @@ Each row is a fault found in the plan before the design work, with the case that
 fix that the specification now holds, and the test or run that covers it. Rows R1 to R15 come from the first
 review of the plan and rows C1 to C5 from a second one. Rows D1 to D6 were found while the specification was
 written. A test or run marked *planned* does not exist yet. Bench runs are named as in the specification
-(Verification).
+(Verification). A named bench run exists, and its result is recorded with the run that made it.
 
 First review
 ============
@@ -27,22 +27,21 @@ First review
      - serious
      - An entry whose destination is not yet known matches every destination until its context read fills
        it in.
-     - Pipeline model. Bench ``races``, timeout and enqueue to one destination in adjacent cycles
-       (*planned*).
+     - Pipeline model (*planned*). Bench ``races``, enqueues to one destination in every cycle around its
+       timeout.
    * - R2
      - Handshake 0, port register 1, hit check 2, issue 3 and a write at issue + 6 give 9 cycles, against
        the limit of 8.
      - serious
      - Write-back exactly 4 cycles after issue, 7 after the handshake.
-     - Issue-to-write assertions in the context pipeline and the chain manager. Write-back latency measured
-       by the bench (*planned*).
+     - Issue-to-write assertion in the chain manager, and in the context pipeline (*planned*).
    * - R3
      - An acknowledgment queues its 5 descriptors behind a 300-descriptor flush and retires. A later enqueue
        finds the destination connected and reaches TX 280 cycles before the earlier 5.
      - serious
      - Every descriptor leaves through its chain, one walk per destination, and the acknowledgment keeps its
        entry until its walk ends.
-     - Message model, order invariant. Bench ``normal``, enqueues during a drain (*planned*).
+     - Message model, order invariant (*planned*). Bench ``normal``, enqueues during a drain.
    * - R4
      - After three configuration writes the APB toggle is 1. ``presetn`` clears it, and the core sees an edge
        and loads the defaults. A core reset likewise raises false interrupts, and a counter read across it
@@ -50,7 +49,7 @@ First review
      - serious
      - Alive levels in both directions, receivers re-based while the other side is not alive, the core asks
        for its configuration after initialization, and a waiting read ends with ``apb_pslverr``.
-     - Bench ``core_reset`` and ``apb_reset``, each after odd and even write counts (*planned*).
+     - Bench ``core_reset`` and ``apb_reset``, each after odd and even write counts.
    * - R5
      - The functional constraints hold ``test_mode`` at 0, so every root gate's enable is 1 and the timer
        passes no edge through it. The whole core is untimed in the flow, and shift hops get no hold repair.
@@ -66,15 +65,16 @@ First review
      - No disarm on acknowledgment or teardown, an arm queue with back-pressure, one sweep read in every four
        cycles, write forwarding, PRESCALE at least 3 and TIMEOUT at most 2,047 so that a pass is at most 256
        ticks.
-     - Bench ``sweeper`` and ``storm``, timeouts that must fire on time, pass-length assertion (*planned*).
+     - Bench ``sweeper`` and ``workload``, timeouts that must fire on time. Assertion of one sweep read in
+       every four cycles in the sweeper.
    * - R7
      - During a 100-cycle ``rst_n`` pulse the pass-through drops about 102 beats. A ready flop with a
        synchronous reset stays high to the next edge and completes a handshake into a buffer being cleared.
      - serious
      - No reset in the pass-through. Each ready is the port flop ANDed with the asynchronously asserted
        reset.
-     - Bench ``core_reset``, reset asserted in the middle of a cycle during traffic. Assertion of no
-       handshake in reset (*planned*).
+     - Bench ``core_reset``, reset asserted in the middle of a cycle during traffic, with the bench's check
+       of no handshake in reset.
    * - R8
      - At 2.2 W/mm2 with one bump per rail per 5,000 um2 fed at one point, scaling the kit's measured 2.7% at
        1.6 W/mm2 gives about 7%, against 2.4%.
@@ -95,7 +95,7 @@ First review
      - moderate
      - Channels sized from their cells, at least 14 um wide, and the flush engine in the free part of the north
        row.
-     - Sign-off placement check and the project's floorplan check (*planned*).
+     - The project's floorplan check in CI. Sign-off placement check (*planned*).
    * - R11
      - With 28 host entries of 32, a teardown with a 300-descriptor chain and three late acknowledgments to
        its context, the acknowledgments wait for the whole flush, and acknowledgments for healthy
@@ -103,7 +103,7 @@ First review
      - moderate
      - A teardown drops its context key at the context write-back and keeps its destination key until the
        flush ends.
-     - Bench ``late_ack`` (*planned*).
+     - Bench ``late_ack``.
    * - R12
      - A pop reads the free head's next pointer, which the budget left out. A chain spliced behind the free
        tail is overwritten by a pop's delayed write (40 descriptors leak), and with an empty list the splice
@@ -111,7 +111,8 @@ First review
      - moderate
      - The free list is a stack with its head and next pointer in registers, and a chain is pushed whole by
        one write of its last descriptor's high word.
-     - Message model, descriptor ownership. Bench ``storm``, all 512 descriptors free at the end (*planned*).
+     - Message model, descriptor ownership (*planned*). Bench ``workload``, all 512 descriptors free at the
+       end. Free-list assertions in the chain manager.
    * - R13
      - Group 3 shifts at 3.75 ns and capture comes at 5.0 ns, while ``scan_en`` also selects the gate
        pattern. Case analysis times neither.
@@ -125,14 +126,14 @@ First review
      - moderate
      - One walk queue per output stream, the walker taking the next chain whose stream is ready. A stall in
        the middle of a chain still stops the walker, as the specification says.
-     - Bench ``stall`` (*planned*).
+     - Bench ``stall``.
    * - R15
      - An acknowledgment is accepted at cycle 0 and the sweeper emits the context's timeout at 4 from a stale
        read. The timeout waits behind the acknowledgment, then finds the context connected with the same
        generation and tears it down.
      - moderate
      - A timeout acts only on a context that is still connecting with matching generation bits.
-     - Message model. Bench ``races``, timeout against acknowledgment (*planned*).
+     - Message model (*planned*). Bench ``races``, acknowledgments spread over the timeout window.
 
 Second review
 =============
@@ -154,8 +155,8 @@ Second review
      - The hit check records all older matches as a bit vector. A bit clears when that entry finishes with the
        resource or resolves to another destination, and a newly known destination is compared with every
        older entry before destination work.
-     - Message model, and its variant with youngest-only matching, which must fail. Bench ``races``
-       (*planned*).
+     - Message model, and its variant with youngest-only matching, which must fail (*planned*). Bench
+       ``races``.
    * - C2
      - An enqueue issues at cycle 10 and allocates free context 7, writing it at 14. A late acknowledgment for
        7 has its hit check at 10 and does not hit, since the enqueue has only a destination key. It reads the
@@ -164,7 +165,8 @@ Second review
      - serious
      - The candidate context is claimed at issue and becomes the entry's context key. Dropped events and
        released candidates never write.
-     - Pipeline model. Bench ``races``, late acknowledgment against a new allocation (*planned*).
+     - Pipeline model (*planned*). Bench ``races``, late acknowledgment to the context that the next
+       enqueue claims.
    * - C3
      - The tester lowers ``scan_en`` a frame early, but only the gate pattern uses the registered copy. In
        the last shift frame the groups pulse in turn while their scan muxes already select functional data,
@@ -182,7 +184,8 @@ Second review
        answered.
      - serious
      - A 2-bit epoch in the generation's upper bits, kept in the APB domain and advanced by each core reset.
-     - Bench ``core_reset``, with an old acknowledgment sent after the reset (*planned*).
+     - Bench ``core_reset``, with an old acknowledgment that names the first new connection's context and
+       count.
    * - C5
      - The configuration toggle is 1 when ``presetn`` falls. Toggle and alive are cleared together, but their
        synchronizers can resolve a cycle apart. If the toggle arrives first, the core sees an edge from a live
@@ -190,7 +193,7 @@ Second review
      - serious
      - Alive falls with the asynchronously asserted reset, the core's alive stays low for at least 64 core
        cycles, and received toggles pass through two more flops than alive.
-     - Bench ``apb_reset`` with ``presetn`` swept over the ``pclk`` phase and with the alive synchronizer's
+     - Bench ``apb_reset``, release swept over the ``pclk`` phase. A run with the alive synchronizer's
        output delayed by a cycle (*planned*).
 
 Found while writing the specification
@@ -218,7 +221,8 @@ Found while writing the specification
      - serious
      - After its own reset the APB side takes the epoch back from the core, which reports the epoch it
        applies.
-     - Bench ``apb_reset`` followed by ``core_reset`` with old acknowledgments (*planned*).
+     - Bench ``apb_reset``, which checks that STATUS shows the core's epoch after the APB reset. The RTL
+       does not report the epoch back yet, so this check is expected to fail until it does.
    * - D3
      - The core finishes initialization while the APB side is in reset. Its configuration request is ignored,
        and the core never becomes ready.
@@ -231,7 +235,8 @@ Found while writing the specification
      - serious
      - A chain is queued only after its link writes are done, and the walker never reads a word with a write
        pending.
-     - Assertion in the chain manager. Bench ``normal`` (*planned*).
+     - Assertion in the chain manager that a walk never reads a word with a write pending. Bench
+       ``normal``.
    * - D5
      - A one-cycle ``rst_n`` pulse drops the core's alive level for a few core cycles, which the APB side can
        miss. The epoch then does not advance and a waiting counter read hangs.

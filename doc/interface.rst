@@ -311,7 +311,8 @@ Access timing
 
 The APB inputs and outputs are registered at the pins, so every access has one wait state. ``apb_pready`` is
 high in the second cycle of the access phase, together with ``apb_prdata`` and ``apb_pslverr``. A COUNT read
-waits longer, until the core has answered, which takes about six ``pclk`` cycles after the setup phase. A write
+waits longer, until the core has answered through two synchronizers, about eight ``pclk`` cycles after the
+setup phase. A write
 takes effect on the APB side at the edge at which ``apb_pready`` rises.
 
 .. list-table:: Error responses

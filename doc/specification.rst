@@ -1047,7 +1047,7 @@ The bench has at most twelve runs, under 40 seconds together. All of them are *p
      - Connect, acknowledge and drain on many destinations, enqueues during a drain and during a flush, order
        of every destination's descriptors
      - R3
-   * - ``storm``
+   * - ``workload`` (also ``storm``)
      - From an idle, configured block, first the intake burst, then the flush storm (64 destinations x 8
        descriptors, every destination torn down while acknowledgments and new enqueues arrive), arms during
        the storm, all 512 descriptors free at the end. Power workload.
@@ -1088,11 +1088,13 @@ The bench has at most twelve runs, under 40 seconds together. All of them are *p
      - Reset values, read-only and unmapped addresses, the ``apb_pslverr`` cases, IRQ_STATUS set against clear,
        every counter
      -
-   * - ``intake_limits``
-     - Tracker full, host-entry cap, credit exhausted, transport events still accepted with the cap reached
+   * - ``random``
+     - Random traffic on 64 destinations with random acknowledgments, retryable and fatal errors, random
+       ready on the three output streams and dropped events, then a drain to idle and a check of every
+       counter
      -
 
-The bench prints three figures, all from the ``storm`` run:
+The bench prints three figures, all from the ``workload`` run:
 
 .. list-table:: Figures
    :header-rows: 1
@@ -1175,13 +1177,13 @@ Results
      - *planned*
    * - ``FIGURE intake_events_per_cycle``
      - at least 1.0
-     - *planned* (``storm``)
+     - *planned* (``workload``)
    * - ``FIGURE flush_descriptors_per_cycle``
      - at least 1.0
-     - *planned* (``storm``)
+     - *planned* (``workload``)
    * - ``FIGURE enqueue_sustained_per_cycle``
      - about 0.25 in the storm (derived)
-     - *planned* (``storm``)
+     - *planned* (``workload``)
    * - Message model
      - no error, no deadlock
      - *planned*
