@@ -915,9 +915,11 @@ each pair is mirrored (MY) and both pin sides face a shared channel. No macro is
 pair's interface registers, hold buffers and, for the descriptor store, the walk's select and address path.
 
 A channel is sized from its cells and rows and is at least 14 um wide, because rows under 14 um beside a macro
-get no taps. A pair's interface is about 280 flops (address, write data and enables in, read data out, for
-two macros) plus about 300 hold buffers, roughly 110 um2. A 14 um channel with 2 um halos keeps 10 um of rows
-over 42 um, 420 um2, so it is about a quarter full. Larger logic stays out of the channels.
+can be left without taps. The rows of a 14 um channel are 12 um long once the 1 um macro halos are cut from
+them, and they are tapped because the layout uses the tap cell as the end cap of every row. A pair's interface is about 280 flops (address, write data and enables in, read data out, for two macros)
+plus about 300 hold buffers, roughly 110 um2. A 14 um channel keeps 12 um of rows over 42 um, 504 um2, so it
+is about a fifth full. Larger logic stays out of the channels. Neighbouring pairs stand back to back, since the
+backs of the macros carry no pins.
 
 .. list-table:: Macro rows, west to east
    :header-rows: 1
@@ -1034,7 +1036,7 @@ accepts each of the allowed outcomes and settles which one happened from what th
 Bench runs
 ----------
 
-The bench has at most twelve runs, under 40 seconds together. All of them are *planned*.
+The bench has twelve runs, under 40 seconds together. Their results are *planned* until the whole RTL is in.
 
 .. list-table:: Bench runs
    :header-rows: 1
