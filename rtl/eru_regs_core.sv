@@ -66,6 +66,7 @@ module eru_regs_core (
   // Counters
   logic [9:0][1:0] increment_q;
   logic [31:0] counter [COUNTERS];
+  logic [31:0] count_selected;
 
   // Error injection
   logic        errinj_armed;
@@ -231,12 +232,21 @@ module eru_regs_core (
   end
 
   // Counter read
+  always_comb begin
+    count_selected = '0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (count_index == 4'(index)) begin
+        count_selected = counter[index];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count_value <= '0;
       count_ack_toggle <= 1'b0;
     end else if (count_request_edge) begin
-      count_value <= (count_index < 4'(COUNTERS)) ? counter[count_index] : 32'b0;
+      count_value <= count_selected;
       count_ack_toggle <= ~count_ack_toggle;
     end
   end
