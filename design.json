@@ -51,6 +51,8 @@
     "top": "eru_tb",
     "files": [
       "models/ICGx1_ASAP7_75t_L.sv",
+      "models/INVx1_ASAP7_75t_L.sv",
+      "models/AO22x2_ASAP7_75t_L.sv",
       "tb/eru_model.sv",
       "tb/eru_tb.sv"
     ],

@@ -1,4 +1,4 @@
-// Clock select, static in each mode
+// Clock select from kit cells, static in each mode
 
 module eru_clock_mux (
   input  logic clk0,
@@ -7,8 +7,22 @@ module eru_clock_mux (
   output logic clk_out
 );
 
-  // The kit has no mux cell. The select only changes with the mode, so the
-  // gates synthesis chooses here never switch while a clock runs.
-  assign clk_out = select ? clk1 : clk0;
+  logic select_n;
+
+  // The kit has no mux cell. Fixed cells keep the clock's path and the
+  // output pin u_cell/Y the same from synthesis to layout, so the
+  // constraints can stop or define clocks there.
+  INVx1_ASAP7_75t_L u_select_inverter (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_cell (
+    .A1 (clk1),
+    .A2 (select),
+    .B1 (clk0),
+    .B2 (select_n),
+    .Y  (clk_out)
+  );
 
 endmodule

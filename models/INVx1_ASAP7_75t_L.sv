@@ -1,0 +1,10 @@
+// Simulation model of the kit's inverter cell, for the testbench only
+
+module INVx1_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
