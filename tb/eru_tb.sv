@@ -945,11 +945,13 @@ module eru_tb;
         if (k > 0 || d >= 12) enqueue(d);
       end
     end
+    fill_count = host_accepts;
+    while (host_accepts < fill_count + 40 && now < 20000) @(posedge clk);
     fill_start = now;
     fill_count = host_accepts;
     wait_host_drained(6000);
     fill_end = now;
-    $display("FIGURE enqueue_sustained_per_cycle %0.3f", real'(host_accepts - fill_count) / real'(fill_end - fill_start));
+    $display("FIGURE enqueue_sustained_per_cycle %0.3f", real'(host_accepts - fill_count) / real'(fill_end - fill_start + 1));
     if (model.held != DESCRIPTORS) begin
       fail($sformatf("store holds %0d descriptors after the fill, expected 512", model.held));
     end
@@ -980,7 +982,7 @@ module eru_tb;
     remote_delay_min = 2;
     remote_delay_max = 10;
     storm_first = 0;
-    while (model.count[COUNT_COMPLETIONS] < 300) begin
+    while (model.count[COUNT_COMPLETIONS] < 300 && now < 40000) begin
       @(posedge clk);
       if (host_queue.size() < 2 && storm_first < 48) begin
         enqueue(64 + storm_first % 32);
@@ -1676,6 +1678,9 @@ module eru_tb;
     check_counters();
     check_irq_status(3'b010, 3'b101);
     clear_irq();
+
+    // a fresh free list again, since the returned chain still holds the flipped link
+    core_reset_pulse(30, 0.45, 0.55);
     remote_policy[201] = REMOTE_IGNORE;
     enqueue(201);
     enqueue(201);
@@ -1945,7 +1950,7 @@ module eru_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    watchdog_cycles = 200000;
+    watchdog_cycles = 60000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
 
     // inputs before reset acts
