@@ -1,0 +1,66 @@
+# Murphi models of the destination and context protocol (make model)
+
+RUMUR ?= rumur
+MODEL_CC ?= cc
+MODEL_THREADS := 4
+MODEL_TIME_LIMIT := 300
+MODEL_BUILD := build/model
+
+# model name and deadlock detection mode
+MODEL_PASS := messages:stuck pipeline:off
+
+# negative variants: name, model, constant to flip, messages that count as caught
+MODEL_FAIL := \
+  pipeline_youngest:pipeline:YOUNGEST_ONLY \
+  messages_youngest:messages:YOUNGEST_ONLY \
+  pipeline_candidate:pipeline:WAIT_FOR_CANDIDATE
+
+MODEL_CAUGHT := one operation per destination in flight|destination word update lost|context written by a stale operation|connect request while a teardown|overtakes an older event|enqueue to an idle destination without a free context
+
+.PHONY: model model-tools
+
+model-tools:
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
+	@command -v $(MODEL_CC) >/dev/null || { echo "model: $(MODEL_CC) not found"; exit 1; }
+
+model: model-tools
+	@mkdir -p $(MODEL_BUILD)
+	@status=0; \
+	for entry in $(MODEL_PASS); do \
+	  name=$${entry%%:*}; deadlock=$${entry##*:}; \
+	  $(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection $$deadlock --pack-state off \
+	    -o $(MODEL_BUILD)/$$name.c model/eru_$$name.m || { echo "model $$name: generation failed"; status=1; continue; }; \
+	  $(MODEL_CC) -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread \
+	    || { echo "model $$name: compile failed"; status=1; continue; }; \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; rc=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  states=$$(grep -E '^[[:space:]]*[0-9]+ states,' $(MODEL_BUILD)/$$name.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  if [ $$rc -eq 0 ] && grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then \
+	    echo "model $$name: PASS ($$states, $$seconds s wall)"; \
+	  elif [ $$rc -eq 124 ]; then \
+	    echo "model $$name: FAIL (time limit $(MODEL_TIME_LIMIT) s)"; status=1; \
+	  else \
+	    echo "model $$name: FAIL (exit $$rc, see $(MODEL_BUILD)/$$name.log)"; \
+	    grep -A2 'error trace for' $(MODEL_BUILD)/$$name.log | tail -1; status=1; \
+	  fi; \
+	done; \
+	for entry in $(MODEL_FAIL); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; base=$${rest%%:*}; flag=$${rest##*:}; \
+	  if [ "$$flag" = YOUNGEST_ONLY ]; then edit="s/^  YOUNGEST_ONLY : false;/  YOUNGEST_ONLY : true;/"; \
+	  else edit="s/^  WAIT_FOR_CANDIDATE : true;/  WAIT_FOR_CANDIDATE : false;/"; fi; \
+	  sed -e "$$edit" model/eru_$$base.m > $(MODEL_BUILD)/$$name.m; \
+	  if cmp -s model/eru_$$base.m $(MODEL_BUILD)/$$name.m; then echo "model $$name: FAIL (variant not applied)"; status=1; continue; fi; \
+	  $(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --pack-state off \
+	    -o $(MODEL_BUILD)/$$name.c $(MODEL_BUILD)/$$name.m || { echo "model $$name: generation failed"; status=1; continue; }; \
+	  $(MODEL_CC) -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread \
+	    || { echo "model $$name: compile failed"; status=1; continue; }; \
+	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; rc=$$?; \
+	  caught=$$(grep -A2 'error trace for' $(MODEL_BUILD)/$$name.log | grep -E -o '$(MODEL_CAUGHT)' | head -1); \
+	  if [ $$rc -ne 0 ] && [ $$rc -ne 124 ] && [ -n "$$caught" ]; then \
+	    echo "model $$name: bug caught as expected ($$caught)"; \
+	  else \
+	    echo "model $$name: FAIL (negative case not caught, exit $$rc)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
