@@ -1,0 +1,86 @@
+# Own simulation checks: scan shift through every chain of the stitched netlist, and no unknown
+# control output after each reset in four-state simulation of the RTL
+
+.PHONY: scan-shift scan-shift-negative four-state four-state-negative
+
+TESTS_DIR := build/tests
+
+# Scan shift, capture and shift on the placed, stitched design
+SCAN_LAYOUT_DIR ?= build/place
+SCAN_DB ?= $(SCAN_LAYOUT_DIR)/4_dpl.odb
+SCAN_REPORT ?= $(SCAN_LAYOUT_DIR)/scan_chains.rpt
+SCAN_DIR ?= $(TESTS_DIR)/scan
+SCAN_SEED ?= 1
+
+SCAN_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_LIBERTY = $(foreach vt,LVT SLVT,$(addprefix $(SCAN_LIB_DIR)/asap7sc7p5t_,SEQ_$(vt)_SS_nldm_220123.lib \
+    INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+    OA_$(vt)_SS_nldm_211120.lib.gz))
+SCAN_MODELS := models/ICGx1_ASAP7_75t_L.sv models/fakeram_256x64.sv models/fakeram7_256x34.sv models/fakeram7_256x32.sv
+SCAN_FILES = $(SCAN_DIR)/cells.v $(SCAN_MODELS) $(SCAN_DIR)/netlist.v tests/scan/scan_shift_tb.sv
+
+$(SCAN_DIR)/netlist.v: $(SCAN_DB) tests/scan/write_netlist.tcl
+	mkdir -p $(SCAN_DIR)
+	NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$@ $(PNR_RUN) -threads 4 tests/scan/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	    || { tail -n 20 $(SCAN_DIR)/netlist.log; exit 1; }
+
+# Cell models from the functions in the kit's Liberty. The clock gate, which has none, and
+# the macros take their models from models/.
+$(SCAN_DIR)/cells.v:
+	test -d "$(SCAN_LIB_DIR)"
+	mkdir -p $(SCAN_DIR)
+	yosys -q -l $(SCAN_DIR)/cells.log -p '$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+$(SCAN_DIR)/scan_chains.svh: $(SCAN_DIR)/netlist.v $(SCAN_REPORT) tests/scan/scan_chains.py
+	python3 tests/scan/scan_chains.py $(SCAN_DIR)/netlist.v $(SCAN_REPORT) $(SCAN_DIR)
+
+scan-shift: $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/cells.v
+	printf '%s\n' +incdir+$(SCAN_DIR) $(SCAN_FILES) > $(SCAN_DIR)/files.f
+	$(call SIM_RUN,$(SCAN_DIR)/files.f,scan_shift_tb,+seed=$(SCAN_SEED)) > $(SCAN_DIR)/sim.log 2>&1 \
+	    || { grep -E '^(MISMATCH|chain|capture|scan shift)' $(SCAN_DIR)/sim.log | head -n 40; tail -n 5 $(SCAN_DIR)/sim.log; exit 1; }
+	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log || { tail -n 20 $(SCAN_DIR)/sim.log; exit 1; }
+	@grep -E '^(capture|scan shift):' $(SCAN_DIR)/sim.log
+
+# $(call scan_negative,KIND,CHAIN): the bench with a damaged expectation must fail on that chain alone
+define scan_negative
+	mkdir -p $(SCAN_DIR)/wrong_$(1)
+	python3 tests/scan/scan_chains.py $(SCAN_DIR)/netlist.v $(SCAN_REPORT) $(SCAN_DIR)/wrong_$(1) --wrong-$(1) $(2)
+	printf '%s\n' +incdir+$(SCAN_DIR)/wrong_$(1) $(SCAN_FILES) > $(SCAN_DIR)/wrong_$(1)/files.f
+	if $(call SIM_RUN,$(SCAN_DIR)/wrong_$(1)/files.f,scan_shift_tb,+seed=$(SCAN_SEED)) > $(SCAN_DIR)/wrong_$(1)/sim.log 2>&1; \
+	    then echo "scan shift passed a wrong $(1) on chain $(2)"; exit 1; fi
+	grep -q '^MISMATCH chain $(2) phase 1' $(SCAN_DIR)/wrong_$(1)/sim.log
+	! grep '^MISMATCH' $(SCAN_DIR)/wrong_$(1)/sim.log | grep -v '^MISMATCH chain $(2) '
+	@echo "scan shift caught the wrong $(1) on chain $(2): `grep -E '^chain $(2):' $(SCAN_DIR)/wrong_$(1)/sim.log`"
+endef
+
+scan-shift-negative: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cells.v $(SCAN_REPORT)
+	$(call scan_negative,length,5)
+	$(call scan_negative,parity,10)
+
+# Four-state reset check on the RTL
+FOUR_STATE_DIR ?= $(TESTS_DIR)/four_state
+FOUR_STATE_DESIGN ?= design.json
+FOUR_STATE_MODELS := models/ICGx1_ASAP7_75t_L.sv models/INVx1_ASAP7_75t_L.sv models/AO22x2_ASAP7_75t_L.sv \
+    models/fakeram_256x64.sv models/fakeram7_256x34.sv models/fakeram7_256x32.sv
+
+$(FOUR_STATE_DIR)/files.f: $(FOUR_STATE_DESIGN) tests/tests.mk
+	mkdir -p $(FOUR_STATE_DIR)
+	{ python3 scripts/design_files.py $(FOUR_STATE_DESIGN) && printf '%s\n' $(FOUR_STATE_MODELS) tests/four_state/four_state_tb.sv; } > $@
+
+four-state: $(FOUR_STATE_DIR)/files.f
+	$(call SIM_RUN,$<,four_state_tb,) > $(FOUR_STATE_DIR)/sim.log 2>&1 \
+	    || { grep -E '^(UNKNOWN|FAIL|ERROR)' $(FOUR_STATE_DIR)/sim.log | head -n 20; tail -n 5 $(FOUR_STATE_DIR)/sim.log; exit 1; }
+	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/sim.log || { tail -n 20 $(FOUR_STATE_DIR)/sim.log; exit 1; }
+	@grep '^four-state:' $(FOUR_STATE_DIR)/sim.log
+
+# $(call four_state_negative,PLUSARG,MESSAGE): a bad input that the check must reject
+define four_state_negative
+	if $(call SIM_RUN,$<,four_state_tb,+$(1)) > $(FOUR_STATE_DIR)/$(1).log 2>&1; \
+	    then echo "four-state check passed with +$(1)"; exit 1; fi
+	grep -q '^$(2)' $(FOUR_STATE_DIR)/$(1).log
+	@echo "four-state check caught +$(1): `grep -o 'FOUR-STATE FAIL.*' $(FOUR_STATE_DIR)/$(1).log`"
+endef
+
+four-state-negative: $(FOUR_STATE_DIR)/files.f
+	$(call four_state_negative,unknown_valid,UNKNOWN dma_valid)
+	$(call four_state_negative,no_apb_reset,UNKNOWN APB output)
