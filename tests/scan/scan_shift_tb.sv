@@ -130,7 +130,7 @@ module scan_shift_tb;
     failures++;
     chain_failures[chain]++;
     if (chain_failures[chain] <= REPORT_LIMIT) begin
-      $display("MISMATCH chain %0d %s: scan_out %b, expected %b", chain, what, seen, expected);
+      $display("MISMATCH chain %0d %s: %b, expected %b", chain, what, seen, expected);
     end
   endfunction
 
@@ -161,7 +161,7 @@ module scan_shift_tb;
     end
     if (known_expectation) begin
       if (scan_out[chain] !== expected) begin
-        report_mismatch(chain, $sformatf("phase %0d shift %0d", phase + 1, step), scan_out[chain], expected);
+        report_mismatch(chain, $sformatf("phase %0d shift %0d scan_out", phase + 1, step), scan_out[chain], expected);
       end else if ($isunknown(expected)) begin
         bits_unknown++;
       end else begin
@@ -183,7 +183,7 @@ module scan_shift_tb;
         // flop index holds the bit shifted in SHIFTS-1-index pulses ago
         expected = pattern[0][chain][SHIFTS - 1 - index] ^ QN_PARITY[chain][index];
         if (flop_qn[chain][index] !== expected) begin
-          report_mismatch(chain, $sformatf("flop %0d before capture", index), flop_qn[chain][index], expected);
+          report_mismatch(chain, $sformatf("flop %0d QN before capture", index), flop_qn[chain][index], expected);
         end
       end
     end
