@@ -4,8 +4,8 @@ Fulgurite-ERU design review
 
 Each row is a fault found in the plan before the design work, with the case that shows it, its severity, the
 fix that the specification now holds, and the test or run that covers it. Rows R1 to R15 come from the first
-review of the plan and rows C1 to C5 from a second one. Rows D1 to D6 were found while the specification was
-written. A test or run marked *planned* does not exist yet. Bench runs are named as in the specification
+review of the plan and rows C1 to C5 from a second one. Rows M1 to M3 are counterexamples of the Murphi
+models, and rows D1 to D5 were found while the specification was written. A test or run marked *planned* does not exist yet. Bench runs are named as in the specification
 (Verification). A named bench run exists, and its result is recorded with the run that made it.
 
 First review
@@ -27,8 +27,8 @@ First review
      - serious
      - An entry whose destination is not yet known matches every destination until its context read fills
        it in.
-     - Pipeline model (*planned*). Bench ``races``, enqueues to one destination in every cycle around its
-       timeout.
+     - Message and pipeline models, whose youngest-only variants fail (M2, M3). Bench ``races``, enqueues to
+       one destination in every cycle around its timeout.
    * - R2
      - Handshake 0, port register 1, hit check 2, issue 3 and a write at issue + 6 give 9 cycles, against
        the limit of 8.
@@ -41,7 +41,8 @@ First review
      - serious
      - Every descriptor leaves through its chain, one walk per destination, and the acknowledgment keeps its
        entry until its walk ends.
-     - Message model, order invariant (*planned*). Bench ``normal``, enqueues during a drain.
+     - Message model, enqueue order per destination at the output. Bench ``normal``, enqueues during a
+       drain.
    * - R4
      - After three configuration writes the APB toggle is 1. ``presetn`` clears it, and the core sees an edge
        and loads the defaults. A core reset likewise raises false interrupts, and a counter read across it
@@ -103,7 +104,7 @@ First review
      - moderate
      - A teardown drops its context key at the context write-back and keeps its destination key until the
        flush ends.
-     - Bench ``late_ack``.
+     - Message model, late events never waiting behind a flush. Bench ``late_ack``.
    * - R12
      - A pop reads the free head's next pointer, which the budget left out. A chain spliced behind the free
        tail is overwritten by a pop's delayed write (40 descriptors leak), and with an empty list the splice
@@ -111,8 +112,8 @@ First review
      - moderate
      - The free list is a stack with its head and next pointer in registers, and a chain is pushed whole by
        one write of its last descriptor's high word.
-     - Message model, descriptor ownership (*planned*). Bench ``workload``, all 512 descriptors free at the
-       end. Free-list assertions in the chain manager.
+     - Message model, with the free list as a stack and every descriptor in exactly one place. Bench
+       ``workload``, all 512 descriptors free at the end. Free-list assertions in the chain manager.
    * - R13
      - Group 3 shifts at 3.75 ns and capture comes at 5.0 ns, while ``scan_en`` also selects the gate
        pattern. Case analysis times neither.
@@ -133,7 +134,8 @@ First review
        generation and tears it down.
      - moderate
      - A timeout acts only on a context that is still connecting with matching generation bits.
-     - Message model (*planned*). Bench ``races``, acknowledgments spread over the timeout window.
+     - Message model, with deadline expiry at any time after arming. Bench ``races``, acknowledgments spread
+       over the timeout window.
 
 Second review
 =============
@@ -155,8 +157,7 @@ Second review
      - The hit check records all older matches as a bit vector. A bit clears when that entry finishes with the
        resource or resolves to another destination, and a newly known destination is compared with every
        older entry before destination work.
-     - Message model, and its variant with youngest-only matching, which must fail (*planned*). Bench
-       ``races``.
+     - Message model, whose youngest-only variant fails (M2). Bench ``races``.
    * - C2
      - An enqueue issues at cycle 10 and allocates free context 7, writing it at 14. A late acknowledgment for
        7 has its hit check at 10 and does not hit, since the enqueue has only a destination key. It reads the
@@ -165,8 +166,8 @@ Second review
      - serious
      - The candidate context is claimed at issue and becomes the entry's context key. Dropped events and
        released candidates never write.
-     - Pipeline model (*planned*). Bench ``races``, late acknowledgment to the context that the next
-       enqueue claims.
+     - Pipeline model, no context written by an operation that read it before another write landed. Bench
+       ``races``, late acknowledgment to the context that the next enqueue claims.
    * - C3
      - The tester lowers ``scan_en`` a frame early, but only the gate pattern uses the registered copy. In
        the last shift frame the groups pulse in turn while their scan muxes already select functional data,
@@ -184,8 +185,8 @@ Second review
        answered.
      - serious
      - A 2-bit epoch in the generation's upper bits, kept in the APB domain and advanced by each core reset.
-     - Bench ``core_reset``, with an old acknowledgment that names the first new connection's context and
-       count.
+     - Message model, with one core reset and no event taken from an older epoch. Bench ``core_reset``, with
+       an old acknowledgment that names the first new connection's context and count.
    * - C5
      - The configuration toggle is 1 when ``presetn`` falls. Toggle and alive are cleared together, but their
        synchronizers can resolve a cycle apart. If the toggle arrives first, the core sees an edge from a live
@@ -195,6 +196,45 @@ Second review
        cycles, and received toggles pass through two more flops than alive.
      - Bench ``apb_reset``, release swept over the ``pclk`` phase. A run with the alive synchronizer's
        output delayed by a cycle (*planned*).
+
+Found by the models
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - An enqueue to a live destination claims the last free context as its candidate, which it will release.
+       An enqueue to an idle destination in the next cycle finds no free context, and the rule that such an
+       enqueue issues without one (its destination cannot be idle) fails.
+     - serious
+     - An enqueue does not issue while the free map is empty and a candidate is still claimed. With nothing
+       claimed and the map empty, all 512 contexts belong to distinct live destinations.
+     - Pipeline model, with the rule removed it fails. Candidate assertion in the tracker. Bench case with
+       511 destinations connecting (*planned*).
+   * - M2
+     - With youngest-only matching, an enqueue to a destination whose teardown is flushing matches the
+       teardown and the timeout of its old context, keeps only the timeout, and connects once the timeout is
+       dropped, while the flush runs.
+     - serious
+     - C1's bit vector of all older matches.
+     - Message model, youngest-only variant. Bench case with ``cpl_ready`` low through the flush
+       (*planned*).
+   * - M3
+     - With youngest-only matching, an enqueue to a destination keeps only a stale acknowledgment of unknown
+       destination and misses the current acknowledgment, which has just resolved to the same destination.
+       The enqueue's destination write overwrites the acknowledgment's, and an update of the destination word
+       is lost.
+     - serious
+     - C1's bit vector, and a hit check that applies the resolutions of its own cycle.
+     - Pipeline model, youngest-only variant. Bench case with the stale acknowledgment a cycle after the
+       current one and the enqueue swept over the next cycles (*planned*).
 
 Found while writing the specification
 =====================================
@@ -209,13 +249,6 @@ Found while writing the specification
      - Fix
      - Covered by
    * - D1
-     - The free map is empty while an enqueue still holds a candidate that it will release. A second enqueue,
-       to an IDLE destination, issues with no candidate, and the assertion that such a destination is never
-       IDLE fails.
-     - serious
-     - An enqueue does not issue while the free map is empty and a candidate is in flight.
-     - Message model (*planned*). Candidate assertion in the tracker (*planned*).
-   * - D2
      - After an APB reset alone the epoch register restarts at 0 while the core keeps epoch 1. A later core
        reset advances it to 1, and the old connections' responses match again, as in C4.
      - serious
@@ -223,13 +256,13 @@ Found while writing the specification
        applies.
      - Bench ``apb_reset``, which checks that STATUS shows the core's epoch after the APB reset. The RTL
        does not report the epoch back yet, so this check is expected to fail until it does.
-   * - D3
+   * - D2
      - The core finishes initialization while the APB side is in reset. Its configuration request is ignored,
        and the core never becomes ready.
      - serious
      - A core that is not configured repeats its request each time the APB side's alive level rises.
      - Bench ``apb_reset`` overlapping the core's initialization (*planned*).
-   * - D4
+   * - D3
      - An enqueue to a connected destination queues its walk before the old tail's link write has reached the
        macro, and the walk follows the stale next pointer.
      - serious
@@ -237,13 +270,13 @@ Found while writing the specification
        pending.
      - Assertion in the chain manager that a walk never reads a word with a write pending. Bench
        ``normal``.
-   * - D5
+   * - D4
      - A one-cycle ``rst_n`` pulse drops the core's alive level for a few core cycles, which the APB side can
        miss. The epoch then does not advance and a waiting counter read hangs.
      - serious
      - The core's alive level rises only 64 core cycles after its reset is released.
      - Bench ``core_reset`` with a one-cycle pulse (*planned*).
-   * - D6
+   * - D5
      - A tracker held full for more than 3,840 ticks keeps the timeout queue full, and an expired deadline
        then reads as future.
      - minor

@@ -124,15 +124,20 @@ Generation and epoch
 Timeouts
    A timeout carries only the two low bits of the count that was current when the deadline was armed. It acts
    only on a context that is still CONNECTING with those bits, and is dropped otherwise. Acknowledgments and
-   teardowns therefore never need to disarm a deadline.
+   teardowns therefore never need to disarm a deadline. The two bits are enough as long as a timeout is
+   checked before its context has been reconnected or reallocated four times. Once a timeout leaves the
+   sweeper, the round-robin intake gives it a tracker entry after at most eleven other events while the
+   tracker has room (the three timeouts that can be ahead of it in the queue, and two events of the other
+   streams before each of the four). Each reconnect or reallocation, in contrast, needs a new connect
+   request and the answer to it from the network.
 
 No free context
    An enqueue issues with a candidate context only if the free map has one. While the free map is empty and
    a candidate claimed by an earlier enqueue is still in flight, the enqueue waits. Once the free map is empty
    and no candidate is in flight, all 512 contexts belong to live connections, so every destination is
    CONNECTING or CONNECTED. The enqueue then issues with no candidate, and an assertion checks that its
-   destination is not IDLE. Without the wait the assertion can fail, because claimed candidates hide free
-   contexts for a few cycles (see the design review, D1).
+   destination is not IDLE. Without the wait the assertion fails, because a candidate hides a context that is
+   about to be released. The pipeline model found this case (see the design review, M1).
 
 Descriptor store full
    The intake accepts a host enqueue only with a free-descriptor credit, so the free list never runs dry.
@@ -237,7 +242,7 @@ rotating past each winner). A host enqueue also needs a free tracker entry, fewe
 host entries and a free-descriptor credit. The other two streams need only a free tracker entry.
 
 The tracker checks the new event against every valid entry in one cycle and records which older entries it
-must wait for. The oldest entry that waits on nothing issues, one per cycle. Issue sends the context work to
+must wait for. The oldest entry that waits on nothing and whose bank is free issues, one per cycle. Issue sends the context work to
 the context pipeline and the destination work to the chain manager, in the same cycle for an enqueue, and in
 two steps for the other events, whose destination is known only after their context has been read.
 
@@ -332,12 +337,22 @@ The rules are:
 - A teardown drops its context key at its context write-back and keeps its destination key until its flush
   walk ends. An acknowledgment, and an enqueue that finds its destination CONNECTED, keep the destination key
   until their walk ends.
-- A dropped event gives up both keys at the cycle in which it is found to be late.
-- The candidate context of an enqueue is claimed in the free map at issue and becomes the entry's context key
-  in the same cycle. A younger event that names that context either sees the key and waits for the enqueue's
-  write-back, or, if its hit check is in the issue cycle itself, reads the context as FREE and is dropped
-  without a write. Both are correct, because no current response can name a context before its connect
-  request has left.
+- Every context operation holds its context key until its write slot (issue + 4), whether it writes or not.
+  A dropped event and a released candidate give the key up there.
+- The destination and the drop decision are known at the decode, two cycles after issue. A dropped event
+  gives up its unknown destination key then. Any other entry holds its destination key until its destination
+  write-back, or until the end of its walk if it queued one.
+- The destination work of an acknowledgment, reconnect or teardown is a second issue of the same entry, at the
+  earliest three cycles after the first.
+- The hit check applies the key releases and destination resolutions of its own cycle to the new entry, so
+  that it never waits on a key that has just been given up.
+- The candidate context of an enqueue is claimed in the free map at issue and becomes the entry's context key.
+  The hit check in the issue cycle does not see that claim. A younger event that names the context in that
+  cycle reads it as FREE and is dropped without a write, which is correct, because no current response can
+  name a context before its connect request has left. The pipeline model checks that such a drop never
+  loses an event that the new word would have taken.
+- If no older entry blocks it and its bank's read slot is reserved by a write-back, an entry is skipped, and
+  the oldest entry that can issue in that cycle issues instead.
 
 The hit check compares one registered key pair against every entry and registers the bit vector and the
 stall decision, which is about ten gate levels (see The two one-cycle paths). The free entry is found a
@@ -413,7 +428,8 @@ Context allocation
 
 Free contexts are kept in a 512-bit free map, all free after initialization. An enqueue claims the lowest free
 context at issue. If the destination turns out to be IDLE the context is used, and otherwise it is returned
-at the enqueue result, two cycles after issue. A teardown returns its context at its write-back.
+at its write slot, four cycles after issue. A teardown returns its context at its write-back. A context
+returned in one cycle can be claimed from the next cycle on.
 
 Chain manager and descriptor store
 ==================================
@@ -1057,8 +1073,8 @@ The bench has twelve runs, under 40 seconds together. Their results are *planned
    * - ``races``
      - Timeout and enqueue to one destination in adjacent cycles, timeout against acknowledgment, all-older
        matches with an unknown destination, late acknowledgment against a new allocation, two deadlines of one
-       word, events with unknown kinds
-     - R1, R15, second review 1 and 2
+       word, events with unknown kinds, and the models' counterexamples M1 to M3 (*planned*)
+     - R1, R15, C1, C2, M1 to M3
    * - ``late_ack``
      - Late acknowledgments to a torn-down context during a 300-descriptor flush, while other destinations
        connect
@@ -1077,11 +1093,11 @@ The bench has twelve runs, under 40 seconds together. Their results are *planned
      - ``rst_n`` alone in the middle of a cycle during traffic, after odd and even numbers of configuration
        writes, an access on every port in the first cycle after release, a COUNT read across the reset, an old
        acknowledgment after the reset, pass-through beats throughout
-     - R4, R7, second review 4
+     - R4, R7, C4
    * - ``apb_reset``
      - ``presetn`` alone during traffic, after odd and even numbers of configuration writes, release swept
        over the ``pclk`` phase, an access in the first cycle after release, configuration kept by the core
-     - R4, second review 5
+     - R4, C5
    * - ``secded``
      - Single and double errors in each of the eight 256x64 macros through ERRINJ, walk replay on a corrected
        pointer, interrupt causes and counters
@@ -1132,18 +1148,75 @@ handshake while the core reset is asserted.
 Murphi models
 -------------
 
-The destination and context protocol is the block's main job, so it is model-checked ahead of the tracker and
-context pipeline RTL. ``make model`` runs two models outside CI, each at the smallest size at which requests
-collide (two destinations, two contexts, a few descriptors, a 2-bit generation):
+The destination and context protocol is the block's main job, so it was model-checked ahead of the tracker
+and context pipeline RTL. ``make model`` runs two models outside CI, each at the smallest size at which
+requests collide. The C that the model checker generates is compiled with ``-O2 -mcx16`` and runs on four
+threads.
 
-- the message model, with enqueue, connect request, acknowledgment, late acknowledgment, target error,
-  timeout, teardown, drain, flush and reconnect, in which a message that a state does not expect is an error,
-- and the pipeline model of the tracker and context pipeline, cycle by cycle, with all their tables and only the
-  stalls and bypasses given here.
+.. list-table:: Models
+   :header-rows: 1
+   :widths: 15 45 40
 
-Both check ownership of contexts and descriptors, data (every descriptor leaves once, on the right stream, with
-the right status), order per destination, and deadlock. Their results are *planned* and are entered in the
-table of results below.
+   * - Model
+     - Scope
+     - Checks
+   * - Message model
+     - 2 destinations, 2 contexts, 3 descriptors, a 2-bit count, one core reset with a 2-bit epoch, a tracker
+       of 3 entries (one host entry), one network slot that may acknowledge, fail or lose a request at any
+       time, deadline expiry at any time after arming, both walk queues and the walker, and the free list as
+       a stack through next pointers
+     - Every descriptor in exactly one place, free list length against credits, enqueue order per
+       destination at the output, no connect while a teardown of the destination is unfinished, no event
+       taken from an older generation or epoch, at most one context per live destination, one walk per
+       destination, late events never waiting behind a flush, unexpected messages as errors, deadlock and
+       a reachable idle state
+   * - Pipeline model
+     - A tracker of 3 entries (two host entries), issue of the oldest ready entry per cycle, context and
+       destination reads at issue and writes at issue + 4 with reserved slots, all contexts and destinations
+       in one bank so that every read competes with every write, decode at issue + 2, candidates from the
+       registered free map
+     - No context written by an operation that read it before another write landed, no event dropped on stale
+       data that would have taken it, one destination operation per destination in flight, no connect while a
+       teardown is unfinished, ownership, and that the tracker and pipeline drain
+
+Each model has a variant in which the hit check records only the youngest match, and both variants must
+fail. The models found the following, and each case is a bench case:
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - #
+     - Trace
+     - Bench case
+   * - M1
+     - Pipeline model with enqueues allowed to issue without a candidate while one is claimed. An enqueue to a
+       live destination claims the last free context, and an enqueue to an idle destination in the next cycle
+       finds none.
+     - 511 destinations connecting, then an enqueue to one of them and in the next cycle one to the last idle
+       destination. Its connect request must leave with context 511 once that is released.
+   * - M2
+     - Message model, youngest-only variant. A teardown of destination 1 is flushing, its context's deadline
+       expires, and a later enqueue to destination 1 matches both but keeps only the timeout. The timeout is
+       dropped, and the enqueue connects while the flush runs.
+     - ``cpl_ready`` low, a teardown of a destination with one descriptor, its deadline expiring, then an
+       enqueue to the destination. No connect request for it may leave before the flushed descriptor.
+   * - M3
+     - Pipeline model, youngest-only variant. An acknowledgment resolves its destination in the cycle in which
+       an enqueue to that destination has its hit check together with a stale acknowledgment of unknown
+       destination. The enqueue keeps only the stale one and overwrites the destination word while the
+       acknowledgment's write is in flight.
+     - A destination connecting with two descriptors, its acknowledgment, a stale acknowledgment a cycle
+       later, and an enqueue two to four cycles later. All three descriptors must leave on TX in order.
+
+The models leave out descriptor contents, status bytes, remote ids, SEC-DED, the sweeper's shared words and
+arm queue, stream stalls other than as interleavings, the APB side, unknown event kinds and more than one core
+reset. The message model takes an enqueue's issue and write-back as one step (the pipeline model covers that
+window), lets any free context be the candidate, and allows no retry after an acknowledgment. The pipeline
+model counts chain length only as empty or not, ends walks at any time after they are queued, and leaves out
+retryable errors, whose path the timeouts share, and resets. A 2-bit count aliases after four recycles, and the
+message model allows a response of that age. The bound that makes this safe in the design is given under
+Special cases (Timeouts).
 
 Other checks
 ------------
@@ -1188,10 +1261,10 @@ Results
      - *planned* (``workload``)
    * - Message model
      - no error, no deadlock
-     - *planned*
+     - *planned* (full run)
    * - Pipeline model
      - no error, no deadlock
-     - *planned*
+     - *planned* (full run)
    * - Static IR drop, flush storm and shift
      - at most 2.4%
      - *planned*
