@@ -89,7 +89,7 @@ First review
        nothing balances against group 3. Trees of 1,000 and 3,000 flops can differ by more than 80 ps.
      - serious
      - Build the ``pclk`` tree first and give the mux's test input the balancing delay.
-     - The project's group skew script in shift, with the ``pclk`` flops in group 3 (*planned*).
+     - The project's group skew check in shift, with the ``pclk`` flops in group 3.
    * - R10
      - A 10 um channel with 2 um halos keeps 6 um rows, which get no taps. Its 252 um2 are half used by
        interface registers and hold buffers, so the flush engine (about 520 um2) does not fit.
@@ -120,7 +120,7 @@ First review
      - moderate
      - The gate pattern follows ``scan_en`` registered at the frame boundary, and the tester changes
        ``scan_en`` a frame ahead. Extended by C3.
-     - Scan shift simulation, shift then capture then shift through every chain (*planned*).
+     - The scan shift check, shift then capture then shift through every chain.
    * - R14
      - A TX drain at the head of a single walk queue, with ``tx_ready`` low, stops completion flushes while
        ``cpl_ready`` is high.
@@ -176,8 +176,8 @@ Second review
      - serious
      - The frame-registered ``scan_en`` drives the scan enables, the SRAM wrappers and the unit clock gates,
        and all four group gates stay closed for one frame after each change.
-     - Scan shift simulation running shift, capture and shift, with a check that no group pulses in the frame
-       after a change (*planned*).
+     - The scan shift check, which lowers ``scan_en`` within the last shift frame and models the closed
+       frame after each change.
    * - C4
      - Context 5, generation 1, is connecting to destination 1 when ``rst_n`` alone is pulsed. After
        initialization a new connection to destination 2 takes context 5 and again sends generation 1. The
