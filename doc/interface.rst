@@ -437,10 +437,11 @@ requests can meet on one address or resource. The bench's reference model accept
 Order of entry
 --------------
 
-Events accepted in one cycle on the host and transport streams enter the tracker in round-robin order over
-transport, timeout and host, starting at transport after a core reset and rotating past each winner. Timeouts
-are not visible at the ports, so the order between a timeout and a port event is free wherever it matters
-below. After entry, all work on one destination, and all work on one context, takes effect in entry order,
+Events of one stream enter the tracker in the order of their handshakes. Events of different streams enter
+in the intake's round-robin order over transport, timeout and host, which starts at transport after a core
+reset and rotates past each winner. Two events of different streams that wait in the intake at the same time
+may therefore enter in either order, and this document treats that order as free. Timeouts are not visible at
+the ports, so the order between a timeout and a port event is free as well. After entry, all work on one destination, and all work on one context, takes effect in entry order,
 and each operation on a destination finishes, including its walk, before the next one on that destination
 reads the destination.
 
@@ -462,17 +463,17 @@ Same destination
    * - Enqueue during a flush of D
      - The enqueue waits until the flush's walk ends. It then finds D IDLE and starts a new connection with a
        new context (connect request, kind 0, attempt 0). Its descriptor is never part of the flush.
-   * - Enqueue and a teardown of D's context entering in one cycle
-     - Arbitration order. If the enqueue enters first, its descriptor is flushed with the error status. If the
-       error enters first, the enqueue starts a new connection.
+   * - Enqueue and a fatal TARGET_ERROR of D's context waiting in the intake together (order free)
+     - If the enqueue enters first, its descriptor is flushed with the error status. If the error enters
+       first, the enqueue starts a new connection.
    * - Enqueue and a timeout of D's context (order free)
      - If the enqueue enters first, the descriptor joins the chain, and the timeout then reconnects (the chain
        leaves on TX after the next acknowledgment) or tears down (the descriptor is flushed with status
        8'hF0). If the timeout enters first, the descriptor joins the kept chain after a reconnect, or starts a
        new connection after a teardown. In every case each descriptor leaves exactly once.
    * - Acknowledgment of D's context and an enqueue to D
-     - Entry order. Either the enqueue joins the chain that the acknowledgment drains, or it finds D CONNECTED
-       and is walked after the drain.
+     - Order free. Either the enqueue joins the chain that the acknowledgment drains, or it finds D CONNECTED
+       and is walked after the drain. Its descriptor leaves on TX after the drained ones in both cases.
 
 Same context
 ------------
@@ -498,8 +499,8 @@ Same context
    * - Timeout and CONNECT_ACK of a connecting C (order free)
      - If the acknowledgment enters first, C connects and drains, and the timeout is dropped. If the timeout
        enters first, C reconnects (connect request kind 1) or, with the retries used up, is torn down with
-       status 8'hF0, and the acknowledgment is late and dropped. Exactly one of the two acts. A timeout never acts on a CONNECTED
-       context.
+       status 8'hF0, and the acknowledgment is late and dropped. Exactly one of the two acts. A timeout never
+       acts on a CONNECTED context.
    * - Timeout and TARGET_ERROR of a connecting C (order free)
      - The first acts, as described in the specification. The second then finds a raised count or a FREE
        context and is dropped.
