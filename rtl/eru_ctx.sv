@@ -83,23 +83,23 @@ module eru_ctx
 
   localparam int QUEUE_DEPTH = 4;
 
-  // Initialization pass, from the first cycle with init_start
+  // Initialization pass, from the cycle after the first one with init_start
   logic [7:0] init_address;
-  logic       init_active;
   logic       init_write;
-
-  assign init_write = ~init_done & (init_active | init_start);
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       init_address <= '0;
-      init_active <= 1'b0;
+      init_write <= 1'b0;
       init_done <= 1'b0;
     end
     else if (init_write) begin
       init_address <= init_address + 8'd1;
-      init_active <= init_address != 8'hFF;
+      init_write <= init_address != 8'hFF;
       init_done <= init_address == 8'hFF;
+    end
+    else if (init_start && !init_done) begin
+      init_write <= 1'b1;
     end
   end
 

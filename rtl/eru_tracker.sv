@@ -99,14 +99,6 @@ module eru_tracker
   // Age: older_than[i][j] for i > j says entry i is older than entry j
   logic [DEPTH-1:0]  older_than [DEPTH];
 
-  function automatic logic is_older(input int first, input int second);
-    if (first > second) begin
-      return older_than[first][second];
-    end
-    else begin
-      return ~older_than[second][first];
-    end
-  endfunction
 
   // Free entry, found a cycle ahead
   logic                  free_found;
@@ -195,18 +187,35 @@ module eru_tracker
   // An enqueue goes without a candidate only when no context is free or claimed
   assign enqueue_context_ok = candidate_valid ? (context_bank_free[candidate_context[0]] & connect_room) : (free_map_empty & ~claims_pending);
 
-  function automatic logic resources_ok(input event_kind_e kind, input phase_e phase, input logic context_bank, input logic dest_bank, input logic retryable);
+  // The resource flags of this cycle are passed in as flags
+  typedef struct packed {
+    logic pop_ready;
+    logic enqueue_ok;
+    logic connect_room;
+    logic [1:0] context_bank_free;
+    logic [1:0] dest_bank_free;
+  } resources_t;
+
+  resources_t resources;
+
+  assign resources.pop_ready = chain_pop_ready;
+  assign resources.enqueue_ok = enqueue_context_ok;
+  assign resources.connect_room = connect_room;
+  assign resources.context_bank_free = context_bank_free;
+  assign resources.dest_bank_free = dest_bank_free;
+
+  function automatic logic resources_ok(input resources_t free, input event_kind_e kind, input phase_e phase, input logic context_bank, input logic dest_bank, input logic retryable);
     logic result;
     result = 1'b0;
     if (phase == PHASE_DEST_WAIT) begin
-      result = dest_bank_free[dest_bank];
+      result = free.dest_bank_free[dest_bank];
     end
     else begin
       case (kind)
-        EVENT_ENQUEUE: result = chain_pop_ready & dest_bank_free[dest_bank] & enqueue_context_ok;
-        EVENT_ACK: result = context_bank_free[context_bank];
-        EVENT_ERROR: result = context_bank_free[context_bank] & (~retryable | connect_room);
-        default: result = context_bank_free[context_bank] & connect_room;
+        EVENT_ENQUEUE: result = free.pop_ready & free.dest_bank_free[dest_bank] & free.enqueue_ok;
+        EVENT_ACK: result = free.context_bank_free[context_bank];
+        EVENT_ERROR: result = free.context_bank_free[context_bank] & (~retryable | free.connect_room);
+        default: result = free.context_bank_free[context_bank] & free.connect_room;
       endcase
     end
     return result;
@@ -219,12 +228,15 @@ module eru_tracker
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      eligible[i] = entry_ready[i] & resources_ok(entry_kind[i], entry_phase[i], context_key[i][0], dest_key[i][0], entry_info[i][8]);
+      eligible[i] = entry_ready[i] & resources_ok(resources, entry_kind[i], entry_phase[i], context_key[i][0], dest_key[i][0], entry_info[i][8]);
     end
     for (int i = 0; i < DEPTH; i++) begin
       pick[i] = eligible[i];
       for (int j = 0; j < DEPTH; j++) begin
-        if (j != i && eligible[j] && is_older(j, i)) begin
+        if (j > i && eligible[j] && older_than[j][i]) begin
+          pick[i] = 1'b0;
+        end
+        if (j < i && eligible[j] && !older_than[i][j]) begin
           pick[i] = 1'b0;
         end
       end
@@ -235,7 +247,7 @@ module eru_tracker
   // The new event issues at once when it matches nothing and no entry can go
   logic bypass;
 
-  assign bypass = event_valid & ~pick_any & (new_context_match == '0) & (new_dest_match == '0) & resources_ok(event_data.kind, PHASE_WAIT, event_data.context_index[0], event_data.dest[0], event_data.info[8]);
+  assign bypass = event_valid & ~pick_any & (new_context_match == '0) & (new_dest_match == '0) & resources_ok(resources, event_data.kind, PHASE_WAIT, event_data.context_index[0], event_data.dest[0], event_data.info[8]);
 
   // Picked entry's fields
   logic [DEPTH-1:0]      issue_select;
@@ -545,16 +557,32 @@ module eru_tracker
     end
   end
 
-  // Retire counts for the intake
+  // Retire counts for the intake, one cycle behind the retire itself, which
+  // only makes the intake's count of used entries more cautious
+  logic [DEPTH-1:0]      retired;
+  logic [DEPTH-1:0]      retired_host;
   logic [COUNT_BITS-1:0] retire_sum;
   logic [COUNT_BITS-1:0] retire_host_sum;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      retired <= '0;
+      retired_host <= '0;
+    end
+    else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        retired[i] <= retire[i];
+        retired_host[i] <= retire[i] & (entry_kind[i] == EVENT_ENQUEUE);
+      end
+    end
+  end
 
   always_comb begin
     retire_sum = '0;
     retire_host_sum = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      retire_sum = retire_sum + COUNT_BITS'(retire[i]);
-      retire_host_sum = retire_host_sum + COUNT_BITS'(retire[i] & (entry_kind[i] == EVENT_ENQUEUE));
+      retire_sum = retire_sum + COUNT_BITS'(retired[i]);
+      retire_host_sum = retire_host_sum + COUNT_BITS'(retired_host[i]);
     end
   end
 
