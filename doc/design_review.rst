@@ -2,11 +2,12 @@
 Fulgurite-ERU design review
 =============================
 
-Each row is a fault found in the plan before the design work, with the case that shows it, its severity, the
-fix that the specification now holds, and the test or run that covers it. Rows R1 to R15 come from the first
-review of the plan and rows C1 to C5 from a second one. Rows M1 to M3 are counterexamples of the Murphi
-models, and rows D1 to D5 were found while the specification was written. A test or run marked *planned* does not exist yet. Bench runs are named as in the specification
-(Verification). A named bench run exists, and its result is recorded with the run that made it.
+Each row is a fault found in the plan before the design work, with the case that shows it, its severity, the fix
+that the specification now holds, and the test or run that covers it. Rows R1 to R15 come from the first review
+of the plan and rows C1 to C5 from a second one. Rows M1 to M3 are counterexamples of the Murphi models, and
+rows D1 to D5 were found while the specification was written. A test or run marked *planned* does not exist yet.
+Bench runs are named as in the specification (Verification). A named bench run exists, and its result is
+recorded with the run that made it.
 
 First review
 ============

@@ -437,13 +437,13 @@ requests can meet on one address or resource. The bench's reference model accept
 Order of entry
 --------------
 
-Events of one stream enter the tracker in the order of their handshakes. Events of different streams enter
-in the intake's round-robin order over transport, timeout and host, which starts at transport after a core
-reset and rotates past each winner. Two events of different streams that wait in the intake at the same time
-may therefore enter in either order, and this document treats that order as free. Timeouts are not visible at
-the ports, so the order between a timeout and a port event is free as well. After entry, all work on one destination, and all work on one context, takes effect in entry order,
-and each operation on a destination finishes, including its walk, before the next one on that destination
-reads the destination.
+Events of one stream enter the tracker in the order of their handshakes. Events of different streams enter in
+the intake's round-robin order over transport, timeout and host, which starts at transport after a core reset
+and rotates past each winner. Two events of different streams that wait in the intake at the same time may
+therefore enter in either order, and this document treats that order as free. Timeouts are not visible at the
+ports, so the order between a timeout and a port event is free as well. After entry, all work on one
+destination, and all work on one context, takes effect in entry order, and each operation on a destination
+finishes, including its walk, before the next one on that destination reads the destination.
 
 Same destination
 ----------------

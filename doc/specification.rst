@@ -241,10 +241,11 @@ into the tracker, in round-robin order (transport, timeout, host, starting at tr
 rotating past each winner). A host enqueue also needs a free tracker entry, fewer than ``TRACKER_DEPTH - 4``
 host entries and a free-descriptor credit. The other two streams need only a free tracker entry.
 
-The tracker checks the new event against every valid entry in one cycle and records which older entries it
-must wait for. The oldest entry that waits on nothing and whose bank is free issues, one per cycle. Issue sends the context work to
-the context pipeline and the destination work to the chain manager, in the same cycle for an enqueue, and in
-two steps for the other events, whose destination is known only after their context has been read.
+The tracker checks the new event against every valid entry in one cycle and records which older entries it must
+wait for. The oldest entry that waits on nothing and whose bank is free issues, one per cycle. Issue sends the
+context work to the context pipeline and the destination work to the chain manager, in the same cycle for an
+enqueue, and in two steps for the other events, whose destination is known only after their context has been
+read.
 
 Latency
 -------
@@ -932,10 +933,11 @@ pair's interface registers, hold buffers and, for the descriptor store, the walk
 
 A channel is sized from its cells and rows and is at least 14 um wide, because rows under 14 um beside a macro
 can be left without taps. The rows of a 14 um channel are 12 um long once the 1 um macro halos are cut from
-them, and they are tapped because the layout uses the tap cell as the end cap of every row. A pair's interface is about 280 flops (address, write data and enables in, read data out, for two macros)
-plus about 300 hold buffers, roughly 110 um2. A 14 um channel keeps 12 um of rows over 42 um, 504 um2, so it
-is about a fifth full. Larger logic stays out of the channels. Neighbouring pairs stand back to back, since the
-backs of the macros carry no pins.
+them, and they are tapped because the layout uses the tap cell as the end cap of every row. A pair's interface
+is about 280 flops (address, write data and enables in, read data out, for two macros) plus about 300 hold
+buffers, roughly 110 um2. A 14 um channel keeps 12 um of rows over 42 um, 504 um2, so it is about a fifth full.
+Larger logic stays out of the channels. Neighbouring pairs stand back to back, since the backs of the macros
+carry no pins.
 
 .. list-table:: Macro rows, west to east
    :header-rows: 1
