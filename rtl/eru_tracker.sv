@@ -176,11 +176,20 @@ module eru_tracker
   logic       connect_room;
   logic       enqueue_context_ok;
 
-  // A read in the next cycle must not meet the write-back of an issue made three cycles ago
-  assign context_bank_free[0] = ~(context_stage[3].valid & ~context_stage[3].bank);
-  assign context_bank_free[1] = ~(context_stage[3].valid & context_stage[3].bank);
-  assign dest_bank_free[0] = ~(chain_stage[3].valid & ~chain_stage[3].bank);
-  assign dest_bank_free[1] = ~(chain_stage[3].valid & chain_stage[3].bank);
+  // A read in the next cycle must not meet the write-back of an issue made
+  // three cycles ago, which is known a cycle earlier and kept in a flop
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      context_bank_free <= 2'b11;
+      dest_bank_free <= 2'b11;
+    end
+    else begin
+      context_bank_free[0] <= ~(context_stage[2].valid & ~context_stage[2].bank);
+      context_bank_free[1] <= ~(context_stage[2].valid & context_stage[2].bank);
+      dest_bank_free[0] <= ~(chain_stage[2].valid & ~chain_stage[2].bank);
+      dest_bank_free[1] <= ~(chain_stage[2].valid & chain_stage[2].bank);
+    end
+  end
 
   assign connect_room = arm_space & conn_space;
 
@@ -295,6 +304,18 @@ module eru_tracker
     end
   end
 
+  // Claim of the candidate, decided per entry to keep the issue mux off the key's enable
+  logic [DEPTH-1:0] claim_select;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      claim_select[i] = pick[i] & ~bypass & (entry_phase[i] == PHASE_WAIT) & (entry_kind[i] == EVENT_ENQUEUE) & candidate_valid;
+    end
+    if (bypass && event_data.kind == EVENT_ENQUEUE && candidate_valid) begin
+      claim_select = allocate;
+    end
+  end
+
   // First issue of an entry, or its destination work
   logic issue_first;
   logic issue_claims;
@@ -386,6 +407,8 @@ module eru_tracker
   logic [DEPTH-1:0] ready_next;
   logic [DEPTH-1:0] retire;
   phase_e           phase_next [DEPTH];
+  phase_e           phase_kept [DEPTH];
+  logic [DEPTH-1:0] issued;
   logic [DEPTH-1:0] context_dep_next [DEPTH];
   logic [DEPTH-1:0] dest_dep_next [DEPTH];
   logic [DEPTH-1:0] new_context_dep;
@@ -405,7 +428,8 @@ module eru_tracker
       dest_dep_next[i] = dest_dep[i] & ~dest_release;
 
       // Issue
-      if (issue_select[i] && issue_any) begin
+      issued[i] = issue_select[i] & issue_any;
+      if (issued[i]) begin
         if (entry_phase[i] == PHASE_DEST_WAIT) begin
           phase_next[i] = PHASE_DEST;
         end
@@ -441,6 +465,9 @@ module eru_tracker
         phase_next[i] = PHASE_DONE;
       end
 
+      // Readiness leaves out this cycle's issue, which only clears it
+      phase_kept[i] = issued[i] ? entry_phase[i] : phase_next[i];
+
       valid_next[i] = entry_valid[i] & ~((phase_next[i] == PHASE_DONE) & ~context_valid_next[i] & ~dest_valid_next[i]);
       retire[i] = entry_valid[i] & ~valid_next[i];
 
@@ -465,13 +492,17 @@ module eru_tracker
         end
       end
 
-      ready_next[i] = valid_next[i] & ((phase_next[i] == PHASE_WAIT) | (phase_next[i] == PHASE_DEST_WAIT));
-      if (phase_next[i] == PHASE_WAIT && context_dep_next[i] != '0) begin
+      if (allocate[i]) begin
+        phase_kept[i] = bypass ? PHASE_CONTEXT : PHASE_WAIT;
+      end
+      ready_next[i] = (entry_valid[i] | allocate[i]) & ((phase_kept[i] == PHASE_WAIT) | (phase_kept[i] == PHASE_DEST_WAIT));
+      if (phase_kept[i] == PHASE_WAIT && context_dep_next[i] != '0) begin
         ready_next[i] = 1'b0;
       end
-      if (dest_dep_next[i] != '0 && (phase_next[i] == PHASE_DEST_WAIT || (phase_next[i] == PHASE_WAIT && (allocate[i] ? event_data.kind : entry_kind[i]) == EVENT_ENQUEUE))) begin
+      if (dest_dep_next[i] != '0 && (phase_kept[i] == PHASE_DEST_WAIT || (phase_kept[i] == PHASE_WAIT && (allocate[i] ? event_data.kind : entry_kind[i]) == EVENT_ENQUEUE))) begin
         ready_next[i] = 1'b0;
       end
+      ready_next[i] = ready_next[i] & ~issued[i];
     end
   end
 
@@ -512,7 +543,7 @@ module eru_tracker
         context_key[i] <= event_data.context_index;
         dest_key[i] <= event_data.dest;
       end
-      if (issue_claims && issue_select[i]) begin
+      if (claim_select[i]) begin
         context_key[i] <= candidate_context;
       end
       if (resolve_hit[i] && !resolve_drop) begin
