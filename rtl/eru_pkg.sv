@@ -4,15 +4,6 @@ package eru_pkg;
 
   // Sizes
   localparam int CONTEXTS = 512;
-  localparam int CONTEXT_WIDTH = 9;
-  localparam int DEST_WIDTH = 9;
-  localparam int POINTER_WIDTH = 9;
-  localparam int GEN_WIDTH = 8;
-  localparam int COUNT_WIDTH = 6;
-  localparam int TIME_WIDTH = 13;
-  localparam int DESC_WIDTH = 64;
-  localparam int CTX_DATA_WIDTH = 120;
-  localparam int CTX_CODE_WIDTH = 128;
 
   // Transport event kinds
   localparam logic [3:0] TEV_CONNECT_ACK = 4'h1;
