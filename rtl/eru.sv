@@ -107,6 +107,26 @@ module eru
   logic [1:0]  arm_generation;
   logic        arm_pop;
 
+  // Context work
+  logic                   candidate_valid;
+  logic [8:0]             candidate_context;
+  logic                   free_map_empty;
+  logic                   arm_space;
+  logic                   conn_space;
+  logic                   ctx_issue_valid;
+  event_kind_e            ctx_issue_kind;
+  logic [ENTRY_WIDTH-1:0] ctx_issue_entry;
+  logic                   ctx_issue_candidate;
+  logic [8:0]             ctx_issue_context;
+  logic [7:0]             ctx_issue_generation;
+  logic [23:0]            ctx_issue_info;
+  logic [8:0]             ctx_issue_dest;
+  logic                   resolve_valid;
+  logic [ENTRY_WIDTH-1:0] resolve_entry;
+  logic                   resolve_drop;
+  chain_kind_e            resolve_kind;
+  logic [8:0]             resolve_dest;
+
   // Destination work
   logic                   chain_issue_valid;
   logic [1:0]             chain_issue_kind;
@@ -115,7 +135,6 @@ module eru
   logic [7:0]             chain_issue_status;
   logic [ENTRY_WIDTH-1:0] chain_issue_entry;
   logic                   chain_pop_ready;
-  logic [1:0]             chain_state_ready;
   logic                   enq_result_valid;
   logic                   enq_result_idle;
   logic                   enq_result_walk;
@@ -256,6 +275,24 @@ module eru
     .event_data         (event_data),
     .retire_count       (retire_count),
     .retire_host_count  (retire_host_count),
+    .candidate_valid      (candidate_valid),
+    .candidate_context    (candidate_context),
+    .free_map_empty       (free_map_empty),
+    .arm_space            (arm_space),
+    .conn_space           (conn_space),
+    .ctx_issue_valid      (ctx_issue_valid),
+    .ctx_issue_kind       (ctx_issue_kind),
+    .ctx_issue_entry      (ctx_issue_entry),
+    .ctx_issue_candidate  (ctx_issue_candidate),
+    .ctx_issue_context    (ctx_issue_context),
+    .ctx_issue_generation (ctx_issue_generation),
+    .ctx_issue_info       (ctx_issue_info),
+    .ctx_issue_dest       (ctx_issue_dest),
+    .resolve_valid        (resolve_valid),
+    .resolve_entry        (resolve_entry),
+    .resolve_drop         (resolve_drop),
+    .resolve_kind         (resolve_kind),
+    .resolve_dest         (resolve_dest),
     .chain_issue_valid  (chain_issue_valid),
     .chain_issue_kind   (chain_issue_kind),
     .chain_issue_dest   (chain_issue_dest),
@@ -263,22 +300,44 @@ module eru
     .chain_issue_status (chain_issue_status),
     .chain_issue_entry  (chain_issue_entry),
     .chain_pop_ready    (chain_pop_ready),
-    .chain_state_ready  (chain_state_ready),
     .enq_result_valid   (enq_result_valid),
-    .enq_result_idle    (enq_result_idle),
     .enq_result_walk    (enq_result_walk),
     .chain_result_valid (chain_result_valid),
     .chain_result_walk  (chain_result_walk),
     .walk_done_valid    (walk_done_valid),
-    .walk_done_entry    (walk_done_entry)
+    .walk_done_entry    (walk_done_entry),
+    .irq_teardown_flush (teardown_flush)
   );
 
   // Context pipeline
-  eru_ctx u_ctx (
-    .clk                 (clk_group[2]),
-    .core_reset_n        (core_reset_n),
-    .scan_en             (scan_en_frame),
-    .init_done           (ctx_init_done),
+  eru_ctx #(
+    .TRACKER_DEPTH (TRACKER_DEPTH)
+  ) u_ctx (
+    .clk                  (clk_group[2]),
+    .core_reset_n         (core_reset_n),
+    .scan_en              (scan_en_frame),
+    .init_start           (1'b1),
+    .init_done            (ctx_init_done),
+    .candidate_valid      (candidate_valid),
+    .candidate_context    (candidate_context),
+    .free_map_empty       (free_map_empty),
+    .arm_space            (arm_space),
+    .conn_space           (conn_space),
+    .ctx_issue_valid      (ctx_issue_valid),
+    .ctx_issue_kind       (ctx_issue_kind),
+    .ctx_issue_entry      (ctx_issue_entry),
+    .ctx_issue_candidate  (ctx_issue_candidate),
+    .ctx_issue_context    (ctx_issue_context),
+    .ctx_issue_generation (ctx_issue_generation),
+    .ctx_issue_info       (ctx_issue_info),
+    .ctx_issue_dest       (ctx_issue_dest),
+    .resolve_valid        (resolve_valid),
+    .resolve_entry        (resolve_entry),
+    .resolve_drop         (resolve_drop),
+    .resolve_kind         (resolve_kind),
+    .resolve_dest         (resolve_dest),
+    .enq_result_valid     (enq_result_valid),
+    .enq_result_idle      (enq_result_idle),
     .now                 (now),
     .epoch               (epoch),
     .max_retry           (max_retry),
@@ -292,7 +351,6 @@ module eru
     .count_connect       (count_connect),
     .count_teardown      (count_teardown),
     .count_drop          (ctx_drop),
-    .teardown_flush      (teardown_flush),
     .error_corrected     (ctx_corrected),
     .error_uncorrectable (ctx_uncorrectable),
     .errinj_arm          (errinj_arm),
@@ -340,7 +398,7 @@ module eru
     .chain_issue_status       (chain_issue_status),
     .chain_issue_entry        (chain_issue_entry),
     .chain_pop_ready          (chain_pop_ready),
-    .chain_state_ready        (chain_state_ready),
+    .chain_state_ready        (),
     .enq_result_valid         (enq_result_valid),
     .enq_result_idle          (enq_result_idle),
     .enq_result_walk          (enq_result_walk),
