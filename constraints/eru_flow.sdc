@@ -10,8 +10,7 @@ source [file join $constraints eru_clocks_func.sdc]
 # With test_mode free, clk would also reach the APB registers through the pclk mux and time their pclk
 # paths against the core clock. The flow times the APB side on pclk alone; the shift and capture files
 # time it on scan_g3, which is the only clock the mux passes there.
-set apb_clock_root [get_pins -of_objects [get_nets u_test.u_pclk_mux.clk_out] -filter "direction == output"]
-set_sense -type clock -stop_propagation -clocks [get_clocks clk] $apb_clock_root
+set_sense -type clock -stop_propagation -clocks [get_clocks clk] [get_pins u_test.u_pclk_mux.u_cell/Y]
 
 source [file join $constraints eru_electrical.sdc]
 source [file join $constraints eru_ports_func.sdc]
