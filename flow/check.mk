@@ -27,3 +27,19 @@ check-floorplan-negative: $(LAYOUT_DIR)/4_dpl.odb flow/check_floorplan.tcl tests
 	grep -q 'FAIL pin_sides' $(CHECK_DIR)/negative.log
 	grep -q 'FAIL routing_layers' $(CHECK_DIR)/negative.log
 	@echo "check_floorplan caught the damaged layout"
+
+.PHONY: check-vt check-vt-negative
+
+# SLVT share of the placed cells, and a limit of 1% that the placed design must break
+check-vt: $(LAYOUT_DIR)/4_dpl.odb flow/check_vt.tcl
+	mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(LAYOUT_DIR)/4_dpl.odb $(PNR_RUN) flow/check_vt.tcl > $(CHECK_DIR)/vt.log 2>&1 \
+	    || { grep check_vt: $(CHECK_DIR)/vt.log; tail -n 5 $(CHECK_DIR)/vt.log; exit 1; }
+	@grep check_vt: $(CHECK_DIR)/vt.log
+
+check-vt-negative: $(LAYOUT_DIR)/4_dpl.odb flow/check_vt.tcl
+	mkdir -p $(CHECK_DIR)
+	if CHECK_SLVT_LIMIT=1 CHECK_DB=$(LAYOUT_DIR)/4_dpl.odb $(PNR_RUN) flow/check_vt.tcl > $(CHECK_DIR)/vt_negative.log 2>&1; \
+	    then echo "check_vt passed a 1% limit"; exit 1; fi
+	grep -q 'check_vt: FAIL SLVT share' $(CHECK_DIR)/vt_negative.log
+	@echo "check_vt caught the 1% limit"
