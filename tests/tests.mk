@@ -1,7 +1,7 @@
 # Own simulation checks: scan shift through every chain of the stitched netlist, and no unknown
-# control output after each reset in four-state simulation of the RTL
+# control output after each reset in four-state simulation of the RTL and of its synthesized netlist
 
-.PHONY: scan-shift scan-shift-negative four-state four-state-negative
+.PHONY: scan-shift scan-shift-negative four-state four-state-negative four-state-netlist
 
 TESTS_DIR := build/tests
 
@@ -84,3 +84,14 @@ endef
 four-state-negative: $(FOUR_STATE_DIR)/files.f
 	$(call four_state_negative,unknown_valid,UNKNOWN dma_valid)
 	$(call four_state_negative,no_apb_reset,UNKNOWN APB output)
+
+# The same check on the synthesized netlist, in which an if statement cannot hide an unknown
+FOUR_STATE_NETLIST ?= build/synth/eru.v
+
+four-state-netlist: $(FOUR_STATE_NETLIST) $(SCAN_DIR)/cells.v
+	mkdir -p $(FOUR_STATE_DIR)
+	printf '%s\n' $(SCAN_DIR)/cells.v $(SCAN_MODELS) $(FOUR_STATE_NETLIST) tests/four_state/four_state_tb.sv > $(FOUR_STATE_DIR)/netlist_files.f
+	$(call SIM_RUN,$(FOUR_STATE_DIR)/netlist_files.f,four_state_tb,) > $(FOUR_STATE_DIR)/netlist.log 2>&1 \
+	    || { grep -E '^(UNKNOWN|FAIL|ERROR)' $(FOUR_STATE_DIR)/netlist.log | head -n 20; tail -n 5 $(FOUR_STATE_DIR)/netlist.log; exit 1; }
+	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/netlist.log || { tail -n 20 $(FOUR_STATE_DIR)/netlist.log; exit 1; }
+	@grep '^four-state:' $(FOUR_STATE_DIR)/netlist.log
