@@ -59,3 +59,46 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+# Reset inputs: asserted at once, released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stage", "u_reset.u_alive_sync.stage"]
+reason = "the core reset pin is asynchronous; its synchronizer and the alive level's twin release it on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_sync.stage"]
+reason = "the APB reset pin is asynchronous; its synchronizer releases it on the APB clock"
+
+# Levels and toggles between the core and the APB side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_apb.config_toggle", "u_regs.u_apb.count_request_toggle", "u_reset.u_apb_sync.stage[1]",
+        "u_regs.u_core.config_request_toggle", "u_regs.u_core.configured", "u_regs.u_core.count_ack_toggle",
+        "u_regs.u_core.errinj_used_toggle", "u_regs.u_core.irq_toggle", "u_reset.core_alive"]
+reason = "alive levels and event toggles, each through its own eru_sync; toggles take two stages more than the alive levels"
+
+# Held data beside the toggles
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb.config_prescale", "u_regs.u_apb.config_timeout", "u_regs.u_apb.config_max_retry",
+        "u_regs.u_apb.config_errinj", "u_regs.u_apb.config_errinj_load", "u_regs.u_apb.config_epoch"]
+to = ["u_regs.u_core.prescale", "u_regs.u_core.timeout", "u_regs.u_core.max_retry", "u_regs.u_core.epoch",
+      "u_regs.u_core.errinj_arm", "u_regs.u_core.errinj_armed", "u_regs.u_core.errinj_bit_a",
+      "u_regs.u_core.errinj_bit_b", "u_regs.u_core.errinj_double", "u_regs.u_core.errinj_macro"]
+reason = "configuration held on the APB side and loaded by the core on the synchronized configuration toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb.count_index"]
+to = ["u_regs.u_core.count_value"]
+reason = "counter index held on the APB side and read by the core on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.count_value"]
+to = ["u_regs.u_apb.apb_prdata"]
+reason = "counter value held in the core and loaded into the read data on the synchronized acknowledge toggle"
