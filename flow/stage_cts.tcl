@@ -116,3 +116,4 @@ report_clock_skew -digits 1 >> $::env(REPORT_DIR)/cts_tree.rpt
 detailed_placement
 check_placement
 write_db $::env(STAGE_DIR)/5_1_tree.odb
+write_def $::env(STAGE_DIR)/5_1_tree.def

@@ -83,3 +83,4 @@ if {abs($offset) > 2 * $tolerance} {
 detailed_placement
 check_placement
 write_db $::env(STAGE_DIR)/5_2_balance.odb
+write_def $::env(STAGE_DIR)/5_2_balance.def

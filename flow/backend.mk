@@ -1,0 +1,83 @@
+# Layout stages after detailed placement: clock trees, routing, fill, GDS, and the shift-group skew check
+#
+# Each stage reads the previous stage's database and writes its own database and DEF to BACKEND_DIR.
+
+.PHONY: cts global-route route gds group-skew group-skew-negative
+
+BACKEND_IN_DB ?= build/place/4_dpl.odb
+BACKEND_DIR ?= build/route
+BACKEND_SDC ?= constraints/eru_flow.sdc
+BACKEND_THREADS ?= 8
+
+# Judgement at global route: detailed routing starts only above these slacks (2% of the core period)
+GRT_SETUP_FLOOR_PS ?= -21
+GRT_HOLD_FLOOR_PS ?= -5
+# A detailed route that has not converged by then stops with its violations
+DRT_TIME_LIMIT_S ?= 3600
+
+BACKEND_COMMON := flow/backend_setup.tcl $(BACKEND_SDC) $(wildcard constraints/*.sdc)
+BACKEND_ENV = LAYOUT_THREADS=$(BACKEND_THREADS) FLOW_SDC=$(BACKEND_SDC) STAGE_DIR=$(BACKEND_DIR) REPORT_DIR=$(BACKEND_DIR)
+
+# $(call backend_stage,SCRIPT,LOG,INPUT_DB,MORE_ENV): runs a stage, prints its summary lines and time
+backend_stage = mkdir -p $(BACKEND_DIR); start=$$(date +%s); \
+    $(BACKEND_ENV) STAGE_INPUT_DB=$(3) $(4) $(PNR_RUN) -log $(BACKEND_DIR)/$(2).log $(1) > /dev/null 2>&1 \
+    || { grep -hE '^(cts|grt|drt|final)' $(BACKEND_DIR)/$(2).log; tail -n 20 $(BACKEND_DIR)/$(2).log; exit 1; }; \
+    grep -hE '^(cts|grt|drt|final)' $(BACKEND_DIR)/$(2).log || true; \
+    echo "$(2): $$(( $$(date +%s) - start )) s"
+
+cts: $(BACKEND_DIR)/5_cts.odb
+
+global-route: $(BACKEND_DIR)/6_grt.odb
+
+route: $(BACKEND_DIR)/8_final.odb
+
+gds: $(BACKEND_DIR)/8_final.gds
+
+$(BACKEND_DIR)/5_1_tree.odb: $(BACKEND_IN_DB) $(BACKEND_COMMON) flow/stage_cts.tcl flow/clock_taps.tcl
+	@$(call backend_stage,flow/stage_cts.tcl,5_1_tree,$<)
+	@cat $(BACKEND_DIR)/cts_tree.rpt | head -n 13
+
+# The APB tree is balanced into group 3 with the shift constraints at SS alone
+$(BACKEND_DIR)/5_2_balance.odb: $(BACKEND_DIR)/5_1_tree.odb flow/stage_cts_balance.tcl flow/corner_setup.tcl \
+    flow/clock_taps.tcl constraints/eru_shift.sdc
+	@$(call backend_stage,flow/stage_cts_balance.tcl,5_2_balance,$<,CORNER=SS MODE_SDC=constraints/eru_shift.sdc)
+	@cat $(BACKEND_DIR)/cts_balance.rpt
+
+$(BACKEND_DIR)/5_cts.odb: $(BACKEND_DIR)/5_2_balance.odb $(BACKEND_COMMON) flow/stage_cts_repair.tcl
+	@$(call backend_stage,flow/stage_cts_repair.tcl,5_cts,$<)
+
+$(BACKEND_DIR)/6_grt.odb: $(BACKEND_DIR)/5_cts.odb $(BACKEND_COMMON) flow/stage_grt.tcl flow/congestion_map.tcl
+	@$(call backend_stage,flow/stage_grt.tcl,6_grt,$<,GRT_SETUP_FLOOR_PS=$(GRT_SETUP_FLOOR_PS) GRT_HOLD_FLOOR_PS=$(GRT_HOLD_FLOOR_PS))
+	@grep -E '^(M[2-7] |highest)' $(BACKEND_DIR)/grt_congestion_map.rpt | paste - - | tr -s ' \t' ' '
+
+$(BACKEND_DIR)/7_drt.odb: $(BACKEND_DIR)/6_grt.odb $(BACKEND_COMMON) flow/stage_drt.tcl
+	@$(call backend_stage,flow/stage_drt.tcl,7_drt,$<,DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S))
+
+$(BACKEND_DIR)/8_final.odb: $(BACKEND_DIR)/7_drt.odb $(BACKEND_COMMON) flow/stage_final.tcl
+	@$(call backend_stage,flow/stage_final.tcl,8_final,$<)
+
+# GDS from the final DEF and the kit's cell layouts, streamed by KLayout
+$(BACKEND_DIR)/8_final.gds: $(BACKEND_DIR)/8_final.odb flow/gds_merge.py
+	@$(PYTHON_EXE) flow/gds_merge.py $(BACKEND_DIR)/8_final.def $@ eru > $(BACKEND_DIR)/8_gds.log 2>&1 \
+	    || { tail -n 20 $(BACKEND_DIR)/8_gds.log; exit 1; }
+	@grep '^gds_merge: wrote' $(BACKEND_DIR)/8_gds.log
+
+# Skew within each shift group at SS and FF, on the latest routed database
+GROUP_SKEW_DB ?= $(BACKEND_DIR)/8_final.odb
+GROUP_SKEW_ENV = LAYOUT_THREADS=$(BACKEND_THREADS) STAGE_INPUT_DB=$(GROUP_SKEW_DB) MODE_SDC=constraints/eru_shift.sdc
+
+group-skew: $(GROUP_SKEW_DB) scripts/group_skew.tcl flow/corner_setup.tcl flow/clock_taps.tcl
+	@for corner in SS FF; do \
+	    $(GROUP_SKEW_ENV) CORNER=$$corner $(PNR_RUN) scripts/group_skew.tcl > $(BACKEND_DIR)/group_skew_$$corner.log 2>&1; \
+	    status=$$?; grep -h '^group_skew:' $(BACKEND_DIR)/group_skew_$$corner.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^group_skew: PASS' $(BACKEND_DIR)/group_skew_$$corner.log; then \
+	        tail -n 5 $(BACKEND_DIR)/group_skew_$$corner.log; exit 1; fi; \
+	done
+
+# The check must reject a limit of 1 ps with a FAIL row, not by crashing
+group-skew-negative: $(GROUP_SKEW_DB) scripts/group_skew.tcl flow/corner_setup.tcl flow/clock_taps.tcl
+	@if $(GROUP_SKEW_ENV) CORNER=SS GROUP_SKEW_LIMIT_PS=1 $(PNR_RUN) scripts/group_skew.tcl \
+	    > $(BACKEND_DIR)/group_skew_negative.log 2>&1; then echo "group_skew passed a 1 ps limit"; exit 1; fi
+	@grep -q '^group_skew: 0 .* FAIL$$' $(BACKEND_DIR)/group_skew_negative.log
+	@grep -q '^group_skew: FAIL at SS' $(BACKEND_DIR)/group_skew_negative.log
+	@echo "group_skew rejected the 1 ps limit"
