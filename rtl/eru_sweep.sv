@@ -46,7 +46,8 @@ module eru_sweep
   logic [12:0] now_next;
   logic [12:0] arm_deadline;
 
-  assign tick = prescale_count == prescale;
+  // Count down from PRESCALE, so a smaller new value never waits for the counter to wrap
+  assign tick = prescale_count == 16'd0;
   assign now_next = tick ? now + 13'd1 : now;
 
   always_ff @(posedge clk) begin
@@ -56,7 +57,7 @@ module eru_sweep
       arm_deadline <= '0;
     end
     else begin
-      prescale_count <= tick ? 16'd0 : prescale_count + 16'd1;
+      prescale_count <= tick ? prescale : prescale_count - 16'd1;
       now <= now_next;
       arm_deadline <= now_next + {2'b0, timeout};
     end
