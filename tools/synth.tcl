@@ -62,5 +62,7 @@ synthesize -stages $option(out)/stages
 report_results
 report_worst_slack -max
 report_worst_slack -min
+report_checks -group_path_count 10 -format end
+report_checks
 report_cell_usage -flat
 write_netlist $option(out)/eru.v
