@@ -20,7 +20,7 @@ CHAINS = 16
 GROUPS = 4
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
-INVERTER = re.compile(r"^INVx")
+INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
@@ -91,20 +91,20 @@ def next_hop(net, instances, loads, chain):
     """The scan flop whose SI the net reaches through buffers and inverters, or the chain's
     scan_out, with the number of inverters on the way. Functional loads of the net are passed
     over: only the scan path leads to an SI pin."""
-    frontier = [(net, 0)]
+    frontier = [(net, 0, 0)]
     found = []
     for _ in range(8):
         following = []
-        for current, inversions in frontier:
+        for current, inversions, cells in frontier:
             if current == f"scan_out[{chain}]":
-                found.append(("scan_out", inversions))
+                found.append(("scan_out", inversions, cells))
                 continue
             for name, pin in loads.get(current, []):
                 master, pins = instances[name]
                 if pin == "SI" and SCAN_FLOP.match(master):
-                    found.append((name, inversions))
+                    found.append((name, inversions, cells))
                 elif pin == "A" and "Y" in pins and (BUFFER.match(master) or INVERTER.match(master)):
-                    following.append((pins["Y"], inversions + (1 if INVERTER.match(master) else 0)))
+                    following.append((pins["Y"], inversions + (1 if INVERTER.match(master) else 0), cells + 1))
         frontier = following
     if len(found) != 1:
         fail(f"chain {chain}: net {net} reaches {len(found)} SI pins or scan outputs: {[plain(n) for n, _ in found]}")
@@ -113,17 +113,20 @@ def next_hop(net, instances, loads, chain):
 
 def trace(chain, instances, loads):
     """Flops from scan_in to scan_out, with the inversion parity from scan_in to each QN pin,
-    and the parity of the whole chain."""
+    the parity of the whole chain, and the number of hops that pass buffers or inverters."""
     order = []
     parities = []
     seen = set()
     net = f"scan_in[{chain}]"
     parity = 0
+    repeated_hops = 0
     while True:
-        name, inversions = next_hop(net, instances, loads, chain)
+        name, inversions, cells = next_hop(net, instances, loads, chain)
         parity ^= inversions & 1
+        if cells > 0 and name != "scan_out":
+            repeated_hops += 1
         if name == "scan_out":
-            return order, parities, parity
+            return order, parities, parity, repeated_hops
         if name in seen:
             fail(f"chain {chain}: loops back to {plain(name)}")
         seen.add(name)
@@ -159,8 +162,10 @@ def main():
     orders = {}
     qn_parities = {}
     chain_parities = {}
+    repeated_hops = 0
     for chain in range(CHAINS):
-        order, qn_parities[chain], chain_parities[chain] = trace(chain, instances, loads)
+        order, qn_parities[chain], chain_parities[chain], repeated = trace(chain, instances, loads)
+        repeated_hops += repeated
         expected = chains[chain]
         found = (len(order), plain(order[0]), plain(order[-1]))
         wanted = (expected["length"], expected["first"], expected["last"])
@@ -226,7 +231,8 @@ def main():
                 out.write(f"assign flop_clock[{chain}][{index}] = {reference(name, 'CLK')};\n")
 
     lengths = sorted({len(order) for order in orders.values()})
-    print(f"scan_chains: {CHAINS} chains of {lengths} flops, {in_chains} scan flops, match the report")
+    print(f"scan_chains: {CHAINS} chains of {lengths} flops, {in_chains} scan flops, match the report; "
+          f"{repeated_hops} hops pass buffers or inverters")
 
 
 if __name__ == "__main__":
