@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/eru.v"
-def = "build/place/eru_placed.def"
+def = "build/place/4_dpl.def"
 
 # Modes: the first is the main one
 [[mode]]
@@ -32,9 +32,10 @@ model = ["models/fakeram7_256x34.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
-# Scan chains are swapped in and stitched in the layout; test_mode is a port of the RTL
+# Scan chains are swapped in and stitched in the layout; test_mode is a port of the RTL. The scan
+# flops' SE pins follow the frame-registered scan enable, so they are held too.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after global placement"
