@@ -8,8 +8,8 @@ core clock ``clk`` (937.5 MHz) and the registers on ``pclk`` (100 MHz, asynchron
 to DMA passes through the block with two cycles of latency. The behaviour behind the ports is given in the
 Fulgurite-ERU specification, which this document cites by section.
 
-Every port is registered next to its pin, except the clocks, resets and test ports, and ``cpl_ready`` and
-``tx_ready``, which drive the enables of their output registers directly. A stream transfers a word
+Every port is registered next to its pin, except the clocks, resets and test ports, and ``cpl_ready``,
+``tx_ready`` and ``conn_ready``, which drive the enables of their output registers directly. A stream transfers a word
 at a rising edge of ``clk`` at which valid and ready are both high. A source holds valid and its data until the
 transfer. The block's ready outputs may fall in any cycle.
 
@@ -404,8 +404,8 @@ Counters
      - Timeouts that the sweeper hands to the intake, whether they act or not
    * - 3
      - Dropped events
-     - Transport events of an unknown kind, and acknowledgments, errors and timeouts that find their context
-       in another state or generation
+     - Transport events of an unknown kind, acknowledgments, errors and timeouts that find their context in
+       another state or generation, and events dropped on an uncorrectable context word
    * - 4
      - Connect requests
      - Handshakes on the connect stream

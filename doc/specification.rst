@@ -252,8 +252,8 @@ Latency
 
 Acceptance is the port handshake, the rising edge at which valid and ready are both high (cycle 0). The table
 counts clock edges from there, for an event that waits on nothing. Rows marked *fixed* are rules checked by
-assertions. The other rows are the earliest cycles that the plan allows. They are measured by the bench
-(*planned*) and are not rules.
+assertions. The first output on each stream depends on the output pipelines and is measured by the bench
+(*planned*). It is not a rule.
 
 .. list-table:: Pipeline of each operation, in cycles after the handshake
    :header-rows: 1
@@ -281,14 +281,19 @@ assertions. The other rows are the earliest cycles that the plan allows. They ar
      - 3
    * - Destination read (fixed for the enqueue)
      - 3
-     - 6 or later
-     - 6 or later
-     - 6 or later
+     - after the decode
+     - after the decode
+     - after the decode
    * - Enqueue result from the chain manager (fixed)
      - 5
      -
      -
      -
+   * - Decode, destination known and drop decided (fixed bound)
+     -
+     - 7 at the latest
+     - 7 at the latest
+     - 7 at the latest
    * - Context write-back (fixed, 4 after issue)
      - 7
      - 7
@@ -296,19 +301,19 @@ assertions. The other rows are the earliest cycles that the plan allows. They ar
      - 7
    * - Destination write-back (fixed, 4 after the destination read)
      - 7
-     - 10 or later
-     - 10 or later
-     - 10 or later
+     - 4 after the read
+     - 4 after the read
+     - 4 after the read
    * - First connect request on ``conn_valid``
-     - 8
+     - *planned*
      -
-     - 8 (reconnect)
-     - 8 (reconnect)
+     - *planned* (reconnect)
+     - *planned* (reconnect)
    * - First descriptor on ``tx_valid`` or ``cpl_valid``
-     - 10 (D connected)
-     - 13
-     - 13 (teardown)
-     - 13 (teardown)
+     - *planned* (D connected)
+     - *planned*
+     - *planned* (teardown)
+     - *planned* (teardown)
 
 The statement of work asks for the context write-back within 8 cycles of acceptance without contention. We
 write it back 7 cycles after the handshake, one cycle inside the limit. The issue-to-write distance is exactly
@@ -338,13 +343,15 @@ The rules are:
 - A teardown drops its context key at its context write-back and keeps its destination key until its flush
   walk ends. An acknowledgment, and an enqueue that finds its destination CONNECTED, keep the destination key
   until their walk ends.
-- Every context operation holds its context key until its write slot (issue + 4), whether it writes or not.
-  A dropped event and a released candidate give the key up there.
-- The destination and the drop decision are known at the decode, two cycles after issue. A dropped event
-  gives up its unknown destination key then. Any other entry holds its destination key until its destination
-  write-back, or until the end of its walk if it queued one.
-- The destination work of an acknowledgment, reconnect or teardown is a second issue of the same entry, at the
-  earliest three cycles after the first.
+- Every context operation holds its context key through its write slot (issue + 4), whether it writes or
+  not, so a younger operation on the context reads the word at the earliest in the cycle after that slot. A
+  dropped event and a released candidate give the key up there.
+- The destination and the drop decision are known at the decode, at most four cycles after issue. A dropped
+  event then gives up its unknown destination key. Any other entry holds its destination key through its
+  destination write-back, or until the end of its walk if it queued one, so a younger operation on the
+  destination reads the word at the earliest in the cycle after that.
+- The destination work of an acknowledgment, reconnect or teardown is a second issue of the same entry, after
+  the decode.
 - The hit check applies the key releases and destination resolutions of its own cycle to the new entry, so
   that it never waits on a key that has just been given up.
 - The candidate context of an enqueue is claimed in the free map at issue and becomes the entry's context key.
@@ -429,8 +436,11 @@ Context allocation
 
 Free contexts are kept in a 512-bit free map, all free after initialization. An enqueue claims the lowest free
 context at issue. If the destination turns out to be IDLE the context is used, and otherwise it is returned
-at its write slot, four cycles after issue. A teardown returns its context at its write-back. A context
-returned in one cycle can be claimed from the next cycle on.
+at its write slot, four cycles after issue. A teardown returns its context at its write-back. The free map
+that offers the candidate is registered, so a returned context is offered two cycles later, and after a claim
+no candidate is offered for two cycles. Enqueues therefore issue at most one in three cycles. An enqueue that
+finds the free map empty waits until no claim has been outstanding for six cycles, which covers the claims in
+flight and the free map's own delay.
 
 Chain manager and descriptor store
 ==================================
@@ -618,11 +628,15 @@ walk and a share of the chain return. The two high macros give two accesses per 
 
 The chain manager matches the first figure with a rule of its own. It takes at most one enqueue every two
 cycles, and signals whether it can take one in the next cycle. It also refuses enqueues while a walked chain
-waits to be pushed back and while its queue of descriptor operations is full. The destination macros (one
-operation per bank every two cycles) and the tracker (one issue per cycle) allow more. The intake still
-accepts one event per cycle into the tracker, and the tracker absorbs the difference until it fills.
+waits to be pushed back and while its queue of descriptor operations is full. The candidate allocation is
+tighter still (see Context allocation). It lets enqueues issue at most one in three cycles, so without a
+walk the sustained rate is about 0.33 per cycle, and in the flush storm the walk's 0.25 applies. The
+destination macros (one operation per bank every two cycles) and the tracker (one issue per cycle) allow
+more. The intake still accepts one event per cycle into the tracker, and the tracker absorbs the difference
+until it fills.
 
-These rates are derived from the access budget and are *to be confirmed by the bench*. The flush-storm run
+These rates are derived from the access budget and the allocation rule and are *to be confirmed by the
+bench*. The flush-storm run
 reports the sustained enqueue rate as ``FIGURE enqueue_sustained_per_cycle`` (*planned*).
 
 The two one-cycle paths
@@ -677,9 +691,10 @@ for the stall decision is three. With the free entry found a cycle ahead, this i
 budget of 12 to 14 levels at SS that we use for every stage. The placed figure is *planned*.
 
 Every port is registered next to its pin, so a port path is one wire and one register deep. The one
-exception is ``cpl_ready`` and ``tx_ready``, which drive the enables of their output registers directly,
-because a registered ready cannot keep one transfer per cycle on a valid/ready stream. Their path is a wire
-and a buffer tree to 65 enables, within the same budget. The external delays are given in the interface
+exception is ``cpl_ready``, ``tx_ready`` and ``conn_ready``, which drive the enables of their output
+registers directly, because a registered ready cannot keep one transfer per cycle on a valid/ready stream.
+Their path is a wire and a buffer tree to the enables (65 for completion and TX, 33 for connect), within the
+same budget. The external delays are given in the interface
 document.
 
 Initialization
@@ -1170,13 +1185,14 @@ threads.
      - Every descriptor in exactly one place, free list length against credits, enqueue order per
        destination at the output, no connect while a teardown of the destination is unfinished, no event
        taken from an older generation or epoch, at most one context per live destination, one walk per
-       destination, late events never waiting behind a flush, unexpected messages as errors, deadlock and
-       a reachable idle state
+       destination, late events never waiting behind a flush, unexpected messages as errors, no state without
+       a next step, and that some tracker entry can always move once no walk is left
    * - Pipeline model
      - A tracker of 3 entries (two host entries), issue of the oldest ready entry per cycle, context and
        destination reads at issue and writes at issue + 4 with reserved slots, all contexts and destinations
-       in one bank so that every read competes with every write, decode at issue + 2, candidates from the
-       registered free map
+       in one bank so that every read competes with every write, decode at issue + 2 (the earliest that the
+       rules allow, so that keys are released as early as possible), candidates from the registered free
+       map, every error and timeout tearing down
      - No context written by an operation that read it before another write landed, no event dropped on stale
        data that would have taken it, one destination operation per destination in flight, no connect while a
        teardown is unfinished, ownership, and that the tracker and pipeline drain
@@ -1214,9 +1230,10 @@ fail. The models found the following, and each case is a bench case:
 The models leave out descriptor contents, status bytes, remote ids, SEC-DED, the sweeper's shared words and
 arm queue, stream stalls other than as interleavings, the APB side, unknown event kinds and more than one core
 reset. The message model takes an enqueue's issue and write-back as one step (the pipeline model covers that
-window), lets any free context be the candidate, and allows no retry after an acknowledgment. The pipeline
-model counts chain length only as empty or not, ends walks at any time after they are queued, and leaves out
-retryable errors, whose path the timeouts share, and resets. A 2-bit count aliases after four recycles, and the
+window), lets any free context be the candidate, allows no retry after an acknowledgment, and leaves out the
+wrap of the epoch. The pipeline model counts chain length only as empty or not, ends walks at any time after
+they are queued, lets events carry the current or the previous generation at any time, and leaves out
+reconnects (MAX_RETRY is 0) and resets. A 2-bit count aliases after four recycles, and the
 message model allows a response of that age. The bound that makes this safe in the design is given under
 Special cases (Timeouts).
 
