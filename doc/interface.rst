@@ -9,9 +9,9 @@ to DMA passes through the block with two cycles of latency. The behaviour behind
 Fulgurite-ERU specification, which this document cites by section.
 
 Every port is registered next to its pin, except the clocks, resets and test ports, and ``cpl_ready``,
-``tx_ready`` and ``conn_ready``, which drive the enables of their output registers directly. A stream transfers a word
-at a rising edge of ``clk`` at which valid and ready are both high. A source holds valid and its data until the
-transfer. The block's ready outputs may fall in any cycle.
+``tx_ready`` and ``conn_ready``, which drive the enables of their output registers directly. A stream transfers
+a word at a rising edge of ``clk`` at which valid and ready are both high. A source holds valid and its data
+until the transfer. The block's ready outputs may fall in any cycle.
 
 Ports
 =====
