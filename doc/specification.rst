@@ -1195,10 +1195,13 @@ threads.
        map, every error and timeout tearing down
      - No context written by an operation that read it before another write landed, no event dropped on stale
        data that would have taken it, one destination operation per destination in flight, no connect while a
-       teardown is unfinished, ownership, and that the tracker and pipeline drain
+       teardown is unfinished, ownership, and that some entry can always issue once the pipeline is empty and
+       no walk is pending
 
-Each model has a variant in which the hit check records only the youngest match, and both variants must
-fail. The models found the following, and each case is a bench case:
+``make model`` also builds three faulty variants and expects each to fail: both models with a hit check that
+records only the youngest match, and the pipeline model with the candidate wait removed. A liveness property
+(a drained state reachable from every state) was tried in the message model and dropped, because its proof did
+not finish in five minutes. The models found the following, and each case is a bench case:
 
 .. list-table:: Counterexamples
    :header-rows: 1
