@@ -63,8 +63,9 @@ foreach inst $macros {
         if {[get_property $pin name] ne "clk"} { lappend inputs $pin }
     }
     set latencies {}
+    # other macros feed some inputs (the chain walk), but only registers count here
     foreach pin [get_fanin -to $inputs -startpoints_only] {
-        if {[get_property $pin is_register_clock]} {
+        if {[get_property $pin is_register_clock] && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
             lappend latencies [get_property $pin arrival_max_rise]
         }
     }
