@@ -128,3 +128,63 @@ proc shift_group_arrivals {} {
 proc mean_of {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
+
+# Nets below a root through buffers and clock gates, for the registers of a group in functional mode
+proc gated_tree_nets {root} {
+    set nets [list $root]
+    set frontier [list $root]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || !([is_buffer_inst $inst] || [regexp {^ICG} [[$inst getMaster] getName]])} { continue }
+                if {[regexp {^ICG} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} { continue }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] != "NULL" && [lsearch -exact $nets [$output getNet]] < 0} {
+                        lappend nets [$output getNet]
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $nets
+}
+
+# Functional clock latency of each group's registers, the APB registers apart: the spread of the late
+# arrivals at the slowest corner loaded and of the early ones at the fastest, in ps
+proc report_group_latency {report_path} {
+    set groups {}
+    foreach group {0 1 2 3} {
+        set gate [find_instance u_test/u_group_gate_$group/u_cell]
+        dict set groups $group [gated_tree_nets [[$gate findITerm GCLK] getNet]]
+    }
+    set mux [find_instance u_test/u_pclk_mux/u_cell]
+    dict set groups apb [tree_nets [[$mux findITerm Y] getNet]]
+
+    set report [open $report_path w]
+    puts $report [format "%-6s %9s %16s %10s %16s %10s" group registers "late ps" "late skew" "early ps" "early skew"]
+    dict for {group nets} $groups {
+        set late {}
+        set early {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![is_register_clock $iterm]} { continue }
+                lappend late [pin_arrival $iterm max]
+                lappend early [pin_arrival $iterm min]
+            }
+        }
+        if {[llength $late] == 0} {
+            puts $report [format "%-6s %9d" $group 0]
+            continue
+        }
+        lassign [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]] late_low late_high
+        lassign [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]] early_low early_high
+        puts $report [format "%-6s %9d %16s %10.1f %16s %10.1f" $group [llength $late] \
+            [format "%.1f-%.1f" $late_low $late_high] [expr {$late_high - $late_low}] \
+            [format "%.1f-%.1f" $early_low $early_high] [expr {$early_high - $early_low}]]
+    }
+    close $report
+}

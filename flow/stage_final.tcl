@@ -49,6 +49,14 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/8_final.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 timing_summary final
+source $flow_dir/clock_taps.tcl
+report_group_latency $::env(REPORT_DIR)/final_clocks.rpt
+puts "final: clock latency by group, late at SS and early at FF"
+set channel [open $::env(REPORT_DIR)/final_clocks.rpt]
+foreach line [split [string trimright [read $channel]] "\n"] {
+    puts "final: $line"
+}
+close $channel
 set report_path $::env(REPORT_DIR)/final_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $report_path
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $report_path
