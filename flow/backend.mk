@@ -43,7 +43,7 @@ $(BACKEND_DIR)/5_2_balance.odb: $(BACKEND_DIR)/5_1_tree.odb flow/stage_cts_balan
 	@$(call backend_stage,flow/stage_cts_balance.tcl,5_2_balance,$<,CORNER=SS MODE_SDC=constraints/eru_shift.sdc)
 	@cat $(BACKEND_DIR)/cts_balance.rpt
 
-$(BACKEND_DIR)/5_cts.odb: $(BACKEND_DIR)/5_2_balance.odb $(BACKEND_COMMON) flow/stage_cts_repair.tcl
+$(BACKEND_DIR)/5_cts.odb: $(BACKEND_DIR)/5_2_balance.odb $(BACKEND_COMMON) flow/stage_cts_repair.tcl flow/clock_taps.tcl
 	@$(call backend_stage,flow/stage_cts_repair.tcl,5_cts,$<)
 
 $(BACKEND_DIR)/6_grt.odb: $(BACKEND_DIR)/5_cts.odb $(BACKEND_COMMON) flow/stage_grt.tcl flow/congestion_map.tcl
@@ -53,7 +53,7 @@ $(BACKEND_DIR)/6_grt.odb: $(BACKEND_DIR)/5_cts.odb $(BACKEND_COMMON) flow/stage_
 $(BACKEND_DIR)/7_drt.odb: $(BACKEND_DIR)/6_grt.odb $(BACKEND_COMMON) flow/stage_drt.tcl
 	@$(call backend_stage,flow/stage_drt.tcl,7_drt,$<,DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S))
 
-$(BACKEND_DIR)/8_final.odb: $(BACKEND_DIR)/7_drt.odb $(BACKEND_COMMON) flow/stage_final.tcl
+$(BACKEND_DIR)/8_final.odb: $(BACKEND_DIR)/7_drt.odb $(BACKEND_COMMON) flow/stage_final.tcl flow/clock_taps.tcl
 	@$(call backend_stage,flow/stage_final.tcl,8_final,$<)
 
 # GDS from the final DEF and the kit's cell layouts, streamed by KLayout

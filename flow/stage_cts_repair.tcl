@@ -31,6 +31,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set widest [tcl::mathfunc::max {*}[dict values $scan_enable_nets]]
 puts "cts: scan enable reaches the scan flops over [dict size $scan_enable_nets] nets of at most $widest SE pins"
+if {$widest > 64} {
+    error "cts: a scan enable net drives $widest SE pins, so the enable has no buffer tree"
+}
 
 set report_path $::env(REPORT_DIR)/cts_timing.rpt
 foreach scene {slow fast} {
