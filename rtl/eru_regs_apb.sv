@@ -103,20 +103,16 @@ module eru_regs_apb (
   logic [2:0]  irq_enable;
 
   // Port registers
+  //
+  // No reset here: the reset synchronizer releases a cycle after presetn
+  // rises, and a setup phase in that first cycle must still be seen. Every
+  // register that acts on an access has its own reset.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      psel_q <= 1'b0;
-      penable_q <= 1'b0;
-      pwrite_q <= 1'b0;
-      word_address <= '0;
-      pwdata_q <= '0;
-    end else begin
-      psel_q <= apb_psel;
-      penable_q <= apb_penable;
-      pwrite_q <= apb_pwrite;
-      word_address <= apb_paddr[11:2];
-      pwdata_q <= apb_pwdata[16:0];
-    end
+    psel_q <= apb_psel;
+    penable_q <= apb_penable;
+    pwrite_q <= apb_pwrite;
+    word_address <= apb_paddr[11:2];
+    pwdata_q <= apb_pwdata[16:0];
   end
 
   // Byte offset and data bits above the widest register are ignored
