@@ -79,6 +79,7 @@ module eru_regs (
     .count_value           (count_value),
     .core_alive            (core_alive),
     .core_ready            (core_ready),
+    .core_epoch            (epoch),
     .config_request_toggle (config_request_toggle),
     .irq_toggle            (irq_toggle),
     .errinj_used_toggle    (errinj_used_toggle)

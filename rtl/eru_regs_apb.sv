@@ -39,6 +39,7 @@ module eru_regs_apb (
   // Levels and toggles from the core
   input  logic        core_alive,
   input  logic        core_ready,
+  input  logic [1:0]  core_epoch,
   input  logic        config_request_toggle,
   input  logic [2:0]  irq_toggle,
   input  logic        errinj_used_toggle
@@ -319,9 +320,15 @@ module eru_regs_apb (
   end
 
   // Epoch, advanced each time the core comes out of reset
+  //
+  // After a reset of this side alone, alive and ready rise together and the
+  // core's applied epoch is taken back instead. That epoch is held data:
+  // it changes only while the core is not ready.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       config_epoch <= '0;
+    end else if (alive_rise & core_ready_sync) begin
+      config_epoch <= core_epoch;
     end else if (alive_rise) begin
       config_epoch <= config_epoch + 2'd1;
     end
