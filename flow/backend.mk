@@ -2,7 +2,7 @@
 #
 # Each stage reads the previous stage's database and writes its own database and DEF to BACKEND_DIR.
 
-.PHONY: cts global-route route gds group-skew group-skew-negative
+.PHONY: cts global-route route gds group-skew group-skew-negative route-picture
 
 BACKEND_IN_DB ?= build/place/4_dpl.odb
 BACKEND_DIR ?= build/route
@@ -81,3 +81,12 @@ group-skew-negative: $(GROUP_SKEW_DB) scripts/group_skew.tcl flow/corner_setup.t
 	@grep -q '^group_skew: 0 .* FAIL$$' $(BACKEND_DIR)/group_skew_negative.log
 	@grep -q '^group_skew: FAIL at SS' $(BACKEND_DIR)/group_skew_negative.log
 	@echo "group_skew rejected the 1 ps limit"
+
+# Picture of the routed layout, drawn by OpenROAD from the final DEF
+route-picture: $(BACKEND_DIR)/layout_routed.png
+
+$(BACKEND_DIR)/layout_routed.png: $(BACKEND_DIR)/8_final.odb flow/picture_routed.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BACKEND_DIR)/8_final.def PICTURE_PNG=$@ \
+	    openroad -no_init -no_splash -exit flow/picture_routed.tcl > $(BACKEND_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(BACKEND_DIR)/picture.log; exit 1; }
+	@echo "wrote $@"
