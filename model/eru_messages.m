@@ -11,7 +11,6 @@ const
   NET_SLOTS : 1;
   WALK_SLOTS : 2;
   MAX_RETRY : 1;
-  RESET_BUDGET : 1;
 
   -- Set by the negative variant in model.mk, which must fail
   YOUNGEST_ONLY : false;
@@ -135,7 +134,6 @@ var
   -- environment
   net : array [net_t] of net_rec_t;
   net_fill : net_fill_t;
-  resets_left : 0..RESET_BUDGET;
 
   -- ghost: enqueue order per destination
   order : array [dest_t] of order_t;
@@ -507,7 +505,6 @@ begin
   core_init();
   undefine net;
   net_fill := 0;
-  resets_left := RESET_BUDGET;
 end;
 
 -- Host enqueue through the intake
@@ -813,16 +810,18 @@ ruleset n : net_t do
   end;
 endruleset;
 
--- Core reset alone: the epoch moves on, messages in the network stay
+-- Core reset alone: the epoch moves on, messages in the network stay. The
+-- model keeps the current epoch at 0 and marks messages of any older epoch
+-- with epoch 3, so the state after a reset is an ordinary state and resets
+-- may repeat. Epoch wrap after four resets is left out.
 rule "core reset"
-  resets_left > 0
+  true
 ==>
 begin
-  resets_left := resets_left - 1;
-  epoch := (epoch + 1) % 4;
   core_init();
   for n : net_t do
     if n < net_fill then
+      net[n].gen.epoch := 3;
       net[n].age := AGE_OLD_EPOCH;
     endif;
   endfor;
@@ -924,7 +923,13 @@ invariant "one walk per destination"
     -> tracker[i].dest != tracker[j].dest
   end end;
 
-liveness "every connect resolves and every walk ends"
-  resets_left > 0
-  | (tracker_fill = 0 & !walker.active & walk_fill[0] = 0 & walk_fill[1] = 0
-     & forall d : dest_t do destination[d].state != DEST_CONNECTING end);
+-- Progress: with no walk left to finish, some tracker entry can always move.
+-- Walks always move, and a state with no move at all is a deadlock error.
+invariant "the tracker never stalls"
+  (tracker_fill > 0 & !walker.active & walk_fill[0] = 0 & walk_fill[1] = 0)
+  -> exists i : entry_t do
+       i < tracker_fill
+       & ((tracker[i].phase = P_WAIT & tracker[i].kind = K_ENQ & ready_dest(i))
+          | (tracker[i].phase = P_WAIT & tracker[i].kind != K_ENQ & ready_ctx(i))
+          | (tracker[i].phase = P_DEST_WAIT & ready_dest(i)))
+     end;

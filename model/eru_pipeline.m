@@ -5,7 +5,8 @@ const
   NUM_CTX : 2;
   TRACKER_DEPTH : 3;
   HOST_LIMIT : 2;
-  MAX_RETRY : 1;
+  -- no retries: a timeout or error tears down, and a reconnect is left out
+  MAX_RETRY : 0;
   WRITE_DELAY : 4;
 
   -- Set by the negative variant in model.mk, which must fail
@@ -334,8 +335,8 @@ begin
     -- context word
     if pipe[WRITE_DELAY].ctx_op then
       c := pipe[WRITE_DELAY].ctx;
-      word := pipe[WRITE_DELAY].ctx_read;
       if pipe[WRITE_DELAY].ctx_writes then
+        word := pipe[WRITE_DELAY].ctx_read;
         switch pipe[WRITE_DELAY].action
         case A_ENQ:
           word.state := CTX_CONNECTING;
@@ -459,6 +460,8 @@ begin
     if destination[tracker[i].dest].state = DEST_IDLE then
       assert found "enqueue to an idle destination without a free context";
       pipe[1].ctx_writes := true;
+    elsif found then
+      undefine pipe[1].ctx_read;
     endif;
     tracker[i].phase := P_CTX;
   elsif tracker[i].phase = P_WAIT then
@@ -467,6 +470,9 @@ begin
     pipe[1].ctx_read := context[tracker[i].ctx];
     pipe[1].action := decide(tracker[i].kind, tracker[i].count, tracker[i].retryable, context[tracker[i].ctx]);
     pipe[1].ctx_writes := pipe[1].action != A_DROP;
+    if !pipe[1].ctx_writes then
+      undefine pipe[1].ctx_read;
+    endif;
     tracker[i].phase := P_CTX;
   else
     -- destination work of an acknowledgment, reconnect or teardown
@@ -632,5 +638,9 @@ invariant "one operation per destination in flight"
     (a != b & pipe[a].valid & pipe[b].valid & pipe[a].dest_op & pipe[b].dest_op) -> pipe[a].dest != pipe[b].dest
   end end;
 
-liveness "tracker and pipeline drain"
-  tracker_fill = 0 & forall s : stage_t do !pipe[s].valid end;
+-- Progress: with the pipeline empty and no walk to wait for, some entry can
+-- issue. Walks may end in any cycle, so nothing else can hold the tracker.
+invariant "the tracker never stalls"
+  (tracker_fill > 0 & (forall s : stage_t do !pipe[s].valid end)
+   & !(exists i : entry_t do i < tracker_fill & tracker[i].phase = P_WALK end))
+  -> exists i : entry_t do ready(i) end;

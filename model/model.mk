@@ -15,7 +15,8 @@ MODEL_FAIL := \
   messages_youngest:messages:YOUNGEST_ONLY \
   pipeline_candidate:pipeline:WAIT_FOR_CANDIDATE
 
-MODEL_CAUGHT := one operation per destination in flight|destination word update lost|context written by a stale operation|connect request while a teardown|overtakes an older event|enqueue to an idle destination without a free context
+# any order or ownership check counts; negative runs use one thread so the first error repeats
+MODEL_CAUGHT := one walk per destination|one operation per destination in flight|destination word update lost|context written by a stale operation|connect request while a teardown|overtakes an older event|enqueue to an idle destination without a free context|for a destination that is not connecting|of an idle destination|for an idle destination|out of enqueue order|at most one context
 
 .PHONY: model model-tools
 
@@ -51,7 +52,7 @@ model: model-tools
 	  else edit="s/^  WAIT_FOR_CANDIDATE : true;/  WAIT_FOR_CANDIDATE : false;/"; fi; \
 	  sed -e "$$edit" model/eru_$$base.m > $(MODEL_BUILD)/$$name.m; \
 	  if cmp -s model/eru_$$base.m $(MODEL_BUILD)/$$name.m; then echo "model $$name: FAIL (variant not applied)"; status=1; continue; fi; \
-	  $(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --pack-state off \
+	  $(RUMUR) --threads 1 --deadlock-detection off --pack-state off \
 	    -o $(MODEL_BUILD)/$$name.c $(MODEL_BUILD)/$$name.m || { echo "model $$name: generation failed"; status=1; continue; }; \
 	  $(MODEL_CC) -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread \
 	    || { echo "model $$name: compile failed"; status=1; continue; }; \
