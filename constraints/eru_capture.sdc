@@ -10,6 +10,11 @@ source [file join $constraints eru_clocks_test.sdc]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# In capture the frame register holds scan_en low, which the tester sets a frame ahead. It drives
+# every scan flop's SE pin and the SRAM wrappers' scan enable, so those muxes are held with it.
+# QN is the inverted frame register.
+set_case_analysis 1 [get_pins {u_test.scan_en_frame*/QN}]
+
 # The tester holds pclk low in the test modes, where the APB side runs on scan_g3 through the pclk mux
 set_case_analysis 0 [get_ports pclk]
 
