@@ -103,3 +103,12 @@ scheme = "qualified"
 from = ["u_regs.u_core.count_value"]
 to = ["u_regs.u_apb.apb_prdata"]
 reason = "counter value held in the core and loaded into the read data on the synchronized acknowledge toggle"
+
+# Chains may end on APB flops, and the scan outputs are timed on clk. They carry nothing in
+# functional mode; the scan shift simulation covers them in the test modes.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan outputs are unused in functional mode, whichever domain a chain ends in"
