@@ -4,7 +4,7 @@ Fulgurite-ERU design review
 
 Each row is a fault found in the plan before the design work, with the case that shows it, its severity, the fix
 that the specification now holds, and the test or run that covers it. Rows R1 to R15 come from the first review
-of the plan and rows C1 to C5 from a second one. Rows M1 to M3 are counterexamples of the Murphi models, and
+of the plan and rows C1 to C5 from a second one. Rows M1 to M4 are counterexamples of the Murphi models, and
 rows D1 to D5 were found while the specification was written. A test or run marked *planned* does not exist yet.
 Bench runs are named as in the specification (Verification). A named bench run exists, and its result is
 recorded with the run that made it.
@@ -236,6 +236,14 @@ Found by the models
      - C1's bit vector, and a hit check that applies the resolutions of its own cycle.
      - Pipeline model, youngest-only variant. Bench case with the stale acknowledgment a cycle after the
        current one and the enqueue swept over the next cycles (*planned*).
+   * - M4
+     - With youngest-only matching, the second of two back-to-back timeouts of one context keeps only an
+       enqueue to another destination between them. It tears down and flushes before the first timeout's
+       reconnect reaches the destination, which then finds it IDLE.
+     - serious
+     - C1's bit vector.
+     - Message model, youngest-only variant. Bench case with MAX_RETRY 1 and two timeouts of one context
+       (*planned*).
 
 Found while writing the specification
 =====================================

@@ -1090,8 +1090,8 @@ The bench has twelve runs, under 40 seconds together. Their results are *planned
    * - ``races``
      - Timeout and enqueue to one destination in adjacent cycles, timeout against acknowledgment, all-older
        matches with an unknown destination, late acknowledgment against a new allocation, two deadlines of one
-       word, events with unknown kinds, and the models' counterexamples M1 to M3 (*planned*)
-     - R1, R15, C1, C2, M1 to M3
+       word, events with unknown kinds, and the models' counterexamples M1 to M4 (*planned*)
+     - R1, R15, C1, C2, M1 to M4
    * - ``late_ack``
      - Late acknowledgments to a torn-down context during a 300-descriptor flush, while other destinations
        connect
@@ -1201,7 +1201,38 @@ threads.
 ``make model`` also builds three faulty variants and expects each to fail: both models with a hit check that
 records only the youngest match, and the pipeline model with the candidate wait removed. A liveness property
 (a drained state reachable from every state) was tried in the message model and dropped, because its proof did
-not finish in five minutes. The models found the following, and each case is a bench case:
+not finish in five minutes.
+
+.. list-table:: Results of ``make model`` (four threads, shared machine)
+   :header-rows: 1
+   :widths: 25 20 15 40
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - Message model
+     - 11,622,928
+     - 163 s
+     - No error
+   * - Pipeline model
+     - 14,079,312
+     - 150 s
+     - No error
+   * - Pipeline model, youngest match only
+     - 443,842 at the first error
+     - under 5 s
+     - Caught, two operations on one destination in flight
+   * - Message model, youngest match only
+     - 1,441 at the first error
+     - under 1 s
+     - Caught, a reconnect for an IDLE destination
+   * - Pipeline model, no candidate wait
+     - 43,162 at the first error
+     - under 1 s
+     - Caught, an enqueue to an IDLE destination without a free context
+
+The models found the following, and each case is a bench case:
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -1229,6 +1260,13 @@ not finish in five minutes. The models found the following, and each case is a b
        acknowledgment's write is in flight.
      - A destination connecting with two descriptors, its acknowledgment, a stale acknowledgment a cycle
        later, and an enqueue two to four cycles later. All three descriptors must leave on TX in order.
+   * - M4
+     - Message model, youngest-only variant. Two timeouts of one context follow each other with an enqueue to
+       another destination between them. The second timeout keeps only the enqueue, tears down, and its
+       flush overtakes the first timeout's reconnect, which then finds the destination IDLE.
+     - MAX_RETRY 1 and a short TIMEOUT, an enqueue that gets no answer, two timeouts of its context with an
+       enqueue to another destination between them. The destination must end IDLE with its chain on the
+       completion stream and no connect request after the teardown.
 
 The models leave out descriptor contents, status bytes, remote ids, SEC-DED, the sweeper's shared words and
 arm queue, stream stalls other than as interleavings, the APB side, unknown event kinds and more than one core
@@ -1283,10 +1321,10 @@ Results
      - *planned* (``workload``)
    * - Message model
      - no error, no deadlock
-     - *planned* (full run)
+     - no error, 11,622,928 states (``make model``)
    * - Pipeline model
      - no error, no deadlock
-     - *planned* (full run)
+     - no error, 14,079,312 states (``make model``)
    * - Static IR drop, flush storm and shift
      - at most 2.4%
      - *planned*
