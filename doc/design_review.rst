@@ -158,7 +158,7 @@ Second review
      - The hit check records all older matches as a bit vector. A bit clears when that entry finishes with the
        resource or resolves to another destination, and a newly known destination is compared with every
        older entry before destination work.
-     - Message model, whose youngest-only variant fails (M2). Bench ``races``.
+     - Message model, whose youngest-only variant fails (M2, M4). Bench ``races``.
    * - C2
      - An enqueue issues at cycle 10 and allocates free context 7, writing it at 14. A late acknowledgment for
        7 has its hit check at 10 and does not hit, since the enqueue has only a destination key. It reads the
