@@ -16,7 +16,7 @@ First review
    :header-rows: 1
    :widths: 5 33 9 30 23
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix
@@ -145,7 +145,7 @@ Second review
    :header-rows: 1
    :widths: 5 33 9 30 23
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix
@@ -205,7 +205,7 @@ Found by the models
    :header-rows: 1
    :widths: 5 33 9 30 23
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix
@@ -252,7 +252,7 @@ Found while writing the specification
    :header-rows: 1
    :widths: 5 33 9 30 23
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix

@@ -1238,7 +1238,7 @@ The models found the following, and each case is a bench case:
    :header-rows: 1
    :widths: 8 46 46
 
-   * - #
+   * - Row
      - Trace
      - Bench case
    * - M1
