@@ -1,10 +1,9 @@
-# Test clocks, in ps: the tester's clock and the four group clocks
-# The mode file sets scan_group_edges to the -edges of each group on tclk.
+# Test clocks, in ps
 
 # Tester clock on the core clock pin, 800 MHz
 create_clock -name tclk -period 1250 [get_ports clk]
 
-# Group clocks at the root clock gates
+# Group clocks at the root clock gates, with each group's -edges on tclk from the mode file
 foreach group {0 1 2 3} {
     set gate_output [get_pins u_test.u_group_gate_$group.u_cell/GCLK]
 

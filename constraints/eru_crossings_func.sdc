@@ -1,7 +1,7 @@
 # Crossings between clk and pclk in functional mode
 
-# Configuration, alive levels, counter requests and interrupt toggles cross through two-flop synchronizers,
-# with their held data beside them. We bound every crossing path to 1000 ps, under one core period, so the
+# Configuration, alive levels, counter requests and interrupt toggles cross through synchronizers, with
+# their held data beside them. We bound every crossing path to 1000 ps, under one core period, so the
 # held data settles before the toggle that qualifies it has passed its synchronizer. Hold is not checked
 # between the unrelated clocks.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 1000

@@ -1,8 +1,4 @@
-# Constraints for synthesis and layout: functional clocks with test_mode and scan_en left free
-#
-# A clock gate whose enable is held at 1 passes no edge in the timer, so holding test_mode would leave
-# the core untimed, and holding scan_en would leave shift paths without hold repair. Sign-off's mode
-# files set both.
+# Constraints for synthesis and layout
 
 set constraints [file dirname [info script]]
 source [file join $constraints eru_clocks_func.sdc]
@@ -15,8 +11,9 @@ set_sense -type clock -stop_propagation -clocks [get_clocks clk] [get_pins u_tes
 source [file join $constraints eru_electrical.sdc]
 source [file join $constraints eru_ports_func.sdc]
 
-# test_mode is static during a test and scan_en changes a frame ahead of use; both get the tightest
-# functional budget so that the gate enables and scan enables are timed and repaired
+# test_mode and scan_en stay free here. A clock gate whose enable is held at 1 passes no edge in the
+# timer, so holding test_mode would leave the core untimed, and holding scan_en would leave shift paths
+# without hold repair; sign-off's mode files set both. They get the tightest functional budget.
 set_input_delay {*}$core_edge -max 400 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_edge -min 0 [get_ports {test_mode scan_en}]
 
