@@ -32,12 +32,21 @@ $(SYNTH_DIR)/inputs.stamp: FORCE
 $(SYNTH_DIR)/files.f: $(SYNTH_DIR)/inputs.stamp
 	python3 scripts/design_files.py $(DESIGN) > $@
 
-$(SYNTH_DIR)/eru.v: $(SYNTH_DIR)/inputs.stamp $(SYNTH_DIR)/files.f
-	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTH_RUN) files=$(SYNTH_DIR)/files.f out=$(SYNTH_DIR) sdc=$(SYNTH_SDC) \
+# The netlist is replaced only when its content changes, so the layout stages that read it by date
+# rerun only then
+$(SYNTH_DIR)/synth.done: $(SYNTH_DIR)/inputs.stamp $(SYNTH_DIR)/files.f
+	rm -rf $(SYNTH_DIR)/run
+	$(SYNTH_RUN) files=$(SYNTH_DIR)/files.f out=$(SYNTH_DIR)/run sdc=$(SYNTH_SDC) \
 	    $(if $(TRACKER_DEPTH),tracker_depth=$(TRACKER_DEPTH)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/synth.log
+	rm -rf $(SYNTH_DIR)/stages
+	mv $(SYNTH_DIR)/run/stages $(SYNTH_DIR)/stages
+	cmp -s $(SYNTH_DIR)/run/eru.v $(SYNTH_DIR)/eru.v || cp $(SYNTH_DIR)/run/eru.v $(SYNTH_DIR)/eru.v
+	touch $@
+
+$(SYNTH_DIR)/eru.v: $(SYNTH_DIR)/synth.done
+	@test -f $@
 
 # Equivalence of the synthesized netlist with the RTL
 EQ_DIR := build/eqcheck
