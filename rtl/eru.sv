@@ -398,7 +398,6 @@ module eru
     .chain_issue_status       (chain_issue_status),
     .chain_issue_entry        (chain_issue_entry),
     .chain_pop_ready          (chain_pop_ready),
-    .chain_state_ready        (),
     .enq_result_valid         (enq_result_valid),
     .enq_result_idle          (enq_result_idle),
     .enq_result_walk          (enq_result_walk),

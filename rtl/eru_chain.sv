@@ -30,7 +30,6 @@ module eru_chain
 
   // Results to the tracker and the context pipeline
   output logic                   chain_pop_ready,
-  output logic [1:0]             chain_state_ready,
   output logic                   enq_result_valid,
   output logic                   enq_result_idle,
   output logic                   enq_result_walk,
@@ -431,10 +430,6 @@ module eru_chain
       end
     end
   end
-
-  // Write slot free for a read issued next cycle
-  assign chain_state_ready[0] = !(stage2_valid && stage2_dest[0] == 1'b0);
-  assign chain_state_ready[1] = !(stage2_valid && stage2_dest[0] == 1'b1);
 
   // Ordered queue of descriptor operations
   //
