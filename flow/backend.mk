@@ -21,8 +21,8 @@ BACKEND_ENV = LAYOUT_THREADS=$(BACKEND_THREADS) FLOW_SDC=$(BACKEND_SDC) STAGE_DI
 # $(call backend_stage,SCRIPT,LOG,INPUT_DB,MORE_ENV): runs a stage, prints its summary lines and time
 backend_stage = mkdir -p $(BACKEND_DIR); start=$$(date +%s); \
     $(BACKEND_ENV) STAGE_INPUT_DB=$(3) $(4) $(PNR_RUN) -log $(BACKEND_DIR)/$(2).log $(1) > /dev/null 2>&1 \
-    || { grep -hE '^(cts|grt|drt|final)' $(BACKEND_DIR)/$(2).log; tail -n 20 $(BACKEND_DIR)/$(2).log; exit 1; }; \
-    grep -hE '^(cts|grt|drt|final)' $(BACKEND_DIR)/$(2).log || true; \
+    || { grep -hE '^(cts|shift_hold|grt|drt|final)' $(BACKEND_DIR)/$(2).log; tail -n 20 $(BACKEND_DIR)/$(2).log; exit 1; }; \
+    grep -hE '^(cts|shift_hold|grt|drt|final)' $(BACKEND_DIR)/$(2).log || true; \
     echo "$(2): $$(( $$(date +%s) - start )) s"
 
 cts: $(BACKEND_DIR)/5_cts.odb
@@ -43,8 +43,17 @@ $(BACKEND_DIR)/5_2_balance.odb: $(BACKEND_DIR)/5_1_tree.odb flow/stage_cts_balan
 	@$(call backend_stage,flow/stage_cts_balance.tcl,5_2_balance,$<,CORNER=SS MODE_SDC=constraints/eru_shift.sdc)
 	@cat $(BACKEND_DIR)/cts_balance.rpt
 
-$(BACKEND_DIR)/5_cts.odb: $(BACKEND_DIR)/5_2_balance.odb $(BACKEND_COMMON) flow/stage_cts_repair.tcl flow/clock_taps.tcl
-	@$(call backend_stage,flow/stage_cts_repair.tcl,5_cts,$<)
+$(BACKEND_DIR)/5_3_repair.odb: $(BACKEND_DIR)/5_2_balance.odb $(BACKEND_COMMON) flow/stage_cts_repair.tcl flow/clock_taps.tcl
+	@$(call backend_stage,flow/stage_cts_repair.tcl,5_3_repair,$<)
+
+# Hold of the paths that only shift times, at FF and then at SS, each corner alone
+SHIFT_HOLD_INPUTS := flow/stage_shift_hold.tcl flow/corner_setup.tcl constraints/eru_shift.sdc
+
+$(BACKEND_DIR)/5_4_shift_ff.odb: $(BACKEND_DIR)/5_3_repair.odb $(SHIFT_HOLD_INPUTS)
+	@$(call backend_stage,flow/stage_shift_hold.tcl,5_4_shift_ff,$<,CORNER=FF MODE_SDC=constraints/eru_shift.sdc STAGE_NAME=5_4_shift_ff)
+
+$(BACKEND_DIR)/5_cts.odb: $(BACKEND_DIR)/5_4_shift_ff.odb $(SHIFT_HOLD_INPUTS)
+	@$(call backend_stage,flow/stage_shift_hold.tcl,5_cts,$<,CORNER=SS MODE_SDC=constraints/eru_shift.sdc STAGE_NAME=5_cts)
 
 $(BACKEND_DIR)/6_grt.odb: $(BACKEND_DIR)/5_cts.odb $(BACKEND_COMMON) flow/stage_grt.tcl flow/congestion_map.tcl
 	@$(call backend_stage,flow/stage_grt.tcl,6_grt,$<,GRT_SETUP_FLOOR_PS=$(GRT_SETUP_FLOOR_PS) GRT_HOLD_FLOOR_PS=$(GRT_HOLD_FLOOR_PS))

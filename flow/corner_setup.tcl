@@ -18,7 +18,9 @@ foreach master {fakeram_256x64 fakeram7_256x34 fakeram7_256x32} {
     read_liberty $lib_dir/$master.lib
 }
 
+# Every stage that reads one mode comes after the clock trees, so port budgets count from their mean
 read_db $::env(STAGE_INPUT_DB)
+set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 
