@@ -565,12 +565,9 @@ module eru_flush
 
   // Assertions
 
-  always_comb begin
-    for (int stream = 0; stream < 2; stream++) begin
-      assert (!core_reset_n || !buffer_push[stream] || buffer_fill[stream] < 4'(CREDITS - 1));
-    end
-  end
-
+  // Sampled at the clock, so unknown values before the first reset edge never fire it
+  assert property (@(posedge clk) disable iff (!core_reset_n) buffer_push[0] |-> buffer_fill[0] < 4'(CREDITS - 1));
+  assert property (@(posedge clk) disable iff (!core_reset_n) buffer_push[1] |-> buffer_fill[1] < 4'(CREDITS - 1));
   assert property (@(posedge clk) disable iff (!core_reset_n) credit[0] <= 4'(CREDITS) && credit[1] <= 4'(CREDITS));
   assert property (@(posedge clk) disable iff (!core_reset_n) return_credit <= 3'(RETURN_CREDITS));
   assert property (@(posedge clk) disable iff (!core_reset_n) replay && walk_entry != tag_2.entry |-> !resume_valid);
