@@ -112,3 +112,14 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan outputs are unused in functional mode, whichever domain a chain ends in"
+
+# Input bits that the function never reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+         "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+         "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+         "apb_pwdata[30]", "apb_pwdata[31]", "tev_data[0]", "tev_data[1]", "tev_data[2]",
+         "tev_data[3]", "tev_data[4]", "tev_data[5]", "tev_data[6]", "tev_data[7]", "tev_data[8]",
+         "tev_data[9]"]
+reason = "APB addresses are word aligned, no register holds more than 17 bits, and tev_data[9:0] is reserved and ignored"
