@@ -81,7 +81,7 @@ module eru_chain
 );
 
   localparam int OPERATION_DEPTH = 4;
-  localparam int RETURN_DEPTH = 4;
+  localparam int RETURN_DEPTH = 8;
   localparam int DESCRIPTORS = 512;
 
   localparam logic STREAM_COMPLETION = 1'b0;
@@ -587,9 +587,9 @@ module eru_chain
   logic [8:0] return_last [RETURN_DEPTH];
   logic [8:0] return_head_next [RETURN_DEPTH];
   logic [9:0] return_count [RETURN_DEPTH];
-  logic [1:0] return_read;
-  logic [1:0] return_write;
-  logic [2:0] return_fill;
+  logic [2:0] return_read;
+  logic [2:0] return_write;
+  logic [3:0] return_fill;
   logic       return_pending;
   logic       push_request;
   logic       push_grant;
@@ -612,9 +612,9 @@ module eru_chain
       return_fill <= '0;
     end
     else begin
-      return_read <= return_read + 2'(push_grant);
-      return_write <= return_write + 2'(chain_return_valid);
-      return_fill <= return_fill + 3'(chain_return_valid) - 3'(push_grant);
+      return_read <= return_read + 3'(push_grant);
+      return_write <= return_write + 3'(chain_return_valid);
+      return_fill <= return_fill + 4'(chain_return_valid) - 4'(push_grant);
     end
   end
 
@@ -975,7 +975,7 @@ module eru_chain
 
   // Queues never overflow
   assert property (@(posedge clk) disable iff (!core_reset_n) stage3_operation |-> operation_count < 3'(OPERATION_DEPTH));
-  assert property (@(posedge clk) disable iff (!core_reset_n) chain_return_valid |-> return_fill < 3'(RETURN_DEPTH));
+  assert property (@(posedge clk) disable iff (!core_reset_n) chain_return_valid |-> return_fill < 4'(RETURN_DEPTH));
 
   // A raw walk read follows a walk read
   assert property (@(posedge clk) disable iff (!core_reset_n) walk_read_valid && walk_read_raw |-> walk_capture);
@@ -991,7 +991,7 @@ module eru_chain
   assign raw_pointer_clean = pointer_syndrome(raw_pointer, walk_bank ? high_read_data[1][13:9] : high_read_data[0][13:9]) == '0;
 
   logic [1:0] operation_position [OPERATION_DEPTH];
-  logic [1:0] return_position [RETURN_DEPTH];
+  logic [2:0] return_position [RETURN_DEPTH];
 
   always_comb begin
     walk_read_pending = 1'b0;
@@ -1048,8 +1048,8 @@ module eru_chain
   always_comb begin
     descriptors_returning = '0;
     for (int slot = 0; slot < RETURN_DEPTH; slot++) begin
-      return_position[slot] = 2'(slot) - return_read;
-      if (3'(return_position[slot]) < return_fill) begin
+      return_position[slot] = 3'(slot) - return_read;
+      if (4'(return_position[slot]) < return_fill) begin
         descriptors_returning = descriptors_returning + return_count[slot];
       end
     end

@@ -65,7 +65,10 @@ module eru_flush
   // holds one of them, so the buffer never holds more than seven words.
   localparam int OUTPUT_DEPTH = 8;
   localparam int CREDITS = 8;
-  localparam int RETURN_CREDITS = 4;
+
+  // Eight return credits cover the short chains that start while a long walk holds the bank of a
+  // walked chain's push, so the walker does not wait for the return queue in a flush storm.
+  localparam int RETURN_CREDITS = 8;
 
   localparam int COMPLETION = 0;
   localparam int TX = 1;
@@ -173,7 +176,7 @@ module eru_flush
 
   logic [3:0]             credit [2];
   logic [1:0]             credit_back [2];
-  logic [2:0]             return_credit;
+  logic [3:0]             return_credit;
   logic                   last_stream;
 
   read_tag_t              tag_now;
@@ -556,10 +559,10 @@ module eru_flush
   // A chain takes a slot of the return queue when it starts
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      return_credit <= 3'(RETURN_CREDITS);
+      return_credit <= 4'(RETURN_CREDITS);
     end
     else begin
-      return_credit <= return_credit - 3'(queue_pop != '0) + 3'(chain_return_credit);
+      return_credit <= return_credit - 4'(queue_pop != '0) + 4'(chain_return_credit);
     end
   end
 
@@ -569,7 +572,7 @@ module eru_flush
   assert property (@(posedge clk) disable iff (!core_reset_n) buffer_push[0] |-> buffer_fill[0] < 4'(CREDITS - 1));
   assert property (@(posedge clk) disable iff (!core_reset_n) buffer_push[1] |-> buffer_fill[1] < 4'(CREDITS - 1));
   assert property (@(posedge clk) disable iff (!core_reset_n) credit[0] <= 4'(CREDITS) && credit[1] <= 4'(CREDITS));
-  assert property (@(posedge clk) disable iff (!core_reset_n) return_credit <= 3'(RETURN_CREDITS));
+  assert property (@(posedge clk) disable iff (!core_reset_n) return_credit <= 4'(RETURN_CREDITS));
   assert property (@(posedge clk) disable iff (!core_reset_n) replay && walk_entry != tag_2.entry |-> !resume_valid);
   assert property (@(posedge clk) disable iff (!core_reset_n) walk_read_valid |-> walk_left != '0);
   assert property (@(posedge clk) disable iff (!core_reset_n) walk_read_valid && walk_read_raw |-> tag_1.valid);
