@@ -154,7 +154,7 @@ package eru_model_pkg;
       failures = 0;
       first_failure = "";
       now = 0;
-      timeout_slack = 256;
+      timeout_slack = SWEEP_PASS_CYCLES + 256;
       walk_slack = 4;
       irq_raised = '0;
       core_reset();
@@ -245,7 +245,8 @@ package eru_model_pkg;
       end
     endfunction
 
-    // deadline windows
+    // deadline windows: one pass after the deadline, one more if the timeout queue was full, and the
+    // tracker's latency
     function longint tick_cycles();
       return longint'(prescale) + 1;
     endfunction
@@ -319,6 +320,8 @@ package eru_model_pkg;
 
     // racing enqueues that turned out to come after the timeout teardown
     function void settle_enqueues_after(int d);
+      if (trace) $display("model cycle %0d: %0d racing enqueues to %0d came after the timeout", now,
+                          enqueue_race[d].size(), d);
       while (enqueue_race[d].size() > 0) begin
         append(d, enqueue_race[d].pop_front(), enqueue_race_cycle[d].pop_front());
       end
@@ -326,6 +329,8 @@ package eru_model_pkg;
 
     // racing enqueues that turned out to come before a timeout that reconnected
     function void settle_enqueues_before(int d);
+      if (trace && enqueue_race[d].size() > 0) $display("model cycle %0d: %0d racing enqueues to %0d came before the timeout", now,
+                          enqueue_race[d].size(), d);
       while (enqueue_race[d].size() > 0) begin
         destination_chain[d].push_back(enqueue_race[d].pop_front());
         void'(enqueue_race_cycle[d].pop_front());
@@ -378,6 +383,7 @@ package eru_model_pkg;
         teardown(c, STATUS_TIMEOUT);
       end
       if (ack_race_pending[c]) begin
+        if (trace) $display("model cycle %0d: timeout of context %0d came before its acknowledgment", now, c);
         ack_race_pending[c] = 1'b0;
         count[COUNT_DROPPED]++;
       end
@@ -430,6 +436,7 @@ package eru_model_pkg;
     // the racing acknowledgment came first
     function void settle_ack_first(int c);
       int d;
+      if (trace) $display("model cycle %0d: acknowledgment of context %0d came before its timeout", now, c);
       d = context_dest[c];
       ack_race_pending[c] = 1'b0;
       context_state[c] = CTX_CONNECTED;
@@ -556,6 +563,7 @@ package eru_model_pkg;
       end
       if (destination_output[d].size() == 0 && enqueue_race[d].size() > 0 &&
           enqueue_race[d][0][55:0] == data[55:0] && stream == STREAM_CPL) begin
+        if (trace) $display("model cycle %0d: racing enqueue to %0d came before the timeout", now, d);
         destination_chain[d].push_back(enqueue_race[d].pop_front());
         void'(enqueue_race_cycle[d].pop_front());
         queue_walk(d, STREAM_CPL, STATUS_TIMEOUT);

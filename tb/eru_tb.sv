@@ -667,12 +667,14 @@ module eru_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
-  // configuration written and given time to cross
+  // configuration written and given time to cross; a new PRESCALE takes effect from the next tick
   task automatic configure(int unsigned prescale, int unsigned timeout, int unsigned max_retry);
+    int unsigned old_tick;
+    old_tick = ((model.prescale > registers.prescale) ? model.prescale : registers.prescale) + 1;
     apb_write(ADDR_PRESCALE, prescale);
     apb_write(ADDR_TIMEOUT, timeout);
     apb_write(ADDR_MAX_RETRY, max_retry);
-    wait_cycles(100);
+    wait_cycles(100 + int'(old_tick));
     model.configure(registers.prescale, registers.timeout, registers.max_retry, model.epoch);
   endtask
 
@@ -1635,9 +1637,13 @@ module eru_tb;
     used = !value[0];
   endtask
 
+  // the use crosses back through the synchronizers, so the arm bit may take a while to clear
   task automatic expect_injection_used(int macro);
     bit used;
-    injection_used(used);
+    used = 1'b0;
+    for (int polls = 0; polls < 8 && !used; polls++) begin
+      injection_used(used);
+    end
     if (!used) begin
       fail($sformatf("ERRINJ arm for macro %0d still set after a write to it", macro));
     end
@@ -1709,14 +1715,19 @@ module eru_tb;
 
     // descriptors and their check bits: one enqueue at a time to a connected destination
     remote_policy[210] = REMOTE_ACK;
+    remote_policy[211] = REMOTE_ACK;
     enqueue(210);
+    enqueue(211);
     wait_idle(500);
     for (int macro = 4; macro < 8; macro++) begin
       arm_injection(macro, (macro % 2 == 0) ? 17 + macro : 14 + macro, 0, 1'b0);
+      // a walked slot goes straight back to the top of the free list, so two destinations take two slots
       used = 1'b0;
       for (int tries = 0; tries < 6 && !used; tries++) begin
         enqueue(210);
+        enqueue(211);
         wait_idle(300);
+        wait_cycles(100);
         injection_used(used);
       end
       if (!used) begin
@@ -1776,13 +1787,16 @@ module eru_tb;
     for (int macro = 4; macro < 8; macro++) begin
       d = 260 + macro;
       remote_policy[d] = REMOTE_ACK;
+      remote_policy[d + 10] = REMOTE_ACK;
       enqueue(d);
+      enqueue(d + 10);
       wait_idle(500);
       arm_injection(macro, (macro % 2 == 0) ? 2 : 15, (macro % 2 == 0) ? 50 : 16, 1'b1);
       used = 1'b0;
       for (int tries = 0; tries < 6 && !used; tries++) begin
         enqueue(d);
-        wait_cycles(150);
+        enqueue(d + 10);
+        wait_cycles(250);
         injection_used(used);
       end
       if (!used) begin
@@ -1834,7 +1848,7 @@ module eru_tb;
     apb_read(ADDR_PRESCALE, value);
     apb_write(ADDR_PRESCALE, 32'd2);
     apb_read(ADDR_PRESCALE, value);
-    apb_write(ADDR_PRESCALE, 32'h0001_2345);
+    apb_write(ADDR_PRESCALE, 32'h0001_0005);
     apb_read(ADDR_PRESCALE, value);
     apb_write(ADDR_TIMEOUT, 32'd0);
     apb_read(ADDR_TIMEOUT, value);
@@ -1854,11 +1868,11 @@ module eru_tb;
     apb_read(ADDR_ID, value);
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
     apb_read(ADDR_STATUS, value);
+    if (value != status) fail($sformatf("STATUS %h changed to %h by a write", status, value));
     apb_access(1'b0, ADDR_PRESCALE + 12'd3, 32'h0, value, error, done);
     if (error || value != {16'd0, registers.prescale}) begin
       fail($sformatf("PRESCALE at address 00b reads %h, pslverr %b", value, error));
     end
-    if (value != status) fail($sformatf("STATUS %h changed to %h by a write", status, value));
     unmapped = '{12'h018, 12'h01C, 12'h028, 12'h03C, 12'h068, 12'hFFC};
     for (int i = 0; i < 6; i++) begin
       apb_write(unmapped[i], 32'hA5A5_A5A5);
