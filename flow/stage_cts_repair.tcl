@@ -14,33 +14,34 @@ estimate_parasitics -placement
 timing_summary cts_before_repair
 report_checks -path_delay min -scenes fast -format end -group_path_count 30 -digits 1 > $::env(REPORT_DIR)/cts_hold_before.rpt
 
-# A buffer at every port whose input feeds logic, or whose output is driven by logic, so that the
-# port's wire and load stay apart from the logic behind it. Registers and inverters on a port count
-# as such a buffer.
-proc is_port_cell {inst} {
+# A buffer at every input port that meets anything but a buffer or an inverter, and at every output
+# driven by logic, so that the port's wire and load stay apart from the logic behind it. The buffers
+# are kept from later repairs, which would take them out again on the ports' late paths.
+proc is_port_cell {inst side} {
     set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
     if {$cell != "NULL" && ([$cell is_buffer] || [$cell is_inverter])} { return 1 }
-    return [expr {[[$inst getMaster] findMTerm CLK] != "NULL" && ![regexp {^ICG} [[$inst getMaster] getName]]}]
+    return [expr {$side eq "OUTPUT" && [[$inst getMaster] findMTerm CLK] != "NULL" && ![regexp {^ICG} [[$inst getMaster] getName]]}]
 }
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
+    set side [$bterm getIoType]
     if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} { continue }
     set bare 0
     foreach iterm [$net getITerms] {
-        set input_side [expr {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]}]
-        set output_side [expr {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]}]
-        if {($input_side || $output_side) && ![is_port_cell [$iterm getInst]]} { set bare 1 }
+        set facing [expr {$side eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+        if {$facing && ![is_port_cell [$iterm getInst] $side]} { set bare 1 }
     }
     if {!$bare} { continue }
     set name [string map {[ _ ] _} [$bterm getName]]
-    if {[$bterm getIoType] eq "INPUT"} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [sta::db_net_to_sta $net] \
-            -buffer_name ${name}_port_buffer -net_name ${name}_port
+    if {$side eq "INPUT"} {
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [sta::db_net_to_sta $net] \
+            -buffer_name ${name}_port_buffer -net_name ${name}_port]
     } else {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] \
-            -buffer_name ${name}_port_buffer -net_name ${name}_port
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] \
+            -buffer_name ${name}_port_buffer -net_name ${name}_port]
     }
+    set_dont_touch $buffer
     incr port_buffers
 }
 puts "cts: $port_buffers ports given a buffer"

@@ -7,7 +7,8 @@ source $flow_dir/corner_setup.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
 puts [format "shift_hold: %s hold %.1f ps before repair" $::env(CORNER) [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-repair_timing -hold -hold_margin 10
+# The margin covers what extraction of the routed wires takes from these paths' hold
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement
 estimate_parasitics -placement
