@@ -14,13 +14,17 @@ estimate_parasitics -placement
 timing_summary cts_before_repair
 report_checks -path_delay min -scenes fast -format end -group_path_count 30 -digits 1 > $::env(REPORT_DIR)/cts_hold_before.rpt
 
-# A buffer at every input port that meets anything but a buffer or an inverter, and at every output
-# driven by logic, so that the port's wire and load stay apart from the logic behind it. The buffers
-# are kept from later repairs, which would take them out again on the ports' late paths.
-proc is_port_cell {inst side} {
+# A buffer at every input port that meets logic, and at every output that logic drives, so that the
+# port's wire and load stay apart from the logic behind it. Buffers, inverters and register data pins
+# count as such a buffer. The new buffers are kept from later repairs, which would take them out
+# again on the ports' late paths.
+proc is_port_cell {iterm side} {
+    set inst [$iterm getInst]
     set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
     if {$cell != "NULL" && ([$cell is_buffer] || [$cell is_inverter])} { return 1 }
-    return [expr {$side eq "OUTPUT" && [[$inst getMaster] findMTerm CLK] != "NULL" && ![regexp {^ICG} [[$inst getMaster] getName]]}]
+    set register [expr {[[$inst getMaster] findMTerm CLK] != "NULL" && ![regexp {^ICG} [[$inst getMaster] getName]]}]
+    set pin [[$iterm getMTerm] getName]
+    return [expr {$register && ($side eq "OUTPUT" || $pin in {D SI})}]
 }
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -30,7 +34,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set bare 0
     foreach iterm [$net getITerms] {
         set facing [expr {$side eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-        if {$facing && ![is_port_cell [$iterm getInst] $side]} { set bare 1 }
+        if {$facing && ![is_port_cell $iterm $side]} { set bare 1 }
     }
     if {!$bare} { continue }
     set name [string map {[ _ ] _} [$bterm getName]]
