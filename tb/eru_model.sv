@@ -128,6 +128,9 @@ package eru_model_pkg;
     // descriptors that a walk may still hold in its output stages when a connect leaves
     int walk_slack;
 
+    // contexts that a burst of enqueues to idle destinations must take, in this order
+    int strict_context[$];
+
     // counters, exact part and the part that timing leaves open
     longint unsigned count [COUNTERS];
     longint unsigned timeouts_possible;
@@ -196,6 +199,7 @@ package eru_model_pkg;
         enqueue_race_cycle[d].delete();
       end
       descriptor_dest.delete();
+      strict_context.delete();
       for (int n = 0; n < COUNTERS; n++) begin
         count[n] = 0;
       end
@@ -219,6 +223,16 @@ package eru_model_pkg;
 
     function bit [7:0] generation(int c);
       return {epoch, context_count[c]};
+    endfunction
+
+    // the next enqueues to idle destinations, issued in order with nothing freed meanwhile, take these
+    function void expect_lowest_contexts(int number);
+      strict_context.delete();
+      for (int c = 0; c < CONTEXTS && strict_context.size() < number; c++) begin
+        if (context_state[c] == CTX_FREE) begin
+          strict_context.push_back(c);
+        end
+      end
     endfunction
 
     function int lowest_free();
@@ -492,6 +506,13 @@ package eru_model_pkg;
           return;
         end
         connect_expected[d] = 1'b0;
+        if (strict_context.size() > 0) begin
+          if (c != strict_context[0]) begin
+            fail($sformatf("connect request %h takes context %0d, expected the lowest free context %0d", word, c,
+                           strict_context[0]));
+          end
+          void'(strict_context.pop_front());
+        end
         if (destination_output[d].size() > walk_slack) begin
           fail($sformatf("connect request %h to destination %0d while %0d descriptors of its last walk wait",
                          word, d, destination_output[d].size()));

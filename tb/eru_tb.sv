@@ -160,6 +160,7 @@ module eru_tb;
   int remote_fatal_percent;
   int remote_delay_min;
   int remote_delay_max;
+  int remote_second_percent;
   int remote_policy [DESTINATIONS];
 
   // last handshakes per destination, for spacing events of different streams
@@ -270,6 +271,16 @@ module eru_tb;
       default: return;
     endcase
     response_queue.push_back(item);
+
+    // a second answer to the same request right behind the first: a duplicate or an error
+    if ($urandom_range(99) < remote_second_percent) begin
+      if ($urandom_range(1) == 0) begin
+        item.word = make_event(4'h1, c, word[7:0], 1'b0, 8'h00, 24'($urandom));
+      end else begin
+        item.word = make_event(4'h2, c, word[7:0], 1'($urandom), 8'($urandom), 24'h0);
+      end
+      response_queue.push_back(item);
+    end
   endfunction
 
   // a destination that no event of another stream touched lately
@@ -277,14 +288,15 @@ module eru_tb;
     if (now - last_event_accept[d] < guard_cycles) begin
       return 1'b0;
     end
-    if (tev_valid === 1'b1 && tev_dest_offered == d) begin
+    if (tev_valid === 1'b1 && tev_dest_offered == d && tev_data[63:60] == 4'h2) begin
       return 1'b0;
     end
     return !model.destination_at_risk(d, risk_guard);
   endfunction
 
+  // an acknowledgment and an enqueue to its destination give the same outputs in either order
   function bit event_may_offer(event_item_t item);
-    if (!item.guarded) begin
+    if (!item.guarded || item.word[63:60] == 4'h1) begin
       return 1'b1;
     end
     if (now - last_host_accept[item.dest] < guard_cycles) begin
@@ -408,7 +420,7 @@ module eru_tb;
     if (tev_valid === 1'b1 && tev_ready === 1'b1) begin
       word = tev_data;
       model.transport_event(word);
-      if (tev_dest_offered >= 0) begin
+      if (tev_dest_offered >= 0 && word[63:60] == 4'h2) begin
         last_event_accept[tev_dest_offered] = now;
       end
       event_accepts++;
@@ -844,6 +856,7 @@ module eru_tb;
     remote_fatal_percent = 0;
     remote_delay_min = 4;
     remote_delay_max = 40;
+    remote_second_percent = 0;
     for (int d = 0; d < DESTINATIONS; d++) begin
       remote_policy[d] = REMOTE_DEFAULT;
       last_host_accept[d] = -100000;
@@ -887,7 +900,8 @@ module eru_tb;
     int c;
     int e;
 
-    // many destinations, random order, every connect acknowledged
+    // many destinations, random order, every connect acknowledged, some twice
+    remote_second_percent = 30;
     host_random_percent = 70;
     host_dest_low = 0;
     host_dest_high = 47;
@@ -928,7 +942,8 @@ module eru_tb;
     clear_irq();
     for (int d = 0; d < 64; d++) remote_policy[d] = REMOTE_IGNORE;
 
-    // intake burst: 12 enqueues and 12 late answers back to back
+    // intake burst: 12 enqueues and 12 late answers back to back; the first 48 connects take contexts in order
+    model.expect_lowest_contexts(48);
     for (int i = 0; i < 12; i++) begin
       enqueue(i);
       send_event(make_event(4'h1, 300 + i, 8'h3F, 1'b0, 8'h00, 24'h0), -1, 0);
@@ -998,6 +1013,7 @@ module eru_tb;
 
     // all 512 free again: refill the whole store, then flush it
     for (int d = 300; d < 364; d++) remote_policy[d] = REMOTE_IGNORE;
+    model.expect_lowest_contexts(48);
     for (int k = 0; k < 8; k++) begin
       for (int d = 300; d < 364; d++) enqueue(d);
     end
@@ -1236,6 +1252,7 @@ module eru_tb;
     configure(3, 100, 2);
     remote_delay_min = 4;
     remote_delay_max = 30;
+    model.expect_lowest_contexts(120);
     for (int d = 100; d < 220; d++) begin
       remote_policy[d] = (d % 2 == 0) ? REMOTE_IGNORE : REMOTE_ACK;
       enqueue(d);
@@ -1302,6 +1319,7 @@ module eru_tb;
     remote_ack_percent = 70;
     remote_retry_percent = 10;
     remote_fatal_percent = 10;
+    remote_second_percent = 25;
     cpl_ready_percent = 60;
     tx_ready_percent = 60;
     conn_ready_percent = 70;
