@@ -59,8 +59,16 @@ $(BACKEND_DIR)/6_grt.odb: $(BACKEND_DIR)/5_cts.odb $(BACKEND_COMMON) flow/stage_
 	@$(call backend_stage,flow/stage_grt.tcl,6_grt,$<,GRT_SETUP_FLOOR_PS=$(GRT_SETUP_FLOOR_PS) GRT_HOLD_FLOOR_PS=$(GRT_HOLD_FLOOR_PS))
 	@grep -E '^(M[2-7] |highest)' $(BACKEND_DIR)/grt_congestion_map.rpt | paste - - | tr -s ' \t' ' '
 
-$(BACKEND_DIR)/7_drt.odb: $(BACKEND_DIR)/6_grt.odb $(BACKEND_COMMON) flow/stage_drt.tcl
-	@$(call backend_stage,flow/stage_drt.tcl,7_drt,$<,DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S))
+$(BACKEND_DIR)/7_1_route.odb: $(BACKEND_DIR)/6_grt.odb $(BACKEND_COMMON) flow/stage_drt.tcl
+	@$(call backend_stage,flow/stage_drt.tcl,7_1_route,$<,DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S))
+
+# Shift hold again on the extracted wires, at FF where it is tightest
+$(BACKEND_DIR)/7_2_shift_ff.odb: $(BACKEND_DIR)/7_1_route.odb $(SHIFT_HOLD_INPUTS)
+	@$(call backend_stage,flow/stage_shift_hold.tcl,7_2_shift_ff,$<,CORNER=FF MODE_SDC=constraints/eru_shift.sdc \
+	    STAGE_NAME=7_2_shift_ff DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S))
+
+$(BACKEND_DIR)/7_drt.odb: $(BACKEND_DIR)/7_2_shift_ff.odb $(BACKEND_COMMON) flow/stage_fill.tcl
+	@$(call backend_stage,flow/stage_fill.tcl,7_drt,$<,DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S))
 
 $(BACKEND_DIR)/8_final.odb: $(BACKEND_DIR)/7_drt.odb $(BACKEND_COMMON) flow/stage_final.tcl flow/clock_taps.tcl
 	@$(call backend_stage,flow/stage_final.tcl,8_final,$<)
