@@ -900,6 +900,26 @@ module eru_tb;
     int c;
     int e;
 
+    // every context taken in order, one per destination, with the store and the free map both full; then all
+    // torn down, which frees them all again
+    model.expect_lowest_contexts(CONTEXTS);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      remote_policy[d] = REMOTE_IGNORE;
+      enqueue(d);
+    end
+    wait_host_drained(6000);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      wait_connected_context(d, c);
+    end
+    if (model.lowest_free() != -1 || model.strict_context.size() != 0) begin
+      fail("not every context taken by 512 connects");
+    end
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      send_error(model.destination_context[d], 1'b0, 8'(d), 0);
+      remote_policy[d] = REMOTE_DEFAULT;
+    end
+    wait_idle(6000);
+
     // many destinations, random order, every connect acknowledged, some twice
     remote_second_percent = 30;
     host_random_percent = 70;
@@ -1262,6 +1282,22 @@ module eru_tb;
     host_dest_high = 300;
     wait_cycles(2500);
     host_random_percent = 0;
+    wait_idle(6000);
+    check_counters();
+
+    // reconnects back to back: one arm per cycle fills the arm queue, and every deadline must still fire
+    for (int d = 320; d < 352; d++) begin
+      remote_policy[d] = REMOTE_IGNORE;
+      enqueue(d);
+    end
+    wait_host_drained(2000);
+    for (int d = 320; d < 352; d++) begin
+      int c;
+      wait_connected_context(d, c);
+    end
+    for (int d = 320; d < 352; d++) begin
+      send_error(model.destination_context[d], 1'b1, 8'h21, 0);
+    end
     wait_idle(6000);
     check_counters();
   endtask
