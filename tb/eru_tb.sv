@@ -790,6 +790,12 @@ module eru_tb;
     end
   endtask
 
+  task automatic check_one_counter(int n);
+    bit [31:0] value;
+    apb_read(ADDR_COUNT + 12'(4 * n), value);
+    model.check_counter(n, value);
+  endtask
+
   task automatic check_irq_status(bit [2:0] must_be_set, bit [2:0] must_be_clear);
     bit [31:0] value;
     apb_read(ADDR_IRQ_STATUS, value);
@@ -920,8 +926,25 @@ module eru_tb;
     end
     wait_idle(6000);
 
-    // many destinations, random order, every connect acknowledged, some twice
-    remote_second_percent = 30;
+    // acknowledgments offered in the cycles around an enqueue to their destination
+    for (int d = 448; d < 464; d++) begin
+      remote_policy[d] = REMOTE_IGNORE;
+      for (int k = 0; k < 3; k++) enqueue(d);
+    end
+    wait_host_drained(2000);
+    for (int d = 448; d < 464; d++) begin
+      wait_connected_context(d, c);
+    end
+    wait_cycles(20);
+    for (int d = 448; d < 464; d++) begin
+      enqueue(d);
+      send_ack(model.destination_context[d], d % 4);
+      wait_cycles(8 + d % 3);
+    end
+    wait_idle(2000);
+
+    // many destinations, random order, every connect answered twice in a row
+    remote_second_percent = 100;
     host_random_percent = 70;
     host_dest_low = 0;
     host_dest_high = 47;
@@ -1773,8 +1796,13 @@ module eru_tb;
     enqueue(210);
     enqueue(211);
     wait_idle(500);
-    for (int macro = 4; macro < 8; macro++) begin
-      arm_injection(macro, (macro % 2 == 0) ? 17 + macro : 14 + macro, 0, 1'b0);
+    for (int injection = 0; injection < 20; injection++) begin
+      int macro;
+      int flip;
+      // descriptor bits spread over the word, then the check bits of the high words
+      macro = (injection < 16) ? 4 + 2 * (injection % 2) : 4 + injection % 4;
+      flip = (injection < 16) ? (injection * 29 + 2) % 64 : ((macro % 2 == 0) ? 17 + macro : 14 + macro);
+      arm_injection(macro, flip, 0, 1'b0);
       // a walked slot goes straight back to the top of the free list, so two destinations take two slots
       used = 1'b0;
       for (int tries = 0; tries < 6 && !used; tries++) begin
@@ -1788,8 +1816,9 @@ module eru_tb;
         fail($sformatf("no write reached descriptor macro %0d", macro));
       end
       model.count[COUNT_CORRECTED]++;
-      check_counters();
+      check_one_counter(COUNT_CORRECTED);
     end
+    check_counters();
     check_irq_status(3'b010, 3'b101);
     clear_irq();
 
