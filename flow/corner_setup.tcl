@@ -29,6 +29,29 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 set_wire_rc -clock -layer M5
 
+# The group clocks of the test modes are generated at the group gates' outputs, and the layout tool
+# leaves out their source latency, the tree from clk to the gate and the gate itself, where sign-off
+# counts it. It is set here from the tester clock's arrival at each gate and the gate's own delay.
+proc set_group_source_latency {} {
+    foreach clock [all_clocks] {
+        if {![regexp {^scan_g([0-3])$} [get_name $clock] -> group]} { continue }
+        set gate u_test.u_group_gate_$group.u_cell
+        with_output_to_variable arrival {report_arrival -digits 3 [get_pins $gate/CLK]}
+        if {![regexp {\(tclk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late]} {
+            error "no tester clock arrival at $gate/CLK"
+        }
+        foreach side {min max} {
+            with_output_to_variable text {report_dcalc -$side -digits 3 -from [get_pins $gate/CLK] -to [get_pins $gate/GCLK]}
+            set rising [string first "CLK ^ -> GCLK ^" $text]
+            if {$rising < 0 || ![regexp {Delay = ([0-9.]+)} [string range $text $rising end] -> gate_delay($side)]} {
+                error "no rising delay through $gate"
+            }
+        }
+        set_clock_latency -source -early [expr {$early + 0.95 * $gate_delay(min)}] $clock
+        set_clock_latency -source -late [expr {$late + 1.05 * $gate_delay(max)}] $clock
+    }
+}
+
 # Routed wires are extracted; a placed database gets estimates
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -42,6 +65,7 @@ if {$routed} {
 } else {
     estimate_parasitics -placement
 }
+set_group_source_latency
 
 proc flat_name {name} {
     return [string map {. /} $name]
