@@ -14,10 +14,14 @@ estimate_parasitics -placement
 timing_summary cts_before_repair
 report_checks -path_delay min -scenes fast -format end -group_path_count 30 -digits 1 > $::env(REPORT_DIR)/cts_hold_before.rpt
 
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+
 # A buffer at every input port that meets logic, and at every output that logic drives, so that the
 # port's wire and load stay apart from the logic behind it. Buffers, inverters and register data pins
-# count as such a buffer. The new buffers are kept from later repairs, which would take them out
-# again on the ports' late paths.
+# count as such a buffer. This comes after the repairs, which take buffers out of the ports' late
+# paths, and the buffers at the ports, new or standing, are kept from later ones.
 proc is_port_cell {iterm side} {
     set inst [$iterm getInst]
     set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
@@ -32,11 +36,20 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set side [$bterm getIoType]
     if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} { continue }
     set bare 0
+    set standing {}
     foreach iterm [$net getITerms] {
         set facing [expr {$side eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-        if {$facing && ![is_port_cell $iterm $side]} { set bare 1 }
+        if {!$facing} { continue }
+        if {![is_port_cell $iterm $side]} {
+            set bare 1
+        } elseif {[[[$iterm getInst] getMaster] findMTerm CLK] == "NULL"} {
+            lappend standing [sta::db_inst_to_sta [$iterm getInst]]
+        }
     }
-    if {!$bare} { continue }
+    if {!$bare} {
+        if {[llength $standing] > 0} { set_dont_touch $standing }
+        continue
+    }
     set name [string map {[ _ ] _} [$bterm getName]]
     if {$side eq "INPUT"} {
         set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [sta::db_net_to_sta $net] \
@@ -50,9 +63,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "cts: $port_buffers ports given a buffer"
 
-repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 estimate_parasitics -placement
