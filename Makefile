@@ -10,6 +10,7 @@ SHELL := /bin/sh
 all: synth
 
 include tools/tools.mk
+include tools/sim.mk
 
 STAMP := python3 scripts/stamp.py
 DESIGN ?= design.json
@@ -75,4 +76,56 @@ FORCE:
 -include model/model.mk
 
 # Floorplan and placement stages
--include flow/layout.mk
+include flow/layout.mk
+
+# Clock trees, routing and GDS
+include flow/backend.mk
+
+# Floorplan, scan and threshold-voltage targets held on the placed design
+include flow/check.mk
+
+# Own simulation checks: scan shift and four-state reset
+include tests/tests.mk
+
+# Equivalence of the scan netlist at the floorplan stage with the RTL
+EQ_FLOORPLAN_DIR := build/eqcheck_floorplan
+
+eqcheck-floorplan: $(EQ_FLOORPLAN_DIR)/passed
+
+$(EQ_FLOORPLAN_DIR)/netlist.v: $(LAYOUT_DIR)/1_floorplan.odb tests/scan/write_netlist.tcl
+	mkdir -p $(EQ_FLOORPLAN_DIR)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_RUN) -threads 4 tests/scan/write_netlist.tcl > $(EQ_FLOORPLAN_DIR)/netlist.log 2>&1 \
+	    || { tail -n 20 $(EQ_FLOORPLAN_DIR)/netlist.log; exit 1; }
+
+$(EQ_FLOORPLAN_DIR)/passed: $(EQ_FLOORPLAN_DIR)/netlist.v $(SYNTH_DIR)/files.f $(EQ_PLACED_TOOL_FILES)
+	rm -f $@
+	$(EQ_PLACED_RUN) $(EQ_FLOORPLAN_DIR)/netlist.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/files.f $(EQ_FLOORPLAN_DIR)/run $(TRACKER_DEPTH)
+	touch $@
+
+# Continuous integration: the README's test command
+CI_DIR := build/ci
+CI_STEPS := signoff-function place eqcheck eqcheck-floorplan signoff-placed check-floorplan check-floorplan-negative \
+    check-vt check-vt-negative four-state four-state-negative scan-shift scan-shift-negative
+
+.PHONY: check signoff-function signoff-placed eqcheck-floorplan
+
+signoff-function:
+	signoff run signoff/eru.toml --only lock,design,bench,mutants --out build/signoff_function
+
+signoff-placed: $(LAYOUT_DIR)/4_dpl.odb
+	signoff run signoff/eru.toml --early $(LAYOUT_DIR)/4_dpl.def --out build/signoff_early_placed
+
+check:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "check: PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "check: FAIL $$step ($$(( $$(date +%s) - start )) s)"; \
+	        tail -n 25 $(CI_DIR)/$$step.log; \
+	    fi; \
+	done; \
+	echo "check: failed:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
