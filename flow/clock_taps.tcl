@@ -51,8 +51,9 @@ proc pin_arrival {iterm {side max}} {
     return [get_property [sta::db_to_sta_pin $iterm] arrival_${side}_rise]
 }
 
+# Centre of the pin's shapes; a macro's clock pin lies on its edge, far from its centre
 proc iterm_location {iterm} {
-    set box [[$iterm getInst] getBBox]
+    set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 

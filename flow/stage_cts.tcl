@@ -39,20 +39,20 @@ set_sense -type clock -positive -clocks [get_clocks clk] [sta::db_to_sta_pin [$m
 clock_tree_synthesis -buf_list $tree_buffers -max_skew $max_skew -no_gate_clones
 estimate_parasitics -placement
 
-# Leaf nets of the four group trees, behind no unit clock gate
+# Nets of the four group trees below their gates, behind no unit clock gate
 set group_leaves {}
 foreach group {0 1 2 3} {
     set gate [find_instance u_test/u_group_gate_$group/u_cell]
-    foreach net [leaf_nets [[$gate findITerm GCLK] getNet]] {
+    foreach net [lrange [tree_nets [[$gate findITerm GCLK] getNet]] 1 end] {
         dict set group_leaves [$net getId] $group
     }
 }
 
-# Each macro goes to the nearby leaf net that brings its clock closest to, and not past, 50 ps after the
+# Each macro goes to the nearby tree net that brings its clock closest to, and not past, 50 ps after the
 # mean latency of the registers that drive its inputs (late, SS), and gets delay buffers for the rest.
 # The skew then covers most of the 50 ps of hold that the macros ask at their input pins.
 set macro_offset 50
-set leaf_choices 8
+set leaf_choices 16
 puts $report [format "%-30s %9s %5s %11s %11s %7s %11s %7s" macro registers group "latency ps" "target ps" buffers "arrival ps" offset]
 foreach inst $macros {
     set clock_pin [$inst findITerm clk]
@@ -75,7 +75,17 @@ foreach inst $macros {
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     set target [expr {$mean + $macro_offset}]
 
+    # A buffer at the macro's pin keeps the macro's load and wire off the registers of the tree net
+    # that feeds it; its input is tried on the nearest nets of the tree, leaves and the levels above
     set location [iterm_location $clock_pin]
+    set macro_net [odb::dbNet_create $block [string map {/ _} $name]_clock]
+    $clock_pin connect $macro_net
+    set isolation [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] [string map {/ _} $name]_clock_buffer]
+    [$isolation findITerm Y] connect $macro_net
+    $isolation setLocation {*}$location
+    $isolation setPlacementStatus PLACED
+    set feed [$isolation findITerm A]
+
     set by_distance {}
     dict for {id group} $group_leaves {
         set net [odb::dbNet_getNet $block $id]
@@ -84,17 +94,17 @@ foreach inst $macros {
     set best ""
     foreach choice [lrange [lsort -integer -index 0 $by_distance] 0 [expr {$leaf_choices - 1}]] {
         set net [odb::dbNet_getNet $block [lindex $choice 1]]
-        $clock_pin connect $net
+        $feed connect $net
         estimate_parasitics -placement
         set arrival [pin_arrival $clock_pin]
-        $clock_pin disconnect
+        $feed disconnect
         set late [expr {$arrival > $target}]
         set gap [expr {abs($target - $arrival)}]
         if {$best eq "" || $late < $best_late || ($late == $best_late && $gap < $best_gap)} {
             lassign [list $net $late $gap] best best_late best_gap
         }
     }
-    $clock_pin connect $best
+    $feed connect $best
     estimate_parasitics -placement
     set leaf_id [$best getId]
 
