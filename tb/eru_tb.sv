@@ -201,6 +201,10 @@ module eru_tb;
   longint       pass_checked;
   bit           pass_enable;
 
+  // capture mode: the bench drives and samples the ports itself, aligned to the capture pulses
+  bit           test_clocking;
+  bit           pclk_hold;
+
   // ---------------------------------------------------------------------------------------------
   // helpers for stimulus
 
@@ -358,6 +362,13 @@ module eru_tb;
     rxp_data_history[0] = rxp_data;
     rxp_side_history[0] = rxp_side;
     rxp_valid_history[0] = rxp_valid;
+    if (test_clocking) begin
+      if (now > watchdog_cycles) begin
+        fail($sformatf("watchdog: run %s still going at cycle %0d", test_name, now));
+        finish_run();
+      end
+      return;
+    end
     if (pass_enable && now > 4) begin
       if (dma_valid !== rxp_valid_history[2] || dma_data !== rxp_data_history[2] ||
           dma_side !== rxp_side_history[2]) begin
@@ -489,6 +500,10 @@ module eru_tb;
     int          chosen;
     bit          blocked [CONTEXTS];
 
+    if (test_clocking) begin
+      return;
+    end
+
     // pass-through beats
     for (int i = 0; i < 16; i++) begin
       rxp_data[i * 32 +: 32] = $urandom;
@@ -584,7 +599,9 @@ module eru_tb;
       pclk = 1'b1;
       apb_cycle = apb_cycle + 1;
       #(5.0);
-      pclk = 1'b0;
+      if (!pclk_hold) begin
+        pclk = 1'b0;
+      end
     end
   end
 
@@ -1212,12 +1229,55 @@ module eru_tb;
     check_counters();
   endtask
 
+  // Walks that must wait for their link writes. Alternate enqueues to two destinations from the fresh free
+  // list give one of them every slot of one bank, and its teardown puts those slots at the head of the free
+  // list. Every later enqueue then writes, links and prefetches in that one bank, so the writes queue up, and
+  // the walk of an enqueue to a connected destination, or of an acknowledged chain, must wait for them.
+  task automatic links_in_one_bank();
+    int c;
+    int c2;
+    int c3;
+    for (int d = 122; d < 126; d++) begin
+      remote_policy[d] = REMOTE_ACK;
+      enqueue(d);
+    end
+    wait_idle(1000);
+    remote_policy[120] = REMOTE_IGNORE;
+    remote_policy[121] = REMOTE_IGNORE;
+    remote_policy[126] = REMOTE_IGNORE;
+    for (int k = 0; k < 48; k++) begin
+      enqueue(120);
+      enqueue(121);
+    end
+    enqueue(126);
+    enqueue(126);
+    wait_host_drained(2000);
+    wait_connected_context(120, c);
+    wait_connected_context(121, c2);
+    wait_connected_context(126, c3);
+    send_error(c, 1'b0, 8'h7A, 0);
+    while (model.destination_output[120].size() > 0 && now < 50000) @(posedge clk);
+    wait_cycles(20);
+    for (int k = 0; k < 48; k++) begin
+      enqueue(k % 6 == 5 ? 122 + (k / 6) % 4 : 121);
+    end
+    wait_cycles(30);
+    enqueue(126);
+    send_ack(c3, 0);
+    wait_host_drained(3000);
+    remote_policy[121] = REMOTE_ACK;
+    send_ack(c2, 0);
+    wait_idle(3000);
+  endtask
+
   // stalled streams (R14) and the intake limits
   task automatic run_stall();
     int     c;
     int     c2;
     longint start;
     longint accepted;
+
+    links_in_one_bank();
 
     // completions flow while TX is held low
     remote_policy[70] = REMOTE_IGNORE;
@@ -1322,6 +1382,39 @@ module eru_tb;
       send_error(model.destination_context[d], 1'b1, 8'h21, 0);
     end
     wait_idle(6000);
+    check_counters();
+    arm_queue_from_idle();
+  endtask
+
+  // Four retryable errors issue in four cycles from idle (four reads of a bank fit before its first
+  // write-back), and their reconnects arm together while the deadline macro takes one arm in four cycles, so
+  // the arm queue holds four entries. The batches start at every phase of the four-cycle deadline frame.
+  task automatic arm_queue_from_idle();
+    int c;
+    int contexts [12];
+    configure(3, 2047, 15);
+    for (int d = 360; d < 372; d++) begin
+      remote_policy[d] = REMOTE_IGNORE;
+      enqueue(d);
+    end
+    wait_host_drained(2000);
+    for (int d = 360; d < 372; d++) begin
+      wait_connected_context(d, c);
+      contexts[d - 360] = c;
+    end
+    wait_cycles(40);
+    for (int batch = 0; batch < 16; batch++) begin
+      for (int k = 0; k < 4; k++) begin
+        send_error(contexts[(4 * batch + k) % 12], 1'b1, 8'h23, 0);
+      end
+      wait_cycles(57 + batch % 4);
+    end
+    wait_cycles(60);
+    for (int d = 360; d < 372; d++) begin
+      remote_policy[d] = REMOTE_ACK;
+      send_ack(model.destination_context[d], 0);
+    end
+    wait_idle(3000);
     check_counters();
   endtask
 
@@ -1436,17 +1529,28 @@ module eru_tb;
     rst_n = 1'b1;
     core_release_edge = cycle + 1;
 
-    // an access in the first pclk cycle after release: refused, or stored for after initialization
-    apb_access(1'b1, ADDR_PRESCALE, {16'd0, registers.prescale}, status, error, done);
-    if (!done) begin
-      fail("configuration write right after a core reset never completes");
-    end
+    first_write_after_core_reset();
     wait_core_ready(800);
     apb_read(ADDR_STATUS, status);
     if (status[3:2] != epoch_before + 2'd1) begin
       fail($sformatf("epoch %0d after a core reset, expected %0d", status[3:2], epoch_before + 2'd1));
     end
     model.configure(registers.prescale, registers.timeout, registers.max_retry, status[3:2]);
+  endtask
+
+  // A write in the first pclk cycle after release ends well before the core's alive level can rise (64 core
+  // cycles after release, then the synchronizer), so it must be refused.
+  task automatic first_write_after_core_reset();
+    bit [31:0] value;
+    bit        error;
+    bit        done;
+    apb_access(1'b1, ADDR_PRESCALE, {16'd0, registers.prescale}, value, error, done);
+    if (!done) begin
+      fail("configuration write right after a core reset never completes");
+    end else if (!error && now < core_release_edge + 64) begin
+      fail($sformatf("configuration write ends without pslverr %0d core cycles after the core reset",
+                     now - core_release_edge));
+    end
   endtask
 
   // a COUNT read that the core reset cuts off ends with pslverr, or with the value from before the reset
@@ -2012,11 +2116,220 @@ module eru_tb;
     #(period_ns * 0.3);
     rst_n = 1'b1;
     core_release_edge = cycle + 1;
+    first_write_after_core_reset();
     wait_core_ready(800);
     apb_read(ADDR_STATUS, value);
     model.configure(registers.prescale, registers.timeout, registers.max_retry, value[3:2]);
     remote_policy[5] = REMOTE_ACK;
     enqueue(5);
+    wait_idle(1000);
+    check_counters();
+
+    // capture mode
+    capture_mode_case(6);
+  endtask
+
+
+  // ---------------------------------------------------------------------------------------------
+  // capture mode
+
+  // With test_mode high and scan_en low, every group clock pulses once in four test-clock cycles and the
+  // APB side runs on group 3's clock in place of pclk. pclk is held high meanwhile, so the APB side can only
+  // move on those pulses. The bench drives and samples the ports itself here, and counts a transfer only at
+  // a pulse.
+  longint pulse_phase;
+
+  function bit is_pulse(longint edge_number);
+    return edge_number % 4 == pulse_phase;
+  endfunction
+
+  function logic [255:0] capture_outputs();
+    return 256'({host_ready, tev_ready, cpl_valid, tx_valid, tx_data, conn_valid, dma_valid, dma_side, apb_pready,
+                 apb_pslverr, apb_prdata, apb_irq});
+  endfunction
+
+  // one test-clock edge; outputs may only change at a pulse
+  task automatic capture_edge(output bit pulse);
+    logic [255:0] previous;
+    previous = capture_outputs();
+    @(posedge clk);
+    #(0.3);
+    pulse = is_pulse(cycle);
+    if (!pulse && capture_outputs() !== previous) begin
+      fail($sformatf("outputs change at test-clock edge %0d, between capture pulses", cycle));
+    end
+  endtask
+
+  task automatic capture_next_pulse();
+    bit pulse;
+    do begin
+      capture_edge(pulse);
+    end while (!pulse);
+  endtask
+
+  task automatic enter_capture_mode();
+    @(posedge pclk);
+    #(1.0);
+    pclk_hold = 1'b1;
+    @(posedge clk);
+    #(half_ns + 0.1);
+    test_clocking = 1'b1;
+    pass_enable = 1'b0;
+    host_valid = 1'b0;
+    host_taken = 1'b0;
+    tev_valid = 1'b0;
+    tev_taken = 1'b0;
+    cpl_ready = 1'b1;
+    tx_ready = 1'b1;
+    conn_ready = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+  endtask
+
+  task automatic leave_capture_mode();
+    @(posedge clk);
+    #(half_ns + 0.1);
+    test_mode = 1'b0;
+    wait_cycles(2);
+    pclk_hold = 1'b0;
+    test_clocking = 1'b0;
+    wait_cycles(8);
+    pass_enable = 1'b1;
+  endtask
+
+  // pass-through: the beat present at one pulse leaves at the next, four test-clock cycles later
+  task automatic capture_pass_through();
+    logic [576:0] offered [64];
+    logic [576:0] seen [64];
+    longint       edge_number [64];
+    int           first_change;
+    first_change = -1;
+    for (int i = 0; i < 64; i++) begin
+      @(posedge clk);
+      #(0.3);
+      edge_number[i] = cycle;
+      seen[i] = {dma_valid, dma_side, dma_data};
+      if (i >= 16 && first_change < 0 && seen[i] !== seen[i - 1]) begin
+        first_change = i;
+      end
+      for (int w = 0; w < 16; w++) begin
+        rxp_data[w * 32 +: 32] = $urandom;
+      end
+      rxp_side = {$urandom, $urandom};
+      rxp_valid = 1'($urandom);
+      offered[i] = {rxp_valid, rxp_side, rxp_data};
+    end
+    if (first_change < 0) begin
+      fail("pass-through output never changes in capture mode");
+      pulse_phase = 0;
+      return;
+    end
+    pulse_phase = edge_number[first_change] % 4;
+    for (int i = 16; i < 64; i++) begin
+      if (is_pulse(edge_number[i]) && seen[i] !== offered[i - 5]) begin
+        fail($sformatf("capture pulse at edge %0d: dma_valid %b dma_side %h, expected the beat of the pulse before",
+                       edge_number[i], seen[i][576], seen[i][575:512]));
+      end
+      if (!is_pulse(edge_number[i]) && seen[i] !== seen[i - 1]) begin
+        fail($sformatf("pass-through output changes at test-clock edge %0d, between capture pulses",
+                       edge_number[i]));
+      end
+    end
+  endtask
+
+  // APB read of ID on the capture pulses: setup phase at one pulse, apb_pready high from the second pulse of
+  // the access phase
+  task automatic capture_apb_read();
+    bit pulse;
+    int high_edge;
+    capture_next_pulse();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDR_ID;
+    capture_next_pulse();
+    apb_penable = 1'b1;
+    high_edge = -1;
+    for (int i = 1; i <= 64 && high_edge < 0; i++) begin
+      capture_edge(pulse);
+      if (apb_pready === 1'b1) begin
+        high_edge = i;
+      end
+    end
+    if (high_edge < 0) begin
+      fail("APB read in capture mode never completes on the capture pulses");
+    end else begin
+      if (high_edge != 4) begin
+        fail($sformatf("apb_pready rises %0d test-clock cycles into the access phase, expected 4 (one pulse)",
+                       high_edge));
+      end
+      if (apb_prdata !== ID_VALUE || apb_pslverr !== 1'b0) begin
+        fail($sformatf("APB read of ID in capture mode: data %h pslverr %b", apb_prdata, apb_pslverr));
+      end
+      capture_next_pulse();
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // an enqueue to a connected destination crosses every group on its way to TX
+  task automatic capture_enqueue(int d);
+    bit        pulse;
+    bit        accepted;
+    bit        delivered;
+    logic      ready_before;
+    logic      valid_before;
+    logic [63:0] data_before;
+    bit [63:0] desc;
+    longint    accepted_edge;
+    desc = new_descriptor(d);
+    accepted = 1'b0;
+    delivered = 1'b0;
+    accepted_edge = 0;
+    capture_next_pulse();
+    host_dest = d[8:0];
+    host_desc = desc;
+    host_valid = 1'b1;
+    for (int e = 0; e < 1200 && !delivered; e++) begin
+      ready_before = host_ready;
+      valid_before = tx_valid;
+      data_before = tx_data;
+      capture_edge(pulse);
+      if (!pulse) continue;
+      if (!accepted && ready_before === 1'b1) begin
+        accepted = 1'b1;
+        accepted_edge = cycle;
+        model.host_enqueue(d, desc);
+        host_accepts++;
+        host_valid = 1'b0;
+      end
+      if (valid_before === 1'b1) begin
+        model.descriptor_out(STREAM_TX, data_before);
+        tx_outputs++;
+        delivered = 1'b1;
+        $display("capture mode: enqueue to TX in %0d test-clock cycles", cycle - accepted_edge);
+      end
+    end
+    host_valid = 1'b0;
+    if (!accepted) begin
+      fail("host enqueue not accepted in capture mode");
+    end else if (!delivered) begin
+      fail("descriptor enqueued in capture mode never leaves on TX");
+    end
+  endtask
+
+  task automatic capture_mode_case(int d);
+    remote_policy[d] = REMOTE_ACK;
+    enqueue(d);
+    wait_idle(2000);
+    enter_capture_mode();
+    wait_cycles(16);
+    capture_pass_through();
+    capture_apb_read();
+    capture_enqueue(d);
+    capture_next_pulse();
+    capture_next_pulse();
+    leave_capture_mode();
     wait_idle(1000);
     check_counters();
   endtask
@@ -2105,6 +2418,8 @@ module eru_tb;
     check_handshakes_in_reset = 1'b1;
     pass_checked = 0;
     pass_enable = 1'b1;
+    test_clocking = 1'b0;
+    pclk_hold = 1'b0;
     default_settings();
 
     start_block();
