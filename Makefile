@@ -129,3 +129,36 @@ check:
 	echo "check: failed:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Full sign-off: every level rebuilt to GDS, the sign-off command, then the project's own scripts on the
+# final database. Outside CI; its failures are the next work.
+SIGNOFF_STEPS := group-skew group-skew-negative final-floorplan final-vt final-scan-shift four-state
+
+.PHONY: signoff final-floorplan final-vt final-scan-shift
+
+signoff: gds
+	signoff run signoff/eru.toml --out build/signoff_full || true
+	@mkdir -p $(CI_DIR); failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/signoff_$$step.log 2>&1; then echo "signoff: PASS $$step"; \
+	    else failed=$$((failed + 1)); echo "signoff: FAIL $$step"; tail -n 15 $(CI_DIR)/signoff_$$step.log; fi; \
+	done; \
+	verdict=$$(python3 -c 'import json; print(json.load(open("build/signoff_full/report.json"))["verdict"])' 2>/dev/null); \
+	echo "signoff: verdict $${verdict:-missing}, $$failed own scripts failed"; \
+	test $$failed -eq 0 && test "$$verdict" = PASS
+
+final-floorplan: $(BACKEND_DIR)/8_final.odb flow/check_floorplan.tcl
+	mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(BACKEND_DIR)/8_final.odb CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.rpt CHECK_SETUP=flow/setup.tcl \
+	    $(PNR_RUN) flow/check_floorplan.tcl > $(CHECK_DIR)/final_floorplan.log 2>&1 \
+	    || { grep check_floorplan: $(CHECK_DIR)/final_floorplan.log; exit 1; }
+	@grep -h check_floorplan: $(CHECK_DIR)/final_floorplan.log
+
+final-vt: $(BACKEND_DIR)/8_final.odb flow/check_vt.tcl
+	mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(BACKEND_DIR)/8_final.odb $(PNR_RUN) flow/check_vt.tcl > $(CHECK_DIR)/final_vt.log 2>&1 \
+	    || { grep check_vt: $(CHECK_DIR)/final_vt.log; exit 1; }
+	@grep -h check_vt: $(CHECK_DIR)/final_vt.log
+
+final-scan-shift: $(BACKEND_DIR)/8_final.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BACKEND_DIR)/8_final.odb SCAN_DIR=$(TESTS_DIR)/scan_final

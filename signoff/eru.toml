@@ -1,10 +1,11 @@
 # Sign-off configuration of the eru block
-include = "signoff/eru.limits.toml"
+include = ["signoff/eru.limits.toml", "flow/eru_power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/eru.v"
-def = "build/place/4_dpl.def"
+def = "build/route/8_final.def"
+gds = "build/route/8_final.gds"
 
 # Modes: the first is the main one
 [[mode]]
