@@ -1229,42 +1229,34 @@ module eru_tb;
     check_counters();
   endtask
 
-  // Walks that must wait for their link writes. Alternate enqueues to two destinations from the fresh free
-  // list give one of them every slot of one bank, and its teardown puts those slots at the head of the free
-  // list. Every later enqueue then writes, links and prefetches in that one bank, so the writes queue up, and
-  // the walk of an enqueue to a connected destination, or of an acknowledged chain, must wait for them.
-  task automatic links_in_one_bank();
+  // A walk that must wait for its link write. From the fresh free list, alternate enqueues give destination
+  // 120 every slot of one bank, with the first descriptor of 122 among them. The flush of 120 then reads that
+  // bank in every cycle, and the walk has first claim, so the link of a second descriptor of 122 to its first
+  // waits until the flush ends. The acknowledged chain of 122 is queued behind the flush and must not be
+  // walked before that link is written: the old next pointer of its first slot leads to a slot of 121.
+  task automatic walk_behind_link();
     int c;
     int c2;
     int c3;
-    for (int d = 122; d < 126; d++) begin
-      remote_policy[d] = REMOTE_ACK;
-      enqueue(d);
-    end
-    wait_idle(1000);
     remote_policy[120] = REMOTE_IGNORE;
     remote_policy[121] = REMOTE_IGNORE;
-    remote_policy[126] = REMOTE_IGNORE;
-    for (int k = 0; k < 48; k++) begin
-      enqueue(120);
+    remote_policy[122] = REMOTE_IGNORE;
+    for (int k = 0; k < 40; k++) begin
+      enqueue(k == 10 ? 122 : 120);
       enqueue(121);
     end
-    enqueue(126);
-    enqueue(126);
     wait_host_drained(2000);
     wait_connected_context(120, c);
     wait_connected_context(121, c2);
-    wait_connected_context(126, c3);
-    send_error(c, 1'b0, 8'h7A, 0);
-    while (model.destination_output[120].size() > 0 && now < 50000) @(posedge clk);
+    wait_connected_context(122, c3);
     wait_cycles(20);
-    for (int k = 0; k < 48; k++) begin
-      enqueue(k % 6 == 5 ? 122 + (k / 6) % 4 : 121);
-    end
-    wait_cycles(30);
-    enqueue(126);
+    send_error(c, 1'b0, 8'h7B, 0);
+    while (cpl_outputs == 0 && now < 50000) @(posedge clk);
+    enqueue(122);
+    wait_cycles(3);
+    remote_policy[122] = REMOTE_ACK;
     send_ack(c3, 0);
-    wait_host_drained(3000);
+    wait_cycles(100);
     remote_policy[121] = REMOTE_ACK;
     send_ack(c2, 0);
     wait_idle(3000);
@@ -1277,7 +1269,7 @@ module eru_tb;
     longint start;
     longint accepted;
 
-    links_in_one_bank();
+    walk_behind_link();
 
     // completions flow while TX is held low
     remote_policy[70] = REMOTE_IGNORE;
@@ -1386,35 +1378,34 @@ module eru_tb;
     arm_queue_from_idle();
   endtask
 
-  // Four retryable errors issue in four cycles from idle (four reads of a bank fit before its first
-  // write-back), and their reconnects arm together while the deadline macro takes one arm in four cycles, so
-  // the arm queue holds four entries. The batches start at every phase of the four-cycle deadline frame.
+  // Four retryable errors issue their context work in four cycles from idle, and their reconnects arm
+  // together while the deadline macro takes one arm in four cycles, so the arm queue holds four entries. The
+  // errors name connected contexts whose destinations each wait for a TX walk that tx_ready holds, so the
+  // errors' destination work waits and leaves the issue slots to the context work. The batches start at
+  // every phase of the four-cycle deadline frame.
   task automatic arm_queue_from_idle();
     int c;
-    int contexts [12];
+    int contexts [4];
     configure(3, 2047, 15);
-    for (int d = 360; d < 372; d++) begin
-      remote_policy[d] = REMOTE_IGNORE;
+    for (int d = 360; d < 364; d++) begin
+      remote_policy[d] = REMOTE_ACK;
       enqueue(d);
     end
-    wait_host_drained(2000);
-    for (int d = 360; d < 372; d++) begin
-      wait_connected_context(d, c);
-      contexts[d - 360] = c;
-    end
-    wait_cycles(40);
-    for (int batch = 0; batch < 16; batch++) begin
-      for (int k = 0; k < 4; k++) begin
-        send_error(contexts[(4 * batch + k) % 12], 1'b1, 8'h23, 0);
+    wait_idle(2000);
+    for (int batch = 0; batch < 12; batch++) begin
+      tx_ready_percent = 0;
+      for (int d = 360; d < 364; d++) begin
+        enqueue(d);
       end
-      wait_cycles(57 + batch % 4);
+      wait_host_drained(200);
+      wait_cycles(20 + batch % 4);
+      for (int d = 360; d < 364; d++) begin
+        send_error(model.destination_context[d], 1'b1, 8'h23, 0);
+      end
+      wait_cycles(40);
+      tx_ready_percent = 100;
+      wait_idle(2000);
     end
-    wait_cycles(60);
-    for (int d = 360; d < 372; d++) begin
-      remote_policy[d] = REMOTE_ACK;
-      send_ack(model.destination_context[d], 0);
-    end
-    wait_idle(3000);
     check_counters();
   endtask
 
