@@ -1344,6 +1344,7 @@ module eru_tb;
 
   // timeouts on time while arms arrive (R6)
   task automatic run_sweeper();
+    arm_queue_from_idle();
     configure(3, 100, 2);
     remote_delay_min = 4;
     remote_delay_max = 30;
@@ -1375,7 +1376,6 @@ module eru_tb;
     end
     wait_idle(6000);
     check_counters();
-    arm_queue_from_idle();
   endtask
 
   // Four retryable errors issue their context work in four cycles from idle, and their reconnects arm
