@@ -1232,8 +1232,8 @@ module eru_tb;
   // A walk that must wait for its link write. From the fresh free list, alternate enqueues give destination
   // 120 every slot of one bank, with the first descriptor of 122 among them. The flush of 120 then reads that
   // bank in every cycle, and the walk has first claim, so the link of a second descriptor of 122 to its first
-  // waits until the flush ends. The acknowledged chain of 122 is queued behind the flush and must not be
-  // walked before that link is written: the old next pointer of its first slot leads to a slot of 121.
+  // waits until the flush ends. The flush of 122 is queued behind that of 120 and must not be walked before
+  // the link is written, since the old next pointer of its first slot leads elsewhere.
   task automatic walk_behind_link();
     int c;
     int c2;
@@ -1254,8 +1254,7 @@ module eru_tb;
     while (cpl_outputs == 0 && now < 50000) @(posedge clk);
     enqueue(122);
     wait_cycles(3);
-    remote_policy[122] = REMOTE_ACK;
-    send_ack(c3, 0);
+    send_error(c3, 1'b0, 8'h7C, 0);
     wait_cycles(100);
     remote_policy[121] = REMOTE_ACK;
     send_ack(c2, 0);
