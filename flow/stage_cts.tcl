@@ -17,10 +17,22 @@ set max_skew 30
 
 # Macros leave the core clock while the tree is built. Left on it, the tree builder gives them a
 # branch of their own whose arrival is not tied to their registers.
+# Each macro stays on the group gate that clocks it in the netlist: its clock is an input that the
+# equivalence checks compare as a signal, and a gate's output is the same signal only behind the same gate.
 set macros {}
+set gate_group {}
+foreach group {0 1 2 3} {
+    set gate [find_instance u_test/u_group_gate_$group/u_cell]
+    dict set gate_group [[[$gate findITerm GCLK] getNet] getId] $group
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set clock_pin [$inst findITerm clk]
+        set clock_net [$clock_pin getNet]
+        if {![dict exists $gate_group [$clock_net getId]]} {
+            error "stage_cts: [$inst getName] is not clocked straight from a group gate"
+        }
+        dict set macro_group [$inst getName] [dict get $gate_group [$clock_net getId]]
         lappend macros $inst
         $clock_pin disconnect
     }
@@ -88,6 +100,7 @@ foreach inst $macros {
 
     set by_distance {}
     dict for {id group} $group_leaves {
+        if {$group != [dict get $macro_group [$inst getName]]} { continue }
         set net [odb::dbNet_getNet $block $id]
         lappend by_distance [list [distance $location [net_driver_location $net]] $id]
     }

@@ -33,13 +33,16 @@ model = ["models/fakeram7_256x34.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
-# Scan chains are swapped in and stitched in the layout; test_mode is a port of the RTL. The scan
-# flops' SE pins follow the frame-registered scan enable, so they are held too.
+# Scan chains are swapped in and stitched in the layout, and every flop's clock pin is moved to the
+# group gate of its location slice there. The scan flops' SE pins follow the frame-registered scan
+# enable, so they are held too. test_mode is held because the layout, not the RTL, decides which
+# group gate clocks each flop; all four gates are open while it is 0, and the scan shift simulation
+# checks the test modes.
 [[inserted]]
-hold = { scan_en = 0, "SDFH*/SE" = 0 }
+hold = { scan_en = 0, test_mode = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after global placement"
+reason = "scan flops are swapped in, their clocks moved to the group gate of their slice, and the chains stitched after global placement"
 
 # Port budgets of the test modes, as the shift and capture constraints give them: functional pins get
 # 500 ps of each 1250 ps tester cycle, scan pins 2 ns of their group's 5 ns period
@@ -105,6 +108,12 @@ from = ["u_regs.u_core.count_value"]
 to = ["u_regs.u_apb.apb_prdata"]
 reason = "counter value held in the core and loaded into the read data on the synchronized acknowledge toggle"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.epoch"]
+to = ["u_regs.u_apb.config_epoch"]
+reason = "the core's epoch changes only while the core is not ready; the APB side takes it back after its own reset, when the synchronized alive and ready levels rise"
+
 # Chains may end on APB flops, and the scan outputs are timed on clk. They carry nothing in
 # functional mode; the scan shift simulation covers them in the test modes.
 [[crossing]]
@@ -124,3 +133,9 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[17]", "apb_pwdata[18]", "ap
          "tev_data[3]", "tev_data[4]", "tev_data[5]", "tev_data[6]", "tev_data[7]", "tev_data[8]",
          "tev_data[9]"]
 reason = "APB addresses are word aligned, no register holds more than 17 bits, and tev_data[9:0] is reserved and ignored"
+
+# The flush storm counts every SRAM as accessed, at 3.5 mW each, which the macros' Liberty lacks
+[power]
+macro_mw.fakeram_256x64 = 3.5
+macro_mw.fakeram7_256x34 = 3.5
+macro_mw.fakeram7_256x32 = 3.5
