@@ -583,8 +583,9 @@ module eru_ctx
   logic          port_load;
   logic          load_from_queue;
   logic          load_direct;
+  logic          conn_port_valid;
 
-  assign port_load = ~conn_valid | conn_ready;
+  assign port_load = ~conn_port_valid | conn_ready;
   assign load_from_queue = port_load & (conn_count != 3'd0);
   assign load_direct = port_load & (conn_count == 3'd0) & push_valid;
   assign conn_slot_freed = load_from_queue | load_direct;
@@ -593,7 +594,7 @@ module eru_ctx
     if (!core_reset_n) begin
       conn_count <= '0;
       conn_head <= '0;
-      conn_valid <= 1'b0;
+      conn_port_valid <= 1'b0;
     end
     else begin
       conn_count <= conn_count + {2'b0, push_valid & ~load_direct} - {2'b0, load_from_queue};
@@ -601,7 +602,7 @@ module eru_ctx
         conn_head <= conn_head + 2'd1;
       end
       if (port_load) begin
-        conn_valid <= load_from_queue | load_direct;
+        conn_port_valid <= load_from_queue | load_direct;
       end
     end
   end
@@ -618,12 +619,16 @@ module eru_ctx
     end
   end
 
+  // Valid is masked by the asynchronously asserted reset, as ready is at the input
+  // ports, so that no transfer completes in reset before an edge has cleared the port flop
+  assign conn_valid = conn_port_valid & core_reset_n;
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       count_connect <= 1'b0;
     end
     else begin
-      count_connect <= conn_valid & conn_ready;
+      count_connect <= conn_port_valid & conn_ready;
     end
   end
 

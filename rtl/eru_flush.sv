@@ -523,9 +523,11 @@ module eru_flush
     end
   end
 
-  assign cpl_valid = port_valid[COMPLETION];
+  // Valid is masked by the asynchronously asserted reset, as ready is at the input
+  // ports, so that no transfer completes in reset before an edge has cleared the port flop
+  assign cpl_valid = port_valid[COMPLETION] & core_reset_n;
   assign cpl_data = port_data[COMPLETION];
-  assign tx_valid = port_valid[TX];
+  assign tx_valid = port_valid[TX] & core_reset_n;
   assign tx_data = port_data[TX];
 
   // Credits: taken at each read, given back a cycle after a transfer or a dropped read
