@@ -935,8 +935,10 @@ and the macros, and the outline is 1.6:1 with the long side east-west:
 The macros cover 6,719 um2: eight fakeram_256x64 at 16.72 x 42 um (5,618 um2), two fakeram7_256x34 at
 8.93 x 42 um (750 um2) and one fakeram7_256x32 at 8.36 x 42 um (351 um2). The planning figure assumes
 6,516 um2 of standard cells (50,000 cells at about 0.13 um2 each), which gives A = 25,450 um2 and an outline
-of about 202 x 126 um of core. These are planning figures, *recomputed after the first synthesis* from the
-scan netlist's cell area. The placed utilization is then checked in CI against the 52% target.
+of about 202 x 126 um of core. These are planning figures. The first synthesis at ``TRACKER_DEPTH`` 32 gave 55,182
+netlist cells of 8,205 um2, which the scan swap raises to 9,234 um2. With the macros that is 15,953 um2, so
+A = 30,679 um2 and the core is 221.94 x 138.24 um (aspect 1.605, after snapping the height to the rows and
+the macro pins to the tracks), at 52.00%. The die is the core. CI holds the floorplan stage to 52 +- 1%.
 
 Macro rows and channels
 -----------------------
@@ -1294,40 +1296,48 @@ Other checks
 Results
 =======
 
+The figures below name the run that made them. Runs are recorded in the project's run records.
+
 .. list-table:: Results
    :header-rows: 1
-   :widths: 45 20 35
+   :widths: 40 20 40
 
    * - Figure
      - Target
      - Result
-   * - Cells at the chosen ``TRACKER_DEPTH``
+   * - Cells at ``TRACKER_DEPTH`` 32
      - about 50,000
-     - *planned* (first synthesis)
+     - 55,182 after synthesis (runs ``synth-d32`` and ``place-2``)
    * - Outline
      - 1.6:1 at 52%
-     - *planned* (first synthesis)
-   * - Worst setup and hold slack, every mode, SS and FF, routed
+     - core 221.94 x 138.24 um, 52.00% (run ``place-2``)
+   * - Worst setup slack, routed, every mode, SS and FF
      - 0 ps or better
-     - *planned*
+     - +100.9 ps (func SS) in run ``signoff-1``
+   * - Worst hold slack, routed, every mode, SS and FF
+     - 0 ps or better
+     - +6.0 ps (func and shift FF) in run ``signoff-1``
    * - ``FIGURE intake_events_per_cycle``
      - at least 1.0
-     - *planned* (``workload``)
+     - 1.091 (``workload``)
    * - ``FIGURE flush_descriptors_per_cycle``
      - at least 1.0
-     - *planned* (``workload``)
+     - 1.000 (``workload``)
    * - ``FIGURE enqueue_sustained_per_cycle``
      - about 0.25 in the storm (derived)
-     - *planned* (``workload``)
+     - 0.323 (``workload``)
    * - Message model
      - no error, no deadlock
      - no error, 11,622,928 states (``make model``)
    * - Pipeline model
      - no error, no deadlock
      - no error, 14,079,312 states (``make model``)
-   * - Static IR drop, flush storm and shift
+   * - Static IR drop, flush storm
+     - at most 2.4%
+     - 1.96% in run ``signoff-1``, without the 3.5 mW per SRAM; open
+   * - Static IR drop, shift with random fill
      - at most 2.4%
      - *planned*
    * - SLVT share
      - at most 35%
-     - *planned*
+     - 2.73% of the placed cells (CI run of commit 7ad6cab)

@@ -113,3 +113,105 @@ the simulator's four-state mode. The workload run prints ``intake_events_per_cyc
 ``flush_descriptors_per_cycle`` 1.000 and ``enqueue_sustained_per_cycle`` 0.323. The mutant check caught 23
 of 30 mutants over all modules (bar 26) and 17 of 20 in control logic (bar 14); the open item stands in
 ``tb/pending``.
+
+First route to GDS and the first full sign-off run
+==================================================
+
+Run ``route-1`` took the placement of ``place-2`` through the clock trees, global and detailed routing, fill
+and the GDS merge (``make gds``, 8 threads, 2 min). Global routing had no edge over capacity (the busiest
+layer, M6, peaked at 87% in its busiest tile, from the pass-through bus), and detailed routing left no
+violation. The flow's own extracted timing read +91.8 ps setup and +25.6 ps hold at SS, +318.4 ps and +6.3 ps
+at FF.
+
+Run ``signoff-1`` is the first whole ``signoff run`` on that database
+(42 minutes, most of it in the timing audits of the test modes). Verdict FAIL, 24 checks passed. The lines that
+decided the next changes::
+
+    PASS  slack        72 of 72 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  crossings    10 of 11 items passed
+            fail unlisted/func: 2 crossings with no [[crossing]] entry: u_regs.u_core.epoch[1] (clk) to u_regs.u_apb.config_epoch[1] (pclk)
+    FAIL  equiv        4 of 6 items passed
+            fail registers: 6738 of 14140 registers' next states differ from the synthesised netlist
+            fail macros: 7 of 733 macro inputs differ from the synthesised netlist: u_sweep.u_deadline.u_macro/clk, ...
+    FAIL  rtl          4 of 6 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for eru
+
+The 6,738 registers are exactly the flops whose clock pins the stitch stage moved to the gate of their slice.
+With ``test_mode`` free the four gates differ in the test modes, so the layout's group assignment is a change
+of function there. Sign-off compares inserted test structure in functional mode, so ``test_mode`` joined the
+held inputs of ``[[inserted]]``, with the scan shift simulation covering the test modes. A rerun of equiv, rtl
+and crossings alone (``build/signoff_equiv``) then passed every register of equiv and all 12 crossing items,
+and left the seven macro clock pins: the tree stage had hung each macro on the nearest leaf of any group.
+It now keeps each macro on the leaf nets of its own group's gate, at 42 to 84 ps behind the mean of its
+registers (target 50). The epoch's return to the APB side is held data, taken only when the synchronized
+alive and ready levels rise, and is listed as a qualified crossing.
+
+.. list-table:: ``signoff-1`` figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func SS / FF
+     - +100.9 / +312.6 ps
+   * - Setup slack, shift and capture SS / FF
+     - +207.0 / +438.9 ps
+   * - Hold slack, func SS / FF, shift FF
+     - +25.1 / +6.0 / +6.0 ps
+   * - Clock skew, latency, clock-pin slew
+     - 27.9 ps, 278 ps, 32.1 ps
+   * - Power on the workload run (TT)
+     - 62.5 mW, of which 29.4 mW in the macros by their Liberty alone
+   * - Static IR drop (worst rail, VSS)
+     - 1.96% (13.7 mV)
+   * - Router violations, DRC violations
+     - 0, 0
+   * - Placed cells, utilization
+     - 68,077, 56.4%
+   * - Coverage, lines and branches
+     - 98.4%, 99.2%
+   * - Mutants
+     - 86.7% over all modules, 85% in control logic
+
+The IR figure of ``signoff-1`` leaves out the 3.5 mW per accessed SRAM that the specification asks for in the
+flush storm; ``[power] macro_mw`` now adds it.
+
+Second full sign-off run
+========================
+
+Run ``route-2`` rebuilt the clock trees and routing of the same placement with each macro kept on its own
+group gate (2 min, no overflow, no router violation; flow timing +107.5 ps setup and +26.1 ps hold at SS,
++316.1 ps and +5.7 ps at FF). Run ``signoff-2`` is the whole ``signoff run --record`` on it, with
+``test_mode`` held in ``[[inserted]]``, the epoch crossing listed and the SRAMs counted at 3.5 mW each in the
+flush storm::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 37 of 43904 compare points rest on 20000 random cycles
+    PASS  crossings    12 of 12 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  gatesim      12 of 24 items passed
+            fail final/test=workload: fails from seed1, seed3: BENCH FAIL: 2 check(s) failed,
+                 first: completion handshake during core reset
+
+The static drop with the SRAM power added is 1.84% on VDD and 1.99% on VSS, against 2.4%. The SRAMs' 3.5 mW
+comes on top of what their Liberty already gives them (29.4 mW for the eleven), so the figure is pessimistic;
+it is an estimate in any case, since the fakeram views are typical only.
+
+Every run of the bench fails on the final netlist from two of the three random starts, and passes on the
+synthesized netlist and from all ones. At the second edge of the core reset ``cpl_valid`` and ``tx_valid``
+are still high. The same runs passed in ``signoff-1``, whose final netlist differs only in the macros' clock
+nets, so the random start decides it. Our reading of the cause: the port flops were cleared only by an edge,
+and a flop behind a group gate whose clock-gate latch powers up closed misses the first edge, so its valid
+can stay high into the second edge of the reset. The readies were already masked by the asynchronously
+asserted reset; the valids of the completion, TX and connect streams now are too (RTL commit 23b96e7).
+
+With that change (``route-3``: the same flow on a new synthesis of 54,937 cells, flow timing +95.0 ps setup
+and +20.9 ps hold at SS, +301.1 ps and +6.2 ps at FF), the gate-level check alone passed all 24 items,
+synthesized and final netlist from three random starts and from all ones (``signoff run --only gatesim`` on
+the ``route-3`` database). The other checks have not been run on ``route-3``.

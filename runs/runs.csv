@@ -4,3 +4,8 @@ synth-d32,2026-12-20,702d145,synthesis,-58.6,-169.0,,,,14690,54923,TRACKER_DEPTH
 synth-d48,2026-12-20,702d145,synthesis,-42.0,-312.0,,,,18391,81032,TRACKER_DEPTH 48; ideal clocks before layout
 place-1,2026-12-20,3a068a0,detailed placement,-54.3,-73.0,,,,,,cpl_ready into the completion buffer fill count
 place-2,2026-12-20,9110884,detailed placement,32.5,0.0,,,,14783,55193,core 221.94 x 138.24 um at 52.00%
+route-1,2026-12-20,9110884,routed and filled,91.8,0.0,6.3,0,0,,,flow's extracted timing; hold at FF
+signoff-1,2026-12-20,7ad6cab,full sign-off,100.9,0.0,6.0,0,0,10443,68077,FAIL: crossings equiv rtl record; mutants row stale
+route-2,2026-12-20,69050e4,routed and filled,107.5,0.0,5.7,0,0,,,macros kept on their group gate
+signoff-2,2026-12-20,69050e4,full sign-off,,,,0,0,,,FAIL: gatesim (final netlist from random starts)
+route-3,2026-12-20,23b96e7,routed and filled,95.0,0.0,6.2,0,0,,54937,valids masked by reset; gatesim 24 of 24
