@@ -198,6 +198,11 @@ flush storm::
     FAIL  gatesim      12 of 24 items passed
             fail final/test=workload: fails from seed1, seed3: BENCH FAIL: 2 check(s) failed,
                  first: completion handshake during core reset
+    SIGNOFF FAIL eru (not signed off): 27 passed; failed: gatesim
+
+Its figures: setup slack +118.3 ps (func SS), hold slack +5.5 ps (func FF), power 100.8 mW on the workload
+run, 67,568 placed cells at 56.2%, clock skew 24.9 ps, mutants 90% and 85%. The run was recorded
+(``runs/signoff.csv``).
 
 The static drop with the SRAM power added is 1.84% on VDD and 1.99% on VSS, against 2.4%. The SRAMs' 3.5 mW
 comes on top of what their Liberty already gives them (29.4 mW for the eleven), so the figure is pessimistic;

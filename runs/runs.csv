@@ -7,5 +7,5 @@ place-2,2026-12-20,9110884,detailed placement,32.5,0.0,,,,14783,55193,core 221.9
 route-1,2026-12-20,9110884,routed and filled,91.8,0.0,6.3,0,0,,,flow's extracted timing; hold at FF
 signoff-1,2026-12-20,7ad6cab,full sign-off,100.9,0.0,6.0,0,0,10443,68077,FAIL: crossings equiv rtl record; mutants row stale
 route-2,2026-12-20,69050e4,routed and filled,107.5,0.0,5.7,0,0,,,macros kept on their group gate
-signoff-2,2026-12-20,69050e4,full sign-off,,,,0,0,,,FAIL: gatesim (final netlist from random starts)
+signoff-2,2026-12-20,69050e4,full sign-off,118.3,0.0,5.5,0,0,10383,67568,FAIL: gatesim only (final netlist from random starts)
 route-3,2026-12-20,23b96e7,routed and filled,95.0,0.0,6.2,0,0,,54937,valids masked by reset; gatesim 24 of 24
