@@ -83,3 +83,10 @@ min = 1.0
 [[goal]]
 figure = "bench_flush_descriptors_per_cycle"
 min = 1.0
+
+# Outline frozen with the RTL: 1.6:1, long side east-west, 52% starting utilization of the frozen
+# netlist, 512 rows by 4,117 sites (222.318 x 138.24 um = 30,733.24 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 30733
+max = 30734
