@@ -58,7 +58,8 @@ First review
      - serious
      - The flow's constraints leave ``test_mode`` and ``scan_en`` free, the sign-off mode files set them, and
        the test clocks hang from a combinational generated clock at each gate output.
-     - CI flow's check for unconstrained endpoints, ``signoff run --early`` in every mode (*planned*).
+     - CI step ``signoff-placed``: ``signoff run --early`` on the placed DEF finds no unconstrained endpoint,
+       unclocked register or unmatched constraint in ``func``, ``shift`` or ``capture`` (run ``early-placed-1``).
    * - R6
      - With one teardown per cycle in a storm, read-modify-writes for arming stop the sweep. A deadline not
        visited for 4,096 ticks reads as future, and a sweep write and an arm of the partner deadline in one
@@ -83,8 +84,8 @@ First review
      - serious
      - Bumps of each rail on a 50 um pitch, offset by half a pitch, each fed over its 16 um pad, dense M8 and
        M9, SRAM clusters under bumps, and a second run with the arrays shifted.
-     - Sign-off IR check on the flush storm at every full run. The project's shift-workload drop
-       (*planned*).
+     - Sign-off IR check on the flush storm at every full run. The project's shift-workload drop,
+       ``make ir-shift``, in every ``make signoff`` (run ``ir-shift-2``).
    * - R9
      - In shift, the ``pclk`` flops are clocked through the mux and a tree built in functional mode, which
        nothing balances against group 3. Trees of 1,000 and 3,000 flops can differ by more than 80 ps.
@@ -97,7 +98,8 @@ First review
      - moderate
      - Channels sized from their cells, at least 14 um wide, and the flush engine in the free part of the north
        row.
-     - The project's floorplan check in CI. Sign-off placement check (*planned*).
+     - The project's floorplan check in CI. Sign-off placement check at every full run: every cell placed,
+       legal and within 30 um of a tap (run ``signoff-5``: 12.42 um at most).
    * - R11
      - With 28 host entries of 32, a teardown with a 300-descriptor chain and three late acknowledgments to
        its context, the acknowledgments wait for the whole flush, and acknowledgments for healthy

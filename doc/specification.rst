@@ -945,6 +945,12 @@ netlist cells of 8,205 um2, which the scan swap raises to 9,234 um2. With the ma
 A = 30,679 um2 and the core is 221.94 x 138.24 um (aspect 1.605, after snapping the height to the rows and
 the macro pins to the tracks), at 52.00%. The die is the core. CI holds the floorplan stage to 52 +- 1%.
 
+Since the RTL freeze the outline is fixed at 4,117 sites by 512 rows (see RTL freeze), so that the pins, the
+macros and the bump feed points that chip integration plans with stay where they are through any later ECO or
+area recovery. The floorplan stage no longer derives the outline. It reports the netlist's starting utilization
+in the frozen outline and stops when that is more than one point from 52%, because such a netlist calls for a
+new outline by the rule above. A netlist at ``TRACKER_DEPTH`` 16 fills 41.69% of it and is stopped there.
+
 Macro rows and channels
 -----------------------
 

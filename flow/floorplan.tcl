@@ -1,11 +1,12 @@
-# Outline from the scan netlist: cells plus macros at 52% of the core, 1.6:1, long side east-west
+# Outline frozen with the RTL: 4,117 sites by 512 rows, 1.6:1 with the long side east-west. The
+# derivation from the frozen netlist is in the specification; the netlist is only held to it here.
 
 set target_utilization 0.52
-set aspect 1.6
+set utilization_tolerance 0.01
 set site_width 0.054
 set row_height 0.270
-# height on a multiple of rows and of the M4 track pitch, so that north macros keep their pins on tracks
-set height_step 2.160
+set core_sites 4117
+set core_rows 512
 
 source [file dirname [info script]]/scan_rules.tcl
 
@@ -40,12 +41,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set scan_cell_area [expr {$cell_area - $plain_master_area + $scan_master_area}]
 
-# Core box
-set core_area [expr {($scan_cell_area + $macro_area) / $target_utilization}]
-set core_width_raw [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {round($core_width_raw / $aspect / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# Frozen core box, and the netlist's starting utilization in it
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set utilization [expr {($scan_cell_area + $macro_area) / ($core_width * $core_height)}]
+set core_area_at_target [expr {($scan_cell_area + $macro_area) / $target_utilization}]
 
 set lines {}
 lappend lines [format "netlist cells           %8d   area %9.1f um2" $cell_count $cell_area]
@@ -53,16 +53,23 @@ lappend lines [format "flops to scan           %8d   area %9.1f -> %9.1f um2" [l
 lappend lines [format "flops left unscanned    %8d" [llength $left_out]]
 lappend lines [format "scan netlist cells      %8s   area %9.1f um2" "" $scan_cell_area]
 lappend lines [format "macros                  %8d   area %9.1f um2" $macro_count $macro_area]
-lappend lines [format "core at %.0f%%            %8s   area %9.1f um2" [expr {100 * $target_utilization}] "" $core_area]
-lappend lines [format "core (snapped)          %8s   %.3f x %.3f um = %.1f um2, aspect %.3f" "" \
+lappend lines [format "core at %.0f%% would be  %8s   area %9.1f um2" [expr {100 * $target_utilization}] "" $core_area_at_target]
+lappend lines [format "core (frozen)           %8s   %.3f x %.3f um = %.1f um2, aspect %.3f" "" \
     $core_width $core_height [expr {$core_width * $core_height}] [expr {$core_width / $core_height}]]
-lappend lines [format "utilization (snapped)   %8s   %.2f%%" "" [expr {100 * $utilization}]]
+lappend lines [format "utilization (frozen)    %8s   %.2f%%" "" [expr {100 * $utilization}]]
 foreach line $lines { puts "floorplan: $line" }
 set report [open $::env(REPORT_DIR)/floorplan.rpt w]
-puts $report "Outline from the scan netlist ($::env(NETLIST))"
+puts $report "Scan netlist in the frozen outline ($::env(NETLIST))"
 foreach line $lines { puts $report $line }
 puts $report "unscanned flops: [lsort $left_out]"
 close $report
+
+# A netlist that no longer fits the frozen outline calls for a new one
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+    puts "floorplan: ERROR the netlist fills [format %.2f [expr {100 * $utilization}]]% of the frozen outline,\
+        more than one point from [expr {round(100 * $target_utilization)}]%; derive a new outline"
+    exit 1
+}
 
 # The die is the core: pins sit on the core edge and no ring is used
 initialize_floorplan -site asap7sc7p5t \

@@ -520,3 +520,26 @@ The flush storm with both bump arrays shifted by half a pitch (run ``ir-shifted-
 pass-through flop in the south-west corner) and 1.86% on VSS, against 2.4%. The planned arrays give 1.95% and
 1.82%. In both runs the worst VDD pin is the same flop. The shifted VDD array has 130 feed points against 156
 planned, and we have not analysed further why it costs 0.23 points there.
+
+Fixed outline and the early check of the placed design
+======================================================
+
+Since the freeze the floorplan stage takes the outline as fixed figures, 4,117 sites by 512 rows
+(222.318 x 138.24 um), and stops when the netlist's starting utilization in it is more than one point from
+52%. On the frozen netlist it reports 52.00% and writes the same floorplan as before, so no later stage ran
+again (``make place``, 14 s). With the netlist of the ``TRACKER_DEPTH`` 16 trial synthesis (35,143 cells) the
+stage stops, as it should::
+
+    floorplan: core (frozen)                      222.318 x 138.240 um = 30733.2 um2, aspect 1.608
+    floorplan: utilization (frozen)               41.69%
+    floorplan: ERROR the netlist fills 41.69% of the frozen outline, more than one point from 52%; derive a new outline
+
+Run ``early-placed-1`` is CI's ``make signoff-placed`` on the same placement (2 min 48 s). It covers review row
+R5: every mode is read and none has an unconstrained endpoint, an input or output without a delay, an
+unclocked register or an exception that matches nothing::
+
+    PASS  placement    2 of 2 items passed, 9 s
+    PASS  constrained  26 of 26 items passed, 165 s
+    PASS  exceptions   3 of 3 items passed, 165 s
+    PASS  sdc          30 of 30 items passed, 167 s
+    figures: timed_endpoints=89124 exceptions=18 excepted_endpoints=450 max_delays_ns=1
