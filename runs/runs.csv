@@ -18,4 +18,4 @@ route-5,2026-12-20,5ef5931,routed and filled,89.6,0.0,6.2,0,0,,55578,frozen RTL 
 signoff-5,2026-12-20,4dcddbe,make signoff --record,107.9,0.0,5.9,0,0,10333,67061,SIGNOFF PASS and all own scripts; frozen RTL
 ir-shift-2,2026-12-20,4dcddbe,shift IR,,,,,,,,within signoff-5: 25.6 mW; worst 0.660% (shifted VDD); 0.825% at 1.25x
 ir-shifted-2,2026-12-20,4dcddbe,power and ir only,,,,,,,,flush storm with both bump arrays shifted: VDD 2.18% VSS 1.86%
-early-placed-1,2026-12-21,b865c02,early check of the placement,,,,,,,,signoff --early on 4_dpl.def: constrained 26 of 26 (func shift capture) and sdc 30 of 30 pass
+early-placed-1,2026-12-21,4030d57,early check of the placement,,,,,,,,signoff --early on 4_dpl.def: constrained 26 of 26 (func shift capture) and sdc 30 of 30 pass
