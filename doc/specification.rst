@@ -678,8 +678,12 @@ The loop runs from ``rd_out`` of a high descriptor macro through the bank select
      - about 370
 
 The loop starts and ends on macros of one cluster on one branch of the clock tree, so their clock arrivals
-nearly cancel. The macro figures rest on a typical-only SRAM model and are estimates. The placed figure is
-*planned*.
+nearly cancel. The macro figures rest on a typical-only SRAM model and are estimates. On the routed block
+(``make report-loops`` on layout ``route-5``, run ``loops-1``, the layout's own extraction at SS) the worst walk
+runs from ``rd_out`` of ``u_desc_b0_hi`` to ``addr_in`` of ``u_desc_b1_hi`` with 194.0 ps of slack. Its data
+path is 764 ps: 240 ps in the macro, 302 ps in eight gates of select and mux, and 222 ps in six hold buffers on
+the address net, more than the budget's 160 ps. The capture clock reaches the second macro 16 ps later than
+the launch clock reaches the first. At FF the slack is 452.3 ps.
 
 Tracker check
 -------------
@@ -688,7 +692,9 @@ The hit check compares one registered key pair (9-bit destination with its known
 every entry and registers the dependency vector and the stall decision. A 9-bit equality is three levels
 (XOR, then a two-level AND tree), masking with valid, known and older is two more, and the OR over 32 entries
 for the stall decision is three. With the free entry found a cycle ahead, this is about ten levels against the
-budget of 12 to 14 levels at SS that we use for every stage. The placed figure is *planned*.
+budget of 12 to 14 levels at SS that we use for every stage. On the routed block (run ``loops-1``) the worst
+path into the dependency vectors starts at the free index and has 303.2 ps of slack at SS, and 624.7 ps at
+FF.
 
 Every port is registered next to its pin, so a port path is one wire and one register deep. The one
 exception is ``cpl_ready``, ``tx_ready`` and ``conn_ready``, which drive the enables of their output

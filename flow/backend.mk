@@ -99,6 +99,17 @@ group-skew-negative: $(GROUP_SKEW_DB) scripts/group_skew.tcl flow/corner_setup.t
 	@grep -q '^group_skew: FAIL at SS' $(BACKEND_DIR)/group_skew_negative.log
 	@echo "group_skew rejected the 1 ps limit"
 
+# Slack of the chain walk and the tracker check on the routed block, at SS and FF
+.PHONY: report-loops
+report-loops: $(BACKEND_DIR)/8_final.odb flow/report_loops.tcl flow/corner_setup.tcl
+	@mkdir -p build/loops
+	@for corner in SS FF; do \
+	    LAYOUT_THREADS=$(BACKEND_THREADS) CORNER=$$corner MODE_SDC=constraints/eru_func.sdc STAGE_INPUT_DB=$(BACKEND_DIR)/8_final.odb \
+	        $(PNR_RUN) -threads $(BACKEND_THREADS) -log build/loops/loops_$$corner.log flow/report_loops.tcl > /dev/null 2>&1 \
+	        || { tail -n 5 build/loops/loops_$$corner.log; exit 1; }; \
+	    grep -h '^report_loops:' build/loops/loops_$$corner.log | sed "s/^report_loops:/report_loops: $$corner/"; \
+	done
+
 # Picture of the routed layout, drawn by OpenROAD from the final DEF
 route-picture: doc/layout_routed.png
 

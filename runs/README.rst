@@ -543,3 +543,17 @@ unclocked register or an exception that matches nothing::
     PASS  exceptions   3 of 3 items passed, 165 s
     PASS  sdc          30 of 30 items passed, 167 s
     figures: timed_endpoints=89124 exceptions=18 excepted_endpoints=450 max_delays_ns=1
+
+The two one-cycle paths on the routed block
+===========================================
+
+Run ``loops-1`` (``make report-loops`` on layout ``route-5``, the layout's own extraction, functional
+constraints, one corner a session) reports the worst chain walk and tracker check paths::
+
+    report_loops: SS chain walk slack 194.0 ps, u_chain.u_desc_b0_hi.u_macro/rd_out[0] -> u_chain.u_desc_b1_hi.u_macro/addr_in[2]
+    report_loops: SS tracker check slack 303.2 ps, u_tracker.free_index[0]$_SDFF_PP0_/QN -> u_tracker.dest_dep[3][3]$_SDFF_PP0_/D
+    report_loops: FF chain walk slack 452.3 ps, u_chain.u_desc_b0_hi.u_macro/rd_out[0] -> u_chain.u_desc_b1_hi.u_macro/addr_in[2]
+    report_loops: FF tracker check slack 624.7 ps, u_intake.event_valid$_SDFF_PP0_/QN -> u_tracker.dest_dep[2][21]$_SDFF_PP0_/D
+
+The walk's six hold buffers on the next read's address (222 ps) take more than the budget's 160 ps, and the
+walk still keeps 194 ps at SS. Both paths rest on the typical-only SRAM view and are estimates.

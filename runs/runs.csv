@@ -19,3 +19,4 @@ signoff-5,2026-12-20,4dcddbe,make signoff --record,107.9,0.0,5.9,0,0,10333,67061
 ir-shift-2,2026-12-20,4dcddbe,shift IR,,,,,,,,within signoff-5: 25.6 mW; worst 0.660% (shifted VDD); 0.825% at 1.25x
 ir-shifted-2,2026-12-20,4dcddbe,power and ir only,,,,,,,,flush storm with both bump arrays shifted: VDD 2.18% VSS 1.86%
 early-placed-1,2026-12-21,4030d57,early check of the placement,,,,,,,,signoff --early on 4_dpl.def: constrained 26 of 26 (func shift capture) and sdc 30 of 30 pass
+loops-1,2026-12-21,9780102,report of the one-cycle paths,194.0,,,,,,,route-5 at SS: chain walk 194.0 ps and tracker check 303.2 ps; FF 452.3 and 624.7 ps
