@@ -682,8 +682,8 @@ nearly cancel. The macro figures rest on a typical-only SRAM model and are estim
 (``make report-loops`` on layout ``route-5``, run ``loops-1``, the layout's own extraction at SS) the worst walk
 runs from ``rd_out`` of ``u_desc_b0_hi`` to ``addr_in`` of ``u_desc_b1_hi`` with 194.0 ps of slack. Its data
 path is 764 ps: 240 ps in the macro, 302 ps in eight gates of select and mux, and 222 ps in six hold buffers on
-the address net, more than the budget's 160 ps. The capture clock reaches the second macro 16 ps later than
-the launch clock reaches the first. At FF the slack is 452.3 ps.
+the address net, more than the budget's 160 ps. The capture clock reaches the second macro 51 ps before the
+launch clock reaches the first, of which 22 ps come back as common path pessimism. At FF the slack is 452.3 ps.
 
 Tracker check
 -------------
