@@ -638,6 +638,15 @@ module eru_ctx
   // Write-back exactly four cycles after the issue that read the word
   write_distance: assert property (@(posedge clk) disable iff (!core_reset_n) write_valid |-> $past(issue.read, 4) && $past(ctx_issue_context, 4) == {write_address, write_bank});
 
+  // Every read at issue ends four cycles later, seven after the handshake, in a write of the same word at the
+  // macro pins, a dropped event, or an enqueue's released candidate. Issues cut off by a core reset are left out.
+  write_after_issue: assert property (@(posedge clk) disable iff (!core_reset_n)
+    $past(issue.read, 4) && $past(core_reset_n, 4) && $past(core_reset_n, 3) && $past(core_reset_n, 2) && $past(core_reset_n, 1) |->
+      (macro_enable[$past(ctx_issue_context[0], 4)] && macro_write[$past(ctx_issue_context[0], 4)] &&
+       macro_address[$past(ctx_issue_context[0], 4)] == $past(ctx_issue_context[8:1], 4)) ||
+      (resolve_valid && resolve_drop) ||
+      (!resolve_valid && release_valid && !push_valid && release_index == $past(ctx_issue_context, 4)));
+
   // No read is issued into a bank's write-back slot
   read_slot_free: assert property (@(posedge clk) disable iff (!core_reset_n) !(write_valid && issue.read && ctx_issue_context[0] == write_bank));
 
