@@ -1093,13 +1093,20 @@ module eru_tb;
     end
   endtask
 
-  // races that the specification leaves free (R1, R15) and tracker cases (second review 1 and 2)
+  // races that the specification leaves free (R1, R15), tracker cases (second review 1 and 2) and the models'
+  // counterexamples (M1 to M4)
   task automatic run_races();
     int     c;
     int     c3;
     int     late;
     longint start;
     bit [7:0] old_generation;
+
+    // the planned M2 case with one descriptor, which the RTL fails: run on its own
+    if ($test$plusargs("walk_order")) begin
+      flushed_descriptor_first(145);
+      return;
+    end
 
     configure(3, 50, 0);
 
@@ -1183,10 +1190,222 @@ module eru_tb;
     send_ack(c3, 0);
     wait_idle(2000);
 
+    // the models' counterexamples
+    enqueue_behind_flush_and_timeout(140, 150);
+    ack_then_stale_ack(160);
+    two_timeouts(180, 181);
+
+    // the last-context case with deadlines beyond the run, whose 512 teardowns leave no timeout behind in it
+    configure(99, 2047, 0);
+    last_free_context();
+
     // events of unknown kinds
     send_dropped_events(8);
     wait_idle(1000);
     check_counters();
+  endtask
+
+  // M1: every context but one taken by a live destination. An enqueue to a connected destination claims the last
+  // free context as its candidate and gives it back, and an enqueue to the last idle destination in the next
+  // cycle finds no candidate. It must wait for the returned context, not issue without one. The first enqueue
+  // goes to a connected destination with an empty chain, because 511 connecting chains and the two enqueues
+  // would need 513 descriptors.
+  task automatic last_free_context();
+    int c;
+    int live;
+    int idle;
+    int last;
+    int wanted;
+    int connecting[$];
+
+    live = -1;
+    idle = -1;
+    for (int d = 0; d < DESTINATIONS && live < 0; d++) begin
+      if (model.destination_state[d] == DEST_CONNECTED && model.outstanding(d) == 0) live = d;
+    end
+    for (int d = DESTINATIONS - 1; d >= 0 && idle < 0; d--) begin
+      if (model.destination_state[d] == DEST_IDLE) idle = d;
+    end
+    if (live < 0 || idle < 0) begin
+      fail("last-context case: no connected destination with an empty chain, or no idle one");
+      return;
+    end
+
+    // every free context but one
+    wanted = -1;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (model.context_state[k] == CTX_FREE) wanted++;
+    end
+    for (int d = 0; d < DESTINATIONS && connecting.size() < wanted; d++) begin
+      if (d != idle && model.destination_state[d] == DEST_IDLE) begin
+        remote_policy[d] = REMOTE_IGNORE;
+        enqueue(d);
+        connecting.push_back(d);
+      end
+    end
+    wait_host_drained(6000);
+    foreach (connecting[i]) begin
+      wait_connected_context(connecting[i], c);
+    end
+    last = model.lowest_free();
+    for (int k = last + 1; k < CONTEXTS; k++) begin
+      if (model.context_state[k] == CTX_FREE) begin
+        fail($sformatf("last-context case: contexts %0d and %0d still free", last, k));
+      end
+    end
+    wait_cycles(20);
+
+    remote_policy[idle] = REMOTE_IGNORE;
+    enqueue(live);
+    enqueue(idle);
+    wait_host_drained(100);
+    if (last_host_accept[idle] != last_host_accept[live] + 1) begin
+      fail($sformatf("last-context case: enqueues accepted at cycles %0d and %0d, not in consecutive cycles",
+                     last_host_accept[live], last_host_accept[idle]));
+    end
+    wait_connected_context(idle, c);
+    if (c != last) begin
+      fail($sformatf("enqueue to the last idle destination connected with context %0d, expected %0d", c, last));
+    end
+
+    // the new connections torn down again
+    connecting.push_back(idle);
+    foreach (connecting[i]) begin
+      send_error(model.destination_context[connecting[i]], 1'b0, 8'h4D, 0);
+      remote_policy[connecting[i]] = REMOTE_DEFAULT;
+    end
+    wait_idle(8000);
+  endtask
+
+  // M2: an enqueue to a destination whose flush is stalled while the timeout of its old context waits in the
+  // tracker with its destination still unknown. The connect queue is filled with conn_ready low before the
+  // teardown, so the timeout cannot issue, and the enqueue is offered only after the timeout's latest firing
+  // time. The enqueue must keep waiting for the flush after the timeout has been dropped.
+  task automatic enqueue_behind_flush_and_timeout(int d, int first_other);
+    int     c;
+    longint fired_by;
+
+    // short deadline for d, long ones for the connects that fill the queue
+    configure(3, 100, 3);
+    remote_policy[d] = REMOTE_IGNORE;
+    for (int k = 0; k < 24; k++) enqueue(d);
+    wait_host_drained(1000);
+    wait_connected_context(d, c);
+    fired_by = model.timeout_latest(c);
+    configure(3, 2047, 3);
+
+    conn_ready_percent = 0;
+    for (int x = first_other; x < first_other + 4; x++) begin
+      remote_policy[x] = REMOTE_ACK;
+      enqueue(x);
+    end
+    wait_host_drained(200);
+    wait_cycles(30);
+
+    // teardown with the completion stream held, before the deadline can expire
+    cpl_ready_percent = 0;
+    if (now + 40 >= model.timeout_earliest(c)) begin
+      fail("bench: the teardown of the flush-and-timeout case comes too late");
+    end
+    send_error(c, 1'b0, 8'h3D, 0);
+    wait_events_drained(50);
+    wait_until(fired_by);
+
+    // the enqueue, then the timeout let go
+    remote_policy[d] = REMOTE_ACK;
+    enqueue(d);
+    wait_host_drained(100);
+    wait_cycles(40);
+    conn_ready_percent = 100;
+    wait_cycles(300);
+    if (model.destination_output[d].size() != 24 || !model.connect_expected[d]) begin
+      fail("enqueue behind a stalled flush and a pending timeout went ahead of the flush");
+    end
+    cpl_ready_percent = 100;
+    wait_idle(3000);
+  endtask
+
+  // The M2 bench case as the specification plans it: cpl_ready low, a teardown of a destination with one
+  // descriptor, its deadline expiring, then an enqueue to the destination, and no connect request for it before
+  // the flushed descriptor has left. The walk of one descriptor ends as it enters the completion buffer, which
+  // frees the destination while the descriptor still waits there, so the RTL connects at once, and the new
+  // descriptor can leave on TX ahead of the flushed one.
+  task automatic flushed_descriptor_first(int d);
+    int     c;
+    longint fired_by;
+    configure(3, 100, 3);
+    remote_policy[d] = REMOTE_IGNORE;
+    enqueue(d);
+    wait_host_drained(100);
+    wait_connected_context(d, c);
+    fired_by = model.timeout_latest(c);
+    cpl_ready_percent = 0;
+    send_error(c, 1'b0, 8'h3E, 0);
+    wait_events_drained(50);
+    wait_until(fired_by);
+    remote_policy[d] = REMOTE_ACK;
+    enqueue(d);
+    wait_host_drained(100);
+    wait_cycles(300);
+    if (!model.connect_expected[d] || model.destination_output[d].size() != 1) begin
+      fail($sformatf("connect request for destination %0d left while its flushed descriptor waits for cpl_ready", d));
+    end
+    cpl_ready_percent = 100;
+    wait_idle(2000);
+  endtask
+
+  // M3: a destination connecting with two descriptors, its acknowledgment, a stale acknowledgment of the same
+  // context a cycle later, and an enqueue to the destination swept over the cycles in which the acknowledgment
+  // resolves its destination. All three descriptors leave on TX in order.
+  task automatic ack_then_stale_ack(int first_dest);
+    int c;
+    int d;
+    configure(3, 2047, 3);
+    for (int offset = 1; offset <= 8; offset++) begin
+      d = first_dest + offset;
+      remote_policy[d] = REMOTE_IGNORE;
+      enqueue(d);
+      enqueue(d);
+      wait_host_drained(200);
+      wait_connected_context(d, c);
+      wait_cycles(40);
+      send_ack(c, 0);
+      send_event(make_event(4'h1, c, model.generation(c) - 8'd1, 1'b0, 8'h00, 24'h0), -1, 0);
+      wait_cycles(offset);
+      enqueue(d);
+      wait_idle(1000);
+    end
+  endtask
+
+  // M4: MAX_RETRY 1, a connect that gets no answer and two timeouts of its context, the first reconnecting and the
+  // second tearing down, with an enqueue to another destination between them. The destination ends idle with
+  // its chain on the completion stream and no connect after the teardown. The second timeout comes a sweep pass
+  // after the first one's reconnect, when the first has long left the tracker, so the bench checks the outcome
+  // and leaves the interleaving of the model's trace to the message model.
+  task automatic two_timeouts(int d, int other);
+    int c;
+    int waited;
+    configure(3, 1, 1);
+    remote_policy[d] = REMOTE_IGNORE;
+    remote_policy[other] = REMOTE_IGNORE;
+    enqueue(d);
+    enqueue(d);
+    wait_host_drained(200);
+    wait_connected_context(d, c);
+    waited = 0;
+    while (model.context_retry[c] == 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.context_retry[c] == 0) begin
+      fail($sformatf("no reconnect of context %0d after its first timeout", c));
+    end
+    enqueue(other);
+    wait_timeouts_resolved(6000);
+    wait_idle(3000);
+    if (model.destination_state[d] != DEST_IDLE || model.count[COUNT_TEARDOWNS] == 0) begin
+      fail($sformatf("destination %0d not idle after two timeouts with MAX_RETRY 1", d));
+    end
   endtask
 
   // Late acknowledgments during a long flush while others connect (R11). The long flush's teardown is the
