@@ -1813,7 +1813,7 @@ module eru_tb;
   endtask
 
   // a COUNT read that the core reset cuts off ends with pslverr, or with the value from before the reset
-  task automatic count_read_across_reset(int hold_cycles);
+  task automatic count_read_across_reset(int hold_cycles, real assert_fraction = 0.43, real release_fraction = 0.61);
     bit [31:0]       value;
     bit              error;
     bit              done;
@@ -1837,7 +1837,7 @@ module eru_tb;
         wait (apb_psel === 1'b1 && apb_penable === 1'b1);
         #(2.3);
         count_at_reset = model.count[COUNT_HOST];
-        core_reset_pulse(hold_cycles, 0.43, 0.61);
+        core_reset_pulse(hold_cycles, assert_fraction, release_fraction);
       end
     join
   endtask
@@ -1953,6 +1953,56 @@ module eru_tb;
     enqueue(37);
     wait_idle(2000);
     check_counters();
+
+    offers_from_release(25, 38);
+    short_core_resets(39);
+  endtask
+
+  // A host enqueue and a transport event offered from the cycle in which rst_n rises, so that valid is high at
+  // the first edge after release, with every output stream ready. Neither may be taken before the core is
+  // initialized and configured, and both are taken after that.
+  task automatic offers_from_release(int hold_cycles, int d);
+    remote_policy[d] = REMOTE_ACK;
+    fork
+      core_reset_pulse(hold_cycles, 0.35, 0.55);
+      begin
+        wait (rst_n === 1'b0);
+        repeat (hold_cycles) @(posedge clk);
+        enqueue(d);
+        send_event(make_event(4'h1, 501, 8'h3F, 1'b0, 8'h00, 24'h0), -1, 0);
+      end
+    join
+    wait_host_drained(1000);
+    wait_events_drained(100);
+    if (last_host_accept[d] < core_release_edge + 256) begin
+      fail($sformatf("enqueue offered at release taken at cycle %0d, before the initialization ends", last_host_accept[d]));
+    end
+    wait_idle(2000);
+    check_counters();
+  endtask
+
+  // D4: a one-cycle rst_n pulse with a COUNT read waiting, then a pulse half a cycle long with no clock edge in it.
+  // The core's alive level must stay low long enough for the APB side to see each reset: the epoch advances by
+  // one, the waiting read ends, and a configuration write in the first pclk cycle after release is refused.
+  task automatic short_core_resets(int d);
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      clear_irq();
+      irq_must_stay_low = 1'b1;
+      if (pulse == 0) begin
+        count_read_across_reset(1, 0.5, 0.5);
+      end else begin
+        core_reset_pulse(0, 0.2, 0.5);
+      end
+      wait_cycles(100);
+      check_irq_status(3'b000, 3'b111);
+      irq_must_stay_low = 1'b0;
+
+      // the configuration in use again: one retry, then teardown
+      remote_policy[d + pulse] = REMOTE_RETRY;
+      enqueue(d + pulse);
+      wait_idle(2000);
+      check_counters();
+    end
   endtask
 
   // presetn alone, asserted in the middle of a pclk cycle
