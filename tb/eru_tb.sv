@@ -2048,7 +2048,7 @@ module eru_tb;
     bit        error;
     bit        done;
 
-    // three writes: odd toggle count
+    // three configuration writes
     configure(3, 60, 1);
     host_random_percent = 50;
     host_dest_low = 0;
@@ -2068,7 +2068,7 @@ module eru_tb;
     wait_idle(3000);
     check_core_configuration(40);
 
-    // four writes: even toggle count, new values reach the core
+    // four writes, new values reach the core
     apb_write(ADDR_PRESCALE, 32'd4);
     apb_write(ADDR_TIMEOUT, 32'd50);
     apb_write(ADDR_MAX_RETRY, 32'd1);
@@ -2094,8 +2094,109 @@ module eru_tb;
     if (apb_irq !== 1'b0) begin
       fail("apb_irq high after APB resets with no cause");
     end
+    apb_reset_near_edge(44);
+    write_cut_by_apb_reset(46);
     injection_across_apb_reset(43);
+    apb_reset_during_core_init(50);
     check_counters();
+  endtask
+
+  // C5: presetn falls 0.2 ns before a pclk edge, so the configuration toggle clears within a core cycle of the
+  // APB side's alive level. After an APB reset the toggle is 1 exactly after an odd number of configuration
+  // writes, since a configured core asks for nothing, and the run's earlier resets all found it at 0. The reset
+  // is made once with the toggle at 1 and once at 0, during traffic, and the core must keep its applied
+  // configuration both times.
+  task automatic apb_reset_near_edge(int d);
+    for (int level = 1; level >= 0; level--) begin
+      apb_write(ADDR_PRESCALE, model.prescale);
+      apb_write(ADDR_TIMEOUT, model.timeout);
+      apb_write(ADDR_MAX_RETRY, model.max_retry);
+      if (registers.writes % 2 != level) begin
+        apb_write(ADDR_MAX_RETRY, model.max_retry);
+      end
+      wait_cycles(100);
+      host_random_percent = 50;
+      wait_cycles(200);
+      apb_reset_pulse(3, 9.8, 1.9 + 3.0 * level);
+      wait_cycles(200);
+      host_random_percent = 0;
+      wait_idle(3000);
+      check_core_configuration(d + level);
+    end
+  endtask
+
+  // A configuration write whose access phase has begun when presetn falls, a cycle before apb_pready would rise.
+  // It does not complete and has no effect, and the core keeps its applied configuration.
+  task automatic write_cut_by_apb_reset(int d);
+    bit [31:0] junk;
+    bit        error;
+    bit        done;
+    fork
+      begin
+        apb_access(1'b1, ADDR_TIMEOUT, 32'd7, junk, error, done);
+        if (done) begin
+          fail("configuration write completes across an APB reset");
+        end
+      end
+      begin
+        @(posedge pclk);
+        apb_reset_pulse(3, 6.0, 2.2);
+      end
+    join
+    apb_read(ADDR_TIMEOUT, junk);
+    check_core_configuration(d);
+  endtask
+
+  // D2: an APB reset that overlaps the core's initialization after a core reset. The core finishes its
+  // initialization while the APB side is in reset or its request is still crossing, so the request is lost and
+  // must be made again when the APB side's alive level rises. presetn falls at points from before the core's
+  // alive level rises to after its request has left. Both sides being reset, the epoch restarts at 1 and the
+  // core takes the registers' reset values. A host enqueue offered from the core's release must wait until the
+  // core is configured, which is after presetn rises.
+  task automatic apb_reset_during_core_init(int d);
+    int        offsets [7];
+    int        holds [7];
+    longint    apb_release;
+    bit [31:0] value;
+    offsets = '{20, 100, 230, 250, 258, 266, 280};
+    holds = '{40, 20, 3, 3, 3, 3, 3};
+    for (int i = 0; i < 7; i++) begin
+      remote_policy[d + i] = REMOTE_ACK;
+      @(posedge clk);
+      #(period_ns * 0.4);
+      rst_n = 1'b0;
+      model.core_reset();
+      wait_cycles(10);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      core_release_edge = cycle + 1;
+      enqueue(d + i);
+
+      wait_cycles(offsets[i]);
+      @(posedge pclk);
+      #(2.7);
+      presetn = 1'b0;
+      registers.apb_reset();
+      model.configure(registers.prescale, registers.timeout, registers.max_retry, 2'd1);
+      repeat (holds[i]) @(posedge pclk);
+      #(4.1);
+      presetn = 1'b1;
+      apb_release = now;
+
+      // an access in the first cycle after release, then the core ready
+      apb_read(ADDR_ID, value);
+      wait_core_ready(800);
+      apb_read(ADDR_STATUS, value);
+      if (value[3:2] != 2'd1) begin
+        fail($sformatf("STATUS %h after a core reset overlapped by an APB reset, expected epoch 1", value));
+      end
+      wait_host_drained(1000);
+      if (last_host_accept[d + i] <= apb_release) begin
+        fail($sformatf("enqueue taken at cycle %0d, before presetn rose at cycle %0d", last_host_accept[d + i],
+                       apb_release));
+      end
+      wait_idle(2000);
+    end
   endtask
 
   // An injection armed before an APB reset stays with the core, and ERRINJ is then written again with the arm
