@@ -108,7 +108,8 @@ $(EQ_FLOORPLAN_DIR)/passed: $(EQ_FLOORPLAN_DIR)/netlist.v $(SYNTH_DIR)/files.f $
 # Continuous integration: the README's test command
 CI_DIR := build/ci
 CI_STEPS := signoff-function place eqcheck eqcheck-floorplan signoff-placed check-floorplan check-floorplan-negative \
-    check-vt check-vt-negative four-state four-state-negative scan-shift scan-shift-negative
+    check-vt check-vt-negative four-state four-state-negative scan-shift scan-shift-negative alive-late \
+    alive-late-negative
 
 .PHONY: check signoff-function signoff-placed eqcheck-floorplan
 

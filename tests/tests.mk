@@ -95,3 +95,39 @@ four-state-netlist: $(FOUR_STATE_NETLIST) $(SCAN_DIR)/cells.v
 	    || { grep -E '^(UNKNOWN|FAIL|ERROR)' $(FOUR_STATE_DIR)/netlist.log | head -n 20; tail -n 5 $(FOUR_STATE_DIR)/netlist.log; exit 1; }
 	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/netlist.log || { tail -n 20 $(FOUR_STATE_DIR)/netlist.log; exit 1; }
 	@grep '^four-state:' $(FOUR_STATE_DIR)/netlist.log
+
+# Late alive level (design review C5): the bench's apb_reset run on a copy of the RTL in which the core's
+# synchronizer of the APB alive level has one stage more, as when it resolves a cycle late. Alive must still
+# fall ahead of the configuration toggle. With three stages more it falls behind the toggle, the core loads
+# the reset values, and the run must fail on a timeout that never comes.
+.PHONY: alive-late alive-late-negative
+
+ALIVE_LATE_DIR := $(TESTS_DIR)/alive_late
+ALIVE_LATE_SOURCE := rtl/eru_regs_core.sv
+ALIVE_LATE_SYNC := u_apb_alive_sync
+BENCH_SOURCES := tb/eru_model.sv tb/eru_tb.sv
+
+# $(call alive_late_run,NAME,EXTRA_STAGES): build the copy and its file list, run the apb_reset case
+define alive_late_run
+	mkdir -p $(ALIVE_LATE_DIR)/$(1)
+	python3 tests/alive_late/delay_sync.py $(ALIVE_LATE_SOURCE) $(ALIVE_LATE_SYNC) $(2) $(ALIVE_LATE_DIR)/$(1)/$(notdir $(ALIVE_LATE_SOURCE))
+	{ python3 scripts/design_files.py $(DESIGN) | sed 's#^$(ALIVE_LATE_SOURCE)$$#$(ALIVE_LATE_DIR)/$(1)/$(notdir $(ALIVE_LATE_SOURCE))#' \
+	    && printf '%s\n' $(FOUR_STATE_MODELS) $(BENCH_SOURCES); } > $(ALIVE_LATE_DIR)/$(1)/files.f
+	grep -qx '$(ALIVE_LATE_DIR)/$(1)/$(notdir $(ALIVE_LATE_SOURCE))' $(ALIVE_LATE_DIR)/$(1)/files.f
+	! grep -qx '$(ALIVE_LATE_SOURCE)' $(ALIVE_LATE_DIR)/$(1)/files.f
+endef
+
+alive-late:
+	$(call alive_late_run,one_stage,1)
+	$(call SIM_RUN,$(ALIVE_LATE_DIR)/one_stage/files.f,eru_tb,+test=apb_reset) > $(ALIVE_LATE_DIR)/one_stage/sim.log 2>&1 \
+	    || { grep -E '^(ERROR|BENCH)' $(ALIVE_LATE_DIR)/one_stage/sim.log | head -n 20; tail -n 5 $(ALIVE_LATE_DIR)/one_stage/sim.log; exit 1; }
+	grep -q '^BENCH PASS' $(ALIVE_LATE_DIR)/one_stage/sim.log || { tail -n 20 $(ALIVE_LATE_DIR)/one_stage/sim.log; exit 1; }
+	@echo "alive-late: apb_reset passes with the APB alive level one stage late: `grep '^run apb_reset' $(ALIVE_LATE_DIR)/one_stage/sim.log`"
+
+alive-late-negative:
+	$(call alive_late_run,three_stages,3)
+	if $(call SIM_RUN,$(ALIVE_LATE_DIR)/three_stages/files.f,eru_tb,+test=apb_reset) > $(ALIVE_LATE_DIR)/three_stages/sim.log 2>&1; \
+	    then echo "alive-late: apb_reset passed with the APB alive level behind the toggles"; exit 1; fi
+	grep -q '^BENCH FAIL' $(ALIVE_LATE_DIR)/three_stages/sim.log
+	grep -q 'did not time out' $(ALIVE_LATE_DIR)/three_stages/sim.log
+	@echo "alive-late: caught the APB alive level three stages late: `grep -m 1 '^ERROR' $(ALIVE_LATE_DIR)/three_stages/sim.log`"
