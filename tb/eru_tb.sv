@@ -1093,13 +1093,20 @@ module eru_tb;
     end
   endtask
 
-  // races that the specification leaves free (R1, R15) and tracker cases (second review 1 and 2)
+  // races that the specification leaves free (R1, R15), tracker cases (second review 1 and 2) and the models'
+  // counterexamples (M1 to M4)
   task automatic run_races();
     int     c;
     int     c3;
     int     late;
     longint start;
     bit [7:0] old_generation;
+
+    // the planned M2 case with one descriptor, which the RTL fails: run on its own
+    if ($test$plusargs("walk_order")) begin
+      flushed_descriptor_first(145);
+      return;
+    end
 
     configure(3, 50, 0);
 
@@ -1183,10 +1190,222 @@ module eru_tb;
     send_ack(c3, 0);
     wait_idle(2000);
 
+    // the models' counterexamples
+    enqueue_behind_flush_and_timeout(140, 150);
+    ack_then_stale_ack(160);
+    two_timeouts(180, 181);
+
+    // the last-context case with deadlines beyond the run, whose 512 teardowns leave no timeout behind in it
+    configure(99, 2047, 0);
+    last_free_context();
+
     // events of unknown kinds
     send_dropped_events(8);
     wait_idle(1000);
     check_counters();
+  endtask
+
+  // M1: every context but one taken by a live destination. An enqueue to a connected destination claims the last
+  // free context as its candidate and gives it back, and an enqueue to the last idle destination in the next
+  // cycle finds no candidate. It must wait for the returned context, not issue without one. The first enqueue
+  // goes to a connected destination with an empty chain, because 511 connecting chains and the two enqueues
+  // would need 513 descriptors.
+  task automatic last_free_context();
+    int c;
+    int live;
+    int idle;
+    int last;
+    int wanted;
+    int connecting[$];
+
+    live = -1;
+    idle = -1;
+    for (int d = 0; d < DESTINATIONS && live < 0; d++) begin
+      if (model.destination_state[d] == DEST_CONNECTED && model.outstanding(d) == 0) live = d;
+    end
+    for (int d = DESTINATIONS - 1; d >= 0 && idle < 0; d--) begin
+      if (model.destination_state[d] == DEST_IDLE) idle = d;
+    end
+    if (live < 0 || idle < 0) begin
+      fail("last-context case: no connected destination with an empty chain, or no idle one");
+      return;
+    end
+
+    // every free context but one
+    wanted = -1;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (model.context_state[k] == CTX_FREE) wanted++;
+    end
+    for (int d = 0; d < DESTINATIONS && connecting.size() < wanted; d++) begin
+      if (d != idle && model.destination_state[d] == DEST_IDLE) begin
+        remote_policy[d] = REMOTE_IGNORE;
+        enqueue(d);
+        connecting.push_back(d);
+      end
+    end
+    wait_host_drained(6000);
+    foreach (connecting[i]) begin
+      wait_connected_context(connecting[i], c);
+    end
+    last = model.lowest_free();
+    for (int k = last + 1; k < CONTEXTS; k++) begin
+      if (model.context_state[k] == CTX_FREE) begin
+        fail($sformatf("last-context case: contexts %0d and %0d still free", last, k));
+      end
+    end
+    wait_cycles(20);
+
+    remote_policy[idle] = REMOTE_IGNORE;
+    enqueue(live);
+    enqueue(idle);
+    wait_host_drained(100);
+    if (last_host_accept[idle] != last_host_accept[live] + 1) begin
+      fail($sformatf("last-context case: enqueues accepted at cycles %0d and %0d, not in consecutive cycles",
+                     last_host_accept[live], last_host_accept[idle]));
+    end
+    wait_connected_context(idle, c);
+    if (c != last) begin
+      fail($sformatf("enqueue to the last idle destination connected with context %0d, expected %0d", c, last));
+    end
+
+    // the new connections torn down again
+    connecting.push_back(idle);
+    foreach (connecting[i]) begin
+      send_error(model.destination_context[connecting[i]], 1'b0, 8'h4D, 0);
+      remote_policy[connecting[i]] = REMOTE_DEFAULT;
+    end
+    wait_idle(8000);
+  endtask
+
+  // M2: an enqueue to a destination whose flush is stalled while the timeout of its old context waits in the
+  // tracker with its destination still unknown. The connect queue is filled with conn_ready low before the
+  // teardown, so the timeout cannot issue, and the enqueue is offered only after the timeout's latest firing
+  // time. The enqueue must keep waiting for the flush after the timeout has been dropped.
+  task automatic enqueue_behind_flush_and_timeout(int d, int first_other);
+    int     c;
+    longint fired_by;
+
+    // short deadline for d, long ones for the connects that fill the queue
+    configure(3, 100, 3);
+    remote_policy[d] = REMOTE_IGNORE;
+    for (int k = 0; k < 24; k++) enqueue(d);
+    wait_host_drained(1000);
+    wait_connected_context(d, c);
+    fired_by = model.timeout_latest(c);
+    configure(3, 2047, 3);
+
+    conn_ready_percent = 0;
+    for (int x = first_other; x < first_other + 4; x++) begin
+      remote_policy[x] = REMOTE_ACK;
+      enqueue(x);
+    end
+    wait_host_drained(200);
+    wait_cycles(30);
+
+    // teardown with the completion stream held, before the deadline can expire
+    cpl_ready_percent = 0;
+    if (now + 40 >= model.timeout_earliest(c)) begin
+      fail("bench: the teardown of the flush-and-timeout case comes too late");
+    end
+    send_error(c, 1'b0, 8'h3D, 0);
+    wait_events_drained(50);
+    wait_until(fired_by);
+
+    // the enqueue, then the timeout let go
+    remote_policy[d] = REMOTE_ACK;
+    enqueue(d);
+    wait_host_drained(100);
+    wait_cycles(40);
+    conn_ready_percent = 100;
+    wait_cycles(300);
+    if (model.destination_output[d].size() != 24 || !model.connect_expected[d]) begin
+      fail("enqueue behind a stalled flush and a pending timeout went ahead of the flush");
+    end
+    cpl_ready_percent = 100;
+    wait_idle(3000);
+  endtask
+
+  // The M2 bench case as the specification plans it: cpl_ready low, a teardown of a destination with one
+  // descriptor, its deadline expiring, then an enqueue to the destination, and no connect request for it before
+  // the flushed descriptor has left. The walk of one descriptor ends as it enters the completion buffer, which
+  // frees the destination while the descriptor still waits there, so the RTL connects at once, and the new
+  // descriptor can leave on TX ahead of the flushed one.
+  task automatic flushed_descriptor_first(int d);
+    int     c;
+    longint fired_by;
+    configure(3, 100, 3);
+    remote_policy[d] = REMOTE_IGNORE;
+    enqueue(d);
+    wait_host_drained(100);
+    wait_connected_context(d, c);
+    fired_by = model.timeout_latest(c);
+    cpl_ready_percent = 0;
+    send_error(c, 1'b0, 8'h3E, 0);
+    wait_events_drained(50);
+    wait_until(fired_by);
+    remote_policy[d] = REMOTE_ACK;
+    enqueue(d);
+    wait_host_drained(100);
+    wait_cycles(300);
+    if (!model.connect_expected[d] || model.destination_output[d].size() != 1) begin
+      fail($sformatf("connect request for destination %0d left while its flushed descriptor waits for cpl_ready", d));
+    end
+    cpl_ready_percent = 100;
+    wait_idle(2000);
+  endtask
+
+  // M3: a destination connecting with two descriptors, its acknowledgment, a stale acknowledgment of the same
+  // context a cycle later, and an enqueue to the destination swept over the cycles in which the acknowledgment
+  // resolves its destination. All three descriptors leave on TX in order.
+  task automatic ack_then_stale_ack(int first_dest);
+    int c;
+    int d;
+    configure(3, 2047, 3);
+    for (int offset = 1; offset <= 8; offset++) begin
+      d = first_dest + offset;
+      remote_policy[d] = REMOTE_IGNORE;
+      enqueue(d);
+      enqueue(d);
+      wait_host_drained(200);
+      wait_connected_context(d, c);
+      wait_cycles(40);
+      send_ack(c, 0);
+      send_event(make_event(4'h1, c, model.generation(c) - 8'd1, 1'b0, 8'h00, 24'h0), -1, 0);
+      wait_cycles(offset);
+      enqueue(d);
+      wait_idle(1000);
+    end
+  endtask
+
+  // M4: MAX_RETRY 1, a connect that gets no answer and two timeouts of its context, the first reconnecting and the
+  // second tearing down, with an enqueue to another destination between them. The destination ends idle with
+  // its chain on the completion stream and no connect after the teardown. The second timeout comes a sweep pass
+  // after the first one's reconnect, when the first has long left the tracker, so the bench checks the outcome
+  // and leaves the interleaving of the model's trace to the message model.
+  task automatic two_timeouts(int d, int other);
+    int c;
+    int waited;
+    configure(3, 1, 1);
+    remote_policy[d] = REMOTE_IGNORE;
+    remote_policy[other] = REMOTE_IGNORE;
+    enqueue(d);
+    enqueue(d);
+    wait_host_drained(200);
+    wait_connected_context(d, c);
+    waited = 0;
+    while (model.context_retry[c] == 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.context_retry[c] == 0) begin
+      fail($sformatf("no reconnect of context %0d after its first timeout", c));
+    end
+    enqueue(other);
+    wait_timeouts_resolved(6000);
+    wait_idle(3000);
+    if (model.destination_state[d] != DEST_IDLE || model.count[COUNT_TEARDOWNS] == 0) begin
+      fail($sformatf("destination %0d not idle after two timeouts with MAX_RETRY 1", d));
+    end
   endtask
 
   // Late acknowledgments during a long flush while others connect (R11). The long flush's teardown is the
@@ -1594,7 +1813,7 @@ module eru_tb;
   endtask
 
   // a COUNT read that the core reset cuts off ends with pslverr, or with the value from before the reset
-  task automatic count_read_across_reset(int hold_cycles);
+  task automatic count_read_across_reset(int hold_cycles, real assert_fraction = 0.43, real release_fraction = 0.61);
     bit [31:0]       value;
     bit              error;
     bit              done;
@@ -1618,7 +1837,7 @@ module eru_tb;
         wait (apb_psel === 1'b1 && apb_penable === 1'b1);
         #(2.3);
         count_at_reset = model.count[COUNT_HOST];
-        core_reset_pulse(hold_cycles, 0.43, 0.61);
+        core_reset_pulse(hold_cycles, assert_fraction, release_fraction);
       end
     join
   endtask
@@ -1734,6 +1953,56 @@ module eru_tb;
     enqueue(37);
     wait_idle(2000);
     check_counters();
+
+    offers_from_release(25, 38);
+    short_core_resets(39);
+  endtask
+
+  // A host enqueue and a transport event offered from the cycle in which rst_n rises, so that valid is high at
+  // the first edge after release, with every output stream ready. Neither may be taken before the core is
+  // initialized and configured, and both are taken after that.
+  task automatic offers_from_release(int hold_cycles, int d);
+    remote_policy[d] = REMOTE_ACK;
+    fork
+      core_reset_pulse(hold_cycles, 0.35, 0.55);
+      begin
+        wait (rst_n === 1'b0);
+        repeat (hold_cycles) @(posedge clk);
+        enqueue(d);
+        send_event(make_event(4'h1, 501, 8'h3F, 1'b0, 8'h00, 24'h0), -1, 0);
+      end
+    join
+    wait_host_drained(1000);
+    wait_events_drained(100);
+    if (last_host_accept[d] < core_release_edge + 256) begin
+      fail($sformatf("enqueue offered at release taken at cycle %0d, before the initialization ends", last_host_accept[d]));
+    end
+    wait_idle(2000);
+    check_counters();
+  endtask
+
+  // D4: a one-cycle rst_n pulse with a COUNT read waiting, then a pulse half a cycle long with no clock edge in it.
+  // The core's alive level must stay low long enough for the APB side to see each reset: the epoch advances by
+  // one, the waiting read ends, and a configuration write in the first pclk cycle after release is refused.
+  task automatic short_core_resets(int d);
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      clear_irq();
+      irq_must_stay_low = 1'b1;
+      if (pulse == 0) begin
+        count_read_across_reset(1, 0.5, 0.5);
+      end else begin
+        core_reset_pulse(0, 0.2, 0.5);
+      end
+      wait_cycles(100);
+      check_irq_status(3'b000, 3'b111);
+      irq_must_stay_low = 1'b0;
+
+      // the configuration in use again: one retry, then teardown
+      remote_policy[d + pulse] = REMOTE_RETRY;
+      enqueue(d + pulse);
+      wait_idle(2000);
+      check_counters();
+    end
   endtask
 
   // presetn alone, asserted in the middle of a pclk cycle
@@ -1779,7 +2048,7 @@ module eru_tb;
     bit        error;
     bit        done;
 
-    // three writes: odd toggle count
+    // three configuration writes
     configure(3, 60, 1);
     host_random_percent = 50;
     host_dest_low = 0;
@@ -1799,7 +2068,7 @@ module eru_tb;
     wait_idle(3000);
     check_core_configuration(40);
 
-    // four writes: even toggle count, new values reach the core
+    // four writes, new values reach the core
     apb_write(ADDR_PRESCALE, 32'd4);
     apb_write(ADDR_TIMEOUT, 32'd50);
     apb_write(ADDR_MAX_RETRY, 32'd1);
@@ -1825,8 +2094,109 @@ module eru_tb;
     if (apb_irq !== 1'b0) begin
       fail("apb_irq high after APB resets with no cause");
     end
+    apb_reset_near_edge(44);
+    write_cut_by_apb_reset(46);
     injection_across_apb_reset(43);
+    apb_reset_during_core_init(50);
     check_counters();
+  endtask
+
+  // C5: presetn falls 0.2 ns before a pclk edge, so the configuration toggle clears within a core cycle of the
+  // APB side's alive level. After an APB reset the toggle is 1 exactly after an odd number of configuration
+  // writes, since a configured core asks for nothing, and the run's earlier resets all found it at 0. The reset
+  // is made once with the toggle at 1 and once at 0, during traffic, and the core must keep its applied
+  // configuration both times.
+  task automatic apb_reset_near_edge(int d);
+    for (int level = 1; level >= 0; level--) begin
+      apb_write(ADDR_PRESCALE, model.prescale);
+      apb_write(ADDR_TIMEOUT, model.timeout);
+      apb_write(ADDR_MAX_RETRY, model.max_retry);
+      if (registers.writes % 2 != level) begin
+        apb_write(ADDR_MAX_RETRY, model.max_retry);
+      end
+      wait_cycles(100);
+      host_random_percent = 50;
+      wait_cycles(200);
+      apb_reset_pulse(3, 9.8, 1.9 + 3.0 * level);
+      wait_cycles(200);
+      host_random_percent = 0;
+      wait_idle(3000);
+      check_core_configuration(d + level);
+    end
+  endtask
+
+  // A configuration write whose access phase has begun when presetn falls, a cycle before apb_pready would rise.
+  // It does not complete and has no effect, and the core keeps its applied configuration.
+  task automatic write_cut_by_apb_reset(int d);
+    bit [31:0] junk;
+    bit        error;
+    bit        done;
+    fork
+      begin
+        apb_access(1'b1, ADDR_TIMEOUT, 32'd7, junk, error, done);
+        if (done) begin
+          fail("configuration write completes across an APB reset");
+        end
+      end
+      begin
+        @(posedge pclk);
+        apb_reset_pulse(3, 6.0, 2.2);
+      end
+    join
+    apb_read(ADDR_TIMEOUT, junk);
+    check_core_configuration(d);
+  endtask
+
+  // D2: an APB reset that overlaps the core's initialization after a core reset. The core finishes its
+  // initialization while the APB side is in reset or its request is still crossing, so the request is lost and
+  // must be made again when the APB side's alive level rises. presetn falls at points from before the core's
+  // alive level rises to after its request has left. Both sides being reset, the epoch restarts at 1 and the
+  // core takes the registers' reset values. A host enqueue offered from the core's release must wait until the
+  // core is configured, which is after presetn rises.
+  task automatic apb_reset_during_core_init(int d);
+    int        offsets [7];
+    int        holds [7];
+    longint    apb_release;
+    bit [31:0] value;
+    offsets = '{20, 100, 230, 250, 258, 266, 280};
+    holds = '{40, 20, 3, 3, 3, 3, 3};
+    for (int i = 0; i < 7; i++) begin
+      remote_policy[d + i] = REMOTE_ACK;
+      @(posedge clk);
+      #(period_ns * 0.4);
+      rst_n = 1'b0;
+      model.core_reset();
+      wait_cycles(10);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      core_release_edge = cycle + 1;
+      enqueue(d + i);
+
+      wait_cycles(offsets[i]);
+      @(posedge pclk);
+      #(2.7);
+      presetn = 1'b0;
+      registers.apb_reset();
+      model.configure(registers.prescale, registers.timeout, registers.max_retry, 2'd1);
+      repeat (holds[i]) @(posedge pclk);
+      #(4.1);
+      presetn = 1'b1;
+      apb_release = now;
+
+      // an access in the first cycle after release, then the core ready
+      apb_read(ADDR_ID, value);
+      wait_core_ready(800);
+      apb_read(ADDR_STATUS, value);
+      if (value[3:2] != 2'd1) begin
+        fail($sformatf("STATUS %h after a core reset overlapped by an APB reset, expected epoch 1", value));
+      end
+      wait_host_drained(1000);
+      if (last_host_accept[d + i] <= apb_release) begin
+        fail($sformatf("enqueue taken at cycle %0d, before presetn rose at cycle %0d", last_host_accept[d + i],
+                       apb_release));
+      end
+      wait_idle(2000);
+    end
   endtask
 
   // An injection armed before an APB reset stays with the core, and ERRINJ is then written again with the arm
