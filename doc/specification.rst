@@ -525,10 +525,14 @@ for TX. The walker takes the next chain whose output stream is ready and reads o
 next chain starts in the cycle after the last descriptor of the one before, so back-to-back chains leave
 without a gap. The walk stops on the count, never on a null pointer. A stall in the middle of a chain stops the
 walker until that stream is ready again, and chains for the other stream wait with it. When the last
-descriptor of a chain has passed its pointer check, the walker reports the entry to the tracker, which
-releases the destination key, and the chain goes back to the free list, while that descriptor may still be on
-its way to the port. Later walks of the destination follow it through the same walker, so the order per
-destination holds.
+descriptor of a chain has passed its pointer check, the chain goes back to the free list. The walk itself
+ends when that descriptor leaves its port: each word in the output buffer carries a last bit and its tracker
+entry, and the handshake of a last word reports the entry to the tracker, which releases the destination key.
+The two streams can report one walk each in the same cycle. Ending the walk at the port keeps the order per
+destination across the two streams. A flushed descriptor held in the completion buffer by a low ``cpl_ready``
+would otherwise let the destination reconnect, and the new connection's descriptor could leave on TX first,
+which the interface forbids (Same destination). The design review's M2 bench case found this in the RTL
+frozen at 5ef5931.
 
 The walk goes from the descriptor macro's ``rd_out`` through the bank select to the ``addr_in`` and ``ce_in``
 of the next read, in one cycle. It uses the raw next pointer. The pointer's SEC-DED is checked one stage later.

@@ -166,8 +166,8 @@ module eru
   logic [8:0]             chain_return_head_next;
   logic [9:0]             chain_return_count;
   logic                   chain_return_credit;
-  logic                   walk_done_valid;
-  logic [ENTRY_WIDTH-1:0] walk_done_entry;
+  logic [1:0]                  walk_done_valid;
+  logic [1:0][ENTRY_WIDTH-1:0] walk_done_entry;
 
   // Initialization
   logic        ctx_init_done;

@@ -42,9 +42,9 @@ module eru_flush
   output logic [9:0]             chain_return_count,
   input  logic                   chain_return_credit,
 
-  // End of a walk to the tracker
-  output logic                   walk_done_valid,
-  output logic [ENTRY_WIDTH-1:0] walk_done_entry,
+  // End of a walk to the tracker, one per stream
+  output logic [1:0]                  walk_done_valid,
+  output logic [1:0][ENTRY_WIDTH-1:0] walk_done_entry,
 
   // Output streams
   output logic                   cpl_valid,
@@ -393,20 +393,18 @@ module eru_flush
     end
   end
 
-  // End of a chain
+  // End of a chain: its slots go back to the free list at once, and its walk ends when the last
+  // descriptor leaves the port (see the output buffers)
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      walk_done_valid <= 1'b0;
       chain_return_valid <= 1'b0;
     end
     else begin
-      walk_done_valid <= check_valid && tag_2.last;
       chain_return_valid <= check_valid && tag_2.last;
     end
   end
 
   always_ff @(posedge clk) begin
-    walk_done_entry <= tag_2.entry;
     chain_return_head <= tag_2.head;
     chain_return_last <= current_pointer;
     chain_return_head_next <= tag_2.first ? next_decoded.data : head_next;
@@ -417,6 +415,8 @@ module eru_flush
 
   logic          fix_valid;
   logic          fix_stream;
+  logic          fix_last;
+  logic [ENTRY_WIDTH-1:0] fix_entry;
   logic [7:0]    fix_status;
   logic [63:0]   fix_data;
   logic [7:0]    fix_syndrome;
@@ -435,6 +435,8 @@ module eru_flush
 
   always_ff @(posedge clk) begin
     fix_stream <= tag_2.stream;
+    fix_last <= tag_2.last;
+    fix_entry <= tag_2.entry;
     fix_status <= tag_2.status;
     fix_data <= walk_word_low;
     fix_syndrome <= desc_syndrome(walk_word_low, walk_word_high[21:14]);
@@ -459,11 +461,15 @@ module eru_flush
   // Output buffers and port registers, one per stream
 
   logic [63:0]          buffer_word [2][OUTPUT_DEPTH];
+  logic [OUTPUT_DEPTH-1:0] buffer_last [2];
+  logic [ENTRY_WIDTH-1:0] buffer_entry [2][OUTPUT_DEPTH];
   logic [2:0]           buffer_read [2];
   logic [2:0]           buffer_write [2];
   logic [3:0]           buffer_fill [2];
   logic [1:0]           port_valid;
   logic [63:0]          port_data [2];
+  logic [1:0]           port_last;
+  logic [ENTRY_WIDTH-1:0] port_entry [2];
   logic [1:0]           port_ready;
   logic [1:0]           port_take;
   logic [1:0]           buffer_nonempty;
@@ -493,9 +499,13 @@ module eru_flush
     for (int stream = 0; stream < 2; stream++) begin
       if (stream_write[stream]) begin
         buffer_word[stream][buffer_write[stream]] <= fix_word;
+        buffer_last[stream][buffer_write[stream]] <= fix_last;
+        buffer_entry[stream][buffer_write[stream]] <= fix_entry;
       end
       if (port_take[stream]) begin
         port_data[stream] <= buffer_nonempty[stream] ? buffer_word[stream][buffer_read[stream]] : fix_word;
+        port_last[stream] <= buffer_nonempty[stream] ? buffer_last[stream][buffer_read[stream]] : fix_last;
+        port_entry[stream] <= buffer_nonempty[stream] ? buffer_entry[stream][buffer_read[stream]] : fix_entry;
       end
     end
   end
@@ -520,6 +530,21 @@ module eru_flush
         end
         buffer_fill[stream] <= buffer_fill[stream] + 4'(buffer_push[stream]) - 4'(buffer_pop[stream]);
       end
+    end
+  end
+
+  // A walk ends when its last descriptor leaves the port, not when it passes the pointer check. The
+  // destination is then released only after every descriptor of the walk has left, so a descriptor of the
+  // next connection on the other stream cannot overtake one held here by a low ready.
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < 2; stream++) begin
+      if (!core_reset_n) begin
+        walk_done_valid[stream] <= 1'b0;
+      end
+      else begin
+        walk_done_valid[stream] <= port_valid[stream] && port_ready[stream] && port_last[stream];
+      end
+      walk_done_entry[stream] <= port_entry[stream];
     end
   end
 

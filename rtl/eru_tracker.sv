@@ -62,8 +62,8 @@ module eru_tracker
   input  logic                   chain_result_walk,
 
   // Walk ends
-  input  logic                   walk_done_valid,
-  input  logic [ENTRY_BITS-1:0]  walk_done_entry,
+  input  logic [1:0]                 walk_done_valid,
+  input  logic [1:0][ENTRY_BITS-1:0] walk_done_entry,
 
   // Interrupt cause
   output logic                   irq_teardown_flush
@@ -145,7 +145,10 @@ module eru_tracker
     chain_end_hit = '0;
     context_release[context_stage[3].entry] = context_stage[3].valid;
     resolve_hit[resolve_entry] = resolve_valid;
-    walk_done_hit[walk_done_entry] = walk_done_valid;
+    walk_done_hit[walk_done_entry[0]] = walk_done_valid[0];
+    if (walk_done_valid[1]) begin
+      walk_done_hit[walk_done_entry[1]] = 1'b1;
+    end
     chain_end_hit[chain_stage[3].entry] = chain_stage[3].valid & ~chain_stage_walk;
     dest_release = walk_done_hit | chain_end_hit | (resolve_hit & {DEPTH{resolve_drop}});
     for (int j = 0; j < DEPTH; j++) begin
@@ -642,7 +645,9 @@ module eru_tracker
   enqueue_result_distance: assert property (@(posedge clk) disable iff (!core_reset_n) enq_result_valid |-> chain_stage[2].valid);
 
   // Walks end only for entries that wait for them
-  walk_done_expected: assert property (@(posedge clk) disable iff (!core_reset_n) walk_done_valid |-> entry_valid[walk_done_entry] && entry_phase[walk_done_entry] == PHASE_WALK);
+  walk_done_expected_completion: assert property (@(posedge clk) disable iff (!core_reset_n) walk_done_valid[0] |-> entry_valid[walk_done_entry[0]] && entry_phase[walk_done_entry[0]] == PHASE_WALK);
+  walk_done_expected_tx: assert property (@(posedge clk) disable iff (!core_reset_n) walk_done_valid[1] |-> entry_valid[walk_done_entry[1]] && entry_phase[walk_done_entry[1]] == PHASE_WALK);
+  walk_done_distinct: assert property (@(posedge clk) disable iff (!core_reset_n) walk_done_valid == 2'b11 |-> walk_done_entry[0] != walk_done_entry[1]);
 
   // Outcomes come only for entries in their context work
   resolve_expected: assert property (@(posedge clk) disable iff (!core_reset_n) resolve_valid |-> entry_valid[resolve_entry] && entry_phase[resolve_entry] == PHASE_CONTEXT);
