@@ -4,8 +4,9 @@ Fulgurite-ERU design review
 
 Each row is a fault found in the plan before the design work, with the case that shows it, its severity, the fix
 that the specification now holds, and the test or run that covers it. Rows R1 to R15 come from the first review
-of the plan and rows C1 to C5 from a second one. Rows M1 to M4 are counterexamples of the Murphi models, and
-rows D1 to D5 were found while the specification was written. A test or run marked *planned* does not exist yet.
+of the plan and rows C1 to C5 from a second one. Rows M1 to M4 are counterexamples of the Murphi models,
+rows D1 to D5 were found while the specification was written, and rows B1 to B3 while the bench cases of this
+table were built. A test or run marked *planned* does not exist yet.
 Bench runs are named as in the specification (Verification). A named bench run exists, and its result is
 recorded with the run that made it.
 
@@ -35,7 +36,8 @@ First review
        the limit of 8.
      - serious
      - Write-back exactly 4 cycles after issue, 7 after the handshake.
-     - Issue-to-write assertion in the chain manager, and in the context pipeline (*planned*).
+     - Issue-to-write assertions in the chain manager and in the context pipeline, which also accepts a dropped
+       event or a released candidate where no write comes, on every bench run.
    * - R3
      - An acknowledgment queues its 5 descriptors behind a 300-descriptor flush and retires. A later enqueue
        finds the destination connected and reaches TX 280 cycles before the earlier 5.
@@ -195,8 +197,9 @@ Second review
      - serious
      - Alive falls with the asynchronously asserted reset, the core's alive stays low for at least 64 core
        cycles, and received toggles pass through two more flops than alive.
-     - Bench ``apb_reset``, release swept over the ``pclk`` phase. A run with the alive synchronizer's
-       output delayed by a cycle (*planned*).
+     - Bench ``apb_reset``, release swept over the ``pclk`` phase, and ``presetn`` falling 0.2 ns before a
+       ``pclk`` edge with the toggle at 1 and at 0. ``make alive-late``, the same run with the core's alive
+       synchronizer one stage longer, and ``make alive-late-negative``, three stages longer, which must fail.
 
 Found by the models
 ===================
@@ -217,16 +220,18 @@ Found by the models
      - serious
      - An enqueue does not issue while the free map is empty and a candidate is still claimed. With nothing
        claimed and the map empty, all 512 contexts belong to distinct live destinations.
-     - Pipeline model, with the rule removed it fails. Candidate assertion in the tracker. Bench case with
-       511 destinations connecting (*planned*).
+     - Pipeline model, with the rule removed it fails. Candidate assertion in the tracker. Bench ``races``,
+       every context but one held by live destinations, an enqueue to a connected one and one to the last idle
+       destination in the next cycle, which must connect with the returned context.
    * - M2
      - With youngest-only matching, an enqueue to a destination whose teardown is flushing matches the
        teardown and the timeout of its old context, keeps only the timeout, and connects once the timeout is
        dropped, while the flush runs.
      - serious
      - C1's bit vector of all older matches.
-     - Message model, youngest-only variant. Bench case with ``cpl_ready`` low through the flush
-       (*planned*).
+     - Message model, youngest-only variant. Bench ``races``, a 24-descriptor flush held by ``cpl_ready`` low
+       and the old context's timeout held in the tracker by a full connect queue when the enqueue arrives. The
+       planned case with one descriptor is ``make walk-order`` (B2).
    * - M3
      - With youngest-only matching, an enqueue to a destination keeps only a stale acknowledgment of unknown
        destination and misses the current acknowledgment, which has just resolved to the same destination.
@@ -234,16 +239,17 @@ Found by the models
        is lost.
      - serious
      - C1's bit vector, and a hit check that applies the resolutions of its own cycle.
-     - Pipeline model, youngest-only variant. Bench case with the stale acknowledgment a cycle after the
-       current one and the enqueue swept over the next cycles (*planned*).
+     - Pipeline model, youngest-only variant. Bench ``races``, the stale acknowledgment a cycle after the
+       current one and the enqueue 1 to 8 cycles after them, all three descriptors on TX in order.
    * - M4
      - With youngest-only matching, the second of two back-to-back timeouts of one context keeps only an
        enqueue to another destination between them. It tears down and flushes before the first timeout's
        reconnect reaches the destination, which then finds it IDLE.
      - serious
      - C1's bit vector.
-     - Message model, youngest-only variant. Bench case with MAX_RETRY 1 and two timeouts of one context
-       (*planned*).
+     - Message model, youngest-only variant. Bench ``races``, MAX_RETRY 1, TIMEOUT 1 and two timeouts of one
+       context with an enqueue to another destination between them. The second timeout comes a sweep pass
+       after the first has left the tracker, so the bench checks the outcome and not the model's interleaving.
 
 Found while writing the specification
 =====================================
@@ -270,7 +276,8 @@ Found while writing the specification
        and the core never becomes ready.
      - serious
      - A core that is not configured repeats its request each time the APB side's alive level rises.
-     - Bench ``apb_reset`` overlapping the core's initialization (*planned*).
+     - Bench ``apb_reset``, ``presetn`` falling at seven points from 20 to 280 cycles after ``rst_n`` rises,
+       before, during and after the core's configuration request.
    * - D3
      - An enqueue to a connected destination queues its walk before the old tail's link write has reached the
        macro, and the walk follows the stale next pointer.
@@ -284,7 +291,8 @@ Found while writing the specification
        miss. The epoch then does not advance and a waiting counter read hangs.
      - serious
      - The core's alive level rises only 64 core cycles after its reset is released.
-     - Bench ``core_reset`` with a one-cycle pulse (*planned*).
+     - Bench ``core_reset``, a one-cycle ``rst_n`` pulse with a COUNT read waiting, and a half-cycle pulse
+       with no clock edge in it.
    * - D5
      - A tracker held full for more than 3,840 ticks keeps the timeout queue full, and an expired deadline
        then reads as future.
@@ -292,3 +300,41 @@ Found while writing the specification
      - None. The deadline fires one wrap (8,192 ticks) late and is never lost. It needs the completion
        stream stalled for over 15,000 cycles.
      - None. Listed in the specification (Timeout sweeper).
+
+Found while building the bench
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The planned bench case for M1 keeps 511 destinations connecting and adds an enqueue to one of them and
+       one to the last idle destination. That is 513 descriptors against a store of 512, so the intake holds
+       the second enqueue until a descriptor is freed, and it never meets the claimed candidate.
+     - minor
+     - The first enqueue goes to a connected destination whose chain has drained.
+     - Bench ``races`` (M1).
+   * - B2
+     - A teardown flushes one descriptor while ``cpl_ready`` is low. Its walk ends when the descriptor enters
+       the completion buffer, which releases the destination. An enqueue to the destination then connects, is
+       acknowledged, and its descriptor leaves on TX while the flushed one still waits, although the interface
+       never lets two enqueues to one destination be reordered.
+     - serious
+     - None yet. The RTL is unchanged and the case stands in the pending list. The order per destination
+       holds on one stream only.
+     - ``make walk-order``, the planned M2 case, which must show the flushed descriptor before the new
+       connect request.
+   * - B3
+     - All APB resets of the ``apb_reset`` run but one found the configuration toggle at 0, because the core's
+       first configuration request also flips it, and that one came 5.6 ns before a ``pclk`` edge. The run
+       passed with the core's alive synchronizer three stages longer, with alive falling behind the toggle.
+     - moderate
+     - ``presetn`` also falls 0.2 ns before a ``pclk`` edge, once after an odd and once after an even number of
+       writes since the last APB reset, which sets the toggle to 1 and to 0.
+     - Bench ``apb_reset``, ``make alive-late-negative``.

@@ -528,7 +528,8 @@ walker until that stream is ready again, and chains for the other stream wait wi
 descriptor of a chain has passed its pointer check, the walker reports the entry to the tracker, which
 releases the destination key, and the chain goes back to the free list, while that descriptor may still be on
 its way to the port. Later walks of the destination follow it through the same walker, so the order per
-destination holds.
+destination holds on one stream. A walk to the other stream can overtake those last descriptors while their
+stream is stalled, which is open (design review, B2).
 
 The walk goes from the descriptor macro's ``rd_out`` through the bank select to the ``addr_in`` and ``ce_in``
 of the next read, in one cycle. It uses the raw next pointer. The pointer's SEC-DED is checked one stage later.
@@ -1117,8 +1118,8 @@ The bench has twelve runs, under 40 seconds together. Their results are *planned
    * - ``races``
      - Timeout and enqueue to one destination in adjacent cycles, timeout against acknowledgment, all-older
        matches with an unknown destination, late acknowledgment against a new allocation, two deadlines of one
-       word, events with unknown kinds, and the models' counterexamples M1 to M4 (*planned*)
-     - R1, R15, C1, C2, M1 to M4
+       word, events with unknown kinds, and the models' counterexamples M1 to M4 (see Murphi models)
+     - R1, R15, C1, C2, M1 to M4, B1
    * - ``late_ack``
      - Late acknowledgments to a torn-down context during a 300-descriptor flush, while other destinations
        connect
@@ -1135,13 +1136,17 @@ The bench has twelve runs, under 40 seconds together. Their results are *planned
      - 
    * - ``core_reset``
      - ``rst_n`` alone in the middle of a cycle during traffic, after odd and even numbers of configuration
-       writes, an access on every port in the first cycle after release, a COUNT read across the reset, an old
-       acknowledgment after the reset, pass-through beats throughout
-     - R4, R7, C4
+       writes, an access on every port in the first cycle after release (host and transport valid from the
+       cycle in which ``rst_n`` rises, outputs ready), a COUNT read across the reset, an old acknowledgment
+       after the reset, a one-cycle pulse and a half-cycle pulse with no clock edge, pass-through beats
+       throughout
+     - R4, R7, C4, D4
    * - ``apb_reset``
      - ``presetn`` alone during traffic, after odd and even numbers of configuration writes, release swept
-       over the ``pclk`` phase, an access in the first cycle after release, configuration kept by the core
-     - R4, C5
+       over the ``pclk`` phase, ``presetn`` falling 0.2 ns before a ``pclk`` edge with the configuration
+       toggle at 1 and at 0, a COUNT read and a configuration write cut off, an access in the first cycle after
+       release, configuration kept by the core, and an APB reset overlapping the core's initialization
+     - R4, C5, D1, D2, B3
    * - ``secded``
      - Single and double errors in each of the eight 256x64 macros through ERRINJ, walk replay on a corrected
        pointer, interrupt causes and counters
@@ -1184,10 +1189,11 @@ Assertions
 ----------
 
 The RTL carries assertions for the rules that the ports cannot show: the issue-to-write distance of 4 in the
-context pipeline and the chain manager, no read into a reserved write slot, the candidate assertion (no
-enqueue to an IDLE destination without a candidate), no pop of an empty free list, link writes before a walk
-and no walk read of a word with a write pending, the sweeper's pass length of at most 1,024 cycles, and no
-handshake while the core reset is asserted.
+context pipeline and the chain manager, in both directions (every context read at issue ends four cycles later
+in a write of the same word, a dropped event or a released candidate), no read into a reserved write slot, the
+candidate assertion (no enqueue to an IDLE destination without a candidate), no pop of an empty free list,
+link writes before a walk and no walk read of a word with a write pending, the sweeper's pass length of at
+most 1,024 cycles, and no handshake while the core reset is asserted.
 
 Murphi models
 -------------
@@ -1272,14 +1278,19 @@ The models found the following, and each case is a bench case:
      - Pipeline model with enqueues allowed to issue without a candidate while one is claimed. An enqueue to a
        live destination claims the last free context, and an enqueue to an idle destination in the next cycle
        finds none.
-     - 511 destinations connecting, then an enqueue to one of them and in the next cycle one to the last idle
-       destination. Its connect request must leave with context 511 once that is released.
+     - Every context but one held by live destinations, then an enqueue to a connected destination with an
+       empty chain and in the next cycle one to the last idle destination. Its connect request must leave with
+       the context that the first one released. With 511 connecting chains the two enqueues would need 513
+       descriptors (design review, B1).
    * - M2
      - Message model, youngest-only variant. A teardown of destination 1 is flushing, its context's deadline
        expires, and a later enqueue to destination 1 matches both but keeps only the timeout. The timeout is
        dropped, and the enqueue connects while the flush runs.
-     - ``cpl_ready`` low, a teardown of a destination with one descriptor, its deadline expiring, then an
-       enqueue to the destination. No connect request for it may leave before the flushed descriptor.
+     - ``cpl_ready`` low, a teardown of a destination with 24 descriptors, its deadline expiring while the
+       connect queue is full, so that the timeout waits in the tracker, then an enqueue to the destination. No
+       connect request for it may leave while the flush is held. The case as first planned, with one
+       descriptor, is ``make walk-order``. The RTL fails it, because the walk ends as the descriptor enters the
+       completion buffer (design review, B2).
    * - M3
      - Pipeline model, youngest-only variant. An acknowledgment resolves its destination in the cycle in which
        an enqueue to that destination has its hit check together with a stale acknowledgment of unknown
@@ -1291,9 +1302,11 @@ The models found the following, and each case is a bench case:
      - Message model, youngest-only variant. Two timeouts of one context follow each other with an enqueue to
        another destination between them. The second timeout keeps only the enqueue, tears down, and its
        flush overtakes the first timeout's reconnect, which then finds the destination IDLE.
-     - MAX_RETRY 1 and a short TIMEOUT, an enqueue that gets no answer, two timeouts of its context with an
+     - MAX_RETRY 1 and TIMEOUT 1, an enqueue that gets no answer, two timeouts of its context with an
        enqueue to another destination between them. The destination must end IDLE with its chain on the
-       completion stream and no connect request after the teardown.
+       completion stream and no connect request after the teardown. The second timeout needs the deadline
+       that the first one's reconnect arms and a sweep visit, so it comes a pass later, when the first has
+       left the tracker. The bench checks the outcome, and the interleaving stays with the message model.
 
 The models leave out descriptor contents, status bytes, remote ids, SEC-DED, the sweeper's shared words and
 arm queue, stream stalls other than as interleavings, the APB side, unknown event kinds and more than one core
@@ -1314,6 +1327,11 @@ Other checks
 - A scan shift simulation runs shift, capture and shift again through every chain, with the chains' inversion
   allowed for.
 - A short four-state simulation checks that no control output is unknown after reset.
+- ``make alive-late`` runs the ``apb_reset`` run on a copy of the RTL whose synchronizer of the APB alive level
+  in the core has one stage more, as when it resolves a cycle late, and must pass. With three stages more,
+  alive falls behind the configuration toggle, and ``make alive-late-negative`` must see the run fail.
+- ``make walk-order`` runs the planned M2 case above on its own (``+test=races +walk_order``). It fails on the
+  RTL and stands in the pending list.
 - The project's own scripts check skew within each shift group (the ``pclk`` flops in group 3), utilization,
   SLVT share, pin sides, macro orientation, channel widths, chains, routing layers and the shift workload's
   IR drop.
