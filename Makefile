@@ -139,7 +139,7 @@ check:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := group-skew group-skew-negative final-floorplan final-vt final-scan-shift four-state \
-    ir-shift ir-shift-negative walk-order
+    ir-shift ir-shift-negative
 
 .PHONY: signoff final-floorplan final-vt final-scan-shift
 

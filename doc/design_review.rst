@@ -233,7 +233,7 @@ Found by the models
      - C1's bit vector of all older matches.
      - Message model, youngest-only variant. Bench ``races``, a 24-descriptor flush held by ``cpl_ready`` low
        and the old context's timeout held in the tracker by a full connect queue when the enqueue arrives. The
-       planned case with one descriptor is ``make walk-order`` (B2).
+       planned case with one descriptor is in ``races`` too (B2).
    * - M3
      - With youngest-only matching, an enqueue to a destination keeps only a stale acknowledgment of unknown
        destination and misses the current acknowledgment, which has just resolved to the same destination.
@@ -328,10 +328,10 @@ Found while building the bench
        acknowledged, and its descriptor leaves on TX while the flushed one still waits, although the interface
        never lets two enqueues to one destination be reordered.
      - serious
-     - None yet. The RTL is unchanged and the case stands in the pending list. The order per destination
-       holds on one stream only.
-     - ``make walk-order``, the planned M2 case, which must show the flushed descriptor before the new
-       connect request.
+     - A walk ends when its last descriptor leaves the port. Each buffered word carries a last bit and its
+       tracker entry, and each stream reports its walk ends to the tracker (RTL change after the freeze).
+     - Bench ``races``, the planned M2 case: the flushed descriptor first, then the new connect request and
+       its descriptor on TX. The RTL frozen at 5ef5931 fails it.
    * - B3
      - All APB resets of the ``apb_reset`` run but one found the configuration toggle at 0, because the core's
        first configuration request also flips it, and that one came 5.6 ns before a ``pclk`` edge. The run

@@ -1303,9 +1303,8 @@ The models found the following, and each case is a bench case:
        dropped, and the enqueue connects while the flush runs.
      - ``cpl_ready`` low, a teardown of a destination with 24 descriptors, its deadline expiring while the
        connect queue is full, so that the timeout waits in the tracker, then an enqueue to the destination. No
-       connect request for it may leave while the flush is held. The case as first planned, with one
-       descriptor, is ``make walk-order``. The RTL fails it, because the walk ends as the descriptor enters the
-       completion buffer (design review, B2).
+       connect request for it may leave while the flush is held. Then the case as first planned, with one
+       descriptor, which found that a walk must end at the port (design review, B2).
    * - M3
      - Pipeline model, youngest-only variant. An acknowledgment resolves its destination in the cycle in which
        an enqueue to that destination has its hit check together with a stale acknowledgment of unknown
@@ -1345,8 +1344,6 @@ Other checks
 - ``make alive-late`` runs the ``apb_reset`` run on a copy of the RTL whose synchronizer of the APB alive level
   in the core has one stage more, as when it resolves a cycle late, and must pass. With three stages more,
   alive falls behind the configuration toggle, and ``make alive-late-negative`` must see the run fail.
-- ``make walk-order`` runs the planned M2 case above on its own (``+test=races +walk_order``). It fails on the
-  RTL and stands in the pending list.
 - The project's own scripts check skew within each shift group (the ``pclk`` flops in group 3), utilization,
   SLVT share, pin sides, macro orientation, channel widths, chains, routing layers and the shift workload's
   IR drop.
@@ -1379,9 +1376,16 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit 5ef5931. The freeze was first declared at 23b96e7, after the third full sign-off
-run. One change followed, with a reason from a failing test: an ERRINJ write with the arm bit clear now
-cancels an armed injection, as the interface requires. From here on an RTL change needs a reason from a
-report, a review finding or a failing test, and is recorded in the run records.
+run. From then on an RTL change needs a reason from a report, a review finding or a failing test, and is
+recorded in the run records. Three changes followed:
+
+- An ERRINJ write with the arm bit clear now cancels an armed injection, as the interface requires (5ef5931,
+  found by a failing bench check).
+- An assertion in the context pipeline checks that every read at issue ends in a write 4 cycles later, a
+  dropped event or a released candidate (design review R2). Synthesis gives the same netlist.
+- A walk ends when its last descriptor leaves the port, not at its pointer check (design review B2, found by
+  the planned M2 bench case). Synthesis gives 55,774 cells in place of 55,578, and the netlist fills 52.14% of
+  the frozen outline, so the outline stands.
 
 The outline follows from the frozen netlist by the rule under Floorplan. Synthesis gives 55,578 cells of
 8,231.7 um2. Swapping 14,118 flops for scan flops raises that to 9,260.9 um2, and the macros add 6,719.2 um2:

@@ -166,3 +166,20 @@ Weaknesses found and cases left out
   depends on which side wins.
 - ``make alive-late`` delays only the APB alive level into the core. The core's alive level into the APB side
   (the false-interrupt case of C5) has no such copy.
+
+The walk now ends at the port
+=============================
+
+The RTL change (design review B2) ends a walk when its last descriptor leaves the port. Each word in the
+output buffers carries a last bit and its tracker entry, and the handshake of a last word reports the entry to
+the tracker, one report per stream and cycle. The planned M2 case then runs inside ``races``, which also waits
+for the new connection's descriptor on TX, and ``make walk-order`` and its pending row are gone. On the changed
+RTL the ``races`` run passes in the simulator's four-state mode. On the RTL frozen at 5ef5931 the same run
+fails::
+
+    ERROR cycle 3497: TX word 3b48800238d7e953 for destination 145 out of order, expected descriptor f748800128197699
+    ERROR cycle 3734: connect request for destination 145 left while its flushed descriptor waits for cpl_ready
+    ERROR cycle 6734: the new connection's descriptor for destination 145 did not leave after the flushed one
+
+Synthesis gives 55,774 cells (14,257 registers) in place of 55,578, and the netlist fills 52.14% of the frozen
+outline.

@@ -1102,11 +1102,8 @@ module eru_tb;
     longint start;
     bit [7:0] old_generation;
 
-    // the planned M2 case with one descriptor, which the RTL fails: run on its own
-    if ($test$plusargs("walk_order")) begin
-      flushed_descriptor_first(145);
-      return;
-    end
+    // the planned M2 case with one descriptor (design review B2)
+    flushed_descriptor_first(145);
 
     configure(3, 50, 0);
 
@@ -1327,11 +1324,11 @@ module eru_tb;
 
   // The M2 bench case as the specification plans it: cpl_ready low, a teardown of a destination with one
   // descriptor, its deadline expiring, then an enqueue to the destination, and no connect request for it before
-  // the flushed descriptor has left. The walk of one descriptor ends as it enters the completion buffer, which
-  // frees the destination while the descriptor still waits there, so the RTL connects at once, and the new
-  // descriptor can leave on TX ahead of the flushed one.
+  // the flushed descriptor has left. The new connection's descriptor must then leave on TX. Before the walk
+  // ended at the port (design review B2), the new descriptor left on TX ahead of the flushed one.
   task automatic flushed_descriptor_first(int d);
     int     c;
+    int     waited;
     longint fired_by;
     configure(3, 100, 3);
     remote_policy[d] = REMOTE_IGNORE;
@@ -1351,6 +1348,14 @@ module eru_tb;
       fail($sformatf("connect request for destination %0d left while its flushed descriptor waits for cpl_ready", d));
     end
     cpl_ready_percent = 100;
+    waited = 0;
+    while (model.outstanding(d) != 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.outstanding(d) != 0) begin
+      fail($sformatf("the new connection's descriptor for destination %0d did not leave after the flushed one", d));
+    end
     wait_idle(2000);
   endtask
 

@@ -131,18 +131,3 @@ alive-late-negative:
 	grep -q '^BENCH FAIL' $(ALIVE_LATE_DIR)/three_stages/sim.log
 	grep -q 'did not time out' $(ALIVE_LATE_DIR)/three_stages/sim.log
 	@echo "alive-late: caught the APB alive level three stages late: `grep -m 1 '^ERROR' $(ALIVE_LATE_DIR)/three_stages/sim.log`"
-
-# Order of a flushed descriptor and the next connection's on the same destination: the design review's M2
-# bench case as planned, one descriptor flushed while cpl_ready is low. The RTL fails it, and it stands in
-# signoff/pending until the RTL is changed.
-.PHONY: walk-order
-
-WALK_ORDER_DIR := $(TESTS_DIR)/walk_order
-
-walk-order:
-	mkdir -p $(WALK_ORDER_DIR)
-	{ python3 scripts/design_files.py $(DESIGN) && printf '%s\n' $(FOUR_STATE_MODELS) $(BENCH_SOURCES); } > $(WALK_ORDER_DIR)/files.f
-	$(call SIM_RUN,$(WALK_ORDER_DIR)/files.f,eru_tb,+test=races +walk_order) > $(WALK_ORDER_DIR)/sim.log 2>&1 \
-	    || { grep -E '^(ERROR|BENCH)' $(WALK_ORDER_DIR)/sim.log | head -n 10; exit 1; }
-	grep -q '^BENCH PASS' $(WALK_ORDER_DIR)/sim.log || { tail -n 20 $(WALK_ORDER_DIR)/sim.log; exit 1; }
-	@echo "walk-order: `grep '^run races' $(WALK_ORDER_DIR)/sim.log`"
