@@ -81,6 +81,9 @@ include flow/layout.mk
 # Clock trees, routing and GDS
 include flow/backend.mk
 
+# Hand-off views for chip integration and the checks of the abstract
+include flow/handoff.mk
+
 # Floorplan, scan and threshold-voltage targets held on the placed design
 include flow/check.mk
 

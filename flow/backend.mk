@@ -111,29 +111,3 @@ $(BACKEND_DIR)/layout_routed.png: $(BACKEND_DIR)/8_final.odb flow/picture_routed
 	    openroad -no_init -no_splash -exit flow/picture_routed.tcl > $(BACKEND_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(BACKEND_DIR)/picture.log; exit 1; }
 	@echo "wrote $@"
-
-# Hand-off views for the parent: GDS, abstract LEF, Liberty at SS and FF (each written in a session of
-# its own), netlist, SPEF and the functional SDC
-.PHONY: handoff
-HANDOFF_DIR := build/handoff
-HANDOFF_INPUTS := $(BACKEND_DIR)/8_final.odb flow/stage_handoff.tcl flow/corner_setup.tcl $(wildcard constraints/*.sdc)
-
-$(HANDOFF_DIR)/eru_SS.lib: $(HANDOFF_INPUTS)
-	mkdir -p $(HANDOFF_DIR)
-	LAYOUT_THREADS=$(BACKEND_THREADS) CORNER=SS MODE_SDC=constraints/eru_func.sdc STAGE_INPUT_DB=$(BACKEND_DIR)/8_final.odb \
-	    HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) -threads $(BACKEND_THREADS) -log $(HANDOFF_DIR)/handoff_SS.log flow/stage_handoff.tcl \
-	    > /dev/null 2>&1 || { tail -n 20 $(HANDOFF_DIR)/handoff_SS.log; exit 1; }
-
-$(HANDOFF_DIR)/eru_FF.lib: $(HANDOFF_INPUTS)
-	mkdir -p $(HANDOFF_DIR)
-	LAYOUT_THREADS=$(BACKEND_THREADS) CORNER=FF MODE_SDC=constraints/eru_func.sdc STAGE_INPUT_DB=$(BACKEND_DIR)/8_final.odb \
-	    HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) -threads $(BACKEND_THREADS) -log $(HANDOFF_DIR)/handoff_FF.log flow/stage_handoff.tcl \
-	    > /dev/null 2>&1 || { tail -n 20 $(HANDOFF_DIR)/handoff_FF.log; exit 1; }
-
-handoff: $(HANDOFF_DIR)/eru_SS.lib $(HANDOFF_DIR)/eru_FF.lib $(BACKEND_DIR)/8_final.gds
-	cp $(BACKEND_DIR)/8_final.gds $(HANDOFF_DIR)/eru.gds
-	cp $(BACKEND_DIR)/8_final.v $(HANDOFF_DIR)/eru.v
-	cp $(BACKEND_DIR)/8_final.spef $(HANDOFF_DIR)/eru.spef
-	@for view in eru.gds eru.lef eru_SS.lib eru_FF.lib eru.v eru.spef eru_func.sdc; do \
-	    test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view missing"; exit 1; }; done
-	@ls -l $(HANDOFF_DIR) | awk 'NR > 1 && $$NF !~ /log$$/ {print "handoff: " $$NF " " $$5 " bytes"}'

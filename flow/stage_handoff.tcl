@@ -1,23 +1,31 @@
-# Hand-off views of the routed block at one corner, in a session of its own: with several corners
-# loaded, a fast view would take the slow clock-to-output and hide hold misses at the parent.
-# The Liberty model is written from the functional constraints without the ports' driving cell,
-# since the parent times its own drivers and the model would otherwise count a BUFx2 into every arc.
+# Liberty model at one corner, or one mode's constraints, of the routed block for the parent
 
-set flow_dir [file dirname [info script]]
-rename set_driving_cell handoff_set_driving_cell
-proc set_driving_cell {args} {}
-source $flow_dir/corner_setup.tcl
-rename set_driving_cell {}
-rename handoff_set_driving_cell set_driving_cell
+source [file join [file dirname [info script]] handoff_setup.tcl]
 
-set out $::env(HANDOFF_DIR)
-set corner $::env(CORNER)
-write_timing_model -library_name eru_$corner -cell_name eru $out/eru_$corner.lib
-puts "handoff: wrote $out/eru_$corner.lib"
+set out $::env(HANDOFF_OUT)
+switch $::env(HANDOFF_VIEW) {
+    liberty {
+        # The model comes from the functional constraints without the ports' driving cell. The
+        # parent times its own drivers, and the model would otherwise count a BUFx2 into every arc.
+        rename set_driving_cell handoff_set_driving_cell
+        proc set_driving_cell {args} {}
+        read_sdc $::env(MODE_SDC)
+        rename set_driving_cell {}
+        rename handoff_set_driving_cell set_driving_cell
+        set_propagated_clock [all_clocks]
 
-# Corner-free views once, from the slow session
-if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out/eru.lef
-    write_sdc $out/eru_func.sdc
-    puts "handoff: wrote $out/eru.lef and $out/eru_func.sdc"
+        write_timing_model -library_name eru_$process -cell_name eru $out
+    }
+    sdc {
+        # The timer writes back what it holds, so that the file stands alone: port budgets
+        # against their reference registers and case values resolved, nothing sourced
+        read_sdc $::env(MODE_SDC)
+        set_propagated_clock [all_clocks]
+
+        write_sdc $out
+    }
+    default {
+        error "unknown view $::env(HANDOFF_VIEW)"
+    }
 }
+puts "handoff: wrote $out"
