@@ -1,9 +1,10 @@
-# Hand-off views of the signed-off block for chip integration
+# Hand-off views of the signed-off block for chip integration, and the checks of the abstract
 #
-# The views come from the routed database of the last sign-off run. Run after the release sign-off;
-# each session takes HANDOFF_THREADS, and make -j2 runs two at a time.
+# The views come from the routed database of the last sign-off run. Run both targets after the
+# release sign-off; each session takes HANDOFF_THREADS, and make -j2 runs two at a time.
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-model handoff-check-model-negative handoff-check-model-driven \
+    handoff-check-abstract handoff-check-abstract-negative handoff-check-sdc handoff-check-sdc-negative
 
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS ?= 4
@@ -73,3 +74,167 @@ handoff: $(HANDOFF_VIEWS) flow/handoff_manifest.py
 	    "eru.spef=extracted parasitics of every signal net" \
 	    $(foreach corner,$(HANDOFF_CORNERS),"eru_$(corner).lib=timing model at $(corner), functional mode, nominal delays") \
 	    $(foreach mode,$(HANDOFF_MODES),"eru_$(mode).sdc=constraints of the $(mode) mode, standing alone")
+
+# Checks of the abstract against the block. OpenSTA times both sides, since the layout tool's
+# delays differ from sign-off's (tool notes, Steps), with the kit's clock gates as sign-off reads them.
+HANDOFF_CHECK_DIR := build/handoff_check
+HANDOFF_STA = sta -no_splash -threads $(HANDOFF_THREADS) -exit
+# Half the hold uncertainty, the margin that the parent keeps against such errors
+HANDOFF_TOLERANCE_PS := 5
+# The transition that stands in for the parent's drivers in the model check
+HANDOFF_TRANSITION_PS := 30
+HANDOFF_SIGNOFF ?= build/signoff_full
+
+HANDOFF_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HANDOFF_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+HANDOFF_KIT_DIR := $(HANDOFF_CHECK_DIR)/kit
+HANDOFF_SEQ_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach vt,LVT SLVT,$(HANDOFF_KIT_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+# $(call handoff_liberty,CORNER): the kit at one corner for OpenSTA
+handoff_liberty = $(foreach vt,LVT SLVT,$(HANDOFF_KIT_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(foreach group,INVBUF_$(vt)_$(1)_nldm_220122 SIMPLE_$(vt)_$(1)_nldm_211120 AO_$(vt)_$(1)_nldm_211120 \
+    OA_$(vt)_$(1)_nldm_211120,$(HANDOFF_LIB_DIR)/asap7sc7p5t_$(group).lib.gz)) \
+    $(foreach master,fakeram_256x64 fakeram7_256x34 fakeram7_256x32,$(HANDOFF_LIB_DIR)/$(master).lib)
+
+$(HANDOFF_SEQ_LIBS): tests/handoff/clock_gate_liberty.py
+	mkdir -p $(HANDOFF_KIT_DIR)
+	python3 tests/handoff/clock_gate_liberty.py $(HANDOFF_LIB_DIR)/$(notdir $@) $@
+
+# Timing model: the block and the model in a wrapper, each port's worst setup and hold slack under
+# the functional budgets and loads. The model is written without the ports' driving cell, so both
+# sides take one input transition in its place. HANDOFF_MODEL_DRIVE=cell keeps the BUFx2 instead.
+HANDOFF_MODEL_DRIVE ?= $(HANDOFF_TRANSITION_PS)
+HANDOFF_MODEL_DIR = $(HANDOFF_CHECK_DIR)/model_$(if $(filter cell,$(HANDOFF_MODEL_DRIVE)),driven,ideal)
+HANDOFF_PORT_SCRIPTS := tests/handoff/port_slacks.tcl tests/handoff/port_model.py
+
+$(HANDOFF_MODEL_DIR)/%/block.tsv: $(HANDOFF_DIR)/eru_func.sdc $(HANDOFF_DIR)/eru.v $(HANDOFF_DIR)/eru.spef \
+    $(HANDOFF_SEQ_LIBS) $(HANDOFF_PORT_SCRIPTS)
+	mkdir -p $(@D)
+	python3 tests/handoff/port_model.py block $(HANDOFF_DIR)/eru_func.sdc $(@D)/block.sdc $(HANDOFF_MODEL_DRIVE)
+	PORTS_LIBERTY="$(call handoff_liberty,$*)" PORTS_NETLIST=$(HANDOFF_DIR)/eru.v PORTS_TOP=eru \
+	    PORTS_SPEF=$(HANDOFF_DIR)/eru.spef PORTS_SDC=$(@D)/block.sdc PORTS_OUT=$@ PORTS_REFERENCES=$(@D)/references.tsv \
+	    $(HANDOFF_STA) tests/handoff/port_slacks.tcl > $(@D)/block.log 2>&1 || { tail -n 20 $(@D)/block.log; exit 1; }
+	@grep -h '^port_slacks:' $(@D)/block.log
+
+# $(call handoff_model_ports,DIR,CORNER,LIBERTY): the model's port slacks in its wrapper
+define handoff_model_ports
+	python3 tests/handoff/port_model.py wrapper $(HANDOFF_DIR)/eru.v $(1)/block.sdc $(1)/references.tsv \
+	    $(1)/wrapper.v $(1)/wrapper.sdc
+	PORTS_LIBERTY="$(HANDOFF_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(2)_nldm_220122.lib.gz $(3)" PORTS_NETLIST=$(1)/wrapper.v \
+	    PORTS_TOP=eru_wrapper PORTS_SPEF= PORTS_SDC=$(1)/wrapper.sdc PORTS_OUT=$(1)/model.tsv PORTS_REFERENCES= \
+	    $(HANDOFF_STA) tests/handoff/port_slacks.tcl > $(1)/model.log 2>&1 || { tail -n 20 $(1)/model.log; exit 1; }
+endef
+
+$(HANDOFF_MODEL_DIR)/%/model.tsv: $(HANDOFF_MODEL_DIR)/%/block.tsv $(HANDOFF_DIR)/eru_%.lib
+	$(call handoff_model_ports,$(@D),$*,$(HANDOFF_DIR)/eru_$*.lib)
+
+# Kept between runs: the block's side takes two minutes a corner
+.SECONDARY: $(foreach side,ideal driven,$(foreach corner,$(HANDOFF_CORNERS),$(foreach table,block model,\
+    $(HANDOFF_CHECK_DIR)/model_$(side)/$(corner)/$(table).tsv)))
+
+handoff-check-model: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODEL_DIR)/$(corner)/model.tsv)
+	@failed=0; for corner in $(HANDOFF_CORNERS); do \
+	    python3 tests/handoff/port_model.py compare $(HANDOFF_MODEL_DIR)/$$corner/block.tsv \
+	        $(HANDOFF_MODEL_DIR)/$$corner/model.tsv $(HANDOFF_TOLERANCE_PS) $$corner > $(HANDOFF_MODEL_DIR)/$$corner/compare.log; \
+	    status=$$?; grep -v ' ports, largest' $(HANDOFF_MODEL_DIR)/$$corner/compare.log; \
+	    test $$status -eq 0 || failed=1; \
+	done; test $$failed -eq 0
+
+# The same with the BUFx2 driving cell, reported and not judged: a parent driver sees the block's
+# port wire as a lumped load in the model, without its resistance
+handoff-check-model-driven:
+	-@$(MAKE) --no-print-directory handoff-check-model HANDOFF_MODEL_DRIVE=cell
+
+# host_valid's setup and tx_valid's clock-to-output 20 ps longer must each be caught
+handoff-check-model-negative: $(HANDOFF_MODEL_DIR)/SS/block.tsv $(HANDOFF_DIR)/eru_SS.lib tests/cases/handoff_damage.py
+	rm -rf $(HANDOFF_MODEL_DIR)/damaged
+	mkdir -p $(HANDOFF_MODEL_DIR)/damaged
+	cp $(HANDOFF_MODEL_DIR)/SS/block.sdc $(HANDOFF_MODEL_DIR)/SS/block.tsv $(HANDOFF_MODEL_DIR)/SS/references.tsv \
+	    $(HANDOFF_MODEL_DIR)/damaged/
+	python3 tests/cases/handoff_damage.py liberty $(HANDOFF_DIR)/eru_SS.lib $(HANDOFF_MODEL_DIR)/damaged/eru_SS.lib
+	$(call handoff_model_ports,$(HANDOFF_MODEL_DIR)/damaged,SS,$(HANDOFF_MODEL_DIR)/damaged/eru_SS.lib)
+	if python3 tests/handoff/port_model.py compare $(HANDOFF_MODEL_DIR)/damaged/block.tsv \
+	    $(HANDOFF_MODEL_DIR)/damaged/model.tsv $(HANDOFF_TOLERANCE_PS) SS > $(HANDOFF_MODEL_DIR)/damaged/compare.log; \
+	    then echo "check_model passed a damaged model"; exit 1; fi
+	grep -q 'FAIL host_valid setup' $(HANDOFF_MODEL_DIR)/damaged/compare.log
+	grep -q 'FAIL tx_valid setup' $(HANDOFF_MODEL_DIR)/damaged/compare.log
+	grep -q 'FAIL tx_valid hold' $(HANDOFF_MODEL_DIR)/damaged/compare.log
+	@echo "check_model caught the damaged model"
+
+# Abstract against the routed layout
+HANDOFF_LEFS = $(HANDOFF_LEF_DIR)/asap7_tech_1x_201209.lef $(HANDOFF_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(HANDOFF_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(foreach master,fakeram_256x64 fakeram7_256x34 fakeram7_256x32,$(HANDOFF_LEF_DIR)/$(master).lef)
+
+# $(call handoff_abstract,LEF,LOG)
+handoff_abstract = python3 tests/handoff/check_abstract.py $(1) $(BACKEND_DIR)/8_final.def \
+    $(HANDOFF_TOP_LAYER) $(HANDOFF_SUPPLY_LAYER) $(HANDOFF_LEFS) > $(2) 2>&1
+
+handoff-check-abstract: $(HANDOFF_DIR)/eru.lef tests/handoff/check_abstract.py
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	$(call handoff_abstract,$(HANDOFF_DIR)/eru.lef,$(HANDOFF_CHECK_DIR)/abstract.log) \
+	    || { cat $(HANDOFF_CHECK_DIR)/abstract.log; exit 1; }
+	@cat $(HANDOFF_CHECK_DIR)/abstract.log
+
+# A moved pin, a pin on another layer, a short obstruction and a narrower size must each be caught
+handoff-check-abstract-negative: $(HANDOFF_DIR)/eru.lef tests/handoff/check_abstract.py tests/cases/handoff_damage.py
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 tests/cases/handoff_damage.py lef $(HANDOFF_DIR)/eru.lef $(HANDOFF_CHECK_DIR)/damaged.lef
+	if $(call handoff_abstract,$(HANDOFF_CHECK_DIR)/damaged.lef,$(HANDOFF_CHECK_DIR)/abstract_negative.log); \
+	    then echo "check_abstract passed a damaged abstract"; exit 1; fi
+	grep -q 'FAIL pin host_valid shapes differ' $(HANDOFF_CHECK_DIR)/abstract_negative.log
+	grep -q 'FAIL pin dma_valid shapes differ' $(HANDOFF_CHECK_DIR)/abstract_negative.log
+	grep -q 'FAIL M3: .* shapes outside' $(HANDOFF_CHECK_DIR)/abstract_negative.log
+	grep -q 'FAIL size' $(HANDOFF_CHECK_DIR)/abstract_negative.log
+	@echo "check_abstract caught the damaged abstract"
+
+# Constraints read back on the hand-off netlist and parasitics, each mode at each corner in a fresh
+# session, against sign-off's report of the same database
+HANDOFF_SDC_DIR := $(HANDOFF_CHECK_DIR)/sdc
+HANDOFF_READBACKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_DIR)/$(mode)_$(corner).log))
+
+# $(call handoff_readback,SDC,CORNER,LOG): the session's failures are judged from its log
+handoff_readback = READBACK_LIBERTY="$(call handoff_liberty,$(2))" READBACK_NETLIST=$(HANDOFF_DIR)/eru.v \
+    READBACK_SPEF=$(HANDOFF_DIR)/eru.spef READBACK_SDC=$(1) $(HANDOFF_STA) tests/handoff/sdc_readback.tcl > $(3) 2>&1 || true
+
+$(HANDOFF_READBACKS): $(HANDOFF_SDC_DIR)/%.log: $(HANDOFF_SDCS) $(HANDOFF_DIR)/eru.v $(HANDOFF_DIR)/eru.spef \
+    $(HANDOFF_SEQ_LIBS) tests/handoff/sdc_readback.tcl
+	mkdir -p $(@D)
+	$(call handoff_readback,$(HANDOFF_DIR)/eru_$(word 1,$(subst _, ,$*)).sdc,$(word 2,$(subst _, ,$*)),$@)
+
+# $(call handoff_judge,VIEWS,LOG...)
+handoff_judge = python3 tests/handoff/sdc_judge.py $(HANDOFF_TOLERANCE_PS) $(HANDOFF_SIGNOFF)/report.json runs/signoff.csv \
+    $(BACKEND_DIR)/8_final.def $(1) $(2)
+
+handoff-check-sdc: $(HANDOFF_READBACKS) tests/handoff/sdc_judge.py
+	@$(call handoff_judge,$(HANDOFF_DIR),$(HANDOFF_READBACKS))
+
+# A shorter clock, an output without its budget and a register name that matches nothing must each be caught
+handoff-check-sdc-negative: $(HANDOFF_DIR)/eru_func.sdc $(HANDOFF_DIR)/eru.v $(HANDOFF_DIR)/eru.spef $(HANDOFF_SEQ_LIBS) \
+    tests/handoff/sdc_readback.tcl tests/handoff/sdc_judge.py tests/cases/handoff_damage.py
+	rm -rf $(HANDOFF_SDC_DIR)/damaged
+	mkdir -p $(HANDOFF_SDC_DIR)/damaged
+	python3 tests/cases/handoff_damage.py sdc $(HANDOFF_DIR)/eru_func.sdc $(HANDOFF_SDC_DIR)/damaged/eru_func.sdc
+	$(call handoff_readback,$(HANDOFF_SDC_DIR)/damaged/eru_func.sdc,SS,$(HANDOFF_SDC_DIR)/damaged/func_SS.log)
+	if $(call handoff_judge,$(HANDOFF_SDC_DIR)/damaged,$(HANDOFF_SDC_DIR)/damaged/func_SS.log) \
+	    > $(HANDOFF_SDC_DIR)/damaged/judge.log; \
+	    then echo "check_sdc passed damaged constraints"; exit 1; fi
+	grep -q 'FAIL func SS: while reading' $(HANDOFF_SDC_DIR)/damaged/judge.log
+	grep -q 'FAIL func SS: check_setup' $(HANDOFF_SDC_DIR)/damaged/judge.log
+	grep -q 'FAIL func SS: worst setup' $(HANDOFF_SDC_DIR)/damaged/judge.log
+	@echo "check_sdc caught the damaged constraints"
+
+HANDOFF_CHECK_STEPS := handoff-check-model handoff-check-model-negative handoff-check-abstract \
+    handoff-check-abstract-negative handoff-check-sdc handoff-check-sdc-negative
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK_DIR); failed=""; \
+	for step in $(HANDOFF_CHECK_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(HANDOFF_CHECK_DIR)/$$step.log 2>&1; then \
+	        echo "handoff-check: PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	    else \
+	        failed="$$failed $$step"; echo "handoff-check: FAIL $$step ($$(( $$(date +%s) - start )) s)"; \
+	        tail -n 15 $(HANDOFF_CHECK_DIR)/$$step.log; \
+	    fi; \
+	done; \
+	echo "handoff-check: failed:$${failed:- none}"; test -z "$$failed"
