@@ -18,7 +18,7 @@ HANDOFF_TOP_LAYER := $(shell python3 -c 'import tomllib; print(tomllib.load(open
 HANDOFF_SUPPLY_LAYER := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(HANDOFF_LIMITS)", "rb"))["routing"]["top_supply_layer"])')
 
 # OpenROAD extracts the parasitics, as sign-off does: the layout tool's own extraction gives the
-# routed nets 8.5% more capacitance and no coupling (tool notes, Steps)
+# routed nets 8.5% more capacitance (tool notes, Hand-off views)
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 
@@ -75,8 +75,9 @@ handoff: $(HANDOFF_VIEWS) flow/handoff_manifest.py
 	    $(foreach corner,$(HANDOFF_CORNERS),"eru_$(corner).lib=timing model at $(corner), functional mode, nominal delays") \
 	    $(foreach mode,$(HANDOFF_MODES),"eru_$(mode).sdc=constraints of the $(mode) mode, standing alone")
 
-# Checks of the abstract against the block. OpenSTA times both sides, since the layout tool's
-# delays differ from sign-off's (tool notes, Steps), with the kit's clock gates as sign-off reads them.
+# Checks of the abstract against the block. OpenSTA times both sides, with the kit's clock gates
+# as sign-off reads them, since the layout tool's delays differ from sign-off's (tool notes,
+# Hand-off views).
 HANDOFF_CHECK_DIR := build/handoff_check
 HANDOFF_STA = sta -no_splash -threads $(HANDOFF_THREADS) -exit
 # Half the hold uncertainty, the margin that the parent keeps against such errors
