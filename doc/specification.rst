@@ -1362,6 +1362,66 @@ The height is snapped down to 512 rows of 0.27 um, 138.24 um, and the width is t
 0.054 um site, 222.318 um. The die is the core: 222.318 x 138.24 um = 30,733.2 um2 (aspect 1.608), at
 52.00% starting utilization.
 
+Hand-off views
+==============
+
+Chip integration places two copies of the block on the NIC. ``make handoff`` writes their views into
+``build/handoff`` from the routed database that the last sign-off run judged, and ``make handoff-check`` checks
+the abstract against the block. Both run after the release sign-off, best with ``make -j2``. ``HANDOFF_RUN``
+names the sign-off run and defaults to the last ``signoff-N`` in the table of runs. The views are rebuilt when
+the content of the database or of the constraints changes, and none of them is committed.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``eru.gds``
+     - The merged layout, as sign-off reads it. The fakeram macros stay black boxes, since the kit has no
+       layout for them.
+   * - ``eru.v``
+     - The final netlist without fill, decap and tap cells.
+   * - ``eru.lef``
+     - Signal pins as placed, VDD and VSS as their M9 straps, where the parent's grid meets them, and
+       obstructions covering M1 to M8 whole and M9 between the straps. The kit has no antenna rules, and its
+       cells and macros no antenna areas, so the abstract carries no antenna data.
+   * - ``eru.spef``
+     - Parasitics extracted as sign-off extracts them, with the kit's via resistances. The kit has one rule
+       set, so this one file goes with SS, TT and FF.
+   * - ``eru_SS.lib``, ``eru_FF.lib``
+     - Timing model of the functional mode, each written in a session of one corner and without the ports'
+       driving cell.
+   * - ``eru_func.sdc``, ``eru_shift.sdc``, ``eru_capture.sdc``
+     - Each mode's constraints written back by the timer from an SS session. Every port budget counts from a
+       named register inside the block, case values are resolved, and nothing is sourced.
+   * - ``manifest.txt``
+     - The commit, the sign-off run, the checksum of the DEF the views come from, and each view's checksum.
+
+The parent applies its own 5% derates to the model, since its delay arcs are nominal, while its setup and hold
+checks already carry the block's derates. Two limits of the model matter at the parent. Its input pins carry
+the port wires as lumped loads. Driven by the constraints' BUFx2, the model read up to 15.3 ps less setup slack
+and 15.2 ps more hold slack than the block on the longest pass-through wires in run ``handoff-1``. The reset
+inputs and the group 3 scan pins are bounded without clock latency in the block's constraints, which a model
+check cannot carry, so these inputs need flat timing or the hand-off constraints. For flat timing in OpenSTA,
+the kit's clock gates are read without the condition on their CLK to GCLK arcs, as sign-off reads them, because
+OpenSTA passes no clock edge through a gate whose enable is held.
+
+The checks compare the abstract with the block, each within 5 ps, half the hold uncertainty, which is the
+margin the parent keeps against such errors:
+
+- The model in a one-instance wrapper gives each port's worst setup and hold slack, at SS and at FF, within 5 ps
+  of the block's, under the functional budgets and loads and a 30 ps input transition on both sides.
+- Every pin of the abstract stands on the side, layer and position of the DEF's pin, the size equals the die,
+  and every shape of the layout up to M7 lies under the abstract's obstruction.
+- Each mode's constraints, read back on the hand-off netlist and SPEF in a fresh session at each corner, match
+  every name, leave no endpoint unconstrained, and give sign-off's worst setup and hold slack within 5 ps.
+
+Each check rejects a damaged copy of its view (the ``handoff-check-*-negative`` targets). In run
+``handoff-1`` the abstract and the constraints passed, the latter within 1.7 ps of sign-off. The model missed on
+one port: ``conn_ready`` reads 10.8 ps less setup slack at SS than in the block (5.6 ps at FF), because the
+model follows the delay calculation of the layout tool that writes it. Every other port agrees within 1.6 ps.
+
 Results
 =======
 

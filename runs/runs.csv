@@ -18,3 +18,4 @@ route-5,2026-12-20,5ef5931,routed and filled,89.6,0.0,6.2,0,0,,55578,frozen RTL 
 signoff-5,2026-12-20,4dcddbe,make signoff --record,107.9,0.0,5.9,0,0,10333,67061,SIGNOFF PASS and all own scripts; frozen RTL
 ir-shift-2,2026-12-20,4dcddbe,shift IR,,,,,,,,within signoff-5: 25.6 mW; worst 0.660% (shifted VDD); 0.825% at 1.25x
 ir-shifted-2,2026-12-20,4dcddbe,power and ir only,,,,,,,,flush storm with both bump arrays shifted: VDD 2.18% VSS 1.86%
+handoff-1,2026-12-21,2bc45ef,hand-off views and checks,,,,,,,,views of route-5 as judged by signoff-5; model check FAIL at conn_ready setup (-10.8 ps SS); abstract and constraints pass
