@@ -1049,7 +1049,7 @@ is fed directly from its own bumps, so this level holds the whole budget.
      - SRAMs
    * - Flush storm (sign-off)
      - Every destination torn down with the descriptor store full, while acknowledgments and new enqueues
-       arrive, from the bench's storm run
+       arrive, from the bench's workload run (either storm's window, see Verification)
      - All 11 accessed, 3.5 mW each
    * - Shift with random fill
      - One group per 800 MHz edge, half of its flops toggling, from a gate-level shift simulation
@@ -1110,9 +1110,11 @@ The bench has twelve runs, under 40 seconds together. Their results are *planned
        of every destination's descriptors
      - R3
    * - ``workload`` (also ``storm``)
-     - From an idle, configured block, first the intake burst, then the flush storm (64 destinations x 8
-       descriptors, every destination torn down while acknowledgments and new enqueues arrive), arms during
-       the storm, all 512 descriptors free at the end. Power workload.
+     - From an idle, configured block, first the intake burst, then the flush storm over 64 destinations (8
+       descriptors each, every destination torn down while acknowledgments and new enqueues arrive), arms
+       during the storm, a refill and flush of the whole store, and last the flush storm over all 512
+       destinations (one descriptor each, torn down back to back while new enqueues connect). All 512
+       descriptors free at the end. Power workload.
      - R6, R12
    * - ``races``
      - Timeout and enqueue to one destination in adjacent cycles, timeout against acknowledgment, all-older
@@ -1156,7 +1158,7 @@ The bench has twelve runs, under 40 seconds together. Their results are *planned
        counter
      -
 
-The bench prints three figures, all from the ``workload`` run:
+The bench prints these figures, all from the ``workload`` run:
 
 .. list-table:: Figures
    :header-rows: 1
@@ -1170,15 +1172,34 @@ The bench prints three figures, all from the ``workload`` run:
        Handshakes divided by the cycles from the first handshake to the last, both counted.
      - at least 1.0
    * - ``FIGURE flush_descriptors_per_cycle``
-     - In the flush storm with ``cpl_ready`` and ``tx_ready`` held high, descriptors leaving on both streams
-       divided by the cycles from the first of them to the last, both counted
+     - In the flush storm over 64 destinations with ``cpl_ready`` and ``tx_ready`` held high, descriptors
+       leaving on both streams divided by the cycles from the first of them to the last, both counted
      - at least 1.0
    * - ``FIGURE enqueue_sustained_per_cycle``
      - Accepted host enqueues divided by cycles over the storm's enqueue phase, once the tracker has filled
      - reported, no goal
+   * - ``FIGURE storm512_descriptors_per_cycle``
+     - The same count as ``flush_descriptors_per_cycle``, in the flush storm over all 512 destinations
+     - reported, no goal
+   * - ``FIGURE storm64_start_ns``, ``storm64_end_ns``, ``storm512_start_ns``, ``storm512_end_ns``
+     - Window of each storm in simulation time, from the edge at which its first target error is offered to
+       just after the edge of its last descriptor on the completion or TX stream
+     - none
 
-Because both ends are counted, a figure of 1.0 means a transfer in every cycle with no gap. The storm run also
-gives the switching activity for the power and IR analysis.
+Because both ends are counted, a figure of 1.0 means a transfer in every cycle with no gap. The storms also
+give the switching activity for the power and IR analysis, whose window can be set to either storm by the
+names of its window figures.
+
+The statement of work's power workload tears down every destination with full chains while connects arrive.
+The store holds 512 descriptors, so the only way to give each of the 512 destinations a chain is one
+descriptor each, and that is the storm that ends the workload run. It is also the storm with the most work
+per descriptor. Every descriptor then costs a whole teardown: a read and a write of both context macros of a
+bank, a read and a write of the destination word, a walk and a chain return. A descriptor deeper in a long
+chain costs only its walk read. The teardowns set the pace here, since each one issues twice from the tracker
+(context, then destination), so the flush runs at just under half a descriptor per cycle. The storm over 64
+destinations of eight descriptors keeps the walker reading in every cycle instead, so it is the one that
+measures the flush engine's rate. Which of the two draws more power is left to the power analysis, which can
+take either window.
 
 Assertions
 ----------

@@ -993,6 +993,7 @@ module eru_tb;
   task automatic run_workload();
     int     c;
     int     storm_first;
+    longint storm_start;
     longint fill_start;
     longint fill_end;
     longint fill_count;
@@ -1046,6 +1047,7 @@ module eru_tb;
 
     // storm: every destination torn down, late answers, new enqueues and acknowledgments
     measure_flush = 1'b1;
+    storm_start = now;
     for (int d = 0; d < 64; d++) begin
       c = model.destination_context[d];
       send_error(c, 1'b0, 8'(8'h80 + d), 0);
@@ -1069,6 +1071,8 @@ module eru_tb;
     wait_idle(6000);
     measure_flush = 1'b0;
     $display("FIGURE flush_descriptors_per_cycle %0.3f", real'(flush_outputs) / real'(flush_last - flush_first + 1));
+    $display("FIGURE storm64_start_ns %0d", edge_ns(storm_start));
+    $display("FIGURE storm64_end_ns %0d", edge_ns(flush_last) + 1);
     check_irq_status(3'b100, 3'b011);
 
     // all 512 free again: refill the whole store, then flush it
@@ -1091,6 +1095,91 @@ module eru_tb;
     if (value != 32'd1024) begin
       fail($sformatf("COUNT 6 reads %0d after two full flushes, expected 1024", value));
     end
+
+    flush_storm_all(64);
+    check_counters();
+    apb_read(ADDR_COUNT + 4 * COUNT_COMPLETIONS, value);
+    if (value != 32'd1536) begin
+      fail($sformatf("COUNT 6 reads %0d after three full flushes, expected 1536", value));
+    end
+  endtask
+
+  // time of the rising edge at which the bench samples cycle n
+  function longint edge_ns(longint n);
+    return longint'($floor(real'(n - 1) * period_ns + half_ns));
+  endfunction
+
+  // The flush storm over every destination. The store is filled with one descriptor for each of the 512
+  // destinations, so every context is connecting, and all 512 are torn down by target errors offered back to
+  // back. As each flush is seen, a new enqueue to that destination connects with a context that a teardown
+  // freed, is acknowledged and drains to TX, while the remaining teardowns go on.
+  task automatic flush_storm_all(int reconnects);
+    int     c;
+    int     next_reconnect;
+    longint start;
+    longint completions_due;
+
+    // no destination left connected, so every context is free
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      if (model.destination_state[d] != DEST_IDLE && model.destination_context[d] >= 0) begin
+        send_error(model.destination_context[d], 1'b0, 8'h3C, 0);
+      end
+    end
+    wait_idle(4000);
+    if (model.lowest_free() != 0 || model.held != 0) begin
+      fail($sformatf("storm over every destination starts with context %0d lowest free and %0d descriptors held",
+                     model.lowest_free(), model.held));
+    end
+
+    // one descriptor per destination: the store and the free map both full
+    model.expect_lowest_contexts(CONTEXTS);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      remote_policy[d] = REMOTE_IGNORE;
+      enqueue(d);
+    end
+    wait_host_drained(8000);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      wait_connected_context(d, c);
+    end
+    if (model.held != DESCRIPTORS || model.lowest_free() != -1) begin
+      fail($sformatf("store holds %0d descriptors and context %0d is free before the storm", model.held,
+                     model.lowest_free()));
+    end
+    wait_cycles(20);
+
+    // every destination torn down back to back; reconnects follow the flushes
+    flush_outputs = 0;
+    flush_first = -1;
+    flush_last = -1;
+    measure_flush = 1'b1;
+    start = now;
+    completions_due = model.count[COUNT_COMPLETIONS] + DESCRIPTORS;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      send_error(model.destination_context[d], 1'b0, 8'(d), 0);
+    end
+    remote_delay_min = 2;
+    remote_delay_max = 10;
+    next_reconnect = 0;
+    while ((model.count[COUNT_COMPLETIONS] < completions_due || next_reconnect < reconnects) && now < start + 8000) begin
+      @(posedge clk);
+      if (next_reconnect < reconnects && host_queue.size() < 2 &&
+          model.destination_state[next_reconnect] == DEST_IDLE &&
+          model.destination_output[next_reconnect].size() == 0) begin
+        remote_policy[next_reconnect] = REMOTE_ACK;
+        enqueue(next_reconnect);
+        next_reconnect++;
+      end
+    end
+    wait_idle(6000);
+    measure_flush = 1'b0;
+    $display("FIGURE storm512_descriptors_per_cycle %0.3f", real'(flush_outputs) / real'(flush_last - flush_first + 1));
+    $display("FIGURE storm512_start_ns %0d", edge_ns(start));
+    $display("FIGURE storm512_end_ns %0d", edge_ns(flush_last) + 1);
+    if (next_reconnect < reconnects) begin
+      fail($sformatf("storm over every destination: %0d of %0d reconnecting enqueues offered", next_reconnect,
+                     reconnects));
+    end
+    check_irq_status(3'b100, 3'b011);
   endtask
 
   // races that the specification leaves free (R1, R15) and tracker cases (second review 1 and 2)
