@@ -241,6 +241,13 @@ into the tracker, in round-robin order (transport, timeout, host, starting at tr
 rotating past each winner). A host enqueue also needs a free tracker entry, fewer than ``TRACKER_DEPTH - 4``
 host entries and a free-descriptor credit. The other two streams need only a free tracker entry.
 
+Each port stream lands in its port register and then, if the arbiter does not take it at once, in a buffer of
+two events. The stream's ready flop is set for the next cycle only if the buffer, after this cycle's arrival
+and grant, still leaves room for the event that the ready now high may bring in. A stream offered in every cycle
+therefore runs at one event per cycle while the arbiter takes it in every cycle, and holds at most two events
+otherwise. At the start of a burst on two streams the ports take two events in a cycle until the buffers fill,
+although the tracker receives only one.
+
 The tracker checks the new event against every valid entry in one cycle and records which older entries it must
 wait for. The oldest entry that waits on nothing and whose bank is free issues, one per cycle. Issue sends the
 context work to the context pipeline and the destination work to the chain manager, in the same cycle for an
@@ -1110,11 +1117,11 @@ The bench has twelve runs, under 40 seconds together. Their results are *planned
        of every destination's descriptors
      - R3
    * - ``workload`` (also ``storm``)
-     - From an idle, configured block, first the intake burst, then the flush storm over 64 destinations (8
-       descriptors each, every destination torn down while acknowledgments and new enqueues arrive), arms
-       during the storm, a refill and flush of the whole store, and last the flush storm over all 512
-       destinations (one descriptor each, torn down back to back while new enqueues connect). All 512
-       descriptors free at the end. Power workload.
+     - From an idle, configured block, first the intake window (see The intake figure), then the flush storm
+       over 64 destinations (8 descriptors each, every destination torn down while acknowledgments and new
+       enqueues arrive), arms during the storm, a refill and flush of the whole store, and last the flush storm
+       over all 512 destinations (one descriptor each, torn down back to back while new enqueues connect). All
+       512 descriptors free at the end. Power workload.
      - R6, R12
    * - ``races``
      - Timeout and enqueue to one destination in adjacent cycles, timeout against acknowledgment, all-older
@@ -1168,9 +1175,13 @@ The bench prints these figures, all from the ``workload`` run:
      - Definition
      - Goal
    * - ``FIGURE intake_events_per_cycle``
-     - From an idle, configured block, 24 events offered back to back on the host and transport streams.
-       Handshakes divided by the cycles from the first handshake to the last, both counted.
+     - From an idle block, the host and transport streams offered back to back while timeouts fire, with no
+       event able to leave the tracker. Events entering the tracker divided by the cycles from the first
+       entry until the tracker is full, both counted (see The intake figure)
      - at least 1.0
+   * - ``FIGURE intake_timeouts``
+     - Timeouts among the events counted by ``intake_events_per_cycle``
+     - at least 1
    * - ``FIGURE flush_descriptors_per_cycle``
      - In the flush storm over 64 destinations with ``cpl_ready`` and ``tx_ready`` held high, descriptors
        leaving on both streams divided by the cycles from the first of them to the last, both counted
@@ -1189,6 +1200,37 @@ The bench prints these figures, all from the ``workload`` run:
 Because both ends are counted, a figure of 1.0 means a transfer in every cycle with no gap. The storms also
 give the switching activity for the power and IR analysis, whose window can be set to either storm by the
 names of its window figures.
+
+The intake figure
+~~~~~~~~~~~~~~~~~
+
+The intake's limit is one event per cycle into the tracker. Its ports can take more for a few cycles, because
+of the buffers behind them, so a count of port handshakes overstates it. The earlier definition did, and read
+1.091 over 24 handshakes. The figure is therefore counted at the tracker's input, which the bench cannot see,
+so it derives the entries from what the ports show:
+
+- Port events. For a stream offered in every cycle, the ready rule under Data flow and pipeline fixes from the
+  stream's readies in two cycles in a row whether the intake moved one of its events into the tracker. The
+  bench fails the run on readies that no buffer of two events can give.
+- Timeouts. They enter without a handshake, and their number follows from the tracker's size. While the window
+  runs, ``conn_ready`` is low and four connect requests wait, so no enqueue, retryable error or timeout can
+  issue, and every event that enters stays. Once both streams are refused for good the tracker holds exactly
+  32 events, and those that the port streams do not account for are timeouts. COUNT 2 must have risen by that
+  number, or by up to two more that wait in the intake.
+- The window. The first entry is one cycle after the first handshake. The tracker is full at the last port
+  entry, or one cycle later when a timeout may have followed a transport event there.
+
+The figure is 32 divided by the cycles of that window. A cycle in which nothing entered makes the port entries
+span more than 32 cycles and lowers it. The bench cannot tell one idle cycle from a timeout entering right
+after the last port entry, so one idle cycle can hide that way.
+
+For timeouts to fire inside a window of about 32 cycles, every even context is connected with its deadline due
+at one time base tick, so that the sweep finds an expired deadline in each word it reads from that tick on. The
+run sets PRESCALE to 2,047 (a tick of 2,048 cycles) and TIMEOUT to 1, re-arms the even contexts just after a tick
+found from one of them, and takes the first reconnect request of the next tick as its reference. The window
+opens 16 cycles before the same point one tick later, so the first timeout reaches the intake about eight
+cycles into the window, after the port streams, and none reaches it before. The bench fails the run if no
+timeout entered or if one entered in the first two cycles of the window.
 
 The statement of work's power workload tears down every destination with full chains while connects arrive.
 The store holds 512 descriptors, so the only way to give each of the 512 destinations a chain is one

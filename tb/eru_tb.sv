@@ -994,33 +994,22 @@ module eru_tb;
     int     c;
     int     storm_first;
     longint storm_start;
+    bit [31:0] completions_before;
     longint fill_start;
     longint fill_end;
     longint fill_count;
     bit [31:0] value;
 
-    configure(3, 2047, 3);
     clear_irq();
+    intake_fill();
     for (int d = 0; d < 64; d++) remote_policy[d] = REMOTE_IGNORE;
 
-    // intake burst: 12 enqueues and 12 late answers back to back; the first 48 connects take contexts in order
+    // fill the store: 64 destinations x 8 descriptors, none acknowledged; the first 48 connects take contexts in
+    // order
     model.expect_lowest_contexts(48);
-    for (int i = 0; i < 12; i++) begin
-      enqueue(i);
-      send_event(make_event(4'h1, 300 + i, 8'h3F, 1'b0, 8'h00, 24'h0), -1, 0);
-    end
-    measure_intake = 1'b1;
-    wait_cycles(80);
-    measure_intake = 1'b0;
-    if (intake_handshakes != 24) begin
-      fail($sformatf("intake burst: %0d handshakes, expected 24", intake_handshakes));
-    end
-    $display("FIGURE intake_events_per_cycle %0.3f", real'(intake_handshakes) / real'(intake_last - intake_first + 1));
-
-    // fill the store: 64 destinations x 8 descriptors, none acknowledged
     for (int k = 0; k < 8; k++) begin
       for (int d = 0; d < 64; d++) begin
-        if (k > 0 || d >= 12) enqueue(d);
+        enqueue(d);
       end
     end
     fill_count = host_accepts;
@@ -1046,6 +1035,7 @@ module eru_tb;
     end
 
     // storm: every destination torn down, late answers, new enqueues and acknowledgments
+    apb_read(ADDR_COUNT + 4 * COUNT_COMPLETIONS, completions_before);
     measure_flush = 1'b1;
     storm_start = now;
     for (int d = 0; d < 64; d++) begin
@@ -1092,16 +1082,278 @@ module eru_tb;
     wait_idle(6000);
     check_counters();
     apb_read(ADDR_COUNT + 4 * COUNT_COMPLETIONS, value);
-    if (value != 32'd1024) begin
-      fail($sformatf("COUNT 6 reads %0d after two full flushes, expected 1024", value));
+    if (value != completions_before + 32'd1024) begin
+      fail($sformatf("COUNT 6 rose by %0d over two full flushes, expected 1024", value - completions_before));
     end
 
     flush_storm_all(64);
     check_counters();
     apb_read(ADDR_COUNT + 4 * COUNT_COMPLETIONS, value);
-    if (value != 32'd1536) begin
-      fail($sformatf("COUNT 6 reads %0d after three full flushes, expected 1536", value));
+    if (value != completions_before + 32'd1536) begin
+      fail($sformatf("COUNT 6 rose by %0d over three full flushes, expected 1536", value - completions_before));
     end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // intake from an idle block until the tracker is full
+
+  localparam int INTAKE_WINDOW = 96;
+  localparam int INTAKE_HELPERS = 40;
+  localparam int TRACKER_ENTRIES = 32;
+
+  // readies and valids of the host and transport streams in each cycle of the window
+  bit intake_host_ready [INTAKE_WINDOW];
+  bit intake_tev_ready [INTAKE_WINDOW];
+  bit intake_host_valid [INTAKE_WINDOW];
+  bit intake_tev_valid [INTAKE_WINDOW];
+
+  // A stream's buffer holds two events behind its port register, and its ready for the next cycle stays high
+  // only while the buffer, after this cycle's arrival and grant, leaves room for the event that may still arrive
+  // behind a ready that is high now (specification, Figures). So the readies that a stream offered in two
+  // cycles in a row tell whether the intake moved one of its events into the tracker between them. Gives the
+  // number of events moved, with grant[j] set at the edge that ends sample j, or -1 for readies that no such
+  // buffer can give. The stream must be offered in every cycle.
+  function automatic int intake_grants(input bit ready [INTAKE_WINDOW], input bit valid [INTAKE_WINDOW],
+                                       output int grant [INTAKE_WINDOW]);
+    int held;
+    int count;
+    held = 0;
+    count = 0;
+    for (int k = 0; k < INTAKE_WINDOW; k++) grant[k] = 0;
+    for (int j = 1; j < INTAKE_WINDOW; j++) begin
+      if (j >= 2 && valid[j - 2] && ready[j - 2]) held++;
+      if (ready[j - 1]) begin
+        if (held > 1) return -1;
+        if (ready[j]) begin
+          grant[j] = held;
+          held = 0;
+        end else if (held == 0) begin
+          return -1;
+        end
+      end else begin
+        if (held != 2) return -1;
+        if (ready[j]) begin
+          grant[j] = 1;
+          held = 1;
+        end
+      end
+      count += grant[j];
+    end
+    return count;
+  endfunction
+
+  // every even context's retry count moved past its base, the timeouts of one tick
+  task automatic wait_wave(input int base [CONTEXTS], input longint limit, output int changed);
+    do begin
+      @(posedge clk);
+      changed = 0;
+      for (int d = 0; d < DESTINATIONS; d += 2) begin
+        if (model.context_retry[d] != base[d]) changed++;
+      end
+    end while (changed < DESTINATIONS / 2 && now < limit);
+  endtask
+
+  // destinations of the intake phase
+  function automatic int helper_dest(int i);
+    return 2 * i + 1;
+  endfunction
+
+  // Every even context connecting with a deadline due at one time base tick, so that when that tick comes the
+  // sweep finds an expired deadline in every word it reads. The host and transport streams are then offered
+  // back to back into an empty tracker just before such a tick, while conn_ready is low and four connect
+  // requests wait, so that no enqueue, retryable error or timeout can issue and every event stays in the
+  // tracker until it is full.
+  task automatic intake_fill();
+    int        c;
+    int        base [CONTEXTS];
+    int        changed;
+    int        host_grant [INTAKE_WINDOW];
+    int        tev_grant [INTAKE_WINDOW];
+    int        host_entries;
+    int        tev_entries;
+    int        timeouts;
+    int        first_entry;
+    int        last_port;
+    int        last_kind;
+    int        span;
+    int        first_gap;
+    longint    probe_seen;
+    longint    wave_seen;
+    longint    window_start;
+    bit [31:0] timeouts_before;
+    bit [31:0] timeouts_after;
+    real       figure;
+
+    // all 512 contexts taken in order, then the odd ones freed
+    configure(3, 2047, 15);
+    model.expect_lowest_contexts(CONTEXTS);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      remote_policy[d] = REMOTE_IGNORE;
+      enqueue(d);
+    end
+    wait_host_drained(8000);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      wait_connected_context(d, c);
+    end
+    for (int d = 1; d < DESTINATIONS; d += 2) begin
+      send_error(model.destination_context[d], 1'b0, 8'h0D, 0);
+    end
+    wait_idle(4000);
+
+    // connected contexts for the transport stream's retryable errors
+    for (int i = 0; i < INTAKE_HELPERS; i++) begin
+      remote_policy[helper_dest(i)] = REMOTE_ACK;
+      enqueue(helper_dest(i));
+    end
+    wait_idle(3000);
+
+    // ticks of 2,048 cycles, deadlines one tick ahead; the old deadlines now lie thousands of ticks away
+    configure(2047, 1, 15);
+
+    // one context reconnected, to find a tick from its timeout
+    base[0] = model.context_retry[0];
+    send_error(model.destination_context[0], 1'b1, 8'h2A, 0);
+    while (model.context_retry[0] < base[0] + 2 && now < 60000) @(posedge clk);
+    probe_seen = now;
+
+    // the rest re-armed after that tick, all due at the next
+    for (int d = 2; d < DESTINATIONS; d += 2) begin
+      send_error(model.destination_context[d], 1'b1, 8'h2B, 0);
+    end
+    wait_idle(3000);
+    if (now > probe_seen + 1400) begin
+      fail($sformatf("intake: re-arming took %0d cycles, past the next tick", now - probe_seen));
+    end
+
+    // the tick: every even context times out, the first reconnect request marks it
+    for (int d = 0; d < DESTINATIONS; d += 2) base[d] = model.context_retry[d];
+    wave_seen = -1;
+    while (wave_seen < 0 && now < probe_seen + 3000) begin
+      @(posedge clk);
+      for (int d = 0; d < DESTINATIONS; d += 2) begin
+        if (model.context_retry[d] != base[d]) wave_seen = now;
+      end
+    end
+    if (wave_seen < 0) begin
+      fail("intake: no timeout at the tick after the re-arming");
+      return;
+    end
+    wait_wave(base, wave_seen + 2000, changed);
+    if (changed != DESTINATIONS / 2) begin
+      fail($sformatf("intake: %0d of 256 even contexts timed out at one tick", changed));
+    end
+    wait_idle(1000);
+
+    // The first timeout of the next tick reaches the intake about ten cycles before its reconnect request
+    // would; the window opens sixteen cycles before that request's time.
+    window_start = wave_seen + 2048 - 16;
+    wait_until(window_start - 300);
+    apb_read(ADDR_COUNT + 4 * COUNT_TIMEOUTS, timeouts_before);
+
+    // four connect requests waiting: the connect queue leaves no room
+    conn_ready_percent = 0;
+    for (int d = 81; d < 89; d += 2) begin
+      remote_policy[d] = REMOTE_ACK;
+      enqueue(d);
+    end
+    wait_host_drained(100);
+    if (now > window_start - 40) begin
+      fail("intake: hold not set up before the window");
+    end
+    wait_until(window_start - 1);
+
+    // both streams back to back from the next edge
+    for (int d = 0; d < DESTINATIONS; d += 2) base[d] = model.context_retry[d];
+    for (int d = 89; d < 89 + 2 * INTAKE_HELPERS; d += 2) begin
+      remote_policy[d] = REMOTE_ACK;
+      enqueue(d);
+    end
+    for (int i = 0; i < INTAKE_HELPERS; i++) begin
+      send_error(model.destination_context[helper_dest(i)], 1'b1, 8'h2C, 0);
+    end
+    for (int k = 0; k < INTAKE_WINDOW; k++) begin
+      #(0.2);
+      intake_host_ready[k] = (host_ready === 1'b1);
+      intake_tev_ready[k] = (tev_ready === 1'b1);
+      intake_host_valid[k] = (host_valid === 1'b1);
+      intake_tev_valid[k] = (tev_valid === 1'b1);
+      @(posedge clk);
+    end
+    apb_read(ADDR_COUNT + 4 * COUNT_TIMEOUTS, timeouts_after);
+
+    // settings for what follows, applied before the held connects and timeouts re-arm
+    apb_write(ADDR_TIMEOUT, 32'd2047);
+    apb_write(ADDR_PRESCALE, 32'd3);
+    wait_cycles(100);
+    model.configure(registers.prescale, registers.timeout, registers.max_retry, model.epoch);
+    conn_ready_percent = 100;
+    wait_wave(base, now + 4000, changed);
+    if (changed != DESTINATIONS / 2) begin
+      fail($sformatf("intake: %0d of 256 even contexts timed out at the tick of the window", changed));
+    end
+    wait_idle(4000);
+
+    // everything torn down
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      if (model.destination_state[d] != DEST_IDLE && model.destination_context[d] >= 0) begin
+        send_error(model.destination_context[d], 1'b0, 8'h0E, 0);
+      end
+    end
+    wait_idle(6000);
+
+    // entries of each stream, the first entry and the last port entry
+    host_entries = intake_grants(intake_host_ready, intake_host_valid, host_grant);
+    tev_entries = intake_grants(intake_tev_ready, intake_tev_valid, tev_grant);
+    if (host_entries < 0 || tev_entries < 0) begin
+      fail("intake: readies that no buffer of two events can give");
+      return;
+    end
+    for (int k = 0; k < INTAKE_WINDOW; k++) begin
+      if (!intake_host_valid[k] || !intake_tev_valid[k]) begin
+        fail($sformatf("intake: a stream not offered in cycle %0d of the window", k));
+      end
+      if (k >= INTAKE_WINDOW - 40 && (intake_host_ready[k] || intake_tev_ready[k])) begin
+        fail($sformatf("intake: a stream taken again in cycle %0d, with the tracker full", k));
+      end
+    end
+    first_entry = 2;
+    last_port = -1;
+    last_kind = 0;
+    first_gap = -1;
+    for (int k = 2; k < INTAKE_WINDOW; k++) begin
+      if (host_grant[k] + tev_grant[k] > 1) begin
+        fail($sformatf("intake: two port events enter in cycle %0d", k));
+      end
+      if (host_grant[k] + tev_grant[k] == 1) begin
+        last_port = k;
+        last_kind = tev_grant[k];
+      end
+    end
+    for (int k = 2; k <= last_port; k++) begin
+      if (host_grant[k] + tev_grant[k] == 0 && first_gap < 0) first_gap = k;
+    end
+    timeouts = TRACKER_ENTRIES - host_entries - tev_entries;
+    span = last_port - first_entry + 1;
+    $display("intake: %0d host and %0d transport events and %0d timeouts entered, port entries over %0d cycles, first cycle without a port entry %0d, COUNT 2 went from %0d to %0d",
+             host_entries, tev_entries, timeouts, span, first_gap, timeouts_before, timeouts_after);
+    if (timeouts < 1) begin
+      fail("intake: no timeout entered the tracker in the window");
+    end
+    if (span < TRACKER_ENTRIES - 1 || (span == TRACKER_ENTRIES - 1 && last_kind != 1)) begin
+      fail($sformatf("intake: %0d timeouts cannot have entered around %0d port entries in %0d cycles", timeouts,
+                     host_entries + tev_entries, span));
+    end
+    if (first_gap >= 0 && first_gap < 4) begin
+      fail($sformatf("intake: a timeout entered in cycle %0d, too early to be of the tick", first_gap));
+    end
+    if (timeouts_after - timeouts_before < timeouts || timeouts_after - timeouts_before > timeouts + 2) begin
+      fail($sformatf("intake: COUNT 2 rose by %0d, expected %0d to %0d timeouts", timeouts_after - timeouts_before,
+                     timeouts, timeouts + 2));
+    end
+    figure = real'(TRACKER_ENTRIES) / real'(span > TRACKER_ENTRIES ? span : TRACKER_ENTRIES);
+    $display("FIGURE intake_events_per_cycle %0.3f", figure);
+    $display("FIGURE intake_timeouts %0d", timeouts);
+    configure(3, 2047, 3);
   endtask
 
   // time of the rising edge at which the bench samples cycle n
