@@ -581,8 +581,62 @@ reads a deadline as expired for 4,096 ticks after its time, and as future for th
   longer than that, for instance by a completion stream stalled for that long, makes a deadline read as
   future again. It then fires one wrap (8,192 ticks) late and is never lost.
 
-With the reset values (PRESCALE 99, TIMEOUT 1000) a tick is 100 cycles (106.7 ns) and a connect times out
-after 106.7 us, plus at most one tick and one pass (about 1.2 us).
+With the reset values (PRESCALE 99, TIMEOUT 1000) a tick is 100 cycles (106.7 ns) and, with the block otherwise
+idle, a connect times out after 106.7 us, plus at most one tick and one pass (about 1.2 us).
+
+Worst-case latency
+------------------
+
+We count a timeout's latency from its connect or reconnect request at the connect port to its effect at the
+ports, which is the reconnect request that it causes or the first descriptor of its flush, with status 8'hF0.
+The nominal part is TIMEOUT ticks of PRESCALE + 1 cycles. The rest is bounded below with every output stream
+ready, because a stalled stream can hold the tracker full for as long as it stalls, and with a transport that
+answers each connect request at most once.
+
+.. list-table:: Latency beyond TIMEOUT ticks, worst case
+   :header-rows: 1
+   :widths: 22 63 15
+
+   * - Step
+     - Worst case
+     - Cycles
+   * - Arm
+     - The arm queue full, with three arms ahead. One arm is taken per four-cycle frame, and the deadline is
+       formed two cycles after its read.
+     - 18
+   * - First read of the word
+     - One pass at the sweep's minimum share, with the arm queue taking every second read slot
+     - 1,024
+   * - Timeout queue full
+     - The intake takes no timeout while the tracker is full. The tracker then drains at the pace of the arm
+       queue, one operation that may connect per four cycles, of which at most 512 can be ahead (one connect,
+       reconnect or timeout per context), and of the walker, one descriptor per cycle for at most 512
+     - 2,048 + 512
+   * - Next read of the word
+     - One more pass
+     - 1,024
+   * - Intake, tracker, output
+     - At most eleven events ahead at the intake, the context read and write-back, the connect queue
+     - 40
+   * - Flush
+     - For a timeout that tears down, the walks queued ahead of its own, at most 512 descriptors
+     - 512
+   * - Total
+     -
+     - 5,178
+
+A timeout therefore takes effect at most TIMEOUT x (PRESCALE + 1) + 5,178 cycles after its request. With
+PRESCALE at its minimum of 3 the extra part is 1,295 ticks, well inside the 3,840 ticks that the comparison
+leaves after one pass (above), and with a larger PRESCALE it is fewer ticks. With TIMEOUT at 2,047 and PRESCALE
+at 3 the bound is 8,188 + 5,178 = 13,366 cycles.
+
+The ``sweeper`` run checks every timeout against this bound and drives its conditions: all 512 contexts
+connecting with TIMEOUT 2,047 and PRESCALE 3, then 256 retryable errors for the later half arriving back to
+back as the earlier half's deadlines expire. The 512 reconnects then compete for the arm queue, which stays
+full, the sweep runs at its minimum share and the tracker fills with work waiting for arms. The bound is loose.
+The slowest of those 256 timeouts took effect 1,886 cycles after its nominal time, and the slowest of the whole
+run about 2,300 cycles, in its first part with 120 connections, half of them timing out and the rest dropping
+their timeouts (run ``bench-workload``).
 
 Memories and their access budget
 ================================
@@ -1137,7 +1191,8 @@ The bench has twelve runs, under 40 seconds together. Their results are *planned
      - R14
    * - ``sweeper``
      - PRESCALE at 3, short timeouts that must fire on time while arms arrive, full timeout queue, pass-length
-       assertion
+       assertion, and the worst case of Timeout sweeper (Worst-case latency), every timeout checked against its
+       bound
      - R6
    * - ``retry``
      - Retryable errors up to MAX_RETRY, retries used up, MAX_RETRY 0, timeouts with retries left and used up
@@ -1153,7 +1208,9 @@ The bench has twelve runs, under 40 seconds together. Their results are *planned
      - R4, C5
    * - ``secded``
      - Single and double errors in each of the eight 256x64 macros through ERRINJ, walk replay on a corrected
-       pointer, interrupt causes and counters
+       pointer, a double error in a next pointer that the walk reads, single and double errors in a free-list
+       link that a pop reads, interrupt causes and counters, and a new ERRINJ write swept across the use of an
+       armed injection, each outcome checked against the interface
      -
    * - ``registers``
      - Reset values, read-only and unmapped addresses, the ``apb_pslverr`` cases, IRQ_STATUS set against clear,

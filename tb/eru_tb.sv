@@ -1698,8 +1698,15 @@ module eru_tb;
     check_counters();
   endtask
 
-  // timeouts on time while arms arrive (R6)
+  // Latest timeout, as derived in the specification (Timeout sweeper, Worst-case latency): cycles after the
+  // connect or reconnect request and TIMEOUT ticks, for the arm queue full, one pass at the sweep's minimum
+  // share, the work of all 512 contexts at one arm per four cycles and all 512 descriptors walked ahead of it,
+  // another pass, and the intake, tracker and output path.
+  localparam int TIMEOUT_LATE_BOUND = 18 + 1024 + 4 * 512 + 512 + 1024 + 40 + 512;
+
+  // timeouts on time while arms arrive (R6), every one within the derived bound
   task automatic run_sweeper();
+    model.timeout_slack = TIMEOUT_LATE_BOUND - SWEEP_PASS_CYCLES - 4;
     arm_queue_from_idle();
     configure(3, 100, 2);
     remote_delay_min = 4;
@@ -1733,6 +1740,97 @@ module eru_tb;
     wait_idle(6000);
     check_counters();
     arm_queue_burst();
+    timeout_worst_case();
+  endtask
+
+  // Every context connecting with TIMEOUT at 2,047 and PRESCALE at 3. Just before the lower half's deadlines
+  // expire, retryable errors for the upper half (whose deadlines were moved well past) arrive back to back, so
+  // that 512 reconnects compete for the arm queue: the queue stays full, the sweep keeps its minimum share, and
+  // the tracker fills with work that waits for arms. Every timeout of the lower half must take effect within
+  // the derived bound, which the model checks.
+  task automatic timeout_worst_case();
+    int     c;
+    longint due [CONTEXTS];
+    int     retry_before [CONTEXTS];
+    int     late;
+    int     late_max;
+    int     late_context;
+    int     seen;
+    longint first_due;
+
+    // every context free first
+    watchdog_cycles = 90000;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      if (model.destination_state[d] != DEST_IDLE && model.destination_context[d] >= 0) begin
+        send_error(model.destination_context[d], 1'b0, 8'h30, 0);
+      end
+    end
+    wait_idle(4000);
+    configure(3, 2047, 15);
+    model.expect_lowest_contexts(CONTEXTS);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      remote_policy[d] = REMOTE_IGNORE;
+      enqueue(d);
+    end
+    wait_host_drained(8000);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      wait_connected_context(d, c);
+    end
+    first_due = model.context_arm_late[model.destination_context[0]] + model.context_timeout_cycles[0];
+
+    // the upper half re-armed once, so that its deadlines lie well past the lower half's
+    wait_until(first_due - 4500);
+    for (int d = 256; d < DESTINATIONS; d++) begin
+      send_error(model.destination_context[d], 1'b1, 8'h31, 0);
+    end
+    wait_idle(4000);
+
+    // the lower half's deadlines, and the upper half's reconnects arriving as they expire
+    for (int d = 0; d < 256; d++) begin
+      c = model.destination_context[d];
+      due[c] = model.context_arm_late[c] + model.context_timeout_cycles[c];
+      retry_before[c] = model.context_retry[c];
+    end
+    wait_until(first_due - 60);
+    for (int d = 256; d < DESTINATIONS; d++) begin
+      send_error(model.destination_context[d], 1'b1, 8'h32, 0);
+    end
+    late_max = 0;
+    late_context = -1;
+    seen = 0;
+    while (seen < 256 && now < first_due + 9000) begin
+      @(posedge clk);
+      seen = 0;
+      for (int d = 0; d < 256; d++) begin
+        c = model.destination_context[d];
+        if (model.context_retry[c] != retry_before[c]) begin
+          seen++;
+          if (due[c] >= 0) begin
+            late = int'(now - due[c]);
+            if (late > late_max) begin
+              late_max = late;
+              late_context = c;
+            end
+            due[c] = -1;
+          end
+        end
+      end
+    end
+    if (seen < 256) begin
+      fail($sformatf("worst case: %0d of 256 timeouts seen", seen));
+    end
+    $display("sweeper: slowest of 256 timeouts took effect %0d cycles after its deadline (context %0d), bound %0d",
+             late_max, late_context, TIMEOUT_LATE_BOUND);
+    wait_idle(6000);
+
+    // every context torn down while no deadline is near
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      if (model.destination_state[d] != DEST_IDLE && model.destination_context[d] >= 0) begin
+        send_error(model.destination_context[d], 1'b0, 8'h33, 0);
+      end
+    end
+    wait_idle(6000);
+    check_counters();
   endtask
 
   // Four retryable errors wait in the tracker while conn_ready is low and the connect queue is full. When it
@@ -2522,6 +2620,188 @@ module eru_tb;
     // an armed injection cancelled, and one moved to another macro before its use
     injection_cancelled(2, 300);
     injection_rearmed(1, 3, 310);
+    check_counters();
+
+    // next pointers met by a walk and by a free-list pop, and a new ERRINJ write crossing an injection's use
+    watchdog_cycles = 90000;
+    pointer_double_in_walk(320);
+    pointer_in_pop(330, 1'b0);
+    pointer_in_pop(340, 1'b1);
+    injection_crossing(400);
+  endtask
+
+  // A double error in a next pointer that a walk reads. From a fresh free list the chain of destination d
+  // takes slots 0 (bank 0) and 1 (bank 1), and linking slot 1 rewrites the high word of slot 0, the first
+  // write to macro 5 after the arming. The walk must stop on that pointer: COUNT 9 and the uncorrectable cause
+  // rise, COUNT 8 does not, and no word that the block does not hold leaves.
+  task automatic pointer_double_in_walk(int d);
+    int        c;
+    bit [31:0] value;
+    core_reset_pulse(30, 0.4, 0.6);
+    clear_irq();
+    remote_policy[d] = REMOTE_IGNORE;
+    enqueue(d);
+    wait_connected_context(d, c);
+    wait_cycles(30);
+    arm_injection(5, 2, 11, 1'b1);
+    enqueue(d);
+    wait_host_drained(100);
+    wait_cycles(30);
+    expect_injection_used(5);
+    send_ack(c, 0);
+    wait_cycles(300);
+    apb_read(ADDR_COUNT + 4 * COUNT_UNCORRECTABLE, value);
+    if (value != 32'd1) begin
+      fail($sformatf("COUNT 9 reads %0d after a double error in a next pointer read by the walk, expected 1", value));
+    end
+    apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, value);
+    if (value != 32'd0) begin
+      fail($sformatf("COUNT 8 reads %0d after a double error in a next pointer, expected 0", value));
+    end
+    check_irq_status(3'b001, 3'b010);
+    clear_irq();
+    core_reset_pulse(30, 0.6, 0.3);
+  endtask
+
+  // An error in a free-list link that a pop's prefetch reads. From a fresh free list the chain of destination d
+  // takes slots 0 and 1; its walk returns it to the free list with one write of slot 1's high word (macro 7)
+  // whose next pointer is the old free head. The free head is then slot 0, whose next pointer the walk gave, so
+  // the next enqueue pops slot 0 and prefetches slot 1's high word. A single error is corrected, counted in
+  // COUNT 8 with its cause, and every later enqueue still gets a slot of its own. A double error is counted in
+  // COUNT 9 with its cause, after which the block's state is not trusted until a core reset.
+  task automatic pointer_in_pop(int d, bit double);
+    int        c;
+    bit [31:0] value;
+    core_reset_pulse(30, 0.35, 0.55);
+    clear_irq();
+    remote_policy[d] = REMOTE_IGNORE;
+    enqueue(d);
+    enqueue(d);
+    wait_connected_context(d, c);
+    wait_host_drained(100);
+    wait_cycles(30);
+    arm_injection(7, 4, 10, double);
+    remote_policy[d] = REMOTE_ACK;
+    send_ack(c, 0);
+    wait_idle(500);
+    expect_injection_used(7);
+    apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, value);
+    if (value != 32'd0) begin
+      fail($sformatf("COUNT 8 reads %0d before the pop that reads the flipped link, expected 0", value));
+    end
+
+    // the pop of slot 0 prefetches slot 1's link
+    remote_policy[d + 1] = REMOTE_ACK;
+    enqueue(d + 1);
+    if (!double) begin
+      for (int k = 0; k < 6; k++) enqueue(d + 1);
+      wait_idle(1000);
+      model.count[COUNT_CORRECTED]++;
+      check_counters();
+      check_irq_status(3'b010, 3'b101);
+    end else begin
+      wait_cycles(300);
+      apb_read(ADDR_COUNT + 4 * COUNT_UNCORRECTABLE, value);
+      if (value != 32'd1) begin
+        fail($sformatf("COUNT 9 reads %0d after a double error in a free-list link, expected 1", value));
+      end
+      apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, value);
+      if (value != 32'd0) begin
+        fail($sformatf("COUNT 8 reads %0d after a double error in a free-list link, expected 0", value));
+      end
+      check_irq_status(3'b001, 3'b010);
+    end
+    clear_irq();
+    core_reset_pulse(30, 0.5, 0.45);
+  endtask
+
+  // A new ERRINJ write while an armed injection is used. Injection A flips a bit of context macro 0, and the
+  // write of injection B, for context macro 2, is made while a connect writes a context of bank 0 at offsets
+  // swept over the cycles in which B reaches the core. The interface allows two outcomes. Either B takes
+  // effect first, so the bank 0 word is clean, the arm bit stays set and the next write to macro 2 takes B's
+  // flip; or A is used first, so the bank 0 word is flipped, the arm bit clears and macro 2 is never flipped.
+  // Each trial is checked against that set, and both outcomes must be seen over the sweep.
+  task automatic injection_crossing(int first_dest);
+    int        c;
+    int        d;
+    int        filler;
+    int        seen [2];
+    bit        armed;
+    bit        flipped;
+    bit [31:0] value;
+    bit [31:0] corrected_before;
+    seen = '{0, 0};
+    d = first_dest;
+    filler = first_dest + 60;
+    for (int offset = 2; offset < 16; offset++) begin
+      context_bank_ready(0, filler);
+      filler++;
+      arm_injection(0, 7, 0, 1'b0);
+      apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, corrected_before);
+      remote_policy[d] = REMOTE_ACK;
+      fork
+        apb_write(ADDR_ERRINJ, errinj_value(2, 9, 0, 1'b0));
+        begin
+          wait (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pwrite === 1'b1 && apb_paddr == ADDR_ERRINJ);
+          @(posedge clk);
+          wait_cycles(offset);
+          enqueue(d);
+        end
+      join
+      wait_connected_context(d, c);
+      if (c % 2 != 0) begin
+        fail($sformatf("crossing: context %0d not in bank 0", c));
+      end
+      wait_idle(1000);
+      apb_read(ADDR_ERRINJ, value);
+      armed = value[0];
+      apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, value);
+      flipped = (value != corrected_before);
+      if (value - corrected_before > 1) begin
+        fail($sformatf("crossing at offset %0d: COUNT 8 rose by %0d", offset, value - corrected_before));
+      end
+      if (flipped == armed) begin
+        fail($sformatf("crossing at offset %0d: bank 0 word %s and arm bit %0d, which the interface does not allow",
+                       offset, flipped ? "flipped" : "clean", armed));
+      end
+      if (flipped) model.count[COUNT_CORRECTED]++;
+      seen[flipped]++;
+      $display("crossing at offset %0d: %s", offset, flipped ? "injection A used first" : "write B first, A replaced");
+      d++;
+
+      // B applies to the next write to macro 2 only if it was not overtaken
+      context_bank_ready(1, filler);
+      filler++;
+      remote_policy[d] = REMOTE_ACK;
+      enqueue(d);
+      wait_connected_context(d, c);
+      if (c % 2 != 1) begin
+        fail($sformatf("crossing: context %0d not in bank 1", c));
+      end
+      wait_idle(1000);
+      if (!flipped) begin
+        expect_injection_used(2);
+        model.count[COUNT_CORRECTED]++;
+      end
+      apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, value);
+      if (value != model.count[COUNT_CORRECTED]) begin
+        fail($sformatf("crossing at offset %0d: %s, and then macro 2 %s (COUNT 8 %0d, expected %0d), which the interface does not allow",
+                       offset, flipped ? "injection A used first with the arm bit cleared" : "write B first",
+                       value > model.count[COUNT_CORRECTED] ? "took B's flip" : "stayed clean", value,
+                       model.count[COUNT_CORRECTED]));
+        model.count[COUNT_CORRECTED] = value;
+      end
+      apb_read(ADDR_ERRINJ, value);
+      if (value[0] != 1'b0) begin
+        fail($sformatf("crossing at offset %0d: ERRINJ %h still armed after a write to macro 2", offset, value));
+      end
+      clear_irq();
+      d++;
+    end
+    $display("crossing: %0d trials with A used first, %0d with B first", seen[1], seen[0]);
+    if (seen[0] == 0 || seen[1] == 0) begin
+      fail("crossing: the sweep did not give both orders");
+    end
     check_counters();
   endtask
 
