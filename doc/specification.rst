@@ -1508,13 +1508,19 @@ The figures below name the run that made them. Runs are recorded in the project'
      - +5.9 ps (shift and capture FF) in run ``signoff-5``
    * - ``FIGURE intake_events_per_cycle``
      - at least 1.0
-     - 1.091 (``workload``)
+     - 1.000, with 8 timeouts among the 32 events (run ``bench-workload``)
    * - ``FIGURE flush_descriptors_per_cycle``
      - at least 1.0
-     - 1.000 (``workload``)
+     - 1.000 (run ``bench-workload``)
    * - ``FIGURE enqueue_sustained_per_cycle``
      - about 0.25 in the storm (derived)
-     - 0.323 (``workload``)
+     - 0.259 (run ``bench-workload``)
+   * - ``FIGURE storm512_descriptors_per_cycle``
+     - reported
+     - 0.456 (run ``bench-workload``)
+   * - Timeout latency beyond TIMEOUT ticks
+     - at most 5,178 cycles (derived)
+     - 1,886 in the driven worst case, about 2,300 over the ``sweeper`` run (run ``bench-workload``)
    * - Message model
      - no error, no deadlock
      - no error, 11,622,928 states (``make model``)
