@@ -122,9 +122,9 @@ every timeout to that bound and adds its worst case: all 512 contexts connecting
 
 The slowest timeout of the whole run came in its first part, about 2,300 cycles after its nominal time (2,304 in
 an instrumented local copy of the model, four-state simulator), where the old allowance of TIMEOUT ticks plus
-2,308 cycles had left it only a few cycles (4 in that copy). With a bound of 1,800 cycles in a local copy the run failed
-(``context 26 did not time out by cycle 5592``). The bound holds, so nothing points at the RTL. It is loose, and
-the model's default allowance, which the other runs keep, is below it.
+2,308 cycles had left it only a few cycles (4 in that copy). With a bound of 1,800 cycles in a local copy the
+run failed (``context 26 did not time out by cycle 5592``). The bound holds, so nothing points at the RTL. It is
+loose, and the model's default allowance, which the other runs keep, is below it.
 
 Sign-off checks
 ===============

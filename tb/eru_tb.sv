@@ -1334,8 +1334,9 @@ module eru_tb;
     end
     timeouts = TRACKER_ENTRIES - host_entries - tev_entries;
     span = last_port - first_entry + 1;
-    $display("intake: %0d host and %0d transport events and %0d timeouts entered, port entries over %0d cycles, first cycle without a port entry %0d, COUNT 2 went from %0d to %0d",
-             host_entries, tev_entries, timeouts, span, first_gap, timeouts_before, timeouts_after);
+    $display("%s", $sformatf({"intake: %0d host and %0d transport events and %0d timeouts entered, port entries ",
+                              "over %0d cycles, first cycle without a port entry %0d, COUNT 2 went from %0d to %0d"},
+                             host_entries, tev_entries, timeouts, span, first_gap, timeouts_before, timeouts_after));
     if (timeouts < 1) begin
       fail("intake: no timeout entered the tracker in the window");
     end
@@ -1412,7 +1413,8 @@ module eru_tb;
     remote_delay_min = 2;
     remote_delay_max = 10;
     next_reconnect = 0;
-    while ((model.count[COUNT_COMPLETIONS] < completions_due || next_reconnect < reconnects) && now < start + 8000) begin
+    while ((model.count[COUNT_COMPLETIONS] < completions_due || next_reconnect < reconnects) &&
+           now < start + 8000) begin
       @(posedge clk);
       if (next_reconnect < reconnects && host_queue.size() < 2 &&
           model.destination_state[next_reconnect] == DEST_IDLE &&
@@ -2785,7 +2787,8 @@ module eru_tb;
       end
       apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, value);
       if (value != model.count[COUNT_CORRECTED]) begin
-        fail($sformatf("crossing at offset %0d: %s, and then macro 2 %s (COUNT 8 %0d, expected %0d), which the interface does not allow",
+        fail($sformatf({"crossing at offset %0d: %s, and then macro 2 %s (COUNT 8 %0d, expected %0d), ",
+                        "which the interface does not allow"},
                        offset, flipped ? "injection A used first with the arm bit cleared" : "write B first",
                        value > model.count[COUNT_CORRECTED] ? "took B's flip" : "stayed clean", value,
                        model.count[COUNT_CORRECTED]));
