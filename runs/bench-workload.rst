@@ -2,7 +2,8 @@
 Bench: flush storms, intake figure and bench gaps
 =====================================================
 
-Run ``bench-workload`` covers the bench commits 4f0d996, 1f0203d and d1d72b8 on the frozen RTL (5ef5931). Each
+Run ``bench-workload`` covers the bench commits 4f0d996, 1f0203d, d1d72b8 and c68d891 to 6cd4c5a on the frozen
+RTL (5ef5931). Each
 run was simulated in Verilator, as sign-off builds it, and in the simulator's four-state mode. Then
 ``signoff run signoff/eru.toml --only lock,design,bench,mutants,coverage -j 3`` ran in the working copy
 (``build/signoff_function``, 4 minutes). Gate-level runs, power and IR were not run.
@@ -44,8 +45,8 @@ intake's ready rule, and the timeouts from the tracker's 32 entries, checked aga
 window and the one case that the bench cannot resolve are in the specification (Verification, The intake
 figure)::
 
-    intake: 12 host and 12 transport events and 8 timeouts entered, port entries over 32 cycles, first cycle
-            without a port entry 11, COUNT 2 went from 257 to 267
+    intake: 12 host and 12 transport events and 8 timeouts entered, port entries over 32 cycles,
+    intake: first cycle without a port entry 11, COUNT 2 went from 257 to 267
     FIGURE intake_events_per_cycle 1.000
     FIGURE intake_timeouts 8
 
@@ -108,7 +109,7 @@ still applied to the next write to macro 2, while the interface says that it is 
 The cause is in the register block. The core loads B's fields with its arm bit, while A's use, reported just
 before, clears bit 0 of the APB register, which by then holds B. B is then armed in the core with the arm bit
 reading 0. The RTL was not changed. The failing case stays in the ``secded`` run and is listed in
-``tb/pending``.
+``signoff/pending``.
 
 Timeout latency
 ---------------
@@ -137,8 +138,9 @@ With the ``secded`` run failing, sign-off can judge neither coverage nor mutants
     ERROR mutants      0 of 1 items passed
             error run: with no mutant on, run test=secded of eru_tb does not pass ...
 
-For their figures we ran the same checks once more on a copy of the same commit in which the failing crossing
-check prints its message instead of failing (``build/signoff_diag``, 10 minutes):
+For their figures we ran the same checks once more on a copy of commit d1d72b8 in which the failing crossing
+check prints its message instead of failing (``build/signoff_diag``, 10 minutes). Later commits changed only
+messages and documents.
 
 .. list-table::
    :header-rows: 1
