@@ -2,11 +2,10 @@
 Bench: flush storms, intake figure and bench gaps
 =====================================================
 
-Run ``bench-workload`` covers the bench commits 4f0d996, 1f0203d, d1d72b8 and c68d891 to 6cd4c5a on the frozen
-RTL (5ef5931). Each
-run was simulated in Verilator, as sign-off builds it, and in the simulator's four-state mode. Then
-``signoff run signoff/eru.toml --only lock,design,bench,mutants,coverage -j 3`` ran in the working copy
-(``build/signoff_function``, 4 minutes). Gate-level runs, power and IR were not run.
+Run ``bench-workload`` covers the bench commits from 4f0d996 to the end of branch ``bench-workload`` on the
+frozen RTL (5ef5931). Each run was simulated in Verilator, as sign-off builds it, and in the simulator's
+four-state mode. Then ``signoff run signoff/eru.toml --only lock,design,bench,mutants,coverage -j 3`` ran in the
+working copy (``build/signoff_function``, 4 minutes). Gate-level runs, power and IR were not run.
 
 Flush storms
 ============

@@ -1334,9 +1334,10 @@ module eru_tb;
     end
     timeouts = TRACKER_ENTRIES - host_entries - tev_entries;
     span = last_port - first_entry + 1;
-    $display("%s", $sformatf({"intake: %0d host and %0d transport events and %0d timeouts entered, port entries ",
-                              "over %0d cycles, first cycle without a port entry %0d, COUNT 2 went from %0d to %0d"},
-                             host_entries, tev_entries, timeouts, span, first_gap, timeouts_before, timeouts_after));
+    $display("intake: %0d host and %0d transport events and %0d timeouts entered, port entries over %0d cycles,",
+             host_entries, tev_entries, timeouts, span);
+    $display("intake: first cycle without a port entry %0d, COUNT 2 went from %0d to %0d", first_gap,
+             timeouts_before, timeouts_after);
     if (timeouts < 1) begin
       fail("intake: no timeout entered the tracker in the window");
     end
@@ -2787,11 +2788,11 @@ module eru_tb;
       end
       apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, value);
       if (value != model.count[COUNT_CORRECTED]) begin
-        fail($sformatf({"crossing at offset %0d: %s, and then macro 2 %s (COUNT 8 %0d, expected %0d), ",
-                        "which the interface does not allow"},
-                       offset, flipped ? "injection A used first with the arm bit cleared" : "write B first",
-                       value > model.count[COUNT_CORRECTED] ? "took B's flip" : "stayed clean", value,
-                       model.count[COUNT_CORRECTED]));
+        fail({$sformatf("crossing at offset %0d: %s, and then macro 2 %s", offset,
+                        flipped ? "injection A used first with the arm bit cleared" : "write B first",
+                        value > model.count[COUNT_CORRECTED] ? "took B's flip" : "stayed clean"),
+              $sformatf(" (COUNT 8 %0d, expected %0d), which the interface does not allow", value,
+                        model.count[COUNT_CORRECTED])});
         model.count[COUNT_CORRECTED] = value;
       end
       apb_read(ADDR_ERRINJ, value);
