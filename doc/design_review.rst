@@ -5,7 +5,7 @@ Fulgurite-ERU design review
 Each row is a fault found in the plan before the design work, with the case that shows it, its severity, the fix
 that the specification now holds, and the test or run that covers it. Rows R1 to R15 come from the first review
 of the plan and rows C1 to C5 from a second one. Rows M1 to M4 are counterexamples of the Murphi models,
-rows D1 to D5 were found while the specification was written, and rows B1 to B3 while the bench cases of this
+rows D1 to D5 were found while the specification was written, and rows B1 to B4 while the bench cases of this
 table were built. A test or run marked *planned* does not exist yet.
 Bench runs are named as in the specification (Verification). A named bench run exists, and its result is
 recorded with the run that made it.
@@ -340,3 +340,12 @@ Found while building the bench
      - ``presetn`` also falls 0.2 ns before a ``pclk`` edge, once after an odd and once after an even number of
        writes since the last APB reset, which sets the toggle to 1 and to 0.
      - Bench ``apb_reset``, ``make alive-late-negative``.
+   * - B4
+     - Injection A is armed, and a write of injection B crosses A's use. A's use clears the arm bit, which
+       already holds B, while the core loads B armed. B is then applied to a later write with the arm bit
+       reading 0, an outcome that the interface does not allow.
+     - moderate
+     - The write carries the used toggle as the APB side saw it. The core disarms the units, waits until every
+       use of A is reported, and arms B only if the APB side had seen them all (RTL change after the freeze).
+     - Bench ``secded``, the ERRINJ write swept across A's use at 14 offsets. The RTL frozen at 5ef5931 fails
+       5 of them.

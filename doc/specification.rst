@@ -881,6 +881,18 @@ the other side.
 A core that is not configured repeats its configuration request each time it sees the APB side's alive level
 rise, so a request made during an APB reset is not lost.
 
+Error injection across the crossing
+-----------------------------------
+
+The core reports each use of an armed injection with a toggle, and the APB side clears the arm bit on it. An
+ERRINJ write carries the used toggle as the APB side had seen it when the write was made. In the core the write
+first disarms the units, with its fields, and three cycles later the new injection is armed, once every use of
+the old one has been reported. If the core has reported a use that the APB side had not seen when it wrote,
+the old injection was used while the write crossed. The new injection then stays disarmed, and the arm bit
+clears as that use arrives, which is the second outcome that the interface allows. Otherwise the write takes
+effect as usual. The core's used toggle restarts at 0 while the APB side is in reset, where the receiver
+restarts too, so that both agree on the uses seen when it comes back.
+
 Epoch
 -----
 
@@ -1497,7 +1509,7 @@ RTL freeze
 
 The RTL is frozen at commit 5ef5931. The freeze was first declared at 23b96e7, after the third full sign-off
 run. From then on an RTL change needs a reason from a report, a review finding or a failing test, and is
-recorded in the run records. Three changes followed:
+recorded in the run records. Four changes followed:
 
 - An ERRINJ write with the arm bit clear now cancels an armed injection, as the interface requires (5ef5931,
   found by a failing bench check).
@@ -1506,6 +1518,9 @@ recorded in the run records. Three changes followed:
 - A walk ends when its last descriptor leaves the port, not at its pointer check (design review B2, found by
   the planned M2 bench case). Synthesis gives 55,774 cells in place of 55,578, and the netlist fills 52.14% of
   the frozen outline, so the outline stands.
+- An ERRINJ write that crosses the use of the armed injection no longer arms its injection while the arm bit
+  clears with the old one's use (found by the ``secded`` run's crossing sweep, which the RTL frozen at 5ef5931
+  fails at 5 of 14 offsets). See Error injection across the crossing.
 
 The outline follows from the frozen netlist by the rule under Floorplan. Synthesis gives 55,578 cells of
 8,231.7 um2. Swapping 14,118 flops for scan flops raises that to 9,260.9 um2, and the macros add 6,719.2 um2:

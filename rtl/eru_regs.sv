@@ -44,6 +44,7 @@ module eru_regs (
   logic [3:0]  config_max_retry;
   logic [1:0]  config_epoch;
   logic [16:0] config_errinj;
+  logic        config_errinj_seen;
   logic        count_request_toggle;
   logic [3:0]  count_index;
 
@@ -74,6 +75,7 @@ module eru_regs (
     .config_max_retry      (config_max_retry),
     .config_epoch          (config_epoch),
     .config_errinj         (config_errinj),
+    .config_errinj_seen    (config_errinj_seen),
     .count_request_toggle  (count_request_toggle),
     .count_index           (count_index),
     .count_ack_toggle      (count_ack_toggle),
@@ -98,6 +100,7 @@ module eru_regs (
     .config_max_retry      (config_max_retry),
     .config_epoch          (config_epoch),
     .config_errinj         (config_errinj),
+    .config_errinj_seen    (config_errinj_seen),
     .count_request_toggle  (count_request_toggle),
     .count_index           (count_index),
     .count_ack_toggle      (count_ack_toggle),

@@ -29,6 +29,7 @@ module eru_regs_apb (
   output logic [3:0]  config_max_retry,
   output logic [1:0]  config_epoch,
   output logic [16:0] config_errinj,
+  output logic        config_errinj_seen,
 
   // Counter read
   output logic        count_request_toggle,
@@ -331,6 +332,17 @@ module eru_regs_apb (
       config_epoch <= core_epoch;
     end else if (alive_rise) begin
       config_epoch <= config_epoch + 2'd1;
+    end
+  end
+
+  // The used toggle as this side had seen it at the last ERRINJ write. The core
+  // arms a written injection only if it has reported no use since, so that an
+  // injection used while the write crosses is the only one applied.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      config_errinj_seen <= 1'b0;
+    end else if (config_write & (word_address == ADDR_ERRINJ)) begin
+      config_errinj_seen <= used_sync;
     end
   end
 

@@ -19,6 +19,7 @@ module eru_regs_core (
   input  logic [3:0]  config_max_retry,
   input  logic [1:0]  config_epoch,
   input  logic [16:0] config_errinj,
+  input  logic        config_errinj_seen,
   input  logic        count_request_toggle,
   input  logic [3:0]  count_index,
 
@@ -147,6 +148,34 @@ module eru_regs_core (
   assign core_ready = configured;
 
   // Error injection
+  //
+  // An ERRINJ write first disarms the units, and the new injection is armed
+  // three cycles later, once every use of the old one has been reported here.
+  // A use that the APB side had not seen when it wrote, which is a use that
+  // crossed the write, leaves the new injection disarmed, as the arm bit clears.
+  logic [1:0] errinj_wait;
+  logic       errinj_pending_arm;
+  logic       errinj_pending_seen;
+  logic       errinj_decide;
+  logic       errinj_arm_now;
+
+  assign errinj_decide = errinj_wait == 2'd1;
+  assign errinj_arm_now = errinj_pending_arm & (errinj_pending_seen == errinj_used_toggle);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      errinj_wait <= '0;
+      errinj_pending_arm <= 1'b0;
+      errinj_pending_seen <= 1'b0;
+    end else if (config_edge & config_errinj_load) begin
+      errinj_wait <= 2'd3;
+      errinj_pending_arm <= config_errinj[0];
+      errinj_pending_seen <= config_errinj_seen;
+    end else if (errinj_wait != '0) begin
+      errinj_wait <= errinj_wait - 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       errinj_enable <= 1'b0;
@@ -155,37 +184,43 @@ module eru_regs_core (
       errinj_bit_b <= '0;
       errinj_double <= 1'b0;
     end else if (config_edge & config_errinj_load) begin
-      errinj_enable <= config_errinj[0];
+      errinj_enable <= 1'b0;
       errinj_macro <= config_errinj[3:1];
       errinj_bit_a <= config_errinj[9:4];
       errinj_bit_b <= config_errinj[15:10];
       errinj_double <= config_errinj[16];
+    end else if (errinj_decide) begin
+      errinj_enable <= errinj_arm_now;
     end
   end
 
-  // The units take every ERRINJ write as a load pulse with the fields beside
-  // it, so that a write with the arm bit clear cancels an armed injection. The
-  // level here only decides whether a use is reported back to the APB side.
+  // The units take each load pulse with the fields beside it, so that a write
+  // with the arm bit clear cancels an armed injection. The level here only
+  // decides whether a use is reported back to the APB side.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       errinj_load <= 1'b0;
     end else begin
-      errinj_load <= config_edge & config_errinj_load;
+      errinj_load <= (config_edge & config_errinj_load) | errinj_decide;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       errinj_armed <= 1'b0;
-    end else if (config_edge & config_errinj_load) begin
-      errinj_armed <= config_errinj[0];
+    end else if (errinj_decide) begin
+      errinj_armed <= errinj_arm_now;
     end else if (errinj_used) begin
       errinj_armed <= 1'b0;
     end
   end
 
+  // The toggle restarts while the APB side is in reset, where its receiver
+  // restarts at 0, so that the two agree on the uses seen once it is back.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      errinj_used_toggle <= 1'b0;
+    end else if (~apb_alive_sync) begin
       errinj_used_toggle <= 1'b0;
     end else if (errinj_used & errinj_armed) begin
       errinj_used_toggle <= ~errinj_used_toggle;

@@ -107,8 +107,14 @@ still applied to the next write to macro 2, while the interface says that it is 
 
 The cause is in the register block. The core loads B's fields with its arm bit, while A's use, reported just
 before, clears bit 0 of the APB register, which by then holds B. B is then armed in the core with the arm bit
-reading 0. The RTL was not changed. The failing case stays in the ``secded`` run and is listed in
-``signoff/pending``.
+reading 0. This record's runs left the RTL unchanged and listed the failing case in ``signoff/pending``.
+
+The RTL was then changed (specification, Error injection across the crossing). An ERRINJ write carries the used
+toggle as the APB side had seen it, the core disarms the units at once and arms the new injection three cycles
+later, when every use of the old one has been reported, and only if the APB side had seen them all. A first
+try that only ignored a crossing use on the APB side still failed at 3 offsets, because a use reaches the
+register block two cycles after the unit makes it. With the change the ``secded`` run passes in the sign-off
+bench check and in the simulator's four-state mode, and the four pending rows are gone.
 
 Timeout latency
 ---------------
