@@ -5,6 +5,12 @@
 #
 # Scan exists only in the layout: the netlist's scan flops get SE and SI tied low, scan_out is taken off both
 # designs, and test_mode and scan_en are held at 0. The shift path itself is the scan shift test's job.
+#
+# EQ_POWER_UP_TICK=1 counts the first clk tick after power-up as power-up. The stitch stage moves flops to
+# the group gate of their slice, and the gates' latches power up at any value, so until that first tick a
+# moved flop may be clocked where its RTL gate is closed. eqcheck compares the macro pins from the first
+# frame, and without this it finds no relation (exit 2).
+# EQ_EXPECT=different turns the run into a bad-input check: it passes only on exit 1.
 set -eu
 
 netlist=$1
@@ -81,14 +87,27 @@ control_rule: off
 constants: {test_mode: 0, scan_en: 0}
 hints: ['in/stages']
 threads: ${EQ_THREADS:-8}
-budget_wall_s: 3600
+budget_wall_s: ${EQ_BUDGET:-3600}
 report_json: 'report.json'
 JOB
+if [ "${EQ_POWER_UP_TICK:-0}" = 1 ]; then
+    printf '%s\n' 'settle_on: each_clock' 'settle_ticks: 1' >> "$work/job.yaml"
+fi
 
 # Only exit 0 is a pass; 2 is no answer
 cd "$work"
 status=0
 eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
-tail -n 20 eqcheck.log
+grep -v 'search is at work' eqcheck.log | tail -n 20
 echo "eqcheck exit $status"
+
+# Bad input: only a difference found (exit 1) passes
+if [ "${EQ_EXPECT:-equivalent}" = different ]; then
+    if [ "$status" -eq 1 ]; then
+        echo "eqcheck_placed: the damaged netlist was found different, as expected"
+        exit 0
+    fi
+    echo "eqcheck_placed: the damaged netlist was not found different (exit $status)"
+    exit 1
+fi
 exit $status

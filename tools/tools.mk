@@ -31,3 +31,9 @@ PNR_RUN = $(PNR_CMD) -no_splash -exit
 # Equivalence of a layout netlist with the RTL, scan held off: $(EQ_PLACED_RUN) NETLIST STAGES LIST DIR [TRACKER_DEPTH]
 EQ_PLACED_RUN = EQ_THREADS=$(EQ_THREADS) tools/eqcheck_placed.sh
 EQ_PLACED_TOOL_FILES = tools/eqcheck_placed.sh
+
+# The same on the stitched, placed netlist, with the first clk tick after power-up taken as power-up,
+# and its bad input, which must be found different. Budget 10 min, against about 15 s and 2.5 min.
+EQ_STITCHED_RUN = EQ_THREADS=$(EQ_THREADS) EQ_BUDGET=600 EQ_POWER_UP_TICK=1 tools/eqcheck_placed.sh
+EQ_STITCHED_NEGATIVE_RUN = EQ_THREADS=$(EQ_THREADS) EQ_BUDGET=600 EQ_POWER_UP_TICK=1 EQ_EXPECT=different \
+    tools/eqcheck_placed.sh
