@@ -105,12 +105,36 @@ $(EQ_FLOORPLAN_DIR)/passed: $(EQ_FLOORPLAN_DIR)/netlist.v $(SYNTH_DIR)/files.f $
 	$(EQ_PLACED_RUN) $(EQ_FLOORPLAN_DIR)/netlist.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/files.f $(EQ_FLOORPLAN_DIR)/run $(TRACKER_DEPTH)
 	touch $@
 
+# Equivalence of the stitched, placed netlist, the last of the CI flow, with the RTL. The first core
+# clock edge after power-up counts as power-up, because the group gates' latches start at any value.
+EQ_STITCHED_DIR := build/equivalence_stitched
+
+equivalence-stitched: $(EQ_STITCHED_DIR)/passed
+
+$(EQ_STITCHED_DIR)/netlist.v: $(LAYOUT_DIR)/4_dpl.odb tests/scan/write_netlist.tcl
+	mkdir -p $(EQ_STITCHED_DIR)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_RUN) -threads 4 tests/scan/write_netlist.tcl > $(EQ_STITCHED_DIR)/netlist.log 2>&1 \
+	    || { tail -n 20 $(EQ_STITCHED_DIR)/netlist.log; exit 1; }
+
+$(EQ_STITCHED_DIR)/passed: $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/files.f $(EQ_PLACED_TOOL_FILES) tools/tools.mk
+	rm -f $@
+	$(EQ_STITCHED_RUN) $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/files.f $(EQ_STITCHED_DIR)/run \
+	    $(TRACKER_DEPTH)
+	touch $@
+
+# Bad input: one gate in front of a port register changed to another function must be found different
+equivalence-stitched-negative: $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/files.f
+	python3 tests/cases/netlist_damage.py $< $(EQ_STITCHED_DIR)/damaged.v
+	$(EQ_STITCHED_NEGATIVE_RUN) $(EQ_STITCHED_DIR)/damaged.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/files.f \
+	    $(EQ_STITCHED_DIR)/negative $(TRACKER_DEPTH)
+
 # Continuous integration: the README's test command
 CI_DIR := build/ci
-CI_STEPS := signoff-function place eqcheck eqcheck-floorplan signoff-placed check-floorplan check-floorplan-negative \
+CI_STEPS := signoff-function place eqcheck eqcheck-floorplan equivalence-stitched equivalence-stitched-negative \
+    signoff-placed check-floorplan check-floorplan-negative \
     check-vt check-vt-negative four-state four-state-negative scan-shift scan-shift-negative
 
-.PHONY: check signoff-function signoff-placed eqcheck-floorplan
+.PHONY: check signoff-function signoff-placed eqcheck-floorplan equivalence-stitched equivalence-stitched-negative
 
 signoff-function:
 	signoff run signoff/eru.toml --only lock,design,bench,mutants,coverage --out build/signoff_function

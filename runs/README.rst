@@ -93,8 +93,10 @@ tied low, ``scan_out`` off both designs and ``test_mode`` and ``scan_en`` held a
      - stopped after 32 min with no answer
 
 The stitch stage moves 6,738 clock pins from the group gate of their unit to the gate of their slice. Both
-gates are open in functional mode, but the checker then pairs none of the moved registers. The floorplan-stage
-proof is what CI runs; the proof of the stitched netlist is open and listed in ``signoff/pending``.
+gates are open in functional mode, but the checker then pairs none of the moved registers. The record
+Equivalence of the stitched netlist finds the cause in the gates' power-up and proves the stitched placement
+netlist in 13 s, with the first core clock tick after power-up taken as power-up (run
+``equivalence-stitched-1``). CI now runs that proof and its bad input beside the floorplan-stage proof.
 
 Model checking
 ==============
