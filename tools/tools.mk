@@ -8,6 +8,16 @@ EQ_CMD = eqcheck
 SIM_CMD = poppy
 PNR_CMD = laypnr
 
+# CI's first step: every one of the four must be on PATH, or the run fails
+.PHONY: tools-installed
+tools-installed:
+	@missing=""; \
+	for command in $(SYNTH_CMD) $(EQ_CMD) $(SIM_CMD) $(PNR_CMD); do \
+	    command -v $$command > /dev/null || missing="$$missing $$command"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "tools-installed: not installed:$$missing"; exit 1; fi; \
+	echo "tools-installed: $(SYNTH_CMD) $(EQ_CMD) $(SIM_CMD) $(PNR_CMD)"
+
 # Pinned so that runs repeat on a shared machine; the netlist is the same at any thread count
 SYNTH_THREADS ?= 8
 EQ_THREADS ?= 8
