@@ -5,7 +5,7 @@
 
 SHELL := /bin/sh
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck signoff-early clean FORCE
+.PHONY: all synth equivalence signoff-early clean FORCE
 
 all: synth
 
@@ -50,9 +50,9 @@ $(SYNTH_DIR)/eru.v: $(SYNTH_DIR)/synth.done
 	@test -f $@
 
 # Equivalence of the synthesized netlist with the RTL
-EQ_DIR := build/eqcheck
+EQ_DIR := build/equivalence
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
 $(EQ_DIR)/inputs.stamp: $(SYNTH_DIR)/eru.v FORCE
 	@$(STAMP) $@ --set "tool=$(EQ_VERSION)" --set "tracker_depth=$(TRACKER_DEPTH)" \
@@ -91,9 +91,9 @@ include tests/tests.mk
 include tests/ir.mk
 
 # Equivalence of the scan netlist at the floorplan stage with the RTL
-EQ_FLOORPLAN_DIR := build/eqcheck_floorplan
+EQ_FLOORPLAN_DIR := build/equivalence_floorplan
 
-eqcheck-floorplan: $(EQ_FLOORPLAN_DIR)/passed
+equivalence-floorplan: $(EQ_FLOORPLAN_DIR)/passed
 
 $(EQ_FLOORPLAN_DIR)/netlist.v: $(LAYOUT_DIR)/1_floorplan.odb tests/scan/write_netlist.tcl
 	mkdir -p $(EQ_FLOORPLAN_DIR)
@@ -130,11 +130,11 @@ equivalence-stitched-negative: $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/files.f
 
 # Continuous integration: the README's test command
 CI_DIR := build/ci
-CI_STEPS := signoff-function place eqcheck eqcheck-floorplan equivalence-stitched equivalence-stitched-negative \
+CI_STEPS := signoff-function place equivalence equivalence-floorplan equivalence-stitched equivalence-stitched-negative \
     signoff-placed check-floorplan check-floorplan-negative \
     check-vt check-vt-negative four-state four-state-negative scan-shift scan-shift-negative
 
-.PHONY: check signoff-function signoff-placed eqcheck-floorplan equivalence-stitched equivalence-stitched-negative
+.PHONY: check signoff-function signoff-placed equivalence-floorplan equivalence-stitched equivalence-stitched-negative
 
 signoff-function:
 	signoff run signoff/eru.toml --only lock,design,bench,mutants,coverage --out build/signoff_function

@@ -75,10 +75,10 @@ to remove in the RTL.
 Equivalence of the layout netlists
 ==================================
 
-The synthesized netlist is proved equal to the RTL (``make eqcheck``, about 30 s). For the layout we wrote
-the netlist of each stage from its database and proved it in functional mode, with the scan flops' SE and SI
-tied low, ``scan_out`` off both designs and ``test_mode`` and ``scan_en`` held at 0
-(``tools/eqcheck_placed.sh``).
+The synthesized netlist is proved equal to the RTL (``make equivalence``, about 30 s). For the layout we
+wrote the netlist of each stage from its database and proved it in functional mode, with the scan flops' SE
+and SI tied low, ``scan_out`` off both designs and ``test_mode`` and ``scan_en`` held at 0 (the layout
+netlist job of the tool notes).
 
 .. list-table::
    :header-rows: 1
@@ -86,9 +86,9 @@ tied low, ``scan_out`` off both designs and ``test_mode`` and ``scan_en`` held a
    * - Netlist
      - Result
    * - Floorplan stage (scan flops swapped, not stitched)
-     - EQUIVALENT, about 20 s
+     - equivalent, about 20 s
    * - Scan stage (stitched, clock pins re-hung by slice)
-     - INCONCLUSIVE (exit 2) after 14 min, 7,397 registers without a partner
+     - no answer after 14 min, 7,397 registers left unpaired
    * - Scan stage, with the resets named
      - stopped after 32 min with no answer
 
