@@ -138,6 +138,10 @@ register that has a swappable gate (``u_ctx.conn_data[0]``, an OAI21 made an AOI
 the checker finds the copy different. The negative run on the unchanged netlist fails, as it should. The
 floorplan-stage proof stays in CI, where nothing has moved yet and no setting of this kind is needed.
 
+Run ``check-stitched-1`` is ``make check`` at commit d2bfc4f in a working copy whose synthesis and layout
+were up to date, at 6 threads for equivalence and 4 for layout. All 15 steps passed in 764 s: the stitched
+proof took 15 s and its bad input 101 s, so the two add about 2 minutes to CI.
+
 What is not checked
 ===================
 
