@@ -5,7 +5,7 @@
 
 SHELL := /bin/sh
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck signoff-early clean FORCE
+.PHONY: all synth equivalence signoff-early clean FORCE
 
 all: synth
 
@@ -50,9 +50,9 @@ $(SYNTH_DIR)/eru.v: $(SYNTH_DIR)/synth.done
 	@test -f $@
 
 # Equivalence of the synthesized netlist with the RTL
-EQ_DIR := build/eqcheck
+EQ_DIR := build/equivalence
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
 $(EQ_DIR)/inputs.stamp: $(SYNTH_DIR)/eru.v FORCE
 	@$(STAMP) $@ --set "tool=$(EQ_VERSION)" --set "tracker_depth=$(TRACKER_DEPTH)" \
@@ -94,9 +94,9 @@ include tests/tests.mk
 include tests/ir.mk
 
 # Equivalence of the scan netlist at the floorplan stage with the RTL
-EQ_FLOORPLAN_DIR := build/eqcheck_floorplan
+EQ_FLOORPLAN_DIR := build/equivalence_floorplan
 
-eqcheck-floorplan: $(EQ_FLOORPLAN_DIR)/passed
+equivalence-floorplan: $(EQ_FLOORPLAN_DIR)/passed
 
 $(EQ_FLOORPLAN_DIR)/netlist.v: $(LAYOUT_DIR)/1_floorplan.odb tests/scan/write_netlist.tcl
 	mkdir -p $(EQ_FLOORPLAN_DIR)
@@ -108,13 +108,37 @@ $(EQ_FLOORPLAN_DIR)/passed: $(EQ_FLOORPLAN_DIR)/netlist.v $(SYNTH_DIR)/files.f $
 	$(EQ_PLACED_RUN) $(EQ_FLOORPLAN_DIR)/netlist.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/files.f $(EQ_FLOORPLAN_DIR)/run $(TRACKER_DEPTH)
 	touch $@
 
+# Equivalence of the stitched, placed netlist, the last of the CI flow, with the RTL. The first core
+# clock edge after power-up counts as power-up, because the group gates' latches start at any value.
+EQ_STITCHED_DIR := build/equivalence_stitched
+
+equivalence-stitched: $(EQ_STITCHED_DIR)/passed
+
+$(EQ_STITCHED_DIR)/netlist.v: $(LAYOUT_DIR)/4_dpl.odb tests/scan/write_netlist.tcl
+	mkdir -p $(EQ_STITCHED_DIR)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_RUN) -threads 4 tests/scan/write_netlist.tcl > $(EQ_STITCHED_DIR)/netlist.log 2>&1 \
+	    || { tail -n 20 $(EQ_STITCHED_DIR)/netlist.log; exit 1; }
+
+$(EQ_STITCHED_DIR)/passed: $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/files.f $(EQ_PLACED_TOOL_FILES) tools/tools.mk
+	rm -f $@
+	$(EQ_STITCHED_RUN) $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/files.f $(EQ_STITCHED_DIR)/run \
+	    $(TRACKER_DEPTH)
+	touch $@
+
+# Bad input: one gate in front of a port register changed to another function must be found different
+equivalence-stitched-negative: $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/files.f
+	python3 tests/cases/netlist_damage.py $< $(EQ_STITCHED_DIR)/damaged.v
+	$(EQ_STITCHED_NEGATIVE_RUN) $(EQ_STITCHED_DIR)/damaged.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/files.f \
+	    $(EQ_STITCHED_DIR)/negative $(TRACKER_DEPTH)
+
 # Continuous integration: the README's test command
 CI_DIR := build/ci
-CI_STEPS := signoff-function place eqcheck eqcheck-floorplan signoff-placed check-floorplan check-floorplan-negative \
+CI_STEPS := signoff-function place equivalence equivalence-floorplan equivalence-stitched equivalence-stitched-negative \
+    signoff-placed check-floorplan check-floorplan-negative \
     check-vt check-vt-negative four-state four-state-negative scan-shift scan-shift-negative alive-late \
     alive-late-negative
 
-.PHONY: check signoff-function signoff-placed eqcheck-floorplan
+.PHONY: check signoff-function signoff-placed equivalence-floorplan equivalence-stitched equivalence-stitched-negative
 
 signoff-function:
 	signoff run signoff/eru.toml --only lock,design,bench,mutants,coverage --out build/signoff_function

@@ -75,10 +75,10 @@ to remove in the RTL.
 Equivalence of the layout netlists
 ==================================
 
-The synthesized netlist is proved equal to the RTL (``make eqcheck``, about 30 s). For the layout we wrote
-the netlist of each stage from its database and proved it in functional mode, with the scan flops' SE and SI
-tied low, ``scan_out`` off both designs and ``test_mode`` and ``scan_en`` held at 0
-(``tools/eqcheck_placed.sh``).
+The synthesized netlist is proved equal to the RTL (``make equivalence``, about 30 s). For the layout we
+wrote the netlist of each stage from its database and proved it in functional mode, with the scan flops' SE
+and SI tied low, ``scan_out`` off both designs and ``test_mode`` and ``scan_en`` held at 0 (the layout
+netlist job of the tool notes).
 
 .. list-table::
    :header-rows: 1
@@ -86,15 +86,17 @@ tied low, ``scan_out`` off both designs and ``test_mode`` and ``scan_en`` held a
    * - Netlist
      - Result
    * - Floorplan stage (scan flops swapped, not stitched)
-     - EQUIVALENT, about 20 s
+     - equivalent, about 20 s
    * - Scan stage (stitched, clock pins re-hung by slice)
-     - INCONCLUSIVE (exit 2) after 14 min, 7,397 registers without a partner
+     - no answer after 14 min, 7,397 registers left unpaired
    * - Scan stage, with the resets named
      - stopped after 32 min with no answer
 
 The stitch stage moves 6,738 clock pins from the group gate of their unit to the gate of their slice. Both
-gates are open in functional mode, but the checker then pairs none of the moved registers. The floorplan-stage
-proof is what CI runs; the proof of the stitched netlist is open and listed in ``signoff/pending``.
+gates are open in functional mode, but the checker then pairs none of the moved registers. The record
+Equivalence of the stitched netlist finds the cause in the gates' power-up and proves the stitched placement
+netlist in 13 s, with the first core clock tick after power-up taken as power-up (run
+``equivalence-stitched-1``). CI now runs that proof and its bad input beside the floorplan-stage proof.
 
 Model checking
 ==============

@@ -8,6 +8,16 @@ EQ_CMD = eqcheck
 SIM_CMD = poppy
 PNR_CMD = laypnr
 
+# CI's first step: every one of the four must be on PATH, or the run fails
+.PHONY: tools-installed
+tools-installed:
+	@missing=""; \
+	for command in $(SYNTH_CMD) $(EQ_CMD) $(SIM_CMD) $(PNR_CMD); do \
+	    command -v $$command > /dev/null || missing="$$missing $$command"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "tools-installed: not installed:$$missing"; exit 1; fi; \
+	echo "tools-installed: $(SYNTH_CMD) $(EQ_CMD) $(SIM_CMD) $(PNR_CMD)"
+
 # Pinned so that runs repeat on a shared machine; the netlist is the same at any thread count
 SYNTH_THREADS ?= 8
 EQ_THREADS ?= 8
@@ -31,3 +41,9 @@ PNR_RUN = $(PNR_CMD) -no_splash -exit
 # Equivalence of a layout netlist with the RTL, scan held off: $(EQ_PLACED_RUN) NETLIST STAGES LIST DIR [TRACKER_DEPTH]
 EQ_PLACED_RUN = EQ_THREADS=$(EQ_THREADS) tools/eqcheck_placed.sh
 EQ_PLACED_TOOL_FILES = tools/eqcheck_placed.sh
+
+# The same on the stitched, placed netlist, with the first clk tick after power-up taken as power-up,
+# and its bad input, which must be found different. Budget 10 min, against about 15 s and 2.5 min.
+EQ_STITCHED_RUN = EQ_THREADS=$(EQ_THREADS) EQ_BUDGET=600 EQ_POWER_UP_TICK=1 tools/eqcheck_placed.sh
+EQ_STITCHED_NEGATIVE_RUN = EQ_THREADS=$(EQ_THREADS) EQ_BUDGET=600 EQ_POWER_UP_TICK=1 EQ_EXPECT=different \
+    tools/eqcheck_placed.sh
