@@ -21,3 +21,8 @@ ir-shifted-2,2026-12-20,4dcddbe,power and ir only,,,,,,,,flush storm with both b
 early-placed-1,2026-12-21,4030d57,early check of the placement,,,,,,,,signoff --early on 4_dpl.def: constrained 26 of 26 (func shift capture) and sdc 30 of 30 pass
 loops-1,2026-12-21,7959070,report of the one-cycle paths,194.0,,,,,,,route-5 at SS: chain walk 194.0 ps and tracker check 303.2 ps; FF 452.3 and 624.7 ps
 handoff-1,2026-12-21,2bc45ef,hand-off views and checks,,,,,,,,views of route-5 as judged by signoff-5; model check FAIL at conn_ready setup (-10.8 ps SS); abstract and constraints pass
+equivalence-stitched-0,2026-12-21,b865c02,equivalence of the stitched placement netlist,,,,,,,,former job: no answer after 19 min; 11087 registers unpaired
+equivalence-stitched-1,2026-12-21,f681cbb,equivalence of the stitched placement netlist,,,,,,,,first core clock tick taken as power-up: equivalent in 13 s
+equivalence-stitched-negative-1,2026-12-21,b876140,equivalence bad input,,,,,,,,one gate changed before u_ctx.conn_data[0]: found different in 129 s
+check-stitched-1,2026-12-21,d2bfc4f,make check,,,,,,,,15 passed 0 failed in 764 s; stitched proof 15 s and its bad input 101 s
+bench-review-1,2026-12-21,b2c0e0f,sign-off function check,,,,,,,,bench 16 of 16 (walk-order case failing on its own); coverage 98.741/99.687%; mutants 28/30 19/20
