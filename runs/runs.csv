@@ -26,3 +26,4 @@ equivalence-stitched-1,2026-12-21,f681cbb,equivalence of the stitched placement 
 equivalence-stitched-negative-1,2026-12-21,b876140,equivalence bad input,,,,,,,,one gate changed before u_ctx.conn_data[0]: found different in 129 s
 check-stitched-1,2026-12-21,d2bfc4f,make check,,,,,,,,15 passed 0 failed in 764 s; stitched proof 15 s and its bad input 101 s
 bench-review-1,2026-12-21,b2c0e0f,sign-off function check,,,,,,,,bench 16 of 16 (walk-order case failing on its own); coverage 98.741/99.687%; mutants 28/30 19/20
+bench-workload,2026-12-21,eb61aff,sign-off function check,,,,,,,,intake 1.000 (was 1.091); storm512 0.456 descriptors per cycle; secded crossing failing on RTL 5ef5931 (5 of 14 offsets)
