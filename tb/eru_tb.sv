@@ -2012,11 +2012,16 @@ module eru_tb;
 
   // presetn alone, asserted in the middle of a pclk cycle
   task automatic apb_reset_pulse(int hold_cycles, real assert_ns, real release_ns);
+    @(posedge pclk);
+    #(assert_ns);
+    apb_reset_from_now(hold_cycles, release_ns);
+  endtask
+
+  // presetn asserted at once, held, released, then checked from the APB side
+  task automatic apb_reset_from_now(int hold_cycles, real release_ns);
     bit [31:0] value;
     bit        error;
     bit        done;
-    @(posedge pclk);
-    #(assert_ns);
     presetn = 1'b0;
     registers.apb_reset();
     repeat (hold_cycles) @(posedge pclk);
@@ -2106,13 +2111,18 @@ module eru_tb;
     check_counters();
   endtask
 
-  // C5: presetn falls 0.2 ns before a pclk edge, so the configuration toggle clears within a core cycle of the
-  // APB side's alive level. After an APB reset the toggle is 1 exactly after an odd number of configuration
-  // writes, since a configured core asks for nothing, and the run's earlier resets all found it at 0. The reset
-  // is made once with the toggle at 1 and once at 0, during traffic, and the core must keep its applied
-  // configuration both times.
+  // C5: presetn falls 0.2 ns before a pclk edge, so the configuration toggle clears 0.2 ns after the APB side's
+  // alive level falls. The reset is made once with the toggle at 1 and once at 0, during traffic, and the core
+  // must keep its applied configuration both times. The toggle is 1 exactly after an odd number of configuration
+  // writes since the last APB reset, as long as the core is configured and so asks for nothing.
   task automatic apb_reset_near_edge(int d);
+    bit [31:0] status;
     for (int level = 1; level >= 0; level--) begin
+      apb_read(ADDR_STATUS, status);
+      if (status[1] != 1'b1) begin
+        fail($sformatf("STATUS %h before the C5 reset: the core is not configured, so the toggle level is unknown",
+                       status));
+      end
       apb_write(ADDR_PRESCALE, model.prescale);
       apb_write(ADDR_TIMEOUT, model.timeout);
       apb_write(ADDR_MAX_RETRY, model.max_retry);
@@ -2122,12 +2132,52 @@ module eru_tb;
       wait_cycles(100);
       host_random_percent = 50;
       wait_cycles(200);
-      apb_reset_pulse(3, 9.8, 1.9 + 3.0 * level);
+      apb_reset_same_core_edge(3, 1.9 + 3.0 * level);
       wait_cycles(200);
       host_random_percent = 0;
       wait_idle(3000);
       check_core_configuration(d + level);
+      if (model.destination_state[d + level] != DEST_IDLE) begin
+        fail($sformatf("destination %0d not torn down: the core lost its configuration across the APB reset %s %0d",
+                       d + level, "with the configuration toggle at", level));
+      end
     end
+  endtask
+
+  // presetn falls 0.2 ns before a pclk edge that has no core edge in the 0.35 ns before it or the 0.15 ns after it.
+  // The fall of alive and the toggle's clear then enter the core's synchronizers at the same core edge, which
+  // leaves the toggle the least margin. With a core edge between them, alive would gain a cycle and hide a late
+  // alive synchronizer. The two clocks drift against each other, so such an edge comes within a few pclk cycles.
+  task automatic apb_reset_same_core_edge(int hold_cycles, real release_ns);
+    realtime pclk_edge;
+    realtime pclk_period;
+    realtime core_edge;
+    realtime core_period;
+    realtime next_pclk_edge;
+    realtime lead;
+    bit      found;
+    found = 1'b0;
+    @(posedge pclk);
+    pclk_edge = $realtime;
+    for (int tries = 0; tries < 8 && !found; tries++) begin
+      @(posedge pclk);
+      pclk_period = $realtime - pclk_edge;
+      pclk_edge = $realtime;
+      @(posedge clk);
+      core_edge = $realtime;
+      @(posedge clk);
+      core_period = $realtime - core_edge;
+      next_pclk_edge = pclk_edge + pclk_period;
+      lead = next_pclk_edge - core_edge;
+      lead = lead - core_period * $floor(lead / core_period);
+      found = lead >= 0.35 && lead <= core_period - 0.15;
+    end
+    if (!found) begin
+      fail("no pclk edge in eight with the core clock phase that the C5 reset needs");
+      return;
+    end
+    #(next_pclk_edge - 0.2 - $realtime);
+    apb_reset_from_now(hold_cycles, release_ns);
   endtask
 
   // A configuration write whose access phase has begun when presetn falls, a cycle before apb_pready would rise.

@@ -99,7 +99,7 @@ four-state-netlist: $(FOUR_STATE_NETLIST) $(SCAN_DIR)/cells.v
 # Late alive level (design review C5): the bench's apb_reset run on a copy of the RTL in which the core's
 # synchronizer of the APB alive level has one stage more, as when it resolves a cycle late. Alive must still
 # fall ahead of the configuration toggle. With three stages more it falls behind the toggle, the core loads
-# the reset values, and the run must fail on a timeout that never comes.
+# the reset values at the C5 reset with the toggle at 1, and the run must fail on a timeout that never comes.
 .PHONY: alive-late alive-late-negative
 
 ALIVE_LATE_DIR := $(TESTS_DIR)/alive_late
@@ -130,4 +130,5 @@ alive-late-negative:
 	    then echo "alive-late: apb_reset passed with the APB alive level behind the toggles"; exit 1; fi
 	grep -q '^BENCH FAIL' $(ALIVE_LATE_DIR)/three_stages/sim.log
 	grep -q 'did not time out' $(ALIVE_LATE_DIR)/three_stages/sim.log
-	@echo "alive-late: caught the APB alive level three stages late: `grep -m 1 '^ERROR' $(ALIVE_LATE_DIR)/three_stages/sim.log`"
+	grep -q 'lost its configuration across the APB reset with the configuration toggle at 1' $(ALIVE_LATE_DIR)/three_stages/sim.log
+	@echo "alive-late: caught the APB alive level three stages late: `grep -m 1 'toggle at 1' $(ALIVE_LATE_DIR)/three_stages/sim.log`"
