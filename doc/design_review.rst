@@ -200,7 +200,8 @@ Second review
      - Alive falls with the asynchronously asserted reset, the core's alive stays low for at least 64 core
        cycles, and received toggles pass through two more flops than alive.
      - Bench ``apb_reset``, release swept over the ``pclk`` phase, and ``presetn`` falling 0.2 ns before a
-       ``pclk`` edge with the toggle at 1 and at 0. ``make alive-late``, the same run with the core's alive
+       ``pclk`` edge with the toggle at 1 and at 0, on an edge chosen so that the core takes the fall of alive
+       and the toggle's clear at the same core edge. ``make alive-late``, the same run with the core's alive
        synchronizer one stage longer, and ``make alive-late-negative``, three stages longer, which must fail.
 
 Found by the models
@@ -336,7 +337,10 @@ Found while building the bench
      - All APB resets of the ``apb_reset`` run but one found the configuration toggle at 0, because the core's
        first configuration request also flips it, and that one came 5.6 ns before a ``pclk`` edge. The run
        passed with the core's alive synchronizer three stages longer, with alive falling behind the toggle.
+       The reset added for it then caught that copy only when no core edge fell in its 0.2 ns between the fall
+       of alive and the toggle's clear, which the traffic before it decided.
      - moderate
      - ``presetn`` also falls 0.2 ns before a ``pclk`` edge, once after an odd and once after an even number of
-       writes since the last APB reset, which sets the toggle to 1 and to 0.
+       writes since the last APB reset, which sets the toggle to 1 and to 0. The bench picks a ``pclk`` edge
+       with no core edge in the 0.35 ns before it, and checks that the core is configured before the writes.
      - Bench ``apb_reset``, ``make alive-late-negative``.

@@ -128,7 +128,8 @@ the reset that finds the toggle at 1::
     alive-late: caught the APB alive level three stages late: ERROR cycle 11968: context 29 did not time out by cycle 11936
 
 With two stages more the run still passes, since alive and the toggle then arrive in the same cycle and the
-edge is masked. Each target takes about a second.
+edge is masked. Each target takes about a second. Whether this reset caught the copy depended on the clock
+phase at the reset, and after the walk change it no longer did (see The C5 reset on a chosen clock phase).
 
 The planned M2 case fails
 =========================
@@ -183,3 +184,98 @@ fails::
 
 Synthesis gives 55,774 cells (14,257 registers) in place of 55,578, and the netlist fills 52.14% of the frozen
 outline.
+
+The C5 reset on a chosen clock phase
+====================================
+
+After the walk change (RTL at 7645f58), ``make alive-late-negative`` failed, because the ``apb_reset`` run
+passed on the copy with the core's APB alive synchronizer at five stages. The same bench on the RTL frozen at
+5ef5931 still failed that copy. We printed the core's alive input, the configuration toggle and both
+synchronizer outputs from a copy of ``eru_regs_core.sv`` with display lines, not committed. The run's first
+APB reset, which falls during traffic and cuts off a COUNT read, finds the toggle at 0 on both RTLs (three
+writes and the core's first request). Of the resets before the D2 case, only the C5 reset and the reset of the
+injection case find it at 1, and the injection case falls 5.6 ns before its ``pclk`` edge, so alive leads by
+five core cycles there. The catch on 5ef5931 came from the C5 reset, in the check of destination 45.
+
+In the C5 reset the APB side's alive level falls with ``presetn``, and the toggle clears 0.2 ns later at the
+``pclk`` edge. Where the core's edges fall against that window was left to the traffic before the case, and
+the walk change moved the reset by one ``pclk`` cycle, 0.406 ns later in the core's phase:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 22 46
+
+   * - RTL
+     - ``presetn`` falls
+     - Nearest core edges
+     - Copy with five stages
+   * - 5ef5931
+     - 9,418.1 ns
+     - 9,417.577 and 9,418.643 ns
+     - Alive and the toggle taken at one edge. The toggle's edge shows at 9,421.841 ns while alive is still
+       high, and the core loads PRESCALE 99, TIMEOUT 1000 and MAX_RETRY 3 at 9,422.907 ns. Context 29 never
+       times out.
+   * - 7645f58
+     - 9,428.1 ns
+     - 9,428.237 ns, inside the window
+     - Alive taken one edge ahead of the toggle. Both synchronizer outputs fall at 9,432.501 ns, the edge is
+       masked and the run passes.
+
+The case now picks its ``pclk`` edge. It measures both clock periods on the bench's own clocks and drops
+``presetn`` 0.2 ns before the first ``pclk`` edge that has no core edge in the 0.35 ns before it or the
+0.15 ns after it, so that the core takes the fall of alive and the toggle's clear at the same edge. That is
+the order in which the toggle has the least margin. The case also reads STATUS before its writes and fails
+if the core is not ready, because the toggle follows the write count only while the core asks for nothing.
+After each of its two resets the case's destination must be torn down after its timeouts, and a failure names
+the toggle level. On 7645f58 the reset with the toggle at 1 now falls at 9,488.1 ns, 0.367 ns after a core
+edge. With the real synchronizer, alive falls out of it at 9,490.065 ns and the toggle at 9,492.197 ns, two
+core cycles later. With five stages the core loads the reset values at 9,493.263 ns.
+
+Run ``c5-phase-1`` is the ``apb_reset`` run in the simulator's four-state mode, with the C5 case delayed by 0
+to 95 core cycles in steps of 5 through a wait added to a copy of the bench, not committed. Each cell counts
+the offsets at which the copy of the RTL was caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bench
+     - Four stages (two more)
+     - Five stages (three more)
+   * - Before (bench at 7645f58)
+     - 0 of 20
+     - 16 of 20, missed at offsets 0, 5, 75 and 80
+   * - Now
+     - 0 of 20
+     - 20 of 20
+
+Offsets 0 to 15 in steps of 1 with the earlier bench were missed from 0 to 6 and caught from 7 to 15. With
+the core clock at 1.0 ns and at 1.2 ns (offsets 0 to 15 in steps of 3) the case now catches the five-stage copy
+at every offset and passes with four stages. On 5ef5931 the new case also catches the five-stage copy at
+destination 45 and passes with the real RTL. A build of the five-stage copy in Verilator fails the same way
+at cycle 17,468.
+
+``make alive-late`` passes, and ``make alive-late-negative`` now also requires the case's own message::
+
+    alive-late: caught the APB alive level three stages late: ERROR cycle 17475: destination 45 not torn down: the core lost its configuration across the APB reset with the configuration toggle at 1
+
+The two new guards were each seen to fail once. With the core clock at 1.25 ns, a phase to ``pclk`` that
+never changes and never fits, the run fails with "no pclk edge in eight with the core clock phase that the
+C5 reset needs". With a core reset just before the case, in a copy of the bench, it fails with "STATUS
+00000004 before the C5 reset: the core is not configured, so the toggle level is unknown". The
+``apb_reset`` run grows from 21,069 to 21,106 cycles.
+
+Run ``bench-c5-1`` is ``signoff run signoff/eru.toml --only lock,design,bench -j 3`` at commit 60479e8
+(37 s)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    FAIL  bench        15 of 16 items passed, 36 s
+            fail run/test=sweeper: BENCH FAIL: 1 check(s) failed, first: timeout of context 24 seen at cycle 6091, later than cycle 6089
+
+``apb_reset`` passes there in 0.6 s. The ``sweeper`` run fails on the bench's allowance for a late timeout,
+which this change does not touch. The bench at 7645f58, built in Verilator on its own, fails it at the same
+cycle, and in the simulator's four-state mode both pass it. It stays open. The gate-level runs, mutants and coverage were not run. The
+case times its reset from the clocks at the ports, so clock insertion delays in a netlist run would take from
+its margins of 0.15 ns. The order in which a core edge falls between alive and the toggle is no longer made on
+purpose, since it only gives alive more margin.
