@@ -3056,6 +3056,7 @@ module eru_tb;
     pointer_in_pop(330, 1'b0);
     pointer_in_pop(340, 1'b1);
     injection_crossing(400);
+    cancel_swept(430, 444);
   endtask
 
   // A double error in a next pointer that a walk reads. From a fresh free list the chain of destination d
@@ -3230,6 +3231,53 @@ module eru_tb;
     $display("crossing: %0d trials with A used first, %0d with B first", seen[1], seen[0]);
     if (seen[0] == 0 || seen[1] == 0) begin
       fail("crossing: the sweep did not give both orders");
+    end
+    check_counters();
+  endtask
+
+  // A write with the arm bit clear, swept across the connect write of a bank 0 context while nothing is armed.
+  // It must flip nothing at any offset, also in the cycles in which the core takes the write and the units load
+  // its fields.
+  task automatic cancel_swept(int first_dest, int first_filler);
+    int        c;
+    int        d;
+    int        filler;
+    bit [31:0] value;
+    bit [31:0] corrected_before;
+    d = first_dest;
+    filler = first_filler;
+    apb_read(ADDR_ERRINJ, value);
+    if (value[0] != 1'b0) begin
+      fail($sformatf("cancel sweep: ERRINJ %h armed before it starts", value));
+    end
+    for (int offset = 2; offset < 16; offset++) begin
+      context_bank_ready(0, filler);
+      filler++;
+      apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, corrected_before);
+      value = errinj_value(0, 7, 0, 1'b0);
+      value[0] = 1'b0;
+      remote_policy[d] = REMOTE_ACK;
+      fork
+        apb_write(ADDR_ERRINJ, value);
+        begin
+          wait (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pwrite === 1'b1 && apb_paddr == ADDR_ERRINJ);
+          @(posedge clk);
+          wait_cycles(offset);
+          enqueue(d);
+        end
+      join
+      wait_connected_context(d, c);
+      if (c % 2 != 0) begin
+        fail($sformatf("cancel sweep: context %0d not in bank 0", c));
+      end
+      wait_idle(1000);
+      apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, value);
+      if (value != corrected_before) begin
+        fail($sformatf("cancel sweep at offset %0d: a write without the arm bit flipped a word (COUNT 8 %0d, was %0d)",
+                       offset, value, corrected_before));
+        model.count[COUNT_CORRECTED] += int'(value - corrected_before);
+      end
+      d++;
     end
     check_counters();
   endtask
