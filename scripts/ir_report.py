@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
 """Judges the shift workload's static IR drop written by flow/ir_shift.tcl.
 
-Usage: ir_report.py IR_DIR LIMIT_PCT SUPPLY_V CASE [CASE ...]
+Usage: ir_report.py IR_DIR LIMIT_PCT SUPPLY_V SRAM_IDLE_MW CASE [CASE ...]
 
 For each case (a set of bump feed points) IR_DIR/CASE/VDD.voltage.csv and VSS.voltage.csv hold
 the voltage at every cell's supply pin. The drop of VDD is the supply less its lowest pin
 voltage; that of VSS is its highest pin voltage. Both are given as a share of the supply at the
 workload's power and at 1.25 times it (the static solution is linear in the cell currents, so
 the drop scales with them), and the drop at the workload's power must be at most LIMIT_PCT.
-IR_DIR/annotation.rpt must show every pin's activity read from the simulation, and
-IR_DIR/power.rpt a total power above zero. Any missing or unparsed file fails. Writes
-IR_DIR/ir_shift.rpt and exits 1 on any miss.
+IR_DIR/annotation.rpt must show every pin's activity read from the simulation, IR_DIR/power.rpt
+a total power above zero, and IR_DIR/sram.rpt every SRAM macro with SRAM_IDLE_MW added to its
+Liberty power; the workload's power is the Liberty total plus these additions. Any missing or
+unparsed file fails. Writes IR_DIR/ir_shift.rpt and exits 1 on any miss.
 """
 import csv
 import re
@@ -44,11 +45,33 @@ def worst_drop(path, net, supply):
     return worst, len(rows)
 
 
+def sram_added(path, idle_mw):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(str(error))
+    if not lines or lines[0].split() != ["macro", "liberty_mw", "added_mw", "counted_mw"]:
+        fail(f"{path} has no header line")
+    added = 0.0
+    for line in lines[1:]:
+        fields = line.split()
+        try:
+            name, liberty, extra, counted = fields[0], float(fields[1]), float(fields[2]), float(fields[3])
+        except (IndexError, ValueError):
+            fail(f"{path}: unparsed line '{line}'")
+        if abs(extra - idle_mw) > 1e-6 or abs(counted - liberty - extra) > 1e-5:
+            fail(f"SRAM {name} counted at {counted} mW, without the idle power of {idle_mw} mW on its Liberty {liberty} mW")
+        added += extra
+    if len(lines) < 2:
+        fail(f"{path} lists no SRAM macro")
+    return len(lines) - 1, added
+
+
 def main():
-    if len(sys.argv) < 5:
+    if len(sys.argv) < 6:
         sys.exit(__doc__)
-    folder, limit, supply = sys.argv[1], float(sys.argv[2]), float(sys.argv[3])
-    cases = sys.argv[4:]
+    folder, limit, supply, idle_mw = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), float(sys.argv[4])
+    cases = sys.argv[5:]
 
     try:
         annotation = open(f"{folder}/annotation.rpt").read()
@@ -64,9 +87,12 @@ def main():
     total = re.search(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)", power, re.M)
     if not total or float(total.group(1)) <= 0:
         fail("power.rpt has no total power above zero")
-    power_mw = float(total.group(1)) * 1e3
+    liberty_mw = float(total.group(1)) * 1e3
+    srams, added_mw = sram_added(f"{folder}/sram.rpt", idle_mw)
+    power_mw = liberty_mw + added_mw
 
-    lines = [f"shift workload: {power_mw:.2f} mW at TT, {annotated} pins with simulated activity, "
+    lines = [f"shift workload: {power_mw:.2f} mW at TT ({liberty_mw:.2f} mW by Liberty, {srams} SRAMs idle at "
+             f"{idle_mw} mW more each), {annotated} pins with simulated activity",
              f"limit {limit:.2f}% of {supply:.3f} V at the workload's power ({limit * SCALE:.2f}% at {SCALE} times it)",
              f"{'case':<10} {'net':<4} {'pins':>7} {'drop mV':>8} {'drop %':>7} {'x1.25 %':>8}  worst pin",
              ]

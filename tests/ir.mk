@@ -1,8 +1,9 @@
 # Static IR drop of the shift workload on the final layout: activity from a gate-level scan shift
-# simulation with random fill, cell power at TT, each rail solved on the layout's grid from the
-# planned bump feed points and from the arrays shifted by half a pitch (flow/ir_shift.tcl), judged
-# against the specification's ir_drop_pct by scripts/ir_report.py. ir-shift-negative shows that the
-# judgement fails a drop over the limit and a pin without simulated activity.
+# simulation with random fill, cell power at TT with every SRAM idle, each rail solved on the
+# layout's grid from the planned bump feed points and from the arrays shifted by half a pitch
+# (flow/ir_shift.tcl), judged against the specification's ir_drop_pct by scripts/ir_report.py.
+# ir-shift-negative shows that the judgement fails a drop over the limit, a pin without simulated
+# activity and an SRAM without its idle power.
 
 .PHONY: ir-shift ir-shift-negative
 
@@ -19,6 +20,8 @@ IR_SHIFT_SOURCES_planned := flow/eru_power_sources.toml
 IR_SHIFT_SOURCES_shifted := flow/eru_power_sources_shifted.toml
 # Feed point size: a square of 1 um on the M9 strap under the bump
 IR_SHIFT_FEED_UM := 1.0
+# Each SRAM idle, at 0.3 mW on top of its Liberty power (specification, Power grid and IR drop)
+IR_SHIFT_SRAM_IDLE_MW := 0.3
 
 $(IR_SHIFT_DIR)/netlist.v: $(IR_SHIFT_DB) tests/scan/write_netlist.tcl
 	mkdir -p $(IR_SHIFT_DIR)
@@ -48,23 +51,29 @@ $(IR_SHIFT_DIR)/solved: $(IR_SHIFT_DIR)/shift.vcd $(IR_SHIFT_SPEF) flow/ir_shift
 	        $(if $(filter VDD,$(net)),$(IR_SHIFT_SUPPLY_V),0) $(IR_SHIFT_FEED_UM) $(IR_SHIFT_DIR)/$(case)/$(net).vsrc;))
 	LAYOUT_THREADS=$(IR_SHIFT_THREADS) IR_DB=$(IR_SHIFT_DB) IR_SPEF=$(IR_SHIFT_SPEF) IR_VCD=$(IR_SHIFT_DIR)/shift.vcd \
 	    IR_VCD_SCOPE=shift_activity_tb/dut IR_SDC=constraints/eru_shift.sdc IR_DIR=$(IR_SHIFT_DIR) IR_CASES="$(IR_SHIFT_CASES)" \
+	    IR_SRAM_IDLE_MW=$(IR_SHIFT_SRAM_IDLE_MW) \
 	    $(PNR_RUN) -threads $(IR_SHIFT_THREADS) flow/ir_shift.tcl > $(IR_SHIFT_DIR)/ir.log 2>&1 \
 	    || { tail -n 20 $(IR_SHIFT_DIR)/ir.log; exit 1; }
 	grep -q '^ir_shift: done' $(IR_SHIFT_DIR)/ir.log
 	touch $@
 
 ir-shift: $(IR_SHIFT_DIR)/solved scripts/ir_report.py
-	python3 scripts/ir_report.py $(IR_SHIFT_DIR) $(IR_SHIFT_LIMIT_PCT) $(IR_SHIFT_SUPPLY_V) $(IR_SHIFT_CASES)
+	python3 scripts/ir_report.py $(IR_SHIFT_DIR) $(IR_SHIFT_LIMIT_PCT) $(IR_SHIFT_SUPPLY_V) $(IR_SHIFT_SRAM_IDLE_MW) $(IR_SHIFT_CASES)
 
-# A pin voltage over the limit, and an activity report with a pin the simulation did not reach
+# A pin voltage over the limit, an activity report with a pin the simulation did not reach, and an
+# SRAM counted without its idle power
 ir-shift-negative: $(IR_SHIFT_DIR)/solved scripts/ir_report.py tests/cases/ir_damage.py
-	rm -rf $(IR_SHIFT_DIR)/damaged_drop $(IR_SHIFT_DIR)/damaged_activity
+	rm -rf $(IR_SHIFT_DIR)/damaged_drop $(IR_SHIFT_DIR)/damaged_activity $(IR_SHIFT_DIR)/damaged_sram
 	python3 tests/cases/ir_damage.py $(IR_SHIFT_DIR) $(IR_SHIFT_DIR)/damaged_drop drop $(IR_SHIFT_CASES)
 	python3 tests/cases/ir_damage.py $(IR_SHIFT_DIR) $(IR_SHIFT_DIR)/damaged_activity activity $(IR_SHIFT_CASES)
-	if python3 scripts/ir_report.py $(IR_SHIFT_DIR)/damaged_drop $(IR_SHIFT_LIMIT_PCT) $(IR_SHIFT_SUPPLY_V) $(IR_SHIFT_CASES) \
-	    > $(IR_SHIFT_DIR)/damaged_drop.log; then echo "ir_report passed a drop over the limit"; exit 1; fi
+	python3 tests/cases/ir_damage.py $(IR_SHIFT_DIR) $(IR_SHIFT_DIR)/damaged_sram sram $(IR_SHIFT_CASES)
+	if python3 scripts/ir_report.py $(IR_SHIFT_DIR)/damaged_drop $(IR_SHIFT_LIMIT_PCT) $(IR_SHIFT_SUPPLY_V) $(IR_SHIFT_SRAM_IDLE_MW) \
+	    $(IR_SHIFT_CASES) > $(IR_SHIFT_DIR)/damaged_drop.log; then echo "ir_report passed a drop over the limit"; exit 1; fi
 	grep -q 'OVER LIMIT' $(IR_SHIFT_DIR)/damaged_drop.log
-	if python3 scripts/ir_report.py $(IR_SHIFT_DIR)/damaged_activity $(IR_SHIFT_LIMIT_PCT) $(IR_SHIFT_SUPPLY_V) $(IR_SHIFT_CASES) \
-	    > $(IR_SHIFT_DIR)/damaged_activity.log; then echo "ir_report passed a pin without activity"; exit 1; fi
+	if python3 scripts/ir_report.py $(IR_SHIFT_DIR)/damaged_activity $(IR_SHIFT_LIMIT_PCT) $(IR_SHIFT_SUPPLY_V) $(IR_SHIFT_SRAM_IDLE_MW) \
+	    $(IR_SHIFT_CASES) > $(IR_SHIFT_DIR)/damaged_activity.log; then echo "ir_report passed a pin without activity"; exit 1; fi
 	grep -q 'pins without simulated activity' $(IR_SHIFT_DIR)/damaged_activity.log
-	@echo "ir_report caught both damaged inputs"
+	if python3 scripts/ir_report.py $(IR_SHIFT_DIR)/damaged_sram $(IR_SHIFT_LIMIT_PCT) $(IR_SHIFT_SUPPLY_V) $(IR_SHIFT_SRAM_IDLE_MW) \
+	    $(IR_SHIFT_CASES) > $(IR_SHIFT_DIR)/damaged_sram.log; then echo "ir_report passed an SRAM without its idle power"; exit 1; fi
+	grep -q 'without the idle power' $(IR_SHIFT_DIR)/damaged_sram.log
+	@echo "ir_report caught all three damaged inputs"

@@ -5,6 +5,7 @@ Usage: ir_damage.py IR_DIR OUT_DIR KIND CASE [CASE ...]
 
 KIND drop: the first VDD pin of the first case reads 90% of the 0.7 V supply (a 10% drop).
 KIND activity: the activity report counts one pin without simulated activity.
+KIND sram: the first SRAM macro is counted at its Liberty power alone.
 Everything else is copied unchanged.
 """
 import os
@@ -19,7 +20,7 @@ def main():
     source, out, kind = sys.argv[1:4]
     cases = sys.argv[4:]
     os.makedirs(out)
-    for name in ("annotation.rpt", "power.rpt"):
+    for name in ("annotation.rpt", "power.rpt", "sram.rpt"):
         shutil.copy(os.path.join(source, name), os.path.join(out, name))
     for case in cases:
         os.makedirs(os.path.join(out, case))
@@ -39,6 +40,12 @@ def main():
         if count != 1:
             sys.exit("ir_damage: no unannotated line to damage")
         open(path, "w").write(text)
+    elif kind == "sram":
+        path = os.path.join(out, "sram.rpt")
+        lines = open(path).read().splitlines()
+        fields = lines[1].split()
+        lines[1] = f"{fields[0]:<32} {fields[1]:>12} {0.0:12.6f} {fields[1]:>12}"
+        open(path, "w").write("\n".join(lines) + "\n")
     else:
         sys.exit(f"ir_damage: unknown kind {kind}")
     print(f"ir_damage: wrote {kind} damage to {out}")
