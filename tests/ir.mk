@@ -77,3 +77,20 @@ ir-shift-negative: $(IR_SHIFT_DIR)/solved scripts/ir_report.py tests/cases/ir_da
 	    $(IR_SHIFT_CASES) > $(IR_SHIFT_DIR)/damaged_sram.log; then echo "ir_report passed an SRAM without its idle power"; exit 1; fi
 	grep -q 'without the idle power' $(IR_SHIFT_DIR)/damaged_sram.log
 	@echo "ir_report caught all three damaged inputs"
+
+# Drop maps for the IR results: the flush storm from sign-off's power and IR run, the shift workload
+# from the run above, both with the planned bumps
+IR_MAP_STORM_DIR ?= build/signoff_full/ir
+IR_MAP_STORM_SOURCES ?= flow/eru_power_sources.toml
+
+.PHONY: ir-maps
+
+ir-maps: doc/ir_map_storm.png doc/ir_map_shift.png
+
+doc/ir_map_storm.png: $(IR_MAP_STORM_DIR)/VDD.voltage.csv $(IR_MAP_STORM_DIR)/VSS.voltage.csv $(IR_MAP_STORM_SOURCES) \
+    $(LAYOUT_DIR)/macros.rpt scripts/ir_map.py
+	python3 scripts/ir_map.py $(wordlist 1,4,$^) $(IR_SHIFT_SUPPLY_V) $(IR_SHIFT_LIMIT_PCT) $@
+
+doc/ir_map_shift.png: $(IR_SHIFT_DIR)/solved $(IR_SHIFT_SOURCES_planned) $(LAYOUT_DIR)/macros.rpt scripts/ir_map.py
+	python3 scripts/ir_map.py $(IR_SHIFT_DIR)/planned/VDD.voltage.csv $(IR_SHIFT_DIR)/planned/VSS.voltage.csv \
+	    $(IR_SHIFT_SOURCES_planned) $(LAYOUT_DIR)/macros.rpt $(IR_SHIFT_SUPPLY_V) $(IR_SHIFT_LIMIT_PCT) $@
