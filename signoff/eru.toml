@@ -1,11 +1,14 @@
 # Sign-off configuration of the eru block
-include = ["signoff/eru.limits.toml", "$bumps"]
+include = ["signoff/eru.limits.toml", "$bumps", "$storm"]
 design = "design.json"
 
 # Bump feed points of the power grid, written by flow/pdn.tcl. With
 # -D bumps=flow/eru_power_sources_shifted.toml both arrays are shifted by half a pitch.
+# Power and IR take the window of one storm of the bench's workload run: the storm over all 512
+# destinations, which draws the more power, or with -D storm=signoff/eru_storm64.toml the one over 64.
 [vars]
 bumps = "flow/eru_power_sources.toml"
+storm = "signoff/eru_storm512.toml"
 
 [files]
 synth = "build/synth/eru.v"
