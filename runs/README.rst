@@ -519,4 +519,5 @@ The flush storm with both bump arrays shifted by half a pitch (run ``ir-shifted-
 ``-D bumps=flow/eru_power_sources_shifted.toml`` on the ``route-5`` layout) drops 2.18% on VDD (15.2 mV, at a
 pass-through flop in the south-west corner) and 1.86% on VSS, against 2.4%. The planned arrays give 1.95% and
 1.82%. In both runs the worst VDD pin is the same flop. The shifted VDD array has 130 feed points against 156
-planned, and we have not analysed further why it costs 0.23 points there.
+planned. Why this costs 0.23 points there is analysed in the run record Static IR drop of the storms,
+with the storms that now set the power window and the alignments of the bump arrays.
