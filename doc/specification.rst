@@ -1041,7 +1041,9 @@ M6 and M7 carry sparse straps, and M8 and M9 are dense meshes, widest under and 
 has its own bumps on a 50 um pitch over the block, about ten per rail, with the VDD and VSS arrays offset by half
 a pitch in both directions. A bump is modelled as feed points on the M9 straps under its 16 um pad, not as one
 point, because M9 is thin. The drop is also run with both arrays shifted by half a pitch, and the worse result
-is reported. The SRAM clusters sit under bumps of both rails.
+is reported. The SRAM clusters sit under bumps of both rails. The half-pitch shift is not the worst place of
+the arrays, and the drop holds only where they lie within about -25 to +6.25 um of the planned centres
+(Fulgurite-ERU IR results, Bump alignment).
 
 The static drop limit is 3% per rail at 1.25 times the power of each workload. Static drop is linear in
 current, so the limit at the workload's own power is 3% / 1.25 = 2.4%, which is the figure we check. The block
@@ -1057,15 +1059,23 @@ is fed directly from its own bumps, so this level holds the whole budget.
    * - Flush storm (sign-off)
      - Every destination torn down with the descriptor store full, while acknowledgments and new enqueues
        arrive, from the bench's workload run (either storm's window, see Verification)
-     - All 11 accessed, 3.5 mW each
+     - All 11 accessed, Liberty power and 3.5 mW each
    * - Shift with random fill
      - One group per 800 MHz edge, half of its flops toggling, from a gate-level shift simulation
-     - All 11 idle, 0.3 mW each
+     - All 11 idle, Liberty power and 0.3 mW each
 
-A first estimate gave about 55 mW for the storm on 0.0255 mm2. Sign-off measures 100.4 mW for it at TT, of
-which 67.9 mW is in the SRAMs (their Liberty and the 3.5 mW each). The shift workload draws 25.6 mW. Its SRAMs
-take their Liberty power from the clock alone, 0.94 mW each, which covers the 0.3 mW above. The drops on the
-layout of the frozen RTL, each the worse rail:
+The statement of work counts each SRAM at 3.5 mW when accessed and 0.3 mW when idle. The SRAM views are
+typical only, and their Liberty power holds the clock pin, the accesses that the simulation makes and leakage,
+so each workload adds the statement of work's figure to the Liberty power of every macro. In the flush storm
+the Liberty power already includes the storm's own accesses, about 2.7 mW per macro, and sign-off's power
+settings add 3.5 mW on top, so an accessed SRAM counts at about 6.2 mW. This counts the accesses twice, and
+we keep it because it is conservative. In shift the enables are held low, so Liberty gives only the clock pin
+and leakage, 0.94 mW per macro, and our shift script adds the 0.3 mW of an idle SRAM to each, 1.24 mW in all.
+
+A first estimate gave about 55 mW for the storm on 0.0255 mm2. Sign-off measures 102.4 mW at TT for the storm
+over all 512 destinations and 100.7 mW for the one over 64, of which 68.0 and 67.9 mW are in the SRAMs.
+Sign-off's configuration takes the storm over 512, which draws more. The shift workload draws 28.9 mW, of which
+13.6 mW is in the SRAMs. The drops on the layout of the frozen RTL, each the worse rail:
 
 .. list-table:: Static drop (limit 2.4% at the workload's power)
    :header-rows: 1
@@ -1074,12 +1084,15 @@ layout of the frozen RTL, each the worse rail:
    * - Workload
      - Planned bumps
      - Bumps shifted by half a pitch
-   * - Flush storm, 100.4 mW (sign-off)
+   * - Flush storm over 512 destinations, 102.4 mW (sign-off)
      - 1.95% (VDD)
      - 2.18% (VDD)
-   * - Shift with random fill, 25.6 mW (``make ir-shift``)
-     - 0.59% (VDD), 0.74% at 1.25 times
-     - 0.66% (VDD), 0.83% at 1.25 times
+   * - Flush storm over 64 destinations, 100.7 mW (sign-off)
+     - 1.96% (VDD)
+     - 2.19% (VDD)
+   * - Shift with random fill, 28.9 mW (``make ir-shift``)
+     - 0.77% (VDD), 0.96% at 1.25 times
+     - 0.85% (VDD), 1.06% at 1.25 times
 
 The shift figures come from our own script. It solves each rail on the layout's grid with the same bump feed
 points, and takes the activity from a gate-level shift simulation of the final netlist with every chain
@@ -1466,10 +1479,11 @@ The figures below name the run that made them. Runs are recorded in the project'
      - no error, 14,079,312 states (``make model``)
    * - Static IR drop, flush storm
      - at most 2.4%
-     - 1.95% (VDD) in run ``signoff-5``, 2.18% (VDD) with the bumps shifted (run ``ir-shifted-2``)
+     - 1.95% (VDD) in run ``ir-storm512-1``, 2.18% (VDD) with the bumps shifted (run ``ir-storm512-2``);
+       2.79% (VDD) with the arrays moved by 18.75 um east and north (run ``ir-align-2``), open
    * - Static IR drop, shift with random fill
      - at most 2.4%
-     - 0.59% (VDD), 0.66% with the bumps shifted (``make ir-shift`` in run ``signoff-5``)
+     - 0.77% (VDD), 0.85% with the bumps shifted (``make ir-shift``, run ``ir-shift-3``)
    * - Skew within each shift group
      - at most 80 ps
      - 25.7 ps at SS and 18.8 ps at FF, the worst groups (``make group-skew`` in run ``signoff-5``)
