@@ -27,3 +27,12 @@ equivalence-stitched-negative-1,2026-12-21,b876140,equivalence bad input,,,,,,,,
 check-stitched-1,2026-12-21,d2bfc4f,make check,,,,,,,,15 passed 0 failed in 764 s; stitched proof 15 s and its bad input 101 s
 bench-review-1,2026-12-21,b2c0e0f,sign-off function check,,,,,,,,bench 16 of 16 (walk-order case failing on its own); coverage 98.741/99.687%; mutants 28/30 19/20
 bench-workload,2026-12-21,eb61aff,sign-off function check,,,,,,,,intake 1.000 (was 1.091); storm512 0.456 descriptors per cycle; secded crossing failing on RTL 5ef5931 (5 of 14 offsets)
+ir-storm512-1,2026-12-21,06adae3,power and ir only,,,,,,,,flush storm over 512 destinations 102.4 mW: VDD 1.95% VSS 1.86%
+ir-storm512-2,2026-12-21,06adae3,power and ir only,,,,,,,,storm over 512 with both bump arrays shifted: VDD 2.18% VSS 1.91%
+ir-storm64-1,2026-12-21,06adae3,power and ir only,,,,,,,,flush storm over 64 destinations 100.7 mW: VDD 1.96% VSS 1.89%
+ir-storm64-2,2026-12-21,06adae3,power and ir only,,,,,,,,storm over 64 with both bump arrays shifted: VDD 2.19% VSS 1.94%
+ir-shift-3,2026-12-21,d7a8bc9,shift IR,,,,,,,,28.85 mW with idle SRAMs at 0.3 mW each: worst 0.849% (shifted VDD); 1.062% at 1.25x
+ir-align-1,2026-12-21,06adae3,own solves of 64 bump alignments,,,,,,,,storm over 512: VDD over 2.4% at 11 of 64 places; worst 19.35 mV at (18.75 18.75)
+ir-align-2,2026-12-21,06adae3,power and ir only,,,,,,,,FAIL: bump arrays moved 18.75 um east and north: VDD 2.79%
+ir-align-3,2026-12-21,06adae3,power and ir only,,,,,,,,FAIL: bump arrays moved 12.5 um east and north: VDD 2.40%
+ir-align-4,2026-12-21,06adae3,power and ir only,,,,,,,,bump arrays moved 6.25 um west and south: VDD 1.85% VSS 2.36%
