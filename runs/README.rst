@@ -521,6 +521,11 @@ The flush storm with both bump arrays shifted by half a pitch (run ``ir-shifted-
 ``-D bumps=flow/eru_power_sources_shifted.toml`` on the ``route-5`` layout) drops 2.18% on VDD (15.2 mV, at a
 pass-through flop in the south-west corner) and 1.86% on VSS, against 2.4%. The planned arrays give 1.95% and
 1.82%. In both runs the worst VDD pin is the same flop. The shifted VDD array has 130 feed points against 156
+planned. Why this costs 0.23 points there is analysed in the run record Static IR drop of the storms,
+with the storms that now set the power window and the alignments of the bump arrays.
+
+Fixed outline and the early check of the placed design
+======================================================
 
 Since the freeze the floorplan stage takes the outline as fixed figures, 4,117 sites by 512 rows
 (222.318 x 138.24 um), and stops when the netlist's starting utilization in it is more than one point from
@@ -555,9 +560,3 @@ constraints, one corner a session) reports the worst chain walk and tracker chec
 
 The walk's six hold buffers on the next read's address (222 ps) take more than the budget's 160 ps, and the
 walk still keeps 194 ps at SS. Both paths rest on the typical-only SRAM view and are estimates.
-=======
-planned. Why this costs 0.23 points there is analysed in the run record Static IR drop of the storms,
-with the storms that now set the power window and the alignments of the bump arrays.
-
-Fixed outline and the early check of the placed design
-===============================================
