@@ -918,10 +918,150 @@ module eru_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // latency from a handshake to the first transfer on an output stream
+
+  localparam int PORT_HOST = 0;
+  localparam int PORT_TRANSPORT = 1;
+  localparam int PORT_CONNECT = 2;
+  localparam int PORT_TRANSMIT = 3;
+  localparam int PORT_COMPLETION = 4;
+
+  // as the specification states them, in clock edges after the handshake
+  localparam int LATENCY_CONNECT_IDLE = 8;
+  localparam int LATENCY_TRANSMIT_CONNECTED = 15;
+  localparam int LATENCY_TRANSMIT_ACKNOWLEDGE = 18;
+  localparam int LATENCY_RECONNECT_ERROR = 8;
+  localparam int LATENCY_COMPLETION_TEARDOWN = 18;
+
+  // largest sample of each latency figure
+  int latency_largest [string];
+
+  function longint port_transfers(int port);
+    case (port)
+      PORT_HOST: return host_accepts;
+      PORT_TRANSPORT: return event_accepts;
+      PORT_CONNECT: return connect_outputs;
+      PORT_TRANSMIT: return tx_outputs;
+      default: return cpl_outputs;
+    endcase
+  endfunction
+
+  // a stimulus queued on return is taken at an edge that falls on this cycle of every four
+  task automatic wait_handshake_phase(int phase);
+    @(posedge clk);
+    while ((now + 1) % 4 != phase) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // The caller queues the stimulus in the same time step, with nothing else under way. The handshake is edge 0
+  // and the output is counted at the edge at which it transfers.
+  task automatic measure_latency(string figure, int from_port, int to_port, int expected);
+    longint from_before;
+    longint to_before;
+    longint accepted;
+    int     edges;
+    int     waited;
+    from_before = port_transfers(from_port);
+    to_before = port_transfers(to_port);
+    waited = 0;
+    while (port_transfers(from_port) == from_before && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    accepted = now;
+    if (port_transfers(from_port) != from_before + 1 || port_transfers(to_port) != to_before) begin
+      fail($sformatf("%s: %0d input handshakes and %0d output transfers by the handshake, expected 1 and 0", figure,
+                     port_transfers(from_port) - from_before, port_transfers(to_port) - to_before));
+      return;
+    end
+    waited = 0;
+    while (port_transfers(to_port) == to_before && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (port_transfers(to_port) == to_before) begin
+      fail($sformatf("%s: no output transfer within 200 cycles of the handshake at cycle %0d", figure, accepted));
+      return;
+    end
+    edges = int'(now - accepted);
+    if (!latency_largest.exists(figure) || edges > latency_largest[figure]) begin
+      latency_largest[figure] = edges;
+    end
+    if (edges != expected) begin
+      fail($sformatf("%s: %0d cycles after the handshake at cycle %0d, the specification states %0d", figure, edges,
+                     accepted, expected));
+    end
+  endtask
+
+  // Five latencies of an idle block with every ready high, each taken four times, over both banks of contexts,
+  // destinations and descriptors and at each cycle of every four. Destinations 480 to 483 connect, reconnect
+  // after a retryable error, are acknowledged and take an enqueue while connected. Destinations 484 to 487
+  // connect with two descriptors each and are torn down. Every context is free again at the end.
+  task automatic measure_latencies();
+    int c;
+    for (int d = 480; d < 488; d++) begin
+      remote_policy[d] = REMOTE_IGNORE;
+    end
+
+    for (int d = 480; d < 484; d++) begin
+      wait_handshake_phase(d % 4);
+      enqueue(d);
+      measure_latency("latency_connect_idle_cycles", PORT_HOST, PORT_CONNECT, LATENCY_CONNECT_IDLE);
+      wait_idle(500);
+      c = model.destination_context[d];
+
+      wait_handshake_phase(d % 4);
+      send_error(c, 1'b1, 8'h21, 0);
+      measure_latency("latency_reconnect_error_cycles", PORT_TRANSPORT, PORT_CONNECT, LATENCY_RECONNECT_ERROR);
+      wait_idle(500);
+
+      wait_handshake_phase(d % 4);
+      send_ack(c, 0);
+      measure_latency("latency_transmit_acknowledge_cycles", PORT_TRANSPORT, PORT_TRANSMIT,
+                      LATENCY_TRANSMIT_ACKNOWLEDGE);
+      wait_idle(500);
+
+      wait_handshake_phase(d % 4);
+      enqueue(d);
+      measure_latency("latency_transmit_connected_cycles", PORT_HOST, PORT_TRANSMIT, LATENCY_TRANSMIT_CONNECTED);
+      wait_idle(500);
+    end
+
+    for (int d = 484; d < 488; d++) begin
+      enqueue(d);
+      enqueue(d);
+    end
+    wait_host_drained(200);
+    wait_idle(500);
+    for (int d = 484; d < 488; d++) begin
+      wait_handshake_phase(d % 4);
+      send_error(model.destination_context[d], 1'b0, 8'h42, 0);
+      measure_latency("latency_completion_teardown_cycles", PORT_TRANSPORT, PORT_COMPLETION,
+                      LATENCY_COMPLETION_TEARDOWN);
+      wait_idle(500);
+    end
+
+    // connected destinations with empty chains: nothing to flush
+    for (int d = 480; d < 484; d++) begin
+      send_error(model.destination_context[d], 1'b0, 8'h43, 0);
+    end
+    wait_idle(500);
+    foreach (latency_largest[name]) begin
+      $display("FIGURE %s %0d", name, latency_largest[name]);
+    end
+    if (latency_largest.size() != 5) begin
+      fail($sformatf("%0d of 5 latency figures measured", latency_largest.size()));
+    end
+  endtask
+
   // normal operation, enqueues during a drain (R3)
   task automatic run_normal();
     int c;
     int e;
+
+    measure_latencies();
 
     // every context taken in order, one per destination, with the store and the free map both full; then all
     // torn down, which frees them all again
@@ -1961,6 +2101,7 @@ module eru_tb;
 
     offers_from_release(25, 38);
     short_core_resets(39);
+    measure_core_ready(41);
   endtask
 
   // A host enqueue and a transport event offered from the cycle in which rst_n rises, so that valid is high at
@@ -2008,6 +2149,84 @@ module eru_tb;
       wait_idle(2000);
       check_counters();
     end
+  endtask
+
+  // as the specification states them: edges from the rise of rst_n to the first edge at which host_ready and
+  // tev_ready are both high, the first edge after the rise being edge 1
+  localparam int CORE_READY_MIN = 306;
+  localparam int CORE_READY_MAX = 315;
+
+  // A core reset of an idle block from the given edge, released 30 cycles later in the middle of a cycle
+  task automatic core_ready_from(longint first_edge, output int edges);
+    bit [31:0] status;
+    bit [1:0]  epoch_before;
+    int        waited;
+    if (now > first_edge) begin
+      fail($sformatf("core reset for the ready time due at cycle %0d, already at %0d", first_edge, now));
+    end
+    wait_until(first_edge);
+    epoch_before = model.epoch;
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    model.core_reset();
+    model.epoch = epoch_before + 2'd1;
+    wait_until(first_edge + 30);
+    #(period_ns * 0.5);
+    rst_n = 1'b1;
+    core_release_edge = cycle + 1;
+
+    // the readies are settled at the falling edge ahead of the edge that would take a transfer
+    waited = 0;
+    @(negedge clk);
+    while (!(host_ready === 1'b1 && tev_ready === 1'b1) && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    edges = int'(cycle + 2 - core_release_edge);
+    if (waited >= 1000) begin
+      fail($sformatf("host_ready and tev_ready not both high 1000 cycles after the core reset at cycle %0d",
+                     core_release_edge));
+    end
+
+    wait_core_ready(800);
+    apb_read(ADDR_STATUS, status);
+    if (status[3:2] != epoch_before + 2'd1) begin
+      fail($sformatf("epoch %0d after a core reset, expected %0d", status[3:2], epoch_before + 2'd1));
+    end
+    model.configure(registers.prescale, registers.timeout, registers.max_retry, status[3:2]);
+  endtask
+
+  // Twenty core resets in slots of 553 cycles from a multiple of 5,000 cycles, then traffic again. At the 1 ps
+  // precision the clk period comes to 1,066 ps, so the two clocks repeat their relation every 5,000 clk cycles
+  // (533 pclk cycles), and each slot moves the release 502 ps earlier against pclk. The releases thus cover the
+  // pclk period in steps of about 0.5 ns, the same in every run and simulator, whatever came before.
+  task automatic measure_core_ready(int d);
+    longint first;
+    int     edges;
+    int     fewest;
+    int     most;
+    @(posedge clk);
+    while (now % 5000 != 0) begin
+      @(posedge clk);
+    end
+    first = now;
+    fewest = 1000000;
+    most = -1;
+    for (int slot = 0; slot < 20; slot++) begin
+      core_ready_from(first + 553 * slot, edges);
+      if (edges < fewest) fewest = edges;
+      if (edges > most) most = edges;
+    end
+    $display("FIGURE core_ready_min_cycles %0d", fewest);
+    $display("FIGURE core_ready_max_cycles %0d", most);
+    if (fewest != CORE_READY_MIN || most != CORE_READY_MAX) begin
+      fail($sformatf("core ready %0d to %0d cycles after rst_n rises, the specification states %0d to %0d", fewest,
+                     most, CORE_READY_MIN, CORE_READY_MAX));
+    end
+    remote_policy[d] = REMOTE_ACK;
+    enqueue(d);
+    wait_idle(2000);
+    check_counters();
   endtask
 
   // presetn alone, asserted in the middle of a pclk cycle
