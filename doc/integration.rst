@@ -527,11 +527,11 @@ access during a core reset).
 
 At power-up the NIC should assert both resets with both clocks running. The pass-through has no reset, and its
 output valid is known two cycles after the first clock edges. A core that comes out of reset waits for its
-configuration from the APB side, so its stream ports stay not ready until ``presetn`` is also released. The
-specification estimates about 320 core cycles from the rise of ``rst_n`` to a ready core with ``pclk`` at
-100 MHz. The bench does not report that time as a figure. When both domains are reset together the epoch
-restarts, and the NIC must let stale responses drain (one network round trip) before it sends new connections
-through the block.
+configuration from the APB side, so its stream ports stay not ready until ``presetn`` is also released. The bench
+measures 306 to 315 core cycles from the rise of ``rst_n`` to the first edge at which ``host_ready`` and
+``tev_ready`` are both high, with ``pclk`` at 100 MHz and the release swept across its period (specification,
+Initialization, run ``bench-latency-1``). When both domains are reset together the epoch restarts, and the NIC
+must let stale responses drain (one network round trip) before it sends new connections through the block.
 
 In ``signoff-5`` the bench's ``core_reset`` and ``apb_reset`` runs passed on the RTL and the netlists, each
 with its reset alone in the middle of traffic and an access in the first cycle after the release. The
@@ -622,8 +622,8 @@ Open items
 - The drop has been solved at the planned bump position and with both arrays shifted by half a pitch, and not
   at other offsets. Why the shifted VDD array costs 0.23 points has not been analysed here.
 - The NIC's share of the IR limit is what the block leaves, 0.28% at 1.25 times with the shifted bumps.
-- The time from a core reset to a ready core, and the latency from a handshake to the first output of each
-  stream, are still marked *planned* in the specification and have not been measured.
+- The latency from a timeout to its reconnect or first completion has been read with a probe, not at the
+  ports, because the timeout's handshake lies inside the block. The bench does not check it.
 - CI proves the synthesized netlist and the floorplan-stage scan netlist equal to the RTL, but its proof of
   the stitched netlist is inconclusive. Sign-off's equivalence checks pass on the final netlist with
   ``test_mode`` held low, and the test modes rest on the scan shift check.

@@ -252,8 +252,10 @@ Latency
 
 Acceptance is the port handshake, the rising edge at which valid and ready are both high (cycle 0). The table
 counts clock edges from there, for an event that waits on nothing. Rows marked *fixed* are rules checked by
-assertions. The first output on each stream depends on the output pipelines and is measured by the bench
-(*planned*). It is not a rule.
+assertions. The first output on each stream depends on the output pipelines, so it is measured rather than
+fixed. The bench's ``normal`` run times it at the ports of an idle block with every ready high, up to the edge
+at which the output word transfers, four times for each figure over both banks and every cycle of the deadline
+frame (run ``bench-latency-1``). The run fails when a figure differs from this table.
 
 .. list-table:: Pipeline of each operation, in cycles after the handshake
    :header-rows: 1
@@ -304,16 +306,22 @@ assertions. The first output on each stream depends on the output pipelines and 
      - 4 after the read
      - 4 after the read
      - 4 after the read
-   * - First connect request on ``conn_valid``
-     - *planned*
+   * - First connect request on ``conn_valid`` (measured)
+     - 8 (D idle)
      -
-     - *planned* (reconnect)
-     - *planned* (reconnect)
-   * - First descriptor on ``tx_valid`` or ``cpl_valid``
-     - *planned* (D connected)
-     - *planned*
-     - *planned* (teardown)
-     - *planned* (teardown)
+     - 8 (reconnect)
+     - 8 (reconnect, probe)
+   * - First descriptor on ``tx_valid`` or ``cpl_valid`` (measured)
+     - 15 (D connected, TX)
+     - 18 (TX)
+     - 18 (teardown, completion)
+     - 18 (teardown, probe)
+
+A timeout's handshake lies inside the block, so the bench cannot time it at the ports. For the timeout column we
+read the handshake at the intake with a probe in a four-state build of our own, which is not part of the
+bench, for four reconnects and four teardowns of context 0 (run ``bench-latency-1``). The bench does not
+check these two figures. They equal the TARGET_ERROR's, as expected, since a timeout takes the same pipeline
+from the intake on.
 
 The statement of work asks for the context write-back within 8 cycles of acceptance without contention. We
 write it back 7 cycles after the handshake, one cycle inside the limit. The issue-to-write distance is exactly
@@ -721,8 +729,12 @@ address per cycle in all 11 macros at once:
 
 The free map is all free, the credit counter is 512 and the tracker is empty. The core then requests its
 configuration from the APB side and becomes ready when it arrives. The stream ports stay not ready until then.
-With the two synchronizer crossings at a 100 MHz ``pclk`` the core is ready about 320 core cycles after
-``rst_n`` rises. The measured figure is *planned* (core reset run). The pass-through keeps running throughout.
+With the two synchronizer crossings at a 100 MHz ``pclk`` the core is ready 306 to 315 core cycles after
+``rst_n`` rises, depending on where the release falls in the ``pclk`` period. That is the count of ``clk`` edges
+up to the first at which ``host_ready`` and ``tev_ready`` are both high, the first edge after the rise being
+edge 1. The bench's ``core_reset`` run measures it over 20 releases of an idle block, about 0.5 ns apart across
+the ``pclk`` period (run ``bench-latency-1``), and fails when either end of the range changes. The pass-through
+keeps running throughout.
 
 Resets
 ======
@@ -1112,7 +1124,8 @@ accepts each of the allowed outcomes and settles which one happened from what th
 Bench runs
 ----------
 
-The bench has twelve runs, under 40 seconds together. Their results are *planned* until the whole RTL is in.
+The bench has twelve runs, under 40 seconds together. Their results are recorded in the project's run records,
+and each figure given here names the run that made it.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1122,8 +1135,8 @@ The bench has twelve runs, under 40 seconds together. Their results are *planned
      - Content
      - Review rows
    * - ``normal``
-     - Connect, acknowledge and drain on many destinations, enqueues during a drain and during a flush, order
-       of every destination's descriptors
+     - The latencies of an idle block (see Latency), then connect, acknowledge and drain on many destinations,
+       enqueues during a drain and during a flush, order of every destination's descriptors
      - R3
    * - ``workload`` (also ``storm``)
      - From an idle, configured block, first the intake burst, then the flush storm (64 destinations x 8
@@ -1154,7 +1167,7 @@ The bench has twelve runs, under 40 seconds together. Their results are *planned
        writes, an access on every port in the first cycle after release (host and transport valid from the
        cycle in which ``rst_n`` rises, outputs ready), a COUNT read across the reset, an old acknowledgment
        after the reset, a one-cycle pulse and a half-cycle pulse with no clock edge, pass-through beats
-       throughout
+       throughout, then the core-ready time over 20 releases of an idle block (see Initialization)
      - R4, R7, C4, D4
    * - ``apb_reset``
      - ``presetn`` alone during traffic, after odd and even numbers of configuration writes, release swept
@@ -1176,7 +1189,8 @@ The bench has twelve runs, under 40 seconds together. Their results are *planned
        counter
      -
 
-The bench prints three figures, all from the ``workload`` run:
+The bench prints these figures, the first three from the ``workload`` run. The latencies and the core-ready range
+are checked against the values under Latency and Initialization, and a run fails when one of them changes.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -1196,6 +1210,27 @@ The bench prints three figures, all from the ``workload`` run:
    * - ``FIGURE enqueue_sustained_per_cycle``
      - Accepted host enqueues divided by cycles over the storm's enqueue phase, once the tracker has filled
      - reported, no goal
+   * - ``FIGURE latency_connect_idle_cycles``
+     - ``normal`` run. Host enqueue to an idle destination, to its connect request
+     - 8, checked
+   * - ``FIGURE latency_reconnect_error_cycles``
+     - ``normal`` run. Retryable TARGET_ERROR, to the reconnect request
+     - 8, checked
+   * - ``FIGURE latency_transmit_acknowledge_cycles``
+     - ``normal`` run. CONNECT_ACK of a destination with one queued descriptor, to that descriptor on TX
+     - 18, checked
+   * - ``FIGURE latency_transmit_connected_cycles``
+     - ``normal`` run. Host enqueue to a connected destination with an empty chain, to the descriptor on TX
+     - 15, checked
+   * - ``FIGURE latency_completion_teardown_cycles``
+     - ``normal`` run. Fatal TARGET_ERROR of a connecting destination with two descriptors, to the first
+       completion
+     - 18, checked
+   * - ``FIGURE core_ready_min_cycles``, ``FIGURE core_ready_max_cycles``
+     - ``core_reset`` run. Fewest and most ``clk`` edges from the rise of ``rst_n`` to the first edge at which
+       ``host_ready`` and ``tev_ready`` are both high, over 20 releases about 0.5 ns apart across the ``pclk``
+       period
+     - 306 and 315, checked
 
 Because both ends are counted, a figure of 1.0 means a transfer in every cycle with no gap. The storm run also
 gives the switching activity for the power and IR analysis.
