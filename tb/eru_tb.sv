@@ -1056,6 +1056,37 @@ module eru_tb;
     end
   endtask
 
+  // A second acknowledgment of a context two cycles behind the first, with the first in each tracker entry from
+  // 0 to 28 in turn. Destination 470 is connected and tx_ready held low, so each enqueue to it holds the lowest
+  // free entry: the first until its walk ends, the others behind its destination key. The second acknowledgment
+  // must wait for the first one's context key and be dropped. Entries 29 to 31 are left out, since host
+  // enqueues hold at most 28.
+  task automatic acknowledgment_in_every_entry();
+    int f;
+    f = 470;
+    remote_policy[f] = REMOTE_ACK;
+    enqueue(f);
+    for (int d = 471; d < 500; d++) begin
+      remote_policy[d] = REMOTE_IGNORE;
+      enqueue(d);
+    end
+    wait_idle(1000);
+    for (int entry = 0; entry < 29; entry++) begin
+      tx_ready_percent = 0;
+      for (int k = 0; k < entry; k++) begin
+        enqueue(f);
+      end
+      wait_host_drained(200);
+      wait_cycles(4);
+      send_ack(model.destination_context[471 + entry], 0);
+      send_ack(model.destination_context[471 + entry], 2);
+      wait_events_drained(50);
+      wait_cycles(12);
+      tx_ready_percent = 100;
+      wait_idle(1000);
+    end
+  endtask
+
   // normal operation, enqueues during a drain (R3)
   task automatic run_normal();
     int c;
@@ -1124,6 +1155,7 @@ module eru_tb;
     wait_cycles(40);
     for (int k = 0; k < 12; k++) enqueue(101);
     wait_idle(4000);
+    acknowledgment_in_every_entry();
     send_dropped_events(8);
     wait_idle(1000);
     check_counters();
