@@ -1136,7 +1136,8 @@ and each figure given here names the run that made it.
      - Review rows
    * - ``normal``
      - The latencies of an idle block (see Latency), then connect, acknowledge and drain on many destinations,
-       enqueues during a drain and during a flush, order of every destination's descriptors
+       enqueues during a drain and during a flush, order of every destination's descriptors, and a second
+       acknowledgment two cycles behind the first with the first in each tracker entry from 0 to 28
      - R3
    * - ``workload`` (also ``storm``)
      - From an idle, configured block, first the intake burst, then the flush storm (64 destinations x 8
