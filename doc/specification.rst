@@ -708,9 +708,9 @@ destination macros (one operation per bank every two cycles) and the tracker (on
 more. The intake still accepts one event per cycle into the tracker, and the tracker absorbs the difference
 until it fills.
 
-These rates are derived from the access budget and the allocation rule and are *to be confirmed by the
-bench*. The flush-storm run
-reports the sustained enqueue rate as ``FIGURE enqueue_sustained_per_cycle`` (*planned*).
+These rates are derived from the access budget and the allocation rule. The workload run's flush storm
+measures the sustained enqueue rate as ``FIGURE enqueue_sustained_per_cycle``, 0.259 per cycle against the
+walk's 0.25 (run ``bench-workload``).
 
 The two one-cycle paths
 =======================
