@@ -36,3 +36,4 @@ ir-align-1,2026-12-21,06adae3,own solves of 64 bump alignments,,,,,,,,storm over
 ir-align-2,2026-12-21,06adae3,power and ir only,,,,,,,,FAIL: bump arrays moved 18.75 um east and north: VDD 2.79%
 ir-align-3,2026-12-21,06adae3,power and ir only,,,,,,,,FAIL: bump arrays moved 12.5 um east and north: VDD 2.40%
 ir-align-4,2026-12-21,06adae3,power and ir only,,,,,,,,bump arrays moved 6.25 um west and south: VDD 1.85% VSS 2.36%
+bench-latency-1,2026-12-21,a2ccfa8,bench and function checks,,,,,,,,latencies 8/8/18/15/18 cycles and core ready 306 to 315 cycles; bench 15 of 16 with sweeper failing on the old allowance as at 7645f58
