@@ -101,7 +101,7 @@ from = ["u_regs.u_apb.config_prescale", "u_regs.u_apb.config_timeout", "u_regs.u
         "u_regs.u_apb.config_errinj", "u_regs.u_apb.config_errinj_load", "u_regs.u_apb.config_epoch",
         "u_regs.u_apb.config_errinj_seen"]
 to = ["u_regs.u_core.prescale", "u_regs.u_core.timeout", "u_regs.u_core.max_retry", "u_regs.u_core.epoch",
-      "u_regs.u_core.errinj_load", "u_regs.u_core.errinj_enable", "u_regs.u_core.errinj_armed",
+      "u_regs.u_core.errinj_load", "u_regs.u_core.errinj_enable", "u_regs.u_core.errinj_wait",
       "u_regs.u_core.errinj_bit_a",
       "u_regs.u_core.errinj_bit_b", "u_regs.u_core.errinj_double", "u_regs.u_core.errinj_macro",
       "u_regs.u_core.errinj_pending_arm", "u_regs.u_core.errinj_pending_seen"]
