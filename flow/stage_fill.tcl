@@ -16,6 +16,10 @@ foreach vt {L SL} {
         lappend fill_masters ${cell}_ASAP7_75t_$vt
     }
 }
+# The edge rows' placement blockages from the floorplan go, so that fill closes those rows too
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement -prefix FILL_ $fill_masters
 global_connect
 check_placement
