@@ -1139,6 +1139,11 @@ is reported. The SRAM clusters sit under bumps of both rails. The half-pitch shi
 the arrays, and the drop holds only where they lie within about -25 to +6.25 um of the planned centres
 (Fulgurite-ERU IR results, Bump alignment).
 
+The top and bottom rows hold no logic, only taps, end caps, decap and fill. Their outer VSS rails lie on the
+die edge, where no via from the M5 straps can land, so those rails are fed only along M1 and M2. The layout keeps
+placement blockages over both rows until fill. Before that, a macro's clock delay buffer placed in the top row
+between two north macros dropped VSS by 3.74% (run ``signoff-6``).
+
 The static drop limit is 3% per rail at 1.25 times the power of each workload. Static drop is linear in
 current, so the limit at the workload's own power is 3% / 1.25 = 2.4%, which is the figure we check. The block
 is fed directly from its own bumps, so this level holds the whole budget.
