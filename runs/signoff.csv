@@ -1,18 +1,31 @@
 name,figure,value
-eru,bench_cycles,6435
-eru,bench_enqueue_sustained_per_cycle,0.323
+eru,bench_core_ready_max_cycles,315
+eru,bench_core_ready_min_cycles,306
+eru,bench_cycles,23377
+eru,bench_enqueue_sustained_per_cycle,0.259
 eru,bench_flush_descriptors_per_cycle,1
-eru,bench_intake_events_per_cycle,1.091
-eru,cell_area_um2,10333.5
+eru,bench_intake_events_per_cycle,1
+eru,bench_intake_timeouts,8
+eru,bench_latency_completion_teardown_cycles,18
+eru,bench_latency_connect_idle_cycles,8
+eru,bench_latency_reconnect_error_cycles,8
+eru,bench_latency_transmit_acknowledge_cycles,18
+eru,bench_latency_transmit_connected_cycles,15
+eru,bench_storm512_descriptors_per_cycle,0.452
+eru,bench_storm512_end_ns,23822
+eru,bench_storm512_start_ns,22442
+eru,bench_storm64_end_ns,16676
+eru,bench_storm64_start_ns,16109
+eru,cell_area_um2,10475.2
 eru,core_area_um2,30733.2
 eru,die_area_um2,30733.2
-eru,excepted_endpoints,450
+eru,excepted_endpoints,444
 eru,exceptions,18
-eru,hold_slack_ns,0.005912
+eru,hold_slack_ns,0.006624
 eru,max_delays_ns,1
 eru,period_ns,1.06667
-eru,power_mw,100.398
-eru,setup_slack_ns,0.107902
-eru,synth_cells,55578
-eru,timed_endpoints,89124
-eru,wire_length_um,660473
+eru,power_mw,102.909
+eru,setup_slack_ns,0.114017
+eru,synth_cells,55990
+eru,timed_endpoints,89874
+eru,wire_length_um,649038
