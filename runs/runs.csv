@@ -37,7 +37,7 @@ ir-align-2,2026-12-21,06adae3,power and ir only,,,,,,,,FAIL: bump arrays moved 1
 ir-align-3,2026-12-21,06adae3,power and ir only,,,,,,,,FAIL: bump arrays moved 12.5 um east and north: VDD 2.40%
 ir-align-4,2026-12-21,06adae3,power and ir only,,,,,,,,bump arrays moved 6.25 um west and south: VDD 1.85% VSS 2.36%
 bench-latency-1,2026-12-21,a2ccfa8,bench and function checks,,,,,,,,latencies 8/8/18/15/18 cycles and core ready 306 to 315 cycles; bench 15 of 16 with sweeper failing on the old allowance as at 7645f58
-signoff-6,2026-12-21,adee33e,make signoff --record (stopped),114.0,0.0,6.6,0,0,,,FAIL ir: VSS 3.74% at a clock delay buffer in the top row; stopped during the clock audits; all other finished checks passed
+signoff-6,2026-12-21,adee33e,make signoff --record (stopped),,,,0,0,,,FAIL ir: VSS 3.74% at a clock delay buffer in the top row; stopped during the clock audits; all other finished checks passed
 ir-edge-1,2026-12-21,9f0f025,power and ir only,,,,,,,,edge rows kept free of logic: storm over 512 at 102.9 mW: VDD 1.63% VSS 2.02%
 ir-edge-2,2026-12-21,9f0f025,power and ir only,,,,,,,,same with both bump arrays shifted by half a pitch: VDD 1.85% VSS 1.83%
 ir-align-5,2026-12-21,9f0f025,power and ir only,,,,,,,,bump arrays moved 18.75 um east and north on the final layout: VDD 2.34% VSS 1.96%
