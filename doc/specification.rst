@@ -1174,24 +1174,29 @@ and leakage, 0.94 mW per macro, and our shift script adds the 0.3 mW of an idle 
 A first estimate gave about 55 mW for the storm on 0.0255 mm2. Sign-off measures 102.4 mW at TT for the storm
 over all 512 destinations and 100.7 mW for the one over 64, of which 68.0 and 67.9 mW are in the SRAMs.
 Sign-off's configuration takes the storm over 512, which draws more. The shift workload draws 28.9 mW, of which
-13.6 mW is in the SRAMs. The drops on the layout of the frozen RTL, each the worse rail:
+13.6 mW is in the SRAMs. These powers come from the layout of the frozen RTL (runs ``ir-storm512-1``,
+``ir-storm64-1`` and ``ir-shift-3``). On the final layout, with both RTL changes after the freeze and the edge rows
+kept free of logic, the storm over 512 draws 102.9 mW (run ``signoff-7``). The drops, each the worse rail:
 
 .. list-table:: Static drop (limit 2.4% at the workload's power)
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Workload
+   * - Workload and layout
      - Planned bumps
      - Bumps shifted by half a pitch
-   * - Flush storm over 512 destinations, 102.4 mW (sign-off)
-     - 1.95% (VDD)
-     - 2.18% (VDD)
-   * - Flush storm over 64 destinations, 100.7 mW (sign-off)
-     - 1.96% (VDD)
-     - 2.19% (VDD)
-   * - Shift with random fill, 28.9 mW (``make ir-shift``)
-     - 0.77% (VDD), 0.96% at 1.25 times
-     - 0.85% (VDD), 1.06% at 1.25 times
+   * - Flush storm over 512 destinations, final layout, 102.9 mW (sign-off)
+     - 2.02% (VSS), run ``signoff-7``
+     - 1.85% (VDD), run ``ir-edge-2``
+   * - Flush storm over 512 destinations, layout of the frozen RTL, 102.4 mW (sign-off)
+     - 1.95% (VDD), run ``ir-storm512-1``
+     - 2.18% (VDD), run ``ir-storm512-2``
+   * - Flush storm over 64 destinations, layout of the frozen RTL, 100.7 mW (sign-off)
+     - 1.96% (VDD), run ``ir-storm64-1``
+     - 2.19% (VDD), run ``ir-storm64-2``
+   * - Shift with random fill, final layout (``make ir-shift``)
+     - 0.76% (VDD), 0.95% at 1.25 times, run ``signoff-7``
+     - 0.85% (VDD), 1.06% at 1.25 times, run ``signoff-7``
 
 The shift figures come from our own script. It solves each rail on the layout's grid with the same bump feed
 points, and takes the activity from a gate-level shift simulation of the final netlist with every chain
@@ -1663,16 +1668,16 @@ The figures below name the run that made them. Runs are recorded in the project'
      - Result
    * - Cells at ``TRACKER_DEPTH`` 32
      - about 50,000
-     - 55,578 after synthesis of the frozen RTL (run ``signoff-5``)
+     - 55,990 after synthesis of the RTL with its changes after the freeze (run ``signoff-7``)
    * - Outline
      - 1.6:1 at 52%
-     - die = core 222.318 x 138.24 um, 52.00% at the floorplan, 55.9% final (run ``signoff-5``)
+     - die = core 222.318 x 138.24 um, 52.19% at the floorplan, 56.4% final (run ``signoff-7``)
    * - Worst setup slack, routed, every mode, SS, TT and FF
      - 0 ps or better
-     - +107.9 ps (func SS) in run ``signoff-5``
+     - +114.0 ps (func SS) in run ``signoff-7``
    * - Worst hold slack, routed, every mode, SS, TT and FF
      - 0 ps or better
-     - +5.9 ps (shift and capture FF) in run ``signoff-5``
+     - +6.6 ps (every mode at FF) in run ``signoff-7``
    * - ``FIGURE intake_events_per_cycle``
      - at least 1.0
      - 1.000, with 8 timeouts among the 32 events (run ``bench-workload``)
@@ -1696,23 +1701,26 @@ The figures below name the run that made them. Runs are recorded in the project'
      - no error, 14,079,312 states (``make model``)
    * - Static IR drop, flush storm
      - at most 2.4%
-     - 1.95% (VDD) in run ``ir-storm512-1``, 2.18% (VDD) with the bumps shifted (run ``ir-storm512-2``);
-       2.79% (VDD) with the arrays moved by 18.75 um east and north (run ``ir-align-2``), open
+     - 2.02% (VSS) and 1.63% (VDD) in run ``signoff-7``, 1.85% (VDD) with the bumps shifted (run
+       ``ir-edge-2``), 2.34% (VDD) with the arrays moved by 18.75 um east and north (run ``ir-align-5``)
    * - Static IR drop, shift with random fill
      - at most 2.4%
-     - 0.77% (VDD), 0.85% with the bumps shifted (``make ir-shift``, run ``ir-shift-3``)
+     - 0.76% (VDD), 0.85% with the bumps shifted (``make ir-shift`` in run ``signoff-7``)
    * - Skew within each shift group
      - at most 80 ps
-     - 25.7 ps at SS and 18.8 ps at FF, the worst groups (``make group-skew`` in run ``signoff-5``)
+     - 17.3 ps at SS and 13.2 ps at FF, the worst groups (``make group-skew`` in run ``signoff-7``)
    * - SLVT share
      - at most 35%
-     - 2.22% of the final logic cells (``make final-vt`` in run ``signoff-5``)
+     - 2.19% of the final logic cells (``make final-vt`` in run ``signoff-7``)
    * - Coverage, lines and branches
      - at least 90%
-     - 98.7% and 99.7% (run ``signoff-5``)
+     - 98.8% and 99.7% (run ``signoff-7``)
    * - Mutants, all modules and control logic
      - 26 of 30 and 14 of 20
-     - 28 of 30 and 19 of 20 (run ``signoff-5``)
+     - 28 of 30 and 19 of 20 (run ``signoff-7``)
    * - Router violations, DRC, LVS
      - clean
-     - 0 router violations, DRC and LVS pass (run ``signoff-5``)
+     - 0 router violations, DRC and LVS pass (run ``signoff-7``)
+   * - Chain walk and tracker check slack at SS
+     - 0 ps or better
+     - 194.0 and 303.2 ps (``make report-loops`` on layout ``route-5``, run ``loops-1``)

@@ -560,3 +560,95 @@ constraints, one corner a session) reports the worst chain walk and tracker chec
 
 The walk's six hold buffers on the next read's address (222 ps) take more than the budget's 160 ps, and the
 walk still keeps 194 ps at SS. Both paths rest on the typical-only SRAM view and are estimates.
+
+Sign-off of the closure work
+============================
+
+Run ``signoff-6`` was ``make signoff SIGNOFF_FLAGS=--record`` at commit adee33e, with both RTL changes of this
+round (the walk's end at the port, review row B2, and the ERRINJ crossing, row B4), the new bench cases and the
+storm over all 512 destinations as the power window. A first start at 4d02cdc was stopped when its crossings
+check named two entries that the ERRINJ change had made stale (the load now crosses into ``errinj_wait``, and
+``errinj_armed`` is set from the core's own registers), which adee33e corrected. ``signoff-6`` then failed one
+check::
+
+    FAIL  ir           1 of 2 items passed, 666 s
+            fail drop/VSS: 3.7434 % (at most 2.4), 26.2 mV at u_chain_u_desc_b0_hi_u_macro_clock_delay7169 (125.118, 138.24)
+
+The 37 pins over 16 mV all lay in the top row of the channel between the two north descriptor macros of bank 0.
+The top row's outer VSS rail lies on the die edge, and the M5 straps there end at the last rail inside it
+(137.70 um): no via can land on a rail that the die edge cuts, so that rail segment was fed only along M1 and
+M2. The layout of ``route-5`` had the same rails, but no clock buffer in that row. We stopped the run during its
+clock audits, since every later layout differs.
+
+The fix keeps logic out of the top and bottom rows until fill (flow/taps.tcl places blockages between the taps
+and end caps of both rows, and flow/stage_fill.tcl removes them before filling). Sign-off's power and IR alone
+on that layout (run ``ir-edge-1``) read VDD 1.63% and VSS 2.02%, with both bump arrays shifted by half a pitch
+1.85% and 1.83% (``ir-edge-2``), and with them moved 18.75 um east and north, the worst place of the sweep on
+``route-5``, VDD 2.34% and VSS 1.96% (``ir-align-5``). The worst VDD pin of the storm is no longer the south-west
+pass-through flop, which now sits one row up.
+
+Run ``signoff-7`` is ``make signoff SIGNOFF_FLAGS=--record`` at commit 9f0f025 (41 min, most of it in the clock
+and constraint audits of the test modes)::
+
+    SIGNOFF PASS eru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: PASS group-skew
+    signoff: PASS group-skew-negative
+    signoff: PASS final-floorplan
+    signoff: PASS final-vt
+    signoff: PASS final-scan-shift
+    signoff: PASS four-state
+    signoff: PASS ir-shift
+    signoff: PASS ir-shift-negative
+    signoff: verdict PASS, 0 own scripts failed
+
+.. list-table:: ``signoff-5`` against ``signoff-7``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``signoff-5`` (4dcddbe)
+     - ``signoff-7`` (9f0f025)
+   * - Cells after synthesis, placed
+     - 55,578, 67,061
+     - 55,990, 68,332
+   * - Die = core, utilization at the floorplan, final
+     - 222.318 x 138.24 um, 52.00%, 55.9%
+     - 222.318 x 138.24 um (goal met), 52.19%, 56.4%
+   * - Worst setup: func SS, shift and capture SS
+     - +107.9 ps, +220.7 ps
+     - +114.0 ps, +239.2 ps
+   * - Worst hold: func FF, shift and capture FF
+     - +6.1 ps, +5.9 ps
+     - +6.6 ps, +6.6 ps
+   * - Router violations, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass (70,204 signal nets)
+   * - Clock latency, skew at the registers
+     - 261, 26.0 ps
+     - 245, 23.1 ps
+   * - Skew within shift groups 0 to 3, SS / FF
+     - 17.6 / 18.8, 8.8 / 8.7, 23.0 / 12.3, 25.7 / 17.7 ps
+     - 13.5 / 13.2, 8.3 / 9.4, 17.3 / 12.3, 11.4 / 9.3 ps
+   * - Storm power (window), IR drop VDD and VSS
+     - 100.4 mW (whole workload run), 1.95%, 1.82%
+     - 102.9 mW (storm over 512), 1.63%, 2.02%
+   * - Shift workload, worst drop planned / shifted bumps
+     - 0.59% / 0.66% (SRAMs by Liberty only)
+     - 0.76% / 0.85% (idle SRAMs at 0.3 mW more)
+   * - SLVT share of logic cells
+     - 2.22%
+     - 2.19%
+   * - Coverage, lines and branches
+     - 98.7%, 99.7%
+     - 98.8%, 99.7%
+   * - Mutants, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - Bench cycles of the workload run, longest run
+     - 6,435, 33,292
+     - 23,377, 56,003
+
+The scan shift check captured 14,243 flops and compared 42,781 bits at ``scan_out``, 68 of them unknown as
+predicted. The mutants that survive are the three the specification lists. A fourth survivor of an earlier
+function check on this RTL, the disarming load of an ERRINJ write made an arming one, is caught by the
+``secded`` run's cancel sweep since commit be9471a.
