@@ -11,9 +11,13 @@ from the NIC's bumps above it.
 
 These notes are for the engineer who places and connects the two instances. The behaviour behind the ports is
 given in the Fulgurite-ERU interface and the Fulgurite-ERU specification, which we cite by section. Every figure
-names the run that made it, as the project's run records name them. Layout figures come from ``route-5``
-(the layout of the frozen RTL), timing figures from ``signoff-5`` (its sign-off), and IR figures from
-``signoff-5``, ``ir-shifted-2`` and ``ir-shift-2``.
+names the run that made it, as the project's run records name them. The signed-off layout is the one that run
+``signoff-7`` judged, at commit 9f0f025. Its outline, macro rows, pass-through and south pins and grid are those
+of ``route-5``, the layout of the frozen RTL. Its north descriptor macros and north pins lie 0.432 um further
+east, because the flush engine's stretch is sized from its cells, and the north pin table gives the final
+positions. The detailed timing tables below come from ``signoff-5`` on ``route-5`` and were not read again for
+``signoff-7``, whose worst figures are given beside them. Power and IR figures come from ``signoff-7`` and the
+runs it names.
 
 Placement
 =========
@@ -120,7 +124,7 @@ controls sit over the first descriptor channel, and the APB pins over the regist
 scan pins of each group sit in the free stretch nearest the middle of its slice, ``scan_in[n]`` and
 ``scan_out[n]`` side by side.
 
-.. list-table:: North pins, west to east (x in um, ``route-5``)
+.. list-table:: North pins, west to east (x in um, final layout of ``signoff-7``)
    :header-rows: 1
    :widths: 50 15 15 20
 
@@ -130,40 +134,40 @@ scan pins of each group sit in the free stretch nearest the middle of its slice,
      - Pitch
    * - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[3]``, ``scan_out[3]``
      - 0.300
-     - 4.476
+     - 4.524
      - 0.6
    * - ``cpl_data[0]`` to ``cpl_data[63]``, ``cpl_ready``, ``cpl_valid``
      - 5.100
-     - 44.028
+     - 44.220
      - 0.6
    * - ``host_desc[0]`` to ``host_desc[63]``, ``host_dest[0]`` to ``host_dest[8]``, ``host_ready``,
        ``host_valid``
-     - 44.604
-     - 88.956
+     - 44.844
+     - 89.340
      - 0.6
    * - ``scan_in[4]``, ``scan_out[4]`` to ``scan_in[7]``, ``scan_out[7]``
-     - 89.532
-     - 93.756
+     - 89.964
+     - 94.188
      - 0.6
    * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
-     - 113.292
-     - 116.364
+     - 113.724
+     - 116.796
      - 1.03
    * - ``scan_in[8]``, ``scan_out[8]`` to ``scan_in[11]``, ``scan_out[11]``
-     - 117.420
-     - 124.620
+     - 117.852
+     - 125.052
      - 1.03
    * - ``scan_in[12]``, ``scan_out[12]`` to ``scan_in[15]``, ``scan_out[15]``
-     - 191.964
-     - 194.316
+     - 192.396
+     - 194.700
      - 0.336
    * - ``pclk``, ``presetn``
-     - 194.652
-     - 194.988
+     - 195.036
+     - 195.372
      - 0.336
    * - ``apb_irq``, ``apb_paddr[0]`` to ``[11]``, ``apb_penable``, ``apb_prdata[0]`` to ``[31]``,
        ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata[0]`` to ``[31]``, ``apb_pwrite``
-     - 195.276
+     - 195.660
      - 222.156
      - 0.33
 
@@ -255,10 +259,12 @@ script of the floorplan stage, with the planned arrays and with both arrays shif
 The shift moves each rail's bumps onto the other rail's planned centres. The NIC should place the arrays at the
 planned centres. The grid meets the limit with both arrays moved by -25 to +6.25 um from the planned centres in
 each direction, east and north positive (a move of +25 um equals one of -25 um), or with one of the two moves at
-+12.5 um. Moves of +12.5 um on both axes, or of +18.75 um on either, leave the south-west corner too far from
-every VDD bump, and VDD then drops up to 2.79% against 2.4% (runs ``ir-align-1`` to ``ir-align-4``, on layout
-``route-5``, whose grid is the current one). This window is a requirement on the NIC's bump map until the grid
-is changed. The Fulgurite-ERU IR results (Bump alignment) give the figures.
++12.5 um. On ``route-5``, moves of +12.5 um on both axes, or of +18.75 um on either, left the south-west corner
+too far from every VDD bump, and VDD then dropped up to 2.79% against 2.4% (runs ``ir-align-1`` to
+``ir-align-4``). The final layout keeps logic out of the edge rows, and its worst place of that sweep, 18.75 um
+on both axes, reads 2.34% (run ``ir-align-5``), but the other places were not solved again. Until they are, the
+window above is a requirement on the NIC's bump map. The Fulgurite-ERU IR results (Bump alignment) give the
+figures.
 
 Power per workload
 ------------------
@@ -275,16 +281,16 @@ estimate.
      - Power
      - 1.25 times
      - Run
-   * - Flush storm, every SRAM counted as accessed at 3.5 mW
-     - 100.4 mW
-     - 125.5 mW
-     - ``signoff-5`` (67.9 mW of it in the SRAMs, 1.5 mW leakage)
-   * - Scan shift with random fill
-     - 25.6 mW
-     - 32.0 mW
-     - ``ir-shift-2``
+   * - Flush storm over all 512 destinations, every SRAM counted as accessed at 3.5 mW
+     - 102.9 mW
+     - 128.6 mW
+     - ``signoff-7`` (68.0 mW of it in the SRAMs, 1.5 mW leakage)
+   * - Scan shift with random fill, every SRAM idle at 0.3 mW more
+     - 28.9 mW
+     - 36.1 mW
+     - ``ir-shift-3``
 
-Two instances in a flush storm draw 200.8 mW, or 251 mW at 1.25 times.
+Two instances in a flush storm draw 205.8 mW, or 257 mW at 1.25 times.
 
 Static drop and the block's share
 ---------------------------------
@@ -300,32 +306,38 @@ Static drop and the block's share
      - Run
    * - Flush storm
      - planned
-     - 1.95% (13.6 mV), VDD
-     - 2.43%
-     - ``signoff-5``
+     - 2.02% (14.1 mV), VSS
+     - 2.52%
+     - ``signoff-7``
    * - Flush storm
      - shifted
-     - 2.18% (15.2 mV), VDD
-     - 2.72%
-     - ``ir-shifted-2``
+     - 1.85% (12.9 mV), VDD
+     - 2.31%
+     - ``ir-edge-2``
+   * - Flush storm
+     - moved 18.75 um east and north
+     - 2.34% (16.4 mV), VDD
+     - 2.93%
+     - ``ir-align-5``
    * - Scan shift
      - planned
-     - 0.59% (4.1 mV), VDD
-     - 0.74%
-     - ``ir-shift-2``
+     - 0.76% (5.3 mV), VDD
+     - 0.95%
+     - ``signoff-7``
    * - Scan shift
      - shifted
-     - 0.66% (4.6 mV), VDD
-     - 0.83%
-     - ``ir-shift-2``
+     - 0.85% (5.9 mV), VDD
+     - 1.06%
+     - ``signoff-7``
 
 The figures at 1.25 times are the solved drop scaled by 1.25, since the static drop is linear in the current.
 In a hierarchy the drops of the levels add, so the limit of 3% per rail at 1.25 times is shared between them.
 The specification gives the whole 3% to this level, because the block takes its supply straight from its own
 bumps (Power grid and IR drop). The drop is measured from the bumps' feed points on M9 down to the cells. What
 the NIC adds in series with the bumps, such as a redistribution layer or a grid of its own between a bump and
-the block's M9, comes out of what the block leaves. That is 0.57% (4.0 mV) at 1.25 times with the planned
-bumps and 0.28% (2.0 mV) with the shifted ones, set by the flush storm on VDD. If the NIC needs a larger
+the block's M9, comes out of what the block leaves. That is 0.48% (3.4 mV) at 1.25 times with the planned
+bumps, set by the flush storm on VSS, and 0.69% (4.8 mV) with the shifted ones. With the arrays moved 18.75 um
+east and north it is only 0.07%. If the NIC needs a larger
 share, the block's limit must be lowered and its drop analysed again against it.
 
 Clocks
@@ -417,7 +429,9 @@ SS, late, and on the routed layout the latest clock pin is an SRAM's, at 349.1 p
 
 The Liberty views carry the minimum and maximum clock tree path of ``clk`` and ``pclk`` as tables over the
 input slew. For balancing, the NIC should clock its registers that talk to the block at the block's mean
-arrival, 260 ps after the ``clk`` pin at SS and 151 ps at FF. The port budgets below then hold as written.
+arrival. On the final layout (``signoff-7``) that is 242.1 ps after the ``clk`` pin at SS and 142.3 ps at FF,
+and 119.5 and 69.2 ps for ``pclk``, against 260.0 and 151.1 ps for ``clk`` in the table above. The Liberty views
+of the release carry the final figures. The port budgets below then hold as written.
 
 Port budgets
 ============
@@ -558,9 +572,9 @@ four group gates stay closed for one whole frame.
 There are sixteen chains, four per group. The groups are vertical slices of the layout from west to east,
 ending at x = 50.0, 90.6, 158.6 and 221.5 um, and group 3 holds the 164 scanned APB registers. The kit's scan
 flop has only an inverting output, so a chain inverts at every flop, and a chain of odd length returns the
-complement of what went in. Loading a chain of 883 flops takes 883 frames, 4.4 us.
+complement of what went in. Loading a chain of 891 flops takes 891 frames, 4.5 us.
 
-.. list-table:: Scan chains (``route-5``)
+.. list-table:: Scan chains (final layout of ``signoff-7``)
    :header-rows: 1
    :widths: 14 10 12 24 20 20
 
@@ -570,41 +584,41 @@ complement of what went in. Loading a chain of 883 flops takes 883 frames, 4.4 u
      - Output
      - ``scan_in`` x (um)
      - ``scan_out`` x (um)
-   * - 0 to 3
+   * - 0 to 2
      - 0
-     - 883
+     - 891
      - inverted
-     - 0.300 to 3.900
-     - 0.876 to 4.476
-   * - 4, 5
-     - 1
-     - 883
-     - inverted
-     - 89.532, 90.732
-     - 90.156, 91.356
-   * - 6, 7
-     - 1
-     - 882
+     - 0.300 to 2.700
+     - 0.924 to 3.324
+   * - 3
+     - 0
+     - 890
      - true
-     - 91.932, 93.132
-     - 92.556, 93.756
+     - 3.900
+     - 4.524
+   * - 4 to 7
+     - 1
+     - 890
+     - true
+     - 89.964 to 93.564
+     - 90.540 to 94.188
    * - 8 to 11
      - 2
-     - 882
+     - 890
      - true
-     - 117.420 to 123.612
-     - 118.428 to 124.620
+     - 117.852 to 124.044
+     - 118.860 to 125.052
    * - 12 to 15
      - 3
-     - 882
+     - 890
      - true
-     - 191.964 to 193.980
-     - 192.300 to 194.316
+     - 192.396 to 194.364
+     - 192.732 to 194.700
 
-The chains hold 14,118 flops. The ring counter, the frame registers and the reset and alive synchronizers, 19
-flops in all, are not scanned. In ``signoff-5`` the project's scan shift check ran shift, capture and shift
-through every chain of the final netlist and compared 42,394 bits at ``scan_out``. Skew within the shift groups
-was 17.6, 8.8, 23.0 and 25.7 ps at SS, against 80 ps.
+The chains hold 14,243 flops. The ring counter, the frame registers and the reset and alive synchronizers, 19
+flops in all, are not scanned. In ``signoff-7`` the project's scan shift check ran shift, capture and shift
+through every chain of the final netlist and compared 42,781 bits at ``scan_out``. Skew within the shift groups
+was 13.5, 8.3, 17.3 and 11.4 ps at SS, against 80 ps.
 
 Hand-off views
 ==============
@@ -637,7 +651,8 @@ Open items
   above the south edge, and the bottom rows reach it through the thin M5 straps. A VDD strap on M6 along the
   south edge, tried in the solver only, brings the worst place to 2.06%, but it needs the lowest pass-through
   pins moved off that edge, which has not been done.
-- The NIC's share of the IR limit is what the block leaves, 0.28% at 1.25 times with the shifted bumps.
+- The NIC's share of the IR limit is what the block leaves, 0.48% at 1.25 times with the planned bumps and as
+  little as 0.07% at the worst alignment that was solved on the final layout.
 - The latency from a timeout to its reconnect or first completion has been read with a probe, not at the
   ports, because the timeout's handshake lies inside the block. The bench does not check it.
 - The timing model reads ``conn_ready``'s setup 10.8 ps short of the block at SS (pessimistic), listed in the
