@@ -8,10 +8,66 @@ gives the static IR drop of the block for the two workloads of the statement of 
 shift with random fill, at the workload's power and at 1.25 times it, for chip integration. Each figure names
 the run that made it. The runs are recorded in the project's run records (Static IR drop of the storms).
 
-All figures are static drops at the typical corner (TT, 0.7 V), on the routed layout of the frozen RTL (run
-``route-5``). The drop of VDD is the supply less the lowest voltage at a cell's supply pin, and the drop of VSS
+All figures are static drops at the typical corner (TT, 0.7 V). The first section gives the signed-off layout
+(run ``signoff-7``, commit 9f0f025). The sections after it analyse the routed layout of the frozen RTL (run
+``route-5``), on the same grid, before the RTL changes after the freeze and before the edge rows were kept
+free of logic. The drop of VDD is the supply less the lowest voltage at a cell's supply pin, and the drop of VSS
 is the highest voltage on it. The drop at 1.25 times the power is the solved drop times 1.25, since a static
 solution is linear in the cell currents.
+
+Signed-off layout
+=================
+
+.. list-table:: Static drop of the signed-off layout, limit 2.4% at the workload's power
+   :header-rows: 1
+   :widths: 30 12 16 14 14 14
+
+   * - Workload, bumps
+     - Power
+     - Run
+     - VDD
+     - VSS
+     - Worse at 1.25 times
+   * - Storm over 512 destinations, planned
+     - 102.9 mW
+     - ``signoff-7``
+     - 1.63%
+     - 2.02%
+     - 2.52%
+   * - Same, both arrays shifted by half a pitch
+     - 102.9 mW
+     - ``ir-edge-2``
+     - 1.85%
+     - 1.83%
+     - 2.31%
+   * - Same, both arrays moved 18.75 um east and north
+     - 102.9 mW
+     - ``ir-align-5``
+     - 2.34%
+     - 1.96%
+     - 2.93%
+   * - Shift with random fill, planned
+     - 28.9 mW
+     - ``signoff-7`` (``make ir-shift``)
+     - 0.76%
+     - 0.61%
+     - 0.95%
+   * - Same, both arrays shifted
+     - 28.9 mW
+     - ``signoff-7`` (``make ir-shift``)
+     - 0.85%
+     - 0.56%
+     - 1.06%
+
+The worst storm pin is on VSS at (125.17, 137.70), in the second row from the top in the channel between the
+two north descriptor macros of bank 0, and the shift workload's worst VDD pin is the deadline SRAM. The top and
+bottom rows hold no logic, because their outer VSS rails lie on the die edge, where no via from the M5 straps can
+land. Before that, a macro's clock delay buffer in the top row dropped VSS by 3.74% (run ``signoff-6``). Keeping
+those rows free also moved the south-west pass-through flop, the worst VDD pin below, one row up: the worst place
+of the alignment sweep below reads 2.34% on this layout against 2.79% on ``route-5``. The other 63 places of the
+sweep were not solved on this layout, so the alignment window below still stands as the requirement. The drop
+maps ``doc/ir_map_storm.png`` and ``doc/ir_map_shift.png`` (``make ir-maps``, drawn by ``scripts/ir_map.py``)
+show this layout.
 
 Grid and bumps
 ==============
@@ -181,7 +237,8 @@ and ``ir-storm64-2``). Both storms switch the pass-through alike, and it sets th
    :width: 100%
    :alt: Drop map of the flush storm over 512 destinations, VDD left and VSS right
 
-   Flush storm over 512 destinations with the planned bumps (run ``ir-storm512-1``), VDD left and VSS right,
+   Flush storm over 512 destinations with the planned bumps on the signed-off layout (run ``signoff-7``), VDD
+   left and VSS right,
    drawn by ``scripts/ir_map.py`` (``make ir-maps``). Each square micron shows its largest drop, from dark blue
    at 0 to red at 16.8 mV (2.4%); macros show the drop at their own pin. White dots are the rail's feed points,
    and a black ring marks the worst pin.
@@ -190,7 +247,8 @@ and ``ir-storm64-2``). Both storms switch the pass-through alike, and it sets th
    :width: 100%
    :alt: Drop map of the shift workload, VDD left and VSS right
 
-   Shift with random fill with the planned bumps (run ``ir-shift-3``), on the same scale, drawn by
+   Shift with random fill with the planned bumps on the signed-off layout (``make ir-shift`` in run
+   ``signoff-7``), on the same scale, drawn by
    ``scripts/ir_map.py`` (``make ir-maps``).
 
 The drop is highest along the south edge. The M6 and M7 straps start with VSS, so the first VDD strap on M6 runs
