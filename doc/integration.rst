@@ -262,7 +262,8 @@ each direction, east and north positive (a move of +25 um equals one of -25 um),
 +12.5 um. On ``route-5``, moves of +12.5 um on both axes, or of +18.75 um on either, left the south-west corner
 too far from every VDD bump, and VDD then dropped up to 2.79% against 2.4% (runs ``ir-align-1`` to
 ``ir-align-4``). The final layout keeps logic out of the edge rows, and its worst place of that sweep, 18.75 um
-on both axes, reads 2.34% (run ``ir-align-5``), but the other places were not solved again. Until they are, the
+on both axes, reads 2.34% (run ``ir-align-5``) and 12.5 um on both axes reads 2.13% (``ir-align-6``), but the
+other places were not solved again. Until they are, the
 window above is a requirement on the NIC's bump map. The Fulgurite-ERU IR results (Bump alignment) give the
 figures.
 

@@ -46,6 +46,12 @@ Signed-off layout
      - 2.34%
      - 1.96%
      - 2.93%
+   * - Same, both arrays moved 12.5 um east and north
+     - 102.9 mW
+     - ``ir-align-6``
+     - 1.96%
+     - 2.13%
+     - 2.67%
    * - Shift with random fill, planned
      - 28.9 mW
      - ``signoff-7`` (``make ir-shift``)
@@ -64,8 +70,9 @@ two north descriptor macros of bank 0, and the shift workload's worst VDD pin is
 bottom rows hold no logic, because their outer VSS rails lie on the die edge, where no via from the M5 straps can
 land. Before that, a macro's clock delay buffer in the top row dropped VSS by 3.74% (run ``signoff-6``). Keeping
 those rows free also moved the south-west pass-through flop, the worst VDD pin below, one row up: the worst place
-of the alignment sweep below reads 2.34% on this layout against 2.79% on ``route-5``. The other 63 places of the
-sweep were not solved on this layout, so the alignment window below still stands as the requirement. The drop
+of the alignment sweep below reads 2.34% on this layout against 2.79% on ``route-5``, and the place that was
+just over the limit there, 12.5 um on both axes, reads 2.13% (VSS). The other 62 places of the sweep were not
+solved on this layout, so the alignment window below still stands as the requirement. The drop
 maps ``doc/ir_map_storm.png`` and ``doc/ir_map_shift.png`` (``make ir-maps``, drawn by ``scripts/ir_map.py``)
 show this layout.
 
