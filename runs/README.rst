@@ -584,7 +584,8 @@ The fix keeps logic out of the top and bottom rows until fill (flow/taps.tcl pla
 and end caps of both rows, and flow/stage_fill.tcl removes them before filling). Sign-off's power and IR alone
 on that layout (run ``ir-edge-1``) read VDD 1.63% and VSS 2.02%, with both bump arrays shifted by half a pitch
 1.85% and 1.83% (``ir-edge-2``), and with them moved 18.75 um east and north, the worst place of the sweep on
-``route-5``, VDD 2.34% and VSS 1.96% (``ir-align-5``). The worst VDD pin of the storm is no longer the south-west
+``route-5``, VDD 2.34% and VSS 1.96% (``ir-align-5``). The place that was just over the limit there, 12.5 um
+on both axes, reads VDD 1.96% and VSS 2.13% (``ir-align-6``). The worst VDD pin of the storm is no longer the south-west
 pass-through flop, which now sits one row up.
 
 Run ``signoff-7`` is ``make signoff SIGNOFF_FLAGS=--record`` at commit 9f0f025 (41 min, most of it in the clock
