@@ -653,3 +653,23 @@ The scan shift check captured 14,243 flops and compared 42,781 bits at ``scan_ou
 predicted. The mutants that survive are the three the specification lists. A fourth survivor of an earlier
 function check on this RTL, the disarming load of an ERRINJ write made an arming one, is caught by the
 ``secded`` run's cancel sweep since commit be9471a.
+
+Release run
+===========
+
+Run ``release-1`` is the release 1.0 run: a clean clone of commit c3eebf0 with an empty build folder and a bare
+environment (an empty ``HOME``, only ``PATH``, ``FLOW_HOME``, ``PYTHON_EXE``, ``QT_QPA_PLATFORM`` and
+``TMPDIR`` set), then ``make signoff SIGNOFF_FLAGS=--release`` (47 min 23 s from RTL to the last own script,
+beside a CI run), then ``make -j2 handoff handoff-check HANDOFF_RUN=release-1``. The clone sat beside the
+specification's lock, so the lock check compared it::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       32 of 32 items passed, 0 s
+    SIGNOFF PASS eru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: verdict PASS, 0 own scripts failed
+
+The release bars passed. The one row of ``signoff/pending``, ``handoff-model``, is a project row under a key of
+its own and stands as open in the README. All 169 figures of the report equal those of ``signoff-7`` to the
+last digit, and the record check found the 32 recorded ones within 2% of ``runs/signoff.csv``. The rtl check
+noted that 37 of its 44,282 compare points, write data pins of one context macro, rest on 20,000 random cycles
+rather than a full proof.

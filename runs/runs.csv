@@ -44,3 +44,4 @@ ir-align-5,2026-12-21,9f0f025,power and ir only,,,,,,,,bump arrays moved 18.75 u
 signoff-7,2026-12-21,9f0f025,make signoff --record,114.0,0.0,6.6,0,0,10475,68332,SIGNOFF PASS and all own scripts; RTL with the walk end at the port and the ERRINJ crossing fix; edge rows free of logic
 ir-align-6,2026-12-21,9f0f025,power and ir only,,,,,,,,bump arrays moved 12.5 um east and north on the final layout: VDD 1.96% VSS 2.13%
 check-c3eebf0,2026-12-21,c3eebf0,make check,,,,,,,,17 passed 0 failed in 16 min 4 s beside the release run (12 min 33 s alone at d6aeee9)
+release-1,2026-12-21,c3eebf0,make signoff --release from a clean clone,114.0,0.0,6.6,0,0,10475,68332,SIGNOFF PASS with the release bars and all own scripts; 169 figures equal to signoff-7
