@@ -634,8 +634,9 @@ LEF carries none.
 
 ``make handoff-check`` checks the abstract against the block: the timing model in a wrapper against the block's
 own port slacks at SS and FF within 5 ps, the LEF's pins, size and obstructions against the DEF, and each mode's
-SDC read back on the netlist with its SPEF. The model reads ``conn_ready``'s setup 10.8 ps short at SS, which
-is pessimistic and open. With a BUFx2 driving the long pass-through inputs, the model reads up to 15 ps more hold
+SDC read back on the netlist with its SPEF. On the release's views the model agrees with the block within
+1.38 ps on every compared port (run ``handoff-2``). With a BUFx2 driving the long pass-through inputs, the model
+reads up to 15 ps more hold
 than the block, so the NIC should time hold there flat or keep that margin. Both targets first rebuild the
 layout if any of its inputs has changed, so from a clean checkout they run synthesis and the whole layout flow.
 Sign-off's LVS compares the ports and their nets, since the kit has no device-level deck.
@@ -656,6 +657,4 @@ Open items
   little as 0.07% at the worst alignment that was solved on the final layout.
 - The latency from a timeout to its reconnect or first completion has been read with a probe, not at the
   ports, because the timeout's handshake lies inside the block. The bench does not check it.
-- The timing model reads ``conn_ready``'s setup 10.8 ps short of the block at SS (pessimistic), listed in the
-  pending list of the sign-off configuration.
 - No NIC exists in this project, so the block has not been placed, timed or analysed for IR inside one.

@@ -1651,8 +1651,10 @@ margin the parent keeps against such errors:
 
 Each check rejects a damaged copy of its view (the ``handoff-check-*-negative`` targets). In run
 ``handoff-1`` the abstract and the constraints passed, the latter within 1.7 ps of sign-off. The model missed on
-one port: ``conn_ready`` reads 10.8 ps less setup slack at SS than in the block (5.6 ps at FF), because the
-model follows the delay calculation of the layout tool that writes it. Every other port agrees within 1.6 ps.
+one port on that layout: ``conn_ready`` read 10.8 ps less setup slack at SS than in the block (5.6 ps at FF),
+because the model follows the delay calculation of the layout tool that writes it. On the release's views (run
+``handoff-2``) every check passed, the model within 1.38 ps of the block on all 1,543 compared ports at SS and
+FF, and the constraints within 1.4 ps of sign-off.
 
 Results
 =======

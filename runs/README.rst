@@ -673,3 +673,19 @@ its own and stands as open in the README. All 169 figures of the report equal th
 last digit, and the record check found the 32 recorded ones within 2% of ``runs/signoff.csv``. The rtl check
 noted that 37 of its 44,282 compare points, write data pins of one context macro, rest on 20,000 random cycles
 rather than a full proof.
+
+The hand-off of the release run (``make -j2 handoff handoff-check HANDOFF_RUN=release-1``, 7 min) built every
+view and passed every check of the abstract, each negative rejecting its damaged view::
+
+    check_model: SS setup: 1543 ports compared, largest difference +1.29 ps at dma_data[402]
+    check_model: SS hold: 1543 ports compared, largest difference -1.38 ps at tx_data[52]
+    check_model: FF setup: 1543 ports compared, largest difference +0.69 ps at dma_data[95]
+    check_model: FF hold: 1543 ports compared, largest difference -1.01 ps at dma_data[421]
+    check_abstract: PASS (1581 signal pins)
+    check_sdc: func FF: setup +306.831 ps (sign-off +308.209, -1.378), hold +6.624 ps (sign-off +6.624, +0.000)
+    check_sdc: PASS (6 read-backs, tolerance 5 ps)
+    handoff-check: failed: none
+
+The timing model's miss of ``handoff-1`` at ``conn_ready`` (10.8 ps at SS on ``route-5``) does not occur on
+the final layout, where every compared port agrees within 1.38 ps, so its pending row is gone. Nothing is left
+in ``signoff/pending``.
