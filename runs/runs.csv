@@ -46,3 +46,4 @@ ir-align-6,2026-12-21,9f0f025,power and ir only,,,,,,,,bump arrays moved 12.5 um
 check-c3eebf0,2026-12-21,c3eebf0,make check,,,,,,,,17 passed 0 failed in 16 min 4 s beside the release run (12 min 33 s alone at d6aeee9)
 release-1,2026-12-21,c3eebf0,make signoff --release from a clean clone,114.0,0.0,6.6,0,0,10475,68332,SIGNOFF PASS with the release bars and all own scripts; 169 figures equal to signoff-7
 handoff-2,2026-12-21,c3eebf0,hand-off views and checks of release-1,,,,,,,,model within 1.38 ps at SS and FF on 1543 ports; abstract 1581 pins; SDC read-backs within 1.4 ps; all negatives rejected
+check-539ed2b,2026-12-21,539ed2b,.ci/run on a fresh clone with an empty HOME,,,,,,,,17 passed 0 failed in 12 min 8 s
