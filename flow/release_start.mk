@@ -39,3 +39,10 @@ $(RELEASE_START_DIR)/8_final.def: $(RELEASE_START_SRC)/Makefile FORCE
 	    rm -f $@; exit 1; \
 	fi; \
 	echo "release-1.0-start: PASS $@ equals release 1.0's routed DEF (md5 $$digest)"
+
+.PHONY: pin-table
+
+# The frozen pin table that flow/pins.tcl places from, written again from the rebuilt start. It is
+# committed, so a rewrite that changes it shows in git.
+pin-table: $(RELEASE_START_DIR)/8_final.def scripts/pin_table.py
+	python3 scripts/pin_table.py $< $(RELEASE_START_COMMIT) flow/pins.tsv
