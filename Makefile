@@ -137,7 +137,7 @@ equivalence-stitched-negative: $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/files.f
 # Continuous integration: the README's test command
 CI_DIR := build/ci
 CI_STEPS := signoff-function place equivalence equivalence-floorplan equivalence-stitched equivalence-stitched-negative \
-    signoff-placed check-floorplan check-floorplan-negative \
+    signoff-placed check-floorplan check-floorplan-negative pins-negative \
     check-vt check-vt-negative four-state four-state-negative scan-shift scan-shift-negative alive-late \
     alive-late-negative
 

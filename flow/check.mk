@@ -43,3 +43,16 @@ check-vt-negative: $(LAYOUT_DIR)/4_dpl.odb flow/check_vt.tcl
 	    then echo "check_vt passed a 1% limit"; exit 1; fi
 	grep -q 'check_vt: FAIL SLVT share' $(CHECK_DIR)/vt_negative.log
 	@echo "check_vt caught the 1% limit"
+
+.PHONY: pins-negative
+
+# The pin stage must refuse a table without host_valid and tx_valid that names a port tx_valid_spare
+pins-negative: $(LAYOUT_DIR)/1_floorplan.odb flow/pins.tcl flow/pin_table.tcl flow/pins.tsv tests/cases/pins_again.tcl
+	mkdir -p $(CHECK_DIR)
+	awk -F'\t' -v OFS='\t' '$$1 != "host_valid" { if ($$1 == "tx_valid") $$1 = "tx_valid_spare"; print }' \
+	    flow/pins.tsv > $(CHECK_DIR)/pins_damaged.tsv
+	if PINS_DB=$(LAYOUT_DIR)/1_floorplan.odb PIN_TABLE=$(CHECK_DIR)/pins_damaged.tsv $(PNR_RUN) tests/cases/pins_again.tcl \
+	    > $(CHECK_DIR)/pins_negative.log 2>&1; then echo "pins placed from a damaged table"; exit 1; fi
+	grep -q 'pins: 2 ports of the netlist missing .*host_valid tx_valid.*1 in the table that the netlist lacks (such as tx_valid_spare)' \
+	    $(CHECK_DIR)/pins_negative.log
+	@echo "pins refused the damaged table"

@@ -23,8 +23,8 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/4_dpl.odb
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/stage_floorplan.tcl flow/floorplan.tcl \
-    flow/macros.tcl flow/taps.tcl flow/pins.tcl flow/pdn.tcl flow/scan_rules.tcl flow/scan_swap.tcl \
-    flow/passthru_regions.tcl
+    flow/macros.tcl flow/taps.tcl flow/pins.tcl flow/pin_table.tcl flow/pins.tsv flow/pdn.tcl flow/scan_rules.tcl \
+    flow/scan_swap.tcl flow/passthru_regions.tcl
 	mkdir -p $(LAYOUT_DIR)
 	$(call layout_stage,flow/stage_floorplan.tcl,1_floorplan)
 	@grep -E '^(floorplan|macros|pins|pdn|scan_swap|passthru_regions):' $(LAYOUT_DIR)/1_floorplan.log
