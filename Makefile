@@ -184,7 +184,7 @@ signoff: gds
 	echo "signoff: verdict $${verdict:-missing}, $$failed own scripts failed"; \
 	test $$failed -eq 0 && test "$$verdict" = PASS
 
-final-floorplan: $(BACKEND_DIR)/8_final.odb flow/check_floorplan.tcl
+final-floorplan: $(BACKEND_DIR)/8_final.odb flow/check_floorplan.tcl flow/pin_table.tcl flow/pins.tsv
 	mkdir -p $(CHECK_DIR)
 	CHECK_DB=$(BACKEND_DIR)/8_final.odb CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.rpt CHECK_SETUP=flow/setup.tcl \
 	    $(PNR_RUN) flow/check_floorplan.tcl > $(CHECK_DIR)/final_floorplan.log 2>&1 \

@@ -4,7 +4,7 @@
 
 CHECK_DIR := build/check
 
-check-floorplan: $(LAYOUT_DIR)/4_dpl.odb flow/check_floorplan.tcl
+check-floorplan: $(LAYOUT_DIR)/4_dpl.odb flow/check_floorplan.tcl flow/pin_table.tcl flow/pins.tsv
 	mkdir -p $(CHECK_DIR)
 	CHECK_STAGE=floorplan CHECK_DB=$(LAYOUT_DIR)/1_floorplan.odb CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.rpt \
 	    CHECK_SETUP=flow/setup.tcl $(PNR_RUN) flow/check_floorplan.tcl > $(CHECK_DIR)/floorplan_stage.log 2>&1 \
@@ -15,8 +15,9 @@ check-floorplan: $(LAYOUT_DIR)/4_dpl.odb flow/check_floorplan.tcl
 	@grep -h 'check_floorplan: PASS utilization' $(CHECK_DIR)/floorplan_stage.log
 	@grep -h check_floorplan: $(CHECK_DIR)/placed.log
 
-# A turned macro, a pin on the wrong edge and signals allowed on M9 must each be caught
-check-floorplan-negative: $(LAYOUT_DIR)/4_dpl.odb flow/check_floorplan.tcl tests/cases/floorplan_damage.tcl
+# A turned macro, a pin moved to the wrong edge and signals allowed on M9 must each be caught
+check-floorplan-negative: $(LAYOUT_DIR)/4_dpl.odb flow/check_floorplan.tcl flow/pin_table.tcl flow/pins.tsv \
+    tests/cases/floorplan_damage.tcl
 	mkdir -p $(CHECK_DIR)
 	DAMAGE_IN=$(LAYOUT_DIR)/4_dpl.odb DAMAGE_OUT=$(CHECK_DIR)/damaged.odb \
 	    $(PNR_RUN) tests/cases/floorplan_damage.tcl > $(CHECK_DIR)/damage.log 2>&1
@@ -25,6 +26,7 @@ check-floorplan-negative: $(LAYOUT_DIR)/4_dpl.odb flow/check_floorplan.tcl tests
 	    then echo "check_floorplan passed a damaged layout"; exit 1; fi
 	grep -q 'FAIL macro_orientation' $(CHECK_DIR)/negative.log
 	grep -q 'FAIL pin_sides' $(CHECK_DIR)/negative.log
+	grep -q 'FAIL pin_table .*rxp_valid:' $(CHECK_DIR)/negative.log
 	grep -q 'FAIL routing_layers' $(CHECK_DIR)/negative.log
 	@echo "check_floorplan caught the damaged layout"
 

@@ -1,8 +1,8 @@
 # Floorplan and scan targets on a placed database
 #
-# Reads CHECK_DB (a placed database), CHECK_CHAINS (the stitch stage's chain report) and CHECK_SETUP (the
-# flow settings that set the routing layers). Prints one line per target and exits 1 on any miss, or when
-# something it needs is missing.
+# Reads CHECK_DB (a placed database), CHECK_CHAINS (the stitch stage's chain report), CHECK_SETUP (the
+# flow settings that set the routing layers) and the pin table beside it. Prints one line per target
+# and exits 1 on any miss, or when something it needs is missing.
 
 set failures 0
 set checked 0
@@ -183,6 +183,36 @@ foreach bterm [$block getBTerms] {
     }
 }
 result pin_sides [expr {$side_ok && [llength $unmatched] == 0}] "misplaced: $side_detail unmatched: $unmatched"
+
+# Pins equal to the frozen pin table, shape for shape
+source [file join [file dirname [info script]] pin_table.tcl]
+set pin_table [file join [file dirname [info script]] pins.tsv]
+if {[catch {read_pin_table $pin_table} table_rows]} {
+    puts "check_floorplan: FAIL input $table_rows"
+    exit 1
+}
+set units [[$block getTech] getDbUnitsPerMicron]
+set table_equal 0
+set table_detail {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    set name [$bterm getName]
+    if {![dict exists $table_rows $name]} {
+        lappend table_detail "$name:not-in-table"
+        continue
+    }
+    if {[pin_boxes $bterm] eq [list [pin_table_box [dict get $table_rows $name] $units]]} {
+        incr table_equal
+    } else {
+        lappend table_detail "$name:[pin_boxes $bterm]"
+    }
+    dict unset table_rows $name
+}
+foreach name [dict keys $table_rows] {
+    lappend table_detail "$name:not-in-layout"
+}
+result pin_table [expr {[llength $table_detail] == 0}] \
+    "$table_equal pins equal to their rows in $pin_table, [llength $table_detail] differ: [lrange $table_detail 0 4]"
 
 # Pass-through bit i at the same height on both edges
 set height_ok 1
