@@ -4,7 +4,8 @@
 # release sign-off; each session takes HANDOFF_THREADS, and make -j2 runs two at a time.
 
 .PHONY: handoff handoff-check handoff-check-model handoff-check-model-negative handoff-check-model-driven \
-    handoff-check-abstract handoff-check-abstract-negative handoff-check-sdc handoff-check-sdc-negative
+    handoff-check-abstract handoff-check-abstract-negative handoff-check-pins handoff-check-pins-negative \
+    handoff-check-sdc handoff-check-sdc-negative
 
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS ?= 4
@@ -188,6 +189,25 @@ handoff-check-abstract-negative: $(HANDOFF_DIR)/eru.lef tests/handoff/check_abst
 	grep -q 'FAIL size' $(HANDOFF_CHECK_DIR)/abstract_negative.log
 	@echo "check_abstract caught the damaged abstract"
 
+# Abstract against the frozen pin table, which the chip integrator's placement of the block rests on
+handoff_pins = python3 tests/handoff/check_pin_table.py $(1) flow/pins.tsv > $(2) 2>&1
+
+handoff-check-pins: $(HANDOFF_DIR)/eru.lef tests/handoff/check_pin_table.py tests/handoff/check_abstract.py flow/pins.tsv
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	$(call handoff_pins,$(HANDOFF_DIR)/eru.lef,$(HANDOFF_CHECK_DIR)/pins.log) || { cat $(HANDOFF_CHECK_DIR)/pins.log; exit 1; }
+	@cat $(HANDOFF_CHECK_DIR)/pins.log
+
+# host_valid moved one track must be caught
+handoff-check-pins-negative: $(HANDOFF_DIR)/eru.lef tests/handoff/check_pin_table.py tests/handoff/check_abstract.py \
+    flow/pins.tsv tests/cases/handoff_damage.py
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 tests/cases/handoff_damage.py lef-pin $(HANDOFF_DIR)/eru.lef $(HANDOFF_CHECK_DIR)/moved_pin.lef
+	if $(call handoff_pins,$(HANDOFF_CHECK_DIR)/moved_pin.lef,$(HANDOFF_CHECK_DIR)/pins_negative.log); \
+	    then echo "check_pin_table passed a moved pin"; exit 1; fi
+	grep -q 'FAIL pin host_valid shapes' $(HANDOFF_CHECK_DIR)/pins_negative.log
+	grep -q ' 1 differences$$' $(HANDOFF_CHECK_DIR)/pins_negative.log
+	@echo "check_pin_table caught the moved pin"
+
 # Constraints read back on the hand-off netlist and parasitics, each mode at each corner in a fresh
 # session, against sign-off's report of the same database
 HANDOFF_SDC_DIR := $(HANDOFF_CHECK_DIR)/sdc
@@ -225,7 +245,8 @@ handoff-check-sdc-negative: $(HANDOFF_DIR)/eru_func.sdc $(HANDOFF_DIR)/eru.v $(H
 	@echo "check_sdc caught the damaged constraints"
 
 HANDOFF_CHECK_STEPS := handoff-check-model handoff-check-model-negative handoff-check-abstract \
-    handoff-check-abstract-negative handoff-check-sdc handoff-check-sdc-negative
+    handoff-check-abstract-negative handoff-check-pins handoff-check-pins-negative handoff-check-sdc \
+    handoff-check-sdc-negative
 
 handoff-check:
 	@mkdir -p $(HANDOFF_CHECK_DIR); failed=""; \

@@ -4,6 +4,7 @@
     handoff_damage.py lef VIEW COPY       host_valid moved 0.5 um along its edge, dma_valid on another
                                           layer, the M3 obstruction 1 um short of the east edge and
                                           the size one site narrower
+    handoff_damage.py lef-pin VIEW COPY   host_valid alone moved one M5 track (0.048 um) east
     handoff_damage.py liberty VIEW COPY   host_valid's setup and tx_valid's clock-to-output, early
                                           and late, 20 ps longer
     handoff_damage.py sdc VIEW COPY       the clk period 50 ps shorter, cpl_valid without its budget
@@ -40,6 +41,13 @@ def damage_lef(text):
     text = replace_once(text, r"(SIZE )([\d.]+)", lambda found: f"{found.group(1)}{float(found.group(2)) - 0.054:.3f}",
                         "SIZE")
     return text
+
+
+def damage_lef_pin(text):
+    def move(found):
+        x1, y1, x2, y2 = (float(value) for value in found.group(2).split())
+        return f"{found.group(1)}{x1 + 0.048:.3f} {y1:.3f} {x2 + 0.048:.3f} {y2:.3f} ;"
+    return replace_once(text, r"(  PIN host_valid\n.*?RECT )([-\d. ]+?) ;", move, "pin host_valid")
 
 
 def liberty_groups(text, pin, timing_type, delta):
@@ -91,12 +99,12 @@ def damage_sdc(text):
 
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("lef", "liberty", "sdc"):
+    if len(sys.argv) != 4 or sys.argv[1] not in ("lef", "lef-pin", "liberty", "sdc"):
         sys.exit(__doc__.strip())
     kind, source, target = sys.argv[1:]
     with open(source) as handle:
         text = handle.read()
-    text = {"lef": damage_lef, "liberty": damage_liberty, "sdc": damage_sdc}[kind](text)
+    text = {"lef": damage_lef, "lef-pin": damage_lef_pin, "liberty": damage_liberty, "sdc": damage_sdc}[kind](text)
     with open(target, "w") as handle:
         handle.write(text)
     print(f"handoff_damage: wrote {target}")
