@@ -1107,15 +1107,39 @@ Pins
    * - North
      - Host, completion, APB, test, clocks and resets
      - 261
-     - M5, M7
+     - M5
    * - South
      - Transport, TX, connect
      - 166
-     - M5, M7
+     - M5
 
-The pass-through pins are spread over the whole west and east edges, and bit i enters and leaves at the same
-height, so each of the 577 wires runs straight across. Other pins sit over logic rather than over macros where
-the edge allows.
+Every signal pin stays where release 1.0 put it. The chip integrator has placed release 1.0's abstract, so each
+pin keeps its layer, shape and position exactly, whatever a later change does to the macros or the netlist. The
+pin stage places the pins from the frozen pin table, ``flow/pins.tsv``, which ``make pin-table`` writes from
+release 1.0's routed DEF as ``make release-1.0-start`` rebuilds it from commit c3eebf0. The stage stops when a
+port of the netlist is missing from the table or the table names a port that the netlist lacks, and it reads
+every placed pin back against its row. CI's floorplan check holds the placed design to the table, and the
+hand-off checks hold the abstract to it.
+
+A row gives the pin's layer, its location as DEF gives it and its shape about that location. For example,
+``host_valid`` is on M5 at (89.340, 138.198) with a shape from (-0.012, -0.042) to (0.012, 0.042), so the pin
+is 0.024 um wide and reaches the north edge at 138.24 um.
+
+The table was first made by rules that derived the pins from the macro places, and these still explain it.
+The pass-through pins are spread evenly over the whole west and east edges, and bit i enters and leaves at the
+same height, so each of the 577 wires runs straight across. A pin at the height of a macro row is on M6, which
+the macros leave free, and one in the middle band is on M4. Other pins sit over logic rather than over macros,
+at least the 1 um macro halo away from them, spread evenly along their stretch of edge on M5 tracks:
+
+- North, host and completion over the flush engine's stretch west of the descriptor store, the core clock,
+  reset and test controls over the first descriptor channel, and APB over the register stretch east of the
+  store.
+- North, the scan ports of each shift group on the free stretch nearest the middle of its quarter of the
+  width, at the end facing that quarter, since the group's chains start and end there.
+- South, transport, connect and TX over the sweeper's stretch, the widest free one.
+
+Because the north stretches were sized from the cells beside them, a netlist change once moved the north pins
+0.432 um east. The table ends such drift, and a new netlist leaves the pins alone.
 
 Routing layers
 --------------
