@@ -689,3 +689,51 @@ view and passed every check of the abstract, each negative rejecting its damaged
 The timing model's miss of ``handoff-1`` at ``conn_ready`` (10.8 ps at SS on ``route-5``) does not occur on
 the final layout, where every compared port agrees within 1.38 ps, so its pending row is gone. Nothing is left
 in ``signoff/pending``.
+
+Release 1.0 as the frozen start
+===============================
+
+The chip integrator has placed release 1.0's abstract, so later layouts must keep its pins and outline. Sign-off
+compares a final layout with a start layout for that, and the start must come from committed files. ``make
+release-1.0-start`` exports commit c3eebf0 with ``git archive`` into ``build/release_1_0/src``, runs that
+commit's own ``make gds`` there with a build folder inside the export, and copies the routed DEF and database
+to ``build/release_1_0``. The target fails unless the DEF's md5 is the release run's.
+
+Run ``start-1`` was a fresh clone of commit f08250e with a bare environment (an empty ``HOME``, only
+``PATH``, ``FLOW_HOME``, ``PYTHON_EXE`` and ``TMPDIR`` set), then ``make release-1.0-start``, which took 4 min 8 s
+from the export to the GDS on a busy machine. Its routed DEF and database equal those of ``release-1`` byte for
+byte. An earlier rebuild in the working tree gave a GDS that differs from the release run's only in the dates
+of its library and cell headers::
+
+    release-1.0-start: PASS build/release_1_0/8_final.def equals release 1.0's routed DEF (md5 b02b2b36d0cedfef3a041b3f2623adb3)
+
+Given a wrong expected md5, the same target printed a FAIL line with both digests and stopped.
+
+The pin stage used to derive the pins from the macro places, which moved the north pins 0.432 um after a
+netlist change. It now places every signal pin from ``flow/pins.tsv``, a table that ``make pin-table`` writes
+from the start's DEF with ``scripts/pin_table.py``. Written from the rebuilt DEF and from the release run's own,
+the table is the same. Run ``pins-1`` (the flow of commit 96d1f1b) rebuilt the block with ``make gds`` in
+3 min 42 s from the same netlist as the release. The pin stage reported ``pins: 1581 placed from
+flow/pins.tsv, each equal to its row``, and the routed DEF again has md5 b02b2b36d0cedfef3a041b3f2623adb3, so
+its pins, pin order and die equal release 1.0's. A table written from that DEF equals ``flow/pins.tsv`` below
+its first line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on ``pins-1``, at commit f08250e
+     - Result
+   * - ``check-floorplan``, new item ``pin_table``
+     - PASS, 1581 pins equal to their rows
+   * - ``check-floorplan-negative``
+     - ``pin_table`` FAILs on ``rxp_valid`` moved to the north edge
+   * - ``pins-negative``
+     - the pin stage stops on a table without ``host_valid`` and ``tx_valid`` that names ``tx_valid_spare``
+   * - ``handoff-check-pins``
+     - PASS, 1581 signal pins of ``eru.lef`` equal to the table, 0 differences
+   * - ``handoff-check-pins-negative``
+     - FAIL on ``host_valid`` moved 0.048 um east, the one difference found
+
+The abstract of ``pins-1`` (``make build/handoff/eru.lef``) has the same md5 as that of ``release-1``. Only
+the abstract was built, so the rest of ``handoff-check`` was not run on it. Sign-off's frozen check was not run
+on these layouts.

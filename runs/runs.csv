@@ -47,3 +47,5 @@ check-c3eebf0,2026-12-21,c3eebf0,make check,,,,,,,,17 passed 0 failed in 16 min 
 release-1,2026-12-21,c3eebf0,make signoff --release from a clean clone,114.0,0.0,6.6,0,0,10475,68332,SIGNOFF PASS with the release bars and all own scripts; 169 figures equal to signoff-7
 handoff-2,2026-12-21,c3eebf0,hand-off views and checks of release-1,,,,,,,,model within 1.38 ps at SS and FF on 1543 ports; abstract 1581 pins; SDC read-backs within 1.4 ps; all negatives rejected
 check-539ed2b,2026-12-21,539ed2b,.ci/run on a fresh clone with an empty HOME,,,,,,,,17 passed 0 failed in 12 min 8 s
+start-1,2026-12-21,f08250e,make release-1.0-start from a fresh clone (c3eebf0 rebuilt to GDS),,,,,,,,routed DEF and database equal to release-1's
+pins-1,2026-12-21,96d1f1b,make gds with pins from the frozen table,,,,,,,,1581 pins placed from flow/pins.tsv; routed DEF equal to release-1's; abstract pins equal to the table
