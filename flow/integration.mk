@@ -1,0 +1,68 @@
+# Figure tables of the integration notes, written from one sign-off run
+#
+#   make integration-tables SIGNOFF_RUN_DIR=DIR RUN_NAME=NAME [IR_SHIFT_REPORT=FILE] [TABLES_CONSTRAINTS=DIR]
+#
+# Each mode is timed at SS and FF in a session of its own on the run's database and parasitics,
+# with the constraints that the run read; make -j2 runs two sessions at a time.
+
+.PHONY: integration-tables
+
+SIGNOFF_RUN_DIR ?= build/signoff_full
+RUN_NAME ?=
+IR_SHIFT_REPORT ?= $(TESTS_DIR)/ir_shift/ir_shift.rpt
+TABLES_CONSTRAINTS ?= constraints
+TABLES_THREADS ?= 2
+TABLES_DIR = build/integration/$(RUN_NAME)
+TABLES_KIT_DIR := build/integration/kit
+TABLES_OUT := doc/integration_tables.rst
+TABLES_MODES := func shift capture
+TABLES_SESSIONS = $(foreach mode,$(TABLES_MODES),$(foreach corner,SS FF,$(TABLES_DIR)/$(mode)_$(corner).tsv))
+
+TABLES_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TABLES_SEQ_LIBS := $(foreach corner,SS FF,$(foreach vt,LVT SLVT,$(TABLES_KIT_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+# $(call tables_liberty,CORNER)
+tables_liberty = $(foreach vt,LVT SLVT,$(TABLES_KIT_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(foreach group,INVBUF_$(vt)_$(1)_nldm_220122 SIMPLE_$(vt)_$(1)_nldm_211120 AO_$(vt)_$(1)_nldm_211120 \
+    OA_$(vt)_$(1)_nldm_211120,$(TABLES_LIB_DIR)/asap7sc7p5t_$(group).lib.gz)) \
+    $(foreach master,fakeram_256x64 fakeram7_256x34 fakeram7_256x32,$(TABLES_LIB_DIR)/$(master).lib)
+
+# The clock gates' delay arcs unconditioned, as sign-off reads them
+$(TABLES_SEQ_LIBS): tests/handoff/clock_gate_liberty.py
+	mkdir -p $(@D)
+	python3 tests/handoff/clock_gate_liberty.py $(TABLES_LIB_DIR)/$(notdir $@) $@
+
+# The constraints must be those that the run read
+$(TABLES_DIR)/constraints.checked: $(SIGNOFF_RUN_DIR)/report.json scripts/integration_tables.py FORCE
+	@test -n "$(RUN_NAME)" || { echo "integration-tables: give RUN_NAME, the sign-off run's name"; exit 1; }
+	mkdir -p $(@D)
+	python3 scripts/integration_tables.py constraints $(SIGNOFF_RUN_DIR)/report.json $(TABLES_CONSTRAINTS) \
+	    $(foreach mode,$(TABLES_MODES),eru_$(mode).sdc)
+	touch $@
+
+$(TABLES_SESSIONS): $(TABLES_DIR)/%.tsv: $(SIGNOFF_RUN_DIR)/report.json $(TABLES_SEQ_LIBS) scripts/integration_timing.tcl \
+    | $(TABLES_DIR)/constraints.checked
+	@echo "integration-tables: timing $* of $(RUN_NAME) in $(@D)/$*.log"
+	@TABLES_THREADS=$(TABLES_THREADS) TABLES_LIBERTY="$(call tables_liberty,$(lastword $(subst _, ,$*)))" \
+	    TABLES_DB=$(SIGNOFF_RUN_DIR)/layout/final.odb \
+	    TABLES_SPEF=$(SIGNOFF_RUN_DIR)/parasitics/$(lastword $(subst _, ,$*)).spef \
+	    TABLES_SDC=$(TABLES_CONSTRAINTS)/eru_$(firstword $(subst _, ,$*)).sdc \
+	    TABLES_CHAINS=$(if $(filter func_SS,$*),1,0) TABLES_OUT=$@ \
+	    openroad -no_init -no_splash -exit scripts/integration_timing.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -n 20 $(@D)/$*.log; exit 1; }
+	@grep -h '^integration_timing:' $(@D)/$*.log
+
+integration-tables: $(TABLES_SESSIONS) scripts/integration_tables.py scripts/pin_table.py
+	python3 scripts/integration_tables.py $(RUN_NAME) $(SIGNOFF_RUN_DIR) $(TABLES_DIR) $(IR_SHIFT_REPORT) $(TABLES_OUT)
+
+# The sessions of one corner given as the other's must be refused, since their figures are not the run's
+.PHONY: integration-tables-negative
+integration-tables-negative: $(TABLES_SESSIONS) scripts/integration_tables.py
+	rm -rf $(TABLES_DIR)/negative
+	mkdir -p $(TABLES_DIR)/negative
+	cp $(TABLES_SESSIONS) $(addsuffix .sdc,$(TABLES_SESSIONS)) $(TABLES_DIR)/negative/
+	cp $(TABLES_DIR)/func_FF.tsv $(TABLES_DIR)/negative/func_SS.tsv
+	if python3 scripts/integration_tables.py $(RUN_NAME) $(SIGNOFF_RUN_DIR) $(TABLES_DIR)/negative $(IR_SHIFT_REPORT) \
+	    $(TABLES_DIR)/negative/tables.rst > $(TABLES_DIR)/negative/tables.log 2>&1; \
+	    then echo "integration-tables-negative: FF sessions given as SS were accepted"; exit 1; fi
+	grep -q 'worst setup func SS: .* DIFFERS' $(TABLES_DIR)/negative/tables.log
+	@echo "integration-tables-negative: FF sessions given as SS were refused"
