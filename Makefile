@@ -84,7 +84,7 @@ include flow/backend.mk
 # Hand-off views for chip integration and the checks of the abstract
 include flow/handoff.mk
 
-# Figure tables of the integration notes from a sign-off run
+# Figure tables of the integration notes from a sign-off run, and the changes between two releases' views
 include flow/integration.mk
 
 # Release 1.0's routed layout, rebuilt from its commit

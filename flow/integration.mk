@@ -54,6 +54,26 @@ $(TABLES_SESSIONS): $(TABLES_DIR)/%.tsv: $(SIGNOFF_RUN_DIR)/report.json $(TABLES
 integration-tables: $(TABLES_SESSIONS) scripts/integration_tables.py scripts/pin_table.py
 	python3 scripts/integration_tables.py $(RUN_NAME) $(SIGNOFF_RUN_DIR) $(TABLES_DIR) $(IR_SHIFT_REPORT) $(TABLES_OUT)
 
+# The changes between two releases' hand-off views, for the section Changes from release 1.0
+#
+#   make handoff-changes OLD_NAME=NAME OLD_HANDOFF=DIR OLD_SIGNOFF=DIR OLD_IR_SHIFT=FILE [NEW_NAME=NAME ...]
+#
+# The new side defaults to this checkout's own views, sign-off run and shift workload report.
+
+.PHONY: handoff-changes
+
+NEW_NAME ?= $(HANDOFF_RUN)
+NEW_HANDOFF ?= $(HANDOFF_DIR)
+NEW_SIGNOFF ?= $(HANDOFF_SIGNOFF)
+NEW_IR_SHIFT ?= $(TESTS_DIR)/ir_shift/ir_shift.rpt
+CHANGES_OUT := doc/handoff_changes.rst
+
+handoff-changes: scripts/handoff_changes.py
+	@test -n "$(OLD_NAME)" -a -n "$(OLD_HANDOFF)" -a -n "$(OLD_SIGNOFF)" -a -n "$(OLD_IR_SHIFT)" \
+	    || { echo "handoff-changes: give OLD_NAME, OLD_HANDOFF, OLD_SIGNOFF and OLD_IR_SHIFT"; exit 1; }
+	python3 scripts/handoff_changes.py $(OLD_NAME) $(OLD_HANDOFF) $(OLD_SIGNOFF) $(OLD_IR_SHIFT) \
+	    $(NEW_NAME) $(NEW_HANDOFF) $(NEW_SIGNOFF) $(NEW_IR_SHIFT) $(CHANGES_OUT)
+
 # The sessions of one corner given as the other's must be refused, since their figures are not the run's
 .PHONY: integration-tables-negative
 integration-tables-negative: $(TABLES_SESSIONS) scripts/integration_tables.py
@@ -66,3 +86,23 @@ integration-tables-negative: $(TABLES_SESSIONS) scripts/integration_tables.py
 	    then echo "integration-tables-negative: FF sessions given as SS were accepted"; exit 1; fi
 	grep -q 'worst setup func SS: .* DIFFERS' $(TABLES_DIR)/negative/tables.log
 	@echo "integration-tables-negative: FF sessions given as SS were refused"
+
+# Views with a pin moved one track, host_valid's setup and tx_valid's clock-to-output 20 ps longer at SS
+# must fail and show each change
+.PHONY: handoff-changes-negative
+handoff-changes-negative: scripts/handoff_changes.py tests/cases/handoff_damage.py
+	@test -n "$(OLD_HANDOFF)" -a -n "$(OLD_SIGNOFF)" -a -n "$(OLD_IR_SHIFT)" \
+	    || { echo "handoff-changes-negative: give OLD_HANDOFF, OLD_SIGNOFF and OLD_IR_SHIFT"; exit 1; }
+	rm -rf build/handoff_changes_negative
+	mkdir -p build/handoff_changes_negative
+	cp $(OLD_HANDOFF)/eru_FF.lib build/handoff_changes_negative/
+	python3 tests/cases/handoff_damage.py liberty $(OLD_HANDOFF)/eru_SS.lib build/handoff_changes_negative/eru_SS.lib
+	python3 tests/cases/handoff_damage.py lef-pin $(OLD_HANDOFF)/eru.lef build/handoff_changes_negative/eru.lef
+	if python3 scripts/handoff_changes.py old $(OLD_HANDOFF) $(OLD_SIGNOFF) $(OLD_IR_SHIFT) moved \
+	    build/handoff_changes_negative $(OLD_SIGNOFF) $(OLD_IR_SHIFT) build/handoff_changes_negative/changes.rst \
+	    > build/handoff_changes_negative/changes.log 2>&1; \
+	    then echo "handoff-changes-negative: a moved pin was not found"; exit 1; fi
+	grep -q '1: ``host_valid``' build/handoff_changes_negative/changes.rst
+	grep -q '+20.00 (``host_valid``)' build/handoff_changes_negative/changes.rst
+	grep -q '+20.00 (``tx_valid``)' build/handoff_changes_negative/changes.rst
+	@echo "handoff-changes-negative: the moved pin and both longer arcs were found"
