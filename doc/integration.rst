@@ -10,14 +10,20 @@ transport side on the south edge. The core runs on ``clk`` at 937.5 MHz and the 
 from the NIC's bumps above it.
 
 These notes are for the engineer who places and connects the two instances. The behaviour behind the ports is
-given in the Fulgurite-ERU interface and the Fulgurite-ERU specification, which we cite by section. Every figure
-names the run that made it, as the project's run records name them. The signed-off layout is the one that run
-``signoff-7`` judged, at commit 9f0f025. Its outline, macro rows, pass-through and south pins and grid are those
-of ``route-5``, the layout of the frozen RTL. Its north descriptor macros and north pins lie 0.432 um further
-east, because the flush engine's stretch is sized from its cells, and the north pin table gives the final
-positions. The detailed timing tables below come from ``signoff-5`` on ``route-5`` and were not read again for
-``signoff-7``, whose worst figures are given beside them. Power and IR figures come from ``signoff-7`` and the
-runs it names.
+given in the Fulgurite-ERU interface and the Fulgurite-ERU specification, which we cite by section. Release 1.1
+keeps the outline, the pins, the function and the M9 supply straps of release 1.0 and changes only the power
+grid below M9, so that the static drop meets the limit wherever the NIC's bump arrays fall on the block. The
+section Changes from release 1.0 compares the two releases' hand-off views.
+
+The figure tables are not typed in. ``make integration-tables SIGNOFF_RUN_DIR=DIR RUN_NAME=NAME`` times each
+mode at SS and FF on a sign-off run's routed database and parasitics, reads the run's DEF, power and IR reports
+and the shift workload's IR report, and writes the Integration tables, which these notes include. It refuses a
+run whose worst slacks or mean clock arrivals it does not reproduce within 0.5 ps, since its session would then
+not time the layout as sign-off did. Each table's title names its run, and figures in the text name theirs.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin source
+   :end-before: .. end source
 
 Placement
 =========
@@ -59,9 +65,8 @@ Both instances are placed in R0 (DEF orientation N). The other orientations fail
      - Every wire of the block would run across its layer's direction (M2, M4, M6 and M8 are horizontal, M3,
        M5, M7 and M9 vertical), and the pass-through pins would land on the north and south edges.
 
-The bump arrays fix the block's position within a 50 um period in both directions, as given under Power
-below. The two instances share no signal, so the distance between them is free, as long as each sits under
-bumps of its own at the planned alignment.
+The two instances share no signal, so the distance between them is free. Each sits under bumps of its own, at
+any alignment of the bump arrays, as given under Power below.
 
 Pins
 ====
@@ -69,51 +74,21 @@ Pins
 There are 1,581 signal pins and the two supply pins. Bus bits run in ascending order, from bit 0 at the south
 on the west and east edges and from bit 0 at the west on the north and south edges. Within each stream the
 data bits come first, then ready, then valid. The pin shapes are 0.024 x 0.084 um on M5, 0.084 x 0.024 um on
-M4 and 0.07 x 0.032 um on M6, each on the outline. Positions below are pin centres in the block's coordinates
-in R0, read from the DEF of ``route-5``. The pitch varies by one track around the mean given, because the pins
-are spread evenly over their stretch and then snapped to tracks.
+M4 and 0.07 x 0.032 um on M6, each on the outline. The pins are those of release 1.0, placed from its frozen
+pin table. Positions below are pin centres in the block's coordinates in R0, read from the routed DEF. The
+pitch is the mean over each row. It varies by a track around that mean, because the pins were spread evenly
+over their stretch and then snapped to tracks.
 
 Pass-through, west and east
 ---------------------------
 
-Bit i of ``rxp_*`` on the west edge and bit i of ``dma_*`` on the east edge sit at the same height, so each of
-the 577 wires runs straight across. Over the two macro rows (below 42 um and above 96.24 um) the pins are on M6,
-which the macros leave free. In the middle band they are on M4.
+Bit i of ``rxp_*`` on the west edge and bit i of ``dma_*`` on the east edge sit at the same height and on the
+same layer, so each of the 577 wires runs straight across (the generator checks this on every run). Over the
+two macro rows the pins are on M6, which the macros leave free. In the middle band they are on M4.
 
-.. list-table:: Pass-through pins (y in um, ``route-5``)
-   :header-rows: 1
-   :widths: 40 10 15 15 20
-
-   * - West, and the same bits of ``dma_*`` on the east
-     - Layer
-     - First
-     - Last
-     - Pitch
-   * - ``rxp_data[0]`` to ``rxp_data[174]``
-     - M6
-     - 0.144
-     - 41.808
-     - 0.24 (3 or 4 tracks)
-   * - ``rxp_data[175]`` to ``rxp_data[401]``
-     - M4
-     - 42.060
-     - 96.204
-     - 0.24 (5 tracks)
-   * - ``rxp_data[402]`` to ``rxp_data[511]``
-     - M6
-     - 96.464
-     - 122.576
-     - 0.24 (3 or 4 tracks)
-   * - ``rxp_side[0]`` to ``rxp_side[63]``
-     - M6
-     - 122.768
-     - 137.872
-     - 0.24 (3 or 4 tracks)
-   * - ``rxp_valid``
-     - M6
-     - 138.128
-     -
-     -
+.. include:: integration_tables.rst
+   :start-after: .. begin pins-passthrough
+   :end-before: .. end pins-passthrough
 
 North and south
 ---------------
@@ -124,73 +99,13 @@ controls sit over the first descriptor channel, and the APB pins over the regist
 scan pins of each group sit in the free stretch nearest the middle of its slice, ``scan_in[n]`` and
 ``scan_out[n]`` side by side.
 
-.. list-table:: North pins, west to east (x in um, final layout of ``signoff-7``)
-   :header-rows: 1
-   :widths: 50 15 15 20
+.. include:: integration_tables.rst
+   :start-after: .. begin pins-north
+   :end-before: .. end pins-north
 
-   * - Pins
-     - First
-     - Last
-     - Pitch
-   * - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[3]``, ``scan_out[3]``
-     - 0.300
-     - 4.524
-     - 0.6
-   * - ``cpl_data[0]`` to ``cpl_data[63]``, ``cpl_ready``, ``cpl_valid``
-     - 5.100
-     - 44.220
-     - 0.6
-   * - ``host_desc[0]`` to ``host_desc[63]``, ``host_dest[0]`` to ``host_dest[8]``, ``host_ready``,
-       ``host_valid``
-     - 44.844
-     - 89.340
-     - 0.6
-   * - ``scan_in[4]``, ``scan_out[4]`` to ``scan_in[7]``, ``scan_out[7]``
-     - 89.964
-     - 94.188
-     - 0.6
-   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
-     - 113.724
-     - 116.796
-     - 1.03
-   * - ``scan_in[8]``, ``scan_out[8]`` to ``scan_in[11]``, ``scan_out[11]``
-     - 117.852
-     - 125.052
-     - 1.03
-   * - ``scan_in[12]``, ``scan_out[12]`` to ``scan_in[15]``, ``scan_out[15]``
-     - 192.396
-     - 194.700
-     - 0.336
-   * - ``pclk``, ``presetn``
-     - 195.036
-     - 195.372
-     - 0.336
-   * - ``apb_irq``, ``apb_paddr[0]`` to ``[11]``, ``apb_penable``, ``apb_prdata[0]`` to ``[31]``,
-       ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata[0]`` to ``[31]``, ``apb_pwrite``
-     - 195.660
-     - 222.156
-     - 0.33
-
-.. list-table:: South pins, west to east (x in um, ``route-5``)
-   :header-rows: 1
-   :widths: 50 15 15 20
-
-   * - Pins
-     - First
-     - Last
-     - Pitch
-   * - ``tev_data[0]`` to ``tev_data[63]``, ``tev_ready``, ``tev_valid``
-     - 24.636
-     - 45.276
-     - 0.32
-   * - ``conn_data[0]`` to ``conn_data[31]``, ``conn_ready``, ``conn_valid``
-     - 45.612
-     - 56.076
-     - 0.32
-   * - ``tx_data[0]`` to ``tx_data[63]``, ``tx_ready``, ``tx_valid``
-     - 56.412
-     - 77.052
-     - 0.32
+.. include:: integration_tables.rst
+   :start-after: .. begin pins-south
+   :end-before: .. end pins-south
 
 The south pins sit over the sweeper's stretch, west of the context store. The TX output comes from the flush
 engine in the north row and crosses the middle band to reach them.
@@ -198,27 +113,20 @@ engine in the north row and crosses the middle band to reach them.
 Layers and routing over the block
 =================================
 
-.. list-table:: Layer use (``route-5``)
-   :header-rows: 1
-   :widths: 15 85
+M1 and M2 carry the cell rails of both supplies. M1 carries no signal wire, and M2 to M7 carry signals. The
+macros block M1 to M4 over their area. The router was given M2 to M7 for signals and M4 to M7 for clocks. M8
+and M9 carry only the supply straps, horizontal on M8 and vertical on M9. Compared with release 1.0 the grid
+has a VDD strap on M6 along the south edge, a VSS strap on M6 along the north edge, and M5 straps over the
+macros at twice the core pitch. The table gives each layer's signal wire as sign-off measured it and the
+supply straps of the routed DEF, grouped by rail, direction and width, with the gaps between neighbouring
+straps.
 
-   * - Layer
-     - Use
-   * - M1, M2
-     - Cell rails of both supplies. M1 carries no signal wire, and M2 carries signals too.
-   * - M3, M4
-     - Signals. The macros block M1 to M4 over their area.
-   * - M5
-     - Signals, and power straps 0.12 um wide every 4.32 um, which also reach the macros' M4 supply pins
-   * - M6, M7
-     - Signals (the pass-through mostly on M6), and sparse power straps 0.544 um wide every 12.8 um
-   * - M8, M9
-     - Power only. Each rail has a strap 1.52 um wide every 5.04 um, horizontal on M8 and vertical on M9.
+.. include:: integration_tables.rst
+   :start-after: .. begin layers
+   :end-before: .. end layers
 
-The router was given M2 to M7 for signals and M4 to M7 for clocks. Sign-off measured no signal wire on M1, M8
-or M9 (``signoff-5``). The abstract LEF obstructs M1 to M8 over the whole outline and M9 in the gaps between the
-supply straps, so the NIC routes no signal across the block. The pass-through bus is the way across for the
-receive path.
+The abstract LEF obstructs M1 to M8 over the whole outline and M9 in the gaps between the supply straps, so the
+NIC routes no signal across the block. The pass-through bus is the way across for the receive path.
 
 The supply pins are the block's M9 straps, 44 per rail over the full height. The VDD straps lie from
 2.76 + 5.04k to 4.28 + 5.04k um in x and the VSS straps from 0.24 + 5.04k to 1.76 + 5.04k um, for k = 0 to 43.
@@ -232,207 +140,87 @@ Bump alignment
 --------------
 
 The grid was designed and analysed for bumps of each rail on a 50 um pitch over the block, with the VSS array
-offset from the VDD array by half a pitch in both directions. The arrays are centred on the outline. A bump
-feeds every M9 strap of its rail under its 16 um pad, which the analysis models as four feed points on each
-such strap, 2 um and 6 um either side of the bump's centre. The NIC's bump connection must therefore reach
-every strap of its rail under the pad, not one point.
+offset from the VDD array by half a pitch in both directions. A bump feeds every M9 strap of its rail under its
+16 um pad, which the analysis models as four feed points on each such strap, 2 um and 6 um either side of the
+bump's centre. The NIC's bump connection must therefore reach every strap of its rail under the pad, not one
+point.
 
-.. list-table:: Bump centres in the block's coordinates (um, i and j whole numbers)
-   :header-rows: 1
-   :widths: 16 42 21 21
-
-   * - Rail
-     - Centres
-     - Planned bumps, feed points
-     - Shifted bumps, feed points
-   * - VDD
-     - (23.659 + 50i, 19.12 + 50j)
-     - 15, 156
-     - 20, 130
-   * - VSS
-     - (48.659 + 50i, 44.12 + 50j)
-     - 20, 150
-     - 15, 180
-
-Bumps whose pads only partly overlap the outline are counted. The feed points are generated by the power grid
-script of the floorplan stage, with the planned arrays and with both arrays shifted by 25 um in x and in y.
-The shift moves each rail's bumps onto the other rail's planned centres. The NIC should place the arrays at the
-planned centres. The grid meets the limit with both arrays moved by -25 to +6.25 um from the planned centres in
-each direction, east and north positive (a move of +25 um equals one of -25 um), or with one of the two moves at
-+12.5 um. On ``route-5``, moves of +12.5 um on both axes, or of +18.75 um on either, left the south-west corner
-too far from every VDD bump, and VDD then dropped up to 2.79% against 2.4% (runs ``ir-align-1`` to
-``ir-align-4``). The final layout keeps logic out of the edge rows, and its worst place of that sweep, 18.75 um
-on both axes, reads 2.34% (run ``ir-align-5``) and 12.5 um on both axes reads 2.13% (``ir-align-6``), but the
-other places were not solved again. Until they are, the
-window above is a requirement on the NIC's bump map. The Fulgurite-ERU IR results (Bump alignment) give the
-figures.
+The planned arrays are centred on the outline, with VDD bumps at (23.659 + 50i, 19.12 + 50j) um and VSS bumps
+at (48.659 + 50i, 44.12 + 50j) um in the block's coordinates, for whole numbers i and j. Bumps whose pads only
+partly overlap the outline are counted. In release 1.0 the drop met the limit only within a window of
+alignments, which the NIC's bump map had to respect. Release 1.1 drops that requirement. The sweep
+(Fulgurite-ERU IR results, Bump alignment) solves both workloads with the arrays moved over a whole pitch in
+both directions, and gives the worst place and its drop for each rail.
 
 Power per workload
 ------------------
 
 The statement of work sets the IR limit at 1.25 times the power of two workloads. Both were run at TT on the
 routed layout. The SRAM views are typical only, so the power of the eleven macros, and with it the drop, is an
-estimate.
+estimate. Two instances in a flush storm draw twice the figure below.
 
-.. list-table:: Power of one instance (TT)
-   :header-rows: 1
-   :widths: 40 15 15 30
-
-   * - Workload
-     - Power
-     - 1.25 times
-     - Run
-   * - Flush storm over all 512 destinations, every SRAM counted as accessed at 3.5 mW
-     - 102.9 mW
-     - 128.6 mW
-     - ``signoff-7`` (68.0 mW of it in the SRAMs, 1.5 mW leakage)
-   * - Scan shift with random fill, every SRAM idle at 0.3 mW more
-     - 28.9 mW
-     - 36.1 mW
-     - ``ir-shift-3``
-
-Two instances in a flush storm draw 205.8 mW, or 257 mW at 1.25 times.
+.. include:: integration_tables.rst
+   :start-after: .. begin power
+   :end-before: .. end power
 
 Static drop and the block's share
 ---------------------------------
 
-.. list-table:: Static drop, worse rail, against 2.4% at the workload's power (0.7 V)
-   :header-rows: 1
-   :widths: 28 18 20 14 20
+The drop is solved with the planned bump arrays for both workloads, and for the shift workload also with both
+arrays shifted by half a pitch. The figures at 1.25 times are the solved drop scaled by 1.25, since the static
+drop is linear in the current. They are estimates, as the power above is.
 
-   * - Workload
-     - Bumps
-     - Drop
-     - 1.25 times
-     - Run
-   * - Flush storm
-     - planned
-     - 2.02% (14.1 mV), VSS
-     - 2.52%
-     - ``signoff-7``
-   * - Flush storm
-     - shifted
-     - 1.85% (12.9 mV), VDD
-     - 2.31%
-     - ``ir-edge-2``
-   * - Flush storm
-     - moved 18.75 um east and north
-     - 2.34% (16.4 mV), VDD
-     - 2.93%
-     - ``ir-align-5``
-   * - Scan shift
-     - planned
-     - 0.76% (5.3 mV), VDD
-     - 0.95%
-     - ``signoff-7``
-   * - Scan shift
-     - shifted
-     - 0.85% (5.9 mV), VDD
-     - 1.06%
-     - ``signoff-7``
+.. include:: integration_tables.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
 
-The figures at 1.25 times are the solved drop scaled by 1.25, since the static drop is linear in the current.
 In a hierarchy the drops of the levels add, so the limit of 3% per rail at 1.25 times is shared between them.
 The specification gives the whole 3% to this level, because the block takes its supply straight from its own
 bumps (Power grid and IR drop). The drop is measured from the bumps' feed points on M9 down to the cells. What
 the NIC adds in series with the bumps, such as a redistribution layer or a grid of its own between a bump and
-the block's M9, comes out of what the block leaves. That is 0.48% (3.4 mV) at 1.25 times with the planned
-bumps, set by the flush storm on VSS, and 0.69% (4.8 mV) with the shifted ones. With the arrays moved 18.75 um
-east and north it is only 0.07%. If the NIC needs a larger
-share, the block's limit must be lowered and its drop analysed again against it.
+the block's M9, comes out of what the block leaves, which is 3% less the largest drop at 1.25 times over every
+alignment of the sweep. If the NIC needs a larger share, the block's limit must be lowered and its drop
+analysed again against it.
 
 Clocks
 ======
 
-.. list-table:: Clock sources
-   :header-rows: 1
-   :widths: 16 16 18 20 30
+The block has two functional clocks and, in the test modes, the tester's clock and the four group clocks that
+the group gates make from it. In the test modes the tester holds ``pclk`` low, and the APB registers run on
+group 3's clock through the ``pclk`` mux. The specification gives the modes and the group edges (Clocks, modes
+and test). Both functional clocks enter on their own pins, and the test clocks on ``clk``.
 
-   * - Clock
-     - Pin
-     - Modes
-     - Period
-     - Registers
-   * - ``clk``
-     - ``clk``
-     - func
-     - 1.0667 ns
-     - 13,971 and the 11 SRAMs
-   * - ``pclk``
-     - ``pclk``
-     - func
-     - 10 ns, asynchronous
-     - 166 APB registers
-   * - ``tclk``
-     - ``clk``, from the tester
-     - shift, capture
-     - 1.25 ns
-     - 17 on the ungated clock (ring counter, frame registers, core reset synchronizers)
-   * - ``scan_g0`` to ``scan_g3``
-     - ``clk``, through the group gates
-     - shift, capture
-     - 5 ns
-     - 3,532, 3,530, 3,528 and 3,530 (group 3 with the APB registers)
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
 
-In the test modes the tester holds ``pclk`` low, and the APB registers run on group 3's clock through the
-``pclk`` mux. The specification gives the modes and the group edges (Clocks, modes and test).
+``tclk`` clocks the registers that stay on the ungated clock in the test modes: the ring counter, the frame
+registers and the core reset synchronizers. The 11 SRAMs are clocked by ``clk`` too, but they are macros and
+are not counted as registers here.
 
 Insertion delay
 ---------------
 
-The table gives the clock arrival at the register clock pins, from the pin, as sign-off reports it with the
-routed parasitics (``signoff-5``). The shift and capture figures are equal.
+The table gives the clock arrival at the register clock pins, from the clock's pin, with the routed parasitics
+and the 5% OCV derates of sign-off. Each register's arrival is taken midway between its early and its late
+arrival, which is how sign-off measures the mean arrival that the port budgets count from. Clock gates and
+the SRAMs are left out. Shift and capture share one row when their figures agree within 0.05 ps.
 
-.. list-table:: Insertion delay in ps, minimum, mean and maximum (``signoff-5``)
-   :header-rows: 1
-   :widths: 28 24 24 24
+.. include:: integration_tables.rst
+   :start-after: .. begin insertion
+   :end-before: .. end insertion
 
-   * - Clock
-     - Mode
-     - SS
-     - FF
-   * - ``clk``
-     - func
-     - 251.6, 260.0, 274.5
-     - 144.4, 151.1, 161.7
-   * - ``pclk``
-     - func
-     - 112.9, 118.3, 126.8
-     - 63.8, 67.7, 72.7
-   * - ``scan_g0``
-     - shift, capture
-     - 251.6, 259.1, 267.6
-     - 144.4, 151.8, 161.6
-   * - ``scan_g1``
-     - shift, capture
-     - 254.4, 259.0, 262.5
-     - 146.4, 151.0, 154.5
-   * - ``scan_g2``
-     - shift, capture
-     - 254.2, 261.1, 274.5
-     - 146.8, 150.8, 158.0
-   * - ``scan_g3``
-     - shift, capture
-     - 247.4, 260.3, 273.4
-     - 144.1, 150.7, 161.7
-   * - ``tclk`` (ungated)
-     - shift, capture
-     - 259.5, 260.7, 261.1
-     - 146.2, 150.3, 151.0
+The SRAM clock pins are clocked about 50 ps after the registers that drive them, on purpose, as the
+specification explains (Clock tree). The Liberty views carry the minimum and maximum clock tree path of
+``clk`` and ``pclk`` as tables over the input slew.
 
-With the 5% OCV derates applied, the flow's own report of ``route-5`` gives 268.9 to 293.7 ps late at SS and
-133.1 to 149.3 ps early at FF for the core registers, and 126.7 to 141.9 ps and 60.7 to 68.6 ps for the APB
-registers. The SRAM clock pins are clocked about 50 ps after the registers that drive them, on purpose, as the
-specification explains (Clock tree). The tree stage of ``route-5`` put them 330.3 to 345.4 ps after the pin at
-SS, late, and on the routed layout the latest clock pin is an SRAM's, at 349.1 ps late at SS and 199.7 ps at FF
-(``route-5``). The port registers of ``clk`` lie within 13.5 ps of the mean at SS and those of ``pclk`` within
-8.5 ps (``signoff-5``).
+For balancing, the NIC should clock its registers that talk to the block at the block's mean arrival, the mean
+column above. The port budgets below then hold as written, and the registers at the ports lie close to that
+mean.
 
-The Liberty views carry the minimum and maximum clock tree path of ``clk`` and ``pclk`` as tables over the
-input slew. For balancing, the NIC should clock its registers that talk to the block at the block's mean
-arrival. On the final layout (``signoff-7``) that is 242.1 ps after the ``clk`` pin at SS and 142.3 ps at FF,
-and 119.5 and 69.2 ps for ``pclk``, against 260.0 and 151.1 ps for ``clk`` in the table above. The Liberty views
-of the release carry the final figures. The port budgets below then hold as written.
+.. include:: integration_tables.rst
+   :start-after: .. begin port-registers
+   :end-before: .. end port-registers
 
 Port budgets
 ============
@@ -440,80 +228,35 @@ Port budgets
 Each budget is an external delay counted from the mean clock arrival at the block's registers, not from the
 clock pin. Sign-off takes a register near the mean as the reference. Every input is driven by a
 ``BUFx2_ASAP7_75t_L`` and every output loaded with 10 fF, and every minimum delay is 0 ps. The limits and the
-constraints hold the same figures. The slack columns give the margin that the block leaves behind each budget.
+constraints hold the same figures, and the budgets in the tables are read back from the timer. The slack
+columns give the margin that the block leaves behind each budget, as the worst over each group's inputs and
+outputs, with the port where it occurs. In the test modes, groups whose clocks and budgets agree share a row.
 
-.. list-table:: Functional mode in ps, with the worst slack over each group's inputs and outputs (``signoff-5``)
-   :header-rows: 1
-   :widths: 36 10 12 12 15 15
+.. include:: integration_tables.rst
+   :start-after: .. begin ports-func
+   :end-before: .. end ports-func
 
-   * - Ports
-     - Clock
-     - Input
-     - Output
-     - Setup slack, SS
-     - Hold slack, FF
-   * - ``rxp_*``, ``dma_*``
-     - ``clk``
-     - 530
-     - 530
-     - +239.7
-     - +6.1
-   * - ``host_*``, ``cpl_*``
-     - ``clk``
-     - 480
-     - 480
-     - +133.7
-     - +14.8
-   * - ``tev_*``, ``tx_*``, ``conn_*``
-     - ``clk``
-     - 400
-     - 400
-     - +135.4
-     - +12.7
-   * - ``apb_*``
-     - ``pclk``
-     - 4,500
-     - 4,500
-     - +5,307.7
-     - +15.5
-   * - ``scan_in*``, ``scan_out*`` (carry nothing)
-     - ``clk``
-     - 400
-     - 400
-     - +224.5
-     - +14.6
+In functional mode the smallest setup slacks of the host and transport groups are at ready inputs, because
+``cpl_ready``, ``conn_ready`` and ``tx_ready`` each drive logic behind their pin (see Open items). The hold
+slacks assume that the NIC's data changes no earlier than the block's mean clock edge, so a NIC clock that
+arrives ahead of the block's mean takes them away.
 
-The smallest setup slacks are at the ready inputs, +133.7 ps at ``cpl_ready``, +135.4 ps at ``conn_ready``
-and +177.1 ps at ``tx_ready``, because each drives logic behind its pin (see Open items). The smallest hold
-slack is +6.1 ps at the pass-through inputs at FF. It assumes that the NIC's data changes no earlier than the
-block's mean clock edge, so a NIC clock that arrives ahead of the block's mean takes it away.
+.. include:: integration_tables.rst
+   :start-after: .. begin ports-shift
+   :end-before: .. end ports-shift
 
-.. list-table:: Shift and capture in ps, with the worst slack (``signoff-5``)
-   :header-rows: 1
-   :widths: 36 14 10 10 15 15
+.. include:: integration_tables.rst
+   :start-after: .. begin ports-capture
+   :end-before: .. end ports-capture
 
-   * - Ports
-     - Clock
-     - Input
-     - Output
-     - Setup slack, SS
-     - Hold slack, FF
-   * - Every functional pin
-     - ``tclk``
-     - 500
-     - 500
-     - +220.7
-     - +6.6
-   * - ``scan_in[4g]`` to ``[4g+3]``, ``scan_out[4g]`` to ``[4g+3]``
-     - ``scan_g<g>``
-     - 2,000
-     - 2,000
-     - +2,751.6
-     - +12.8
+.. include:: integration_tables.rst
+   :start-after: .. begin untimed-ports
+   :end-before: .. end untimed-ports
 
-``test_mode`` and ``scan_en`` are held constant in each mode of sign-off. The flow times them with the tightest
-functional budget, 400 ps. The resets ``rst_n`` and ``presetn`` are asynchronous, and inside the block their
-trees are bounded to 1,000 ps from the pin.
+The inputs that reach no register are address and data bits that the block ignores. ``test_mode`` and
+``scan_en`` are held constant in each mode of sign-off, so they have no budget and no row above. The flow times
+them with the tightest functional budget, 400 ps. The resets ``rst_n`` and ``presetn`` are asynchronous, and
+inside the block their trees are bounded to 1,000 ps from the pin.
 
 Resets
 ======
@@ -552,9 +295,9 @@ measures 306 to 315 core cycles from the rise of ``rst_n`` to the first edge at 
 Initialization, run ``bench-latency-1``). When both domains are reset together the epoch restarts, and the NIC
 must let stale responses drain (one network round trip) before it sends new connections through the block.
 
-In ``signoff-5`` the bench's ``core_reset`` and ``apb_reset`` runs passed on the RTL and the netlists, each
-with its reset alone in the middle of traffic and an access in the first cycle after the release. The
-project's four-state simulation found no control output unknown after either reset.
+In every sign-off run since ``signoff-5`` the bench's ``core_reset`` and ``apb_reset`` runs passed on the RTL
+and the netlists, each with its reset alone in the middle of traffic and an access in the first cycle after the
+release. The project's four-state simulation found no control output unknown after either reset.
 
 Test hook-up
 ============
@@ -570,56 +313,24 @@ The block registers ``scan_en`` at each frame boundary, where a frame is four te
 must change ``scan_en`` at least one frame before the frame in which it should apply. After each change all
 four group gates stay closed for one whole frame.
 
-There are sixteen chains, four per group. The groups are vertical slices of the layout from west to east,
-ending at x = 50.0, 90.6, 158.6 and 221.5 um, and group 3 holds the 164 scanned APB registers. The kit's scan
-flop has only an inverting output, so a chain inverts at every flop, and a chain of odd length returns the
-complement of what went in. Loading a chain of 891 flops takes 891 frames, 4.5 us.
+There are sixteen chains, four per group. The groups are vertical slices of the layout from west to east, and
+group 3 holds the 164 scanned APB registers. The kit's scan flop has only an inverting output, so a chain
+inverts at every flop, and a chain of odd length returns the complement of what went in. The generator traces
+each chain through the routed netlist from its ``scan_in`` pin to its ``scan_out`` pin. Loading a chain of
+891 flops takes 891 frames, 4.5 us.
 
-.. list-table:: Scan chains (final layout of ``signoff-7``)
-   :header-rows: 1
-   :widths: 14 10 12 24 20 20
+.. include:: integration_tables.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
 
-   * - Chains
-     - Group
-     - Flops
-     - Output
-     - ``scan_in`` x (um)
-     - ``scan_out`` x (um)
-   * - 0 to 2
-     - 0
-     - 891
-     - inverted
-     - 0.300 to 2.700
-     - 0.924 to 3.324
-   * - 3
-     - 0
-     - 890
-     - true
-     - 3.900
-     - 4.524
-   * - 4 to 7
-     - 1
-     - 890
-     - true
-     - 89.964 to 93.564
-     - 90.540 to 94.188
-   * - 8 to 11
-     - 2
-     - 890
-     - true
-     - 117.852 to 124.044
-     - 118.860 to 125.052
-   * - 12 to 15
-     - 3
-     - 890
-     - true
-     - 192.396 to 194.364
-     - 192.732 to 194.700
+The ring counter, the frame registers and the reset and alive synchronizers, 19 flops in all, are not scanned.
+The project's scan shift check runs shift, capture and shift through every chain of the final netlist in each
+sign-off run. The skew within each shift group is the larger of the spread of the late and of the early
+arrivals over the group's registers, against 80 ps.
 
-The chains hold 14,243 flops. The ring counter, the frame registers and the reset and alive synchronizers, 19
-flops in all, are not scanned. In ``signoff-7`` the project's scan shift check ran shift, capture and shift
-through every chain of the final netlist and compared 42,781 bits at ``scan_out``. Skew within the shift groups
-was 13.5, 8.3, 17.3 and 11.4 ps at SS, against 80 ps.
+.. include:: integration_tables.rst
+   :start-after: .. begin group-skew
+   :end-before: .. end group-skew
 
 Hand-off views
 ==============
@@ -636,10 +347,63 @@ LEF carries none.
 own port slacks at SS and FF within 5 ps, the LEF's pins, size and obstructions against the DEF, and each mode's
 SDC read back on the netlist with its SPEF. On the release's views the model agrees with the block within
 1.38 ps on every compared port (run ``handoff-2``). With a BUFx2 driving the long pass-through inputs, the model
-reads up to 15 ps more hold
-than the block, so the NIC should time hold there flat or keep that margin. Both targets first rebuild the
-layout if any of its inputs has changed, so from a clean checkout they run synthesis and the whole layout flow.
-Sign-off's LVS compares the ports and their nets, since the kit has no device-level deck.
+reads up to 15 ps more hold than the block, so the NIC should time hold there flat or keep that margin. Both
+targets first rebuild the layout if any of its inputs has changed, so from a clean checkout they run synthesis
+and the whole layout flow. Sign-off's LVS compares the ports and their nets, since the kit has no device-level
+deck.
+
+Changes from release 1.0
+========================
+
+Release 1.1 was built to keep everything that the NIC has placed and connected: the outline, every signal pin,
+the M9 supply straps that the bumps land on, and the function. ``make handoff-changes OLD_HANDOFF=DIR
+NEW_HANDOFF=DIR ...`` compares two sets of hand-off views and the two sign-off runs behind them, and writes the
+Hand-off changes, which this section includes.
+
+Abstract
+--------
+
+Nothing in the abstract is expected to change. The comparison reads the size, every pin's direction and shapes,
+and the obstructions layer by layer.
+
+.. include:: handoff_changes.rst
+   :start-after: .. begin abstract
+   :end-before: .. end abstract
+
+Timing models
+-------------
+
+The grid changes the placement and routing below M9 a little, so the timing models move by a few picoseconds.
+The tables give, for each port group and arc kind, the largest change from release 1.0 to release 1.1 and the
+port where it occurs. Arcs are compared at the operating point of the port budgets. A positive change in setup
+or hold takes that much from the NIC's margin, and so does a positive late or a negative early clock-to-output
+change.
+
+.. include:: handoff_changes.rst
+   :start-after: .. begin timing-SS
+   :end-before: .. end timing-SS
+
+.. include:: handoff_changes.rst
+   :start-after: .. begin unmatched-SS
+   :end-before: .. end unmatched-SS
+
+.. include:: handoff_changes.rst
+   :start-after: .. begin timing-FF
+   :end-before: .. end timing-FF
+
+.. include:: handoff_changes.rst
+   :start-after: .. begin unmatched-FF
+   :end-before: .. end unmatched-FF
+
+Power
+-----
+
+Power is read from the two releases' sign-off runs and the shift workload's reports. Both rest on typical-only
+SRAM views and are estimates.
+
+.. include:: handoff_changes.rst
+   :start-after: .. begin power
+   :end-before: .. end power
 
 Open items
 ==========
@@ -649,12 +413,7 @@ Open items
   than one register. Timing is met with the slack given above, and the frozen RTL keeps them.
 - The SRAM views are typical only, so the paths through the macros, their power and the IR drop are
   estimates.
-- The drop meets the limit only within the bump alignment window above. The first VDD strap on M6 runs 9.6 um
-  above the south edge, and the bottom rows reach it through the thin M5 straps. A VDD strap on M6 along the
-  south edge, tried in the solver only, brings the worst place to 2.06%, but it needs the lowest pass-through
-  pins moved off that edge, which has not been done.
-- The NIC's share of the IR limit is what the block leaves, 0.48% at 1.25 times with the planned bumps and as
-  little as 0.07% at the worst alignment that was solved on the final layout.
+- The NIC's share of the IR limit is what the block leaves at the worst alignment of the sweep.
 - The latency from a timeout to its reconnect or first completion has been read with a probe, not at the
   ports, because the timeout's handshake lies inside the block. The bench does not check it.
 - No NIC exists in this project, so the block has not been placed, timed or analysed for IR inside one.
