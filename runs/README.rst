@@ -737,3 +737,91 @@ its first line.
 The abstract of ``pins-1`` (``make build/handoff/eru.lef``) has the same md5 as that of ``release-1``. Only
 the abstract was built, so the rest of ``handoff-check`` was not run on it. Sign-off's frozen check was not run
 on these layouts.
+
+Integration tables from the release run
+=======================================
+
+The integration notes quoted tables from three sources: ``signoff-5`` on ``route-5`` (insertion delay, port
+slack, clock table, layer use), the DEF of ``route-5`` (pass-through and south pins) and ``signoff-7`` with the
+runs it names (north pins, chains, power, drop, mean arrival). None of them had a generator. ``make
+integration-tables`` now writes every figure table from one sign-off run folder, and ``make handoff-changes``
+writes the comparison of two releases' views.
+
+Run ``tables-1`` is ``make -j2 integration-tables`` on the release run's folder (``RUN_NAME=release-1``, the
+run that reproduced ``signoff-7`` figure for figure), six OpenROAD sessions at 2 threads, 7 to 10 minutes a
+pair. Each session reads the run's database, its SPEF of the corner and the mode's constraints, after a check
+that the three mode files equal those the run read. All 36 figures that the generator holds against the run's
+report agree to the printed 0.001 ps, for example::
+
+    integration_tables: worst setup func SS: 114.017 ps, the run's 114.017 ps, agrees
+    integration_tables: mean arrival clk func FF: 142.329 ps, the run's 142.329 ps, agrees
+    integration_tables: mean arrival scan_g2 shift SS: 244.870 ps, the run's 244.870 ps, agrees
+
+With the FF sessions given as SS (``make integration-tables-negative``) it stops::
+
+    integration_tables: 4 figures differ from the run's by more than 0.5 ps: worst setup func SS, worst hold func SS, mean arrival clk func SS, mean arrival pclk func SS
+
+Against the figures that the notes took from ``signoff-7`` and its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Notes before
+     - ``tables-1``
+   * - North pins, first and last of each row
+     - as in the table
+     - equal in every row
+   * - North pitch, controls and scan 12 to 15
+     - 1.03 and 0.336 um
+     - 1.024 and 0.329 um, the mean of each row
+   * - Scan chains, lengths, parity, pin x
+     - 3 of 891 inverted, 13 of 890
+     - equal
+   * - Mean arrival ``clk`` and ``pclk``, SS and FF
+     - 242.1, 142.3, 119.5, 69.2 ps
+     - equal
+   * - Skew in shift groups 0 to 3 at SS
+     - 13.5, 8.3, 17.3, 11.4 ps
+     - 13.9, 8.8, 17.6, 11.6 ps
+   * - Skew in shift groups 0 to 3 at FF
+     - 13.2, 9.4, 12.3, 9.3 ps
+     - 13.4, 9.6, 12.7, 9.7 ps
+   * - Storm power, SRAMs, leakage
+     - 102.9, 68.0, 1.5 mW
+     - equal
+   * - Shift workload power
+     - 28.9 mW (``ir-shift-3``)
+     - 29.2 mW
+   * - Storm drop VSS, shift drop VDD planned and shifted
+     - 2.02%, 0.76%, 0.85%
+     - equal
+
+Three differences have a cause. The north pitches of the notes were nominal steps, and the tables give the
+mean. The group skew of the notes comes from the project's own group skew check, which times the layout in the
+layout tool with that tool's extraction and sets the group clocks' source latency itself, where the tables use
+sign-off's SPEF in OpenROAD. The spread moves by 0.2 to 0.5 ps between the two, which we did not trace further.
+The shift power of the notes was that of ``ir-shift-3`` on ``route-5``, while the release run's own shift
+workload on the final layout reads 29.21 mW. Its drops equal the notes', which already came from that run.
+
+The tables that came from ``signoff-5`` and ``route-5`` change as the layout did: 14,095 registers on ``clk``
+and 167 on ``pclk`` (14,262 in all, the run's register count) against 13,971 and 166, group clocks with 3,563,
+3,560, 3,560 and 3,562 registers, and new worst port slacks, for example +116.2 ps setup at ``cpl_ready`` where
+``signoff-5`` read +133.7 ps. The tables also list 27 inputs that reach no register (``apb_paddr[1:0]``,
+``apb_pwdata[31:17]`` and ``tev_data[9:0]``, which the RTL leaves unused) and, in functional mode, five scan
+pins of group 3 whose only paths cross to ``pclk`` under a delay bound. The M4 pass-through pins are 4 or 5
+tracks apart, not 5 as the notes said.
+
+Run ``changes-1`` is ``make handoff-changes`` with release 1.0's views on both sides: the abstract is identical,
+and every one of the 6,202 timing tables at each corner changes by 0.00 ps. ``make handoff-changes-negative``
+finds ``host_valid`` moved one track in the abstract and the 20 ps longer ``host_valid`` setup and ``tx_valid``
+clock-to-output at SS, and fails. Compared with the older view set in the main build folder, written on
+20 December from an earlier layout, the script finds 249 north pins moved east on M5, supply pins drawn with
+2,287 shapes where the release has 88, other obstructions, and timing arcs up to 223.8 ps apart at SS, and
+fails as it should. That comparison was not analysed further.
+
+Not checked: the constraint files that the mode files source are not in the run's list of inputs, so the check
+of the constraints covers the three mode files alone. A change in a sourced file shows only where it moves the
+worst slacks or the mean arrivals. The pin and layer tables are read from the DEF and not compared with the
+abstract, which ``handoff-check`` does.

@@ -49,3 +49,5 @@ handoff-2,2026-12-21,c3eebf0,hand-off views and checks of release-1,,,,,,,,model
 check-539ed2b,2026-12-21,539ed2b,.ci/run on a fresh clone with an empty HOME,,,,,,,,17 passed 0 failed in 12 min 8 s
 start-1,2026-12-21,f08250e,make release-1.0-start from a fresh clone (c3eebf0 rebuilt to GDS),,,,,,,,routed DEF and database equal to release-1's
 pins-1,2026-12-21,96d1f1b,make gds with pins from the frozen table,,,,,,,,1581 pins placed from flow/pins.tsv; routed DEF equal to release-1's; abstract pins equal to the table
+tables-1,2026-12-21,c25402e,integration tables from release-1's sign-off folder,,,,,,,,36 figures agree with the run's report to 0.001 ps; FF sessions given as SS refused
+changes-1,2026-12-21,c25402e,hand-off views of release 1.0 compared with themselves,,,,,,,,abstract identical; 6202 timing tables per corner unchanged; moved pin and longer arcs found by the negative
