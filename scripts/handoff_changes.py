@@ -246,7 +246,7 @@ def read_power(signoff_dir, ir_shift_path):
         figures = json.load(handle)["figures"]
     power = {}
     for key, label in (("power_mw", "Flush storm, total"), ("macro_power_mw", "Flush storm, SRAMs"),
-                       ("leakage_power_mw", "Flush storm, leakage"), ("ir_drop_pct", "Flush storm, worst drop (%)")):
+                       ("leakage_power_mw", "Flush storm, leakage"), ("ir_drop_pct", "Flush storm, worst drop")):
         if key not in figures:
             fail(f"{path} has no figure {key}")
         power[label] = figures[key]
@@ -261,7 +261,7 @@ def read_power(signoff_dir, ir_shift_path):
     drops = [float(percent) for percent in re.findall(r"^planned\s+(?:VDD|VSS)\s+\d+\s+[0-9.]+\s+([0-9.]+)\s", text, re.M)]
     if not drops:
         fail(f"{ir_shift_path} has no drop rows for the planned bumps")
-    power["Scan shift, worst drop (%)"] = max(drops)
+    power["Scan shift, worst drop"] = max(drops)
     return power
 
 
@@ -318,10 +318,10 @@ def main():
     new_power = read_power(new_signoff, new_ir)
     rows = []
     for label in old_power:
-        unit = "" if "%" in label else " mW"
-        digits = 2 if "%" in label else 1
+        unit, digits = ("%", 2) if "drop" in label else (" mW", 1)
+        change = round(new_power[label] - old_power[label], digits) + 0.0
         rows.append([label, f"{old_power[label]:.{digits}f}{unit}", f"{new_power[label]:.{digits}f}{unit}",
-                     f"{new_power[label] - old_power[label]:+.{digits}f}{unit}"])
+                     f"{change:+.{digits}f}{unit}"])
     blocks.append(mark("power", list_table(f"Power and static drop at TT, ``{old_name}`` against ``{new_name}``",
                                            ["Figure", old_name, new_name, "Change"], rows, (34, 22, 22, 22))))
 
