@@ -373,11 +373,13 @@ and the obstructions layer by layer.
 Timing models
 -------------
 
-The grid changes the placement and routing below M9 a little, so the timing models move by a few picoseconds.
-The tables give, for each port group and arc kind, the largest change from release 1.0 to release 1.1 and the
-port where it occurs. Arcs are compared at the operating point of the port budgets. A positive change in setup
-or hold takes that much from the NIC's margin, and so does a positive late or a negative early clock-to-output
-change.
+The block was placed and routed again under the new grid, so the paths behind the pins changed and the timing
+models with them. Single ports moved by tens of picoseconds, and the largest clock-to-output changes exceed
+100 ps at SS. The port budgets are unchanged, and the block meets each of them with the slack given under Port
+budgets, but the NIC must time its side again with the new models. The tables give, for each port group and
+arc kind, the largest change from release 1.0 to release 1.1 and the port where it occurs. Arcs are compared
+at the operating point of the port budgets. A positive change in setup or hold takes that much from the NIC's
+margin, and so does a positive late or a negative early clock-to-output change.
 
 .. include:: handoff_changes.rst
    :start-after: .. begin timing-SS
@@ -399,7 +401,9 @@ Power
 -----
 
 Power is read from the two releases' sign-off runs and the shift workload's reports. Both rest on typical-only
-SRAM views and are estimates.
+SRAM views and are estimates. The shift workload's drop of release 1.0 was solved with the layout tool's own
+solver and that of release 1.1 with the solver that sign-off runs, which reads lower at the SRAMs
+(Fulgurite-ERU IR results), so that change is not the grid's alone.
 
 .. include:: handoff_changes.rst
    :start-after: .. begin power
