@@ -825,3 +825,57 @@ Not checked: the constraint files that the mode files source are not in the run'
 of the constraints covers the three mode files alone. A change in a sourced file shows only where it moves the
 worst slacks or the mean arrivals. The pin and layer tables are read from the DEF and not compared with the
 abstract, which ``handoff-check`` does.
+
+Integration tables and hand-off changes of release 1.1
+======================================================
+
+Run ``tables-2`` wrote the integration tables from sign-off run ``signoff-8``, release 1.1's grid, which gave
+SIGNOFF PASS. Its six timing sessions were started while the run was still in its clock audits, by hand with
+the commands of ``flow/integration.mk`` and a copy of the constraints that the run read, and ``make
+integration-tables`` then took them with ``-o`` on the run's report, so it did not time them again. The
+constraint check passed, and all 36 checked figures equal the run's to the printed 0.001 ps. Pins, chains and
+register counts are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``tables-1`` (``release-1``)
+     - ``tables-2`` (``signoff-8``)
+   * - Mean ``clk`` arrival, SS and FF
+     - 242.1, 142.3 ps
+     - 232.5, 136.9 ps
+   * - Worst functional port setup, SS
+     - +116.2 ps at ``cpl_ready``
+     - +124.1 ps at ``cpl_ready``
+   * - Worst functional port hold, FF
+     - +10.0 ps at ``rxp_data[165]``
+     - +7.3 ps at ``rxp_data[460]``
+   * - Skew in shift groups 0 to 3 at SS
+     - 13.9, 8.8, 17.6, 11.6 ps
+     - 13.2, 6.4, 24.9, 17.6 ps
+   * - M6 supply straps per rail
+     - 11
+     - 12
+   * - Storm drop VDD, VSS (planned bumps)
+     - 1.63%, 2.02%
+     - 1.16%, 1.63%
+   * - Shift drop, worst of both rails and both bump places
+     - 0.85%
+     - 0.40%
+
+Run ``changes-2`` is ``make handoff-changes`` with release 1.0's views against those that ``make handoff`` wrote
+from ``signoff-8``. The abstract is identical, and every timing arc of one view has its match in the other.
+The models moved far more than the grid alone would suggest, because the block was placed and routed again::
+
+    handoff_changes: abstract identical
+    handoff_changes: SS timing model: 6202 tables, largest change 116.91 ps, 0 arcs in one view only
+    handoff_changes: FF timing model: 6202 tables, largest change 52.73 ps, 0 arcs in one view only
+
+The largest change, ``tx_data[17]``'s clock-to-output at SS (391.3 to 506.2 ps late, rising), matches the block:
+that output's own setup slack in the timing sessions fell from +445.7 to +354.9 ps. The TX outputs leave the
+flush engine in the north row and cross the middle band to the south pins, and the new placement made that
+way longer. Every port still meets its budget. The shift drop of ``signoff-8`` comes from the solver that
+sign-off runs, where release 1.0's came from the layout tool's, so its change is not the grid's alone. The
+hand-off checks of the new views were not run here.

@@ -51,3 +51,5 @@ start-1,2026-12-21,f08250e,make release-1.0-start from a fresh clone (c3eebf0 re
 pins-1,2026-12-21,96d1f1b,make gds with pins from the frozen table,,,,,,,,1581 pins placed from flow/pins.tsv; routed DEF equal to release-1's; abstract pins equal to the table
 tables-1,2026-12-21,c25402e,integration tables from release-1's sign-off folder,,,,,,,,36 figures agree with the run's report to 0.001 ps; FF sessions given as SS refused
 changes-1,2026-12-21,c25402e,hand-off views of release 1.0 compared with themselves,,,,,,,,abstract identical; 6202 timing tables per corner unchanged; moved pin and longer arcs found by the negative
+tables-2,2026-12-21,66904a0,integration tables from signoff-8 (release 1.1 grid),,,,,,,,36 figures agree with the run's report to 0.001 ps; mean clk arrival 232.5 ps SS; storm drop VDD 1.16% VSS 1.63%
+changes-2,2026-12-21,62807a8,hand-off views of release 1.1 against release 1.0,,,,,,,,abstract identical; largest model change 116.9 ps SS (tx_data[17] clock-to-output) and 52.7 ps FF
