@@ -12,6 +12,8 @@ add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.120 -spacing 2.040 -pitch 4.320 -offset 1.080
 # M6 and M7 leave the tracks to the pass-through and the north-south traffic
 add_pdn_stripe -grid core_grid -layer M6 -width 0.544 -spacing 5.856 -pitch 12.800 -offset 3.200
+add_pdn_stripe -grid core_grid -layer M6 -width 0.544 -pitch 12.800 -offset 0.600 -number_of_straps 1 -nets VDD
+add_pdn_stripe -grid core_grid -layer M6 -width 0.544 -pitch 12.800 -offset 136.600 -number_of_straps 1 -nets VSS
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 5.856 -pitch 12.800 -offset 3.200
 # No signal uses M8 or M9: each rail gets a 1.52 um strap every 5.04 um, at the wide-wire spacing
 add_pdn_stripe -grid core_grid -layer M8 -width 1.520 -spacing 1.000 -pitch 5.040 -offset 1.000
@@ -27,7 +29,9 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # Macros: their M4 supply stripes meet the M5 straps
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macro_grid -layer M5 -width 0.120 -spacing 0.960 -pitch 2.160 -offset 0.540
 add_pdn_connect -grid macro_grid -layers {M4 M5}
+add_pdn_connect -grid macro_grid -layers {M5 M6}
 
 pdngen
 
