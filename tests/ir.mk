@@ -94,3 +94,47 @@ doc/ir_map_storm.png: $(IR_MAP_STORM_DIR)/VDD.voltage.csv $(IR_MAP_STORM_DIR)/VS
 doc/ir_map_shift.png: $(IR_SHIFT_DIR)/solved $(IR_SHIFT_SOURCES_planned) $(LAYOUT_DIR)/macros.rpt scripts/ir_map.py
 	python3 scripts/ir_map.py $(IR_SHIFT_DIR)/planned/VDD.voltage.csv $(IR_SHIFT_DIR)/planned/VSS.voltage.csv \
 	    $(IR_SHIFT_SOURCES_planned) $(LAYOUT_DIR)/macros.rpt $(IR_SHIFT_SUPPLY_V) $(IR_SHIFT_LIMIT_PCT) $@
+
+# Static IR drop over every bump alignment: both arrays moved together anywhere within one pitch,
+# each rail solved at every feed-point event and between them (flow/ir_sweep.tcl), for the storm
+# (sign-off's instance powers, SRAMs at sign-off's allowance) and the shift workload (powers of the
+# run above, SRAMs idle). Fails when any alignment's drop exceeds the limit less IR_SWEEP_BAND_PCT,
+# the offset of the solver against sign-off's where one is measured. IR_SWEEP_RUN is the solver
+# runner; openroad takes a DEF as IR_SWEEP_DB.
+.PHONY: ir-sweep ir-sweep-negative
+
+IR_SWEEP_DIR := $(TESTS_DIR)/ir_sweep
+IR_SWEEP_RUN ?= $(PNR_RUN)
+IR_SWEEP_DB ?= $(BACKEND_DIR)/8_final.odb
+IR_SWEEP_WORKLOADS ?= storm shift
+IR_SWEEP_POWER_storm ?= build/signoff_full/power/instances.tsv
+IR_SWEEP_SRAM_storm := signoff/eru.toml
+IR_SWEEP_POWER_shift ?= $(IR_SHIFT_DIR)/instances.tsv
+IR_SWEEP_SRAM_shift := $(IR_SHIFT_SRAM_IDLE_MW)
+IR_SWEEP_PROCS ?= 8
+IR_SWEEP_STEP_UM ?= 5
+IR_SWEEP_BAND_PCT ?= 0
+IR_SWEEP_MARGIN_PCT ?= 0.2
+
+ir_sweep_command = python3 scripts/ir_sweep.py --runner "$(IR_SWEEP_RUN)" --db $(1) --out $(2) --procs $(IR_SWEEP_PROCS) \
+    --step $(IR_SWEEP_STEP_UM) --supply $(IR_SHIFT_SUPPLY_V) --limit $(IR_SHIFT_LIMIT_PCT) --band $(IR_SWEEP_BAND_PCT) \
+    --margin $(IR_SWEEP_MARGIN_PCT) $(foreach workload,$(3),--workload $(workload) $(IR_SWEEP_POWER_$(workload)) \
+    $(IR_SWEEP_SRAM_$(workload)))
+
+ir-sweep: $(IR_SWEEP_DB) $(LAYOUT_DIR)/macros.rpt $(foreach workload,$(IR_SWEEP_WORKLOADS),$(IR_SWEEP_POWER_$(workload))) \
+    flow/ir_sweep.tcl flow/bump_feeds.tcl scripts/ir_sweep.py scripts/ir_map.py
+	rm -rf $(IR_SWEEP_DIR)
+	$(call ir_sweep_command,$(IR_SWEEP_DB),$(IR_SWEEP_DIR),$(IR_SWEEP_WORKLOADS)) --macros $(LAYOUT_DIR)/macros.rpt
+
+# The grid of the first release fails on VDD in the storm where both arrays sit about 18.75 um
+# north-east of the planned place, so the sweep must fail on a database of that grid
+IR_SWEEP_NEGATIVE_DB ?= $(IR_SWEEP_DB)
+
+ir-sweep-negative: $(IR_SWEEP_NEGATIVE_DB) $(IR_SWEEP_POWER_storm) flow/ir_sweep.tcl flow/bump_feeds.tcl scripts/ir_sweep.py
+	rm -rf $(IR_SWEEP_DIR)_negative
+	if $(call ir_sweep_command,$(IR_SWEEP_NEGATIVE_DB),$(IR_SWEEP_DIR)_negative,storm) --rails VDD \
+	    > $(IR_SWEEP_DIR)_negative.log; then cat $(IR_SWEEP_DIR)_negative.log; \
+	    echo "ir_sweep passed the first release's grid"; exit 1; fi
+	cat $(IR_SWEEP_DIR)_negative.log
+	grep -q '^ir_sweep: FAIL, [0-9]* rail alignments over' $(IR_SWEEP_DIR)_negative.log
+	@echo "ir_sweep failed the first release's grid, as it must"
