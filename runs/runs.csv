@@ -47,3 +47,6 @@ check-c3eebf0,2026-12-21,c3eebf0,make check,,,,,,,,17 passed 0 failed in 16 min 
 release-1,2026-12-21,c3eebf0,make signoff --release from a clean clone,114.0,0.0,6.6,0,0,10475,68332,SIGNOFF PASS with the release bars and all own scripts; 169 figures equal to signoff-7
 handoff-2,2026-12-21,c3eebf0,hand-off views and checks of release-1,,,,,,,,model within 1.38 ps at SS and FF on 1543 ports; abstract 1581 pins; SDC read-backs within 1.4 ps; all negatives rejected
 check-539ed2b,2026-12-21,539ed2b,.ci/run on a fresh clone with an empty HOME,,,,,,,,17 passed 0 failed in 12 min 8 s
+ir-sweep-1,2026-12-21,9f0f025,own solves of every bump alignment,,,,,,,,storm and shift at a 25 um y step: VDD storm cells 2.465% at (20.581 21.12); shift at most 0.99%
+ir-sweep-2,2026-12-21,9f0f025,own solves of every bump alignment,,,,,,,,FAIL: storm at a 5 um y step: cells VDD 2.558% at (20.581 24.12) and VSS 2.661% at (43.061 3.88) with the layout tool's solver
+ir-sweep-check-1,2026-12-21,9f0f025,own solves in OpenROAD,,,,,,,,VDD storm 2.474% at (20.581 24.12); VSS 2.384% at (43.061 3.88)
