@@ -49,3 +49,6 @@ handoff-2,2026-12-21,c3eebf0,hand-off views and checks of release-1,,,,,,,,model
 check-539ed2b,2026-12-21,539ed2b,.ci/run on a fresh clone with an empty HOME,,,,,,,,17 passed 0 failed in 12 min 8 s
 start-1,2026-12-21,f08250e,make release-1.0-start from a fresh clone (c3eebf0 rebuilt to GDS),,,,,,,,routed DEF and database equal to release-1's
 pins-1,2026-12-21,96d1f1b,make gds with pins from the frozen table,,,,,,,,1581 pins placed from flow/pins.tsv; routed DEF equal to release-1's; abstract pins equal to the table
+ir-sweep-1,2026-12-21,9f0f025,own solves of every bump alignment,,,,,,,,storm and shift at a 25 um y step: VDD storm cells 2.465% at (20.581 21.12); shift at most 0.99%
+ir-sweep-2,2026-12-21,9f0f025,own solves of every bump alignment,,,,,,,,FAIL: storm at a 5 um y step: cells VDD 2.558% at (20.581 24.12) and VSS 2.661% at (43.061 3.88) with the layout tool's solver
+ir-sweep-check-1,2026-12-21,9f0f025,own solves in OpenROAD,,,,,,,,VDD storm 2.474% at (20.581 24.12); VSS 2.384% at (43.061 3.88)
