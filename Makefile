@@ -173,7 +173,7 @@ SIGNOFF_STEPS := group-skew group-skew-negative final-floorplan final-vt final-s
 
 .PHONY: signoff final-floorplan final-vt final-scan-shift
 
-signoff: gds
+signoff: gds release-1.0-start
 	signoff run signoff/eru.toml $(SIGNOFF_FLAGS) --out build/signoff_full || true
 	@mkdir -p $(CI_DIR); failed=0; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -2,6 +2,11 @@
 include = ["signoff/eru.limits.toml", "$bumps", "$storm"]
 design = "design.json"
 
+# Every tool's time-out doubled: the clock and constraint audits of the test modes took up to 28 min here
+# and ran past the 60-minute time-out on a slower host of the same kind (Fulgurite-ERU run records,
+# Sign-off time)
+patience = 2
+
 # Bump feed points of the power grid, written by flow/pdn.tcl. With
 # -D bumps=flow/eru_power_sources_shifted.toml both arrays are shifted by half a pitch.
 # Power and IR take the window of one storm of the bench's workload run: the storm over all 512
@@ -14,6 +19,15 @@ storm = "signoff/eru_storm512.toml"
 synth = "build/synth/eru.v"
 def = "build/route/8_final.def"
 gds = "build/route/8_final.gds"
+
+# Release 1.0's abstract is frozen: its pins, their order on each edge and the outline, and the M9 straps
+# where the NIC's bumps land. The start is release 1.0's routed layout, rebuilt from its own commit by
+# make release-1.0-start.
+[frozen]
+start = "build/release_1_0/8_final.def"
+keep = ["pins", "pin_order", "outline"]
+layers = ["M9"]
+reason = "release 1.1 changes the power grid on M8 and below only, under the abstract that chip integration placed for release 1.0"
 
 # Modes: the first is the main one
 [[mode]]
