@@ -1,16 +1,13 @@
-# Static IR drop of the shift workload on the final layout
+# Power of the shift workload on the final layout, for the static IR drop
 #
 # Cell power at the typical corner (TT, 0.7 V, the corner of sign-off's own power check) from the
 # switching activity of a gate-level scan shift simulation with random fill (tests/ir/
 # shift_activity_tb.sv), with the routed parasitics, under the shift constraints, and each SRAM
-# macro's power raised by the idle allowance (IR_SRAM_IDLE_MW). Each rail is
-# then solved on the layout's own grid, fed at the bump feed points of each case in IR_CASES (the
-# flow's bump arrays, and the arrays shifted by half a pitch), whose sources scripts/ir_sources.py
-# wrote to IR_DIR/CASE/NET.vsrc. Writes power.rpt, sram.rpt and annotation.rpt to IR_DIR and
-# NET.voltage.csv to IR_DIR/CASE; scripts/ir_report.py judges the drop.
+# macro's power raised by the idle allowance (IR_SRAM_IDLE_MW). Writes power.rpt, sram.rpt,
+# annotation.rpt and instances.tsv (every instance's power, in the columns of sign-off's power
+# table) to IR_DIR; flow/ir_solve.tcl solves the grid with the table.
 #
-# Environment: LAYOUT_THREADS, IR_DB, IR_SPEF, IR_VCD, IR_VCD_SCOPE, IR_SDC, IR_DIR, IR_CASES,
-# IR_SRAM_IDLE_MW
+# Environment: LAYOUT_THREADS, IR_DB, IR_SPEF, IR_VCD, IR_VCD_SCOPE, IR_SDC, IR_DIR, IR_SRAM_IDLE_MW
 
 set_thread_count $::env(LAYOUT_THREADS)
 
@@ -31,11 +28,6 @@ read_db $::env(IR_DB)
 set ::clock_tree_built 1
 read_sdc $::env(IR_SDC)
 set_propagated_clock [all_clocks]
-
-# Layer resistances as in the flow: the platform's, with M8 and M9 from the extraction rules
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
 read_spef $::env(IR_SPEF)
 read_vcd -scope $::env(IR_VCD_SCOPE) $::env(IR_VCD)
@@ -59,7 +51,8 @@ puts [format "ir_shift: power internal %.3f mW switching %.3f mW leakage %.3f mW
     [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}]]
 
 # In shift Liberty gives each SRAM macro only its clock pin and leakage, so every macro also gets
-# the idle allowance of IR_SRAM_IDLE_MW before the solve
+# the idle allowance of IR_SRAM_IDLE_MW. It is added to the macro's internal power, so that the
+# columns of the table still add up to its total.
 set idle_watts [expr {$::env(IR_SRAM_IDLE_MW) * 1e-3}]
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -70,31 +63,37 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $macros] == 0} {
     error "ir_shift: no macros in the database"
 }
-with_output_to_variable macro_power {report_power -instances [get_cells $macros] -digits 6}
-set file [open $dir/sram.rpt w]
-puts $file [format "%-32s %12s %12s %12s" macro liberty_mw added_mw counted_mw]
+
+set table [open $dir/instances.tsv w]
+puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+set sram [open $dir/sram.rpt w]
+puts $sram [format "%-32s %12s %12s %12s" macro liberty_mw added_mw counted_mw]
+set table_watts 0.0
 set found 0
-foreach line [split $macro_power "\n"] {
-    if {![regexp {^\s*\S+\s+\S+\s+\S+\s+([-+.0-9eE]+)\s+(\S+)\s*$} $line -> watts name]} { continue }
-    if {$name ni $macros} { continue }
-    set counted [expr {$watts + $idle_watts}]
-    set_pdnsim_inst_power -inst $name -power $counted
-    puts $file [format "%-32s %12.6f %12.6f %12.6f" $name [expr {$watts * 1e3}] [expr {$idle_watts * 1e3}] [expr {$counted * 1e3}]]
-    incr found
+foreach inst [sta::network_leaf_instances] {
+    set name [get_full_name $inst]
+    lassign [sta::instance_power $inst [sta::cmd_scene]] inst_internal inst_switching inst_leakage inst_total
+    if {$name in $macros} {
+        set counted [expr {$inst_total + $idle_watts}]
+        puts $sram [format "%-32s %12.6f %12.6f %12.6f" $name [expr {$inst_total * 1e3}] [expr {$idle_watts * 1e3}] \
+            [expr {$counted * 1e3}]]
+        set inst_internal [expr {$inst_internal + $idle_watts}]
+        set inst_total $counted
+        incr found
+    }
+    puts $table [join [list [string map {\\ {}} $name] [get_property $inst ref_name] $inst_internal $inst_switching \
+        $inst_leakage $inst_total] \t]
+    set table_watts [expr {$table_watts + $inst_total}]
 }
-close $file
+close $table
+close $sram
 if {$found != [llength $macros]} {
     error "ir_shift: power of $found of [llength $macros] macros read"
 }
-puts "ir_shift: $found macros counted with $::env(IR_SRAM_IDLE_MW) mW idle power each"
-
-foreach case $::env(IR_CASES) {
-    foreach net {VDD VSS} {
-        file delete $dir/$case/$net.voltage.csv
-        analyze_power_grid -net $net -vsrc $dir/$case/$net.vsrc -voltage_file $dir/$case/$net.voltage.csv
-        if {![file exists $dir/$case/$net.voltage.csv]} {
-            error "ir_shift: no voltage file for $net in case $case"
-        }
-    }
+set expected [expr {$total + $found * $idle_watts}]
+if {abs($table_watts - $expected) > 1e-5 * $expected} {
+    error "ir_shift: the instance table adds up to [expr {$table_watts * 1e3}] mW, not [expr {$expected * 1e3}] mW"
 }
+puts [format "ir_shift: %d macros counted with %s mW idle power each, table total %.3f mW" $found \
+    $::env(IR_SRAM_IDLE_MW) [expr {$table_watts * 1e3}]]
 puts "ir_shift: done"

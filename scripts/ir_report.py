@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judges the shift workload's static IR drop written by flow/ir_shift.tcl.
+"""Judges the shift workload's static IR drop written by flow/ir_shift.tcl and flow/ir_solve.tcl.
 
 Usage: ir_report.py IR_DIR LIMIT_PCT SUPPLY_V SRAM_IDLE_MW CASE [CASE ...]
 
@@ -10,8 +10,9 @@ workload's power and at 1.25 times it (the static solution is linear in the cell
 the drop scales with them), and the drop at the workload's power must be at most LIMIT_PCT.
 IR_DIR/annotation.rpt must show every pin's activity read from the simulation, IR_DIR/power.rpt
 a total power above zero, and IR_DIR/sram.rpt every SRAM macro with SRAM_IDLE_MW added to its
-Liberty power; the workload's power is the Liberty total plus these additions. Any missing or
-unparsed file fails. Writes IR_DIR/ir_shift.rpt and exits 1 on any miss.
+Liberty power; the workload's power is the Liberty total plus these additions. IR_DIR/instances.tsv,
+the instance powers that were solved, must add up to that power and count each SRAM as sram.rpt
+does. Any missing or unparsed file fails. Writes IR_DIR/ir_shift.rpt and exits 1 on any miss.
 """
 import csv
 import re
@@ -53,6 +54,7 @@ def sram_added(path, idle_mw):
     if not lines or lines[0].split() != ["macro", "liberty_mw", "added_mw", "counted_mw"]:
         fail(f"{path} has no header line")
     added = 0.0
+    counted_mw = {}
     for line in lines[1:]:
         fields = line.split()
         try:
@@ -62,9 +64,38 @@ def sram_added(path, idle_mw):
         if abs(extra - idle_mw) > 1e-6 or abs(counted - liberty - extra) > 1e-5:
             fail(f"SRAM {name} counted at {counted} mW, without the idle power of {idle_mw} mW on its Liberty {liberty} mW")
         added += extra
+        counted_mw[name] = counted
     if len(lines) < 2:
         fail(f"{path} lists no SRAM macro")
-    return len(lines) - 1, added
+    return counted_mw, added
+
+
+def instance_table(path, counted_mw):
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.reader(handle, delimiter="\t"))
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if not rows or rows[0] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+        fail(f"{path} has no header line")
+    total_mw = 0.0
+    seen = {}
+    for row in rows[1:]:
+        try:
+            parts = [float(value) for value in row[2:6]]
+        except ValueError:
+            fail(f"{path}: unparsed line {row}")
+        if len(row) != 6 or abs(sum(parts[:3]) - parts[3]) > 1e-9 + 1e-6 * abs(parts[3]):
+            fail(f"{path}: unparsed line {row}")
+        total_mw += parts[3] * 1e3
+        if row[0] in counted_mw:
+            seen[row[0]] = parts[3] * 1e3
+    for name, counted in counted_mw.items():
+        if name not in seen:
+            fail(f"{path} has no row for SRAM {name}")
+        if abs(seen[name] - counted) > 1e-5:
+            fail(f"instances.tsv counts SRAM {name} at {seen[name]:.6f} mW, not at the {counted:.6f} mW of sram.rpt")
+    return len(rows) - 1, total_mw
 
 
 def main():
@@ -88,11 +119,15 @@ def main():
     if not total or float(total.group(1)) <= 0:
         fail("power.rpt has no total power above zero")
     liberty_mw = float(total.group(1)) * 1e3
-    srams, added_mw = sram_added(f"{folder}/sram.rpt", idle_mw)
+    counted_mw, added_mw = sram_added(f"{folder}/sram.rpt", idle_mw)
+    srams = len(counted_mw)
     power_mw = liberty_mw + added_mw
+    instances, table_mw = instance_table(f"{folder}/instances.tsv", counted_mw)
+    if abs(table_mw - power_mw) > 1e-4 * power_mw:
+        fail(f"instances.tsv adds up to {table_mw:.4f} mW, not to the workload's {power_mw:.4f} mW")
 
     lines = [f"shift workload: {power_mw:.2f} mW at TT ({liberty_mw:.2f} mW by Liberty, {srams} SRAMs idle at "
-             f"{idle_mw} mW more each), {annotated} pins with simulated activity",
+             f"{idle_mw} mW more each), {annotated} pins with simulated activity, {instances} instances solved",
              f"limit {limit:.2f}% of {supply:.3f} V at the workload's power ({limit * SCALE:.2f}% at {SCALE} times it)",
              f"{'case':<10} {'net':<4} {'pins':>7} {'drop mV':>8} {'drop %':>7} {'x1.25 %':>8}  worst pin",
              ]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Source file for the layout tool's static drop analysis from a [power] sources TOML file.
+"""Source file for the static drop solve of the grid from a [power] sources TOML file.
 
 Usage: ir_sources.py SOURCES.toml NET VOLTS SIZE_UM OUT.csv
 

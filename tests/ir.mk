@@ -1,15 +1,16 @@
 # Static IR drop of the shift workload on the final layout: activity from a gate-level scan shift
-# simulation with random fill, cell power at TT with every SRAM idle, each rail solved on the
-# layout's grid from the planned bump feed points and from the arrays shifted by half a pitch
-# (flow/ir_shift.tcl), judged against the specification's ir_drop_pct by scripts/ir_report.py.
+# simulation with random fill, cell power at TT with every SRAM idle (flow/ir_shift.tcl), each rail
+# solved on the layout's grid from the planned bump feed points and from the arrays shifted by half
+# a pitch (flow/ir_solve.tcl), judged against the specification's ir_drop_pct by scripts/ir_report.py.
 # ir-shift-negative shows that the judgement fails a drop over the limit, a pin without simulated
-# activity and an SRAM without its idle power.
+# activity, and an SRAM without its idle power in either table.
 
 .PHONY: ir-shift ir-shift-negative
 
 IR_SHIFT_DIR := $(TESTS_DIR)/ir_shift
 IR_SHIFT_DB ?= $(BACKEND_DIR)/8_final.odb
 IR_SHIFT_SPEF ?= $(BACKEND_DIR)/8_final.spef
+IR_SHIFT_DEF ?= $(BACKEND_DIR)/8_final.def
 IR_SHIFT_SEED ?= 1
 IR_SHIFT_THREADS ?= 4
 # The specification's limit on the drop at the workload's power (3% at 1.25 times it), TT supply
@@ -18,8 +19,8 @@ IR_SHIFT_SUPPLY_V := 0.7
 IR_SHIFT_CASES := planned shifted
 IR_SHIFT_SOURCES_planned := flow/eru_power_sources.toml
 IR_SHIFT_SOURCES_shifted := flow/eru_power_sources_shifted.toml
-# Feed point size: a square of 1 um on the M9 strap under the bump
-IR_SHIFT_FEED_UM := 1.0
+# Feed point size: the width of the M9 strap under the bump, as sign-off's source boxes
+IR_SHIFT_FEED_UM := 1.52
 # Each SRAM idle, at 0.3 mW on top of its Liberty power (specification, Power grid and IR drop)
 IR_SHIFT_SRAM_IDLE_MW := 0.3
 
@@ -43,30 +44,45 @@ $(IR_SHIFT_DIR)/shift.vcd: $(IR_SHIFT_DIR)/netlist.v $(IR_SHIFT_DIR)/cells.v $(S
 	grep -q '^SHIFT ACTIVITY DONE' $(IR_SHIFT_DIR)/sim.log || { tail -n 20 $(IR_SHIFT_DIR)/sim.log; exit 1; }
 	@grep '^shift activity:' $(IR_SHIFT_DIR)/sim.log
 
-$(IR_SHIFT_DIR)/solved: $(IR_SHIFT_DIR)/shift.vcd $(IR_SHIFT_SPEF) flow/ir_shift.tcl scripts/ir_sources.py \
-    constraints/eru_shift.sdc $(foreach case,$(IR_SHIFT_CASES),$(IR_SHIFT_SOURCES_$(case)))
+$(IR_SHIFT_DIR)/instances.tsv: $(IR_SHIFT_DIR)/shift.vcd $(IR_SHIFT_SPEF) flow/ir_shift.tcl constraints/eru_shift.sdc
+	rm -f $@
+	LAYOUT_THREADS=$(IR_SHIFT_THREADS) IR_DB=$(IR_SHIFT_DB) IR_SPEF=$(IR_SHIFT_SPEF) IR_VCD=$(IR_SHIFT_DIR)/shift.vcd \
+	    IR_VCD_SCOPE=shift_activity_tb/dut IR_SDC=constraints/eru_shift.sdc IR_DIR=$(IR_SHIFT_DIR) \
+	    IR_SRAM_IDLE_MW=$(IR_SHIFT_SRAM_IDLE_MW) \
+	    $(PNR_RUN) -threads $(IR_SHIFT_THREADS) flow/ir_shift.tcl > $(IR_SHIFT_DIR)/power.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(IR_SHIFT_DIR)/power.log; exit 1; }
+	grep -q '^ir_shift: done' $(IR_SHIFT_DIR)/power.log || { rm -f $@; exit 1; }
+
+# OpenROAD solves the grid, as sign-off does: the layout tool's solver spreads each SRAM's current
+# over its supply stripes and reports the worst of them, which read up to 2.5 times sign-off's drop
+# at the SRAMs (tool notes, IR drop of the shift workload). Each solve takes about a minute.
+IR_SHIFT_OPENROAD = openroad -no_init -no_splash -threads $(IR_SHIFT_THREADS) -exit
+
+$(IR_SHIFT_DIR)/solved: $(IR_SHIFT_DIR)/instances.tsv $(IR_SHIFT_DEF) flow/ir_solve.tcl scripts/ir_sources.py \
+    $(foreach case,$(IR_SHIFT_CASES),$(IR_SHIFT_SOURCES_$(case)))
 	rm -f $@
 	$(foreach case,$(IR_SHIFT_CASES),mkdir -p $(IR_SHIFT_DIR)/$(case); \
 	    $(foreach net,VDD VSS,python3 scripts/ir_sources.py $(IR_SHIFT_SOURCES_$(case)) $(net) \
 	        $(if $(filter VDD,$(net)),$(IR_SHIFT_SUPPLY_V),0) $(IR_SHIFT_FEED_UM) $(IR_SHIFT_DIR)/$(case)/$(net).vsrc;))
-	LAYOUT_THREADS=$(IR_SHIFT_THREADS) IR_DB=$(IR_SHIFT_DB) IR_SPEF=$(IR_SHIFT_SPEF) IR_VCD=$(IR_SHIFT_DIR)/shift.vcd \
-	    IR_VCD_SCOPE=shift_activity_tb/dut IR_SDC=constraints/eru_shift.sdc IR_DIR=$(IR_SHIFT_DIR) IR_CASES="$(IR_SHIFT_CASES)" \
-	    IR_SRAM_IDLE_MW=$(IR_SHIFT_SRAM_IDLE_MW) \
-	    $(PNR_RUN) -threads $(IR_SHIFT_THREADS) flow/ir_shift.tcl > $(IR_SHIFT_DIR)/ir.log 2>&1 \
+	IR_THREADS=$(IR_SHIFT_THREADS) IR_DEF=$(IR_SHIFT_DEF) IR_POWER=$(IR_SHIFT_DIR)/instances.tsv \
+	    IR_SUPPLY_V=$(IR_SHIFT_SUPPLY_V) IR_DIR=$(IR_SHIFT_DIR) IR_CASES="$(IR_SHIFT_CASES)" \
+	    $(IR_SHIFT_OPENROAD) flow/ir_solve.tcl > $(IR_SHIFT_DIR)/ir.log 2>&1 \
 	    || { tail -n 20 $(IR_SHIFT_DIR)/ir.log; exit 1; }
-	grep -q '^ir_shift: done' $(IR_SHIFT_DIR)/ir.log
+	grep -q '^ir_solve: done' $(IR_SHIFT_DIR)/ir.log
 	touch $@
 
 ir-shift: $(IR_SHIFT_DIR)/solved scripts/ir_report.py
 	python3 scripts/ir_report.py $(IR_SHIFT_DIR) $(IR_SHIFT_LIMIT_PCT) $(IR_SHIFT_SUPPLY_V) $(IR_SHIFT_SRAM_IDLE_MW) $(IR_SHIFT_CASES)
 
 # A pin voltage over the limit, an activity report with a pin the simulation did not reach, and an
-# SRAM counted without its idle power
+# SRAM counted without its idle power in the SRAM report and in the instance table
 ir-shift-negative: $(IR_SHIFT_DIR)/solved scripts/ir_report.py tests/cases/ir_damage.py
-	rm -rf $(IR_SHIFT_DIR)/damaged_drop $(IR_SHIFT_DIR)/damaged_activity $(IR_SHIFT_DIR)/damaged_sram
+	rm -rf $(IR_SHIFT_DIR)/damaged_drop $(IR_SHIFT_DIR)/damaged_activity $(IR_SHIFT_DIR)/damaged_sram \
+	    $(IR_SHIFT_DIR)/damaged_instances
 	python3 tests/cases/ir_damage.py $(IR_SHIFT_DIR) $(IR_SHIFT_DIR)/damaged_drop drop $(IR_SHIFT_CASES)
 	python3 tests/cases/ir_damage.py $(IR_SHIFT_DIR) $(IR_SHIFT_DIR)/damaged_activity activity $(IR_SHIFT_CASES)
 	python3 tests/cases/ir_damage.py $(IR_SHIFT_DIR) $(IR_SHIFT_DIR)/damaged_sram sram $(IR_SHIFT_CASES)
+	python3 tests/cases/ir_damage.py $(IR_SHIFT_DIR) $(IR_SHIFT_DIR)/damaged_instances instances $(IR_SHIFT_CASES)
 	if python3 scripts/ir_report.py $(IR_SHIFT_DIR)/damaged_drop $(IR_SHIFT_LIMIT_PCT) $(IR_SHIFT_SUPPLY_V) $(IR_SHIFT_SRAM_IDLE_MW) \
 	    $(IR_SHIFT_CASES) > $(IR_SHIFT_DIR)/damaged_drop.log; then echo "ir_report passed a drop over the limit"; exit 1; fi
 	grep -q 'OVER LIMIT' $(IR_SHIFT_DIR)/damaged_drop.log
@@ -76,7 +92,11 @@ ir-shift-negative: $(IR_SHIFT_DIR)/solved scripts/ir_report.py tests/cases/ir_da
 	if python3 scripts/ir_report.py $(IR_SHIFT_DIR)/damaged_sram $(IR_SHIFT_LIMIT_PCT) $(IR_SHIFT_SUPPLY_V) $(IR_SHIFT_SRAM_IDLE_MW) \
 	    $(IR_SHIFT_CASES) > $(IR_SHIFT_DIR)/damaged_sram.log; then echo "ir_report passed an SRAM without its idle power"; exit 1; fi
 	grep -q 'without the idle power' $(IR_SHIFT_DIR)/damaged_sram.log
-	@echo "ir_report caught all three damaged inputs"
+	if python3 scripts/ir_report.py $(IR_SHIFT_DIR)/damaged_instances $(IR_SHIFT_LIMIT_PCT) $(IR_SHIFT_SUPPLY_V) \
+	    $(IR_SHIFT_SRAM_IDLE_MW) $(IR_SHIFT_CASES) > $(IR_SHIFT_DIR)/damaged_instances.log; then \
+	    echo "ir_report passed an instance table without an SRAM's idle power"; exit 1; fi
+	grep -q 'instances.tsv counts SRAM' $(IR_SHIFT_DIR)/damaged_instances.log
+	@echo "ir_report caught all four damaged inputs"
 
 # Drop maps for the IR results: the flush storm from sign-off's power and IR run, the shift workload
 # from the run above, both with the planned bumps
