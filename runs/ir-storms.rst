@@ -310,8 +310,9 @@ Not run or not checked
 - The worst VSS pin, a buffer at (76.92, 0) beside the context store, reads 12.35 of its 13.0 mV with every M9
   strap held at the supply, so it too is local to the south edge. A tenth of the rails' resistance moves it away,
   but we have not analysed it further.
-- The layout tool's solver, which the shift script uses, puts far more drop on the macros than sign-off's:
+- The layout tool's solver, which the shift script used, puts far more drop on the macros than sign-off's:
   solved with the storm's powers it read 26.7 mV at the deadline SRAM against 10.9 mV, while the cells agree
-  within 1.3 mV. The shift figures at the macros are therefore the more pessimistic, and the two were not
-  reconciled.
+  within 1.3 mV. The shift figures at the macros here are therefore the more pessimistic. The record Static IR
+  drop solvers at the SRAMs finds the cause in the solver's SRAM model and moves the shift solve to sign-off's
+  solver.
 - Dynamic drop and current density were not analysed.

@@ -47,3 +47,10 @@ check-c3eebf0,2026-12-21,c3eebf0,make check,,,,,,,,17 passed 0 failed in 16 min 
 release-1,2026-12-21,c3eebf0,make signoff --release from a clean clone,114.0,0.0,6.6,0,0,10475,68332,SIGNOFF PASS with the release bars and all own scripts; 169 figures equal to signoff-7
 handoff-2,2026-12-21,c3eebf0,hand-off views and checks of release-1,,,,,,,,model within 1.38 ps at SS and FF on 1543 ports; abstract 1581 pins; SDC read-backs within 1.4 ps; all negatives rejected
 check-539ed2b,2026-12-21,539ed2b,.ci/run on a fresh clone with an empty HOME,,,,,,,,17 passed 0 failed in 12 min 8 s
+ir-solver-1,2026-12-21,7917c7d,own IR solves of the release-1 storm,,,,,,,,both solvers on identical inputs: deadline SRAM 26.58 mV in the layout tool against 10.78 mV in sign-off's solver; cells within 1.46 mV
+ir-solver-2,2026-12-21,7917c7d,layout tool's grid deck in ngspice,,,,,,,,deck gives the tool's cells within 0.001 mV and each SRAM as its worst node; with sign-off's SRAM node it reads within 0.33 mV of sign-off's solver
+ir-solver-3,2026-12-21,7917c7d,layout tool's deck of the shift workload,,,,,,,,SRAMs counted once: the deck draws 29.205 mW
+ir-solver-4,2026-12-21,7917c7d,shift IR,,,,,,,,before: layout tool's solver; worst 5.92 mV 0.845% (shifted VDD) at the deadline SRAM
+ir-solver-5,2026-12-21,7e35b77,own IR solve of the release-1 storm,,,,,,,,flow/ir_solve.tcl within 0.43 mV of sign-off at every pin
+ir-solver-6,2026-12-21,7e35b77,shift IR,,,,,,,,after: OpenROAD's solver; worst 3.88 mV 0.554% (planned VSS); 0.693% at 1.25x; negative catches four damaged inputs
+ir-solver-7,2026-12-21,7e35b77,own IR solve with a bad power table,,,,,,,,ir_solve.tcl stops on an instance the layout lacks
