@@ -52,3 +52,10 @@ pins-1,2026-12-21,96d1f1b,make gds with pins from the frozen table,,,,,,,,1581 p
 ir-sweep-1,2026-12-21,9f0f025,own solves of every bump alignment,,,,,,,,storm and shift at a 25 um y step: VDD storm cells 2.465% at (20.581 21.12); shift at most 0.99%
 ir-sweep-2,2026-12-21,9f0f025,own solves of every bump alignment,,,,,,,,FAIL: storm at a 5 um y step: cells VDD 2.558% at (20.581 24.12) and VSS 2.661% at (43.061 3.88) with the layout tool's solver
 ir-sweep-check-1,2026-12-21,9f0f025,own solves in OpenROAD,,,,,,,,VDD storm 2.474% at (20.581 24.12); VSS 2.384% at (43.061 3.88)
+ir-solver-1,2026-12-21,7917c7d,own IR solves of the release-1 storm,,,,,,,,both solvers on identical inputs: deadline SRAM 26.58 mV in the layout tool against 10.78 mV in sign-off's solver; cells within 1.46 mV
+ir-solver-2,2026-12-21,7917c7d,layout tool's grid deck in ngspice,,,,,,,,deck gives the tool's cells within 0.001 mV and each SRAM as its worst node; with sign-off's SRAM node it reads within 0.33 mV of sign-off's solver
+ir-solver-3,2026-12-21,7917c7d,layout tool's deck of the shift workload,,,,,,,,SRAMs counted once: the deck draws 29.205 mW
+ir-solver-4,2026-12-21,7917c7d,shift IR,,,,,,,,before: layout tool's solver; worst 5.92 mV 0.845% (shifted VDD) at the deadline SRAM
+ir-solver-5,2026-12-21,7e35b77,own IR solve of the release-1 storm,,,,,,,,flow/ir_solve.tcl within 0.43 mV of sign-off at every pin
+ir-solver-6,2026-12-21,7e35b77,shift IR,,,,,,,,after: OpenROAD's solver; worst 3.88 mV 0.554% (planned VSS); 0.693% at 1.25x; negative catches four damaged inputs
+ir-solver-7,2026-12-21,7e35b77,own IR solve with a bad power table,,,,,,,,ir_solve.tcl stops on an instance the layout lacks
