@@ -130,7 +130,8 @@ IR_SWEEP_WORKLOADS ?= storm shift
 IR_SWEEP_POWER_storm ?= build/signoff_full/power/instances.tsv
 IR_SWEEP_SRAM_storm := signoff/eru.toml
 IR_SWEEP_POWER_shift ?= $(IR_SHIFT_DIR)/instances.tsv
-IR_SWEEP_SRAM_shift := $(IR_SHIFT_SRAM_IDLE_MW)
+# The shift table already holds each SRAM's idle power (flow/ir_shift.tcl), so nothing is added to it
+IR_SWEEP_SRAM_shift := 0
 IR_SWEEP_PROCS ?= 8
 IR_SWEEP_STEP_UM ?= 5
 IR_SWEEP_BAND_PCT ?= 0
