@@ -5,8 +5,8 @@ Fulgurite-ERU design review
 Each row is a fault found in the plan before the design work, with the case that shows it, its severity, the fix
 that the specification now holds, and the test or run that covers it. Rows R1 to R15 come from the first review
 of the plan and rows C1 to C5 from a second one. Rows M1 to M4 are counterexamples of the Murphi models,
-rows D1 to D5 were found while the specification was written, and rows B1 to B4 while the bench cases of this
-table were built. A test or run marked *planned* does not exist yet.
+rows D1 to D5 were found while the specification was written, rows B1 to B4 while the bench cases of this
+table were built, and rows P1 to P5 while release 1.1 was prepared. A test or run marked *planned* does not exist yet.
 Bench runs are named as in the specification (Verification). A named bench run exists, and its result is
 recorded with the run that made it.
 
@@ -353,3 +353,57 @@ Found while building the bench
        use of A is reported, and arms B only if the APB side had seen them all (RTL change after the freeze).
      - Bench ``secded``, the ERRINJ write swept across A's use at 14 offsets. The RTL frozen at 5ef5931 fails
        5 of them.
+
+Release 1.1
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - On a slower host of the same kind, sign-off's clock and constraint audits of shift and capture at SS were
+       still running at their 60-minute time-out, where the functional one took 29 minutes. Four checks ended in
+       error and the run failed. The test modes declared nine clocks, a combinational copy of ``tclk`` and a group
+       clock at each gate, and the audits walk every pair of clocks.
+     - serious
+     - The group clocks are generated from ``clk`` at the gate outputs, five clocks in all, with the same slack and
+       clock reach. ``patience = 2`` doubles every time-out, to more than twice the longest audit seen.
+     - Each audit's time in the run records (Sign-off time), from runs ``audit-1`` and ``signoff-8``.
+   * - P2
+     - A VDD strap on M6 across the whole south edge, as first solved, would short the pass-through pins on M6
+       within 1.1 um of the south edge at both ends.
+     - serious
+     - Each edge strap stops at the first M5 strap of its rail, like the other M6 straps of the macro rows, so the
+       pins on its tracks leave M6 within 3.18, 3.02 or 1.02 um of the edge.
+     - Sign-off's routing and lvs checks (no short or open), its frozen check of the pins, and the router's
+       violation count (run ``signoff-8``).
+   * - P3
+     - Feed points appear and vanish in steps as the bump arrays move, so a sweep on a regular grid can miss the
+       worst place. On release 1.0 the 6.25 um grid gave 2.34% at (18.75, 18.75) um, and the worst place was
+       (20.581, 24.12) um at 2.47%.
+     - moderate
+     - The sweep solves every alignment at which a feed point lands on or leaves the die or a strap, on either
+       side, with samples between them and a finer round around the worst places.
+     - ``make ir-sweep`` and ``make ir-sweep-negative``, which fails on release 1.0's grid (runs ``ir-sweep-2``
+       and later, Fulgurite-ERU IR results, Bump alignment).
+   * - P4
+     - The layout tool's solver read 26.6 mV at the deadline SRAM where sign-off's read 10.8 mV, with the cells
+       within 1.5 mV, so its SRAM figures could neither pass nor fail the limit.
+     - moderate
+     - The solvers model an SRAM differently: the layout tool spreads its current over the M4 stripes and reports
+       the worst node, sign-off's feeds one node joined to all stripes. The shift workload is solved in
+       sign-off's model, and the sweep confirms its worst places in it.
+     - Runs ``ir-solver-1`` to ``ir-solver-7`` and the sweep's confirmation round.
+   * - P5
+     - The frozen pin comparison leaves out VDD and VSS, so a moved M9 strap, where the NIC's bumps land, would
+       pass it.
+     - serious
+     - Sign-off's frozen check also holds every M9 shape of release 1.0, and the grid change stays on M8 and
+       below.
+     - Sign-off's frozen check, item ``layer/M9`` (runs ``frozen-1`` and ``signoff-8``).

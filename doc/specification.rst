@@ -971,8 +971,12 @@ Clocks, modes and test
 The ring counter is four one-hot flops on the ungated clock. It runs while ``test_mode`` is high and rests at
 bit 0 otherwise. The four group gates sit at the root of the core clock, and their outputs ``clk_group[3:0]``
 clock the whole core. In shift, group g is the generated clock with ``-edges {1+2g 2+2g 9+2g}`` on ``tclk``,
-and in capture all four use ``-edges {1 2 9}``. The shift and capture clocks are generated from a
-combinational generated clock at each gate output, so their latency is not traced through the enable flops.
+and in capture all four use ``-edges {1 2 9}``. Each group clock is generated from ``clk`` at its gate's
+output. The gate cell has timing arcs from its clock pin alone, so the group clock's latency runs from ``clk``
+through the gate's clock pin and never through the flops that drive its enable, and ``tclk`` stops at the gate
+output. Release 1.0 put a combinational copy of ``tclk`` at each gate output as the group clock's master. That
+described the same clocks with nine clocks in place of five, and sign-off's audits of the test modes, which
+walk every pair of clocks, took twice as long as the functional one.
 The ``pclk`` domain is clocked through ``eru_clock_mux`` by ``pclk`` in functional mode and by group 3's clock
 in the test modes, and all of its flops belong to group 3.
 
@@ -1154,14 +1158,87 @@ straps to keep their tracks for signals.
 Power grid and IR drop
 ======================
 
-The grid uses M1, M2 and M5 to M9. Rails are on M1 and M2. Straps on M5 also reach the macros' M4 supply pins.
-M6 and M7 carry sparse straps, and M8 and M9 are dense meshes, widest under and between the bumps. Each rail
-has its own bumps on a 50 um pitch over the block, about ten per rail, with the VDD and VSS arrays offset by half
-a pitch in both directions. A bump is modelled as feed points on the M9 straps under its 16 um pad, not as one
-point, because M9 is thin. The drop is also run with both arrays shifted by half a pitch, and the worse result
-is reported. The SRAM clusters sit under bumps of both rails. The half-pitch shift is not the worst place of
-the arrays, and the drop holds only where they lie within about -25 to +6.25 um of the planned centres
+The grid uses M1, M2 and M5 to M9. Rails are on M1 and M2, and M5 straps (0.12 um) meet them every 4.32 um per
+rail. Over the macros the M5 straps come every 2.16 um per rail and also reach the macros' M4 supply stripes.
+M6 and M7 carry sparse straps (0.544 um every 12.8 um per rail), and M8 and M9 are dense meshes, each rail a
+1.52 um strap every 5.04 um. Each rail has its own bumps on a 50 um pitch over the block, about ten per rail,
+with the VDD and VSS arrays offset by half a pitch in both directions. A bump is modelled as feed points on the
+M9 straps under its 16 um pad, not as one point, because M9 is thin. Where the NIC puts the block decides where
+the bumps land, so the limit must hold with both arrays anywhere within one pitch of the planned centres
 (Fulgurite-ERU IR results, Bump alignment).
+
+.. list-table:: Grid by layer
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Layer
+     - Width (um)
+     - Pitch per rail (um)
+     - Notes
+   * - M1, M2
+     - 0.018
+     - 0.54 (rows)
+     - Rails on every row edge
+   * - M5
+     - 0.12
+     - 4.32, over macros 2.16
+     - Joins the rails and the macros' M4 stripes
+   * - M6
+     - 0.544
+     - 12.8
+     - Plus a VDD strap along the south edge and a VSS strap along the north edge
+   * - M7
+     - 0.544
+     - 12.8
+     - Reaches the south edge strap
+   * - M8, M9
+     - 1.52
+     - 5.04
+     - M9 is where the bumps land, and is frozen with the abstract
+
+Release 1.0 met the limit only with the arrays within about -25 to +6.25 um of the planned centres. At the
+worse places the drop was local to the edges and to the macros, which sit along the north and south edges. The
+first M6 strap of VDD ran 9.6 um from the south edge and the first of VSS 7 um from the north edge, so the
+cells of those rows reached M6 only through the thin M5 straps, up to 9.3 um long. Once an edge strap was added
+in a solve, the worst pin moved to the SRAMs, whose current rose through two M5 straps per rail and macro to
+the M6 straps above. Release 1.1 therefore adds two things, both sized by solves on release 1.0's layout before
+they were built (runs ``ir-grid-1`` to ``ir-grid-3``, Fulgurite-ERU run records):
+
+- One VDD strap on M6 along the south edge, centred 0.6 um from it, and one VSS strap on M6 centred 1.64 um
+  inside the north edge (at y = 136.6 um). The M5 and M7 straps of each rail connect to them.
+- M5 straps over every macro at 2.16 um per rail instead of 4.32 um, joined to the macro's M4 stripes and to the
+  M6 straps above.
+
+.. list-table:: Worst static drop of the storm over 512 destinations over eleven alignments (the planned place,
+   the half-pitch shift and nine around release 1.0's worst), solved on release 1.0's layout with sign-off's
+   solver model
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Grid
+     - VDD
+     - VSS
+   * - Release 1.0 (``ir-grid-1``)
+     - 16.33 mV (2.33%), corner cells
+     - 15.12 mV (2.16%), north row
+   * - With the two edge straps (``ir-grid-2``)
+     - 15.57 mV (2.22%), deadline SRAM
+     - 13.27 mV (1.90%), state SRAM
+   * - With the edge straps and M5 over the macros (``ir-grid-3``)
+     - 11.88 mV (1.70%)
+     - 11.60 mV (1.66%)
+
+The new shapes clear the frozen pins and their access. Like every M6 strap of the macro rows, the edge straps
+stop at the first M5 strap of their rail, 3.18 um from the west edge and 3.02 um from the east edge for VDD and
+1.02 um from either edge for VSS, because the pass-through pins are on M6 there. A 0.544 um strap with its
+spacing takes 11 M6 tracks (64 nm pitch). So along the south edge the tracks from 0.24 to 0.96 um and along the
+north edge those from 136.24 to 136.96 um are closed across the block, and the pass-through pins on them
+(``rxp_data[1]`` to ``[3]`` and ``dma_data[1]`` to ``[3]`` in the south, ``rxp_side[57]`` to ``[59]`` and their
+``dma_side`` twins in the north) leave M6 within those 3.18, 3.02 or 1.02 um. The north and south pins are on M5
+and run north or south under the M6 straps. Over the macros the M5 straps now take 24 of the 90 M5 tracks in
+each 4.32 um, up from 12. No signal pin lies over a macro, and the nearest M5 pin, ``tev_data[0]``, is 1.4 um
+from the new strap over the deadline SRAM. The router left no violation, and the global route has no overflow
+(run ``signoff-8``).
 
 The top and bottom rows hold no logic, only taps, end caps, decap and fill. Their outer VSS rails lie on the
 die edge, where no via from the M5 straps can land, so those rails are fed only along M1 and M2. The layout keeps
