@@ -373,7 +373,7 @@ Release 1.1
        clock at each gate, and the audits walk every pair of clocks.
      - serious
      - The group clocks are generated from ``clk`` at the gate outputs, five clocks in all, with the same slack and
-       clock reach. ``patience = 2`` doubles every time-out, to more than twice the longest audit seen.
+       clock reach. ``patience = 3`` triples every time-out, to more than twice the longest audit seen.
      - Each audit's time in the run records (Sign-off time), from runs ``audit-1`` and ``signoff-8``.
    * - P2
      - A VDD strap on M6 across the whole south edge, as first solved, would short the pass-through pins on M6

@@ -52,17 +52,24 @@ by 5.8 ps in shift and capture (run ``audit-1``). It was not kept, but its audit
      - 20.5
      - 26.7
      - 27.6
-   * - ``signoff-8`` (whole sign-off)
+   * - ``signoff-8`` (whole sign-off, load 11 to 37 on 15 cores)
      - 5
-     - see below
-     - see below
-     - see below
+     - 25.1
+     - 42.2
+     - 43.2
+
+With five clocks the test modes' audits took 1.3 times the functional one in ``audit-1`` and 1.7 times in
+``signoff-8``, against 2.0 and 2.2 times in ``release-1``. The runs shared the machine with other work at
+different loads, so the saving is not measured cleanly, and the test modes still take longer than the functional
+mode. Their census between the group clocks is most of the rest, and it stays, since those paths are timed.
 
 Time-outs
 =========
 
-The configuration sets ``patience = 2``, which doubles every tool's time-out, 60 minutes for the audits. The
-longest audit seen with five clocks is 27.6 minutes on this host. The other host ran the functional audit 1.75
-times slower than ``release-1`` did here, which puts the test modes' audits at about 48 minutes there, and
-twice that lies within the 120 minutes that now apply. The longest other checks here took 18 to 19 minutes (rtl
-and ir).
+The configuration sets ``patience = 3``, which triples every tool's time-out, to 180 minutes for the audits.
+The longest audit seen with five clocks is 43.2 minutes, in ``signoff-8``. The other host ran the functional
+audit 1.75 times slower than ``release-1`` did here, which would put that audit at about 76 minutes there, and
+twice that, 151 minutes, lies within the time-out. The longest other checks here took 25 minutes (rtl and ir in
+``signoff-8``). A whole ``make signoff`` took 41 minutes for ``signoff-7`` on an otherwise idle machine, 47 for
+``release-1`` beside a CI run, 66 for ``signoff-8`` beside other runs here, and 80 on the other host with the
+old constraints.
