@@ -690,6 +690,85 @@ The timing model's miss of ``handoff-1`` at ``conn_ready`` (10.8 ps at SS on ``r
 the final layout, where every compared port agrees within 1.38 ps, so its pending row is gone. Nothing is left
 in ``signoff/pending``.
 
+Release 1.1 sign-off
+====================
+
+Run ``signoff-8`` is ``make signoff SIGNOFF_FLAGS=--record`` at commit 29e2d68 on layout ``route-6``, release 1.0's
+netlist laid out again with release 1.1's grid and constraints (66 min, beside other runs; the configuration
+then had ``patience = 2``, now 3). ``make signoff`` first rebuilt release 1.0's layout as the frozen start::
+
+    release-1.0-start: PASS build/release_1_0/8_final.def equals release 1.0's routed DEF (md5 b02b2b36d0cedfef3a041b3f2623adb3)
+    PASS  frozen       4 of 4 items passed, 290 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS eru: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: PASS group-skew
+    signoff: PASS group-skew-negative
+    signoff: PASS final-floorplan
+    signoff: PASS final-vt
+    signoff: PASS final-scan-shift
+    signoff: PASS four-state
+    signoff: PASS ir-shift
+    signoff: PASS ir-shift-negative
+    signoff: verdict PASS, 0 own scripts failed
+
+The frozen check found no change to the pins, their order, the outline or the M9 shapes (``layer/M9``), and
+the outline goal held at 30,733 um2. The shift figures below are from ``make ir-shift``, which now solves the
+grid in sign-off's solver model (Fulgurite-ERU run record of the IR solvers). The worst alignments are those of
+the sweep (Fulgurite-ERU IR results, Bump alignment).
+
+.. list-table:: ``signoff-7`` (release 1.0) against ``signoff-8`` (release 1.1)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``signoff-7`` (9f0f025)
+     - ``signoff-8`` (29e2d68)
+   * - Setup, func SS / TT / FF
+     - +114.0 / +240.4 / +308.2 ps
+     - +96.5 / +243.1 / +305.6 ps
+   * - Setup, shift and capture SS / TT / FF
+     - +239.2 / +372.8 / +443.1 ps
+     - +220.7 / +361.6 / +432.1 ps
+   * - Hold, func SS / TT / FF
+     - +24.7 / +12.9 / +6.6 ps
+     - +20.6 / +10.7 / +6.0 ps
+   * - Hold, shift and capture SS / TT / FF
+     - +22.9 / +12.2 / +6.6 ps
+     - +20.6 / +10.7 / +6.0 ps
+   * - Global-route overflow, router violations
+     - 0, 0
+     - 0, 0
+   * - Routing check, DRC (default draw of 65 windows), LVS
+     - 0 violations, pass, pass
+     - 0 violations, pass, pass (69,864 signal nets)
+   * - Skew within shift groups 0 to 3, SS / FF
+     - 13.5 / 13.2, 8.3 / 9.4, 17.3 / 12.3, 11.4 / 9.3 ps
+     - 12.9 / 12.8, 6.2 / 7.0, 26.3 / 17.8, 18.7 / 15.6 ps
+   * - Placed cells, utilization
+     - 68,332, 56.4%
+     - 67,992, 56.2%
+   * - Storm over 512 destinations: power, drop at the planned place VDD / VSS
+     - 102.9 mW, 1.63% / 2.02%
+     - 103.0 mW, 1.16% / 1.63%
+   * - Storm, worst alignment VDD / VSS
+     - 2.47% / 2.38% (``ir-sweep-check-1``)
+     - 2.33% / 2.12% (sweep, sign-off's solver model)
+   * - Shift workload: power, drop at the planned place VDD / VSS
+     - 28.9 mW, 0.76% / 0.55% (the layout tool's solver)
+     - 29.2 mW, 0.31% / 0.40%
+   * - Shift workload, worst alignment
+     - 0.99% (``ir-sweep-1``, the layout tool's solver)
+     - see the sweep
+   * - Mutants (default draw), coverage
+     - 28 of 30, 19 of 20; 98.8%, 99.7%
+     - 28 of 30, 19 of 20; 98.8%, 99.7%
+
+Setup at SS lost 17.5 ps in the functional mode and 18.5 ps in the test modes. The worst functional path is
+now the context store's write data, from ``u_ctx.write_word_data[48]`` through five hold buffers and the check-bit
+encoder's full adders to ``wd_in[63]`` of ``u_ctx.u_mem_b0_hi``, where release 1.0's was the tracker check. The
+layout moved 66,367 of its cells (sign-off's frozen figures), and the loss was not traced further. Skew in group
+2 rose from 17.3 to 26.3 ps at SS, within the limit of 80 ps.
+
 Release 1.0 as the frozen start
 ===============================
 
