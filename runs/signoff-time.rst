@@ -1,0 +1,75 @@
+==============
+Sign-off time
+==============
+
+A whole ``make signoff`` on a clean clone of commit 7917c7d, started with an empty build folder on another host of
+the same kind, ended after 80 minutes in SIGNOFF FAIL. The clock and constraint audits of shift and capture at
+SS were still running at their 60-minute time-out, so clocks, sdc, constrained and exceptions ended in error
+("openroad had not finished after 60 minutes", timing/shift/SS), and record failed on the four figures that
+those audits give. Every other check and every own script passed with the figures of ``signoff-7``. The three
+audits at SS start together; the functional one took 29 minutes there.
+
+Why the test modes took longer
+==============================
+
+Each audit is one single-threaded OpenROAD session per mode at SS. Its census of what is timed runs a path search
+for every ordered pair of clocks, before and after the exceptions. The functional mode has two clocks, four pairs.
+Release 1.0's test modes had nine: ``tclk``, a combinational copy of ``tclk`` at each group gate's output, which
+served as the group clock's master, and the four group clocks, so 81 pairs. The copies clocked no register, so
+their pairs found nothing and still cost a search each. The census also lists each endpoint between two different
+clocks, 20,127 in shift and capture against 202 in the functional mode, because the groups are slices of the
+layout and functional paths cross between them. Those paths are real in both test modes and stay.
+
+The group clocks are now generated from ``clk`` at each gate output, which is what the copies described: the
+gate cell has arcs from its clock pin alone, so the latency is traced from ``clk`` through the gate, and
+``tclk`` stops at a generated clock's pin. On release 1.0's layout at SS the shift mode gave the same slack
+(hold +22.91 ps, setup +239.18 ps), the same latency through each gate and the same ``tclk`` endpoints (807
+captured, 5,191 launched) with either set of clocks. A first version that also stopped ``tclk`` at the gate
+outputs by ``set_sense`` lost the group clocks' source latency, and sign-off's slack check failed output hold
+by 5.8 ps in shift and capture (run ``audit-1``). It was not kept, but its audit times stand for five clocks.
+
+.. list-table:: Audit times at SS, minutes, on this host unless named
+   :header-rows: 1
+   :widths: 34 22 14 14 16
+
+   * - Run
+     - Clocks in the test modes
+     - func
+     - shift
+     - capture
+   * - Other host, commit 7917c7d
+     - 9
+     - 29
+     - over 60
+     - over 60
+   * - ``release-1`` (whole sign-off)
+     - 9
+     - 16.6
+     - 33.4
+     - 36.7
+   * - ``audit-1`` (timing checks alone, load about 30 on 15 cores)
+     - 5
+     - 20.5
+     - 26.7
+     - 27.6
+   * - ``signoff-8`` (whole sign-off, load 11 to 37 on 15 cores)
+     - 5
+     - 25.1
+     - 42.2
+     - 43.2
+
+With five clocks the test modes' audits took 1.3 times the functional one in ``audit-1`` and 1.7 times in
+``signoff-8``, against 2.0 and 2.2 times in ``release-1``. The runs shared the machine with other work at
+different loads, so the saving is not measured cleanly, and the test modes still take longer than the functional
+mode. Their census between the group clocks is most of the rest, and it stays, since those paths are timed.
+
+Time-outs
+=========
+
+The configuration sets ``patience = 3``, which triples every tool's time-out, to 180 minutes for the audits.
+The longest audit seen with five clocks is 43.2 minutes, in ``signoff-8``. The other host ran the functional
+audit 1.75 times slower than ``release-1`` did here, which would put that audit at about 76 minutes there, and
+twice that, 151 minutes, lies within the time-out. The longest other checks here took 25 minutes (rtl and ir in
+``signoff-8``). A whole ``make signoff`` took 41 minutes for ``signoff-7`` on an otherwise idle machine, 47 for
+``release-1`` beside a CI run, 66 for ``signoff-8`` beside other runs here, and 80 on the other host with the
+old constraints.
