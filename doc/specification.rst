@@ -1160,8 +1160,8 @@ Power grid and IR drop
 
 The grid uses M1, M2 and M5 to M9. Rails are on M1 and M2, and M5 straps (0.12 um) meet them every 4.32 um per
 rail. Over the macros the M5 straps come every 2.16 um per rail and also reach the macros' M4 supply stripes.
-M6 and M7 carry sparse straps (0.544 um every 12.8 um per rail), and M8 and M9 are dense meshes, each rail a
-1.52 um strap every 5.04 um. Each rail has its own bumps on a 50 um pitch over the block, about ten per rail,
+M6 carries sparse straps (0.544 um every 12.8 um per rail) and M7 twice as many (every 6.4 um per rail), and M8
+and M9 are dense meshes, each rail a 1.52 um strap every 5.04 um. Each rail has its own bumps on a 50 um pitch over the block, about ten per rail,
 with the VDD and VSS arrays offset by half a pitch in both directions. A bump is modelled as feed points on the
 M9 straps under its 16 um pad, not as one point, because M9 is thin. Where the NIC puts the block decides where
 the bumps land, so the limit must hold with both arrays anywhere within one pitch of the planned centres
@@ -1189,7 +1189,7 @@ the bumps land, so the limit must hold with both arrays anywhere within one pitc
      - Plus a VDD strap along the south edge and a VSS strap along the north edge
    * - M7
      - 0.544
-     - 12.8
+     - 6.4
      - Reaches the south edge strap
    * - M8, M9
      - 1.52
@@ -1201,13 +1201,19 @@ worse places the drop was local to the edges and to the macros, which sit along 
 first M6 strap of VDD ran 9.6 um from the south edge and the first of VSS 7 um from the north edge, so the
 cells of those rows reached M6 only through the thin M5 straps, up to 9.3 um long. Once an edge strap was added
 in a solve, the worst pin moved to the SRAMs, whose current rose through two M5 straps per rail and macro to
-the M6 straps above. Release 1.1 therefore adds two things, both sized by solves on release 1.0's layout before
-they were built (runs ``ir-grid-1`` to ``ir-grid-3``, Fulgurite-ERU run records):
+the M6 straps above. Release 1.1 therefore adds three things. The first two were sized by solves on release
+1.0's layout before they were built (runs ``ir-grid-1`` to ``ir-grid-3``, Fulgurite-ERU run records), and the
+third by solves on the layout built with them (``ir-grid-4``):
 
 - One VDD strap on M6 along the south edge, centred 0.6 um from it, and one VSS strap on M6 centred 1.64 um
   inside the north edge (at y = 136.6 um). The M5 and M7 straps of each rail connect to them.
 - M5 straps over every macro at 2.16 um per rail instead of 4.32 um, joined to the macro's M4 stripes and to the
   M6 straps above.
+- M7 straps at 6.4 um per rail instead of 12.8 um. The sweep of the layout with the first two changes found its
+  worst place away from the places solved before: with the arrays at (5.861, 23.72) um a cell in the south-east
+  corner read 2.40%, 46 um from the nearest whole VDD bump. There most of the drop lies in the spread of the
+  current over M9, M8 and M7 from bumps far away. M9 is frozen with the abstract. Halving M7's resistance took
+  1.0 mV off that cell in a solve, and M8 at its widest strap (2.0 um) only 0.3 mV.
 
 .. list-table:: Worst static drop of the storm over 512 destinations over eleven alignments (the planned place,
    the half-pitch shift and nine around release 1.0's worst), solved on release 1.0's layout with sign-off's
@@ -1236,9 +1242,10 @@ north edge those from 136.24 to 136.96 um are closed across the block, and the p
 (``rxp_data[1]`` to ``[3]`` and ``dma_data[1]`` to ``[3]`` in the south, ``rxp_side[57]`` to ``[59]`` and their
 ``dma_side`` twins in the north) leave M6 within those 3.18, 3.02 or 1.02 um. The north and south pins are on M5
 and run north or south under the M6 straps. Over the macros the M5 straps now take 24 of the 90 M5 tracks in
-each 4.32 um, up from 12. No signal pin lies over a macro, and the nearest M5 pin, ``tev_data[0]``, is 1.4 um
+each 4.32 um, up from 12, and M7's straps now take 22 of its 100 tracks in each 6.4 um, up from 11. No pin is on
+M7. No signal pin lies over a macro, and the nearest M5 pin, ``tev_data[0]``, is 1.4 um
 from the new strap over the deadline SRAM. The router left no violation, and the global route has no overflow
-(run ``signoff-8``).
+(run ``signoff-9``).
 
 The top and bottom rows hold no logic, only taps, end caps, decap and fill. Their outer VSS rails lie on the
 die edge, where no via from the M5 straps can land, so those rails are fed only along M1 and M2. The layout keeps
