@@ -111,21 +111,77 @@ messages are in the tools' notes. Sign-off's power and IR check on ``route-6`` w
 against 1.63% and 2.02% for release 1.0 (``signoff-7``). Sign-off's frozen check on ``route-6`` against release
 1.0's rebuilt layout (run ``frozen-1``) found no change to the pins, their order, the outline or M9.
 
-Where the built grid is weakest
-===============================
+The third change
+================
 
-The sweep of every alignment (Fulgurite-ERU IR results, Bump alignment) found the worst VDD place of
-``route-6`` at (5.861, 24.12) um, away from the eleven places above. There a cell in the south-east corner, at
-(207.9, 6.75) um, reads 16.32 mV (2.33%) in sign-off's solver model. With the arrays there, the nearest whole
-VDD bump stands at (179.5, 43.2) um, 46 um away, and the east column and the south row fall off the die. Cutting
-each layer to a tenth at that cell (at (5.861, 24.879), 15.82 mV with nothing cut) gave 8.90 mV for M9 and V8,
-12.02 for M8, 12.26 for M7, 13.34 for M5, 14.13 for M6 and 14.80 mV for the vias V4 to V7. Most of it is the
-spread of the current over M9 and M8 from bumps far away, and M9 is frozen with the abstract. The place passes
-with 0.48 mV to spare.
+The sweep of every alignment on ``route-6`` (run ``ir-sweep-3``, Fulgurite-ERU IR results, Bump alignment) found
+the worst VDD place away from the eleven above: with the arrays at (5.861, 23.72) um a cell in the south-east
+corner, ``_062518_`` at (207.9, 6.75) um, read 16.79 mV (2.399%) in sign-off's solver model, and a sample
+0.04 um away read 2.403%. The nearest whole VDD bump then stands at (179.5, 42.8) um, 46 um away, and the east
+column and the south row fall off the die. Cutting each layer to a tenth at that cell (at (5.861, 24.879) um,
+15.82 mV with nothing cut) gave 8.90 mV for M9 and V8, 12.02 for M8, 12.26 for M7, 13.34 for M5, 14.13 for M6
+and 14.80 mV for the vias V4 to V7. Most of it is the spread of the current over M9, M8 and M7 from bumps far
+away, and M9 is frozen with the abstract.
+
+Run ``ir-grid-4`` solved that place on ``route-6`` with one change at a time in the resistances:
+
+.. list-table:: South-east corner cell, VDD, arrays at (5.861, 23.72) um, ``route-6``
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Change
+     - mV
+     - %
+   * - None
+     - 16.68
+     - 2.383
+   * - M7 at half its resistance (twice the straps)
+     - 15.68
+     - 2.241
+   * - M7 and its vias V6 and V7 at half
+     - 15.48
+     - 2.211
+   * - M5 at half (twice the straps everywhere)
+     - 15.88
+     - 2.269
+   * - M8 at 0.9 (its widest strap, 2.0 um, at the wide spacing)
+     - 16.39
+     - 2.341
+   * - M7 at half and M8 at 0.9
+     - 15.41
+     - 2.201
+
+Twice the M5 straps everywhere would also double the via stacks from M2, which cross M3 and M4, where routing
+is busiest (M4 up to 59%), and M8 at its widest gains little. M7 carries north-south signals but its busiest
+tile was at 43%, so its pitch was halved to 6.4 um per rail (commit 7add905). The flow laid the block out again
+(run ``route-7``, 9 min 49 s beside other runs):
+
+.. list-table:: Flow figures, ``route-6`` and ``route-7``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``route-6``
+     - ``route-7``
+   * - Slow setup, flow's extraction
+     - 83.0 ps
+     - 102.1 ps
+   * - Slow hold / fast hold
+     - 20.9 / 6.0 ps
+     - 20.1 / 5.6 ps
+   * - Busiest tile M4 / M6 / M7
+     - 55% / 79% / 43%
+     - 59% / 84% / 36%
+   * - Global-route overflow, router violations
+     - 0, 0
+     - 0, 0
+
+The grid builder joined every rail piece at the first build this time.
 
 Not run or not checked
 ======================
 
-- The sizing solves cover eleven alignments; the built grid was swept at every alignment.
+- The sizing solves cover eleven alignments, and the third change one; the built grids were swept at every
+  alignment.
 - Only the storm was used for sizing. The shift workload draws a quarter of its power.
-- No grid with more M7 straps, or with M8 at its widest, was built.
+- No grid with M8 at its widest was built.
