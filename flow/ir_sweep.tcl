@@ -1,8 +1,8 @@
 # Static IR drop of one rail at many bump alignments, on one load of the routed database
 #
-# Environment: IR_SWEEP_MODE (plan or solve), IR_SWEEP_DB (.odb, or .def read with the kit's LEF),
-# IR_SWEEP_OUT. Plan: IR_SWEEP_STEP_UM. Solve: IR_SWEEP_NET, IR_SWEEP_PLACES, IR_SWEEP_POWER,
-# IR_SWEEP_MACRO_MW, IR_SWEEP_SUPPLY_V.
+# Environment: IR_SWEEP_MODE (plan, solve or feeds), IR_SWEEP_DB (.odb, or .def read with the kit's
+# LEF), IR_SWEEP_OUT. Plan: IR_SWEEP_STEP_UM. Solve: IR_SWEEP_NET, IR_SWEEP_PLACES, IR_SWEEP_POWER,
+# IR_SWEEP_MACRO_MW, IR_SWEEP_SUPPLY_V. Feeds: IR_SWEEP_PLACES.
 
 set_thread_count 1
 source [file dirname [info script]]/bump_feeds.tcl
@@ -108,6 +108,21 @@ if {$::env(IR_SWEEP_MODE) eq "plan"} {
     }
     close $file
     puts "ir_sweep: plan written to $out"
+    puts "ir_sweep: done"
+    exit 0
+}
+
+# Feed files: one [power] sources file in the folder IR_SWEEP_OUT for each line of IR_SWEEP_PLACES
+# (name, dx, dy)
+if {$::env(IR_SWEEP_MODE) eq "feeds"} {
+    file mkdir $out
+    set places_file [open $::env(IR_SWEEP_PLACES)]
+    while {[gets $places_file line] >= 0} {
+        lassign $line name dx dy
+        write_bump_sources $out/$name.toml $straps $die_width $die_height $dx $dy flow/ir_sweep.tcl
+        puts "ir_sweep: wrote $out/$name.toml"
+    }
+    close $places_file
     puts "ir_sweep: done"
     exit 0
 }

@@ -118,14 +118,20 @@ doc/ir_map_shift.png: $(IR_SHIFT_DIR)/solved $(IR_SHIFT_SOURCES_planned) $(LAYOU
 # Static IR drop over every bump alignment: both arrays moved together anywhere within one pitch,
 # each rail solved at every feed-point event and between them (flow/ir_sweep.tcl), for the storm
 # (sign-off's instance powers, SRAMs at sign-off's allowance) and the shift workload (powers of the
-# run above, SRAMs idle). Fails when any alignment's drop exceeds the limit less IR_SWEEP_BAND_PCT,
-# the offset of the solver against sign-off's where one is measured. IR_SWEEP_RUN is the solver
-# runner; openroad takes a DEF as IR_SWEEP_DB.
-.PHONY: ir-sweep ir-sweep-negative
+# run above, SRAMs idle). The layout tool's solver sweeps every place. OpenROAD then solves again,
+# with sign-off's solver model, the IR_SWEEP_CONFIRM_COUNT worst places of each rail and workload by
+# cell drop and by SRAM drop, the local peaks of a fine round and the planned and half-pitch places,
+# on a DEF or on sign-off's own database (IR_SWEEP_CONFIRM_DB). The layout tool's solver spreads an
+# SRAM's current over its supply stripes, so its SRAM figures are used for ranking only.
+.PHONY: ir-sweep ir-sweep-negative ir-sweep-maps
 
 IR_SWEEP_DIR := $(TESTS_DIR)/ir_sweep
 IR_SWEEP_RUN ?= $(PNR_RUN)
 IR_SWEEP_DB ?= $(BACKEND_DIR)/8_final.odb
+IR_SWEEP_CONFIRM_RUN ?= openroad -no_init -no_splash -exit
+IR_SWEEP_CONFIRM_DB ?= $(BACKEND_DIR)/8_final.def
+IR_SWEEP_CONFIRM_COUNT ?= 20
+IR_SWEEP_MACROS ?= $(LAYOUT_DIR)/macros.rpt
 IR_SWEEP_WORKLOADS ?= storm shift
 IR_SWEEP_POWER_storm ?= build/signoff_full/power/instances.tsv
 IR_SWEEP_SRAM_storm := signoff/eru.toml
@@ -134,28 +140,41 @@ IR_SWEEP_POWER_shift ?= $(IR_SHIFT_DIR)/instances.tsv
 IR_SWEEP_SRAM_shift := 0
 IR_SWEEP_PROCS ?= 8
 IR_SWEEP_STEP_UM ?= 5
-IR_SWEEP_BAND_PCT ?= 0
-IR_SWEEP_MARGIN_PCT ?= 0.2
+IR_SWEEP_FINE_UM ?= 0.2
 
-ir_sweep_command = python3 scripts/ir_sweep.py --runner "$(IR_SWEEP_RUN)" --db $(1) --out $(2) --procs $(IR_SWEEP_PROCS) \
-    --step $(IR_SWEEP_STEP_UM) --supply $(IR_SHIFT_SUPPLY_V) --limit $(IR_SHIFT_LIMIT_PCT) --band $(IR_SWEEP_BAND_PCT) \
-    --margin $(IR_SWEEP_MARGIN_PCT) $(foreach workload,$(3),--workload $(workload) $(IR_SWEEP_POWER_$(workload)) \
-    $(IR_SWEEP_SRAM_$(workload)))
+# Arguments: database, confirmation database, output folder, --workload options
+ir_sweep_command = python3 scripts/ir_sweep.py --runner "$(IR_SWEEP_RUN)" --db $(1) \
+    --confirm-runner "$(IR_SWEEP_CONFIRM_RUN)" --confirm-db $(2) --confirm $(IR_SWEEP_CONFIRM_COUNT) --out $(3) \
+    --procs $(IR_SWEEP_PROCS) --step $(IR_SWEEP_STEP_UM) --fine $(IR_SWEEP_FINE_UM) --supply $(IR_SHIFT_SUPPLY_V) \
+    --limit $(IR_SHIFT_LIMIT_PCT) $(4)
 
-ir-sweep: $(IR_SWEEP_DB) $(LAYOUT_DIR)/macros.rpt $(foreach workload,$(IR_SWEEP_WORKLOADS),$(IR_SWEEP_POWER_$(workload))) \
+ir-sweep: $(IR_SWEEP_DB) $(IR_SWEEP_CONFIRM_DB) $(IR_SWEEP_MACROS) \
+    $(foreach workload,$(IR_SWEEP_WORKLOADS),$(IR_SWEEP_POWER_$(workload))) \
     flow/ir_sweep.tcl flow/bump_feeds.tcl scripts/ir_sweep.py scripts/ir_map.py
 	rm -rf $(IR_SWEEP_DIR)
-	$(call ir_sweep_command,$(IR_SWEEP_DB),$(IR_SWEEP_DIR),$(IR_SWEEP_WORKLOADS)) --macros $(LAYOUT_DIR)/macros.rpt
+	$(call ir_sweep_command,$(IR_SWEEP_DB),$(IR_SWEEP_CONFIRM_DB),$(IR_SWEEP_DIR),$(foreach workload,$(IR_SWEEP_WORKLOADS),\
+	    --workload $(workload) $(IR_SWEEP_POWER_$(workload)) $(IR_SWEEP_SRAM_$(workload)))) --macros $(IR_SWEEP_MACROS)
 
-# The grid of the first release fails on VDD in the storm where both arrays sit about 18.75 um
-# north-east of the planned place, so the sweep must fail on a database of that grid
-IR_SWEEP_NEGATIVE_DB ?= $(IR_SWEEP_DB)
+# Drop maps of the storm at each rail's worst confirmed place, from the last make ir-sweep
+ir-sweep-maps: doc/ir_map_sweep_VDD.png doc/ir_map_sweep_VSS.png
 
-ir-sweep-negative: $(IR_SWEEP_NEGATIVE_DB) $(IR_SWEEP_POWER_storm) flow/ir_sweep.tcl flow/bump_feeds.tcl scripts/ir_sweep.py
+doc/ir_map_sweep_%.png: $(IR_SWEEP_DIR)/ir_sweep_%_worst.png
+	cp $< $@
+
+# The grid of the first release fails on VDD in the storm where both arrays sit about 20 um east
+# and 24 um north of the planned place, so the sweep must fail on that layout. IR_SWEEP_NEGATIVE_POWER
+# should be the storm's instance table of a sign-off run of that layout.
+IR_SWEEP_NEGATIVE_DB ?= $(RELEASE_START_DIR)/8_final.odb
+IR_SWEEP_NEGATIVE_CONFIRM_DB ?= $(RELEASE_START_DIR)/8_final.def
+IR_SWEEP_NEGATIVE_POWER ?= $(IR_SWEEP_POWER_storm)
+
+ir-sweep-negative: $(IR_SWEEP_NEGATIVE_CONFIRM_DB) $(IR_SWEEP_NEGATIVE_POWER) flow/ir_sweep.tcl flow/bump_feeds.tcl \
+    scripts/ir_sweep.py
 	rm -rf $(IR_SWEEP_DIR)_negative
-	if $(call ir_sweep_command,$(IR_SWEEP_NEGATIVE_DB),$(IR_SWEEP_DIR)_negative,storm) --rails VDD \
-	    > $(IR_SWEEP_DIR)_negative.log; then cat $(IR_SWEEP_DIR)_negative.log; \
-	    echo "ir_sweep passed the first release's grid"; exit 1; fi
+	if $(call ir_sweep_command,$(IR_SWEEP_NEGATIVE_DB),$(IR_SWEEP_NEGATIVE_CONFIRM_DB),$(IR_SWEEP_DIR)_negative,\
+	    --workload storm $(IR_SWEEP_NEGATIVE_POWER) $(IR_SWEEP_SRAM_storm)) --rails VDD > $(IR_SWEEP_DIR)_negative.log; then \
+	    cat $(IR_SWEEP_DIR)_negative.log; echo "ir_sweep passed the first release's grid"; exit 1; fi
 	cat $(IR_SWEEP_DIR)_negative.log
-	grep -q '^ir_sweep: FAIL, [0-9]* rail alignments over' $(IR_SWEEP_DIR)_negative.log
+	grep -q '^ir_sweep: FAIL, [0-9]* alignments over their bar' $(IR_SWEEP_DIR)_negative.log
+	grep -Eq '^ +[1-9][0-9]* confirmed over' $(IR_SWEEP_DIR)_negative.log
 	@echo "ir_sweep failed the first release's grid, as it must"
