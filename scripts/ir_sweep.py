@@ -3,8 +3,8 @@
 
 Usage: ir_sweep.py --runner CMD --db DB --confirm-runner CMD --confirm-db DB --out DIR
                    --workload NAME POWER.tsv SRAM [--workload ...] [--rails VDD VSS] [--procs 8]
-                   [--step 5] [--refine 3] [--fine 0.2] [--confirm 20] [--supply 0.7] [--limit 2.4]
-                   [--macros MACROS.rpt]
+                   [--step 5] [--refine 3] [--fine 0.2] [--confirm 20] [--confirm-fine 0.04]
+                   [--supply 0.7] [--limit 2.4] [--macros MACROS.rpt]
 
 SRAM is the allowance added to every SRAM macro's power from the table, in mW, or a sign-off
 configuration whose [power] macro_mw gives it per macro.
@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--refine", type=int, default=3)
     parser.add_argument("--fine", type=float, default=0.2)
     parser.add_argument("--confirm", type=int, default=20)
+    parser.add_argument("--confirm-fine", type=float, default=0.04)
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--limit", type=float, default=2.4)
     parser.add_argument("--macros")
@@ -139,14 +140,15 @@ def main():
     if not plan:
         fail(f"{plan_path} plans no alignment")
 
-    # Jobs of one round: places maps (rail, workload) to (group, dx, dy) lines, which are split over
-    # the processes in proportion to their counts
+    # Jobs of one round: places maps (rail, workload) to (group, dx, dy) lines, which are split into
+    # three jobs a process, in proportion to their counts, so that a long job does not finish alone
     def round_jobs(label, places, solver):
         counts = {key: len(lines) for key, lines in places.items() if lines}
         total = sum(counts.values())
-        shares = {key: max(1, math.floor(args.procs * count / total)) for key, count in counts.items()}
-        spare = args.procs - sum(shares.values())
-        for key in sorted(counts, key=lambda k: args.procs * counts[k] / total - shares[k], reverse=True)[:max(0, spare)]:
+        target = 3 * args.procs
+        shares = {key: max(1, math.floor(target * count / total)) for key, count in counts.items()}
+        spare = target - sum(shares.values())
+        for key in sorted(counts, key=lambda k: target * counts[k] / total - shares[k], reverse=True)[:max(0, spare)]:
             shares[key] += 1
         jobs = []
         for (rail, workload), lines in places.items():
@@ -292,19 +294,43 @@ def main():
         for workload in workloads:
             for dx, dy in ANCHORS:
                 reasons.setdefault((rail, workload, place(dx), place(dy)), []).append("anchor")
-    confirm_places = {(rail, workload): [] for rail in args.rails for workload in workloads}
-    for index, (rail, workload, dx, dy) in enumerate(sorted(reasons)):
-        confirm_places[(rail, workload)].append((f"c{index}", dx, dy))
-    confirmed = solve_round("confirmation", confirm_places, model)
-    for (rail, workload, _), result in confirmed.items():
-        key = (rail, workload, place(result["dx"]), place(result["dy"]))
-        if key not in table:
-            fail(f"confirmed place {key} has no solve of the layout tool")
-        table[key]["confirmed"] = result
-        table[key]["reasons"] = sorted(set(reasons[key]))
-    missing = [key for key in reasons if "confirmed" not in table.get(key, {})]
-    if missing:
-        fail(f"{len(missing)} places were not confirmed, first {missing[0]}")
+    def confirm(label, wanted):
+        places = {(rail, workload): [] for rail in args.rails for workload in workloads}
+        for index, (rail, workload, dx, dy) in enumerate(sorted(wanted)):
+            places[(rail, workload)].append((f"c{index}", dx, dy))
+        for (rail, workload, _), result in solve_round(label, places, model).items():
+            key = (rail, workload, place(result["dx"]), place(result["dy"]))
+            if key not in table:
+                fail(f"confirmed place {key} has no solve of the layout tool")
+            table[key]["confirmed"] = result
+            table[key]["reasons"] = sorted(set(wanted[key]))
+        missing = [key for key in wanted if "confirmed" not in table.get(key, {})]
+        if missing:
+            fail(f"{len(missing)} places were not confirmed, first {missing[0]}")
+
+    confirm("confirmation", reasons)
+
+    # Close round: sign-off's model reads steps along y that the layout tool does not show and that
+    # fall between fine samples, so y is sampled every --confirm-fine um, in both solvers, within one
+    # fine step of the worst confirmed places by cell and by SRAM drop
+    centres = []
+    for rail in args.rails:
+        for workload in workloads:
+            checked = [entry for entry in table.values()
+                       if entry["rail"] == rail and entry["workload"] == workload and "confirmed" in entry]
+            for figure in (cell, sram):
+                worst = max(checked, key=lambda e: figure(e["confirmed"]))
+                centres.append((rail, workload, worst["dx"], worst["dy"]))
+    count = max(1, round(args.fine / args.confirm_fine))
+    refine_round("close", [(rail, dx, dy) for rail, _, dx, dy in set(centres)], args.confirm_fine, count, "close")
+    wanted = {}
+    for rail, workload, dx, dy in centres:
+        for index in range(-count, count + 1):
+            key = (rail, workload, dx, place(float(dy) + index * args.confirm_fine))
+            if key in table and "confirmed" not in table[key]:
+                wanted.setdefault(key, []).append("close to the worst")
+    if wanted:
+        confirm("closeconfirmation", wanted)
 
     # Table of every alignment
     columns = ["rail", "workload", "dx", "dy", "kind", "bumps", "feeds", "cell_mv", "cell_pct", "cell", "cell_x",
@@ -336,7 +362,7 @@ def main():
     # that model's, so unconfirmed SRAM figures are judged by ranking only: every one above the
     # K-th worst must have been confirmed.
     lines = [f"{sum(count for _, count, _ in timing)} solves over {len(table)} alignments, "
-             f"{len(confirmed)} of them confirmed with sign-off's solver model; limit {args.limit:.2f}% of "
+             f"{sum('confirmed' in entry for entry in table.values())} of them confirmed with sign-off's solver model; limit {args.limit:.2f}% of "
              f"{args.supply} V",
              "SRAM figures of unconfirmed places are judged by ranking only: every place that the layout tool "
              f"ranks within the {args.confirm} worst SRAM figures must be confirmed",

@@ -121,7 +121,8 @@ doc/ir_map_shift.png: $(IR_SHIFT_DIR)/solved $(IR_SHIFT_SOURCES_planned) $(LAYOU
 # run above, SRAMs idle). The layout tool's solver sweeps every place. OpenROAD then solves again,
 # with sign-off's solver model, the IR_SWEEP_CONFIRM_COUNT worst places of each rail and workload by
 # cell drop and by SRAM drop, the local peaks of a fine round and the planned and half-pitch places,
-# on a DEF or on sign-off's own database (IR_SWEEP_CONFIRM_DB). The layout tool's solver spreads an
+# on a DEF or on sign-off's own database (IR_SWEEP_CONFIRM_DB), and both solvers sample y every
+# IR_SWEEP_CONFIRM_FINE_UM around the worst confirmed places. The layout tool's solver spreads an
 # SRAM's current over its supply stripes, so its SRAM figures are used for ranking only.
 .PHONY: ir-sweep ir-sweep-negative ir-sweep-maps
 
@@ -141,10 +142,12 @@ IR_SWEEP_SRAM_shift := 0
 IR_SWEEP_PROCS ?= 8
 IR_SWEEP_STEP_UM ?= 5
 IR_SWEEP_FINE_UM ?= 0.2
+IR_SWEEP_CONFIRM_FINE_UM ?= 0.04
 
 # Arguments: database, confirmation database, output folder, --workload options
 ir_sweep_command = python3 scripts/ir_sweep.py --runner "$(IR_SWEEP_RUN)" --db $(1) \
-    --confirm-runner "$(IR_SWEEP_CONFIRM_RUN)" --confirm-db $(2) --confirm $(IR_SWEEP_CONFIRM_COUNT) --out $(3) \
+    --confirm-runner "$(IR_SWEEP_CONFIRM_RUN)" --confirm-db $(2) --confirm $(IR_SWEEP_CONFIRM_COUNT) \
+    --confirm-fine $(IR_SWEEP_CONFIRM_FINE_UM) --out $(3) \
     --procs $(IR_SWEEP_PROCS) --step $(IR_SWEEP_STEP_UM) --fine $(IR_SWEEP_FINE_UM) --supply $(IR_SHIFT_SUPPLY_V) \
     --limit $(IR_SHIFT_LIMIT_PCT) $(4)
 
