@@ -4,7 +4,7 @@
 Usage: ir_sweep.py --runner CMD --db DB --confirm-runner CMD --confirm-db DB --out DIR
                    --workload NAME POWER.tsv SRAM [--workload ...] [--rails VDD VSS] [--procs 8]
                    [--step 5] [--refine 3] [--fine 0.2] [--confirm 20] [--confirm-fine 0.04]
-                   [--supply 0.7] [--limit 2.4] [--macros MACROS.rpt]
+                   [--supply 0.7] [--limit 2.4] [--macros MACROS.rpt] [--resume]
 
 SRAM is the allowance added to every SRAM macro's power from the table, in mW, or a sign-off
 configuration whose [power] macro_mw gives it per macro.
@@ -22,6 +22,7 @@ from pathlib import Path
 
 SCRIPT = Path(__file__).resolve().parent.parent / "flow" / "ir_sweep.tcl"
 MAP_SCRIPT = Path(__file__).resolve().parent / "ir_map.py"
+resume = False
 
 # Bump pitch of flow/bump_feeds.tcl. Places are kept modulo the pitch, where the arrays repeat.
 PITCH_UM = 50.0
@@ -55,11 +56,15 @@ def sram_allowance(spec):
 
 
 def run_jobs(jobs, procs, folder):
-    """Runs each job (name, runner, environment) with at most procs at once; every one must finish."""
+    """Runs each job (name, runner, environment) with at most procs at once; every one must finish.
+    With --resume, a job whose log says it finished is not run again."""
     pending, running, started = list(jobs), [], time.time()
     while pending or running:
         while pending and len(running) < procs:
             name, runner, extra = pending.pop(0)
+            log_path = folder / f"{name}.log"
+            if resume and log_path.is_file() and "ir_sweep: done" in log_path.read_text(errors="replace"):
+                continue
             log = open(folder / f"{name}.log", "w")
             command = shlex.split(runner) + [str(SCRIPT)]
             try:
@@ -110,7 +115,10 @@ def main():
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--limit", type=float, default=2.4)
     parser.add_argument("--macros")
+    parser.add_argument("--resume", action="store_true")
     args = parser.parse_args()
+    global resume
+    resume = args.resume
     if args.confirm < 1:
         fail("--confirm must be at least 1")
 
