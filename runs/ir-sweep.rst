@@ -7,12 +7,235 @@ arrays moved together anywhere within one pitch. ``make ir-sweep`` solves each r
 which a feed point lands on or leaves a strap (along x) or the die (along y), and at samples between them
 along y, where the points slide along the straps. Between x events nothing changes, so the 88 events of each
 rail give 88 distinct feed sets along x. Each rail has 8 events along y. Around the three worst places of each
-rail and workload, y is sampled again at a fifth of the step. All runs below are on the final layout of the
-first release (commit 9f0f025, the main build's ``8_final.odb``), with the layout tool's solver unless said
-otherwise.
+rail and workload, y is sampled again at a fifth of the step, and then every 0.2 um within 1 um of the three
+worst places by cell drop and the three worst by SRAM drop. The layout tool's solver does all of this, at
+about 1 s a solve.
+
+Confirmation with sign-off's solver model
+=========================================
+
+OpenROAD then solves again, with sign-off's solver model (the same feed boxes, instance powers and layer
+resistances as the sweep, which are sign-off's), the 20 worst places of each rail and workload by cell drop,
+the 20 worst by SRAM drop, the local peaks along y of the 0.2 um round, the planned place (0, 0) and the
+place shifted by half a pitch (25, 25). Around the worst confirmed place by cell drop and the worst by SRAM
+drop, both solvers then sample y every 0.04 um within 0.2 um, and OpenROAD confirms those places too. It
+takes 40 to 55 s a solve. ``IR_SWEEP_CONFIRM_COUNT``, ``IR_SWEEP_FINE_UM`` and ``IR_SWEEP_CONFIRM_FINE_UM``
+set the 20, the 0.2 um and the 0.04 um.
+
+The verdict holds every confirmed figure, at cells and at SRAMs, to the 2.4% limit. At places that were not
+confirmed, the layout tool's cell figure is held to the limit less a band, the largest amount by which the
+layout tool read a confirmed place's cells below OpenROAD, for that rail and workload. The layout tool's SRAM
+figures are far from sign-off's (see the record on the IR drop solvers at the SRAMs), so at unconfirmed places
+they are judged by ranking only: every place that the layout tool ranks within the 20 worst SRAM figures must
+have been confirmed. The report gives, per rail and workload, the worst confirmed figures and the offsets of
+OpenROAD against the layout tool at the confirmed places.
+
+The sweep also writes a ``[power]`` sources file, as the grid stage writes ``flow/eru_power_sources.toml``,
+into ``feeds/`` of its folder for the worst confirmed place of each rail and for every confirmed place whose
+figure lies within the band of the limit. Sign-off's own ``ir`` check runs on one with ``-D bumps=FILE``.
+
+Release 1.1
+===========
+
+All runs in this section are on release 1.1's routed layout (the layout tool's ``route/8_final.odb`` of
+branch ``grid`` at commit 29e2d68, with sign-off's own ``layout/final.odb`` of the same layout for OpenROAD),
+with the storm's instance powers of sign-off run ``signoff-8`` and each SRAM at 3.5 mW more (102.993 mW in
+all). The trial run before ``signoff-8`` wrote the same power table byte for byte.
 
 Runs
-====
+----
+
+- ``ir-sweep-3``: the storm alone, at commit 59d8314, in 3 processes beside ``signoff-8`` (42 min 37 s). It
+  had no 0.04 um round yet.
+- ``ir-sweep-check-2``: OpenROAD alone, by hand with ``flow/ir_sweep.tcl``, on VDD at dx 5.861 and dy 23.60 to
+  23.84 um in steps of 0.04 um, around the worst confirmed place of ``ir-sweep-3``.
+- ``ir-sweep-4``: both workloads, at commit 2c329bc, in 6 processes, with the shift workload's powers from
+  ``make ir-shift`` of the same layout (29.213 mW with each SRAM's idle 0.3 mW). The run was terminated from
+  outside after 48 min, during its last confirmations, and went on with ``--resume`` (commit f7e75b2, 3 min),
+  which reran only the unfinished jobs and the drop maps.
+- ``ir-sweep-negative-2``: ``make ir-sweep-negative`` at commit 2c329bc on release 1.0's layout, with the
+  main build's copy of it (DEF md5 b02b2b36d0cedfef3a041b3f2623adb3, that of the release) and the storm's
+  powers of run ``release-1``, in 2 processes (29 min 22 s). It failed, as it must.
+
+Results
+-------
+
+``ir-sweep-4`` fails on one place, VDD in the storm at (5.861, 23.68), where OpenROAD reads 16.824 mV
+(2.403%) at cell ``_062518_`` (207.87, 6.75) in the south-east corner. Every other confirmed figure is under the
+limit, and no unconfirmed figure is over its bar::
+
+    rail workload places  cells %  place (dx, dy)      SRAMs %  place (dx, dy)         cell offset     SRAM offset
+    VDD  storm        30    2.403  (5.8610, 23.6800)     2.162  (5.8610, 23.6800)   -0.96 to +0.84  -3.42 to -1.44
+         1 confirmed over 2.40%; band 0.120%, 0 unconfirmed cell figures over 2.280%; 0 unconfirmed SRAM figures over rank 20 (2.370%)
+    VSS  storm        61    2.255  (28.3410, 3.1600)     2.220  (28.3410, 49.7600)  -1.47 to -0.03  -5.56 to -2.34
+         0 confirmed over 2.40%; band 0.000%, 0 unconfirmed cell figures over 2.400%; 0 unconfirmed SRAM figures over rank 20 (2.821%)
+    ir_sweep: FAIL, 1 alignments over their bar
+
+.. list-table:: Worst confirmed drop (OpenROAD, sign-off's model) over all alignments, ``ir-sweep-4``, at 0.7 V
+   :header-rows: 1
+
+   * - Rail and workload
+     - Cells (%)
+     - Place (dx, dy) and pin
+     - SRAMs (%)
+     - Place (dx, dy) and SRAM
+   * - VDD, storm
+     - 2.403
+     - (5.861, 23.68), ``_062518_``
+     - 2.162
+     - (5.861, 23.68), ``u_chain.u_state_b1``
+   * - VSS, storm
+     - 2.255
+     - (28.341, 3.16), ``u_chain_u_desc_b0_hi_u_macro_clock_buffer``
+     - 2.220
+     - (28.341, 49.76), ``u_chain.u_state_b1``
+   * - VDD, shift
+     - 0.585
+     - (5.861, 23.68), ``_062518_``
+     - 0.478
+     - (5.861, 23.68), ``u_chain.u_state_b1``
+   * - VSS, shift
+     - 0.570
+     - (28.341, 3.16), ``u_chain_u_desc_b0_hi_u_macro_clock_buffer``
+     - 0.492
+     - (28.341, 49.76), ``u_chain.u_state_b1``
+
+At the planned place OpenROAD reads what sign-off's ``ir`` check of ``signoff-8`` reads on VDD, 8.137 mV at
+``rebuffer785`` and 7.855 mV at ``u_chain.u_state_b1``. On VSS it reads 11.579 mV against sign-off's 11.427
+mV at the same clock buffer (see below). The shift workload stays under a quarter of the limit everywhere.
+
+.. list-table:: OpenROAD less the layout tool at the confirmed places, mV (``ir-sweep-4``)
+   :header-rows: 1
+
+   * - Rail and workload
+     - Cells, min
+     - Cells, max
+     - SRAMs, min
+     - SRAMs, max
+   * - VDD, storm
+     - -0.96
+     - +0.84
+     - -3.42
+     - -1.44
+   * - VSS, storm
+     - -1.47
+     - -0.03
+     - -5.56
+     - -2.34
+   * - VDD, shift
+     - -0.24
+     - +0.20
+     - -0.72
+     - -0.25
+   * - VSS, shift
+     - -0.60
+     - -0.03
+     - -1.06
+     - -0.46
+
+The layout tool read the worst VDD cell figure at (5.861, 24.72), 2.335%, rising steadily along y up to the
+feed event at 24.88 um, while OpenROAD reads 2.258% there and peaks at 23.68 um. OpenROAD's figure moves in
+steps along y that the layout tool's does not show. ``ir-sweep-check-2`` found one of 0.128 mV between 23.64
+and 23.68 um, which the 0.2 um samples of ``ir-sweep-3`` had missed (2.399% at 23.72 um)::
+
+    dy (um)   23.60   23.64   23.68   23.72   23.76   23.80   23.84
+    mV       16.698  16.696  16.824  16.793  16.781  16.768  16.759
+
+That is why the sweep now samples every 0.04 um around the worst confirmed places. The figure falls by
+about 0.3 mV per um after the step, so a place between two 0.04 um samples can read about 0.01 mV above the
+higher of them.
+
+.. list-table:: Run times of ``ir-sweep-4`` (6 processes) and ``ir-sweep-3`` (3 processes)
+   :header-rows: 1
+
+   * - Round
+     - ``ir-sweep-4`` solves
+     - Seconds
+     - ``ir-sweep-3`` solves
+     - Seconds
+   * - Grid, layout tool
+     - 4,576
+     - 1,107
+     - 2,288
+     - 1,294
+   * - Refinement, fine and anchors, layout tool
+     - 236
+     - 72
+     - 118
+     - 88
+   * - Confirmation, OpenROAD
+     - 132
+     - 1,288
+     - 66
+     - 1,029
+   * - 0.04 um round, layout tool and OpenROAD
+     - 46 and 50
+     - 14 and about 460
+     - (none)
+     -
+
+The last confirmations of ``ir-sweep-4`` were cut off, so the 460 s of its 0.04 um round are the 6 minutes
+before the cut and the 98 s of the resumed run. The drop maps at each rail's worst confirmed place in the
+storm are ``doc/ir_map_sweep_VDD.png`` and ``doc/ir_map_sweep_VSS.png`` (``make ir-sweep-maps`` from the
+sweep's folder).
+
+.. figure:: ../doc/ir_map_sweep_VDD.png
+
+   Storm at (5.861, 23.68), VDD left and VSS right, red at 2.4%, ``ir-sweep-4``
+
+.. figure:: ../doc/ir_map_sweep_VSS.png
+
+   Storm at (28.341, 3.16), ``ir-sweep-4``
+
+Feed files for sign-off
+-----------------------
+
+``ir-sweep-4`` wrote 20 feed files into ``feeds/`` of its folder, which are not committed: the worst
+confirmed places (5.861, 23.68) for VDD and (28.341, 3.16) for VSS, and 18 VDD storm places within 0.120% of
+the limit, at dx 5.861 (dy 23.52 to 23.92, and 24.12), 7.141 (dy 23.52 to 24.12) and 7.341 (dy 23.72 to 24.12). Sign-off's ``ir``
+check has not been run on them here.
+
+The negative
+------------
+
+On release 1.0's grid ``ir-sweep-negative-2`` confirmed 28 VDD places over the limit, the worst at 2.514%
+(17.600 mV at ``FILL_0_2``) at (20.581, 23.68), again just after a step. That is above the 2.474% that
+``ir-sweep-check-1`` read at (20.581, 24.12), which this run reads again (17.321 mV). There the layout tool read
+the cells high at every confirmed place (offsets -0.97 to -0.21 mV), so the band is 0, and its SRAM figures
+read 15.8 to 17.5 mV high::
+
+    VDD  storm        30    2.514  (20.5810, 23.6800)    2.398  (20.5810, 23.6800)  -0.97 to -0.21 -17.46 to -15.80
+         28 confirmed over 2.40%; band 0.000%, 28 unconfirmed cell figures over 2.400%; 0 unconfirmed SRAM figures over rank 20 (4.786%)
+    ir_sweep: FAIL, 56 alignments over their bar
+    ir_sweep failed the first release's grid, as it must
+
+Not run or not checked
+----------------------
+
+- The sweep clips a feed box that overhangs the end of a strap to the strap, and sign-off does not. At the
+  planned place its VSS sources are 135 boxes for the 150 points: the 15 at y 0.12 um are left out and the 15
+  at 138.12 um are moved to lie inside the strap. That is why OpenROAD reads 0.15 mV more than sign-off on VSS
+  there. The worst places above have no feed point within 0.76 um of a strap end, and there the two agree
+  (VDD at the planned place to 0.001 mV), but places with such points are solved with other boxes than
+  sign-off's.
+- The steps of OpenROAD's figure were sampled at 0.04 um only within 0.2 um of the worst confirmed places.
+  Elsewhere the band covers them only as far as the confirmed places measured the offset.
+- The ranking rule for the SRAMs assumes that the layout tool ranks the SRAM drop as OpenROAD does. It was
+  not checked beyond the confirmed places.
+- Sign-off's own ``ir`` check was not run at any swept place. ``make ir-sweep-negative`` ran on the main
+  build's copy of release 1.0's layout, so its ``make release-1.0-start`` prerequisite was not exercised.
+- Of the verdict's three rules only the first (a confirmed figure over the limit) was seen to fail on a real
+  layout. The band and the ranking rules failed only on stand-in solver results in a scratch run.
+
+Release 1.0
+===========
+
+The runs in this section are on the final layout of the first release (commit 9f0f025, the main build's
+``8_final.odb``), with the layout tool's solver unless said otherwise, and were made with the sweep of commit
+3f73f6f, before the confirmation round.
+
+Runs
+----
 
 - ``ir-sweep-1``: the sweep script with a 25 um y step, both workloads (3,216 solves, 13 min 27 s in 8
   processes). The shift powers were taken per instance from the activity of ``make ir-shift`` by a scratch
@@ -29,7 +252,7 @@ The storm's powers are sign-off's instance table with every SRAM at 3.5 mW more,
 sign-off's IR check. The layer resistances come out equal to sign-off's (1.268 ohm on M1 to 0.401 ohm on M9).
 
 Results
-=======
+-------
 
 .. list-table:: Worst drop over all alignments (``ir-sweep-2`` storm, ``ir-sweep-1`` shift), at 0.7 V
    :header-rows: 1
@@ -75,7 +298,7 @@ corner, as in the earlier aligned runs, and the VSS cell worst at the clock dela
 two north macros.
 
 The solver
-==========
+----------
 
 The sweep solves with sign-off's sources (a square of the strap's width at each feed point, as the net's pin)
 and resistances. In OpenROAD it reproduces sign-off's figures, while the layout tool's solver reads a little
@@ -116,7 +339,7 @@ the cell figures read 3% to 6% high on VDD. ``IR_SWEEP_BAND_PCT`` takes the offs
 there needs a coarser step or many hours.
 
 What was not done
-=================
+-----------------
 
 - The full sweep of the shift workload ran at a 25 um y step only (``ir-sweep-1``), with its own scratch power
   table. The shift run's own table is not yet written, so ``make ir-sweep`` with both workloads was not run.

@@ -59,3 +59,7 @@ ir-solver-4,2026-12-21,7917c7d,shift IR,,,,,,,,before: layout tool's solver; wor
 ir-solver-5,2026-12-21,7e35b77,own IR solve of the release-1 storm,,,,,,,,flow/ir_solve.tcl within 0.43 mV of sign-off at every pin
 ir-solver-6,2026-12-21,7e35b77,shift IR,,,,,,,,after: OpenROAD's solver; worst 3.88 mV 0.554% (planned VSS); 0.693% at 1.25x; negative catches four damaged inputs
 ir-solver-7,2026-12-21,7e35b77,own IR solve with a bad power table,,,,,,,,ir_solve.tcl stops on an instance the layout lacks
+ir-sweep-3,2026-12-21,59d8314,IR sweep,,,,,,,,release 1.1 storm over every bump alignment: worst confirmed VDD 2.399% VSS 2.212% (0.2 um samples)
+ir-sweep-check-2,2026-12-21,59d8314,IR solves,,,,,,,,release 1.1 storm VDD at dx 5.861 every 0.04 um: 2.403% at dy 23.68 after a 0.128 mV step
+ir-sweep-4,2026-12-21,2c329bc,IR sweep,,,,,,,,release 1.1 both workloads: FAIL storm VDD 2.403% at (5.861 23.68); VSS 2.255%; shift 0.585%
+ir-sweep-negative-2,2026-12-21,2c329bc,IR sweep,,,,,,,,release 1.0 storm VDD: failed as it must; worst confirmed 2.514% at (20.581 23.68)
