@@ -334,9 +334,9 @@ release's grid still fails on VDD, at 2.474% (17.32 mV) at (20.581, 24.12), abov
 place known before.
 
 The macro figures of the layout tool are therefore not to be trusted until that difference is explained, and
-the cell figures read 3% to 6% high on VDD. ``IR_SWEEP_BAND_PCT`` takes the offset once it is measured, and
-``IR_SWEEP_RUN`` can name OpenROAD, which takes about 40 to 90 s a solve against 1 to 2 s, so a whole sweep
-there needs a coarser step or many hours.
+the cell figures read 3% to 6% high on VDD. OpenROAD takes about 40 to 90 s a solve against 1 to 2 s, so a
+whole sweep there would need a coarser step or many hours. The confirmation round described above came from
+this.
 
 What was not done
 -----------------
