@@ -63,3 +63,7 @@ tables-1,2026-12-21,c25402e,integration tables from release-1's sign-off folder,
 changes-1,2026-12-21,c25402e,hand-off views of release 1.0 compared with themselves,,,,,,,,abstract identical; 6202 timing tables per corner unchanged; moved pin and longer arcs found by the negative
 tables-2,2026-12-21,66904a0,integration tables from signoff-8 (release 1.1 grid),,,,,,,,36 figures agree with the run's report to 0.001 ps; mean clk arrival 232.5 ps SS; storm drop VDD 1.16% VSS 1.63%
 changes-2,2026-12-21,62807a8,hand-off views of release 1.1 against release 1.0,,,,,,,,abstract identical; largest model change 116.9 ps SS (tx_data[17] clock-to-output) and 52.7 ps FF
+ir-sweep-3,2026-12-21,59d8314,IR sweep,,,,,,,,release 1.1 storm over every bump alignment: worst confirmed VDD 2.399% VSS 2.212% (0.2 um samples)
+ir-sweep-check-2,2026-12-21,59d8314,IR solves,,,,,,,,release 1.1 storm VDD at dx 5.861 every 0.04 um: 2.403% at dy 23.68 after a 0.128 mV step
+ir-sweep-4,2026-12-21,2c329bc,IR sweep,,,,,,,,release 1.1 both workloads: FAIL storm VDD 2.403% at (5.861 23.68); VSS 2.255%; shift 0.585%
+ir-sweep-negative-2,2026-12-21,2c329bc,IR sweep,,,,,,,,release 1.0 storm VDD: failed as it must; worst confirmed 2.514% at (20.581 23.68)
