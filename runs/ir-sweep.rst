@@ -34,11 +34,11 @@ The sweep also writes a ``[power]`` sources file, as the grid stage writes ``flo
 into ``feeds/`` of its folder for the worst confirmed place of each rail and for every confirmed place whose
 figure lies within the band of the limit. Sign-off's own ``ir`` check runs on one with ``-D bumps=FILE``.
 
-Release 1.1
-===========
+The first grid of release 1.1
+=============================
 
-All runs in this section are on release 1.1's routed layout (the layout tool's ``route/8_final.odb`` of
-branch ``grid`` at commit 29e2d68, with sign-off's own ``layout/final.odb`` of the same layout for OpenROAD),
+All runs in this section are on ``route-6``, the layout with release 1.1's edge straps and M5 over the macros
+but M7 still at 12.8 um per rail (the layout tool's ``route/8_final.odb`` of commit 29e2d68, with sign-off's own ``layout/final.odb`` of the same layout for OpenROAD),
 with the storm's instance powers of sign-off run ``signoff-8`` and each SRAM at 3.5 mW more (102.993 mW in
 all). The trial run before ``signoff-8`` wrote the same power table byte for byte.
 
