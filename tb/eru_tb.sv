@@ -2017,6 +2017,83 @@ module eru_tb;
     wait_idle(3000);
   endtask
 
+  // Events in chosen tracker entries. With conn_ready low and the connect queue full, enqueues wait in their
+  // entries, which fill from entry 0 in the order of entry.
+  task automatic place_entry(int kind, int d, int c);
+    case (kind)
+      0: begin
+        enqueue(d);
+        wait_host_drained(100);
+      end
+      1: begin
+        send_ack(c, 0);
+        wait_events_drained(100);
+      end
+      default: begin
+        send_error(c, 1'b0, 8'h30, 0);
+        wait_events_drained(100);
+      end
+    endcase
+    wait_cycles(6);
+  endtask
+
+  // four connect requests fill the port register and the queue
+  task automatic stall_connect_queue(int first);
+    conn_ready_percent = 0;
+    for (int d = first; d < first + 4; d++) begin
+      enqueue(d);
+      wait_host_drained(100);
+      wait_cycles(20);
+    end
+  endtask
+
+  // Entry 4 holds an enqueue to the connected destination 330 and entry 31 a fatal error of its context, which
+  // must wait for the enqueue, so that the descriptor leaves on TX before the teardown. Entries 28 to 30 hold
+  // acknowledgments of 331 to 333 behind their enqueues in entries 5 to 7, so that they have known
+  // destinations when the error resolves.
+  task automatic teardown_behind_full_tracker();
+    int connected;
+    int acknowledged [3];
+    int filler;
+
+    remote_policy[330] = REMOTE_ACK;
+    enqueue(330);
+    for (int d = 331; d < 334; d++) begin
+      remote_policy[d] = REMOTE_IGNORE;
+      enqueue(d);
+    end
+    wait_host_drained(200);
+    wait_connected_context(330, connected);
+    for (int k = 0; k < 3; k++) begin
+      wait_connected_context(331 + k, acknowledged[k]);
+    end
+    wait_cycles(200);
+    if (model.destination_state[330] != DEST_CONNECTED || model.destination_output[330].size() != 0) begin
+      fail("destination 330 not connected and drained before the tracker fills");
+    end
+
+    stall_connect_queue(336);
+    filler = 340;
+    for (int entry = 0; entry < 32; entry++) begin
+      case (entry)
+        4: place_entry(0, 330, 0);
+        5, 6, 7: place_entry(0, 326 + entry, 0);
+        28, 29, 30: place_entry(1, 0, acknowledged[entry - 28]);
+        31: place_entry(3, 0, connected);
+        default: begin
+          place_entry(0, filler, 0);
+          filler++;
+        end
+      endcase
+    end
+    wait_cycles(40);
+    if (model.destination_output[330].size() != 1) begin
+      fail("teardown of destination 330 ahead of the enqueue in entry 4");
+    end
+    conn_ready_percent = 100;
+    wait_idle(3000);
+  endtask
+
   // stalled streams (R14) and the intake limits
   task automatic run_stall();
     int     c;
@@ -2094,6 +2171,8 @@ module eru_tb;
     wait_events_drained(100);
     tx_ready_percent = 100;
     wait_idle(3000);
+
+    teardown_behind_full_tracker();
     check_counters();
   endtask
 
