@@ -2029,6 +2029,10 @@ module eru_tb;
         send_ack(c, 0);
         wait_events_drained(100);
       end
+      2: begin
+        send_error(c, 1'b1, 8'h31, 0);
+        wait_events_drained(100);
+      end
       default: begin
         send_error(c, 1'b0, 8'h30, 0);
         wait_events_drained(100);
@@ -2050,14 +2054,24 @@ module eru_tb;
   // Entry 4 holds an enqueue to the connected destination 330 and entry 31 a fatal error of its context, which
   // must wait for the enqueue, so that the descriptor leaves on TX before the teardown. Entries 28 to 30 hold
   // acknowledgments of 331 to 333 behind their enqueues in entries 5 to 7, so that they have known
-  // destinations when the error resolves.
-  task automatic teardown_behind_full_tracker();
+  // destinations when the error resolves. In a second fill, entry 13 holds a retryable error of the connecting
+  // context of 334 and entry 27 an acknowledgment with the generation that the error replaces. The
+  // acknowledgment must wait for the error's reconnect and is then late and dropped. The second pair needs a
+  // fill of its own, since an event with an unknown destination holds back every later one. Last, entry 3
+  // first holds the flush of 335 while cpl_ready is low, which ends after entry 9 has taken an enqueue to the
+  // connected destination 401. A fatal error of 401's context then takes entry 3 and must wait for entry 9,
+  // although its entry number is lower.
+  task automatic full_tracker_order();
     int connected;
+    int connecting;
+    int flushed;
+    bit [7:0] generation;
     int acknowledged [3];
     int filler;
 
     remote_policy[330] = REMOTE_ACK;
     enqueue(330);
+    remote_policy[335] = REMOTE_IGNORE;
     for (int d = 331; d < 334; d++) begin
       remote_policy[d] = REMOTE_IGNORE;
       enqueue(d);
@@ -2089,6 +2103,61 @@ module eru_tb;
     wait_cycles(40);
     if (model.destination_output[330].size() != 1) begin
       fail("teardown of destination 330 ahead of the enqueue in entry 4");
+    end
+    conn_ready_percent = 100;
+    wait_idle(3000);
+
+    remote_policy[334] = REMOTE_IGNORE;
+    enqueue(334);
+    wait_connected_context(334, connecting);
+    generation = model.generation(connecting);
+    wait_cycles(100);
+    stall_connect_queue(370);
+    filler = 374;
+    for (int entry = 0; entry < 28; entry++) begin
+      case (entry)
+        13: place_entry(2, 0, connecting);
+        27: begin
+          send_event(make_event(4'h1, connecting, generation, 1'b0, 8'h00, 24'h334), 334, 0);
+          wait_events_drained(100);
+          wait_cycles(6);
+        end
+        default: begin
+          place_entry(0, filler, 0);
+          filler++;
+        end
+      endcase
+    end
+    wait_cycles(40);
+    remote_policy[334] = REMOTE_ACK;
+    conn_ready_percent = 100;
+    wait_idle(3000);
+
+    enqueue(335);
+    remote_policy[401] = REMOTE_ACK;
+    enqueue(401);
+    wait_connected_context(335, flushed);
+    wait_connected_context(401, connected);
+    wait_cycles(200);
+    stall_connect_queue(402);
+    cpl_ready_percent = 0;
+    filler = 406;
+    for (int entry = 0; entry < 10; entry++) begin
+      case (entry)
+        3: place_entry(3, 0, flushed);
+        9: place_entry(0, 401, 0);
+        default: begin
+          place_entry(0, filler, 0);
+          filler++;
+        end
+      endcase
+    end
+    cpl_ready_percent = 100;
+    wait_cycles(40);
+    place_entry(3, 0, connected);
+    wait_cycles(20);
+    if (model.destination_output[401].size() != 1) begin
+      fail("teardown of destination 401 ahead of the enqueue in entry 9");
     end
     conn_ready_percent = 100;
     wait_idle(3000);
@@ -2172,7 +2241,7 @@ module eru_tb;
     tx_ready_percent = 100;
     wait_idle(3000);
 
-    teardown_behind_full_tracker();
+    full_tracker_order();
     check_counters();
   endtask
 
