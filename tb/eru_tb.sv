@@ -2564,18 +2564,23 @@ module eru_tb;
     model.configure(registers.prescale, registers.timeout, registers.max_retry, status[3:2]);
   endtask
 
-  // A write in the first pclk cycle after release ends well before the core's alive level can rise (64 core
-  // cycles after release, then the synchronizer), so it must be refused.
+  // The core's alive level rises 64 core cycles after release and then crosses two pclk stages, so a write
+  // that ends before then must be refused. The first write starts in the first pclk cycle after release and
+  // the second right behind it, ending about 70 core cycles after release.
   task automatic first_write_after_core_reset();
     bit [31:0] value;
     bit        error;
     bit        done;
-    apb_access(1'b1, ADDR_PRESCALE, {16'd0, registers.prescale}, value, error, done);
-    if (!done) begin
-      fail("configuration write right after a core reset never completes");
-    end else if (!error && now < core_release_edge + 64) begin
-      fail($sformatf("configuration write ends without pslverr %0d core cycles after the core reset",
-                     now - core_release_edge));
+    longint    alive_seen;
+    alive_seen = core_release_edge + 64 + longint'($floor(20.0 / period_ns));
+    for (int write = 0; write < 2; write++) begin
+      apb_access(1'b1, ADDR_PRESCALE, {16'd0, registers.prescale}, value, error, done);
+      if (!done) begin
+        fail("configuration write right after a core reset never completes");
+      end else if (!error && now < alive_seen) begin
+        fail($sformatf("configuration write ends without pslverr %0d core cycles after the core reset",
+                       now - core_release_edge));
+      end
     end
   endtask
 
