@@ -3952,7 +3952,8 @@ module eru_tb;
     apb_penable = 1'b0;
   endtask
 
-  // an enqueue to a connected destination crosses every group on its way to TX
+  // An enqueue to a connected destination crosses every group on its way to TX. Every group takes one edge
+  // per capture pulse, so the descriptor must reach TX in as many pulses as the functional mode takes cycles.
   task automatic capture_enqueue(int d);
     bit        pulse;
     bit        accepted;
@@ -3995,6 +3996,9 @@ module eru_tb;
       fail("host enqueue not accepted in capture mode");
     end else if (!delivered) begin
       fail("descriptor enqueued in capture mode never leaves on TX");
+    end else if (cycle - accepted_edge != 4 * LATENCY_TRANSMIT_CONNECTED) begin
+      fail($sformatf("capture mode: enqueue to TX in %0d test-clock cycles, expected %0d capture pulses of four",
+                     cycle - accepted_edge, LATENCY_TRANSMIT_CONNECTED));
     end
   endtask
 
