@@ -3242,6 +3242,45 @@ module eru_tb;
     clear_irq();
   endtask
 
+  // An injection flips one word, even when more writes to its macro follow within a few cycles. Acknowledgments
+  // of the connecting contexts in bank 0 write that bank every other cycle. The burst starts one cycle later in
+  // each of four rounds, so that the writes behind the used one meet every phase of the arming in the core.
+  task automatic injection_used_once(int first_dest);
+    int c [8];
+    int d;
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        d = first_dest + 8 * round + k;
+        remote_policy[d] = REMOTE_IGNORE;
+        enqueue(d);
+      end
+      for (int k = 0; k < 8; k++) begin
+        wait_connected_context(first_dest + 8 * round + k, c[k]);
+      end
+      wait_cycles(20);
+      arm_injection(0, 13, 0, 1'b0);
+      wait_cycles(round);
+      for (int k = 0; k < 8; k++) begin
+        if (c[k] % 2 == 0) begin
+          send_ack(c[k], 0);
+        end
+      end
+      wait_events_drained(100);
+      wait_cycles(40);
+      expect_injection_used(0);
+
+      // each context read back by its teardown
+      for (int k = 0; k < 8; k++) begin
+        send_error(c[k], 1'b0, 8'h4C, 0);
+      end
+      wait_idle(2000);
+      model.count[COUNT_CORRECTED]++;
+      check_one_counter(COUNT_CORRECTED);
+      check_one_counter(COUNT_UNCORRECTABLE);
+      clear_irq();
+    end
+  endtask
+
   // A second arming write before any write to the first macro replaces the injection. The first macro, in the
   // other context bank, is then written clean and leaves the arm bit set, and the second one takes the flip.
   task automatic injection_rearmed(int first_macro, int second_macro, int d);
@@ -3452,6 +3491,8 @@ module eru_tb;
     // an armed injection cancelled, and one moved to another macro before its use
     injection_cancelled(2, 300);
     injection_rearmed(1, 3, 310);
+    check_counters();
+    injection_used_once(460);
     check_counters();
 
     // next pointers met by a walk and by a free-list pop, and a new ERRINJ write crossing an injection's use
