@@ -1983,6 +1983,50 @@ module eru_tb;
     end
     wait_idle(3000);
     check_counters();
+    return_queue_full();
+    check_counters();
+  endtask
+
+  // Forty short chains, each a drain of one descriptor, follow a flush of 300 descriptors. Their returns wait
+  // behind the flush's walk, so the walker must hold back new chains while the return queue is full. A return
+  // lost to an overflow would leave the free list short, which a full store then shows.
+  task automatic return_queue_full();
+    int c;
+    int c2;
+    int c3;
+    remote_policy[150] = REMOTE_IGNORE;
+    remote_policy[151] = REMOTE_IGNORE;
+    remote_policy[152] = REMOTE_IGNORE;
+    for (int k = 0; k < 8; k++) begin
+      enqueue(150);
+      enqueue(151);
+    end
+    for (int k = 0; k < 300; k++) enqueue(152);
+    wait_host_drained(3000);
+    wait_connected_context(150, c);
+    wait_connected_context(151, c2);
+    wait_connected_context(152, c3);
+    wait_cycles(200);
+    send_error(c, 1'b0, 8'h50, 0);
+    send_error(c2, 1'b0, 8'h51, 0);
+    send_error(c3, 1'b0, 8'h52, 0);
+    wait_cycles(30);
+    for (int d = 161; d < 201; d++) begin
+      remote_policy[d] = REMOTE_ACK;
+      enqueue(d);
+    end
+    wait_idle(4000);
+
+    // the whole store, then flushed
+    remote_policy[210] = REMOTE_IGNORE;
+    for (int k = 0; k < DESCRIPTORS; k++) enqueue(210);
+    wait_host_drained(4000);
+    wait_connected_context(210, c);
+    if (model.held != DESCRIPTORS) begin
+      fail($sformatf("store holds %0d descriptors after the return queue filled", model.held));
+    end
+    send_error(c, 1'b0, 8'h5A, 0);
+    wait_idle(4000);
   endtask
 
   // A walk that must wait for its link write. From the fresh free list, alternate enqueues give destination
