@@ -2104,12 +2104,16 @@ module eru_tb;
   // fill of its own, since an event with an unknown destination holds back every later one. Last, entry 3
   // first holds the flush of 335 while cpl_ready is low, which ends after entry 9 has taken an enqueue to the
   // connected destination 401. A fatal error of 401's context then takes entry 3 and must wait for entry 9,
-  // although its entry number is lower.
+  // although its entry number is lower. Last, with MAX_RETRY at 0, entry 16 holds a retryable error of the
+  // connecting 420, which tears it down, and entry 25 an acknowledgment of the connecting 421. Once the error
+  // resolves to 420, the drain of 421 must no longer wait for it, so it leaves on TX while the flush of 420
+  // is held by cpl_ready.
   task automatic full_tracker_order();
     int connected;
     int connecting;
     int flushed;
     bit [7:0] generation;
+    longint start;
     int acknowledged [3];
     int filler;
 
@@ -2205,6 +2209,37 @@ module eru_tb;
     end
     conn_ready_percent = 100;
     wait_idle(3000);
+
+    configure(99, 1000, 0);
+    remote_policy[420] = REMOTE_IGNORE;
+    remote_policy[421] = REMOTE_IGNORE;
+    for (int k = 0; k < 4; k++) enqueue(420);
+    enqueue(421);
+    wait_connected_context(420, flushed);
+    wait_connected_context(421, connecting);
+    wait_cycles(100);
+    stall_connect_queue(422);
+    filler = 426;
+    for (int entry = 0; entry < 26; entry++) begin
+      case (entry)
+        16: place_entry(2, 0, flushed);
+        25: place_entry(1, 0, connecting);
+        default: begin
+          place_entry(0, filler, 0);
+          filler++;
+        end
+      endcase
+    end
+    cpl_ready_percent = 0;
+    conn_ready_percent = 100;
+    start = now;
+    while (model.destination_output[421].size() > 0 && now < start + 400) @(posedge clk);
+    if (model.destination_output[421].size() > 0) begin
+      fail("drain in entry 25 held behind the flush of another destination in entry 16");
+    end
+    cpl_ready_percent = 100;
+    wait_idle(3000);
+    configure(99, 1000, 3);
   endtask
 
   // stalled streams (R14) and the intake limits
