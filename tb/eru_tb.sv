@@ -2095,10 +2095,10 @@ module eru_tb;
     end
   endtask
 
-  // Entry 4 holds an enqueue to the connected destination 330 and entry 31 a fatal error of its context, which
-  // must wait for the enqueue, so that the descriptor leaves on TX before the teardown. Entries 28 to 30 hold
-  // acknowledgments of 331 to 333 behind their enqueues in entries 5 to 7, so that they have known
-  // destinations when the error resolves. In a second fill, entry 13 holds a retryable error of the connecting
+  // Entry 4 holds the teardown of the connecting 330, whose flush waits for cpl_ready, and entry 31 an enqueue
+  // to 330, which must wait for the flush and only then connect. Entries 28 and 29 hold acknowledgments of 331
+  // and 332 behind their enqueues in entries 5 and 6, and entry 30 a retryable error of 333, whose resolve
+  // must clear only entry 31's dependency on entry 30. In a second fill, entry 13 holds a retryable error of the connecting
   // context of 334 and entry 27 an acknowledgment with the generation that the error replaces. The
   // acknowledgment must wait for the error's reconnect and is then late and dropped. The second pair needs a
   // fill of its own, since an event with an unknown destination holds back every later one. Last, entry 3
@@ -2114,45 +2114,54 @@ module eru_tb;
     int flushed;
     bit [7:0] generation;
     longint start;
-    int acknowledged [3];
+    int torn_down;
+    int reconnected;
+    int acknowledged [2];
     int filler;
 
-    remote_policy[330] = REMOTE_ACK;
-    enqueue(330);
     remote_policy[335] = REMOTE_IGNORE;
-    for (int d = 331; d < 334; d++) begin
+    for (int d = 330; d < 334; d++) begin
       remote_policy[d] = REMOTE_IGNORE;
       enqueue(d);
     end
+    enqueue(330);
+    enqueue(330);
     wait_host_drained(200);
-    wait_connected_context(330, connected);
-    for (int k = 0; k < 3; k++) begin
+    wait_connected_context(330, torn_down);
+    for (int k = 0; k < 2; k++) begin
       wait_connected_context(331 + k, acknowledged[k]);
     end
+    wait_connected_context(333, reconnected);
     wait_cycles(200);
-    if (model.destination_state[330] != DEST_CONNECTED || model.destination_output[330].size() != 0) begin
-      fail("destination 330 not connected and drained before the tracker fills");
-    end
 
     stall_connect_queue(336);
     filler = 340;
     for (int entry = 0; entry < 32; entry++) begin
       case (entry)
-        4: place_entry(0, 330, 0);
-        5, 6, 7: place_entry(0, 326 + entry, 0);
-        28, 29, 30: place_entry(1, 0, acknowledged[entry - 28]);
-        31: place_entry(3, 0, connected);
+        4: begin
+          cpl_ready_percent = 0;
+          place_entry(3, 0, torn_down);
+        end
+        5, 6: place_entry(0, 326 + entry, 0);
+        28, 29: place_entry(1, 0, acknowledged[entry - 28]);
+        30: place_entry(2, 0, reconnected);
+        31: place_entry(0, 330, 0);
         default: begin
           place_entry(0, filler, 0);
           filler++;
         end
       endcase
     end
-    wait_cycles(40);
-    if (model.destination_output[330].size() != 1) begin
-      fail("teardown of destination 330 ahead of the enqueue in entry 4");
-    end
+    wait_cycles(20);
+    generation = last_connect_generation[330];
+    remote_policy[333] = REMOTE_ACK;
     conn_ready_percent = 100;
+    wait_cycles(200);
+    if (last_connect_context[330] != torn_down || last_connect_generation[330] != generation) begin
+      fail("enqueue in entry 31 connected while the flush in entry 4 is held");
+    end
+    remote_policy[330] = REMOTE_ACK;
+    cpl_ready_percent = 100;
     wait_idle(3000);
 
     remote_policy[334] = REMOTE_IGNORE;
