@@ -132,3 +132,20 @@ alive-late-negative:
 	grep -q 'did not time out' $(ALIVE_LATE_DIR)/three_stages/sim.log
 	grep -q 'lost its configuration across the APB reset with the configuration toggle at 1' $(ALIVE_LATE_DIR)/three_stages/sim.log
 	@echo "alive-late: caught the APB alive level three stages late: `grep -m 1 'toggle at 1' $(ALIVE_LATE_DIR)/three_stages/sim.log`"
+
+# Mutant cases: each bench check added for a sign-off mutant that once survived must fail on a copy of the
+# RTL with that mutant. The copy runs without the RTL's assertions, as sign-off's mutated netlist does.
+.PHONY: mutant-cases
+
+MUTANT_DIR := $(TESTS_DIR)/mutants
+MUTANT_CASES := return-credit entry-31-destination errinj-wait group-2-gate alive-delay entry-27-context \
+    entry-3-destination entry-25-resolve
+
+mutant-cases:
+	for name in $(MUTANT_CASES); do \
+	    run=`python3 tests/mutants/make_case.py $$name $(MUTANT_DIR)/$$name` || exit 1; \
+	    if $(call SIM_RUN,$(MUTANT_DIR)/$$name/files.f,eru_tb,$(SIM_NO_ASSERTIONS) +test=$$run) \
+	        > $(MUTANT_DIR)/$$name/sim.log 2>&1; then echo "mutant-cases: $$name passed the $$run run"; exit 1; fi; \
+	    grep -q '^BENCH FAIL' $(MUTANT_DIR)/$$name/sim.log || { tail -n 5 $(MUTANT_DIR)/$$name/sim.log; exit 1; }; \
+	    echo "mutant-cases: $$name caught in $$run: `grep -m 1 '^ERROR' $(MUTANT_DIR)/$$name/sim.log`"; \
+	done
