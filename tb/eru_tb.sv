@@ -2061,8 +2061,9 @@ module eru_tb;
     wait_idle(3000);
   endtask
 
-  // Events in chosen tracker entries. With conn_ready low and the connect queue full, enqueues wait in their
-  // entries, which fill from entry 0 in the order of entry.
+  // Events in chosen tracker entries. With conn_ready low and the connect queue full, enqueues and retryable
+  // errors wait in their entries, which fill from entry 0 in the order of entry. The kinds are 0 an enqueue to
+  // d, 1 an acknowledgment of c, 2 a retryable error of c and 3 a fatal error of c.
   task automatic place_entry(int kind, int d, int c);
     case (kind)
       0: begin
@@ -2095,19 +2096,19 @@ module eru_tb;
     end
   endtask
 
-  // Entry 4 holds the teardown of the connecting 330, whose flush waits for cpl_ready, and entry 31 an enqueue
-  // to 330, which must wait for the flush and only then connect. Entries 28 and 29 hold acknowledgments of 331
-  // and 332 behind their enqueues in entries 5 and 6, and entry 30 a retryable error of 333, whose resolve
-  // must clear only entry 31's dependency on entry 30. In a second fill, entry 13 holds a retryable error of the connecting
-  // context of 334 and entry 27 an acknowledgment with the generation that the error replaces. The
-  // acknowledgment must wait for the error's reconnect and is then late and dropped. The second pair needs a
-  // fill of its own, since an event with an unknown destination holds back every later one. Last, entry 3
-  // first holds the flush of 335 while cpl_ready is low, which ends after entry 9 has taken an enqueue to the
-  // connected destination 401. A fatal error of 401's context then takes entry 3 and must wait for entry 9,
-  // although its entry number is lower. Last, with MAX_RETRY at 0, entry 16 holds a retryable error of the
-  // connecting 420, which tears it down, and entry 25 an acknowledgment of the connecting 421. Once the error
-  // resolves to 420, the drain of 421 must no longer wait for it, so it leaves on TX while the flush of 420
-  // is held by cpl_ready.
+  // Four fills of the tracker, each with dependent events in chosen entries:
+  // 1. Entry 4 holds the teardown of the connecting 330, whose flush waits for cpl_ready, and entry 31 an
+  //    enqueue to 330, which must not connect before the flush ends. Acknowledgments of 331 and 332 in
+  //    entries 28 and 29 wait behind their enqueues in entries 5 and 6. The retryable error of 333 in entry
+  //    30 resolves once conn_ready rises, which must clear only entry 31's dependency on entry 30.
+  // 2. Entry 13 holds a retryable error of the connecting 334 and entry 27 an acknowledgment with the
+  //    generation that the error replaces, which must wait for the reconnect and is then dropped as late.
+  // 3. Entry 3 holds the flush of 335 until entry 9 has taken an enqueue to the connected 401. A fatal error
+  //    of 401's context then takes entry 3 and must wait for entry 9, although its number is lower.
+  // 4. With MAX_RETRY at 0, entry 16 holds a retryable error of the connecting 420, which tears it down, and
+  //    entry 25 an acknowledgment of 421. Once the error resolves to 420, the drain of 421 must leave on TX
+  //    while the flush of 420 is held by cpl_ready.
+  // Each pair needs a fill of its own, since an event with an unknown destination holds back every later one.
   task automatic full_tracker_order();
     int connected;
     int connecting;
@@ -2134,6 +2135,7 @@ module eru_tb;
     wait_connected_context(333, reconnected);
     wait_cycles(200);
 
+    // teardown in entry 4, enqueue in entry 31
     stall_connect_queue(336);
     filler = 340;
     for (int entry = 0; entry < 32; entry++) begin
@@ -2164,6 +2166,7 @@ module eru_tb;
     cpl_ready_percent = 100;
     wait_idle(3000);
 
+    // error in entry 13, late acknowledgment in entry 27
     remote_policy[334] = REMOTE_IGNORE;
     enqueue(334);
     wait_connected_context(334, connecting);
@@ -2190,6 +2193,7 @@ module eru_tb;
     conn_ready_percent = 100;
     wait_idle(3000);
 
+    // enqueue in entry 9, fatal error in entry 3
     enqueue(335);
     remote_policy[401] = REMOTE_ACK;
     enqueue(401);
@@ -2219,6 +2223,7 @@ module eru_tb;
     conn_ready_percent = 100;
     wait_idle(3000);
 
+    // error in entry 16, drain in entry 25
     configure(99, 1000, 0);
     remote_policy[420] = REMOTE_IGNORE;
     remote_policy[421] = REMOTE_IGNORE;
