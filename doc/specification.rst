@@ -1273,10 +1273,13 @@ and each figure given here names the run that made it.
      - R1, R15, C1, C2, M1 to M4, B1
    * - ``late_ack``
      - Late acknowledgments to a torn-down context during a 300-descriptor flush, while other destinations
-       connect
+       connect, then 40 one-descriptor drains behind another 300-descriptor flush, whose returns fill the
+       return queue, and a refill and flush of the whole store
      - R11
    * - ``stall``
-     - ``tx_ready`` low during a flush and ``cpl_ready`` low during a drain, stalls in the middle of a chain
+     - ``tx_ready`` low during a flush and ``cpl_ready`` low during a drain, stalls in the middle of a chain,
+       then four fills of the tracker with ``conn_ready`` low, each placing two dependent events in chosen
+       entries (see Surviving mutants)
      - R14
    * - ``sweeper``
      - PRESCALE at 3, short timeouts that must fire on time while arms arrive, full timeout queue, pass-length
@@ -1291,7 +1294,8 @@ and each figure given here names the run that made it.
        writes, an access on every port in the first cycle after release (host and transport valid from the
        cycle in which ``rst_n`` rises, outputs ready), a COUNT read across the reset, an old acknowledgment
        after the reset, a one-cycle pulse and a half-cycle pulse with no clock edge, pass-through beats
-       throughout, then the core-ready time over 20 releases of an idle block (see Initialization)
+       throughout, a configuration write ending about 70 cycles after each release, which must be refused,
+       then the core-ready time over 20 releases of an idle block (see Initialization)
      - R4, R7, C4, D4
    * - ``apb_reset``
      - ``presetn`` alone during traffic, after odd and even numbers of configuration writes, release swept
@@ -1302,12 +1306,13 @@ and each figure given here names the run that made it.
    * - ``secded``
      - Single and double errors in each of the eight 256x64 macros through ERRINJ, walk replay on a corrected
        pointer, a double error in a next pointer that the walk reads, single and double errors in a free-list
-       link that a pop reads, interrupt causes and counters, and a new ERRINJ write swept across the use of an
-       armed injection, each outcome checked against the interface
+       link that a pop reads, interrupt causes and counters, a new ERRINJ write swept across the use of an
+       armed injection, and writes to the armed macro every other cycle behind its use, each outcome checked
+       against the interface
      -
    * - ``registers``
      - Reset values, read-only and unmapped addresses, the ``apb_pslverr`` cases, IRQ_STATUS set against clear,
-       every counter
+       every counter, and an enqueue in capture mode, which must reach TX in 15 capture pulses
      -
    * - ``random``
      - Random traffic on 64 destinations with random acknowledgments, retryable and fatal errors, random
@@ -1560,6 +1565,9 @@ Other checks
 - ``make alive-late`` runs the ``apb_reset`` run on a copy of the RTL whose synchronizer of the APB alive level
   in the core has one stage more, as when it resolves a cycle late, and must pass. With three stages more,
   alive falls behind the configuration toggle, and ``make alive-late-negative`` must see the run fail.
+- ``make mutant-cases`` builds a copy of the RTL with each of the eight mutants under Surviving mutants that
+  a new check catches, runs that check's bench run on it without the RTL's assertions, as sign-off runs its
+  mutated netlist, and must see the run fail.
 - The project's own scripts check skew within each shift group (the ``pclk`` flops in group 3), utilization,
   SLVT share, pin sides, macro orientation, channel widths, chains, routing layers and the shift workload's
   IR drop.
@@ -1570,8 +1578,61 @@ Surviving mutants
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. On the RTL of
 commit 23b96e7 the bench caught 27 and 17 of them. New checks then caught three more (a burst that fills the
 arm queue, a long flush held in a later tracker entry, and an ERRINJ write without the arm bit after an APB
-reset). The three that survive on the frozen RTL change no value at the ports, so no test can catch them
-(line numbers of the frozen RTL):
+reset).
+
+Further draws with seeds 1 and 2 (runs mutants-seed-1 and mutants-seed-2) left 5 and 9 of the 30 mutants
+over all modules alive. Eight of them change what the ports show, and a new check catches each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Draw, number
+     - Mutant and its effect
+     - Check (run)
+   * - seed 1, 3
+     - ``return_credit[1]`` inverted in the flush engine. The walker starts chains beyond the eight slots of
+       the return queue, which overflows and corrupts the free list.
+     - 40 one-descriptor drains behind a 300-descriptor flush, then the whole store refilled and flushed
+       (``late_ack``)
+   * - seed 1, 19
+     - Entry 31 drops its dependency on entry 4 whenever another entry resolves to a destination other than
+       entry 31's, so an enqueue can overtake an older teardown of its destination.
+     - An enqueue in entry 31 must not connect while the teardown's flush in entry 4 is held, when a retryable
+       error in entry 30 resolves (``stall``)
+   * - seed 2, 4
+     - The ERRINJ wait counter runs on after a write, and its periodic loads re-arm a unit right after the
+       injection's use, so a second word is flipped.
+     - Writes to the armed macro every other cycle behind its use, one corrected error (``secded``)
+   * - seed 2, 9
+     - Group 2's gate enable inverted in the test modes. In capture, the context pipeline, sweeper and chain
+       manager take three edges per frame in place of one.
+     - An enqueue in capture mode must reach TX in 15 pulses, the functional latency (``registers``)
+   * - seed 2, 14
+     - ``alive_delay[5]`` stuck at 1, so the core's alive level rises 32 cycles after release in place of 64.
+     - A configuration write ending about 70 core cycles after release must end with ``apb_pslverr``
+       (``core_reset``, ``registers``, ``secded``)
+   * - seed 2, 20
+     - Entry 27's context dependency on entry 13 inverted, so an acknowledgment can overtake an older error of
+       its context.
+     - A late acknowledgment in entry 27 behind a retryable error of its context in entry 13 (``stall``)
+   * - seed 2, 23
+     - Entry 3's destination dependency on entry 9 inverted, so a teardown can overtake an older enqueue.
+     - A fatal error that takes entry 3 after entry 9 holds an enqueue to its destination (``stall``)
+   * - seed 2, 27
+     - Entry 25 keeps its dependency on entry 16 after entry 16 resolves to another destination, so a drain
+       waits behind another destination's flush.
+     - A drain in entry 25 must leave on TX while the flush of entry 16 is held by ``cpl_ready`` (``stall``)
+
+The tracker cases hold ``conn_ready`` low with the connect queue full. Enqueues and retryable errors then wait
+in their entries, which fill from entry 0 in the order of entry, so the bench can place an event in a chosen
+entry. ``make mutant-cases`` shows each check failing on a copy of the RTL with its mutant, and the reruns of
+both draws show it on the mutated netlists (runs mutants-seed-1-b and mutants-seed-2-b).
+
+The survivors below change no value at the ports, so no test can catch them, except the last, which changes
+only a few cycles of timing that no requirement bounds (line numbers of the frozen RTL). The arguments are
+written from the RTL and are not proofs. The check's configuration can set aside a whole module with a reason
+(``mutants.keep``), which fits none of these single mutants, so nothing is set aside.
 
 .. list-table::
    :header-rows: 1
@@ -1587,6 +1648,36 @@ reset). The three that survive on the frozen RTL change no value at the ports, s
    * - ``eru_flush.sv`` line 280, ``walk_head[1]`` stuck at 1 in the halted branch
      - ``walk_head`` changes only while the engine is halted, which lasts until a core reset. Every tag that
        could carry it is invalid then, and a reset rewrites ``walk_head`` before a valid tag reads it.
+   * - ``eru_tracker.sv`` line 552, ``resolve_drop`` stuck at 0 in the write enable of entry 1's
+       ``dest_key`` and ``entry_action`` (seed 1, 21)
+     - A dropped event in entry 1 takes the resolve's destination and chain kind. Only events other than
+       enqueues are resolved, and their destination stays unknown until a resolve that is not dropped, while
+       the drop clears ``dest_valid``. The key is read only where the entry's destination is known or valid,
+       or where the entry is ready, which a finished entry never is, and the next allocation writes it first.
+       The chain kind is read only at the issue of a resolved event, whose own resolve wrote it, and never for
+       an enqueue.
+   * - ``eru_flush.sv`` line 429, no reset of ``fix_valid`` (seed 1, 22)
+     - ``fix_valid`` then follows ``check_valid``, which the reset clears at its first edge, so the two
+       versions differ only up to the second edge. The synchronizer holds a core reset for at least two
+       edges, and at the second one every register that ``fix_valid`` drives is held in reset. The buffer
+       word that it may write is rewritten before any read.
+   * - ``eru_chain.sv`` line 648, ``free_count != '0`` stuck at 1 in ``free_available`` (seed 2, 2)
+     - With the free list empty, the other terms are false. The pop that empties it clears
+       ``free_next_known``, a prefetch starts only with two or more slots free and no pop follows while it is
+       in flight (an assertion of the chain manager), and a push sets ``free_next_known`` only as it refills
+       the count.
+   * - ``eru_sync.sv`` line 26, last stage of the third interrupt-cause synchronizer inverted (seed 2, 12)
+     - Its only reader is the edge detector on the APB side, which compares it with its own value a cycle
+       earlier, so every edge stays in place. The synchronizer has no reset, and edges are ignored until the
+       core is alive.
+   * - ``eru_tracker.sv`` line 300, bit 0 of the issue phase stuck at 0 (seed 2, 19)
+     - Only ready entries are picked, and a ready entry waits in ``PHASE_WAIT`` (0) or ``PHASE_DEST_WAIT``
+       (2), both with bit 0 clear.
+   * - ``eru_tracker.sv`` line 315, entry 17 never claims the candidate when picked (seed 1, 30)
+     - Entry 17 keeps the enqueue's context field (0) as its key for the three cycles until its context key
+       is released. An event on the claimed context in those cycles can only be a late response, dropped
+       whether it reads the context before or after the claim's write-back. An event on context 0 waits up to
+       three cycles longer. Only that timing shows at the ports.
 
 RTL freeze
 ==========
