@@ -59,3 +59,10 @@ ir-solver-4,2026-12-21,7917c7d,shift IR,,,,,,,,before: layout tool's solver; wor
 ir-solver-5,2026-12-21,7e35b77,own IR solve of the release-1 storm,,,,,,,,flow/ir_solve.tcl within 0.43 mV of sign-off at every pin
 ir-solver-6,2026-12-21,7e35b77,shift IR,,,,,,,,after: OpenROAD's solver; worst 3.88 mV 0.554% (planned VSS); 0.693% at 1.25x; negative catches four damaged inputs
 ir-solver-7,2026-12-21,7e35b77,own IR solve with a bad power table,,,,,,,,ir_solve.tcl stops on an instance the layout lacks
+mutants-seed-1,2026-12-21,c0d09d5,sign-off mutants seed 1,,,,,,,,FAIL all 25/30 83.3%; control 20/20; survivors 3 19 21 22 30
+mutants-seed-2,2026-12-21,c0d09d5,sign-off mutants seed 2,,,,,,,,FAIL all 21/30 70.0%; control 100%; survivors 2 4 9 12 14 19 20 23 27
+mutants-seed-1-a,2026-12-21,3125189,sign-off mutants seed 1,,,,,,,,FAIL all 25/30 83.3%; survivor 19 passes the first tracker case
+mutants-seed-1-b,2026-12-21,f71bbd4,sign-off mutants seed 1,,,,,,,,PASS all 27/30 90.0%; control 20/20; survivors 21 22 30
+mutants-seed-2-b,2026-12-21,dc368b9,sign-off mutants seed 2,,,,,,,,PASS all 27/30 90.0%; control 100%; survivors 2 12 19
+mutant-cases-1,2026-12-21,dc368b9,make mutant-cases,,,,,,,,8 of 8 copies with a mutant fail their bench run
+bench-mutants-1,2026-12-21,db02499,sign-off bench and coverage,,,,,,,,bench 16 of 16; coverage 98.763/99.695%; 231381 cycles in 5.2 s
