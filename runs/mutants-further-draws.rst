@@ -3,8 +3,8 @@ Mutants of the further sign-off draws
 =======================================
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and ``--seed N`` draws
-others. On release 1.1 (the bench and RTL of commit c0d09d5) the default draw passed, but two further draws failed the bar of 85%
-over all modules. Both control draws passed.
+others. On release 1.1 (the bench and RTL of commit c0d09d5) the default draw passed, but two further draws
+failed the bar of 85% over all modules. Both control draws passed.
 
 .. list-table::
    :header-rows: 1
@@ -26,14 +26,14 @@ over all modules. Both control draws passed.
 Cause
 =====
 
-We read each survivor in the RTL and in the mutated netlist of its draw, where the gate that the check changes
+Each survivor was read in the RTL and in the mutated netlist of its draw, where the gate that the check changes
 names the entry or bit. Eight of the fourteen change what the ports show, and the bench missed them for three
 reasons.
 
-- Five tracker mutants touch one dependency bit between two given entries. The bench never had dependent
+- Four tracker mutants touch one dependency bit between two given entries. The bench never had dependent
   events in those entries at the moment that matters, and the random runs rarely put them there.
 - The return queue of walked chains overflows only when more than eight short chains end behind a long flush.
-  The ``late_ack`` run reached five pending returns on the RTL, and eight in the mutant.
+  The ``late_ack`` run reached five pending returns on the RTL, and eight in the mutant (in the simulator).
 - Three mutants change only a timing that no check measured: the core's alive level rising after 32 cycles
   in place of 64, group 2 taking three edges per capture frame in place of one, and an injection unit
   re-armed for a few cycles after its use.
@@ -88,10 +88,10 @@ so nothing is set aside with ``mutants.keep``, which names whole modules anyway.
 Copies of the RTL
 =================
 
-For each survivor we made a copy of the RTL with the mutant, outside the repository, and ran all twelve bench
-runs in the simulator without the RTL's assertions, since sign-off strips them from its netlist. Before the
+For each survivor a copy of the RTL was made with the mutant, outside the repository, and all twelve bench
+runs ran on it in the simulator without the RTL's assertions, since sign-off strips them from its netlist. Before the
 new checks thirteen copies passed every run, as the netlists had. The copy of seed 2, 20 failed ``normal`` on
-the dropped-event count, which the netlist run with the other simulator's random draws had passed, so that
+the dropped-event count, which the netlist run in Verilator, with other random draws, had passed, so that
 survivor was visible but left to chance. ``make mutant-cases`` now keeps the eight copies that a check
 catches (run ``mutant-cases-1``, 5 s)::
 
