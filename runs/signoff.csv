@@ -16,16 +16,16 @@ eru,bench_storm512_end_ns,23822
 eru,bench_storm512_start_ns,22442
 eru,bench_storm64_end_ns,16676
 eru,bench_storm64_start_ns,16109
-eru,cell_area_um2,10424.2
+eru,cell_area_um2,10491.7
 eru,core_area_um2,30733.2
 eru,die_area_um2,30733.2
 eru,excepted_endpoints,444
 eru,exceptions,17
-eru,hold_slack_ns,0.005957
+eru,hold_slack_ns,0.005569
 eru,max_delays_ns,1
 eru,period_ns,1.06667
-eru,power_mw,102.993
-eru,setup_slack_ns,0.096482
+eru,power_mw,103.103
+eru,setup_slack_ns,0.114491
 eru,synth_cells,55990
 eru,timed_endpoints,89874
-eru,wire_length_um,657583
+eru,wire_length_um,658122
