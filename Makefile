@@ -142,7 +142,7 @@ CI_DIR := build/ci
 CI_STEPS := signoff-function place equivalence equivalence-floorplan equivalence-stitched equivalence-stitched-negative \
     signoff-placed check-floorplan check-floorplan-negative pins-negative \
     check-vt check-vt-negative four-state four-state-negative scan-shift scan-shift-negative alive-late \
-    alive-late-negative
+    alive-late-negative mutant-cases
 
 .PHONY: check signoff-function signoff-placed equivalence-floorplan equivalence-stitched equivalence-stitched-negative
 

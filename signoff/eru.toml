@@ -2,9 +2,10 @@
 include = ["signoff/eru.limits.toml", "$bumps", "$storm"]
 design = "design.json"
 
-# Every tool's time-out tripled: the clock and constraint audits of the test modes took up to 43 min here
-# and ran past the 60-minute time-out on a slower host of the same kind (run records, Sign-off time)
-patience = 3
+# Every tool's time-out four times its default, 240 minutes for the audits: the clock and constraint audits
+# of the test modes took up to 82 min here beside other runs and ran past the 60-minute time-out on a slower
+# host of the same kind (run records, Sign-off time)
+patience = 4
 
 # Bump feed points of the power grid, written by flow/pdn.tcl. With
 # -D bumps=flow/eru_power_sources_shifted.toml both arrays are shifted by half a pitch.
