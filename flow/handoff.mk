@@ -248,7 +248,9 @@ HANDOFF_CHECK_STEPS := handoff-check-model handoff-check-model-negative handoff-
     handoff-check-abstract-negative handoff-check-pins handoff-check-pins-negative handoff-check-sdc \
     handoff-check-sdc-negative
 
-handoff-check:
+# The views come first, in this make, so that the steps' own makes find them built; without this
+# prerequisite make -j2 handoff handoff-check wrote the SPEF in two sessions at once
+handoff-check: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_CHECK_DIR); failed=""; \
 	for step in $(HANDOFF_CHECK_STEPS); do \
 	    start=$$(date +%s); \
