@@ -4,7 +4,7 @@
 Usage: ir_sweep.py --runner CMD --db DB --confirm-runner CMD --confirm-db DB --out DIR
                    --workload NAME POWER.tsv SRAM [--workload ...] [--rails VDD VSS] [--procs 8]
                    [--step 5] [--refine 3] [--fine 0.2] [--confirm 20] [--confirm-fine 0.04]
-                   [--supply 0.7] [--limit 2.4] [--macros MACROS.rpt] [--resume]
+                   [--supply 0.7] [--limit 2.4] [--macros MACROS.rpt] [--bar-rounds 3] [--resume]
 
 SRAM is the allowance added to every SRAM macro's power from the table, in mW, or a sign-off
 configuration whose [power] macro_mw gives it per macro.
@@ -115,6 +115,7 @@ def main():
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--limit", type=float, default=2.4)
     parser.add_argument("--macros")
+    parser.add_argument("--bar-rounds", type=int, default=3)
     parser.add_argument("--resume", action="store_true")
     args = parser.parse_args()
     global resume
@@ -339,6 +340,35 @@ def main():
                 wanted.setdefault(key, []).append("close to the worst")
     if wanted:
         confirm("closeconfirmation", wanted)
+
+    # Bar rounds: an unconfirmed place whose layout-tool cell figure lies over its bar (the limit less
+    # the band of the judgement below), or whose SRAM figure ranks within the --confirm worst, is solved
+    # in sign-off's model too, so that the verdict rests on that model's figure there. A new
+    # confirmation can widen the band, so the rounds repeat, at most --bar-rounds times; whatever is
+    # still over its bar after them is judged as before and fails
+    def over_bar():
+        wanted = {}
+        for rail in args.rails:
+            for workload in workloads:
+                entries = [e for e in table.values() if e["rail"] == rail and e["workload"] == workload]
+                checked = [e for e in entries if "confirmed" in e]
+                band = percent(max(0.0, max(cell(e["confirmed"]) - cell(e) for e in checked)))
+                kth = percent(sram(ranked(rail, workload, sram)[min(args.confirm, len(entries)) - 1]))
+                for e in entries:
+                    if "confirmed" in e:
+                        continue
+                    key = (rail, workload, e["dx"], e["dy"])
+                    if percent(cell(e)) > args.limit - band:
+                        wanted.setdefault(key, []).append("cell over its bar")
+                    if percent(sram(e)) > kth:
+                        wanted.setdefault(key, []).append("SRAM over its rank")
+        return wanted
+
+    for index in range(1, args.bar_rounds + 1):
+        wanted = over_bar()
+        if not wanted:
+            break
+        confirm(f"bar{index}", wanted)
 
     # Table of every alignment
     columns = ["rail", "workload", "dx", "dy", "kind", "bumps", "feeds", "cell_mv", "cell_pct", "cell", "cell_x",
