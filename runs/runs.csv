@@ -67,3 +67,10 @@ ir-sweep-3,2026-12-21,59d8314,IR sweep,,,,,,,,release 1.1 storm over every bump 
 ir-sweep-check-2,2026-12-21,59d8314,IR solves,,,,,,,,release 1.1 storm VDD at dx 5.861 every 0.04 um: 2.403% at dy 23.68 after a 0.128 mV step
 ir-sweep-4,2026-12-21,2c329bc,IR sweep,,,,,,,,release 1.1 both workloads: FAIL storm VDD 2.403% at (5.861 23.68); VSS 2.255%; shift 0.585%
 ir-sweep-negative-2,2026-12-21,2c329bc,IR sweep,,,,,,,,release 1.0 storm VDD: failed as it must; worst confirmed 2.514% at (20.581 23.68)
+mutants-seed-1,2026-12-21,c0d09d5,sign-off mutants seed 1,,,,,,,,FAIL all 25/30 83.3%; control 20/20; survivors 3 19 21 22 30
+mutants-seed-2,2026-12-21,c0d09d5,sign-off mutants seed 2,,,,,,,,FAIL all 21/30 70.0%; control 100%; survivors 2 4 9 12 14 19 20 23 27
+mutants-seed-1-a,2026-12-21,3125189,sign-off mutants seed 1,,,,,,,,FAIL all 25/30 83.3%; survivor 19 passes the first tracker case
+mutants-seed-1-b,2026-12-21,f71bbd4,sign-off mutants seed 1,,,,,,,,PASS all 27/30 90.0%; control 20/20; survivors 21 22 30
+mutants-seed-2-b,2026-12-21,dc368b9,sign-off mutants seed 2,,,,,,,,PASS all 27/30 90.0%; control 100%; survivors 2 12 19
+mutant-cases-1,2026-12-21,dc368b9,make mutant-cases,,,,,,,,8 of 8 copies with a mutant fail their bench run
+bench-mutants-1,2026-12-21,db02499,sign-off bench and coverage,,,,,,,,bench 16 of 16; coverage 98.763/99.695%; 231381 cycles in 5.2 s

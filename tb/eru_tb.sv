@@ -1983,6 +1983,50 @@ module eru_tb;
     end
     wait_idle(3000);
     check_counters();
+    return_queue_full();
+    check_counters();
+  endtask
+
+  // Forty short chains, each a drain of one descriptor, follow a flush of 300 descriptors. Their returns wait
+  // behind the flush's walk, so the walker must hold back new chains while the return queue is full. A return
+  // lost to an overflow would leave the free list short, which a full store then shows.
+  task automatic return_queue_full();
+    int c;
+    int c2;
+    int c3;
+    remote_policy[150] = REMOTE_IGNORE;
+    remote_policy[151] = REMOTE_IGNORE;
+    remote_policy[152] = REMOTE_IGNORE;
+    for (int k = 0; k < 8; k++) begin
+      enqueue(150);
+      enqueue(151);
+    end
+    for (int k = 0; k < 300; k++) enqueue(152);
+    wait_host_drained(3000);
+    wait_connected_context(150, c);
+    wait_connected_context(151, c2);
+    wait_connected_context(152, c3);
+    wait_cycles(200);
+    send_error(c, 1'b0, 8'h50, 0);
+    send_error(c2, 1'b0, 8'h51, 0);
+    send_error(c3, 1'b0, 8'h52, 0);
+    wait_cycles(30);
+    for (int d = 161; d < 201; d++) begin
+      remote_policy[d] = REMOTE_ACK;
+      enqueue(d);
+    end
+    wait_idle(4000);
+
+    // the whole store, then flushed
+    remote_policy[210] = REMOTE_IGNORE;
+    for (int k = 0; k < DESCRIPTORS; k++) enqueue(210);
+    wait_host_drained(4000);
+    wait_connected_context(210, c);
+    if (model.held != DESCRIPTORS) begin
+      fail($sformatf("store holds %0d descriptors after the return queue filled", model.held));
+    end
+    send_error(c, 1'b0, 8'h5A, 0);
+    wait_idle(4000);
   endtask
 
   // A walk that must wait for its link write. From the fresh free list, alternate enqueues give destination
@@ -2015,6 +2059,201 @@ module eru_tb;
     remote_policy[121] = REMOTE_ACK;
     send_ack(c2, 0);
     wait_idle(3000);
+  endtask
+
+  // Events in chosen tracker entries. With conn_ready low and the connect queue full, enqueues and retryable
+  // errors wait in their entries, which fill from entry 0 in the order of entry. The kinds are 0 an enqueue to
+  // d, 1 an acknowledgment of c, 2 a retryable error of c and 3 a fatal error of c.
+  task automatic place_entry(int kind, int d, int c);
+    case (kind)
+      0: begin
+        enqueue(d);
+        wait_host_drained(100);
+      end
+      1: begin
+        send_ack(c, 0);
+        wait_events_drained(100);
+      end
+      2: begin
+        send_error(c, 1'b1, 8'h31, 0);
+        wait_events_drained(100);
+      end
+      default: begin
+        send_error(c, 1'b0, 8'h30, 0);
+        wait_events_drained(100);
+      end
+    endcase
+    wait_cycles(6);
+  endtask
+
+  // four connect requests fill the port register and the queue
+  task automatic stall_connect_queue(int first);
+    conn_ready_percent = 0;
+    for (int d = first; d < first + 4; d++) begin
+      enqueue(d);
+      wait_host_drained(100);
+      wait_cycles(20);
+    end
+  endtask
+
+  // Four fills of the tracker, each with dependent events in chosen entries:
+  // 1. Entry 4 holds the teardown of the connecting 330, whose flush waits for cpl_ready, and entry 31 an
+  //    enqueue to 330, which must not connect before the flush ends. Acknowledgments of 331 and 332 in
+  //    entries 28 and 29 wait behind their enqueues in entries 5 and 6. The retryable error of 333 in entry
+  //    30 resolves once conn_ready rises, which must clear only entry 31's dependency on entry 30.
+  // 2. Entry 13 holds a retryable error of the connecting 334 and entry 27 an acknowledgment with the
+  //    generation that the error replaces, which must wait for the reconnect and is then dropped as late.
+  // 3. Entry 3 holds the flush of 335 until entry 9 has taken an enqueue to the connected 401. A fatal error
+  //    of 401's context then takes entry 3 and must wait for entry 9, although its number is lower.
+  // 4. With MAX_RETRY at 0, entry 16 holds a retryable error of the connecting 420, which tears it down, and
+  //    entry 25 an acknowledgment of 421. Once the error resolves to 420, the drain of 421 must leave on TX
+  //    while the flush of 420 is held by cpl_ready.
+  // Each pair needs a fill of its own, since an event with an unknown destination holds back every later one.
+  task automatic full_tracker_order();
+    int connected;
+    int connecting;
+    int flushed;
+    bit [7:0] generation;
+    longint start;
+    int torn_down;
+    int reconnected;
+    int acknowledged [2];
+    int filler;
+
+    remote_policy[335] = REMOTE_IGNORE;
+    for (int d = 330; d < 334; d++) begin
+      remote_policy[d] = REMOTE_IGNORE;
+      enqueue(d);
+    end
+    enqueue(330);
+    enqueue(330);
+    wait_host_drained(200);
+    wait_connected_context(330, torn_down);
+    for (int k = 0; k < 2; k++) begin
+      wait_connected_context(331 + k, acknowledged[k]);
+    end
+    wait_connected_context(333, reconnected);
+    wait_cycles(200);
+
+    // teardown in entry 4, enqueue in entry 31
+    stall_connect_queue(336);
+    filler = 340;
+    for (int entry = 0; entry < 32; entry++) begin
+      case (entry)
+        4: begin
+          cpl_ready_percent = 0;
+          place_entry(3, 0, torn_down);
+        end
+        5, 6: place_entry(0, 326 + entry, 0);
+        28, 29: place_entry(1, 0, acknowledged[entry - 28]);
+        30: place_entry(2, 0, reconnected);
+        31: place_entry(0, 330, 0);
+        default: begin
+          place_entry(0, filler, 0);
+          filler++;
+        end
+      endcase
+    end
+    wait_cycles(20);
+    generation = last_connect_generation[330];
+    remote_policy[333] = REMOTE_ACK;
+    conn_ready_percent = 100;
+    wait_cycles(200);
+    if (last_connect_context[330] != torn_down || last_connect_generation[330] != generation) begin
+      fail("enqueue in entry 31 connected while the flush in entry 4 is held");
+    end
+    remote_policy[330] = REMOTE_ACK;
+    cpl_ready_percent = 100;
+    wait_idle(3000);
+
+    // error in entry 13, late acknowledgment in entry 27
+    remote_policy[334] = REMOTE_IGNORE;
+    enqueue(334);
+    wait_connected_context(334, connecting);
+    generation = model.generation(connecting);
+    wait_cycles(100);
+    stall_connect_queue(370);
+    filler = 374;
+    for (int entry = 0; entry < 28; entry++) begin
+      case (entry)
+        13: place_entry(2, 0, connecting);
+        27: begin
+          send_event(make_event(4'h1, connecting, generation, 1'b0, 8'h00, 24'h334), 334, 0);
+          wait_events_drained(100);
+          wait_cycles(6);
+        end
+        default: begin
+          place_entry(0, filler, 0);
+          filler++;
+        end
+      endcase
+    end
+    wait_cycles(40);
+    remote_policy[334] = REMOTE_ACK;
+    conn_ready_percent = 100;
+    wait_idle(3000);
+
+    // enqueue in entry 9, fatal error in entry 3
+    enqueue(335);
+    remote_policy[401] = REMOTE_ACK;
+    enqueue(401);
+    wait_connected_context(335, flushed);
+    wait_connected_context(401, connected);
+    wait_cycles(200);
+    stall_connect_queue(402);
+    cpl_ready_percent = 0;
+    filler = 406;
+    for (int entry = 0; entry < 10; entry++) begin
+      case (entry)
+        3: place_entry(3, 0, flushed);
+        9: place_entry(0, 401, 0);
+        default: begin
+          place_entry(0, filler, 0);
+          filler++;
+        end
+      endcase
+    end
+    cpl_ready_percent = 100;
+    wait_cycles(40);
+    place_entry(3, 0, connected);
+    wait_cycles(20);
+    if (model.destination_output[401].size() != 1) begin
+      fail("teardown of destination 401 ahead of the enqueue in entry 9");
+    end
+    conn_ready_percent = 100;
+    wait_idle(3000);
+
+    // error in entry 16, drain in entry 25
+    configure(99, 1000, 0);
+    remote_policy[420] = REMOTE_IGNORE;
+    remote_policy[421] = REMOTE_IGNORE;
+    for (int k = 0; k < 4; k++) enqueue(420);
+    enqueue(421);
+    wait_connected_context(420, flushed);
+    wait_connected_context(421, connecting);
+    wait_cycles(100);
+    stall_connect_queue(422);
+    filler = 426;
+    for (int entry = 0; entry < 26; entry++) begin
+      case (entry)
+        16: place_entry(2, 0, flushed);
+        25: place_entry(1, 0, connecting);
+        default: begin
+          place_entry(0, filler, 0);
+          filler++;
+        end
+      endcase
+    end
+    cpl_ready_percent = 0;
+    conn_ready_percent = 100;
+    start = now;
+    while (model.destination_output[421].size() > 0 && now < start + 400) @(posedge clk);
+    if (model.destination_output[421].size() > 0) begin
+      fail("drain in entry 25 held behind the flush of another destination in entry 16");
+    end
+    cpl_ready_percent = 100;
+    wait_idle(3000);
+    configure(99, 1000, 3);
   endtask
 
   // stalled streams (R14) and the intake limits
@@ -2094,6 +2333,8 @@ module eru_tb;
     wait_events_drained(100);
     tx_ready_percent = 100;
     wait_idle(3000);
+
+    full_tracker_order();
     check_counters();
   endtask
 
@@ -2416,18 +2657,23 @@ module eru_tb;
     model.configure(registers.prescale, registers.timeout, registers.max_retry, status[3:2]);
   endtask
 
-  // A write in the first pclk cycle after release ends well before the core's alive level can rise (64 core
-  // cycles after release, then the synchronizer), so it must be refused.
+  // The core's alive level rises 64 core cycles after release and then crosses two pclk stages, so a write
+  // that ends before then must be refused. The first write starts in the first pclk cycle after release and
+  // the second right behind it, ending about 70 core cycles after release.
   task automatic first_write_after_core_reset();
     bit [31:0] value;
     bit        error;
     bit        done;
-    apb_access(1'b1, ADDR_PRESCALE, {16'd0, registers.prescale}, value, error, done);
-    if (!done) begin
-      fail("configuration write right after a core reset never completes");
-    end else if (!error && now < core_release_edge + 64) begin
-      fail($sformatf("configuration write ends without pslverr %0d core cycles after the core reset",
-                     now - core_release_edge));
+    longint    alive_seen;
+    alive_seen = core_release_edge + 64 + longint'($floor(20.0 / period_ns));
+    for (int write = 0; write < 2; write++) begin
+      apb_access(1'b1, ADDR_PRESCALE, {16'd0, registers.prescale}, value, error, done);
+      if (!done) begin
+        fail("configuration write right after a core reset never completes");
+      end else if (!error && now < alive_seen) begin
+        fail($sformatf("configuration write ends without pslverr %0d core cycles after the core reset",
+                       now - core_release_edge));
+      end
     end
   endtask
 
@@ -3089,6 +3335,45 @@ module eru_tb;
     clear_irq();
   endtask
 
+  // An injection flips one word, even when more writes to its macro follow within a few cycles. Acknowledgments
+  // of the connecting contexts in bank 0 write that bank every other cycle. The burst starts one cycle later in
+  // each of four rounds, so that the writes behind the used one meet every phase of the arming in the core.
+  task automatic injection_used_once(int first_dest);
+    int c [8];
+    int d;
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        d = first_dest + 8 * round + k;
+        remote_policy[d] = REMOTE_IGNORE;
+        enqueue(d);
+      end
+      for (int k = 0; k < 8; k++) begin
+        wait_connected_context(first_dest + 8 * round + k, c[k]);
+      end
+      wait_cycles(20);
+      arm_injection(0, 13, 0, 1'b0);
+      wait_cycles(round);
+      for (int k = 0; k < 8; k++) begin
+        if (c[k] % 2 == 0) begin
+          send_ack(c[k], 0);
+        end
+      end
+      wait_events_drained(100);
+      wait_cycles(40);
+      expect_injection_used(0);
+
+      // each context read back by its teardown
+      for (int k = 0; k < 8; k++) begin
+        send_error(c[k], 1'b0, 8'h4C, 0);
+      end
+      wait_idle(2000);
+      model.count[COUNT_CORRECTED]++;
+      check_one_counter(COUNT_CORRECTED);
+      check_one_counter(COUNT_UNCORRECTABLE);
+      clear_irq();
+    end
+  endtask
+
   // A second arming write before any write to the first macro replaces the injection. The first macro, in the
   // other context bank, is then written clean and leaves the arm bit set, and the second one takes the flip.
   task automatic injection_rearmed(int first_macro, int second_macro, int d);
@@ -3299,6 +3584,8 @@ module eru_tb;
     // an armed injection cancelled, and one moved to another macro before its use
     injection_cancelled(2, 300);
     injection_rearmed(1, 3, 310);
+    check_counters();
+    injection_used_once(460);
     check_counters();
 
     // next pointers met by a walk and by a free-list pop, and a new ERRINJ write crossing an injection's use
@@ -3799,7 +4086,8 @@ module eru_tb;
     apb_penable = 1'b0;
   endtask
 
-  // an enqueue to a connected destination crosses every group on its way to TX
+  // An enqueue to a connected destination crosses every group on its way to TX. Every group takes one edge
+  // per capture pulse, so the descriptor must reach TX in as many pulses as the functional mode takes cycles.
   task automatic capture_enqueue(int d);
     bit        pulse;
     bit        accepted;
@@ -3842,6 +4130,9 @@ module eru_tb;
       fail("host enqueue not accepted in capture mode");
     end else if (!delivered) begin
       fail("descriptor enqueued in capture mode never leaves on TX");
+    end else if (cycle - accepted_edge != 4 * LATENCY_TRANSMIT_CONNECTED) begin
+      fail($sformatf("capture mode: enqueue to TX in %0d test-clock cycles, expected %0d capture pulses of four",
+                     cycle - accepted_edge, LATENCY_TRANSMIT_CONNECTED));
     end
   endtask
 
