@@ -374,7 +374,7 @@ Release 1.1
      - serious
      - The group clocks are generated from ``clk`` at the gate outputs, five clocks in all, with the same slack and
        clock reach. ``patience = 3`` triples every time-out, to more than twice the longest audit seen.
-     - Each audit's time in the run records (Sign-off time), from runs ``audit-1`` and ``signoff-8``.
+     - Each audit's time in the run records (Sign-off time), from runs ``audit-1``, ``signoff-8`` and ``signoff-9``.
    * - P2
      - A VDD strap on M6 across the whole south edge, as first solved, would short the pass-through pins on M6
        within 1.1 um of the south edge at both ends.
@@ -382,7 +382,7 @@ Release 1.1
      - Each edge strap stops at the first M5 strap of its rail, like the other M6 straps of the macro rows, so the
        pins on its tracks leave M6 within 3.18, 3.02 or 1.02 um of the edge.
      - Sign-off's routing and lvs checks (no short or open), its frozen check of the pins, and the router's
-       violation count (run ``signoff-8``).
+       violation count (runs ``signoff-8`` and ``signoff-9``).
    * - P3
      - Feed points appear and vanish in steps as the bump arrays move, so a sweep on a regular grid can miss the
        worst place. On release 1.0 the 6.25 um grid gave 2.34% at (18.75, 18.75) um, and the worst place was
@@ -390,8 +390,9 @@ Release 1.1
      - moderate
      - The sweep solves every alignment at which a feed point lands on or leaves the die or a strap, on either
        side, with samples between them and a finer round around the worst places.
-     - ``make ir-sweep`` and ``make ir-sweep-negative``, which fails on release 1.0's grid (runs ``ir-sweep-2``
-       and later, Fulgurite-ERU IR results, Bump alignment).
+     - ``make ir-sweep`` on the final layout (run ``ir-sweep-5``), sign-off's ``ir`` check at each rail's worst
+       place (runs ``ir-worst-vdd-1`` and ``ir-worst-vss-1``) and ``make ir-sweep-negative``, which fails on
+       release 1.0's grid (run ``ir-sweep-negative-2``; Fulgurite-ERU IR results, Bump alignment).
    * - P4
      - The layout tool's solver read 26.6 mV at the deadline SRAM where sign-off's read 10.8 mV, with the cells
        within 1.5 mV, so its SRAM figures could neither pass nor fail the limit.
@@ -399,11 +400,12 @@ Release 1.1
      - The solvers model an SRAM differently: the layout tool spreads its current over the M4 stripes and reports
        the worst node, sign-off's feeds one node joined to all stripes. The shift workload is solved in
        sign-off's model, and the sweep confirms its worst places in it.
-     - Runs ``ir-solver-1`` to ``ir-solver-7`` and the sweep's confirmation round.
+     - Runs ``ir-solver-1`` to ``ir-solver-7`` and the confirmation round of ``ir-sweep-5``, which gives the offset
+       at cells and at SRAMs on the final layout.
    * - P5
      - The frozen pin comparison leaves out VDD and VSS, so a moved M9 strap, where the NIC's bumps land, would
        pass it.
      - serious
      - Sign-off's frozen check also holds every M9 shape of release 1.0, and the grid change stays on M8 and
        below.
-     - Sign-off's frozen check, item ``layer/M9`` (runs ``frozen-1`` and ``signoff-8``).
+     - Sign-off's frozen check, item ``layer/M9`` (runs ``frozen-1``, ``signoff-8`` and ``signoff-9``).

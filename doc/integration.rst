@@ -10,7 +10,7 @@ transport side on the south edge. The core runs on ``clk`` at 937.5 MHz and the 
 from the NIC's bumps above it.
 
 These notes are for the engineer who places and connects the two instances. The behaviour behind the ports is
-given in the Fulgurite-ERU interface and the Fulgurite-ERU specification, which we cite by section. Release 1.1
+given in the Fulgurite-ERU interface and the Fulgurite-ERU specification, which these notes cite by section. Release 1.1
 keeps the outline, the pins, the function and the M9 supply straps of release 1.0 and changes only the power
 grid below M9, so that the static drop meets the limit wherever the NIC's bump arrays fall on the block. The
 section Changes from release 1.0 compares the two releases' hand-off views.
@@ -148,9 +148,39 @@ point.
 The planned arrays are centred on the outline, with VDD bumps at (23.659 + 50i, 19.12 + 50j) um and VSS bumps
 at (48.659 + 50i, 44.12 + 50j) um in the block's coordinates, for whole numbers i and j. Bumps whose pads only
 partly overlap the outline are counted. In release 1.0 the drop met the limit only within a window of
-alignments, which the NIC's bump map had to respect. Release 1.1 drops that requirement. The sweep
-(Fulgurite-ERU IR results, Bump alignment) solves both workloads with the arrays moved over a whole pitch in
-both directions, and gives the worst place and its drop for each rail.
+alignments, which the NIC's bump map had to respect. Release 1.1 drops that requirement: the NIC may place
+the block anywhere on its bump map. The sweep of the final layout (run ``ir-sweep-5``, Fulgurite-ERU IR
+results, Bump alignment) solved both workloads with both arrays moved together over a whole pitch in each
+direction, at 9,536 alignments, and every alignment meets the limit:
+
+.. list-table:: Worst static drop over every bump alignment, run ``ir-sweep-5``, limit 2.4% (3% at 1.25 times)
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Rail, workload
+     - Drop
+     - At 1.25 times
+     - Move (dx, dy) of both arrays from the planned centres
+   * - VDD, flush storm
+     - 2.032%
+     - 2.540%
+     - (5.861, 23.68) um
+   * - VSS, flush storm
+     - 2.306%
+     - 2.883%
+     - (28.341, 1.08) um
+   * - VDD, shift
+     - 0.510%
+     - 0.638%
+     - (20.581, 25.68) um
+   * - VSS, shift
+     - 0.584%
+     - 0.730%
+     - (28.341, 1.08) um
+
+Sign-off's own ``ir`` check at the two worst storm places reads the same figures (2.0324% on VDD, 2.3061% on
+VSS; runs ``ir-worst-vdd-1`` and ``ir-worst-vss-1``). The shift figures rest on the sweep alone, since
+sign-off's check runs the functional workload only.
 
 Power per workload
 ------------------
@@ -179,8 +209,9 @@ The specification gives the whole 3% to this level, because the block takes its 
 bumps (Power grid and IR drop). The drop is measured from the bumps' feed points on M9 down to the cells. What
 the NIC adds in series with the bumps, such as a redistribution layer or a grid of its own between a bump and
 the block's M9, comes out of what the block leaves, which is 3% less the largest drop at 1.25 times over every
-alignment of the sweep. If the NIC needs a larger share, the block's limit must be lowered and its drop
-analysed again against it.
+alignment of the sweep: 0.12 points on VSS (3% less 2.883%) and 0.46 points on VDD (3% less 2.540%) at the
+storm's worst alignments. With the planned arrays the block leaves 0.78 points on VSS and 1.75 on VDD. If the
+NIC needs a larger share, the block's limit must be lowered and its drop analysed again against it.
 
 Clocks
 ======
@@ -305,8 +336,8 @@ Test hook-up
 ``test_mode`` selects the test modes and is static. The NIC ties it low or drives it from its test controller,
 which holds it for the whole of a test session. In shift and capture the tester drives ``clk`` at 800 MHz and
 holds ``pclk`` low. The ring counter then opens one group gate per tester cycle, so each group shifts at
-200 MHz, 1.25 ns after the one before. Capture pulses all four groups together every 5 ns. Our scan shift
-check applies both resets in functional mode, releases them, raises ``test_mode`` and keeps the resets
+200 MHz, 1.25 ns after the one before. Capture pulses all four groups together every 5 ns. The project's scan
+shift check applies both resets in functional mode, releases them, raises ``test_mode`` and keeps the resets
 released from then on.
 
 The block registers ``scan_en`` at each frame boundary, where a frame is four tester cycles (5 ns). The tester
@@ -345,8 +376,13 @@ LEF carries none.
 
 ``make handoff-check`` checks the abstract against the block: the timing model in a wrapper against the block's
 own port slacks at SS and FF within 5 ps, the LEF's pins, size and obstructions against the DEF, and each mode's
-SDC read back on the netlist with its SPEF. On the release's views the model agrees with the block within
-1.38 ps on every compared port (run ``handoff-2``). With a BUFx2 driving the long pass-through inputs, the model
+SDC read back on the netlist with its SPEF. On release 1.1's views (run ``handoff-3``, from ``signoff-9``) the
+model agrees with the block within 0.9 ps on every compared port at FF and within 1.8 ps on every port but one
+at SS:
+``conn_ready``'s model reads 9.8 ps less setup slack (+142.7 against +152.5 ps) and 8.0 ps less hold slack
+(+69.7 against +77.7 ps) than the block, beyond the check's 5 ps, so ``handoff-check`` fails there. The model
+is pessimistic in both, so a parent timed with it keeps that margin on ``conn_ready``. Release 1.0's views
+agreed within 1.38 ps everywhere (run ``handoff-2``). With a BUFx2 driving the long pass-through inputs, the model
 reads up to 15 ps more hold than the block, so the NIC should time hold there flat or keep that margin. Both
 targets first rebuild the layout if any of its inputs has changed, so from a clean checkout they run synthesis
 and the whole layout flow. Sign-off's LVS compares the ports and their nets, since the kit has no device-level
@@ -415,9 +451,12 @@ Open items
 - The three ready inputs, ``cpl_ready``, ``tx_ready`` and ``conn_ready``, drive the enables of their output
   registers, and the first two also reach the output buffers' fill logic. Their paths are therefore deeper
   than one register. Timing is met with the slack given above, and the frozen RTL keeps them.
+- The timing model of ``conn_ready`` at SS is 9.8 ps (setup) and 8.0 ps (hold) pessimistic against the block
+  (see Hand-off views), and the model check fails there.
 - The SRAM views are typical only, so the paths through the macros, their power and the IR drop are
   estimates.
-- The NIC's share of the IR limit is what the block leaves at the worst alignment of the sweep.
+- The NIC's share of the IR limit is what the block leaves at the worst alignment of the sweep, 0.12 points
+  on VSS, unless the NIC places its bumps within a known window, where it may be larger.
 - The latency from a timeout to its reconnect or first completion has been read with a probe, not at the
   ports, because the timeout's handshake lies inside the block. The bench does not check it.
 - No NIC exists in this project, so the block has not been placed, timed or analysed for IR inside one.

@@ -4,23 +4,22 @@ Fulgurite-ERU IR results
 
 The ``eru`` block (222.318 x 138.24 um, ASAP7) has one supply, VDD at 0.7 V, and one ground, VSS. Both are fed
 from the NIC's bumps straight down onto the block's own M9 straps, with no parent grid in between. This document
-gives the static IR drop of the block for the two workloads of the statement of work, the flush storm and scan
-shift with random fill, at the workload's power and at 1.25 times it, for chip integration. Each figure names
-the run that made it. The runs are recorded in the project's run records (Static IR drop of the storms).
+gives the static IR drop of the block for the two workloads of the statement of work, the flush storm and scan shift
+with random fill, at the workload's power and at 1.25 times it, for chip integration. Each figure names the run
+that made it, and the runs are described in the project's run records (IR drop over bump alignments, Static IR
+drop solvers at the SRAMs).
 
-All figures are static drops at the typical corner (TT, 0.7 V). The first section gives the signed-off layout
-(run ``signoff-7``, commit 9f0f025). The sections after it analyse the routed layout of the frozen RTL (run
-``route-5``), on the same grid, before the RTL changes after the freeze and before the edge rows were kept
-free of logic. The drop of VDD is the supply less the lowest voltage at a cell's supply pin, and the drop of VSS
-is the highest voltage on it. The drop at 1.25 times the power is the solved drop times 1.25, since a static
-solution is linear in the cell currents.
+Every figure is a static drop at the typical corner (TT, 0.7 V) on the final layout of release 1.1 (run
+``route-7``), which sign-off run ``signoff-9`` passed. The drop of VDD is the supply less the lowest voltage at
+a supply pin of a cell or an SRAM, and the drop of VSS is the highest voltage on it. The drop at 1.25 times the
+power is the solved drop times 1.25, since a static solution is linear in the cell currents.
 
 Signed-off layout
 =================
 
 .. list-table:: Static drop of the signed-off layout, limit 2.4% at the workload's power
    :header-rows: 1
-   :widths: 30 12 16 14 14 14
+   :widths: 30 12 22 12 12 12
 
    * - Workload, bumps
      - Power
@@ -29,80 +28,66 @@ Signed-off layout
      - VSS
      - Worse at 1.25 times
    * - Storm over 512 destinations, planned
-     - 102.9 mW
-     - ``signoff-7``
-     - 1.63%
-     - 2.02%
-     - 2.52%
+     - 103.1 mW
+     - ``signoff-9``
+     - 1.00%
+     - 1.78%
+     - 2.22%
    * - Same, both arrays shifted by half a pitch
-     - 102.9 mW
-     - ``ir-edge-2``
-     - 1.85%
-     - 1.83%
-     - 2.31%
-   * - Same, both arrays moved 18.75 um east and north
-     - 102.9 mW
-     - ``ir-align-5``
-     - 2.34%
-     - 1.96%
-     - 2.93%
-   * - Same, both arrays moved 12.5 um east and north
-     - 102.9 mW
-     - ``ir-align-6``
-     - 1.96%
-     - 2.13%
-     - 2.67%
+     - 103.1 mW
+     - ``ir-sweep-5``
+     - 1.26%
+     - 1.67%
+     - 2.09%
    * - Shift with random fill, planned
-     - 28.9 mW
-     - ``signoff-7`` (``make ir-shift``)
-     - 0.76%
-     - 0.61%
-     - 0.95%
+     - 29.2 mW
+     - ``make ir-shift`` on ``route-7``
+     - 0.38%
+     - 0.48%
+     - 0.59%
    * - Same, both arrays shifted
-     - 28.9 mW
-     - ``signoff-7`` (``make ir-shift``)
-     - 0.85%
-     - 0.56%
-     - 1.06%
+     - 29.2 mW
+     - ``make ir-shift`` on ``route-7``
+     - 0.44%
+     - 0.44%
+     - 0.55%
 
-The worst storm pin is on VSS at (125.17, 137.70), in the second row from the top in the channel between the
-two north descriptor macros of bank 0, and the shift workload's worst VDD pin is the deadline SRAM. The top and
-bottom rows hold no logic, because their outer VSS rails lie on the die edge, where no via from the M5 straps can
-land. Before that, a macro's clock delay buffer in the top row dropped VSS by 3.74% (run ``signoff-6``). Keeping
-those rows free also moved the south-west pass-through flop, the worst VDD pin below, one row up: the worst place
-of the alignment sweep below reads 2.34% on this layout against 2.79% on ``route-5``, and the place that was
-just over the limit there, 12.5 um on both axes, reads 2.13% (VSS). The other 62 places of the sweep were not
-solved on this layout, so the alignment window below still stands as the requirement. The drop
-maps ``doc/ir_map_storm.png`` and ``doc/ir_map_shift.png`` (``make ir-maps``, drawn by ``scripts/ir_map.py``)
-show this layout.
+In the storm the worst VSS pin is the clock buffer of the bank 0 descriptor macro ``u_desc_b0_hi``
+(``u_chain_u_desc_b0_hi_u_macro_clock_buffer``, 12.43 mV at (125.25, 137.70)), in the second row from the top
+in the channel between the two north descriptor macros of bank 0. The worst VDD pin is the state SRAM
+``u_chain.u_state_b1`` in the south-east corner (7.02 mV). Sign-off solves only the planned bumps, so the
+half-pitch figures of the storm are those of the bump sweep below, solved in the same solver model. In shift
+the worst pins are clock tree buffers in the middle of the block, the root buffer ``clkbuf_0_clk`` on VDD at
+(113.78, 113.67) and ``clkbuf_3_0__f_clk`` on VSS at (173.07, 108.00). The shift drop is 0.06 to 0.11 points
+above that of ``route-6`` on each rail and place, although the grid is stronger. The clock tree builder made the
+root a ``BUFx12`` on this layout, where ``route-6`` had a ``BUFx6f``, and in shift it draws 20.7 uW against
+5.8 uW. This was not analysed further.
+
+.. figure:: ir_map_storm.png
+   :width: 100%
+   :alt: Drop map of the flush storm over 512 destinations, VDD left and VSS right
+
+   Flush storm over 512 destinations with the planned bumps (run ``signoff-9``), VDD left and VSS right,
+   drawn by ``scripts/ir_map.py`` (``make ir-maps``). Each square micron shows its largest drop, from dark blue
+   at 0 to red at 16.8 mV (2.4%), and the macros show the drop at their own pin. White dots are the rail's feed
+   points, and a black ring marks the worst pin.
+
+.. figure:: ir_map_shift.png
+   :width: 100%
+   :alt: Drop map of the shift workload, VDD left and VSS right
+
+   Shift with random fill with the planned bumps (``make ir-shift`` on ``route-7``), on the same scale.
 
 Grid and bumps
 ==============
 
-.. list-table:: Power grid, each rail
-   :header-rows: 1
-   :widths: 16 26 58
-
-   * - Layers
-     - Straps
-     - Use
-   * - M1, M2
-     - 0.018 um rails on every row
-     - cell supply pins
-   * - M5
-     - 0.12 um every 4.32 um
-     - ties the rails and the macros' M4 supply pins to M6
-   * - M6, M7
-     - 0.544 um every 12.8 um
-     - sparse, to leave the tracks to signals
-   * - M8, M9
-     - 1.52 um every 5.04 um
-     - dense meshes under the bumps, no signals
+The specification describes the grid layer by layer, with the reason for each change of release 1.1 (Power
+grid and IR drop).
 
 Each rail has its own bumps on a 50 um pitch, and the VSS array is offset from the VDD array by 25 um in both
-directions. A bump feeds the M9 straps of its rail under its 16 um pad, at four points along each strap. The
-grid script (``flow/pdn.tcl``) assumes both arrays centred on the block, which puts the bump centres at these
-places, measured from the block's lower left corner:
+directions. A bump feeds the M9 straps of its rail under its 16 um pad, at four points along each strap, 2 um
+and 6 um either side of its centre (``flow/bump_feeds.tcl``). The grid script assumes both arrays centred on the
+block, which puts the bump centres at these places, measured from the block's lower left corner:
 
 .. list-table:: Planned bump centres
    :header-rows: 1
@@ -112,26 +97,15 @@ places, measured from the block's lower left corner:
      - x (um)
      - y (um)
    * - VDD
-     - 23.66 + 50 i
+     - 23.659 + 50 i
      - 19.12 + 50 j
    * - VSS
-     - 48.66 + 50 i
+     - 48.659 + 50 i
      - 44.12 + 50 j
 
 With the planned alignment VDD has 12 whole bumps and three cut by the east edge (156 feed points), and VSS has
-8 whole bumps and 12 cut by an edge (150 feed points). The second case of every analysis moves both arrays by
-25 um in x and in y, which swaps the places of the two rails (VDD 130 and VSS 180 feed points).
-
-The limit and the block's share
-===============================
-
-The statement of work allows 3% of the supply per rail at 1.25 times the power of each workload, which is
-2.4% (16.8 mV) at the workload's own power. In a hierarchy the drops of the levels add, so the limit is shared
-out between them. The block is fed directly by the bumps over it and no NIC-level metal carries its current, so
-it takes the whole 3%. Our analysis holds each feed point at exactly 0.7 V, so whatever lies in series with a
-bump at the NIC level (the bump, its pad and the via stack down to M9) must fit in what the block leaves. With
-the planned alignment the storm uses 2.44% on VDD at 1.25 times its power, which leaves 0.56 points. With the
-arrays moved by half a pitch it uses 2.73%, which leaves 0.27 points.
+8 whole bumps and 12 cut by an edge (150 feed points). Moving both arrays by half a pitch, 25 um in x and in y,
+swaps the places of the two rails (VDD 130 and VSS 180 feed points).
 
 Power by rail
 =============
@@ -147,159 +121,97 @@ VDD delivers the whole power of the block and VSS returns the same current.
      - Of it
      - Current
      - At 1.25 times
-   * - Flush storm over all 512 destinations (run ``ir-storm512-1``)
-     - 102.4 mW
-     - SRAMs 68.0, flops 18.4, logic 9.2, clock tree 6.8 mW
-     - 146.2 mA
-     - 182.8 mA
-   * - Shift with random fill (run ``ir-shift-3``)
-     - 28.9 mW
-     - SRAMs 13.6, flops 8.3, logic 4.6, clock tree 2.3 mW
-     - 41.2 mA
-     - 51.5 mA
+   * - Flush storm over all 512 destinations (run ``signoff-9``)
+     - 103.1 mW
+     - SRAMs 68.0 mW, the rest 35.1 mW
+     - 147.3 mA
+     - 184.1 mA
+   * - Shift with random fill (``make ir-shift`` on ``route-7``)
+     - 29.2 mW
+     - SRAMs 13.6 mW, the rest 15.6 mW
+     - 41.7 mA
+     - 52.2 mA
 
 The storm is the power window of the bench's workload run over the flush storm that tears down all 512
 destinations, one descriptor each, while new enqueues connect. Every SRAM counts at its Liberty power and
-3.5 mW more. The bench's other storm, over 64 destinations of eight descriptors, draws 100.7 mW (run
-``ir-storm64-1``). The shift workload is a gate-level scan shift of the final netlist with every chain filled
-with random data, and every SRAM counts at its Liberty power and 0.3 mW more, since shift holds the SRAMs'
-enables low. The specification explains both (Power grid and IR drop).
+3.5 mW more. The shift workload is a gate-level scan shift of the final netlist with every chain filled with
+random data, and every SRAM counts at its Liberty power and 0.3 mW more, since shift holds the SRAMs' enables
+low. The specification explains both (Power grid and IR drop).
 
-Drop
-====
+The limit and the block's share
+===============================
 
-.. list-table:: Static drop, limit 2.4% at the workload's power and 3% at 1.25 times it
-   :header-rows: 1
-   :widths: 18 10 8 10 10 12 32
-
-   * - Workload, bumps
-     - Run
-     - Rail
-     - Drop
-     - Drop %
-     - At 1.25 %
-     - Worst pin (x, y in um)
-   * - Storm, planned
-     - ``ir-storm512-1``
-     - VDD
-     - 13.7 mV
-     - 1.95
-     - 2.44
-     - pass-through flop ``u_passthru.stage1_data[52]`` (0.78, 0.27), south-west corner
-   * - 
-     - 
-     - VSS
-     - 13.0 mV
-     - 1.86
-     - 2.33
-     - buffer ``load_slew13228`` (76.92, 0.00), south edge beside the context store
-   * - Storm, shifted by half a pitch
-     - ``ir-storm512-2``
-     - VDD
-     - 15.3 mV
-     - 2.18
-     - 2.73
-     - the same flop
-   * - 
-     - 
-     - VSS
-     - 13.4 mV
-     - 1.91
-     - 2.38
-     - the same buffer
-   * - Shift, planned
-     - ``ir-shift-3``
-     - VDD
-     - 5.4 mV
-     - 0.77
-     - 0.96
-     - deadline SRAM ``u_sweep.u_deadline`` (19.30, 21.17)
-   * - 
-     - 
-     - VSS
-     - 3.8 mV
-     - 0.55
-     - 0.68
-     - end cap of row 0 (77.11, 0.00), south edge beside the context store
-   * - Shift, shifted by half a pitch
-     - ``ir-shift-3``
-     - VDD
-     - 6.0 mV
-     - 0.85
-     - 1.06
-     - the same SRAM
-   * - 
-     - 
-     - VSS
-     - 3.9 mV
-     - 0.55
-     - 0.69
-     - the same end cap
-
-The storm over 64 destinations reads up to 0.03 points more than the storm over 512 at the same pins, although
-it draws less power: 1.96% and 1.89% with the planned bumps, 2.19% and 1.94% shifted (runs ``ir-storm64-1``
-and ``ir-storm64-2``). Both storms switch the pass-through alike, and it sets the worst pins.
-
-.. figure:: ir_map_storm.png
-   :width: 100%
-   :alt: Drop map of the flush storm over 512 destinations, VDD left and VSS right
-
-   Flush storm over 512 destinations with the planned bumps on the signed-off layout (run ``signoff-7``), VDD
-   left and VSS right,
-   drawn by ``scripts/ir_map.py`` (``make ir-maps``). Each square micron shows its largest drop, from dark blue
-   at 0 to red at 16.8 mV (2.4%); macros show the drop at their own pin. White dots are the rail's feed points,
-   and a black ring marks the worst pin.
-
-.. figure:: ir_map_shift.png
-   :width: 100%
-   :alt: Drop map of the shift workload, VDD left and VSS right
-
-   Shift with random fill with the planned bumps on the signed-off layout (``make ir-shift`` in run
-   ``signoff-7``), on the same scale, drawn by
-   ``scripts/ir_map.py`` (``make ir-maps``).
-
-The drop is highest along the south edge. The M6 and M7 straps start with VSS, so the first VDD strap on M6 runs
-9.6 um above the south edge, and the bottom rows reach it only through the thin M5 straps. The first stage of
-the pass-through sits in the south-west corner, where this costs most.
+The statement of work allows 3% of the supply per rail at 1.25 times the power of each workload, which is
+2.4% (16.8 mV) at the workload's own power. In a hierarchy the drops of the levels add, so the limit is shared
+out between them. The block is fed directly by the bumps over it and no NIC-level metal carries its current, so
+it takes the whole 3%. The analysis holds each feed point at exactly 0.7 V, so whatever lies in series with a
+bump at the NIC level (the bump, its pad and the via stack down to M9) must fit in what the block leaves. With
+the planned alignment the storm uses 2.22% on VSS at 1.25 times its power, which leaves 0.78 points. At the
+worst alignment of the sweep it uses 2.88% on VSS (2.306% at (28.341, 1.08) um), which leaves 0.12 points, and
+2.54% on VDD (2.032% at (5.861, 23.68) um), which leaves 0.46 points.
 
 Bump alignment
 ==============
 
-The two alignments above are not the extremes. Where the NIC's bump array falls on the block is set by the
-block's place in the NIC, and any move up to one pitch gives a different feed. We moved both arrays together
-by dx and dy from the planned alignment (east and north positive), in steps of 6.25 um over a whole pitch, and
-solved the storm over 512 destinations at each of the 64 places (run ``ir-align-1``). On VDD 11 places exceed
-2.4%, all with dx or dy at +18.75 um, where no VDD bump pad reaches the straps of the west margin (dx) or of
-the south edge (dy). Sign-off's own check confirms the worst, dx = dy = 18.75 um, at 2.79% (19.5 mV, run
-``ir-align-2``), which is 3.49% at 1.25 times the power, and finds one more just over the limit, dx = dy =
-12.5 um at 2.402% (run ``ir-align-3``). VSS stays within the limit at every place, at most 2.36% at dx = dy =
--6.25 um (run ``ir-align-4``). The worst VDD pin is the south-west corner flop at every place.
+Where the NIC's bump arrays fall on the block is set by the block's place in the NIC, so the limit must hold
+with both arrays moved together by any dx and dy within one pitch (east and north positive). ``make ir-sweep``
+solves each rail at every alignment where a feed point lands on or leaves a strap or the die, and at samples
+between them, with the layout tool's solver, and then solves again the worst places, the planned and the
+half-pitch place in OpenROAD with sign-off's solver model (the same feed boxes, instance powers and layer
+resistances as sign-off). Every confirmed figure, at cells and at SRAMs, is held to 2.4%, and the places that
+were not confirmed are held to the limit less the largest amount by which the layout tool read low.
 
-.. list-table:: Drop of the storm by the move of both bump arrays from the planned centres
+Run ``ir-sweep-5`` swept the final layout (``route-7``) with both workloads: 9,536 alignments of both rails, of
+which 211 were confirmed in sign-off's solver model. Every alignment passes. The worst confirmed figures:
+
+.. list-table:: Worst drop over every alignment within one pitch, ``ir-sweep-5``, limit 2.4%
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 14 26 38
 
-   * - Move (dx, dy)
-     - Worst VDD drop
-     - Worst VSS drop
-   * - Each of dx and dy from -25 to +6.25 um
-     - 2.20% at (6.25, 25)
-     - 2.36% at (-6.25, -6.25)
-   * - One of dx and dy at +12.5 um, the other from -25 to +6.25 um
-     - 2.32% at (12.5, 25)
-     - 2.25%
-   * - Both at +12.5 um
-     - 2.40% (sign-off), over the limit
-     - 1.85%
-   * - One of dx and dy at +18.75 um
-     - 2.79% at (18.75, 18.75), 11 of 15 places over 2.4%
-     - 2.26%
+   * - Rail, workload
+     - Drop
+     - Move (dx, dy) of both arrays
+     - Worst pin
+   * - VDD, storm
+     - 2.032% (14.23 mV)
+     - (5.861, 23.68) um
+     - ``FILL_12_3850`` at (207.93, 3.51), a decap cell in the south-east corner
+   * - VSS, storm
+     - 2.306% (16.14 mV)
+     - (28.341, 1.08) um
+     - the clock buffer of ``u_desc_b0_hi`` at (125.25, 137.70), north edge
+   * - VDD, shift
+     - 0.510%
+     - (20.581, 25.68) um
+     - the clock root buffer ``clkbuf_0_clk``
+   * - VSS, shift
+     - 0.584%
+     - (28.341, 1.08) um
+     - the clock buffer of ``u_desc_b0_hi``
 
-Until the grid is changed, the drop holds only with the bump arrays placed within -25 to +6.25 um of the
-planned centres in each direction (a move of +25 um is the same as one of -25 um), or with one of the two moves
-at +12.5 um. The places were sampled at 6.25 um, so the edges of the band that fails are known only to within
-one step. Figures other than sign-off's come from our own solves, which read within 0.3 mV of sign-off at the
-five places that both ran. This is open, and listed with the runs.
+At the worst VSS place the top row of VSS bumps sits 7 um above the die, so no feed point of it lands on the
+block, and the north edge is fed from the next row, 43 um lower. The drop maps of the storm at the two worst
+places are in the project's run records (IR drop over bump alignments, The final layout of release 1.1).
+Sign-off's own ``ir`` check, run with the sweep's feed file of each place (runs ``ir-worst-vdd-1`` and
+``ir-worst-vss-1``), reads the same: 2.0324% on VDD at (5.861, 23.68) um and 2.3061% on VSS at (28.341,
+1.08) um, both within the limit.
+
+Release 1.0 needed a window of alignments; release 1.1 needs none, and the integration notes no longer give
+one.
+
+Release 1.0
+===========
+
+Release 1.0 (run ``signoff-7``, commit 9f0f025) had the same bumps and M8 and M9 meshes, but no edge straps,
+M5 over the macros at the core pitch and M7 at 12.8 um per rail. Sign-off read 1.63% on VDD and 2.02% on VSS in
+the storm with the planned bumps, and ``make ir-shift``, then solved with the layout tool's own solver, read
+0.76% at most. The project's solves of 64 alignments 6.25 um apart on the layout of the frozen RTL (run ``ir-align-1``)
+and sign-off at the worst of them (``ir-align-2``, 2.79% at (18.75, 18.75)) put VDD over the limit wherever
+either move was +18.75 um, so release 1.0 held the limit only with the arrays within about -25 to +6.25 um of
+the planned centres, a window that the NIC had to respect. The sweep of its final layout later found the worst
+VDD place at (20.581, 23.68), 2.514% in sign-off's solver model (run ``ir-sweep-negative-2``). The grid of
+release 1.1 was sized from these places and from the sweep of the layout before M7 was changed (``route-6``,
+runs ``ir-sweep-3`` and ``ir-sweep-4``, 2.403% on VDD at (5.861, 23.68)).
 
 What the figures rest on
 ========================
@@ -309,11 +221,18 @@ What the figures rest on
   idle SRAMs in shift count only their clock pin, leakage and 0.3 mW.
 - Power is at TT from simulations without cell delays, so glitches are not counted.
 - Only static drop was analysed. Dynamic drop and current density were not.
-- The storm's drops are sign-off's. The shift workload's come from our own script, which solves each rail on the
-  same grid with the same feed points but with the layout tool's solver and the flow's M8 and M9 resistances
-  (11 to 16% lower than sign-off's, worth about 0.2 mV). Given the storm's powers and sign-off's resistances,
-  that solver agrees with the one that sign-off runs within 1.3 mV at every cell pin but puts far more drop on
-  the macros (26.7 against 10.9 mV at the deadline SRAM), so the shift figure at the deadline SRAM is the more
-  pessimistic.
-- The alignment figures of run ``ir-align-1`` are our own solves with OpenROAD's solver on sign-off's database,
-  powers and layer resistances. Sign-off ran five of the 64 places.
+- The storm's drops at the planned place are sign-off's. The shift workload's come from the project's own script, which
+  solves each rail in OpenROAD's solver, the one that sign-off runs, with the same SRAM model, the same feed
+  points and the flow's M8 and M9 resistances, which are 11 to 16% below sign-off's (Static IR drop solvers at
+  the SRAMs). The sweep solves the shift workload with sign-off's resistances, and reads 2.74 mV (VDD) and
+  3.40 mV (VSS) at the planned place, 0.05 and 0.07 mV more.
+- The SRAM abstracts have no internal grid. OpenROAD's solver joins an SRAM's supply stripes through one node and
+  reports that node, while the layout tool's solver leaves the stripes apart and reports the worst of them, up
+  to 2.5 times as high. Which is nearer the truth is not known, so the drops at the SRAMs are estimates.
+- The sweep clips a feed box that overhangs the end of an M9 strap to the strap, and sign-off does not, so at
+  places with a feed point within 0.76 um of a strap end the two solve with different boxes (IR drop over bump
+  alignments, Not run or not checked). At the planned place this makes the sweep read VSS 0.14 mV above
+  sign-off; at the worst VSS place no feed point lies that close to a strap end.
+- Sign-off's own ``ir`` check ran at the planned place and at the worst place of each rail in the storm. Every
+  other place was solved by the project's sweep in sign-off's solver model. Sign-off's check runs the bench's
+  functional workload only, so the shift workload rests on the sweep alone.

@@ -1869,16 +1869,16 @@ The figures below name the run that made them. Runs are recorded in the project'
      - Result
    * - Cells at ``TRACKER_DEPTH`` 32
      - about 50,000
-     - 55,990 after synthesis of the RTL with its changes after the freeze (run ``signoff-7``)
+     - 55,990 after synthesis of the RTL with its changes after the freeze (run ``signoff-9``)
    * - Outline
      - 1.6:1 at 52%
-     - die = core 222.318 x 138.24 um, 52.19% at the floorplan, 56.4% final (run ``signoff-7``)
+     - die = core 222.318 x 138.24 um, 52.19% at the floorplan, 56.5% final (run ``signoff-9``)
    * - Worst setup slack, routed, every mode, SS, TT and FF
      - 0 ps or better
-     - +114.0 ps (func SS) in run ``signoff-7``
+     - +114.5 ps (func SS) in run ``signoff-9``
    * - Worst hold slack, routed, every mode, SS, TT and FF
      - 0 ps or better
-     - +6.6 ps (every mode at FF) in run ``signoff-7``
+     - +5.6 ps (every mode at FF) in run ``signoff-9``
    * - ``FIGURE intake_events_per_cycle``
      - at least 1.0
      - 1.000, with 8 timeouts among the 32 events (run ``bench-workload``)
@@ -1902,26 +1902,29 @@ The figures below name the run that made them. Runs are recorded in the project'
      - no error, 14,079,312 states (``make model``)
    * - Static IR drop, flush storm
      - at most 2.4%
-     - 2.02% (VSS) and 1.63% (VDD) in run ``signoff-7``, 1.85% (VDD) with the bumps shifted (run
-       ``ir-edge-2``), 2.34% (VDD) with the arrays moved by 18.75 um east and north (run ``ir-align-5``)
+     - 1.78% (VSS) and 1.00% (VDD) with the planned bumps in run ``signoff-9``; at most 2.306% (VSS) and
+       2.032% (VDD) over every alignment of both arrays within one pitch (run ``ir-sweep-5``)
    * - Static IR drop, shift with random fill
      - at most 2.4%
-     - 0.76% (VDD), 0.85% with the bumps shifted (``make ir-shift`` in run ``signoff-7``)
+     - 0.48% (VSS) and 0.38% (VDD) planned (``make ir-shift`` in run ``signoff-9``), at most 0.584% over every
+       alignment (run ``ir-sweep-5``)
    * - Skew within each shift group
      - at most 80 ps
-     - 17.3 ps at SS and 13.2 ps at FF, the worst groups (``make group-skew`` in run ``signoff-7``)
+     - 22.0 ps at SS and 16.3 ps at FF, the worst groups (``make group-skew`` in run ``signoff-9``)
    * - SLVT share
      - at most 35%
-     - 2.19% of the final logic cells (``make final-vt`` in run ``signoff-7``)
+     - 1.49% of the final logic cells (``make final-vt`` in run ``signoff-9``)
    * - Coverage, lines and branches
      - at least 90%
-     - 98.8% and 99.7% (run ``signoff-7``)
+     - 98.8% and 99.7% (run ``signoff-9``)
    * - Mutants, all modules and control logic
      - 26 of 30 and 14 of 20
-     - 28 of 30 and 19 of 20 (run ``signoff-7``)
+     - 28 of 30 and 19 of 20 (run ``signoff-9``); 27 of 30 and 20 of 20 in the draws of seeds 1 and 2
+       (runs ``mutants-seed-1-b`` and ``-2-b``)
    * - Router violations, DRC, LVS
      - clean
-     - 0 router violations, DRC and LVS pass (run ``signoff-7``)
+     - 0 router violations, DRC and LVS pass (run ``signoff-9``); DRC passes in ten further draws of windows
+       (runs ``drc-seed-1`` to ``-10``)
    * - Chain walk and tracker check slack at SS
      - 0 ps or better
      - 194.0 and 303.2 ps (``make report-loops`` on layout ``route-5``, run ``loops-1``)

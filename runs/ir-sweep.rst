@@ -22,7 +22,10 @@ drop, both solvers then sample y every 0.04 um within 0.2 um, and OpenROAD confi
 takes 40 to 55 s a solve. ``IR_SWEEP_CONFIRM_COUNT``, ``IR_SWEEP_FINE_UM`` and ``IR_SWEEP_CONFIRM_FINE_UM``
 set the 20, the 0.2 um and the 0.04 um.
 
-The verdict holds every confirmed figure, at cells and at SRAMs, to the 2.4% limit. At places that were not
+Before the verdict, bar rounds confirm every place that is not confirmed yet and whose layout-tool cell figure
+lies over its bar (below), or whose SRAM figure ranks within the 20 worst, and repeat, up to three times
+(``--bar-rounds``), since a new confirmation can widen the band. The verdict holds every confirmed figure, at
+cells and at SRAMs, to the 2.4% limit. At places that were not
 confirmed, the layout tool's cell figure is held to the limit less a band, the largest amount by which the
 layout tool read a confirmed place's cells below OpenROAD, for that rail and workload. The layout tool's SRAM
 figures are far from sign-off's (see the record on the IR drop solvers at the SRAMs), so at unconfirmed places
@@ -33,6 +36,160 @@ OpenROAD against the layout tool at the confirmed places.
 The sweep also writes a ``[power]`` sources file, as the grid stage writes ``flow/eru_power_sources.toml``,
 into ``feeds/`` of its folder for the worst confirmed place of each rail and for every confirmed place whose
 figure lies within the band of the limit. Sign-off's own ``ir`` check runs on one with ``-D bumps=FILE``.
+
+The final layout of release 1.1
+===============================
+
+The runs in this section are on ``route-7``, release 1.1's final layout (M7 at 6.4 um per rail), which sign-off
+run ``signoff-9`` passed: the layout tool's ``route/8_final.odb`` and the routed DEF of the same layout for
+OpenROAD, both from the main build of commit 3c7badf, with the storm's instance powers of ``signoff-9`` (each
+SRAM 3.5 mW more, 103.103 mW in all) and the shift workload's of ``make ir-shift`` on the same layout
+(29.22 mW with each SRAM's idle 0.3 mW).
+
+Runs
+----
+
+- ``ir-sweep-5``: ``make ir-sweep IR_SWEEP_PROCS=6`` at commit 3c7badf, both workloads, beside ``signoff-9``
+  and two DRC draws (1 h 37 min). It ended in FAIL on the VSS storm: 35 places read over 2.4% in the layout
+  tool. The 28 of them that the confirmation and close rounds had taken read 2.294% to 2.306% in sign-off's
+  model; the other 7 (2.407% to 2.417% in the layout tool) had not been confirmed, and the verdict counts them
+  as over their bar, since the band of that rail is 0. The bar rounds were added for that (commit 0b34804), and
+  the same sweep went on with ``--resume``: it solved only the 7 places (292 s), and they read 2.289% to
+  2.297% in sign-off's model. The verdict is PASS. The table of all 9,536 alignments is ``runs/ir-sweep-5.csv``, written
+  by the sweep.
+
+Results
+-------
+
+.. code-block:: text
+
+    5171 solves over 9536 alignments, 211 of them confirmed with sign-off's solver model; limit 2.40% of 0.7 V
+    rail workload places  cells %  place (dx, dy)      SRAMs %  place (dx, dy)         cell offset     SRAM offset
+    VDD  storm        30    2.032  (5.8610, 23.6800)     1.948  (5.8610, 23.6800)   -1.04 to +0.23  -3.00 to -1.36
+         0 confirmed over 2.40%; band 0.032%, 0 unconfirmed cell figures over 2.368%; 0 unconfirmed SRAM figures over rank 20 (2.144%)
+    VDD  shift        58    0.510  (20.5810, 25.6800)    0.430  (5.8610, 23.6800)   -0.42 to +0.04  -0.63 to -0.24
+         0 confirmed over 2.40%; band 0.006%, 0 unconfirmed cell figures over 2.394%; 0 unconfirmed SRAM figures over rank 20 (0.464%)
+    VSS  storm        65    2.306  (28.3410, 1.0800)     1.686  (28.3410, 46.2800)  -2.58 to -0.46  -5.24 to -2.50
+         0 confirmed over 2.40%; band 0.000%, 0 unconfirmed cell figures over 2.400%; 0 unconfirmed SRAM figures over rank 20 (2.338%)
+    VSS  shift        58    0.584  (28.3410, 1.0800)     0.378  (28.3410, 46.2800)  -0.29 to -0.10  -0.99 to -0.48
+         0 confirmed over 2.40%; band 0.000%, 0 unconfirmed cell figures over 2.400%; 0 unconfirmed SRAM figures over rank 20 (0.497%)
+    ir_sweep: PASS
+
+.. list-table:: Worst confirmed drop (OpenROAD, sign-off's model) over all alignments, ``ir-sweep-5``, at 0.7 V
+   :header-rows: 1
+
+   * - Rail and workload
+     - Cells (%)
+     - Place (dx, dy) and pin
+     - SRAMs (%)
+     - Place (dx, dy) and SRAM
+     - At 1.25 times (%)
+   * - VDD, storm
+     - 2.032
+     - (5.861, 23.68), ``FILL_12_3850`` at (207.93, 3.51)
+     - 1.948
+     - (5.861, 23.68), ``u_chain.u_state_b1``
+     - 2.540
+   * - VSS, storm
+     - 2.306
+     - (28.341, 1.08), ``u_chain_u_desc_b0_hi_u_macro_clock_buffer`` at (125.25, 137.70)
+     - 1.686
+     - (28.341, 46.28), ``u_chain.u_state_b1``
+     - 2.883
+   * - VDD, shift
+     - 0.510
+     - (20.581, 25.68), ``clkbuf_0_clk``
+     - 0.430
+     - (5.861, 23.68), ``u_chain.u_state_b1``
+     - 0.638
+   * - VSS, shift
+     - 0.584
+     - (28.341, 1.08), ``u_chain_u_desc_b0_hi_u_macro_clock_buffer``
+     - 0.378
+     - (28.341, 46.28), ``u_chain.u_state_b1``
+     - 0.730
+
+Doubling M7 took 0.37 points off the worst VDD place of ``route-6`` (2.403% at the same place) and left VSS
+about where it was (2.255% there at (28.341, 3.16), now 2.306% at (28.341, 1.08)); VSS is now the worse rail. Its
+worst pin is the clock buffer of the bank 0 descriptor macro in the top row, which is also sign-off's worst
+VSS pin at the planned place. With the arrays at dy near 1 um the VSS bumps of the top row sit 7 um above the
+die, so the top edge is fed from the row below, 43 um lower. No place of any rail and workload lies within its
+band of the limit (2.368% on VDD, the limit itself elsewhere), so sign-off's own ``ir`` check was run at the
+two worst places only (below).
+
+The offsets measured here are those of item 3 of the release's plan: at the 30 to 65 confirmed places of each
+rail and workload, OpenROAD with sign-off's model less the layout tool reads -1.04 to +0.23 mV at VDD cells
+and -2.58 to -0.46 mV at VSS cells in the storm, and -3.00 to -1.36 and -5.24 to -2.50 mV at the SRAMs, where
+the layout tool reads high (Fulgurite-ERU run record of the IR solvers). At the planned place OpenROAD reads
+7.024 mV at ``u_chain.u_state_b1`` on VDD, sign-off's own ``ir`` check of ``signoff-9`` 7.02 mV at the same
+SRAM; on VSS it reads 12.565 mV at the clock buffer against sign-off's 12.43 mV (1.7751%), the 0.14 mV of the
+clipped feed boxes described below.
+
+Sign-off at the worst places
+----------------------------
+
+Sign-off's own ``ir`` check ran at each rail's worst confirmed place, with the feed file that the sweep wrote
+for it: ``signoff run signoff/eru.toml -j 4 --only ir -D bumps=FILE`` with its own ``--out``, at commit
+3c7badf on the main build of ``signoff-9`` (runs ``ir-worst-vdd-1`` and ``ir-worst-vss-1``, 18 minutes each,
+side by side)::
+
+    (5.861, 23.68): drop/VDD | 2.0324 % (at most 2.4), 14.2 mV at clkbuf_leaf_54_u_test_u_pclk_mux_clk1 (207.9, 3.51)
+                    drop/VSS | 1.6984 % (at most 2.4), 11.9 mV at u_chain_u_desc_b0_hi_u_macro_clock_buffer (125.253, 137.7)
+    (28.341, 1.08): drop/VDD | 1.0129 % (at most 2.4), 7.09 mV at u_chain.u_state_b0.u_macro (178.561, 21.168)
+                    drop/VSS | 2.3061 % (at most 2.4), 16.1 mV at u_chain_u_desc_b0_hi_u_macro_clock_buffer (125.253, 137.7)
+
+Both pass, and both equal the sweep's OpenROAD figures at those places (2.032% and 2.306%). At (5.861, 23.68)
+sign-off names a clock buffer at the same place as the sweep's ``FILL_12_3850``, (207.9, 3.51); the two pins
+share the rail there. Sign-off's check fed VDD at 192 points and VSS at 108 at the first place, and VDD at 108
+and VSS at 204 at the second, as the feed files list.
+
+The shift workload is not run by sign-off's ``ir`` check, which takes the bench's functional workload only,
+so its figures rest on the sweep's OpenROAD solves above, with the offsets measured there. At the planned place
+the sweep reads 2.735 mV (VDD) and 3.399 mV (VSS), where ``make ir-shift``, which solves with the flow's M8
+and M9 resistances, reads 2.69 and 3.33 mV.
+
+The drop maps at each rail's worst confirmed place in the storm are ``doc/ir_map_sweep_VDD.png`` and
+``doc/ir_map_sweep_VSS.png`` (``make ir-sweep-maps`` from the sweep's folder):
+
+.. figure:: ../doc/ir_map_sweep_VDD.png
+
+   Storm at (5.861, 23.68), VDD left and VSS right, red at 2.4%, ``ir-sweep-5``
+
+.. figure:: ../doc/ir_map_sweep_VSS.png
+
+   Storm at (28.341, 1.08), ``ir-sweep-5``
+
+.. list-table:: Run times of ``ir-sweep-5`` (6 processes)
+   :header-rows: 1
+
+   * - Round
+     - Solves
+     - Seconds
+   * - Grid, layout tool
+     - 4,576
+     - 1,982
+   * - Refinement, fine and anchors, layout tool
+     - 320
+     - 162
+   * - Confirmation, OpenROAD
+     - 148
+     - 2,386
+   * - 0.04 um round, layout tool and OpenROAD
+     - 64 and 56
+     - 26 and 1,051
+   * - Bar round, OpenROAD (resumed run)
+     - 7
+     - 292
+
+Not run or not checked on ``route-7``
+-------------------------------------
+
+- The negative (``make ir-sweep-negative``) was not run again with the bar rounds. They only add
+  confirmations, and the negative fails on confirmed figures over the limit, which a further confirmation
+  cannot remove; its run ``ir-sweep-negative-2`` is below.
+- The clipping of feed boxes at strap ends and the steps between 0.04 um samples, listed for ``route-6``
+  below, hold here too. The worst VSS place has its nearest feed point 1.2 um from the south end of its
+  straps, so no box is clipped there.
 
 The first grid of release 1.1
 =============================

@@ -74,3 +74,18 @@ mutants-seed-1-b,2026-12-21,f71bbd4,sign-off mutants seed 1,,,,,,,,PASS all 27/3
 mutants-seed-2-b,2026-12-21,dc368b9,sign-off mutants seed 2,,,,,,,,PASS all 27/30 90.0%; control 100%; survivors 2 12 19
 mutant-cases-1,2026-12-21,dc368b9,make mutant-cases,,,,,,,,8 of 8 copies with a mutant fail their bench run
 bench-mutants-1,2026-12-21,db02499,sign-off bench and coverage,,,,,,,,bench 16 of 16; coverage 98.763/99.695%; 231381 cycles in 5.2 s
+audit-1,2026-12-21,7917c7d,sign-off timing checks,,,,,,,,uncommitted trial of the test clocks with set_sense; output hold failed by 5.8 ps in shift and capture; audits 20.5/26.7/27.6 min at SS
+ir-grid-1,2026-12-21,7917c7d,own IR solves of the release-1 storm,,,,,,,,release 1.0's grid at 11 places: worst VDD 16.33 mV VSS 15.12 mV
+ir-grid-2,2026-12-21,7917c7d,own IR solves of the release-1 storm,,,,,,,,edge straps added in the solver: worst VDD 15.57 mV VSS 13.27 mV
+ir-grid-3,2026-12-21,7917c7d,own IR solves of the release-1 storm,,,,,,,,edge straps and M5 over the macros: worst VDD 11.88 mV VSS 11.60 mV
+route-6,2026-12-21,29e2d68,routed and filled,83.0,0.0,6.0,0,0,,,release 1.1's first grid (edge straps; M5 over macros); flow's extracted timing
+ir-route6-1,2026-12-21,29e2d68,sign-off power and ir on route-6,,,,,,,,VDD 1.1624% VSS 1.6324% at the planned bumps
+frozen-1,2026-12-21,29e2d68,sign-off frozen check on route-6,,,,,,,,0 changes to pins; pin order; outline and M9 against release 1.0 rebuilt
+signoff-8,2026-12-21,29e2d68,make signoff --record,96.5,0.0,6.0,0,0,10424,67992,SIGNOFF PASS 29 checks and all own scripts; route-6
+ir-grid-4,2026-12-21,2c329bc,own IR solves of the route-6 storm,,,,,,,,VDD at (5.861 23.72): 16.68 mV; M7 at half resistance 15.68 mV
+route-7,2026-12-21,7add905,routed and filled,102.1,0.0,5.6,0,0,,,M7 at 6.4 um per rail; 0 router violations; flow's extracted timing
+signoff-9,2026-12-21,3c7badf,make signoff --record,114.5,0.0,5.6,0,0,10492,68664,SIGNOFF PASS 29 checks with frozen and goals and all own scripts; route-7; 122 min beside other runs; audits 33.0/76.7/82.0 min
+ir-sweep-5,2026-12-21,0b34804,IR sweep,,,,,,,,route-7 both workloads over 9536 alignments: PASS; storm VDD 2.032% (5.861 23.68) VSS 2.306% (28.341 1.08); shift 0.584%
+ir-worst-vdd-1,2026-12-21,3c7badf,sign-off ir with the sweep's feeds at (5.861 23.68),,,,,,,,PASS VDD 2.0324% VSS 1.6984%; route-7
+ir-worst-vss-1,2026-12-21,3c7badf,sign-off ir with the sweep's feeds at (28.341 1.08),,,,,,,,PASS VDD 1.0129% VSS 2.3061%; route-7
+handoff-3,2026-12-21,3c7badf,hand-off views and checks of signoff-9,,,,,,,,FAIL handoff-check-model: conn_ready SS setup -9.8 ps hold -8.0 ps (model pessimistic); FF within 0.9 ps; abstract and pins equal to release 1.0; SDC read-backs within 0.454 ps; negatives rejected
