@@ -89,3 +89,16 @@ ir-sweep-5,2026-12-21,0b34804,IR sweep,,,,,,,,route-7 both workloads over 9536 a
 ir-worst-vdd-1,2026-12-21,3c7badf,sign-off ir with the sweep's feeds at (5.861 23.68),,,,,,,,PASS VDD 2.0324% VSS 1.6984%; route-7
 ir-worst-vss-1,2026-12-21,3c7badf,sign-off ir with the sweep's feeds at (28.341 1.08),,,,,,,,PASS VDD 1.0129% VSS 2.3061%; route-7
 handoff-3,2026-12-21,3c7badf,hand-off views and checks of signoff-9,,,,,,,,FAIL handoff-check-model: conn_ready SS setup -9.8 ps hold -8.0 ps (model pessimistic); FF within 0.9 ps; abstract and pins equal to release 1.0; SDC read-backs within 0.454 ps; negatives rejected
+tables-3,2026-12-21,3c7badf,integration tables from signoff-9 (release 1.1 final layout),,,,,,,,36 figures agree with the run's report to 0.001 ps; mean clk arrival 233.4 ps SS; storm drop VDD 1.00% VSS 1.78%
+power-r10-1,2026-12-21,c3eebf0,sign-off power and ir on release 1.0 rebuilt,,,,,,,,102.909 mW; VDD 1.6341% VSS 2.0156% as release-1; old side of changes-3
+changes-3,2026-12-21,6983a67,hand-off views of release 1.1 (handoff-3) against release 1.0 rebuilt,,,,,,,,abstract identical; largest model change 130.6 ps SS (tx_data[17] clock-to-output) and 61.7 ps FF
+drc-seed-1,2026-12-21,3c7badf,sign-off drc --seed 1,,,,,0,,,PASS on 65 windows; route-7; 1718 s
+drc-seed-2,2026-12-21,3c7badf,sign-off drc --seed 2,,,,,0,,,PASS on 65 windows; route-7; 1999 s
+drc-seed-3,2026-12-21,3c7badf,sign-off drc --seed 3,,,,,0,,,PASS on 65 windows; route-7; 2045 s
+drc-seed-4,2026-12-21,3c7badf,sign-off drc --seed 4,,,,,0,,,PASS on 65 windows; route-7; 2195 s
+drc-seed-5,2026-12-21,3c7badf,sign-off drc --seed 5,,,,,0,,,PASS on 65 windows; route-7; 1999 s
+drc-seed-6,2026-12-21,3c7badf,sign-off drc --seed 6,,,,,0,,,PASS on 65 windows; route-7; 1578 s
+drc-seed-7,2026-12-21,3c7badf,sign-off drc --seed 7,,,,,0,,,PASS on 65 windows; route-7; 1674 s
+drc-seed-8,2026-12-21,3c7badf,sign-off drc --seed 8,,,,,0,,,PASS on 65 windows; route-7; 1757 s
+drc-seed-9,2026-12-21,3c7badf,sign-off drc --seed 9,,,,,0,,,PASS on 65 windows; route-7; 1771 s
+drc-seed-10,2026-12-21,3c7badf,sign-off drc --seed 10,,,,,0,,,PASS on 65 windows; route-7; 1735 s
