@@ -184,9 +184,9 @@ The drop maps at each rail's worst confirmed place in the storm are ``doc/ir_map
 Not run or not checked on ``route-7``
 -------------------------------------
 
-- The negative (``make ir-sweep-negative``) was not run again with the bar rounds. They only add
-  confirmations, and the negative fails on confirmed figures over the limit, which a further confirmation
-  cannot remove; its run ``ir-sweep-negative-2`` is below.
+- The negative with the bar rounds (``ir-sweep-negative-3``, release 1.0's layout rebuilt and the storm's powers
+  of ``power-r10-1``) failed as it must, with 35 confirmed places over the limit, the worst again 2.514% at
+  (20.581, 23.68); the run record gives its summary (Fulgurite-ERU run records, CI and the sweep's negative).
 - The clipping of feed boxes at strap ends and the steps between 0.04 um samples, listed for ``route-6``
   below, hold here too. The worst VSS place has its nearest feed point 1.2 um from the south end of its
   straps, so no box is clipped there.

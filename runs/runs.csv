@@ -102,3 +102,7 @@ drc-seed-7,2026-12-21,3c7badf,sign-off drc --seed 7,,,,,0,,,PASS on 65 windows; 
 drc-seed-8,2026-12-21,3c7badf,sign-off drc --seed 8,,,,,0,,,PASS on 65 windows; route-7; 1757 s
 drc-seed-9,2026-12-21,3c7badf,sign-off drc --seed 9,,,,,0,,,PASS on 65 windows; route-7; 1771 s
 drc-seed-10,2026-12-21,3c7badf,sign-off drc --seed 10,,,,,0,,,PASS on 65 windows; route-7; 1735 s
+check-347be30,2026-12-21,347be30,.ci/run on a fresh clone with an empty HOME,,,,,,,,19 passed 0 failed in 22 min 16 s beside the release run
+ir-sweep-negative-3,2026-12-21,347be30,IR sweep,,,,,,,,release 1.0 storm VDD with the bar rounds: failed as it must; 35 confirmed over 2.4%; worst 2.514% at (20.581 23.68)
+release-2,2026-12-21,b9d98a4,make signoff --release from a clean clone,114.5,0.0,5.6,0,0,10492,68664,SIGNOFF PASS with the release bars (30 passed) and all own scripts; 104 min 12 s; every figure equal to signoff-9 but a run time; audits 33.2/70.3/71.8 min
+handoff-4,2026-12-21,b9d98a4,hand-off views and checks of release-2,,,,,,,,FAIL handoff-check-model: conn_ready SS setup -9.8 ps hold -8.0 ps as handoff-3; every other check and negative passes; views equal to handoff-3's but SPEF date and GDS bytes

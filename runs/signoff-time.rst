@@ -62,14 +62,21 @@ by 5.8 ps in shift and capture (run ``audit-1``). It was not kept, but its audit
      - 33.0
      - 76.7
      - 82.0
+   * - ``release-2`` (whole sign-off, load 4 to 18 on 15 cores)
+     - 5
+     - 33.2
+     - 70.3
+     - 71.8
 
 With five clocks the test modes' audits took 1.3 times the functional one in ``audit-1``, 1.7 times in
-``signoff-8`` and 2.3 and 2.5 times in ``signoff-9``, against 2.0 and 2.2 times in ``release-1``. The runs shared
-the machine with other work at different loads, so the saving is not measured cleanly, and the test modes still
-take longer than the functional mode. ``signoff-9`` ran beside the bump sweep (six solver processes, most of
-them OpenROAD sessions of about 1 GB each) and two DRC draws of three windows at a time. Each audit kept a whole
-core (97% busy) all the way, so the longer times there come from the memory and cache that the sessions shared,
-not from waiting for a core; this was not measured further. The census files of the test modes hold 20,127 and
+``signoff-8``, 2.3 and 2.5 times in ``signoff-9`` and 2.1 and 2.2 times in ``release-2``, against 2.0 and 2.2
+times in ``release-1``. ``signoff-9`` ran beside the bump sweep and two DRC draws, ``release-2`` on a machine
+that was mostly idle after its first half hour, and both took about as long, so the load explains little of
+it. Both ran on release 1.1's final layout, where the test modes' audits take 70 to 82 minutes against 42 on
+the first grid's layout (``signoff-8``), while the functional audit took 33 minutes on both final-layout runs
+and 25 on the first grid's. Why the final layout's test-mode census is slower was not traced. With five clocks
+in place of nine the test modes take about as long relative to the functional mode as before, so the change of
+the constraints is not shown to save time. The census files of the test modes hold 20,127 and
 20,145 endpoints between two clocks, against 202 in the functional mode (the ``start`` rows of each
 ``audit.tsv``), and 1,551 port checks each, as many as the functional mode. The census between the group clocks
 is most of the rest, and it stays, since those paths are timed.
@@ -79,9 +86,10 @@ Time-outs
 
 The configuration sets ``patience = 4``, which multiplies every tool's time-out by four, to 240 minutes for
 the audits. The longest audit seen with five clocks is 82.0 minutes, capture at SS in ``signoff-9`` beside other
-runs, and twice that, 164 minutes, lies within the time-out. On an idle machine the longest was 43.2 minutes
-(``signoff-8``). The other host ran the functional audit 1.75 times slower than ``release-1`` did here; the same
-factor on 43.2 minutes gives about 76 minutes there, and twice that lies within the time-out too. ``patience =
+runs, and twice that, 164 minutes, lies within the time-out. The other host ran the functional audit 1.75 times
+slower than ``release-1`` did here; the same factor on 82 minutes gives about 144 minutes there, which lies
+within the time-out but not twice within it. A host of the kind that slow has not been seen with the final
+layout, so this stays open. ``patience =
 3`` (180 minutes), which ``signoff-8`` and ``signoff-9`` ran with, would have held twice the longest time
 seen then, but not twice ``signoff-9``'s 82 minutes on a slower host. The seconds that the sign-off command
 prints after each check are the time since the run started, not the check's own: in ``signoff-9`` every check
@@ -90,5 +98,5 @@ The figure of 25 minutes for rtl and ir that this record gave for ``signoff-8`` 
 the time at which they ended, not their length.
 
 A whole ``make signoff`` took 41 minutes for ``signoff-7`` on an otherwise idle machine, 47 for ``release-1``
-beside a CI run, 66 for ``signoff-8`` and 122 for ``signoff-9`` beside other runs here, and 80 on the other
-host with the old constraints.
+beside a CI run, 66 for ``signoff-8`` and 122 for ``signoff-9`` beside other runs here, 104 for the
+release run ``release-2`` on a mostly idle machine, and 80 on the other host with the old constraints.
