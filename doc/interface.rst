@@ -266,7 +266,7 @@ a register's fields read 0 and ignore writes.
      - STATUS
      - RO
      - 0
-     - [0] core alive, [1] core ready (initialized and configured), [3:2] epoch
+     - [0] core alive, [1] core ready (initialized and configured), [3:2] epoch, [4] quiesced
    * - 0x008
      - PRESCALE
      - RW
@@ -287,16 +287,21 @@ a register's fields read 0 and ignore writes.
      - RW
      - 0
      - [0] arm, [3:1] macro, [9:4] bit A, [15:10] bit B, [16] double
+   * - 0x018
+     - CONTROL
+     - RW
+     - 0 after a core reset
+     - [0] QUIESCE: no host enqueue is accepted while it is set. Reads the core's value.
    * - 0x020
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] uncorrectable error, [1] corrected error, [2] teardown with a flush
+     - [0] uncorrectable error, [1] corrected error, [2] teardown with a flush, [3] quiesce reached
    * - 0x024
      - IRQ_ENABLE
      - RW
      - 0
-     - [2:0] enable for each IRQ_STATUS bit
+     - [3:0] enable for each IRQ_STATUS bit
    * - 0x040 + 4n
      - COUNT n
      - RO
@@ -321,7 +326,7 @@ takes effect on the APB side at the edge at which ``apb_pready`` rises.
 
    * - Access
      - Response
-   * - Write to PRESCALE, TIMEOUT, MAX_RETRY or ERRINJ while the core is not alive
+   * - Write to PRESCALE, TIMEOUT, MAX_RETRY, ERRINJ or CONTROL while the core is not alive
      - ``apb_pslverr``, no effect
    * - Read of COUNT while the core is not alive
      - ``apb_pslverr``, ``apb_prdata`` 0
@@ -381,7 +386,49 @@ Interrupts
 A cause from the core sets its IRQ_STATUS bit. Writing 1 to a bit clears it. A cause that arrives at the same
 edge as the clearing write leaves the bit set. ``apb_irq`` is the registered OR of IRQ_STATUS AND IRQ_ENABLE
 and follows a change one ``pclk`` cycle later. Bit 2 is set by every teardown that flushes at least one
-descriptor.
+descriptor. Bit 3 is set when the APB side sees STATUS bit 4 (quiesced) rise while the core is alive.
+
+Quiesce
+-------
+
+QUIESCE stops host enqueues so that the block can drain before a core reset, which would otherwise discard
+every queued descriptor. Firmware's sequence before a port reset is:
+
+1. Write CONTROL with bit 0 set. The write ends without error if the core is alive.
+2. Wait for STATUS bit 4 (quiesced), by polling or by IRQ_STATUS bit 3 with IRQ_ENABLE bit 3 set.
+3. Assert ``rst_n``. Nothing is lost, since no descriptor is held.
+4. After the reset the core starts with QUIESCE clear and accepts enqueues once it is configured.
+
+QUIESCE is state of the core. Only a CONTROL write changes it, and it crosses to the core on its own, apart
+from the configuration, so a configuration write or an APB reset neither sets nor clears it. A core reset
+clears it. CONTROL bit 0 reads the core's value as the APB side last received it, and 0 while the core is not
+alive, so a read that starts three or more ``pclk`` cycles after the write's ``apb_pready`` returns the written
+value. A CONTROL write while the core is not alive ends with ``apb_pslverr`` and has no effect, because the core
+would not receive it. A CONTROL write of the value that the core already holds changes nothing.
+
+.. list-table:: Quiesce timing
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Bound
+   * - CONTROL write setting QUIESCE to ``host_ready`` low
+     - ``host_ready`` is low from the seventh rising edge of ``clk`` after the ``pclk`` edge at which the
+       write's ``apb_pready`` rises, which is within one ``pclk`` cycle. A host beat offered while
+       ``host_ready`` is still high is accepted.
+   * - CONTROL write clearing QUIESCE to ``host_ready`` high
+     - From the same edge on, ``host_ready`` follows the intake's room again, at the full intake rate.
+   * - QUIESCE reaching the core to STATUS bit 4
+     - Given in the specification (Quiesce), from TIMEOUT, PRESCALE, MAX_RETRY and the chains' lengths, with
+       every output stream ready.
+
+STATUS bit 4 reads 1 once the core has received QUIESCE, no descriptor is held (all 512 are free) and every
+host enqueue that was accepted has left on TX or on completion. Transport events and timeouts are still taken
+while QUIESCE is set, so every accepted descriptor leaves exactly once, as it would without QUIESCE, and
+reconnects, retries, teardowns and late acknowledgments run as before. Nothing can bring a descriptor back
+while QUIESCE is set, so bit 4 stays 1 until QUIESCE is cleared or the core is reset, even while transport work
+goes on, such as a retryable error on a connected context with an empty chain and its reconnect. Bit 4 falls
+within two ``pclk`` cycles after the core clears QUIESCE.
 
 Counters
 --------
@@ -542,6 +589,37 @@ During a core reset, see above. During an APB reset no access completes, the reg
 values, and the core keeps running on its last applied configuration. After ``presetn`` rises, an access may
 start in the first cycle. The first configuration write after an APB reset sends the whole configuration,
 including the reset values of the registers that were not written again.
+
+Quiesce and resets
+------------------
+
+.. list-table:: Quiesce at resets and at the host port
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - APB reset alone while quiesced
+     - The core stays quiesced and ``host_ready`` stays low. CONTROL bit 0 and STATUS bit 4 read 1 again from
+       the first access after ``presetn`` rises at which STATUS bit 0 reads 1. IRQ_STATUS returns to 0 and bit
+       3 is not set again, because QUIESCED does not rise. The first configuration write after the reset sends
+       the configuration and leaves QUIESCE set.
+   * - Core reset alone while quiesced, drained or in mid-drain
+     - Every descriptor still queued is discarded without a completion, as in any core reset. QUIESCE is
+       cleared. CONTROL bit 0 and STATUS bit 4 read 0 once the fall of alive has crossed. No interrupt cause is
+       raised. ``host_ready`` rises once the core is configured.
+   * - QUIESCE set in the cycle in which a host beat is offered
+     - The beat is accepted if ``host_ready`` is high at that edge, and its descriptor then counts as accepted
+       before quiesce. It leaves exactly once, and STATUS bit 4 waits for it.
+   * - QUIESCE cleared in the cycle in which a host beat is offered
+     - The beat waits while ``host_ready`` is low. It is accepted at the first edge at which ``host_ready`` is
+       high again.
+   * - CONTROL write in the first ``pclk`` cycle after ``presetn`` rises
+     - The APB side does not yet see the core alive, so the write ends with ``apb_pslverr`` and has no effect.
+   * - CONTROL write in the first ``pclk`` cycle after ``rst_n`` rises
+     - The core is not alive, so the write ends with ``apb_pslverr`` and has no effect. QUIESCE stays clear.
+   * - Host beat in the first ``clk`` cycle after ``rst_n`` rises
+     - ``host_ready`` is low until the core is configured, with QUIESCE clear, so the beat waits.
 
 Counter read across a core reset
 --------------------------------

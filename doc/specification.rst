@@ -919,6 +919,86 @@ connections that were open before it. With core resets alone, an epoch comes bac
 reset. When both domains are reset together the epoch restarts, and the NIC must then let stale
 responses drain (one network round trip) before it sends new connections through the block.
 
+Quiesce
+=======
+
+A core reset discards every queued descriptor without a completion, so the NIC drains the block before a port
+reset. Firmware sets QUIESCE (CONTROL bit 0), waits for QUIESCED (STATUS bit 4, or IRQ_STATUS bit 3) and only
+then resets the core. The registers and the firmware's sequence are in the interface document (Registers,
+Quiesce).
+
+Operation
+---------
+
+While the core holds QUIESCE the intake keeps ``host_ready`` low, whatever its room. Nothing else changes.
+Transport events and timeouts are taken as before, so every descriptor that was accepted leaves exactly once, on
+TX or on completion, as it would without QUIESCE, and reconnects, retries, teardowns and late acknowledgments
+run as before. QUIESCE gates only ``host_ready``, so with QUIESCE clear the block is the release 1.1 design, and
+the intake and flush figures of the workload run stand.
+
+The core computes QUIESCED every cycle as the AND of three terms:
+
+- QUIESCE has been held for at least seven cycles. A host beat accepted in the cycle after QUIESCE arrives
+  reaches the host-enqueue counter four cycles later, and the delay keeps QUIESCED from rising before it is
+  counted.
+- No descriptor is held. The chain manager's free count reads 512.
+- Every accepted host enqueue has left. The low ten bits of the host-enqueue counter (COUNT 0) equal those of
+  the completion and TX counters (COUNT 6 and 7) added. Each accepted enqueue leaves exactly once and the block
+  holds at most 512 descriptors and a few beats in the intake and output registers, fewer than 1,024, so ten bits
+  tell zero apart from any other number outstanding.
+
+Under QUIESCE no enqueue is accepted, so none of the three terms can fall back until QUIESCE is cleared or the
+core is reset, and QUIESCED stays 1 while transport work goes on. A connected destination with an empty chain
+that gets a retryable error takes a tracker entry and reconnects after QUIESCED has risen, and QUIESCED stays 1,
+because it counts descriptors, not tracker entries or contexts (design review, H1). The message model checks
+that QUIESCED implies that no descriptor is held (Murphi models).
+
+Crossing
+--------
+
+QUIESCE crosses on its own, apart from the configuration word. A CONTROL write stores bit 0 on the APB side as
+held data and flips a quiesce toggle, and the core loads the held bit on the toggle's edge through four stages,
+two more than the alive level, as for every toggle (Resets). The core's QUIESCE and QUIESCED come back as two
+levels, each through two stages. Their synchronizers have no reset, so that they follow the core through an APB
+reset, and the edge detector of QUIESCED, which sets IRQ_STATUS bit 3, sees no rise after one.
+
+An APB reset returns the held bit and the toggle to 0. The core's alive filter masks the toggle's fall, which
+arrives two stages after the APB side's alive level falls, so the core keeps QUIESCE. A configuration write
+after the APB reset moves only the configuration toggle and cannot clear QUIESCE (design review, H3).
+
+From the ``pclk`` edge at which the write's ``apb_pready`` rises, the toggle needs at most five ``clk`` edges
+through its synchronizer, one more to load QUIESCE and one more to load the ``host_ready`` register. So
+``host_ready`` is low from the seventh edge, 7.5 ns, within one ``pclk`` cycle. Beats offered before then are
+accepted and are drained like any other (design review, H9).
+
+Time to QUIESCED
+----------------
+
+We count from QUIESCE reaching the core to QUIESCED rising in the core, with every output stream ready and a
+transport that answers each connect request at most once. A descriptor waits for its destination:
+
+- CONNECTED: it is walked to TX behind at most 512 descriptors.
+- CONNECTING: the attempt ends with an acknowledgment (walk to TX), an error or a timeout that reconnects, or a
+  teardown (walk to completion). The retry count is raised by every reconnect and limits them over the life of
+  the connection, so at most MAX_RETRY + 1 attempts are made, and the last ends in a teardown. Each attempt
+  ends at most T = TIMEOUT x (PRESCALE + 1) + 5,178 cycles after its request, the timeout bound of the sweeper
+  (Worst-case latency). Acknowledgments and errors only end an attempt sooner.
+
+The last beat accepted reaches its connect request within about 42 cycles (the intake and tracker part of that
+bound). After the teardown's first descriptor the rest of its chain follows, one descriptor per cycle, and the
+counters and QUIESCED take another five cycles. So QUIESCED rises at most
+
+    64 + (MAX_RETRY + 1) x (TIMEOUT x (PRESCALE + 1) + 5,178) + L
+
+cycles after QUIESCE, where L (at most 512) is the longest chain, and STATUS bit 4 follows within two ``pclk``
+cycles. With the reset values (PRESCALE 99, TIMEOUT 1,000, MAX_RETRY 3) and full chains this is 421,288 cycles
+(449 us). With TIMEOUT 8, PRESCALE 3 and MAX_RETRY 1 it is 10,996 cycles, which the bench checks with a
+destination that never answers. The bound is loose for the same reasons as the sweeper's.
+
+A destination that never answers is torn down after MAX_RETRY + 1 timeouts, and its descriptors leave on
+completion with status 8'hF0, so QUIESCED is reached. A stream held not ready stops the drain for as long as it
+is held, and no bound then holds. A core reset in mid-drain discards what is left, as any core reset does.
+
 Clocks, modes and test
 ======================
 
