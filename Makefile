@@ -99,6 +99,9 @@ include tests/tests.mk
 # Static IR drop of the shift workload on the final layout
 include tests/ir.mk
 
+# Release 1.2: the quiesce ECO on release 1.1's routed layout
+include eco/eco.mk
+
 # Equivalence of the scan netlist at the floorplan stage with the RTL
 EQ_FLOORPLAN_DIR := build/equivalence_floorplan
 
