@@ -56,3 +56,16 @@ $(ECO_EQ_DIR)/passed: $(ECO_SYNTH_DIR)/eru.v $(EQ_TOOL_FILES)
 	rm -f $@
 	$(EQ_RUN) $(ECO_SYNTH_DIR)/eru.v $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/files.f $(ECO_EQ_DIR)/run
 	touch $@
+
+# The changed registers' cones from the patched netlist, for the layout's ECO stage
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_CONES := $(ECO_PATCH_DIR)/cones.tcl
+
+$(ECO_CONES): $(SYNTH_DIR)/eru.v $(ECO_SYNTH_DIR)/eru.v eco/changed_registers.txt scripts/eco_cones.py
+	@mkdir -p $(ECO_PATCH_DIR)
+	python3 scripts/eco_cones.py cones $(SYNTH_DIR)/eru.v $(ECO_SYNTH_DIR)/eru.v eco/changed_registers.txt \
+	    $@ $(ECO_PATCH_DIR)/cones.rpt
+
+# Layout stages of the ECO on release 1.1's routed database
+-include eco/eco_place.mk
+-include eco/eco_route.mk
