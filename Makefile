@@ -141,67 +141,102 @@ equivalence-stitched-negative: $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/files.f
 	    $(EQ_STITCHED_DIR)/negative $(TRACKER_DEPTH)
 
 # Continuous integration: the README's test command
+#
+# The steps run in three lanes side by side, which keeps CI near 12 minutes on this host. The placement
+# is built first and alone, since both layout lanes read it; no two lanes write the same files.
 CI_DIR := build/ci
-CI_STEPS := signoff-function place equivalence equivalence-floorplan equivalence-stitched equivalence-stitched-negative \
-    signoff-placed check-floorplan check-floorplan-negative pins-negative \
-    check-vt check-vt-negative four-state four-state-negative scan-shift scan-shift-negative alive-late \
-    alive-late-negative mutant-cases
+CI_FIRST := place
+CI_LANE_FUNCTION := signoff-function eco-bench mutant-cases alive-late alive-late-negative four-state four-state-negative
+CI_LANE_LAYOUT := signoff-placed check-floorplan check-floorplan-negative pins-negative check-vt check-vt-negative \
+    scan-shift scan-shift-negative
+CI_LANE_EQUIVALENCE := equivalence equivalence-floorplan equivalence-stitched equivalence-stitched-negative
+CI_STEPS := $(CI_LANE_FUNCTION) $(CI_FIRST) $(CI_LANE_LAYOUT) $(CI_LANE_EQUIVALENCE)
 
-.PHONY: check signoff-function signoff-placed equivalence-floorplan equivalence-stitched equivalence-stitched-negative
+.PHONY: check signoff-function signoff-placed equivalence-floorplan equivalence-stitched equivalence-stitched-negative \
+    eco-bench
 
 signoff-function:
 	signoff run signoff/eru.toml --only lock,design,bench,mutants,coverage --out build/signoff_function
 
+# The patched design's bench, on release 1.2's configuration
+eco-bench: eco-source
+	signoff run signoff/eru_eco.toml --only lock,design,bench --out build/signoff_eco_function
+
 signoff-placed: $(LAYOUT_DIR)/4_dpl.odb
 	signoff run signoff/eru.toml --early $(LAYOUT_DIR)/4_dpl.def --out build/signoff_early_placed
 
+# $(call ci_lane,STEPS): runs each step in turn, its log and result in CI_DIR
+ci_lane = for step in $(1); do \
+        start=$$(date +%s); \
+        if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+        echo "$$result $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.result; \
+    done
+
 check:
-	@mkdir -p $(CI_DIR); passed=0; failed=0; failures=""; \
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	( $(call ci_lane,$(CI_LANE_FUNCTION)) ) & function_lane=$$!; \
+	$(call ci_lane,$(CI_FIRST)); \
+	( $(call ci_lane,$(CI_LANE_LAYOUT)) ) & layout_lane=$$!; \
+	( $(call ci_lane,$(CI_LANE_EQUIVALENCE)) ) & equivalence_lane=$$!; \
+	wait $$function_lane $$layout_lane $$equivalence_lane; \
+	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); echo "check: PASS $$step ($$(( $$(date +%s) - start )) s)"; \
-	    else \
-	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "check: FAIL $$step ($$(( $$(date +%s) - start )) s)"; \
-	        tail -n 25 $(CI_DIR)/$$step.log; \
-	    fi; \
+	    if [ -f $(CI_DIR)/$$step.result ]; then read result seconds < $(CI_DIR)/$$step.result; \
+	    else result=FAIL; seconds=0; fi; \
+	    echo "check: $$result $$step ($$seconds s)"; \
+	    if [ "$$result" = PASS ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; tail -n 25 $(CI_DIR)/$$step.log; fi; \
 	done; \
 	echo "check: failed:$${failures:- none}"; \
+	echo "check: $$(( $$(date +%s) - start )) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off: every level rebuilt to GDS, the sign-off command, then the project's own scripts on the
-# final database. Outside CI; its failures are the next work.
+# Full sign-off of release 1.2: release 1.1's layout rebuilt to GDS, the quiesce ECO on it, the sign-off
+# command on the ECO's configuration, then the project's own scripts on the ECO layout. Outside CI; its
+# failures are the next work. make signoff-1.1 signs off release 1.1's layout with its own configuration.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := group-skew group-skew-negative final-floorplan final-vt final-scan-shift four-state \
     ir-shift ir-shift-negative
 
-.PHONY: signoff final-floorplan final-vt final-scan-shift
+.PHONY: signoff signoff-1.1 final-floorplan final-vt final-scan-shift
 
-signoff: gds release-1.0-start
-	signoff run signoff/eru.toml $(SIGNOFF_FLAGS) --out build/signoff_full || true
-	@mkdir -p $(CI_DIR); failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/signoff_$$step.log 2>&1; then echo "signoff: PASS $$step"; \
-	    else failed=$$((failed + 1)); echo "signoff: FAIL $$step"; tail -n 15 $(CI_DIR)/signoff_$$step.log; fi; \
+# $(call signoff_own_steps,STEPS,MAKE_VARIABLES,LOG_PREFIX,REPORT): the own scripts, then the verdict
+signoff_own_steps = mkdir -p $(CI_DIR); failed=0; \
+	for step in $(1); do \
+	    if $(MAKE) --no-print-directory $$step $(2) > $(CI_DIR)/$(3)$$step.log 2>&1; then echo "signoff: PASS $$step"; \
+	    else failed=$$((failed + 1)); echo "signoff: FAIL $$step"; tail -n 15 $(CI_DIR)/$(3)$$step.log; fi; \
 	done; \
-	verdict=$$(python3 -c 'import json; print(json.load(open("build/signoff_full/report.json"))["verdict"])' 2>/dev/null); \
+	verdict=$$(python3 -c 'import json; print(json.load(open("$(4)"))["verdict"])' 2>/dev/null); \
 	echo "signoff: verdict $${verdict:-missing}, $$failed own scripts failed"; \
 	test $$failed -eq 0 && test "$$verdict" = PASS
 
-final-floorplan: $(BACKEND_DIR)/8_final.odb flow/check_floorplan.tcl flow/pin_table.tcl flow/pins.tsv
+signoff: eco-gds
+	signoff run signoff/eru_eco.toml $(SIGNOFF_FLAGS) --out build/signoff_eco || true
+	@$(call signoff_own_steps,$(SIGNOFF_STEPS) four-state-netlist,$(ECO_OWN_VARIABLES),signoff_eco_,build/signoff_eco/report.json)
+
+signoff-1.1: gds release-1.0-start
+	signoff run signoff/eru.toml $(SIGNOFF_FLAGS) --out build/signoff_full || true
+	@$(call signoff_own_steps,$(SIGNOFF_STEPS),,signoff_,build/signoff_full/report.json)
+
+# The final layout that the own scripts read
+FINAL_DB ?= $(BACKEND_DIR)/8_final.odb
+FINAL_CHAINS ?= $(LAYOUT_DIR)/scan_chains.rpt
+
+final-floorplan: $(FINAL_DB) flow/check_floorplan.tcl flow/pin_table.tcl flow/pins.tsv
 	mkdir -p $(CHECK_DIR)
-	CHECK_DB=$(BACKEND_DIR)/8_final.odb CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.rpt CHECK_SETUP=flow/setup.tcl \
+	CHECK_DB=$(FINAL_DB) CHECK_CHAINS=$(FINAL_CHAINS) CHECK_SETUP=flow/setup.tcl \
 	    $(PNR_RUN) flow/check_floorplan.tcl > $(CHECK_DIR)/final_floorplan.log 2>&1 \
 	    || { grep check_floorplan: $(CHECK_DIR)/final_floorplan.log; exit 1; }
 	@grep -h check_floorplan: $(CHECK_DIR)/final_floorplan.log
 
-final-vt: $(BACKEND_DIR)/8_final.odb flow/check_vt.tcl
+final-vt: $(FINAL_DB) flow/check_vt.tcl
 	mkdir -p $(CHECK_DIR)
-	CHECK_DB=$(BACKEND_DIR)/8_final.odb $(PNR_RUN) flow/check_vt.tcl > $(CHECK_DIR)/final_vt.log 2>&1 \
+	CHECK_DB=$(FINAL_DB) $(PNR_RUN) flow/check_vt.tcl > $(CHECK_DIR)/final_vt.log 2>&1 \
 	    || { grep check_vt: $(CHECK_DIR)/final_vt.log; exit 1; }
 	@grep -h check_vt: $(CHECK_DIR)/final_vt.log
 
-final-scan-shift: $(BACKEND_DIR)/8_final.odb
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BACKEND_DIR)/8_final.odb SCAN_DIR=$(TESTS_DIR)/scan_final
+final-scan-shift: $(FINAL_DB)
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL_DB) SCAN_REPORT=$(FINAL_CHAINS) SCAN_DIR=$(TESTS_DIR)/scan_final
