@@ -6,7 +6,8 @@ Each row is a fault found in the plan before the design work, with the case that
 that the specification now holds, and the test or run that covers it. Rows R1 to R15 come from the first review
 of the plan and rows C1 to C5 from a second one. Rows M1 to M4 are counterexamples of the Murphi models,
 rows D1 to D5 were found while the specification was written, rows B1 to B4 while the bench cases of this
-table were built, and rows P1 to P5 while release 1.1 was prepared. A test or run marked *planned* does not exist yet.
+table were built, rows P1 to P5 while release 1.1 was prepared, and rows Q1 to Q9 in the review of the quiesce change of release
+1.2, which rows Q10 to Q17 extend with that change's own cases. A test or run marked *planned* does not exist yet.
 Bench runs are named as in the specification (Verification). A named bench run exists, and its result is
 recorded with the run that made it.
 
@@ -409,3 +410,80 @@ Release 1.1
      - Sign-off's frozen check also holds every M9 shape of release 1.0, and the grid change stays on M8 and
        below.
      - Sign-off's frozen check, item ``layer/M9`` (runs ``frozen-1``, ``signoff-8`` and ``signoff-9``).
+
+Quiesce change
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A destination connected with an empty chain gets a retryable error after QUIESCED has risen. The error takes
+       a tracker entry and the reconnect waits on the connect stream, so a QUIESCED that needs an empty tracker
+       falls again, and an invariant "QUIESCED implies an empty tracker" fails at once.
+     - serious
+     - QUIESCED means that no descriptor is held and every accepted enqueue has left. Nothing undoes that under
+       QUIESCE, while transport work goes on.
+     - The message model with quiesce, and a bench case with a retryable error after QUIESCED (*planned*).
+   * - Q2
+     - The registers run writes 0x018 as an unmapped address and expects 0. On the patched RTL that write sets
+       QUIESCE, the read returns 1, and the counters that follow enqueue with ``host_ready`` low.
+     - moderate
+     - The bench patch changes that address list and the interrupt expectations. No other earlier case changes.
+     - Bench ``registers`` on the patched RTL (*planned*).
+   * - Q3
+     - With QUIESCE in the configuration word, an APB reset alone returns CONTROL to 0 while the core stays
+       quiesced, the next TIMEOUT write sends QUIESCE = 0 and lets enqueues in, and the following core reset
+       discards them.
+     - serious
+     - QUIESCE is core state on a toggle of its own, changed only by a CONTROL write and cleared by a core reset.
+       CONTROL reads the core's value back.
+     - A bench case with a configuration write after an APB reset alone while quiesced (*planned*).
+   * - Q4
+     - After the tree is built, a group gate's net drives only the tree's first buffers. A new flop connected there
+       is clocked at the root, earlier than its group's registers by the whole tree, far past the 80 ps group skew,
+       and a ``pclk`` flop put on a core gate changes clock domain.
+     - serious
+     - Each new flop hangs on a nearby leaf net of its own tree, chosen by arrival.
+     - ``make group-skew`` and sign-off's equiv on the ECO layout (*planned*).
+   * - Q5
+     - Every ``pclk`` flop counts into group 3, so about ten new APB-side flops lengthen group 3's chains by two or
+       three while the others stay, against chains within one flop, and the frozen clock tree bars moving sinks
+       between groups.
+     - serious
+     - Each group's new flops are planned from the synthesized patch. The fewest boundary flops move onto the
+       neighbouring group's tree, the chains are stitched again, and the moved sinks are listed in the frozen
+       check's exceptions and its goals.
+     - The floorplan and scan check and the scan shift simulation on the ECO layout (*planned*).
+   * - Q6
+     - Fill and decap fill every row of the routed layout, so each new cell displaces start cells that an
+       exception list and a cells_removed goal taken from the patch alone leave out. The router also moves
+       neighbouring nets and clock trunks, which a nets_rerouted goal from the patch misses.
+     - moderate
+     - The exceptions and goals count the displaced fill and the router's neighbours.
+     - Sign-off's frozen check and goals on the ECO configuration (*planned*).
+   * - Q7
+     - The bench already has sign-off's maximum of twelve runs, so the new cases cannot be runs of their own.
+     - moderate
+     - The new cases join existing runs.
+     - Sign-off's bench check on the patched design (*planned*).
+   * - Q8
+     - The work order allowed CI 25 minutes, against the statement of work's aim of 20, while the last CI run
+       already took 22.
+     - minor
+     - CI aims at 20 minutes, runs its steps in three lanes and adds the patched design's bench.
+     - The CI run's time in the run records (*planned*).
+   * - Q9
+     - ``host_ready`` low exactly one cycle after ``apb_pready``, as first asked, cannot be given across an
+       asynchronous crossing.
+     - moderate
+     - A bound: ``host_ready`` is low from the seventh ``clk`` edge after the ``pclk`` edge at which
+       ``apb_pready`` rises, within one ``pclk`` cycle.
+     - A bench check of the bound (*planned*).
+
