@@ -1873,6 +1873,115 @@ The height is snapped down to 512 rows of 0.27 um, 138.24 um, and the width is t
 0.054 um site, 222.318 um. The die is the core: 222.318 x 138.24 um = 30,733.2 um2 (aspect 1.608), at
 52.00% starting utilization.
 
+Release 1.2 ECO
+===============
+
+Release 1.2 adds the quiesce control (Quiesce) as a functional ECO on release 1.1's routed layout, which the NIC
+has already placed. The RTL, bench and scripts of release 1.1 stay as they are, so that make still rebuilds its
+layout (routed DEF md5 8bd105e9, as in run ``route-7``). The RTL and bench changes are patches in ``eco/`` that
+make applies to a copy under ``build/eco``, and the ECO is a chain of layout stages on release 1.1's routed
+database, signed off with a configuration of its own with the same limits.
+
+The patch
+---------
+
+No tool computes a functional patch, so we take it from synthesis. The patched RTL is synthesized with release
+1.1's script and settings (``make eco-synth``). It has 19 registers more, 14,281 in all. Synthesis restructures
+logic far from the change, so a structural comparison of the two netlists flags 11,761 registers whose cones
+differ in form, and it cannot pick out the change. The registers whose next state the patch changes are
+therefore listed by hand from the RTL change (``eco/changed_registers.txt``): the intake's ``host_ready``
+register, bits 0, 3 and 4 of the APB read data, the APB error response and the interrupt output. For each of
+them and for each of the 19 new registers, ``scripts/eco_cones.py`` takes the new netlist's gates in front of
+its inputs, back to registers, clock gates, macros, ties and ports. These cones are copied into the routed
+database with new names, the old cones' gates that then drive nothing are swept, and sign-off's equiv proves
+the result against the new netlist, so a changed register left off the list would fail there.
+
+.. list-table:: Size of the patch (stage 9_1_edit)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Item
+     - Cells
+     - Note
+   * - New flops
+     - 19
+     - 9 on ``pclk`` (CONTROL, its toggle, IRQ bit 3, two two-stage synchronizers and an edge register), 10 on
+       the core clock (the four-stage toggle synchronizer, its edge register, QUIESCE, a 3-bit age counter,
+       QUIESCED)
+   * - Copied gates
+     - 286
+     - Of the 288 gates of the cones, the copies of the APB clock mux and its select inverter are left out,
+       since the new flops hang on leaves of the built trees
+   * - Swept gates
+     - 29
+     - The six changed registers' old cones, where no other logic reads them
+   * - Scan hop cells
+     - 7
+     - Buffers and inverters of chain hops that drive nothing once the chains are stitched again
+   * - Displaced fill and decap
+     - 393
+     - Under the new cells, of which 337 decap. The other 98,438 fill cells stay in place under their own names.
+
+Each new cell starts at the centroid of the pins that it connects and is legalized there, so the cells sit next
+to the logic that they read. About 220 of them lie in the north-east, beside the APB pins and the register block
+(x = 160 to 195 um), where the APB side's flops, the read data, error and interrupt cones and the core's quiesce
+logic beside the event counters go. The other 80 or so are the copy of the intake's ``host_ready`` cone, the
+credit and entry count compare in front of that register, which lies in the south-west at (74.7, 28.6) um.
+QUIESCE, which feeds that cone and is loaded from the toggle in the north-east, sits between them at x = 146 um.
+
+Scan and clock
+--------------
+
+Every ``pclk`` flop counts into group 3, and 9 of the 10 new core flops were placed in group 3's slice, so group 3
+would gain 18 flops against none for groups 0 and 1. The sixteen chains must stay within one flop of each other
+and the groups equal as far as the count allows (Scan chains), which with 14,262 scan flops means groups of 3,565
+or 3,566. The ECO therefore moves the fewest boundary flops across each slice edge onto the neighbouring group's
+tree: 12 from group 3 to group 2, 7 from group 2 to group 1 and 2 from group 1 to group 0, 21 in all. Keeping only
+the chains within one flop would have needed 16. Each new or moved flop is stitched in between its two nearest
+chain neighbours, and 50 flops then pass to another chain of their group to even the chains. No chain end
+changes, so none ends on a synchronizer's first stage.
+
+.. list-table:: Scan groups (build/eco/scan_plan.rpt)
+   :header-rows: 1
+   :widths: 12 16 16 18 18 20
+
+   * - Group
+     - Release 1.1
+     - New flops
+     - Moved in
+     - Moved out
+     - Release 1.2
+   * - 0
+     - 3,563
+     - 0
+     - 2
+     - 0
+     - 3,565
+   * - 1
+     - 3,560
+     - 0
+     - 7
+     - 2
+     - 3,565
+   * - 2
+     - 3,560
+     - 1
+     - 12
+     - 7
+     - 3,566
+   * - 3
+     - 3,560
+     - 18
+     - 0
+     - 12
+     - 3,566
+
+A group gate's net drives only the first buffers of its tree, so a flop hung there would be clocked at the root,
+a whole tree ahead of its group (design review, Q4). Each new or moved flop instead takes a leaf net of its own
+tree within about 10 um whose sinks' mean arrival at SS is nearest the group's mean. The core flops' leaves lie
+0.3 to 5.5 ps from their group's mean, and the ``pclk`` flops' between 3,992.2 and 4,001.5 ps against group 3's
+3,997.6 ps.
+
 Hand-off views
 ==============
 

@@ -77,3 +77,9 @@ ECO_OWN_VARIABLES = TESTS_DIR=$(ECO_DIR)/tests CHECK_DIR=$(ECO_DIR)/check BACKEN
     FINAL_CHAINS=$(ECO_ROUTE_DIR)/scan_chains.rpt FOUR_STATE_DESIGN=$(ECO_DESIGN) \
     FOUR_STATE_NETLIST=$(ECO_SYNTH_DIR)/eru.v IR_SHIFT_DB=$(ECO_ROUTE_DIR)/9_final.odb \
     IR_SHIFT_SPEF=$(ECO_ROUTE_DIR)/9_final.spef IR_SHIFT_DEF=$(ECO_ROUTE_DIR)/9_final.def
+
+# The frozen check's exceptions from the stages' change logs, compared with signoff/eru_eco_frozen.toml
+ECO_CHANGE_LOGS = $(wildcard $(ECO_ROUTE_DIR)/eco_changes.rpt $(ECO_ROUTE_DIR)/eco_route_changes.rpt)
+
+$(ECO_ROUTE_DIR)/eru_eco_frozen.toml: $(ECO_ROUTE_DIR)/9_final.odb scripts/eco_except.py
+	python3 scripts/eco_except.py $@ $(ECO_CHANGE_LOGS)

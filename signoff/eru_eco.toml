@@ -1,5 +1,5 @@
 # Sign-off configuration of release 1.2: the quiesce ECO on release 1.1's routed layout
-include = ["signoff/eru.limits.toml", "$bumps", "$storm"]
+include = ["signoff/eru.limits.toml", "$bumps", "$storm", "signoff/eru_eco_frozen.toml"]
 design = "build/eco/design.json"
 
 # Every tool's time-out four times its default, 240 minutes for the audits, as for release 1.1 (run
@@ -18,13 +18,19 @@ def = "build/eco/route/9_final.def"
 gds = "build/eco/route/9_final.gds"
 
 # Release 1.1's routed layout is frozen: pins, their order, the outline, every placed cell and the clock
-# tree, and the M9 straps. The ECO adds and removes only the cells listed here.
+# tree, and the M9 straps. The exceptions, in signoff/eru_eco_frozen.toml, are written from the ECO stages'
+# change logs by scripts/eco_except.py: the cells that the patch removes and adds, the repair's cells, the
+# sinks moved between group trees to keep the scan groups equal, and the fill and decap that new cells
+# displace. The rebuilt check below holds the committed list to the one that the build writes.
 [frozen]
 start = "build/route/8_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M9"]
-except = []
-reason = "release 1.2 adds the quiesce control as an ECO on release 1.1's routed layout"
+reason = "release 1.2 adds the quiesce control as an ECO on release 1.1's routed layout; only the cells and sinks in the exceptions change"
+
+[[rebuilt]]
+committed = "signoff/eru_eco_frozen.toml"
+built = "build/eco/route/eru_eco_frozen.toml"
 
 # Modes: the first is the main one
 [[mode]]
