@@ -15,17 +15,21 @@ set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 proc slack_line {step when} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "eco_timing: %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f) %s" $step $setup \
-        [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $hold \
-        [sta::time_sta_ui [sta::total_negative_slack_cmd min]] $when]
-    return [list $setup $hold]
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+        [sta::max_fanout_violation_count]}]
+    puts [format "eco_timing: %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d pins over limits %s" $step \
+        $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $hold \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd min]] $limits $when]
+    return [list $setup $hold $limits]
 }
 
 if {$repair} {
     file delete $::env(REPORT_DIR)/9_3_$::env(STAGE_NAME)_changes.rpt
 }
-lassign [slack_line $step [expr {$repair ? "before repair" : "checked"}]] setup hold
-if {$repair && ($setup < 0 || $hold < 0)} {
+# Hold is repaired to the margin of release 1.1's flow, whose worst hold was 5.6 ps at FF
+set hold_margin 5
+lassign [slack_line $step [expr {$repair ? "before repair" : "checked"}]] setup hold limits
+if {$repair && ($setup < 0 || $hold < $hold_margin || $limits > 0)} {
     set start_cells [dict get [read_def_layout $::env(ECO_START_DEF) COMPONENTS] cells]
     set status {}
     foreach inst [$block getInsts] {
@@ -41,9 +45,9 @@ if {$repair && ($setup < 0 || $hold < 0)} {
     }
 
     set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit $::env(DRT_TIME_LIMIT_S)]
-    set repair_args [list -setup_margin 0 -hold_margin 5 -skip_design \
+    set repair_args [list -setup_margin 0 -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] -route_args $route_args]
-    if {$hold >= 0} {
+    if {$hold >= $hold_margin} {
         lappend repair_args -skip_hold
     }
     repair_routed_timing {*}$repair_args
