@@ -94,7 +94,8 @@ set destroyed [reroute_nets [dict keys $touched] $congestion_report]
 set overflow [overflow_count $congestion_report]
 puts "eco_route: wires of $destroyed touched nets destroyed, $overflow gcell edges over capacity"
 
-# Where the new routes overflow, the kept wires through those gcells give way and are routed again
+# Where the new routes overflow, the nets through those gcells are routed again, their wires destroyed
+# where they still have any. On the edit stage's layout two such rounds took 2 edges to none.
 for {set round 1} {$overflow > 0 && $round <= 3} {incr round} {
     set channel [open $congestion_report]
     set neighbours [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
