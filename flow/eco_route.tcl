@@ -158,12 +158,12 @@ for {set attempt 1} {1} {incr attempt} {
 }
 puts "eco_route: detailed route ended after $attempt attempts"
 
-# Rerouted long nets can break antenna rules again: repair and route until none is left
+# Rerouted long nets can break antenna rules again. The kit has no diode cell, so the router's own
+# cure, which bridges on higher metal, is run again until none is left.
 for {set round 1} {$round <= 3} {incr round} {
     set antennas [check_antennas -report_file $report_dir/9_3_antennas.rpt]
     puts "eco_route: $antennas antenna violations after routing round $round"
     if {$antennas == 0} { break }
-    repair_antennas "" -jumper_only
     detailed_route {*}$route_args -output_drc $report_dir/9_3_violations.rpt -verbose 1
 }
 if {$antennas > 0} {
