@@ -38,6 +38,10 @@ EQ_TOOL_FILES = tools/eqcheck.sh
 # Layout stages: OpenROAD's Tcl, run by the layout tool
 PNR_RUN = $(PNR_CMD) -no_splash -exit
 
+# Sourced by the hand-off sessions after the database and parasitics are read, so that the views
+# carry sign-off's delays
+PNR_SIGNOFF_DELAYS = tools/signoff_delays.tcl
+
 # Equivalence of a layout netlist with the RTL, scan held off: $(EQ_PLACED_RUN) NETLIST STAGES LIST DIR [TRACKER_DEPTH]
 EQ_PLACED_RUN = EQ_THREADS=$(EQ_THREADS) tools/eqcheck_placed.sh
 EQ_PLACED_TOOL_FILES = tools/eqcheck_placed.sh
