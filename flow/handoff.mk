@@ -50,8 +50,9 @@ $(HANDOFF_DIR)/eru.lef: $(HANDOFF_DIR)/inputs.stamp flow/handoff_lef.tcl
 	    || { tail -n 20 $(HANDOFF_DIR)/lef.log; exit 1; }
 	@grep -h '^handoff_lef:' $(HANDOFF_DIR)/lef.log
 
-HANDOFF_VIEW_ENV = LAYOUT_THREADS=$(HANDOFF_THREADS) HANDOFF_DB=$(BACKEND_DIR)/8_final.odb HANDOFF_SPEF=$(HANDOFF_DIR)/eru.spef
-HANDOFF_VIEW_INPUTS := $(HANDOFF_DIR)/eru.spef flow/stage_handoff.tcl flow/handoff_setup.tcl
+HANDOFF_VIEW_ENV = LAYOUT_THREADS=$(HANDOFF_THREADS) HANDOFF_DB=$(BACKEND_DIR)/8_final.odb HANDOFF_SPEF=$(HANDOFF_DIR)/eru.spef \
+    HANDOFF_DELAYS=$(PNR_SIGNOFF_DELAYS)
+HANDOFF_VIEW_INPUTS := $(HANDOFF_DIR)/eru.spef flow/stage_handoff.tcl flow/handoff_setup.tcl $(PNR_SIGNOFF_DELAYS)
 
 # Liberty of the functional mode at each corner, in a session of its own
 $(HANDOFF_LIBS): $(HANDOFF_DIR)/eru_%.lib: $(HANDOFF_VIEW_INPUTS)

@@ -21,5 +21,9 @@ foreach master {fakeram_256x64 fakeram7_256x34 fakeram7_256x32} {
 read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 
+# Where one net drives several inputs of a gate, the layout tool's delays differ from sign-off's
+# unless told otherwise. The setting is the tool's own, so it is kept with the tool's files.
+source $::env(HANDOFF_DELAYS)
+
 # The views describe the routed block, so port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
