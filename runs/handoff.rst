@@ -366,3 +366,160 @@ The views and checks cover SS and FF only, with no TT view. The Liberty models a
 The GDS is the flow's merge, copied and not compared with the layout here, and the abstract is checked against
 the DEF. Whether any port path crosses a macro, whose 10% derate the nominal model leaves to the parent's
 derates, was not traced.
+
+Timing model of conn_ready
+==========================
+
+In runs ``handoff-3`` and ``handoff-4`` the SS model read ``conn_ready`` 9.8 ps (setup) and 8.0 ps (hold)
+pessimistic against the block. Run ``handoff-model-1`` repeated it at commit a13e966 in a build folder that
+holds copies of the synthesis, placement and routing of ``signoff-9`` (routed DEF md5 8bd105e9...). There
+``make -j2 handoff`` rebuilt only the views, and their Liberty files had the md5 of ``handoff-3``'s.
+``make handoff-check-model`` failed as before::
+
+    check_model: SS FAIL conn_ready setup: block +152.452 ps, model +142.671 ps, -9.781 ps
+    check_model: SS FAIL conn_ready hold: block +77.664 ps, model +69.710 ps, -7.954 ps
+
+We then timed the paths from ``conn_ready`` on both sides with ``report_checks``, with a 30 ps transition at
+``conn_ready`` and ``clk``: the block in OpenSTA as the check does, and the block in the layout tool in the
+session that writes the model. The worst setup path is the same on both sides. It runs from the port buffer
+through ``_066538_`` (NOR2), ``_066539_`` (AO32x2), ``_066540_``, ``_066542_``, ``_066543_`` and
+``rebuffer2644`` into ``_070826_`` (OA332x1) and ``_070827_`` (OAI21) at ``u_ctx.conn_data[1]``, the connect
+data register. Every stage agrees within 0.2 ps except the OA332x1, and the budget's reference register, which
+each session chooses for itself, starts the path 0.3 ps apart. The OA332x1 reads in OpenSTA (slack +152.452 ps)
+and in the layout tool (slack +143.069 ps)::
+
+     1   10.389  106.081  104.205 1039.377 v _070826_/Y (OA332x1_ASAP7_75t_L)
+     1   10.389  106.434  113.679 1048.649 v _070826_/Y (OA332x1_ASAP7_75t_L)
+
+In OpenSTA the worst hold path ends at ``u_ctx.conn_port_valid`` (+77.664 ps). In the layout tool it ends at
+``u_ctx.conn_head[0]`` (+69.694 ps), through the AO32x2's B1 input, whose falling arc reads 23.679 ps there
+against 35.007 ps in OpenSTA, where that path has +90.591 ps.
+
+Both gates have one net on several inputs. ``_070826_`` has ``net2644`` on A1, B1 and C1, and ``_066539_`` has
+the NOR2's output on B1 and B2. The two gates form the select of the connect data multiplexer, which ``port_load``
+(``~conn_port_valid | conn_ready``) drives, so ``conn_ready`` is the port whose paths meet them. By default the
+layout tool times the inputs of a gate that are tied to one net as switching at once, which here made the
+OA332x1 slower and the AO32x2 faster. OpenSTA, and so sign-off, times one input at a time. The model's arcs follow
+the delays of the tool that writes them, so the model carried 9.5 ps more on the OA332x1 and 11.3 ps less on
+the AO32x2. The same setting explains the layout tool's worst slacks of the block. With it off, the tool reads
+the functional setup at SS as +114.510 ps and hold at FF as +5.573 ps, where sign-off reads +114.491 and
++5.569 ps (``signoff-9``). With it on, the tool reads +105.838 and +4.993 ps (tool notes, Hand-off views).
+
+The hand-off sessions that write the Liberty and SDC views now source the tool's setting for one input at a
+time from the tool folder, after the parasitics are read. The layout stages keep the tool's default, so
+release 1.1's layout is unchanged. Run ``handoff-model-2`` is ``make -j2 handoff`` (97 s) and then ``make -j2
+handoff-check`` (13 min 43 s) at commit 39e4b5f, from empty hand-off folders and with the same copies of the
+layout. The models' minimum period of ``clk`` at SS went from 960.875 to 952.157 ps, which is the period less
+sign-off's worst setup to 0.02 ps. The three SDC views, the LEF and the netlist have the same md5 as before
+the change. Of the port checks, only ``conn_ready`` moved by more than 0.001 ps:
+
+.. list-table:: ``conn_ready``, worst slack in ps
+   :header-rows: 1
+
+   * - Check
+     - Block
+     - Model, ``handoff-model-1``
+     - Model, ``handoff-model-2``
+   * - Setup SS
+     - +152.452
+     - +142.671
+     - +152.369
+   * - Hold SS
+     - +77.664
+     - +69.710
+     - +77.860
+   * - Setup FF
+     - +360.664
+     - +360.429
+     - +360.639
+   * - Hold FF
+     - +32.366
+     - +32.384
+     - +32.384
+
+.. list-table:: Largest difference, model minus block, in ps, ``handoff-model-1`` / ``handoff-model-2``
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``conn_ready``
+     - -9.78 / -0.08
+     - -7.95 / +0.20
+     - -0.24 / -0.02
+     - +0.02 / +0.02
+   * - Connect, other
+     - +0.35 / +0.35
+     - -0.94 / -0.94
+     - -0.28 / -0.28
+     - -0.43 / -0.43
+   * - Pass-through in
+     - +0.32 / +0.32
+     - +0.34 / +0.34
+     - +0.27 / +0.27
+     - -0.27 / -0.27
+   * - Pass-through out
+     - +1.78 / +1.78
+     - -1.29 / -1.29
+     - +0.63 / +0.63
+     - -0.87 / -0.87
+   * - Host
+     - -0.27 / -0.27
+     - +0.36 / +0.36
+     - -0.34 / -0.34
+     - -0.22 / -0.22
+   * - Completion
+     - +0.90 / +0.90
+     - -1.12 / -1.12
+     - +0.52 / +0.52
+     - -0.46 / -0.46
+   * - Transport
+     - -0.19 / -0.19
+     - -0.52 / -0.52
+     - +0.21 / +0.21
+     - -0.26 / -0.26
+   * - TX
+     - +1.16 / +1.16
+     - -1.24 / -1.24
+     - +0.58 / +0.58
+     - -0.53 / -0.53
+   * - APB
+     - -0.22 / -0.22
+     - +0.18 / +0.18
+     - +0.17 / +0.17
+     - -0.08 / -0.08
+   * - Scan
+     - +0.23 / +0.23
+     - -0.56 / -0.56
+     - -0.21 / -0.21
+     - -0.28 / -0.28
+
+Every check and negative of ``make handoff-check`` passed::
+
+    handoff-check: PASS handoff-check-model (280 s)
+    handoff-check: PASS handoff-check-model-negative (14 s)
+    handoff-check: PASS handoff-check-abstract (52 s)
+    handoff-check: PASS handoff-check-abstract-negative (59 s)
+    handoff-check: PASS handoff-check-pins (6 s)
+    handoff-check: PASS handoff-check-pins-negative (5 s)
+    handoff-check: PASS handoff-check-sdc (308 s)
+    handoff-check: PASS handoff-check-sdc-negative (95 s)
+    handoff-check: failed: none
+
+The damaged model is still caught, now on its three damaged checks alone (``conn_ready`` failed there too
+before)::
+
+    check_model: SS FAIL host_valid setup: block +407.566 ps, model +387.479 ps, -20.087 ps
+    check_model: SS FAIL tx_valid setup: block +266.950 ps, model +245.957 ps, -20.993 ps
+    check_model: SS FAIL tx_valid hold: block +201.309 ps, model +220.010 ps, +18.701 ps
+
+The pins equal release 1.0's table (``check_pin_table: ... 0 differences``), and the SDC read-backs agree with
+sign-off within 0.454 ps, as in ``handoff-3``. ``make handoff-check-model-driven``, which is not judged, now
+reads ``conn_ready`` within 0.18 ps (setup) and 0.16 ps (hold) at SS. It was not run before the change on
+this layout (``handoff-1`` read -10.9 ps of setup there on ``route-5``). It
+still reads up to 12.1 ps less setup and 11.9 ps more hold on the pass-through inputs (``rxp_data[179]`` at
+SS), the lumped port wire that the previous sections describe, with 30 checks beyond 5 ps at SS and 31 at
+FF. The layouts of ``route-5`` and ``signoff-8``, where ``conn_ready`` missed too, were not timed again, and
+the layout stages still time joint inputs as the tool's default does.

@@ -106,3 +106,5 @@ check-347be30,2026-12-21,347be30,.ci/run on a fresh clone with an empty HOME,,,,
 ir-sweep-negative-3,2026-12-21,347be30,IR sweep,,,,,,,,release 1.0 storm VDD with the bar rounds: failed as it must; 35 confirmed over 2.4%; worst 2.514% at (20.581 23.68)
 release-2,2026-12-21,b9d98a4,make signoff --release from a clean clone,114.5,0.0,5.6,0,0,10492,68664,SIGNOFF PASS with the release bars (30 passed) and all own scripts; 104 min 12 s; every figure equal to signoff-9 but a run time; audits 33.2/70.3/71.8 min
 handoff-4,2026-12-21,b9d98a4,hand-off views and checks of release-2,,,,,,,,FAIL handoff-check-model: conn_ready SS setup -9.8 ps hold -8.0 ps as handoff-3; every other check and negative passes; views equal to handoff-3's but SPEF date and GDS bytes
+handoff-model-1,2026-12-21,a13e966,hand-off views and model check of signoff-9's layout (copied build),,,,,,,,FAIL handoff-check-model as handoff-3: conn_ready SS setup -9.78 ps hold -7.95 ps; cause: the layout tool times gate inputs tied to one net as switching at once (OA332x1 _070826_ +9.5 ps); its worst func setup SS +105.838 ps with that and +114.510 ps without (sign-off +114.491)
+handoff-model-2,2026-12-21,39e4b5f,hand-off views and checks of signoff-9's layout (copied build),,,,,,,,PASS every check and negative; conn_ready SS setup -0.08 ps hold +0.20 ps; every other port unchanged (within 1.78 ps SS and 0.87 ps FF); SDC LEF and netlist views unchanged; 97 s and 13 min 43 s
