@@ -7,7 +7,10 @@
     handoff-check-abstract handoff-check-abstract-negative handoff-check-pins handoff-check-pins-negative \
     handoff-check-sdc handoff-check-sdc-negative
 
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR ?= build/handoff
+# The final layout, as a path without its extension: release 1.2's ECO layout by default, release 1.1's
+# with HANDOFF_LAYOUT=build/route/8_final
+HANDOFF_LAYOUT ?= build/eco/route/9_final
 HANDOFF_THREADS ?= 4
 # The sign-off run that judged the database: by default the last one in the table of runs
 HANDOFF_RUN ?= $(shell awk -F, '$$1 ~ /^signoff-[0-9]+$$/ {run = $$1} END {print run}' runs/runs.csv)
@@ -28,29 +31,29 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/eru_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/eru.gds $(HANDOFF_DIR)/eru.v $(HANDOFF_DIR)/eru.lef $(HANDOFF_DIR)/eru.spef \
     $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 
-$(HANDOFF_DIR)/inputs.stamp: $(BACKEND_DIR)/8_final.odb $(BACKEND_DIR)/8_final.gds FORCE
+$(HANDOFF_DIR)/inputs.stamp: $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).gds FORCE
 	@$(STAMP) $@ --set "layout=$(PNR_VERSION)" --set "openroad=$(HANDOFF_OPENROAD_VERSION)" \
-	    $(BACKEND_DIR)/8_final.odb $(BACKEND_DIR)/8_final.def $(BACKEND_DIR)/8_final.v $(BACKEND_DIR)/8_final.gds \
+	    $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).v $(HANDOFF_LAYOUT).gds \
 	    $(CONSTRAINTS) /opt/signoff/sdc.tcl $(HANDOFF_LIMITS)
 
 $(HANDOFF_DIR)/eru.gds: $(HANDOFF_DIR)/inputs.stamp
-	cp $(BACKEND_DIR)/8_final.gds $@
+	cp $(HANDOFF_LAYOUT).gds $@
 
 $(HANDOFF_DIR)/eru.v: $(HANDOFF_DIR)/inputs.stamp
-	cp $(BACKEND_DIR)/8_final.v $@
+	cp $(HANDOFF_LAYOUT).v $@
 
 $(HANDOFF_DIR)/eru.spef: $(HANDOFF_DIR)/inputs.stamp flow/handoff_spef.tcl
-	HANDOFF_DEF=$(BACKEND_DIR)/8_final.def HANDOFF_SPEF=$@ $(HANDOFF_OPENROAD) flow/handoff_spef.tcl \
+	HANDOFF_DEF=$(HANDOFF_LAYOUT).def HANDOFF_SPEF=$@ $(HANDOFF_OPENROAD) flow/handoff_spef.tcl \
 	    > $(HANDOFF_DIR)/spef.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/spef.log; exit 1; }
 	@grep -h '^handoff_spef:' $(HANDOFF_DIR)/spef.log
 
 $(HANDOFF_DIR)/eru.lef: $(HANDOFF_DIR)/inputs.stamp flow/handoff_lef.tcl
-	HANDOFF_DB=$(BACKEND_DIR)/8_final.odb HANDOFF_SUPPLY_LAYER=$(HANDOFF_SUPPLY_LAYER) HANDOFF_OUT=$@ \
+	HANDOFF_DB=$(HANDOFF_LAYOUT).odb HANDOFF_SUPPLY_LAYER=$(HANDOFF_SUPPLY_LAYER) HANDOFF_OUT=$@ \
 	    $(PNR_RUN) -log $(HANDOFF_DIR)/lef.log flow/handoff_lef.tcl > /dev/null 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR)/lef.log; exit 1; }
 	@grep -h '^handoff_lef:' $(HANDOFF_DIR)/lef.log
 
-HANDOFF_VIEW_ENV = LAYOUT_THREADS=$(HANDOFF_THREADS) HANDOFF_DB=$(BACKEND_DIR)/8_final.odb HANDOFF_SPEF=$(HANDOFF_DIR)/eru.spef \
+HANDOFF_VIEW_ENV = LAYOUT_THREADS=$(HANDOFF_THREADS) HANDOFF_DB=$(HANDOFF_LAYOUT).odb HANDOFF_SPEF=$(HANDOFF_DIR)/eru.spef \
     HANDOFF_DELAYS=$(PNR_SIGNOFF_DELAYS)
 HANDOFF_VIEW_INPUTS := $(HANDOFF_DIR)/eru.spef flow/stage_handoff.tcl flow/handoff_setup.tcl $(PNR_SIGNOFF_DELAYS)
 
@@ -68,7 +71,7 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/eru_%.sdc: $(HANDOFF_VIEW_INPUTS) constraints/er
 
 handoff: $(HANDOFF_VIEWS) flow/handoff_manifest.py
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff: no sign-off run in runs/runs.csv; give HANDOFF_RUN"; exit 1; }
-	@python3 flow/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_RUN) $(BACKEND_DIR)/8_final.def \
+	@python3 flow/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_LAYOUT).def \
 	    "parasitics=eru.spef serves SS, TT and FF, since the kit has one extraction rule set" -- \
 	    "eru.gds=GDS, merged with the kit's cells and the macros" \
 	    "eru.v=netlist without fill, decap and tap cells" \
@@ -80,13 +83,13 @@ handoff: $(HANDOFF_VIEWS) flow/handoff_manifest.py
 # Checks of the abstract against the block. OpenSTA times both sides, with the kit's clock gates
 # as sign-off reads them, since the layout tool's delays differ from sign-off's (tool notes,
 # Hand-off views).
-HANDOFF_CHECK_DIR := build/handoff_check
+HANDOFF_CHECK_DIR ?= build/handoff_check
 HANDOFF_STA = sta -no_splash -threads $(HANDOFF_THREADS) -exit
 # Half the hold uncertainty, the margin that the parent keeps against such errors
 HANDOFF_TOLERANCE_PS := 5
 # The transition that stands in for the parent's drivers in the model check
 HANDOFF_TRANSITION_PS := 30
-HANDOFF_SIGNOFF ?= build/signoff_full
+HANDOFF_SIGNOFF ?= build/signoff_eco
 
 HANDOFF_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 HANDOFF_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -169,7 +172,7 @@ HANDOFF_LEFS = $(HANDOFF_LEF_DIR)/asap7_tech_1x_201209.lef $(HANDOFF_LEF_DIR)/as
     $(foreach master,fakeram_256x64 fakeram7_256x34 fakeram7_256x32,$(HANDOFF_LEF_DIR)/$(master).lef)
 
 # $(call handoff_abstract,LEF,LOG)
-handoff_abstract = python3 tests/handoff/check_abstract.py $(1) $(BACKEND_DIR)/8_final.def \
+handoff_abstract = python3 tests/handoff/check_abstract.py $(1) $(HANDOFF_LAYOUT).def \
     $(HANDOFF_TOP_LAYER) $(HANDOFF_SUPPLY_LAYER) $(HANDOFF_LEFS) > $(2) 2>&1
 
 handoff-check-abstract: $(HANDOFF_DIR)/eru.lef tests/handoff/check_abstract.py
@@ -225,7 +228,7 @@ $(HANDOFF_READBACKS): $(HANDOFF_SDC_DIR)/%.log: $(HANDOFF_SDCS) $(HANDOFF_DIR)/e
 
 # $(call handoff_judge,VIEWS,LOG...)
 handoff_judge = python3 tests/handoff/sdc_judge.py $(HANDOFF_TOLERANCE_PS) $(HANDOFF_SIGNOFF)/report.json runs/signoff.csv \
-    $(BACKEND_DIR)/8_final.def $(1) $(2)
+    $(HANDOFF_LAYOUT).def $(1) $(2)
 
 handoff-check-sdc: $(HANDOFF_READBACKS) tests/handoff/sdc_judge.py
 	@$(call handoff_judge,$(HANDOFF_DIR),$(HANDOFF_READBACKS))

@@ -75,7 +75,7 @@ def main():
     with open(signoff_csv) as handle:
         for line in handle:
             fields = line.strip().split(",")
-            if len(fields) == 3 and fields[0] == "eru":
+            if len(fields) == 3 and fields[0] == report.get("name"):
                 recorded[fields[1]] = fields[2]
     for figure in ("setup_slack_ns", "hold_slack_ns"):
         if figure not in recorded or figure not in figures \
