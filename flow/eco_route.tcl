@@ -96,7 +96,7 @@ puts "eco_route: wires of $destroyed touched nets destroyed, $overflow gcell edg
 
 # Where the new routes overflow, the nets through those gcells are routed again, their wires destroyed
 # where they still have any. On the edit stage's layout two such rounds took 2 edges to none.
-for {set round 1} {$overflow > 0 && $round <= 3} {incr round} {
+for {set round 1} {$overflow > 0 && $round <= 5} {incr round} {
     set channel [open $congestion_report]
     set neighbours [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
     close $channel
