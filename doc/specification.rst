@@ -1630,6 +1630,13 @@ threads.
        data that would have taken it, one destination operation per destination in flight, no connect while a
        teardown is unfinished, ownership, and that some entry can always issue once the pipeline is empty and
        no walk is pending
+   * - Message model with quiesce (release 1.2, two runs)
+     - As the message model, with a tracker of 2 entries (one host entry), a core reset that empties the
+       network, QUIESCE set and cleared at any time, no enqueue while it is set, QUIESCE cleared by a core
+       reset, and retryable errors after an acknowledgment. The drain run holds QUIESCE once it is set.
+     - QUIESCED only under QUIESCE, QUIESCED implying every descriptor free and no accepted enqueue
+       outstanding, QUIESCED never falling while QUIESCE is held, six kinds of transport work seen after
+       QUIESCED, and QUIESCED reachable from every state (drain run)
 
 ``make model`` also builds three faulty variants and expects each to fail: both models with a hit check that
 records only the youngest match, and the pipeline model with the candidate wait removed. A liveness property
@@ -1664,6 +1671,64 @@ not finish in five minutes.
      - 43,162 at the first error
      - under 1 s
      - Caught, an enqueue to an IDLE destination without a free context
+
+Release 1.2's models are a patch in ``eco/`` on a copy of ``model/``, run by ``make eco-model``, which also runs
+the models above unchanged. QUIESCE is set and cleared by rules at any time, no host enqueue is accepted while
+it is set, and a core reset clears it. QUIESCED rises once its terms hold, and the model counts accepted host
+enqueues whose descriptors have not left. Four things had to be decided. QUIESCED does not imply an empty
+tracker, because a retryable error on a connected destination with an empty chain can still take an entry and
+reconnect after it (design review, Q1), and the quiesce runs fail unless such transport work is seen after
+QUIESCED. The seven-cycle hold of QUIESCE is left out, since acceptance and counting are one step at the message
+level. Reaching QUIESCED is checked as liveness in a run that holds QUIESCE once it is set. QUIESCE changes only
+the intake, so every state with QUIESCE set in the quiesce run is reached in that run too. The property shows
+that no state traps the drain, not that every run drains, since a failing transport can delay it within the
+bound under Time to QUIESCED. To keep each run under five minutes, the quiesce runs use a tracker of two
+entries instead of three and a core reset that empties the network. Under QUIESCE the protocol runs as without
+it, with fewer enqueues, so the three-entry run covers quiesce too, except for retryable errors after an
+acknowledgment, which only the two-entry runs have. The counter term is needed: without it, an enqueue accepted
+just before QUIESCE waits in the tracker while every descriptor is still free, and QUIESCED rises too early.
+
+.. list-table:: Results of ``make eco-model`` (four threads, shared machine, load about 11)
+   :header-rows: 1
+   :widths: 25 20 15 40
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - Message model (as above)
+     - 11,622,928
+     - 253 s
+     - No error
+   * - Pipeline model (as above)
+     - 14,079,312
+     - 219 s
+     - No error
+   * - Message model, quiesce run
+     - 4,175,560
+     - 78 s
+     - No error, every cover hit
+   * - Message model, drain run
+     - 4,171,752
+     - 142 s
+     - No error, QUIESCED reachable from every state
+   * - Message model, QUIESCED without the enqueue term
+     - 14 at the first error
+     - under 1 s
+     - Caught, QUIESCED before an accepted enqueue left
+   * - Message model, intake ignoring QUIESCE
+     - 14 at the first error
+     - under 1 s
+     - Caught, QUIESCED before an accepted enqueue left
+   * - Message model, sweeper stopped under QUIESCE (drain run)
+     - 4,171,496
+     - 222 s
+     - Caught, QUIESCED not reachable
+
+The drain run has 3,808 states fewer than the quiesce run, which the argument above does not explain. It may
+come from the model checker's symmetry reduction, and it was not traced. The message model's own stall check
+can never fire, because the core reset rule, and now the QUIESCE rules, are always enabled. The real progress
+checks are the invariant that some tracker entry can always move and the drain run's liveness property.
 
 The models found the following, and each case is a bench case:
 
@@ -1706,6 +1771,22 @@ The models found the following, and each case is a bench case:
        completion stream and no connect request after the teardown. The second timeout needs the deadline
        that the first one's reconnect arms and a sweep visit, so it comes a pass later, when the first has
        left the tracker. The bench checks the outcome, and the interleaving stays with the message model.
+   * - M5
+     - Quiesce run, QUIESCED without the enqueue term. An enqueue is accepted, QUIESCE is set and QUIESCED
+       rises while the enqueue still waits in the tracker with every descriptor free.
+     - QUIESCE set while host beats are offered, so that the last beats are accepted within the
+       ``host_ready`` bound. STATUS bit 4 must read 0 until each of them has left once on TX or completion.
+   * - M6
+     - Quiesce run, intake ignoring QUIESCE. QUIESCE is set on an empty block, QUIESCED rises, and an
+       enqueue is accepted.
+     - After STATUS bit 4 reads 1, host beats offered for a while. ``host_ready`` must stay low, no connect
+       request may leave, and bit 4 must stay 1.
+   * - M7
+     - Drain run, sweeper stopped under QUIESCE. A destination reconnects after a timeout and its request is
+       lost in a full network, an enqueue to it is accepted just before QUIESCE, and no timeout ends the
+       attempt, so the descriptor never leaves.
+     - Quiesce with a destination that never acknowledges (TIMEOUT 8, PRESCALE 3, MAX_RETRY 1). Its
+       descriptors must leave on completion with status 8'hF0 and QUIESCED must rise within 10,996 cycles.
 
 The models leave out descriptor contents, status bytes, remote ids, SEC-DED, the sweeper's shared words and
 arm queue, stream stalls other than as interleavings, the APB side, unknown event kinds and more than one core

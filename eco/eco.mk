@@ -66,6 +66,9 @@ $(ECO_CONES): $(SYNTH_DIR)/eru.v $(ECO_SYNTH_DIR)/eru.v eco/changed_registers.tx
 	python3 scripts/eco_cones.py cones $(SYNTH_DIR)/eru.v $(ECO_SYNTH_DIR)/eru.v eco/changed_registers.txt \
 	    $@ $(ECO_PATCH_DIR)/cones.rpt
 
+# The protocol models with quiesce, on a patched copy of model/
+-include eco/model.mk
+
 # Layout stages of the ECO on release 1.1's routed database
 -include eco/eco_place.mk
 -include eco/eco_route.mk
