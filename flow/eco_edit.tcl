@@ -1015,6 +1015,11 @@ foreach line [split [string trim [read $channel]] "\n"] {
 close $channel
 puts "eco_edit: changes $counts, [dict size $touched_nets] nets touched"
 
+# The logs go with the database under its stage's name; eco_changes.rpt and eco_nets.rpt are those of
+# the latest stage
+file copy -force $out_dir/eco_changes.rpt $out_dir/9_1_edit_changes.rpt
+file copy -force $out_dir/eco_nets.rpt $out_dir/9_1_edit_nets.rpt
+
 global_connect
 check_placement
 write_db $out_dir/9_1_edit.odb
