@@ -75,14 +75,14 @@ $(ECO_CONES): $(SYNTH_DIR)/eru.v $(ECO_SYNTH_DIR)/eru.v eco/changed_registers.tx
 
 # The project's own scripts on the ECO layout, each writing under build/eco/ (make signoff runs them)
 ECO_ROUTE_DIR := $(ECO_DIR)/route
-ECO_OWN_VARIABLES = TESTS_DIR=$(ECO_DIR)/tests CHECK_DIR=$(ECO_DIR)/check BACKEND_DIR=$(ECO_ROUTE_DIR) \
+ECO_OWN_VARIABLES = TESTS_DIR=$(ECO_DIR)/tests CHECK_DIR=$(ECO_DIR)/check GROUP_SKEW_LOG_DIR=$(ECO_ROUTE_DIR) \
     GROUP_SKEW_DB=$(ECO_ROUTE_DIR)/9_final.odb FINAL_DB=$(ECO_ROUTE_DIR)/9_final.odb \
     FINAL_CHAINS=$(ECO_ROUTE_DIR)/scan_chains.rpt FOUR_STATE_DESIGN=$(ECO_DESIGN) \
     FOUR_STATE_NETLIST=$(ECO_SYNTH_DIR)/eru.v IR_SHIFT_DB=$(ECO_ROUTE_DIR)/9_final.odb \
     IR_SHIFT_SPEF=$(ECO_ROUTE_DIR)/9_final.spef IR_SHIFT_DEF=$(ECO_ROUTE_DIR)/9_final.def
 
 # The frozen check's exceptions from the stages' change logs, compared with signoff/eru_eco_frozen.toml
-ECO_CHANGE_LOGS = $(wildcard $(ECO_ROUTE_DIR)/eco_changes.rpt $(ECO_ROUTE_DIR)/eco_route_changes.rpt)
+ECO_CHANGE_LOGS := $(ECO_ROUTE_DIR)/eco_changes.rpt $(ECO_ROUTE_DIR)/eco_route_changes.rpt
 
 $(ECO_ROUTE_DIR)/eru_eco_frozen.toml: $(ECO_ROUTE_DIR)/9_final.odb scripts/eco_except.py
 	python3 scripts/eco_except.py $@ $(ECO_CHANGE_LOGS)

@@ -81,22 +81,23 @@ $(BACKEND_DIR)/8_final.gds: $(BACKEND_DIR)/8_final.odb flow/gds_merge.py
 
 # Skew within each shift group at SS and FF, on the latest routed database
 GROUP_SKEW_DB ?= $(BACKEND_DIR)/8_final.odb
+GROUP_SKEW_LOG_DIR ?= $(BACKEND_DIR)
 GROUP_SKEW_ENV = LAYOUT_THREADS=$(BACKEND_THREADS) STAGE_INPUT_DB=$(GROUP_SKEW_DB) MODE_SDC=constraints/eru_shift.sdc
 
 group-skew: $(GROUP_SKEW_DB) scripts/group_skew.tcl flow/corner_setup.tcl flow/clock_taps.tcl
 	@for corner in SS FF; do \
-	    $(GROUP_SKEW_ENV) CORNER=$$corner $(PNR_RUN) scripts/group_skew.tcl > $(BACKEND_DIR)/group_skew_$$corner.log 2>&1; \
-	    status=$$?; grep -h '^group_skew:' $(BACKEND_DIR)/group_skew_$$corner.log; \
-	    if [ $$status -ne 0 ] || ! grep -q '^group_skew: PASS' $(BACKEND_DIR)/group_skew_$$corner.log; then \
-	        tail -n 5 $(BACKEND_DIR)/group_skew_$$corner.log; exit 1; fi; \
+	    $(GROUP_SKEW_ENV) CORNER=$$corner $(PNR_RUN) scripts/group_skew.tcl > $(GROUP_SKEW_LOG_DIR)/group_skew_$$corner.log 2>&1; \
+	    status=$$?; grep -h '^group_skew:' $(GROUP_SKEW_LOG_DIR)/group_skew_$$corner.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^group_skew: PASS' $(GROUP_SKEW_LOG_DIR)/group_skew_$$corner.log; then \
+	        tail -n 5 $(GROUP_SKEW_LOG_DIR)/group_skew_$$corner.log; exit 1; fi; \
 	done
 
 # The check must reject a limit of 1 ps with a FAIL row, not by crashing
 group-skew-negative: $(GROUP_SKEW_DB) scripts/group_skew.tcl flow/corner_setup.tcl flow/clock_taps.tcl
 	@if $(GROUP_SKEW_ENV) CORNER=SS GROUP_SKEW_LIMIT_PS=1 $(PNR_RUN) scripts/group_skew.tcl \
-	    > $(BACKEND_DIR)/group_skew_negative.log 2>&1; then echo "group_skew passed a 1 ps limit"; exit 1; fi
-	@grep -q '^group_skew: 0 .* FAIL$$' $(BACKEND_DIR)/group_skew_negative.log
-	@grep -q '^group_skew: FAIL at SS' $(BACKEND_DIR)/group_skew_negative.log
+	    > $(GROUP_SKEW_LOG_DIR)/group_skew_negative.log 2>&1; then echo "group_skew passed a 1 ps limit"; exit 1; fi
+	@grep -q '^group_skew: 0 .* FAIL$$' $(GROUP_SKEW_LOG_DIR)/group_skew_negative.log
+	@grep -q '^group_skew: FAIL at SS' $(GROUP_SKEW_LOG_DIR)/group_skew_negative.log
 	@echo "group_skew rejected the 1 ps limit"
 
 # Slack of the chain walk and the tracker check on the routed block, at SS and FF
