@@ -486,4 +486,15 @@ Quiesce change
      - A bound: ``host_ready`` is low from the seventh ``clk`` edge after the ``pclk`` edge at which
        ``apb_pready`` rises, within one ``pclk`` cycle.
      - A bench check of the bound (*planned*).
+   * - Q10
+     - At power-up the core's reset ends first, while the APB side is still unreset with its toggle and alive level
+       at any value. An edge of the quiesce toggle seen then loads a random QUIESCE, which nothing sends again,
+       so the block can come up quiesced. The four-state simulation of the patched netlist showed it as an unknown
+       ``host_ready`` after configuration. The configuration is not exposed, since the core takes it only after
+       its initialization.
+     - serious
+     - The core takes the quiesce toggle only once it is configured, and a CONTROL write while the core is not
+       ready ends with ``apb_pslverr``.
+     - ``make four-state-netlist`` on the patched netlist, now among the own scripts of ``make signoff``, and a
+       bench case with a CONTROL write before the core is ready (*planned*).
 

@@ -326,7 +326,9 @@ takes effect on the APB side at the edge at which ``apb_pready`` rises.
 
    * - Access
      - Response
-   * - Write to PRESCALE, TIMEOUT, MAX_RETRY, ERRINJ or CONTROL while the core is not alive
+   * - Write to PRESCALE, TIMEOUT, MAX_RETRY or ERRINJ while the core is not alive
+     - ``apb_pslverr``, no effect
+   * - Write to CONTROL while the core is not ready (STATUS bit 1 reads 0)
      - ``apb_pslverr``, no effect
    * - Read of COUNT while the core is not alive
      - ``apb_pslverr``, ``apb_prdata`` 0
@@ -394,7 +396,7 @@ Quiesce
 QUIESCE stops host enqueues so that the block can drain before a core reset, which would otherwise discard
 every queued descriptor. Firmware's sequence before a port reset is:
 
-1. Write CONTROL with bit 0 set. The write ends without error if the core is alive.
+1. Write CONTROL with bit 0 set. The write ends without error if the core is ready.
 2. Wait for STATUS bit 4 (quiesced), by polling or by IRQ_STATUS bit 3 with IRQ_ENABLE bit 3 set.
 3. Assert ``rst_n``. Nothing is lost, since no descriptor is held.
 4. After the reset the core starts with QUIESCE clear and accepts enqueues once it is configured.
@@ -403,8 +405,9 @@ QUIESCE is state of the core. Only a CONTROL write changes it, and it crosses to
 from the configuration, so a configuration write or an APB reset neither sets nor clears it. A core reset
 clears it. CONTROL bit 0 reads the core's value as the APB side last received it, and 0 while the core is not
 alive, so a read that starts three or more ``pclk`` cycles after the write's ``apb_pready`` returns the written
-value. A CONTROL write while the core is not alive ends with ``apb_pslverr`` and has no effect, because the core
-would not receive it. A CONTROL write of the value that the core already holds changes nothing.
+value. A CONTROL write while the core is not ready (STATUS bit 1 reads 0) ends with ``apb_pslverr`` and has no
+effect, because the core takes QUIESCE only once it is configured (see the specification, Quiesce). A CONTROL
+write of the value that the core already holds changes nothing.
 
 .. list-table:: Quiesce timing
    :header-rows: 1
@@ -615,9 +618,13 @@ Quiesce and resets
      - The beat waits while ``host_ready`` is low. It is accepted at the first edge at which ``host_ready`` is
        high again.
    * - CONTROL write in the first ``pclk`` cycle after ``presetn`` rises
-     - The APB side does not yet see the core alive, so the write ends with ``apb_pslverr`` and has no effect.
-   * - CONTROL write in the first ``pclk`` cycle after ``rst_n`` rises
-     - The core is not alive, so the write ends with ``apb_pslverr`` and has no effect. QUIESCE stays clear.
+     - The APB side does not yet see the core alive and ready, so the write ends with ``apb_pslverr`` and has
+       no effect.
+   * - CONTROL write in the first ``pclk`` cycle after ``rst_n`` rises, or before the core is ready again
+     - The core is not ready, so the write ends with ``apb_pslverr`` and has no effect. QUIESCE stays clear.
+   * - CONTROL write near the fall of ``rst_n`` (order free)
+     - Either it ends with ``apb_pslverr`` and has no effect, or it ends without error and the core reset then
+       clears QUIESCE. In both cases QUIESCE is clear after the reset.
    * - Host beat in the first ``clk`` cycle after ``rst_n`` rises
      - ``host_ready`` is low until the core is configured, with QUIESCE clear, so the beat waits.
 

@@ -950,7 +950,7 @@ The core computes QUIESCED every cycle as the AND of three terms:
 Under QUIESCE no enqueue is accepted, so none of the three terms can fall back until QUIESCE is cleared or the
 core is reset, and QUIESCED stays 1 while transport work goes on. A connected destination with an empty chain
 that gets a retryable error takes a tracker entry and reconnects after QUIESCED has risen, and QUIESCED stays 1,
-because it counts descriptors, not tracker entries or contexts (design review, H1). The message model checks
+because it counts descriptors, not tracker entries or contexts (design review, Q1). The message model checks
 that QUIESCED implies that no descriptor is held (Murphi models).
 
 Crossing
@@ -964,12 +964,20 @@ reset, and the edge detector of QUIESCED, which sets IRQ_STATUS bit 3, sees no r
 
 An APB reset returns the held bit and the toggle to 0. The core's alive filter masks the toggle's fall, which
 arrives two stages after the APB side's alive level falls, so the core keeps QUIESCE. A configuration write
-after the APB reset moves only the configuration toggle and cannot clear QUIESCE (design review, H3).
+after the APB reset moves only the configuration toggle and cannot clear QUIESCE (design review, Q3).
+
+The core takes the quiesce toggle only once it is configured, and the APB side refuses a CONTROL write while
+the core is not ready. At power-up the core's reset can end while the APB side is still unreset, with its
+toggle, held bit and alive level at any value. A toggle edge seen then would load a random QUIESCE, which, unlike
+the configuration, is never sent again, so the core would come up quiesced for good. The configuration is safe
+in that window because the core takes it only after its initialization, about 300 cycles, and asks for it again
+when the APB side comes alive. The four-state simulation of the patched netlist found this: without the
+condition, ``host_ready`` stayed unknown after the block was configured (design review, Q10).
 
 From the ``pclk`` edge at which the write's ``apb_pready`` rises, the toggle needs at most five ``clk`` edges
 through its synchronizer, one more to load QUIESCE and one more to load the ``host_ready`` register. So
 ``host_ready`` is low from the seventh edge, 7.5 ns, within one ``pclk`` cycle. Beats offered before then are
-accepted and are drained like any other (design review, H9).
+accepted and are drained like any other (design review, Q9).
 
 Time to QUIESCED
 ----------------

@@ -269,8 +269,8 @@ diff -ruN a/rtl/eru_regs_apb.sv b/rtl/eru_regs_apb.sv
    assign is_count_address = (word_address >= ADDR_COUNT_FIRST) & (word_address <= ADDR_COUNT_LAST);
    assign config_write = access_start & pwrite_q & is_config_address & core_alive_sync;
    assign config_write_refused = access_start & pwrite_q & is_config_address & ~core_alive_sync;
-+  assign control_write = access_start & pwrite_q & (word_address == ADDR_CONTROL) & core_alive_sync;
-+  assign control_write_refused = access_start & pwrite_q & (word_address == ADDR_CONTROL) & ~core_alive_sync;
++  assign control_write = access_start & pwrite_q & (word_address == ADDR_CONTROL) & core_alive_sync & core_ready_sync;
++  assign control_write_refused = access_start & pwrite_q & (word_address == ADDR_CONTROL) & ~(core_alive_sync & core_ready_sync);
    assign count_read = access_start & ~pwrite_q & is_count_address & core_alive_sync;
    assign count_read_refused = access_start & ~pwrite_q & is_count_address & ~core_alive_sync;
    assign simple_access = access_start & ~count_read;
@@ -389,7 +389,7 @@ diff -ruN a/rtl/eru_regs_core.sv b/rtl/eru_regs_core.sv
  
    // Configuration request
    logic        init_done_q;
-@@ -104,14 +118,23 @@
+@@ -104,15 +118,29 @@
      .q       (count_request_sync)
    );
  
@@ -409,11 +409,17 @@ diff -ruN a/rtl/eru_regs_core.sv b/rtl/eru_regs_core.sv
  
    assign config_edge = (config_sync ^ config_seen) & apb_alive_sync & reset_n;
    assign count_request_edge = (count_request_sync ^ count_request_seen) & apb_alive_sync & reset_n;
-+  assign quiesce_edge = (quiesce_sync ^ quiesce_seen) & apb_alive_sync & reset_n;
  
++  // QUIESCE is taken only once the core is configured. At power-up the core's
++  // reset can end while the APB side is still unreset, with its toggle and
++  // alive level at any value, and QUIESCE, unlike the configuration, is never
++  // sent again.
++  assign quiesce_edge = (quiesce_sync ^ quiesce_seen) & apb_alive_sync & configured & reset_n;
++
    // Applied configuration
    //
-@@ -290,6 +313,39 @@
+   // The held registers on the APB side are stable for several APB cycles
+@@ -290,6 +318,39 @@
      end
    end
  
