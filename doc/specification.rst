@@ -2071,6 +2071,31 @@ tree within about 10 um whose sinks' mean arrival at SS is nearest the group's m
 0.3 to 5.5 ps from their group's mean, and the ``pclk`` flops' between 3,992.2 and 4,001.5 ps against group 3's
 3,997.6 ps.
 
+Goals
+-----
+
+Sign-off's frozen check compares the ECO layout with release 1.1's routed DEF and gives five figures. It counts
+logic cells only: on the edited database, with 393 fill and decap cells taken out from under the new cells, it
+gave 36 cells removed (trial run ``frozen-trial-1``). It also rejects an exception that matches no change, so the
+exceptions (``signoff/eru_eco_frozen.toml``, written from the stages' change logs by ``scripts/eco_except.py``)
+list the removed cells, the new flops and the sinks moved between group trees, and the change logs count the
+added gates and the fill and decap that the ECO displaces and adds. The goals are derived from the patch before
+the run as follows.
+
+- ``cells_added``: the patch's 298 copied gates and 19 flops, 317 cells, and the repair's buffers on the new
+  paths. The copied cones come unsized, so repair sizes them and buffers their longest nets, and a new flop's D
+  from a synchronizer stage may need a hold buffer. We allow one buffer for every four new cells. The first
+  layout of the patch, before the power-up condition of Crossing was added, needed 58 for 305 cells. Goal 317
+  to 400.
+- ``cells_removed``: the old cones' gates that nothing else reads, which the sweep takes (29 on this layout),
+  and the buffers and inverters of the scan hops that the restitching replaces (7). Goal at most 40.
+- ``cells_moved`` and ``cells_resized``: every start cell is locked and held, so both are 0.
+- ``nets_rerouted``: the router rewires every touched net and moves some neighbours. The touched nets are the
+  patch's new nets, about 340 with the repair's, and the start nets whose pins change, about 400 (the cone
+  leaves that gain loads, the changed registers' D nets, the clock leaves that gain sinks and the scan hops).
+  On the first layout of the patch the router moved 213 neighbour signal nets for 763 touched ones, 28%, and no
+  clock trunk beyond the 26 touched leaves. That gives about 740 x 1.3 + 26, near 1,000. Goal at most 1,200.
+
 Hand-off views
 ==============
 

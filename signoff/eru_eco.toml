@@ -179,3 +179,27 @@ reason = "APB addresses are word aligned, no register holds more than 17 bits, a
 macro_mw.fakeram_256x64 = 3.5
 macro_mw.fakeram7_256x34 = 3.5
 macro_mw.fakeram7_256x32 = 3.5
+
+# Goals of the ECO, derived in the specification (Release 1.2 ECO, Goals) from the synthesized patch, the
+# repair's allowance and the router's neighbours. The frozen check counts logic cells only, so fill and
+# decap are counted in the change logs, not here.
+[[goal]]
+figure = "cells_added"
+min = 317
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1200
