@@ -1094,9 +1094,13 @@ for that.
 
 The RTL declares ``scan_in[15:0]``, ``scan_out[15:0]`` (tied to 0), ``scan_en`` and ``test_mode``. The flops are
 swapped for scan flops after the floorplan, and the chains are stitched in the layout database. The scan ports
-of each group are timed on that group's clock. The frozen netlist has 14,118 scan flops, so the chains hold 882
-or 883 flops each. Nineteen flops stay unscanned: the ring counter, the frame registers and the reset and alive
-synchronizers.
+of each group are timed on that group's clock. Nineteen flops stay unscanned: the ring counter, the frame
+registers and the reset and alive synchronizers.
+
+Release 1.1's layout has 14,243 scan flops in chains of 890 or 891. The ECO of release 1.2 adds 19 and stitches
+them in (Release 1.2 ECO), so the final layout has 14,262 scan flops, chains of 891 or 892 and groups of 3,565,
+3,565, 3,566 and 3,566 (``build/eco/route/scan_chains.rpt``, checked by ``make final-floorplan`` and flushed by
+``make final-scan-shift`` on the ECO layout).
 
 Clock tree
 ----------
@@ -1108,8 +1112,9 @@ fakeram pins is met by skew rather than by some 3,000 hold buffers. Hold is clos
 and FF corners.
 
 On the final layout of the frozen RTL the macros' clock pins arrive 47 to 59 ps after the mean of the
-registers that drive them (the tree stage's report). The skew within each shift group at SS is 17.6, 8.8, 23.0
-and 25.7 ps, and at most 18.8 ps at FF, measured by ``make group-skew``.
+registers that drive them (the tree stage's report). On release 1.2's ECO layout, with the new and moved flops on
+leaves chosen by arrival, the skew within each shift group at SS is 15.2, 7.2, 21.5 and 18.8 ps, and 16.3,
+10.0, 14.5 and 15.1 ps at FF (``make group-skew`` on ``build/eco/route/9_final.odb``, commit 9fba2ab).
 
 Floorplan
 =========
