@@ -5,7 +5,8 @@ Usage: drc_windows.py START.def FINAL.def COLUMNS ROWS DRC_DIR...
        drc_windows.py --eco CHANGES ROUTE_CHANGES START.def FINAL.def COLUMNS ROWS DRC_DIR...
 
 Sign-off's DRC on ASAP7 runs the deck on a draw of the die's windows (COLUMNS x ROWS equal tiles), one
-windowN.gds each. A window's tile is read from the median centre of its layers' extents, leaving out layers whose straps run past it. The windows that must be
+windowN.gds each. A window's tile is read from the centre of its largest layer extent that stays within
+the tile and 1 um around it, and a draw's windows must fall in as many tiles. The windows that must be
 covered are those that a supply shape added since START.def touches, and those on the four edges.
 
 With --eco, FINAL.def is an ECO on START.def, and the windows to cover are those that hold a cell the ECO
@@ -19,7 +20,8 @@ FINAL.def other than in START.def, or a net whose wiring differs, that the logs 
 Cell sizes come from the kit's LEF files in $FLOW_HOME/platforms/asap7/lef.
 
 Prints the coverage and the tiles that no draw has reached; exits 1 if a run folder holds no window, a
-window can't be placed, a log line can't be read, or the logs miss a change that the DEFs show.
+window can't be placed, two windows of a draw fall in one tile, a log line can't be read, or the logs
+miss a change that the DEFs show.
 """
 import glob
 import hashlib
@@ -101,19 +103,18 @@ def window_tile(path, tile_width, tile_height):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    die = top.dbbox()
-    xs, ys = [], []
+    # shapes that touch the window are kept whole, and over a macro the cells' layers hold only a sliver
+    widest = None
     for index in layout.layer_indexes():
         extent = top.dbbox_per_layer(index)
-        if extent.empty() or extent.width() > die.width() / 2 or extent.height() > die.height() / 2:
+        if extent.empty() or extent.width() > tile_width + 2 or extent.height() > tile_height + 2:
             continue
-        xs.append(extent.center().x)
-        ys.append(extent.center().y)
-    if not xs:
+        if widest is None or extent.area() > widest.area():
+            widest = extent
+    if widest is None:
         sys.exit(f"drc_windows: {path} holds no layer clipped to its window")
-    centre = db.DPoint(sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2])
+    centre = widest.center()
     return int(centre.x // tile_width), int(centre.y // tile_height)
-
 
 
 def cell_sizes(folder):
@@ -268,6 +269,8 @@ def drawn_tiles(folders, tile_width, tile_height):
         if not windows:
             sys.exit(f"drc_windows: no window in {folder}")
         drawn = {window_tile(path, tile_width, tile_height) for path in windows}
+        if len(drawn) != len(windows):
+            sys.exit(f"drc_windows: {folder}: {len(windows)} windows fall in only {len(drawn)} tiles")
         covered |= drawn
         print(f"drc_windows: {folder}: {len(windows)} windows, {len(drawn)} tiles")
     return covered
