@@ -7,7 +7,7 @@ that changes is in the ``registers`` run: 0x018 is now CONTROL, so the unmapped 
 0x01C, 0x028, 0x02C, 0x03C, 0x068 and 0xFFC, and IRQ_ENABLE keeps four bits (a write of 0xFFFF_FFFA reads
 0xA).
 
-Three checks hold in every run. From the seventh ``clk`` edge after the ``pclk`` edge at which a CONTROL
+One check holds in every run. From the seventh ``clk`` edge after the ``pclk`` edge at which a CONTROL
 write's ``apb_pready`` rises, ``host_ready`` must read low for as long as the bench expects QUIESCE in the core.
 The bench expects QUIESCE from every CONTROL write that ends without ``apb_pslverr`` and sets bit 0, until a
 write clears it or ``rst_n`` falls. Every STATUS read of a quiesce case follows three rules. Bit 4 may read 1
@@ -31,7 +31,10 @@ counters and two ``pclk`` cycles).
        bit 3, write-1-to-clear, and a second write of 1 that changes nothing. A beat offered from the 2nd to the
        10th edge after a setting write, taken or held until the clear and then taken by the seventh edge, and a
        beat offered from the 2nd to the 10th edge after a clearing write, taken by the later of its own edge and
-       the seventh. Sixteen beats held through QUIESCE, taken in sixteen consecutive cycles after the clear.
+       the seventh. A beat taken in the last cycles before ``host_ready`` falls and then held by ``tx_ready``
+       low, over 32 phases, with STATUS bit 4 and IRQ_STATUS bit 3 staying 0 until it has left, so that
+       QUIESCED cannot rise before the beat reaches the counters. Sixteen beats held through QUIESCE, taken in
+       sixteen consecutive cycles after the clear.
    * - ``workload``
      - QUIESCE set and cleared on the idle block ahead of the intake window, so that the intake and flush
        figures are measured with QUIESCE clear after a clear. At the end of the run, QUIESCE written in the
@@ -59,9 +62,10 @@ counters and two ``pclk`` cycles).
        the first read that shows the core alive, CONTROL reads 1, IRQ_STATUS bit 3 stays 0, and after the
        configuration is written again (design review, H3) the beat is still held until QUIESCE is cleared.
        Then ``presetn`` alone in mid-drain, with a chain connecting. The core stays quiesced, and when the chain
-       drains after the configuration write, STATUS bit 4 rises and sets IRQ_STATUS bit 3. Last, with QUIESCE
-       clear, a CONTROL write of 1 as the first access after release must end with ``apb_pslverr`` and set
-       nothing.
+       drains after the configuration write, STATUS bit 4 rises and sets IRQ_STATUS bit 3. With QUIESCE clear,
+       a CONTROL write of 1 as the first access after release must end with ``apb_pslverr`` and set nothing.
+       Last, CONTROL writes whose access phase has begun when ``presetn`` falls never complete, and neither the
+       one that would set QUIESCE nor the one that would clear it has an effect.
    * - ``random``
      - After the earlier random traffic, QUIESCE set during random traffic with random readies and answers,
        STATUS read until quiesced and for about 30 reads more while transport work goes on, then cleared, and

@@ -71,7 +71,7 @@ index d81610b..295f1e4 100644
            if (address >= ADDR_COUNT && address < ADDR_COUNT + 4 * COUNTERS) begin
              return 1'b0;
 diff --git a/tb/eru_tb.sv b/tb/eru_tb.sv
-index 8082a68..89c0958 100644
+index 8082a68..21f13eb 100644
 --- a/tb/eru_tb.sv
 +++ b/tb/eru_tb.sv
 @@ -194,6 +194,21 @@ module eru_tb;
@@ -232,7 +232,7 @@ index 8082a68..89c0958 100644
    endtask
  
  
-@@ -4152,6 +4193,773 @@ module eru_tb;
+@@ -4152,6 +4193,839 @@ module eru_tb;
      check_counters();
    endtask
  
@@ -489,6 +489,7 @@ index 8082a68..89c0958 100644
 +    longint    seen;
 +    longint    offered;
 +    bit        waited;
++    int        taken;
 +    string     accepted;
 +
 +    check_control(1'b0);
@@ -570,6 +571,32 @@ index 8082a68..89c0958 100644
 +      check_beat_after_clear(offered, "clear");
 +      wait_idle(500);
 +    end
++
++    // A beat taken in the last cycles before host_ready falls and then held by tx_ready low counts as accepted,
++    // so neither STATUS bit 4 nor IRQ_STATUS bit 3 may rise until it has left. QUIESCED must not rise in the
++    // cycles before the beat reaches the counters either, since IRQ_STATUS bit 3 would keep that rise.
++    taken = 0;
++    for (int trial = 0; trial < 32; trial++) begin
++      repeat (trial / 4 + 1) @(posedge pclk);
++      tx_ready_percent = 0;
++      control_write_with_beat(1'b1, d, 2 + trial % 4, offered);
++      waited = (host_queue.size() != 0);
++      if (!waited) begin
++        taken++;
++        repeat (20) @(posedge pclk);
++        read_status(value);
++        if (value[4]) fail("STATUS bit 4 reads 1 while a beat taken as QUIESCE was set is held");
++        check_irq_quiesced(1'b0);
++      end
++      tx_ready_percent = 100;
++      wait_quiesced(now + 300, seen);
++      check_irq_quiesced(1'b1);
++      apb_write(ADDR_IRQ_STATUS, 32'h8);
++      control_write(1'b0);
++      if (waited) check_beat_after_clear(offered, "held on TX");
++      wait_idle(500);
++    end
++    if (taken == 0) fail("no beat taken in the last cycles before QUIESCE, so the held case never ran");
 +
 +    // sixteen beats waiting through QUIESCE, then the full intake rate
 +    control_write(1'b1);
@@ -893,9 +920,10 @@ index 8082a68..89c0958 100644
 +    if (status[1:0] != 2'b11) fail($sformatf("STATUS %h after an APB reset", status));
 +  endtask
 +
-+  // APB reset run: presetn alone while quiesced and drained, while quiesced in mid-drain, and with QUIESCE clear.
-+  // The core stays quiesced and host_ready low, CONTROL and STATUS bit 4 read 1 again, IRQ_STATUS bit 3 is not
-+  // set again, and a configuration write afterwards leaves QUIESCE set (design review H3).
++  // APB reset run: presetn alone while quiesced and drained, while quiesced in mid-drain, and with QUIESCE clear,
++  // then CONTROL writes cut off by presetn. The core stays quiesced and host_ready low, CONTROL and STATUS bit 4
++  // read 1 again, IRQ_STATUS bit 3 is not set again, and a configuration write afterwards leaves QUIESCE set
++  // (design review H3).
 +  task automatic quiesce_apb_resets(int d);
 +    int        c;
 +    longint    seen;
@@ -972,7 +1000,45 @@ index 8082a68..89c0958 100644
 +    wait_host_drained(200);
 +    wait_idle(2000);
 +    check_control(1'b0);
++
++    // CONTROL writes cut off by presetn set and clear nothing
++    control_write_cut(1'b1);
++    check_control(1'b0);
++    enqueue(d + 2);
++    wait_host_drained(200);
++    wait_idle(2000);
++    control_write(1'b1);
++    wait_quiesced(now + 300, seen);
++    control_write_cut(1'b0);
++    check_control(1'b1);
++    enqueue(d + 2);
++    offered = now + 1;
++    wait_cycles(100);
++    read_status(status);
++    if (host_queue.size() != 1) fail("beat taken after a clearing CONTROL write cut off by an APB reset");
++    control_write(1'b0);
++    check_beat_after_clear(offered, "cut write");
++    wait_idle(2000);
 +    check_counters();
++  endtask
++
++  // A CONTROL write whose access phase has begun when presetn falls, a cycle before apb_pready would rise
++  task automatic control_write_cut(bit value);
++    bit [31:0] junk;
++    bit        error;
++    bit        done;
++    fork
++      begin
++        apb_access(1'b1, ADDR_CONTROL, {31'd0, value}, junk, error, done);
++        if (done) begin
++          fail("CONTROL write completes across an APB reset");
++        end
++      end
++      begin
++        @(posedge pclk);
++        apb_reset_pulse(3, 6.0, 2.2);
++      end
++    join
 +  endtask
 +
 +  // Random run: QUIESCE set in random traffic with random readies and answers, STATUS read until quiesced and
@@ -1006,7 +1072,7 @@ index 8082a68..89c0958 100644
    // ---------------------------------------------------------------------------------------------
    // main
  
-@@ -4238,6 +5046,17 @@ module eru_tb;
+@@ -4238,6 +5112,17 @@ module eru_tb;
      pass_enable = 1'b1;
      test_clocking = 1'b0;
      pclk_hold = 1'b0;
