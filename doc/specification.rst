@@ -950,7 +950,7 @@ The core computes QUIESCED every cycle as the AND of three terms:
 Under QUIESCE no enqueue is accepted, so none of the three terms can fall back until QUIESCE is cleared or the
 core is reset, and QUIESCED stays 1 while transport work goes on. A connected destination with an empty chain
 that gets a retryable error takes a tracker entry and reconnects after QUIESCED has risen, and QUIESCED stays 1,
-because it counts descriptors, not tracker entries or contexts (design review, H1). The message model checks
+because it counts descriptors, not tracker entries or contexts (design review, Q1). The message model checks
 that QUIESCED implies that no descriptor is held (Murphi models).
 
 Crossing
@@ -964,12 +964,20 @@ reset, and the edge detector of QUIESCED, which sets IRQ_STATUS bit 3, sees no r
 
 An APB reset returns the held bit and the toggle to 0. The core's alive filter masks the toggle's fall, which
 arrives two stages after the APB side's alive level falls, so the core keeps QUIESCE. A configuration write
-after the APB reset moves only the configuration toggle and cannot clear QUIESCE (design review, H3).
+after the APB reset moves only the configuration toggle and cannot clear QUIESCE (design review, Q3).
+
+The core takes the quiesce toggle only once it is configured, and the APB side refuses a CONTROL write while
+the core is not ready. At power-up the core's reset can end while the APB side is still unreset, with its
+toggle, held bit and alive level at any value. A toggle edge seen then would load a random QUIESCE, which, unlike
+the configuration, is never sent again, so the core would come up quiesced for good. The configuration is safe
+in that window because the core takes it only after its initialization, about 300 cycles, and asks for it again
+when the APB side comes alive. The four-state simulation of the patched netlist found this: without the
+condition, ``host_ready`` stayed unknown after the block was configured (design review, Q10).
 
 From the ``pclk`` edge at which the write's ``apb_pready`` rises, the toggle needs at most five ``clk`` edges
 through its synchronizer, one more to load QUIESCE and one more to load the ``host_ready`` register. So
 ``host_ready`` is low from the seventh edge, 7.5 ns, within one ``pclk`` cycle. Beats offered before then are
-accepted and are drained like any other (design review, H9).
+accepted and are drained like any other (design review, Q9).
 
 Time to QUIESCED
 ----------------
@@ -1086,9 +1094,13 @@ for that.
 
 The RTL declares ``scan_in[15:0]``, ``scan_out[15:0]`` (tied to 0), ``scan_en`` and ``test_mode``. The flops are
 swapped for scan flops after the floorplan, and the chains are stitched in the layout database. The scan ports
-of each group are timed on that group's clock. The frozen netlist has 14,118 scan flops, so the chains hold 882
-or 883 flops each. Nineteen flops stay unscanned: the ring counter, the frame registers and the reset and alive
-synchronizers.
+of each group are timed on that group's clock. Nineteen flops stay unscanned: the ring counter, the frame
+registers and the reset and alive synchronizers.
+
+Release 1.1's layout has 14,243 scan flops in chains of 890 or 891. The ECO of release 1.2 adds 19 and stitches
+them in (Release 1.2 ECO), so the final layout has 14,262 scan flops, chains of 891 or 892 and groups of 3,565,
+3,565, 3,566 and 3,566 (``build/eco/route/scan_chains.rpt``, checked by ``make final-floorplan`` and flushed by
+``make final-scan-shift`` on the ECO layout).
 
 Clock tree
 ----------
@@ -1100,8 +1112,9 @@ fakeram pins is met by skew rather than by some 3,000 hold buffers. Hold is clos
 and FF corners.
 
 On the final layout of the frozen RTL the macros' clock pins arrive 47 to 59 ps after the mean of the
-registers that drive them (the tree stage's report). The skew within each shift group at SS is 17.6, 8.8, 23.0
-and 25.7 ps, and at most 18.8 ps at FF, measured by ``make group-skew``.
+registers that drive them (the tree stage's report). On release 1.2's ECO layout, with the new and moved flops on
+leaves chosen by arrival, the skew within each shift group at SS is 15.2, 7.2, 21.5 and 18.8 ps, and 16.3,
+10.0, 14.5 and 15.1 ps at FF (``make group-skew`` on ``build/eco/route/9_final.odb``, commit 9fba2ab).
 
 Floorplan
 =========
@@ -1630,6 +1643,13 @@ threads.
        data that would have taken it, one destination operation per destination in flight, no connect while a
        teardown is unfinished, ownership, and that some entry can always issue once the pipeline is empty and
        no walk is pending
+   * - Message model with quiesce (release 1.2, two runs)
+     - As the message model, with a tracker of 2 entries (one host entry), a core reset that empties the
+       network, QUIESCE set and cleared at any time, no enqueue while it is set, QUIESCE cleared by a core
+       reset, and retryable errors after an acknowledgment. The drain run holds QUIESCE once it is set.
+     - QUIESCED only under QUIESCE, QUIESCED implying every descriptor free and no accepted enqueue
+       outstanding, QUIESCED never falling while QUIESCE is held, six kinds of transport work seen after
+       QUIESCED, and QUIESCED reachable from every state (drain run)
 
 ``make model`` also builds three faulty variants and expects each to fail: both models with a hit check that
 records only the youngest match, and the pipeline model with the candidate wait removed. A liveness property
@@ -1664,6 +1684,64 @@ not finish in five minutes.
      - 43,162 at the first error
      - under 1 s
      - Caught, an enqueue to an IDLE destination without a free context
+
+Release 1.2's models are a patch in ``eco/`` on a copy of ``model/``, run by ``make eco-model``, which also runs
+the models above unchanged. QUIESCE is set and cleared by rules at any time, no host enqueue is accepted while
+it is set, and a core reset clears it. QUIESCED rises once its terms hold, and the model counts accepted host
+enqueues whose descriptors have not left. Four things had to be decided. QUIESCED does not imply an empty
+tracker, because a retryable error on a connected destination with an empty chain can still take an entry and
+reconnect after it (design review, Q1), and the quiesce runs fail unless such transport work is seen after
+QUIESCED. The seven-cycle hold of QUIESCE is left out, since acceptance and counting are one step at the message
+level. Reaching QUIESCED is checked as liveness in a run that holds QUIESCE once it is set. QUIESCE changes only
+the intake, so every state with QUIESCE set in the quiesce run is reached in that run too. The property shows
+that no state traps the drain, not that every run drains, since a failing transport can delay it within the
+bound under Time to QUIESCED. To keep each run under five minutes, the quiesce runs use a tracker of two
+entries instead of three and a core reset that empties the network. Under QUIESCE the protocol runs as without
+it, with fewer enqueues, so the three-entry run covers quiesce too, except for retryable errors after an
+acknowledgment, which only the two-entry runs have. The counter term is needed: without it, an enqueue accepted
+just before QUIESCE waits in the tracker while every descriptor is still free, and QUIESCED rises too early.
+
+.. list-table:: Results of ``make eco-model`` (four threads, shared machine, load about 11)
+   :header-rows: 1
+   :widths: 25 20 15 40
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - Message model (as above)
+     - 11,622,928
+     - 253 s
+     - No error
+   * - Pipeline model (as above)
+     - 14,079,312
+     - 219 s
+     - No error
+   * - Message model, quiesce run
+     - 4,175,560
+     - 78 s
+     - No error, every cover hit
+   * - Message model, drain run
+     - 4,171,752
+     - 142 s
+     - No error, QUIESCED reachable from every state
+   * - Message model, QUIESCED without the enqueue term
+     - 14 at the first error
+     - under 1 s
+     - Caught, QUIESCED before an accepted enqueue left
+   * - Message model, intake ignoring QUIESCE
+     - 14 at the first error
+     - under 1 s
+     - Caught, QUIESCED before an accepted enqueue left
+   * - Message model, sweeper stopped under QUIESCE (drain run)
+     - 4,171,496
+     - 222 s
+     - Caught, QUIESCED not reachable
+
+The drain run has 3,808 states fewer than the quiesce run, which the argument above does not explain. It may
+come from the model checker's symmetry reduction, and it was not traced. The message model's own stall check
+can never fire, because the core reset rule, and now the QUIESCE rules, are always enabled. The real progress
+checks are the invariant that some tracker entry can always move and the drain run's liveness property.
 
 The models found the following, and each case is a bench case:
 
@@ -1706,6 +1784,22 @@ The models found the following, and each case is a bench case:
        completion stream and no connect request after the teardown. The second timeout needs the deadline
        that the first one's reconnect arms and a sweep visit, so it comes a pass later, when the first has
        left the tracker. The bench checks the outcome, and the interleaving stays with the message model.
+   * - M5
+     - Quiesce run, QUIESCED without the enqueue term. An enqueue is accepted, QUIESCE is set and QUIESCED
+       rises while the enqueue still waits in the tracker with every descriptor free.
+     - QUIESCE set while host beats are offered, so that the last beats are accepted within the
+       ``host_ready`` bound. STATUS bit 4 must read 0 until each of them has left once on TX or completion.
+   * - M6
+     - Quiesce run, intake ignoring QUIESCE. QUIESCE is set on an empty block, QUIESCED rises, and an
+       enqueue is accepted.
+     - After STATUS bit 4 reads 1, host beats offered for a while. ``host_ready`` must stay low, no connect
+       request may leave, and bit 4 must stay 1.
+   * - M7
+     - Drain run, sweeper stopped under QUIESCE. A destination reconnects after a timeout and its request is
+       lost in a full network, an enqueue to it is accepted just before QUIESCE, and no timeout ends the
+       attempt, so the descriptor never leaves.
+     - Quiesce with a destination that never acknowledges (TIMEOUT 8, PRESCALE 3, MAX_RETRY 1). Its
+       descriptors must leave on completion with status 8'hF0 and QUIESCED must rise within 10,996 cycles.
 
 The models leave out descriptor contents, status bytes, remote ids, SEC-DED, the sweeper's shared words and
 arm queue, stream stalls other than as interleavings, the APB side, unknown event kinds and more than one core
@@ -1872,6 +1966,140 @@ The outline follows from the frozen netlist by the rule under Floorplan. Synthes
 The height is snapped down to 512 rows of 0.27 um, 138.24 um, and the width is then A / H rounded up to the
 0.054 um site, 222.318 um. The die is the core: 222.318 x 138.24 um = 30,733.2 um2 (aspect 1.608), at
 52.00% starting utilization.
+
+Release 1.2 ECO
+===============
+
+Release 1.2 adds the quiesce control (Quiesce) as a functional ECO on release 1.1's routed layout, which the NIC
+has already placed. The RTL, bench and scripts of release 1.1 stay as they are, so that make still rebuilds its
+layout (routed DEF md5 8bd105e9, as in run ``route-7``). The RTL and bench changes are patches in ``eco/`` that
+make applies to a copy under ``build/eco``, and the ECO is a chain of layout stages on release 1.1's routed
+database, signed off with a configuration of its own with the same limits.
+
+The patch
+---------
+
+No tool computes a functional patch, so we take it from synthesis. The patched RTL is synthesized with release
+1.1's script and settings (``make eco-synth``). It has 19 registers more, 14,281 in all. Synthesis restructures
+logic far from the change, so a structural comparison of the two netlists flags 11,761 registers whose cones
+differ in form, and it cannot pick out the change. The registers whose next state the patch changes are
+therefore listed by hand from the RTL change (``eco/changed_registers.txt``): the intake's ``host_ready``
+register, bits 0, 3 and 4 of the APB read data, the APB error response and the interrupt output. For each of
+them and for each of the 19 new registers, ``scripts/eco_cones.py`` takes the new netlist's gates in front of
+its inputs, back to registers, clock gates, macros, ties and ports. These cones are copied into the routed
+database with new names, the old cones' gates that then drive nothing are swept, and sign-off's equiv proves
+the result against the new netlist, so a changed register left off the list would fail there.
+
+.. list-table:: Size of the patch (stage 9_1_edit)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Item
+     - Cells
+     - Note
+   * - New flops
+     - 19
+     - 9 on ``pclk`` (CONTROL, its toggle, IRQ bit 3, two two-stage synchronizers and an edge register), 10 on
+       the core clock (the four-stage toggle synchronizer, its edge register, QUIESCE, a 3-bit age counter,
+       QUIESCED)
+   * - Copied gates
+     - 286
+     - Of the 288 gates of the cones, the copies of the APB clock mux and its select inverter are left out,
+       since the new flops hang on leaves of the built trees
+   * - Swept gates
+     - 29
+     - The six changed registers' old cones, where no other logic reads them
+   * - Scan hop cells
+     - 7
+     - Buffers and inverters of chain hops that drive nothing once the chains are stitched again
+   * - Displaced fill and decap
+     - 393
+     - Under the new cells, of which 337 decap. The other 98,438 fill cells stay in place under their own names.
+
+Each new cell starts at the centroid of the pins that it connects and is legalized there, so the cells sit next
+to the logic that they read. About 220 of them lie in the north-east, beside the APB pins and the register block
+(x = 160 to 195 um), where the APB side's flops, the read data, error and interrupt cones and the core's quiesce
+logic beside the event counters go. The other 80 or so are the copy of the intake's ``host_ready`` cone, the
+credit and entry count compare in front of that register, which lies in the south-west at (74.7, 28.6) um.
+QUIESCE, which feeds that cone and is loaded from the toggle in the north-east, sits between them at x = 146 um.
+
+Scan and clock
+--------------
+
+Every ``pclk`` flop counts into group 3, and 9 of the 10 new core flops were placed in group 3's slice, so group 3
+would gain 18 flops against none for groups 0 and 1. The sixteen chains must stay within one flop of each other
+and the groups equal as far as the count allows (Scan chains), which with 14,262 scan flops means groups of 3,565
+or 3,566. The ECO therefore moves the fewest boundary flops across each slice edge onto the neighbouring group's
+tree: 12 from group 3 to group 2, 7 from group 2 to group 1 and 2 from group 1 to group 0, 21 in all. Keeping only
+the chains within one flop would have needed 16. Each new or moved flop is stitched in between its two nearest
+chain neighbours, and 50 flops then pass to another chain of their group to even the chains. No chain end
+changes, so none ends on a synchronizer's first stage.
+
+.. list-table:: Scan groups (build/eco/scan_plan.rpt)
+   :header-rows: 1
+   :widths: 12 16 16 18 18 20
+
+   * - Group
+     - Release 1.1
+     - New flops
+     - Moved in
+     - Moved out
+     - Release 1.2
+   * - 0
+     - 3,563
+     - 0
+     - 2
+     - 0
+     - 3,565
+   * - 1
+     - 3,560
+     - 0
+     - 7
+     - 2
+     - 3,565
+   * - 2
+     - 3,560
+     - 1
+     - 12
+     - 7
+     - 3,566
+   * - 3
+     - 3,560
+     - 18
+     - 0
+     - 12
+     - 3,566
+
+A group gate's net drives only the first buffers of its tree, so a flop hung there would be clocked at the root,
+a whole tree ahead of its group (design review, Q4). Each new or moved flop instead takes a leaf net of its own
+tree within about 10 um whose sinks' mean arrival at SS is nearest the group's mean. The core flops' leaves lie
+0.3 to 5.5 ps from their group's mean, and the ``pclk`` flops' between 3,992.2 and 4,001.5 ps against group 3's
+3,997.6 ps.
+
+Goals
+-----
+
+Sign-off's frozen check compares the ECO layout with release 1.1's routed DEF and gives five figures. It counts
+logic cells only: on the edited database, with 393 fill and decap cells taken out from under the new cells, it
+gave 36 cells removed (trial run ``frozen-trial-1``). It also rejects an exception that matches no change, so the
+exceptions (``signoff/eru_eco_frozen.toml``, written from the stages' change logs by ``scripts/eco_except.py``)
+list the removed cells, the new flops and the sinks moved between group trees, and the change logs count the
+added gates and the fill and decap that the ECO displaces and adds. The goals are derived from the patch before
+the run as follows.
+
+- ``cells_added``: the patch's 298 copied gates and 19 flops, 317 cells, and the repair's buffers on the new
+  paths. The copied cones come unsized, so repair sizes them and buffers their longest nets, and a new flop's D
+  from a synchronizer stage may need a hold buffer. We allow one buffer for every four new cells. The first
+  layout of the patch, before the power-up condition of Crossing was added, needed 58 for 305 cells. Goal 317
+  to 400.
+- ``cells_removed``: the old cones' gates that nothing else reads, which the sweep takes (29 on this layout),
+  and the buffers and inverters of the scan hops that the restitching replaces (7). Goal at most 40.
+- ``cells_moved`` and ``cells_resized``: every start cell is locked and held, so both are 0.
+- ``nets_rerouted``: the router rewires every touched net and moves some neighbours. The touched nets are the
+  patch's new nets, about 340 with the repair's, and the start nets whose pins change, about 400 (the cone
+  leaves that gain loads, the changed registers' D nets, the clock leaves that gain sinks and the scan hops).
+  On the first layout of the patch the router moved 213 neighbour signal nets for 763 touched ones, 28%, and no
+  clock trunk beyond the 26 touched leaves. That gives about 740 x 1.3 + 26, near 1,000. Goal at most 1,200.
 
 Hand-off views
 ==============

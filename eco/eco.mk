@@ -56,3 +56,33 @@ $(ECO_EQ_DIR)/passed: $(ECO_SYNTH_DIR)/eru.v $(EQ_TOOL_FILES)
 	rm -f $@
 	$(EQ_RUN) $(ECO_SYNTH_DIR)/eru.v $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/files.f $(ECO_EQ_DIR)/run
 	touch $@
+
+# The changed registers' cones from the patched netlist, for the layout's ECO stage
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_CONES := $(ECO_PATCH_DIR)/cones.tcl
+
+$(ECO_CONES): $(SYNTH_DIR)/eru.v $(ECO_SYNTH_DIR)/eru.v eco/changed_registers.txt scripts/eco_cones.py
+	@mkdir -p $(ECO_PATCH_DIR)
+	python3 scripts/eco_cones.py cones $(SYNTH_DIR)/eru.v $(ECO_SYNTH_DIR)/eru.v eco/changed_registers.txt \
+	    $@ $(ECO_PATCH_DIR)/cones.rpt
+
+# The protocol models with quiesce, on a patched copy of model/
+-include eco/model.mk
+
+# Layout stages of the ECO on release 1.1's routed database
+-include eco/eco_place.mk
+-include eco/eco_route.mk
+
+# The project's own scripts on the ECO layout, each writing under build/eco/ (make signoff runs them)
+ECO_ROUTE_DIR := $(ECO_DIR)/route
+ECO_OWN_VARIABLES = TESTS_DIR=$(ECO_DIR)/tests CHECK_DIR=$(ECO_DIR)/check GROUP_SKEW_LOG_DIR=$(ECO_ROUTE_DIR) \
+    GROUP_SKEW_DB=$(ECO_ROUTE_DIR)/9_final.odb FINAL_DB=$(ECO_ROUTE_DIR)/9_final.odb \
+    FINAL_CHAINS=$(ECO_ROUTE_DIR)/scan_chains.rpt FOUR_STATE_DESIGN=$(ECO_DESIGN) \
+    FOUR_STATE_NETLIST=$(ECO_SYNTH_DIR)/eru.v IR_SHIFT_DB=$(ECO_ROUTE_DIR)/9_final.odb \
+    IR_SHIFT_SPEF=$(ECO_ROUTE_DIR)/9_final.spef IR_SHIFT_DEF=$(ECO_ROUTE_DIR)/9_final.def
+
+# The frozen check's exceptions from the stages' change logs, compared with signoff/eru_eco_frozen.toml
+ECO_CHANGE_LOGS := $(ECO_ROUTE_DIR)/eco_changes.rpt $(ECO_ROUTE_DIR)/eco_route_changes.rpt
+
+$(ECO_ROUTE_DIR)/eru_eco_frozen.toml: $(ECO_ROUTE_DIR)/9_final.odb scripts/eco_except.py
+	python3 scripts/eco_except.py $@ $(ECO_CHANGE_LOGS)
