@@ -33,8 +33,9 @@ counters and two ``pclk`` cycles).
        beat offered from the 2nd to the 10th edge after a clearing write, taken by the later of its own edge and
        the seventh. A beat taken in the last cycles before ``host_ready`` falls and then held by ``tx_ready``
        low, over 32 phases, with STATUS bit 4 and IRQ_STATUS bit 3 staying 0 until it has left, so that
-       QUIESCED cannot rise before the beat reaches the counters. Sixteen beats held through QUIESCE, taken in
-       sixteen consecutive cycles after the clear.
+       QUIESCED cannot rise before the beat reaches the counters (model counterexample M5). Beats to four idle
+       destinations offered after STATUS bit 4 reads 1, which stay out while no connect request leaves and bit
+       4 stays 1 (M6). Sixteen beats held through QUIESCE, taken in sixteen consecutive cycles after the clear.
    * - ``workload``
      - QUIESCE set and cleared on the idle block ahead of the intake window, so that the intake and flush
        figures are measured with QUIESCE clear after a clear. At the end of the run, QUIESCE written in the
@@ -45,22 +46,26 @@ counters and two ``pclk`` cycles).
      - TIMEOUT 8, PRESCALE 3 and MAX_RETRY 1, destinations that never answer with chains of 4 and up to 48,
        QUIESCE set while the longest chain's beats are still offered. STATUS bit 4 must read 1 within the bound
        of Time to QUIESCED, from the sixth edge, plus two ``pclk`` cycles (figure
-       ``quiesce_unanswered_cycles``), and every descriptor must leave on completion with status 8'hF0.
-       Then transport work after QUIESCED with every chain empty (design review, H1): a retryable error on a
+       ``quiesce_unanswered_cycles``), and every descriptor must leave on completion with status 8'hF0 (M7).
+       Then transport work after QUIESCED with every chain empty (design review, Q1): a retryable error on a
        connected context and its answered reconnect, late acknowledgments, a fatal error on a connected
        context, and a retryable error whose reconnect is not answered, its timeout's reconnect and a fatal error.
        STATUS bit 4 stays 1 and IRQ_STATUS bit 3 is not set again.
    * - ``core_reset``
      - ``rst_n`` alone while quiesced and drained, and again in mid-drain with a drain to TX stalled and a
        chain connecting. While the core is in reset, CONTROL and STATUS bit 4 read 0 and a CONTROL write ends
-       with ``apb_pslverr``. The first access after release is a CONTROL write, which must end with
-       ``apb_pslverr``. A beat offered from the release is taken once the core is configured, with QUIESCE
-       clear. No interrupt cause is raised, and no discarded descriptor leaves.
+       with ``apb_pslverr``. The first access after release is a CONTROL write, and every CONTROL write up to
+       250 cycles after release must end with ``apb_pslverr``, including those made while STATUS shows the core
+       alive and not ready (design review, Q10). A beat offered from the release is taken once the core is
+       configured, with QUIESCE clear. No interrupt cause is raised, and no discarded descriptor leaves. Then a
+       CONTROL write setting QUIESCE with ``rst_n`` falling from 62 ns before to 3 ns after the edge at which
+       its ``apb_pready`` would rise, eight times. Either outcome is allowed, and QUIESCE must be clear after the
+       reset with no cause raised.
    * - ``apb_reset``
      - ``presetn`` alone while quiesced and drained, with a beat held. The first access after release is a
        CONTROL write of 0, which must end with ``apb_pslverr`` and leave QUIESCE set. STATUS bit 4 reads 1 in
        the first read that shows the core alive, CONTROL reads 1, IRQ_STATUS bit 3 stays 0, and after the
-       configuration is written again (design review, H3) the beat is still held until QUIESCE is cleared.
+       configuration is written again (design review, Q3) the beat is still held until QUIESCE is cleared.
        Then ``presetn`` alone in mid-drain, with a chain connecting. The core stays quiesced, and when the chain
        drains after the configuration write, STATUS bit 4 rises and sets IRQ_STATUS bit 3. With QUIESCE clear,
        a CONTROL write of 1 as the first access after release must end with ``apb_pslverr`` and set nothing.

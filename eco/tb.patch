@@ -71,7 +71,7 @@ index d81610b..295f1e4 100644
            if (address >= ADDR_COUNT && address < ADDR_COUNT + 4 * COUNTERS) begin
              return 1'b0;
 diff --git a/tb/eru_tb.sv b/tb/eru_tb.sv
-index 8082a68..21f13eb 100644
+index 8082a68..1a2defa 100644
 --- a/tb/eru_tb.sv
 +++ b/tb/eru_tb.sv
 @@ -194,6 +194,21 @@ module eru_tb;
@@ -232,7 +232,7 @@ index 8082a68..21f13eb 100644
    endtask
  
  
-@@ -4152,6 +4193,839 @@ module eru_tb;
+@@ -4152,6 +4193,927 @@ module eru_tb;
      check_counters();
    endtask
  
@@ -490,6 +490,7 @@ index 8082a68..21f13eb 100644
 +    longint    offered;
 +    bit        waited;
 +    int        taken;
++    longint    connects_before;
 +    string     accepted;
 +
 +    check_control(1'b0);
@@ -597,6 +598,28 @@ index 8082a68..21f13eb 100644
 +      wait_idle(500);
 +    end
 +    if (taken == 0) fail("no beat taken in the last cycles before QUIESCE, so the held case never ran");
++
++    // model counterexample M6: beats offered after STATUS bit 4 reads 1 on an empty block stay out, and no
++    // connect request leaves
++    control_write(1'b1);
++    wait_quiesced(now + 300, seen);
++    for (int e = 8; e < 12; e++) begin
++      remote_policy[e] = REMOTE_ACK;
++      enqueue(e);
++    end
++    connects_before = connect_outputs;
++    for (int i = 0; i < 6; i++) begin
++      wait_cycles(40);
++      read_status(value);
++    end
++    if (host_queue.size() != 4 || connect_outputs != connects_before) begin
++      fail($sformatf("M6: %0d beats taken and %0d connect requests while quiesced", 4 - host_queue.size(),
++                     connect_outputs - connects_before));
++    end
++    apb_write(ADDR_IRQ_STATUS, 32'h8);
++    control_write(1'b0);
++    wait_host_drained(200);
++    wait_idle(1000);
 +
 +    // sixteen beats waiting through QUIESCE, then the full intake rate
 +    control_write(1'b1);
@@ -752,7 +775,7 @@ index 8082a68..21f13eb 100644
 +    check_counters();
 +  endtask
 +
-+  // Retry run (design review H1): transport work after QUIESCED, with every chain empty. A retryable error on a
++  // Retry run (design review, Q1): transport work after QUIESCED, with every chain empty. A retryable error on a
 +  // connected context and its reconnect, answered; late acknowledgments; a fatal error on a connected context;
 +  // a retryable error whose reconnect is not answered, its timeout's reconnect, and a fatal error after it.
 +  // STATUS bit 4 stays 1 and IRQ_STATUS bit 3 is not set again.
@@ -805,11 +828,13 @@ index 8082a68..21f13eb 100644
 +  endtask
 +
 +  // rst_n alone with QUIESCE as it is. While the core is in reset CONTROL and STATUS bit 4 read 0 and a CONTROL
-+  // write is refused. The first access after release is a CONTROL write, which must end with apb_pslverr, and a
-+  // beat to d is offered from the release, to be taken once the core is configured.
++  // write is refused. The first access after release is a CONTROL write, and every CONTROL write until 250
++  // cycles after release must end with apb_pslverr, since the core is not ready before about 306. A beat to d is
++  // offered from the release, to be taken once the core is configured.
 +  task automatic core_reset_with_control(int hold_cycles, int d);
 +    bit [31:0] status;
 +    bit [1:0]  epoch_before;
++    int        alive_writes;
 +    epoch_before = model.epoch;
 +    remote_policy[d] = REMOTE_ACK;
 +    @(posedge clk);
@@ -829,7 +854,17 @@ index 8082a68..21f13eb 100644
 +    rst_n = 1'b1;
 +    core_release_edge = cycle + 1;
 +    enqueue(d);
-+    control_write(1'b1, 1'b1);
++
++    // refused until the core is ready, also once STATUS shows it alive (design review, Q10)
++    alive_writes = 0;
++    while (now < core_release_edge + 250) begin
++      control_write(1'b1, 1'b1);
++      read_status(status);
++      if (status[1:0] == 2'b01) alive_writes++;
++    end
++    if (alive_writes == 0) begin
++      fail("no CONTROL write while STATUS showed the core alive and not ready");
++    end
 +    wait_core_ready(800);
 +    apb_read(ADDR_STATUS, status);
 +    if (status[3:2] != epoch_before + 2'd1) begin
@@ -893,7 +928,60 @@ index 8082a68..21f13eb 100644
 +    if (value[3:0] != 4'h0) fail($sformatf("IRQ_STATUS %h after a core reset in mid-drain", value));
 +    irq_must_stay_low = 1'b0;
 +    check_counters();
++
++    // a CONTROL write near the fall of rst_n
++    apb_write(ADDR_IRQ_ENABLE, 32'hF);
++    for (int i = 0; i < 8; i++) begin
++      control_write_at_core_reset(-62.0 + 9.3 * i, d + 5);
++    end
 +    apb_write(ADDR_IRQ_ENABLE, 32'h7);
++  endtask
++
++  // A CONTROL write setting QUIESCE with rst_n falling the given time from the pclk edge at which apb_pready
++  // would rise. The order is free: the write ends with apb_pslverr or without, and QUIESCE is clear after the
++  // reset either way, with no cause raised.
++  task automatic control_write_at_core_reset(real offset_ns, int d);
++    bit [31:0] value;
++    bit [31:0] status;
++    bit        error;
++    bit        done;
++    bit [1:0]  epoch_before;
++    epoch_before = model.epoch;
++    apb_write(ADDR_IRQ_STATUS, 32'hF);
++    irq_must_stay_low = 1'b1;
++    @(posedge pclk);
++    #(2.0);
++    fork
++      begin
++        repeat (4) @(posedge pclk);
++        #(2.0);
++        apb_access(1'b1, ADDR_CONTROL, 32'h1, value, error, done);
++      end
++      begin
++        #(68.0 + offset_ns);
++        rst_n = 1'b0;
++        model.core_reset();
++        model.epoch = epoch_before + 2'd1;
++      end
++    join
++    if (!done) fail("CONTROL write at the fall of rst_n never completes");
++    $display("quiesce: CONTROL write with rst_n falling %0.1f ns from apb_pready ends with pslverr %b", offset_ns,
++             error);
++    wait_cycles(40);
++    #(period_ns * 0.3);
++    rst_n = 1'b1;
++    core_release_edge = cycle + 1;
++    wait_core_ready(800);
++    apb_read(ADDR_STATUS, status);
++    model.configure(registers.prescale, registers.timeout, registers.max_retry, status[3:2]);
++    check_control(1'b0);
++    remote_policy[d] = REMOTE_ACK;
++    enqueue(d);
++    wait_host_drained(200);
++    wait_idle(2000);
++    read_status(status);
++    check_irq_quiesced(1'b0);
++    irq_must_stay_low = 1'b0;
 +  endtask
 +
 +  // presetn alone, released with a CONTROL write of the given value as the first access, which must end with
@@ -923,7 +1011,7 @@ index 8082a68..21f13eb 100644
 +  // APB reset run: presetn alone while quiesced and drained, while quiesced in mid-drain, and with QUIESCE clear,
 +  // then CONTROL writes cut off by presetn. The core stays quiesced and host_ready low, CONTROL and STATUS bit 4
 +  // read 1 again, IRQ_STATUS bit 3 is not set again, and a configuration write afterwards leaves QUIESCE set
-+  // (design review H3).
++  // (design review, Q3).
 +  task automatic quiesce_apb_resets(int d);
 +    int        c;
 +    longint    seen;
@@ -1072,7 +1160,7 @@ index 8082a68..21f13eb 100644
    // ---------------------------------------------------------------------------------------------
    // main
  
-@@ -4238,6 +5112,17 @@ module eru_tb;
+@@ -4238,6 +5200,17 @@ module eru_tb;
      pass_enable = 1'b1;
      test_clocking = 1'b0;
      pclk_hold = 1'b0;
