@@ -28,10 +28,10 @@ counters and two ``pclk`` cycles).
        ``quiesce_ready_low_edges``), CONTROL read back three ``pclk`` cycles after the write, and after the
        clearing write ``host_ready`` high from the seventh edge and CONTROL and STATUS bit 4 reading 0 three
        ``pclk`` cycles after it. IRQ_STATUS bit 3 set when STATUS bit 4 rises, ``apb_irq`` following IRQ_ENABLE
-       bit 3, write-1-to-clear, and a second write of 1 that changes nothing. A beat offered from the 2nd to the
-       10th edge after a setting write, taken or held until the clear and then taken by the seventh edge, and a
-       beat offered from the 2nd to the 10th edge after a clearing write, taken by the later of its own edge and
-       the seventh. A beat taken in the last cycles before ``host_ready`` falls and then held by ``tx_ready``
+       bit 3, write-1-to-clear, and a second write of 1 that changes nothing. A beat offered at each edge from the
+       3rd to the 11th after a setting write, taken or held until the clear and then taken by the seventh edge,
+       and a beat offered at each edge from the 3rd to the 11th after a clearing write, taken by the later of its
+       own edge and the seventh. A beat taken in the last cycles before ``host_ready`` falls and then held by ``tx_ready``
        low, over 32 phases, with STATUS bit 4 and IRQ_STATUS bit 3 staying 0 until it has left, so that
        QUIESCED cannot rise before the beat reaches the counters (model counterexample M5). Beats to four idle
        destinations offered after STATUS bit 4 reads 1, which stay out while no connect request leaves and bit

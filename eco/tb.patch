@@ -71,7 +71,7 @@ index d81610b..295f1e4 100644
            if (address >= ADDR_COUNT && address < ADDR_COUNT + 4 * COUNTERS) begin
              return 1'b0;
 diff --git a/tb/eru_tb.sv b/tb/eru_tb.sv
-index 8082a68..1a2defa 100644
+index 8082a68..542d804 100644
 --- a/tb/eru_tb.sv
 +++ b/tb/eru_tb.sv
 @@ -194,6 +194,21 @@ module eru_tb;
@@ -418,7 +418,7 @@ index 8082a68..1a2defa 100644
 +    end
 +  endtask
 +
-+  // A CONTROL write, with a beat to d offered from the k-th clk edge after its apb_pready
++  // A CONTROL write, with a beat to d offered from clk edge k + 1 after its apb_pready (the first after it is 1)
 +  task automatic control_write_with_beat(bit value, int d, int k, output longint offered);
 +    int writes_before;
 +    writes_before = control_writes;
@@ -434,7 +434,7 @@ index 8082a68..1a2defa 100644
 +        end
 +        if (control_writes != writes_before) begin
 +          if (cycle > control_first_edge + k - 1) begin
-+            fail($sformatf("beat for clk edge %0d after apb_pready set up too late", k));
++            fail($sformatf("beat for clk edge %0d after apb_pready set up too late", k + 1));
 +          end
 +          while (cycle < control_first_edge + k - 1) @(posedge clk);
 +          enqueue(d);
@@ -546,7 +546,7 @@ index 8082a68..1a2defa 100644
 +    end
 +    $display("FIGURE quiesce_ready_low_edges %0d", largest);
 +
-+    // QUIESCE set with a beat offered from the k-th edge: taken while host_ready is high, then STATUS bit 4
++    // QUIESCE set with a beat offered from edge k + 1: taken while host_ready is high, then STATUS bit 4
 +    // waits for it, or held until the clear
 +    accepted = "";
 +    for (int k = 2; k < 11; k++) begin
@@ -560,9 +560,9 @@ index 8082a68..1a2defa 100644
 +      if (waited) check_beat_after_clear(offered, "set");
 +      wait_idle(500);
 +    end
-+    $display("quiesce: a beat offered from clk edge 2 to 10 after the write that sets QUIESCE:%s", accepted);
++    $display("quiesce: a beat offered from clk edge 3 to 11 after the write that sets QUIESCE:%s", accepted);
 +
-+    // QUIESCE cleared with a beat offered from the k-th edge
++    // QUIESCE cleared with a beat offered from edge k + 1
 +    for (int k = 2; k < 11; k++) begin
 +      repeat (k % 4 + 1) @(posedge pclk);
 +      control_write(1'b1);
