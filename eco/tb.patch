@@ -71,7 +71,7 @@ index d81610b..295f1e4 100644
            if (address >= ADDR_COUNT && address < ADDR_COUNT + 4 * COUNTERS) begin
              return 1'b0;
 diff --git a/tb/eru_tb.sv b/tb/eru_tb.sv
-index 8082a68..89c0958 100644
+index 8082a68..542d804 100644
 --- a/tb/eru_tb.sv
 +++ b/tb/eru_tb.sv
 @@ -194,6 +194,21 @@ module eru_tb;
@@ -232,7 +232,7 @@ index 8082a68..89c0958 100644
    endtask
  
  
-@@ -4152,6 +4193,773 @@ module eru_tb;
+@@ -4152,6 +4193,927 @@ module eru_tb;
      check_counters();
    endtask
  
@@ -418,7 +418,7 @@ index 8082a68..89c0958 100644
 +    end
 +  endtask
 +
-+  // A CONTROL write, with a beat to d offered from the k-th clk edge after its apb_pready
++  // A CONTROL write, with a beat to d offered from clk edge k + 1 after its apb_pready (the first after it is 1)
 +  task automatic control_write_with_beat(bit value, int d, int k, output longint offered);
 +    int writes_before;
 +    writes_before = control_writes;
@@ -434,7 +434,7 @@ index 8082a68..89c0958 100644
 +        end
 +        if (control_writes != writes_before) begin
 +          if (cycle > control_first_edge + k - 1) begin
-+            fail($sformatf("beat for clk edge %0d after apb_pready set up too late", k));
++            fail($sformatf("beat for clk edge %0d after apb_pready set up too late", k + 1));
 +          end
 +          while (cycle < control_first_edge + k - 1) @(posedge clk);
 +          enqueue(d);
@@ -489,6 +489,8 @@ index 8082a68..89c0958 100644
 +    longint    seen;
 +    longint    offered;
 +    bit        waited;
++    int        taken;
++    longint    connects_before;
 +    string     accepted;
 +
 +    check_control(1'b0);
@@ -544,7 +546,7 @@ index 8082a68..89c0958 100644
 +    end
 +    $display("FIGURE quiesce_ready_low_edges %0d", largest);
 +
-+    // QUIESCE set with a beat offered from the k-th edge: taken while host_ready is high, then STATUS bit 4
++    // QUIESCE set with a beat offered from edge k + 1: taken while host_ready is high, then STATUS bit 4
 +    // waits for it, or held until the clear
 +    accepted = "";
 +    for (int k = 2; k < 11; k++) begin
@@ -558,9 +560,9 @@ index 8082a68..89c0958 100644
 +      if (waited) check_beat_after_clear(offered, "set");
 +      wait_idle(500);
 +    end
-+    $display("quiesce: a beat offered from clk edge 2 to 10 after the write that sets QUIESCE:%s", accepted);
++    $display("quiesce: a beat offered from clk edge 3 to 11 after the write that sets QUIESCE:%s", accepted);
 +
-+    // QUIESCE cleared with a beat offered from the k-th edge
++    // QUIESCE cleared with a beat offered from edge k + 1
 +    for (int k = 2; k < 11; k++) begin
 +      repeat (k % 4 + 1) @(posedge pclk);
 +      control_write(1'b1);
@@ -570,6 +572,54 @@ index 8082a68..89c0958 100644
 +      check_beat_after_clear(offered, "clear");
 +      wait_idle(500);
 +    end
++
++    // A beat taken in the last cycles before host_ready falls and then held by tx_ready low counts as accepted,
++    // so neither STATUS bit 4 nor IRQ_STATUS bit 3 may rise until it has left. QUIESCED must not rise in the
++    // cycles before the beat reaches the counters either, since IRQ_STATUS bit 3 would keep that rise.
++    taken = 0;
++    for (int trial = 0; trial < 32; trial++) begin
++      repeat (trial / 4 + 1) @(posedge pclk);
++      tx_ready_percent = 0;
++      control_write_with_beat(1'b1, d, 2 + trial % 4, offered);
++      waited = (host_queue.size() != 0);
++      if (!waited) begin
++        taken++;
++        repeat (20) @(posedge pclk);
++        read_status(value);
++        if (value[4]) fail("STATUS bit 4 reads 1 while a beat taken as QUIESCE was set is held");
++        check_irq_quiesced(1'b0);
++      end
++      tx_ready_percent = 100;
++      wait_quiesced(now + 300, seen);
++      check_irq_quiesced(1'b1);
++      apb_write(ADDR_IRQ_STATUS, 32'h8);
++      control_write(1'b0);
++      if (waited) check_beat_after_clear(offered, "held on TX");
++      wait_idle(500);
++    end
++    if (taken == 0) fail("no beat taken in the last cycles before QUIESCE, so the held case never ran");
++
++    // model counterexample M6: beats offered after STATUS bit 4 reads 1 on an empty block stay out, and no
++    // connect request leaves
++    control_write(1'b1);
++    wait_quiesced(now + 300, seen);
++    for (int e = 8; e < 12; e++) begin
++      remote_policy[e] = REMOTE_ACK;
++      enqueue(e);
++    end
++    connects_before = connect_outputs;
++    for (int i = 0; i < 6; i++) begin
++      wait_cycles(40);
++      read_status(value);
++    end
++    if (host_queue.size() != 4 || connect_outputs != connects_before) begin
++      fail($sformatf("M6: %0d beats taken and %0d connect requests while quiesced", 4 - host_queue.size(),
++                     connect_outputs - connects_before));
++    end
++    apb_write(ADDR_IRQ_STATUS, 32'h8);
++    control_write(1'b0);
++    wait_host_drained(200);
++    wait_idle(1000);
 +
 +    // sixteen beats waiting through QUIESCE, then the full intake rate
 +    control_write(1'b1);
@@ -725,7 +775,7 @@ index 8082a68..89c0958 100644
 +    check_counters();
 +  endtask
 +
-+  // Retry run (design review H1): transport work after QUIESCED, with every chain empty. A retryable error on a
++  // Retry run (design review, Q1): transport work after QUIESCED, with every chain empty. A retryable error on a
 +  // connected context and its reconnect, answered; late acknowledgments; a fatal error on a connected context;
 +  // a retryable error whose reconnect is not answered, its timeout's reconnect, and a fatal error after it.
 +  // STATUS bit 4 stays 1 and IRQ_STATUS bit 3 is not set again.
@@ -778,11 +828,13 @@ index 8082a68..89c0958 100644
 +  endtask
 +
 +  // rst_n alone with QUIESCE as it is. While the core is in reset CONTROL and STATUS bit 4 read 0 and a CONTROL
-+  // write is refused. The first access after release is a CONTROL write, which must end with apb_pslverr, and a
-+  // beat to d is offered from the release, to be taken once the core is configured.
++  // write is refused. The first access after release is a CONTROL write, and every CONTROL write until 250
++  // cycles after release must end with apb_pslverr, since the core is not ready before about 306. A beat to d is
++  // offered from the release, to be taken once the core is configured.
 +  task automatic core_reset_with_control(int hold_cycles, int d);
 +    bit [31:0] status;
 +    bit [1:0]  epoch_before;
++    int        alive_writes;
 +    epoch_before = model.epoch;
 +    remote_policy[d] = REMOTE_ACK;
 +    @(posedge clk);
@@ -802,7 +854,17 @@ index 8082a68..89c0958 100644
 +    rst_n = 1'b1;
 +    core_release_edge = cycle + 1;
 +    enqueue(d);
-+    control_write(1'b1, 1'b1);
++
++    // refused until the core is ready, also once STATUS shows it alive (design review, Q10)
++    alive_writes = 0;
++    while (now < core_release_edge + 250) begin
++      control_write(1'b1, 1'b1);
++      read_status(status);
++      if (status[1:0] == 2'b01) alive_writes++;
++    end
++    if (alive_writes == 0) begin
++      fail("no CONTROL write while STATUS showed the core alive and not ready");
++    end
 +    wait_core_ready(800);
 +    apb_read(ADDR_STATUS, status);
 +    if (status[3:2] != epoch_before + 2'd1) begin
@@ -866,7 +928,60 @@ index 8082a68..89c0958 100644
 +    if (value[3:0] != 4'h0) fail($sformatf("IRQ_STATUS %h after a core reset in mid-drain", value));
 +    irq_must_stay_low = 1'b0;
 +    check_counters();
++
++    // a CONTROL write near the fall of rst_n
++    apb_write(ADDR_IRQ_ENABLE, 32'hF);
++    for (int i = 0; i < 8; i++) begin
++      control_write_at_core_reset(-62.0 + 9.3 * i, d + 5);
++    end
 +    apb_write(ADDR_IRQ_ENABLE, 32'h7);
++  endtask
++
++  // A CONTROL write setting QUIESCE with rst_n falling the given time from the pclk edge at which apb_pready
++  // would rise. The order is free: the write ends with apb_pslverr or without, and QUIESCE is clear after the
++  // reset either way, with no cause raised.
++  task automatic control_write_at_core_reset(real offset_ns, int d);
++    bit [31:0] value;
++    bit [31:0] status;
++    bit        error;
++    bit        done;
++    bit [1:0]  epoch_before;
++    epoch_before = model.epoch;
++    apb_write(ADDR_IRQ_STATUS, 32'hF);
++    irq_must_stay_low = 1'b1;
++    @(posedge pclk);
++    #(2.0);
++    fork
++      begin
++        repeat (4) @(posedge pclk);
++        #(2.0);
++        apb_access(1'b1, ADDR_CONTROL, 32'h1, value, error, done);
++      end
++      begin
++        #(68.0 + offset_ns);
++        rst_n = 1'b0;
++        model.core_reset();
++        model.epoch = epoch_before + 2'd1;
++      end
++    join
++    if (!done) fail("CONTROL write at the fall of rst_n never completes");
++    $display("quiesce: CONTROL write with rst_n falling %0.1f ns from apb_pready ends with pslverr %b", offset_ns,
++             error);
++    wait_cycles(40);
++    #(period_ns * 0.3);
++    rst_n = 1'b1;
++    core_release_edge = cycle + 1;
++    wait_core_ready(800);
++    apb_read(ADDR_STATUS, status);
++    model.configure(registers.prescale, registers.timeout, registers.max_retry, status[3:2]);
++    check_control(1'b0);
++    remote_policy[d] = REMOTE_ACK;
++    enqueue(d);
++    wait_host_drained(200);
++    wait_idle(2000);
++    read_status(status);
++    check_irq_quiesced(1'b0);
++    irq_must_stay_low = 1'b0;
 +  endtask
 +
 +  // presetn alone, released with a CONTROL write of the given value as the first access, which must end with
@@ -893,9 +1008,10 @@ index 8082a68..89c0958 100644
 +    if (status[1:0] != 2'b11) fail($sformatf("STATUS %h after an APB reset", status));
 +  endtask
 +
-+  // APB reset run: presetn alone while quiesced and drained, while quiesced in mid-drain, and with QUIESCE clear.
-+  // The core stays quiesced and host_ready low, CONTROL and STATUS bit 4 read 1 again, IRQ_STATUS bit 3 is not
-+  // set again, and a configuration write afterwards leaves QUIESCE set (design review H3).
++  // APB reset run: presetn alone while quiesced and drained, while quiesced in mid-drain, and with QUIESCE clear,
++  // then CONTROL writes cut off by presetn. The core stays quiesced and host_ready low, CONTROL and STATUS bit 4
++  // read 1 again, IRQ_STATUS bit 3 is not set again, and a configuration write afterwards leaves QUIESCE set
++  // (design review, Q3).
 +  task automatic quiesce_apb_resets(int d);
 +    int        c;
 +    longint    seen;
@@ -972,7 +1088,45 @@ index 8082a68..89c0958 100644
 +    wait_host_drained(200);
 +    wait_idle(2000);
 +    check_control(1'b0);
++
++    // CONTROL writes cut off by presetn set and clear nothing
++    control_write_cut(1'b1);
++    check_control(1'b0);
++    enqueue(d + 2);
++    wait_host_drained(200);
++    wait_idle(2000);
++    control_write(1'b1);
++    wait_quiesced(now + 300, seen);
++    control_write_cut(1'b0);
++    check_control(1'b1);
++    enqueue(d + 2);
++    offered = now + 1;
++    wait_cycles(100);
++    read_status(status);
++    if (host_queue.size() != 1) fail("beat taken after a clearing CONTROL write cut off by an APB reset");
++    control_write(1'b0);
++    check_beat_after_clear(offered, "cut write");
++    wait_idle(2000);
 +    check_counters();
++  endtask
++
++  // A CONTROL write whose access phase has begun when presetn falls, a cycle before apb_pready would rise
++  task automatic control_write_cut(bit value);
++    bit [31:0] junk;
++    bit        error;
++    bit        done;
++    fork
++      begin
++        apb_access(1'b1, ADDR_CONTROL, {31'd0, value}, junk, error, done);
++        if (done) begin
++          fail("CONTROL write completes across an APB reset");
++        end
++      end
++      begin
++        @(posedge pclk);
++        apb_reset_pulse(3, 6.0, 2.2);
++      end
++    join
 +  endtask
 +
 +  // Random run: QUIESCE set in random traffic with random readies and answers, STATUS read until quiesced and
@@ -1006,7 +1160,7 @@ index 8082a68..89c0958 100644
    // ---------------------------------------------------------------------------------------------
    // main
  
-@@ -4238,6 +5046,17 @@ module eru_tb;
+@@ -4238,6 +5200,17 @@ module eru_tb;
      pass_enable = 1'b1;
      test_clocking = 1'b0;
      pclk_hold = 1'b0;
