@@ -622,6 +622,10 @@ Quiesce and resets
        no effect.
    * - CONTROL write in the first ``pclk`` cycle after ``rst_n`` rises, or before the core is ready again
      - The core is not ready, so the write ends with ``apb_pslverr`` and has no effect. QUIESCE stays clear.
+   * - CONTROL write whose ``apb_pready`` rises just before ``presetn`` falls (order free)
+     - The write ends without error. If ``presetn`` falls within about four ``clk`` cycles of that edge, the
+       toggle's fall can reach the core's alive filter before its rise has crossed, and the write is lost.
+       Otherwise it takes effect. Firmware that resets the APB side reads CONTROL back afterwards.
    * - CONTROL write near the fall of ``rst_n`` (order free)
      - Either it ends with ``apb_pslverr`` and has no effect, or it ends without error and the core reset then
        clears QUIESCE. In both cases QUIESCE is clear after the reset.
