@@ -203,3 +203,14 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1200
+
+# Quiesce figures of the bench: host_ready low from the seventh clk edge after the write's pready, and the
+# drain with destinations that never answer within the bound of the specification (Time to QUIESCED) for the
+# retry run's case, TIMEOUT 8, PRESCALE 3, MAX_RETRY 1 and a longest chain of 36
+[[goal]]
+figure = "bench_quiesce_ready_low_edges"
+max = 7
+
+[[goal]]
+figure = "bench_quiesce_unanswered_cycles"
+max = 10520
