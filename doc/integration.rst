@@ -388,6 +388,88 @@ targets first rebuild the layout if any of its inputs has changed, so from a cle
 and the whole layout flow. Sign-off's LVS compares the ports and their nets, since the kit has no device-level
 deck.
 
+Changes from release 1.1
+========================
+
+Release 1.2 adds the quiesce control as an ECO on release 1.1's routed layout. The outline, every signal pin,
+the pin order and the M9 straps are release 1.1's, so the NIC's placement and connections stand, and sign-off's
+frozen check holds every other cell and the clock tree too, apart from the cells listed in the ECO's
+exceptions (Fulgurite-ERU specification, Release 1.2 ECO). The tables below compare release 1.1's views, from
+its layout with the corrected model writer, with release 1.2's (``make handoff-changes``).
+
+Registers
+---------
+
+.. list-table:: Register changes
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Address
+     - Register
+     - Change
+   * - 0x018
+     - CONTROL
+     - New. Bit 0 is QUIESCE. It reads the core's value, 0 after a core reset. A write while STATUS bit 1
+       (ready) reads 0 ends with ``apb_pslverr`` and has no effect.
+   * - 0x004
+     - STATUS
+     - Bit 4 is new: quiesced.
+   * - 0x020, 0x024
+     - IRQ_STATUS, IRQ_ENABLE
+     - Bit 3 is new: quiesce reached, set when STATUS bit 4 rises.
+
+A write of 0x018 was ignored in release 1.1 and now sets or clears QUIESCE. Firmware that wrote that address
+must stop. Nothing else changes at the ports, and with QUIESCE clear the block behaves as release 1.1 did.
+
+Quiesce before a port reset
+---------------------------
+
+A core reset discards every queued descriptor without a completion. Before it resets the port, firmware
+drains the block:
+
+1. Stop the host's own queues if it wants no enqueue refused, since ``host_ready`` goes low.
+2. Write CONTROL = 1. ``host_ready`` is low within one ``pclk`` cycle of the write's ``apb_pready``.
+3. Wait for STATUS bit 4, by polling or with IRQ_ENABLE bit 3 set. Every descriptor accepted before the write
+   leaves on TX or on completion first. With every output stream ready, this takes at most
+   64 + (MAX_RETRY + 1) x (TIMEOUT x (PRESCALE + 1) + 5,178) + L core cycles, where L is the longest chain:
+   449 us with the reset values and full chains. A stalled stream stops the drain while it stalls.
+4. Assert ``rst_n``. QUIESCE is clear after the reset, and ``host_ready`` rises once the core has initialized
+   and taken its configuration from the APB side, about 300 core cycles after ``rst_n`` rises.
+
+An APB reset during the drain leaves QUIESCE set in the core. After it, CONTROL and STATUS bit 4 read the core's
+state again, and IRQ_STATUS bit 3 is not set for a quiesce reached before the APB reset, so firmware that
+restarts after an APB reset should read STATUS rather than wait for the interrupt.
+
+Abstract
+--------
+
+.. include:: handoff_changes_1_2.rst
+   :start-after: .. begin abstract
+   :end-before: .. end abstract
+
+Timing models
+-------------
+
+The ECO changes the paths behind a few pins only: ``host_ready``'s register, the APB read data, error and
+interrupt outputs, and the scan chains' hops, and the repair added buffers on new paths only. The tables give,
+for each port group and arc kind, the largest change from release 1.1 to release 1.2 and the port where it
+occurs, at the operating point of the port budgets.
+
+.. include:: handoff_changes_1_2.rst
+   :start-after: .. begin timing-SS
+   :end-before: .. end timing-SS
+
+.. include:: handoff_changes_1_2.rst
+   :start-after: .. begin timing-FF
+   :end-before: .. end timing-FF
+
+Power
+-----
+
+.. include:: handoff_changes_1_2.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
 Changes from release 1.0
 ========================
 

@@ -2114,11 +2114,18 @@ the result against the new netlist, so a changed register left off the list woul
      - Under the new cells, of which 337 decap. The other 98,438 fill cells stay in place under their own names.
 
 Each new cell starts at the centroid of the pins that it connects and is legalized there, so the cells sit next
-to the logic that they read. About 220 of them lie in the north-east, beside the APB pins and the register block
-(x = 160 to 195 um), where the APB side's flops, the read data, error and interrupt cones and the core's quiesce
-logic beside the event counters go. The other 80 or so are the copy of the intake's ``host_ready`` cone, the
-credit and entry count compare in front of that register, which lies in the south-west at (74.7, 28.6) um.
-QUIESCE, which feeds that cone and is loaded from the toggle in the north-east, sits between them at x = 146 um.
+to the logic that they read (``doc/eco_cells.png``, drawn by ``make eco-picture``: new cells red, removed cells
+blue, sinks moved to another group's tree green, macros grey, the scan groups' slice edges dotted). About 185 of
+the 366 added cells lie in the north-east corner beside the APB pins and the register block (x above 155 um,
+y above 90 um): the APB side's new flops and the read data, error and interrupt cones. About 85 lie south of
+them, beside the event counters, where the core's quiesce logic and its counter compare go. About 40 are the
+copy of the intake's ``host_ready`` cone, the credit and entry count compare in front of that register, which
+lies in the south-west at (74.7, 28.6) um. The rest are repair buffers along the new nets and the removed and
+moved cells of the scan restitching near the slice edges.
+
+.. image:: eco_cells.png
+   :width: 600
+   :alt: The ECO's cells on the die
 
 Scan and clock
 --------------

@@ -86,3 +86,11 @@ ECO_CHANGE_LOGS := $(ECO_ROUTE_DIR)/eco_changes.rpt $(ECO_ROUTE_DIR)/eco_route_c
 
 $(ECO_ROUTE_DIR)/eru_eco_frozen.toml: $(ECO_ROUTE_DIR)/9_final.odb scripts/eco_except.py
 	python3 scripts/eco_except.py $@ $(ECO_CHANGE_LOGS)
+
+# Map of the ECO's cells on the die for the specification, written from the change logs
+.PHONY: eco-picture
+eco-picture: doc/eco_cells.png
+
+doc/eco_cells.png: $(ECO_ROUTE_DIR)/9_final.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(ECO_ROUTE_DIR)/eco_changes.rpt $(ECO_ROUTE_DIR)/eco_route_changes.rpt \
+	    $(LAYOUT_DIR)/macros.rpt $(ECO_DIR)/scan_plan.rpt 222.318 138.24 $@

@@ -111,15 +111,17 @@ report-loops: $(BACKEND_DIR)/8_final.odb flow/report_loops.tcl flow/corner_setup
 	    grep -h '^report_loops:' build/loops/loops_$$corner.log | sed "s/^report_loops:/report_loops: $$corner/"; \
 	done
 
-# Picture of the routed layout, drawn by OpenROAD from the final DEF
+# Picture of the routed layout, drawn by OpenROAD from the final DEF: release 1.2's ECO layout, or
+# release 1.1's with PICTURE_LAYOUT=build/route/8_final
 route-picture: doc/layout_routed.png
+PICTURE_LAYOUT ?= build/eco/route/9_final
 
 # The committed picture is a reduced copy, written by this rule
-doc/layout_routed.png: $(BACKEND_DIR)/layout_routed.png flow/picture_shrink.py
+doc/layout_routed.png: $(PICTURE_LAYOUT)_routed.png flow/picture_shrink.py
 	$(PYTHON_EXE) flow/picture_shrink.py $< $@
 
-$(BACKEND_DIR)/layout_routed.png: $(BACKEND_DIR)/8_final.odb flow/picture_routed.tcl
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BACKEND_DIR)/8_final.def PICTURE_PNG=$@ \
-	    openroad -no_init -no_splash -exit flow/picture_routed.tcl > $(BACKEND_DIR)/picture.log 2>&1 \
-	    || { tail -n 20 $(BACKEND_DIR)/picture.log; exit 1; }
+$(PICTURE_LAYOUT)_routed.png: $(PICTURE_LAYOUT).def flow/picture_routed.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_LAYOUT).def PICTURE_PNG=$@ \
+	    openroad -no_init -no_splash -exit flow/picture_routed.tcl > $(PICTURE_LAYOUT)_picture.log 2>&1 \
+	    || { tail -n 20 $(PICTURE_LAYOUT)_picture.log; exit 1; }
 	@echo "wrote $@"

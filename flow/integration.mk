@@ -66,7 +66,7 @@ NEW_NAME ?= $(HANDOFF_RUN)
 NEW_HANDOFF ?= $(HANDOFF_DIR)
 NEW_SIGNOFF ?= $(HANDOFF_SIGNOFF)
 NEW_IR_SHIFT ?= $(TESTS_DIR)/ir_shift/ir_shift.rpt
-CHANGES_OUT := doc/handoff_changes.rst
+CHANGES_OUT ?= doc/handoff_changes.rst
 
 handoff-changes: scripts/handoff_changes.py
 	@test -n "$(OLD_NAME)" -a -n "$(OLD_HANDOFF)" -a -n "$(OLD_SIGNOFF)" -a -n "$(OLD_IR_SHIFT)" \
