@@ -6,8 +6,10 @@ Each row is a fault found in the plan before the design work, with the case that
 that the specification now holds, and the test or run that covers it. Rows R1 to R15 come from the first review
 of the plan and rows C1 to C5 from a second one. Rows M1 to M4 are counterexamples of the Murphi models,
 rows D1 to D5 were found while the specification was written, rows B1 to B4 while the bench cases of this
-table were built, rows P1 to P5 while release 1.1 was prepared, and rows Q1 to Q9 in the review of the quiesce change of release
-1.2, which rows Q10 to Q17 extend with that change's own cases. A test or run marked *planned* does not exist yet.
+table were built, rows P1 to P5 while release 1.1 was prepared, and rows Q1 to Q9 in the review of release
+1.2's quiesce change. Rows Q10 to Q14 were found or added while that change was built: Q10 by the four-state
+simulation of the patched netlist, Q11 to Q14 for the change's own cases. A test or run marked *planned* does not
+exist yet.
 Bench runs are named as in the specification (Verification). A named bench run exists, and its result is
 recorded with the run that made it.
 
@@ -430,13 +432,15 @@ Quiesce change
      - serious
      - QUIESCED means that no descriptor is held and every accepted enqueue has left. Nothing undoes that under
        QUIESCE, while transport work goes on.
-     - The message model with quiesce, and a bench case with a retryable error after QUIESCED (*planned*).
+     - The message model's quiesce runs (``make eco-model``), and bench ``retry``: a retryable error on a
+       connected context with an empty chain after QUIESCED, its reconnect, late acknowledgments and a fatal
+       error, with STATUS bit 4 staying 1 (run ``signoff-10``).
    * - Q2
      - The registers run writes 0x018 as an unmapped address and expects 0. On the patched RTL that write sets
        QUIESCE, the read returns 1, and the counters that follow enqueue with ``host_ready`` low.
      - moderate
      - The bench patch changes that address list and the interrupt expectations. No other earlier case changes.
-     - Bench ``registers`` on the patched RTL (*planned*).
+     - Bench ``registers`` on the patched RTL (run ``signoff-10``).
    * - Q3
      - With QUIESCE in the configuration word, an APB reset alone returns CONTROL to 0 while the core stays
        quiesced, the next TIMEOUT write sends QUIESCE = 0 and lets enqueues in, and the following core reset
@@ -444,14 +448,15 @@ Quiesce change
      - serious
      - QUIESCE is core state on a toggle of its own, changed only by a CONTROL write and cleared by a core reset.
        CONTROL reads the core's value back.
-     - A bench case with a configuration write after an APB reset alone while quiesced (*planned*).
+     - Bench ``apb_reset``: a configuration write after an APB reset alone while quiesced leaves the beat held
+       until QUIESCE is cleared (run ``signoff-10``).
    * - Q4
      - After the tree is built, a group gate's net drives only the tree's first buffers. A new flop connected there
        is clocked at the root, earlier than its group's registers by the whole tree, far past the 80 ps group skew,
        and a ``pclk`` flop put on a core gate changes clock domain.
      - serious
      - Each new flop hangs on a nearby leaf net of its own tree, chosen by arrival.
-     - ``make group-skew`` and sign-off's equiv on the ECO layout (*planned*).
+     - ``make group-skew`` (at most 21.5 ps at SS) and sign-off's equiv on the ECO layout (run ``signoff-10``).
    * - Q5
      - Every ``pclk`` flop counts into group 3, so about ten new APB-side flops lengthen group 3's chains by two or
        three while the others stay, against chains within one flop, and the frozen clock tree bars moving sinks
@@ -460,32 +465,36 @@ Quiesce change
      - Each group's new flops are planned from the synthesized patch. The fewest boundary flops move onto the
        neighbouring group's tree, the chains are stitched again, and the moved sinks are listed in the frozen
        check's exceptions and its goals.
-     - The floorplan and scan check and the scan shift simulation on the ECO layout (*planned*).
+     - ``make final-floorplan`` and ``make final-scan-shift`` on the ECO layout (chains of 891 or 892, groups of
+       3,565 and 3,566), and sign-off's frozen check with the moved sinks excepted (run ``signoff-10``).
    * - Q6
      - Fill and decap fill every row of the routed layout, so each new cell displaces start cells that an
        exception list and a cells_removed goal taken from the patch alone leave out. The router also moves
        neighbouring nets and clock trunks, which a nets_rerouted goal from the patch misses.
      - moderate
      - The exceptions and goals count the displaced fill and the router's neighbours.
-     - Sign-off's frozen check and goals on the ECO configuration (*planned*).
+     - Sign-off's frozen check and goals on the ECO configuration (run ``signoff-10``). The frozen check turned
+       out to leave fill and decap out of its counts and to reject exceptions that match no change, so the
+       displaced fill is counted in the change logs (specification, Release 1.2 ECO, Goals).
    * - Q7
      - The bench already has sign-off's maximum of twelve runs, so the new cases cannot be runs of their own.
      - moderate
      - The new cases join existing runs.
-     - Sign-off's bench check on the patched design (*planned*).
+     - Sign-off's bench check on the patched design, 16 of 16 items in twelve runs (run ``signoff-10``).
    * - Q8
      - The work order allowed CI 25 minutes, against the statement of work's aim of 20, while the last CI run
        already took 22.
      - minor
      - CI aims at 20 minutes, runs its steps in three lanes and adds the patched design's bench.
-     - The CI run's time in the run records (*planned*).
+     - The CI run's time in the run records.
    * - Q9
      - ``host_ready`` low exactly one cycle after ``apb_pready``, as first asked, cannot be given across an
        asynchronous crossing.
      - moderate
      - A bound: ``host_ready`` is low from the seventh ``clk`` edge after the ``pclk`` edge at which
        ``apb_pready`` rises, within one ``pclk`` cycle.
-     - A bench check of the bound (*planned*).
+     - A check in every bench run from the seventh edge, and the figure ``bench_quiesce_ready_low_edges`` (6,
+       goal at most 7) over eight phases in ``registers`` (run ``signoff-10``).
    * - Q10
      - At power-up the core's reset ends first, while the APB side is still unreset with its toggle and alive level
        at any value. An edge of the quiesce toggle seen then loads a random QUIESCE, which nothing sends again,
@@ -495,6 +504,37 @@ Quiesce change
      - serious
      - The core takes the quiesce toggle only once it is configured, and a CONTROL write while the core is not
        ready ends with ``apb_pslverr``.
-     - ``make four-state-netlist`` on the patched netlist, now among the own scripts of ``make signoff``, and a
-       bench case with a CONTROL write before the core is ready (*planned*).
+     - ``make four-state-netlist`` on the patched netlist, now among the own scripts of ``make signoff``, and
+       bench ``core_reset``: every CONTROL write until 250 cycles after the release is refused, also while STATUS
+       shows the core alive and not ready.
+   * - Q11
+     - A host beat accepted in the cycle in which QUIESCE reaches the core is counted four cycles later, so a
+       QUIESCED computed from the counters alone rises for a few cycles while the beat's descriptor is not yet
+       held, and falls again. The message model shows the same without the counter term (M5).
+     - serious
+     - QUIESCED also needs QUIESCE held for seven cycles and the enqueue counter equal to the completion and TX
+       counters added.
+     - Bench ``registers`` (beats offered from the 2nd to the 10th edge after the write, and a beat taken just
+       before quiesce held by ``tx_ready``) and ``workload`` (QUIESCE in mid-storm with beats offered every
+       cycle); the STATUS rule of every quiesce case.
+   * - Q12
+     - Each reset during quiesce: a core reset discards the queue and must clear QUIESCE, an APB reset alone must
+       keep it and raise no interrupt again.
+     - serious
+     - As specified under Quiesce and resets (interface).
+     - Bench ``core_reset`` (quiesced and drained, and in mid-drain with a drain stalled) and ``apb_reset``
+       (quiesced and drained, in mid-drain, with QUIESCE clear, and CONTROL writes cut off by ``presetn``).
+   * - Q13
+     - The new crossings: a toggle and a held bit to the core and two levels back, each of which must be declared
+       with its scheme, and a level synchronizer without reset.
+     - moderate
+     - Declared in the ECO's configuration with their schemes and reasons.
+     - Sign-off's crossings check on the ECO layout (run ``signoff-10``).
+   * - Q14
+     - New cells against the frozen pins and M9: a cell or wire of the ECO moving a pin, the pin order, the
+       outline or an M9 shape would break the NIC's placement.
+     - serious
+     - New cells are placed with every start cell locked and routed on M2 to M7 only.
+     - Sign-off's frozen check (pins, pin order, outline, layer M9: 0 changes) on the ECO layout (run
+       ``signoff-10``), and ``make handoff-check-pins`` against release 1.0's table.
 
