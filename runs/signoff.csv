@@ -29,3 +29,35 @@ eru,setup_slack_ns,0.114491
 eru,synth_cells,55990
 eru,timed_endpoints,89874
 eru,wire_length_um,658122
+eru_eco,bench_core_ready_max_cycles,315
+eru_eco,bench_core_ready_min_cycles,306
+eru_eco,bench_cycles,26735
+eru_eco,bench_enqueue_sustained_per_cycle,0.259
+eru_eco,bench_flush_descriptors_per_cycle,1
+eru_eco,bench_intake_events_per_cycle,1
+eru_eco,bench_intake_timeouts,8
+eru_eco,bench_latency_completion_teardown_cycles,18
+eru_eco,bench_latency_connect_idle_cycles,8
+eru_eco,bench_latency_reconnect_error_cycles,8
+eru_eco,bench_latency_transmit_acknowledge_cycles,18
+eru_eco,bench_latency_transmit_connected_cycles,15
+eru_eco,bench_quiesce_ready_low_edges,6
+eru_eco,bench_quiesce_unanswered_cycles,937
+eru_eco,bench_storm512_descriptors_per_cycle,0.452
+eru_eco,bench_storm512_end_ns,23948
+eru_eco,bench_storm512_start_ns,22570
+eru_eco,bench_storm64_end_ns,16857
+eru_eco,bench_storm64_start_ns,16288
+eru_eco,cell_area_um2,10528.4
+eru_eco,core_area_um2,30733.2
+eru_eco,die_area_um2,30733.2
+eru_eco,excepted_endpoints,464
+eru_eco,exceptions,17
+eru_eco,hold_slack_ns,0.005432
+eru_eco,max_delays_ns,1
+eru_eco,period_ns,1.06667
+eru_eco,power_mw,103.659
+eru_eco,setup_slack_ns,0.107085
+eru_eco,synth_cells,55076
+eru_eco,timed_endpoints,89988
+eru_eco,wire_length_um,663410
