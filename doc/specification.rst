@@ -2087,7 +2087,7 @@ its inputs, back to registers, clock gates, macros, ties and ports. These cones 
 database with new names, the old cones' gates that then drive nothing are swept, and sign-off's equiv proves
 the result against the new netlist, so a changed register left off the list would fail there.
 
-.. list-table:: Size of the patch (stage 9_1_edit)
+.. list-table:: Size of the ECO (stages 9_1_edit to 9_final, run ``signoff-10``)
    :header-rows: 1
    :widths: 40 15 45
 
@@ -2100,23 +2100,29 @@ the result against the new netlist, so a changed register left off the list woul
        the core clock (the four-stage toggle synchronizer, its edge register, QUIESCE, a 3-bit age counter,
        QUIESCED)
    * - Copied gates
-     - 286
-     - Of the 288 gates of the cones, the copies of the APB clock mux and its select inverter are left out,
+     - 298
+     - Of the 300 gates of the cones, the copies of the APB clock mux and its select inverter are left out,
        since the new flops hang on leaves of the built trees
+   * - Repair buffers
+     - 53
+     - 49 on the new paths at placement (9_2_repair), 4 hold buffers after routing (9_3)
    * - Swept gates
      - 29
      - The six changed registers' old cones, where no other logic reads them
    * - Scan hop cells
      - 7
      - Buffers and inverters of chain hops that drive nothing once the chains are stitched again
-   * - Displaced fill and decap
-     - 393
-     - Under the new cells, of which 337 decap. The other 98,438 fill cells stay in place under their own names.
+   * - Fill and decap displaced
+     - 496
+     - Under the new cells and buffers. The other 98,335 fill cells stay in place under their own names.
+   * - Fill and decap added
+     - 569
+     - In the gaps that the new cells left, named ``ECO_FILL_*``
 
 Each new cell starts at the centroid of the pins that it connects and is legalized there, so the cells sit next
 to the logic that they read (``doc/eco_cells.png``, drawn by ``make eco-picture``: new cells red, removed cells
 blue, sinks moved to another group's tree green, macros grey, the scan groups' slice edges dotted). About 185 of
-the 366 added cells lie in the north-east corner beside the APB pins and the register block (x above 155 um,
+the 370 added cells lie in the north-east corner beside the APB pins and the register block (x above 155 um,
 y above 90 um): the APB side's new flops and the read data, error and interrupt cones. About 85 lie south of
 them, beside the event counters, where the core's quiesce logic and its counter compare go. About 40 are the
 copy of the intake's ``host_ready`` cone, the credit and entry count compare in front of that register, which
@@ -2177,7 +2183,7 @@ changes, so none ends on a synchronizer's first stage.
 A group gate's net drives only the first buffers of its tree, so a flop hung there would be clocked at the root,
 a whole tree ahead of its group (design review, Q4). Each new or moved flop instead takes a leaf net of its own
 tree within about 10 um whose sinks' mean arrival at SS is nearest the group's mean. The core flops' leaves lie
-0.3 to 5.5 ps from their group's mean, and the ``pclk`` flops' between 3,992.2 and 4,001.5 ps against group 3's
+within 3.8 ps of their group's mean, and the ``pclk`` flops' between 3,992.2 and 4,001.5 ps against group 3's
 3,997.6 ps.
 
 Goals
@@ -2281,16 +2287,17 @@ The figures below name the run that made them. Runs are recorded in the project'
      - Result
    * - Cells at ``TRACKER_DEPTH`` 32
      - about 50,000
-     - 55,990 after synthesis of the RTL with its changes after the freeze (run ``signoff-9``)
+     - 55,990 after synthesis of release 1.1's RTL (run ``signoff-9``); 54,936 logic cells on release 1.2's ECO
+       layout (run ``signoff-10``)
    * - Outline
      - 1.6:1 at 52%
-     - die = core 222.318 x 138.24 um, 52.19% at the floorplan, 56.5% final (run ``signoff-9``)
+     - die = core 222.318 x 138.24 um, 52.19% at the floorplan, 56.6% final on the ECO layout (run ``signoff-10``)
    * - Worst setup slack, routed, every mode, SS, TT and FF
      - 0 ps or better
-     - +114.5 ps (func SS) in run ``signoff-9``
+     - +107.1 ps (func SS) on the ECO layout in run ``signoff-10`` (release 1.1: +114.5 ps, ``signoff-9``)
    * - Worst hold slack, routed, every mode, SS, TT and FF
      - 0 ps or better
-     - +5.6 ps (every mode at FF) in run ``signoff-9``
+     - +5.4 ps (shift and capture at FF) on the ECO layout in run ``signoff-10`` (release 1.1: +5.6 ps)
    * - ``FIGURE intake_events_per_cycle``
      - at least 1.0
      - 1.000, with 8 timeouts among the 32 events (run ``bench-workload``)
@@ -2312,6 +2319,19 @@ The figures below name the run that made them. Runs are recorded in the project'
    * - Pipeline model
      - no error, no deadlock
      - no error, 14,079,312 states (``make model``)
+   * - Message model with quiesce
+     - no error, QUIESCED reached
+     - no error, 4,175,560 states, and QUIESCED reachable from every state in the drain run (``make eco-model``)
+   * - ``FIGURE quiesce_ready_low_edges``
+     - at most 7
+     - 6 (run ``signoff-10``)
+   * - ``FIGURE quiesce_unanswered_cycles``
+     - at most 10,520 for the bench's case (Time to QUIESCED)
+     - 937 (run ``signoff-10``)
+   * - ECO against release 1.1 (frozen check)
+     - pins, pin order, outline, placement, clock tree and M9 unchanged but for the listed cells; the goals
+     - 0 changes outside the 36 removed cells and 40 clock-tree sinks listed; 370 cells added, 0 moved, 0
+       resized, 1,041 nets rerouted (run ``signoff-10``)
    * - Static IR drop, flush storm
      - at most 2.4%
      - 1.78% (VSS) and 1.00% (VDD) with the planned bumps in run ``signoff-9``; at most 2.306% (VSS) and
@@ -2322,17 +2342,19 @@ The figures below name the run that made them. Runs are recorded in the project'
        alignment (run ``ir-sweep-5``)
    * - Skew within each shift group
      - at most 80 ps
-     - 22.0 ps at SS and 16.3 ps at FF, the worst groups (``make group-skew`` in run ``signoff-9``)
+     - 21.5 ps at SS and 16.3 ps at FF, the worst groups (``make group-skew`` on the ECO layout in run
+       ``signoff-10``)
    * - SLVT share
      - at most 35%
-     - 1.49% of the final logic cells (``make final-vt`` in run ``signoff-9``)
+     - 1.51% of the final logic cells (``make final-vt`` on the ECO layout in run ``signoff-10``)
    * - Coverage, lines and branches
      - at least 90%
-     - 98.8% and 99.7% (run ``signoff-9``)
+     - 98.8% and 99.7% on the patched RTL (run ``signoff-10``)
    * - Mutants, all modules and control logic
      - 26 of 30 and 14 of 20
-     - 28 of 30 and 19 of 20 (run ``signoff-9``); 27 of 30 and 20 of 20 in the draws of seeds 1 and 2
-       (runs ``mutants-seed-1-b`` and ``-2-b``)
+     - 28 of 30 and 19 of 20 on the patched design (run ``signoff-10``); on the patched design's draws of
+       seeds 1 and 2, 28 and 27 of 30 and 20 of 20, every new-logic mutant caught (the bench's mutant runs of
+       release 1.2)
    * - Router violations, DRC, LVS
      - clean
      - 0 router violations, DRC and LVS pass (run ``signoff-9``); DRC passes in ten further draws of windows
