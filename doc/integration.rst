@@ -450,10 +450,18 @@ Abstract
 Timing models
 -------------
 
-The ECO changes the paths behind a few pins only: ``host_ready``'s register, the APB read data, error and
-interrupt outputs, and the scan chains' hops, and the repair added buffers on new paths only. The tables give,
-for each port group and arc kind, the largest change from release 1.1 to release 1.2 and the port where it
-occurs, at the operating point of the port budgets.
+The ECO changes the paths behind a few pins: ``host_ready``'s register, the APB read data, error and interrupt
+outputs and the scan chains' hops, and the repair added buffers on new paths only. The tables give, for each
+port group and arc kind, the largest change from release 1.1 (run ``signoff-9``) to release 1.2 (run
+``signoff-10``) and the port where it occurs, at the operating point of the port budgets. The largest, about
+30 ps later clock-to-output at SS on ``cpl_valid`` and ``tev_ready``, comes from the core reset: those outputs
+AND their stream register with the synchronized reset, and the ECO's new core flops take their synchronous
+reset from the same synchronizer's output net (``_012761_``). That net is driven by the synchronizer's
+single-drive flop and gained two inverters' inputs (``eco__055670_``, ``eco__055671_``), placed beside it, the only
+change on those paths. The
+APB inputs' setup moved by up to 20 ps against a 4.5 ns budget. Every port still meets its budget, with the
+slack of the integration tables, and no arc was added or lost, but the NIC must time its side with the new
+models.
 
 .. include:: handoff_changes_1_2.rst
    :start-after: .. begin timing-SS
