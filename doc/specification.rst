@@ -2287,8 +2287,8 @@ The figures below name the run that made them. Runs are recorded in the project'
      - Result
    * - Cells at ``TRACKER_DEPTH`` 32
      - about 50,000
-     - 55,990 after synthesis of release 1.1's RTL (run ``signoff-9``); 54,936 logic cells on release 1.2's ECO
-       layout (run ``signoff-10``)
+     - 55,990 after synthesis of release 1.1's RTL (run ``signoff-9``); the ECO adds 370 cells to it and removes
+       36, and the patched RTL alone synthesizes to 55,076 (run ``signoff-10``)
    * - Outline
      - 1.6:1 at 52%
      - die = core 222.318 x 138.24 um, 52.19% at the floorplan, 56.6% final on the ECO layout (run ``signoff-10``)
