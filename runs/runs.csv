@@ -117,3 +117,4 @@ frozen-eco-1,2026-12-21,9fba2ab~3,sign-off frozen on eco-1 with every added and 
 eco-2,2026-12-21,4171698,ECO stages 9_1_edit to 9_final with the power-up fix,95.6,0.0,5.6,0,0,,,layout tool timing; 317 patch cells (298 gates 19 flops), 49 + 4 repair buffers, 36 removed, 496 fill displaced, 569 added; 1005 nets rerouted; 8 min 18 s from 9_1; an earlier try collided with a stray make of the own scripts and was discarded
 ir-shift-eco-2,2026-12-21,9fba2ab,make ir-shift on eco-2,,,,,,,,PASS 29.28 mW; planned VDD 0.385% VSS 0.459%; shifted VDD 0.440% VSS 0.423%
 signoff-10,2026-12-21,9fba2ab,make signoff --record (release 1.2 ECO configuration),107.1,0.0,5.4,0,0,10528,68998,SIGNOFF PASS (30 passed) and all 9 own scripts; 95 min; func SS +107.1 ps; shift/capture SS +222.1 ps; hold +5.4 ps (shift/capture FF); storm 103.7 mW VDD 1.00% VSS 1.79%; cells added 370 removed 36 moved 0; 1041 nets rerouted; audits 91 min
+check-07b4e32,2026-12-21,07b4e32,.ci/run on a fresh clone with an empty HOME,,,,,,,,20 passed 0 failed in 17 min 49 s in three lanes with the patched design's bench; load 15 to 37 beside the release run the IR sweep DRC draws and the hand-off checks
