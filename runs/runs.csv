@@ -118,3 +118,5 @@ eco-2,2026-12-21,4171698,ECO stages 9_1_edit to 9_final with the power-up fix,95
 ir-shift-eco-2,2026-12-21,9fba2ab,make ir-shift on eco-2,,,,,,,,PASS 29.28 mW; planned VDD 0.385% VSS 0.459%; shifted VDD 0.440% VSS 0.423%
 signoff-10,2026-12-21,9fba2ab,make signoff --record (release 1.2 ECO configuration),107.1,0.0,5.4,0,0,10528,68998,SIGNOFF PASS (30 passed) and all 9 own scripts; 95 min; func SS +107.1 ps; shift/capture SS +222.1 ps; hold +5.4 ps (shift/capture FF); storm 103.7 mW VDD 1.00% VSS 1.79%; cells added 370 removed 36 moved 0; 1041 nets rerouted; audits 91 min
 check-07b4e32,2026-12-21,07b4e32,.ci/run on a fresh clone with an empty HOME,,,,,,,,20 passed 0 failed in 17 min 49 s in three lanes with the patched design's bench; load 15 to 37 beside the release run the IR sweep DRC draws and the hand-off checks
+handoff-5,2026-12-21,9fba2ab,hand-off views and checks of signoff-10 (release 1.2 ECO layout),,,,,,,,PASS every check and negative; model within 1.78 ps SS and 0.87 ps FF on 1543 ports (conn_ready included); SDC read-backs within 2.444 ps; pins equal to release 1.0's table; abstract identical to release 1.1's; 16 min 18 s model check under load
+ir-shifted-eco-1,2026-12-21,9fba2ab,sign-off ir with the arrays shifted by half a pitch on eco-2,,,,,,,,PASS VDD 1.2354% VSS 1.6834%; 27 min beside other runs
