@@ -376,13 +376,14 @@ LEF carries none.
 
 ``make handoff-check`` checks the abstract against the block: the timing model in a wrapper against the block's
 own port slacks at SS and FF within 5 ps, the LEF's pins, size and obstructions against the DEF, and each mode's
-SDC read back on the netlist with its SPEF. On release 1.1's views (run ``handoff-3``, from ``signoff-9``) the
-model agrees with the block within 0.9 ps on every compared port at FF and within 1.8 ps on every port but one
-at SS:
-``conn_ready``'s model reads 9.8 ps less setup slack (+142.7 against +152.5 ps) and 8.0 ps less hold slack
-(+69.7 against +77.7 ps) than the block, beyond the check's 5 ps, so ``handoff-check`` fails there. The model
-is pessimistic in both, so a parent timed with it keeps that margin on ``conn_ready``. Release 1.0's views
-agreed within 1.38 ps everywhere (run ``handoff-2``). With a BUFx2 driving the long pass-through inputs, the model
+SDC read back on the netlist with its SPEF. On release 1.2's views (run ``handoff-5``, from ``signoff-10``) every
+check passes: the model agrees with the block within 1.78 ps on every compared port at SS and within 0.87 ps at
+FF, ``conn_ready`` within 0.2 ps, the pins equal release 1.0's table, and each mode's constraints read back
+within 2.5 ps of sign-off. On release 1.1's views the model read ``conn_ready`` up to 9.8 ps pessimistic at SS
+(run ``handoff-3``), because the layout tool that writes the model timed the inputs of a gate tied to one net as
+switching at once, where sign-off times them one at a time. The hand-off sessions now time them as sign-off
+does (run records, Timing model of conn_ready), and release 1.1's views rebuilt so agree within 0.2 ps there
+too (run ``handoff-model-2``). With a BUFx2 driving the long pass-through inputs, the model
 reads up to 15 ps more hold than the block, so the NIC should time hold there flat or keep that margin. Both
 targets first rebuild the layout if any of its inputs has changed, so from a clean checkout they run synthesis
 and the whole layout flow. Sign-off's LVS compares the ports and their nets, since the kit has no device-level
@@ -541,8 +542,6 @@ Open items
 - The three ready inputs, ``cpl_ready``, ``tx_ready`` and ``conn_ready``, drive the enables of their output
   registers, and the first two also reach the output buffers' fill logic. Their paths are therefore deeper
   than one register. Timing is met with the slack given above, and the frozen RTL keeps them.
-- The timing model of ``conn_ready`` at SS is 9.8 ps (setup) and 8.0 ps (hold) pessimistic against the block
-  (see Hand-off views), and the model check fails there.
 - The SRAM views are typical only, so the paths through the macros, their power and the IR drop are
   estimates.
 - The NIC's share of the IR limit is what the block leaves at the worst alignment of the sweep, 0.12 points
