@@ -1376,8 +1376,10 @@ A first estimate gave about 55 mW for the storm on 0.0255 mm2. Sign-off measures
 over all 512 destinations and 100.7 mW for the one over 64, of which 68.0 and 67.9 mW are in the SRAMs.
 Sign-off's configuration takes the storm over 512, which draws more. The shift workload draws 28.9 mW, of which
 13.6 mW is in the SRAMs. These powers come from the layout of the frozen RTL (runs ``ir-storm512-1``,
-``ir-storm64-1`` and ``ir-shift-3``). On the final layout, with both RTL changes after the freeze and the edge rows
-kept free of logic, the storm over 512 draws 102.9 mW (run ``signoff-7``). The drops, each the worse rail:
+``ir-storm64-1`` and ``ir-shift-3``). On release 1.0's final layout the storm over 512 drew 102.9 mW (run
+``signoff-7``), and on release 1.1's 103.1 mW (``signoff-9``). The final layout is now release 1.2's ECO layout,
+with release 1.1's grid: there the storm over 512 draws 103.7 mW and the shift workload 29.28 mW (run
+``signoff-10``). The drops, each the worse rail:
 
 .. list-table:: Static drop (limit 2.4% at the workload's power)
    :header-rows: 1
@@ -1386,7 +1388,10 @@ kept free of logic, the storm over 512 draws 102.9 mW (run ``signoff-7``). The d
    * - Workload and layout
      - Planned bumps
      - Bumps shifted by half a pitch
-   * - Flush storm over 512 destinations, final layout, 102.9 mW (sign-off)
+   * - Flush storm over 512 destinations, release 1.2's ECO layout, 103.7 mW (sign-off)
+     - 1.79% (VSS), run ``signoff-10``
+     - 1.68% (VSS), run ``ir-shifted-eco-1``
+   * - Flush storm over 512 destinations, release 1.0's final layout, 102.9 mW (sign-off)
      - 2.02% (VSS), run ``signoff-7``
      - 1.85% (VDD), run ``ir-edge-2``
    * - Flush storm over 512 destinations, layout of the frozen RTL, 102.4 mW (sign-off)
@@ -1395,13 +1400,19 @@ kept free of logic, the storm over 512 draws 102.9 mW (run ``signoff-7``). The d
    * - Flush storm over 64 destinations, layout of the frozen RTL, 100.7 mW (sign-off)
      - 1.96% (VDD), run ``ir-storm64-1``
      - 2.19% (VDD), run ``ir-storm64-2``
-   * - Shift with random fill, final layout (``make ir-shift``)
+   * - Shift with random fill, release 1.2's ECO layout, 29.28 mW (``make ir-shift``)
+     - 0.46% (VSS), 0.57% at 1.25 times, run ``signoff-10``
+     - 0.44% (VDD), 0.55% at 1.25 times, run ``signoff-10``
+   * - Shift with random fill, release 1.0's final layout, with the layout tool's solver
      - 0.76% (VDD), 0.95% at 1.25 times, run ``signoff-7``
      - 0.85% (VDD), 1.06% at 1.25 times, run ``signoff-7``
 
-The shift figures come from our own script. It solves each rail on the layout's grid with the same bump feed
-points, and takes the activity from a gate-level shift simulation of the final netlist with every chain
-filled with random data.
+The shift figures come from our own script. It takes the activity from a gate-level shift simulation of the
+final netlist with every chain filled with random data, and OpenROAD solves each rail on the layout's grid with
+the same bump feed points in sign-off's solver model, which feeds each SRAM at one node joined to all its supply
+stripes. Release 1.0's shift figures came from the layout tool's own solver, which spreads an SRAM's current over
+its stripes and read up to 2.5 times sign-off's drop at the SRAMs (Fulgurite-ERU IR results), so they are not
+comparable with the later ones.
 
 Threshold voltages
 ==================
