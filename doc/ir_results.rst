@@ -9,8 +9,10 @@ with random fill, at the workload's power and at 1.25 times it, for chip integra
 that made it, and the runs are described in the project's run records (IR drop over bump alignments, Static IR
 drop solvers at the SRAMs).
 
-Every figure is a static drop at the typical corner (TT, 0.7 V) on the final layout of release 1.1 (run
-``route-7``), which sign-off run ``signoff-9`` passed. The drop of VDD is the supply less the lowest voltage at
+Every figure is a static drop at the typical corner (TT, 0.7 V) on the final layout, release 1.2's ECO layout
+(run ``eco-2``), which sign-off run ``signoff-10`` passed. It keeps release 1.1's grid and bumps, and the ECO
+adds 370 cells to release 1.1's layout, so the figures of release 1.1 (runs ``signoff-9`` and ``ir-sweep-5``)
+are given beside them. The drop of VDD is the supply less the lowest voltage at
 a supply pin of a cell or an SRAM, and the drop of VSS is the highest voltage on it. The drop at 1.25 times the
 power is the solved drop times 1.25, since a static solution is linear in the cell currents.
 
@@ -28,35 +30,35 @@ Signed-off layout
      - VSS
      - Worse at 1.25 times
    * - Storm over 512 destinations, planned
-     - 103.1 mW
-     - ``signoff-9``
+     - 103.7 mW
+     - ``signoff-10``
      - 1.00%
-     - 1.78%
-     - 2.22%
+     - 1.79%
+     - 2.23%
    * - Same, both arrays shifted by half a pitch
-     - 103.1 mW
-     - ``ir-sweep-5``
-     - 1.26%
-     - 1.67%
-     - 2.09%
+     - 103.7 mW
+     - ``ir-shifted-eco-1``
+     - 1.24%
+     - 1.68%
+     - 2.10%
    * - Shift with random fill, planned
-     - 29.2 mW
-     - ``make ir-shift`` on ``route-7``
-     - 0.38%
-     - 0.48%
-     - 0.59%
+     - 29.3 mW
+     - ``make ir-shift`` in ``signoff-10``
+     - 0.39%
+     - 0.46%
+     - 0.57%
    * - Same, both arrays shifted
-     - 29.2 mW
-     - ``make ir-shift`` on ``route-7``
+     - 29.3 mW
+     - ``make ir-shift`` in ``signoff-10``
      - 0.44%
-     - 0.44%
+     - 0.42%
      - 0.55%
 
 In the storm the worst VSS pin is the clock buffer of the bank 0 descriptor macro ``u_desc_b0_hi``
-(``u_chain_u_desc_b0_hi_u_macro_clock_buffer``, 12.43 mV at (125.25, 137.70)), in the second row from the top
+(``u_chain_u_desc_b0_hi_u_macro_clock_buffer``, 12.5 mV at (125.25, 137.70)), in the second row from the top
 in the channel between the two north descriptor macros of bank 0. The worst VDD pin is the state SRAM
-``u_chain.u_state_b1`` in the south-east corner (7.02 mV). Sign-off solves only the planned bumps, so the
-half-pitch figures of the storm are those of the bump sweep below, solved in the same solver model. In shift
+``u_chain.u_state_b1`` in the south-east corner (7.03 mV). The half-pitch figures of the storm are sign-off's
+own ``ir`` check with the shifted feed file (``-D bumps=flow/eru_power_sources_shifted.toml``). In shift
 the worst pins are clock tree buffers in the middle of the block, the root buffer ``clkbuf_0_clk`` on VDD at
 (113.78, 113.67) and ``clkbuf_3_0__f_clk`` on VSS at (173.07, 108.00). The shift drop is 0.06 to 0.11 points
 above that of ``route-6`` on each rail and place, although the grid is stronger. The clock tree builder made the
@@ -67,7 +69,7 @@ root a ``BUFx12`` on this layout, where ``route-6`` had a ``BUFx6f``, and in shi
    :width: 100%
    :alt: Drop map of the flush storm over 512 destinations, VDD left and VSS right
 
-   Flush storm over 512 destinations with the planned bumps (run ``signoff-9``), VDD left and VSS right,
+   Flush storm over 512 destinations with the planned bumps (run ``signoff-10``), VDD left and VSS right,
    drawn by ``scripts/ir_map.py`` (``make ir-maps``). Each square micron shows its largest drop, from dark blue
    at 0 to red at 16.8 mV (2.4%), and the macros show the drop at their own pin. White dots are the rail's feed
    points, and a black ring marks the worst pin.
@@ -76,7 +78,7 @@ root a ``BUFx12`` on this layout, where ``route-6`` had a ``BUFx6f``, and in shi
    :width: 100%
    :alt: Drop map of the shift workload, VDD left and VSS right
 
-   Shift with random fill with the planned bumps (``make ir-shift`` on ``route-7``), on the same scale.
+   Shift with random fill with the planned bumps (``make ir-shift`` in ``signoff-10``), on the same scale.
 
 Grid and bumps
 ==============
@@ -121,16 +123,16 @@ VDD delivers the whole power of the block and VSS returns the same current.
      - Of it
      - Current
      - At 1.25 times
-   * - Flush storm over all 512 destinations (run ``signoff-9``)
-     - 103.1 mW
-     - SRAMs 68.0 mW, the rest 35.1 mW
-     - 147.3 mA
-     - 184.1 mA
-   * - Shift with random fill (``make ir-shift`` on ``route-7``)
-     - 29.2 mW
-     - SRAMs 13.6 mW, the rest 15.6 mW
-     - 41.7 mA
-     - 52.2 mA
+   * - Flush storm over all 512 destinations (run ``signoff-10``)
+     - 103.7 mW
+     - SRAMs 68.1 mW, the rest 35.6 mW
+     - 148.1 mA
+     - 185.1 mA
+   * - Shift with random fill (``make ir-shift`` in ``signoff-10``)
+     - 29.3 mW
+     - SRAMs 13.6 mW, the rest 15.7 mW
+     - 41.8 mA
+     - 52.3 mA
 
 The storm is the power window of the bench's workload run over the flush storm that tears down all 512
 destinations, one descriptor each, while new enqueues connect. Every SRAM counts at its Liberty power and
@@ -146,9 +148,9 @@ The statement of work allows 3% of the supply per rail at 1.25 times the power o
 out between them. The block is fed directly by the bumps over it and no NIC-level metal carries its current, so
 it takes the whole 3%. The analysis holds each feed point at exactly 0.7 V, so whatever lies in series with a
 bump at the NIC level (the bump, its pad and the via stack down to M9) must fit in what the block leaves. With
-the planned alignment the storm uses 2.22% on VSS at 1.25 times its power, which leaves 0.78 points. At the
-worst alignment of the sweep it uses 2.88% on VSS (2.306% at (28.341, 1.08) um), which leaves 0.12 points, and
-2.54% on VDD (2.032% at (5.861, 23.68) um), which leaves 0.46 points.
+the planned alignment the storm uses 2.23% on VSS at 1.25 times its power, which leaves 0.77 points. At the
+worst alignment of the sweep it uses 2.90% on VSS (2.320% at (28.341, 1.08) um), which leaves 0.10 points, and
+2.54% on VDD (2.034% at (5.861, 23.68) um), which leaves 0.46 points.
 
 Bump alignment
 ==============
@@ -161,10 +163,11 @@ half-pitch place in OpenROAD with sign-off's solver model (the same feed boxes, 
 resistances as sign-off). Every confirmed figure, at cells and at SRAMs, is held to 2.4%, and the places that
 were not confirmed are held to the limit less the largest amount by which the layout tool read low.
 
-Run ``ir-sweep-5`` swept the final layout (``route-7``) with both workloads: 9,536 alignments of both rails, of
-which 211 were confirmed in sign-off's solver model. Every alignment passes. The worst confirmed figures:
+Run ``ir-sweep-6`` swept release 1.2's ECO layout with both workloads: 9,536 alignments of both rails, of which
+214 were confirmed in sign-off's solver model. Every alignment passes, and the worst places are release 1.1's
+(run ``ir-sweep-5``: 2.032% on VDD and 2.306% on VSS). The worst confirmed figures:
 
-.. list-table:: Worst drop over every alignment within one pitch, ``ir-sweep-5``, limit 2.4%
+.. list-table:: Worst drop over every alignment within one pitch, ``ir-sweep-6``, limit 2.4%
    :header-rows: 1
    :widths: 22 14 26 38
 
@@ -173,28 +176,30 @@ which 211 were confirmed in sign-off's solver model. Every alignment passes. The
      - Move (dx, dy) of both arrays
      - Worst pin
    * - VDD, storm
-     - 2.032% (14.23 mV)
+     - 2.034% (14.24 mV)
      - (5.861, 23.68) um
      - ``FILL_12_3850`` at (207.93, 3.51), a decap cell in the south-east corner
    * - VSS, storm
-     - 2.306% (16.14 mV)
+     - 2.320% (16.24 mV)
      - (28.341, 1.08) um
      - the clock buffer of ``u_desc_b0_hi`` at (125.25, 137.70), north edge
    * - VDD, shift
-     - 0.510%
-     - (20.581, 25.68) um
+     - 0.511%
+     - (20.581, 25.80) um
      - the clock root buffer ``clkbuf_0_clk``
    * - VSS, shift
-     - 0.584%
+     - 0.585%
      - (28.341, 1.08) um
      - the clock buffer of ``u_desc_b0_hi``
 
 At the worst VSS place the top row of VSS bumps sits 7 um above the die, so no feed point of it lands on the
 block, and the north edge is fed from the next row, 43 um lower. The drop maps of the storm at the two worst
-places are in the project's run records (IR drop over bump alignments, The final layout of release 1.1).
-Sign-off's own ``ir`` check, run with the sweep's feed file of each place (runs ``ir-worst-vdd-1`` and
-``ir-worst-vss-1``), reads the same: 2.0324% on VDD at (5.861, 23.68) um and 2.3061% on VSS at (28.341,
-1.08) um, both within the limit.
+places of release 1.1 are in the project's run records (IR drop over bump alignments, The final layout of
+release 1.1), and those of release 1.2 are ``doc/ir_map_sweep_VDD.png`` and ``doc/ir_map_sweep_VSS.png``.
+Sign-off's own ``ir`` check, run on the ECO layout with the sweep's feed file of each place (runs
+``ir-worst-vdd-2`` and ``ir-worst-vss-2``), reads the same: 2.034% on VDD at (5.861, 23.68) um and 2.3199% on VSS
+at (28.341, 1.08) um, both within the limit. On release 1.1's layout it read 2.0324% and 2.3061% (runs
+``ir-worst-vdd-1`` and ``ir-worst-vss-1``).
 
 Release 1.0 needed a window of alignments; release 1.1 needs none, and the integration notes no longer give
 one.

@@ -121,3 +121,5 @@ check-07b4e32,2026-12-21,07b4e32,.ci/run on a fresh clone with an empty HOME,,,,
 handoff-5,2026-12-21,9fba2ab,hand-off views and checks of signoff-10 (release 1.2 ECO layout),,,,,,,,PASS every check and negative; model within 1.78 ps SS and 0.87 ps FF on 1543 ports (conn_ready included); SDC read-backs within 2.444 ps; pins equal to release 1.0's table; abstract identical to release 1.1's; 16 min 18 s model check under load
 ir-shifted-eco-1,2026-12-21,9fba2ab,sign-off ir with the arrays shifted by half a pitch on eco-2,,,,,,,,PASS VDD 1.2354% VSS 1.6834%; 27 min beside other runs
 ir-sweep-6,2026-12-21,9fba2ab,IR sweep on the ECO layout (make ir-sweep IR_SWEEP_PROCS=6 with signoff-10's storm powers),,,,,,,,PASS 9536 alignments both workloads 214 confirmed; storm VDD 2.034% at (5.861 23.68) VSS 2.320% at (28.341 1.08); shift at most 0.585%; 99 min beside the release run
+ir-worst-vdd-2,2026-12-21,9fba2ab,sign-off ir at ir-sweep-6's worst VDD place on the ECO layout,,,,,,,,PASS VDD 2.034% at (5.861 23.68); VSS 1.7109%; 21 min
+ir-worst-vss-2,2026-12-21,9fba2ab,sign-off ir at ir-sweep-6's worst VSS place on the ECO layout,,,,,,,,PASS VSS 2.3199% at (28.341 1.08); VDD 1.0137%; 21 min
