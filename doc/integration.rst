@@ -149,11 +149,12 @@ The planned arrays are centred on the outline, with VDD bumps at (23.659 + 50i, 
 at (48.659 + 50i, 44.12 + 50j) um in the block's coordinates, for whole numbers i and j. Bumps whose pads only
 partly overlap the outline are counted. In release 1.0 the drop met the limit only within a window of
 alignments, which the NIC's bump map had to respect. Release 1.1 drops that requirement: the NIC may place
-the block anywhere on its bump map. The sweep of the final layout (run ``ir-sweep-5``, Fulgurite-ERU IR
+the block anywhere on its bump map, and release 1.2 keeps that. The sweep of release 1.2's ECO layout (run
+``ir-sweep-6``, Fulgurite-ERU IR
 results, Bump alignment) solved both workloads with both arrays moved together over a whole pitch in each
 direction, at 9,536 alignments, and every alignment meets the limit:
 
-.. list-table:: Worst static drop over every bump alignment, run ``ir-sweep-5``, limit 2.4% (3% at 1.25 times)
+.. list-table:: Worst static drop over every bump alignment, run ``ir-sweep-6``, limit 2.4% (3% at 1.25 times)
    :header-rows: 1
    :widths: 24 16 16 44
 
@@ -162,24 +163,24 @@ direction, at 9,536 alignments, and every alignment meets the limit:
      - At 1.25 times
      - Move (dx, dy) of both arrays from the planned centres
    * - VDD, flush storm
-     - 2.032%
-     - 2.540%
+     - 2.034%
+     - 2.543%
      - (5.861, 23.68) um
    * - VSS, flush storm
-     - 2.306%
-     - 2.883%
+     - 2.320%
+     - 2.900%
      - (28.341, 1.08) um
    * - VDD, shift
-     - 0.510%
-     - 0.638%
-     - (20.581, 25.68) um
+     - 0.511%
+     - 0.639%
+     - (20.581, 25.80) um
    * - VSS, shift
-     - 0.584%
-     - 0.730%
+     - 0.585%
+     - 0.731%
      - (28.341, 1.08) um
 
-Sign-off's own ``ir`` check at the two worst storm places reads the same figures (2.0324% on VDD, 2.3061% on
-VSS; runs ``ir-worst-vdd-1`` and ``ir-worst-vss-1``). The shift figures rest on the sweep alone, since
+Sign-off's own ``ir`` check at the two worst storm places reads the same figures (2.034% on VDD, 2.3199% on
+VSS; runs ``ir-worst-vdd-2`` and ``ir-worst-vss-2``). The shift figures rest on the sweep alone, since
 sign-off's check runs the functional workload only.
 
 Power per workload
@@ -209,7 +210,7 @@ The specification gives the whole 3% to this level, because the block takes its 
 bumps (Power grid and IR drop). The drop is measured from the bumps' feed points on M9 down to the cells. What
 the NIC adds in series with the bumps, such as a redistribution layer or a grid of its own between a bump and
 the block's M9, comes out of what the block leaves, which is 3% less the largest drop at 1.25 times over every
-alignment of the sweep: 0.12 points on VSS (3% less 2.883%) and 0.46 points on VDD (3% less 2.540%) at the
+alignment of the sweep: 0.10 points on VSS (3% less 2.900%) and 0.46 points on VDD (3% less 2.543%) at the
 storm's worst alignments. With the planned arrays the block leaves 0.78 points on VSS and 1.75 on VDD. If the
 NIC needs a larger share, the block's limit must be lowered and its drop analysed again against it.
 
@@ -544,7 +545,7 @@ Open items
   than one register. Timing is met with the slack given above, and the frozen RTL keeps them.
 - The SRAM views are typical only, so the paths through the macros, their power and the IR drop are
   estimates.
-- The NIC's share of the IR limit is what the block leaves at the worst alignment of the sweep, 0.12 points
+- The NIC's share of the IR limit is what the block leaves at the worst alignment of the sweep, 0.10 points
   on VSS, unless the NIC places its bumps within a known window, where it may be larger.
 - The latency from a timeout to its reconnect or first completion has been read with a probe, not at the
   ports, because the timeout's handshake lies inside the block. The bench does not check it.

@@ -2345,12 +2345,12 @@ The figures below name the run that made them. Runs are recorded in the project'
        resized, 1,041 nets rerouted (run ``signoff-10``)
    * - Static IR drop, flush storm
      - at most 2.4%
-     - 1.78% (VSS) and 1.00% (VDD) with the planned bumps in run ``signoff-9``; at most 2.306% (VSS) and
-       2.032% (VDD) over every alignment of both arrays within one pitch (run ``ir-sweep-5``)
+     - 1.79% (VSS) and 1.00% (VDD) with the planned bumps on the ECO layout in run ``signoff-10``; at most
+       2.320% (VSS) and 2.034% (VDD) over every alignment of both arrays within one pitch (run ``ir-sweep-6``)
    * - Static IR drop, shift with random fill
      - at most 2.4%
-     - 0.48% (VSS) and 0.38% (VDD) planned (``make ir-shift`` in run ``signoff-9``), at most 0.584% over every
-       alignment (run ``ir-sweep-5``)
+     - 0.46% (VSS) and 0.39% (VDD) planned (``make ir-shift`` in run ``signoff-10``), at most 0.585% over every
+       alignment (run ``ir-sweep-6``)
    * - Skew within each shift group
      - at most 80 ps
      - 21.5 ps at SS and 16.3 ps at FF, the worst groups (``make group-skew`` on the ECO layout in run
