@@ -67,6 +67,11 @@ by 5.8 ps in shift and capture (run ``audit-1``). It was not kept, but its audit
      - 33.2
      - 70.3
      - 71.8
+   * - ``signoff-10`` (release 1.2's ECO layout, whole sign-off, load 10 to 37 on 15 cores)
+     - 5
+     - 45.0
+     - 74.3
+     - 77.4
 
 With five clocks the test modes' audits took 1.3 times the functional one in ``audit-1``, 1.7 times in
 ``signoff-8``, 2.3 and 2.5 times in ``signoff-9`` and 2.1 and 2.2 times in ``release-2``, against 2.0 and 2.2
@@ -100,3 +105,8 @@ the time at which they ended, not their length.
 A whole ``make signoff`` took 41 minutes for ``signoff-7`` on an otherwise idle machine, 47 for ``release-1``
 beside a CI run, 66 for ``signoff-8`` and 122 for ``signoff-9`` beside other runs here, 104 for the
 release run ``release-2`` on a mostly idle machine, and 80 on the other host with the old constraints.
+
+On release 1.2's ECO layout, ``signoff-10`` took 95 minutes for the whole ``make signoff`` with the layouts
+already built, beside the bench's mutant runs, DRC draws and the bump sweep. Its audits at SS took 45.0, 74.3 and
+77.4 minutes (from each audit script's write to its table's), the test modes 1.7 times the functional one.
+
