@@ -213,7 +213,9 @@ signoff_own_steps = mkdir -p $(CI_DIR); failed=0; \
 	echo "signoff: verdict $${verdict:-missing}, $$failed own scripts failed"; \
 	test $$failed -eq 0 && test "$$verdict" = PASS
 
-signoff: eco-gds
+# The frozen check's exceptions as the ECO's logs give them, which sign-off's rebuilt check compares with the
+# committed signoff/eru_eco_frozen.toml
+signoff: eco-gds $(ECO_ROUTE_DIR)/eru_eco_frozen.toml
 	signoff run signoff/eru_eco.toml $(SIGNOFF_FLAGS) --out build/signoff_eco || true
 	@$(call signoff_own_steps,$(SIGNOFF_STEPS) four-state-netlist,$(ECO_OWN_VARIABLES),signoff_eco_,build/signoff_eco/report.json)
 
