@@ -123,3 +123,4 @@ ir-shifted-eco-1,2026-12-21,9fba2ab,sign-off ir with the arrays shifted by half 
 ir-sweep-6,2026-12-21,9fba2ab,IR sweep on the ECO layout (make ir-sweep IR_SWEEP_PROCS=6 with signoff-10's storm powers),,,,,,,,PASS 9536 alignments both workloads 214 confirmed; storm VDD 2.034% at (5.861 23.68) VSS 2.320% at (28.341 1.08); shift at most 0.585%; 99 min beside the release run
 ir-worst-vdd-2,2026-12-21,9fba2ab,sign-off ir at ir-sweep-6's worst VDD place on the ECO layout,,,,,,,,PASS VDD 2.034% at (5.861 23.68); VSS 1.7109%; 21 min
 ir-worst-vss-2,2026-12-21,9fba2ab,sign-off ir at ir-sweep-6's worst VSS place on the ECO layout,,,,,,,,PASS VSS 2.3199% at (28.341 1.08); VDD 1.0137%; 21 min
+release-3,2026-12-21,87af4f3,make signoff --release from a clean clone (release 1.2),107.1,0.0,5.4,0,0,10528,68998,SIGNOFF FAIL on rebuilt only: build/eco/route/eru_eco_frozen.toml was not a prerequisite of make signoff (fixed after); 30 checks passed incl. lock and record (34 of 34); all 9 own scripts pass; release 1.1 DEF md5 8bd105e9 and ECO DEF md5 adbb6ea2 equal to the main build's; the exceptions made afterwards in the clone equal the committed file and rebuilt passes alone; 124 min 53 s
