@@ -124,3 +124,10 @@ ir-sweep-6,2026-12-21,9fba2ab,IR sweep on the ECO layout (make ir-sweep IR_SWEEP
 ir-worst-vdd-2,2026-12-21,9fba2ab,sign-off ir at ir-sweep-6's worst VDD place on the ECO layout,,,,,,,,PASS VDD 2.034% at (5.861 23.68); VSS 1.7109%; 21 min
 ir-worst-vss-2,2026-12-21,9fba2ab,sign-off ir at ir-sweep-6's worst VSS place on the ECO layout,,,,,,,,PASS VSS 2.3199% at (28.341 1.08); VDD 1.0137%; 21 min
 release-3,2026-12-21,87af4f3,make signoff --release from a clean clone (release 1.2),107.1,0.0,5.4,0,0,10528,68998,SIGNOFF FAIL on rebuilt only: build/eco/route/eru_eco_frozen.toml was not a prerequisite of make signoff (fixed after); 30 checks passed incl. lock and record (34 of 34); all 9 own scripts pass; release 1.1 DEF md5 8bd105e9 and ECO DEF md5 adbb6ea2 equal to the main build's; the exceptions made afterwards in the clone equal the committed file and rebuilt passes alone; 124 min 53 s
+drc-eco-seed-1,2026-12-21,9fba2ab,sign-off drc --seed 1 on the ECO layout,,,,,0,,,PASS on 65 windows; eco-2; 1780 s
+drc-eco-seed-2,2026-12-21,9fba2ab,sign-off drc --seed 2 on the ECO layout,,,,,0,,,PASS on 65 windows; eco-2; 1759 s
+drc-eco-seed-3,2026-12-21,9fba2ab,sign-off drc --seed 3 on the ECO layout,,,,,0,,,PASS on 65 windows; eco-2; 1633 s
+drc-eco-seed-4,2026-12-21,9fba2ab,sign-off drc --seed 4 on the ECO layout,,,,,0,,,PASS on 65 windows; eco-2; 1711 s
+drc-eco-seed-5,2026-12-21,9fba2ab,sign-off drc --seed 5 on the ECO layout,,,,,0,,,PASS on 65 windows; eco-2; 1694 s
+drc-eco-seed-6,2026-12-21,9fba2ab,sign-off drc --seed 6 on the ECO layout,,,,,0,,,PASS on 65 windows; eco-2; 1578 s
+drc-eco-seed-7,2026-12-21,9fba2ab,sign-off drc --seed 7 on the ECO layout,,,,,0,,,PASS on 65 windows; eco-2; 1761 s
