@@ -2368,9 +2368,9 @@ The figures below name the run that made them. Runs are recorded in the project'
        release 1.2)
    * - Router violations, DRC, LVS
      - clean
-     - 0 router violations, DRC and LVS pass on the ECO layout (run ``signoff-10``); DRC passes in seven further
-       draws of windows there (runs ``drc-eco-seed-1`` to ``-7``), which with the default draw cover 157 of the
-       206 windows holding an ECO cell or a rerouted wire; on release 1.1's layout ten further draws passed (runs
+     - 0 router violations, DRC and LVS pass on the ECO layout (run ``signoff-10``); DRC passes in ten further
+       draws of windows there (runs ``drc-eco-seed-1`` to ``-10``), which with the default draw cover 170 of the
+       206 windows holding an ECO cell or a rerouted wire, all 52 with cells; on release 1.1's layout ten further draws passed (runs
        ``drc-seed-1`` to ``-10``)
    * - Chain walk and tracker check slack at SS
      - 0 ps or better

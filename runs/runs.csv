@@ -131,3 +131,7 @@ drc-eco-seed-4,2026-12-21,9fba2ab,sign-off drc --seed 4 on the ECO layout,,,,,0,
 drc-eco-seed-5,2026-12-21,9fba2ab,sign-off drc --seed 5 on the ECO layout,,,,,0,,,PASS on 65 windows; eco-2; 1694 s
 drc-eco-seed-6,2026-12-21,9fba2ab,sign-off drc --seed 6 on the ECO layout,,,,,0,,,PASS on 65 windows; eco-2; 1578 s
 drc-eco-seed-7,2026-12-21,9fba2ab,sign-off drc --seed 7 on the ECO layout,,,,,0,,,PASS on 65 windows; eco-2; 1761 s
+release-4,2026-12-22,dcc4223,make signoff --release from a clean clone (release 1.2),,,,,,,,stopped unfinished when the machine was shut down; its build folder and log were lost with the machine's build cache; when last read (about 28 min in) it had rebuilt both layouts with DEF md5s 8bd105e9 and adbb6ea2 and passed the 20 checks that had finished
+drc-eco-seed-8,2026-12-22,4d109cf,sign-off drc --seed 8 on the ECO layout,,,,,0,,,PASS on 65 windows; release-5's ECO layout; 2434 s beside the release run (an earlier draw of seed 8 passed in 1197 s but its folder was lost)
+drc-eco-seed-9,2026-12-22,4d109cf,sign-off drc --seed 9 on the ECO layout,,,,,0,,,PASS on 65 windows; release-5's ECO layout; 2533 s beside the release run
+drc-eco-seed-10,2026-12-22,4d109cf,sign-off drc --seed 10 on the ECO layout,,,,,0,,,PASS on 65 windows; release-5's ECO layout; 1555 s beside the release run; default draw and seeds 1-10 cover 170 of the 206 ECO windows (52 of 52 with cells)
