@@ -109,12 +109,12 @@ handoff-4,2026-12-21,b9d98a4,hand-off views and checks of release-2,,,,,,,,FAIL 
 handoff-model-1,2026-12-21,a13e966,hand-off views and model check of signoff-9's layout (copied build),,,,,,,,FAIL handoff-check-model as handoff-3: conn_ready SS setup -9.78 ps hold -7.95 ps; cause: the layout tool times gate inputs tied to one net as switching at once (OA332x1 _070826_ +9.5 ps); its worst func setup SS +105.838 ps with that and +114.510 ps without (sign-off +114.491)
 handoff-model-2,2026-12-21,39e4b5f,hand-off views and checks of signoff-9's layout (copied build),,,,,,,,PASS every check and negative; conn_ready SS setup -0.08 ps hold +0.20 ps; every other port unchanged (within 1.78 ps SS and 0.87 ps FF); SDC LEF and netlist views unchanged; 97 s and 13 min 43 s
 eco-synth-1,2026-12-21,94bc255,synthesis of the patched RTL,-51.5,,,,,14869,55951,first quiesce patch; 19 new registers (14281); 288 cone gates for 6 changed and 19 new registers
-eco-1,2026-12-21,e9f5a1c,ECO stages 9_1_edit to 9_final on route-7,86.0,0.0,5.6,0,0,,,layout tool timing; 305 patch cells, 52 + 6 repair buffers; 1002 nets rerouted (213 neighbours); 3 min 23 s from 9_2
+eco-1,2026-12-21,e9f5a1c,ECO stages 9_1_edit to 9_final on route-7,86.0,0.0,5.6,0,0,,,"layout tool timing; 305 patch cells, 52 + 6 repair buffers; 1002 nets rerouted (213 neighbours); 3 min 23 s from 9_2"
 frozen-trial-1,2026-12-21,e02552a,sign-off frozen on 9_1_edit without exceptions,,,,,,,,FAIL placement 36 removed and clock_tree 40 (19 new flops and 21 moved sinks); fill and decap not counted; 221 s
 frozen-trial-2,2026-12-21,e02552a,sign-off frozen on 9_1_edit with 76 exceptions,,,,,,,,PASS 7 of 7
 four-state-eco-1,2026-12-21,a621c2f,make four-state-netlist on the first patched netlist,,,,,,,,FAIL host_ready unknown after configuration: a quiesce toggle edge seen before the APB reset loads an unknown QUIESCE; fixed by taking the toggle only once configured (review Q10); release 1.1's netlist passes
 frozen-eco-1,2026-12-21,9fba2ab~3,sign-off frozen on eco-1 with every added and fill cell excepted,,,,,,,,FAIL listed: 1324 exceptions match no change; the exceptions now list only removed cells new flops and moved sinks
-eco-2,2026-12-21,4171698,ECO stages 9_1_edit to 9_final with the power-up fix,95.6,0.0,5.6,0,0,,,layout tool timing; 317 patch cells (298 gates 19 flops), 49 + 4 repair buffers, 36 removed, 496 fill displaced, 569 added; 1005 nets rerouted; 8 min 18 s from 9_1; an earlier try collided with a stray make of the own scripts and was discarded
+eco-2,2026-12-21,4171698,ECO stages 9_1_edit to 9_final with the power-up fix,95.6,0.0,5.6,0,0,,,"layout tool timing; 317 patch cells (298 gates 19 flops), 49 + 4 repair buffers, 36 removed, 496 fill displaced, 569 added; 1005 nets rerouted; 8 min 18 s from 9_1; an earlier try collided with a stray make of the own scripts and was discarded"
 ir-shift-eco-2,2026-12-21,9fba2ab,make ir-shift on eco-2,,,,,,,,PASS 29.28 mW; planned VDD 0.385% VSS 0.459%; shifted VDD 0.440% VSS 0.423%
 signoff-10,2026-12-21,9fba2ab,make signoff --record (release 1.2 ECO configuration),107.1,0.0,5.4,0,0,10528,68998,SIGNOFF PASS (30 passed) and all 9 own scripts; 95 min; func SS +107.1 ps; shift/capture SS +222.1 ps; hold +5.4 ps (shift/capture FF); storm 103.7 mW VDD 1.00% VSS 1.79%; cells added 370 removed 36 moved 0; 1041 nets rerouted; audits 91 min
 check-07b4e32,2026-12-21,07b4e32,.ci/run on a fresh clone with an empty HOME,,,,,,,,20 passed 0 failed in 17 min 49 s in three lanes with the patched design's bench; load 15 to 37 beside the release run the IR sweep DRC draws and the hand-off checks
