@@ -486,7 +486,7 @@ Quiesce change
        already took 22.
      - minor
      - CI aims at 20 minutes, runs its steps in three lanes and adds the patched design's bench.
-     - The CI run's time in the run records: ``check-07b4e32``, 20 of 20 in 17 min 49 s.
+     - The CI run's time in the run records: ``check-07b4e32``, 20 of 20 in 17 min 49 s, and ``check-065c98e``, 20 of 20 in 13 min 24 s.
    * - Q9
      - ``host_ready`` low exactly one cycle after ``apb_pready``, as first asked, cannot be given across an
        asynchronous crossing.

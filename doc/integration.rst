@@ -377,8 +377,8 @@ LEF carries none.
 
 ``make handoff-check`` checks the abstract against the block: the timing model in a wrapper against the block's
 own port slacks at SS and FF within 5 ps, the LEF's pins, size and obstructions against the DEF, and each mode's
-SDC read back on the netlist with its SPEF. On release 1.2's views (run ``handoff-5``, from ``signoff-10``) every
-check passes: the model agrees with the block within 1.78 ps on every compared port at SS and within 0.87 ps at
+SDC read back on the netlist with its SPEF. On release 1.2's views (run ``handoff-5``, from ``signoff-10``, and run
+``handoff-6``, from the release run ``release-5`` at commit 4d109cf, with the same figures) every check passes: the model agrees with the block within 1.78 ps on every compared port at SS and within 0.87 ps at
 FF, ``conn_ready`` within 0.2 ps, the pins equal release 1.0's table, and each mode's constraints read back
 within 2.5 ps of sign-off. On release 1.1's views the model read ``conn_ready`` up to 9.8 ps pessimistic at SS
 (run ``handoff-3``), because the layout tool that writes the model timed the inputs of a gate tied to one net as

@@ -135,3 +135,6 @@ release-4,2026-12-22,dcc4223,make signoff --release from a clean clone (release 
 drc-eco-seed-8,2026-12-22,4d109cf,sign-off drc --seed 8 on the ECO layout,,,,,0,,,PASS on 65 windows; release-5's ECO layout; 2434 s beside the release run (an earlier draw of seed 8 passed in 1197 s but its folder was lost)
 drc-eco-seed-9,2026-12-22,4d109cf,sign-off drc --seed 9 on the ECO layout,,,,,0,,,PASS on 65 windows; release-5's ECO layout; 2533 s beside the release run
 drc-eco-seed-10,2026-12-22,4d109cf,sign-off drc --seed 10 on the ECO layout,,,,,0,,,PASS on 65 windows; release-5's ECO layout; 1555 s beside the release run; default draw and seeds 1-10 cover 170 of the 206 ECO windows (52 of 52 with cells)
+check-065c98e,2026-12-22,065c98e,.ci/run on a fresh clone with an empty HOME,,,,,,,,20 passed 0 failed; lanes 800 s; 13 min 24 s in all beside the release run's timing audits
+release-5,2026-12-22,4d109cf,make signoff --release from a clean clone (release 1.2),107.1,0.0,5.4,0,0,10528,68998,SIGNOFF PASS: 31 checks passed (rebuilt lock and record 34 of 34 included) 3 not applicable; all 9 own scripts pass; release 1.1 DEF md5 8bd105e9 and ECO DEF md5 adbb6ea2; exceptions written equal the committed file; every recorded figure equal to signoff-10; empty build folder and bare environment; 108 min 21 s beside three DRC draws and CI
+handoff-6,2026-12-22,4d109cf,make handoff and make handoff-check on release-5 (clean clone),,,,,,,,PASS every check and negative; model within 1.78 ps SS and 0.87 ps FF on 1543 ports (conn_ready setup -0.08 ps hold +0.20 ps); SDC read-backs within 2.444 ps; pins equal to release 1.0's table (1581 rows 0 differences); view checksums in runs/handoff-6-manifest.txt; 25 min 50 s in all (model check 638 s)
