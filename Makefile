@@ -13,7 +13,23 @@ include tools/tools.mk
 include tools/sim.mk
 
 STAMP := python3 scripts/stamp.py
-DESIGN ?= design.json
+
+# Speed grade of the tree's own build: 937 (937.5 MHz, under build/) or 1094 (1.09375 GHz, under build/fast/).
+# The grade chooses the design JSON (its clk period), the flow and functional constraints and the build folders.
+GRADE ?= 937
+ifeq ($(GRADE),937)
+GRADE_BUILD := build
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),1094)
+GRADE_BUILD := build/fast
+GRADE_SUFFIX := _fast
+else
+$(error GRADE is 937 or 1094, not $(GRADE))
+endif
+GRADE_CONFIG := signoff/eru$(GRADE_SUFFIX).toml
+FUNC_SDC := constraints/eru_func$(GRADE_SUFFIX).sdc
+
+DESIGN ?= design$(GRADE_SUFFIX).json
 RTL_FILES := $(shell python3 scripts/design_files.py $(DESIGN))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
@@ -21,8 +37,8 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 TRACKER_DEPTH ?=
 
 # Synthesis
-SYNTH_DIR := build/synth
-SYNTH_SDC := constraints/eru_flow.sdc
+SYNTH_DIR := $(GRADE_BUILD)/synth
+SYNTH_SDC := constraints/eru_flow$(GRADE_SUFFIX).sdc
 
 synth: $(SYNTH_DIR)/eru.v
 
@@ -50,7 +66,7 @@ $(SYNTH_DIR)/eru.v: $(SYNTH_DIR)/synth.done
 	@test -f $@
 
 # Equivalence of the synthesized netlist with the RTL
-EQ_DIR := build/equivalence
+EQ_DIR := $(GRADE_BUILD)/equivalence
 
 equivalence: $(EQ_DIR)/passed
 
@@ -65,10 +81,10 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.stamp
 
 # Early sign-off of the constraints on the synthesized netlist
 signoff-early: $(SYNTH_DIR)/eru.v
-	signoff run signoff/eru.toml --early $(SYNTH_DIR)/eru.v --out build/signoff_early
+	signoff run $(GRADE_CONFIG) --early $(SYNTH_DIR)/eru.v --out $(GRADE_BUILD)/signoff_early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQ_DIR) build/signoff_early
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(GRADE_BUILD)/signoff_early
 
 FORCE:
 
@@ -87,8 +103,8 @@ include flow/handoff.mk
 # Figure tables of the integration notes from a sign-off run, and the changes between two releases' views
 include flow/integration.mk
 
-# Release 1.0's routed layout, rebuilt from its commit
-include flow/release_start.mk
+# Releases 1.0, 1.1 and 1.2, each rebuilt from its own commit and checked against its routed DEF
+include flow/releases.mk
 
 # Floorplan, scan and threshold-voltage targets held on the placed design
 include flow/check.mk
@@ -99,11 +115,8 @@ include tests/tests.mk
 # Static IR drop of the shift workload on the final layout
 include tests/ir.mk
 
-# Release 1.2: the quiesce ECO on release 1.1's routed layout
-include eco/eco.mk
-
 # Equivalence of the scan netlist at the floorplan stage with the RTL
-EQ_FLOORPLAN_DIR := build/equivalence_floorplan
+EQ_FLOORPLAN_DIR := $(GRADE_BUILD)/equivalence_floorplan
 
 equivalence-floorplan: $(EQ_FLOORPLAN_DIR)/passed
 
@@ -119,7 +132,7 @@ $(EQ_FLOORPLAN_DIR)/passed: $(EQ_FLOORPLAN_DIR)/netlist.v $(SYNTH_DIR)/files.f $
 
 # Equivalence of the stitched, placed netlist, the last of the CI flow, with the RTL. The first core
 # clock edge after power-up counts as power-up, because the group gates' latches start at any value.
-EQ_STITCHED_DIR := build/equivalence_stitched
+EQ_STITCHED_DIR := $(GRADE_BUILD)/equivalence_stitched
 
 equivalence-stitched: $(EQ_STITCHED_DIR)/passed
 
@@ -146,24 +159,19 @@ equivalence-stitched-negative: $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/files.f
 # is built first and alone, since both layout lanes read it; no two lanes write the same files.
 CI_DIR := build/ci
 CI_FIRST := place
-CI_LANE_FUNCTION := signoff-function eco-bench mutant-cases alive-late alive-late-negative four-state four-state-negative
+CI_LANE_FUNCTION := signoff-function mutant-cases alive-late alive-late-negative four-state four-state-negative
 CI_LANE_LAYOUT := signoff-placed check-floorplan check-floorplan-negative pins-negative check-vt check-vt-negative \
     scan-shift scan-shift-negative
 CI_LANE_EQUIVALENCE := equivalence equivalence-floorplan equivalence-stitched equivalence-stitched-negative
 CI_STEPS := $(CI_LANE_FUNCTION) $(CI_FIRST) $(CI_LANE_LAYOUT) $(CI_LANE_EQUIVALENCE)
 
-.PHONY: check signoff-function signoff-placed equivalence-floorplan equivalence-stitched equivalence-stitched-negative \
-    eco-bench
+.PHONY: check signoff-function signoff-placed equivalence-floorplan equivalence-stitched equivalence-stitched-negative
 
 signoff-function:
 	signoff run signoff/eru.toml --only lock,design,bench,mutants,coverage --out build/signoff_function
 
-# The patched design's bench, on release 1.2's configuration
-eco-bench: eco-source
-	signoff run signoff/eru_eco.toml --only lock,design,bench --out build/signoff_eco_function
-
 signoff-placed: $(LAYOUT_DIR)/4_dpl.odb
-	signoff run signoff/eru.toml --early $(LAYOUT_DIR)/4_dpl.def --out build/signoff_early_placed
+	signoff run $(GRADE_CONFIG) --early $(LAYOUT_DIR)/4_dpl.def --out $(GRADE_BUILD)/signoff_early_placed
 
 # $(call ci_lane,STEPS): runs each step in turn, its log and result in CI_DIR
 ci_lane = for step in $(1); do \
@@ -193,15 +201,16 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off of release 1.2: release 1.1's layout rebuilt to GDS, the quiesce ECO on it, the sign-off
-# command on the ECO's configuration, then the project's own scripts on the ECO layout. Outside CI; its
-# failures are the next work. make signoff-1.1 signs off release 1.1's layout with its own configuration.
+# Sign-off. Until the 1.09375 GHz grade is closed, make signoff signs off release 1.2's layout, rebuilt from its
+# commit, with its own configuration and own scripts (flow/releases.mk; signoff-1.1 and signoff-1.0 likewise).
+# make signoff-tree signs off the tree's own layout of the chosen GRADE with that grade's configuration, then
+# runs the project's own scripts on it; outside CI, its failures are the next work.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := group-skew group-skew-negative final-floorplan final-vt final-scan-shift four-state \
     ir-shift ir-shift-negative
 
-.PHONY: signoff signoff-1.1 final-floorplan final-vt final-scan-shift
+.PHONY: signoff signoff-tree final-floorplan final-vt final-scan-shift
 
 # $(call signoff_own_steps,STEPS,MAKE_VARIABLES,LOG_PREFIX,REPORT): the own scripts, then the verdict
 signoff_own_steps = mkdir -p $(CI_DIR); failed=0; \
@@ -213,15 +222,11 @@ signoff_own_steps = mkdir -p $(CI_DIR); failed=0; \
 	echo "signoff: verdict $${verdict:-missing}, $$failed own scripts failed"; \
 	test $$failed -eq 0 && test "$$verdict" = PASS
 
-# The frozen check's exceptions as the ECO's logs give them, which sign-off's rebuilt check compares with the
-# committed signoff/eru_eco_frozen.toml
-signoff: eco-gds $(ECO_ROUTE_DIR)/eru_eco_frozen.toml
-	signoff run signoff/eru_eco.toml $(SIGNOFF_FLAGS) --out build/signoff_eco || true
-	@$(call signoff_own_steps,$(SIGNOFF_STEPS) four-state-netlist,$(ECO_OWN_VARIABLES),signoff_eco_,build/signoff_eco/report.json)
+signoff: signoff-1.2
 
-signoff-1.1: gds release-1.0-start
-	signoff run signoff/eru.toml $(SIGNOFF_FLAGS) --out build/signoff_full || true
-	@$(call signoff_own_steps,$(SIGNOFF_STEPS),,signoff_,build/signoff_full/report.json)
+signoff-tree: gds release-1.0-start
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(GRADE_BUILD)/signoff_full || true
+	@$(call signoff_own_steps,$(SIGNOFF_STEPS) four-state-netlist,GRADE=$(GRADE),signoff_$(GRADE)_,$(GRADE_BUILD)/signoff_full/report.json)
 
 # The final layout that the own scripts read
 FINAL_DB ?= $(BACKEND_DIR)/8_final.odb

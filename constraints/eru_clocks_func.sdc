@@ -1,7 +1,7 @@
 # Functional clocks, in ps
 
-# Core clock, 937.5 MHz
-create_clock -name clk -period 1066.667 [get_ports clk]
+# Core clock at the speed grade's period (eru_grade_937.sdc or eru_grade_1094.sdc)
+create_clock -name clk -period $core_period_ps [get_ports clk]
 
 # APB clock, 100 MHz, asynchronous to clk
 create_clock -name pclk -period 10000 [get_ports pclk]

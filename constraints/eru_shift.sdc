@@ -20,4 +20,6 @@ set_case_analysis 0 [get_ports pclk]
 
 source [file join $constraints eru_electrical.sdc]
 source [file join $constraints eru_ports_test.sdc]
+# The reset tree's bound in the test modes, where clk carries the 1.25 ns tester clock, in either speed grade
+set reset_bound_ps 1000
 source [file join $constraints eru_resets.sdc]

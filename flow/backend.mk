@@ -4,9 +4,9 @@
 
 .PHONY: cts global-route route gds group-skew group-skew-negative route-picture
 
-BACKEND_IN_DB ?= build/place/4_dpl.odb
-BACKEND_DIR ?= build/route
-BACKEND_SDC ?= constraints/eru_flow.sdc
+BACKEND_IN_DB ?= $(LAYOUT_DIR)/4_dpl.odb
+BACKEND_DIR ?= $(GRADE_BUILD)/route
+BACKEND_SDC ?= $(SYNTH_SDC)
 BACKEND_THREADS ?= 8
 
 # Judgement at global route: detailed routing starts only above these slacks (2% of the core period)
@@ -103,21 +103,22 @@ group-skew-negative: $(GROUP_SKEW_DB) scripts/group_skew.tcl flow/corner_setup.t
 # Slack of the chain walk and the tracker check on the routed block, at SS and FF
 .PHONY: report-loops
 report-loops: $(BACKEND_DIR)/8_final.odb flow/report_loops.tcl flow/corner_setup.tcl
-	@mkdir -p build/loops
+	@mkdir -p $(GRADE_BUILD)/loops
 	@for corner in SS FF; do \
-	    LAYOUT_THREADS=$(BACKEND_THREADS) CORNER=$$corner MODE_SDC=constraints/eru_func.sdc STAGE_INPUT_DB=$(BACKEND_DIR)/8_final.odb \
-	        $(PNR_RUN) -threads $(BACKEND_THREADS) -log build/loops/loops_$$corner.log flow/report_loops.tcl > /dev/null 2>&1 \
-	        || { tail -n 5 build/loops/loops_$$corner.log; exit 1; }; \
-	    grep -h '^report_loops:' build/loops/loops_$$corner.log | sed "s/^report_loops:/report_loops: $$corner/"; \
+	    LAYOUT_THREADS=$(BACKEND_THREADS) CORNER=$$corner MODE_SDC=$(FUNC_SDC) STAGE_INPUT_DB=$(BACKEND_DIR)/8_final.odb \
+	        $(PNR_RUN) -threads $(BACKEND_THREADS) -log $(GRADE_BUILD)/loops/loops_$$corner.log flow/report_loops.tcl > /dev/null 2>&1 \
+	        || { tail -n 5 $(GRADE_BUILD)/loops/loops_$$corner.log; exit 1; }; \
+	    grep -h '^report_loops:' $(GRADE_BUILD)/loops/loops_$$corner.log | sed "s/^report_loops:/report_loops: $$corner/"; \
 	done
 
-# Picture of the routed layout, drawn by OpenROAD from the final DEF: release 1.2's ECO layout, or
-# release 1.1's with PICTURE_LAYOUT=build/route/8_final
-route-picture: doc/layout_routed.png
-PICTURE_LAYOUT ?= build/eco/route/9_final
+# Picture of the grade's routed layout, drawn by OpenROAD from the final DEF. doc/layout_routed.png is release
+# 1.2's, drawn by its own commit's make.
+route-picture: $(PICTURE_PNG)
+PICTURE_LAYOUT ?= $(BACKEND_DIR)/8_final
+PICTURE_PNG ?= doc/layout_routed_$(GRADE).png
 
 # The committed picture is a reduced copy, written by this rule
-doc/layout_routed.png: $(PICTURE_LAYOUT)_routed.png flow/picture_shrink.py
+$(PICTURE_PNG): $(PICTURE_LAYOUT)_routed.png flow/picture_shrink.py
 	$(PYTHON_EXE) flow/picture_shrink.py $< $@
 
 $(PICTURE_LAYOUT)_routed.png: $(PICTURE_LAYOUT).def flow/picture_routed.tcl

@@ -2,7 +2,7 @@
 
 .PHONY: check-floorplan check-floorplan-negative
 
-CHECK_DIR ?= build/check
+CHECK_DIR ?= $(GRADE_BUILD)/check
 
 check-floorplan: $(LAYOUT_DIR)/4_dpl.odb flow/check_floorplan.tcl flow/pin_table.tcl flow/pins.tsv
 	mkdir -p $(CHECK_DIR)

@@ -7,17 +7,17 @@
     handoff-check-abstract handoff-check-abstract-negative handoff-check-pins handoff-check-pins-negative \
     handoff-check-sdc handoff-check-sdc-negative
 
-HANDOFF_DIR ?= build/handoff
-# The final layout, as a path without its extension: release 1.2's ECO layout by default, release 1.1's
-# with HANDOFF_LAYOUT=build/route/8_final
-HANDOFF_LAYOUT ?= build/eco/route/9_final
+HANDOFF_DIR ?= $(GRADE_BUILD)/handoff
+# The final layout, as a path without its extension: the grade's own routed layout. Release 1.2's views are
+# written by its own commit's make: make release-1.2-run RELEASE_GOALS="handoff handoff-check HANDOFF_RUN=..."
+HANDOFF_LAYOUT ?= $(BACKEND_DIR)/8_final
 HANDOFF_THREADS ?= 4
 # The sign-off run that judged the database: by default the last one in the table of runs
 HANDOFF_RUN ?= $(shell awk -F, '$$1 ~ /^signoff-[0-9]+$$/ {run = $$1} END {print run}' runs/runs.csv)
 
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS FF
-HANDOFF_LIMITS := signoff/eru.limits.toml
+HANDOFF_LIMITS := signoff/eru$(GRADE_SUFFIX).limits.toml
 HANDOFF_TOP_LAYER := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(HANDOFF_LIMITS)", "rb"))["routing"]["top_layer"])')
 HANDOFF_SUPPLY_LAYER := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(HANDOFF_LIMITS)", "rb"))["routing"]["top_supply_layer"])')
 
@@ -59,7 +59,7 @@ HANDOFF_VIEW_INPUTS := $(HANDOFF_DIR)/eru.spef flow/stage_handoff.tcl flow/hando
 
 # Liberty of the functional mode at each corner, in a session of its own
 $(HANDOFF_LIBS): $(HANDOFF_DIR)/eru_%.lib: $(HANDOFF_VIEW_INPUTS)
-	$(HANDOFF_VIEW_ENV) CORNER=$* HANDOFF_VIEW=liberty MODE_SDC=constraints/eru_func.sdc HANDOFF_OUT=$@ \
+	$(HANDOFF_VIEW_ENV) CORNER=$* HANDOFF_VIEW=liberty MODE_SDC=$(FUNC_SDC) HANDOFF_OUT=$@ \
 	    $(PNR_RUN) -threads $(HANDOFF_THREADS) -log $(HANDOFF_DIR)/liberty_$*.log flow/stage_handoff.tcl \
 	    > /dev/null 2>&1 || { tail -n 20 $(HANDOFF_DIR)/liberty_$*.log; exit 1; }
 
@@ -83,13 +83,13 @@ handoff: $(HANDOFF_VIEWS) flow/handoff_manifest.py
 # Checks of the abstract against the block. OpenSTA times both sides, with the kit's clock gates
 # as sign-off reads them, since the layout tool's delays differ from sign-off's (tool notes,
 # Hand-off views).
-HANDOFF_CHECK_DIR ?= build/handoff_check
+HANDOFF_CHECK_DIR ?= $(GRADE_BUILD)/handoff_check
 HANDOFF_STA = sta -no_splash -threads $(HANDOFF_THREADS) -exit
 # Half the hold uncertainty, the margin that the parent keeps against such errors
 HANDOFF_TOLERANCE_PS := 5
 # The transition that stands in for the parent's drivers in the model check
 HANDOFF_TRANSITION_PS := 30
-HANDOFF_SIGNOFF ?= build/signoff_eco
+HANDOFF_SIGNOFF ?= $(GRADE_BUILD)/signoff_full
 
 HANDOFF_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 HANDOFF_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef

@@ -7,7 +7,7 @@
 
 .PHONY: integration-tables
 
-SIGNOFF_RUN_DIR ?= build/signoff_full
+SIGNOFF_RUN_DIR ?= $(GRADE_BUILD)/signoff_full
 RUN_NAME ?=
 IR_SHIFT_REPORT ?= $(TESTS_DIR)/ir_shift/ir_shift.rpt
 TABLES_CONSTRAINTS ?= constraints

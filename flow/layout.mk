@@ -1,12 +1,12 @@
 # Layout stages from the synthesized netlist to a detailed-placed database
 #
-# Each stage reads the previous stage's database and writes its own database and DEF to build/place.
+# Each stage reads the previous stage's database and writes its own database and DEF to the grade's place folder.
 
 .PHONY: floorplan place layout_picture
 
-LAYOUT_DIR := build/place
-LAYOUT_NETLIST ?= build/synth/eru.v
-LAYOUT_SDC ?= constraints/eru_flow.sdc
+LAYOUT_DIR := $(GRADE_BUILD)/place
+LAYOUT_NETLIST ?= $(SYNTH_DIR)/eru.v
+LAYOUT_SDC ?= $(SYNTH_SDC)
 PLACE_DENSITY ?= 0.55
 LAYOUT_THREADS := 8
 

@@ -1,12 +1,16 @@
 -- Destination and context protocol of the error-recovery unit, message level
 
 const
+  -- Set by the quiesce runs, which make room for QUIESCE with a tracker of
+  -- two entries and a core reset that empties the network
+  QUIESCE_MODEL : false;
+
   AGE_ALIAS : 4;
   AGE_OLD_EPOCH : 5;
   NUM_DEST : 2;
   NUM_CTX : 2;
   NUM_DESC : 3;
-  TRACKER_DEPTH : 3;
+  TRACKER_DEPTH : QUIESCE_MODEL ? 2 : 3;
   HOST_LIMIT : 1;
   NET_SLOTS : 1;
   WALK_SLOTS : 2;
@@ -18,6 +22,19 @@ const
   -- An enqueue does not issue while the free map is empty and a candidate
   -- is still claimed; false restores the rule as first written
   WAIT_FOR_CANDIDATE : true;
+
+  RESET_KEEPS_NETWORK : !QUIESCE_MODEL;
+
+  -- Set by the drain run: once set, QUIESCE stays and no core reset comes,
+  -- so the liveness property below must find QUIESCED on the path
+  QUIESCE_HELD : false;
+
+  -- Set by negative variants in model.mk, which must fail: QUIESCED rises
+  -- without the term that every accepted enqueue has left, the intake
+  -- ignores QUIESCE, or the sweeper stops under QUIESCE
+  QUIESCED_WITHOUT_LEFT : false;
+  INTAKE_IGNORES_QUIESCE : false;
+  SWEEPER_STOPS_UNDER_QUIESCE : false;
 
 type
   dest_t : scalarset(NUM_DEST);
@@ -131,6 +148,12 @@ var
   walk_fill : array [stream_t] of walk_fill_t;
   walker : walker_t;
 
+  -- quiesce: CONTROL bit 0 as the core holds it, the STATUS bit 4 register,
+  -- and host enqueues accepted less descriptors left on TX or completion
+  quiesce : boolean;
+  quiesced : boolean;
+  outstanding : len_t;
+
   -- environment
   net : array [net_t] of net_rec_t;
   net_fill : net_fill_t;
@@ -172,6 +195,13 @@ end;
 function free_context_exists() : boolean;
 begin
   return exists c : ctx_t do context[c].state = CTX_FREE & !context[c].claimed end;
+end;
+
+-- The three terms of QUIESCED; the seven-cycle hold covers the intake's
+-- latency to the counter, which is one step here
+function quiesced_terms() : boolean;
+begin
+  return quiesce & free_count = NUM_DESC & (outstanding = 0 | QUIESCED_WITHOUT_LEFT);
 end;
 
 function teardown_pending(d : dest_t) : boolean;
@@ -497,6 +527,9 @@ begin
   endfor;
   undefine walker;
   walker.active := false;
+  quiesce := false;
+  quiesced := false;
+  outstanding := 0;
 end;
 
 startstate "reset"
@@ -510,10 +543,11 @@ end;
 -- Host enqueue through the intake
 ruleset d : dest_t do
   rule "host enqueue"
-    credit > 0 & tracker_fill < TRACKER_DEPTH & host_entries() < HOST_LIMIT
+    credit > 0 & tracker_fill < TRACKER_DEPTH & host_entries() < HOST_LIMIT & (!quiesce | INTAKE_IGNORES_QUIESCE)
   ==>
   begin
     credit := credit - 1;
+    outstanding := outstanding + 1;
     admit_enqueue(d);
   end;
 endruleset;
@@ -615,6 +649,14 @@ ruleset i : entry_t do
     endfor;
 
     outcome := decision(i);
+
+    -- transport work goes on after QUIESCED
+    cover "late acknowledgment dropped after QUIESCED" !QUIESCE_MODEL | (quiesced & tracker[i].kind = K_ACK & outcome = D_DROP);
+    cover "acknowledgment taken after QUIESCED" !QUIESCE_MODEL | (quiesced & tracker[i].kind = K_ACK & outcome = D_ACK);
+    cover "timeout taken after QUIESCED" !QUIESCE_MODEL | (quiesced & tracker[i].kind = K_TMO & outcome != D_DROP);
+    cover "retryable error on a connected context after QUIESCED"
+      !QUIESCE_MODEL | (quiesced & tracker[i].kind = K_ERR & outcome = D_RECONNECT & context[c].state = CTX_CONNECTED);
+
     if outcome = D_DROP then
       release_ctx(i);
       release_dest(i);
@@ -671,11 +713,13 @@ ruleset i : entry_t do
       endif;
     case A_RECONNECT:
       assert destination[d].state != DEST_IDLE "reconnect for an idle destination";
+      cover "reconnect after QUIESCED" !QUIESCE_MODEL | (quiesced);
       destination[d].state := DEST_CONNECTING;
       release_dest(i);
       retire(i);
     case A_TEARDOWN:
       assert destination[d].state != DEST_IDLE "teardown of an idle destination";
+      cover "teardown after QUIESCED" !QUIESCE_MODEL | (quiesced);
       destination[d].state := DEST_IDLE;
       if destination[d].count > 0 then
         queue_walk(1, i, d);
@@ -705,6 +749,8 @@ begin
   endfor;
   order[d].count := order[d].count - 1;
   undefine order[d].item[order[d].count];
+  assert outstanding > 0 "descriptor leaves that was never accepted";
+  outstanding := outstanding - 1;
 
   if walker.remaining > 1 then
     walker.ptr := next[walker.ptr];
@@ -767,7 +813,7 @@ end;
 -- armed while no timeout can enter
 ruleset c : ctx_t do
   rule "deadline expires"
-    context[c].armed & tracker_fill < TRACKER_DEPTH
+    context[c].armed & tracker_fill < TRACKER_DEPTH & !(SWEEPER_STOPS_UNDER_QUIESCE & quiesce)
   ==>
   var g : gen_t;
   begin
@@ -781,8 +827,9 @@ ruleset c : ctx_t do
 endruleset;
 
 -- Remote targets and network: a request is answered by an acknowledgment or
--- an error, a live connection may fail later (not retryable, to keep the run
--- short), and anything may be lost
+-- an error, a live connection may fail later, and anything may be lost. A
+-- live connection's error is retryable only in the quiesce runs, to keep
+-- the first run short.
 ruleset n : net_t do
   rule "acknowledgment arrives"
     n < net_fill & net[n].kind = N_REQ & tracker_fill < TRACKER_DEPTH
@@ -794,7 +841,7 @@ ruleset n : net_t do
 
   ruleset r : boolean do
     rule "target error arrives"
-      n < net_fill & tracker_fill < TRACKER_DEPTH & (r -> net[n].kind = N_REQ)
+      n < net_fill & tracker_fill < TRACKER_DEPTH & (r -> (net[n].kind = N_REQ | QUIESCE_MODEL))
     ==>
     begin
       admit_event(K_ERR, net[n].ctx, net[n].gen, r, net[n].age);
@@ -815,16 +862,46 @@ endruleset;
 -- with epoch 3, so the state after a reset is an ordinary state and resets
 -- may repeat. Epoch wrap after four resets is left out.
 rule "core reset"
-  true
+  !(QUIESCE_HELD & quiesce)
 ==>
 begin
   core_init();
-  for n : net_t do
-    if n < net_fill then
-      net[n].gen.epoch := 3;
-      net[n].age := AGE_OLD_EPOCH;
-    endif;
-  endfor;
+  if RESET_KEEPS_NETWORK then
+    for n : net_t do
+      if n < net_fill then
+        net[n].gen.epoch := 3;
+        net[n].age := AGE_OLD_EPOCH;
+      endif;
+    endfor;
+  else
+    undefine net;
+    net_fill := 0;
+  endif;
+end;
+
+-- CONTROL write as the core receives it. A write of the value already held
+-- changes nothing, so only changes are modelled.
+rule "QUIESCE set"
+  QUIESCE_MODEL & !quiesce
+==>
+begin
+  quiesce := true;
+end;
+
+rule "QUIESCE cleared"
+  quiesce & !QUIESCE_HELD
+==>
+begin
+  quiesce := false;
+  quiesced := false;
+end;
+
+-- The design computes the terms every cycle; the register may take its time
+rule "QUIESCED rises"
+  !quiesced & quiesced_terms()
+==>
+begin
+  quiesced := true;
 end;
 
 -- Invariants
@@ -933,3 +1010,26 @@ invariant "the tracker never stalls"
           | (tracker[i].phase = P_WAIT & tracker[i].kind != K_ENQ & ready_ctx(i))
           | (tracker[i].phase = P_DEST_WAIT & ready_dest(i)))
      end;
+
+-- Quiesce
+invariant "QUIESCED only under QUIESCE"
+  quiesced -> quiesce;
+
+invariant "QUIESCED implies every descriptor free"
+  quiesced -> free_count = NUM_DESC;
+
+invariant "QUIESCED implies every accepted enqueue has left"
+  quiesced -> (host_entries() = 0 & free_count = NUM_DESC & !walker.active);
+
+-- The design's terms, wherever they hold, mean that nothing is held, and
+-- under QUIESCE nothing can bring a descriptor back, so STATUS bit 4 never
+-- falls before QUIESCE is cleared or the core is reset
+invariant "the quiesce terms imply that nothing is held"
+  (quiesce & free_count = NUM_DESC & outstanding = 0) -> host_entries() = 0;
+
+invariant "QUIESCED never falls while QUIESCE is held"
+  quiesced -> quiesced_terms();
+
+-- Drain run only: with QUIESCE held, QUIESCED is reachable from every state
+liveness "QUIESCED is reachable under QUIESCE"
+  !QUIESCE_HELD | !quiesce | quiesced;

@@ -80,6 +80,8 @@ module eru
 
   // Configuration from the registers
   logic        configured;
+  logic        quiesce;
+  logic        descriptors_all_free;
   logic [15:0] prescale;
   logic [10:0] timeout;
   logic [3:0]  max_retry;
@@ -244,6 +246,7 @@ module eru
     .clk                      (clk_group[0]),
     .core_reset_n             (core_reset_n),
     .core_ready               (configured),
+    .quiesce                  (quiesce),
     .host_valid               (host_valid),
     .host_desc                (host_desc),
     .host_dest                (host_dest),
@@ -407,6 +410,7 @@ module eru
     .chain_result_walk        (chain_result_walk),
     .desc_credit_return_valid (desc_credit_return_valid),
     .desc_credit_return_count (desc_credit_return_count),
+    .descriptors_all_free     (descriptors_all_free),
     .walk_record_valid        (walk_record_valid),
     .walk_record_stream       (walk_record_stream),
     .walk_record_entry        (walk_record_entry),
@@ -529,6 +533,8 @@ module eru
     .count_increment (count_increment),
     .irq_cause       (irq_cause),
     .errinj_used     (errinj_used),
+    .descriptors_all_free (descriptors_all_free),
+    .quiesce         (quiesce),
     .configured      (configured),
     .prescale        (prescale),
     .timeout         (timeout),

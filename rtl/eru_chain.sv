@@ -39,6 +39,7 @@ module eru_chain
   // Descriptor credits to the intake
   output logic                   desc_credit_return_valid,
   output logic [9:0]             desc_credit_return_count,
+  output logic                   descriptors_all_free,
 
   // Walk records to the flush engine
   output logic                   walk_record_valid,
@@ -645,6 +646,7 @@ module eru_chain
   assign prefetch_request = init_done && !free_broken && !prefetch_in_flight && !push_request && free_count >= 10'd2 && (pop_now || !free_next_known);
   assign prefetch_address = pop_now ? free_next : free_head;
 
+  assign descriptors_all_free = free_count == 10'(DESCRIPTORS);
   assign free_available = init_done && !free_broken && free_count != '0 && (free_next_known || prefetch_in_flight || free_count == 10'd1);
   assign enqueues_in_flight = 4'(pop_now) + 4'(stage1_valid && stage1_kind == CHAIN_ENQUEUE) + 4'(stage2_valid && stage2_enqueue) + 4'(stage3_operation);
   assign operation_space = 4'(operation_count) + enqueues_in_flight < 4'(OPERATION_DEPTH);

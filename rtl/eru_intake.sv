@@ -15,6 +15,7 @@ module eru_intake
   input  logic        clk,
   input  logic        core_reset_n,
   input  logic        core_ready,
+  input  logic        quiesce,
 
   // Host enqueue port
   input  logic        host_valid,
@@ -338,7 +339,7 @@ module eru_intake
   assign desc_credits_next = desc_credits - 10'(host_arrived) + (desc_credit_return_valid ? desc_credit_return_count : 10'd0);
   assign host_entries_next = host_entries_used + COUNT_BITS'(host_arrived) - retire_host_count;
   assign host_room = (desc_credits_next > 10'(host_ready_q)) & (host_entries_next + COUNT_BITS'(host_ready_q) < COUNT_BITS'(HOST_LIMIT));
-  assign host_ready_next = core_ready & host_room & ({1'b0, host_buffer_count_next} + {2'b0, host_ready_q} <= 3'd1);
+  assign host_ready_next = core_ready & ~quiesce & host_room & ({1'b0, host_buffer_count_next} + {2'b0, host_ready_q} <= 3'd1);
   assign tev_ready_next = core_ready & ({1'b0, tev_buffer_count_next} + {2'b0, tev_ready_q} <= 3'd1);
   assign timeout_ready_next = core_ready & (timeout_buffer_count_next <= 2'd1);
 

@@ -23,6 +23,8 @@ module eru_regs (
   input  logic [9:0][1:0] count_increment,
   input  logic [2:0]  irq_cause,
   input  logic        errinj_used,
+  input  logic        descriptors_all_free,
+  output logic        quiesce,
   output logic        configured,
   output logic [15:0] prescale,
   output logic [10:0] timeout,
@@ -47,6 +49,8 @@ module eru_regs (
   logic        config_errinj_seen;
   logic        count_request_toggle;
   logic [3:0]  count_index;
+  logic        control_quiesce;
+  logic        quiesce_toggle;
 
   // Core to APB
   logic        count_ack_toggle;
@@ -55,6 +59,7 @@ module eru_regs (
   logic        config_request_toggle;
   logic [2:0]  irq_toggle;
   logic        errinj_used_toggle;
+  logic        quiesced;
 
   eru_regs_apb u_apb (
     .clk                   (apb_clk),
@@ -76,6 +81,8 @@ module eru_regs (
     .config_epoch          (config_epoch),
     .config_errinj         (config_errinj),
     .config_errinj_seen    (config_errinj_seen),
+    .control_quiesce       (control_quiesce),
+    .quiesce_toggle        (quiesce_toggle),
     .count_request_toggle  (count_request_toggle),
     .count_index           (count_index),
     .count_ack_toggle      (count_ack_toggle),
@@ -85,7 +92,9 @@ module eru_regs (
     .core_epoch            (epoch),
     .config_request_toggle (config_request_toggle),
     .irq_toggle            (irq_toggle),
-    .errinj_used_toggle    (errinj_used_toggle)
+    .errinj_used_toggle    (errinj_used_toggle),
+    .core_quiesce          (quiesce),
+    .core_quiesced         (quiesced)
   );
 
   // The APB alive level is the APB reset synchronizer's output itself
@@ -103,16 +112,21 @@ module eru_regs (
     .config_errinj_seen    (config_errinj_seen),
     .count_request_toggle  (count_request_toggle),
     .count_index           (count_index),
+    .control_quiesce       (control_quiesce),
+    .quiesce_toggle        (quiesce_toggle),
     .count_ack_toggle      (count_ack_toggle),
     .count_value           (count_value),
     .core_ready            (core_ready),
     .config_request_toggle (config_request_toggle),
     .irq_toggle            (irq_toggle),
     .errinj_used_toggle    (errinj_used_toggle),
+    .quiesced              (quiesced),
     .init_done             (init_done),
     .count_increment       (count_increment),
     .irq_cause             (irq_cause),
     .errinj_used           (errinj_used),
+    .descriptors_all_free  (descriptors_all_free),
+    .quiesce               (quiesce),
     .configured            (configured),
     .prescale              (prescale),
     .timeout               (timeout),

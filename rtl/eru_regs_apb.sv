@@ -5,6 +5,8 @@
 // goes to the core as held registers and a toggle. Interrupt causes, the
 // error injection's use, the counter answer and the core's configuration
 // request come back as toggles, ignored while the core is not alive.
+// QUIESCE goes to the core on a toggle of its own, and the core's QUIESCE
+// and QUIESCED come back as levels.
 
 module eru_regs_apb (
   input  logic        clk,
@@ -31,6 +33,10 @@ module eru_regs_apb (
   output logic [16:0] config_errinj,
   output logic        config_errinj_seen,
 
+  // Quiesce to the core
+  output logic        control_quiesce,
+  output logic        quiesce_toggle,
+
   // Counter read
   output logic        count_request_toggle,
   output logic [3:0]  count_index,
@@ -43,7 +49,9 @@ module eru_regs_apb (
   input  logic [1:0]  core_epoch,
   input  logic        config_request_toggle,
   input  logic [2:0]  irq_toggle,
-  input  logic        errinj_used_toggle
+  input  logic        errinj_used_toggle,
+  input  logic        core_quiesce,
+  input  logic        core_quiesced
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4552_5501;
@@ -55,6 +63,7 @@ module eru_regs_apb (
   localparam logic [9:0] ADDR_TIMEOUT = 10'h003;
   localparam logic [9:0] ADDR_MAX_RETRY = 10'h004;
   localparam logic [9:0] ADDR_ERRINJ = 10'h005;
+  localparam logic [9:0] ADDR_CONTROL = 10'h006;
   localparam logic [9:0] ADDR_IRQ_STATUS = 10'h008;
   localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h009;
   localparam logic [9:0] ADDR_COUNT_FIRST = 10'h010;
@@ -80,12 +89,16 @@ module eru_regs_apb (
   logic        used_sync;
   logic        used_seen;
   logic        core_alive_seen;
+  logic        quiesce_sync;
+  logic        quiesced_sync;
+  logic        quiesced_seen;
 
   logic        request_edge;
   logic        ack_edge;
   logic [2:0]  irq_edge;
   logic        used_edge;
   logic        alive_rise;
+  logic        quiesced_rise;
 
   // Access decode
   logic        access_start;
@@ -93,6 +106,8 @@ module eru_regs_apb (
   logic        is_count_address;
   logic        config_write;
   logic        config_write_refused;
+  logic        control_write;
+  logic        control_write_refused;
   logic        count_read;
   logic        count_read_refused;
   logic        simple_access;
@@ -101,8 +116,8 @@ module eru_regs_apb (
   logic [31:0] read_value;
 
   // Registers
-  logic [2:0]  irq_status;
-  logic [2:0]  irq_enable;
+  logic [3:0]  irq_status;
+  logic [3:0]  irq_enable;
 
   // Port registers
   //
@@ -181,6 +196,24 @@ module eru_regs_apb (
     .q       (used_sync)
   );
 
+  // Core quiesce levels, two stages
+  //
+  // No reset, so they follow the core through an APB reset and QUIESCED
+  // shows no new rise after one.
+  eru_sync #(.STAGES(2)) u_quiesce_sync (
+    .clk     (clk),
+    .reset_n (1'b1),
+    .d       (core_quiesce),
+    .q       (quiesce_sync)
+  );
+
+  eru_sync #(.STAGES(2)) u_quiesced_sync (
+    .clk     (clk),
+    .reset_n (1'b1),
+    .d       (core_quiesced),
+    .q       (quiesced_sync)
+  );
+
   // Edge detectors
   //
   // The last seen value always follows the synchronizer, and an edge counts
@@ -191,6 +224,7 @@ module eru_regs_apb (
     ack_seen <= ack_sync;
     irq_seen <= irq_sync;
     used_seen <= used_sync;
+    quiesced_seen <= quiesced_sync;
   end
 
   always_ff @(posedge clk) begin
@@ -206,6 +240,7 @@ module eru_regs_apb (
   assign irq_edge = (irq_sync ^ irq_seen) & {3{core_alive_sync & reset_n}};
   assign used_edge = (used_sync ^ used_seen) & core_alive_sync & reset_n;
   assign alive_rise = core_alive_sync & ~core_alive_seen;
+  assign quiesced_rise = quiesced_sync & ~quiesced_seen & core_alive_sync & reset_n;
 
   // Access decode
   //
@@ -216,6 +251,8 @@ module eru_regs_apb (
   assign is_count_address = (word_address >= ADDR_COUNT_FIRST) & (word_address <= ADDR_COUNT_LAST);
   assign config_write = access_start & pwrite_q & is_config_address & core_alive_sync;
   assign config_write_refused = access_start & pwrite_q & is_config_address & ~core_alive_sync;
+  assign control_write = access_start & pwrite_q & (word_address == ADDR_CONTROL) & core_alive_sync & core_ready_sync;
+  assign control_write_refused = access_start & pwrite_q & (word_address == ADDR_CONTROL) & ~(core_alive_sync & core_ready_sync);
   assign count_read = access_start & ~pwrite_q & is_count_address & core_alive_sync;
   assign count_read_refused = access_start & ~pwrite_q & is_count_address & ~core_alive_sync;
   assign simple_access = access_start & ~count_read;
@@ -226,13 +263,14 @@ module eru_regs_apb (
     read_value = '0;
     case (word_address)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_STATUS: read_value = {28'b0, config_epoch, core_ready_sync & core_alive_sync, core_alive_sync};
+      ADDR_STATUS: read_value = {27'b0, quiesced_sync & core_alive_sync, config_epoch, core_ready_sync & core_alive_sync, core_alive_sync};
       ADDR_PRESCALE: read_value = {16'b0, config_prescale};
       ADDR_TIMEOUT: read_value = {21'b0, config_timeout};
       ADDR_MAX_RETRY: read_value = {28'b0, config_max_retry};
       ADDR_ERRINJ: read_value = {15'b0, config_errinj};
-      ADDR_IRQ_STATUS: read_value = {29'b0, irq_status};
-      ADDR_IRQ_ENABLE: read_value = {29'b0, irq_enable};
+      ADDR_CONTROL: read_value = {31'b0, quiesce_sync & core_alive_sync};
+      ADDR_IRQ_STATUS: read_value = {28'b0, irq_status};
+      ADDR_IRQ_ENABLE: read_value = {28'b0, irq_enable};
       default: read_value = '0;
     endcase
   end
@@ -245,7 +283,7 @@ module eru_regs_apb (
       apb_prdata <= '0;
     end else if (simple_access) begin
       apb_pready <= 1'b1;
-      apb_pslverr <= config_write_refused | count_read_refused;
+      apb_pslverr <= config_write_refused | control_write_refused | count_read_refused;
       apb_prdata <= pwrite_q ? 32'b0 : read_value;
     end else if (count_waiting & ack_edge) begin
       apb_pready <= 1'b1;
@@ -359,12 +397,23 @@ module eru_regs_apb (
     end
   end
 
+  // Quiesce, held for the core beside its own toggle
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      control_quiesce <= 1'b0;
+      quiesce_toggle <= 1'b0;
+    end else if (control_write) begin
+      control_quiesce <= pwdata_q[0];
+      quiesce_toggle <= ~quiesce_toggle;
+    end
+  end
+
   // Interrupts
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       irq_enable <= '0;
     end else if (access_start & pwrite_q & (word_address == ADDR_IRQ_ENABLE)) begin
-      irq_enable <= pwdata_q[2:0];
+      irq_enable <= pwdata_q[3:0];
     end
   end
 
@@ -372,9 +421,9 @@ module eru_regs_apb (
     if (!reset_n) begin
       irq_status <= '0;
     end else if (access_start & pwrite_q & (word_address == ADDR_IRQ_STATUS)) begin
-      irq_status <= (irq_status & ~pwdata_q[2:0]) | irq_edge;
+      irq_status <= (irq_status & ~pwdata_q[3:0]) | {quiesced_rise, irq_edge};
     end else begin
-      irq_status <= irq_status | irq_edge;
+      irq_status <= irq_status | {quiesced_rise, irq_edge};
     end
   end
 

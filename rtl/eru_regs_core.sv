@@ -5,6 +5,8 @@
 // while the core waits for its first configuration after a reset, and the
 // error injection only after a write to ERRINJ. After initialization the core
 // asks for its configuration, again whenever the APB side comes back alive.
+// QUIESCE arrives on a toggle of its own and changes only on that toggle or a
+// core reset, so configuration writes and APB resets leave it alone.
 
 module eru_regs_core (
   input  logic        clk,
@@ -22,6 +24,8 @@ module eru_regs_core (
   input  logic        config_errinj_seen,
   input  logic        count_request_toggle,
   input  logic [3:0]  count_index,
+  input  logic        control_quiesce,
+  input  logic        quiesce_toggle,
 
   // To the APB side
   output logic        count_ack_toggle,
@@ -30,12 +34,15 @@ module eru_regs_core (
   output logic        config_request_toggle,
   output logic [2:0]  irq_toggle,
   output logic        errinj_used_toggle,
+  output logic        quiesced,
 
   // Core units
   input  logic        init_done,
   input  logic [9:0][1:0] count_increment,
   input  logic [2:0]  irq_cause,
   input  logic        errinj_used,
+  input  logic        descriptors_all_free,
+  output logic        quiesce,
   output logic        configured,
   output logic [15:0] prescale,
   output logic [10:0] timeout,
@@ -59,6 +66,13 @@ module eru_regs_core (
   logic        count_request_seen;
   logic        config_edge;
   logic        count_request_edge;
+  logic        quiesce_sync;
+  logic        quiesce_seen;
+  logic        quiesce_edge;
+
+  // Quiesce
+  logic [2:0]  quiesce_age;
+  logic [9:0]  enqueues_outstanding;
 
   // Configuration request
   logic        init_done_q;
@@ -104,14 +118,28 @@ module eru_regs_core (
     .q       (count_request_sync)
   );
 
+  eru_sync #(.STAGES(4)) u_quiesce_sync (
+    .clk     (clk),
+    .reset_n (1'b1),
+    .d       (quiesce_toggle),
+    .q       (quiesce_sync)
+  );
+
   // Edge detectors, re-based while the APB side or the core is in reset
   always_ff @(posedge clk) begin
     config_seen <= config_sync;
     count_request_seen <= count_request_sync;
+    quiesce_seen <= quiesce_sync;
   end
 
   assign config_edge = (config_sync ^ config_seen) & apb_alive_sync & reset_n;
   assign count_request_edge = (count_request_sync ^ count_request_seen) & apb_alive_sync & reset_n;
+
+  // QUIESCE is taken only once the core is configured. At power-up the core's
+  // reset can end while the APB side is still unreset, with its toggle and
+  // alive level at any value, and QUIESCE, unlike the configuration, is never
+  // sent again.
+  assign quiesce_edge = (quiesce_sync ^ quiesce_seen) & apb_alive_sync & configured & reset_n;
 
   // Applied configuration
   //
@@ -287,6 +315,39 @@ module eru_regs_core (
     end else if (count_request_edge) begin
       count_value <= count_selected;
       count_ack_toggle <= ~count_ack_toggle;
+    end
+  end
+
+  // Quiesce
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      quiesce <= 1'b0;
+    end else if (quiesce_edge) begin
+      quiesce <= control_quiesce;
+    end
+  end
+
+  // A host beat accepted in the cycle after QUIESCE arrives is counted four
+  // cycles later, so QUIESCED waits seven cycles before it trusts the count.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      quiesce_age <= '0;
+    end else if (~quiesce) begin
+      quiesce_age <= '0;
+    end else if (quiesce_age != 3'd7) begin
+      quiesce_age <= quiesce_age + 3'd1;
+    end
+  end
+
+  // Every accepted enqueue leaves exactly once, and fewer than 1,024 can be
+  // outstanding, so the counters' low ten bits are enough.
+  assign enqueues_outstanding = counter[0][9:0] - counter[6][9:0] - counter[7][9:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      quiesced <= 1'b0;
+    end else begin
+      quiesced <= quiesce & (quiesce_age == 3'd7) & descriptors_all_free & (enqueues_outstanding == 10'd0);
     end
   end
 

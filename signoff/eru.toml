@@ -1,5 +1,6 @@
-# Sign-off configuration of the eru block
-include = ["signoff/eru.limits.toml", "$bumps", "$storm"]
+# Sign-off configuration of the eru block at 937.5 MHz: the tree's own layout (make signoff-tree). Release
+# 1.2, the release, is signed off from its own commit (make signoff).
+include = ["signoff/eru.limits.toml", "signoff/eru_common.toml", "$bumps", "$storm"]
 design = "design.json"
 
 # Every tool's time-out four times its default, 240 minutes for the audits: the clock and constraint audits
@@ -27,7 +28,7 @@ gds = "build/route/8_final.gds"
 start = "build/release_1_0/8_final.def"
 keep = ["pins", "pin_order", "outline"]
 layers = ["M9"]
-reason = "release 1.1 changes the power grid on M8 and below only, under the abstract that chip integration placed for release 1.0"
+reason = "every later layout keeps the abstract that chip integration placed for release 1.0 and changes the power grid on M8 and below only"
 
 # Modes: the first is the main one
 [[mode]]
@@ -41,123 +42,6 @@ sdc = ["constraints/eru_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/eru_capture.sdc"]
-
-# SRAM macros of the kit, simulated with the project's own models
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x34"
-model = ["models/fakeram7_256x34.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.sv"]
-
-# Scan chains are swapped in and stitched in the layout, and every flop's clock pin is moved to the
-# group gate of its location slice there. The scan flops' SE pins follow the frame-registered scan
-# enable, so they are held too. test_mode is held because the layout, not the RTL, decides which
-# group gate clocks each flop; all four gates are open while it is 0, and the scan shift simulation
-# checks the test modes.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0, "SDFH*/SE" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in, their clocks moved to the group gate of their slice, and the chains stitched after global placement"
-
-# Port budgets of the test modes, as the shift and capture constraints give them: functional pins get
-# 500 ps of each 1250 ps tester cycle, scan pins 2 ns of their group's 5 ns period
-[[timing.port]]
-name = ["rxp_*", "dma_*", "host_*", "cpl_*", "tev_*", "tx_*", "conn_*", "apb_*"]
-modes = ["shift", "capture"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["shift", "capture"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# Scan pins in functional mode carry nothing; they keep the tightest functional budget
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-
-# Reset inputs: asserted at once, released through their synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset.u_core_sync.stage", "u_reset.u_alive_sync.stage"]
-reason = "the core reset pin is asynchronous; its synchronizer and the alive level's twin release it on clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_reset.u_apb_sync.stage"]
-reason = "the APB reset pin is asynchronous; its synchronizer releases it on the APB clock"
-
-# Levels and toggles between the core and the APB side
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.u_apb.config_toggle", "u_regs.u_apb.count_request_toggle", "u_reset.u_apb_sync.stage[1]",
-        "u_regs.u_core.config_request_toggle", "u_regs.u_core.configured", "u_regs.u_core.count_ack_toggle",
-        "u_regs.u_core.errinj_used_toggle", "u_regs.u_core.irq_toggle", "u_reset.core_alive"]
-reason = "alive levels and event toggles, each through its own eru_sync; toggles take two stages more than the alive levels"
-
-# Held data beside the toggles
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_apb.config_prescale", "u_regs.u_apb.config_timeout", "u_regs.u_apb.config_max_retry",
-        "u_regs.u_apb.config_errinj", "u_regs.u_apb.config_errinj_load", "u_regs.u_apb.config_epoch",
-        "u_regs.u_apb.config_errinj_seen"]
-to = ["u_regs.u_core.prescale", "u_regs.u_core.timeout", "u_regs.u_core.max_retry", "u_regs.u_core.epoch",
-      "u_regs.u_core.errinj_load", "u_regs.u_core.errinj_enable", "u_regs.u_core.errinj_wait",
-      "u_regs.u_core.errinj_bit_a",
-      "u_regs.u_core.errinj_bit_b", "u_regs.u_core.errinj_double", "u_regs.u_core.errinj_macro",
-      "u_regs.u_core.errinj_pending_arm", "u_regs.u_core.errinj_pending_seen"]
-reason = "configuration held on the APB side and loaded by the core on the synchronized configuration toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_apb.count_index"]
-to = ["u_regs.u_core.count_value"]
-reason = "counter index held on the APB side and read by the core on the synchronized request toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_core.count_value"]
-to = ["u_regs.u_apb.apb_prdata"]
-reason = "counter value held in the core and loaded into the read data on the synchronized acknowledge toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_core.epoch"]
-to = ["u_regs.u_apb.config_epoch"]
-reason = "the core's epoch changes only while the core is not ready; the APB side takes it back after its own reset, when the synchronized alive and ready levels rise"
-
-# Chains may end on APB flops, and the scan outputs are timed on clk. They carry nothing in
-# functional mode; the scan shift simulation covers them in the test modes.
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan outputs are unused in functional mode, whichever domain a chain ends in"
-
-# Input bits that the function never reads
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
-         "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
-         "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
-         "apb_pwdata[30]", "apb_pwdata[31]", "tev_data[0]", "tev_data[1]", "tev_data[2]",
-         "tev_data[3]", "tev_data[4]", "tev_data[5]", "tev_data[6]", "tev_data[7]", "tev_data[8]",
-         "tev_data[9]"]
-reason = "APB addresses are word aligned, no register holds more than 17 bits, and tev_data[9:0] is reserved and ignored"
 
 # The flush storm counts every SRAM as accessed, at 3.5 mW each, which the macros' Liberty lacks
 [power]

@@ -31,6 +31,7 @@ package eru_model_pkg;
   localparam bit [11:0] ADDR_TIMEOUT = 12'h00C;
   localparam bit [11:0] ADDR_MAX_RETRY = 12'h010;
   localparam bit [11:0] ADDR_ERRINJ = 12'h014;
+  localparam bit [11:0] ADDR_CONTROL = 12'h018;
   localparam bit [11:0] ADDR_IRQ_STATUS = 12'h020;
   localparam bit [11:0] ADDR_IRQ_ENABLE = 12'h024;
   localparam bit [11:0] ADDR_COUNT = 12'h040;
@@ -39,6 +40,7 @@ package eru_model_pkg;
   localparam int IRQ_UNCORRECTABLE = 0;
   localparam int IRQ_CORRECTED = 1;
   localparam int IRQ_FLUSH = 2;
+  localparam int IRQ_QUIESCED = 3;
 
   typedef enum int {
     CTX_FREE = 0,
@@ -670,8 +672,8 @@ package eru_model_pkg;
     bit [10:0] timeout;
     bit [3:0]  max_retry;
     bit [16:0] errinj;
-    bit [2:0]  irq_status;
-    bit [2:0]  irq_enable;
+    bit [3:0]  irq_status;
+    bit [3:0]  irq_enable;
     int        writes;
 
     function new();
@@ -692,7 +694,7 @@ package eru_model_pkg;
     function bit needs_core(bit [11:0] address, bit write);
       if (write) begin
         return address == ADDR_PRESCALE || address == ADDR_TIMEOUT || address == ADDR_MAX_RETRY ||
-               address == ADDR_ERRINJ;
+               address == ADDR_ERRINJ || address == ADDR_CONTROL;
       end
       return address >= ADDR_COUNT && address < ADDR_COUNT + 4 * COUNTERS;
     endfunction
@@ -716,10 +718,10 @@ package eru_model_pkg;
           writes++;
         end
         ADDR_IRQ_STATUS: begin
-          irq_status = irq_status & ~data[2:0];
+          irq_status = irq_status & ~data[3:0];
         end
         ADDR_IRQ_ENABLE: begin
-          irq_enable = data[2:0];
+          irq_enable = data[3:0];
         end
         default: begin
         end
@@ -734,7 +736,7 @@ package eru_model_pkg;
         ADDR_PRESCALE: value = {16'd0, prescale};
         ADDR_TIMEOUT: value = {21'd0, timeout};
         ADDR_MAX_RETRY: value = {28'd0, max_retry};
-        ADDR_IRQ_ENABLE: value = {29'd0, irq_enable};
+        ADDR_IRQ_ENABLE: value = {28'd0, irq_enable};
         // an armed injection clears its arm bit when used
         ADDR_ERRINJ: begin
           if (errinj[0]) begin
@@ -742,7 +744,8 @@ package eru_model_pkg;
           end
           value = {15'd0, errinj};
         end
-        ADDR_STATUS, ADDR_IRQ_STATUS: return 1'b0;
+        // CONTROL reads the core's QUIESCE once it has crossed back, which the bench checks where it has settled
+        ADDR_STATUS, ADDR_IRQ_STATUS, ADDR_CONTROL: return 1'b0;
         default: begin
           if (address >= ADDR_COUNT && address < ADDR_COUNT + 4 * COUNTERS) begin
             return 1'b0;

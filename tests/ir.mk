@@ -100,7 +100,7 @@ ir-shift-negative: $(IR_SHIFT_DIR)/solved scripts/ir_report.py tests/cases/ir_da
 
 # Drop maps for the IR results: the flush storm from sign-off's power and IR run, the shift workload
 # from the run above, both with the planned bumps
-IR_MAP_STORM_DIR ?= build/signoff_full/ir
+IR_MAP_STORM_DIR ?= $(GRADE_BUILD)/signoff_full/ir
 IR_MAP_STORM_SOURCES ?= flow/eru_power_sources.toml
 
 .PHONY: ir-maps
@@ -134,7 +134,7 @@ IR_SWEEP_CONFIRM_DB ?= $(BACKEND_DIR)/8_final.def
 IR_SWEEP_CONFIRM_COUNT ?= 20
 IR_SWEEP_MACROS ?= $(LAYOUT_DIR)/macros.rpt
 IR_SWEEP_WORKLOADS ?= storm shift
-IR_SWEEP_POWER_storm ?= build/signoff_full/power/instances.tsv
+IR_SWEEP_POWER_storm ?= $(GRADE_BUILD)/signoff_full/power/instances.tsv
 IR_SWEEP_SRAM_storm := signoff/eru.toml
 IR_SWEEP_POWER_shift ?= $(IR_SHIFT_DIR)/instances.tsv
 # The shift table already holds each SRAM's idle power (flow/ir_shift.tcl), so nothing is added to it

@@ -3,10 +3,10 @@
 
 .PHONY: scan-shift scan-shift-negative four-state four-state-negative four-state-netlist
 
-TESTS_DIR := build/tests
+TESTS_DIR := $(GRADE_BUILD)/tests
 
 # Scan shift, capture and shift on the placed, stitched design
-SCAN_LAYOUT_DIR ?= build/place
+SCAN_LAYOUT_DIR ?= $(LAYOUT_DIR)
 SCAN_DB ?= $(SCAN_LAYOUT_DIR)/4_dpl.odb
 SCAN_REPORT ?= $(SCAN_LAYOUT_DIR)/scan_chains.rpt
 SCAN_DIR ?= $(TESTS_DIR)/scan
@@ -86,7 +86,7 @@ four-state-negative: $(FOUR_STATE_DIR)/files.f
 	$(call four_state_negative,no_apb_reset,UNKNOWN APB output)
 
 # The same check on the synthesized netlist, in which an if statement cannot hide an unknown
-FOUR_STATE_NETLIST ?= build/synth/eru.v
+FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/eru.v
 
 four-state-netlist: $(FOUR_STATE_NETLIST) $(SCAN_DIR)/cells.v
 	mkdir -p $(FOUR_STATE_DIR)

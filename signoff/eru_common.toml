@@ -1,49 +1,7 @@
-# Sign-off configuration of release 1.2: the quiesce ECO on release 1.1's routed layout
-include = ["signoff/eru.limits.toml", "$bumps", "$storm", "signoff/eru_eco_frozen.toml"]
-design = "build/eco/design.json"
-
-# Every tool's time-out four times its default, 240 minutes for the audits, as for release 1.1 (run
-# records, Sign-off time)
-patience = 4
-
-# Bump feed points and the storm window, as for release 1.1
-[vars]
-bumps = "flow/eru_power_sources.toml"
-storm = "signoff/eru_storm512.toml"
-
-# The patched RTL's netlist, so that equiv and rtl prove the ECO against the new RTL
-[files]
-synth = "build/eco/synth/eru.v"
-def = "build/eco/route/9_final.def"
-gds = "build/eco/route/9_final.gds"
-
-# Release 1.1's routed layout is frozen: pins, their order, the outline, every placed cell and the clock
-# tree, and the M9 straps. The exceptions, in signoff/eru_eco_frozen.toml, are written from the ECO stages'
-# change logs by scripts/eco_except.py: the cells that the patch removes and adds, the repair's cells, the
-# sinks moved between group trees to keep the scan groups equal, and the fill and decap that new cells
-# displace. The rebuilt check below holds the committed list to the one that the build writes.
-[frozen]
-start = "build/route/8_final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M9"]
-reason = "release 1.2 adds the quiesce control as an ECO on release 1.1's routed layout; only the cells and sinks in the exceptions change"
-
-[[rebuilt]]
-committed = "signoff/eru_eco_frozen.toml"
-built = "build/eco/route/eru_eco_frozen.toml"
-
-# Modes: the first is the main one
-[[mode]]
-name = "func"
-sdc = ["constraints/eru_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/eru_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/eru_capture.sdc"]
+# Sign-off settings that both speed grades share: the SRAM models, what the layout inserts, the test modes' and
+# scan pins' budgets, the crossings and their schemes, the unread inputs and the quiesce figures of the bench.
+# Included by signoff/eru.toml (937.5 MHz) and signoff/eru_fast.toml (1.09375 GHz); nothing here depends on
+# the core clock's period.
 
 # SRAM macros of the kit, simulated with the project's own models
 [[macro]]
@@ -173,36 +131,6 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[17]", "apb_pwdata[18]", "ap
          "tev_data[3]", "tev_data[4]", "tev_data[5]", "tev_data[6]", "tev_data[7]", "tev_data[8]",
          "tev_data[9]"]
 reason = "APB addresses are word aligned, no register holds more than 17 bits, and tev_data[9:0] is reserved and ignored"
-
-# The flush storm counts every SRAM as accessed, at 3.5 mW each, which the macros' Liberty lacks
-[power]
-macro_mw.fakeram_256x64 = 3.5
-macro_mw.fakeram7_256x34 = 3.5
-macro_mw.fakeram7_256x32 = 3.5
-
-# Goals of the ECO, derived in the specification (Release 1.2 ECO, Goals) from the synthesized patch, the
-# repair's allowance and the router's neighbours. The frozen check counts logic cells only, so fill and
-# decap are counted in the change logs, not here.
-[[goal]]
-figure = "cells_added"
-min = 317
-max = 400
-
-[[goal]]
-figure = "cells_removed"
-max = 40
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1200
 
 # Quiesce figures of the bench: host_ready low from the seventh clk edge after the write's pready, and the
 # drain with destinations that never answer within the bound of the specification (Time to QUIESCED) for the
