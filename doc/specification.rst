@@ -790,12 +790,68 @@ address per cycle in all 11 macros at once:
 
 The free map is all free, the credit counter is 512 and the tracker is empty. The core then requests its
 configuration from the APB side and becomes ready when it arrives. The stream ports stay not ready until then.
-With the two synchronizer crossings at a 100 MHz ``pclk`` the core is ready 306 to 315 core cycles after
-``rst_n`` rises, depending on where the release falls in the ``pclk`` period. That is the count of ``clk`` edges
-up to the first at which ``host_ready`` and ``tev_ready`` are both high, the first edge after the rise being
-edge 1. The bench's ``core_reset`` run measures it over 20 releases of an idle block, about 0.5 ns apart across
-the ``pclk`` period (run ``bench-latency-1``), and fails when either end of the range changes. The pass-through
-keeps running throughout.
+The pass-through keeps running throughout.
+
+Ready time after a core reset
+-----------------------------
+
+The ready time N is the count of ``clk`` edges from the rise of ``rst_n`` up to the first edge at which
+``host_ready`` and ``tev_ready`` are both high, the first edge after the rise being edge 1. It depends on the
+phase of ``pclk`` against ``clk``, and holds for any core period Tc from 0.914286 to 1.066667 ns with ``pclk`` at
+Tp = 10 ns:
+
+- The core toggles its configuration request at edge 262 (two reset synchronizer stages, the 256-cycle
+  initialization and the request's edge detector).
+- Let w be the time from that edge to the next rising edge of ``pclk``, with 0 < w <= Tp. A ``pclk`` edge at the
+  same instant does not count, since the request synchronizer's first stage then takes the old value.
+- The request passes four ``pclk`` stages, so the APB side flips its configuration toggle at the fifth ``pclk``
+  edge, w + 4 Tp after the request.
+- The core samples that toggle at the first ``clk`` edge after it and passes it through four ``clk`` stages. It
+  sets ``configured`` one edge later, and the ready port registers rise one edge after that.
+
+So
+
+    N = 262 + 1 + floor((w + 4 Tp) / Tc) + 4 + 2 = 269 + floor((w + 40 ns) / Tc)
+
+N is lowest when w is just above 0 and highest when w = Tp. Each end holds only inside a narrow window of w:
+
+.. list-table:: Ready time at the three periods the bench runs
+   :header-rows: 1
+   :widths: 22 14 30 14 30
+
+   * - Tc (simulated)
+     - Fewest
+     - Needs
+     - Most
+     - Needs
+   * - 1.066 ns
+     - 306
+     - w < 0.508 ns
+     - 315
+     - w >= 9.036 ns
+   * - 0.980 ns
+     - 309
+     - w < 0.180 ns
+     - 320
+     - w >= 9.980 ns
+   * - 0.914 ns
+     - 312
+     - w < 0.216 ns
+     - 323
+     - w >= 9.356 ns
+
+The simulator's clock runs at the period rounded to whole picoseconds (1.066 ns for 1.066667), and at 1.0 ns
+the two clocks are locked together, so that w never moves. The bench's ``core_reset`` run therefore finds w of
+each release from the clock edges it simulates and checks that release's N exactly against the formula. It
+places releases inside both end windows and spreads the rest over the ``pclk`` period, and it runs at 1.066667,
+0.98 and 0.914286 ns.
+
+The formula counts each crossing with no wire delay. In the layout the request toggle and the configuration
+toggle each reach their synchronizer's first stage within the crossing bound of the constraints, 1000 ps at
+937.5 MHz and 730 ps at 1.09375 GHz, both under one core period. The request's delay is added to w before the
+next ``pclk`` edge is found, and the toggle's delay to w + 4 Tp before the next ``clk`` edge is found, so each
+crossing can move N by one cycle at most and the silicon's range is at most two cycles above the table's highest
+count. A bound above one core period would let a single crossing cost two cycles.
 
 Resets
 ======
@@ -976,8 +1032,14 @@ condition, ``host_ready`` stayed unknown after the block was configured (design 
 
 From the ``pclk`` edge at which the write's ``apb_pready`` rises, the toggle needs at most five ``clk`` edges
 through its synchronizer, one more to load QUIESCE and one more to load the ``host_ready`` register. So
-``host_ready`` is low from the seventh edge, 7.5 ns, within one ``pclk`` cycle. Beats offered before then are
-accepted and are drained like any other (design review, Q9).
+``host_ready`` is low from the seventh edge (7.5 ns at 937.5 MHz, 6.4 ns at 1.09375 GHz), within one ``pclk``
+cycle. Beats offered before then are accepted and are drained like any other (design review, Q9).
+
+The five edges rest on the crossing bound. The toggle leaves its register at the ``pclk`` edge and must reach the
+first synchronizer stage before the second ``clk`` edge after it, so its path must be shorter than one core
+period. The constraints bound every ``clk``/``pclk`` crossing at 1000 ps at 937.5 MHz and at 730 ps, 0.8 of the
+period, at 1.09375 GHz. A path of 950 ps would meet a 1000 ps bound at 1.09375 GHz and could still reach the first
+stage after the second edge, so that ``host_ready`` fell at the eighth edge, one later than the interface states.
 
 Time to QUIESCED
 ----------------
@@ -1581,9 +1643,10 @@ write's ``apb_pready`` rises, ``host_ready`` must read low for as long as the be
 The bench expects QUIESCE from every CONTROL write that ends without ``apb_pslverr`` and sets bit 0, until a
 write clears it or ``rst_n`` falls. Every STATUS read of a quiesce case follows three rules. Bit 4 may read 1
 only when the scoreboard holds no descriptor and every accepted enqueue has left exactly once. Once it has read
-1, it must stay 1 while QUIESCE is held and bit 0 reads 1. It must read 1 when the read starts 31 ``clk``
-cycles after both the last descriptor's exit and the seventh edge (seven cycles of QUIESCE, five for the
-counters and two ``pclk`` cycles).
+1, it must stay 1 while QUIESCE is held and bit 0 reads 1. It must read 1 when the read starts 12 + S ``clk``
+cycles after both the last descriptor's exit and the seventh edge: seven cycles of QUIESCE, five for the
+counters, and S, the ``clk`` cycles in two ``pclk`` cycles rounded up (19 at 937.5 MHz, 21 at 0.98 ns and 22 at
+1.09375 GHz), for QUIESCED's synchronizer.
 
 .. list-table:: Quiesce cases
    :header-rows: 1
