@@ -159,16 +159,31 @@ equivalence-stitched-negative: $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/files.f
 # is built first and alone, since both layout lanes read it; no two lanes write the same files.
 CI_DIR := build/ci
 CI_FIRST := place
-CI_LANE_FUNCTION := signoff-function mutant-cases alive-late alive-late-negative four-state four-state-negative
+CI_LANE_FUNCTION := signoff-function bench-fast bench-period mutant-cases alive-late alive-late-negative four-state four-state-negative
 CI_LANE_LAYOUT := signoff-placed check-floorplan check-floorplan-negative pins-negative check-vt check-vt-negative \
     scan-shift scan-shift-negative
 CI_LANE_EQUIVALENCE := equivalence equivalence-floorplan equivalence-stitched equivalence-stitched-negative
 CI_STEPS := $(CI_LANE_FUNCTION) $(CI_FIRST) $(CI_LANE_LAYOUT) $(CI_LANE_EQUIVALENCE)
 
-.PHONY: check signoff-function signoff-placed equivalence-floorplan equivalence-stitched equivalence-stitched-negative
+.PHONY: check signoff-function bench-fast bench-period signoff-placed equivalence-floorplan equivalence-stitched equivalence-stitched-negative
 
 signoff-function:
 	signoff run signoff/eru.toml --only lock,design,bench,mutants,coverage --out build/signoff_function
+
+# The bench at the 1.09375 GHz grade's period, on that grade's configuration
+bench-fast:
+	signoff run signoff/eru_fast.toml --only lock,design,bench --out build/fast/signoff_bench
+
+# The bench at a core period of neither grade, on the 937.5 MHz configuration. 0.98 ns does not divide
+# 10 ns, so the clk phase against pclk moves from release to release (at 1.0 ns it never would).
+PERIOD ?= 0.98
+BENCH_PERIOD_DIR := build/bench_$(PERIOD)
+
+bench-period: scripts/period_design.py $(DESIGN)
+	mkdir -p $(BENCH_PERIOD_DIR)
+	python3 scripts/period_design.py design.json $(PERIOD) $(BENCH_PERIOD_DIR)/design.json
+	signoff run signoff/eru.toml --only lock,design,bench -D design=$(BENCH_PERIOD_DIR)/design.json \
+	    --out $(BENCH_PERIOD_DIR)/signoff
 
 signoff-placed: $(LAYOUT_DIR)/4_dpl.odb
 	signoff run $(GRADE_CONFIG) --early $(LAYOUT_DIR)/4_dpl.def --out $(GRADE_BUILD)/signoff_early_placed

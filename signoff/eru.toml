@@ -1,7 +1,7 @@
 # Sign-off configuration of the eru block at 937.5 MHz: the tree's own layout (make signoff-tree). Release
 # 1.2, the release, is signed off from its own commit (make signoff).
 include = ["signoff/eru.limits.toml", "signoff/eru_common.toml", "$bumps", "$storm"]
-design = "design.json"
+design = "$design"
 
 # Every tool's time-out four times its default, 240 minutes for the audits: the clock and constraint audits
 # of the test modes took up to 82 min here beside other runs and ran past the 60-minute time-out on a slower
@@ -12,9 +12,11 @@ patience = 4
 # -D bumps=flow/eru_power_sources_shifted.toml both arrays are shifted by half a pitch.
 # Power and IR take the window of one storm of the bench's workload run: the storm over all 512
 # destinations, which draws the more power, or with -D storm=signoff/eru_storm64.toml the one over 64.
+# make bench-period runs the bench at another core period with -D design=(a copy of design.json).
 [vars]
 bumps = "flow/eru_power_sources.toml"
 storm = "signoff/eru_storm512.toml"
+design = "design.json"
 
 [files]
 synth = "build/synth/eru.v"
