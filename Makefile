@@ -162,13 +162,28 @@ CI_FIRST := place
 CI_LANE_FUNCTION := signoff-function bench-fast bench-period mutant-cases alive-late alive-late-negative four-state four-state-negative
 CI_LANE_LAYOUT := signoff-placed check-floorplan check-floorplan-negative pins-negative check-vt check-vt-negative \
     scan-shift scan-shift-negative
-CI_LANE_EQUIVALENCE := equivalence equivalence-floorplan equivalence-stitched equivalence-stitched-negative
+CI_LANE_EQUIVALENCE := grade-design grade-design-negative synth-equals-1.2 synth-equals-1.2-negative equivalence \
+    equivalence-floorplan equivalence-stitched equivalence-stitched-negative
 CI_STEPS := $(CI_LANE_FUNCTION) $(CI_FIRST) $(CI_LANE_LAYOUT) $(CI_LANE_EQUIVALENCE)
 
 .PHONY: check signoff-function bench-fast bench-period signoff-placed equivalence-floorplan equivalence-stitched equivalence-stitched-negative
 
 signoff-function:
 	signoff run signoff/eru.toml --only lock,design,bench,mutants,coverage --out build/signoff_function
+
+# The faster grade's design JSON is the 937.5 MHz one with only its clock and flow constraints changed. The bad
+# input drops the last bench run from a copy.
+.PHONY: grade-design grade-design-negative
+grade-design: scripts/check_grade_design.py design.json design_fast.json
+	python3 scripts/check_grade_design.py design.json design_fast.json
+
+grade-design-negative: scripts/check_grade_design.py design.json design_fast.json
+	@mkdir -p build/grade_design
+	python3 -c 'import json, sys; d = json.load(open("design_fast.json")); d["bench"]["plusargs"].pop(); \
+	    json.dump(d, open("build/grade_design/damaged.json", "w"), indent=2)'
+	@if python3 scripts/check_grade_design.py design.json build/grade_design/damaged.json; then \
+	    echo "grade-design-negative: a fast design JSON with a run dropped passed"; exit 1; fi
+	@echo "grade-design-negative: the damaged fast design JSON was rejected"
 
 # The bench at the 1.09375 GHz grade's period, on that grade's configuration
 bench-fast:

@@ -81,3 +81,25 @@ $(RELEASE_START_DIR)/8_final.def: release-1.0-start
 # committed, so a rewrite that changes it shows in git.
 pin-table: release-1.0-start scripts/pin_table.py
 	python3 scripts/pin_table.py $(RELEASE_START_DIR)/8_final.def c3eebf0 flow/pins.tsv
+
+# The tree's synthesis at 937.5 MHz against release 1.2's: the commit's own make synthesizes its patched RTL
+# in the export, and the two netlists must be equal byte for byte
+.PHONY: synth-equals-1.2 synth-equals-1.2-negative
+RELEASE_1.2_SYNTH := $(RELEASE_1.2_SRC)/build/eco/synth/eru.v
+
+$(RELEASE_1.2_SYNTH): $(RELEASE_1.2_SRC)/Makefile
+	$(RELEASE_MAKE) -C $(RELEASE_1.2_SRC) eco-synth > $(RELEASE_1.2_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(RELEASE_1.2_DIR)/synth.log; exit 1; }
+
+synth-equals-1.2: $(RELEASE_1.2_SYNTH) build/synth/eru.v
+	@test "$(GRADE)" = 937 || { echo "synth-equals-1.2: the comparison is at 937.5 MHz (GRADE=937)"; exit 1; }
+	@if cmp -s build/synth/eru.v $(RELEASE_1.2_SYNTH); then \
+	    echo "synth-equals-1.2: PASS build/synth/eru.v equals release 1.2's synthesis (md5 $$(md5sum < $< | cut -c1-8))"; \
+	else echo "synth-equals-1.2: FAIL build/synth/eru.v differs from release 1.2's synthesis"; exit 1; fi
+
+# Bad input: release 1.2's netlist with one gate changed must be found different
+synth-equals-1.2-negative: $(RELEASE_1.2_SYNTH)
+	python3 tests/cases/netlist_damage.py $(RELEASE_1.2_SYNTH) $(RELEASE_1.2_DIR)/damaged.v
+	@if cmp -s $(RELEASE_1.2_DIR)/damaged.v $(RELEASE_1.2_SYNTH); then \
+	    echo "synth-equals-1.2-negative: the damaged netlist compared equal"; exit 1; fi
+	@echo "synth-equals-1.2-negative: the damaged netlist differs, as it must"
