@@ -111,6 +111,16 @@ report-loops: $(BACKEND_DIR)/8_final.odb flow/report_loops.tcl flow/corner_setup
 	    grep -h '^report_loops:' $(GRADE_BUILD)/loops/loops_$$corner.log | sed "s/^report_loops:/report_loops: $$corner/"; \
 	done
 
+# Setup paths of the functional mode on the routed block by class, at SS: worst endpoints with depth and the
+# split of cell and wire delay, a line for each pair of start and end unit, and each port family's worst path
+.PHONY: report-paths
+report-paths: $(BACKEND_DIR)/8_final.odb flow/report_paths.tcl flow/corner_setup.tcl
+	@LAYOUT_THREADS=$(BACKEND_THREADS) CORNER=SS MODE_SDC=$(FUNC_SDC) STAGE_INPUT_DB=$(BACKEND_DIR)/8_final.odb \
+	    REPORT_PATHS_OUT=$(BACKEND_DIR)/paths_SS.rpt $(PNR_RUN) -threads $(BACKEND_THREADS) \
+	    -log $(BACKEND_DIR)/report_paths.log flow/report_paths.tcl > /dev/null 2>&1 \
+	    || { tail -n 5 $(BACKEND_DIR)/report_paths.log; exit 1; }
+	@grep -m 1 '^report_paths: setup' $(BACKEND_DIR)/report_paths.log
+
 # Picture of the grade's routed layout, drawn by OpenROAD from the final DEF. doc/layout_routed.png is release
 # 1.2's, drawn by its own commit's make.
 route-picture: $(PICTURE_PNG)

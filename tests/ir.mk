@@ -135,7 +135,7 @@ IR_SWEEP_CONFIRM_COUNT ?= 20
 IR_SWEEP_MACROS ?= $(LAYOUT_DIR)/macros.rpt
 IR_SWEEP_WORKLOADS ?= storm shift
 IR_SWEEP_POWER_storm ?= $(GRADE_BUILD)/signoff_full/power/instances.tsv
-IR_SWEEP_SRAM_storm := signoff/eru.toml
+IR_SWEEP_SRAM_storm := $(if $(GRADE_SUFFIX),signoff/eru_fast.limits.toml,signoff/eru.toml)
 IR_SWEEP_POWER_shift ?= $(IR_SHIFT_DIR)/instances.tsv
 # The shift table already holds each SRAM's idle power (flow/ir_shift.tcl), so nothing is added to it
 IR_SWEEP_SRAM_shift := 0
@@ -181,3 +181,23 @@ ir-sweep-negative: $(IR_SWEEP_NEGATIVE_CONFIRM_DB) $(IR_SWEEP_NEGATIVE_POWER) fl
 	grep -q '^ir_sweep: FAIL, [0-9]* alignments over their bar' $(IR_SWEEP_DIR)_negative.log
 	grep -Eq '^ +[1-9][0-9]* confirmed over' $(IR_SWEEP_DIR)_negative.log
 	@echo "ir_sweep failed the first release's grid, as it must"
+
+# The storm's drop at named bump alignments: the planned place and the worst places of the last whole sweep of
+# release 1.2's grid (ir-sweep-6: VDD at (5.861, 23.68) um, VSS at (28.341, 1.08) um), solved with sign-off's
+# solver model on the grade's storm powers, with the feed files that sign-off's ir check takes
+# (-D bumps=FILE). The bad input is a limit of 0.5%, which every place must fail.
+.PHONY: ir-places ir-places-negative
+IR_PLACES_DIR := $(TESTS_DIR)/ir_places
+IR_PLACES ?= planned:0:0 vdd_worst:5.861:23.68 vss_worst:28.341:1.08
+
+ir_places_command = python3 scripts/ir_places.py --runner "$(IR_SWEEP_CONFIRM_RUN)" --def $(IR_SWEEP_CONFIRM_DB) \
+    --power $(IR_SWEEP_POWER_storm) --sram $(IR_SWEEP_SRAM_storm) --supply $(IR_SHIFT_SUPPLY_V) $(1) $(IR_PLACES)
+
+ir-places: $(IR_SWEEP_CONFIRM_DB) $(IR_SWEEP_POWER_storm) flow/ir_sweep.tcl flow/bump_feeds.tcl scripts/ir_places.py
+	$(call ir_places_command,--limit $(IR_SHIFT_LIMIT_PCT) --out $(IR_PLACES_DIR))
+
+ir-places-negative: $(IR_SWEEP_CONFIRM_DB) $(IR_SWEEP_POWER_storm) flow/ir_sweep.tcl flow/bump_feeds.tcl scripts/ir_places.py
+	@if $(call ir_places_command,--limit 0.5 --out $(IR_PLACES_DIR)_negative) > $(IR_PLACES_DIR)_negative.log 2>&1; then \
+	    cat $(IR_PLACES_DIR)_negative.log; echo "ir_places passed a 0.5% limit"; exit 1; fi
+	@grep -c '^ir_places: FAIL VDD\|^ir_places: FAIL VSS' $(IR_PLACES_DIR)_negative.log | grep -qx 6
+	@echo "ir_places failed every place at a 0.5% limit, as it must"
