@@ -149,6 +149,13 @@ close $rc_file
 if {[dict size $per_length] == 0} {
     error "ir_sweep: no layer resistance in $platform_dir/setRC.tcl"
 }
+# For sizing a grid change, IR_SWEEP_LAYER_SCALE (layer and factor pairs) scales the resistance of named layers
+set layer_scale [expr {[info exists ::env(IR_SWEEP_LAYER_SCALE)] ? $::env(IR_SWEEP_LAYER_SCALE) : {}}]
+foreach {name factor} $layer_scale {
+    if {[$tech findLayer $name] eq "NULL" || ![string is double -strict $factor] || $factor <= 0} {
+        error "ir_sweep: bad layer scale $name $factor"
+    }
+}
 set last(ROUTING) {}
 set last(CUT) 0.0
 foreach layer [$tech getLayers] {
@@ -163,8 +170,12 @@ foreach layer [$tech getLayers] {
     if {$last($type) eq ""} {
         error "ir_sweep: no resistance for $name"
     }
-    $layer setResistance $last($type)
-    puts "ir_sweep: $name $last($type) ohm"
+    set ohms $last($type)
+    if {[dict exists $layer_scale $name]} {
+        set ohms [format %.4f [expr {$ohms * [dict get $layer_scale $name]}]]
+    }
+    $layer setResistance $ohms
+    puts "ir_sweep: $name $ohms ohm"
 }
 
 set_pdnsim_net_voltage -net VDD -voltage $supply

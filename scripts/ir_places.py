@@ -2,7 +2,7 @@
 """Static IR drop of a workload at named bump alignments, with sign-off's solver model.
 
     ir_places.py --runner CMD --def FINAL.def --power POWER.tsv --sram SRAM --out DIR [--supply 0.7]
-                 [--limit 2.4] NAME:DX:DY [NAME:DX:DY ...]
+                 [--limit 2.4] [--scale 'LAYER FACTOR ...'] NAME:DX:DY [NAME:DX:DY ...]
 
 For each place (the arrays moved by DX, DY um from the planned one), flow/ir_sweep.tcl writes the
 [power] sources file that sign-off's ir check takes (-D bumps=DIR/feeds/NAME.toml), and solves both
@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--limit", type=float, default=2.4)
+    parser.add_argument("--scale", default="", help="layer resistance factors for sizing, as 'M7 0.5 M5 0.5'")
     parser.add_argument("places", nargs="+")
     args = parser.parse_args()
 
@@ -79,7 +80,8 @@ def main():
         run(args.runner, {"IR_SWEEP_MODE": "solve", "IR_SWEEP_DB": database, "IR_SWEEP_NET": rail,
                           "IR_SWEEP_PLACES": str(solve_places.resolve()), "IR_SWEEP_POWER": str(Path(args.power).resolve()),
                           "IR_SWEEP_MACRO_MW": sram_allowance(args.sram), "IR_SWEEP_SUPPLY_V": str(args.supply),
-                          "IR_SWEEP_OUT": str(table.resolve())}, args.out / f"{rail}.log")
+                          "IR_SWEEP_OUT": str(table.resolve()), "IR_SWEEP_LAYER_SCALE": args.scale},
+            args.out / f"{rail}.log")
         with open(table, newline="") as handle:
             rows = list(csv.DictReader(handle, delimiter="\t"))
         if len(rows) != len(places):

@@ -189,9 +189,12 @@ ir-sweep-negative: $(IR_SWEEP_NEGATIVE_CONFIRM_DB) $(IR_SWEEP_NEGATIVE_POWER) fl
 .PHONY: ir-places ir-places-negative
 IR_PLACES_DIR := $(TESTS_DIR)/ir_places
 IR_PLACES ?= planned:0:0 vdd_worst:5.861:23.68 vss_worst:28.341:1.08
+# Layer resistance factors for sizing a grid change, such as "M7 0.5"; empty for the layout as built
+IR_PLACES_SCALE ?=
 
 ir_places_command = python3 scripts/ir_places.py --runner "$(IR_SWEEP_CONFIRM_RUN)" --def $(IR_SWEEP_CONFIRM_DB) \
-    --power $(IR_SWEEP_POWER_storm) --sram $(IR_SWEEP_SRAM_storm) --supply $(IR_SHIFT_SUPPLY_V) $(1) $(IR_PLACES)
+    --power $(IR_SWEEP_POWER_storm) --sram $(IR_SWEEP_SRAM_storm) --supply $(IR_SHIFT_SUPPLY_V) \
+    --scale "$(IR_PLACES_SCALE)" $(1) $(IR_PLACES)
 
 ir-places: $(IR_SWEEP_CONFIRM_DB) $(IR_SWEEP_POWER_storm) flow/ir_sweep.tcl flow/bump_feeds.tcl scripts/ir_places.py
 	$(call ir_places_command,--limit $(IR_SHIFT_LIMIT_PCT) --out $(IR_PLACES_DIR))
