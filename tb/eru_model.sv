@@ -147,6 +147,7 @@ package eru_model_pkg;
     // failures
     int    failures;
     string first_failure;
+    longint checks;
     longint now;
     int    timeout_slack;
     bit    trace;
@@ -158,11 +159,20 @@ package eru_model_pkg;
       epoch = 0;
       failures = 0;
       first_failure = "";
+      checks = 0;
       now = 0;
       timeout_slack = SWEEP_PASS_CYCLES + 256;
       walk_slack = 4;
       irq_raised = '0;
       core_reset();
+    endfunction
+
+    // A check is one evaluation of a condition that fails the run when it holds. Every such condition of the
+    // model and the bench goes through here, once for each time it is evaluated, so that each run can print
+    // how many checks it made.
+    function bit check_fails(bit wrong);
+      checks++;
+      return wrong;
     endfunction
 
     function void fail(string message);
@@ -322,7 +332,7 @@ package eru_model_pkg;
     function void host_enqueue(int d, bit [63:0] desc);
       count[COUNT_HOST]++;
       held++;
-      if (descriptor_dest.exists(desc[55:0])) begin
+      if (check_fails(descriptor_dest.exists(desc[55:0]))) begin
         fail($sformatf("bench reused descriptor %h", desc));
       end
       descriptor_dest[desc[55:0]] = d;
@@ -386,7 +396,7 @@ package eru_model_pkg;
     function void apply_timeout(int c);
       int d;
       d = context_dest[c];
-      if (now > timeout_latest(c)) begin
+      if (check_fails(now > timeout_latest(c))) begin
         fail($sformatf("timeout of context %0d seen at cycle %0d, later than cycle %0d", c, now,
                        timeout_latest(c)));
       end
@@ -487,43 +497,45 @@ package eru_model_pkg;
       c = int'(word[16:8]);
       request_generation = word[7:0];
       count[COUNT_CONNECTS]++;
-      if (kind == 0) begin
+      if (check_fails(kind > 1)) begin
+        fail($sformatf("connect request %h has kind %0d", word, kind));
+      end else if (kind == 0) begin
         if (!connect_expected[d] && enqueue_race[d].size() > 0) begin
           if (destination_context[d] >= 0) begin
-            if (!settle_timeout_on(destination_context[d])) begin
+            if (check_fails(!settle_timeout_on(destination_context[d]))) begin
               fail($sformatf("connect to destination %0d before its context timed out", d));
             end
           end
           settle_enqueues_after(d);
         end
-        if (!connect_expected[d]) begin
+        if (check_fails(!connect_expected[d])) begin
           fail($sformatf("unexpected connect request %h to destination %0d", word, d));
           return;
         end
         if (context_state[c] != CTX_FREE) begin
           void'(settle_timeout_on(c));
         end
-        if (context_state[c] != CTX_FREE) begin
+        if (check_fails(context_state[c] != CTX_FREE)) begin
           fail($sformatf("connect request %h takes context %0d, which is not free", word, c));
           return;
         end
         connect_expected[d] = 1'b0;
         if (strict_context.size() > 0) begin
-          if (c != strict_context[0]) begin
+          if (check_fails(c != strict_context[0])) begin
             fail($sformatf("connect request %h takes context %0d, expected the lowest free context %0d", word, c,
                            strict_context[0]));
           end
           void'(strict_context.pop_front());
         end
-        if (destination_output[d].size() > walk_slack) begin
+        if (check_fails(destination_output[d].size() > walk_slack)) begin
           fail($sformatf("connect request %h to destination %0d while %0d descriptors of its last walk wait",
                          word, d, destination_output[d].size()));
         end
-        if (attempt != 0) begin
+        if (check_fails(attempt != 0)) begin
           fail($sformatf("connect request %h has attempt %0d", word, attempt));
         end
         context_count[c] = context_count[c] + 6'd1;
-        if (request_generation != generation(c)) begin
+        if (check_fails(request_generation != generation(c))) begin
           fail($sformatf("connect request %h: generation %h, expected %h", word, request_generation,
                          generation(c)));
         end
@@ -532,33 +544,31 @@ package eru_model_pkg;
         context_retry[c] = 0;
         destination_context[d] = c;
         arm(c, connect_cause[d]);
-        if (destination_state[d] != DEST_CONNECTING) begin
+        if (check_fails(destination_state[d] != DEST_CONNECTING)) begin
           fail($sformatf("connect request %h for destination %0d in state %0d", word, d,
                          destination_state[d]));
         end
-      end else if (kind == 1) begin
+      end else begin
         if (!reconnect_expected[c]) begin
           void'(settle_timeout_on(c));
         end
-        if (!reconnect_expected[c]) begin
+        if (check_fails(!reconnect_expected[c])) begin
           fail($sformatf("unexpected reconnect request %h for context %0d", word, c));
           return;
         end
         reconnect_expected[c] = 1'b0;
-        if (d != context_dest[c]) begin
+        if (check_fails(d != context_dest[c])) begin
           fail($sformatf("reconnect request %h: destination %0d, expected %0d", word, d, context_dest[c]));
         end
-        if (attempt != int'(context_retry[c])) begin
+        if (check_fails(attempt != int'(context_retry[c]))) begin
           fail($sformatf("reconnect request %h: attempt %0d, expected %0d", word, attempt,
                          context_retry[c]));
         end
-        if (request_generation != generation(c)) begin
+        if (check_fails(request_generation != generation(c))) begin
           fail($sformatf("reconnect request %h: generation %h, expected %h", word, request_generation,
                          generation(c)));
         end
         arm(c, context_arm_early[c]);
-      end else begin
-        fail($sformatf("connect request %h has kind %0d", word, kind));
       end
     endfunction
 
@@ -569,7 +579,7 @@ package eru_model_pkg;
       expected_output_t item;
       string            name;
       name = (stream == STREAM_CPL) ? "completion" : "TX";
-      if (!descriptor_dest.exists(data[55:0])) begin
+      if (check_fails(!descriptor_dest.exists(data[55:0]))) begin
         fail($sformatf("%s word %h is no descriptor the block holds", name, data));
         return;
       end
@@ -591,21 +601,23 @@ package eru_model_pkg;
         void'(enqueue_race_cycle[d].pop_front());
         queue_walk(d, STREAM_CPL, STATUS_TIMEOUT);
       end
-      if (destination_output[d].size() == 0) begin
+      if (check_fails(destination_output[d].size() == 0)) begin
         fail($sformatf("%s word %h for destination %0d, which has no walk due", name, data, d));
         descriptor_dest.delete(data[55:0]);
         return;
       end
 
       item = destination_output[d].pop_front();
-      if (item.desc[55:0] != data[55:0]) begin
+      if (check_fails(item.desc[55:0] != data[55:0])) begin
         fail($sformatf("%s word %h for destination %0d out of order, expected descriptor %h", name, data, d,
                        item.desc));
-      end else if (item.stream != stream) begin
+      end else if (check_fails(item.stream != stream)) begin
         fail($sformatf("descriptor %h left on the %s stream, expected the other", data, name));
-      end else if (stream == STREAM_TX && data != item.desc) begin
-        fail($sformatf("TX word %h, expected %h unchanged", data, item.desc));
-      end else if (stream == STREAM_CPL && data[63:56] != item.status) begin
+      end else if (stream == STREAM_TX) begin
+        if (check_fails(data != item.desc)) begin
+          fail($sformatf("TX word %h, expected %h unchanged", data, item.desc));
+        end
+      end else if (check_fails(data[63:56] != item.status)) begin
         fail($sformatf("completion word %h has status %h, expected %h", data, data[63:56], item.status));
       end
       if (descriptor_dest.exists(item.desc[55:0])) begin
@@ -622,9 +634,11 @@ package eru_model_pkg;
     // timeouts that must have shown their effect by now
     function void check_overdue();
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (context_state[c] == CTX_CONNECTING && !reconnect_expected[c] && now > timeout_latest(c)) begin
-          fail($sformatf("context %0d did not time out by cycle %0d", c, timeout_latest(c)));
-          context_arm_late[c] = now;
+        if (context_state[c] == CTX_CONNECTING && !reconnect_expected[c]) begin
+          if (check_fails(now > timeout_latest(c))) begin
+            fail($sformatf("context %0d did not time out by cycle %0d", c, timeout_latest(c)));
+            context_arm_late[c] = now;
+          end
         end
       end
     endfunction
@@ -632,16 +646,16 @@ package eru_model_pkg;
     // nothing left in flight: every expectation met
     function void check_drained();
       for (int d = 0; d < DESTINATIONS; d++) begin
-        if (destination_output[d].size() > 0) begin
+        if (check_fails(destination_output[d].size() > 0)) begin
           fail($sformatf("destination %0d: %0d descriptors never left, first %h", d,
                          destination_output[d].size(), destination_output[d][0].desc));
         end
-        if (connect_expected[d]) begin
+        if (check_fails(connect_expected[d])) begin
           fail($sformatf("destination %0d: connect request never seen", d));
         end
       end
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (reconnect_expected[c]) begin
+        if (check_fails(reconnect_expected[c])) begin
           fail($sformatf("context %0d: reconnect request never seen", c));
         end
       end
@@ -659,7 +673,7 @@ package eru_model_pkg;
       if (n == COUNT_DROPPED) begin
         high = count[n] + arms - count[COUNT_TIMEOUTS];
       end
-      if (value < low[31:0] || value > high[31:0]) begin
+      if (check_fails(value < low[31:0] || value > high[31:0])) begin
         fail($sformatf("COUNT %0d reads %0d, expected %0d to %0d", n, value, low, high));
       end
     endfunction

@@ -104,11 +104,22 @@ module eru_tb;
   bit     apb_busy;
   event   apb_sample_event;
 
+  // clock periods as simulated, in ps, and two pclk cycles in clk cycles rounded up
+  longint clk_first_rise_ps;
+  longint pclk_first_rise_ps;
+  longint clk_period_ps;
+  longint pclk_period_ps;
+  int     two_pclk_cycles;
+
   // ---------------------------------------------------------------------------------------------
   // failures
 
   function void fail(string message);
     model.fail(message);
+  endfunction
+
+  function bit check_fails(bit wrong);
+    return model.check_fails(wrong);
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -356,6 +367,7 @@ module eru_tb;
       clk = 1'b1;
       cycle = cycle + 1;
       clk_rise_time = $realtime;
+      if (cycle == 1) clk_first_rise_ps = longint'(clk_rise_time * 1000.0);
       #(0.1);
       drive_core();
       #(half_ns - 0.1);
@@ -379,15 +391,15 @@ module eru_tb;
     rxp_side_history[0] = rxp_side;
     rxp_valid_history[0] = rxp_valid;
     if (test_clocking) begin
-      if (now > watchdog_cycles) begin
+      if (check_fails(now > watchdog_cycles)) begin
         fail($sformatf("watchdog: run %s still going at cycle %0d", test_name, now));
         finish_run();
       end
       return;
     end
     if (pass_enable && now > 4) begin
-      if (dma_valid !== rxp_valid_history[2] || dma_data !== rxp_data_history[2] ||
-          dma_side !== rxp_side_history[2]) begin
+      if (check_fails(dma_valid !== rxp_valid_history[2] || dma_data !== rxp_data_history[2] ||
+          dma_side !== rxp_side_history[2])) begin
         fail($sformatf("pass-through: dma_valid %b dma_side %h differ from rxp_valid %b rxp_side %h two cycles before",
                        dma_valid, dma_side, rxp_valid_history[2], rxp_side_history[2]));
       end
@@ -407,12 +419,12 @@ module eru_tb;
     end
     host_ready_history[now % 64] = (host_ready === 1'b1);
     if (check_handshakes_in_reset && core_in_reset) begin
-      if (host_valid === 1'b1 && host_ready !== 1'b0) fail("host_ready not low during core reset");
-      if (tev_valid === 1'b1 && tev_ready !== 1'b0) fail("tev_ready not low during core reset");
+      if (check_fails(host_valid === 1'b1 && host_ready !== 1'b0)) fail("host_ready not low during core reset");
+      if (check_fails(tev_valid === 1'b1 && tev_ready !== 1'b0)) fail("tev_ready not low during core reset");
       if (reset_edges > 1) begin
-        if (cpl_ready === 1'b1 && cpl_valid !== 1'b0) fail("completion handshake during core reset");
-        if (tx_ready === 1'b1 && tx_valid !== 1'b0) fail("TX handshake during core reset");
-        if (conn_ready === 1'b1 && conn_valid !== 1'b0) fail("connect handshake during core reset");
+        if (check_fails(cpl_ready === 1'b1 && cpl_valid !== 1'b0)) fail("completion handshake during core reset");
+        if (check_fails(tx_ready === 1'b1 && tx_valid !== 1'b0)) fail("TX handshake during core reset");
+        if (check_fails(conn_ready === 1'b1 && conn_valid !== 1'b0)) fail("connect handshake during core reset");
       end
       return;
     end
@@ -420,20 +432,24 @@ module eru_tb;
       return;
     end
     if (now < core_release_edge + 256) begin
-      if (host_valid === 1'b1 && host_ready === 1'b1) fail("host handshake during the initialization pass");
-      if (tev_valid === 1'b1 && tev_ready === 1'b1) fail("transport handshake during the initialization pass");
+      if (check_fails(host_valid === 1'b1 && host_ready === 1'b1)) begin
+        fail("host handshake during the initialization pass");
+      end
+      if (check_fails(tev_valid === 1'b1 && tev_ready === 1'b1)) begin
+        fail("transport handshake during the initialization pass");
+      end
     end
 
     // control outputs known after reset
     if (now > core_release_edge + 2) begin
-      if ($isunknown({host_ready, tev_ready, cpl_valid, tx_valid, conn_valid})) begin
+      if (check_fails($isunknown({host_ready, tev_ready, cpl_valid, tx_valid, conn_valid}))) begin
         fail($sformatf("unknown stream control: host_ready %b tev_ready %b cpl_valid %b tx_valid %b conn_valid %b",
                        host_ready, tev_ready, cpl_valid, tx_valid, conn_valid));
       end
     end
 
     // QUIESCE held: host_ready low from the seventh clk edge after the write's apb_pready
-    if (quiesce_low_from >= 0 && now > quiesce_low_from && host_ready !== 1'b0) begin
+    if (check_fails(quiesce_low_from >= 0 && now > quiesce_low_from && host_ready !== 1'b0)) begin
       fail($sformatf("host_ready %b at clk edge %0d after the CONTROL write that set QUIESCE, expected low from edge 7",
                      host_ready, now - control_first_edge + 1));
     end
@@ -472,7 +488,7 @@ module eru_tb;
 
     // connect request
     if (conn_valid === 1'b1 && conn_ready === 1'b1) begin
-      if ($isunknown(conn_data)) begin
+      if (check_fails($isunknown(conn_data))) begin
         fail("unknown connect request data");
       end else begin
         model.connect_request(conn_data);
@@ -486,7 +502,7 @@ module eru_tb;
 
     // completion and TX
     if (cpl_valid === 1'b1 && cpl_ready === 1'b1) begin
-      if ($isunknown(cpl_data)) begin
+      if (check_fails($isunknown(cpl_data))) begin
         fail("unknown completion data");
       end else begin
         model.descriptor_out(STREAM_CPL, cpl_data);
@@ -497,7 +513,7 @@ module eru_tb;
       end
     end
     if (tx_valid === 1'b1 && tx_ready === 1'b1) begin
-      if ($isunknown(tx_data)) begin
+      if (check_fails($isunknown(tx_data))) begin
         fail("unknown TX data");
       end else begin
         model.descriptor_out(STREAM_TX, tx_data);
@@ -510,7 +526,7 @@ module eru_tb;
     if (now % 64 == 0) begin
       model.check_overdue();
     end
-    if (now > watchdog_cycles) begin
+    if (check_fails(now > watchdog_cycles)) begin
       fail($sformatf("watchdog: run %s still going at cycle %0d", test_name, now));
       finish_run();
     end
@@ -629,6 +645,7 @@ module eru_tb;
       pclk = 1'b1;
       apb_cycle = apb_cycle + 1;
       pclk_rise_time = $realtime;
+      if (apb_cycle == 1) pclk_first_rise_ps = longint'(pclk_rise_time * 1000.0);
       #(0.5);
       watch_control_write();
       #(4.5);
@@ -640,10 +657,10 @@ module eru_tb;
 
   function void sample_apb();
     apb_in_reset = (presetn !== 1'b1);
-    if (apb_in_reset && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready !== 1'b0) begin
+    if (check_fails(apb_in_reset && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready !== 1'b0)) begin
       fail("APB transfer completes during the APB reset");
     end
-    if (irq_must_stay_low && apb_irq !== 1'b0) begin
+    if (check_fails(irq_must_stay_low && apb_irq !== 1'b0)) begin
       fail("apb_irq raised across a reset");
     end
   endfunction
@@ -678,12 +695,12 @@ module eru_tb;
         done = 1'b1;
         read_data = apb_prdata;
         error = apb_pslverr;
-        if ($isunknown({apb_prdata, apb_pslverr})) begin
+        if (check_fails($isunknown({apb_prdata, apb_pslverr}))) begin
           fail($sformatf("APB access to %h ends with unknown data or pslverr", address));
         end
       end else begin
         waited++;
-        if (waited > 500) begin
+        if (check_fails(waited > 500)) begin
           fail($sformatf("APB access to %h never completes", address));
           break;
         end
@@ -701,7 +718,7 @@ module eru_tb;
     bit        error;
     bit        done;
     apb_access(1'b1, address, data, read_data, error, done);
-    if (done && error != expect_error) begin
+    if (check_fails(done && error != expect_error)) begin
       fail($sformatf("APB write %h to %h: pslverr %b, expected %b", data, address, error, expect_error));
     end
     if (done && !error) begin
@@ -714,10 +731,10 @@ module eru_tb;
     bit done;
     bit [31:0] expected;
     apb_access(1'b0, address, 32'h0, data, error, done);
-    if (done && error != expect_error) begin
+    if (check_fails(done && error != expect_error)) begin
       fail($sformatf("APB read of %h: pslverr %b, expected %b", address, error, expect_error));
     end
-    if (done && !error && registers.expected_read(address, expected) && data != expected) begin
+    if (check_fails(done && !error && registers.expected_read(address, expected) && data != expected)) begin
       fail($sformatf("APB read of %h gives %h, expected %h", address, data, expected));
     end
   endtask
@@ -748,13 +765,31 @@ module eru_tb;
       apb_read(ADDR_STATUS, status);
       polls++;
     end while (status[1] != 1'b1 && polls < limit);
-    if (status[1] != 1'b1) begin
+    if (check_fails(status[1] != 1'b1)) begin
       fail("STATUS never shows the core ready");
     end
-    if (status[0] != 1'b1) begin
+    if (check_fails(status[0] != 1'b1)) begin
       fail($sformatf("STATUS %h: core ready but not alive", status));
     end
   endtask
+
+  // Clock periods from the edges simulated so far. Every delay of the clock processes rounds to 1 ps, so the
+  // clk period is twice period_ns / 2 rounded (1.066 ns for 1.066667), and every edge must lie a whole number
+  // of such periods after the first.
+  function void measure_clocks();
+    longint clk_span_ps;
+    longint pclk_span_ps;
+    clk_span_ps = longint'(clk_rise_time * 1000.0) - clk_first_rise_ps;
+    pclk_span_ps = longint'(pclk_rise_time * 1000.0) - pclk_first_rise_ps;
+    clk_period_ps = clk_span_ps / (cycle - 1);
+    pclk_period_ps = pclk_span_ps / (apb_cycle - 1);
+    if (check_fails(clk_span_ps != clk_period_ps * (cycle - 1) ||
+                    pclk_span_ps != pclk_period_ps * (apb_cycle - 1))) begin
+      fail($sformatf("clock edges not a whole number of ps apart: clk %0d ps over %0d cycles, pclk %0d ps over %0d",
+                     clk_span_ps, cycle - 1, pclk_span_ps, apb_cycle - 1));
+    end
+    two_pclk_cycles = int'((2 * pclk_period_ps + clk_period_ps - 1) / clk_period_ps);
+  endfunction
 
   task automatic start_block();
     bit [31:0] status;
@@ -771,6 +806,7 @@ module eru_tb;
     apb_read(ADDR_STATUS, status);
     model.core_reset();
     model.configure(registers.prescale, registers.timeout, registers.max_retry, status[3:2]);
+    measure_clocks();
   endtask
 
   function bit stimulus_idle();
@@ -801,7 +837,7 @@ module eru_tb;
       @(posedge clk);
       waited++;
     end
-    if (waited >= limit) begin
+    if (check_fails(waited >= limit)) begin
       fail($sformatf("block not idle after %0d cycles", limit));
       model.check_drained();
     end
@@ -825,7 +861,7 @@ module eru_tb;
         waited++;
       end
     end while (pending && waited < limit);
-    if (pending) begin
+    if (check_fails(pending)) begin
       fail("connecting contexts still waiting for their timeouts");
     end
   endtask
@@ -849,7 +885,7 @@ module eru_tb;
   task automatic check_irq_status(bit [2:0] must_be_set, bit [2:0] must_be_clear);
     bit [31:0] value;
     apb_read(ADDR_IRQ_STATUS, value);
-    if ((value[2:0] & must_be_set) != must_be_set || (value[2:0] & must_be_clear) != 3'b000) begin
+    if (check_fails((value[2:0] & must_be_set) != must_be_set || (value[2:0] & must_be_clear) != 3'b000)) begin
       fail($sformatf("IRQ_STATUS %h: expected bits %b set and %b clear", value, must_be_set, must_be_clear));
     end
   endtask
@@ -867,7 +903,7 @@ module eru_tb;
       waited++;
     end
     c = model.destination_context[d];
-    if (c < 0) begin
+    if (check_fails(c < 0)) begin
       fail($sformatf("no connect request for destination %0d", d));
       c = 0;
     end
@@ -880,7 +916,7 @@ module eru_tb;
       @(posedge clk);
       waited++;
     end
-    if (waited >= limit) begin
+    if (check_fails(waited >= limit)) begin
       fail($sformatf("host enqueues not accepted within %0d cycles", limit));
     end
   endtask
@@ -892,7 +928,7 @@ module eru_tb;
       @(posedge clk);
       waited++;
     end
-    if (waited >= limit) begin
+    if (check_fails(waited >= limit)) begin
       fail($sformatf("transport events not accepted within %0d cycles", limit));
     end
   endtask
@@ -1004,7 +1040,7 @@ module eru_tb;
       waited++;
     end
     accepted = now;
-    if (port_transfers(from_port) != from_before + 1 || port_transfers(to_port) != to_before) begin
+    if (check_fails(port_transfers(from_port) != from_before + 1 || port_transfers(to_port) != to_before)) begin
       fail($sformatf("%s: %0d input handshakes and %0d output transfers by the handshake, expected 1 and 0", figure,
                      port_transfers(from_port) - from_before, port_transfers(to_port) - to_before));
       return;
@@ -1014,7 +1050,7 @@ module eru_tb;
       @(posedge clk);
       waited++;
     end
-    if (port_transfers(to_port) == to_before) begin
+    if (check_fails(port_transfers(to_port) == to_before)) begin
       fail($sformatf("%s: no output transfer within 200 cycles of the handshake at cycle %0d", figure, accepted));
       return;
     end
@@ -1022,7 +1058,7 @@ module eru_tb;
     if (!latency_largest.exists(figure) || edges > latency_largest[figure]) begin
       latency_largest[figure] = edges;
     end
-    if (edges != expected) begin
+    if (check_fails(edges != expected)) begin
       fail($sformatf("%s: %0d cycles after the handshake at cycle %0d, the specification states %0d", figure, edges,
                      accepted, expected));
     end
@@ -1084,7 +1120,7 @@ module eru_tb;
     foreach (latency_largest[name]) begin
       $display("FIGURE %s %0d", name, latency_largest[name]);
     end
-    if (latency_largest.size() != 5) begin
+    if (check_fails(latency_largest.size() != 5)) begin
       fail($sformatf("%0d of 5 latency figures measured", latency_largest.size()));
     end
   endtask
@@ -1138,7 +1174,7 @@ module eru_tb;
     for (int d = 0; d < DESTINATIONS; d++) begin
       wait_connected_context(d, c);
     end
-    if (model.lowest_free() != -1 || model.strict_context.size() != 0) begin
+    if (check_fails(model.lowest_free() != -1 || model.strict_context.size() != 0)) begin
       fail("not every context taken by 512 connects");
     end
     for (int d = 0; d < DESTINATIONS; d++) begin
@@ -1225,7 +1261,7 @@ module eru_tb;
     wait_host_drained(6000);
     fill_end = now;
     $display("FIGURE enqueue_sustained_per_cycle %0.3f", real'(host_accepts - fill_count) / real'(fill_end - fill_start + 1));
-    if (model.held != DESCRIPTORS) begin
+    if (check_fails(model.held != DESCRIPTORS)) begin
       fail($sformatf("store holds %0d descriptors after the fill, expected 512", model.held));
     end
     for (int d = 0; d < 64; d++) begin
@@ -1236,7 +1272,7 @@ module eru_tb;
     remote_policy[200] = REMOTE_ACK;
     enqueue(200);
     wait_cycles(300);
-    if (host_queue.size() != 1) begin
+    if (check_fails(host_queue.size() != 1)) begin
       fail("enqueue accepted with the descriptor store full");
     end
 
@@ -1278,7 +1314,7 @@ module eru_tb;
       for (int d = 300; d < 364; d++) enqueue(d);
     end
     wait_host_drained(6000);
-    if (model.held != DESCRIPTORS) begin
+    if (check_fails(model.held != DESCRIPTORS)) begin
       fail($sformatf("store holds %0d descriptors after the refill, expected 512", model.held));
     end
     for (int d = 300; d < 364; d++) begin
@@ -1288,14 +1324,14 @@ module eru_tb;
     wait_idle(6000);
     check_counters();
     apb_read(ADDR_COUNT + 4 * COUNT_COMPLETIONS, value);
-    if (value != completions_before + 32'd1024) begin
+    if (check_fails(value != completions_before + 32'd1024)) begin
       fail($sformatf("COUNT 6 rose by %0d over two full flushes, expected 1024", value - completions_before));
     end
 
     flush_storm_all(64);
     check_counters();
     apb_read(ADDR_COUNT + 4 * COUNT_COMPLETIONS, value);
-    if (value != completions_before + 32'd1536) begin
+    if (check_fails(value != completions_before + 32'd1536)) begin
       fail($sformatf("COUNT 6 rose by %0d over three full flushes, expected 1536", value - completions_before));
     end
     quiesce_mid_storm();
@@ -1428,7 +1464,7 @@ module eru_tb;
       send_error(model.destination_context[d], 1'b1, 8'h2B, 0);
     end
     wait_idle(3000);
-    if (now > probe_seen + 1400) begin
+    if (check_fails(now > probe_seen + 1400)) begin
       fail($sformatf("intake: re-arming took %0d cycles, past the next tick", now - probe_seen));
     end
 
@@ -1441,12 +1477,12 @@ module eru_tb;
         if (model.context_retry[d] != base[d]) wave_seen = now;
       end
     end
-    if (wave_seen < 0) begin
+    if (check_fails(wave_seen < 0)) begin
       fail("intake: no timeout at the tick after the re-arming");
       return;
     end
     wait_wave(base, wave_seen + 2000, changed);
-    if (changed != DESTINATIONS / 2) begin
+    if (check_fails(changed != DESTINATIONS / 2)) begin
       fail($sformatf("intake: %0d of 256 even contexts timed out at one tick", changed));
     end
     wait_idle(1000);
@@ -1457,14 +1493,20 @@ module eru_tb;
     wait_until(window_start - 300);
     apb_read(ADDR_COUNT + 4 * COUNT_TIMEOUTS, timeouts_before);
 
-    // four connect requests waiting: the connect queue leaves no room
+    // Four connect requests waiting: the connect queue leaves no room. A connect arms its deadline once the
+    // tracker sends it to the connect queue, while the model arms these four with the settings written after
+    // the window, when they leave the port, so TIMEOUT goes to 2,047 first. At 1 their deadlines would expire
+    // at the window's tick, and at some clk periods (0.98 ns) the sweep then fires them before the model
+    // expects any timeout.
+    apb_write(ADDR_TIMEOUT, 32'd2047);
+    wait_cycles(20);
     conn_ready_percent = 0;
     for (int d = 81; d < 89; d += 2) begin
       remote_policy[d] = REMOTE_ACK;
       enqueue(d);
     end
     wait_host_drained(100);
-    if (now > window_start - 40) begin
+    if (check_fails(now > window_start - 40)) begin
       fail("intake: hold not set up before the window");
     end
     wait_until(window_start - 1);
@@ -1495,7 +1537,7 @@ module eru_tb;
     model.configure(registers.prescale, registers.timeout, registers.max_retry, model.epoch);
     conn_ready_percent = 100;
     wait_wave(base, now + 4000, changed);
-    if (changed != DESTINATIONS / 2) begin
+    if (check_fails(changed != DESTINATIONS / 2)) begin
       fail($sformatf("intake: %0d of 256 even contexts timed out at the tick of the window", changed));
     end
     wait_idle(4000);
@@ -1511,15 +1553,15 @@ module eru_tb;
     // entries of each stream, the first entry and the last port entry
     host_entries = intake_grants(intake_host_ready, intake_host_valid, host_grant);
     tev_entries = intake_grants(intake_tev_ready, intake_tev_valid, tev_grant);
-    if (host_entries < 0 || tev_entries < 0) begin
+    if (check_fails(host_entries < 0 || tev_entries < 0)) begin
       fail("intake: readies that no buffer of two events can give");
       return;
     end
     for (int k = 0; k < INTAKE_WINDOW; k++) begin
-      if (!intake_host_valid[k] || !intake_tev_valid[k]) begin
+      if (check_fails(!intake_host_valid[k] || !intake_tev_valid[k])) begin
         fail($sformatf("intake: a stream not offered in cycle %0d of the window", k));
       end
-      if (k >= INTAKE_WINDOW - 40 && (intake_host_ready[k] || intake_tev_ready[k])) begin
+      if (check_fails(k >= INTAKE_WINDOW - 40 && (intake_host_ready[k] || intake_tev_ready[k]))) begin
         fail($sformatf("intake: a stream taken again in cycle %0d, with the tracker full", k));
       end
     end
@@ -1528,7 +1570,7 @@ module eru_tb;
     last_kind = 0;
     first_gap = -1;
     for (int k = 2; k < INTAKE_WINDOW; k++) begin
-      if (host_grant[k] + tev_grant[k] > 1) begin
+      if (check_fails(host_grant[k] + tev_grant[k] > 1)) begin
         fail($sformatf("intake: two port events enter in cycle %0d", k));
       end
       if (host_grant[k] + tev_grant[k] == 1) begin
@@ -1545,17 +1587,18 @@ module eru_tb;
              host_entries, tev_entries, timeouts, span);
     $display("intake: first cycle without a port entry %0d, COUNT 2 went from %0d to %0d", first_gap,
              timeouts_before, timeouts_after);
-    if (timeouts < 1) begin
+    if (check_fails(timeouts < 1)) begin
       fail("intake: no timeout entered the tracker in the window");
     end
-    if (span < TRACKER_ENTRIES - 1 || (span == TRACKER_ENTRIES - 1 && last_kind != 1)) begin
+    if (check_fails(span < TRACKER_ENTRIES - 1 || (span == TRACKER_ENTRIES - 1 && last_kind != 1))) begin
       fail($sformatf("intake: %0d timeouts cannot have entered around %0d port entries in %0d cycles", timeouts,
                      host_entries + tev_entries, span));
     end
-    if (first_gap >= 0 && first_gap < 4) begin
+    if (check_fails(first_gap >= 0 && first_gap < 4)) begin
       fail($sformatf("intake: a timeout entered in cycle %0d, too early to be of the tick", first_gap));
     end
-    if (timeouts_after - timeouts_before < timeouts || timeouts_after - timeouts_before > timeouts + 2) begin
+    if (check_fails(timeouts_after - timeouts_before < timeouts ||
+                    timeouts_after - timeouts_before > timeouts + 2)) begin
       fail($sformatf("intake: COUNT 2 rose by %0d, expected %0d to %0d timeouts", timeouts_after - timeouts_before,
                      timeouts, timeouts + 2));
     end
@@ -1565,9 +1608,9 @@ module eru_tb;
     configure(3, 2047, 3);
   endtask
 
-  // time of the rising edge at which the bench samples cycle n
+  // time of the rising edge at which the bench samples cycle n, in whole ns
   function longint edge_ns(longint n);
-    return longint'($floor(real'(n - 1) * period_ns + half_ns));
+    return (clk_first_rise_ps + (n - 1) * clk_period_ps) / 1000;
   endfunction
 
   // The flush storm over every destination. The store is filled with one descriptor for each of the 512
@@ -1587,7 +1630,7 @@ module eru_tb;
       end
     end
     wait_idle(4000);
-    if (model.lowest_free() != 0 || model.held != 0) begin
+    if (check_fails(model.lowest_free() != 0 || model.held != 0)) begin
       fail($sformatf("storm over every destination starts with context %0d lowest free and %0d descriptors held",
                      model.lowest_free(), model.held));
     end
@@ -1602,7 +1645,7 @@ module eru_tb;
     for (int d = 0; d < DESTINATIONS; d++) begin
       wait_connected_context(d, c);
     end
-    if (model.held != DESCRIPTORS || model.lowest_free() != -1) begin
+    if (check_fails(model.held != DESCRIPTORS || model.lowest_free() != -1)) begin
       fail($sformatf("store holds %0d descriptors and context %0d is free before the storm", model.held,
                      model.lowest_free()));
     end
@@ -1637,7 +1680,7 @@ module eru_tb;
     $display("FIGURE storm512_descriptors_per_cycle %0.3f", real'(flush_outputs) / real'(flush_last - flush_first + 1));
     $display("FIGURE storm512_start_ns %0d", edge_ns(start));
     $display("FIGURE storm512_end_ns %0d", edge_ns(flush_last) + 1);
-    if (next_reconnect < reconnects) begin
+    if (check_fails(next_reconnect < reconnects)) begin
       fail($sformatf("storm over every destination: %0d of %0d reconnecting enqueues offered", next_reconnect,
                      reconnects));
     end
@@ -1708,7 +1751,7 @@ module eru_tb;
     send_ack(c3, 0);
     enqueue(40);
     wait_cycles(300);
-    if (model.connect_expected[40] == 1'b0 || model.destination_output[40].size() != 40) begin
+    if (check_fails(model.connect_expected[40] == 1'b0 || model.destination_output[40].size() != 40)) begin
       fail("enqueue behind a stalled flush went ahead of it");
     end
     cpl_ready_percent = 100;
@@ -1724,14 +1767,14 @@ module eru_tb;
     old_generation = model.generation(c);
     send_error(c, 1'b0, 8'h44, 0);
     wait_idle(1000);
-    if (model.lowest_free() != c) begin
+    if (check_fails(model.lowest_free() != c)) begin
       fail($sformatf("context %0d freed by the teardown is not the lowest free one (%0d)", c, model.lowest_free()));
     end
     remote_policy[51] = REMOTE_IGNORE;
     enqueue(51);
     send_event(make_event(4'h1, c, old_generation, 1'b0, 8'h00, 24'h0), -1, 0);
     wait_connected_context(51, c3);
-    if (c3 != c) begin
+    if (check_fails(c3 != c)) begin
       fail($sformatf("enqueue to an idle destination took context %0d, expected the lowest free %0d", c3, c));
     end
     wait_cycles(100);
@@ -1774,7 +1817,7 @@ module eru_tb;
     for (int d = DESTINATIONS - 1; d >= 0 && idle < 0; d--) begin
       if (model.destination_state[d] == DEST_IDLE) idle = d;
     end
-    if (live < 0 || idle < 0) begin
+    if (check_fails(live < 0 || idle < 0)) begin
       fail("last-context case: no connected destination with an empty chain, or no idle one");
       return;
     end
@@ -1797,7 +1840,7 @@ module eru_tb;
     end
     last = model.lowest_free();
     for (int k = last + 1; k < CONTEXTS; k++) begin
-      if (model.context_state[k] == CTX_FREE) begin
+      if (check_fails(model.context_state[k] == CTX_FREE)) begin
         fail($sformatf("last-context case: contexts %0d and %0d still free", last, k));
       end
     end
@@ -1807,12 +1850,12 @@ module eru_tb;
     enqueue(live);
     enqueue(idle);
     wait_host_drained(100);
-    if (last_host_accept[idle] != last_host_accept[live] + 1) begin
+    if (check_fails(last_host_accept[idle] != last_host_accept[live] + 1)) begin
       fail($sformatf("last-context case: enqueues accepted at cycles %0d and %0d, not in consecutive cycles",
                      last_host_accept[live], last_host_accept[idle]));
     end
     wait_connected_context(idle, c);
-    if (c != last) begin
+    if (check_fails(c != last)) begin
       fail($sformatf("enqueue to the last idle destination connected with context %0d, expected %0d", c, last));
     end
 
@@ -1852,7 +1895,7 @@ module eru_tb;
 
     // teardown with the completion stream held, before the deadline can expire
     cpl_ready_percent = 0;
-    if (now + 40 >= model.timeout_earliest(c)) begin
+    if (check_fails(now + 40 >= model.timeout_earliest(c))) begin
       fail("bench: the teardown of the flush-and-timeout case comes too late");
     end
     send_error(c, 1'b0, 8'h3D, 0);
@@ -1866,7 +1909,7 @@ module eru_tb;
     wait_cycles(40);
     conn_ready_percent = 100;
     wait_cycles(300);
-    if (model.destination_output[d].size() != 24 || !model.connect_expected[d]) begin
+    if (check_fails(model.destination_output[d].size() != 24 || !model.connect_expected[d])) begin
       fail("enqueue behind a stalled flush and a pending timeout went ahead of the flush");
     end
     cpl_ready_percent = 100;
@@ -1895,7 +1938,7 @@ module eru_tb;
     enqueue(d);
     wait_host_drained(100);
     wait_cycles(300);
-    if (!model.connect_expected[d] || model.destination_output[d].size() != 1) begin
+    if (check_fails(!model.connect_expected[d] || model.destination_output[d].size() != 1)) begin
       fail($sformatf("connect request for destination %0d left while its flushed descriptor waits for cpl_ready", d));
     end
     cpl_ready_percent = 100;
@@ -1904,7 +1947,7 @@ module eru_tb;
       @(posedge clk);
       waited++;
     end
-    if (model.outstanding(d) != 0) begin
+    if (check_fails(model.outstanding(d) != 0)) begin
       fail($sformatf("the new connection's descriptor for destination %0d did not leave after the flushed one", d));
     end
     wait_idle(2000);
@@ -1953,13 +1996,13 @@ module eru_tb;
       @(posedge clk);
       waited++;
     end
-    if (model.context_retry[c] == 0) begin
+    if (check_fails(model.context_retry[c] == 0)) begin
       fail($sformatf("no reconnect of context %0d after its first timeout", c));
     end
     enqueue(other);
     wait_timeouts_resolved(6000);
     wait_idle(3000);
-    if (model.destination_state[d] != DEST_IDLE || model.count[COUNT_TEARDOWNS] == 0) begin
+    if (check_fails(model.destination_state[d] != DEST_IDLE || model.count[COUNT_TEARDOWNS] == 0)) begin
       fail($sformatf("destination %0d not idle after two timeouts with MAX_RETRY 1", d));
     end
   endtask
@@ -2007,11 +2050,11 @@ module eru_tb;
       if (model.destination_output[60].size() <= 20 && !checked) begin
         checked = 1'b1;
         for (int d = 61; d < 81; d++) begin
-          if (model.destination_state[d] != DEST_CONNECTED) begin
+          if (check_fails(model.destination_state[d] != DEST_CONNECTED)) begin
             fail($sformatf("destination %0d not acknowledged while the long flush runs", d));
           end
         end
-        if (tev_queue.size() > 0) begin
+        if (check_fails(tev_queue.size() > 0)) begin
           fail("late acknowledgments still waiting at the end of the long flush");
         end
       end
@@ -2057,7 +2100,7 @@ module eru_tb;
     for (int k = 0; k < DESCRIPTORS; k++) enqueue(210);
     wait_host_drained(4000);
     wait_connected_context(210, c);
-    if (model.held != DESCRIPTORS) begin
+    if (check_fails(model.held != DESCRIPTORS)) begin
       fail($sformatf("store holds %0d descriptors after the return queue filled", model.held));
     end
     send_error(c, 1'b0, 8'h5A, 0);
@@ -2194,7 +2237,7 @@ module eru_tb;
     remote_policy[333] = REMOTE_ACK;
     conn_ready_percent = 100;
     wait_cycles(200);
-    if (last_connect_context[330] != torn_down || last_connect_generation[330] != generation) begin
+    if (check_fails(last_connect_context[330] != torn_down || last_connect_generation[330] != generation)) begin
       fail("enqueue in entry 31 connected while the flush in entry 4 is held");
     end
     remote_policy[330] = REMOTE_ACK;
@@ -2252,7 +2295,7 @@ module eru_tb;
     wait_cycles(40);
     place_entry(3, 0, connected);
     wait_cycles(20);
-    if (model.destination_output[401].size() != 1) begin
+    if (check_fails(model.destination_output[401].size() != 1)) begin
       fail("teardown of destination 401 ahead of the enqueue in entry 9");
     end
     conn_ready_percent = 100;
@@ -2283,12 +2326,46 @@ module eru_tb;
     conn_ready_percent = 100;
     start = now;
     while (model.destination_output[421].size() > 0 && now < start + 400) @(posedge clk);
-    if (model.destination_output[421].size() > 0) begin
+    if (check_fails(model.destination_output[421].size() > 0)) begin
       fail("drain in entry 25 held behind the flush of another destination in entry 16");
     end
     cpl_ready_percent = 100;
     wait_idle(3000);
     configure(99, 1000, 3);
+  endtask
+
+  // An enqueue in entry 3 behind a retryable error in entry 0 and a fatal error in entry 1, both of the
+  // connecting context of its destination. The retryable error waits for the full connect queue and the fatal
+  // error waits for the retryable one on the context, so neither has read its context when the enqueue
+  // arrives. When conn_ready rises, each resolves to the destination that entry 3 already holds, which must
+  // keep its dependency on both: the enqueue must neither connect nor join the chain that the teardown
+  // flushes while cpl_ready holds the flush. In the other tracker cases an event has resolved before the
+  // enqueue behind it arrives.
+  task automatic teardown_resolved_behind_enqueue();
+    int c;
+    remote_policy[450] = REMOTE_IGNORE;
+    enqueue(450);
+    enqueue(450);
+    wait_host_drained(200);
+    wait_connected_context(450, c);
+    wait_cycles(200);
+
+    // errors in entries 0 and 1, enqueues in entries 2 and 3
+    stall_connect_queue(452);
+    cpl_ready_percent = 0;
+    place_entry(2, 0, c);
+    place_entry(3, 0, c);
+    place_entry(0, 456, 0);
+    place_entry(0, 450, 0);
+    wait_cycles(20);
+    conn_ready_percent = 100;
+    wait_cycles(200);
+    if (check_fails(!model.connect_expected[450] || model.destination_output[450].size() != 2)) begin
+      fail("enqueue in entry 3 went ahead of the teardown of its destination in entry 1");
+    end
+    remote_policy[450] = REMOTE_ACK;
+    cpl_ready_percent = 100;
+    wait_idle(3000);
   endtask
 
   // stalled streams (R14) and the intake limits
@@ -2316,7 +2393,7 @@ module eru_tb;
     send_error(c2, 1'b0, 8'h71, 0);
     start = now;
     while (model.destination_output[71].size() > 0 && now < start + 400) @(posedge clk);
-    if (model.destination_output[71].size() > 0) begin
+    if (check_fails(model.destination_output[71].size() > 0)) begin
       fail("completions held behind a stalled TX chain");
     end
     tx_ready_percent = 100;
@@ -2338,7 +2415,7 @@ module eru_tb;
     send_ack(c2, 0);
     start = now;
     while (model.destination_output[73].size() > 0 && now < start + 400) @(posedge clk);
-    if (model.destination_output[73].size() > 0) begin
+    if (check_fails(model.destination_output[73].size() > 0)) begin
       fail("TX drain held behind a stalled completion chain");
     end
     cpl_ready_percent = 30;
@@ -2361,7 +2438,7 @@ module eru_tb;
     for (int k = 0; k < 60; k++) enqueue(95);
     wait_cycles(400);
     accepted = 60 - host_queue.size();
-    if (accepted >= 60 || host_valid !== 1'b1) begin
+    if (check_fails(accepted >= 60 || host_valid !== 1'b1)) begin
       fail("host enqueues not held back while TX is stalled");
     end
     send_dropped_events(8);
@@ -2370,6 +2447,7 @@ module eru_tb;
     wait_idle(3000);
 
     full_tracker_order();
+    teardown_resolved_behind_enqueue();
     check_counters();
   endtask
 
@@ -2491,7 +2569,7 @@ module eru_tb;
         end
       end
     end
-    if (seen < 256) begin
+    if (check_fails(seen < 256)) begin
       fail($sformatf("worst case: %0d of 256 timeouts seen", seen));
     end
     $display("sweeper: slowest of 256 timeouts took effect %0d cycles after its deadline (context %0d), bound %0d",
@@ -2689,7 +2767,7 @@ module eru_tb;
     first_write_after_core_reset();
     wait_core_ready(800);
     apb_read(ADDR_STATUS, status);
-    if (status[3:2] != epoch_before + 2'd1) begin
+    if (check_fails(status[3:2] != epoch_before + 2'd1)) begin
       fail($sformatf("epoch %0d after a core reset, expected %0d", status[3:2], epoch_before + 2'd1));
     end
     model.configure(registers.prescale, registers.timeout, registers.max_retry, status[3:2]);
@@ -2697,18 +2775,20 @@ module eru_tb;
 
   // The core's alive level rises 64 core cycles after release and then crosses two pclk stages, so a write
   // that ends before then must be refused. The first write starts in the first pclk cycle after release and
-  // the second right behind it, ending about 70 core cycles after release.
+  // the second right behind it, ending about 70 core cycles after release at 937.5 MHz. The writes take pclk
+  // time, so at 1.09375 GHz the second one ends 78 to 86 cycles after release against a limit of 85, and in
+  // some resets it ends too late to be held to the rule.
   task automatic first_write_after_core_reset();
     bit [31:0] value;
     bit        error;
     bit        done;
     longint    alive_seen;
-    alive_seen = core_release_edge + 64 + longint'($floor(20.0 / period_ns));
+    alive_seen = core_release_edge + 64 + 2 * pclk_period_ps / clk_period_ps;
     for (int write = 0; write < 2; write++) begin
       apb_access(1'b1, ADDR_PRESCALE, {16'd0, registers.prescale}, value, error, done);
-      if (!done) begin
+      if (check_fails(!done)) begin
         fail("configuration write right after a core reset never completes");
-      end else if (!error && now < alive_seen) begin
+      end else if (check_fails(!error && now < alive_seen)) begin
         fail($sformatf("configuration write ends without pslverr %0d core cycles after the core reset",
                        now - core_release_edge));
       end
@@ -2727,11 +2807,11 @@ module eru_tb;
     fork
       begin
         apb_access(1'b0, ADDR_COUNT, 32'h0, value, error, done);
-        if (!done) begin
+        if (check_fails(!done)) begin
           fail("COUNT read across a core reset never completes");
-        end else if (error && value != 32'h0) begin
+        end else if (check_fails(error && value != 32'h0)) begin
           fail($sformatf("COUNT read ends with pslverr and data %h", value));
-        end else if (!error && (value < count_at_start - 4 || value > count_at_reset)) begin
+        end else if (check_fails(!error && (value < count_at_start - 4 || value > count_at_reset))) begin
           fail($sformatf("COUNT read across a core reset gives %0d, expected %0d to %0d from before it", value,
                          count_at_start - 4, count_at_reset));
         end
@@ -2802,16 +2882,16 @@ module eru_tb;
     for (int d = 0; d < DESTINATIONS; d++) begin
       if (model.destination_context[d] == c) first_dest = d;
     end
-    if (first_dest < 0) begin
+    if (check_fails(first_dest < 0)) begin
       fail($sformatf("no connection on context %0d after the core reset", c));
     end else begin
-      if (model.generation(c)[5:0] != old_generation[5:0]) begin
+      if (check_fails(model.generation(c)[5:0] != old_generation[5:0])) begin
         fail($sformatf("context %0d count %0d after the reset, expected %0d", c, model.generation(c)[5:0],
                        old_generation[5:0]));
       end
       send_event(make_event(4'h1, c, old_generation, 1'b0, 8'h00, 24'h0), -1, 0);
       wait_cycles(300);
-      if (model.destination_state[first_dest] != DEST_CONNECTING) begin
+      if (check_fails(model.destination_state[first_dest] != DEST_CONNECTING)) begin
         fail("old acknowledgment connected a new connection after a core reset");
       end
     end
@@ -2879,7 +2959,7 @@ module eru_tb;
     join
     wait_host_drained(1000);
     wait_events_drained(100);
-    if (last_host_accept[d] < core_release_edge + 256) begin
+    if (check_fails(last_host_accept[d] < core_release_edge + 256)) begin
       fail($sformatf("enqueue offered at release taken at cycle %0d, before the initialization ends", last_host_accept[d]));
     end
     wait_idle(2000);
@@ -2910,17 +2990,95 @@ module eru_tb;
     end
   endtask
 
-  // as the specification states them: edges from the rise of rst_n to the first edge at which host_ready and
-  // tev_ready are both high, the first edge after the rise being edge 1
-  localparam int CORE_READY_MIN = 306;
-  localparam int CORE_READY_MAX = 315;
+  // Ready time after a core reset (specification, Initialization). The core toggles its configuration request
+  // at edge 262 after the rise of rst_n, the first edge after the rise being edge 1. With w the time from that
+  // edge to the next pclk edge, the first edge at which host_ready and tev_ready are both high is edge
+  // N = 269 + floor((w + 4 Tp) / Tc). A pclk edge at the request edge's own time does not count, because the
+  // request synchronizer's first stage then takes the old value, so w lies in (0, Tp].
+  localparam int CORE_REQUEST_EDGE = 262;
+  localparam int CORE_READY_BASE = 269;
+  localparam int CORE_READY_HOLD = 30;
+  localparam int CORE_READY_RELEASES = 20;
 
-  // A core reset of an idle block from the given edge, released 30 cycles later in the middle of a cycle
-  task automatic core_ready_from(longint first_edge, output int edges);
+  // A release whose w lies exactly on a count step, or whose request edge meets a pclk edge, would be decided
+  // by the simulator's order of events rather than by the formula. Releases are therefore chosen with w at
+  // least this many ps away from every such tie wherever the clocks allow it.
+  localparam int CORE_READY_CLEARANCE_PS = 5;
+
+  function automatic longint positive_mod(longint value, longint modulus);
+    longint rest;
+    rest = value % modulus;
+    return (rest < 0) ? rest + modulus : rest;
+  endfunction
+
+  function automatic longint greatest_common_divisor(longint a, longint b);
+    longint rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  // expected ready time for a wait of w ps, at the simulated periods
+  function automatic int core_ready_edges(longint w_ps);
+    return CORE_READY_BASE + int'((w_ps + 4 * pclk_period_ps) / clk_period_ps);
+  endfunction
+
+  // w in ps for a request at clk edge request_edge, predicted from the last clk and pclk edges
+  function automatic longint predicted_wait(longint request_edge);
+    longint request_ps;
+    request_ps = longint'(clk_rise_time * 1000.0) + (request_edge - cycle) * clk_period_ps;
+    return pclk_period_ps - positive_mod(request_ps - longint'(pclk_rise_time * 1000.0), pclk_period_ps);
+  endfunction
+
+  // distance in ps from w to the nearest tie: a count step, or a pclk edge at the request edge
+  function automatic longint wait_clearance(longint w_ps);
+    longint toggle;
+    longint clearance;
+    toggle = positive_mod(w_ps + 4 * pclk_period_ps, clk_period_ps);
+    clearance = (toggle < clk_period_ps - toggle) ? toggle : clk_period_ps - toggle;
+    if (w_ps < clearance) clearance = w_ps;
+    if (pclk_period_ps - w_ps < clearance) clearance = pclk_period_ps - w_ps;
+    return clearance;
+  endfunction
+
+  // The first slot edge from earliest on whose release gives w in (low_ps, high_ps], searched over span edges.
+  // The first one clear of every tie by CORE_READY_CLEARANCE_PS is taken, else the clearest one. Gives -1
+  // where none gives such a w without a tie.
+  function automatic void find_release(longint earliest, longint low_ps, longint high_ps, longint span,
+                                       output longint first_edge, output longint w_ps);
+    longint w;
+    longint clearance;
+    longint best;
+    first_edge = -1;
+    w_ps = -1;
+    best = 0;
+    for (longint slot_edge = earliest; slot_edge < earliest + span; slot_edge++) begin
+      w = predicted_wait(slot_edge + CORE_READY_HOLD + CORE_REQUEST_EDGE);
+      if (w > low_ps && w <= high_ps) begin
+        clearance = wait_clearance(w);
+        if (clearance > best) begin
+          best = clearance;
+          first_edge = slot_edge;
+          w_ps = w;
+          if (clearance >= CORE_READY_CLEARANCE_PS) break;
+        end
+      end
+    end
+  endfunction
+
+  // A core reset of an idle block from the given edge, released CORE_READY_HOLD cycles later in the middle of a
+  // cycle. The wait w is taken from the simulated request edge and the pclk edge after it, held against the
+  // prediction, and the ready time is checked against the formula for that w.
+  task automatic core_ready_from(longint first_edge, longint predicted_w, output int edges, output longint w_ps);
     bit [31:0] status;
     bit [1:0]  epoch_before;
     int        waited;
-    if (now > first_edge) begin
+    int        expected;
+    realtime   request_time;
+    if (check_fails(now > first_edge)) begin
       fail($sformatf("core reset for the ready time due at cycle %0d, already at %0d", first_edge, now));
     end
     wait_until(first_edge);
@@ -2929,10 +3087,24 @@ module eru_tb;
     rst_n = 1'b0;
     model.core_reset();
     model.epoch = epoch_before + 2'd1;
-    wait_until(first_edge + 30);
+    wait_until(first_edge + CORE_READY_HOLD);
     #(period_ns * 0.5);
     rst_n = 1'b1;
     core_release_edge = cycle + 1;
+
+    // the request edge and the first pclk edge after it
+    wait_until(core_release_edge + CORE_REQUEST_EDGE - 1);
+    request_time = clk_rise_time;
+    @(posedge pclk);
+    while (pclk_rise_time <= request_time) begin
+      @(posedge pclk);
+    end
+    w_ps = longint'((pclk_rise_time - request_time) * 1000.0);
+    if (check_fails(w_ps != predicted_w)) begin
+      fail($sformatf("core reset released after cycle %0d: w is %0d ps, predicted %0d ps", first_edge +
+                     CORE_READY_HOLD, w_ps, predicted_w));
+    end
+    expected = core_ready_edges(w_ps);
 
     // the readies are settled at the falling edge ahead of the edge that would take a transfer
     waited = 0;
@@ -2942,45 +3114,87 @@ module eru_tb;
       waited++;
     end
     edges = int'(cycle + 2 - core_release_edge);
-    if (waited >= 1000) begin
+    if (check_fails(waited >= 1000)) begin
       fail($sformatf("host_ready and tev_ready not both high 1000 cycles after the core reset at cycle %0d",
                      core_release_edge));
+    end else if (check_fails(edges != expected)) begin
+      fail($sformatf("core ready at edge %0d after rst_n rose with w %0d ps, the specification gives %0d", edges,
+                     w_ps, expected));
     end
+    $display("core ready: w %0d ps, edge %0d, expected %0d", w_ps, edges, expected);
 
     wait_core_ready(800);
     apb_read(ADDR_STATUS, status);
-    if (status[3:2] != epoch_before + 2'd1) begin
+    if (check_fails(status[3:2] != epoch_before + 2'd1)) begin
       fail($sformatf("epoch %0d after a core reset, expected %0d", status[3:2], epoch_before + 2'd1));
     end
     model.configure(registers.prescale, registers.timeout, registers.max_retry, status[3:2]);
   endtask
 
-  // Twenty core resets in slots of 553 cycles from a multiple of 5,000 cycles, then traffic again. At the 1 ps
-  // precision the clk period comes to 1,066 ps, so the two clocks repeat their relation every 5,000 clk cycles
-  // (533 pclk cycles), and each slot moves the release 502 ps earlier against pclk. The releases thus cover the
-  // pclk period in steps of about 0.5 ns, the same in every run and simulator, whatever came before.
+  // Twenty core resets, then traffic again. The first release puts w in the window that gives the fewest edges
+  // and the second in the one that gives the most, and the other 18 take one eighteenth of the pclk period
+  // each. Each slot starts at the first edge, from the end of the one before, whose w the measured periods and
+  // edge times place in its range. w takes every value that the clocks allow within one repeat of their
+  // relation, Tp / gcd(Tc, Tp) clk cycles, so that is as far as a slot looks. Where Tc divides Tp the clocks are
+  // locked and w cannot move.
   task automatic measure_core_ready(int d);
-    longint first;
+    longint span;
+    longint low_end;
+    longint top_start;
+    longint low_ps [CORE_READY_RELEASES];
+    longint high_ps [CORE_READY_RELEASES];
+    longint first_edge;
+    longint predicted;
+    longint w_ps;
     int     edges;
     int     fewest;
     int     most;
+    int     fewest_expected;
+    int     most_expected;
+
     @(posedge clk);
-    while (now % 5000 != 0) begin
-      @(posedge clk);
+    measure_clocks();
+    span = pclk_period_ps / greatest_common_divisor(clk_period_ps, pclk_period_ps);
+    if (check_fails(pclk_period_ps % clk_period_ps == 0)) begin
+      fail($sformatf("clk period %0d ps divides the pclk period %0d ps: the clocks are locked, so w never moves",
+                     clk_period_ps, pclk_period_ps));
     end
-    first = now;
+
+    // ends of w that give the fewest and the most edges
+    fewest_expected = CORE_READY_BASE + int'(4 * pclk_period_ps / clk_period_ps);
+    most_expected = core_ready_edges(pclk_period_ps);
+    low_end = (4 * pclk_period_ps / clk_period_ps + 1) * clk_period_ps - 4 * pclk_period_ps;
+    top_start = (5 * pclk_period_ps / clk_period_ps) * clk_period_ps - 4 * pclk_period_ps;
+    $display("core ready: clk %0d ps, pclk %0d ps, %0d edges for w below %0d ps, %0d from %0d ps", clk_period_ps,
+             pclk_period_ps, fewest_expected, low_end, most_expected, top_start);
+    low_ps[0] = 0;
+    high_ps[0] = low_end - 1;
+    low_ps[1] = top_start - 1;
+    high_ps[1] = pclk_period_ps;
+    for (int part = 0; part < CORE_READY_RELEASES - 2; part++) begin
+      low_ps[part + 2] = pclk_period_ps * part / (CORE_READY_RELEASES - 2);
+      high_ps[part + 2] = pclk_period_ps * (part + 1) / (CORE_READY_RELEASES - 2);
+    end
+
     fewest = 1000000;
     most = -1;
-    for (int slot = 0; slot < 20; slot++) begin
-      core_ready_from(first + 553 * slot, edges);
+    for (int slot = 0; slot < CORE_READY_RELEASES; slot++) begin
+      @(posedge clk);
+      find_release(now + 2, low_ps[slot], high_ps[slot], span, first_edge, predicted);
+      if (check_fails(first_edge < 0)) begin
+        fail($sformatf("no release within %0d cycles gives w in (%0d, %0d] ps clear of a tie", span, low_ps[slot],
+                       high_ps[slot]));
+        continue;
+      end
+      core_ready_from(first_edge, predicted, edges, w_ps);
       if (edges < fewest) fewest = edges;
       if (edges > most) most = edges;
     end
     $display("FIGURE core_ready_min_cycles %0d", fewest);
     $display("FIGURE core_ready_max_cycles %0d", most);
-    if (fewest != CORE_READY_MIN || most != CORE_READY_MAX) begin
-      fail($sformatf("core ready %0d to %0d cycles after rst_n rises, the specification states %0d to %0d", fewest,
-                     most, CORE_READY_MIN, CORE_READY_MAX));
+    if (check_fails(fewest != fewest_expected || most != most_expected)) begin
+      fail($sformatf("core ready %0d to %0d cycles after rst_n rises, the specification gives %0d to %0d at Tc %0d ps",
+                     fewest, most, fewest_expected, most_expected, clk_period_ps));
     end
     remote_policy[d] = REMOTE_ACK;
     enqueue(d);
@@ -3008,14 +3222,14 @@ module eru_tb;
 
     // an access in the first cycle after release
     apb_access(1'b0, ADDR_ID, 32'h0, value, error, done);
-    if (!done || error || value != ID_VALUE) begin
+    if (check_fails(!done || error || value != ID_VALUE)) begin
       fail($sformatf("first access after the APB reset: done %b pslverr %b data %h", done, error, value));
     end
 
     // the epoch comes back from the core
     repeat (4) @(posedge pclk);
     apb_read(ADDR_STATUS, value);
-    if (value[1:0] != 2'b11 || value[3:2] != model.epoch) begin
+    if (check_fails(value[1:0] != 2'b11 || value[3:2] != model.epoch)) begin
       fail($sformatf("STATUS %h after an APB reset, expected alive, ready and epoch %0d", value, model.epoch));
     end
   endtask
@@ -3079,7 +3293,7 @@ module eru_tb;
     end
     apb_write(ADDR_IRQ_ENABLE, 32'h7);
     wait_cycles(40);
-    if (apb_irq !== 1'b0) begin
+    if (check_fails(apb_irq !== 1'b0)) begin
       fail("apb_irq high after APB resets with no cause");
     end
     apb_reset_near_edge(44);
@@ -3098,7 +3312,7 @@ module eru_tb;
     bit [31:0] status;
     for (int level = 1; level >= 0; level--) begin
       apb_read(ADDR_STATUS, status);
-      if (status[1] != 1'b1) begin
+      if (check_fails(status[1] != 1'b1)) begin
         fail($sformatf("STATUS %h before the C5 reset: the core is not configured, so the toggle level is unknown",
                        status));
       end
@@ -3116,7 +3330,7 @@ module eru_tb;
       host_random_percent = 0;
       wait_idle(3000);
       check_core_configuration(d + level);
-      if (model.destination_state[d + level] != DEST_IDLE) begin
+      if (check_fails(model.destination_state[d + level] != DEST_IDLE)) begin
         fail($sformatf("destination %0d not torn down: the core lost its configuration across the APB reset %s %0d",
                        d + level, "with the configuration toggle at", level));
       end
@@ -3126,7 +3340,9 @@ module eru_tb;
   // presetn falls 0.2 ns before a pclk edge that has no core edge in the 0.35 ns before it or the 0.15 ns after it.
   // The fall of alive and the toggle's clear then enter the core's synchronizers at the same core edge, which
   // leaves the toggle the least margin. With a core edge between them, alive would gain a cycle and hide a late
-  // alive synchronizer. The two clocks drift against each other, so such an edge comes within a few pclk cycles.
+  // alive synchronizer. The two clocks drift against each other by the smaller of Tp mod Tc and Tc minus that in
+  // each pclk cycle (406 ps at 1.066 ns, 54 ps at 0.914 ns), so the search runs for as many pclk cycles as that
+  // step takes to cross a whole core period. Where Tc divides Tp the clocks are locked and the phase never moves.
   task automatic apb_reset_same_core_edge(int hold_cycles, real release_ns);
     realtime pclk_edge;
     realtime pclk_period;
@@ -3135,10 +3351,20 @@ module eru_tb;
     realtime next_pclk_edge;
     realtime lead;
     bit      found;
+    longint  step_ps;
+    int      searched;
+    step_ps = positive_mod(pclk_period_ps, clk_period_ps);
+    if (clk_period_ps - step_ps < step_ps) step_ps = clk_period_ps - step_ps;
+    if (check_fails(step_ps == 0)) begin
+      fail($sformatf("clk period %0d ps divides the pclk period %0d ps: the clocks are locked, so %s",
+                     clk_period_ps, pclk_period_ps, "no pclk edge can have the phase that the C5 reset needs"));
+      return;
+    end
+    searched = int'((clk_period_ps + step_ps - 1) / step_ps) + 1;
     found = 1'b0;
     @(posedge pclk);
     pclk_edge = $realtime;
-    for (int tries = 0; tries < 8 && !found; tries++) begin
+    for (int tries = 0; tries < searched && !found; tries++) begin
       @(posedge pclk);
       pclk_period = $realtime - pclk_edge;
       pclk_edge = $realtime;
@@ -3151,8 +3377,8 @@ module eru_tb;
       lead = lead - core_period * $floor(lead / core_period);
       found = lead >= 0.35 && lead <= core_period - 0.15;
     end
-    if (!found) begin
-      fail("no pclk edge in eight with the core clock phase that the C5 reset needs");
+    if (check_fails(!found)) begin
+      fail($sformatf("no pclk edge in %0d with the core clock phase that the C5 reset needs", searched));
       return;
     end
     #(next_pclk_edge - 0.2 - $realtime);
@@ -3168,7 +3394,7 @@ module eru_tb;
     fork
       begin
         apb_access(1'b1, ADDR_TIMEOUT, 32'd7, junk, error, done);
-        if (done) begin
+        if (check_fails(done)) begin
           fail("configuration write completes across an APB reset");
         end
       end
@@ -3221,11 +3447,11 @@ module eru_tb;
       apb_read(ADDR_ID, value);
       wait_core_ready(800);
       apb_read(ADDR_STATUS, value);
-      if (value[3:2] != 2'd1) begin
+      if (check_fails(value[3:2] != 2'd1)) begin
         fail($sformatf("STATUS %h after a core reset overlapped by an APB reset, expected epoch 1", value));
       end
       wait_host_drained(1000);
-      if (last_host_accept[d + i] <= apb_release) begin
+      if (check_fails(last_host_accept[d + i] <= apb_release)) begin
         fail($sformatf("enqueue taken at cycle %0d, before presetn rose at cycle %0d", last_host_accept[d + i],
                        apb_release));
       end
@@ -3246,7 +3472,7 @@ module eru_tb;
     arm_injection(2 * (1 - bank), 5, 0, 1'b0);
     apb_reset_pulse(3, 4.4, 2.6);
     apb_read(ADDR_ERRINJ, value);
-    if (value != 32'h0) begin
+    if (check_fails(value != 32'h0)) begin
       fail($sformatf("ERRINJ %h after an APB reset, expected its reset value", value));
     end
 
@@ -3263,7 +3489,7 @@ module eru_tb;
     remote_policy[d] = REMOTE_ACK;
     enqueue(d);
     wait_connected_context(d, c);
-    if (c % 2 != bank) begin
+    if (check_fails(c % 2 != bank)) begin
       fail($sformatf("connect of destination %0d took context %0d, outside bank %0d", d, c, bank));
     end
     wait_idle(2000);
@@ -3290,7 +3516,7 @@ module eru_tb;
     apb_write(ADDR_ERRINJ, errinj_value(macro, bit_a, bit_b, double));
     wait_cycles(100);
     apb_read(ADDR_ERRINJ, value);
-    if (value[0] != 1'b1) begin
+    if (check_fails(value[0] != 1'b1)) begin
       fail($sformatf("ERRINJ %h: arm cleared before any write to macro %0d", value, macro));
     end
   endtask
@@ -3308,7 +3534,7 @@ module eru_tb;
     for (int polls = 0; polls < 8 && !used; polls++) begin
       injection_used(used);
     end
-    if (!used) begin
+    if (check_fails(!used)) begin
       fail($sformatf("ERRINJ arm for macro %0d still set after a write to it", macro));
     end
   endtask
@@ -3346,7 +3572,7 @@ module eru_tb;
     remote_policy[d] = REMOTE_ACK;
     enqueue(d);
     wait_connected_context(d, c);
-    if (c % 2 != bank) begin
+    if (check_fails(c % 2 != bank)) begin
       fail($sformatf("context %0d not in bank %0d", c, bank));
     end
     wait_idle(1000);
@@ -3354,7 +3580,7 @@ module eru_tb;
     check_one_counter(COUNT_UNCORRECTABLE);
     check_irq_status(3'b000, 3'b011);
     apb_read(ADDR_ERRINJ, value);
-    if (value[0] != 1'b0) begin
+    if (check_fails(value[0] != 1'b0)) begin
       fail($sformatf("ERRINJ %h: arm bit set after the cancelling write and a write to macro %0d", value, macro));
     end
 
@@ -3364,7 +3590,7 @@ module eru_tb;
     remote_policy[d + 1] = REMOTE_ACK;
     enqueue(d + 1);
     wait_connected_context(d + 1, c);
-    if (c % 2 != bank) begin
+    if (check_fails(c % 2 != bank)) begin
       fail($sformatf("context %0d not in bank %0d", c, bank));
     end
     wait_idle(1000);
@@ -3428,7 +3654,7 @@ module eru_tb;
     remote_policy[d] = REMOTE_ACK;
     enqueue(d);
     wait_connected_context(d, c);
-    if (c % 2 != first_macro / 2) begin
+    if (check_fails(c % 2 != first_macro / 2)) begin
       fail($sformatf("context %0d not in bank %0d", c, first_macro / 2));
     end
     wait_idle(1000);
@@ -3436,7 +3662,7 @@ module eru_tb;
     check_one_counter(COUNT_UNCORRECTABLE);
     check_irq_status(3'b000, 3'b011);
     injection_used(used);
-    if (used) begin
+    if (check_fails(used)) begin
       fail($sformatf("ERRINJ arm cleared by a write to macro %0d after the injection moved to macro %0d",
                      first_macro, second_macro));
     end
@@ -3446,7 +3672,7 @@ module eru_tb;
     remote_policy[d + 1] = REMOTE_ACK;
     enqueue(d + 1);
     wait_connected_context(d + 1, c);
-    if (c % 2 != second_macro / 2) begin
+    if (check_fails(c % 2 != second_macro / 2)) begin
       fail($sformatf("context %0d not in bank %0d", c, second_macro / 2));
     end
     wait_idle(1000);
@@ -3506,7 +3732,7 @@ module eru_tb;
     wait_cycles(50);
     core_reset_pulse(30, 0.5, 0.5);
     apb_read(ADDR_ERRINJ, value);
-    if (value[0] != 1'b0) begin
+    if (check_fails(value[0] != 1'b0)) begin
       fail($sformatf("ERRINJ %h: arm survives a core reset", value));
     end
 
@@ -3532,7 +3758,7 @@ module eru_tb;
         wait_cycles(100);
         injection_used(used);
       end
-      if (!used) begin
+      if (check_fails(!used)) begin
         fail($sformatf("no write reached descriptor macro %0d", macro));
       end
       model.count[COUNT_CORRECTED]++;
@@ -3552,7 +3778,7 @@ module eru_tb;
       wait_connected_context(d, c);
       wait_cycles(30);
       expect_injection_used(macro);
-      if (c % 2 != macro / 2) begin
+      if (check_fails(c % 2 != macro / 2)) begin
         fail($sformatf("context %0d not in bank %0d", c, macro / 2));
       end
       send_ack(c, 0);
@@ -3578,7 +3804,7 @@ module eru_tb;
       wait_events_drained(100);
       wait_cycles(60);
       check_counters();
-      if (model.destination_state[d] != DEST_CONNECTING) begin
+      if (check_fails(model.destination_state[d] != DEST_CONNECTING)) begin
         fail("model: acknowledgment to a poisoned context not dropped");
       end
     end
@@ -3602,12 +3828,12 @@ module eru_tb;
         wait_cycles(250);
         injection_used(used);
       end
-      if (!used) begin
+      if (check_fails(!used)) begin
         fail($sformatf("no write reached descriptor macro %0d", macro));
       end
       wait_cycles(100);
       apb_read(ADDR_COUNT + 4 * COUNT_UNCORRECTABLE, value);
-      if (value != 32'd1) begin
+      if (check_fails(value != 32'd1)) begin
         fail($sformatf("COUNT 9 reads %0d after a double error in descriptor macro %0d, expected 1", value, macro));
       end
       check_irq_status(3'b001, 3'b000);
@@ -3658,11 +3884,11 @@ module eru_tb;
     send_ack(c, 0);
     wait_cycles(300);
     apb_read(ADDR_COUNT + 4 * COUNT_UNCORRECTABLE, value);
-    if (value != 32'd1) begin
+    if (check_fails(value != 32'd1)) begin
       fail($sformatf("COUNT 9 reads %0d after a double error in a next pointer read by the walk, expected 1", value));
     end
     apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, value);
-    if (value != 32'd0) begin
+    if (check_fails(value != 32'd0)) begin
       fail($sformatf("COUNT 8 reads %0d after a double error in a next pointer, expected 0", value));
     end
     check_irq_status(3'b001, 3'b010);
@@ -3693,7 +3919,7 @@ module eru_tb;
     wait_idle(500);
     expect_injection_used(7);
     apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, value);
-    if (value != 32'd0) begin
+    if (check_fails(value != 32'd0)) begin
       fail($sformatf("COUNT 8 reads %0d before the pop that reads the flipped link, expected 0", value));
     end
 
@@ -3709,11 +3935,11 @@ module eru_tb;
     end else begin
       wait_cycles(300);
       apb_read(ADDR_COUNT + 4 * COUNT_UNCORRECTABLE, value);
-      if (value != 32'd1) begin
+      if (check_fails(value != 32'd1)) begin
         fail($sformatf("COUNT 9 reads %0d after a double error in a free-list link, expected 1", value));
       end
       apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, value);
-      if (value != 32'd0) begin
+      if (check_fails(value != 32'd0)) begin
         fail($sformatf("COUNT 8 reads %0d after a double error in a free-list link, expected 0", value));
       end
       check_irq_status(3'b001, 3'b010);
@@ -3756,7 +3982,7 @@ module eru_tb;
         end
       join
       wait_connected_context(d, c);
-      if (c % 2 != 0) begin
+      if (check_fails(c % 2 != 0)) begin
         fail($sformatf("crossing: context %0d not in bank 0", c));
       end
       wait_idle(1000);
@@ -3764,10 +3990,10 @@ module eru_tb;
       armed = value[0];
       apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, value);
       flipped = (value != corrected_before);
-      if (value - corrected_before > 1) begin
+      if (check_fails(value - corrected_before > 1)) begin
         fail($sformatf("crossing at offset %0d: COUNT 8 rose by %0d", offset, value - corrected_before));
       end
-      if (flipped == armed) begin
+      if (check_fails(flipped == armed)) begin
         fail($sformatf("crossing at offset %0d: bank 0 word %s and arm bit %0d, which the interface does not allow",
                        offset, flipped ? "flipped" : "clean", armed));
       end
@@ -3782,7 +4008,7 @@ module eru_tb;
       remote_policy[d] = REMOTE_ACK;
       enqueue(d);
       wait_connected_context(d, c);
-      if (c % 2 != 1) begin
+      if (check_fails(c % 2 != 1)) begin
         fail($sformatf("crossing: context %0d not in bank 1", c));
       end
       wait_idle(1000);
@@ -3791,7 +4017,7 @@ module eru_tb;
         model.count[COUNT_CORRECTED]++;
       end
       apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, value);
-      if (value != model.count[COUNT_CORRECTED]) begin
+      if (check_fails(value != model.count[COUNT_CORRECTED])) begin
         fail({$sformatf("crossing at offset %0d: %s, and then macro 2 %s", offset,
                         flipped ? "injection A used first with the arm bit cleared" : "write B first",
                         value > model.count[COUNT_CORRECTED] ? "took B's flip" : "stayed clean"),
@@ -3800,14 +4026,14 @@ module eru_tb;
         model.count[COUNT_CORRECTED] = value;
       end
       apb_read(ADDR_ERRINJ, value);
-      if (value[0] != 1'b0) begin
+      if (check_fails(value[0] != 1'b0)) begin
         fail($sformatf("crossing at offset %0d: ERRINJ %h still armed after a write to macro 2", offset, value));
       end
       clear_irq();
       d++;
     end
     $display("crossing: %0d trials with A used first, %0d with B first", seen[1], seen[0]);
-    if (seen[0] == 0 || seen[1] == 0) begin
+    if (check_fails(seen[0] == 0 || seen[1] == 0)) begin
       fail("crossing: the sweep did not give both orders");
     end
     check_counters();
@@ -3825,7 +4051,7 @@ module eru_tb;
     d = first_dest;
     filler = first_filler;
     apb_read(ADDR_ERRINJ, value);
-    if (value[0] != 1'b0) begin
+    if (check_fails(value[0] != 1'b0)) begin
       fail($sformatf("cancel sweep: ERRINJ %h armed before it starts", value));
     end
     for (int offset = 2; offset < 16; offset++) begin
@@ -3845,12 +4071,12 @@ module eru_tb;
         end
       join
       wait_connected_context(d, c);
-      if (c % 2 != 0) begin
+      if (check_fails(c % 2 != 0)) begin
         fail($sformatf("cancel sweep: context %0d not in bank 0", c));
       end
       wait_idle(1000);
       apb_read(ADDR_COUNT + 4 * COUNT_CORRECTED, value);
-      if (value != corrected_before) begin
+      if (check_fails(value != corrected_before)) begin
         fail($sformatf("cancel sweep at offset %0d: a write without the arm bit flipped a word (COUNT 8 %0d, was %0d)",
                        offset, value, corrected_before));
         model.count[COUNT_CORRECTED] += int'(value - corrected_before);
@@ -3878,11 +4104,11 @@ module eru_tb;
     apb_read(ADDR_MAX_RETRY, value);
     apb_read(ADDR_IRQ_ENABLE, value);
     apb_read(ADDR_IRQ_STATUS, value);
-    if (value != 32'h0) fail($sformatf("IRQ_STATUS %h after reset", value));
+    if (check_fails(value != 32'h0)) fail($sformatf("IRQ_STATUS %h after reset", value));
     apb_read(ADDR_ERRINJ, value);
-    if (value != 32'h0) fail($sformatf("ERRINJ %h after reset", value));
+    if (check_fails(value != 32'h0)) fail($sformatf("ERRINJ %h after reset", value));
     apb_read(ADDR_STATUS, status);
-    if (status[1:0] != 2'b11 || status[31:4] != '0) fail($sformatf("STATUS %h", status));
+    if (check_fails(status[1:0] != 2'b11 || status[31:4] != '0)) fail($sformatf("STATUS %h", status));
 
     // clamps and field widths
     apb_write(ADDR_PRESCALE, 32'd0);
@@ -3901,7 +4127,7 @@ module eru_tb;
     apb_read(ADDR_IRQ_ENABLE, value);
     apb_write(ADDR_ERRINJ, 32'h0001_FFFE);
     apb_read(ADDR_ERRINJ, value);
-    if (value != 32'h0001_FFFE) fail($sformatf("ERRINJ reads %h, expected 0001fffe", value));
+    if (check_fails(value != 32'h0001_FFFE)) fail($sformatf("ERRINJ reads %h, expected 0001fffe", value));
     apb_write(ADDR_ERRINJ, 32'h0);
 
     // read-only and unmapped addresses; the two low address bits are ignored
@@ -3909,16 +4135,16 @@ module eru_tb;
     apb_read(ADDR_ID, value);
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
     apb_read(ADDR_STATUS, value);
-    if (value != status) fail($sformatf("STATUS %h changed to %h by a write", status, value));
+    if (check_fails(value != status)) fail($sformatf("STATUS %h changed to %h by a write", status, value));
     apb_access(1'b0, ADDR_PRESCALE + 12'd3, 32'h0, value, error, done);
-    if (error || value != {16'd0, registers.prescale}) begin
+    if (check_fails(error || value != {16'd0, registers.prescale})) begin
       fail($sformatf("PRESCALE at address 00b reads %h, pslverr %b", value, error));
     end
     unmapped = '{12'h01C, 12'h028, 12'h02C, 12'h03C, 12'h068, 12'hFFC};
     for (int i = 0; i < 6; i++) begin
       apb_write(unmapped[i], 32'hA5A5_A5A5);
       apb_read(unmapped[i], value);
-      if (value != 32'h0) fail($sformatf("unmapped address %h reads %h", unmapped[i], value));
+      if (check_fails(value != 32'h0)) fail($sformatf("unmapped address %h reads %h", unmapped[i], value));
     end
 
     // every counter, with the settings back at work values
@@ -3939,20 +4165,20 @@ module eru_tb;
     // interrupt status, enable and pin
     apb_write(ADDR_IRQ_ENABLE, 32'h0);
     apb_read(ADDR_IRQ_STATUS, value);
-    if (value[2] != 1'b1) fail($sformatf("IRQ_STATUS %h after teardowns with flush", value));
+    if (check_fails(value[2] != 1'b1)) fail($sformatf("IRQ_STATUS %h after teardowns with flush", value));
     wait_cycles(30);
-    if (apb_irq !== 1'b0) fail("apb_irq high with IRQ_ENABLE 0");
+    if (check_fails(apb_irq !== 1'b0)) fail("apb_irq high with IRQ_ENABLE 0");
     apb_write(ADDR_IRQ_ENABLE, 32'h4);
     repeat (3) @(posedge pclk);
-    if (apb_irq !== 1'b1) fail("apb_irq low with a pending enabled cause");
+    if (check_fails(apb_irq !== 1'b1)) fail("apb_irq low with a pending enabled cause");
     apb_write(ADDR_IRQ_STATUS, 32'h3);
     apb_read(ADDR_IRQ_STATUS, value);
-    if (value[2] != 1'b1) fail("IRQ_STATUS cleared by a write of 0 to its bit");
+    if (check_fails(value[2] != 1'b1)) fail("IRQ_STATUS cleared by a write of 0 to its bit");
     apb_write(ADDR_IRQ_STATUS, 32'h4);
     apb_read(ADDR_IRQ_STATUS, value);
-    if (value[2] != 1'b0) fail("IRQ_STATUS bit 2 not cleared by a write of 1");
+    if (check_fails(value[2] != 1'b0)) fail("IRQ_STATUS bit 2 not cleared by a write of 1");
     repeat (3) @(posedge pclk);
-    if (apb_irq !== 1'b0) fail("apb_irq high after the cause was cleared");
+    if (check_fails(apb_irq !== 1'b0)) fail("apb_irq high after the cause was cleared");
 
     // the pslverr cases while the core is in reset
     @(posedge clk);
@@ -3966,7 +4192,7 @@ module eru_tb;
     apb_write(ADDR_IRQ_ENABLE, 32'h7);
     apb_read(ADDR_ID, value);
     apb_read(ADDR_STATUS, value);
-    if (value[1:0] != 2'b00) fail($sformatf("STATUS %h while the core is in reset", value));
+    if (check_fails(value[1:0] != 2'b00)) fail($sformatf("STATUS %h while the core is in reset", value));
     #(period_ns * 0.3);
     rst_n = 1'b1;
     core_release_edge = cycle + 1;
@@ -4010,7 +4236,7 @@ module eru_tb;
     @(posedge clk);
     #(0.3);
     pulse = is_pulse(cycle);
-    if (!pulse && capture_outputs() !== previous) begin
+    if (check_fails(!pulse && capture_outputs() !== previous)) begin
       fail($sformatf("outputs change at test-clock edge %0d, between capture pulses", cycle));
     end
   endtask
@@ -4074,18 +4300,18 @@ module eru_tb;
       rxp_valid = 1'($urandom);
       offered[i] = {rxp_valid, rxp_side, rxp_data};
     end
-    if (first_change < 0) begin
+    if (check_fails(first_change < 0)) begin
       fail("pass-through output never changes in capture mode");
       pulse_phase = 0;
       return;
     end
     pulse_phase = edge_number[first_change] % 4;
     for (int i = 16; i < 64; i++) begin
-      if (is_pulse(edge_number[i]) && seen[i] !== offered[i - 5]) begin
+      if (check_fails(is_pulse(edge_number[i]) && seen[i] !== offered[i - 5])) begin
         fail($sformatf("capture pulse at edge %0d: dma_valid %b dma_side %h, expected the beat of the pulse before",
                        edge_number[i], seen[i][576], seen[i][575:512]));
       end
-      if (!is_pulse(edge_number[i]) && seen[i] !== seen[i - 1]) begin
+      if (check_fails(!is_pulse(edge_number[i]) && seen[i] !== seen[i - 1])) begin
         fail($sformatf("pass-through output changes at test-clock edge %0d, between capture pulses",
                        edge_number[i]));
       end
@@ -4111,14 +4337,14 @@ module eru_tb;
         high_edge = i;
       end
     end
-    if (high_edge < 0) begin
+    if (check_fails(high_edge < 0)) begin
       fail("APB read in capture mode never completes on the capture pulses");
     end else begin
-      if (high_edge != 4) begin
+      if (check_fails(high_edge != 4)) begin
         fail($sformatf("apb_pready rises %0d test-clock cycles into the access phase, expected 4 (one pulse)",
                        high_edge));
       end
-      if (apb_prdata !== ID_VALUE || apb_pslverr !== 1'b0) begin
+      if (check_fails(apb_prdata !== ID_VALUE || apb_pslverr !== 1'b0)) begin
         fail($sformatf("APB read of ID in capture mode: data %h pslverr %b", apb_prdata, apb_pslverr));
       end
       capture_next_pulse();
@@ -4167,11 +4393,11 @@ module eru_tb;
       end
     end
     host_valid = 1'b0;
-    if (!accepted) begin
+    if (check_fails(!accepted)) begin
       fail("host enqueue not accepted in capture mode");
-    end else if (!delivered) begin
+    end else if (check_fails(!delivered)) begin
       fail("descriptor enqueued in capture mode never leaves on TX");
-    end else if (cycle - accepted_edge != 4 * LATENCY_TRANSMIT_CONNECTED) begin
+    end else if (check_fails(cycle - accepted_edge != 4 * LATENCY_TRANSMIT_CONNECTED)) begin
       fail($sformatf("capture mode: enqueue to TX in %0d test-clock cycles, expected %0d capture pulses of four",
                      cycle - accepted_edge, LATENCY_TRANSMIT_CONNECTED));
     end
@@ -4197,8 +4423,10 @@ module eru_tb;
   // quiesce
 
   // from QUIESCE held and the last descriptor gone to STATUS bit 4: seven cycles of QUIESCE, five for the
-  // counters, two pclk cycles
-  localparam int QUIESCED_SETTLE = 7 + 5 + 19;
+  // counters, and two pclk cycles in clk cycles, rounded up (19 at 937.5 MHz, 22 at 1.09375 GHz)
+  function int quiesced_settle();
+    return 7 + 5 + two_pclk_cycles;
+  endfunction
 
   // a CONTROL write that the core may still be taking in
   localparam int CONTROL_SETTLE = 32;
@@ -4240,7 +4468,7 @@ module eru_tb;
   task automatic check_control(bit expected);
     bit [31:0] value;
     apb_read(ADDR_CONTROL, value);
-    if (value != {31'd0, expected}) begin
+    if (check_fails(value != {31'd0, expected})) begin
       fail($sformatf("CONTROL reads %h, expected %0d", value, expected));
     end
   endtask
@@ -4253,7 +4481,7 @@ module eru_tb;
   task automatic check_irq_quiesced(bit expected);
     bit [31:0] value;
     apb_read(ADDR_IRQ_STATUS, value);
-    if (value[IRQ_QUIESCED] != expected) begin
+    if (check_fails(value[IRQ_QUIESCED] != expected)) begin
       fail($sformatf("IRQ_STATUS %h: bit 3 (quiesce reached) %0d, expected %0d", value, value[IRQ_QUIESCED],
                      expected));
     end
@@ -4261,7 +4489,7 @@ module eru_tb;
 
   task automatic check_irq_pin(bit expected);
     repeat (3) @(posedge pclk);
-    if (apb_irq !== expected) begin
+    if (check_fails(apb_irq !== expected)) begin
       fail($sformatf("apb_irq %b, expected %b", apb_irq, expected));
     end
   endtask
@@ -4270,13 +4498,13 @@ module eru_tb;
   function void check_nothing_held(string where);
     longint unsigned left;
     left = model.count[COUNT_COMPLETIONS] + model.count[COUNT_TRANSMITS];
-    if (model.held != 0 || model.count[COUNT_HOST] != left) begin
+    if (check_fails(model.held != 0 || model.count[COUNT_HOST] != left)) begin
       fail($sformatf("%s: %0d descriptors held, %0d accepted and %0d left", where, model.held,
                      model.count[COUNT_HOST], left));
       return;
     end
     for (int d = 0; d < DESTINATIONS; d++) begin
-      if (model.outstanding(d) != 0) begin
+      if (check_fails(model.outstanding(d) != 0)) begin
         fail($sformatf("%s: destination %0d has %0d descriptors outstanding", where, d, model.outstanding(d)));
         return;
       end
@@ -4292,21 +4520,21 @@ module eru_tb;
     bit     due;
     start = now;
     settled = (last_exit_edge > quiesce_low_from) ? last_exit_edge : quiesce_low_from;
-    due = quiesce_expected && model.held == 0 && start > settled + QUIESCED_SETTLE;
+    due = quiesce_expected && model.held == 0 && start > settled + quiesced_settle();
     apb_read(ADDR_STATUS, status);
     if (status[4]) begin
       check_nothing_held($sformatf("STATUS %h read at cycle %0d", status, now));
-      if (!status[0]) begin
+      if (check_fails(!status[0])) begin
         fail($sformatf("STATUS %h: quiesced with the core not alive", status));
       end
       if (quiesce_expected) begin
         quiesced_seen = 1'b1;
-      end else if (start > control_first_edge + CONTROL_SETTLE) begin
+      end else if (check_fails(start > control_first_edge + CONTROL_SETTLE)) begin
         fail($sformatf("STATUS %h: quiesced with QUIESCE clear", status));
       end
-    end else if (status[0] && quiesce_expected && quiesced_seen) begin
+    end else if (check_fails(status[0] && quiesce_expected && quiesced_seen)) begin
       fail($sformatf("STATUS %h: bit 4 fell back to 0 while QUIESCE is held", status));
-    end else if (status[0] && due) begin
+    end else if (check_fails(status[0] && due)) begin
       fail($sformatf("STATUS %h read from cycle %0d: not quiesced %0d cycles after the last descriptor left at %0d",
                      status, start, start - last_exit_edge, last_exit_edge));
     end
@@ -4321,11 +4549,11 @@ module eru_tb;
       start = now;
       read_status(status);
     end while (!status[4] && start <= deadline);
-    if (status[4]) begin
-      seen = now;
-    end else begin
+    if (check_fails(!status[4])) begin
       fail($sformatf("STATUS bit 4 still 0 in a read from cycle %0d, after the deadline at cycle %0d", start,
                      deadline));
+    end else begin
+      seen = now;
     end
   endtask
 
@@ -4347,7 +4575,7 @@ module eru_tb;
   // QUIESCE set on an idle intake, whose host_ready is high until the core sees it. Gives the edge at which
   // host_ready falls, counted from the first clk edge after the write's apb_pready.
   task automatic quiesce_idle_write(output int fall_edge);
-    if (host_ready !== 1'b1) begin
+    if (check_fails(host_ready !== 1'b1)) begin
       fail("host_ready low on an idle block before QUIESCE is set");
     end
     control_write(1'b1);
@@ -4357,7 +4585,7 @@ module eru_tb;
         fall_edge = int'(s - control_first_edge);
       end
     end
-    if (fall_edge < 0 || fall_edge > 7) begin
+    if (check_fails(fall_edge < 0 || fall_edge > 7)) begin
       fail($sformatf("host_ready falls at clk edge %0d after the CONTROL write's apb_pready, expected 7 at most",
                      fall_edge));
     end
@@ -4368,7 +4596,7 @@ module eru_tb;
     control_write(1'b0);
     wait_until(control_first_edge + 12);
     for (longint s = control_first_edge + 7; s <= now; s++) begin
-      if (!host_ready_history[s % 64]) begin
+      if (check_fails(!host_ready_history[s % 64])) begin
         fail($sformatf("host_ready low at clk edge %0d after the CONTROL write that cleared QUIESCE",
                        s - control_first_edge));
       end
@@ -4390,7 +4618,7 @@ module eru_tb;
           waited++;
         end
         if (control_writes != writes_before) begin
-          if (cycle > control_first_edge + k - 1) begin
+          if (check_fails(cycle > control_first_edge + k - 1)) begin
             fail($sformatf("beat for clk edge %0d after apb_pready set up too late", k + 1));
           end
           while (cycle < control_first_edge + k - 1) @(posedge clk);
@@ -4405,7 +4633,7 @@ module eru_tb;
   // clearing write's apb_pready at the latest
   task automatic check_beat_after_clear(longint offered, string where);
     wait_until((offered > control_first_edge + 7 ? offered : control_first_edge + 7) + 2);
-    if (host_queue.size() != 0) begin
+    if (check_fails(host_queue.size() != 0)) begin
       fail($sformatf("%s: beat offered from cycle %0d still waits at cycle %0d, after QUIESCE was cleared", where,
                      offered, now));
     end
@@ -4419,17 +4647,17 @@ module eru_tb;
     base = host_accepts;
     control_write(1'b0);
     wait_host_drained(200);
-    if (host_accepts - base != number) begin
+    if (check_fails(host_accepts - base != number)) begin
       fail($sformatf("%s: %0d beats taken after the clear, expected %0d", where, host_accepts - base, number));
       return;
     end
     first = host_accept_edge[base % 64];
-    if (first > control_first_edge + 7) begin
+    if (check_fails(first > control_first_edge + 7)) begin
       fail($sformatf("%s: first waiting beat taken at clk edge %0d after the clearing write's apb_pready", where,
                      first - control_first_edge + 1));
     end
     for (int i = 1; i < number; i++) begin
-      if (host_accept_edge[(base + i) % 64] != first + i) begin
+      if (check_fails(host_accept_edge[(base + i) % 64] != first + i)) begin
         fail($sformatf("%s: beat %0d of %0d taken at cycle %0d, %0d cycles after the first", where, i + 1, number,
                        host_accept_edge[(base + i) % 64], host_accept_edge[(base + i) % 64] - first));
         break;
@@ -4494,7 +4722,9 @@ module eru_tb;
       wait_control_settled();
       if (i % 2 == 0) begin
         read_status(value);
-        if (value[4] != 1'b0) fail($sformatf("STATUS %h three pclk cycles after QUIESCE was cleared", value));
+        if (check_fails(value[4] != 1'b0)) begin
+          fail($sformatf("STATUS %h three pclk cycles after QUIESCE was cleared", value));
+        end
         check_control(1'b0);
       end else begin
         check_control(1'b0);
@@ -4543,7 +4773,7 @@ module eru_tb;
         taken++;
         repeat (20) @(posedge pclk);
         read_status(value);
-        if (value[4]) fail("STATUS bit 4 reads 1 while a beat taken as QUIESCE was set is held");
+        if (check_fails(value[4])) fail("STATUS bit 4 reads 1 while a beat taken as QUIESCE was set is held");
         check_irq_quiesced(1'b0);
       end
       tx_ready_percent = 100;
@@ -4554,7 +4784,7 @@ module eru_tb;
       if (waited) check_beat_after_clear(offered, "held on TX");
       wait_idle(500);
     end
-    if (taken == 0) fail("no beat taken in the last cycles before QUIESCE, so the held case never ran");
+    if (check_fails(taken == 0)) fail("no beat taken in the last cycles before QUIESCE, so the held case never ran");
 
     // model counterexample M6: beats offered after STATUS bit 4 reads 1 on an empty block stay out, and no
     // connect request leaves
@@ -4569,7 +4799,7 @@ module eru_tb;
       wait_cycles(40);
       read_status(value);
     end
-    if (host_queue.size() != 4 || connect_outputs != connects_before) begin
+    if (check_fails(host_queue.size() != 4 || connect_outputs != connects_before)) begin
       fail($sformatf("M6: %0d beats taken and %0d connect requests while quiesced", 4 - host_queue.size(),
                      connect_outputs - connects_before));
     end
@@ -4583,7 +4813,7 @@ module eru_tb;
     for (int i = 0; i < 16; i++) enqueue(d);
     wait_quiesced(now + 300, seen);
     wait_cycles(100);
-    if (host_queue.size() != 16) begin
+    if (check_fails(host_queue.size() != 16)) begin
       fail($sformatf("%0d beats taken while QUIESCE is held", 16 - host_queue.size()));
     end
     apb_write(ADDR_IRQ_STATUS, 32'h8);
@@ -4669,7 +4899,7 @@ module eru_tb;
         end while (!(quiesce_expected && status[4]) && now < start + 20000);
       end
     join
-    if (!quiesced_seen) begin
+    if (check_fails(!quiesced_seen)) begin
       fail("storm: STATUS bit 4 never read 1 after QUIESCE was set");
     end
     $display("quiesce: storm quiesced at cycle %0d after %0d STATUS reads, %0d descriptors left before the CONTROL write ended and %0d after",
@@ -4679,7 +4909,7 @@ module eru_tb;
     for (int i = 0; i < 6; i++) read_status(status);
     while (host_queue.size() < 16) enqueue(464 + host_queue.size());
     wait_cycles(50);
-    if (host_queue.size() != 16) begin
+    if (check_fails(host_queue.size() != 16)) begin
       fail($sformatf("storm: %0d beats taken while quiesced", 16 - host_queue.size()));
     end
     clear_at_full_rate(16, "storm");
@@ -4711,15 +4941,15 @@ module eru_tb;
     longest = longest_chain();
     base = control_first_edge + 5;
     bound = quiesced_bound(longest);
-    wait_quiesced(base + bound + 19, seen);
+    wait_quiesced(base + bound + two_pclk_cycles, seen);
     $display("quiesce: destinations that never answer quiesced, last descriptor %0d cycles and STATUS bit 4 read %0d cycles after QUIESCE, bound %0d with a chain of %0d",
              last_exit_edge - base, seen - base, bound, longest);
     $display("FIGURE quiesce_unanswered_cycles %0d", last_exit_edge - base);
-    if (timeout_completions - timeouts_before != host_accepts - accepted_before) begin
+    if (check_fails(timeout_completions - timeouts_before != host_accepts - accepted_before)) begin
       fail($sformatf("%0d of %0d descriptors to destinations that never answer completed with status f0",
                      timeout_completions - timeouts_before, host_accepts - accepted_before));
     end
-    if (host_queue.size() == 0) begin
+    if (check_fails(host_queue.size() == 0)) begin
       fail("every beat taken although QUIESCE was set while they were offered");
     end
 
@@ -4771,8 +5001,8 @@ module eru_tb;
     while (!(stimulus_idle() && model_idle()) && now < seen + 8000) begin
       read_status(status);
     end
-    if (model.context_state[c[2]] != CTX_FREE || model.destination_state[100] != DEST_CONNECTED ||
-        model.destination_state[101] != DEST_IDLE || model.destination_state[102] != DEST_IDLE) begin
+    if (check_fails(model.context_state[c[2]] != CTX_FREE || model.destination_state[100] != DEST_CONNECTED ||
+        model.destination_state[101] != DEST_IDLE || model.destination_state[102] != DEST_IDLE)) begin
       fail("transport work after QUIESCED did not end as expected");
     end
     check_control(1'b1);
@@ -4786,8 +5016,9 @@ module eru_tb;
 
   // rst_n alone with QUIESCE as it is. While the core is in reset CONTROL and STATUS bit 4 read 0 and a CONTROL
   // write is refused. The first access after release is a CONTROL write, and every CONTROL write until 250
-  // cycles after release must end with apb_pslverr, since the core is not ready before about 306. A beat to d is
-  // offered from the release, to be taken once the core is configured.
+  // cycles after release must end with apb_pslverr, since the core is not ready before 269 + 40 ns / Tc cycles
+  // (306 at 937.5 MHz, more at a shorter period). A beat to d is offered from the release, to be taken once the
+  // core is configured.
   task automatic core_reset_with_control(int hold_cycles, int d);
     bit [31:0] status;
     bit [1:0]  epoch_before;
@@ -4802,7 +5033,7 @@ module eru_tb;
     wait_cycles(60);
     check_control(1'b0);
     read_status(status);
-    if (status[4] != 1'b0 || status[1:0] != 2'b00) begin
+    if (check_fails(status[4] != 1'b0 || status[1:0] != 2'b00)) begin
       fail($sformatf("STATUS %h while the core is in reset", status));
     end
     control_write(1'b1, 1'b1);
@@ -4819,20 +5050,20 @@ module eru_tb;
       read_status(status);
       if (status[1:0] == 2'b01) alive_writes++;
     end
-    if (alive_writes == 0) begin
+    if (check_fails(alive_writes == 0)) begin
       fail("no CONTROL write while STATUS showed the core alive and not ready");
     end
     wait_core_ready(800);
     apb_read(ADDR_STATUS, status);
-    if (status[3:2] != epoch_before + 2'd1) begin
+    if (check_fails(status[3:2] != epoch_before + 2'd1)) begin
       fail($sformatf("epoch %0d after a core reset, expected %0d", status[3:2], epoch_before + 2'd1));
     end
     model.configure(registers.prescale, registers.timeout, registers.max_retry, status[3:2]);
     wait_host_drained(1000);
     check_control(1'b0);
     read_status(status);
-    if (status[4] != 1'b0) fail($sformatf("STATUS %h after a core reset", status));
-    if (quiesce_expected) fail("bench: QUIESCE still expected after a core reset");
+    if (check_fails(status[4] != 1'b0)) fail($sformatf("STATUS %h after a core reset", status));
+    if (check_fails(quiesce_expected)) fail("bench: QUIESCE still expected after a core reset");
   endtask
 
   // Core reset run: rst_n alone while quiesced and drained, and again in mid-drain with a drain to TX stalled
@@ -4856,7 +5087,7 @@ module eru_tb;
     core_reset_with_control(40, d + 1);
     wait_idle(2000);
     apb_read(ADDR_IRQ_STATUS, value);
-    if (value[3:0] != 4'h0) fail($sformatf("IRQ_STATUS %h after a core reset while quiesced", value));
+    if (check_fails(value[3:0] != 4'h0)) fail($sformatf("IRQ_STATUS %h after a core reset while quiesced", value));
     irq_must_stay_low = 1'b0;
 
     // mid-drain
@@ -4872,9 +5103,9 @@ module eru_tb;
     tx_ready_percent = 40;
     for (int i = 0; i < 3; i++) begin
       read_status(status);
-      if (status[4]) fail("STATUS bit 4 reads 1 with descriptors queued");
+      if (check_fails(status[4])) fail("STATUS bit 4 reads 1 with descriptors queued");
     end
-    if (model.held == 0) fail("bench: nothing held for the reset in mid-drain");
+    if (check_fails(model.held == 0)) fail("bench: nothing held for the reset in mid-drain");
     apb_write(ADDR_IRQ_STATUS, 32'hF);
     irq_must_stay_low = 1'b1;
     $display("quiesce: core reset in mid-drain with %0d descriptors held", model.held);
@@ -4882,7 +5113,7 @@ module eru_tb;
     tx_ready_percent = 100;
     wait_idle(2000);
     apb_read(ADDR_IRQ_STATUS, value);
-    if (value[3:0] != 4'h0) fail($sformatf("IRQ_STATUS %h after a core reset in mid-drain", value));
+    if (check_fails(value[3:0] != 4'h0)) fail($sformatf("IRQ_STATUS %h after a core reset in mid-drain", value));
     irq_must_stay_low = 1'b0;
     check_counters();
 
@@ -4921,7 +5152,7 @@ module eru_tb;
         model.epoch = epoch_before + 2'd1;
       end
     join
-    if (!done) fail("CONTROL write at the fall of rst_n never completes");
+    if (check_fails(!done)) fail("CONTROL write at the fall of rst_n never completes");
     $display("quiesce: CONTROL write with rst_n falling %0.1f ns from apb_pready ends with pslverr %b", offset_ns,
              error);
     wait_cycles(40);
@@ -4953,7 +5184,7 @@ module eru_tb;
     registers.apb_reset();
     repeat (4) @(posedge pclk);
     #(0.3);
-    if (apb_irq !== 1'b0) fail("apb_irq high during an APB reset");
+    if (check_fails(apb_irq !== 1'b0)) fail("apb_irq high during an APB reset");
     #(2.4);
     presetn = 1'b1;
     control_write(value, 1'b1);
@@ -4962,7 +5193,7 @@ module eru_tb;
       read_status(status);
       polls++;
     end while (status[1:0] != 2'b11 && polls < 10);
-    if (status[1:0] != 2'b11) fail($sformatf("STATUS %h after an APB reset", status));
+    if (check_fails(status[1:0] != 2'b11)) fail($sformatf("STATUS %h after an APB reset", status));
   endtask
 
   // APB reset run: presetn alone while quiesced and drained, while quiesced in mid-drain, and with QUIESCE clear,
@@ -5000,7 +5231,7 @@ module eru_tb;
     check_control(1'b1);
     check_irq_quiesced(1'b0);
     irq_must_stay_low = 1'b0;
-    if (host_queue.size() != 1) fail("beat taken across an APB reset while quiesced");
+    if (check_fails(host_queue.size() != 1)) fail("beat taken across an APB reset while quiesced");
     control_write(1'b0);
     check_beat_after_clear(offered, "APB reset");
     wait_idle(2000);
@@ -5022,7 +5253,7 @@ module eru_tb;
     wait_cycles(100);
     model.configure(registers.prescale, registers.timeout, registers.max_retry, model.epoch);
     read_status(status);
-    if (status[4]) fail("STATUS bit 4 reads 1 with a chain connecting");
+    if (check_fails(status[4])) fail("STATUS bit 4 reads 1 with a chain connecting");
     check_control(1'b1);
     send_ack(c, 0);
     wait_quiesced(now + 500, seen);
@@ -5060,7 +5291,7 @@ module eru_tb;
     offered = now + 1;
     wait_cycles(100);
     read_status(status);
-    if (host_queue.size() != 1) fail("beat taken after a clearing CONTROL write cut off by an APB reset");
+    if (check_fails(host_queue.size() != 1)) fail("beat taken after a clearing CONTROL write cut off by an APB reset");
     control_write(1'b0);
     check_beat_after_clear(offered, "cut write");
     wait_idle(2000);
@@ -5075,7 +5306,7 @@ module eru_tb;
     fork
       begin
         apb_access(1'b1, ADDR_CONTROL, {31'd0, value}, junk, error, done);
-        if (done) begin
+        if (check_fails(done)) begin
           fail("CONTROL write completes across an APB reset");
         end
       end
@@ -5119,6 +5350,7 @@ module eru_tb;
 
   function void finish_run();
     $display("FIGURE cycles %0d", now);
+    $display("FIGURE checks_%s %0d", test_name, model.checks);
     $display("run %s: %0d host enqueues, %0d transport events, %0d connect requests, %0d completions, %0d TX words, %0d pass-through beats checked",
              test_name, host_accepts, event_accepts, connect_outputs, cpl_outputs, tx_outputs, pass_checked);
     if (model.failures == 0) begin
