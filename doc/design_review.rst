@@ -8,8 +8,9 @@ of the plan and rows C1 to C5 from a second one. Rows M1 to M4 are counterexampl
 rows D1 to D5 were found while the specification was written, rows B1 to B4 while the bench cases of this
 table were built, rows P1 to P5 while release 1.1 was prepared, and rows Q1 to Q9 in the review of release
 1.2's quiesce change. Rows Q10 to Q14 were found or added while that change was built: Q10 by the four-state
-simulation of the patched netlist, Q11 to Q14 for the change's own cases. A test or run marked *planned* does not
-exist yet.
+simulation of the patched netlist, Q11 to Q14 for the change's own cases. Rows G1 to G11 come from the review
+of the groundwork for the 1.09375 GHz grade (release 1.3), G10 and G11 from its trial layout. A test or run
+marked *planned* does not exist yet.
 Bench runs are named as in the specification (Verification). A named bench run exists, and its result is
 recorded with the run that made it.
 
@@ -537,4 +538,93 @@ Quiesce change
      - New cells are placed with every start cell locked and routed on M2 to M7 only.
      - Sign-off's frozen check (pins, pin order, outline, layer M9: 0 changes) on the ECO layout (run
        ``signoff-10``), and ``make handoff-check-pins`` against release 1.0's table.
+
+Release 1.3 groundwork
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The tree is made release 1.2's by applying the quiesce patches to rtl/, tb/ and model/. A patch applied
+       differently, or a file left out of the design JSON, would change the function of every later release.
+     - serious
+     - The main build applies no patch. Releases 1.0 to 1.2 rebuild from their own commits.
+     - ``make synth-equals-1.2`` in CI: the tree's synthesis at 937.5 MHz equals the one that release 1.2's own
+       make produces, byte for byte (md5 0530929d), with a damaged netlist as bad input; every bench run at
+       1.066667 ns; ``make release-1.0``, ``-1.1`` and ``-1.2`` each equal their routed DEF's md5.
+   * - G2
+     - Port budgets scaled with the period (411 ps for completion, 343 ps for TX) pass ``cpl_ready`` and
+       ``tx_ready`` at about +46 and +39 ps where the interface's 480 and 400 ps leave about -22 and -18 ps.
+     - serious
+     - The faster grade's limits keep the interface's delays in ns; the ready inputs are a class of the closure
+       plan.
+     - Sign-off's slack check on the trial layout (run ``signoff-fast-1``): ``cpl_ready`` +43.5 ps and
+       ``tx_ready`` +50.5 ps at SS against 480 and 400 ps (flow's extraction, ``make report-paths``).
+   * - G3
+     - The core's ready time at 0.914 ns ranges from 312 to 323 cycles, and a sweep of releases in fixed steps
+       laid out for 1.066 ns measured 312 to 322 and failed the fixed range 306 to 315.
+     - serious
+     - The specification gives the count as a function of the ``pclk`` phase; the bench computes each release's
+       phase from its simulated edges, checks each release exactly and places releases in both end windows.
+     - Bench ``core_reset`` at 1.066667, 0.98 and 0.914286 ns (CI: ``signoff-function``, ``bench-period``,
+       ``bench-fast``).
+   * - G4
+     - A trial that stops at placement has no clock tree, no walk hold buffers and no macro clock offsets, so
+       the chain walk and the storm's power would read too well.
+     - moderate
+     - The trial runs through clock trees, hold repair and routing with the faster grade's constraints.
+     - Runs ``trial-fast-1``, ``loops-fast-1`` and ``signoff-fast-1``.
+   * - G5
+     - The ``clk``/``pclk`` crossings and the reset tree are bounded at 1000 ps, 1.09 periods at 0.914 ns, so a
+       950 ps toggle path passes and can move ``host_ready``'s fall to the eighth edge.
+     - serious
+     - 730 ps at 1.09375 GHz; the ``host_ready`` and ready-time derivations state the bound they rest on.
+     - Sign-off's constrained and exceptions checks on the faster configuration (runs ``early-fast-1`` and
+       ``signoff-fast-1``); the crossing paths meet 730 ps except the scan input of G10.
+   * - G6
+     - Locking tb/ alone lets a later change drop a run or change the cell and SRAM models that the bench
+       relies on.
+     - moderate
+     - Each run prints the number of checks it made, to become a locked floor; the bench passes gate-level
+       simulation on the trial's netlists at the new period.
+     - ``FIGURE checks_NAME`` in every run; sign-off's gatesim on the trial's netlists at 0.914286 ns.
+   * - G7
+     - The APB reset run gives up its search for a usable clock phase after eight ``pclk`` cycles, while at
+       0.914 ns the phase moves about 54 ps a cycle; QUIESCED's settling time holds two ``pclk`` cycles of the
+       old period as 19 core cycles.
+     - moderate
+     - Both derive from the simulated edges (The bench at both grades).
+     - Bench ``apb_reset`` and the quiesce cases at the three periods.
+   * - G8
+     - The SRAMs' access power must follow the clock, 4.0834 mW each at 1.09375 GHz, or the storm's power and
+       drop read low.
+     - moderate
+     - Locked in the faster grade's limits; its configuration sets no macro power.
+     - Sign-off's power check on the trial (run ``signoff-fast-1``, 120.6 mW, 79.2 mW of it in the SRAMs).
+   * - G9
+     - The plan's drop projection: the storm at about 121 mW on release 1.2's grid exceeds 2.4% at the worst
+       bump alignment.
+     - serious
+     - M7 and M5 straps at twice the density (Closure plan).
+     - Sign-off's ir on the trial at ``ir-sweep-6``'s VDD place, 2.4131% (run ``ir-fast-vdd-1``); the grid
+       trial (run ``grid-trial-1``); the push's sweep of every alignment is *planned*.
+   * - G10
+     - Chain 14 begins on an APB register, so ``scan_in[14]`` reaches a ``pclk`` register under the 730 ps
+       crossing bound with 649 ps of input delay: -15.9 ps at SS in functional mode.
+     - moderate
+     - Stitch so that no chain begins on a ``pclk`` register.
+     - *planned*: sign-off's slack check on the push's layout.
+   * - G11
+     - Capture-mode hold at FF on the core's QUIESCED level into its APB synchronizer, -5.1 ps on four
+       endpoints, which the flow does not repair.
+     - moderate
+     - A capture-mode hold repair stage at FF.
+     - *planned*: sign-off's slack check on the push's layout.
 

@@ -1514,7 +1514,9 @@ and each figure given here names the run that made it.
        over 64 destinations (8 descriptors each, every destination torn down while acknowledgments and new
        enqueues arrive), arms during the storm, a refill and flush of the whole store, and last the flush storm
        over all 512 destinations (one descriptor each, torn down back to back while new enqueues connect). All
-       512 descriptors free at the end. Power workload.
+       512 descriptors free at the end. Power workload. TIMEOUT is set to 2,047 before the four held connect
+       requests of the intake window, so that no deadline armed with the earlier settings expires inside it
+       at any clock period (at 0.98 ns one did, and the model, which arms with the later settings, disagreed).
      - R6, R12
    * - ``races``
      - Timeout and enqueue to one destination in adjacent cycles, timeout against acknowledgment, all-older
@@ -1529,7 +1531,9 @@ and each figure given here names the run that made it.
    * - ``stall``
      - ``tx_ready`` low during a flush and ``cpl_ready`` low during a drain, stalls in the middle of a chain,
        then four fills of the tracker with ``conn_ready`` low, each placing two dependent events in chosen
-       entries (see Surviving mutants)
+       entries (see Surviving mutants), and last a retryable error in entry 0 and a fatal one in entry 1 on the
+       connecting context of destination 450, with an enqueue to 450 in entry 3 that must not pass the
+       teardown's flush (default draw's mutant 2, which random traffic caught at 1.066 ns only)
      - R14
    * - ``sweeper``
      - PRESCALE at 3, short timeouts that must fire on time while arms arrive, full timeout queue, pass-length
@@ -1545,7 +1549,8 @@ and each figure given here names the run that made it.
        cycle in which ``rst_n`` rises, outputs ready), a COUNT read across the reset, an old acknowledgment
        after the reset, a one-cycle pulse and a half-cycle pulse with no clock edge, pass-through beats
        throughout, a configuration write ending about 70 cycles after each release, which must be refused,
-       then the core-ready time over 20 releases of an idle block (see Initialization)
+       then the core-ready time over 20 releases of an idle block, each checked against its own phase (see
+       Ready time after a core reset)
      - R4, R7, C4, D4
    * - ``apb_reset``
      - ``presetn`` alone during traffic, after odd and even numbers of configuration writes, release swept
@@ -1621,9 +1626,15 @@ when one of them changes.
      - 18, checked
    * - ``FIGURE core_ready_min_cycles``, ``FIGURE core_ready_max_cycles``
      - ``core_reset`` run. Fewest and most ``clk`` edges from the rise of ``rst_n`` to the first edge at which
-       ``host_ready`` and ``tev_ready`` are both high, over 20 releases about 0.5 ns apart across the ``pclk``
-       period
-     - 306 and 315, checked
+       ``host_ready`` and ``tev_ready`` are both high, over 20 releases: one in the lowest-count window of w, one
+       in the highest and 18 spread over the ``pclk`` period. Each release is checked exactly against its phase.
+     - the formula's ends at the simulated period, checked: 306 and 315 at 1.066 ns, 309 and 320 at 0.98 ns, 312
+       and 323 at 0.914 ns
+   * - ``FIGURE checks_NAME``
+     - Every run. The number of checks the run made against the model and the scoreboard, every pass or fail
+       condition counted at one function. The counts depend on the period, since checks made every cycle
+       dominate them
+     - recorded
 
 Because both ends are counted, a figure of 1.0 means a transfer in every cycle with no gap. The storms also
 give the switching activity for the power and IR analysis, whose window can be set to either storm by the
@@ -2438,3 +2449,187 @@ The figures below name the run that made them. Runs are recorded in the project'
    * - Chain walk and tracker check slack at SS
      - 0 ps or better
      - 194.0 and 303.2 ps (``make report-loops`` on layout ``route-5``, run ``loops-1``)
+
+Release 1.3: the 1.09375 GHz grade
+==================================
+
+The faster speed grade is the same block with the core clock at 1.09375 GHz (0.914286 ns), 1.4 times the beat
+rate. Function, ports, pins, outline, test modes and every other target stay those of the 937.5 MHz grade, and
+its limits are locked on their own. The tree's RTL, bench and models are release 1.2's, with the quiesce patches
+applied, and its synthesis at 937.5 MHz equals release 1.2's byte for byte (``make synth-equals-1.2``). Either
+grade is built from the same sources with ``GRADE=937`` (under ``build/``) or ``GRADE=1094`` (under
+``build/fast/``), and ``signoff/eru_fast.toml`` signs off the faster one.
+
+Constraints of the faster grade
+-------------------------------
+
+Only the functional constraints change. The external delays stay those of the interface in nanoseconds, since
+the NIC's wires and neighbouring registers do not speed up with the block, so each port path keeps what is left
+of the shorter period.
+
+.. list-table:: Figures that depend on the grade (``constraints/eru_grade_937.sdc`` and ``eru_grade_1094.sdc``)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 937.5 MHz
+     - 1.09375 GHz
+   * - Core clock period
+     - 1066.667 ps
+     - 914.286 ps
+   * - Bound on every ``clk``/``pclk`` crossing path, functional mode
+     - 1000 ps
+     - 730 ps
+   * - Bound on the reset tree from ``rst_n`` and ``presetn``, functional mode
+     - 1000 ps
+     - 730 ps
+   * - Reset tree bound in shift and capture (``clk`` carries the 1.25 ns tester clock)
+     - 1000 ps
+     - 1000 ps
+   * - Port budgets (pass-through, host and completion, transport, TX and connect, APB)
+     - 530, 480, 400 ps, 4.5 ns
+     - 530, 480, 400 ps, 4.5 ns
+
+Both bounds must stay under one core period. The synchronizer counts of ``host_ready``'s fall after a CONTROL
+write (Quiesce, Crossing) and of the core's ready time (Ready time after a core reset) assume that a toggle
+reaches its synchronizer's first stage within the cycle that launched it. At 1.09375 GHz a 1000 ps bound would be
+1.09 periods, so a path of 950 ps would pass it and still cost a synchronizer an edge. The bound is set at 0.8 of
+the period, which leaves 184 ps for the two clocks' latencies and the first stage's setup.
+
+The bench at both grades
+------------------------
+
+One bench serves both grades and any core period between them. It reads its clock period from the edges it
+simulates, not from the nominal figure, because its clock runs at the period rounded to whole picoseconds. The
+figures that depend on the period are:
+
+.. list-table:: Period-dependent figures of the bench
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - How the bench finds it
+   * - Core ready time after a core reset
+     - From the phase w of each release, by the formula of Ready time after a core reset, checked exactly for
+       every release. Releases are placed inside both end windows of w and spread over the ``pclk`` period.
+   * - Clock phase for the APB reset run's C5 case
+     - The run looks for a ``pclk`` edge with the needed ``clk`` phase over as many ``pclk`` cycles as the
+       measured phase step needs to cover a whole core period, and fails when the two clocks are locked.
+   * - QUIESCED's settling time
+     - 12 + S ``clk`` cycles, S the cycles in two ``pclk`` cycles rounded up (Quiesce cases)
+
+Each run prints ``FIGURE checks_NAME N``, the number of checks it made against the model and the scoreboard.
+CI runs the bench at 1.066667 ns, at 0.914286 ns (``make bench-fast``) and at 0.98 ns (``make bench-period``).
+0.98 ns is there because it divides 10 ns by no whole number, so the phase of ``clk`` against ``pclk`` moves
+from release to release, whereas at 1.0 ns the two clocks are locked together.
+
+Trial layout
+------------
+
+The trial implements the tree's RTL at 1.09375 GHz with no change for speed: synthesis at the new clock,
+release 1.2's floorplan and grid, scan, placement, clock trees, the flow's timing and hold repair, routing and
+fill (``make route GRADE=1094``, run ``trial-fast-1``, 5 min 29 s at 8 threads). Only the global-route floor for
+starting detailed routing was lowered for it, to -150 ps, so that a trial that misses timing still reaches the
+routed layout. Sign-off then judged the routed block with the faster grade's configuration (run
+``signoff-fast-1``).
+
+.. list-table:: Trial layout at 1.09375 GHz (runs ``trial-fast-1`` and ``signoff-fast-1``)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Trial
+   * - Cells
+     - 56,822 after synthesis, 69,198 placed with taps, fill and buffers
+   * - Utilization, SLVT share
+     - 56.4%; SLVT 1.89% of the final logic cells (limit 35%)
+   * - Functional setup at SS
+     - WNS -15.9 ps, TNS -15.9 ps: one endpoint, ``scan_in[14]`` into the APB register ``apb_pready``'s scan
+       input
+   * - Functional setup at SS, functional paths
+     - +27 ps and up (flow's extraction: counter carry in the register block +27.1 ps, the flush engine's walk
+       count +30.6 ps, ``conn_ready`` +31.3 ps, intake to tracker +41.7 ps, ``cpl_ready`` +43.5 ps,
+       ``host_ready`` cone +47.1 ps, ``tx_ready`` +50.5 ps)
+   * - Shift and capture setup at SS
+     - +272.0 ps
+   * - Hold at FF
+     - +5.3 ps functional, +1.5 ps shift, -5.1 ps capture (four endpoints, the core's QUIESCED level into its
+       APB synchronizer)
+   * - Chain walk and tracker check at SS
+     - +101.9 and +169.3 ps, with the walk's hold buffer (74.3 ps) and the two descriptor macros' clocks
+       (launch at 299.0 ps, capture at 262.2 ps) in
+   * - Global-route overflow, router violations, DRC, LVS
+     - 0, 0, pass, pass; busiest tiles M4 69%, M6 76%, M7 36%
+   * - Flush storm power, each SRAM at 4.0834 mW, clock tree in
+     - 120.6 mW (clock 8.9 mW, SRAMs 79.2 mW)
+   * - Storm drop, planned bumps
+     - VDD 1.166%, VSS 1.378% (sign-off's ir)
+   * - Storm drop at ``ir-sweep-6``'s worst places
+     - VDD 2.413% at (5.861, 23.68) um, a cell in the south-east corner, over the 2.4% limit; VSS 1.872% at
+       (28.341, 1.08) um (sign-off's ir and the project's solver agree to the third decimal)
+   * - Skew within each shift group
+     - 32.4 ps at SS, 19.5 ps at FF (limit 80 ps)
+
+Closure plan
+------------
+
+The trial closes on its functional paths with 27 ps to spare at SS, so no RTL change is needed for speed. The
+traffic paths that the plan expected to fail were repaired by the flow itself: a fresh implementation at the new
+clock is not the 937.5 MHz layout scaled. What fails are two test-mode details and the grid.
+
+.. list-table:: Failing classes and their fixes
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Class
+     - Trial
+     - Cause
+     - Fix
+   * - Scan input into an APB flop's scan pin, functional mode
+     - -15.9 ps, one endpoint
+     - Chain 14 starts on an APB register. Its scan input keeps the tightest functional budget, 400 ps from
+       the mean ``clk`` arrival, and reaches a ``pclk`` register, so the 730 ps crossing bound applies, of
+       which the input delay takes 649 ps. No sizing can mend it.
+     - Layout: stitch so that no chain begins on a ``pclk`` register (the scan input then feeds a ``clk``
+       register within its 400 ps budget, as in release 1.2).
+   * - Hold at FF in capture mode into the APB synchronizers of the core's levels
+     - -5.1 ps, four endpoints
+     - In capture both sides run on the group clocks, so ``quiesced`` to ``u_quiesced_sync.stage[0]`` is a
+       short same-clock path. The flow repairs hold in the functional and shift modes only.
+     - Layout: a hold repair stage in capture mode at FF, as for shift.
+   * - Storm drop at the worst bump alignment
+     - VDD 2.413%
+     - The storm draws 120.6 mW, 16% more than release 1.2's 103.7 mW, on release 1.2's grid.
+     - Grid: more metal on M7 and M5 (below). M9 stays as it is.
+   * - Functional paths within 50 ps
+     - +27.1 to +50.5 ps
+     - Counter carry, flush walk count, connect, completion and TX ready inputs, intake to tracker
+     - None needed. They are watched at each stage of the push, since the grid change moves the clock latency.
+
+The grid was sized on the trial's routed layout with the project's solver at ``ir-sweep-6``'s VDD place,
+where the trial fails, by cutting one layer's resistance at a time (run ``ir-scale-fast-1``).
+
+.. list-table:: VDD drop at (5.861, 23.68) um, trial layout, one change at a time (run ``ir-scale-fast-1``)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - VDD drop
+   * - None
+     - 2.413%
+   * - M8 at 0.9 of its resistance (its widest strap)
+     - 2.370%
+   * - M6 at half
+     - 2.345%
+   * - M5 at half (twice the straps)
+     - 2.286%
+   * - M7 at half (twice the straps)
+     - 2.204%
+   * - M7 and M5 at half
+     - 2.090%, 13% less
+
+M7 and M5 together give the 12% less drop per milliwatt that the plan asks for. The grid that the push takes is
+therefore M7 straps every 3.2 um per rail (from 6.4 um) and M5 straps over the cells every 2.16 um per rail
+(from 4.32 um, the pitch already used over the macros), with M6, M8 and M9 unchanged. A wider M5 strap (0.216 um)
+was tried first and left a piece of the bottom VSS rail unjoined, so the pitch is halved instead. The trial grid
+was built and measured on a scratch branch (run ``grid-trial-1``), below.
