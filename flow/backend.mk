@@ -123,9 +123,9 @@ report-paths: $(BACKEND_DIR)/8_final.odb flow/report_paths.tcl flow/corner_setup
 
 # Picture of the grade's routed layout, drawn by OpenROAD from the final DEF. doc/layout_routed.png is release
 # 1.2's, drawn by its own commit's make.
-route-picture: $(PICTURE_PNG)
 PICTURE_LAYOUT ?= $(BACKEND_DIR)/8_final
 PICTURE_PNG ?= doc/layout_routed_$(GRADE).png
+route-picture: $(PICTURE_PNG)
 
 # The committed picture is a reduced copy, written by this rule
 $(PICTURE_PNG): $(PICTURE_LAYOUT)_routed.png flow/picture_shrink.py
