@@ -138,3 +138,20 @@ drc-eco-seed-10,2026-12-22,4d109cf,sign-off drc --seed 10 on the ECO layout,,,,,
 check-065c98e,2026-12-22,065c98e,.ci/run on a fresh clone with an empty HOME,,,,,,,,20 passed 0 failed; lanes 800 s; 13 min 24 s in all beside the release run's timing audits
 release-5,2026-12-22,4d109cf,make signoff --release from a clean clone (release 1.2),107.1,0.0,5.4,0,0,10528,68998,SIGNOFF PASS: 31 checks passed (rebuilt lock and record 34 of 34 included) 3 not applicable; all 9 own scripts pass; release 1.1 DEF md5 8bd105e9 and ECO DEF md5 adbb6ea2; exceptions written equal the committed file; every recorded figure equal to signoff-10; empty build folder and bare environment; 108 min 21 s beside three DRC draws and CI
 handoff-6,2026-12-22,4d109cf,make handoff and make handoff-check on release-5 (clean clone),,,,,,,,PASS every check and negative; model within 1.78 ps SS and 0.87 ps FF on 1543 ports (conn_ready setup -0.08 ps hold +0.20 ps); SDC read-backs within 2.444 ps; pins equal to release 1.0's table (1581 rows 0 differences); view checksums in runs/handoff-6-manifest.txt; 25 min 50 s in all (model check 638 s)
+rebuild-1.0-1,2026-12-22,f47d98f,make release-1.0 (export of c3eebf0),,,,,,,,PASS routed DEF md5 b02b2b36 equals release 1.0's; inside signoff-fast-1's clone
+rebuild-1.1-1,2026-12-22,722eca5,make release-1.1 (export of b9d98a4),,,,,,,,PASS routed DEF md5 8bd105e9 equals release 1.1's; 452 s
+rebuild-1.2-1,2026-12-22,722eca5,make release-1.2 (export of 4d109cf),,,,,,,,PASS ECO DEF md5 adbb6ea2 equals release 1.2's; 1990 s beside other runs
+bench-937-1,2026-12-22,298e8e8,sign-off bench at 1.066667 ns,,,,,,,,16 of 16; core ready 306 to 315 checked release by release
+bench-0.98-1,2026-12-22,298e8e8,make bench-period PERIOD=0.98,,,,,,,,16 of 16; core ready 309 to 320
+bench-fast-1,2026-12-22,298e8e8,sign-off bench at 0.914286 ns (eru_fast.toml),,,,,,,,16 of 16; core ready 312 to 323
+function-937-1,2026-12-22,298e8e8,sign-off design bench coverage mutants (eru.toml),,,,,,,,coverage 98.78% / 99.70%; mutants 28 of 30 and 19 of 20
+function-fast-1,2026-12-22,298e8e8,sign-off design bench coverage mutants (eru_fast.toml),,,,,,,,coverage 98.78% / 99.70%; mutants 28 of 30 and 19 of 20 (mutant 2 caught by the new stall case)
+trial-fast-1,2026-12-22,a601739,routed and filled at 1.09375 GHz (GRADE=1094),-13.9,-13.9,5.9,0,0,,69198,trial with no change for speed; 5 min 29 s; only scan_in[14] to an APB register's SI fails; flow's extraction
+early-fast-1,2026-12-22,f47d98f,sign-off --early on the trial's placement,,,,,,,,PASS lock placement exceptions constrained sdc (5 checks); 453 s
+loops-fast-1,2026-12-22,f47d98f,make report-loops GRADE=1094,,,,,,,,chain walk +101.9 ps and tracker check +169.3 ps at SS; +324.9 and +502.6 ps at FF
+paths-fast-1,2026-12-22,722eca5,make report-paths GRADE=1094,-13.9,-13.9,,,,,,functional paths +27.1 ps and up; cpl_ready +43.5 ps; tx_ready +50.5 ps; conn_ready +31.3 ps
+signoff-fast-1,2026-12-22,f47d98f,make signoff-tree GRADE=1094 on a clone (trial layout),-15.9,-15.9,-5.1,0,0,10486,69198,"SIGNOFF FAIL: 24 passed; slack (scan_in[14] setup, 4 capture hold endpoints), record (no row yet), and bench coverage mutants gatesim on the old bench's core_reset; 120.6 mW storm; IR 1.17% / 1.38% planned; own scripts all pass; 114 min"
+ir-places-fast-1,2026-12-22,4e5993c,make ir-places GRADE=1094 (solver at three alignments),,,,,,,,VDD 2.413% at ir-sweep-6's VDD place (over 2.4); VSS 1.872% at its VSS place; planned 1.166% / 1.382%
+ir-fast-vdd-1,2026-12-22,f47d98f,sign-off ir at ir-sweep-6's VDD place (trial),,,,,,,,FAIL drop/VDD 2.4131% at _068039_ (207.873 2.97); VSS 1.1881%
+ir-fast-vss-1,2026-12-22,f47d98f,sign-off ir at ir-sweep-6's VSS place (trial),,,,,,,,PASS drop/VSS 1.872% at _060107_; VDD 1.1766%
+ir-scale-fast-1,2026-12-22,4e5993c,solver at the worst places with one layer's resistance scaled,,,,,,,,VDD 2.413% base; M7 half 2.204%; M5 half 2.286%; M6 half 2.345%; M8 0.9 2.370%; M7 and M5 half 2.090%
