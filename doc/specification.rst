@@ -2540,7 +2540,8 @@ routed layout. Sign-off then judged the routed block with the faster grade's con
    * - Figure
      - Trial
    * - Cells
-     - 56,822 after synthesis, 69,198 placed with taps, fill and buffers
+     - 56,822 after synthesis (sign-off's count; the synthesis log reads 56,833), 69,198 placed with taps,
+       fill and buffers
    * - Utilization, SLVT share
      - 56.4%; SLVT 1.89% of the final logic cells (limit 35%)
    * - Functional setup at SS
@@ -2633,3 +2634,41 @@ therefore M7 straps every 3.2 um per rail (from 6.4 um) and M5 straps over the c
 (from 4.32 um, the pitch already used over the macros), with M6, M8 and M9 unchanged. A wider M5 strap (0.216 um)
 was tried first and left a piece of the bottom VSS rail unjoined, so the pitch is halved instead. The trial grid
 was built and measured on a scratch branch (run ``grid-trial-1``), below.
+
+.. list-table:: Release 1.2's grid and the trial grid on the 1.09375 GHz trial (runs ``ir-places-fast-1`` and ``grid-trial-1``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2's grid
+     - Trial grid
+   * - Storm power
+     - 120.6 mW
+     - 120.1 mW
+   * - Drop at the planned bumps, VDD / VSS
+     - 1.166% / 1.382%
+     - 1.012% / 1.169%
+   * - VDD drop at (5.861, 23.68) um
+     - 2.413%
+     - 1.943%
+   * - VSS drop at (28.341, 1.08) um
+     - 1.872%
+     - 1.416%
+   * - Busiest global-route tile, M3 / M5 / M7
+     - 49% / 42% / 36%
+     - 55% / 41% / 29%
+   * - Global-route overflow, router violations
+     - 0, 0
+     - 0, 0
+   * - Functional paths at SS (flow's extraction)
+     - +27.1 ps and up
+     - +21.6 ps and up
+   * - ``scan_in[14]`` to ``apb_pready``'s scan input
+     - -13.9 ps
+     - -52.0 ps (mean ``clk`` arrival 30 ps later)
+
+The built grid cuts the drop at the failing place by 19%, more than the resistance cuts forecast, since it also
+doubles the vias between the layers. The worst place of the trial grid moves to a state SRAM (1.943% there), so
+the push must sweep every alignment again on its own layout. The denser M5 costs some routing on M3 and 5 ps
+on the worst functional path, and moves the mean clock arrival later by about 30 ps, which widens the scan
+input's miss; the stitching fix of that class does not depend on it.
