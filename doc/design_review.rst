@@ -594,7 +594,8 @@ Release 1.3 groundwork
      - moderate
      - Each run prints the number of checks it made, to become a locked floor; the bench passes gate-level
        simulation on the trial's netlists at the new period.
-     - ``FIGURE checks_NAME`` in every run; sign-off's gatesim on the trial's netlists at 0.914286 ns.
+     - ``FIGURE checks_NAME`` in every run (runs ``bench-937-1``, ``bench-0.98-1``, ``bench-fast-1``); sign-off's
+       gatesim on the trial's netlists at 0.914286 ns, 24 of 24 (run ``gatesim-fast-1``).
    * - G7
      - The APB reset run gives up its search for a usable clock phase after eight ``pclk`` cycles, while at
        0.914 ns the phase moves about 54 ps a cycle; QUIESCED's settling time holds two ``pclk`` cycles of the
@@ -614,7 +615,8 @@ Release 1.3 groundwork
      - serious
      - M7 and M5 straps at twice the density (Closure plan).
      - Sign-off's ir on the trial at ``ir-sweep-6``'s VDD place, 2.4131% (run ``ir-fast-vdd-1``); the grid
-       trial (run ``grid-trial-1``); the push's sweep of every alignment is *planned*.
+       trial, 1.943% there with the project's solver (run ``grid-trial-1``); the push's sweep of every alignment
+       is *planned*.
    * - G10
      - Chain 14 begins on an APB register, so ``scan_in[14]`` reaches a ``pclk`` register under the 730 ps
        crossing bound with 649 ps of input delay: -15.9 ps at SS in functional mode.
