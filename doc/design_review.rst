@@ -9,7 +9,8 @@ rows D1 to D5 were found while the specification was written, rows B1 to B4 whil
 table were built, rows P1 to P5 while release 1.1 was prepared, and rows Q1 to Q9 in the review of release
 1.2's quiesce change. Rows Q10 to Q14 were found or added while that change was built: Q10 by the four-state
 simulation of the patched netlist, Q11 to Q14 for the change's own cases. Rows G1 to G11 come from the review
-of the groundwork for the 1.09375 GHz grade (release 1.3), G10 and G11 from its trial layout. A test or run
+of the groundwork for the 1.09375 GHz grade (release 1.3), G10 and G11 from its trial layout, G12 from the
+bench's change. A test or run
 marked *planned* does not exist yet.
 Bench runs are named as in the specification (Verification). A named bench run exists, and its result is
 recorded with the run that made it.
@@ -629,4 +630,12 @@ Release 1.3 groundwork
      - moderate
      - A capture-mode hold repair stage at FF.
      - *planned*: sign-off's slack check on the push's layout.
+   * - G12
+     - The bench took the nominal period for the alive level's latest edge after a core reset and for the storm
+       window figures, which then stood about 14 ns off at 937.5 MHz, since its clock runs at the period rounded to
+       1 ps.
+     - moderate
+     - Both from the simulated edges (The bench at both grades).
+     - Bench ``core_reset`` and ``workload`` at the three periods (runs ``bench-937-1``, ``bench-0.98-1``,
+       ``bench-fast-1``).
 

@@ -2517,6 +2517,12 @@ figures that depend on the period are:
        measured phase step needs to cover a whole core period, and fails when the two clocks are locked.
    * - QUIESCED's settling time
      - 12 + S ``clk`` cycles, S the cycles in two ``pclk`` cycles rounded up (Quiesce cases)
+   * - The ``retry`` run's quiesce deadline
+     - The same S in place of a fixed 19 cycles
+   * - The core's alive level after a core reset, latest edge
+     - 64 edges plus two ``pclk`` cycles, in measured ``clk`` periods
+   * - Storm window figures (``storm64_*``, ``storm512_*``)
+     - Edge times read from the simulation; from the nominal period they came out about 14 ns off at 937.5 MHz
 
 Each run prints ``FIGURE checks_NAME N``, the number of checks it made against the model and the scoreboard.
 CI runs the bench at 1.066667 ns, at 0.914286 ns (``make bench-fast``) and at 0.98 ns (``make bench-period``).
