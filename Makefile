@@ -159,11 +159,11 @@ equivalence-stitched-negative: $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/files.f
 # is built first and alone, since both layout lanes read it; no two lanes write the same files.
 CI_DIR := build/ci
 CI_FIRST := place
-CI_LANE_FUNCTION := signoff-function mutant-cases alive-late alive-late-negative four-state four-state-negative
+CI_LANE_FUNCTION := signoff-function bench-period mutant-cases alive-late alive-late-negative four-state four-state-negative
 CI_LANE_LAYOUT := signoff-placed check-floorplan check-floorplan-negative pins-negative check-vt check-vt-negative \
     scan-shift scan-shift-negative
 CI_LANE_EQUIVALENCE := grade-design grade-design-negative synth-equals-1.2 synth-equals-1.2-negative equivalence \
-    equivalence-floorplan equivalence-stitched equivalence-stitched-negative bench-fast bench-period
+    equivalence-floorplan equivalence-stitched equivalence-stitched-negative bench-fast
 CI_STEPS := $(CI_LANE_FUNCTION) $(CI_FIRST) $(CI_LANE_LAYOUT) $(CI_LANE_EQUIVALENCE)
 
 .PHONY: check signoff-function bench-fast bench-period signoff-placed equivalence-floorplan equivalence-stitched equivalence-stitched-negative

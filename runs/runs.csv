@@ -157,3 +157,5 @@ ir-fast-vss-1,2026-12-22,f47d98f,sign-off ir at ir-sweep-6's VSS place (trial),,
 ir-scale-fast-1,2026-12-22,4e5993c,solver at the worst places with one layer's resistance scaled,,,,,,,,VDD 2.413% base; M7 half 2.204%; M5 half 2.286%; M6 half 2.345%; M8 0.9 2.370%; M7 and M5 half 2.090%
 grid-trial-1,2026-12-22,1e4462f,routed and filled at 1.09375 GHz with the trial grid (M7 3.2 um M5 2.16 um per rail),-52.0,-52.0,6.1,0,0,,,"branch grid-trial-1; storm 120.14 mW; solver VDD 1.943% at ir-sweep-6's VDD place (2.413% before), VSS 1.416% at its VSS place; planned 1.012% / 1.169%; scan_in[14] -52.0 ps, functional paths +21.6 ps and up"
 gatesim-fast-1,2026-12-22,298e8e8,sign-off gatesim on the trial's netlists at 0.914286 ns,,,,,,,,PASS 24 of 24 (synthesized and final netlists; three random starts and all ones)
+merge-bench-1,2026-12-22,a601739,sign-off bench of the merged tree at 1.066667 ns (release 1.2's bench),,,,,,,,16 of 16; 242 s
+check-b3452be,2026-12-22,b3452be,.ci/run on a fresh clone with an empty HOME,,,,,,,,"25 passed 0 failed; 1423 s beside other runs; equivalence lane longest (bench-fast 492 s, bench-period 390 s), so bench-period moved to the function lane"
