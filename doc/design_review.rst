@@ -566,8 +566,8 @@ Release 1.3 groundwork
      - serious
      - The faster grade's limits keep the interface's delays in ns; the ready inputs are a class of the closure
        plan.
-     - Sign-off's slack check on the trial layout (run ``signoff-fast-1``): ``cpl_ready`` +43.5 ps and
-       ``tx_ready`` +50.5 ps at SS against 480 and 400 ps (flow's extraction, ``make report-paths``).
+     - Sign-off's slack check on the trial layout (run ``signoff-fast-1``): ``cpl_ready`` +38.6 ps and
+       ``tx_ready`` +50.7 ps at SS against 480 and 400 ps.
    * - G3
      - The core's ready time at 0.914 ns ranges from 312 to 323 cycles, and a sweep of releases in fixed steps
        laid out for 1.066 ns measured 312 to 322 and failed the fixed range 306 to 315.

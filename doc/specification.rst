@@ -2554,9 +2554,9 @@ routed layout. Sign-off then judged the routed block with the faster grade's con
      - WNS -15.9 ps, TNS -15.9 ps: one endpoint, ``scan_in[14]`` into the APB register ``apb_pready``'s scan
        input
    * - Functional setup at SS, functional paths
-     - +27 ps and up (flow's extraction: counter carry in the register block +27.1 ps, the flush engine's walk
-       count +30.6 ps, ``conn_ready`` +31.3 ps, intake to tracker +41.7 ps, ``cpl_ready`` +43.5 ps,
-       ``host_ready`` cone +47.1 ps, ``tx_ready`` +50.5 ps)
+     - +37.5 ps and up at sign-off: ``conn_ready`` +37.5 ps, the register block's counter carry +37.7 ps,
+       ``cpl_ready`` +38.6 ps, the flush engine's walk count +43.5 ps, ``tx_ready`` +50.7 ps, intake to tracker
+       +54.3 ps, ``host_ready`` cone +56.7 ps (the flow's extraction reads 5 to 10 ps less)
    * - Shift and capture setup at SS
      - +272.0 ps
    * - Hold at FF
@@ -2580,7 +2580,8 @@ routed layout. Sign-off then judged the routed block with the faster grade's con
 Closure plan
 ------------
 
-The trial closes on its functional paths with 27 ps to spare at SS, so no RTL change is needed for speed. The
+The trial closes on its functional paths with 37.5 ps to spare at SS in sign-off's timing (27.1 ps in the
+flow's extraction), so no RTL change is needed for speed. The
 traffic paths that the plan expected to fail were repaired by the flow itself: a fresh implementation at the new
 clock is not the 937.5 MHz layout scaled. What fails are two test-mode details and the grid.
 
@@ -2608,8 +2609,8 @@ clock is not the 937.5 MHz layout scaled. What fails are two test-mode details a
      - VDD 2.413%
      - The storm draws 120.6 mW, 16% more than release 1.2's 103.7 mW, on release 1.2's grid.
      - Grid: more metal on M7 and M5 (below). M9 stays as it is.
-   * - Functional paths within 50 ps
-     - +27.1 to +50.5 ps
+   * - Functional paths within 60 ps
+     - +37.5 to +56.7 ps
      - Counter carry, flush walk count, connect, completion and TX ready inputs, intake to tracker
      - None needed. They are watched at each stage of the push, since the grid change moves the clock latency.
 
