@@ -616,8 +616,8 @@ Release 1.3 groundwork
      - serious
      - M7 and M5 straps at twice the density (Closure plan).
      - Sign-off's ir on the trial at ``ir-sweep-6``'s VDD place, 2.4131% (run ``ir-fast-vdd-1``); the grid
-       trial, 1.943% there with the project's solver (run ``grid-trial-1``); the push's sweep of every alignment
-       is *planned*.
+       trial, 1.943% there with the project's solver (run ``grid-trial-1``) and 1.9426% in sign-off's ir (run
+       ``ir-grid-vdd-1``); the push's sweep of every alignment is *planned*.
    * - G10
      - Chain 14 begins on an APB register, so ``scan_in[14]`` reaches a ``pclk`` register under the 730 ps
        crossing bound with 649 ps of input delay: -15.9 ps at SS in functional mode.

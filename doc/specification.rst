@@ -2675,7 +2675,7 @@ was built and measured on a scratch branch (run ``grid-trial-1``), below.
      - -52.0 ps (mean ``clk`` arrival 30 ps later)
 
 The built grid cuts the drop at the failing place by 19%, more than the resistance cuts forecast, since it also
-doubles the vias between the layers. The worst place of the trial grid moves to a state SRAM (1.943% there), so
+doubles the vias between the layers; sign-off's own ir check there reads 1.9426% (run ``ir-grid-vdd-1``). The worst place of the trial grid moves to a state SRAM (1.943% there), so
 the push must sweep every alignment again on its own layout. The denser M5 costs some routing on M3 and 5 ps
 on the worst functional path, and moves the mean clock arrival later by about 30 ps, which widens the scan
 input's miss; the stitching fix of that class does not depend on it.

@@ -160,3 +160,4 @@ gatesim-fast-1,2026-12-22,298e8e8,sign-off gatesim on the trial's netlists at 0.
 merge-bench-1,2026-12-22,a601739,sign-off bench of the merged tree at 1.066667 ns (release 1.2's bench),,,,,,,,16 of 16; 242 s
 check-b3452be,2026-12-22,b3452be,.ci/run on a fresh clone with an empty HOME,,,,,,,,"25 passed 0 failed; 1423 s beside other runs; equivalence lane longest (bench-fast 492 s, bench-period 390 s), so bench-period moved to the function lane"
 check-a0fdffe,2026-12-22,a0fdffe,.ci/run on a fresh clone with an empty HOME,,,,,,,,25 passed 0 failed; 1241 s in all (20 min 41 s); bench-fast 461 s; signoff-function 705 s
+ir-grid-vdd-1,2026-12-22,1e4462f,sign-off ir at ir-sweep-6's VDD place (grid trial),,,,,,,,PASS drop/VDD 1.9426% at u_chain.u_state_b1.u_macro; VSS 1.0079%
