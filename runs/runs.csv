@@ -161,3 +161,7 @@ merge-bench-1,2026-12-22,a601739,sign-off bench of the merged tree at 1.066667 n
 check-b3452be,2026-12-22,b3452be,.ci/run on a fresh clone with an empty HOME,,,,,,,,"25 passed 0 failed; 1423 s beside other runs; equivalence lane longest (bench-fast 492 s, bench-period 390 s), so bench-period moved to the function lane"
 check-a0fdffe,2026-12-22,a0fdffe,.ci/run on a fresh clone with an empty HOME,,,,,,,,25 passed 0 failed; 1241 s in all (20 min 41 s); bench-fast 461 s; signoff-function 705 s
 ir-grid-vdd-1,2026-12-22,1e4462f,sign-off ir at ir-sweep-6's VDD place (grid trial),,,,,,,,PASS drop/VDD 1.9426% at u_chain.u_state_b1.u_macro; VSS 1.0079%
+rebuild-1.1-2,2026-12-22,3946c47,make release-1.1 (export of b9d98a4) on a new host,,,,,,,,PASS routed DEF md5 8bd105e9 equals release 1.1's; 167 s beside signoff-1.2-1
+rebuild-1.0-2,2026-12-22,3946c47,make release-1.0 (export of c3eebf0) on a new host,,,,,,,,PASS routed DEF md5 b02b2b36 equals release 1.0's; 153 s beside signoff-1.2-1
+signoff-1.2-1,2026-12-22,3946c47,make signoff (release 1.2 rebuilt from 4d109cf and signed off with its own make),107.1,0.0,5.4,0,0,10528,,"SIGNOFF PASS eru_eco: 30 passed; N/A lock (export), antenna, levels, faults; ECO DEF md5 adbb6ea2; all 9 own scripts pass; figures equal to signoff-10; 2431 s"
+signoff-1.1-1,2026-12-22,3946c47,make signoff-1.1 (release 1.1 rebuilt from b9d98a4 and signed off with its own make),114.5,0.0,5.6,0,0,10492,,"SIGNOFF PASS eru: 29 passed; N/A lock (export), antenna, rebuilt, levels, faults; all 8 own scripts pass; storm 103.1 mW; 2519 s"
