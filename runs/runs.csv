@@ -165,3 +165,5 @@ rebuild-1.1-2,2026-12-22,3946c47,make release-1.1 (export of b9d98a4) on a new h
 rebuild-1.0-2,2026-12-22,3946c47,make release-1.0 (export of c3eebf0) on a new host,,,,,,,,PASS routed DEF md5 b02b2b36 equals release 1.0's; 153 s beside signoff-1.2-1
 signoff-1.2-1,2026-12-22,3946c47,make signoff (release 1.2 rebuilt from 4d109cf and signed off with its own make),107.1,0.0,5.4,0,0,10528,,"SIGNOFF PASS eru_eco: 30 passed; N/A lock (export), antenna, levels, faults; ECO DEF md5 adbb6ea2; all 9 own scripts pass; figures equal to signoff-10; 2431 s"
 signoff-1.1-1,2026-12-22,3946c47,make signoff-1.1 (release 1.1 rebuilt from b9d98a4 and signed off with its own make),114.5,0.0,5.6,0,0,10492,,"SIGNOFF PASS eru: 29 passed; N/A lock (export), antenna, rebuilt, levels, faults; all 8 own scripts pass; storm 103.1 mW; 2519 s"
+signoff-fast-2,2026-12-22,3946c47,make signoff-tree GRADE=1094 on a clone (trial layout with the new bench),-15.9,-15.9,-5.1,0,0,10486,69198,"SIGNOFF FAIL eru_fast: 28 passed; failed slack (scan_in[14] setup, 4 capture hold endpoints) and record (no row); bench coverage mutants gatesim lock pass; DEF md5 8dbf2a97 as trial-fast-1; own scripts all pass; 2401 s"
+check-5bb1a01,2026-12-22,5bb1a01,.ci/run on a fresh clone with an empty HOME,,,,,,,,25 passed 0 failed; 687 s beside signoff-fast-2; signoff-function 500 s; bench-fast 173 s
