@@ -168,3 +168,4 @@ signoff-1.1-1,2026-12-22,3946c47,make signoff-1.1 (release 1.1 rebuilt from b9d9
 signoff-fast-2,2026-12-22,3946c47,make signoff-tree GRADE=1094 on a clone (trial layout with the new bench),-15.9,-15.9,-5.1,0,0,10486,69198,"SIGNOFF FAIL eru_fast: 28 passed; failed slack (scan_in[14] setup, 4 capture hold endpoints) and record (no row); bench coverage mutants gatesim lock pass; DEF md5 8dbf2a97 as trial-fast-1; own scripts all pass; 2401 s"
 check-5bb1a01,2026-12-22,5bb1a01,.ci/run on a fresh clone with an empty HOME,,,,,,,,25 passed 0 failed; 687 s beside signoff-fast-2; signoff-function 500 s; bench-fast 173 s
 signoff-1.0-1,2026-12-22,3946c47,make signoff-1.0 (release 1.0 rebuilt from c3eebf0 and signed off with its own make),114.0,0.0,6.6,0,0,10475,,"SIGNOFF PASS eru: 28 passed; N/A lock (export), frozen, antenna, rebuilt, levels, faults; all 8 own scripts pass; figures equal to release-1; 2281 s"
+check-aaa4fd8,2026-12-22,aaa4fd8,.ci/run on a fresh clone with an empty HOME,,,,,,,,25 passed 0 failed; 420 s with no other run; signoff-function 266 s; bench-fast 122 s
