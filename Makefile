@@ -155,21 +155,31 @@ equivalence-stitched-negative: $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/files.f
 
 # Continuous integration: the README's test command
 #
-# The steps run in three lanes side by side, which keeps CI near 12 minutes on this host. The placement
-# is built first and alone, since both layout lanes read it; no two lanes write the same files.
+# The layout steps run on the 1.09375 GHz build, release 1.3's layout; the comparison with release 1.2's
+# synthesis keeps its 937.5 MHz netlist. The steps run in four lanes side by side. The placement is built
+# first and alone, since the layout lanes and the bench floors read it; the function lane needs no layout
+# and starts with it. No two lanes write the same files.
 CI_DIR := build/ci
+CI_GRADE := 1094
 CI_FIRST := place
-CI_LANE_FUNCTION := signoff-function bench-period mutant-cases alive-late alive-late-negative four-state four-state-negative
+CI_LANE_FUNCTION := bench-period mutant-cases alive-late alive-late-negative four-state four-state-negative \
+    synth-equals-1.2 synth-equals-1.2-negative
+CI_LANE_FLOORS := signoff-function bench-fast
 CI_LANE_LAYOUT := signoff-placed check-floorplan check-floorplan-negative pins-negative check-vt check-vt-negative \
     scan-shift scan-shift-negative
-CI_LANE_EQUIVALENCE := grade-design grade-design-negative synth-equals-1.2 synth-equals-1.2-negative equivalence \
-    equivalence-floorplan equivalence-stitched equivalence-stitched-negative bench-fast
-CI_STEPS := $(CI_LANE_FUNCTION) $(CI_FIRST) $(CI_LANE_LAYOUT) $(CI_LANE_EQUIVALENCE)
+CI_LANE_EQUIVALENCE := grade-design grade-design-negative equivalence equivalence-floorplan equivalence-stitched \
+    equivalence-stitched-negative
+CI_STEPS := $(CI_LANE_FUNCTION) $(CI_FIRST) $(CI_LANE_FLOORS) $(CI_LANE_LAYOUT) $(CI_LANE_EQUIVALENCE)
+
+# The bench's check floors are goals of both grades' limits, judged with the die area that the placement
+# check measures, so both bench runs also read the detail-placed DEF of the 1.09375 GHz build
+FLOORS_DEF := build/fast/place/4_dpl.def
 
 .PHONY: check signoff-function bench-fast bench-period signoff-placed equivalence-floorplan equivalence-stitched equivalence-stitched-negative
 
-signoff-function:
-	signoff run signoff/eru.toml --only lock,design,bench,mutants,coverage --out build/signoff_function
+signoff-function: $(FLOORS_DEF)
+	signoff run signoff/eru.toml --only lock,design,bench,placement,goals,mutants,coverage -D def=$(FLOORS_DEF) \
+	    --out build/signoff_function
 
 # The faster grade's design JSON is the 937.5 MHz one with only its clock and flow constraints changed. The bad
 # input drops the last bench run from a copy.
@@ -186,8 +196,9 @@ grade-design-negative: scripts/check_grade_design.py design.json design_fast.jso
 	@echo "grade-design-negative: the damaged fast design JSON was rejected"
 
 # The bench at the 1.09375 GHz grade's period, on that grade's configuration
-bench-fast:
-	signoff run signoff/eru_fast.toml --only lock,design,bench --out build/fast/signoff_bench
+bench-fast: $(FLOORS_DEF)
+	signoff run signoff/eru_fast.toml --only lock,design,bench,placement,goals -D def=$(FLOORS_DEF) \
+	    --out build/fast/signoff_bench
 
 # The bench at a core period of neither grade, on the 937.5 MHz configuration. 0.98 ns does not divide
 # 10 ns, so the clk phase against pclk moves from release to release (at 1.0 ns it never would).
@@ -203,10 +214,12 @@ bench-period: scripts/period_design.py $(DESIGN)
 signoff-placed: $(LAYOUT_DIR)/4_dpl.odb
 	signoff run $(GRADE_CONFIG) --early $(LAYOUT_DIR)/4_dpl.def --out $(GRADE_BUILD)/signoff_early_placed
 
-# $(call ci_lane,STEPS): runs each step in turn, its log and result in CI_DIR
+# $(call ci_lane,STEPS): runs each step in turn at CI_GRADE, but the comparison with release 1.2's synthesis
+# at 937, its log and result in CI_DIR
 ci_lane = for step in $(1); do \
         start=$$(date +%s); \
-        if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+        grade=$(CI_GRADE); case $$step in synth-equals-1.2*) grade=937;; esac; \
+        if $(MAKE) --no-print-directory $$step GRADE=$$grade > $(CI_DIR)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
         echo "$$result $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.result; \
     done
 
@@ -215,9 +228,10 @@ check:
 	@start=$$(date +%s); \
 	( $(call ci_lane,$(CI_LANE_FUNCTION)) ) & function_lane=$$!; \
 	$(call ci_lane,$(CI_FIRST)); \
+	( $(call ci_lane,$(CI_LANE_FLOORS)) ) & floors_lane=$$!; \
 	( $(call ci_lane,$(CI_LANE_LAYOUT)) ) & layout_lane=$$!; \
 	( $(call ci_lane,$(CI_LANE_EQUIVALENCE)) ) & equivalence_lane=$$!; \
-	wait $$function_lane $$layout_lane $$equivalence_lane; \
+	wait $$function_lane $$floors_lane $$layout_lane $$equivalence_lane; \
 	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	    if [ -f $(CI_DIR)/$$step.result ]; then read result seconds < $(CI_DIR)/$$step.result; \

@@ -169,3 +169,5 @@ signoff-fast-2,2026-12-22,3946c47,make signoff-tree GRADE=1094 on a clone (trial
 check-5bb1a01,2026-12-22,5bb1a01,.ci/run on a fresh clone with an empty HOME,,,,,,,,25 passed 0 failed; 687 s beside signoff-fast-2; signoff-function 500 s; bench-fast 173 s
 signoff-1.0-1,2026-12-22,3946c47,make signoff-1.0 (release 1.0 rebuilt from c3eebf0 and signed off with its own make),114.0,0.0,6.6,0,0,10475,,"SIGNOFF PASS eru: 28 passed; N/A lock (export), frozen, antenna, rebuilt, levels, faults; all 8 own scripts pass; figures equal to release-1; 2281 s"
 check-aaa4fd8,2026-12-22,aaa4fd8,.ci/run on a fresh clone with an empty HOME,,,,,,,,25 passed 0 failed; 420 s with no other run; signoff-function 266 s; bench-fast 122 s
+floors-fast-1,2026-12-22,242f2aa+,"signoff --only lock,design,bench,placement,goals on the 1.09375 GHz placed DEF",,,,,,,,"PASS lock, placement, design, bench 16 of 16, goals 18 of 18 (12 check floors); 114 s"
+floors-937-1,2026-12-22,242f2aa+,"signoff eru.toml --only lock,design,bench,placement,goals on the same DEF",,,,,,,,"PASS lock, placement, design, bench 16 of 16, goals 18 of 18 (12 check floors); about 180 s"

@@ -90,3 +90,54 @@ min = 1.0
 figure = "die_area_um2"
 min = 30733
 max = 30734
+
+# Checks that each bench run makes against the model and scoreboard, at 1.066667 ns: floors at 0.9 of the
+# counts of the bench that is locked beside these limits, so that no run is dropped or cut short
+
+[[goal]]
+figure = "bench_checks_workload"
+min = 199000
+
+[[goal]]
+figure = "bench_checks_normal"
+min = 96000
+
+[[goal]]
+figure = "bench_checks_races"
+min = 85000
+
+[[goal]]
+figure = "bench_checks_late_ack"
+min = 44000
+
+[[goal]]
+figure = "bench_checks_stall"
+min = 41000
+
+[[goal]]
+figure = "bench_checks_sweeper"
+min = 196000
+
+[[goal]]
+figure = "bench_checks_retry"
+min = 63000
+
+[[goal]]
+figure = "bench_checks_core_reset"
+min = 137000
+
+[[goal]]
+figure = "bench_checks_apb_reset"
+min = 108000
+
+[[goal]]
+figure = "bench_checks_secded"
+min = 239000
+
+[[goal]]
+figure = "bench_checks_registers"
+min = 169000
+
+[[goal]]
+figure = "bench_checks_random"
+min = 99000

@@ -17,10 +17,12 @@ patience = 4
 bumps = "flow/eru_power_sources.toml"
 storm = "signoff/eru_storm512.toml"
 design = "design.json"
+# The layout that sign-off reads; CI gives the detail-placed DEF with -D def=...
+def = "build/route/8_final.def"
 
 [files]
 synth = "build/synth/eru.v"
-def = "build/route/8_final.def"
+def = "$def"
 gds = "build/route/8_final.gds"
 
 # Release 1.0's abstract is frozen: its pins, their order on each edge and the outline, and the M9 straps

@@ -102,3 +102,54 @@ min = 1.0
 figure = "die_area_um2"
 min = 30733
 max = 30734
+
+# Checks that each bench run makes against the model and scoreboard, at 0.914286 ns: floors at 0.9 of the
+# counts of the bench that is locked beside these limits, so that no run is dropped or cut short
+
+[[goal]]
+figure = "bench_checks_workload"
+min = 201000
+
+[[goal]]
+figure = "bench_checks_normal"
+min = 97000
+
+[[goal]]
+figure = "bench_checks_races"
+min = 93000
+
+[[goal]]
+figure = "bench_checks_late_ack"
+min = 45000
+
+[[goal]]
+figure = "bench_checks_stall"
+min = 41000
+
+[[goal]]
+figure = "bench_checks_sweeper"
+min = 197000
+
+[[goal]]
+figure = "bench_checks_retry"
+min = 58000
+
+[[goal]]
+figure = "bench_checks_core_reset"
+min = 144000
+
+[[goal]]
+figure = "bench_checks_apb_reset"
+min = 112000
+
+[[goal]]
+figure = "bench_checks_secded"
+min = 259000
+
+[[goal]]
+figure = "bench_checks_registers"
+min = 184000
+
+[[goal]]
+figure = "bench_checks_random"
+min = 126000

@@ -12,10 +12,12 @@ patience = 4
 [vars]
 bumps = "flow/eru_power_sources.toml"
 storm = "signoff/eru_storm512.toml"
+# The layout that sign-off reads; CI gives the detail-placed DEF with -D def=...
+def = "build/fast/route/8_final.def"
 
 [files]
 synth = "build/fast/synth/eru.v"
-def = "build/fast/route/8_final.def"
+def = "$def"
 gds = "build/fast/route/8_final.gds"
 
 # Release 1.0's abstract is frozen for either grade, so that either drops into the NIC's floorplan: its pins,
