@@ -15,19 +15,21 @@ check-floorplan: $(LAYOUT_DIR)/4_dpl.odb flow/check_floorplan.tcl flow/pin_table
 	@grep -h 'check_floorplan: PASS utilization' $(CHECK_DIR)/floorplan_stage.log
 	@grep -h check_floorplan: $(CHECK_DIR)/placed.log
 
-# A turned macro, a pin moved to the wrong edge and signals allowed on M9 must each be caught
+# A turned macro, a pin moved to the wrong edge, signals allowed on M9 and a chain that starts on an APB-clock
+# flop must each be caught
 check-floorplan-negative: $(LAYOUT_DIR)/4_dpl.odb flow/check_floorplan.tcl flow/pin_table.tcl flow/pins.tsv \
     tests/cases/floorplan_damage.tcl
 	mkdir -p $(CHECK_DIR)
-	DAMAGE_IN=$(LAYOUT_DIR)/4_dpl.odb DAMAGE_OUT=$(CHECK_DIR)/damaged.odb \
-	    $(PNR_RUN) tests/cases/floorplan_damage.tcl > $(CHECK_DIR)/damage.log 2>&1
-	if CHECK_DB=$(CHECK_DIR)/damaged.odb CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.rpt \
+	DAMAGE_IN=$(LAYOUT_DIR)/4_dpl.odb DAMAGE_OUT=$(CHECK_DIR)/damaged.odb DAMAGE_CHAINS_IN=$(LAYOUT_DIR)/scan_chains.rpt \
+	    DAMAGE_CHAINS_OUT=$(CHECK_DIR)/damaged_chains.rpt $(PNR_RUN) tests/cases/floorplan_damage.tcl > $(CHECK_DIR)/damage.log 2>&1
+	if CHECK_DB=$(CHECK_DIR)/damaged.odb CHECK_CHAINS=$(CHECK_DIR)/damaged_chains.rpt \
 	    CHECK_SETUP=tests/cases/setup_bad_layers.tcl $(PNR_RUN) flow/check_floorplan.tcl > $(CHECK_DIR)/negative.log 2>&1; \
 	    then echo "check_floorplan passed a damaged layout"; exit 1; fi
 	grep -q 'FAIL macro_orientation' $(CHECK_DIR)/negative.log
 	grep -q 'FAIL pin_sides' $(CHECK_DIR)/negative.log
 	grep -q 'FAIL pin_table .*rxp_valid:' $(CHECK_DIR)/negative.log
 	grep -q 'FAIL routing_layers' $(CHECK_DIR)/negative.log
+	grep -q 'FAIL scan_chain_starts .*chain 0: .*apb_pready.* is on pclk' $(CHECK_DIR)/negative.log
 	@echo "check_floorplan caught the damaged layout"
 
 .PHONY: check-vt check-vt-negative

@@ -243,15 +243,15 @@ if {$layers_ok} {
 set report [open $::env(CHECK_CHAINS)]
 set chains {}
 while {[gets $report line] >= 0} {
-    if {[regexp {^(\d+)\s+(\d+)\s+(\d+)\s+(odd|even)\s} $line match chain group length]} {
-        lappend chains [list $chain $group $length]
+    if {[regexp {^(\d+)\s+(\d+)\s+(\d+)\s+(odd|even)\s+(\S+)\s+(\S+)} $line match chain group length parity first last]} {
+        lappend chains [list $chain $group $length $first]
     }
 }
 close $report
 set per_group [dict create 0 0 1 0 2 0 3 0]
 set lengths {}
 foreach chain $chains {
-    lassign $chain index group length
+    lassign $chain index group length first
     if {[dict exists $per_group $group]} {
         dict incr per_group $group
     }
@@ -269,6 +269,53 @@ if {[llength $lengths] > 0} {
     set spread -1
 }
 result scan_chains [expr {$chains_ok && $spread >= 0 && $spread <= 1}] "[llength $chains] chains, per group $per_group, length spread $spread"
+
+# No chain starts on an APB-clock register, since the scan inputs are timed on clk. The APB clock nets are
+# those that pclk reaches through any gate but a register or a clock gate.
+set pclk_nets {}
+set pclk_port [$block findBTerm pclk]
+if {$pclk_port ne "NULL" && [$pclk_port getNet] ne "NULL"} {
+    set frontier [list [$pclk_port getNet]]
+    set pclk_nets $frontier
+    for {set level 0} {$level < 6 && [llength $frontier] > 0} {incr level} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} { continue }
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} { continue }
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [lsearch -exact $pclk_nets [$output getNet]] < 0} {
+                        lappend pclk_nets [$output getNet]
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+}
+set scan_flops [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+        dict set scan_flops [string map {. /} [$inst getName]] $inst
+    }
+}
+set bad_starts {}
+foreach chain $chains {
+    lassign $chain index group length first
+    if {![dict exists $scan_flops $first]} {
+        lappend bad_starts "chain $index: no scan flop $first"
+        continue
+    }
+    set clock_net [[[dict get $scan_flops $first] findITerm CLK] getNet]
+    if {$clock_net ne "NULL" && [lsearch -exact $pclk_nets $clock_net] >= 0} {
+        lappend bad_starts "chain $index: $first is on pclk"
+    }
+}
+set starts_ok [expr {[llength $pclk_nets] > 1 && [llength $chains] == 16 && [llength $bad_starts] == 0}]
+result scan_chain_starts $starts_ok \
+    "[expr {[llength $chains] - [llength $bad_starts]}] of [llength $chains] chains start on a clk register ([llength $pclk_nets] APB clock nets)[expr {[llength $bad_starts] ? ", [join [lrange $bad_starts 0 3] {, }]" : ""}]"
 
 puts "check_floorplan: $checked checked, $failures failed"
 exit [expr {$failures > 0 ? 1 : 0}]

@@ -9,13 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.120 -spacing 2.040 -pitch 4.320 -offset 1.080
-# M6 leaves its tracks to the pass-through; M7 straps come every 6.4 um per rail, for the current that
-# reaches the corners from far bumps
+# M5 and M7 straps come every 2.16 um and 3.2 um per rail, twice as dense as release 1.2's, so that the
+# storm at 1.09375 GHz stays within its drop at every bump alignment. M6 leaves its tracks to the pass-through.
+add_pdn_stripe -grid core_grid -layer M5 -width 0.120 -spacing 0.960 -pitch 2.160 -offset 1.080
 add_pdn_stripe -grid core_grid -layer M6 -width 0.544 -spacing 5.856 -pitch 12.800 -offset 3.200
 add_pdn_stripe -grid core_grid -layer M6 -width 0.544 -pitch 12.800 -offset 0.600 -number_of_straps 1 -nets VDD
 add_pdn_stripe -grid core_grid -layer M6 -width 0.544 -pitch 12.800 -offset 136.600 -number_of_straps 1 -nets VSS
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 2.656 -pitch 6.400 -offset 3.200
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 1.056 -pitch 3.200 -offset 3.200
 # No signal uses M8 or M9: each rail gets a 1.52 um strap every 5.04 um, at the wide-wire spacing
 add_pdn_stripe -grid core_grid -layer M8 -width 1.520 -spacing 1.000 -pitch 5.040 -offset 1.000
 add_pdn_stripe -grid core_grid -layer M9 -width 1.520 -spacing 1.000 -pitch 5.040 -offset 1.000

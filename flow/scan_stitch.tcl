@@ -230,6 +230,7 @@ set report [open $::env(REPORT_DIR)/scan_chains.rpt w]
 puts $report [format "%-5s %-5s %-6s %-9s %-40s %s" chain group length inversions first last]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set end_swaps 0
+set start_swaps 0
 foreach group $groups {
     set by_x {}
     foreach inst $members($group) {
@@ -254,14 +255,30 @@ foreach group $groups {
         foreach item [lsort -integer -decreasing -index 0 $down] { lappend order [lindex $item 1] }
         foreach item [lsort -integer -index 0 $up] { lappend order [lindex $item 1] }
 
+        # A chain starts on a core register. The scan inputs are timed on clk in every mode, so a first
+        # flop on pclk would make scan_in a crossing into the APB domain with the port's 400 ps budget.
+        if {$domain([[lindex $order 0] getId]) ne "core"} {
+            set core_index 1
+            while {$core_index < [llength $order] && $domain([[lindex $order $core_index] getId]) ne "core"} {
+                incr core_index
+            }
+            if {$core_index == [llength $order]} {
+                error "scan_stitch: chain $chain holds only APB-clock flops"
+            }
+            set held [lindex $order $core_index]
+            lset order $core_index [lindex $order 0]
+            lset order 0 $held
+            incr start_swaps
+        }
+
         # no chain ends on a synchronizer's first stage
         set last_index [expr {[llength $order] - 1}]
         if {[is_first_stage [lindex $order end]]} {
             set swap_index [expr {$last_index - 1}]
-            while {$swap_index >= 0 && [is_first_stage [lindex $order $swap_index]]} {
+            while {$swap_index >= 1 && [is_first_stage [lindex $order $swap_index]]} {
                 incr swap_index -1
             }
-            if {$swap_index < 0} {
+            if {$swap_index < 1} {
                 error "scan_stitch: chain $chain holds only synchronizer first stages"
             }
             set held [lindex $order $swap_index]
@@ -307,7 +324,7 @@ foreach group $groups {
     }
 }
 puts $report "scan enable net [$scan_enable getName]; group slices end at x = [lmap group $groups {format %.1f $slice_edge($group)}] um"
-puts $report "APB-clock flops in group 3: [llength $pclk_flops]; chain ends moved off synchronizer first stages: $end_swaps"
+puts $report "APB-clock flops in group 3: [llength $pclk_flops]; chain starts moved off APB-clock flops: $start_swaps; chain ends moved off synchronizer first stages: $end_swaps"
 close $report
 global_connect
-puts "scan_stitch: $total flops in $chain_count chains of [lsort -unique [lmap chain [array names length] {set length($chain)}]], $end_swaps chain ends moved off synchronizer first stages"
+puts "scan_stitch: $total flops in $chain_count chains of [lsort -unique [lmap chain [array names length] {set length($chain)}]], $start_swaps chain starts moved off APB-clock flops, $end_swaps chain ends moved off synchronizer first stages"
