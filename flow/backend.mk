@@ -21,8 +21,8 @@ BACKEND_ENV = LAYOUT_THREADS=$(BACKEND_THREADS) FLOW_SDC=$(BACKEND_SDC) STAGE_DI
 # $(call backend_stage,SCRIPT,LOG,INPUT_DB,MORE_ENV): runs a stage, prints its summary lines and time
 backend_stage = mkdir -p $(BACKEND_DIR); start=$$(date +%s); \
     $(BACKEND_ENV) STAGE_INPUT_DB=$(3) $(4) $(PNR_RUN) -log $(BACKEND_DIR)/$(2).log $(1) > /dev/null 2>&1 \
-    || { grep -hE '^(cts|shift_hold|grt|drt|final)' $(BACKEND_DIR)/$(2).log; tail -n 20 $(BACKEND_DIR)/$(2).log; exit 1; }; \
-    grep -hE '^(cts|shift_hold|grt|drt|final)' $(BACKEND_DIR)/$(2).log || true; \
+    || { grep -hE '^(cts|shift_hold|capture_hold|grt|drt|final)' $(BACKEND_DIR)/$(2).log; tail -n 20 $(BACKEND_DIR)/$(2).log; exit 1; }; \
+    grep -hE '^(cts|shift_hold|capture_hold|grt|drt|final)' $(BACKEND_DIR)/$(2).log || true; \
     echo "$(2): $$(( $$(date +%s) - start )) s"
 
 cts: $(BACKEND_DIR)/5_cts.odb
@@ -52,7 +52,14 @@ SHIFT_HOLD_INPUTS := flow/stage_shift_hold.tcl flow/corner_setup.tcl constraints
 $(BACKEND_DIR)/5_4_shift_ff.odb: $(BACKEND_DIR)/5_3_repair.odb $(SHIFT_HOLD_INPUTS)
 	@$(call backend_stage,flow/stage_shift_hold.tcl,5_4_shift_ff,$<,CORNER=FF MODE_SDC=constraints/eru_shift.sdc STAGE_NAME=5_4_shift_ff)
 
-$(BACKEND_DIR)/5_cts.odb: $(BACKEND_DIR)/5_4_shift_ff.odb $(SHIFT_HOLD_INPUTS)
+# Hold of the core's levels into their APB synchronizers, which only capture times, at FF
+CAPTURE_HOLD_INPUTS := flow/stage_shift_hold.tcl flow/corner_setup.tcl constraints/eru_capture.sdc
+
+$(BACKEND_DIR)/5_5_capture_ff.odb: $(BACKEND_DIR)/5_4_shift_ff.odb $(CAPTURE_HOLD_INPUTS)
+	@$(call backend_stage,flow/stage_shift_hold.tcl,5_5_capture_ff,$<,CORNER=FF MODE_SDC=constraints/eru_capture.sdc \
+	    STAGE_NAME=5_5_capture_ff)
+
+$(BACKEND_DIR)/5_cts.odb: $(BACKEND_DIR)/5_5_capture_ff.odb $(SHIFT_HOLD_INPUTS)
 	@$(call backend_stage,flow/stage_shift_hold.tcl,5_cts,$<,CORNER=SS MODE_SDC=constraints/eru_shift.sdc STAGE_NAME=5_cts)
 
 $(BACKEND_DIR)/6_grt.odb: $(BACKEND_DIR)/5_cts.odb $(BACKEND_COMMON) flow/stage_grt.tcl flow/congestion_map.tcl
@@ -67,7 +74,12 @@ $(BACKEND_DIR)/7_2_shift_ff.odb: $(BACKEND_DIR)/7_1_route.odb $(SHIFT_HOLD_INPUT
 	@$(call backend_stage,flow/stage_shift_hold.tcl,7_2_shift_ff,$<,CORNER=FF MODE_SDC=constraints/eru_shift.sdc \
 	    STAGE_NAME=7_2_shift_ff DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S))
 
-$(BACKEND_DIR)/7_drt.odb: $(BACKEND_DIR)/7_2_shift_ff.odb $(BACKEND_COMMON) flow/stage_fill.tcl
+# Capture hold again on the extracted wires, at FF
+$(BACKEND_DIR)/7_3_capture_ff.odb: $(BACKEND_DIR)/7_2_shift_ff.odb $(CAPTURE_HOLD_INPUTS)
+	@$(call backend_stage,flow/stage_shift_hold.tcl,7_3_capture_ff,$<,CORNER=FF MODE_SDC=constraints/eru_capture.sdc \
+	    STAGE_NAME=7_3_capture_ff DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S))
+
+$(BACKEND_DIR)/7_drt.odb: $(BACKEND_DIR)/7_3_capture_ff.odb $(BACKEND_COMMON) flow/stage_fill.tcl
 	@$(call backend_stage,flow/stage_fill.tcl,7_drt,$<,DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S))
 
 $(BACKEND_DIR)/8_final.odb: $(BACKEND_DIR)/7_drt.odb $(BACKEND_COMMON) flow/stage_final.tcl flow/clock_taps.tcl
@@ -101,25 +113,30 @@ group-skew-negative: $(GROUP_SKEW_DB) scripts/group_skew.tcl flow/corner_setup.t
 	@echo "group_skew rejected the 1 ps limit"
 
 # Slack of the chain walk and the tracker check on the routed block, at SS and FF
+# REPORT_DB chooses the database that report-loops and report-paths read, such as the global route's
+# (placement estimates) or the routed one (extraction)
+REPORT_DB ?= $(BACKEND_DIR)/8_final.odb
+REPORT_NAME ?= $(basename $(notdir $(REPORT_DB)))
+
 .PHONY: report-loops
-report-loops: $(BACKEND_DIR)/8_final.odb flow/report_loops.tcl flow/corner_setup.tcl
+report-loops: $(REPORT_DB) flow/report_loops.tcl flow/corner_setup.tcl
 	@mkdir -p $(GRADE_BUILD)/loops
 	@for corner in SS FF; do \
-	    LAYOUT_THREADS=$(BACKEND_THREADS) CORNER=$$corner MODE_SDC=$(FUNC_SDC) STAGE_INPUT_DB=$(BACKEND_DIR)/8_final.odb \
-	        $(PNR_RUN) -threads $(BACKEND_THREADS) -log $(GRADE_BUILD)/loops/loops_$$corner.log flow/report_loops.tcl > /dev/null 2>&1 \
-	        || { tail -n 5 $(GRADE_BUILD)/loops/loops_$$corner.log; exit 1; }; \
-	    grep -h '^report_loops:' $(GRADE_BUILD)/loops/loops_$$corner.log | sed "s/^report_loops:/report_loops: $$corner/"; \
+	    LAYOUT_THREADS=$(BACKEND_THREADS) CORNER=$$corner MODE_SDC=$(FUNC_SDC) STAGE_INPUT_DB=$(REPORT_DB) \
+	        $(PNR_RUN) -threads $(BACKEND_THREADS) -log $(GRADE_BUILD)/loops/loops_$(REPORT_NAME)_$$corner.log flow/report_loops.tcl \
+	        > /dev/null 2>&1 || { tail -n 5 $(GRADE_BUILD)/loops/loops_$(REPORT_NAME)_$$corner.log; exit 1; }; \
+	    grep -h '^report_loops:' $(GRADE_BUILD)/loops/loops_$(REPORT_NAME)_$$corner.log | sed "s/^report_loops:/report_loops: $$corner/"; \
 	done
 
 # Setup paths of the functional mode on the routed block by class, at SS: worst endpoints with depth and the
 # split of cell and wire delay, a line for each pair of start and end unit, and each port family's worst path
 .PHONY: report-paths
-report-paths: $(BACKEND_DIR)/8_final.odb flow/report_paths.tcl flow/corner_setup.tcl
-	@LAYOUT_THREADS=$(BACKEND_THREADS) CORNER=SS MODE_SDC=$(FUNC_SDC) STAGE_INPUT_DB=$(BACKEND_DIR)/8_final.odb \
-	    REPORT_PATHS_OUT=$(BACKEND_DIR)/paths_SS.rpt $(PNR_RUN) -threads $(BACKEND_THREADS) \
-	    -log $(BACKEND_DIR)/report_paths.log flow/report_paths.tcl > /dev/null 2>&1 \
-	    || { tail -n 5 $(BACKEND_DIR)/report_paths.log; exit 1; }
-	@grep -m 1 '^report_paths: setup' $(BACKEND_DIR)/report_paths.log
+report-paths: $(REPORT_DB) flow/report_paths.tcl flow/corner_setup.tcl
+	@LAYOUT_THREADS=$(BACKEND_THREADS) CORNER=SS MODE_SDC=$(FUNC_SDC) STAGE_INPUT_DB=$(REPORT_DB) \
+	    REPORT_PATHS_OUT=$(BACKEND_DIR)/paths_$(REPORT_NAME)_SS.rpt $(PNR_RUN) -threads $(BACKEND_THREADS) \
+	    -log $(BACKEND_DIR)/report_paths_$(REPORT_NAME).log flow/report_paths.tcl > /dev/null 2>&1 \
+	    || { tail -n 5 $(BACKEND_DIR)/report_paths_$(REPORT_NAME).log; exit 1; }
+	@grep -m 1 '^report_paths: setup' $(BACKEND_DIR)/report_paths_$(REPORT_NAME).log
 
 # Picture of the grade's routed layout, drawn by OpenROAD from the final DEF. doc/layout_routed.png is release
 # 1.2's, drawn by its own commit's make.
@@ -136,3 +153,24 @@ $(PICTURE_LAYOUT)_routed.png: $(PICTURE_LAYOUT).def flow/picture_routed.tcl
 	    openroad -no_init -no_splash -exit flow/picture_routed.tcl > $(PICTURE_LAYOUT)_picture.log 2>&1 \
 	    || { tail -n 20 $(PICTURE_LAYOUT)_picture.log; exit 1; }
 	@echo "wrote $@"
+
+# Hold of each mode at FF and SS on REPORT_DB
+.PHONY: report-hold report-stage
+report-hold: $(REPORT_DB) flow/report_hold.tcl flow/corner_setup.tcl
+	@mkdir -p $(GRADE_BUILD)/hold
+	@for mode in $(notdir $(basename $(FUNC_SDC))) eru_shift eru_capture; do for corner in FF SS; do \
+	    LAYOUT_THREADS=$(BACKEND_THREADS) CORNER=$$corner MODE_SDC=constraints/$$mode.sdc STAGE_INPUT_DB=$(REPORT_DB) \
+	        $(PNR_RUN) -threads $(BACKEND_THREADS) -log $(GRADE_BUILD)/hold/$(REPORT_NAME)_$${mode}_$$corner.log \
+	        flow/report_hold.tcl > /dev/null 2>&1 || { tail -n 5 $(GRADE_BUILD)/hold/$(REPORT_NAME)_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h -m 2 '^report_hold:' $(GRADE_BUILD)/hold/$(REPORT_NAME)_$${mode}_$$corner.log; \
+	done; done
+
+# The figures of one stage's database: setup classes, the two one-cycle paths, hold per mode, skew per
+# shift group, and the threshold-voltage share and cell count
+report-stage: $(REPORT_DB)
+	@$(MAKE) --no-print-directory report-paths REPORT_DB=$(REPORT_DB)
+	@grep -E '^report_paths: (class|port)' $(BACKEND_DIR)/report_paths_$(REPORT_NAME).log | head -n 40 || true
+	@$(MAKE) --no-print-directory report-loops REPORT_DB=$(REPORT_DB)
+	@$(MAKE) --no-print-directory report-hold REPORT_DB=$(REPORT_DB)
+	@$(MAKE) --no-print-directory group-skew GROUP_SKEW_DB=$(REPORT_DB) GROUP_SKEW_LOG_DIR=$(GRADE_BUILD)/hold
+	@CHECK_DB=$(REPORT_DB) $(PNR_RUN) flow/check_vt.tcl 2>&1 | grep '^check_vt:'

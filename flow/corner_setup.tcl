@@ -52,16 +52,23 @@ proc set_group_source_latency {} {
     }
 }
 
-# Routed wires are extracted; a placed database gets estimates
+# Routed wires are extracted, a globally routed database is estimated from its guides as the global route
+# stage does, and a placed one from placement
 set routed 0
+set guided 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] != "NULL"} {
         set routed 1
         break
     }
+    if {!$guided && [llength [$net getGuides]] > 0} {
+        set guided 1
+    }
 }
 if {$routed} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} elseif {$guided} {
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }

@@ -1,14 +1,16 @@
-# Hold repair in shift mode at one corner. Chain hops between the core and APB registers of group 3,
-# scan inputs into APB registers and APB inputs on the tester's clock are timed in shift alone: in the
-# functional constraints they cross between clk and pclk, where hold is not checked. On a placed
-# database the repair goes by estimates; on a routed one by extraction, and the router follows it.
+# Hold repair in one test mode at one corner. Chain hops between the core and APB registers of group 3,
+# scan inputs into APB registers and APB inputs on the tester's clock are timed in shift alone, and the
+# core's levels into their APB synchronizers in capture alone: in the functional constraints they cross
+# between clk and pclk, where hold is not checked. On a placed database the repair goes by estimates; on
+# a routed one by extraction, and the router follows it.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/corner_setup.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
 set corner $::env(CORNER)
-puts [format "shift_hold: %s hold %.1f ps before repair" $corner [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set label [expr {[string match *capture* [file tail $::env(MODE_SDC)]] ? "capture_hold" : "shift_hold"}]
+puts [format "%s: %s hold %.1f ps before repair" $label $corner [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 if {$routed} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit $::env(DRT_TIME_LIMIT_S)]
@@ -20,7 +22,7 @@ if {$routed} {
     check_placement
     estimate_parasitics -placement
 }
-puts [format "shift_hold: %s hold %.1f ps after repair" $corner [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "%s: %s hold %.1f ps after repair" $label $corner [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 write_db $::env(STAGE_DIR)/$::env(STAGE_NAME).odb
 write_def $::env(STAGE_DIR)/$::env(STAGE_NAME).def
