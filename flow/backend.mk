@@ -69,15 +69,17 @@ $(BACKEND_DIR)/6_grt.odb: $(BACKEND_DIR)/5_cts.odb $(BACKEND_COMMON) flow/stage_
 $(BACKEND_DIR)/7_1_route.odb: $(BACKEND_DIR)/6_grt.odb $(BACKEND_COMMON) flow/stage_drt.tcl
 	@$(call backend_stage,flow/stage_drt.tcl,7_1_route,$<,DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S))
 
-# Shift hold again on the extracted wires, at FF where it is tightest
+# Shift hold again on the extracted wires, at FF where it is tightest. The margin covers the 5% derate of the
+# tester clock's latency (about 140 ps at FF) that sign-off takes into the ports' reference and the tool does not.
+ROUTED_TEST_HOLD_MARGIN_PS ?= 12
 $(BACKEND_DIR)/7_2_shift_ff.odb: $(BACKEND_DIR)/7_1_route.odb $(SHIFT_HOLD_INPUTS)
 	@$(call backend_stage,flow/stage_shift_hold.tcl,7_2_shift_ff,$<,CORNER=FF MODE_SDC=constraints/eru_shift.sdc \
-	    STAGE_NAME=7_2_shift_ff DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S))
+	    STAGE_NAME=7_2_shift_ff DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S) HOLD_MARGIN_PS=$(ROUTED_TEST_HOLD_MARGIN_PS))
 
 # Capture hold again on the extracted wires, at FF
 $(BACKEND_DIR)/7_3_capture_ff.odb: $(BACKEND_DIR)/7_2_shift_ff.odb $(CAPTURE_HOLD_INPUTS)
 	@$(call backend_stage,flow/stage_shift_hold.tcl,7_3_capture_ff,$<,CORNER=FF MODE_SDC=constraints/eru_capture.sdc \
-	    STAGE_NAME=7_3_capture_ff DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S))
+	    STAGE_NAME=7_3_capture_ff DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S) HOLD_MARGIN_PS=$(ROUTED_TEST_HOLD_MARGIN_PS))
 
 $(BACKEND_DIR)/7_drt.odb: $(BACKEND_DIR)/7_3_capture_ff.odb $(BACKEND_COMMON) flow/stage_fill.tcl
 	@$(call backend_stage,flow/stage_fill.tcl,7_drt,$<,DRT_TIME_LIMIT_S=$(DRT_TIME_LIMIT_S))
@@ -162,7 +164,7 @@ report-hold: $(REPORT_DB) flow/report_hold.tcl flow/corner_setup.tcl
 	    LAYOUT_THREADS=$(BACKEND_THREADS) CORNER=$$corner MODE_SDC=constraints/$$mode.sdc STAGE_INPUT_DB=$(REPORT_DB) \
 	        $(PNR_RUN) -threads $(BACKEND_THREADS) -log $(GRADE_BUILD)/hold/$(REPORT_NAME)_$${mode}_$$corner.log \
 	        flow/report_hold.tcl > /dev/null 2>&1 || { tail -n 5 $(GRADE_BUILD)/hold/$(REPORT_NAME)_$${mode}_$$corner.log; exit 1; }; \
-	    grep -h -m 2 '^report_hold:' $(GRADE_BUILD)/hold/$(REPORT_NAME)_$${mode}_$$corner.log; \
+	    grep -h -m 4 '^report_hold:' $(GRADE_BUILD)/hold/$(REPORT_NAME)_$${mode}_$$corner.log; \
 	done; done
 
 # The figures of one stage's database: setup classes, the two one-cycle paths, hold per mode, skew per

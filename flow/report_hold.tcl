@@ -8,7 +8,12 @@ set mode [file rootname [file tail $::env(MODE_SDC)]]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set failing [sta::endpoint_violation_count min]
 puts [format "report_hold: %s %s hold %.1f ps, %d failing endpoints" $mode $::env(CORNER) $worst $failing]
+set paths {}
 foreach path [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1] {
-    puts [format "report_hold: %s %s %.1f ps %s -> %s" $mode $::env(CORNER) [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    lappend paths [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+}
+foreach item [lrange [lsort -real -index 0 $paths] 0 4] {
+    lassign $item slack start end
+    puts [format "report_hold: %s %s %.1f ps %s -> %s" $mode $::env(CORNER) $slack $start $end]
 }
