@@ -256,17 +256,33 @@ SIGNOFF_STEPS := group-skew group-skew-negative final-floorplan final-vt final-s
 
 .PHONY: signoff signoff-tree final-floorplan final-vt final-scan-shift
 
-# $(call signoff_own_steps,STEPS,MAKE_VARIABLES,LOG_PREFIX,REPORT): the own scripts, then the verdict
+# $(call signoff_own_steps,STEPS,MAKE_VARIABLES,LOG_PREFIX,REPORTS): the own scripts, then the verdict of each
+# sign-off report
 signoff_own_steps = mkdir -p $(CI_DIR); failed=0; \
 	for step in $(1); do \
 	    if $(MAKE) --no-print-directory $$step $(2) > $(CI_DIR)/$(3)$$step.log 2>&1; then echo "signoff: PASS $$step"; \
 	    else failed=$$((failed + 1)); echo "signoff: FAIL $$step"; tail -n 15 $(CI_DIR)/$(3)$$step.log; fi; \
 	done; \
-	verdict=$$(python3 -c 'import json; print(json.load(open("$(4)"))["verdict"])' 2>/dev/null); \
-	echo "signoff: verdict $${verdict:-missing}, $$failed own scripts failed"; \
-	test $$failed -eq 0 && test "$$verdict" = PASS
+	verdicts=PASS; \
+	for report in $(4); do \
+	    verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$report 2>/dev/null); \
+	    echo "signoff: verdict $${verdict:-missing} in $$report"; \
+	    test "$$verdict" = PASS || verdicts=FAIL; \
+	done; \
+	echo "signoff: $$failed own scripts failed"; \
+	test $$failed -eq 0 && test "$$verdicts" = PASS
 
 signoff: signoff-1.2
+
+# Release 1.3: the 1.09375 GHz build's layout, signed off under the faster grade's limits and under the
+# 937.5 MHz grade's (signoff/eru_bin937.toml), so that one GDS serves both, then the own scripts on it
+.PHONY: signoff-1.3
+signoff-1.3:
+	$(MAKE) --no-print-directory gds release-1.0-start GRADE=1094
+	signoff run signoff/eru_fast.toml $(SIGNOFF_FLAGS) --out build/fast/signoff_full || true
+	signoff run signoff/eru_bin937.toml $(SIGNOFF_FLAGS) --out build/fast/signoff_bin937 || true
+	@$(call signoff_own_steps,$(SIGNOFF_STEPS) four-state-netlist,GRADE=1094,signoff_1.3_,\
+	    build/fast/signoff_full/report.json build/fast/signoff_bin937/report.json)
 
 signoff-tree: gds release-1.0-start
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(GRADE_BUILD)/signoff_full || true

@@ -171,3 +171,8 @@ signoff-1.0-1,2026-12-22,3946c47,make signoff-1.0 (release 1.0 rebuilt from c3ee
 check-aaa4fd8,2026-12-22,aaa4fd8,.ci/run on a fresh clone with an empty HOME,,,,,,,,25 passed 0 failed; 420 s with no other run; signoff-function 266 s; bench-fast 122 s
 floors-fast-1,2026-12-22,242f2aa+,"signoff --only lock,design,bench,placement,goals on the 1.09375 GHz placed DEF",,,,,,,,"PASS lock, placement, design, bench 16 of 16, goals 18 of 18 (12 check floors); 114 s"
 floors-937-1,2026-12-22,242f2aa+,"signoff eru.toml --only lock,design,bench,placement,goals on the same DEF",,,,,,,,"PASS lock, placement, design, bench 16 of 16, goals 18 of 18 (12 check floors); about 180 s"
+place-fast-1,2026-12-22,8ebc7ba,make place GRADE=1094 (chains start on clk registers; M5 2.16 um and M7 3.2 um per rail),13.1,0.0,,,,,,"1 chain start moved off an APB register; floorplan check 13 of 13; placement estimates"
+route-fast-1,2026-12-22,8ebc7ba,make gds GRADE=1094 (capture hold stage at FF),24.7,0.0,5.4,0,0,,69143,"DEF md5 50b74f8c; 270 capture hold buffers; grt +24.2 ps setup, no class under +20 ps; flow's extraction"
+signoff-fast-3,2026-12-22,8ebc7ba,signoff run signoff/eru_fast.toml on route-fast-1,26.6,0.0,-0.55,0,0,10492,69143,"SIGNOFF FAIL eru_fast: 28 passed; failed slack (one shift/capture hold endpoint rxp_data[433] -0.55 ps at FF) and record; storm 120.75 mW; drop 1.012/1.167%; 2203 s"
+route-fast-2,2026-12-22,fdbe9cf,make gds GRADE=1094 (routed test-mode hold margin 12 ps),24.7,0.0,10.6,0,0,,70587,"DEF md5 e6721076 from two builds; 1444 more hold buffers; flow's extraction"
+ir-shift-fast-1,2026-12-22,fdbe9cf,make ir-shift GRADE=1094 on route-fast-2,,,,,,,,"PASS: shift drop at most 0.218% (VDD shifted), 0.201% (VSS planned) at own power; limit 2.4%"
