@@ -176,3 +176,5 @@ route-fast-1,2026-12-22,8ebc7ba,make gds GRADE=1094 (capture hold stage at FF),2
 signoff-fast-3,2026-12-22,8ebc7ba,signoff run signoff/eru_fast.toml on route-fast-1,26.6,0.0,-0.55,0,0,10492,69143,"SIGNOFF FAIL eru_fast: 28 passed; failed slack (one shift/capture hold endpoint rxp_data[433] -0.55 ps at FF) and record; storm 120.75 mW; drop 1.012/1.167%; 2203 s"
 route-fast-2,2026-12-22,fdbe9cf,make gds GRADE=1094 (routed test-mode hold margin 12 ps),24.7,0.0,10.6,0,0,,70587,"DEF md5 e6721076 from two builds; 1444 more hold buffers; flow's extraction"
 ir-shift-fast-1,2026-12-22,fdbe9cf,make ir-shift GRADE=1094 on route-fast-2,,,,,,,,"PASS: shift drop at most 0.218% (VDD shifted), 0.201% (VSS planned) at own power; limit 2.4%"
+signoff-fast-5,2026-12-22,682f1e5,signoff run signoff/eru_fast.toml --record on route-fast-2,26.6,0.0,3.1,0,0,10597,70587,"SIGNOFF PASS eru_fast: 29 passed; N/A antenna, rebuilt, levels, faults, record (44 rows written); storm 120.81 mW; drop 1.0127/1.167%; 1875 s"
+sync-fast-1,2026-12-22,682f1e5,crossing paths into the synchronizers' first stages on route-fast-2 (func SS),,,,,,,,"34.8 to 56.4 ps from the launching clock; at least 580 ps of the 730 ps bound left; flow's extraction"

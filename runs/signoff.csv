@@ -61,3 +61,47 @@ eru_eco,setup_slack_ns,0.107085
 eru_eco,synth_cells,55076
 eru_eco,timed_endpoints,89988
 eru_eco,wire_length_um,663410
+eru_fast,bench_checks_apb_reset,125377
+eru_fast,bench_checks_core_reset,160519
+eru_fast,bench_checks_late_ack,50855
+eru_fast,bench_checks_normal,107999
+eru_fast,bench_checks_races,104126
+eru_fast,bench_checks_random,140208
+eru_fast,bench_checks_registers,205456
+eru_fast,bench_checks_retry,64990
+eru_fast,bench_checks_secded,288578
+eru_fast,bench_checks_stall,46369
+eru_fast,bench_checks_sweeper,219568
+eru_fast,bench_checks_workload,223678
+eru_fast,bench_core_ready_max_cycles,323
+eru_fast,bench_core_ready_min_cycles,312
+eru_fast,bench_cycles,27428
+eru_fast,bench_enqueue_sustained_per_cycle,0.259
+eru_fast,bench_flush_descriptors_per_cycle,1
+eru_fast,bench_intake_events_per_cycle,1
+eru_fast,bench_intake_timeouts,8
+eru_fast,bench_latency_completion_teardown_cycles,18
+eru_fast,bench_latency_connect_idle_cycles,8
+eru_fast,bench_latency_reconnect_error_cycles,8
+eru_fast,bench_latency_transmit_acknowledge_cycles,18
+eru_fast,bench_latency_transmit_connected_cycles,15
+eru_fast,bench_quiesce_ready_low_edges,6
+eru_fast,bench_quiesce_unanswered_cycles,776
+eru_fast,bench_storm512_descriptors_per_cycle,0.452
+eru_fast,bench_storm512_end_ns,20814
+eru_fast,bench_storm512_start_ns,19632
+eru_fast,bench_storm64_end_ns,14586
+eru_fast,bench_storm64_start_ns,14098
+eru_fast,cell_area_um2,10597.2
+eru_fast,core_area_um2,30733.2
+eru_fast,die_area_um2,30733.2
+eru_fast,excepted_endpoints,556
+eru_fast,exceptions,17
+eru_fast,hold_slack_ns,0.003107
+eru_fast,max_delays_ns,1.73
+eru_fast,period_ns,0.914286
+eru_fast,power_mw,120.814
+eru_fast,setup_slack_ns,0.026597
+eru_fast,synth_cells,56822
+eru_fast,timed_endpoints,89988
+eru_fast,wire_length_um,686979
