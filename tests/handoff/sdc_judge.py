@@ -3,7 +3,8 @@
 
     sdc_judge.py TOLERANCE_PS REPORT.json SIGNOFF.csv DATABASE.def VIEWS LOG...
 
-Each LOG reads back VIEWS/eru_MODE.sdc at one corner and is named MODE_CORNER.log.
+Each LOG reads back VIEWS/eru_NAME.sdc at one corner and is named NAME_CORNER.log. NAME is the mode, or
+the mode with a speed grade's suffix (func_fast), which sign-off's figures of the mode judge.
 """
 
 import hashlib
@@ -84,8 +85,9 @@ def main():
                             f" run's ({recorded.get(figure)})")
 
     for log in logs:
-        mode, corner = os.path.basename(log)[:-len(".log")].split("_")
-        label = f"{mode} {corner}"
+        name, corner = os.path.basename(log)[:-len(".log")].rsplit("_", 1)
+        mode = name.split("_")[0]
+        label = f"{name} {corner}"
         with open(log) as handle:
             lines = handle.read().splitlines()
         reading = between(lines, "sdc_readback: reading", "sdc_readback: read")
@@ -107,7 +109,7 @@ def main():
 
         # Registers with several clocks are only counted. A port without a budget passes only where
         # a set_max_delay bounds it.
-        bounded = bounds(os.path.join(views, f"eru_{mode}.sdc"))
+        bounded = bounds(os.path.join(views, f"eru_{name}.sdc"))
         under_bound = []
         for kind in ("endpoints", "clocks", "loops", "generated", "inputs", "outputs"):
             for name in named[kind]:
