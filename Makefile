@@ -100,11 +100,11 @@ include flow/backend.mk
 # Hand-off views for chip integration and the checks of the abstract
 include flow/handoff.mk
 
-# Figure tables of the integration notes from a sign-off run, and the changes between two releases' views
-include flow/integration.mk
-
 # Releases 1.0, 1.1 and 1.2, each rebuilt from its own commit and checked against its routed DEF
 include flow/releases.mk
+
+# Figure tables of the integration notes from a sign-off run, and the changes between two releases' views
+include flow/integration.mk
 
 # Floorplan, scan and threshold-voltage targets held on the placed design
 include flow/check.mk

@@ -106,3 +106,37 @@ handoff-changes-negative: scripts/handoff_changes.py tests/cases/handoff_damage.
 	grep -q '+20.00 (``host_valid``)' build/handoff_changes_negative/changes.rst
 	grep -q '+20.00 (``tx_valid``)' build/handoff_changes_negative/changes.rst
 	@echo "handoff-changes-negative: the moved pin and both longer arcs were found"
+
+# Release 1.3's changes against release 1.2, one layout for both speed grades
+#
+#   make handoff-changes-1.3 GRADE=1094 HANDOFF_RUN=NAME
+#
+# Release 1.2's side is built by its own commit's make in its export (flow/releases.mk): the hand-off views
+# and the shift workload of its ECO layout, and the storm's power and drop from the sign-off command's power
+# and ir checks alone, under release 1.2's configuration. The new side is this checkout's views of both
+# grades, the layout's own sign-off run (HANDOFF_SIGNOFF) and its shift workload.
+.PHONY: handoff-changes-1.3
+
+CHANGES_1.2_RUN := release-5
+CHANGES_1.2_HANDOFF := $(RELEASE_1.2_SRC)/build/handoff
+CHANGES_1.2_SIGNOFF := $(RELEASE_1.2_SRC)/build/signoff_power
+CHANGES_1.2_IR_SHIFT := $(RELEASE_1.2_SRC)/build/eco/tests/ir_shift/ir_shift.rpt
+
+$(CHANGES_1.2_HANDOFF)/manifest.txt: $(RELEASE_1.2_DIR)/routed.def
+	$(RELEASE_MAKE) -C $(RELEASE_1.2_SRC) handoff HANDOFF_RUN=$(CHANGES_1.2_RUN) HANDOFF_THREADS=$(HANDOFF_THREADS)
+
+$(CHANGES_1.2_IR_SHIFT): $(RELEASE_1.2_DIR)/routed.def
+	$(RELEASE_MAKE) -C $(RELEASE_1.2_SRC) ir-shift TESTS_DIR=build/eco/tests IR_SHIFT_DB=build/eco/route/9_final.odb \
+	    IR_SHIFT_SPEF=build/eco/route/9_final.spef IR_SHIFT_DEF=build/eco/route/9_final.def
+
+$(CHANGES_1.2_SIGNOFF)/report.json: $(RELEASE_1.2_DIR)/routed.def
+	cd $(RELEASE_1.2_SRC) && signoff run signoff/eru_eco.toml -j $(HANDOFF_THREADS) --only power,ir \
+	    --out build/signoff_power
+
+handoff-changes-1.3: $(CHANGES_1.2_HANDOFF)/manifest.txt $(CHANGES_1.2_IR_SHIFT) $(CHANGES_1.2_SIGNOFF)/report.json \
+    handoff ir-shift scripts/handoff_changes.py
+	@test "$(GRADE)" = 1094 || { echo "handoff-changes-1.3: release 1.3 is the 1.09375 GHz layout (GRADE=1094)"; exit 1; }
+	python3 scripts/handoff_changes.py --target handoff-changes-1.3 --old-grade "937.5 MHz" \
+	    --grade "_fast=1.09375 GHz" --grade "=937.5 MHz" $(CHANGES_1.2_RUN) $(CHANGES_1.2_HANDOFF) \
+	    $(CHANGES_1.2_SIGNOFF) $(CHANGES_1.2_IR_SHIFT) $(NEW_NAME) $(NEW_HANDOFF) $(NEW_SIGNOFF) $(NEW_IR_SHIFT) \
+	    doc/handoff_changes_1_3.rst

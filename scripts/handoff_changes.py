@@ -1,13 +1,20 @@
 #!/usr/bin/env python3
 """Differences between two releases' hand-off views, as a table for the integration notes.
 
-    handoff_changes.py OLD_NAME OLD_HANDOFF OLD_SIGNOFF OLD_IR_SHIFT NEW_NAME NEW_HANDOFF NEW_SIGNOFF NEW_IR_SHIFT OUT.rst
+    handoff_changes.py [--target MAKE_TARGET] [--old-grade LABEL] [--grade SUFFIX=LABEL]...
+        OLD_NAME OLD_HANDOFF OLD_SIGNOFF OLD_IR_SHIFT NEW_NAME NEW_HANDOFF NEW_SIGNOFF NEW_IR_SHIFT OUT.rst
 
 Each HANDOFF folder holds eru.lef, eru_SS.lib and eru_FF.lib; each SIGNOFF folder is the sign-off run
 of that release (report.json) and IR_SHIFT its shift workload's ir_shift.rpt. The table is written in
 any case, and the script fails when the abstracts differ, since the NIC has placed the old one.
+
+With --grade, the new views hold one layout for several speed grades, and each grade's timing models
+(eru_SS_fast.lib for the suffix _fast) are compared with the old ones. The first grade is the new
+layout's own, whose sign-off run gives the power. The one GDS is named with its checksum from the new
+views' manifest.
 """
 
+import argparse
 import json
 import os
 import re
@@ -273,10 +280,63 @@ def list_table(title, header, rows, widths):
     return "\n".join(lines)
 
 
+def gds_digest(handoff):
+    """The GDS view's checksum as the views' manifest gives it."""
+    path = os.path.join(handoff, "manifest.txt")
+    if not os.path.exists(path):
+        fail(f"missing {path}")
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) > 2 and words[0] == "eru.gds":
+                return words[2]
+    fail(f"{path} lists no eru.gds")
+
+
+def timing_rows(changes):
+    rows = []
+    for label, _ in GROUPS:
+        row = [label]
+        for kind, _ in KINDS:
+            if (label, kind) in changes:
+                change, port = changes[label, kind]
+                row.append(f"{change:+.2f} (``{port}``)" if change else "0.00")
+            else:
+                row.append("no arc")
+        rows.append(row)
+    return rows
+
+
+def unmatched_text(where, unmatched):
+    if not unmatched:
+        return f"{where}, every arc of each view has its match in the other."
+    keys = sorted(set(unmatched))
+    return (f"{where}, {len(keys)} arcs are found in one view only: " +
+            ", ".join(f"``{key[0]}`` {key[3]} {key[4]} of ``{key[2]}``" for key in keys[:10]) +
+            (f" and {len(keys) - 10} more." if len(keys) > 10 else "."))
+
+
+def largest_entry(old, new):
+    """The largest difference of any table entry between the arcs that both views hold."""
+    largest = 0.0
+    for key in set(old) & set(new):
+        for old_table, new_table in zip(old[key], new[key]):
+            for old_row, new_row in zip(old_table[2], new_table[2]):
+                largest = max([largest] + [abs(a - b) for a, b in zip(old_row, new_row)])
+    return largest
+
+
 def main():
-    if len(sys.argv) != 10:
-        sys.exit(__doc__.strip())
-    old_name, old_handoff, old_signoff, old_ir, new_name, new_handoff, new_signoff, new_ir, out_path = sys.argv[1:]
+    parser = argparse.ArgumentParser(usage=__doc__.strip())
+    parser.add_argument("--target", default="handoff-changes")
+    parser.add_argument("--old-grade", default="")
+    parser.add_argument("--grade", action="append", default=[])
+    parser.add_argument("positional", nargs=9)
+    arguments = parser.parse_args()
+    old_name, old_handoff, old_signoff, old_ir, new_name, new_handoff, new_signoff, new_ir, out_path = arguments.positional
+    grades = [tuple(item.split("=", 1)) for item in arguments.grade]
+    if any(len(grade) != 2 for grade in grades):
+        fail("a grade is SUFFIX=LABEL")
     blocks = []
     mark = lambda name, body: f".. begin {name}\n\n{body}\n\n.. end {name}"
 
@@ -285,34 +345,46 @@ def main():
     blocks.append(mark("abstract", list_table(f"Abstract, ``{old_name}`` against ``{new_name}``",
                                               ["Item", old_name, new_name, "Differences"], rows, (20, 25, 25, 30))))
 
-    for corner in CORNERS:
-        old = read_liberty(os.path.join(old_handoff, f"eru_{corner}.lib"))
-        new = read_liberty(os.path.join(new_handoff, f"eru_{corner}.lib"))
-        changes, unmatched = liberty_changes(old, new)
-        rows = []
-        for label, _ in GROUPS:
-            row = [label]
-            for kind, _ in KINDS:
-                if (label, kind) in changes:
-                    change, port = changes[label, kind]
-                    row.append(f"{change:+.2f} (``{port}``)" if change else "0.00")
-                else:
-                    row.append("no arc")
-            rows.append(row)
-        largest = max((abs(change) for change, _ in changes.values()), default=0.0)
-        print(f"handoff_changes: {corner} timing model: {sum(len(tables) for tables in old.values())} tables, "
-              f"largest change {largest:.2f} ps, {len(unmatched)} arcs in one view only")
-        if unmatched:
-            keys = sorted(set(unmatched))
-            text = (f"At {corner}, {len(keys)} arcs are found in one view only: " +
-                    ", ".join(f"``{key[0]}`` {key[3]} {key[4]}" for key in keys[:10]) +
-                    (f" and {len(keys) - 10} more." if len(keys) > 10 else "."))
-        else:
-            text = f"At {corner}, every arc of each view has its match in the other."
-        blocks.append(mark(f"unmatched-{corner}", text))
-        blocks.append(mark(f"timing-{corner}", list_table(
-            f"Largest change of the timing model at {corner} in ps, {new_name} less {old_name}, with its port",
-            ["Ports"] + [label for _, label in KINDS], rows, (24, 15, 15, 15, 15, 16))))
+    new_models = {}
+    for suffix, grade in grades or [("", "")]:
+        grade_text = f" at {grade}" if grade else ""
+        old_text = f" ({arguments.old_grade})" if arguments.old_grade else ""
+        for corner in CORNERS:
+            old = read_liberty(os.path.join(old_handoff, f"eru_{corner}.lib"))
+            new = read_liberty(os.path.join(new_handoff, f"eru_{corner}{suffix}.lib"))
+            new_models[corner, suffix] = new
+            changes, unmatched = liberty_changes(old, new)
+            largest = max((abs(change) for change, _ in changes.values()), default=0.0)
+            print(f"handoff_changes: {corner}{grade_text} timing model: {sum(len(tables) for tables in old.values())} "
+                  f"tables, largest change {largest:.2f} ps, {len(unmatched)} arcs in one view only")
+            blocks.append(mark(f"unmatched-{corner}{suffix}", unmatched_text(f"At {corner}{grade_text}", unmatched)))
+            blocks.append(mark(f"timing-{corner}{suffix}", list_table(
+                f"Largest change of the timing model at {corner}{grade_text} in ps, {new_name} less {old_name}"
+                f"{old_text}, with its port",
+                ["Ports"] + [label for _, label in KINDS], timing_rows(changes), (24, 15, 15, 15, 15, 16))))
+
+    # One layout for several grades: the grades' models of the new views against each other
+    if len(grades) > 1:
+        (first_suffix, first_grade), others = grades[0], grades[1:]
+        sentences = [f"``{new_name}`` is one layout for {len(grades)} speed grades "
+                     f"({', '.join(grade for _, grade in grades)}). One GDS (SHA-256 {gds_digest(new_handoff)[:16]}...), "
+                     f"one abstract, one netlist and one SPEF serve every grade, and so do the shift and capture "
+                     f"constraints. Only the timing models and the functional constraints are written at each "
+                     f"grade's period."]
+        for suffix, grade in others:
+            for corner in CORNERS:
+                first, other = new_models[corner, first_suffix], new_models[corner, suffix]
+                changes, unmatched = liberty_changes(first, other)
+                largest = max(changes.values(), key=lambda item: abs(item[0]), default=(0.0, ""))
+                entry = largest_entry(first, other)
+                print(f"handoff_changes: {corner} timing model at {grade} against {first_grade}: largest change "
+                      f"{abs(largest[0]):.4f} ps, largest table entry difference {entry:.4f} ps, "
+                      f"{len(set(unmatched))} arcs in one view only")
+                where = f" (``{largest[1]}``)" if largest[0] else ""
+                sentences.append(f"At {corner}, the {grade} model differs from the {first_grade} model by at most "
+                                 f"{abs(largest[0]):.2f} ps{where} at the operating point and {entry:.4f} ps in any "
+                                 f"table entry of those arcs, and {len(set(unmatched))} arcs are found in one of the two only.")
+        blocks.append(mark("grades", " ".join(sentences)))
 
     old_power = read_power(old_signoff, old_ir)
     new_power = read_power(new_signoff, new_ir)
@@ -322,11 +394,14 @@ def main():
         change = round(new_power[label] - old_power[label], digits) + 0.0
         rows.append([label, f"{old_power[label]:.{digits}f}{unit}", f"{new_power[label]:.{digits}f}{unit}",
                      f"{change:+.{digits}f}{unit}"])
-    blocks.append(mark("power", list_table(f"Power and static drop at TT, ``{old_name}`` against ``{new_name}``",
+    old_text = f" ({arguments.old_grade})" if arguments.old_grade else ""
+    new_text = f" ({grades[0][1]})" if grades else ""
+    blocks.append(mark("power", list_table(f"Power and static drop at TT, ``{old_name}``{old_text} against ``{new_name}``"
+                                           f"{new_text}",
                                            ["Figure", old_name, new_name, "Change"], rows, (34, 22, 22, 22))))
 
-    header = (f".. Generated by scripts/handoff_changes.py from the hand-off views and sign-off runs of {old_name} "
-              f"and {new_name}; do not edit.\n\n"
+    header = (f".. Generated by make {arguments.target} (scripts/handoff_changes.py) from the hand-off views and "
+              f"sign-off runs of {old_name} and {new_name}; do not edit.\n\n"
               "Hand-off changes\n================\n\n"
               f"The integration notes include these tables. They compare the views of ``{new_name}`` with those of "
               f"``{old_name}``. Timing arcs are read at a {TRANSITION_PS:g} ps transition on the data and clock "
