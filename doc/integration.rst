@@ -390,6 +390,86 @@ targets first rebuild the layout if any of its inputs has changed, so from a cle
 and the whole layout flow. Sign-off's LVS compares the ports and their nets, since the kit has no device-level
 deck.
 
+Release 1.3 is one layout, built at 1.09375 GHz and signed off under the limits of both speed grades, so one GDS
+serves both. ``make handoff GRADE=1094`` writes its views into ``build/fast/handoff``: the GDS, the abstract, the
+netlist, the SPEF and the shift and capture constraints once, and for each grade the timing models at SS and FF
+and the functional constraints at that grade's period. The 937.5 MHz files keep the names above, and the
+1.09375 GHz files carry the suffix ``_fast``, as the constraints do (``eru_SS_fast.lib``, ``eru_FF_fast.lib``,
+``eru_func_fast.sdc``). The model's arcs do not depend on the period, and on run ``handoff-13-2`` the two
+grades' models are the same file at each corner; the two functional constraint files differ only in the
+``clk`` period and in the 730 ps bounds on the crossings and the reset tree, which are 1,000 ps at 937.5 MHz.
+``make handoff-check GRADE=1094`` judges each grade's model under that grade's constraints and reads each
+grade's constraints back against that grade's sign-off of the layout, and it must see the 937.5 MHz constraints
+refused as the faster grade's (``handoff-check-grades-negative``).
+
+Changes from release 1.2
+========================
+
+Release 1.3 adds the faster speed grade, with the core clock at 1.09375 GHz. It is release 1.2's function,
+implemented again from synthesis onward at the faster clock, with release 1.0's outline, pins, pin order and
+M9 straps frozen, so the NIC's placement and connections stand for either grade (Fulgurite-ERU specification,
+Release 1.3: the faster speed grade). One layout and one GDS serve both grades: the NIC takes the same GDS,
+abstract, netlist and SPEF for either bin, and the timing models and functional constraints of the bin that it
+builds. The registers and the behaviour at the ports are release 1.2's. ``make handoff-changes-1.3 GRADE=1094``
+writes the tables below. It rebuilds release 1.2's side from its commit (views, the shift workload on the ECO
+layout, and the storm's power and drop from sign-off's power and ir checks alone), and the run named in each
+table gives the new side.
+
+.. include:: handoff_changes_1_3.rst
+   :start-after: .. begin grades
+   :end-before: .. end grades
+
+Abstract
+--------
+
+.. include:: handoff_changes_1_3.rst
+   :start-after: .. begin abstract
+   :end-before: .. end abstract
+
+Timing models
+-------------
+
+The block was placed and routed again, so every port's arcs moved, by up to about 256 ps at SS
+(``tev_ready``'s late clock-to-output, now earlier) and about 146 ps at FF. The largest changes that take from the
+NIC's margin are input hold at SS (up to +119 ps on the pass-through inputs, +89 ps on the transport inputs,
++81 ps on the APB inputs) and late clock-to-output at SS (+111 ps on ``apb_prdata``, +101 ps on ``scan_out``),
+so the NIC must time its side again with the new models, as it did for release 1.1. Each grade's constraints,
+port budgets included, read back on the hand-off netlist and SPEF with no negative slack at SS or FF (run
+``handoff-13-2``). ``scan_in[13]`` to ``scan_in[15]`` and
+``scan_out[12]`` now have their arcs to ``clk`` in place of ``pclk``, because no scan chain of the new layout
+begins on a ``pclk`` register, so those arcs are found in one view only. The tables give the 1.09375 GHz
+models, and the 937.5 MHz tables below them show the same figures.
+
+.. include:: handoff_changes_1_3.rst
+   :start-after: .. begin timing-SS_fast
+   :end-before: .. end timing-SS_fast
+
+.. include:: handoff_changes_1_3.rst
+   :start-after: .. begin unmatched-SS_fast
+   :end-before: .. end unmatched-SS_fast
+
+.. include:: handoff_changes_1_3.rst
+   :start-after: .. begin timing-FF_fast
+   :end-before: .. end timing-FF_fast
+
+.. include:: handoff_changes_1_3.rst
+   :start-after: .. begin timing-SS
+   :end-before: .. end timing-SS
+
+.. include:: handoff_changes_1_3.rst
+   :start-after: .. begin timing-FF
+   :end-before: .. end timing-FF
+
+Power
+-----
+
+Release 1.2's power is that of the 937.5 MHz storm, and release 1.3's that of its own sign-off at 1.09375 GHz,
+where each SRAM counts 4.0834 mW accessed. Both rest on typical-only SRAM views and are estimates.
+
+.. include:: handoff_changes_1_3.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
 Changes from release 1.1
 ========================
 
