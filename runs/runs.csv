@@ -178,3 +178,10 @@ route-fast-2,2026-12-22,fdbe9cf,make gds GRADE=1094 (routed test-mode hold margi
 ir-shift-fast-1,2026-12-22,fdbe9cf,make ir-shift GRADE=1094 on route-fast-2,,,,,,,,"PASS: shift drop at most 0.218% (VDD shifted), 0.201% (VSS planned) at own power; limit 2.4%"
 signoff-fast-5,2026-12-22,682f1e5,signoff run signoff/eru_fast.toml --record on route-fast-2,26.6,0.0,3.1,0,0,10597,70587,"SIGNOFF PASS eru_fast: 29 passed; N/A antenna, rebuilt, levels, faults, record (44 rows written); storm 120.81 mW; drop 1.0127/1.167%; 1875 s"
 sync-fast-1,2026-12-22,682f1e5,crossing paths into the synchronizers' first stages on route-fast-2 (func SS),,,,,,,,"34.8 to 56.4 ps from the launching clock; at least 580 ps of the 730 ps bound left; flow's extraction"
+rebuild-1.2-2,2026-12-22,8ebc7ba+,make release-1.2 (export of 4d109cf) in a clone,,,,,,,,PASS routed DEF md5 adbb6ea2 equals release 1.2's; 614 s
+handoff-13-1,2026-12-22,8ebc7ba+,make handoff and handoff-check GRADE=1094 on route-fast-1 (both grades' views),,,,,,,,"model abstract pins and their negatives pass (SS within 2.07 ps, FF 0.78 ps, 1547 ports, both grades); read-backs not judged (no sign-off report yet); 652 s"
+handoff-13-2,2026-12-22,682f1e5+,make handoff and handoff-check GRADE=1094 on route-fast-2 (both grades' views),,,,,,,,"PASS model abstract pins sdc at 1.09375 GHz against signoff-fast-5 and all negatives incl. grades; FAIL sdc at 937.5 MHz: no eru_bin937 sign-off; grades' models identical; 739 s + 120 s"
+ir-shift-r12-1,2026-12-22,4d109cf,make ir-shift on release 1.2's ECO layout rebuilt,,,,,,,,PASS 29.28 mW; 0.459% VSS planned; old side of changes-13-1
+power-r12-1,2026-12-22,4d109cf,"sign-off --only power,ir on release 1.2 rebuilt",,,,,,,,103.66 mW; drop 1.7877% as signoff-10; old side of changes-13-1; 945 s
+changes-13-1,2026-12-22,682f1e5+,make handoff-changes-1.3 (signoff-fast-5 against release-5),,,,,,,,"abstract identical; largest model change 256.5 ps SS (tev_ready clock-to-output) and 145.9 ps FF; 32 scan arcs moved from pclk to clk; grades' models equal; storm 120.8 against 103.7 mW"
+handoff-937-1,2026-12-22,8ebc7ba+,"make gds, handoff and the model, abstract and pin checks GRADE=937",,,,,,,,"PASS; views and steps as before; model within 1.72 ps SS, 0.70 ps FF; read-backs not run (no sign-off of that layout); 547 s"
