@@ -245,8 +245,8 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off. Until the 1.09375 GHz grade is closed, make signoff signs off release 1.2's layout, rebuilt from its
-# commit, with its own configuration and own scripts (flow/releases.mk; signoff-1.1 and signoff-1.0 likewise).
+# Sign-off. make signoff signs off release 1.3's layout under both grades' limits (signoff-1.3); releases 1.2,
+# 1.1 and 1.0 are signed off from their commits by signoff-1.2, signoff-1.1 and signoff-1.0 (flow/releases.mk).
 # make signoff-tree signs off the tree's own layout of the chosen GRADE with that grade's configuration, then
 # runs the project's own scripts on it; outside CI, its failures are the next work.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
@@ -272,7 +272,7 @@ signoff_own_steps = mkdir -p $(CI_DIR); failed=0; \
 	echo "signoff: $$failed own scripts failed"; \
 	test $$failed -eq 0 && test "$$verdicts" = PASS
 
-signoff: signoff-1.2
+signoff: signoff-1.3
 
 # Release 1.3: the 1.09375 GHz build's layout, signed off under the faster grade's limits and under the
 # 937.5 MHz grade's (signoff/eru_bin937.toml), so that one GDS serves both, then the own scripts on it

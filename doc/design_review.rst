@@ -10,7 +10,7 @@ table were built, rows P1 to P5 while release 1.1 was prepared, and rows Q1 to Q
 1.2's quiesce change. Rows Q10 to Q14 were found or added while that change was built: Q10 by the four-state
 simulation of the patched netlist, Q11 to Q14 for the change's own cases. Rows G1 to G11 come from the review
 of the groundwork for the 1.09375 GHz grade (release 1.3), G10 and G11 from its trial layout, G12 from the
-bench's change. A test or run
+bench's change. Rows K1 to K7 and L4 belong to release 1.3's closure. A test or run
 marked *planned* does not exist yet.
 Bench runs are named as in the specification (Verification). A named bench run exists, and its result is
 recorded with the run that made it.
@@ -617,19 +617,20 @@ Release 1.3 groundwork
      - M7 and M5 straps at twice the density (Closure plan).
      - Sign-off's ir on the trial at ``ir-sweep-6``'s VDD place, 2.4131% (run ``ir-fast-vdd-1``); the grid
        trial, 1.943% there with the project's solver (run ``grid-trial-1``) and 1.9426% in sign-off's ir (run
-       ``ir-grid-vdd-1``); the push's sweep of every alignment is *planned*.
+       ``ir-grid-vdd-1``); the 1.3 layout's sweep of every alignment, at most 1.943% (run ``ir-sweep-fast-1``).
    * - G10
      - Chain 14 begins on an APB register, so ``scan_in[14]`` reaches a ``pclk`` register under the 730 ps
        crossing bound with 649 ps of input delay: -15.9 ps at SS in functional mode.
      - moderate
      - Stitch so that no chain begins on a ``pclk`` register.
-     - *planned*: sign-off's slack check on the push's layout.
+     - Sign-off's slack check on the 1.3 layout (run ``signoff-fast-5``), and the floorplan and scan check with
+       its negative (CI).
    * - G11
      - Capture-mode hold at FF on the core's QUIESCED level into its APB synchronizer, -5.1 ps on four
        endpoints, which the flow does not repair.
      - moderate
      - A capture-mode hold repair stage at FF.
-     - *planned*: sign-off's slack check on the push's layout.
+     - Sign-off's slack check on the 1.3 layout, hold +3.1 ps in capture at FF (run ``signoff-fast-5``).
    * - G12
      - The bench took the nominal period for the alive level's latest edge after a core reset and for the storm
        window figures, which then stood about 14 ns off at 937.5 MHz, since its clock runs at the period rounded to
@@ -639,3 +640,83 @@ Release 1.3 groundwork
      - Bench ``core_reset`` and ``workload`` at the three periods (runs ``bench-937-1``, ``bench-0.98-1``,
        ``bench-fast-1``).
 
+Release 1.3
+===========
+
+Rows K1 to K5 and L4 come from the review of the plan that closes the 1.09375 GHz grade and releases it
+as 1.3, and rows K6 and K7 were found while it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Judged at 1.25 times its power, each workload's drop against 2.4% fails the trial grid's own 1.943%
+       (2.43%), since 2.4% is already the statement of work's 3% at 1.25 times; and sign-off's ir check takes
+       only the bench's functional workload, so it cannot judge shift.
+     - serious
+     - Each workload at its own power against 2.4%. Sign-off's ir check confirms the storm's worst places, and
+       the project's solver in sign-off's model judges the shift workload (Power grid and IR drop).
+     - Sweep of every bump alignment in both workloads on the 1.3 layout (run ``ir-sweep-fast-1``), sign-off's
+       ir check at the storm's worst place of each rail (runs ``ir-worst-fast-vdd-1``, ``ir-worst-fast-vss-1``),
+       ``make ir-shift`` (run ``ir-shift-fast-1``).
+   * - K2
+     - The limits hold a ``die_area_um2`` goal that only the placement check measures, so ``--only
+       lock,design,bench,goals`` fails its goals check, and CI, which left goals out, never judged the check
+       floors: a run dropped from both design JSONs would pass every landing.
+     - serious
+     - The layout's DEF is a variable of both configurations (``def``), and CI runs the bench of each grade with
+       the placement and goals checks on the DEF that it places.
+     - ``make signoff-function`` and ``make bench-fast`` in CI; runs ``floors-fast-1`` and ``floors-937-1``
+       (every floor met at both periods).
+   * - K3
+     - A configuration that only includes the 937.5 MHz limits gets no SRAM access power, so the storm reads
+       about 38.5 mW light, and a configuration without its own record rows either fails the record check or
+       overwrites the tree's rows.
+     - serious
+     - ``signoff/eru_bin937.toml``: the 937.5 MHz limits, 3.5 mW for each SRAM, the 1.09375 GHz build's files,
+       the frozen table and rows of its own in the record.
+     - That configuration's SIGNOFF PASS on the 1.3 layout (runs ``signoff-bin937-1`` and the release run).
+   * - K4
+     - The path and loop reports read the routed database only, so asking for them at global route ran detailed
+       routing first, after the point that the +10 ps bar is meant to guard.
+     - moderate
+     - ``REPORT_DB`` chooses the database; a globally routed one is estimated from its guides, as the global
+       route stage does. ``make report-stage`` adds hold per mode, skew per shift group and the SLVT share.
+     - Stage reports of runs ``route-fast-1`` (global route) and ``route-fast-2`` (routed): no class under
+       +20 ps.
+   * - K5
+     - ``make synth-equals-1.2`` stops unless GRADE is 937, so moving CI's placement to the faster build breaks
+       the comparison with release 1.2, and the draft CI list left out the 0.98 ns bench, coverage and mutants.
+     - moderate
+     - CI runs its layout steps at ``CI_GRADE`` 1094 and the comparison at 937; every bench period, coverage and
+       mutants stay in.
+     - CI runs ``check-682f1e5`` and later (README, Building and testing).
+   * - L4
+     - Whether the frozen north and south pins on M5 clear the denser M5 straps was not settled, and the trial
+       grid ran no frozen, DRC or LVS check.
+     - moderate
+     - The grid generator leaves the pins' access free; the pins are placed from the frozen table.
+     - Sign-off's frozen (0 changes on pins, pin order, outline and M9), DRC and LVS checks on the 1.3 layout
+       (runs ``signoff-fast-3``, ``signoff-fast-5``); the router left no violation.
+   * - K6
+     - Sign-off refers a test-mode input's delay to its reference register's early arrival with the 5% derate
+       (131.2 ps at FF), the layout tool to the tester clock's propagated latency (138.7 ps), so a pass-through
+       input that the tool repaired to +9.1 ps missed hold by 0.55 ps in shift and capture at FF.
+     - moderate
+     - The routed shift and capture hold stages repair to 12 ps (5% of about 140 ps on top of 5 ps).
+     - Run ``signoff-fast-3`` (the miss) and ``signoff-fast-5`` (hold met in every mode at both corners).
+   * - K7
+     - A capture hold repair inserts buffers in front of the synchronizers' first stages, which delay the
+       crossings that the 730 ps bound holds.
+     - minor
+     - The buffers' delay is counted against the bound in sign-off's functional timing. On the 1.3 layout the
+       eight synchronizers' first stages take 34.8 to 56.4 ps from the launching register's clock, and keep
+       at least 580 ps of the 730 ps bound at SS.
+     - Run ``sync-fast-1`` (the flow's extraction at SS on route-fast-2) and sign-off's slack, constrained and
+       exceptions checks (run ``signoff-fast-5``).

@@ -9,15 +9,92 @@ with random fill, at the workload's power and at 1.25 times it, for chip integra
 that made it, and the runs are described in the project's run records (IR drop over bump alignments, Static IR
 drop solvers at the SRAMs).
 
-Every figure is a static drop at the typical corner (TT, 0.7 V) on the final layout, release 1.2's ECO layout
+Every figure is a static drop at the typical corner (TT, 0.7 V). Release 1.3's layout, built at 1.09375 GHz
+and signed off at both speed grades, comes first, below. The later sections give release 1.2's ECO layout
 (run ``eco-2``), which sign-off run ``signoff-10`` passed. It keeps release 1.1's grid and bumps, and the ECO
 adds 370 cells to release 1.1's layout, so the figures of release 1.1 (runs ``signoff-9`` and ``ir-sweep-5``)
 are given beside them. The drop of VDD is the supply less the lowest voltage at
 a supply pin of a cell or an SRAM, and the drop of VSS is the highest voltage on it. The drop at 1.25 times the
 power is the solved drop times 1.25, since a static solution is linear in the cell currents.
 
-Signed-off layout
-=================
+Release 1.3
+===========
+
+Release 1.3's grid has M5 straps every 2.16 um and M7 straps every 3.2 um per rail over the whole block, twice as
+dense as release 1.2's, with the same M6, M8 and M9 and the same bumps (Fulgurite-ERU specification, Power grid
+and IR drop). The storm is judged at each grade's power, with each SRAM at 4.0834 mW accessed at 1.09375 GHz and
+3.5 mW at 937.5 MHz, and the shift workload, which runs on the tester's clocks, is the same for both.
+
+.. list-table:: Static drop of release 1.3's layout, limit 2.4% at the workload's power
+   :header-rows: 1
+   :widths: 34 12 24 10 10 10
+
+   * - Workload, bumps
+     - Power
+     - Run
+     - VDD
+     - VSS
+     - Worse at 1.25 times
+   * - Storm at 1.09375 GHz, planned
+     - 120.8 mW
+     - ``signoff-fast-5``
+     - 1.013%
+     - 1.167%
+     - 1.46%
+   * - Storm at 937.5 MHz, planned
+     - 103.8 mW
+     - ``signoff-bin937-1``
+     - 0.871%
+     - 1.003%
+     - 1.25%
+   * - Shift with random fill, planned
+     - (own run)
+     - ``ir-shift-fast-1``
+     - 0.176%
+     - 0.201%
+     - 0.25%
+   * - Same, both arrays shifted by half a pitch
+     - (own run)
+     - ``ir-shift-fast-1``
+     - 0.218%
+     - 0.166%
+     - 0.27%
+
+Run ``ir-sweep-fast-1`` swept the layout with both workloads at 1.09375 GHz over 9,358 alignments within one
+pitch, 128 of them confirmed in sign-off's solver model. Every alignment passes.
+
+.. list-table:: Worst drop over every alignment within one pitch, ``ir-sweep-fast-1``, limit 2.4%
+   :header-rows: 1
+   :widths: 22 14 26 38
+
+   * - Rail, workload
+     - Drop
+     - Move (dx, dy) of both arrays
+     - Worst pin
+   * - VDD, storm
+     - 1.943%
+     - (5.861, 23.68) um
+     - the state SRAM ``u_chain.u_state_b1`` in the south-east corner
+   * - VSS, storm
+     - 1.793%
+     - (28.341, 49.76) um
+     - the state SRAM ``u_chain.u_state_b1``
+   * - VDD, shift
+     - 0.384%
+     - (5.861, 23.68) um
+     - a decap cell in the south-east corner
+   * - VSS, shift
+     - 0.358%
+     - (28.341, 49.76) um
+     - a cell in the south-east corner
+
+The VDD place is release 1.2's worst, where the trial layout at 1.09375 GHz on release 1.2's grid read 2.413%.
+The drop maps at the two worst places are ``doc/ir_map_sweep_VDD.png`` and ``doc/ir_map_sweep_VSS.png``, and
+those of the planned bumps ``doc/ir_map_storm.png`` (the storm at 1.09375 GHz) and ``doc/ir_map_shift.png``.
+The 937.5 MHz storm was not swept; it draws 14% less power on the same grid and bumps.
+
+Release 1.2's ECO layout
+========================
 
 .. list-table:: Static drop of the signed-off layout, limit 2.4% at the workload's power
    :header-rows: 1
@@ -69,7 +146,8 @@ root a ``BUFx12`` on this layout, where ``route-6`` had a ``BUFx6f``, and in shi
    :width: 100%
    :alt: Drop map of the flush storm over 512 destinations, VDD left and VSS right
 
-   Flush storm over 512 destinations with the planned bumps (run ``signoff-10``), VDD left and VSS right,
+   Flush storm over 512 destinations with the planned bumps on release 1.3's layout at 1.09375 GHz (run
+   ``signoff-fast-5``, ``make ir-maps GRADE=1094``), VDD left and VSS right,
    drawn by ``scripts/ir_map.py`` (``make ir-maps``). Each square micron shows its largest drop, from dark blue
    at 0 to red at 16.8 mV (2.4%), and the macros show the drop at their own pin. White dots are the rail's feed
    points, and a black ring marks the worst pin.
@@ -78,7 +156,8 @@ root a ``BUFx12`` on this layout, where ``route-6`` had a ``BUFx6f``, and in shi
    :width: 100%
    :alt: Drop map of the shift workload, VDD left and VSS right
 
-   Shift with random fill with the planned bumps (``make ir-shift`` in ``signoff-10``), on the same scale.
+   Shift with random fill with the planned bumps on release 1.3's layout (run ``ir-shift-fast-1``), on the same
+   scale. Release 1.2's maps are in its commit.
 
 Grid and bumps
 ==============
@@ -195,7 +274,7 @@ Run ``ir-sweep-6`` swept release 1.2's ECO layout with both workloads: 9,536 ali
 At the worst VSS place the top row of VSS bumps sits 7 um above the die, so no feed point of it lands on the
 block, and the north edge is fed from the next row, 43 um lower. The drop maps of the storm at the two worst
 places of release 1.1 are in the project's run records (IR drop over bump alignments, The final layout of
-release 1.1), and those of release 1.2 are ``doc/ir_map_sweep_VDD.png`` and ``doc/ir_map_sweep_VSS.png``.
+release 1.1), and those of release 1.2 are in its commit.
 Sign-off's own ``ir`` check, run on the ECO layout with the sweep's feed file of each place (runs
 ``ir-worst-vdd-2`` and ``ir-worst-vss-2``), reads the same: 2.034% on VDD at (5.861, 23.68) um and 2.3199% on VSS
 at (28.341, 1.08) um, both within the limit. On release 1.1's layout it read 2.0324% and 2.3061% (runs

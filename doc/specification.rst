@@ -1313,10 +1313,12 @@ straps to keep their tracks for signals.
 Power grid and IR drop
 ======================
 
-The grid uses M1, M2 and M5 to M9. Rails are on M1 and M2, and M5 straps (0.12 um) meet them every 4.32 um per
-rail. Over the macros the M5 straps come every 2.16 um per rail and also reach the macros' M4 supply stripes.
-M6 carries sparse straps (0.544 um every 12.8 um per rail) and M7 twice as many (every 6.4 um per rail), and M8
-and M9 are dense meshes, each rail a 1.52 um strap every 5.04 um. Each rail has its own bumps on a 50 um pitch over the block, about ten per rail,
+The grid uses M1, M2 and M5 to M9. Rails are on M1 and M2, and M5 straps (0.12 um) meet them every 2.16 um per
+rail, over the cells and the macros alike, where they also reach the macros' M4 supply stripes. M6 carries
+sparse straps (0.544 um every 12.8 um per rail) and M7 four times as many (every 3.2 um per rail), and M8 and M9
+are dense meshes, each rail a 1.52 um strap every 5.04 um. This is release 1.3's grid. Releases 1.0 to 1.2 had
+M5 every 4.32 um per rail over the cells and M7 every 12.8 um (1.0) or 6.4 um (1.1 and 1.2); release 1.3 halved
+both pitches for the faster grade's storm (Release 1.3: the 1.09375 GHz grade, Closure). Each rail has its own bumps on a 50 um pitch over the block, about ten per rail,
 with the VDD and VSS arrays offset by half a pitch in both directions. A bump is modelled as feed points on the
 M9 straps under its 16 um pad, not as one point, because M9 is thin. Where the NIC puts the block decides where
 the bumps land, so the limit must hold with both arrays anywhere within one pitch of the planned centres
@@ -1336,7 +1338,7 @@ the bumps land, so the limit must hold with both arrays anywhere within one pitc
      - Rails on every row edge
    * - M5
      - 0.12
-     - 4.32, over macros 2.16
+     - 2.16
      - Joins the rails and the macros' M4 stripes
    * - M6
      - 0.544
@@ -1344,7 +1346,7 @@ the bumps land, so the limit must hold with both arrays anywhere within one pitc
      - Plus a VDD strap along the south edge and a VSS strap along the north edge
    * - M7
      - 0.544
-     - 6.4
+     - 3.2
      - Reaches the south edge strap
    * - M8, M9
      - 1.52
@@ -2679,3 +2681,53 @@ doubles the vias between the layers; sign-off's own ir check there reads 1.9426%
 the push must sweep every alignment again on its own layout. The denser M5 costs some routing on M3 and 5 ps
 on the worst functional path, and moves the mean clock arrival later by about 30 ps, which widens the scan
 input's miss; the stitching fix of that class does not depend on it.
+
+Closure
+-------
+
+Each failing class of the trial was fixed in the flow at its cause, and the layout was built again from
+synthesis with no RTL change. The RTL is frozen: its synthesis at 937.5 MHz still equals release 1.2's
+(``make synth-equals-1.2`` in CI).
+
+- Stitching. When a chain's first flop is an APB register, the stitch stage swaps it with the chain's first
+  core register, so every scan input reaches a ``clk`` register within its 400 ps. One chain was changed. The
+  floorplan and scan check fails a chain that starts on a ``pclk`` register.
+- Capture hold. A hold repair in capture mode at FF follows the shift repair before routing, and again on the
+  extracted wires. Before routing it placed 270 buffers: 132 on the SRAMs' address and write data pins, whose
+  hold in capture rests on the macros' clock arrivals, and one in front of the first stage of each of the eight
+  synchronizers between the core and the APB side. Those crossings now take 34.8 to 56.4 ps from the launching
+  clock at SS and keep at least 580 ps of their 730 ps bound.
+- Test-mode hold margin. Sign-off refers a test-mode input's delay to its reference register's early arrival with
+  the 5% derate, about 7 ps earlier at FF than the tester clock's propagated latency that the layout tool takes,
+  so the routed shift and capture repairs work to 12 ps instead of 5 ps. That added 1,444 buffers, mostly on
+  scan hops, and left setup unchanged.
+- Grid. M5 every 2.16 um and M7 every 3.2 um per rail, as sized above. The frozen pins, which are on M5 at the
+  north and south edges and on M6 at the west and east edges, keep their access: sign-off's frozen check found no
+  change and its DRC and LVS pass.
+
+.. list-table:: Release 1.3's layout at SS in sign-off's timing (runs ``signoff-fast-5`` and ``signoff-bin937-1``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.09375 GHz
+     - 937.5 MHz
+   * - Worst functional setup
+     - +26.6 ps
+     - +179.0 ps
+   * - Test-mode setup
+     - +295.0 ps
+     - +295.0 ps
+   * - Hold at FF, func and test modes
+     - +8.0 ps, +3.1 ps
+     - +8.0 ps, +3.1 ps
+   * - Storm power
+     - 120.81 mW
+     - 103.83 mW
+   * - Worst storm drop over every bump alignment, VDD / VSS
+     - 1.943% / 1.793%
+     - not swept (lower power)
+
+The worst functional path is now the descriptor macro's read data into the free list's next pointer, +26.6 ps,
+and the register block's counter carry +34.0 ps. Both were watched at each stage: after global route no class
+was under +20 ps in the flow's estimates. The chain walk and the tracker check keep +73.9 and +218.3 ps at SS.

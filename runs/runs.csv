@@ -185,3 +185,7 @@ ir-shift-r12-1,2026-12-22,4d109cf,make ir-shift on release 1.2's ECO layout rebu
 power-r12-1,2026-12-22,4d109cf,"sign-off --only power,ir on release 1.2 rebuilt",,,,,,,,103.66 mW; drop 1.7877% as signoff-10; old side of changes-13-1; 945 s
 changes-13-1,2026-12-22,682f1e5+,make handoff-changes-1.3 (signoff-fast-5 against release-5),,,,,,,,"abstract identical; largest model change 256.5 ps SS (tev_ready clock-to-output) and 145.9 ps FF; 32 scan arcs moved from pclk to clk; grades' models equal; storm 120.8 against 103.7 mW"
 handoff-937-1,2026-12-22,8ebc7ba+,"make gds, handoff and the model, abstract and pin checks GRADE=937",,,,,,,,"PASS; views and steps as before; model within 1.72 ps SS, 0.70 ps FF; read-backs not run (no sign-off of that layout); 547 s"
+signoff-bin937-1,2026-12-22,682f1e5,signoff run signoff/eru_bin937.toml --record on route-fast-2 (937.5 MHz limits),179.0,0.0,3.1,0,0,10597,70587,"SIGNOFF PASS eru_bin937: 29 passed; N/A antenna, rebuilt, levels, faults, record (44 rows written); storm 103.83 mW; drop 0.871/1.003%; 2136 s"
+loops-937-1,2026-12-22,682f1e5,make report-loops GRADE=1094 FUNC_SDC=constraints/eru_func.sdc on route-fast-2,,,,,,,,"chain walk +226.3 ps, tracker check +370.7 ps at SS; flow's extraction"
+own-fast-1,2026-12-22,682f1e5,the nine own steps of make signoff-1.3 on route-fast-2,,,,,,,,"all 9 PASS: group skew at most 19.5 ps, floorplan 13 of 13, SLVT 2.82%, scan shift 16 chains, four-state, ir-shift and negatives"
+ir-sweep-fast-1,2026-12-22,682f1e5,make ir-sweep GRADE=1094 (every bump alignment; storm of signoff-fast-5 and shift),,,,,,,,"PASS: storm VDD 1.943% at (5.861, 23.68), VSS 1.793% at (28.341, 49.76); shift at most 0.384%; 9358 alignments, 128 confirmed"

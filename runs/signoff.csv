@@ -29,6 +29,50 @@ eru,setup_slack_ns,0.114491
 eru,synth_cells,55990
 eru,timed_endpoints,89874
 eru,wire_length_um,658122
+eru_bin937,bench_checks_apb_reset,120753
+eru_bin937,bench_checks_core_reset,152778
+eru_bin937,bench_checks_late_ack,49712
+eru_bin937,bench_checks_normal,107564
+eru_bin937,bench_checks_races,95183
+eru_bin937,bench_checks_random,111108
+eru_bin937,bench_checks_registers,188281
+eru_bin937,bench_checks_retry,70892
+eru_bin937,bench_checks_secded,266426
+eru_bin937,bench_checks_stall,45705
+eru_bin937,bench_checks_sweeper,217965
+eru_bin937,bench_checks_workload,221202
+eru_bin937,bench_core_ready_max_cycles,315
+eru_bin937,bench_core_ready_min_cycles,306
+eru_bin937,bench_cycles,26735
+eru_bin937,bench_enqueue_sustained_per_cycle,0.259
+eru_bin937,bench_flush_descriptors_per_cycle,1
+eru_bin937,bench_intake_events_per_cycle,1
+eru_bin937,bench_intake_timeouts,8
+eru_bin937,bench_latency_completion_teardown_cycles,18
+eru_bin937,bench_latency_connect_idle_cycles,8
+eru_bin937,bench_latency_reconnect_error_cycles,8
+eru_bin937,bench_latency_transmit_acknowledge_cycles,18
+eru_bin937,bench_latency_transmit_connected_cycles,15
+eru_bin937,bench_quiesce_ready_low_edges,6
+eru_bin937,bench_quiesce_unanswered_cycles,937
+eru_bin937,bench_storm512_descriptors_per_cycle,0.452
+eru_bin937,bench_storm512_end_ns,23933
+eru_bin937,bench_storm512_start_ns,22556
+eru_bin937,bench_storm64_end_ns,16846
+eru_bin937,bench_storm64_start_ns,16278
+eru_bin937,cell_area_um2,10597.2
+eru_bin937,core_area_um2,30733.2
+eru_bin937,die_area_um2,30733.2
+eru_bin937,excepted_endpoints,556
+eru_bin937,exceptions,17
+eru_bin937,hold_slack_ns,0.003107
+eru_bin937,max_delays_ns,1
+eru_bin937,period_ns,1.06667
+eru_bin937,power_mw,103.832
+eru_bin937,setup_slack_ns,0.178978
+eru_bin937,synth_cells,56822
+eru_bin937,timed_endpoints,89988
+eru_bin937,wire_length_um,686979
 eru_eco,bench_core_ready_max_cycles,315
 eru_eco,bench_core_ready_min_cycles,306
 eru_eco,bench_cycles,26735
