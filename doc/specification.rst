@@ -1318,7 +1318,8 @@ rail, over the cells and the macros alike, where they also reach the macros' M4 
 sparse straps (0.544 um every 12.8 um per rail) and M7 four times as many (every 3.2 um per rail), and M8 and M9
 are dense meshes, each rail a 1.52 um strap every 5.04 um. This is release 1.3's grid. Releases 1.0 to 1.2 had
 M5 every 4.32 um per rail over the cells and M7 every 12.8 um (1.0) or 6.4 um (1.1 and 1.2); release 1.3 halved
-both pitches for the faster grade's storm (Release 1.3: the 1.09375 GHz grade, Closure). Each rail has its own bumps on a 50 um pitch over the block, about ten per rail,
+both pitches for the faster grade's storm (Release 1.3: the 1.09375 GHz grade, Closure). Each rail has its own
+bumps on a 50 um pitch over the block, about ten per rail,
 with the VDD and VSS arrays offset by half a pitch in both directions. A bump is modelled as feed points on the
 M9 straps under its 16 um pad, not as one point, because M9 is thin. Where the NIC puts the block decides where
 the bumps land, so the limit must hold with both arrays anywhere within one pitch of the planned centres

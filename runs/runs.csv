@@ -189,3 +189,8 @@ signoff-bin937-1,2026-12-22,682f1e5,signoff run signoff/eru_bin937.toml --record
 loops-937-1,2026-12-22,682f1e5,make report-loops GRADE=1094 FUNC_SDC=constraints/eru_func.sdc on route-fast-2,,,,,,,,"chain walk +226.3 ps, tracker check +370.7 ps at SS; flow's extraction"
 own-fast-1,2026-12-22,682f1e5,the nine own steps of make signoff-1.3 on route-fast-2,,,,,,,,"all 9 PASS: group skew at most 19.5 ps, floorplan 13 of 13, SLVT 2.82%, scan shift 16 chains, four-state, ir-shift and negatives"
 ir-sweep-fast-1,2026-12-22,682f1e5,make ir-sweep GRADE=1094 (every bump alignment; storm of signoff-fast-5 and shift),,,,,,,,"PASS: storm VDD 1.943% at (5.861, 23.68), VSS 1.793% at (28.341, 49.76); shift at most 0.384%; 9358 alignments, 128 confirmed"
+ir-worst-fast-vdd-1,2026-12-22,5058812,"signoff --only ir at the sweep's worst VDD place (5.861, 23.68) um",,,,,,,,"PASS drop/VDD 1.9429% at u_chain.u_state_b1.u_macro; 761 s"
+ir-worst-fast-vss-1,2026-12-22,5058812,"signoff --only ir at the sweep's worst VSS place (28.341, 49.76) um",,,,,,,,"PASS drop/VSS 1.7924% at u_chain.u_state_b1.u_macro; 759 s"
+check-682f1e5,2026-12-22,682f1e5,.ci/run on a fresh clone with an empty HOME,,,,,,,,"25 passed 0 failed; 606 s beside a sign-off start and a hand-off; layout steps at 1.09375 GHz, synth-equals-1.2 at 937.5 MHz"
+check-5058812,2026-12-23,5058812,.ci/run on a fresh clone with an empty HOME,,,,,,,,"25 passed 0 failed; 527 s beside two --only ir runs and a hand-off check; signoff-function 345 s; bench-fast 156 s"
+handoff-13-3,2026-12-23,5058812,make handoff and make handoff-check GRADE=1094 on route-fast-2,,,,,,,,"every check and negative passes; models within 2.06 ps (SS) of the block on 1547 ports; read-backs of both grades within 5 ps of signoff-fast-5 and signoff-bin937-1"
