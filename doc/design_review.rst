@@ -681,7 +681,7 @@ as 1.3, and rows K6 and K7 were found while it was built.
      - serious
      - ``signoff/eru_bin937.toml``: the 937.5 MHz limits, 3.5 mW for each SRAM, the 1.09375 GHz build's files,
        the frozen table and rows of its own in the record.
-     - That configuration's SIGNOFF PASS on the 1.3 layout (runs ``signoff-bin937-1`` and the release run).
+     - That configuration's SIGNOFF PASS on the 1.3 layout (runs ``signoff-bin937-1`` and ``release-13-1``).
    * - K4
      - The path and loop reports read the routed database only, so asking for them at global route ran detailed
        routing first, after the point that the +10 ps bar is meant to guard.

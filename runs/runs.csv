@@ -194,3 +194,6 @@ ir-worst-fast-vss-1,2026-12-22,5058812,"signoff --only ir at the sweep's worst V
 check-682f1e5,2026-12-22,682f1e5,.ci/run on a fresh clone with an empty HOME,,,,,,,,"25 passed 0 failed; 606 s beside a sign-off start and a hand-off; layout steps at 1.09375 GHz, synth-equals-1.2 at 937.5 MHz"
 check-5058812,2026-12-23,5058812,.ci/run on a fresh clone with an empty HOME,,,,,,,,"25 passed 0 failed; 527 s beside two --only ir runs and a hand-off check; signoff-function 345 s; bench-fast 156 s"
 handoff-13-3,2026-12-23,5058812,make handoff and make handoff-check GRADE=1094 on route-fast-2,,,,,,,,"every check and negative passes; models within 2.06 ps (SS) of the block on 1547 ports; read-backs of both grades within 5 ps of signoff-fast-5 and signoff-bin937-1"
+rebuild-1.0-3,2026-12-22,242f2aa,make release-1.0-start (export of c3eebf0),,,,,,,,PASS routed DEF md5 b02b2b36 equals release 1.0's
+rebuild-1.1-3,2026-12-23,59d6304,make release-1.1 (export of b9d98a4),,,,,,,,PASS routed DEF md5 8bd105e9 equals release 1.1's; 152 s
+release-13-1,2026-12-23,59d6304,make signoff SIGNOFF_FLAGS=--release on a clean clone (release 1.3 at both grades),26.6,0.0,3.1,0,0,10597,70587,"SIGNOFF PASS eru_fast: 30 passed and SIGNOFF PASS eru_bin937: 30 passed (lock and record compared); 9 own scripts pass; DEF md5 e6721076; figures equal signoff-fast-5 and signoff-bin937-1; 4213 s"
