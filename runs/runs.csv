@@ -197,3 +197,4 @@ handoff-13-3,2026-12-23,5058812,make handoff and make handoff-check GRADE=1094 o
 rebuild-1.0-3,2026-12-22,242f2aa,make release-1.0-start (export of c3eebf0),,,,,,,,PASS routed DEF md5 b02b2b36 equals release 1.0's
 rebuild-1.1-3,2026-12-23,59d6304,make release-1.1 (export of b9d98a4),,,,,,,,PASS routed DEF md5 8bd105e9 equals release 1.1's; 152 s
 release-13-1,2026-12-23,59d6304,make signoff SIGNOFF_FLAGS=--release on a clean clone (release 1.3 at both grades),26.6,0.0,3.1,0,0,10597,70587,"SIGNOFF PASS eru_fast: 30 passed and SIGNOFF PASS eru_bin937: 30 passed (lock and record compared); 9 own scripts pass; DEF md5 e6721076; figures equal signoff-fast-5 and signoff-bin937-1; 4213 s"
+check-671c21c,2026-12-23,671c21c,.ci/run on a fresh clone with an empty HOME,,,,,,,,"25 passed 0 failed; 440 s with no other run"
