@@ -100,6 +100,7 @@ package eru_model_pkg;
     longint context_arm_early [CONTEXTS];
     longint context_arm_late [CONTEXTS];
     longint context_timeout_cycles [CONTEXTS];
+    longint context_request [CONTEXTS];
 
     // destinations
     destination_state_t destination_state [DESTINATIONS];
@@ -150,6 +151,7 @@ package eru_model_pkg;
     longint checks;
     longint now;
     int    timeout_slack;
+    longint slowest_timeout;
     bit    trace;
 
     function new();
@@ -162,6 +164,7 @@ package eru_model_pkg;
       checks = 0;
       now = 0;
       timeout_slack = SWEEP_PASS_CYCLES + 256;
+      slowest_timeout = 0;
       walk_slack = 4;
       irq_raised = '0;
       core_reset();
@@ -197,6 +200,7 @@ package eru_model_pkg;
         context_arm_early[c] = 0;
         context_arm_late[c] = 0;
         context_timeout_cycles[c] = 0;
+        context_request[c] = 0;
         reconnect_expected[c] = 1'b0;
         ack_race_pending[c] = 1'b0;
         context_poisoned[c] = 1'b0;
@@ -305,6 +309,7 @@ package eru_model_pkg;
     function void arm(int c, longint early);
       context_arm_early[c] = early;
       context_arm_late[c] = now;
+      context_request[c] = now;
       context_timeout_cycles[c] = longint'(timeout) * tick_cycles();
       arms++;
       timeouts_possible++;
@@ -401,6 +406,9 @@ package eru_model_pkg;
                        timeout_latest(c)));
       end
       count[COUNT_TIMEOUTS]++;
+      if (now - context_request[c] > slowest_timeout) begin
+        slowest_timeout = now - context_request[c];
+      end
       if (trace) $display("model cycle %0d: timeout of context %0d applied", now, c);
       if (context_retry[c] < max_retry) begin
         reconnect(c, now - SWEEP_PASS_CYCLES - timeout_slack);
@@ -448,9 +456,11 @@ package eru_model_pkg;
         destination_state[d] = DEST_CONNECTED;
         queue_walk(d, STREAM_TX, 8'h00);
       end else if (kind == 4'h2 && context_state[c] != CTX_FREE && event_generation == generation(c)) begin
+        // a timeout that may have come first gives the same reconnect, armed as early as it fired
         if (retryable && context_retry[c] < max_retry) begin
           context_error[c] = code;
-          reconnect(c, now);
+          reconnect(c, timeout_can_fire(c) ? timeout_earliest(c) : now);
+          settle_enqueues_before(d);
         end else begin
           teardown(c, code);
         end

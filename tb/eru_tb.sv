@@ -154,6 +154,7 @@ module eru_tb;
   int host_outstanding_limit;
   int guard_cycles;
   int risk_guard;
+  bit retry_races_timeout;
 
   // output stream readiness, percent of cycles
   int cpl_ready_percent;
@@ -347,6 +348,12 @@ module eru_tb;
     c = int'(item.word[59:51]);
     if (model.context_state[c] == CTX_FREE || model.generation(c) != item.word[50:43]) begin
       return 1'b1;
+    end
+
+    // a retryable error with a retry left reconnects in either order
+    if (retry_races_timeout && item.word[63:60] == 4'h2 && item.word[42] &&
+        model.context_retry[c] < model.max_retry) begin
+      return 1'b0;
     end
     return model.destination_at_risk(item.dest, risk_guard);
   endfunction
@@ -940,6 +947,7 @@ module eru_tb;
     host_outstanding_limit = 6;
     guard_cycles = 48;
     risk_guard = 64;
+    retry_races_timeout = 1'b0;
     cpl_ready_percent = 100;
     tx_ready_percent = 100;
     conn_ready_percent = 100;
@@ -2494,6 +2502,49 @@ module eru_tb;
     check_counters();
     arm_queue_burst();
     timeout_worst_case();
+    timeouts_under_host_load();
+  endtask
+
+  localparam int HOST_LOAD_CYCLES = 10000;
+
+  // Timeouts under a sustained host load: PRESCALE 3, TIMEOUT 11 and MAX_RETRY 15, and in 80% of the cycles an
+  // enqueue drawn for a destination from 0 to 399, offered unless the model cannot order it against a pending
+  // timeout. Each connect request is answered once, 40 cycles after it leaves, with a retryable TARGET_ERROR, or
+  // in one case of four never. Every timeout must take effect within TIMEOUT x (PRESCALE + 1) + 5,178 cycles of
+  // its request, which the model checks. An answer may meet its context's timeout, and both orders give the same
+  // reconnect while a retry is left, so only an answer to the last attempt is held back.
+  task automatic timeouts_under_host_load();
+    longint timeouts_before;
+    longint accepts_before;
+    watchdog_cycles = now + HOST_LOAD_CYCLES + 40000;
+    configure(3, 11, 15);
+    model.slowest_timeout = 0;
+    timeouts_before = model.count[COUNT_TIMEOUTS];
+    accepts_before = host_accepts;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      remote_policy[d] = REMOTE_DEFAULT;
+    end
+    remote_ack_percent = 0;
+    remote_retry_percent = 75;
+    remote_fatal_percent = 0;
+    remote_delay_min = 40;
+    remote_delay_max = 40;
+    retry_races_timeout = 1'b1;
+    host_dest_low = 0;
+    host_dest_high = 399;
+    host_random_percent = 80;
+    wait_cycles(HOST_LOAD_CYCLES);
+    host_random_percent = 0;
+
+    // every later attempt answered, so the connections run out of retries and time out
+    remote_retry_percent = 100;
+    wait_timeouts_resolved(20000);
+    wait_idle(4000);
+    $display("sweeper: %0d enqueues under load, %0d timeouts, the slowest taking effect %0d cycles after its request, bound %0d",
+             host_accepts - accepts_before, model.count[COUNT_TIMEOUTS] - timeouts_before, model.slowest_timeout,
+             11 * 4 + TIMEOUT_LATE_BOUND);
+    retry_races_timeout = 1'b0;
+    check_counters();
   endtask
 
   // Every context connecting with TIMEOUT at 2,047 and PRESCALE at 3. Just before the lower half's deadlines
