@@ -2992,6 +2992,7 @@ module eru_tb;
     short_core_resets(39);
     measure_core_ready(41);
     quiesce_core_resets(60);
+    count_read_swept_across_reset(70);
   endtask
 
   // A host enqueue and a transport event offered from the cycle in which rst_n rises, so that valid is high at
@@ -3039,6 +3040,59 @@ module eru_tb;
       wait_idle(2000);
       check_counters();
     end
+  endtask
+
+  // past the end of a COUNT read's wait at the shortest core period
+  localparam int COUNT_SWEEP_LAST = 79;
+
+  // COUNT 0 or COUNT 7 read with rst_n falling every other core cycle of its wait, counted from the pclk edge of
+  // its setup phase, and on past its end. Twenty enqueues are counted and have left on TX before each read, so
+  // the read ends with 20 or with apb_pslverr and data 0, never with a value counted after the reset.
+  task automatic count_read_swept_across_reset(int d);
+    int              counter;
+    longint unsigned expected;
+    bit [31:0]       value;
+    bit              error;
+    bit              done;
+    int              failed;
+    failed = 0;
+    watchdog_cycles = now + 40000;
+    remote_policy[d] = REMOTE_ACK;
+    core_reset_pulse(10, 0.4, 0.3);
+    for (int fall = 1; fall <= COUNT_SWEEP_LAST; fall += 2) begin
+      counter = (fall % 4 == 1) ? COUNT_HOST : COUNT_TRANSMITS;
+      for (int k = 0; k < 20; k++) enqueue(d);
+      wait_idle(2000);
+      expected = model.count[counter];
+      if (check_fails(expected != 20)) begin
+        fail($sformatf("bench: COUNT %0d holds %0d before the read, expected 20", counter, expected));
+      end
+      fork
+        begin
+          apb_access(1'b0, ADDR_COUNT + 12'(4 * counter), 32'h0, value, error, done);
+          if (check_fails(!done)) begin
+            fail($sformatf("COUNT %0d read with rst_n falling %0d cycles after its setup phase never completes",
+                           counter, fall));
+          end else if (check_fails(error && value != 32'h0)) begin
+            fail($sformatf("COUNT %0d read with rst_n falling %0d cycles after its setup phase ends with pslverr and data %h",
+                           counter, fall, value));
+          end else if (check_fails(!error && value != expected[31:0])) begin
+            fail($sformatf("COUNT %0d read with rst_n falling %0d cycles after its setup phase gives %0d without pslverr, expected %0d or pslverr",
+                           counter, fall, value, expected));
+            failed++;
+          end
+        end
+        begin
+          wait (apb_psel === 1'b1);
+          @(posedge pclk);
+          repeat (fall - 1) @(posedge clk);
+          core_reset_pulse(5 + fall % 21, 0.1 + 0.8 * (fall % 7) / 6.0, 0.5);
+        end
+      join
+    end
+    $display("COUNT reads across a core reset: %0d of %0d wrong", failed, (COUNT_SWEEP_LAST + 1) / 2);
+    wait_idle(2000);
+    check_counters();
   endtask
 
   // Ready time after a core reset (specification, Initialization). The core toggles its configuration request
