@@ -2993,6 +2993,7 @@ module eru_tb;
     measure_core_ready(41);
     quiesce_core_resets(60);
     count_read_swept_across_reset(70);
+    one_edge_resets_in_traffic(200);
   endtask
 
   // A host enqueue and a transport event offered from the cycle in which rst_n rises, so that valid is high at
@@ -3092,6 +3093,31 @@ module eru_tb;
     end
     $display("COUNT reads across a core reset: %0d of %0d wrong", failed, (COUNT_SWEEP_LAST + 1) / 2);
     wait_idle(2000);
+    check_counters();
+  endtask
+
+  // Forty rst_n pulses, each low at exactly one rising clk edge, in the middle of traffic on 24 destinations.
+  // The fall and the rise lie at random points of their cycles. Traffic goes on after each pulse.
+  task automatic one_edge_resets_in_traffic(int first_dest);
+    real fall_fraction;
+    real rise_fraction;
+    watchdog_cycles = now + 40000;
+    configure(3, 400, 2);
+    remote_ack_percent = 70;
+    remote_retry_percent = 15;
+    remote_fatal_percent = 15;
+    host_random_percent = 60;
+    host_dest_low = first_dest;
+    host_dest_high = first_dest + 23;
+    for (int pulse = 0; pulse < 40; pulse++) begin
+      wait_cycles(40 + $urandom_range(160));
+      fall_fraction = 0.1 + 0.8 * $urandom_range(1000) / 1000.0;
+      rise_fraction = 0.1 + 0.8 * $urandom_range(1000) / 1000.0;
+      core_reset_pulse(1, fall_fraction, rise_fraction);
+    end
+    wait_cycles(200);
+    host_random_percent = 0;
+    wait_idle(4000);
     check_counters();
   endtask
 
