@@ -3431,8 +3431,10 @@ module eru_tb;
     write_cut_by_apb_reset(46);
     injection_across_apb_reset(43);
     apb_reset_during_core_init(50);
+    resets_together(57);
     check_counters();
     quiesce_apb_resets(60);
+    old_ack_after_apb_reset_in_init(70);
   endtask
 
   // C5: presetn falls 0.2 ns before a pclk edge, so the configuration toggle clears 0.2 ns after the APB side's
@@ -3541,18 +3543,20 @@ module eru_tb;
   // D2: an APB reset that overlaps the core's initialization after a core reset. The core finishes its
   // initialization while the APB side is in reset or its request is still crossing, so the request is lost and
   // must be made again when the APB side's alive level rises. presetn falls at points from before the core's
-  // alive level rises to after its request has left. Both sides being reset, the epoch restarts at 1 and the
-  // core takes the registers' reset values. A host enqueue offered from the core's release must wait until the
-  // core is configured, which is after presetn rises.
+  // alive level rises to after its request has left. The two resets never overlap, so the epoch advances by one
+  // as after any core reset, and the core takes the registers' reset values. A host enqueue offered from the
+  // core's release must wait until the core is configured, which is after presetn rises.
   task automatic apb_reset_during_core_init(int d);
     int        offsets [7];
     int        holds [7];
     longint    apb_release;
     bit [31:0] value;
+    bit [1:0]  epoch_before;
     offsets = '{20, 100, 230, 250, 258, 266, 280};
     holds = '{40, 20, 3, 3, 3, 3, 3};
     for (int i = 0; i < 7; i++) begin
       remote_policy[d + i] = REMOTE_ACK;
+      epoch_before = model.epoch;
       @(posedge clk);
       #(period_ns * 0.4);
       rst_n = 1'b0;
@@ -3568,7 +3572,7 @@ module eru_tb;
       #(2.7);
       presetn = 1'b0;
       registers.apb_reset();
-      model.configure(registers.prescale, registers.timeout, registers.max_retry, 2'd1);
+      model.configure(registers.prescale, registers.timeout, registers.max_retry, epoch_before + 2'd1);
       repeat (holds[i]) @(posedge pclk);
       #(4.1);
       presetn = 1'b1;
@@ -3578,9 +3582,11 @@ module eru_tb;
       apb_read(ADDR_ID, value);
       wait_core_ready(800);
       apb_read(ADDR_STATUS, value);
-      if (check_fails(value[3:2] != 2'd1)) begin
-        fail($sformatf("STATUS %h after a core reset overlapped by an APB reset, expected epoch 1", value));
+      if (check_fails(value[3:2] != epoch_before + 2'd1)) begin
+        fail($sformatf("STATUS %h after a core reset and an APB reset during its initialization, expected epoch %0d",
+                       value, epoch_before + 2'd1));
       end
+      model.configure(registers.prescale, registers.timeout, registers.max_retry, value[3:2]);
       wait_host_drained(1000);
       if (check_fails(last_host_accept[d + i] <= apb_release)) begin
         fail($sformatf("enqueue taken at cycle %0d, before presetn rose at cycle %0d", last_host_accept[d + i],
@@ -3588,6 +3594,138 @@ module eru_tb;
       end
       wait_idle(2000);
     end
+  endtask
+
+  // rst_n and presetn low at the same time: the epoch restarts at 1. presetn falls inside the core reset and
+  // rises before rst_n, then again rises only after the core's initialization.
+  task automatic resets_together(int d);
+    bit [31:0] value;
+    for (int order = 0; order < 2; order++) begin
+      remote_policy[d + order] = REMOTE_ACK;
+      @(posedge clk);
+      #(period_ns * 0.4);
+      rst_n = 1'b0;
+      model.core_reset();
+      wait_cycles(8);
+      @(posedge pclk);
+      #(3.1);
+      presetn = 1'b0;
+      registers.apb_reset();
+      model.configure(registers.prescale, registers.timeout, registers.max_retry, 2'd1);
+      if (order == 0) begin
+        repeat (3) @(posedge pclk);
+        #(4.1);
+        presetn = 1'b1;
+        wait_cycles(10);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+        core_release_edge = cycle + 1;
+      end else begin
+        wait_cycles(10);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+        core_release_edge = cycle + 1;
+        repeat (40) @(posedge pclk);
+        #(4.1);
+        presetn = 1'b1;
+      end
+      apb_read(ADDR_ID, value);
+      wait_core_ready(800);
+      apb_read(ADDR_STATUS, value);
+      if (check_fails(value[3:2] != 2'd1)) begin
+        fail($sformatf("STATUS %h after rst_n and presetn were low together, expected epoch 1", value));
+      end
+      enqueue(d + order);
+      wait_idle(2000);
+    end
+  endtask
+
+  // An unanswered connect on context 0, a core reset, and an APB reset while STATUS shows the core alive and not
+  // ready. The resets do not overlap, so the epoch advances, and the old connect's acknowledgment, which names
+  // the next connection's context and count, must be dropped and counted. Each round's connection is the next
+  // round's old one.
+  task automatic old_ack_after_apb_reset_in_init(int d);
+    int        offsets [4];
+    int        holds [4];
+    int        c;
+    int        c_new;
+    bit [7:0]  old_generation;
+    bit [1:0]  epoch_before;
+    longint    tx_before;
+    bit [31:0] status;
+    offsets = '{120, 170, 210, 250};
+    holds = '{30, 130, 70, 100};
+
+    // every context free, so the connect takes context 0 with count 1
+    core_reset_pulse(10, 0.4, 0.3);
+    configure(3, 2047, 3);
+    remote_policy[d] = REMOTE_IGNORE;
+    model.expect_lowest_contexts(1);
+    enqueue(d);
+    wait_connected_context(d, c);
+    old_generation = last_connect_generation[d];
+
+    for (int round = 0; round < 4; round++) begin
+      epoch_before = model.epoch;
+      @(posedge clk);
+      #(period_ns * 0.4);
+      rst_n = 1'b0;
+      model.core_reset();
+      model.epoch = epoch_before + 2'd1;
+      wait_cycles(5 + 6 * round);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      core_release_edge = cycle + 1;
+
+      // APB reset with the core alive and not ready
+      wait_until(core_release_edge + offsets[round]);
+      apb_read(ADDR_STATUS, status);
+      if (check_fails(status[1:0] != 2'b01)) begin
+        fail($sformatf("STATUS %h %0d cycles after rst_n rose, expected the core alive and not ready", status,
+                       now - core_release_edge));
+      end
+      @(posedge pclk);
+      #(2.7);
+      presetn = 1'b0;
+      registers.apb_reset();
+      model.configure(registers.prescale, registers.timeout, registers.max_retry, epoch_before + 2'd1);
+      wait_cycles(holds[round]);
+      #(period_ns * 0.6);
+      presetn = 1'b1;
+
+      wait_core_ready(800);
+      apb_read(ADDR_STATUS, status);
+      if (check_fails(status[3:2] != epoch_before + 2'd1)) begin
+        fail($sformatf("STATUS %h after a core reset and an APB reset during its initialization, expected epoch %0d",
+                       status, epoch_before + 2'd1));
+      end
+      configure(3, 2047, 3);
+
+      // the next connection on context 0, then the old acknowledgment
+      remote_policy[d + 1 + round] = REMOTE_IGNORE;
+      model.expect_lowest_contexts(1);
+      enqueue(d + 1 + round);
+      wait_connected_context(d + 1 + round, c_new);
+      if (check_fails(c_new != c || model.generation(c_new)[5:0] != old_generation[5:0])) begin
+        fail($sformatf("bench: connection on context %0d count %0d, expected context %0d count %0d", c_new,
+                       model.generation(c_new)[5:0], c, old_generation[5:0]));
+      end
+      tx_before = tx_outputs;
+      send_event(make_event(4'h1, c, old_generation, 1'b0, 8'h00, 24'h0), -1, 0);
+      wait_events_drained(100);
+      wait_cycles(100);
+      if (check_fails(tx_outputs != tx_before || model.destination_state[d + 1 + round] != DEST_CONNECTING)) begin
+        fail($sformatf("acknowledgment of context %0d generation %h from before the resets connected destination %0d",
+                       c, old_generation, d + 1 + round));
+      end
+      check_one_counter(COUNT_DROPPED);
+      old_generation = last_connect_generation[d + 1 + round];
+    end
+
+    // the last connection answered
+    send_ack(c, 0);
+    wait_idle(2000);
+    check_counters();
   endtask
 
   // An injection armed before an APB reset stays with the core, and ERRINJ is then written again with the arm
