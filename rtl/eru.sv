@@ -104,6 +104,7 @@ module eru
   logic [8:0]  timeout_context;
   logic [1:0]  timeout_generation;
   logic        timeout_ready;
+  logic        timeout_waiting;
   logic [12:0] now;
   logic        arm_valid;
   logic [8:0]  arm_context;
@@ -258,6 +259,7 @@ module eru
     .timeout_context          (timeout_context),
     .timeout_generation       (timeout_generation),
     .timeout_ready            (timeout_ready),
+    .timeout_waiting          (timeout_waiting),
     .event_valid              (event_valid),
     .event_data               (event_data),
     .retire_count             (retire_count),
@@ -384,6 +386,7 @@ module eru
     .timeout_context    (timeout_context),
     .timeout_generation (timeout_generation),
     .timeout_ready      (timeout_ready),
+    .timeout_waiting    (timeout_waiting),
     .count_timeout      (count_timeout)
   );
 

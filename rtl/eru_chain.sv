@@ -956,10 +956,11 @@ module eru_chain
 
   // Assertions
 
-  // Destination write-back exactly four cycles after issue
+  // Destination write-back exactly four cycles after issue, unless a core reset came in between
   property state_write_after_issue;
     @(posedge clk) disable iff (!core_reset_n)
-    $past(chain_issue_valid, 4) && $past(core_reset_n, 4) |->
+    $past(chain_issue_valid, 4) && $past(core_reset_n, 4) && $past(core_reset_n, 3) && $past(core_reset_n, 2) &&
+      $past(core_reset_n, 1) |->
       state_enable[$past(chain_issue_dest[0], 4)] && state_write[$past(chain_issue_dest[0], 4)] &&
       state_address[$past(chain_issue_dest[0], 4)] == $past(chain_issue_dest[8:1], 4);
   endproperty

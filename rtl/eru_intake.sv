@@ -2,7 +2,8 @@
 //
 // Each stream lands in a two-entry buffer behind its port register, and the
 // arbiter moves one event per cycle into the tracker's input register, in
-// round-robin order tev, timeout, host. The intake counts the tracker entries
+// round-robin order tev, timeout, host. Host enqueues wait while a timeout
+// waits, here or in the sweeper. The intake counts the tracker entries
 // that it has handed out, and the host entries and free descriptors that it
 // has accepted, so it never takes an event that the tracker or the chain
 // manager cannot hold.
@@ -33,6 +34,7 @@ module eru_intake
   input  logic [8:0]  timeout_context,
   input  logic [1:0]  timeout_generation,
   output logic        timeout_ready,
+  input  logic        timeout_waiting,
 
   // Tracker
   output logic        event_valid,
@@ -180,7 +182,9 @@ module eru_intake
   // An unknown transport event is dropped and needs no tracker entry
   assign request[TEV] = tev_pending & (tracker_space | ~tev_known);
   assign request[TIMEOUT] = timeout_pending & tracker_space;
-  assign request[HOST] = host_pending & tracker_space;
+  // A host enqueue never enters ahead of a timeout that is due, so that the
+  // timeout's latency stays bounded under a sustained host load
+  assign request[HOST] = host_pending & tracker_space & ~timeout_pending & ~timeout_waiting;
 
   always_comb begin
     grant = 3'b000;

@@ -41,11 +41,10 @@ module eru_regs (
   // APB to core
   logic        config_toggle;
   logic        config_errinj_load;
-  logic [15:0] config_prescale;
-  logic [10:0] config_timeout;
-  logic [3:0]  config_max_retry;
-  logic [1:0]  config_epoch;
-  logic [16:0] config_errinj;
+  logic [15:0] held_prescale;
+  logic [10:0] held_timeout;
+  logic [3:0]  held_max_retry;
+  logic [16:0] held_errinj;
   logic        config_errinj_seen;
   logic        count_request_toggle;
   logic [3:0]  count_index;
@@ -75,11 +74,10 @@ module eru_regs (
     .apb_irq               (apb_irq),
     .config_toggle         (config_toggle),
     .config_errinj_load    (config_errinj_load),
-    .config_prescale       (config_prescale),
-    .config_timeout        (config_timeout),
-    .config_max_retry      (config_max_retry),
-    .config_epoch          (config_epoch),
-    .config_errinj         (config_errinj),
+    .held_prescale         (held_prescale),
+    .held_timeout          (held_timeout),
+    .held_max_retry        (held_max_retry),
+    .held_errinj           (held_errinj),
     .config_errinj_seen    (config_errinj_seen),
     .control_quiesce       (control_quiesce),
     .quiesce_toggle        (quiesce_toggle),
@@ -104,11 +102,10 @@ module eru_regs (
     .apb_alive             (apb_reset_n),
     .config_toggle         (config_toggle),
     .config_errinj_load    (config_errinj_load),
-    .config_prescale       (config_prescale),
-    .config_timeout        (config_timeout),
-    .config_max_retry      (config_max_retry),
-    .config_epoch          (config_epoch),
-    .config_errinj         (config_errinj),
+    .config_prescale       (held_prescale),
+    .config_timeout        (held_timeout),
+    .config_max_retry      (held_max_retry),
+    .config_errinj         (held_errinj),
     .config_errinj_seen    (config_errinj_seen),
     .count_request_toggle  (count_request_toggle),
     .count_index           (count_index),

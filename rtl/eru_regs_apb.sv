@@ -2,7 +2,8 @@
 //
 // An APB3 slave with registered inputs and outputs, so every access has one
 // wait state and a counter read waits until the core answers. Configuration
-// goes to the core as held registers and a toggle. Interrupt causes, the
+// goes to the core as held copies and a toggle, and the copies keep their
+// values through an APB reset, since a toggle can still be crossing. Interrupt causes, the
 // error injection's use, the counter answer and the core's configuration
 // request come back as toggles, ignored while the core is not alive.
 // QUIESCE goes to the core on a toggle of its own, and the core's QUIESCE
@@ -26,11 +27,10 @@ module eru_regs_apb (
   // Configuration to the core
   output logic        config_toggle,
   output logic        config_errinj_load,
-  output logic [15:0] config_prescale,
-  output logic [10:0] config_timeout,
-  output logic [3:0]  config_max_retry,
-  output logic [1:0]  config_epoch,
-  output logic [16:0] config_errinj,
+  output logic [15:0] held_prescale,
+  output logic [10:0] held_timeout,
+  output logic [3:0]  held_max_retry,
+  output logic [16:0] held_errinj,
   output logic        config_errinj_seen,
 
   // Quiesce to the core
@@ -116,8 +116,20 @@ module eru_regs_apb (
   logic [31:0] read_value;
 
   // Registers
+  logic [15:0] config_prescale;
+  logic [10:0] config_timeout;
+  logic [3:0]  config_max_retry;
+  logic [16:0] config_errinj;
+  logic [1:0]  config_epoch;
   logic [3:0]  irq_status;
   logic [3:0]  irq_enable;
+
+  // Next register values, which the held copies take with the toggle
+  logic [15:0] prescale_next;
+  logic [10:0] timeout_next;
+  logic [3:0]  max_retry_next;
+  logic [16:0] errinj_next;
+  logic        config_send;
 
   // Port registers
   //
@@ -322,89 +334,93 @@ module eru_regs_apb (
   end
 
   // Configuration registers
+  //
+  // The arm bit clears when the core reports its use, or when the core is
+  // reset, since the core's copy of the arm is then gone.
+  always_comb begin
+    prescale_next = config_prescale;
+    timeout_next = config_timeout;
+    max_retry_next = config_max_retry;
+    errinj_next = config_errinj;
+    if (config_write & (word_address == ADDR_PRESCALE)) begin
+      prescale_next = (pwdata_q[15:0] < 16'd3) ? 16'd3 : pwdata_q[15:0];
+    end
+    if (config_write & (word_address == ADDR_TIMEOUT)) begin
+      timeout_next = (pwdata_q[10:0] == 11'd0) ? 11'd1 : pwdata_q[10:0];
+    end
+    if (config_write & (word_address == ADDR_MAX_RETRY)) begin
+      max_retry_next = pwdata_q[3:0];
+    end
+    if (config_write & (word_address == ADDR_ERRINJ)) begin
+      errinj_next = pwdata_q[16:0];
+    end else if (used_edge | ~core_alive_sync) begin
+      errinj_next[0] = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       config_prescale <= 16'd99;
-    end else if (config_write & (word_address == ADDR_PRESCALE)) begin
-      config_prescale <= (pwdata_q[15:0] < 16'd3) ? 16'd3 : pwdata_q[15:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
       config_timeout <= 11'd1000;
-    end else if (config_write & (word_address == ADDR_TIMEOUT)) begin
-      config_timeout <= (pwdata_q[10:0] == 11'd0) ? 11'd1 : pwdata_q[10:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
       config_max_retry <= 4'd3;
-    end else if (config_write & (word_address == ADDR_MAX_RETRY)) begin
-      config_max_retry <= pwdata_q[3:0];
-    end
-  end
-
-  // The arm bit clears when the core reports its use, or when the core is
-  // reset, since the core's copy of the arm is then gone.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
       config_errinj <= '0;
-    end else if (config_write & (word_address == ADDR_ERRINJ)) begin
-      config_errinj <= pwdata_q[16:0];
-    end else if (used_edge | ~core_alive_sync) begin
-      config_errinj[0] <= 1'b0;
+    end else begin
+      config_prescale <= prescale_next;
+      config_timeout <= timeout_next;
+      config_max_retry <= max_retry_next;
+      config_errinj <= errinj_next;
     end
   end
 
-  // Epoch, advanced each time the core comes out of reset
-  //
-  // After a reset of this side alone, alive and ready rise together and the
-  // core's applied epoch is taken back instead. That epoch is held data:
-  // it changes only while the core is not ready.
+  // Epoch, taken from the core at each rise of its alive level
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       config_epoch <= '0;
-    end else if (alive_rise & core_ready_sync) begin
-      config_epoch <= core_epoch;
     end else if (alive_rise) begin
-      config_epoch <= config_epoch + 2'd1;
+      config_epoch <= core_epoch;
     end
   end
 
-  // The used toggle as this side had seen it at the last ERRINJ write. The core
-  // arms a written injection only if it has reported no use since, so that an
-  // injection used while the write crosses is the only one applied.
+  // Configuration to the core, on every accepted write and each core request
+  //
+  // The held copies, the ERRINJ load bit and the used toggle as this side had
+  // seen it have no reset: an APB reset can come while their toggle crosses.
+  // The core loads the error injection fields only after a write to ERRINJ,
+  // so other updates never re-arm an injection that the core has used. It
+  // arms a written injection only if it has reported no use since the write.
+  assign config_send = config_write | request_edge;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      config_errinj_seen <= 1'b0;
-    end else if (config_write & (word_address == ADDR_ERRINJ)) begin
+      config_toggle <= 1'b0;
+    end else if (config_send) begin
+      config_toggle <= ~config_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_send) begin
+      held_prescale <= prescale_next;
+      held_timeout <= timeout_next;
+      held_max_retry <= max_retry_next;
+      held_errinj <= errinj_next;
+      config_errinj_load <= config_write & (word_address == ADDR_ERRINJ);
       config_errinj_seen <= used_sync;
     end
   end
 
-  // Configuration toggle, on every accepted write and each core request. The
-  // core loads the error injection fields only after a write to ERRINJ, so
-  // other updates never re-arm an injection that the core has used.
+  // Quiesce to the core, its bit held through an APB reset like the configuration
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      config_toggle <= 1'b0;
-      config_errinj_load <= 1'b0;
-    end else if (config_write | request_edge) begin
-      config_toggle <= ~config_toggle;
-      config_errinj_load <= config_write & (word_address == ADDR_ERRINJ);
+      quiesce_toggle <= 1'b0;
+    end else if (control_write) begin
+      quiesce_toggle <= ~quiesce_toggle;
     end
   end
 
-  // Quiesce, held for the core beside its own toggle
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      control_quiesce <= 1'b0;
-      quiesce_toggle <= 1'b0;
-    end else if (control_write) begin
+    if (control_write) begin
       control_quiesce <= pwdata_q[0];
-      quiesce_toggle <= ~quiesce_toggle;
     end
   end
 

@@ -1,9 +1,9 @@
 // Core side of the register block
 //
-// Holds the event counters and the applied configuration. A configuration
-// toggle from the APB side loads the held registers; the epoch is taken only
-// while the core waits for its first configuration after a reset, and the
-// error injection only after a write to ERRINJ. After initialization the core
+// Holds the event counters, the epoch and the applied configuration. A
+// configuration toggle from the APB side loads the held registers, and the
+// error injection only after a write to ERRINJ. The epoch advances at each
+// release of the core reset and restarts at 1 after a reset of both domains. After initialization the core
 // asks for its configuration, again whenever the APB side comes back alive.
 // QUIESCE arrives on a toggle of its own and changes only on that toggle or a
 // core reset, so configuration writes and APB resets leave it alone.
@@ -19,7 +19,6 @@ module eru_regs_core (
   input  logic [15:0] config_prescale,
   input  logic [10:0] config_timeout,
   input  logic [3:0]  config_max_retry,
-  input  logic [1:0]  config_epoch,
   input  logic [16:0] config_errinj,
   input  logic        config_errinj_seen,
   input  logic        count_request_toggle,
@@ -92,6 +91,11 @@ module eru_regs_core (
   logic [4:0]  irq_slot_timer;
   logic        irq_slot;
 
+  // Epoch
+  logic        apb_alive_held;
+  logic        reset_seen;
+  logic        both_reset;
+
   // APB alive, two stages
   eru_sync #(.STAGES(2)) u_apb_alive_sync (
     .clk     (clk),
@@ -157,11 +161,31 @@ module eru_regs_core (
     end
   end
 
+  // Epoch
+  //
+  // Held through the core reset, so that an APB reset before the first
+  // configuration finds the advanced value here. The APB level has its own
+  // synchronizer without the core reset, to see an APB reset during the
+  // core's own.
+  eru_sync #(.STAGES(2)) u_apb_reset_sync (
+    .clk     (clk),
+    .reset_n (1'b1),
+    .d       (apb_alive),
+    .q       (apb_alive_held)
+  );
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      epoch <= '0;
-    end else if (config_edge & ~configured) begin
-      epoch <= config_epoch;
+    reset_seen <= ~reset_n;
+    if (reset_n) begin
+      both_reset <= 1'b0;
+    end else if (~apb_alive_held) begin
+      both_reset <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n & reset_seen) begin
+      epoch <= both_reset ? 2'd1 : epoch + 2'd1;
     end
   end
 
@@ -308,12 +332,18 @@ module eru_regs_core (
     end
   end
 
+  // The answer word has no reset. A core reset can come while its toggle
+  // crosses, and the APB side must then still load the word that was sent.
+  always_ff @(posedge clk) begin
+    if (count_request_edge) begin
+      count_value <= count_selected;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      count_value <= '0;
       count_ack_toggle <= 1'b0;
     end else if (count_request_edge) begin
-      count_value <= count_selected;
       count_ack_toggle <= ~count_ack_toggle;
     end
   end

@@ -5,6 +5,8 @@
 // reads the next word of the sweep, slot 2 serves the arm queue or else sweeps
 // too. A read's data is registered, checked and written back the cycle after,
 // and the last write is forwarded to a read of the same word that missed it.
+// An expired deadline that finds the timeout queue full stalls the sweep at its
+// word, so deadlines fire in sweep order and none is passed over.
 
 module eru_sweep
   import eru_pkg::*;
@@ -35,6 +37,7 @@ module eru_sweep
   output logic [8:0]  timeout_context,
   output logic [1:0]  timeout_generation,
   input  logic        timeout_ready,
+  output logic        timeout_waiting,
 
   // Counter pulse
   output logic        count_timeout
@@ -122,6 +125,7 @@ module eru_sweep
   logic       read_enable;
   logic       read_is_arm;
   logic [7:0] read_address;
+  logic       stall;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -141,6 +145,9 @@ module eru_sweep
     if (!core_reset_n) begin
       sweep_address <= '0;
     end
+    else if (stall) begin
+      sweep_address <= read_second.address;
+    end
     else if (read_enable && !read_is_arm) begin
       sweep_address <= sweep_address + 8'd1;
     end
@@ -150,6 +157,7 @@ module eru_sweep
   typedef struct packed {
     logic valid;
     logic is_arm;
+    logic skip;
     logic [7:0] address;
     logic half;
     logic [1:0] generation;
@@ -173,10 +181,12 @@ module eru_sweep
 
   always_ff @(posedge clk) begin
     read_first.is_arm <= read_is_arm;
+    read_first.skip <= stall;
     read_first.address <= read_address;
     read_first.half <= arm_queue[arm_head].context_index[0];
     read_first.generation <= arm_queue[arm_head].generation;
     read_second.is_arm <= read_first.is_arm;
+    read_second.skip <= read_first.skip;
     read_second.address <= read_first.address;
     read_second.half <= read_first.half;
     read_second.generation <= read_first.generation;
@@ -215,19 +225,40 @@ module eru_sweep
   end
 
   // Timeout queue space decides which expired deadlines fire now
+  //
+  // A sweep read made in the cycle of a stall is of a later word and fires
+  // nothing.
   logic [2:0] timeout_count;
+  logic       sweep_check;
   logic [1:0] fire;
   logic       fire_any;
+  logic       stalled;
+
+  assign sweep_check = read_second.valid & ~read_second.is_arm & ~read_second.skip;
 
   always_comb begin
     fire = 2'b00;
-    if (read_second.valid && !read_second.is_arm) begin
+    if (sweep_check) begin
       fire[0] = expired[0] & (timeout_count <= 3'd3);
       fire[1] = expired[1] & (timeout_count <= (expired[0] ? 3'd2 : 3'd3));
     end
   end
 
   assign fire_any = fire != 2'b00;
+  assign stall = sweep_check & ((expired & ~fire) != 2'b00);
+
+  // Stalled until the word is read again with room for its timeouts
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      stalled <= 1'b0;
+    end
+    else if (sweep_check) begin
+      stalled <= stall;
+    end
+  end
+
+  // The intake holds host enqueues while a timeout waits here
+  assign timeout_waiting = stalled | (timeout_count != 3'd0);
 
   // New word
   deadline_t new_half [2];

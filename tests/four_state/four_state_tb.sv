@@ -1,7 +1,9 @@
 // No control output is unknown once a reset has acted, in four-state simulation of the RTL
 //
 // Every register and memory starts unknown, and so do the data inputs throughout. The core
-// reset comes first, with the APB side still unknown, then the APB reset. After the block
+// reset comes first, with the APB side still unknown, then the APB reset, which begins before
+// the core reset ends, as at power-up: the epoch is known only once both domains have been
+// reset together. After the block
 // has initialized and been configured, each reset is applied once more on its own. Every
 // ready and valid output is checked at every edge of its clock from the time its reset has
 // acted, dma_valid from the time the pass-through has filled, and the APB outputs likewise.
@@ -189,16 +191,16 @@ module four_state_tb;
     check_core = 1'b1;
     check_passthru = 1'b1;
     repeat (20) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
 
-    // APB reset
+    // APB reset, overlapping the core reset
     step = "APB reset from power-up";
     @(negedge pclk);
     presetn = no_apb_reset ? 1'b1 : 1'b0;
     @(posedge pclk);
     #(APB_PERIOD_NS / 4.0);
     check_apb = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     repeat (3) @(posedge pclk);
     @(negedge pclk);
     presetn = 1'b1;
