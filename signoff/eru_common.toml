@@ -72,15 +72,14 @@ reason = "alive levels and event toggles, each through its own eru_sync; toggles
 # Held data beside the toggles
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_apb.config_prescale", "u_regs.u_apb.config_timeout", "u_regs.u_apb.config_max_retry",
-        "u_regs.u_apb.config_errinj", "u_regs.u_apb.config_errinj_load", "u_regs.u_apb.config_epoch",
-        "u_regs.u_apb.config_errinj_seen"]
-to = ["u_regs.u_core.prescale", "u_regs.u_core.timeout", "u_regs.u_core.max_retry", "u_regs.u_core.epoch",
+from = ["u_regs.u_apb.held_prescale", "u_regs.u_apb.held_timeout", "u_regs.u_apb.held_max_retry",
+        "u_regs.u_apb.held_errinj", "u_regs.u_apb.config_errinj_load", "u_regs.u_apb.config_errinj_seen"]
+to = ["u_regs.u_core.prescale", "u_regs.u_core.timeout", "u_regs.u_core.max_retry",
       "u_regs.u_core.errinj_load", "u_regs.u_core.errinj_enable", "u_regs.u_core.errinj_wait",
       "u_regs.u_core.errinj_bit_a",
       "u_regs.u_core.errinj_bit_b", "u_regs.u_core.errinj_double", "u_regs.u_core.errinj_macro",
       "u_regs.u_core.errinj_pending_arm", "u_regs.u_core.errinj_pending_seen"]
-reason = "configuration held on the APB side and loaded by the core on the synchronized configuration toggle"
+reason = "configuration copies loaded on the APB side with the configuration toggle and held, without reset, until the next one, so an APB reset while the toggle crosses leaves them as sent; the core loads them on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
@@ -92,13 +91,13 @@ reason = "counter index held on the APB side and read by the core on the synchro
 scheme = "qualified"
 from = ["u_regs.u_core.count_value"]
 to = ["u_regs.u_apb.apb_prdata"]
-reason = "counter value held in the core and loaded into the read data on the synchronized acknowledge toggle"
+reason = "counter value loaded in the core with the acknowledge toggle and held, without reset, until the next request, so a core reset while the toggle crosses leaves it as sent; the APB side loads it into the read data on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_core.epoch"]
 to = ["u_regs.u_apb.config_epoch"]
-reason = "the core's epoch changes only while the core is not ready; the APB side takes it back after its own reset, when the synchronized alive and ready levels rise"
+reason = "the core's epoch changes only at the release of the core reset, at least 64 core cycles before the core's alive level rises; the APB side takes it at each rise of the synchronized alive level, so a value taken as a core reset begins is replaced at the next rise"
 
 # Quiesce: its own toggle and held bit to the core, and the core's two levels back
 [[crossing]]
@@ -110,7 +109,7 @@ reason = "the quiesce toggle through four stages, as every toggle, and the core'
 scheme = "qualified"
 from = ["u_regs.u_apb.control_quiesce"]
 to = ["u_regs.u_core.quiesce"]
-reason = "the written QUIESCE bit is held on the APB side and loaded by the core on the synchronized quiesce toggle"
+reason = "the written QUIESCE bit is loaded on the APB side with the quiesce toggle and held, without reset, until the next write, so an APB reset while the toggle crosses leaves it as sent; the core loads it on the synchronized toggle"
 
 # Chains may end on APB flops, and the scan outputs are timed on clk. They carry nothing in
 # functional mode; the scan shift simulation covers them in the test modes.
