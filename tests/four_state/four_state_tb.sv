@@ -1,10 +1,9 @@
 // No control output is unknown once a reset has acted, in four-state simulation of the RTL
 //
 // Every register and memory starts unknown, and so do the data inputs throughout. The core
-// reset comes first, with the APB side still unknown, then the APB reset, which begins before
-// the core reset ends, as at power-up: the epoch is known only once both domains have been
-// reset together. After the block
-// has initialized and been configured, each reset is applied once more on its own. Every
+// reset comes first, with the APB side still unknown, then the APB reset. After the block
+// has initialized and been configured, each reset is applied once more on its own, and then
+// both together. The epoch in STATUS is known only from that last reset on. Every
 // ready and valid output is checked at every edge of its clock from the time its reset has
 // acted, dma_valid from the time the pass-through has filled, and the APB outputs likewise.
 //
@@ -81,6 +80,7 @@ module four_state_tb;
   int core_checks;
   int apb_checks;
   string step;
+  bit epoch_known;
 
   always @(negedge clk) begin
     if (check_core) begin
@@ -130,7 +130,7 @@ module four_state_tb;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     apb_paddr <= 'x;
-    if ($isunknown(value)) begin
+    if ($isunknown(epoch_known ? value : {value[31:4], value[1:0]})) begin
       failures++;
       $display("UNKNOWN STATUS read data %h (%s)", value, step);
     end
@@ -191,16 +191,16 @@ module four_state_tb;
     check_core = 1'b1;
     check_passthru = 1'b1;
     repeat (20) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
 
-    // APB reset, overlapping the core reset
+    // APB reset
     step = "APB reset from power-up";
     @(negedge pclk);
     presetn = no_apb_reset ? 1'b1 : 1'b0;
     @(posedge pclk);
     #(APB_PERIOD_NS / 4.0);
     check_apb = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b1;
     repeat (3) @(posedge pclk);
     @(negedge pclk);
     presetn = 1'b1;
@@ -228,6 +228,21 @@ module four_state_tb;
     @(negedge pclk);
     presetn = 1'b1;
     repeat (20) @(posedge pclk);
+    expect_core_ready();
+
+    // Both resets together, which restart the epoch
+    step = "both resets together";
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    epoch_known = 1'b1;
+    repeat (INIT_CYCLES) @(posedge clk);
     expect_core_ready();
     repeat (4) @(posedge pclk);
 
