@@ -316,16 +316,20 @@ access during a core reset).
    * - ``presetn``
      - The APB outputs clear at the first ``pclk`` edge and no access completes. The streams and the
        pass-through keep running on the last applied configuration.
-     - Every register is at its reset value. Software must write the configuration again, and the first write
-       sends all of it.
+     - Every register is at its reset value. Software must write the configuration again. The first write
+       sends PRESCALE, TIMEOUT and MAX_RETRY, and only an ERRINJ write sends an injection. The epoch is taken
+       back from the core.
 
 At power-up the NIC should assert both resets with both clocks running. The pass-through has no reset, and its
 output valid is known two cycles after the first clock edges. A core that comes out of reset waits for its
 configuration from the APB side, so its stream ports stay not ready until ``presetn`` is also released. The bench
 measures 306 to 315 core cycles from the rise of ``rst_n`` to the first edge at which ``host_ready`` and
 ``tev_ready`` are both high, with ``pclk`` at 100 MHz and the release swept across its period (specification,
-Initialization, run ``bench-latency-1``). When both domains are reset together the epoch restarts, and the NIC
-must let stale responses drain (one network round trip) before it sends new connections through the block.
+Initialization, run ``bench-latency-1``). Both domains are reset together when ``rst_n`` and ``presetn`` are low
+at the same time. The epoch then restarts at 1, as at power-up, and the NIC must let stale responses drain (one
+network round trip) before it sends new connections through the block. At power-up the two resets must
+overlap, or the epoch starts at an unknown value until both are reset together. Resets that do not overlap
+each act alone, and the epoch advances.
 
 In every sign-off run since ``signoff-5`` the bench's ``core_reset`` and ``apb_reset`` runs passed on the RTL
 and the netlists, each with its reset alone in the middle of traffic and an access in the first cycle after the
@@ -340,6 +344,10 @@ holds ``pclk`` low. The ring counter then opens one group gate per tester cycle,
 200 MHz, 1.25 ns after the one before. Capture pulses all four groups together every 5 ns. The project's scan
 shift check applies both resets in functional mode, releases them, raises ``test_mode`` and keeps the resets
 released from then on.
+
+Shift loads arbitrary values into every scanned flop, and in capture the RTL's assertions can fail on that
+state. After a test session the NIC must therefore apply both resets, together, before functional use. No
+functional rule, nor any of the RTL's assertions, holds until then.
 
 The block registers ``scan_en`` at each frame boundary, where a frame is four tester cycles (5 ns). The tester
 must change ``scan_en`` at least one frame before the frame in which it should apply. After each change all

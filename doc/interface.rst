@@ -235,6 +235,11 @@ Connect request
      - generation
      - {epoch, count} after the increment. The transport returns it in every response.
 
+The context's deadline is armed when the connect or reconnect is written back and its request is queued, not
+when the request leaves the port. A request held by a low ``conn_ready`` can therefore outlive its connection,
+which then times out or is torn down. The request still leaves, with its old generation, so its answer is late
+and is dropped.
+
 Completion and TX
 -----------------
 
@@ -344,12 +349,12 @@ synchronizer. Reads of PRESCALE, TIMEOUT, MAX_RETRY and ERRINJ never need the co
 Configuration
 -------------
 
-PRESCALE, TIMEOUT, MAX_RETRY, ERRINJ and the epoch form the configuration. Each accepted write to one of the
-four registers sends the whole configuration to the core, which applies it about five core cycles after the
-write (see the specification, Resets). A new PRESCALE changes the tick length from the next tick. A new TIMEOUT
-applies to deadlines armed after it arrives. A new MAX_RETRY applies to the next error or timeout. The core
-takes the epoch only with its first configuration after a core reset, so a write never changes the epoch of a
-running core.
+PRESCALE, TIMEOUT, MAX_RETRY and ERRINJ form the configuration. Each accepted write to one of the four
+registers sends all four to the core, which applies it about five core cycles after the write (see the
+specification, Resets). A new PRESCALE changes the tick length from the next tick. A new TIMEOUT applies to
+deadlines armed after it arrives. A new MAX_RETRY applies to the next error or timeout. The core takes the
+injection fields only from a write to ERRINJ, so that no other write re-arms an injection that has been used.
+The epoch is the core's own (specification, Epoch), and no write changes it.
 
 Error injection
 ---------------
@@ -357,7 +362,9 @@ Error injection
 A write to ERRINJ with the arm bit set flips bit A (and bit B too if double is set) of the next word written
 to the selected macro after the write reaches the core. The arm bit reads 1 until the core reports that it used
 the injection, and 0 after that, or after a core reset, which discards an unused injection. Initialization
-writes are never affected, because the configuration arrives after them.
+writes are never affected, because the configuration arrives after them. An APB reset clears the arm bit, but
+the core keeps an injection that it holds. That injection is applied at the next write to its macro, while
+ERRINJ reads 0, unless an ERRINJ write replaces it first.
 
 .. list-table:: ERRINJ macro select
    :header-rows: 1
@@ -378,17 +385,24 @@ writes are never affected, because the configuration arrives after them.
    * - 5, 7
      - Descriptor bank 0, bank 1 high
      - Bits 8:0 and 13:9 hit the next pointer's code, bits 21:14 the descriptor's check bits. Bits 63:22 are
-       covered by no code, and a flip there has no effect.
+       covered by no code, and a flip there has no effect. A flip in bits 13:0 of a descriptor written as the
+       last of its chain is not seen, since that pointer is never checked (specification, Flush engine and the
+       chain walk).
 
-If bit A equals bit B, a double injection flips the same bit twice and leaves the word unchanged.
+If bit A equals bit B, a double injection flips that bit once, as a single injection does.
 
 Interrupts
 ----------
 
 A cause from the core sets its IRQ_STATUS bit. Writing 1 to a bit clears it. A cause that arrives at the same
 edge as the clearing write leaves the bit set. ``apb_irq`` is the registered OR of IRQ_STATUS AND IRQ_ENABLE
-and follows a change one ``pclk`` cycle later. Bit 2 is set by every teardown that flushes at least one
-descriptor. Bit 3 is set when the APB side sees STATUS bit 4 (quiesced) rise while the core is alive.
+and follows a change one ``pclk`` cycle later. Bit 0 is set by every read of a word with an uncorrectable
+error, and bit 1 by every read with a corrected error (COUNT 9 and 8). Bit 2 is set by every teardown that
+flushes at least one descriptor, and the teardown comes before its first completion. The core gathers these
+three causes and sends them once every 32 core cycles, and they then pass a four-stage synchronizer and the
+edge detector. An IRQ_STATUS bit is therefore set at most about 33 core cycles plus five ``pclk`` cycles after
+its event. Bit 3 is set when the APB side sees STATUS bit 4 (quiesced) rise while the core is alive, within
+three ``pclk`` cycles of the rise in the core.
 
 Quiesce
 -------
@@ -470,10 +484,14 @@ Counters
      - Handshakes on the TX stream
    * - 8
      - Corrected errors
-     - Words read with a single-bit error (context, descriptor or next pointer)
+     - Reads of a word with a single-bit error (context, descriptor or next pointer)
    * - 9
      - Uncorrectable errors
-     - Words read with a double-bit error
+     - Reads of a word with a double-bit error
+
+COUNT 8 and COUNT 9 count reads, so a word that is read again counts again. A corrected read repairs a context
+word at its write-back, but not a word of the descriptor store, so such a word counts at every read (by the walk
+and by the free list's prefetch) until it is written again.
 
 A COUNT read returns the counter as the core samples it when the request arrives, a few core cycles after the
 setup phase. Events in those cycles may or may not be included.
@@ -590,8 +608,11 @@ Configuration write during a reset
 
 During a core reset, see above. During an APB reset no access completes, the registers return to their reset
 values, and the core keeps running on its last applied configuration. After ``presetn`` rises, an access may
-start in the first cycle. The first configuration write after an APB reset sends the whole configuration,
-including the reset values of the registers that were not written again.
+start in the first cycle. The first configuration write after an APB reset sends PRESCALE, TIMEOUT and
+MAX_RETRY, including the reset values of those that were not written again. It sends no injection unless it is
+a write to ERRINJ, so an injection that the core holds stays armed in the core (Error injection). A write that
+ended before ``presetn`` fell is applied with the values it sent, or, if ``presetn`` falls within about four
+``clk`` cycles of its ``apb_pready``, is lost. It is never applied with reset values.
 
 Quiesce and resets
 ------------------

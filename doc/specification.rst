@@ -33,9 +33,9 @@ configured.
    destination word of 0x023, which is IDLE.
 2. Descriptor A becomes the head and tail of the chain of 0x023, and the destination becomes CONNECTING.
    Context 0x000 is written CONNECTING with destination 0x023, its generation count raised from 0 to 1,
-   retry count 0 and the current time. A connect request (kind connect, attempt 0, destination 0x023, context
-   0x000, generation {epoch, 1}) leaves on the connect stream, and the context's deadline is armed for now plus
-   TIMEOUT ticks.
+   retry count 0 and the current time. The context's deadline is armed for now plus TIMEOUT ticks, and a
+   connect request (kind connect, attempt 0, destination 0x023, context 0x000, generation {epoch, 1}) is queued
+   for the connect stream, from which it leaves once ``conn_ready`` is high.
 3. Descriptors B and C for 0x023 arrive while it connects. They are appended to the chain, and their candidate
    contexts are released unused.
 4. The transport delivers CONNECT_ACK for context 0x000 with generation {epoch, 1}. The context becomes
@@ -116,7 +116,7 @@ Special cases
 Generation and epoch
    Each context has a 6-bit generation count, raised by every connect and reconnect. The generation that goes
    out in a connect request, and that every response must carry, is {epoch, count}. The 2-bit epoch is kept in
-   the APB domain and advanced each time the core comes out of reset. An acknowledgment or error whose
+   the core and advanced each time the core comes out of reset (Epoch). An acknowledgment or error whose
    generation differs from the context's, or that names a FREE context, is a late response. It is dropped,
    counted as a dropped event and writes nothing. A late response is told apart from a current one across 63
    increments of the count and across three core resets.
@@ -126,9 +126,9 @@ Timeouts
    only on a context that is still CONNECTING with those bits, and is dropped otherwise. Acknowledgments and
    teardowns therefore never need to disarm a deadline. The two bits are enough as long as a timeout is
    checked before its context has been reconnected or reallocated four times. Once a timeout leaves the
-   sweeper, the round-robin intake gives it a tracker entry after at most eleven other events while the
-   tracker has room (the three timeouts that can be ahead of it in the queue, and two events of the other
-   streams before each of the four). Each reconnect or reallocation, in contrast, needs a new connect
+   sweeper, the intake gives it a tracker entry after at most seven other events while the tracker has room
+   (the three timeouts that can be ahead of it in the queue, and a transport event before each of the four),
+   since host enqueues wait while a timeout waits. Each reconnect or reallocation, in contrast, needs a new connect
    request and the answer to it from the network.
 
 No free context
@@ -239,7 +239,10 @@ write, or until the walk that it started has ended. A transport event of an unkn
 intake and takes no entry. The intake moves one event per cycle from its three streams
 into the tracker, in round-robin order (transport, timeout, host, starting at transport after a reset and
 rotating past each winner). A host enqueue also needs a free tracker entry, fewer than ``TRACKER_DEPTH - 4``
-host entries and a free-descriptor credit. The other two streams need only a free tracker entry.
+host entries and a free-descriptor credit, and waits while a timeout is in the intake's buffer, in the
+sweeper's timeout queue or held in a stalled sweep. No host enqueue thus enters ahead of a timeout that is
+due, which keeps the timeout bound under a sustained host load (Timeout sweeper). The other two streams need
+only a free tracker entry.
 
 Each port stream lands in its port register and then, if the arbiter does not take it at once, in a buffer of
 two events. The stream's ready flop is set for the next cycle only if the buffer, after this cycle's arrival
@@ -537,10 +540,17 @@ Flush engine and the chain walk
 
 Chains wait in two walk queues of (head, count, status, entry) records, one for the completion stream and one
 for TX. The walker takes the next chain whose output stream is ready and reads one descriptor per cycle. The
-next chain starts in the cycle after the last descriptor of the one before, so back-to-back chains leave
-without a gap. The walk stops on the count, never on a null pointer. A stall in the middle of a chain stops the
-walker until that stream is ready again, and chains for the other stream wait with it. When the last
-descriptor of a chain has passed its pointer check, the chain goes back to the free list. The walk itself
+next chain starts in the cycle after the last descriptor of the one before, so chains leave without a gap when
+each is in a walk queue by the time the one before ends. A teardown that is still waiting in the tracker for
+its destination issue, for instance behind enqueues, can leave one idle cycle after the chain before it. The
+walk stops on the count, never on a null pointer. A stall in the middle of a chain stops the walker until that
+stream is ready again, and chains for the other stream wait with it.
+
+The walk checks a next pointer only when it follows it, so the last descriptor's next pointer is not checked.
+The walk stops on the count, and the chain's return to the free list, or a link that appends to the chain,
+writes that pointer again with a fresh code. A flip in bits 13:0 of a descriptor written as the last of its
+chain is therefore never checked or counted, and an uncorrectable one does not stop the walker. When the last
+descriptor of a chain reaches the check stage, the chain goes back to the free list. The walk itself
 ends when that descriptor leaves its port: each word in the output buffer carries a last bit and its tracker
 entry, and the handshake of a last word reports the entry to the tracker, which releases the destination key.
 The two streams can report one walk each in the same cycle. Ending the walk at the port keeps the order per
@@ -570,13 +580,16 @@ A connect or reconnect arms its context's deadline at now + TIMEOUT. Arming is a
 four-entry arm queue, which back-pressures the tracker in the same way as the connect queue. The deadline macro
 runs a fixed frame of four cycles with two read slots, each followed three cycles later by the write-back of
 the word it read. The first read slot always reads the next word of the sweep. The second serves the arm queue,
-or sweeps too when the queue is empty. A pass over the 256 words therefore takes between 512 and 1,024 cycles,
-and at most one arm is taken every four cycles.
+or sweeps too when the queue is empty. A pass over the 256 words therefore takes between 512 and 1,024 cycles
+while no deadline waits for the timeout queue, and at most one arm is taken every four cycles.
 
 A deadline is expired when it is armed and (now - time) mod 8192 < 4096. An expired deadline is disarmed in
 the write-back and becomes a timeout event through a four-entry timeout queue. When that queue is full, the
-deadline stays armed and fires on a later pass. The last write is forwarded to a read of the same word that
-missed it, so the two deadlines of a word never lose each other's update.
+deadline stays armed and the sweep stalls at its word. The word is read again at each sweep slot until the
+queue has room, and the sweep read of the next word that was made in the cycle of the stall fires nothing.
+Deadlines therefore fire in sweep order, and none is passed over while later ones fire. While a timeout waits,
+in the queue or in a stalled sweep, the intake takes no host enqueue (Intake). The last write is forwarded to a
+read of the same word that missed it, so the two deadlines of a word never lose each other's update.
 
 Bounds
 ------
@@ -620,24 +633,26 @@ answers each connect request at most once.
      - One pass at the sweep's minimum share, with the arm queue taking every second read slot
      - 1,024
    * - Timeout queue full
-     - The intake takes no timeout while the tracker is full. The tracker then drains at the pace of the arm
+     - The sweep stalls at the first word whose expired deadline finds the queue full, and host enqueues wait.
+       The intake takes no timeout while the tracker is full. The tracker then drains at the pace of the arm
        queue, one operation that may connect per four cycles, of which at most 512 can be ahead (one connect,
        reconnect or timeout per context), and of the walker, one descriptor per cycle for at most 512
      - 2,048 + 512
-   * - Next read of the word
-     - One more pass
-     - 1,024
+   * - Read again after the stall
+     - The stalled word is read at the next sweep slot once the queue has room
+     - 4
    * - Intake, tracker, output
-     - At most eleven events ahead at the intake, the context read and write-back, the connect queue
+     - At most seven events ahead at the intake, the context read and write-back, the connect queue
      - 40
    * - Flush
      - For a timeout that tears down, the walks queued ahead of its own, at most 512 descriptors
      - 512
    * - Total
      -
-     - 5,178
+     - 4,158
 
-A timeout therefore takes effect at most TIMEOUT x (PRESCALE + 1) + 5,178 cycles after its request. With
+We state the bound with one more pass (1,024 cycles) of margin. A timeout therefore takes effect at most
+TIMEOUT x (PRESCALE + 1) + 5,178 cycles after its request. With
 PRESCALE at its minimum of 3 the extra part is 1,295 ticks, well inside the 3,840 ticks that the comparison
 leaves after one pass (above), and with a larger PRESCALE it is fewer ticks. With TIMEOUT at 2,047 and PRESCALE
 at 3 the bound is 8,188 + 5,178 = 13,366 cycles.
@@ -708,7 +723,9 @@ destination macros (one operation per bank every two cycles) and the tracker (on
 more. The intake still accepts one event per cycle into the tracker, and the tracker absorbs the difference
 until it fills.
 
-These rates are derived from the access budget and the allocation rule. The workload run's flush storm
+These rates are derived from the access budget and the allocation rule, for TRACKER_DEPTH 32. At
+TRACKER_DEPTH 16 the flush storm gives 0.12 to 0.16 per cycle, because teardowns hold their entries until
+their walks end. The workload run's flush storm
 measures the sustained enqueue rate as ``FIGURE enqueue_sustained_per_cycle``, 0.259 per cycle against the
 walk's 0.25 (run ``bench-workload``).
 
@@ -892,8 +909,8 @@ Core reset alone
      - Count from 0
    * - STATUS
      - Alive and ready read 0 once the fall has crossed (within four ``pclk`` cycles)
-     - Alive reads 1 once the rise has crossed, ready once configured. The epoch advances by one when alive
-       rises.
+     - Alive reads 1 once the rise has crossed, ready once configured. The epoch, advanced by one at the
+       core's release, is shown when alive rises.
    * - PRESCALE, TIMEOUT, MAX_RETRY
      - Keep their values. Writes end with ``apb_pslverr`` and have no effect.
      - Sent to the core when it requests its configuration
@@ -926,7 +943,8 @@ APB reset alone
    * - PRESCALE, TIMEOUT, MAX_RETRY, ERRINJ, IRQ_STATUS, IRQ_ENABLE
      - Reset values
      - Reset values until written. The core keeps its last applied configuration, so software must write
-       every configuration register again. The first write sends the whole configuration.
+       every configuration register again. The first write sends PRESCALE, TIMEOUT and MAX_RETRY. Only an
+       ERRINJ write sends an injection, and the core keeps one that it holds (interface, Error injection).
    * - STATUS
      - Reads 0
      - Alive, ready and epoch follow the core within four ``pclk`` cycles. The epoch is taken from the core.
@@ -943,8 +961,10 @@ its reset is released, so even a one-cycle ``rst_n`` pulse holds it low for at l
 APB side never misses a core reset. A receiver ignores toggles and re-bases its edge
 detector on the synchronized input while either side is not alive. Received toggles pass through two more flops
 than alive, so the fall of alive always arrives first, even when two synchronizers resolve one cycle apart.
-A reset of one side therefore never loads defaults, raises a false interrupt or leaves an access hanging on
-the other side.
+The data that goes with a toggle (the configuration, the QUIESCE bit and the counter answer) is held in
+registers without reset, loaded with the toggle and kept until the next one. A reset of the sending side while
+a toggle crosses therefore leaves the data as it was sent. A reset of one side never loads defaults, raises a
+false interrupt or leaves an access hanging on the other side.
 
 A core that is not configured repeats its configuration request each time it sees the APB side's alive level
 rise, so a request made during an APB reset is not lost.
@@ -964,16 +984,21 @@ restarts too, so that both agree on the uses seen when it comes back.
 Epoch
 -----
 
-The epoch is two bits held in the APB domain. It advances by one each time the APB side sees the core's alive
-level rise, and it goes to the core with the configuration. Because the remote targets are not reset with the
-core, an acknowledgment for a connection made before a core reset can arrive after it. It then carries the old
-epoch and is dropped, even when the context and the count match.
+The epoch is two bits held in the core. The core reset does not clear it. It advances by one when the core
+reset is released, 64 core cycles before the core's alive level rises, and the APB side takes it from the core
+at every rise of that level and shows it in STATUS. Because the remote targets are not reset with the core, an
+acknowledgment for a connection made before a core reset can arrive after it. It then carries the old epoch and
+is dropped, even when the context and the count match.
 
-After an APB reset alone, the APB side takes the epoch back from the core, which reports the epoch that it
-applies once it is configured. Without that, a core reset after an APB reset could reuse the epoch of the
-connections that were open before it. With core resets alone, an epoch comes back only at every fourth
-reset. When both domains are reset together the epoch restarts, and the NIC must then let stale
-responses drain (one network round trip) before it sends new connections through the block.
+An APB reset alone, at any time, therefore finds the advanced epoch in the core, also while the core is still
+initializing after a core reset. With core resets alone, an epoch comes back only at every fourth reset.
+
+Both domains are reset together when ``rst_n`` and ``presetn`` are low at the same time. The core sees this
+through a synchronizer of the APB side's reset level, and the epoch then restarts at 1, as at power-up. Within
+a few cycles of either reset's edges the core may count the two resets as together or not. The NIC must then
+let stale responses drain (one network round trip) before it sends new connections through the block. At
+power-up the two resets must overlap. If the core reset ends before ``presetn`` falls, the epoch starts at an
+unknown value, which is harmless at power-up but shows in STATUS until both domains are reset together.
 
 Quiesce
 =======
@@ -1018,8 +1043,8 @@ two more than the alive level, as for every toggle (Resets). The core's QUIESCE 
 levels, each through two stages. Their synchronizers have no reset, so that they follow the core through an APB
 reset, and the edge detector of QUIESCED, which sets IRQ_STATUS bit 3, sees no rise after one.
 
-An APB reset returns the held bit and the toggle to 0. The core's alive filter masks the toggle's fall, which
-arrives two stages after the APB side's alive level falls, so the core keeps QUIESCE. A configuration write
+An APB reset returns the toggle to 0 and keeps the held bit. The core's alive filter masks the toggle's fall,
+which arrives two stages after the APB side's alive level falls, so the core keeps QUIESCE. A configuration write
 after the APB reset moves only the configuration toggle and cannot clear QUIESCE (design review, Q3).
 
 The core takes the quiesce toggle only once it is configured, and the APB side refuses a CONTROL write while
