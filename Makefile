@@ -155,15 +155,13 @@ equivalence-stitched-negative: $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/files.f
 
 # Continuous integration: the README's test command
 #
-# The layout steps run on the 1.09375 GHz build, release 1.3's layout; the comparison with release 1.2's
-# synthesis keeps its 937.5 MHz netlist. The steps run in four lanes side by side. The placement is built
+# The layout steps run on the 1.09375 GHz build, release 1.3's layout. The steps run in four lanes side by side. The placement is built
 # first and alone, since the layout lanes and the bench floors read it; the function lane needs no layout
 # and starts with it. No two lanes write the same files.
 CI_DIR := build/ci
 CI_GRADE := 1094
 CI_FIRST := place
-CI_LANE_FUNCTION := bench-period mutant-cases alive-late alive-late-negative four-state four-state-negative \
-    synth-equals-1.2 synth-equals-1.2-negative
+CI_LANE_FUNCTION := bench-period mutant-cases alive-late alive-late-negative four-state four-state-negative
 CI_LANE_FLOORS := signoff-function bench-fast
 CI_LANE_LAYOUT := signoff-placed check-floorplan check-floorplan-negative pins-negative check-vt check-vt-negative \
     scan-shift scan-shift-negative
@@ -214,12 +212,10 @@ bench-period: scripts/period_design.py $(DESIGN)
 signoff-placed: $(LAYOUT_DIR)/4_dpl.odb
 	signoff run $(GRADE_CONFIG) --early $(LAYOUT_DIR)/4_dpl.def --out $(GRADE_BUILD)/signoff_early_placed
 
-# $(call ci_lane,STEPS): runs each step in turn at CI_GRADE, but the comparison with release 1.2's synthesis
-# at 937, its log and result in CI_DIR
+# $(call ci_lane,STEPS): runs each step in turn at CI_GRADE, its log and result in CI_DIR
 ci_lane = for step in $(1); do \
         start=$$(date +%s); \
-        grade=$(CI_GRADE); case $$step in synth-equals-1.2*) grade=937;; esac; \
-        if $(MAKE) --no-print-directory $$step GRADE=$$grade > $(CI_DIR)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+        if $(MAKE) --no-print-directory $$step GRADE=$(CI_GRADE) > $(CI_DIR)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
         echo "$$result $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.result; \
     done
 

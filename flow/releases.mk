@@ -83,7 +83,8 @@ pin-table: release-1.0-start scripts/pin_table.py
 	python3 scripts/pin_table.py $(RELEASE_START_DIR)/8_final.def c3eebf0 flow/pins.tsv
 
 # The tree's synthesis at 937.5 MHz against release 1.2's: the commit's own make synthesizes its patched RTL
-# in the export, and the two netlists must be equal byte for byte
+# in the export, and the two netlists must be equal byte for byte. This held up to commit 254902a, release
+# 1.3's first layout; the RTL repairs after it change the synthesis, so CI no longer runs it.
 .PHONY: synth-equals-1.2 synth-equals-1.2-negative
 RELEASE_1.2_SYNTH := $(RELEASE_1.2_SRC)/build/eco/synth/eru.v
 
