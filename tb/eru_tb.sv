@@ -2764,7 +2764,7 @@ module eru_tb;
     host_dest_low = 0;
     host_dest_high = 63;
     host_outstanding_limit = 10;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 18; i++) begin
       wait_cycles(1000);
       send_dropped_events(2);
     end
