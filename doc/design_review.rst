@@ -694,9 +694,10 @@ as 1.3, and rows K6 and K7 were found while it was built.
      - ``make synth-equals-1.2`` stops unless GRADE is 937, so moving CI's placement to the faster build breaks
        the comparison with release 1.2, and the draft CI list left out the 0.98 ns bench, coverage and mutants.
      - moderate
-     - CI runs its layout steps at ``CI_GRADE`` 1094 and the comparison at 937; every bench period, coverage and
-       mutants stay in.
-     - CI runs ``check-682f1e5`` and later (README, Building and testing).
+     - CI runs its layout steps at ``CI_GRADE`` 1094; every bench period, coverage and mutants stay in. The
+       comparison ran at 937 until the RTL repairs below changed the synthesis; it now stays out of CI.
+     - CI runs ``check-682f1e5`` to ``check-671c21c`` with the comparison, later ones without it (README,
+       Building and testing).
    * - L4
      - Whether the frozen north and south pins on M5 clear the denser M5 straps was not settled, and the trial
        grid ran no frozen, DRC or LVS check.
@@ -720,3 +721,52 @@ as 1.3, and rows K6 and K7 were found while it was built.
        at least 580 ps of the 730 ps bound at SS.
      - Run ``sync-fast-1`` (the flow's extraction at SS on route-fast-2) and sign-off's slack, constrained and
        exceptions checks (run ``signoff-fast-5``).
+
+Release 1.3 repairs
+===================
+
+Four faults were seen at the ports of the first 1.3 layout in simulation of its RTL. Each is now a bench case
+that failed on that RTL at 0.914, 0.98 and 1.067 ns on every seed tried, and passes on the repaired one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A COUNT read waiting when ``rst_n`` falls ended without ``apb_pslverr`` and returned 0 (9 to 11 of 40
+       reads), since the core reset cleared the answer word while its toggle crossed.
+     - major
+     - The answer word has no reset. The same cause in the other direction: the configuration copies and the
+       QUIESCE bit sent to the core are held without reset through an APB reset.
+     - ``count_read_swept_across_reset`` in the ``core_reset`` run; sign-off's crossings check.
+   * - N2
+     - An APB reset during the core's initialization after a core reset brought back the epoch of before the
+       core reset, and an old acknowledgment connected a new destination.
+     - major
+     - The core owns the epoch, holds it through its reset and advances it at the release, or restarts it at 1
+       when the APB side was in reset too. The APB side takes it at each rise of the core's alive level.
+     - ``old_ack_after_apb_reset_in_init``, ``resets_together`` and the corrected D2 case in the ``apb_reset``
+       run; the four-state check's last step (both resets together).
+   * - N3
+     - A one-edge ``rst_n`` pulse in traffic failed ``state_write_after_issue`` in ``eru_chain``, whose window
+       looked at the reset only in the issue cycle.
+     - minor
+     - The property requires the reset high in every cycle of its window, as its twin in ``eru_ctx`` does. No
+       logic changed. The bench's own checks do not see this case; only the assertion does, so gatesim cannot.
+     - ``one_edge_resets_in_traffic`` in the ``core_reset`` run.
+   * - N4
+     - Under a sustained host load a timeout took effect up to 16,542 cycles after its request, against 5,222,
+       since an expired deadline that found the timeout queue full waited for a later pass while later ones
+       and host enqueues went ahead.
+     - major
+     - The sweep stalls at such a word until the queue has room, and the intake takes no host enqueue while a
+       timeout waits. The slowest timeout of the case now takes 2,741 to 3,138 cycles. The case offers far less
+       than the 80% host load of the first report, since it offers only to destinations whose order the model
+       can check.
+     - ``timeouts_under_host_load`` in the ``sweeper`` run.
+

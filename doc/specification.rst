@@ -1565,9 +1565,9 @@ and each figure given here names the run that made it.
      - R14
    * - ``sweeper``
      - PRESCALE at 3, short timeouts that must fire on time while arms arrive, full timeout queue, pass-length
-       assertion, and the worst case of Timeout sweeper (Worst-case latency), every timeout checked against its
-       bound
-     - R6
+       assertion, the worst case of Timeout sweeper (Worst-case latency), and timeouts under a sustained host
+       load with one connect request in four never answered, every timeout checked against its bound
+     - R6, N4
    * - ``retry``
      - Retryable errors up to MAX_RETRY, retries used up, MAX_RETRY 0, timeouts with retries left and used up
      - 
@@ -1578,14 +1578,17 @@ and each figure given here names the run that made it.
        after the reset, a one-cycle pulse and a half-cycle pulse with no clock edge, pass-through beats
        throughout, a configuration write ending about 70 cycles after each release, which must be refused,
        then the core-ready time over 20 releases of an idle block, each checked against its own phase (see
-       Ready time after a core reset)
-     - R4, R7, C4, D4
+       Ready time after a core reset), COUNT reads with ``rst_n`` falling at every other cycle of their wait,
+       and 40 one-edge ``rst_n`` pulses in traffic on 24 destinations
+     - R4, R7, C4, D4, N1, N3
    * - ``apb_reset``
      - ``presetn`` alone during traffic, after odd and even numbers of configuration writes, release swept
        over the ``pclk`` phase, ``presetn`` falling 0.2 ns before a ``pclk`` edge with the configuration
        toggle at 1 and at 0, a COUNT read and a configuration write cut off, an access in the first cycle after
-       release, configuration kept by the core, and an APB reset overlapping the core's initialization
-     - R4, C5, D1, D2, B3
+       release, configuration kept by the core, an APB reset during the core's initialization after a core
+       reset (the epoch advances, and an acknowledgment from before the resets is dropped), and both resets
+       together, which restart the epoch at 1
+     - R4, C5, D1, D2, B3, N2
    * - ``secded``
      - Single and double errors in each of the eight 256x64 macros through ERRINJ, walk replay on a corrected
        pointer, a double error in a next pointer that the walk reads, single and double errors in a free-list
@@ -2483,8 +2486,8 @@ Release 1.3: the 1.09375 GHz grade
 
 The faster speed grade is the same block with the core clock at 1.09375 GHz (0.914286 ns), 1.4 times the beat
 rate. Function, ports, pins, outline, test modes and every other target stay those of the 937.5 MHz grade, and
-its limits are locked on their own. The tree's RTL, bench and models are release 1.2's, with the quiesce patches
-applied, and its synthesis at 937.5 MHz equals release 1.2's byte for byte (``make synth-equals-1.2``). Either
+its limits are locked on their own. The tree's RTL is release 1.2's, with the quiesce patches applied and the
+four repairs of Repairs below. Either
 grade is built from the same sources with ``GRADE=937`` (under ``build/``) or ``GRADE=1094`` (under
 ``build/fast/``), and ``signoff/eru_fast.toml`` signs off the faster one.
 
@@ -2712,8 +2715,7 @@ Closure
 -------
 
 Each failing class of the trial was fixed in the flow at its cause, and the layout was built again from
-synthesis with no RTL change. The RTL is frozen: its synthesis at 937.5 MHz still equals release 1.2's
-(``make synth-equals-1.2`` in CI).
+synthesis with no RTL change. It was built once more from synthesis for the repairs below.
 
 - Stitching. When a chain's first flop is an APB register, the stitch stage swaps it with the chain's first
   core register, so every scan input reaches a ``clk`` register within its 400 ps. One chain was changed. The
@@ -2731,7 +2733,7 @@ synthesis with no RTL change. The RTL is frozen: its synthesis at 937.5 MHz stil
   north and south edges and on M6 at the west and east edges, keep their access: sign-off's frozen check found no
   change and its DRC and LVS pass.
 
-.. list-table:: Release 1.3's layout at SS in sign-off's timing (runs ``signoff-fast-5`` and ``signoff-bin937-1``)
+.. list-table:: Release 1.3's layout before the repairs, in sign-off's timing (runs ``signoff-fast-5`` and ``signoff-bin937-1``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -2754,6 +2756,18 @@ synthesis with no RTL change. The RTL is frozen: its synthesis at 937.5 MHz stil
      - 1.943% / 1.793%
      - not swept (lower power)
 
-The worst functional path is now the descriptor macro's read data into the free list's next pointer, +26.6 ps,
-and the register block's counter carry +34.0 ps. Both were watched at each stage: after global route no class
-was under +20 ps in the flow's estimates. The chain walk and the tracker check keep +73.9 and +218.3 ps at SS.
+On that layout, before the repairs below, the worst functional path was the descriptor macro's read data into
+the free list's next pointer, +26.6 ps, and the register block's counter carry +34.0 ps. After global route no
+class was under +20 ps in the flow's estimates. The chain walk and the tracker check kept +73.9 and +218.3 ps at
+SS.
+
+Repairs
+-------
+
+Four faults at the ports were repaired in the RTL after the first 1.3 layout (design review, Release 1.3
+repairs). Data sent beside a toggle is held without reset (Resets), the epoch is the core's own (Epoch), an
+assertion of the chain manager looks at the reset in every cycle of its window, and the sweep stalls at an
+expired deadline that finds the timeout queue full while the intake holds host enqueues (Timeout sweeper). The
+layout was built again from synthesis with the same flow, and both grades' sign-offs passed on it (runs
+``route-fast-3``, ``signoff-fast-7``, ``signoff-bin937-3``). The worst setup path is now ``conn_ready`` into the
+connect port register, +24.6 ps at SS in sign-off's timing, and hold at FF is +10.1 ps.
