@@ -198,3 +198,19 @@ rebuild-1.0-3,2026-12-22,242f2aa,make release-1.0-start (export of c3eebf0),,,,,
 rebuild-1.1-3,2026-12-23,59d6304,make release-1.1 (export of b9d98a4),,,,,,,,PASS routed DEF md5 8bd105e9 equals release 1.1's; 152 s
 release-13-1,2026-12-23,59d6304,make signoff SIGNOFF_FLAGS=--release on a clean clone (release 1.3 at both grades),26.6,0.0,3.1,0,0,10597,70587,"SIGNOFF PASS eru_fast: 30 passed and SIGNOFF PASS eru_bin937: 30 passed (lock and record compared); 9 own scripts pass; DEF md5 e6721076; figures equal signoff-fast-5 and signoff-bin937-1; 4213 s"
 check-671c21c,2026-12-23,671c21c,.ci/run on a fresh clone with an empty HOME,,,,,,,,"25 passed 0 failed; 440 s with no other run"
+bench-cases-1,2026-12-23,89ef369,bench with the four new cases on the RTL of 254902a (both grades' periods and 0.98 ns),,,,,,,,"each new case fails on every seed tried: COUNT read 0 without pslverr; epoch 1 not 2 after an APB reset in init; state_write_after_issue fails; slowest timeout 16542 cycles against 5222"
+bench-rtl-1,2026-12-23,fb7908c,signoff run signoff/eru.toml --only design and bench (old bench on the repaired RTL),,,,,,,,"15 of 16: apb_reset fails only on design review D2's old expectation of epoch 1"
+route-fast-3,2026-12-23,fb7908c,make gds GRADE=1094 from synthesis (RTL repairs),13.1,0.0,12.0,0,0,10531,69989,"DEF md5 afe268cf; 4 min 39 s; place -25.4 ps, grt -0.7 ps, final +13.1 ps; worst conn_ready +9.1 ps (report-paths); flow's extraction"
+checks-fast-1,2026-12-23,fb7908c,signoff run signoff/eru_fast.toml --only design rtl structure crossings equiv slack clocks on route-fast-3,24.6,0.0,10.1,,,,,"PARTIAL: every check of the list passes; 33 min"
+checks-fast-2,2026-12-23,fb7908c,signoff run signoff/eru_fast.toml --only the layout checks on route-fast-3,24.6,0.0,10.1,0,0,10531,69989,"every check passes but frozen (release 1.0's start not rebuilt yet); storm 119.74 mW"
+bench-int-1,2026-12-23,186ad95,signoff run signoff/eru.toml --only design and bench (bench cases merged on the repaired RTL),,,,,,,,"every run passes; only the pending bench row is reported as unused"
+bench-cases-2,2026-12-23,bf39ffb,bench of both configurations and seeds 1 to 4 at three periods on the repaired RTL,,,,,,,,"every run passes; 0 of 40 COUNT reads wrong; slowest host-load timeout 2741 to 3138 cycles against 5222"
+signoff-fast-6,2026-12-23,1dce4cf+,make signoff SIGNOFF_FLAGS=--record on route-fast-3 (gatesim row removed),24.6,0.0,10.1,0,0,10531,69989,"SIGNOFF FAIL eru_fast: 28 passed; goals bench_checks_random 95012 against 126000; gatesim 24 of 24"
+signoff-bin937-2,2026-12-23,1dce4cf+,the same make signoff under signoff/eru_bin937.toml,,,,0,0,10531,69989,"SIGNOFF PASS eru_bin937; own scripts all pass (own-fast-2); 73 min for both"
+random-len-1,2026-12-23,1dce4cf,random run alone at seed 7 and seeds 1 to 3 with 6 8 10 14 18 windows at 0.914 and 1.067 ns,,,,,,,,"seed 7 at 0.914 ns: 95012 (repaired) against 140210 (old RTL); 18 windows: 160480 and 153537 checks"
+signoff-fast-7,2026-12-23,dd34dba,make signoff SIGNOFF_FLAGS=--record on route-fast-3,24.6,0.0,10.1,0,0,10531,69989,"SIGNOFF PASS eru_fast: 29 passed; N/A antenna, rebuilt, levels, faults, record (44 rows written); storm 119.74 mW; drop 1.0134/1.1656%"
+loops-fast-3,2026-12-23,dd34dba,make report-loops GRADE=1094 on route-fast-3,,,,,,,,"chain walk +84.0 ps, tracker check +176.0 ps at SS; flow's extraction"
+loops-937-2,2026-12-23,dd34dba,make report-loops GRADE=1094 FUNC_SDC=constraints/eru_func.sdc on route-fast-3,,,,,,,,"chain walk +236.4 ps, tracker check +328.4 ps at SS; flow's extraction"
+stage-fast-3,2026-12-23,dd34dba,make report-stage GRADE=1094 on route-fast-3,9.1,0.0,12.0,,,,69989,"group skew 11.1 10.0 23.1 18.1 ps SS, at most 14.1 FF; SLVT 2.71%; flow's extraction"
+signoff-bin937-3,2026-12-23,dd34dba,the same make signoff under signoff/eru_bin937.toml (937.5 MHz limits),177.0,0.0,10.1,0,0,10531,69989,"SIGNOFF PASS eru_bin937: 29 passed; record rows written; storm 102.70 mW; drop 0.871/1.0017%; 62 min for both grades and the own scripts"
+own-fast-3,2026-12-23,dd34dba,the nine own steps of make signoff-1.3 on route-fast-3,,,,,,,,"all 9 PASS: group skew, floorplan, SLVT 2.71%, scan shift 16 chains, four-state RTL and netlist, ir-shift and negatives"
