@@ -161,7 +161,7 @@ equivalence-stitched-negative: $(EQ_STITCHED_DIR)/netlist.v $(SYNTH_DIR)/files.f
 CI_DIR := build/ci
 CI_GRADE := 1094
 CI_FIRST := place
-CI_LANE_FUNCTION := bench-period mutant-cases alive-late alive-late-negative four-state four-state-negative
+CI_LANE_FUNCTION := bench-period mutant-cases alive-late four-state four-state-negative
 CI_LANE_FLOORS := signoff-function bench-fast
 CI_LANE_LAYOUT := signoff-placed check-floorplan check-floorplan-negative pins-negative check-vt check-vt-negative \
     scan-shift scan-shift-negative

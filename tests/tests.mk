@@ -100,6 +100,8 @@ four-state-netlist: $(FOUR_STATE_NETLIST) $(SCAN_DIR)/cells.v
 # synchronizer of the APB alive level has one stage more, as when it resolves a cycle late. Alive must still
 # fall ahead of the configuration toggle. With three stages more it falls behind the toggle, the core loads
 # the reset values at the C5 reset with the toggle at 1, and the run must fail on a timeout that never comes.
+# Since the configuration copies are held through an APB reset (commit fb7908c), the late alive level no
+# longer changes what the core loads, and the negative passes the run: it is left out of CI.
 .PHONY: alive-late alive-late-negative
 
 ALIVE_LATE_DIR := $(TESTS_DIR)/alive_late
