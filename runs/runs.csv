@@ -214,3 +214,6 @@ loops-937-2,2026-12-23,dd34dba,make report-loops GRADE=1094 FUNC_SDC=constraints
 stage-fast-3,2026-12-23,dd34dba,make report-stage GRADE=1094 on route-fast-3,9.1,0.0,12.0,,,,69989,"group skew 11.1 10.0 23.1 18.1 ps SS, at most 14.1 FF; SLVT 2.71%; flow's extraction"
 signoff-bin937-3,2026-12-23,dd34dba,the same make signoff under signoff/eru_bin937.toml (937.5 MHz limits),177.0,0.0,10.1,0,0,10531,69989,"SIGNOFF PASS eru_bin937: 29 passed; record rows written; storm 102.70 mW; drop 0.871/1.0017%; 62 min for both grades and the own scripts"
 own-fast-3,2026-12-23,dd34dba,the nine own steps of make signoff-1.3 on route-fast-3,,,,,,,,"all 9 PASS: group skew, floorplan, SLVT 2.71%, scan shift 16 chains, four-state RTL and netlist, ir-shift and negatives"
+handoff-13-4,2026-12-23,d9d012e,make handoff GRADE=1094 HANDOFF_RUN=signoff-fast-7 and make handoff-check GRADE=1094 on route-fast-3,,,,,,,,"every check and negative passes; models within 2.01 ps (SS) and 0.65 ps (FF) of the block on 1547 ports; read-backs against signoff-fast-7 and signoff-bin937-3"
+check-d9d012e,2026-12-23,d9d012e,.ci/run on a fresh clone with an empty HOME,,,,,,,,"22 passed 1 failed: alive-late-negative (the late alive level no longer breaks the apb_reset run); 445 s beside handoff-check"
+check-a0c0903,2026-12-23,a0c0903,.ci/run on a fresh clone with an empty HOME,,,,,,,,"22 passed 0 failed; 411 s"
