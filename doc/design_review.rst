@@ -194,7 +194,8 @@ Second review
        old acknowledgment from destination 1 then matches, and destination 2 is drained although it never
        answered.
      - serious
-     - A 2-bit epoch in the generation's upper bits, kept in the APB domain and advanced by each core reset.
+     - A 2-bit epoch in the generation's upper bits, held in the core through its reset and advanced at each
+       release of the core reset (row N2).
      - Message model, with one core reset and no event taken from an older epoch. Bench ``core_reset``, with
        an old acknowledgment that names the first new connection's context and count.
    * - C5

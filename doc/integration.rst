@@ -326,10 +326,12 @@ configuration from the APB side, so its stream ports stay not ready until ``pres
 measures 306 to 315 core cycles from the rise of ``rst_n`` to the first edge at which ``host_ready`` and
 ``tev_ready`` are both high, with ``pclk`` at 100 MHz and the release swept across its period (specification,
 Initialization, run ``bench-latency-1``). Both domains are reset together when ``rst_n`` and ``presetn`` are low
-at the same time. The epoch then restarts at 1, as at power-up, and the NIC must let stale responses drain (one
-network round trip) before it sends new connections through the block. At power-up the two resets must
-overlap, or the epoch starts at an unknown value until both are reset together. Resets that do not overlap
-each act alone, and the epoch advances.
+at the same time. The core also counts them as together when ``rst_n`` falls shortly after ``presetn`` rises,
+and it may count a short overlap as two resets alone; the specification (Epoch) gives both bands. The epoch
+then restarts at 1, as at power-up, and the NIC must let stale responses drain (one network round trip) before
+it sends new connections through the block. At power-up the two resets must overlap, or the epoch starts at an
+unknown value until both are reset together. Apart from those bands, resets that do not overlap each act
+alone, and the epoch advances.
 
 In every sign-off run since ``signoff-5`` the bench's ``core_reset`` and ``apb_reset`` runs passed on the RTL
 and the netlists, each with its reset alone in the middle of traffic and an access in the first cycle after the

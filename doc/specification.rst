@@ -993,12 +993,26 @@ is dropped, even when the context and the count match.
 An APB reset alone, at any time, therefore finds the advanced epoch in the core, also while the core is still
 initializing after a core reset. With core resets alone, an epoch comes back only at every fourth reset.
 
-Both domains are reset together when ``rst_n`` and ``presetn`` are low at the same time. The core sees this
-through a synchronizer of the APB side's reset level, and the epoch then restarts at 1, as at power-up. Within
-a few cycles of either reset's edges the core may count the two resets as together or not. The NIC must then
-let stale responses drain (one network round trip) before it sends new connections through the block. At
-power-up the two resets must overlap. If the core reset ends before ``presetn`` falls, the epoch starts at an
-unknown value, which is harmless at power-up but shows in STATUS until both domains are reset together.
+Both domains are reset together when ``rst_n`` and ``presetn`` are low at the same time, and the epoch then
+restarts at 1, as at power-up. The core sees the APB side's reset level through the APB reset synchronizer,
+whose output rises at the second ``pclk`` edge after ``presetn`` rises, and then through a two-stage
+synchronizer on ``clk``. It counts a core reset as together when that level is still low at a ``clk`` edge at
+which the core reset is applied. This gives two bands near the resets' edges, whose bounds hold to within a
+flop's setup time:
+
+- A core reset whose ``rst_n`` falls less than one ``pclk`` period plus one ``clk`` period after ``presetn``
+  rises counts as together, although the resets do not overlap. One whose ``rst_n`` falls two ``pclk``
+  periods plus two ``clk`` periods or more after that rise acts alone. Between the two, the clocks' phases
+  decide. With ``pclk`` at 10 ns and ``clk`` between 0.914 and 1.067 ns, the band runs from about 11 ns to
+  22 ns after ``presetn`` rises.
+- Resets that overlap by one ``clk`` period or more count as together. A shorter overlap may count as two
+  resets alone. When ``rst_n`` rises before ``presetn`` falls, the two resets always act alone.
+
+A restart at 1 can bring back the epoch of connections that are still open. After any pair of resets that the
+core may count as together, the NIC must therefore let stale responses drain (one network round trip) before
+it sends new connections through the block. At power-up the two resets must overlap. If the core reset ends
+before ``presetn`` falls, the epoch starts at an unknown value, which is harmless at power-up but shows in
+STATUS until both domains are reset together.
 
 Quiesce
 =======
