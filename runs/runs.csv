@@ -217,3 +217,4 @@ own-fast-3,2026-12-23,dd34dba,the nine own steps of make signoff-1.3 on route-fa
 handoff-13-4,2026-12-23,d9d012e,make handoff GRADE=1094 HANDOFF_RUN=signoff-fast-7 and make handoff-check GRADE=1094 on route-fast-3,,,,,,,,"every check and negative passes; models within 2.01 ps (SS) and 0.65 ps (FF) of the block on 1547 ports; read-backs against signoff-fast-7 and signoff-bin937-3"
 check-d9d012e,2026-12-23,d9d012e,.ci/run on a fresh clone with an empty HOME,,,,,,,,"22 passed 1 failed: alive-late-negative (the late alive level no longer breaks the apb_reset run); 445 s beside handoff-check"
 check-a0c0903,2026-12-23,a0c0903,.ci/run on a fresh clone with an empty HOME,,,,,,,,"22 passed 0 failed; 411 s"
+check-4f245f7,2026-12-23,4f245f7,.ci/run on a fresh clone with an empty HOME,,,,,,,,"22 passed 0 failed; 468 s; documents only since ac9d037"
